@@ -1,0 +1,24 @@
+// Simulation model of the kit's single-port 128x64 memory: a read of the word being written returns the old word.
+module fakeram7_128x64 (
+  input  logic             clk,
+  input  logic             ce_in,
+  input  logic             we_in,
+  input  logic [6:0]       addr_in,
+  input  logic [63:0]      wd_in,
+  output logic [63:0]      rd_out
+);
+
+  logic [63:0] mem [128];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
