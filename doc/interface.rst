@@ -228,7 +228,10 @@ a replay and a lookup at one slice         the replay goes first
 the two regfile ports                      a commit from a slot reads before a replay; writes of
                                            parked responses are given round-robin over the slices
 a fill for an entry that is not waiting    dropped, STATUS ``fill_dropped`` set
-two fills for one entry                    the first is taken, the second dropped as above
+two fills for one entry                    the first is taken, the second dropped as above while
+                                           the entry has not been allocated again; once it has, the
+                                           second fill is taken as the new request's fill, so the L1
+                                           must answer each request exactly once
 a register access and a core reset         error response, see the ring section
 a register access and a ring reset         dropped, no response
 ========================================== ============================================================
@@ -295,11 +298,14 @@ The slice's behaviour at these ports:
   MISS that named the entry. Each MISS must then be answered by exactly one replay on ``rpl_`` naming
   the slot and entry, which returns HIT with the slot. The entry is freed when it has been installed
   and all its replays have entered.
-- ``rpl_ready`` never falls for want of a miss buffer entry. It is low only during reset and while the
-  response queue could not take the replay's response. ``req_ready`` also falls when a lookup could
-  not be given a miss buffer entry.
+- ``rpl_ready`` never falls for want of a miss buffer entry. It is low during reset, while the
+  response queue could not take the replay's response, and while installs take the slice's issue
+  slots. ``req_ready`` also falls when a lookup could not be given a miss buffer entry.
+- ``rsp_data`` is zero in a MISS or WAKE, ``rsp_entry`` is zero in a HIT and ``rsp_slot`` is zero in
+  a WAKE.
 - The slice's responses leave in the order of the slice's pipeline. ``rsp_ready`` may fall at any
   time, and the response queue holds the responses in flight.
+- Bits 127:112 of a fill are not stored, and the slice's records hold zero there.
 - ``miss_valid`` holds until ``miss_ready``. A fill for an entry that is not pending is dropped and
   pulses ``ctl_fill_dropped``.
 - Set index is ``prim[6:0]`` and the tag ``prim[31:7]``. The slice holds 512 records (128 sets of
