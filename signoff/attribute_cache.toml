@@ -24,3 +24,52 @@ name = "attribute_slice"
 lef = "build/attribute_slice/attribute_slice.lef"
 gds = "build/attribute_slice/final.gds"
 lib = { slow = "build/attribute_slice/attribute_slice_SS.lib", typical = "build/attribute_slice/attribute_slice_TT.lib", fast = "build/attribute_slice/attribute_slice_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/attribute_cache.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/attribute_cache.shift.sdc"]
+
+[[timing.port]]
+name = ["clk_*", "rst_*"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["cand_*", "res_*", "l1_*", "ring_*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+reason = "asynchronous reset inputs, each synchronized by its own reset_sync before use"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*access_request*", "*access_ack*", "core_rst_n*"]
+reason = "four-phase register handshake through u_request_sync and u_ack_sync, and the core reset state through u_core_active_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*access_address*", "*access_write*", "*access_read_data*"]
+reason = "address, write flag and data are held while the request or acknowledge is high and used only after the synchronized handshake"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis; the RTL ties scan_out low"

@@ -14,3 +14,78 @@ model = ["sim/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/attribute_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/attribute_slice.shift.sdc"]
+
+[[timing.port]]
+name = ["req_*"]
+modes = ["func"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 17.0
+
+[[timing.port]]
+name = ["rpl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.620]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 17.0
+
+[[timing.port]]
+name = ["rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.490]
+output_ns = [0.0, 0.530]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 17.0
+
+[[timing.port]]
+name = ["miss_*"]
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.580]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 17.0
+
+[[timing.port]]
+name = ["fill_*"]
+modes = ["func"]
+input_ns = [0.0, 0.670]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["ctl_*"]
+modes = ["func"]
+output_ns = [0.0, 0.560]
+load_ff = 17.0
+
+[[timing.port]]
+name = ["rst_core_n"]
+modes = ["func"]
+input_ns = [0.0, 0.410]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_*", "req_*", "rpl_*", "rsp_*", "fill_*", "miss_*", "ctl_*", "rst_core_n"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 17.0
+
+[[timing.port]]
+name = ["clk_core"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis; the RTL ties scan_out low"

@@ -1,0 +1,157 @@
+# CLOCKS
+# The tester drives both clocks at 100 MHz while the chains shift.
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The regfile has a typical view only, so it is derated twice as much as the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# MODE
+# Shift mode holds scan_en high, so every scan flop takes SI and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# SLICE TIE-OFFS
+# Miss buffer entry numbers stay below 16, so the slice ties miss_entry[4] low and its timing view
+# has no arc to that pin. The pin is held low while the view shows it tied, so the band register
+# that captures it is not left unconstrained. With more entries the pin gets an arc and stays free.
+foreach pin [get_pins {u_slice*/miss_entry[4]}] {
+  if {![llength [get_timing_edges -to $pin]]} {
+    set_case_analysis 0 $pin
+  }
+}
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port delays count from the mean clock arrival at the registers, once the tree is built.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set ring [at_mean_arrival clk_ring]
+
+# PORTS
+# scan chains
+# Each chain holds the flops of one clock, so each scan port is timed against the clock of the flops
+# it meets. A port that meets no flop yet stays with clk_core.
+proc scan_ports_on {clock ports} {
+  set names {}
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set names [get_full_name $cell] 1
+  }
+  set found {}
+  foreach port $ports {
+    if {[get_property $port direction] eq "input"} {
+      set cells [get_fanout -from $port -endpoints_only -only_cells -flat]
+    } else {
+      set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
+    }
+    foreach cell $cells {
+      if {[dict exists $names [get_full_name $cell]]} {
+        lappend found $port
+        break
+      }
+    }
+  }
+  return $found
+}
+
+set ring_scan_in [scan_ports_on clk_ring [get_ports scan_in*]]
+set ring_scan_out [scan_ports_on clk_ring [get_ports scan_out*]]
+set core_scan_in [lmap port [get_ports scan_in*] {
+  if {$port in $ring_scan_in} continue
+  set port
+}]
+set core_scan_out [lmap port [get_ports scan_out*] {
+  if {$port in $ring_scan_out} continue
+  set port
+}]
+
+set_input_delay {*}$core -max 4000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 4000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+if {[llength $ring_scan_in]} {
+  set_input_delay {*}$ring -max 4000 $ring_scan_in
+  set_input_delay {*}$ring -min 0 $ring_scan_in
+}
+if {[llength $ring_scan_out]} {
+  set_output_delay {*}$ring -max 4000 $ring_scan_out
+  set_output_delay {*}$ring -min 0 $ring_scan_out
+}
+
+# functional ports
+# Every other port gets the same tester timing while the chains shift.
+set core_inputs [get_ports {cand_valid* cand_data* res_ready* l1_credit l1_fill_*}]
+set core_outputs [get_ports {cand_ready* res_valid* res_data* l1_req_* l1_credit_ready}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay {*}$core -max 4000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$ring -max 4000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 4000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# RESETS
+# The reset inputs are asynchronous and enter only their reset_sync, so they get a bound of one core
+# period instead of a budget.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+
+# CROSSINGS BETWEEN CLK_RING AND CLK_CORE
+# Registers by their RTL names, whichever hierarchy separator synthesis and the layout left in them.
+proc crossing_registers {clock patterns} {
+  set found {}
+  set cells [all_registers -clock $clock -cells]
+  foreach pattern $patterns {
+    set matched 0
+    foreach cell $cells {
+      if {[string match $pattern [string map {/ .} [get_full_name $cell]]]} {
+        lappend found $cell
+        incr matched
+      }
+    }
+    if {!$matched} {
+      error "no $clock register matches $pattern"
+    }
+  }
+  return $found
+}
+
+# The request crosses to csr_block through u_request_sync. Each crossing path below gets one core
+# period, so bits that are held while the handshake is up have settled before they are used.
+set request_sync [crossing_registers clk_core {*u_request_sync.stage1_q*}]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_ring] -to $request_sync
+set_false_path -hold -from [get_clocks clk_ring] -to $request_sync
+
+# Address, write flag and write data are held from before the request rises until it falls, and
+# csr_block selects them only after the synchronized request.
+set held_access [crossing_registers clk_ring {*access_address* *access_write*}]
+set_max_delay 1176 -ignore_clock_latency -from $held_access -to [get_clocks clk_core]
+set_false_path -hold -from $held_access -to [get_clocks clk_core]
+
+# The acknowledge returns through u_ack_sync, and the core reset state reaches the ring node through
+# u_core_active_sync.
+set ring_syncs [crossing_registers clk_ring {*u_ack_sync.stage1_q* *u_core_active_sync.stage1_q*}]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to $ring_syncs
+set_false_path -hold -from [get_clocks clk_core] -to $ring_syncs
+
+# The read data is held while the acknowledge is high, and the ring node takes it only after the
+# synchronized acknowledge.
+set held_read_data [crossing_registers clk_core {*access_read_data*}]
+set_max_delay 1176 -ignore_clock_latency -from $held_read_data -to [get_clocks clk_ring]
+set_false_path -hold -from $held_read_data -to [get_clocks clk_ring]

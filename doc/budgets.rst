@@ -1,0 +1,132 @@
+Slice port budgets
+==================
+
+The slice is hardened once and placed four times beneath the band, so one set of port budgets has to
+hold at all four positions. Every slice port is registered on both sides of the boundary. A port path
+is therefore either a band register to a slice pin, or a slice pin to a band register, and the wire
+between band and slice has a whole ``clk_core`` cycle to itself. This note derives version 1 of the
+budgets from floorplan estimates, before any assembly exists. The budgets are in
+``constraints/attribute_slice.func.sdc`` and, as the limits that the slice is signed off against, in
+the ``[[timing.port]]`` entries of ``signoff/attribute_slice.toml``.
+
+Floorplan basis
+---------------
+
+We take the outline from the tile settings of the flow: a 5:4 tile of about 287 x 230 um, a 50 um
+band along the north edge, and four slices of about 65 x 179 um in a row beneath it with 6 um channels.
+The keep-out is centred 40% of the tile width from the west edge (about 115 um), so the band's logic
+does not sit over the middle of the slice row:
+
+- ``candidate_input``, ``distributor`` and the request registers of slices 0 and 1 are west of the
+  keep-out. The request registers of slices 2 and 3 sit just east of it.
+- ``replay_queue`` with its regfiles, ``ordering_table``, ``miss_arbiter``, ``fill_router`` and
+  ``csr_block`` are east of the keep-out, with the ordering table towards the east edge.
+- Slice pins are on the north edge of each slice, on M5 and M3.
+
+For each port group we take the band register that the port meets, find the slice position farthest
+from it, and measure the Manhattan distance from the register to the far end of that slice's north
+edge. We add 15 to 20% for detours around the keep-out, the regfiles and the corridor blockages.
+Slice 0 is the farthest for everything that the east side of the band serves, and slice 3 is the
+farthest for the lookup registers east of the keep-out.
+
+Delay estimates
+---------------
+
+Wire and repeater delays come from a small timing run of a scan flop, a route on M5 with the
+platform's resistance and capacitance per micron, BUFx4 repeaters of the LVT flavour and a capturing
+scan flop, at the SS corner:
+
+============ ========== ============= ================ ==========
+route (um)   repeaters  clock to Q    wire, repeaters  setup
+============ ========== ============= ================ ==========
+60           1          75 ps         46 ps            33 ps
+190          2          90 ps         127 ps           37 ps
+290          2          102 ps        174 ps           37 ps
+============ ========== ============= ================ ==========
+
+The band side of a path is then built as follows, with the 5% late derate on every delay:
+
+- an input of the slice gets the band register's clock to Q and the route to the slice pin
+- an output of the slice gets the route from the pin, the band logic behind it where there is some,
+  and the band register's setup
+- both get 30 ps for the skew between band and slice registers that the clock tree is balanced to
+
+The slice side is taken from the first placement of the slice, timed at SS with parasitics
+estimated from placement and ideal clocks. It is the worst path from each input to a register, setup
+included, or from a register to each output. Several inputs are not captured directly. The ready inputs
+go into the pop logic of the response queue and of the line request queue, and ``rst_core_n`` drives
+the synchronous reset of every flop in the slice through a tree of eight buffer levels, so those
+three need 390 to 570 ps inside the slice. Synthesis alone, without wires, showed about half of that.
+
+Budgets
+-------
+
+The cycle leaves 1141 ps after the 35 ps of setup uncertainty. We split what is left after both
+estimates evenly between the two sides, so each side keeps the same margin, and round the budget
+down to 10 ps. A budget is the delay outside the slice, counted from the mean clock arrival at the
+slice's registers. For an input it is the latest arrival at the slice pin, and for an output it is
+the time that the band needs from the slice pin to its register.
+
+========= =============================== === ========================= ======= ===== ========= ========== ======
+group     ports                           dir band register             slice   route band side slice side budget
+========= =============================== === ========================= ======= ===== ========= ========== ======
+lookups   ``req_valid``, ``req_slot``,    in  lookup request register,  3       190   258       217        590
+          ``req_prim``, ``req_b1``,           east of the keep-out
+          ``req_b2``
+lookups   ``req_ready``                   out request queue pop, with   3       190   297       250        590
+                                              its fan-out over 104 bits
+replays   ``rpl_valid``, ``rpl_slot``,    in  replay request register,  0       190   258       164        610
+          ``rpl_entry``, ``rpl_b1``,          fed by the regfiles
+          ``rpl_b2``
+replays   ``rpl_ready``                   out replay queue pop          0       190   297       188        620
+responses ``rsp_ready``                   in  ordering table            0       290   320       470        490
+responses ``rsp_valid``, ``rsp_kind``,    out top response register     0       290   252       326        530
+          ``rsp_slot``, ``rsp_entry``,        in the ordering table
+          ``rsp_data``
+fills     ``fill_valid``, ``fill_entry``, in  fill router's fan-out     0       290   351       149        670
+          ``fill_data``                       register, shared by
+                                              four slices
+lines     ``miss_ready``                  in  miss arbiter              0       290   320       390        530
+lines     ``miss_valid``, ``miss_entry``, out miss arbiter capture      0       290   252       233        580
+          ``miss_prim``                       register
+events    ``ctl_hit``, ``ctl_miss``,      out event registers beside    0       290   252       256        560
+          ``ctl_fill_taken``,                 ``csr_block``
+          ``ctl_fill_dropped``
+reset     ``rst_core_n``                  in  per-slice reset register  0 and 3 190   258       573        410
+========= =============================== === ========================= ======= ===== ========= ========== ======
+
+All times are in ps and all routes in um. The fill bus gets 30 ps more on the band side, because one
+register drives all four slices and its route branches. The reset is a synchronous input. Its band
+register is one flop per slice behind the core reset synchronizer, and its slice side includes the
+slice's own reset tree.
+
+The reset and the two ready inputs leave the slice the least room. A flop on ``rst_core_n`` at the
+slice's edge would give the reset tree a cycle of its own, and the reset budget could then grow to
+the lookups' figure.
+
+Other port settings
+-------------------
+
+- Every minimum delay is 0. Hold across the boundary is judged at the top against the slice's own
+  timing views, and again in the flat run.
+- Every input is driven by a BUFx4_ASAP7_75t_R, the band's repeater class.
+- Every output carries 17 fF, which is about 100 um of M5 up to the band's first repeater and that
+  repeater's input.
+- The scan ports get 40% of the period in both modes, as the top's scan ports do in shift mode. In
+  shift mode every other port gets the same tester timing.
+
+What was run
+------------
+
+- The delay table above, in OpenSTA on a hand-made chain netlist with a distributed RC for each
+  route. It has no coupling, no vias and no placement, so its figures are estimates.
+- The slice side, in OpenSTA on the flow's first placement of the slice (``5_place.odb``) with
+  parasitics estimated from placement, while an earlier draft of these budgets constrained it. That
+  figure is an estimate too, and the RTL was still changing.
+- The sign-off command's early run of both slice modes on the flow's synthesized netlist and on its
+  placed database, which passed the constraint checks (sdc, constrained, exceptions) and the tap rule.
+
+No budget has been checked against routed parasitics, with a built clock tree, or in a flat run
+across both levels. After the first assembly, the flat run with extracted parasitics gives each port its worst context of
+the four. The budgets are then set once more from those figures, as version 2, and each port's old
+and new budget is recorded here with the flat slack behind the change.
