@@ -272,7 +272,8 @@ rsp_valid, rsp_ready       out/in 1    response
 rsp_kind                   out   2     ``00`` HIT, ``01`` MISS, ``10`` WAKE
 rsp_slot                   out   8     slot of a HIT or MISS
 rsp_entry                  out   5     entry of a MISS or WAKE
-rsp_data                   out   80    ``{flags[13:0], alpha[1:0], v[31:0], u[31:0]}`` of a HIT
+rsp_data                   out   80    ``{flags[13:0], alpha[1:0], v[31:0], u[31:0]}`` of a HIT,
+                                       ``{16'b0, b2, b1}`` of a MISS
 fill_valid                 in    1     fill for one entry, cannot be held back
 fill_entry                 in    5     entry
 fill_data                  in    128   attribute record
@@ -301,8 +302,9 @@ The slice's behaviour at these ports:
 - ``rpl_ready`` never falls for want of a miss buffer entry. It is low during reset, while the
   response queue could not take the replay's response, and while installs take the slice's issue
   slots. ``req_ready`` also falls when a lookup could not be given a miss buffer entry.
-- ``rsp_data`` is zero in a MISS or WAKE, ``rsp_entry`` is zero in a HIT and ``rsp_slot`` is zero in
-  a WAKE.
+- A MISS returns the lookup's barycentrics in ``rsp_data[63:0]`` as ``{b2, b1}``, so that the top can
+  replay it. ``rsp_data`` is zero in a WAKE, ``rsp_entry`` is zero in a HIT and ``rsp_slot`` is zero
+  in a WAKE.
 - The slice's responses leave in the order of the slice's pipeline. ``rsp_ready`` may fall at any
   time, and the response queue holds the responses in flight.
 - Bits 127:112 of a fill are not stored, and the slice's records hold zero there.

@@ -239,8 +239,10 @@ issue stops once the credits are spent, and everything already issued fits.
 
 A response is written into the queue's tail entry whenever one leaves S8, and the tail moves only
 when the response does not go straight into the empty output register. The write enables of the
-95-bit queue entries therefore do not depend on ``rsp_ready``. ``rsp_data`` is zero for MISS and
-WAKE. ``rsp_entry`` is zero for HIT and ``rsp_slot`` is zero for WAKE.
+95-bit queue entries therefore do not depend on ``rsp_ready``. A MISS returns the lookup's
+``{b2, b1}`` in ``rsp_data[63:0]``, carried from S1 to S8 beside the slot, so that the top can
+replay it. ``rsp_data`` is otherwise zero for MISS and WAKE. ``rsp_entry`` is zero for HIT and
+``rsp_slot`` is zero for WAKE.
 
 Numerics
 --------

@@ -82,6 +82,7 @@ module attribute_slice #(
   logic [31:0]  s1_prim_q;
   logic [7:0]   s1_slot_q;
   logic [4:0]   s1_entry_q;
+  logic [63:0]  s1_barycentric_q;     // {b2, b1}, returned with a MISS
   logic         tag_hit;
   logic [1:0]   hit_way;
   logic [1:0]   victim_way;
@@ -103,6 +104,7 @@ module attribute_slice #(
   logic [1:0]   s2_way_q;
   logic [7:0]   s2_slot_q;
   logic [4:0]   s2_entry_q;
+  logic [63:0]  s2_barycentric_q;
   logic [111:0] entry_record;
 
   // S3
@@ -115,6 +117,7 @@ module attribute_slice #(
   logic [1:0]   s3_kind_q;
   logic [7:0]   s3_slot_q;
   logic [4:0]   s3_entry_q;
+  logic [63:0]  s3_barycentric_q;
   logic [111:0] record;
 
   // S4 TO S8
@@ -122,6 +125,9 @@ module attribute_slice #(
   logic [1:0]   tail_kind_q [8:4];
   logic [7:0]   tail_slot_q [8:4];
   logic [4:0]   tail_entry_q [8:4];
+  logic [63:0]  tail_barycentric_q [8:4];
+  logic [63:0]  miss_barycentric;
+  logic [79:0]  result_data;
   logic [31:0]  result_u;
   logic [31:0]  result_v;
   logic [1:0]   result_alpha;
@@ -192,6 +198,7 @@ module attribute_slice #(
     s1_prim_q <= issue_prim;
     s1_slot_q <= issue_slot;
     s1_entry_q <= issue_entry;
+    s1_barycentric_q <= {issue_b2, issue_b1};
   end
 
   // TAGS
@@ -292,6 +299,7 @@ module attribute_slice #(
     s2_way_q <= s1_install_q ? victim_way : hit_way;
     s2_slot_q <= s1_slot_q;
     s2_entry_q <= s1_response_entry;
+    s2_barycentric_q <= s1_barycentric_q;
   end
 
   // RECORDS
@@ -335,6 +343,7 @@ module attribute_slice #(
     s3_kind_q <= s2_kind_q;
     s3_slot_q <= s2_slot_q;
     s3_entry_q <= s2_entry_q;
+    s3_barycentric_q <= s2_barycentric_q;
   end
 
   // S4 TO S8
@@ -350,10 +359,12 @@ module attribute_slice #(
     tail_kind_q[4] <= s3_kind_q;
     tail_slot_q[4] <= s3_slot_q;
     tail_entry_q[4] <= s3_entry_q;
+    tail_barycentric_q[4] <= s3_barycentric_q;
     for (int stage = 5; stage <= 8; stage++) begin
       tail_kind_q[stage] <= tail_kind_q[stage-1];
       tail_slot_q[stage] <= tail_slot_q[stage-1];
       tail_entry_q[stage] <= tail_entry_q[stage-1];
+      tail_barycentric_q[stage] <= tail_barycentric_q[stage-1];
     end
   end
 
@@ -371,6 +382,13 @@ module attribute_slice #(
   );
 
   // RESPONSES
+  // A MISS carries the lookup's barycentrics back, so that the top can replay it. The
+  // interpolator clears its result for anything but a HIT, so the two are ORed.
+  assign miss_barycentric = (tail_kind_q[8] == KIND_MISS) ? tail_barycentric_q[8] : 64'd0;
+  assign result_data[79:64] = (tail_kind_q[8] == KIND_HIT) ? {result_flags, result_alpha} : 16'd0;
+  assign result_data[63:32] = result_v | miss_barycentric[63:32];
+  assign result_data[31:0] = result_u | miss_barycentric[31:0];
+
   slice_output #(
     .QUEUE_DEPTH (RESPONSE_CREDITS)
   ) u_slice_output (
@@ -381,7 +399,7 @@ module attribute_slice #(
     .result_kind    (tail_kind_q[8]),
     .result_slot    (tail_slot_q[8]),
     .result_entry   (tail_entry_q[8]),
-    .result_data    ({result_flags, result_alpha, result_v, result_u}),
+    .result_data    (result_data),
     .rsp_valid      (rsp_valid),
     .rsp_ready      (rsp_ready),
     .rsp_kind       (rsp_kind),

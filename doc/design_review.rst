@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was broken against concrete cases before design work started. Rows R1 to R10 are the faults
+found in the first pass and S1 to S5 those of a second pass over the fixed plan. Every row held against
+the plan as it stood, and every fix is now a rule of the plan. The test names are runs of the
+top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Two hits of one ray come back in one cycle. The first is committed and the head moves to the
+       second, which is parked in that same cycle because it was not the head when the loop looked.
+       Nothing looks at it again, so the ray hangs and its slots are never freed.
+     - high
+     - A head whose slot holds a parked result is committed from the regfile, and a result parked in
+       the cycle in which the head reaches its slot counts as parked.
+     - test=same_ray, make model
+   * - R2
+     - Two candidates of one ray arrive on lanes 0 and 2 in one cycle. The lane 0 candidate loses its
+       slice's round-robin and would get its slot a cycle after the other, so the later candidate
+       would be committed first.
+     - high
+     - Slots are given and appended in lane order in the cycle after the handshake, whatever the
+       slice grants.
+     - test=same_ray
+   * - R3
+     - A slice with 16 entries gets 17 distinct missing primitives. The 17th lookup waits for an entry
+       in the only request register, the replays that would free entries cannot enter behind it, and
+       the slice deadlocks.
+     - high
+     - Replays have their own ``rpl_`` port and register. A replay is never held for an entry, and
+       only ``req_ready`` falls when lookups cannot be given one.
+     - test=misses, make model
+   * - R4
+     - An install reads the set's tag word and writes the merged word back a cycle later, on the edge
+       on which the next op reads the tag memory for another set. One port and no write mask lose
+       either the write or the read.
+     - high
+     - An install takes two issue slots. Nothing issues in the second, and the merged word is written
+       on its edge.
+     - test=install, make model
+   * - R5
+     - A result of a ray is picked into an east lane that then stays not ready. The ray's next result
+       is picked into another lane in the following cycle and leaves first.
+     - high
+     - A ray with a result between pick and east handshake is held. This was refined by S2 and S4.
+     - test=east_stall, make model
+   * - R6
+     - The L1 credit count was loaded from a register that the core reset clears. After a core reset
+       with requests outstanding the counter restarts full, and stale fills are installed into new
+       entries.
+     - medium
+     - The counter resets to zero and the L1 returns its credits after reset. The L1 end is reset by
+       the same reset. A fill during reset or for an entry that is not pending is dropped and sets
+       ``fill_dropped``.
+     - test=reset_core, test=bad_fill
+   * - R7
+     - A 40 um band leaves about 600 usable horizontal tracks in the two corridors beside the keep-out,
+       against 750 to 1,000 nets that must pass it, and the outline fixed by the slices leaves no room
+       to grow the band.
+     - high
+     - The slice aspect is the free variable of the outline and the band height comes from the counted
+       traffic, about 45 to 55 um. The corridors carry a placement blockage over the keep-out's width.
+       The band's utilization is reported as measured.
+     - floorplan check in CI and the first top placement's congestion map
+   * - R8
+     - Slices of 61 x 182 um reach 53% only without macro halos, and about 57% with them. The tile
+       width left no west margin for the ring wires.
+     - medium
+     - The slice area counts the macros with their halos, and the tile keeps a west margin of at least
+       4 um.
+     - floorplan check in CI and the first top placement's congestion map
+   * - R9
+     - Four MISS responses in one cycle need four slot writes, and the regfiles have two write ports.
+       Commits of parked results compete with replays for the two read ports.
+     - medium
+     - Lanes alternate between the two halves, both ports are arbitrated, a response that loses the
+       write port is held with ``rsp_ready`` low, and regfile commits read before replays. With misses
+       outstanding the top parks two responses and commits two parked results per cycle. Hits do not
+       use the regfiles.
+     - test=workload
+   * - R10
+     - The top's tables alone are about 7,400 flops, which puts the top at about 25,000 cells and
+       4,500 um2, not the 17,000 cells of the estimate.
+     - medium
+     - The estimate is corrected to about 25,000 cells and settled by the first synthesis. Nothing is
+       padded or cut to meet it.
+     - runs/ (first synthesis cell counts)
+   * - S1
+     - ``cand_ready`` counted all free slots, but lanes 0 and 2 allocate only from slots 0-127 and lanes
+       1 and 3 only from 128-255. A ray whose first candidate misses on lane 0 and whose next 127 hit on
+       lanes 0 and 2 fills slots 0-127 while 128-255 are free, and a further candidate on lane 0 finds
+       no slot. A registered ready can also admit more candidates than a count of four covers.
+     - high
+     - Each lane has its own ready, high only when its half has a slot for every candidate that its two
+       lanes may have accepted without a slot yet, plus those that the registered ready can still admit.
+     - test=full, make model
+   * - S2
+     - The head advances from a parked result a to b in cycle 0, and a's data leaves the regfile in
+       cycle 1. b is picked directly in cycle 1 and reaches the east output with or before a.
+     - high
+     - Direct and regfile results have the same delay from pick to output, through a pick stage that
+       makes the latency 15 cycles. The lane rule of S4 keeps both in one lane queue.
+     - test=same_ray, test=east_stall, make model
+   * - S3
+     - The L1 returns its credits as soon as its own reset ends. The two ends' synchronizers can release
+       a cycle apart, so credits that arrive while the cache is still in reset are lost, and with all
+       of them lost no line is ever requested.
+     - high
+     - A registered output ``l1_credit_ready`` is low during the core reset and until the counter can
+       count. The L1 sends no credit while it is low.
+     - test=reset_core
+   * - S4
+     - The east hold of R5 lets a ray commit only every second cycle, because its result is still in the
+       output register in the cycle in which the next one would be picked. The requirement asks for one
+       commit per ray per cycle.
+     - medium
+     - While a ray has a result between pick and east handshake on lane L, its next result may be picked
+       only for lane L, queued behind the first.
+     - test=same_ray (rate), test=east_stall (order), make model (order)
+   * - S5
+     - The register crossing had no defined outcome when only one domain is reset. A toggle handshake
+       then repeats an access or invents one.
+     - medium
+     - A four-phase handshake. A reset of either side aborts the access, and both signals must be low
+       again before the next. An access while the core is in reset gets an error response, as the
+       interface document specifies.
+     - test=reset_core, test=reset_ring
+
+The faults that the Murphi models found while the plan's rules were written down are listed in the
+Model checking section of the plan, with the rules that fixed them.

@@ -1,0 +1,332 @@
+Agrimony-LSC plan
+=================
+
+Agrimony-LSC is the any-hit leaf attribute cache of one ray-tracing core. For every candidate hit
+that traversal finds, it returns the triangle's interpolated FP32 texture coordinates, its alpha
+mode and its flags, and it returns the results of each ray in the order in which the ray's
+candidates arrived. It is built in ASAP7 for 850 MHz (1.176 ns) at the SS corner.
+
+The design has two levels. The top, ``attribute_cache``, holds the shared logic and four 1R1W
+regfiles in a band along the north edge. One hardened slice, ``attribute_slice``, is placed four
+times beneath the band from a single database.
+
+========================= =====================================================================
+level                     contents
+========================= =====================================================================
+``attribute_cache``       west candidate lanes and slot allocation, the distributor, per-ray
+                          ordering and commit, the replay queue with its four
+                          ``fakeregfile_128x64``, the L1 miss arbiter and fill router, the
+                          register ring node and the control registers
+``attribute_slice``       4-way tag lookup over 512 triangles in two ``fakeram7_128x64``,
+                          attribute records in two ``fakeram_256x128``, the miss buffer
+                          (``MISS_BUFFER_ENTRIES``, 16 planned, 8 to 24 accepted) and the
+                          interpolator
+========================= =====================================================================
+
+The ports and registers are specified in the Agrimony-LSC interface document, and this note does not
+repeat them. The units of each level are described in Top-level units and in Slice
+microarchitecture. The measured floorplan is in Floorplan and power grid, and the slice port budgets
+in Slice port budgets.
+
+Data flow
+---------
+
+- A candidate is accepted on one of four west lanes. In the next cycle it is given a candidate slot
+  from its lane's half of the 256 slots (lanes 0 and 2 use slots 0-127, lanes 1 and 3 use 128-255)
+  and the slot is appended to its ray's list. Both happen in lane order, whether or not the slice can
+  take the candidate then.
+- The distributor hashes the primitive to a slice (the XOR of the sixteen 2-bit groups of the
+  primitive) and sends it when that slice's round-robin over the lanes grants it.
+- The slice looks the primitive up in its tags and its miss buffer. A hit reads the record and
+  interpolates u and v. The result comes back as HIT.
+- A miss comes back as MISS with a miss buffer entry. The top parks the candidate in its slot. The
+  entry requests the line from the L1 once. When the fill has landed and been installed, the slice
+  sends WAKE for the entry, and the top replays every candidate parked on it into the same slice,
+  which serves it from the entry's data.
+- The ordering table commits each ray's results in arrival order. A result whose slot is the head of
+  its ray's list is picked directly. Any other result is parked in its slot and committed from the
+  regfile when its slot becomes the head. Results leave on the east lanes.
+
+Every in-flight candidate holds its slot from allocation to its pick, so at most 256 are in flight.
+With hits spread over the slices the cache takes four candidates per cycle, one per slice. With
+misses outstanding the regfiles allow two parks and two regfile commits per cycle, one of each per
+half.
+
+Protocol between top and slices
+-------------------------------
+
+=============== ==================== ============================ ======================================
+message         channel              carries                      rule
+=============== ==================== ============================ ======================================
+REQ             ``req_``, top to     slot, primitive, b1, b2      answered by exactly one HIT or MISS
+                slice
+HIT             ``rsp_``, slice to   slot, result                 answer to a REQ or a REPLAY
+                top
+MISS            ``rsp_``, slice to   slot, entry, ``{b2, b1}`` in the top parks the slot on (slice, entry)
+                top                  ``rsp_data[63:0]``
+WAKE            ``rsp_``, slice to   entry                        follows every MISS that named the
+                top                                               entry
+REPLAY          ``rpl_``, top to     slot, entry, b1, b2          one per MISS, after its WAKE,
+                slice                                             answered by HIT
+line request    ``miss_`` then       entry and primitive          once per allocated entry, one credit
+                ``l1_req_``                                       each
+credit          ``l1_credit``        none                         counted only while ``l1_credit_ready``
+                                                                  is high
+FILL            ``l1_fill_`` then    entry, record                one per line request, any order and
+                ``fill_``                                         delay, never held back
+append          inside the top       ray, slot                    reaches the ray's list one cycle after
+                                                                  the slot is given
+=============== ==================== ============================ ======================================
+
+The top keeps no copy of b1 and b2 once a lookup has gone to its slice, so the slice returns them
+with the MISS and the top writes them into the slot.
+
+Slice rules:
+
+- A slice answers in the order in which it issued its ops. Every MISS that named an entry is
+  therefore ahead of that entry's WAKE on ``rsp_``.
+- A lookup that misses the tags and every allocated entry allocates one and sends MISS. A lookup that
+  matches a pending entry joins it and sends MISS. A lookup that matches an entry whose data has
+  landed is served from that data. A lookup that hits the tags uses the tags.
+- A fill is taken at once by its pending entry. The entry then issues an install, which takes two
+  issue slots because the tag memories have one port and no write mask. Nothing issues in the slot
+  behind an install, and the merged tag word is written on that slot's edge.
+- No lookup or install to the set of an install issues while that install is in S1, S2 or S3. The
+  pipeline model shows that the memories do not need this rule (see Model checking). We keep it
+  because it costs only same-set throughput and leaves margin against changes to the write edges.
+- A replay takes its record from the entry and releases one waiter. The entry is freed when it has
+  been installed and its last replay is released.
+- Every op, installs included, needs a response credit at issue. ``rpl_ready`` never falls for want
+  of an entry, so replays always reach the entries that they free.
+
+Top rules:
+
+- Admission per lane. A lane's ``cand_ready`` is high only when its half has a free slot for every
+  candidate that the half's two lanes may have accepted and not yet been given a slot, plus every
+  candidate that the registered ready can still admit. A single count of free slots is not enough,
+  because each lane allocates only from its own half and a registered ready admits one more
+  candidate after the count has changed.
+- Late append. When the commit of a ray's only slot meets an append to that ray in one cycle, the
+  appended slot becomes the head. Appends of one ray in one cycle are chained in lane order.
+- A slot is marked done when its result is parked. A head that is done is committed from the
+  regfile. This covers a result parked in the cycle in which the head advances to its slot.
+- A MISS, and a HIT whose slot is not the head, is parked. A HIT at the head that finds no east lane
+  stays in the top's response queue and is offered again in the next cycle.
+- Regfile commits go ahead of replays on the read port and ahead of direct results for the lanes.
+  Parked responses get the write port of their half round-robin over the slices, and a response that
+  loses it is held with ``rsp_ready`` low.
+- Lane rule. While a ray has a result between its pick and its east handshake on lane L, the ray's
+  next result may be picked only for lane L, where it queues behind the first. A ray can
+  therefore commit once per cycle, and its results complete their handshakes in order, at most one per cycle,
+  however ``res_ready`` is held.
+- Equal delay. A direct result waits one cycle in a pick stage, so that it reaches the east lane with
+  the same delay from its pick as a result read from the regfile. Without this, a direct result
+  picked in the cycle after a regfile commit of the same ray would land with or before it.
+- A slot returns to its half's free list in the cycle after its pick. No new owner can write the slot
+  before the regfile read of a committed result, because a slot is first written by a MISS at least
+  ten cycles after it is given.
+
+Pipeline and latency
+--------------------
+
+Latency is counted from the edge that accepts a candidate at the west to the edge that completes its
+result's east handshake with ``res_ready`` high. A hit without contention takes 15 cycles in every
+slice, against the specification's bound of 16.
+
+==== ==================================================================== ===============
+edge stage                                                                level
+==== ==================================================================== ===============
+0    west handshake, candidate in the input register                      top
+1    slot given, hash, round-robin, crossbar, ``req_`` register, append   top
+     registered
+2    ``req_`` handshake into S0, append applied to the ray's list         slice, top
+3    S1: tag word read                                                    slice
+4    S2: way compare and miss buffer match done, hit way registered       slice
+5    S3: record read                                                      slice
+6    S4: b0, record unpacked                                              slice
+7    S5: six products                                                     slice
+8    S6: first sum, first stage                                           slice
+9    S7: first sums                                                       slice
+10   S8: second sum, first stage                                          slice
+11   slice response register                                              slice
+12   top response register                                                top
+13   commit pick: direct result into the pick stage, or regfile read      top
+14   east output register                                                 top
+15   east handshake                                                       top
+==== ==================================================================== ===============
+
+The first version of the plan had 14 cycles, with the pick writing the east output register
+directly. The pick stage of edge 13 adds the fifteenth cycle so that direct and regfile results
+have the same pick-to-output delay. Every slice port is registered on both sides of the boundary,
+so each wire between band and slice has a whole cycle. Unit timing within these edges is in Top-level
+units and Slice microarchitecture.
+
+Numerics
+--------
+
+The interpolator computes ``u = b0*u0 + b1*u1 + b2*u2`` and the same for v, with
+``b0 = (1 - b1) - b2``. Each operation is a binary32 operation rounded to nearest even, in the order
+b0, then the three products, then ``(p0 + p1) + p2``. The record's FP16 values convert to binary32
+exactly. The flush rules for subnormal inputs and results, the NaN result 0x7FC00000 and the invalid
+operations are specified in the Numerics section of the interface document. b0 is formed in the cycles
+of S0 to S3, the products in S3 and S4, and the two sums in S5 to S8.
+
+``model/attribute_cache_model.py`` is the reference of these rules, of the slice hash, the set and
+tag mapping, and of each ray's expected results. Its rounding is done twice, in integer arithmetic
+and through numpy's float32 with explicit flushing, and the two are compared in its self-test.
+
+Floorplan
+---------
+
+- The tile is a rectangle of 5:4, width to height. The band runs along the whole north edge and the
+  four slices stand in a row beneath it, all R0, with channels of at most 12 um between them and a
+  west margin of at least 4 um for the ring wires.
+- The chip's droop detector and process monitor take a 20 x 20 um keep-out, centred 40% of the tile
+  width from the west edge and vertically in the band. It blocks cells and every routing layer up to
+  M7, its 2 um halo blocks cells, and M8 and M9 pass over it. The corridors north and south of it
+  carry a placement blockage over its width so that M2 stays free for the nets that pass it.
+- West of the keep-out are ``candidate_input`` on the west edge, ``distributor``, the request
+  registers of slices 0 and 1, and ``ring_node`` at the west end with the ring pins on the west edge
+  within 20 um of the southwest corner.
+- East of the keep-out are the request registers of slices 2 and 3, ``replay_queue`` with its four
+  regfiles, ``ordering_table`` towards the east edge, ``miss_arbiter``, ``fill_router`` and
+  ``csr_block``. The ``l1_`` pins and ``clk_core`` are on the north edge east of the keep-out.
+- Slice pins are on the slice's north edge, on M5 and M3, at offsets that keep the pins of all four
+  copies out from under the keep-out. The slice's memories stand along its east and west edges with
+  their pins facing inwards (the west ones MY), the tag memories nearest the north edge.
+- The slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+
+The keep-out sits off centre, so the outer slices are far from the distributor and the ordering
+table. The port budgets are therefore written for the farthest slice and used for all four.
+
+Outline
+~~~~~~~
+
+The outline is derived from the plan's estimates in three steps. Floorplan and power grid redoes it
+from the synthesized netlists and the first placement, and its figures replace these.
+
+- Slice area. The cells (about 4,000 um2 planned) at 53% need 7,550 um2. The two
+  ``fakeram7_128x64`` and two ``fakeram_256x128`` take 3,531 um2, or 4,710 um2 with a 2 um halo
+  all round. The slice then needs about 12,250 um2.
+- Band height. The nets between the units west and east of the keep-out (750 to 1,000 by the plan's
+  count) pass in the two corridors beside it, on the horizontal tracks of M2, M4 and M6. At 29.6
+  nets per um of corridor height (the track density, the global router's adjustment and 70% use,
+  derived in Floorplan and power grid), the corridors need 25 to 34 um in all, so the band is 45 to
+  54 um high.
+- Slice aspect. The slice's width is the free variable. It is chosen so that the tile comes out at
+  5:4 with the band height from the traffic. With three 6 um channels, 4.3 um side margins and a
+  50 um band, the slices are about 67 x 184 um and the tile about 294 x 235 um.
+
+The band's utilization follows from the top's cell area. At about 25,000 cells and 4,500 um2, a 50 um
+band has about 11,300 um2 left for cells after the keep-out, the corridor blockages and the regfiles
+with their halos, which is about 40%. The band is not filled to reach the 55% target. Its
+utilization is reported as measured, with the traffic count that set its height.
+
+Clocks, scan and resets
+-----------------------
+
+- ``clk_core`` enters on the north edge east of the keep-out. The top's tree feeds the band's flops
+  and the four slice clock pins, and it is balanced against the slice's own insertion delay so that
+  launch and capture registers on the two sides of a slice port are within 30 ps.
+- ``clk_ring`` feeds only the ring node. It is asynchronous to ``clk_core``, and the only crossing is
+  the register handshake below.
+- Clock gates are the kit's ICG behind ``clock_gate``, with the test enable on ``scan_en``, on every
+  register group that has a common enable.
+- All flops have synchronous resets, because the ASAP7 scan flops have no reset pin. Each reset input
+  passes a two-flop synchronizer in its own domain. The slice's ``rst_core_n`` is the top's
+  synchronized reset through one more flop per slice.
+- Full scan covers both levels, with shift at 10 ns (100 MHz) on both clocks. Chains hold at most
+  1,000 flops and one clock domain each. A lockup latch sits wherever a chain passes between the
+  top's tree and a slice's. No chain ends on the first stage of a synchronizer. The scan ports stand
+  in the RTL with their outputs tied low until insertion.
+
+Reset of one domain
+-------------------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+====================== ======================================================================
+reset                  outcome
+====================== ======================================================================
+core (``rst_core_n``)  The whole cache is emptied: slots, ray lists, tags, miss buffers,
+                       credits, counters and registers. In-flight candidates are lost without
+                       results. ``cand_ready``, ``res_valid``, ``l1_req_valid`` and
+                       ``l1_credit_ready`` are low, and fills and credits are ignored. The
+                       slices leave reset one cycle after the band, and their ``req_ready``
+                       and ``rpl_ready`` stay low until then. A register access is answered
+                       with the error bit.
+ring (``rst_ring_n``)  The ring node alone is cleared. ``ring_out_valid`` is low and
+                       ``ring_in`` is ignored. The core domain and its registers keep running.
+====================== ======================================================================
+
+The rules that make each reset safe on its own:
+
+- ``l1_credit_ready`` is a registered output, low during the core reset and until the credit counter
+  can count. The L1 sends no credit while it is low. Without it, credits returned while the two ends
+  leave reset a cycle apart would be lost, because the synchronizers at the two ends can release in
+  different cycles.
+- The L1 end of the request and fill channels is reset by the same ``rst_core_n``, so outstanding
+  requests are forgotten at both ends. A fill that arrives after the reset for a request made before
+  it finds no pending entry and is dropped with STATUS ``fill_dropped`` set.
+- The register access crosses between the domains by a four-phase handshake. A reset of either side
+  aborts the access in progress, and both handshake signals must be low again before the next access
+  starts. A toggle handshake would repeat or invent an access when only one side is reset. An access
+  that arrives while the core is in reset gets an error response, as the interface document
+  specifies.
+
+Model checking
+--------------
+
+The ordering and replay rules are checked with two Murphi models under ``model/``, at one slice, two
+miss buffer entries, two rays, two lanes and three slots. ``make model`` runs them. Their state
+counts, run times and traces are in ``model/README.rst``.
+
+- ``cache_protocol.m`` covers the messages between the top's slots and ray lists and the slice's
+  entries. It checks that every slot and entry has one owner, that every result carries its own
+  primitive's record, that each ray's results are picked in arrival order and stay in one east lane,
+  and that every candidate can complete from every reachable state. A message that its receiver does
+  not expect is an error.
+- ``slice_pipeline.m`` covers the slice cycle by cycle, with the tag word, valid bits, replacement
+  pointer, records, miss buffer, install queue, fill register, the single tag port and response
+  credits. It checks the same properties for the slice, with three primitives in one set of two ways
+  so that lines are evicted and entries reused.
+
+With the rules above both models pass. Each rule that the plan first had in a weaker form can be put
+back by a switch in the model, and ``make model`` checks that every such run fails:
+
+- Without the head-done condition, a regfile commit and the park of the next slot in one cycle
+  leave the ray stuck (R1 of Design review).
+- Without the late append rule, a commit of a ray's only slot in the cycle of its next append drops
+  the appended slot from the list.
+- With the east hold on the output registers only, a ray's second result is picked into another
+  lane while the first is still in the pick stage.
+- Without equal delay, a direct result overtakes the regfile commit of the same ray in one lane.
+- With ``cand_ready`` from a total count of free slots, an accepted candidate finds no slot in its
+  half.
+- If an install takes no response credit, the response queue overflows while ``rsp_ready`` is low.
+- Without both the empty slot and the set hazard, a lookup reads the tag memory on the edge on which
+  an install writes it.
+
+We had to decide these points while writing the models, and they are rules of this plan:
+
+- The append of a slot reaches the ray's list before any response for the slot can reach the
+  ordering table. The RTL meets this by nine cycles. The model sends the lookup only after the append.
+- A HIT at the head that finds no lane is held, not parked.
+- An install takes a response credit like any other op. The first version of the plan left this
+  open.
+- A WAKE always finds at least one parked slot, because the allocating lookup's MISS precedes it.
+- A line may be evicted while its entry still waits for replays. The entry keeps serving lookups
+  from its data until it is freed, so a second entry for the primitive is never allocated.
+
+The models leave out resets, the register ring, the numerics, more than one slice and so the
+contention for the regfile write ports, more than one set, the slice stages beyond S3 (they hold no
+state), and traffic beyond four candidates per run in the protocol model or six lookups in the
+pipeline model. In ``cache_protocol.m`` the slice answers each op at once, and its pipeline timing
+is left to ``slice_pipeline.m``.
+
+Verification
+------------
+
+The testbench is written from the interface document by an engineer other than the RTL's authors.
+Its runs and the fault that each covers are listed in Design review. The Murphi models and the
+reference model's self-test run under ``make model``, outside CI.
