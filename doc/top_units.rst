@@ -1,0 +1,334 @@
+Top-level units
+===============
+
+The band of ``attribute_cache`` takes candidates on four west lanes, gives each a candidate slot,
+sends it to the slice chosen by the hash of its primitive, parks misses in the slot regfiles until
+their fill has been installed, and returns each ray's results in arrival order on four east lanes.
+All of it runs on ``clk_core`` except ``ring_node``. This note describes the RTL under
+``rtl/top``. Port and register behaviour is in the interface document.
+
+Units
+-----
+
+=================== =================================================================================
+unit                contents
+=================== =================================================================================
+``candidate_input`` input register per lane, two free-slot bitmaps with counters, slot allocation,
+                    a two-entry queue per lane, the append message, ``cand_ready``
+``distributor``     slice hash of the lane heads, round-robin per slice over the lanes, the 4x4 crossbar,
+                    a two-entry ``req_`` queue and a two-entry ``rpl_`` queue per slice
+``ordering_table``  two-entry response queue per slice, slot and ray tables, the commit loop, regfile
+                    commit offers, the write port arbitration, pick stage and the east lane queues
+``replay_queue``    four ``slot_regfile`` (``fakeregfile_128x64``), the write stage, parked-miss state
+                    with its wake match, read port arbitration and replay issue
+``miss_arbiter``    one held line request per slice, round-robin, the L1 credit counter, ``l1_req_*``
+``fill_router``     fill capture, tag decode, the shared fill bus with per-slice valids
+``ring_node``       ring input and output flits, hop handling, request side of the register handshake
+``csr_block``       registers and counters, acknowledge side of the register handshake
+``port_queue``      shifting queue whose head entry drives a port; used for every small queue above
+=================== =================================================================================
+
+Every slice port is a flop on the band's side. ``req_ready`` and ``rpl_ready`` reach only the shift
+of their queue and ``rsp_*`` is captured straight into the response queue, so the wire to each slice
+has the cycle to itself. The slice reset is a copy of the synchronized core reset taken through one
+more flop per slice.
+
+Pipeline
+--------
+
+A hit without contention takes 15 cycles from the west handshake edge to the east handshake edge.
+
+==== ================================================================================================
+edge stage
+==== ================================================================================================
+0    west handshake, candidate in the input register
+1    slot given, hash, round-robin and crossbar, ``req_`` register; append message registered
+2    slice takes the request (``req_`` handshake); append applied to the ray's list
+11   slice response register (9 cycles after the ``req_`` handshake)
+12   top response register
+13   commit pick; a direct result moves to the pick stage, a regfile commit reads its slot
+14   east output register (or a skid entry)
+15   east handshake with ``res_ready`` high
+==== ================================================================================================
+
+A direct result waits one cycle in a per-slice stage register so that it arrives at the east lane
+together with a result read from the regfile in the same cycle. Both paths take the slot's tag from
+the pick, never from the slot tables after the slot has been freed.
+
+Slot allocation and admission
+-----------------------------
+
+Lanes 0 and 2 allocate from slots 0-127 and lanes 1 and 3 from slots 128-255. In the cycle after
+the handshake lane 0 or 1 takes the lowest free slot of its half and lane 2 or 3 the highest, so
+the two lanes of a half are served from one bitmap in one cycle. The candidate is then
+offered to its slice and, when the slice does not take it, waits in its lane queue with the slot.
+
+``cand_ready`` is a flop. Its next value for a lane is high when all of these hold:
+
+- the half's free count after this cycle, minus the handshakes of the half's lanes at the coming
+  edge, is at least two (one for each lane of the half at the edge after);
+- the lane queue can hold the candidate in the input register and one more, assuming no grant;
+- CONTROL ``admit_stop`` is low and the core domain is out of reset.
+
+Freed slots come back one cycle after their commit, which only delays the count. Both lanes of a
+half drop together when a single slot is left, which is allowed by the interface and keeps the rule
+to one comparison.
+
+Slot lists and head bits
+------------------------
+
+Each ray keeps a tail slot and a non-empty bit. Each slot keeps its ray, its tag, a next pointer with
+a valid bit, an ``is_head`` bit and a ``done`` bit (its result is parked in the regfile). The
+requirement's per-ray commit counter is the set of ``is_head`` bits: exactly one slot of every
+non-empty ray has it.
+
+Appends arrive a cycle after the slot was given. Appends of one ray in one cycle are chained in lane
+order. The first one links to the ray's tail, or becomes the head when the list is empty. When the
+tail of a ray is committed in the cycle of a late append to that ray, the appended slot becomes the
+head at once, because the link it writes into the freed tail would otherwise be lost.
+
+A slot is ready for a regfile commit when ``is_head`` and ``done`` are both set. A result parked in
+the cycle in which the head advances to its slot sets ``done`` on the same edge that sets
+``is_head``, so the head-done condition needs no bit of its own and cannot be missed.
+
+Commit loop
+-----------
+
+Every cycle the loop considers six offers: one regfile commit per slot half and the head of each of
+the four response queues. A response offer needs a HIT whose slot has ``is_head`` set. Because only
+heads are offered, two offers never belong to one ray and one commit per ray and cycle holds by
+construction.
+
+The loop, all in one cycle from registered state:
+
+#. look up ``is_head`` of the four response slots, and in parallel their ray, tag and next pointer;
+#. compare each offer's slot with the successors recorded by the 16 results in flight and with the
+   slot's own held lane (see below); a held offer must use that lane, any other offer uses its
+   default lane (the slice's lane or the next one with space for a response, a rotating lane for a
+   regfile offer);
+#. grant each lane to at most one offer, regfile offers first, among lanes whose registered space
+   flag is set;
+#. update ``is_head`` and ``done`` of the picked slots and their successors, the non-empty bits,
+   the pick stage and the response queue pops.
+
+Every slot number is decoded once, and every per-slot term is a single gate on a decode, so the
+loop's depth does not grow with the 256 slots beyond the decoders and the 256-way ``is_head``
+lookup. The ray lookup feeds only the updates that wait for the pick anyway. The ``res_ready``
+inputs do not enter the loop.
+
+Held lanes
+----------
+
+A ray with a result anywhere between pick and east handshake may only be picked onto that
+result's lane, behind it. We find this without the ray:
+
+- A picked result records the slot that becomes its ray's head (its next pointer, when valid).
+  The record travels with the result through the pick stage and the lane queue. An offer whose slot
+  matches a record on lane L is held to L.
+- A record is dropped in the cycle in which its slot is picked, because the slot can then be freed
+  and given to another ray while the result ahead of it still waits.
+- A slot that becomes a head by its append (empty list, or the old tail committed in the same
+  cycle) gets a held lane of its own: the lane of that cycle's pick of the old tail, or the lane on
+  which its ray is found in flight. It may outlive the results it refers to, which only keeps the
+  ray on a lane where nothing of it waits.
+
+An assertion checks every cycle that the held lane found this way contains every lane on which the
+offer's ray is in flight, computed from the rays directly.
+
+Parking and holding
+-------------------
+
+A MISS, and a HIT that is not at the head, ask for the write port of their slot half and are
+parked when they get it. Two cases stay in the response queue instead and are offered again in the
+next cycle:
+
+- a head HIT that gets no lane;
+- a HIT whose predecessor is offered in the same cycle. It is the head one cycle later, so a ray
+  that is one result behind returns to direct commits. Without this rule a ray that receives one
+  candidate per cycle behind a parked result keeps parking, and its slice is held to the regfile
+  rate of one commit per half and cycle.
+
+A WAKE is always taken. Because of the second rule a result is never parked in the cycle in which
+its predecessor is picked. The ``is_head`` and ``done`` bits still cover that case, as they are
+set on the same edge by independent terms.
+
+East lanes
+----------
+
+Each lane holds at most three results counted from the pick to the east handshake: the pick stage
+and a queue of three entries whose head is the output register. The space flag for a pick at the
+edge after next is computed from the current count, the lane's own flag standing in for a pick at
+the coming edge, and the lane's handshake at the coming edge:
+
+``space = (pick stage + queue entries + space flag - departure) < 3``
+
+With ``res_ready`` high this leaves a count of two after each edge, so a lane carries one result per
+cycle. Because a held ray queues behind its own earlier result on the same lane, the results of a ray
+complete their handshakes in order however the four ``res_ready`` inputs are held.
+
+Queue depths
+------------
+
+================== ======= ===================================================================
+queue              entries why
+================== ======= ===================================================================
+lane queue (west)  2       the input register and one accepted candidate with no grant
+``req_`` per slice 2       space flag from the count after this cycle's grant and departure
+``rpl_`` per slice 2       a replay is reserved one cycle before its payload leaves the regfile
+response per slice 2       ``rsp_ready`` from the exact count after this cycle's pops
+east lane          3       pick stage plus three entries at one result per cycle
+================== ======= ===================================================================
+
+Regfiles
+--------
+
+Regfiles 0 and 1 hold the low and high 64 bits of slots 0-127, regfiles 2 and 3 those of slots
+128-255. A parked MISS stores ``{b2, b1}`` in the low half and its entry in the high half. A
+parked result stores its 80 result bits, ray and tag, so a regfile commit needs no table lookup
+after the read.
+
+- Write port of a half: one parked response per cycle, round-robin over the slices. The write is
+  registered and lands one edge later. Nothing reads a slot earlier than two edges after it was
+  parked, so the regfile never has to forward.
+- The parked state and key of a MISS are set from the same write stage registers, one edge after
+  the MISS left its response queue. WAKEs are registered in ``replay_queue`` as well, so the two
+  keep their order: a WAKE leaves its response queue at least one cycle after the last MISS of its
+  entry. This keeps the write port arbitration out of the 256 key registers' enables.
+- Read port of a half: a commit offer whose lane has space reads first. Otherwise the replay
+  scheduler may use the port. A commit that then loses its lane wastes the read.
+
+The regfile commit offer of a half is registered. After a pick it moves to the picked slot's
+successor when that slot is done and in the same half, so a ray drains parked results at one per
+cycle. Otherwise the next ready head is searched round-robin from the last offer.
+
+The top needs ``b1`` and ``b2`` for a replay but keeps no copy of them. It takes them from bits 63:0
+of ``rsp_data`` of the MISS, which the slice must fill with ``{b2, b1}``. The interface document
+defines ``rsp_data`` only for a HIT, so this must be added there.
+
+Wake and replay
+---------------
+
+A parked MISS records its slice and entry. A WAKE from slice k for entry e moves every slot parked
+on (k, e) to the woken state in one cycle, one cycle after the WAKE left its response queue.
+Because the slice sends each WAKE after every MISS that named its entry, and the response queue
+keeps that order, no MISS can be parked after its WAKE.
+
+Each half picks its lowest woken slot whose slice has replay space and belongs to the half in that
+cycle. Slices 0 and 1 belong to half 0 in even cycles and to half 1 in odd cycles, and slices 2 and
+3 the other way round, so a slice's replay queue never receives two payloads in one cycle. The read
+is issued on the pick edge and the payload enters the ``rpl_`` queue one cycle later with the slot
+and entry.
+
+L1 requests, credits and fills
+------------------------------
+
+``miss_arbiter`` holds one line request per slice and sends one per cycle against a credit,
+round-robin over the slices. The credit counter resets to zero. ``l1_credit_ready`` rises on the
+first edge out of reset, and credit pulses are registered before they are counted. A request is a
+single-cycle pulse with the tag ``{slice, 1'b0, entry}``.
+
+``fill_router`` registers the fill, decodes the tag and drives the entry and data, shared by the four
+slices, with a valid for the named slice one cycle later. A tag with bit 5 set is dropped there and
+sets STATUS ``fill_dropped``. The slices report fills for entries that are not pending on
+``ctl_fill_dropped``, which sets the same bit. Fills during a core reset find the capture register
+held in reset.
+
+Register ring
+-------------
+
+``ring_node`` samples each flit into an input register and forwards it from its output register one
+cycle later, with the hop reduced for a request that is not its own. A header of op ``10`` or ``11``
+marks the next flit as data. A request with hop zero is taken off the ring.
+
+The access crosses to ``csr_block`` by a four-phase handshake through ``sync_2ff`` on each side. The
+address, write flag and write data are set on the edge before ``access_request`` rises and are held
+until it falls, and ``csr_block`` sets its read data one core cycle before it raises the
+acknowledge. The ring node sends its response as soon as it sees the acknowledge, drops the request,
+and waits for the acknowledge to fall before it raises the next request.
+
+===================================================== ============================================
+case                                                  outcome
+===================================================== ============================================
+core domain in reset when the request arrives         error response once the synchronized level
+                                                      has been seen for two ring cycles
+core reset during the access                          error response; a write may have been done
+core reset too short to be seen in the ring domain    ``csr_block`` stays disarmed until it sees the
+                                                      request low, and the access ends by the
+                                                      24-cycle limit with an error response
+ring reset during the access                          request dropped, no response; ``csr_block``
+                                                      drops its acknowledge when the request falls
+first access after either reset                       served normally
+===================================================== ============================================
+
+The response header leaves in the first cycle without a forwarded flit and its data flit follows in
+the next, which the ring keeps free because one request is outstanding at a time. A normal access
+answers within about 10 ring cycles, an error within 28.
+
+Reset of one domain
+-------------------
+
+A core reset clears every control flop of the band and, one cycle later, of the slices: slot
+bitmaps, lists, offers, queues, credits, counters and registers. Data registers keep their
+contents but are invalid. The regfiles keep stale payloads, which are never read before a slot is
+parked again.
+A ring reset clears only the ring node and its two synchronizers.
+
+Implementation rules
+--------------------
+
+- All flops have synchronous resets, and only control state is reset.
+- Every group of entry data with a common enable (queue entries, input registers, stage registers,
+  the write stage and the fill capture) is clocked through ``clock_gate`` with ``scan_en`` as test
+  enable. The ray and tag of each slot (16 bits) have a clock gate per slot, and the smaller
+  per-slot fields use plain enables.
+- ``scan_out`` is tied low and ``scan_in`` is not read until scan insertion.
+- Immediate assertions check the internal invariants: no slot allocated twice, a regfile offer is
+  always a done head, no two picks of one ray, a ray in flight on at most one lane, a MISS never
+  parked twice, no two replays into one slice in a cycle, and the credit limit.
+
+Size and timing
+---------------
+
+The band is far larger than the specification's estimate of about 25,000 cells. Synthesis of the
+top with the slices as black boxes gives:
+
+==================================== ================ =====================================
+figure                               value            run
+==================================== ================ =====================================
+generic cells (Yosys ``synth``)      189,939          ``synth -top attribute_cache -flatten``
+flops                                17,858           same run
+ASAP7 LVT cells, incl. 4 regfiles    181,506          project synthesis script, SS libraries
+clock gates                          316              same run
+cell area (regfiles excluded)        20,757 um2       same run
+==================================== ================ =====================================
+
+Most of it is the slot tables and their ports, which the estimate counted as storage only:
+
+- ``ordering_table`` holds about 11,400 flops and needs, every cycle, 256-way reads of
+  ``is_head``, ray, tag and next pointer for four response slots, next pointers for two regfile
+  offers, and 128-way reads of tail and non-empty bits for four appends. Each 256-way read costs
+  about 500 cells per bit, and there are about 130 such bits.
+- The next pointers take four write ports (any append may link any slot), and ``is_head``,
+  ``done`` and the held lanes take up to six terms per slot.
+- ``replay_queue`` holds 9 bits per slot (about 2,600 flops with its stages), and the wake match
+  costs about 30 cells per slot.
+
+Timing was estimated with OpenSTA on the mapped netlist at SS with ideal clocks, 35 ps uncertainty
+and a 5% late derate, without wires. Arrival times include the clock-to-output delay of the launch
+flop. The deepest paths are:
+
+======================================================= ========== ========
+path                                                    arrival    slack
+======================================================= ========== ========
+replay space flag: space, woken-slot search, reserve    1,005 ps   119 ps
+``done``: response slot, next pointer read, write grant 972 ps     160 ps
+``is_head``: response slot, lookups, pick, advance      963 ps     169 ps
+woken bits: write stage, wake match                     944 ps     181 ps
+``rsp_ready``: response slot, write grant, pop          937 ps     195 ps
+======================================================= ========== ========
+
+About 200 ps of each loop path is the buffer tree that spreads a response slot bit to the
+256-way reads. An earlier version compared the offers' looked-up rays with the rays in flight,
+and its loop reached 1,046 ps. Comparing slots instead took about 90 ps out of the loop. Placement
+will add wire delay to these figures, and the loop has less than the 0.2 ns of margin that we
+would like to keep for it.

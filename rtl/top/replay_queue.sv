@@ -1,0 +1,281 @@
+// Slot payload regfiles, parked misses, wakes and replay scheduling.
+module replay_queue (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // PARKING
+  input  logic [1:0]            park_valid,
+  input  logic [1:0][6:0]       park_index,
+  input  logic [1:0][95:0]      park_data,
+  input  logic [1:0]            park_miss,
+  input  logic [1:0][1:0]       park_slice,
+  input  logic [1:0][4:0]       park_entry,
+
+  // WAKES
+  input  logic [3:0]            wake_valid,
+  input  logic [3:0][4:0]       wake_entry,
+
+  // COMMIT READS
+  input  logic [1:0]            commit_read,
+  input  logic [1:0][6:0]       commit_index,
+  output logic [1:0][95:0]      read_data,
+
+  // REPLAYS
+  input  logic [3:0]            replay_space,
+  output logic [3:0]            replay_reserve,
+  output logic [3:0]            replay_push,
+  output logic [3:0][76:0]      replay_push_data   // {b2, b1, entry, slot}
+);
+
+  function automatic logic [7:0] lowest_index(input logic [127:0] bits);
+    logic [15:0]      group_any;
+    logic [15:0][2:0] group_low;
+    logic [3:0]       group;
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |bits[8*g +: 8];
+      group_low[g] = 3'd0;
+      for (int b = 7; b >= 0; b--) begin
+        if (bits[8*g + b]) begin
+          group_low[g] = 3'(b);
+        end
+      end
+    end
+    group = 4'd0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 4'(g);
+      end
+    end
+    return {|group_any, group, group_low[group]};
+  endfunction
+
+  function automatic logic [127:0] index_decode(input logic [6:0] index);
+    logic [7:0]   upper;
+    logic [15:0]  lower;
+    logic [127:0] selected;
+    upper = 8'd1 << index[6:4];
+    lower = 16'd1 << index[3:0];
+    for (int i = 0; i < 128; i++) begin
+      selected[i] = upper[i / 16] && lower[i % 16];
+    end
+    return selected;
+  endfunction
+
+  // WRITE STAGE
+  // Parked responses are written one edge after they leave their response register, and the
+  // parked state and key follow from the same registers. Wakes are registered as well, so a WAKE,
+  // which leaves its response queue at least one cycle after every MISS of its entry, still meets
+  // them in order. Nothing reads a slot until two edges after it was parked, so the regfile never
+  // has to bypass.
+  logic [1:0]        write_valid_q;
+  logic [1:0][6:0]   write_index_q;
+  logic [1:0][95:0]  write_data_q;
+  logic [1:0]        write_miss_q;
+  logic [1:0][1:0]   write_slice_q;
+  logic [1:0][4:0]   write_entry_q;
+  logic [3:0]        wake_valid_q;
+  logic [3:0][4:0]   wake_entry_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid_q <= '0;
+      wake_valid_q <= '0;
+    end else begin
+      write_valid_q <= park_valid;
+      wake_valid_q <= wake_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_miss_q <= park_miss;
+    write_slice_q <= park_slice;
+    write_entry_q <= park_entry;
+    wake_entry_q <= wake_entry;
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_write_stage
+    logic         write_clk;
+    logic [6:0]   index_q;
+    logic [95:0]  data_q;
+
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (park_valid[half]),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      index_q <= park_index[half];
+      data_q <= park_data[half];
+    end
+
+    assign write_index_q[half] = index_q;
+    assign write_data_q[half] = data_q;
+  end
+
+  // PARKED SLOTS
+  logic [255:0]       parked_q;
+  logic [255:0]       woken_q;
+  logic [255:0][1:0]  key_slice_q;
+  logic [255:0][4:0]  key_entry_q;
+  logic [255:0]       parked_d;
+  logic [255:0]       woken_d;
+  logic               toggle_q;
+  logic [1:0][3:0]    slice_allowed;
+  logic [1:0]         replay_select;
+  logic [1:0][6:0]    replay_index;
+  logic [1:0][1:0]    replay_slice;
+
+  // Each slice takes replays from one half per cycle, and the halves swap every cycle.
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        slice_allowed[half][slice] = replay_space[slice] && ((slice / 2) == (half ^ int'(toggle_q)));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      logic [127:0] eligible;
+      logic [7:0]   chosen;
+      for (int index = 0; index < 128; index++) begin
+        eligible[index] = woken_q[128*half + index] && slice_allowed[half][key_slice_q[128*half + index]];
+      end
+      chosen = lowest_index(eligible);
+      replay_select[half] = chosen[7] && !commit_read[half];
+      replay_index[half] = chosen[6:0];
+      replay_slice[half] = key_slice_q[{1'(half), chosen[6:0]}];
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      replay_reserve[slice] = 1'b0;
+      for (int half = 0; half < 2; half++) begin
+        if (replay_select[half] && replay_slice[half] == 2'(slice)) begin
+          replay_reserve[slice] = 1'b1;
+        end
+      end
+    end
+  end
+
+  logic [255:0]  parked_select;
+  logic [255:0]  replayed_select;
+  logic [255:0]  woken_now;
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      parked_select[128*half +: 128] = index_decode(write_index_q[half])
+                                       & {128{write_valid_q[half] && write_miss_q[half]}};
+      replayed_select[128*half +: 128] = index_decode(replay_index[half]) & {128{replay_select[half]}};
+    end
+    for (int slot = 0; slot < 256; slot++) begin
+      woken_now[slot] = parked_q[slot] && wake_valid_q[key_slice_q[slot]]
+                        && wake_entry_q[key_slice_q[slot]] == key_entry_q[slot];
+    end
+    parked_d = (parked_q & ~woken_now) | parked_select;
+    woken_d = (woken_q & ~replayed_select) | woken_now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parked_q <= '0;
+      woken_q <= '0;
+      toggle_q <= 1'b0;
+    end else begin
+      parked_q <= parked_d;
+      woken_q <= woken_d;
+      toggle_q <= !toggle_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 256; slot++) begin
+      if (parked_select[slot]) begin
+        key_slice_q[slot] <= write_slice_q[slot / 128];
+        key_entry_q[slot] <= write_entry_q[slot / 128];
+      end
+    end
+  end
+
+  // REGFILES
+  // Regfiles 0 and 1 hold the low and high halves of slots 0-127, regfiles 2 and 3 those of
+  // slots 128-255. A commit read goes before a replay.
+  logic [1:0][63:0]  read_low;
+  logic [1:0][63:0]  read_high;
+
+  for (genvar half = 0; half < 2; half++) begin : g_regfile
+    logic       read_enable;
+    logic [6:0] read_address;
+
+    assign read_enable = commit_read[half] || replay_select[half];
+    assign read_address = commit_read[half] ? commit_index[half] : replay_index[half];
+
+    slot_regfile u_low (
+      .clk           (clk),
+      .read_enable   (read_enable),
+      .read_address  (read_address),
+      .read_data     (read_low[half]),
+      .write_enable  (write_valid_q[half]),
+      .write_address (write_index_q[half]),
+      .write_data    (write_data_q[half][63:0])
+    );
+
+    slot_regfile u_high (
+      .clk           (clk),
+      .read_enable   (read_enable),
+      .read_address  (read_address),
+      .read_data     (read_high[half]),
+      .write_enable  (write_valid_q[half]),
+      .write_address (write_index_q[half]),
+      .write_data    ({32'd0, write_data_q[half][95:64]})
+    );
+
+    assign read_data[half] = {read_high[half][31:0], read_low[half]};
+  end
+
+  // REPLAY ISSUE
+  // The payload, and the entry that a parked miss stored beside it, come from the regfile read.
+  logic [1:0]       issue_valid_q;
+  logic [1:0][6:0]  issue_index_q;
+  logic [1:0][1:0]  issue_slice_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid_q <= '0;
+    end else begin
+      issue_valid_q <= replay_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_index_q <= replay_index;
+    issue_slice_q <= replay_slice;
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      replay_push[slice] = 1'b0;
+      replay_push_data[slice] = '0;
+      for (int half = 0; half < 2; half++) begin
+        if (issue_valid_q[half] && issue_slice_q[half] == 2'(slice)) begin
+          replay_push[slice] = 1'b1;
+          replay_push_data[slice] = replay_push_data[slice]
+                                    | {read_low[half], read_high[half][4:0], 1'(half), issue_index_q[half]};
+        end
+      end
+    end
+  end
+
+  // INVARIANTS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int half = 0; half < 2; half++) begin
+        assert (!(write_valid_q[half] && write_miss_q[half] && (parked_q[{1'(half), write_index_q[half]}]
+                                                                || woken_q[{1'(half), write_index_q[half]}])));
+      end
+      assert (!(issue_valid_q[0] && issue_valid_q[1] && issue_slice_q[0] == issue_slice_q[1]));
+    end
+  end
+
+endmodule
