@@ -1,0 +1,164 @@
+# Agrimony-LSC implementation. Every stage writes build/LEVEL/ and is redone only when the
+# content of its inputs changes (flow/stage.sh keeps a sha256 beside each output).
+
+SHELL := /bin/bash
+B ?= build
+THREADS ?= 4
+EFFORT ?= full
+YOSYS ?= yosys
+OPENROAD ?= openroad -exit -no_init -threads $(THREADS)
+export TMPDIR := /tmp
+export THREADS EFFORT
+
+SLICE := attribute_slice
+TOP := attribute_cache
+CORNERS := SS TT FF
+
+.PHONY: all synth floorplan place abstract report \
+        slice-synth slice-floorplan slice-scan slice-pdn slice-global slice-place slice-report slice-abstract \
+        top-synth top-floorplan top-scan top-pdn top-global top-place top-report top-traffic \
+        ci-place ci-faults clean-flow FORCE
+
+all: place
+
+# ---------------------------------------------------------------------------------------
+# LEVELS
+# ---------------------------------------------------------------------------------------
+
+synth: slice-synth top-synth
+floorplan: slice-floorplan top-floorplan
+place: slice-report slice-abstract top-report
+abstract: slice-abstract
+report: slice-report top-report
+
+slice-synth: $(B)/$(SLICE)/1_synth.v
+slice-floorplan: $(B)/$(SLICE)/2_floorplan.odb
+slice-scan: $(B)/$(SLICE)/3_scan.odb
+slice-pdn: $(B)/$(SLICE)/4_pdn.odb
+slice-global: $(B)/$(SLICE)/5_1_global.odb
+slice-place: $(B)/$(SLICE)/5_place.odb
+slice-report: $(B)/$(SLICE)/5_place.metrics
+slice-abstract: $(foreach corner,$(CORNERS),$(B)/$(SLICE)/$(SLICE)_$(corner).lib)
+
+top-synth: $(B)/$(TOP)/1_synth.v
+top-floorplan: $(B)/$(TOP)/2_floorplan.odb
+top-scan: $(B)/$(TOP)/3_scan.odb
+top-pdn: $(B)/$(TOP)/4_pdn.odb
+top-global: $(B)/$(TOP)/5_1_global.odb
+top-place: $(B)/$(TOP)/5_place.odb
+top-report: $(B)/$(TOP)/5_place.metrics
+
+# ---------------------------------------------------------------------------------------
+# STAGES
+# A stage's folder is build/.../LEVEL, so its name gives the level. RTL_attribute_slice and
+# RTL_attribute_cache may be set to other file lists (a stand-in, a CI case).
+# ---------------------------------------------------------------------------------------
+
+level = $(notdir $(patsubst %/,%,$(dir $(1))))
+RTL_$(SLICE) ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+RTL_$(TOP) ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+# The constraints' own file once it exists, an interim one in the build folder until then,
+# and a CI case's faulty copy where there is one.
+sdc = $(firstword $(wildcard $(dir $(1))ci.sdc) $(wildcard constraints/$(call level,$(1)).func.sdc) $(dir $(1))interim.sdc)
+blocks = $(if $(filter $(TOP),$(call level,$(1))),$(B)/$(SLICE)/$(SLICE).lef $(B)/$(SLICE)/$(SLICE)_SS.lib)
+
+SETTINGS := flow/platform.tcl flow/settings/tile.tcl
+LOAD := flow/load.tcl $(SETTINGS)
+run = LEVEL=$(call level,$(1)) OUT=$(dir $(1)) BLOCK_DIR=$(B)
+
+%/1_synth.v: FORCE
+	@flow/stage.sh $@ $(@D)/synth.log \
+	  "flow/synth.tcl flow/abc.script $(SETTINGS) flow/settings/$(call level,$@).tcl $(RTL_$(call level,$@))" \
+	  env $(call run,$@) RTL_FILES="$(RTL_$(call level,$@))" $(YOSYS) -c flow/synth.tcl
+
+%/2_floorplan.odb: %/1_synth.v FORCE
+	@flow/stage.sh $@ $(@D)/floorplan.log \
+	  "$< $(call sdc,$@) $(call blocks,$@) flow/floorplan.tcl flow/floorplan_$(call level,$@).tcl flow/pins_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) INPUT=$< SDC="$(call sdc,$@)" $(OPENROAD) flow/floorplan.tcl
+
+%/3_scan.odb: %/2_floorplan.odb FORCE
+	@flow/stage.sh $@ $(@D)/scan.log \
+	  "$< $(call blocks,$@) flow/scan_swap.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) INPUT=$< $(OPENROAD) flow/scan_swap.tcl
+
+%/4_pdn.odb: %/3_scan.odb FORCE
+	@flow/stage.sh $@ $(@D)/pdn.log \
+	  "$< $(call blocks,$@) flow/pdn.tcl flow/pdn_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) INPUT=$< $(OPENROAD) flow/pdn.tcl
+
+%/5_1_global.odb: %/4_pdn.odb FORCE
+	@flow/stage.sh $@ $(@D)/global.log \
+	  "$< $(call sdc,$@) $(call blocks,$@) flow/place.tcl flow/scan_stitch.tcl flow/pins_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) INPUT=$< SDC="$(call sdc,$@)" EFFORT=$(EFFORT) $(OPENROAD) flow/place.tcl
+
+%/5_place.odb: %/5_1_global.odb FORCE
+	@flow/stage.sh $@ $(@D)/repair.log \
+	  "$< $(call sdc,$@) $(call blocks,$@) flow/repair.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) INPUT=$< SDC="$(call sdc,$@)" $(OPENROAD) flow/repair.tcl
+
+# Hold at the fast corner first, then setup, area, congestion and the picture at the slow one.
+%/5_place.metrics: %/5_place.odb FORCE
+	@flow/stage.sh $@ $(@D)/report.log \
+	  "$< $(call sdc,$@) $(call blocks,$@) flow/report.tcl flow/picture.py $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  sh -c 'for corner in FF SS; do env $(call run,$@) INPUT=$< SDC="$(call sdc,$@)" STAGE=5_place CORNER=$$corner \
+	    $(OPENROAD) flow/report.tcl || exit 1; done'
+
+# Nets that must pass the keep-out, counted from the top netlist for the band height.
+top-traffic: $(B)/$(TOP)/1_synth.v
+	@env $(call run,$<) INPUT=$< $(OPENROAD) flow/traffic.tcl 2>&1 | grep '^traffic'
+
+# One session per corner, so that each view holds its own corner's delays.
+$(B)/$(SLICE)/$(SLICE)_%.lib: $(B)/$(SLICE)/5_place.odb FORCE
+	@flow/stage.sh $@ $(@D)/abstract_$*.log \
+	  "$< $(call sdc,$@) flow/abstract.tcl $(LOAD) flow/settings/$(SLICE).tcl" \
+	  env $(call run,$@) INPUT=$< SDC="$(call sdc,$@)" CORNER=$* $(OPENROAD) flow/abstract.tcl
+
+$(B)/$(SLICE)/$(SLICE).lef: $(B)/$(SLICE)/$(SLICE)_SS.lib
+
+# ---------------------------------------------------------------------------------------
+# CI
+# The slice through a quick global placement, then the checks. FAULT names a case in
+# tests/cases/ that is put into a copy of the run to show the check that catches it.
+# ---------------------------------------------------------------------------------------
+
+CI_DIR := $(B)/ci/$(if $(FAULT),$(FAULT),clean)/$(SLICE)
+CI_CASE = $(wildcard tests/cases/$(FAULT).*)
+CI_SDC = $(if $(filter %.sdc,$(CI_CASE)),$(CI_DIR)/ci.sdc,$(call sdc,$(B)/$(SLICE)/x))
+
+ci-place:
+	@mkdir -p $(CI_DIR)
+	@if [ -n "$(FAULT)" ] && [ -z "$(CI_CASE)" ]; then echo "ci: no case tests/cases/$(FAULT).*" >&2; exit 1; fi
+	@$(if $(filter %.sdc,$(CI_CASE)),cat $(call sdc,$(B)/$(SLICE)/x) $(CI_CASE) > $(CI_DIR)/ci.sdc,rm -f $(CI_DIR)/ci.sdc)
+	@$(MAKE) --no-print-directory $(CI_DIR)/5_1_global.odb B=$(B) EFFORT=low
+	@$(if $(filter %.tcl,$(CI_CASE)),env $(call run,$(CI_DIR)/x) INPUT=$(CI_DIR)/5_1_global.odb \
+	  $(OPENROAD) $(CI_CASE) > $(CI_DIR)/fault.log 2>&1 || { tail -5 $(CI_DIR)/fault.log; exit 1; })
+	@env $(call run,$(CI_DIR)/x) INPUT=$(CI_DIR)/$(if $(filter %.tcl,$(CI_CASE)),fault,5_1_global).odb \
+	  SDC="$(CI_SDC)" $(OPENROAD) flow/checks.tcl > $(CI_DIR)/checks.log 2>&1; \
+	  status=$$?; grep -E '^(check|  - )' $(CI_DIR)/checks.log; \
+	  if [ $$status -ne 0 ]; then echo "ci-place: FAILED, see $(CI_DIR)/checks.log"; exit 1; fi
+
+ci-faults: ci-place
+	@for fault in $(basename $(notdir $(wildcard tests/cases/*))); do \
+	  mkdir -p $(B)/ci/$$fault/$(SLICE); \
+	  cp -p $(B)/ci/clean/$(SLICE)/[1-5]_*.{v,odb,sha256} $(B)/ci/$$fault/$(SLICE)/ 2>/dev/null; \
+	  if $(MAKE) --no-print-directory ci-place FAULT=$$fault > /dev/null 2>&1; then \
+	    echo "ci-faults: $$fault passed the checks"; status=1; \
+	  else \
+	    echo "ci-faults: $$fault caught:"; grep -E '^check.*FAIL' $(B)/ci/$$fault/$(SLICE)/checks.log; \
+	  fi; \
+	done; exit $${status:-0}
+
+# ---------------------------------------------------------------------------------------
+# OTHER TARGETS
+# model, sim and test are added below by their owners.
+# ---------------------------------------------------------------------------------------
+
+-include flow/scan.mk
+
+clean-flow:
+	rm -rf $(B)/$(SLICE) $(B)/$(TOP) $(B)/ci
+
+FORCE:
+
+# Stage outputs are kept, also where a pattern rule made them on the way.
+.SECONDARY:

@@ -1,0 +1,31 @@
+source flow/load.tcl
+load_design $::env(INPUT)
+load_constraints
+load_parasitics
+
+# TIE CELLS
+# Tie cells are shared by at most 16 loads, mostly the scan inputs of nearby flops.
+foreach tie [list $tie_low_cell/L $tie_high_cell/H] {
+  repair_tie_fanout -separation 1 -max_fanout 16 $tie
+}
+
+# ELECTRICAL
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+
+# SETUP
+# Clocks are ideal before the tree, so this is setup alone. SLVT cells may replace LVT. The
+# share of violating endpoints worked on bounds the run time where the RTL leaves long paths.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns $repair_tns_percent -max_utilization 80
+report_worst_slack -max
+report_tns
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+save 5_place

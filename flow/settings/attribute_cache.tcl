@@ -1,0 +1,27 @@
+set design attribute_cache
+source flow/settings/tile.tcl
+
+# SYNTHESIS
+set rtl_files [concat [lsort [glob rtl/common/*.sv]] [lsort [glob rtl/slice/*.sv]] [lsort [glob rtl/top/*.sv]]]
+set blackbox_modules {attribute_slice}
+set blocks {attribute_slice}
+set clock_period 1176
+set keep_hierarchy_cost 3000
+
+# FLOORPLAN
+set core_margin 1.08
+set macro_halo 2.0
+set macro_x_step 0.432
+set macro_y_step 2.16
+set regfile_channel 4.32
+set ring_pin_span 20.0
+set route_layers {M2 M7}
+
+# POWER
+set m7_pitch 10.8
+set mesh_pitch 21.6
+
+# PLACEMENT
+set place_density 0.60
+set repair_tns_percent 5      ;# the ordering table leaves thousands of long paths
+set thread_count 4

@@ -1,0 +1,29 @@
+set design attribute_slice
+source flow/settings/tile.tcl
+
+# SYNTHESIS
+set rtl_files [concat [lsort [glob rtl/common/*.sv]] [lsort [glob rtl/slice/*.sv]]]
+set blackbox_modules {}
+set blocks {}
+set clock_period 1176
+set keep_hierarchy_cost 3000
+
+# FLOORPLAN
+set slice_utilization 0.53
+set repair_growth 0.12        ;# cell area added by repair and the clock tree
+set core_margin 1.08
+set macro_halo 2.0
+set macro_x_step 0.432
+set macro_y_step 2.16
+set macro_north_strip 8.64    ;# logic and pin escape above the tag memories
+set pin_layers {M5 M3}
+set route_layers {M2 M6}
+
+# POWER
+set pdn_pin_layer M6
+set strap_pitch 5.4
+
+# PLACEMENT
+set place_density 0.62
+set repair_tns_percent 100
+set thread_count 4

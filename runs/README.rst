@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row of ``runs.csv`` is one run of the flow at one level, as reported by ``flow/report.tcl``
+(``build/LEVEL/5_place.metrics``). Setup figures are at the SS corner with ideal clocks, 5% OCV on
+cells and nets, 10% on the memory macros and 35 ps of setup uncertainty. Hold is at the FF corner,
+also with ideal clocks, and means little before the clock tree. Overflow is the global router's
+total overflow on the level's routing layers after placement. Utilization is standard-cell area,
+taps included, over the rows left free by macros, halos, the keep-out and the corridor blockages.
+
+Runs that decided something have a record beside this file. Pictures of the placed levels are
+``attribute_slice_place.png`` and ``attribute_cache_place.png``. Cells are coloured by their
+first level of hierarchy, macros are dark grey, blockages hatched red and signal pins red.
+
+========================= ==============================================================
+record                    decision
+========================= ==============================================================
+``slice_outline.rst``     the slice outline follows its measured cells, not the plan's
+``band_height.rst``       the band height follows the top's cell area, not the traffic
+``ci_checks.rst``         how the CI checks read unconstrained endpoints and supplies
+========================= ==============================================================

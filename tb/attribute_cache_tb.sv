@@ -1,0 +1,1503 @@
+`timescale 1ns/1ps
+
+module attribute_cache_tb;
+  import attribute_cache_tb_pkg::*;
+
+  // DUT PORTS
+  logic           clk_core = 1'b0;
+  logic           clk_ring = 1'b0;
+  logic           rst_core_n = 1'b0;
+  logic           rst_ring_n = 1'b0;
+  logic [3:0]     cand_valid = '0;
+  logic [3:0]     cand_ready;
+  logic [447:0]   cand_data = '0;
+  logic [3:0]     res_valid;
+  logic [3:0]     res_ready = '0;
+  logic [383:0]   res_data;
+  logic           l1_req_valid;
+  logic [39:0]    l1_req_data;
+  logic           l1_credit = 1'b0;
+  logic           l1_credit_ready;
+  logic           l1_fill_valid = 1'b0;
+  logic [7:0]     l1_fill_tag = '0;
+  logic [127:0]   l1_fill_data = '0;
+  logic           ring_in_valid = 1'b0;
+  logic [15:0]    ring_in_data = '0;
+  logic           ring_out_valid;
+  logic [15:0]    ring_out_data;
+  logic           scan_en = 1'b0;
+  logic [47:0]    scan_in = '0;
+  logic [47:0]    scan_out;
+
+  attribute_cache dut (.*);
+
+  // REGISTER MAP
+  localparam logic [6:0] REG_ID       = 7'h00;
+  localparam logic [6:0] REG_CONTROL  = 7'h01;
+  localparam logic [6:0] REG_STATUS   = 7'h02;
+  localparam logic [6:0] REG_CREDITS  = 7'h03;
+  localparam logic [6:0] REG_SLOTS    = 7'h04;
+  localparam logic [6:0] REG_HIT      = 7'h05;
+  localparam logic [6:0] REG_MISS     = 7'h06;
+  localparam logic [6:0] REG_FILL     = 7'h07;
+  localparam logic [6:0] REG_PARK     = 7'h08;
+  localparam logic [6:0] REG_RFCOMMIT = 7'h09;
+  localparam logic [6:0] REG_SCRATCH  = 7'h0A;
+
+  localparam logic [1:0] OP_READ     = 2'b01;
+  localparam logic [1:0] OP_WRITE    = 2'b10;
+  localparam logic [1:0] OP_RESPONSE = 2'b11;
+
+  localparam logic [15:0] STATUS_IDLE = 16'h0100;
+
+  // CLOCKS
+  real period_ns = 1.176;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // The ring clock starts at an odd offset so that its edges drift against the core clock.
+  initial begin
+    #1.337;
+    forever #2.5 clk_ring = ~clk_ring;
+  end
+
+  // RUN STATE
+  string       test_name = "hits";
+  int unsigned seed = 1;
+  logic [31:0] salt = 32'h0;
+  int          errors = 0;
+  int unsigned cycle = 0;
+  int unsigned watchdog_us = 60;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40) $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  // WEST STIMULUS
+  stimulus_t   lane_queue [4][$];
+  candidate_t  lane_cand [4];
+  rate_t       lane_rate [4];
+  logic [3:0]  lane_busy = '0;
+  bit          lockstep = 1'b0;
+  int          special_percent = 15;
+  logic [8:0]  next_tag [128];
+
+  // SCOREBOARD
+  expected_t   expected [128][$];
+  int          in_flight = 0;
+  int unsigned accepted_total = 0;
+  int unsigned results_total = 0;
+  int unsigned lookups = 0;                // since the last core reset or counter clear
+  int unsigned last_east_cycle [128];
+  bit          ray_taken [128];
+  int          worst_latency [4] = '{default: 0};
+  bit          admit_stop_check = 1'b0;
+  int unsigned window_start = 0;
+  int unsigned window_end = 0;
+  int unsigned window_count = 0;
+
+  // EAST POLICY
+  int          ready_percent [4] = '{default: 100};
+  int          stall_lane = -1;
+  int unsigned stall_end = 0;
+  logic [3:0]  east_wait = '0;
+  result_t     east_held [4];
+
+  // L1 MODEL
+  typedef struct packed {
+    logic [7:0]  tag;
+    logic [31:0] prim;
+    logic [31:0] due;
+  } request_t;
+
+  typedef struct packed {
+    logic [7:0]   tag;
+    logic [127:0] data;
+    logic [31:0]  due;
+  } fill_t;
+
+  request_t    l1_pending [$];
+  fill_t       fill_inject [$];
+  bit          tag_waiting [256];
+  bit          prim_waiting [logic [31:0]];
+  int          requests_of_prim [logic [31:0]];
+  bit          prim_seen [logic [31:0]];
+  bit          prim_held [logic [31:0]];
+  bit          hold_all_fills = 1'b0;
+  int          l1_capacity = 32;
+  int          credit_pool = 0;
+  int          credit_owed = 0;
+  bit          credit_hold = 1'b0;
+  int          credit_percent = 60;
+  int          credits_given = 0;          // since the last core reset
+  int          requests_seen = 0;
+  int          fill_delay_min = 4;
+  int          fill_delay_max = 60;
+  int          fills_taken = 0;            // since the last core reset or counter clear
+  int          waiting_in_slice [4] = '{default: 0};
+  int          peak_waiting [4] = '{default: 0};
+  int          duplicate_gap = 0;
+  int unsigned credit_ready_cycle = 0;     // first cycle with l1_credit_ready high after a reset
+  int unsigned first_credit_cycle = 0;
+  bit          fill_dropped_expected = 1'b0;
+  logic [7:0]  stale_tags [$];
+
+  // CORE RESET CONTROL
+  int          reset_hold = 0;
+  bit          core_reset_tb = 1'b1;       // the bench treats the core as in reset
+  bit          core_quiet = 1'b1;          // flushed, nothing presented, L1 held
+  int unsigned reset_fall = 0;
+  int unsigned reset_rise = 10;
+  int unsigned core_flushes = 0;
+
+  // PRIMITIVE POOLS
+  logic [31:0] warm_pool [4][$];
+  int          set_count [4][128];
+  bit          prim_known [logic [31:0]];
+
+  // RANDOM VALUES
+  function automatic logic [31:0] unit_float();
+    logic [23:0] r;
+    int top;
+    r = 24'($urandom);
+    if (r == 0) return 32'h0;
+    top = 23;
+    while (!r[top]) top--;
+    return {1'b0, 8'(top + 103), 23'(r << (23 - top))};
+  endfunction
+
+  function automatic logic [31:0] special_float();
+    case ($urandom_range(15))
+      0: return 32'h0000_0000;
+      1: return 32'h8000_0000;
+      2: return ONE;
+      3: return 32'hBF80_0000;
+      4: return {1'($urandom), 8'h00, 23'($urandom)};
+      5: return {1'($urandom), 8'h01, 23'($urandom)};
+      6: return 32'h7F80_0000;
+      7: return 32'hFF80_0000;
+      8: return {1'($urandom), 8'hFF, 23'($urandom) | 23'h1};
+      9: return {1'($urandom), 8'(8'd1 + 8'($urandom_range(40))), 23'($urandom)};
+      10: return {1'($urandom), 8'(8'd200 + 8'($urandom_range(54))), 23'($urandom)};
+      11: return 32'h3F7F_FFFF;
+      12: return {1'b0, 8'(8'd96 + 8'($urandom_range(30))), 23'($urandom)};
+      default: return $urandom;
+    endcase
+  endfunction
+
+  function automatic void random_barycentrics(output logic [31:0] b1, output logic [31:0] b2);
+    if ($urandom_range(99) < special_percent) begin
+      b1 = $urandom_range(1) ? special_float() : unit_float();
+      b2 = $urandom_range(1) ? special_float() : unit_float();
+    end else begin
+      b1 = unit_float();
+      b2 = unit_float();
+      if (b2[30:23] > 8'd1) b2[30:23] = b2[30:23] - 8'd1;
+    end
+  endfunction
+
+  // a primitive never used before, in a set of the slice holding fewer than limit primitives
+  function automatic logic [31:0] fresh_prim(input int slice, input int limit);
+    logic [31:0] prim;
+    int set;
+    do begin
+      set = $urandom_range(127);
+      prim = make_prim(2'(slice), 7'(set), $urandom);
+    end while (set_count[slice][set] >= limit || prim_known.exists(prim));
+    set_count[slice][set]++;
+    prim_known[prim] = 1'b1;
+    return prim;
+  endfunction
+
+  function automatic logic [31:0] fresh_prim_in_set(input int slice, input int set);
+    logic [31:0] prim;
+    do prim = make_prim(2'(slice), 7'(set), $urandom);
+    while (prim_known.exists(prim));
+    set_count[slice][set]++;
+    prim_known[prim] = 1'b1;
+    return prim;
+  endfunction
+
+  function automatic logic [31:0] warm_prim(input int slice);
+    return warm_pool[slice][$urandom_range(warm_pool[slice].size() - 1)];
+  endfunction
+
+  // STIMULUS QUEUES
+  function automatic void push_candidate(input int lane, input int ray, input logic [31:0] prim,
+                                         input rate_t rate = RATE_FREE);
+    stimulus_t s;
+    s.bubble = 1'b0;
+    s.rate = rate;
+    s.cand.ray = 7'(ray);
+    s.cand.prim = prim;
+    random_barycentrics(s.cand.b1, s.cand.b2);
+    s.cand.tag = next_tag[ray];
+    next_tag[ray] = next_tag[ray] + 9'd1;
+    lane_queue[lane].push_back(s);
+  endfunction
+
+  function automatic void push_bubble(input int lane);
+    stimulus_t s;
+    s = '0;
+    s.bubble = 1'b1;
+    lane_queue[lane].push_back(s);
+  endfunction
+
+  function automatic int queued();
+    return lane_queue[0].size() + lane_queue[1].size() + lane_queue[2].size() + lane_queue[3].size();
+  endfunction
+
+  // CORE AGENT
+  // Everything on the core side happens at the falling edge: outputs are sampled half a cycle after
+  // the edge that launched them, and inputs are set up half a cycle before the edge that takes them.
+  always @(negedge clk_core) begin
+    cycle++;
+    core_reset_step();
+    east_step();
+    west_step();
+    l1_step();
+    if (errors > 200) begin
+      $display("BENCH FAIL (too many errors)");
+      $finish;
+    end
+  end
+
+  function automatic void core_flush();
+    foreach (lane_queue[l]) lane_queue[l].delete();
+    lane_busy = '0;
+    foreach (expected[r]) expected[r].delete();
+    in_flight = 0;
+    east_wait = '0;
+    lookups = 0;
+    fills_taken = 0;
+    foreach (l1_pending[i]) stale_tags.push_back(l1_pending[i].tag);
+    l1_pending.delete();
+    foreach (tag_waiting[t]) tag_waiting[t] = 1'b0;
+    prim_waiting.delete();
+    prim_seen.delete();
+    credit_pool = l1_capacity;
+    credit_owed = 0;
+    credits_given = 0;
+    requests_seen = 0;
+    waiting_in_slice = '{default: 0};
+    credit_ready_cycle = 0;
+    first_credit_cycle = 0;
+    core_quiet = 1'b1;
+    core_flushes++;
+  endfunction
+
+  function automatic void core_reset_step();
+    if (reset_hold > 0 && !core_reset_tb) begin
+      rst_core_n = 1'b0;
+      reset_fall = cycle;
+      reset_rise = cycle + reset_hold;
+      reset_hold = 0;
+      core_reset_tb = 1'b1;
+    end
+    if (!core_reset_tb) return;
+    if (cycle == reset_fall + 3) core_flush();
+    if (cycle == reset_rise) rst_core_n = 1'b1;
+    if (cycle >= reset_fall + 4 && cycle <= reset_rise + 2) begin
+      if (cand_ready != 4'b0 || res_valid != 4'b0 || l1_req_valid || l1_credit_ready) begin
+        fail($sformatf("core reset: cand_ready %b res_valid %b l1_req_valid %b l1_credit_ready %b",
+                       cand_ready, res_valid, l1_req_valid, l1_credit_ready));
+      end
+    end
+    if (cycle == reset_rise + 2) begin
+      core_reset_tb = 1'b0;
+      core_quiet = 1'b0;
+    end
+  endfunction
+
+  function automatic string show_result(input result_t r);
+    return $sformatf("ray %0d tag %h u %h v %h alpha %0d flags %h", r.ray, r.tag, r.u, r.v, r.alpha, r.flags);
+  endfunction
+
+  function automatic void check_result(input int lane, input result_t got);
+    expected_t e;
+    int ray;
+    int latency;
+    int later;
+    ray = int'(got.ray);
+    if (ray_taken[ray]) fail($sformatf("two results of ray %0d complete in one cycle", ray));
+    ray_taken[ray] = 1'b1;
+    if (expected[ray].size() == 0) begin
+      fail($sformatf("result without a candidate on lane %0d: %s", lane, show_result(got)));
+      return;
+    end
+    e = expected[ray].pop_front();
+    if (got !== e.result) begin
+      later = -1;
+      for (int i = 0; i < expected[ray].size(); i++) begin
+        if (later < 0 && expected[ray][i].result.tag == got.tag) later = i + 1;
+      end
+      if (got.tag != e.result.tag && later > 0) begin
+        fail($sformatf("ray %0d out of order on lane %0d: tag %h left while older tag %h (prim %h, west cycle %0d) waits",
+                       ray, lane, got.tag, e.result.tag, e.prim, e.west_edge));
+      end else begin
+        fail($sformatf("lane %0d prim %h west cycle %0d: got %s, expected %s (b1 %h b2 %h record %h)", lane,
+                       e.prim, e.west_edge, show_result(got), show_result(e.result), e.b1, e.b2,
+                       make_record(e.prim, salt)));
+      end
+    end
+    if (e.rate == RATE_NEXT && cycle != last_east_cycle[ray] + 1) begin
+      fail($sformatf("ray %0d tag %h left %0d cycles after the previous result of its burst", ray,
+                     got.tag, cycle - last_east_cycle[ray]));
+    end
+    last_east_cycle[ray] = cycle;
+    latency = int'(cycle - e.west_edge);
+    if (latency > worst_latency[slice_of(e.prim)]) worst_latency[slice_of(e.prim)] = latency;
+    in_flight--;
+    results_total++;
+  endfunction
+
+  function automatic void east_step();
+    logic [3:0] valid;
+    logic [3:0] ready;
+    result_t    got [4];
+    valid = res_valid;
+    foreach (ray_taken[r]) ray_taken[r] = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      got[l] = res_data[96*l +: 96];
+      if (east_wait[l] && !core_reset_tb) begin
+        if (!valid[l]) fail($sformatf("lane %0d dropped res_valid before its handshake", l));
+        else if (got[l] !== east_held[l]) fail($sformatf("lane %0d changed res_data before its handshake", l));
+      end
+      ready[l] = !(l == stall_lane && cycle < stall_end) && ($urandom_range(99) < ready_percent[l]);
+    end
+    res_ready = ready;
+    for (int l = 0; l < 4; l++) begin
+      if (valid[l] && ready[l]) check_result(l, got[l]);
+      east_wait[l] = valid[l] && !ready[l] && !core_quiet;
+      east_held[l] = got[l];
+    end
+  endfunction
+
+  function automatic void accept(input int lane);
+    candidate_t c;
+    expected_t  e;
+    c = lane_cand[lane];
+    e.result = expected_result(c, make_record(c.prim, salt));
+    e.prim = c.prim;
+    e.b1 = c.b1;
+    e.b2 = c.b2;
+    e.west_edge = cycle;
+    e.lane = 2'(lane);
+    e.rate = (lane_rate[lane] == RATE_NEXT && expected[c.ray].size() == 0) ? RATE_FIRST : lane_rate[lane];
+    expected[c.ray].push_back(e);
+    in_flight++;
+    accepted_total++;
+    lookups++;
+    prim_seen[c.prim] = 1'b1;
+    if (cycle >= window_start && cycle < window_end) window_count++;
+  endfunction
+
+  function automatic void west_step();
+    logic [3:0] fire;
+    bit         all_free;
+    stimulus_t  s;
+    all_free = (lane_busy == 4'b0);
+    for (int l = 0; l < 4; l++) begin
+      if (!lane_busy[l] && !core_reset_tb && (!lockstep || all_free) && lane_queue[l].size() != 0) begin
+        s = lane_queue[l].pop_front();
+        if (!s.bubble) begin
+          lane_cand[l] = s.cand;
+          lane_rate[l] = s.rate;
+          lane_busy[l] = 1'b1;
+        end
+      end
+      cand_data[112*l +: 112] = lane_cand[l];
+    end
+    cand_valid = lane_busy;
+    if (admit_stop_check && cand_ready != 4'b0) fail($sformatf("cand_ready %b while admit_stop is set", cand_ready));
+    fire = lane_busy & cand_ready;
+    for (int l = 0; l < 4; l++) begin
+      if (fire[l]) begin
+        accept(l);
+        lane_busy[l] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void take_request(input logic [7:0] tag, input logic [31:0] prim);
+    request_t r;
+    requests_seen++;
+    if (requests_seen > credits_given) begin
+      fail($sformatf("L1 request %0d sent with only %0d credits returned", requests_seen, credits_given));
+    end
+    if (tag[7:6] != slice_of(prim)) fail($sformatf("L1 request tag %h names slice %0d, prim %h hashes to %0d",
+                                                   tag, tag[7:6], prim, slice_of(prim)));
+    if (tag[5]) fail($sformatf("L1 request tag %h has bit 5 set", tag));
+    if (tag[4:0] >= 5'd24) fail($sformatf("L1 request tag %h names entry %0d", tag, tag[4:0]));
+    if (tag_waiting[tag]) fail($sformatf("L1 request on tag %h, which already waits for a fill", tag));
+    if (prim_waiting.exists(prim)) fail($sformatf("second L1 request for prim %h while the first waits", prim));
+    if (!prim_seen.exists(prim)) fail($sformatf("L1 request for prim %h, which no accepted candidate named", prim));
+    tag_waiting[tag] = 1'b1;
+    prim_waiting[prim] = 1'b1;
+    if (requests_of_prim.exists(prim)) requests_of_prim[prim]++;
+    else requests_of_prim[prim] = 1;
+    waiting_in_slice[tag[7:6]]++;
+    if (waiting_in_slice[tag[7:6]] > peak_waiting[tag[7:6]]) peak_waiting[tag[7:6]] = waiting_in_slice[tag[7:6]];
+    r.tag = tag;
+    r.prim = prim;
+    r.due = cycle + $urandom_range(fill_delay_max, fill_delay_min);
+    l1_pending.push_back(r);
+  endfunction
+
+  function automatic logic [127:0] garbage();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic void send_fill();
+    int      ready_list [$];
+    int      pick;
+    request_t r;
+    fill_t    f;
+    l1_fill_valid = 1'b0;
+    foreach (fill_inject[i]) begin
+      if (fill_inject[i].due <= cycle) begin
+        f = fill_inject[i];
+        fill_inject.delete(i);
+        l1_fill_valid = 1'b1;
+        l1_fill_tag = f.tag;
+        l1_fill_data = f.data;
+        return;
+      end
+    end
+    if (core_quiet || hold_all_fills) return;
+    foreach (l1_pending[i]) begin
+      if (l1_pending[i].due <= cycle && !prim_held.exists(l1_pending[i].prim)) ready_list.push_back(i);
+    end
+    if (ready_list.size() == 0) return;
+    pick = ready_list[$urandom_range(ready_list.size() - 1)];
+    r = l1_pending[pick];
+    l1_pending.delete(pick);
+    l1_fill_valid = 1'b1;
+    l1_fill_tag = r.tag;
+    l1_fill_data = make_record(r.prim, salt);
+    tag_waiting[r.tag] = 1'b0;
+    prim_waiting.delete(r.prim);
+    waiting_in_slice[r.tag[7:6]]--;
+    credit_owed++;
+    fills_taken++;
+    if (duplicate_gap > 0) begin
+      f.tag = r.tag;
+      f.data = garbage();
+      f.due = cycle + duplicate_gap;
+      fill_inject.push_back(f);
+      fill_dropped_expected = 1'b1;
+    end
+  endfunction
+
+  function automatic void l1_step();
+    if (core_quiet) begin
+      l1_credit = 1'b0;
+      send_fill();
+      return;
+    end
+    if (l1_req_valid) take_request(l1_req_data[39:32], l1_req_data[31:0]);
+    if (!credit_hold) begin
+      credit_pool += credit_owed;
+      credit_owed = 0;
+    end
+    l1_credit = 1'b0;
+    if (l1_credit_ready && credit_ready_cycle == 0) credit_ready_cycle = cycle;
+    if (l1_credit_ready && credit_pool > 0 && $urandom_range(99) < credit_percent) begin
+      if (first_credit_cycle == 0) first_credit_cycle = cycle;
+      l1_credit = 1'b1;
+      credit_pool--;
+      credits_given++;
+    end
+    send_fill();
+  endfunction
+
+  // RING AGENT
+  typedef struct packed {
+    logic [15:0] flit;
+    logic        first;
+  } ring_tx_t;
+
+  typedef struct packed {
+    logic [15:0] flit;
+    logic [31:0] cycle;
+  } ring_flit_t;
+
+  ring_tx_t    ring_tx [$];
+  ring_tx_t    ring_tx_in_reset [$];
+  ring_flit_t  ring_rx [$];
+  int unsigned ring_cycle = 0;
+  int unsigned ring_first_cycle = 0;
+  int          ring_reset_hold = 0;
+  bit          ring_reset_tb = 1'b1;
+  int unsigned ring_fall = 0;
+  int unsigned ring_rise = 10;
+
+  always @(negedge clk_ring) begin
+    ring_tx_t t;
+    ring_flit_t f;
+    ring_cycle++;
+    if (ring_reset_hold > 0 && !ring_reset_tb) begin
+      rst_ring_n = 1'b0;
+      ring_fall = ring_cycle;
+      ring_rise = ring_cycle + ring_reset_hold;
+      ring_reset_hold = 0;
+      ring_reset_tb = 1'b1;
+    end
+    if (ring_reset_tb && ring_cycle == ring_rise) rst_ring_n = 1'b1;
+    if (ring_reset_tb && ring_cycle >= ring_fall + 4 && ring_cycle <= ring_rise + 2) begin
+      if (ring_out_valid) fail($sformatf("ring_out_valid during ring reset, flit %h", ring_out_data));
+    end else if (ring_cycle > 12 && ring_out_valid) begin
+      f.flit = ring_out_data;
+      f.cycle = ring_cycle;
+      ring_rx.push_back(f);
+    end
+    if (ring_reset_tb && ring_cycle == ring_rise + 2) ring_reset_tb = 1'b0;
+
+    ring_in_valid = 1'b0;
+    if (ring_tx.size() != 0 && (!ring_reset_tb || !ring_tx[0].first)) begin
+      t = ring_tx.pop_front();
+      ring_in_valid = 1'b1;
+      ring_in_data = t.flit;
+      if (t.first) ring_first_cycle = ring_cycle;
+    end else if (ring_reset_tb && ring_tx_in_reset.size() != 0) begin
+      t = ring_tx_in_reset.pop_front();
+      ring_in_valid = 1'b1;
+      ring_in_data = t.flit;
+    end
+  end
+
+  // RING TRANSACTIONS
+  task automatic ring_send(input logic [15:0] header, input bit has_data, input logic [15:0] data,
+                           output int unsigned header_cycle);
+    ring_tx_t t;
+    @(posedge clk_ring);
+    if (ring_rx.size() != 0) begin
+      fail($sformatf("unexpected ring flit %h", ring_rx[0].flit));
+      ring_rx.delete();
+    end
+    t.flit = header;
+    t.first = 1'b1;
+    ring_tx.push_back(t);
+    if (has_data) begin
+      t.flit = data;
+      t.first = 1'b0;
+      ring_tx.push_back(t);
+    end
+    while (ring_tx.size() != 0) @(posedge clk_ring);
+    header_cycle = ring_first_cycle;
+  endtask
+
+  task automatic ring_collect(input int count, input int unsigned until_cycle);
+    while (ring_rx.size() < count && ring_cycle < until_cycle) @(posedge clk_ring);
+  endtask
+
+  task automatic ring_access(input logic [1:0] op, input logic [6:0] address, input logic [15:0] data,
+                             output logic [15:0] read_data, output logic error, output bit answered);
+    int unsigned sent;
+    ring_flit_t  header;
+    ring_flit_t  body;
+    answered = 1'b0;
+    error = 1'b0;
+    read_data = '0;
+    ring_send({op, 7'd0, address}, op == OP_WRITE, data, sent);
+    ring_collect(2, sent + 44);
+    if (ring_rx.size() < 2) begin
+      if (ring_rx.size() == 1) fail($sformatf("response header %h without a data flit", ring_rx[0].flit));
+      ring_rx.delete();
+      return;
+    end
+    header = ring_rx.pop_front();
+    body = ring_rx.pop_front();
+    answered = 1'b1;
+    if (header.flit[15:14] != OP_RESPONSE || header.flit[12:7] != 6'd0 || header.flit[6:0] != address) begin
+      fail($sformatf("bad response header %h to access of %h", header.flit, address));
+    end
+    if (header.cycle - sent < 4 || header.cycle - sent > 40) begin
+      fail($sformatf("response to access of %h left %0d ring cycles after its request", address, header.cycle - sent));
+    end
+    if (body.cycle != header.cycle + 1) fail("response data flit does not follow its header");
+    error = header.flit[13];
+    read_data = body.flit;
+    if (error && read_data != 16'd0) fail($sformatf("error response carries data %h", read_data));
+  endtask
+
+  task automatic ring_read(input logic [6:0] address, output logic [15:0] value);
+    logic error;
+    bit   answered;
+    ring_access(OP_READ, address, 16'd0, value, error, answered);
+    if (!answered) fail($sformatf("no response to read of register %h", address));
+    else if (error) fail($sformatf("error response to read of register %h", address));
+  endtask
+
+  task automatic ring_write(input logic [6:0] address, input logic [15:0] value);
+    logic [15:0] echo;
+    logic        error;
+    bit          answered;
+    ring_access(OP_WRITE, address, value, echo, error, answered);
+    if (!answered) fail($sformatf("no response to write of register %h", address));
+    else if (error) fail($sformatf("error response to write of register %h", address));
+    else if (echo != value) fail($sformatf("write response to register %h carries %h, written %h", address, echo, value));
+  endtask
+
+  task automatic ring_expect(input logic [6:0] address, input logic [15:0] value, input string name);
+    logic [15:0] got;
+    ring_read(address, got);
+    if (got != value) fail($sformatf("%s reads %h, expected %h", name, got, value));
+  endtask
+
+  // a packet that the node must pass on, changed only in its hop count where it is a request
+  task automatic ring_forward(input logic [15:0] header, input bit has_data, input logic [15:0] data,
+                              input logic [15:0] expect_header);
+    int unsigned sent;
+    ring_send(header, has_data, data, sent);
+    ring_collect(has_data ? 2 : 1, sent + 6);
+    if (ring_rx.size() == 0 || ring_rx[0].flit != expect_header || ring_rx[0].cycle != sent + 1) begin
+      fail($sformatf("header %h: expected %h one cycle later, got %0d flits (%h after %0d cycles)", header,
+                     expect_header, ring_rx.size(), ring_rx.size() ? ring_rx[0].flit : 16'h0,
+                     ring_rx.size() ? ring_rx[0].cycle - sent : 0));
+    end else if (has_data && (ring_rx.size() < 2 || ring_rx[1].flit != data || ring_rx[1].cycle != sent + 2)) begin
+      fail($sformatf("header %h: data flit %h not passed on unchanged", header, data));
+    end
+    ring_rx.delete();
+    ring_collect(1, sent + 44);
+    if (ring_rx.size() != 0) fail($sformatf("node answered packet %h that was not addressed to it", header));
+    ring_rx.delete();
+  endtask
+
+  // CORE HELPERS
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic report_waiting();
+    int shown;
+    shown = 0;
+    $display("INFO L1: %0d requests waiting for fills, %0d credits returned, %0d requests, %0d credits to return",
+             l1_pending.size(), credits_given, requests_seen, credit_pool + credit_owed);
+    foreach (expected[r]) begin
+      if (expected[r].size() != 0 && shown < 6) begin
+        fail($sformatf("ray %0d still waits for %0d results, oldest tag %h prim %h (slice %0d) from cycle %0d",
+                       r, expected[r].size(), expected[r][0].result.tag, expected[r][0].prim,
+                       slice_of(expected[r][0].prim), expected[r][0].west_edge));
+        shown++;
+      end
+    end
+  endtask
+
+  // all queued candidates accepted and all results back
+  task automatic wait_idle(input int limit);
+    int unsigned start;
+    start = cycle;
+    while (queued() != 0 || lane_busy != 4'b0 || in_flight != 0) begin
+      @(posedge clk_core);
+      if (cycle - start > limit) begin
+        fail($sformatf("not idle after %0d cycles: %0d queued, lanes %b, %0d results missing, cand_ready %b",
+                       limit, queued(), lane_busy, in_flight, cand_ready));
+        report_waiting();
+        return;
+      end
+    end
+    core_cycles(10);
+    if (l1_pending.size() != 0 && !hold_all_fills && prim_held.size() == 0) begin
+      fail($sformatf("%0d L1 requests outstanding with no candidate waiting (first tag %h prim %h)",
+                     l1_pending.size(), l1_pending[0].tag, l1_pending[0].prim));
+    end
+  endtask
+
+  task automatic wait_results(input int limit);
+    int unsigned start;
+    start = cycle;
+    while (in_flight != 0 || lane_busy != 4'b0) begin
+      @(posedge clk_core);
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d results missing after %0d cycles", in_flight, limit));
+        report_waiting();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_credits_settled();
+    int unsigned start;
+    start = cycle;
+    while ((credit_pool != 0 || (credit_owed != 0 && !credit_hold)) && cycle - start < 2000) @(posedge clk_core);
+    core_cycles(4);
+  endtask
+
+  task automatic warm(input logic [31:0] prims [$]);
+    int saved_min;
+    int saved_max;
+    int saved_percent;
+    saved_min = fill_delay_min;
+    saved_max = fill_delay_max;
+    saved_percent = credit_percent;
+    fill_delay_min = 1;
+    fill_delay_max = 8;
+    credit_percent = 100;
+    foreach (prims[i]) push_candidate(i % 4, (i * 5) % 128, prims[i]);
+    wait_idle(8000);
+    fill_delay_min = saved_min;
+    fill_delay_max = saved_max;
+    credit_percent = saved_percent;
+  endtask
+
+  task automatic build_and_warm(input int per_slice);
+    logic [31:0] prims [$];
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < per_slice; i++) begin
+        warm_pool[s].push_back(fresh_prim(s, 1));
+        prims.push_back(warm_pool[s][i]);
+      end
+    end
+    prims.shuffle();
+    warm(prims);
+  endtask
+
+  // Random candidates: hit_percent of them name warm primitives, the rest new primitives or recent
+  // new ones, which join a pending miss or hit its landed fill.
+  task automatic random_traffic(input int count, input int ray_base, input int rays, input int hit_percent,
+                                input int bubble_percent, input logic [3:0] slice_mask);
+    logic [31:0] recent [$];
+    logic [31:0] prim;
+    int          slice;
+    int          lane;
+    for (int i = 0; i < count; i++) begin
+      lane = $urandom_range(3);
+      if ($urandom_range(99) < bubble_percent) push_bubble(lane);
+      do slice = $urandom_range(3);
+      while (!slice_mask[slice]);
+      if ($urandom_range(99) < hit_percent) begin
+        prim = warm_prim(slice);
+      end else if (recent.size() != 0 && $urandom_range(99) < 60) begin
+        prim = recent[$urandom_range(recent.size() - 1)];
+      end else begin
+        prim = fresh_prim(slice, 4);
+        recent.push_back(prim);
+        if (recent.size() > 6) void'(recent.pop_front());
+      end
+      push_candidate(lane, (ray_base + $urandom_range(rays - 1)) % 128, prim);
+    end
+  endtask
+
+  // COUNTERS
+  task automatic clear_counters();
+    ring_write(REG_HIT, 16'h0);
+    ring_write(REG_MISS, 16'hFFFF);
+    ring_write(REG_FILL, 16'h1234);
+    ring_write(REG_PARK, 16'h0001);
+    ring_write(REG_RFCOMMIT, 16'h8000);
+    lookups = 0;
+    fills_taken = 0;
+  endtask
+
+  task automatic read_counters(output logic [15:0] hit, output logic [15:0] miss, output logic [15:0] fill,
+                               output logic [15:0] park, output logic [15:0] rfcommit);
+    ring_read(REG_HIT, hit);
+    ring_read(REG_MISS, miss);
+    ring_read(REG_FILL, fill);
+    ring_read(REG_PARK, park);
+    ring_read(REG_RFCOMMIT, rfcommit);
+  endtask
+
+  // Every lookup is a hit or a miss, every fill of the model answers a pending entry, and every
+  // parked result is committed from its slot, so parks less regfile commits are the parked misses.
+  task automatic check_counters();
+    logic [15:0] hit;
+    logic [15:0] miss;
+    logic [15:0] fill;
+    logic [15:0] park;
+    logic [15:0] rfcommit;
+    read_counters(hit, miss, fill, park, rfcommit);
+    if (16'(hit + miss) != 16'(lookups)) fail($sformatf("HIT_COUNT %0d + MISS_COUNT %0d, expected %0d lookups", hit, miss, lookups));
+    if (fill != 16'(fills_taken)) fail($sformatf("FILL_COUNT %0d, expected %0d", fill, fills_taken));
+    if (16'(park - rfcommit) != miss) fail($sformatf("PARK_COUNT %0d - RFCOMMIT_COUNT %0d differs from MISS_COUNT %0d", park, rfcommit, miss));
+    $display("INFO counters: hit %0d miss %0d fill %0d park %0d rfcommit %0d", hit, miss, fill, park, rfcommit);
+  endtask
+
+  task automatic check_quiet_registers();
+    wait_credits_settled();
+    ring_expect(REG_STATUS, STATUS_IDLE | 16'(fill_dropped_expected), "STATUS");
+    ring_expect(REG_SLOTS, 16'd0, "SLOTS_USED");
+    ring_expect(REG_CREDITS, 16'(credits_given - requests_seen), "CREDITS");
+    check_counters();
+  endtask
+
+  task automatic finish_run();
+    wait_idle(8000);
+    check_quiet_registers();
+    core_cycles(60);
+    if (ring_rx.size() != 0) fail($sformatf("unexpected ring flit %h", ring_rx[0].flit));
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // TESTS
+  task automatic test_hits();
+    logic [15:0] hit;
+    logic [15:0] miss;
+    build_and_warm(48);
+    clear_counters();
+    ready_percent = '{default: 100};
+    random_traffic(2400, 0, 128, 100, 10, 4'b1111);
+    wait_idle(8000);
+    ring_read(REG_HIT, hit);
+    ring_read(REG_MISS, miss);
+    if (miss != 0 || hit != 16'(lookups)) fail($sformatf("all-hit traffic counted %0d hits and %0d misses of %0d", hit, miss, lookups));
+  endtask
+
+  task automatic test_misses();
+    build_and_warm(16);
+    fill_delay_min = 5;
+    fill_delay_max = 150;
+    credit_percent = 50;
+    ready_percent = '{default: 90};
+    random_traffic(1600, 0, 128, 25, 15, 4'b1111);
+    wait_idle(8000);
+
+    // short and zero delays so fills race with lookups of the same primitive
+    fill_delay_min = 0;
+    fill_delay_max = 12;
+    random_traffic(800, 0, 32, 20, 5, 4'b1111);
+    wait_idle(8000);
+
+    // no set ever holds more than four primitives, so each primitive is requested once
+    foreach (requests_of_prim[p]) begin
+      if (requests_of_prim[p] != 1) fail($sformatf("prim %h requested %0d times", p, requests_of_prim[p]));
+    end
+    $display("INFO %0d L1 requests for %0d candidates", requests_of_prim.size(), accepted_total);
+  endtask
+
+  task automatic test_same_ray();
+    int ray;
+    int order [$];
+    logic [31:0] cold [$];
+    build_and_warm(32);
+    ready_percent = '{default: 100};
+
+    // single-ray bursts of 32, four per cycle to four slices
+    lockstep = 1'b1;
+    for (int burst = 0; burst < 12; burst++) begin
+      ray = $urandom_range(127);
+      for (int group = 0; group < 8; group++) begin
+        order = '{0, 1, 2, 3};
+        order.shuffle();
+        for (int l = 0; l < 4; l++) begin
+          push_candidate(l, ray, warm_prim(order[l]), (group == 0 && l == 0) ? RATE_FIRST : RATE_NEXT);
+        end
+      end
+      wait_idle(2000);
+    end
+
+    // two rays in alternate cycles, order only
+    for (int burst = 0; burst < 6; burst++) begin
+      for (int group = 0; group < 16; group++) begin
+        ray = (group % 2) ? 40 + burst : 90 + burst;
+        for (int l = 0; l < 4; l++) push_candidate(l, ray, warm_prim($urandom_range(3)));
+      end
+    end
+    wait_idle(4000);
+
+    // one ray on all lanes into one slice while its earlier misses replay there
+    fill_delay_min = 3;
+    fill_delay_max = 30;
+    for (int round = 0; round < 16; round++) begin
+      int slice;
+      slice = $urandom_range(3);
+      ray = $urandom_range(127);
+      cold.delete();
+      for (int i = 0; i < 3; i++) cold.push_back(fresh_prim(slice, 4));
+      for (int group = 0; group < 10; group++) begin
+        for (int l = 0; l < 4; l++) begin
+          if (group < 2 || $urandom_range(99) < 25) push_candidate(l, ray, cold[$urandom_range(2)]);
+          else push_candidate(l, ray, warm_prim(slice));
+        end
+      end
+      if (round % 4 == 3) wait_idle(4000);
+    end
+    wait_idle(4000);
+    lockstep = 1'b0;
+  endtask
+
+  task automatic test_east_stall();
+    build_and_warm(24);
+    fill_delay_min = 5;
+    fill_delay_max = 80;
+    random_traffic(2400, 0, 12, 80, 5, 4'b1111);
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int l = 0; l < 4; l++) ready_percent[l] = $urandom_range(90, 20);
+      if (phase % 2 == 1) begin
+        stall_lane = $urandom_range(3);
+        stall_end = cycle + 300;
+      end
+      core_cycles(300);
+    end
+    stall_lane = -1;
+    ready_percent = '{default: 70};
+    wait_idle(8000);
+  endtask
+
+  task automatic test_full();
+    logic [15:0] slots;
+    logic [15:0] status;
+    logic [31:0] parked;
+    logic [31:0] cold [$];
+    int          quiet_cycles;
+    int          entries;
+    build_and_warm(32);
+
+    // every slot: east stalled, all four lanes pushing hits
+    ready_percent = '{default: 0};
+    random_traffic(300, 0, 128, 100, 0, 4'b1111);
+    quiet_cycles = 0;
+    while (quiet_cycles < 40) begin
+      @(posedge clk_core);
+      quiet_cycles = (cand_ready == 4'b0) ? quiet_cycles + 1 : 0;
+    end
+    ring_read(REG_SLOTS, slots);
+    ring_read(REG_STATUS, status);
+    $display("INFO east stalled: SLOTS_USED %0d with %0d results outstanding", slots, in_flight);
+    // A half may keep up to three slots free, because ready looks one cycle ahead for both its lanes.
+    if (slots > 16'd256 || slots < 16'd250 || int'(slots) > in_flight) begin
+      fail($sformatf("SLOTS_USED %0d with admission stopped and %0d results outstanding", slots, in_flight));
+    end
+    if (status[8]) fail("STATUS idle set with every slot in use");
+    ready_percent = '{default: 100};
+    wait_idle(8000);
+
+    // one ray parks a miss at its head while the rest of its half fills with hits behind it
+    parked = fresh_prim(1, 4);
+    prim_held[parked] = 1'b1;
+    push_candidate(0, 5, parked);
+    while (in_flight == 0) @(posedge clk_core);
+    for (int i = 0; i < 127; i++) push_candidate((i % 2) * 2, 5, warm_prim($urandom_range(3)));
+    for (int i = 0; i < 24; i++) push_candidate(0, 5, warm_prim($urandom_range(3)));
+    for (int i = 0; i < 200; i++) push_candidate(1 + 2 * (i % 2), 6 + i % 50, warm_prim($urandom_range(3)));
+    core_cycles(600);
+    if (lane_queue[0].size() == 0) fail("lane 0 took every candidate while its half was full");
+    ring_read(REG_SLOTS, slots);
+    $display("INFO ray 5 parked behind its first miss: SLOTS_USED %0d, %0d results outstanding", slots, in_flight);
+    prim_held.delete();
+    wait_idle(8000);
+
+    // more distinct misses to one slice than it has miss buffer entries, slices 0 and 3
+    for (int slice = 0; slice < 4; slice += 3) begin
+      cold.delete();
+      for (int i = 0; i < 30; i++) cold.push_back(fresh_prim(slice, 4));
+      hold_all_fills = 1'b1;
+      peak_waiting[slice] = 0;
+      foreach (cold[i]) push_candidate(i % 4, (i * 3 + slice) % 128, cold[i]);
+      core_cycles(400);
+      entries = waiting_in_slice[slice];
+      $display("INFO slice %0d holds %0d misses with every fill held", slice, entries);
+      if (entries < 8 || entries > 24) fail($sformatf("slice %0d requested %0d lines with fills held", slice, entries));
+      hold_all_fills = 1'b0;
+      wait_idle(8000);
+    end
+  endtask
+
+  task automatic test_install();
+    logic [31:0] roomy [$];
+    logic [31:0] fresh [$];
+    logic [31:0] crowded [$];
+    logic [15:0] miss;
+    int          slice;
+    int          set;
+    build_and_warm(8);
+
+    // sets 0-15 of one slice hold three primitives, sets 16-23 four
+    slice = $urandom_range(3);
+    for (set = 0; set < 24; set++) begin
+      for (int i = 0; i < ((set < 16) ? 3 : 4); i++) begin
+        if (set < 16) roomy.push_back(fresh_prim_in_set(slice, set));
+        else crowded.push_back(fresh_prim_in_set(slice, set));
+      end
+    end
+    begin
+      logic [31:0] all [$];
+      all = {roomy, crowded};
+      warm(all);
+    end
+
+    // a fourth primitive per roomy set misses and installs under a stream of lookups to the same sets
+    fill_delay_min = 2;
+    fill_delay_max = 40;
+    for (set = 0; set < 16; set++) fresh.push_back(fresh_prim_in_set(slice, set));
+    for (int i = 0; i < 900; i++) begin
+      int lane;
+      int pick;
+      lane = $urandom_range(3);
+      pick = $urandom_range(99);
+      if (pick < 20) push_candidate(lane, $urandom_range(127), fresh[(i / 40 + $urandom_range(1)) % 16]);
+      else if (pick < 70) push_candidate(lane, $urandom_range(127), roomy[$urandom_range(roomy.size() - 1)]);
+      else if (pick < 80) push_candidate(lane, $urandom_range(127), crowded[$urandom_range(crowded.size() - 1)]);
+      else push_candidate(lane, $urandom_range(127), warm_prim($urandom_range(3)));
+    end
+    wait_idle(8000);
+
+    // every roomy set now holds its four primitives
+    clear_counters();
+    for (int i = 0; i < 400; i++) begin
+      if (i % 2) push_candidate($urandom_range(3), $urandom_range(127), fresh[$urandom_range(15)]);
+      else push_candidate($urandom_range(3), $urandom_range(127), roomy[$urandom_range(roomy.size() - 1)]);
+    end
+    wait_idle(8000);
+    ring_read(REG_MISS, miss);
+    if (miss != 0) fail($sformatf("%0d misses on primitives that installs should have left in place", miss));
+
+    // a fifth primitive per crowded set evicts one of four under lookups of all five
+    for (set = 16; set < 24; set++) crowded.push_back(fresh_prim_in_set(slice, set));
+    for (int i = 0; i < 600; i++) push_candidate($urandom_range(3), $urandom_range(127), crowded[$urandom_range(crowded.size() - 1)]);
+    wait_idle(8000);
+  endtask
+
+  task automatic bad_fill_tag(input logic [7:0] tag, input int delay);
+    fill_t f;
+    f.tag = tag;
+    f.data = garbage();
+    f.due = cycle + delay;
+    fill_inject.push_back(f);
+  endtask
+
+  task automatic test_bad_fill();
+    logic [15:0] status;
+    logic [31:0] prim;
+    logic [7:0]  tag;
+    build_and_warm(16);
+
+    // impossible tags during traffic to slices 0-2, never-requested entries of idle slice 3
+    fill_delay_min = 5;
+    fill_delay_max = 60;
+    random_traffic(1200, 0, 64, 60, 10, 4'b0111);
+    for (int i = 0; i < 40; i++) begin
+      case (i % 3)
+        0: bad_fill_tag({2'($urandom), 1'b1, 5'($urandom)}, 10 + 20 * i);
+        1: bad_fill_tag({2'($urandom), 1'b0, 5'(24 + $urandom_range(7))}, 10 + 20 * i);
+        default: bad_fill_tag({2'd3, 1'b0, 5'($urandom_range(23))}, 10 + 20 * i);
+      endcase
+    end
+    bad_fill_tag({2'd0, 1'b0, 5'd31}, 15);
+    fill_dropped_expected = 1'b1;
+    core_cycles(300);
+    ring_read(REG_STATUS, status);
+    if (status[0] != 1'b1 || status[15:9] != 0 || status[7:1] != 0) fail($sformatf("STATUS %h with dropped fills", status));
+    ring_write(REG_STATUS, 16'h0000);
+    ring_read(REG_STATUS, status);
+    if (status[0] != 1'b1) fail($sformatf("STATUS %h after writing 0 to fill_dropped", status));
+    ring_write(REG_STATUS, 16'h0001);
+    fill_dropped_expected = 1'b0;
+    while (fill_inject.size() != 0) @(posedge clk_core);
+    fill_dropped_expected = 1'b1;
+    wait_idle(8000);
+    ring_expect(REG_STATUS, STATUS_IDLE | 16'h0001, "STATUS after the traffic");
+    ring_write(REG_STATUS, 16'hFFFF);
+    fill_dropped_expected = 1'b0;
+    ring_expect(REG_STATUS, STATUS_IDLE, "STATUS after clearing");
+
+    // duplicates: each real fill again one cycle later, then after twenty cycles
+    for (int gap = 1; gap < 30; gap += 19) begin
+      duplicate_gap = gap;
+      for (int round = 0; round < 4; round++) begin
+        prim = fresh_prim($urandom_range(3), 4);
+        for (int i = 0; i < 6; i++) push_candidate(i % 4, (round * 7 + i) % 128, prim);
+        wait_idle(5000);
+        while (fill_inject.size() != 0) @(posedge clk_core);
+      end
+      duplicate_gap = 0;
+    end
+    ring_expect(REG_STATUS, STATUS_IDLE | 16'h0001, "STATUS after duplicate fills");
+    ring_write(REG_STATUS, 16'h0001);
+    fill_dropped_expected = 1'b0;
+    ring_expect(REG_STATUS, STATUS_IDLE, "STATUS after clearing");
+
+    // already filled and never requested, with nothing pending anywhere
+    foreach (requests_of_prim[p]) begin
+      tag = {slice_of(p), 1'b0, 5'($urandom_range(23))};
+      if ($urandom_range(3) == 0) bad_fill_tag(tag, 1);
+    end
+    for (int i = 0; i < 24; i++) bad_fill_tag({2'($urandom), 1'b0, 5'(i)}, 2 + 3 * i);
+    while (fill_inject.size() != 0) @(posedge clk_core);
+    fill_dropped_expected = 1'b1;
+
+    // the dropped data must not have landed anywhere
+    random_traffic(600, 0, 128, 50, 10, 4'b1111);
+    wait_idle(8000);
+  endtask
+
+  task automatic test_reset_core();
+    logic [15:0] value;
+    logic        error;
+    bit          answered;
+    int          flushes;
+    logic [31:0] first;
+    build_and_warm(16);
+    fill_delay_min = 10;
+    fill_delay_max = 120;
+
+    // short reset in mid-traffic with fills outstanding, then a candidate in the first cycle after it
+    random_traffic(800, 0, 64, 50, 10, 4'b1111);
+    core_cycles(250);
+    credit_percent = 100;
+    flushes = core_flushes;
+    stale_tags.delete();
+    reset_hold = 6;
+    while (core_flushes == flushes) @(posedge clk_core);
+    $display("INFO core reset at cycle %0d with %0d L1 requests outstanding", reset_fall, stale_tags.size());
+    for (int s = 0; s < 4; s++) begin
+      warm_pool[s].delete();
+    end
+    first = fresh_prim(2, 4);
+    push_candidate(1, 77, first);
+    while (in_flight == 0 && cycle < reset_rise + 400) @(posedge clk_core);
+    $display("INFO first candidate after the reset accepted at cycle %0d, reset released at %0d", cycle, reset_rise);
+    wait_idle(5000);
+    $display("INFO l1_credit_ready rose at cycle %0d, first credit given at cycle %0d", credit_ready_cycle, first_credit_cycle);
+    if (credit_ready_cycle == 0 || first_credit_cycle != credit_ready_cycle) fail("first credit not given as l1_credit_ready rose");
+    ring_expect(REG_STATUS, STATUS_IDLE, "STATUS after the core reset");
+
+    // fills for requests made before the reset find no pending entry
+    if (stale_tags.size() == 0) fail("no L1 request was outstanding at the core reset");
+    foreach (stale_tags[i]) bad_fill_tag(stale_tags[i], 1 + 2 * i);
+    while (fill_inject.size() != 0) @(posedge clk_core);
+    fill_dropped_expected = 1'b1;
+    core_cycles(4);
+    ring_expect(REG_STATUS, STATUS_IDLE | 16'h0001, "STATUS after stale fills");
+    ring_write(REG_STATUS, 16'h0001);
+    fill_dropped_expected = 1'b0;
+    ring_write(REG_SCRATCH, 16'h1234);
+    credit_percent = 60;
+
+    // long reset that begins during a ring access, and ring accesses while it lasts
+    build_and_warm(8);
+    random_traffic(600, 0, 64, 60, 10, 4'b1111);
+    core_cycles(200);
+    fork
+      begin
+        ring_access(OP_READ, REG_SCRATCH, 16'h0, value, error, answered);
+        if (!answered) fail("no response to an access cut by a core reset");
+        else if (!error && value != 16'h1234) fail($sformatf("access cut by a core reset read SCRATCH %h", value));
+      end
+      begin
+        repeat (3) @(posedge clk_ring);
+        reset_hold = 800;
+      end
+    join
+    while (!core_quiet) @(posedge clk_core);
+    core_cycles(30);
+    for (int i = 0; i < 4; i++) bad_fill_tag({2'(i), 1'b0, 5'(i)}, 2 + 5 * i);
+    ring_access(OP_WRITE, REG_SCRATCH, 16'hA5A5, value, error, answered);
+    if (!answered || !error || value != 16'h0) fail($sformatf("write during core reset: answered %0d error %0d data %h", answered, error, value));
+    ring_access(OP_READ, REG_ID, 16'h0, value, error, answered);
+    if (!answered || !error || value != 16'h0) fail($sformatf("read during core reset: answered %0d error %0d data %h", answered, error, value));
+    if (!core_reset_tb) fail("core reset ended before the ring accesses during it were done");
+    while (core_reset_tb) @(posedge clk_core);
+    for (int s = 0; s < 4; s++) warm_pool[s].delete();
+
+    // registers start again from reset, fills during the reset left no status bit
+    wait_credits_settled();
+    ring_read(REG_SCRATCH, value);
+    if (value == 16'hA5A5) fail("SCRATCH was written during the core reset");
+    ring_expect(REG_CONTROL, 16'h0, "CONTROL after reset");
+    ring_expect(REG_STATUS, STATUS_IDLE, "STATUS after reset");
+    ring_expect(REG_CREDITS, 16'(l1_capacity), "CREDITS after reset");
+    check_counters();
+
+    build_and_warm(16);
+    random_traffic(600, 0, 128, 50, 10, 4'b1111);
+  endtask
+
+  task automatic test_reset_ring();
+    logic [15:0] value;
+    logic        error;
+    bit          answered;
+    ring_tx_t    t;
+    build_and_warm(16);
+    fill_delay_min = 5;
+    fill_delay_max = 80;
+    random_traffic(2000, 0, 128, 60, 10, 4'b1111);
+    ring_write(REG_SCRATCH, 16'h5A5A);
+
+    // a read, then a write, cut by a ring reset in the cycle after the header, and a request sent
+    // while the reset lasts
+    for (int round = 0; round < 2; round++) begin
+      int unsigned previous;
+      @(posedge clk_ring);
+      previous = ring_first_cycle;
+      t.flit = {(round == 0) ? OP_READ : OP_WRITE, 7'd0, REG_SCRATCH};
+      t.first = 1'b1;
+      ring_tx.push_back(t);
+      if (round == 1) begin
+        t.flit = 16'h1111;
+        t.first = 1'b0;
+        ring_tx.push_back(t);
+      end
+      while (ring_first_cycle == previous) @(posedge clk_ring);
+      ring_reset_hold = 6;
+      t.flit = {OP_READ, 7'd0, REG_ID};
+      t.first = 1'b0;
+      ring_tx_in_reset.push_back(t);
+      while (!ring_reset_tb) @(posedge clk_ring);
+      while (ring_reset_tb) @(posedge clk_ring);
+      ring_collect(1, ring_cycle + 50);
+      if (ring_rx.size() != 0) fail($sformatf("flit %h came back after a ring reset dropped its access", ring_rx[0].flit));
+      ring_rx.delete();
+    end
+    ring_read(REG_SCRATCH, value);
+    if (value != 16'h5A5A && value != 16'h1111) fail($sformatf("SCRATCH reads %h after ring resets", value));
+
+    // an access queued during the reset goes out in the first ring cycle after it ends
+    ring_reset_hold = 8;
+    while (!ring_reset_tb) @(posedge clk_ring);
+    ring_write(REG_SCRATCH, 16'hC3C3);
+    if (ring_first_cycle != ring_rise + 2) fail($sformatf("access sent %0d ring cycles after the reset input rose", ring_first_cycle - ring_rise));
+    ring_expect(REG_SCRATCH, 16'hC3C3, "SCRATCH after ring reset");
+    ring_expect(REG_ID, 16'h4C53, "ID");
+    ring_forward({OP_READ, 7'd3, REG_ID}, 1'b0, 16'h0, {OP_READ, 7'd2, REG_ID});
+    wait_idle(8000);
+  endtask
+
+  task automatic test_registers();
+    logic [15:0] value;
+    logic [15:0] hit;
+    logic [15:0] miss;
+    logic [15:0] fill;
+    logic [15:0] park;
+    logic [15:0] rfcommit;
+    logic [31:0] parked;
+    logic [6:0]  unlisted [$];
+    int          accepted_before;
+    build_and_warm(8);
+
+    // identity and scratch
+    ring_expect(REG_ID, 16'h4C53, "ID");
+    ring_write(REG_ID, 16'h0000);
+    ring_expect(REG_ID, 16'h4C53, "ID after a write");
+    for (int i = 0; i < 4; i++) begin
+      value = (i == 0) ? 16'hFFFF : (i == 1) ? 16'h0000 : (i == 2) ? 16'hA5A5 : 16'($urandom);
+      ring_write(REG_SCRATCH, value);
+      ring_expect(REG_SCRATCH, value, "SCRATCH");
+    end
+
+    // unlisted addresses
+    unlisted = '{7'h0B, 7'h0F, 7'h2B, 7'h40, 7'h7F};
+    foreach (unlisted[i]) begin
+      ring_expect(unlisted[i], 16'h0, "unlisted address");
+      ring_write(unlisted[i], 16'hFFFF);
+      ring_expect(unlisted[i], 16'h0, "unlisted address after a write");
+    end
+    ring_expect(REG_SCRATCH, value, "SCRATCH after writes to unlisted addresses");
+
+    // CONTROL.admit_stop holds every cand_ready low
+    ring_expect(REG_CONTROL, 16'h0, "CONTROL");
+    ring_write(REG_CONTROL, 16'hFFFF);
+    ring_expect(REG_CONTROL, 16'h0001, "CONTROL with admit_stop");
+    core_cycles(4);
+    admit_stop_check = 1'b1;
+    accepted_before = accepted_total;
+    random_traffic(40, 0, 128, 100, 0, 4'b1111);
+    core_cycles(300);
+    if (accepted_total != accepted_before) fail("candidates accepted while admit_stop is set");
+    admit_stop_check = 1'b0;
+    ring_write(REG_CONTROL, 16'h0000);
+    ring_expect(REG_CONTROL, 16'h0, "CONTROL cleared");
+    wait_idle(5000);
+
+    // CREDITS with the L1 keeping back returned credits
+    wait_credits_settled();
+    ring_expect(REG_CREDITS, 16'(l1_capacity), "CREDITS when idle");
+    ring_write(REG_CREDITS, 16'h0);
+    ring_expect(REG_CREDITS, 16'(l1_capacity), "CREDITS after a write");
+    credit_hold = 1'b1;
+    for (int i = 0; i < 5; i++) push_candidate(i % 4, i, fresh_prim(i % 4, 4));
+    wait_idle(5000);
+    ring_expect(REG_CREDITS, 16'(l1_capacity - 5), "CREDITS after five misses");
+    credit_hold = 1'b0;
+    wait_credits_settled();
+    ring_expect(REG_CREDITS, 16'(l1_capacity), "CREDITS after the credits came back");
+
+    // SLOTS_USED and counters with a parked miss at the head of a ray and nine hits behind it
+    clear_counters();
+    read_counters(hit, miss, fill, park, rfcommit);
+    if ({hit, miss, fill, park, rfcommit} != 80'h0) fail("counters not zero after clearing");
+    parked = fresh_prim(2, 4);
+    prim_held[parked] = 1'b1;
+    push_candidate(3, 9, parked);
+    while (in_flight == 0) @(posedge clk_core);
+    for (int i = 0; i < 9; i++) push_candidate(i % 4, 9, warm_prim(i % 4));
+    core_cycles(200);
+    ring_expect(REG_SLOTS, 16'd10, "SLOTS_USED with ten candidates held");
+    ring_expect(REG_STATUS, 16'h0000, "STATUS with slots in use");
+    ring_write(REG_STATUS, 16'hFFFF);
+    ring_expect(REG_STATUS, 16'h0000, "STATUS after a write");
+    prim_held.delete();
+    wait_idle(5000);
+    read_counters(hit, miss, fill, park, rfcommit);
+    if (hit != 9 || miss != 1 || fill != 1) fail($sformatf("counters hit %0d miss %0d fill %0d, expected 9 1 1", hit, miss, fill));
+    if (park < 10 || park > 11 || 16'(park - rfcommit) != 1) fail($sformatf("PARK_COUNT %0d RFCOMMIT_COUNT %0d", park, rfcommit));
+
+    // lone hits commit directly
+    clear_counters();
+    for (int i = 0; i < 16; i++) begin
+      push_candidate($urandom_range(3), $urandom_range(127), warm_prim(i % 4));
+      wait_idle(200);
+    end
+    read_counters(hit, miss, fill, park, rfcommit);
+    if (hit != 16 || miss != 0 || fill != 0 || park != 0 || rfcommit != 0) begin
+      fail($sformatf("lone hits counted hit %0d miss %0d fill %0d park %0d rfcommit %0d", hit, miss, fill, park, rfcommit));
+    end
+
+    // random traffic, then counters against the bench's counts
+    clear_counters();
+    random_traffic(600, 0, 128, 60, 10, 4'b1111);
+    wait_idle(10000);
+    check_counters();
+    ring_write(REG_HIT, 16'hBEEF);
+    ring_expect(REG_HIT, 16'h0, "HIT_COUNT after a write");
+    clear_counters();
+
+    // STATUS.fill_dropped set by a bad fill and cleared by writing one
+    bad_fill_tag(8'hFF, 1);
+    while (fill_inject.size() != 0) @(posedge clk_core);
+    core_cycles(4);
+    ring_expect(REG_STATUS, STATUS_IDLE | 16'h0001, "STATUS after a bad fill");
+    ring_write(REG_STATUS, 16'h0100);
+    ring_expect(REG_STATUS, STATUS_IDLE | 16'h0001, "STATUS after writing 0 to fill_dropped");
+    ring_write(REG_STATUS, 16'h0001);
+    ring_expect(REG_STATUS, STATUS_IDLE, "STATUS after writing 1 to fill_dropped");
+
+    // requests with a hop count, responses and empty flits pass through
+    ring_forward({OP_READ, 7'd1, REG_ID}, 1'b0, 16'h0, {OP_READ, 7'd0, REG_ID});
+    ring_forward({OP_READ, 7'd2, REG_SCRATCH}, 1'b0, 16'h0, {OP_READ, 7'd1, REG_SCRATCH});
+    ring_forward({OP_READ, 7'd127, 7'h33}, 1'b0, 16'h0, {OP_READ, 7'd126, 7'h33});
+    ring_forward({OP_WRITE, 7'd1, REG_SCRATCH}, 1'b1, 16'h4C0A, {OP_WRITE, 7'd0, REG_SCRATCH});
+    ring_forward({OP_WRITE, 7'd64, REG_CONTROL}, 1'b1, 16'hFFFF, {OP_WRITE, 7'd63, REG_CONTROL});
+    ring_forward({OP_RESPONSE, 7'd0, REG_ID}, 1'b1, 16'h1357, {OP_RESPONSE, 7'd0, REG_ID});
+    ring_forward({OP_RESPONSE, 7'h40, 7'h12}, 1'b1, 16'h8000, {OP_RESPONSE, 7'h40, 7'h12});
+    ring_forward(16'h2A55, 1'b0, 16'h0, 16'h2A55);
+    ring_forward(16'h0000, 1'b0, 16'h0, 16'h0000);
+    ring_expect(REG_SCRATCH, value, "SCRATCH after a forwarded write");
+    ring_expect(REG_CONTROL, 16'h0, "CONTROL after a forwarded write");
+    random_traffic(200, 0, 128, 60, 10, 4'b1111);
+  endtask
+
+  task automatic test_latency();
+    int worst;
+    build_and_warm(4);
+    ready_percent = '{default: 100};
+    worst_latency = '{default: 0};
+    for (int i = 0; i < 32; i++) begin
+      push_candidate($urandom_range(3), $urandom_range(127), warm_pool[i % 4][(i / 4) % 4]);
+      wait_idle(200);
+      core_cycles(3);
+    end
+    worst = 0;
+    for (int s = 0; s < 4; s++) begin
+      $display("INFO slice %0d hit latency %0d cycles", s, worst_latency[s]);
+      if (worst_latency[s] > worst) worst = worst_latency[s];
+    end
+    $display("FIGURE hit_latency %0d", worst);
+    if (worst > 16) fail($sformatf("hit latency %0d cycles exceeds 16", worst));
+  endtask
+
+  task automatic test_workload();
+    int          order [$];
+    int unsigned phase_start;
+    int unsigned phase_cycles;
+    logic [15:0] park_before;
+    logic [15:0] park_after;
+    logic [15:0] rf_before;
+    logic [15:0] rf_after;
+    real         rate;
+    build_and_warm(48);
+    ready_percent = '{default: 100};
+    special_percent = 2;
+
+    // hits, four slices and four rays in every cycle
+    lockstep = 1'b1;
+    for (int group = 0; group < 1400; group++) begin
+      order = '{0, 1, 2, 3};
+      order.shuffle();
+      for (int l = 0; l < 4; l++) push_candidate(l, (4 * group + l) % 128, warm_prim(order[l]));
+    end
+    while (accepted_total == 0 || lane_queue[0].size() > 1350) @(posedge clk_core);
+    window_count = 0;
+    window_start = cycle + 20;
+    window_end = window_start + 1200;
+    while (cycle < window_end + 2) @(posedge clk_core);
+    if (lane_queue[0].size() == 0) fail("hit phase ran out of candidates inside the window");
+    rate = real'(window_count) / real'(window_end - window_start);
+    $display("FIGURE throughput %0.3f", rate);
+    if (rate < 3.98) fail($sformatf("throughput %0.3f below 3.98", rate));
+    wait_idle(10000);
+    lockstep = 1'b0;
+
+    // misses with merges and fills out of order
+    ring_read(REG_PARK, park_before);
+    ring_read(REG_RFCOMMIT, rf_before);
+    fill_delay_min = 10;
+    fill_delay_max = 100;
+    phase_start = cycle;
+    random_traffic(1600, 0, 32, 50, 0, 4'b1111);
+    wait_idle(8000);
+    phase_cycles = cycle - phase_start;
+    ring_read(REG_PARK, park_after);
+    ring_read(REG_RFCOMMIT, rf_after);
+    $display("FIGURE park_rate %0.3f", real'(16'(park_after - park_before)) / real'(phase_cycles));
+    $display("FIGURE regfile_commit_rate %0.3f", real'(16'(rf_after - rf_before)) / real'(phase_cycles));
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    salt = $urandom;
+    foreach (next_tag[r]) next_tag[r] = 9'(r * 37);
+    foreach (last_east_cycle[r]) last_east_cycle[r] = 0;
+    foreach (tag_waiting[t]) tag_waiting[t] = 1'b0;
+    foreach (set_count[s, i]) set_count[s][i] = 0;
+    case (test_name)
+      "latency": watchdog_us = 15;
+      "registers": watchdog_us = 50;
+      default: watchdog_us = 30;
+    endcase
+    $display("INFO test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    // both resets from time zero, released at cycle 10 of each clock
+    while (core_reset_tb || ring_reset_tb) @(posedge clk_core);
+    core_cycles(4);
+
+    case (test_name)
+      "hits": test_hits();
+      "misses": test_misses();
+      "same_ray": test_same_ray();
+      "east_stall": test_east_stall();
+      "full": test_full();
+      "install": test_install();
+      "bad_fill": test_bad_fill();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "registers": test_registers();
+      "latency": test_latency();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    #1;
+    #(real'(watchdog_us) * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0d us", test_name, watchdog_us));
+    report_waiting();
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
