@@ -66,7 +66,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 12,
     "plusargs": [
       "+test=hits +seed=1",
       "+test=misses +seed=1",

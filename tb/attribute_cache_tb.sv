@@ -94,6 +94,7 @@ module attribute_cache_tb;
   int unsigned lookups = 0;                // since the last core reset or counter clear
   int unsigned last_east_cycle [128];
   bit          ray_taken [128];
+  bit          rate_failed [128];        // one report per burst
   int          worst_latency [4] = '{default: 0};
   bit          admit_stop_check = 1'b0;
   int unsigned window_start = 0;
@@ -344,9 +345,11 @@ module attribute_cache_tb;
                        make_record(e.prim, salt)));
       end
     end
-    if (e.rate == RATE_NEXT && cycle != last_east_cycle[ray] + 1) begin
-      fail($sformatf("ray %0d tag %h left %0d cycles after the previous result of its burst", ray,
-                     got.tag, cycle - last_east_cycle[ray]));
+    if (e.rate == RATE_FIRST) rate_failed[ray] = 1'b0;
+    if (e.rate == RATE_NEXT && cycle != last_east_cycle[ray] + 1 && !rate_failed[ray]) begin
+      fail($sformatf("ray %0d tag %h left %0d cycles after the previous result of its burst, accepted at cycle %0d",
+                     ray, got.tag, cycle - last_east_cycle[ray], e.west_edge));
+      rate_failed[ray] = 1'b1;
     end
     last_east_cycle[ray] = cycle;
     latency = int'(cycle - e.west_edge);
@@ -535,6 +538,7 @@ module attribute_cache_tb;
   bit          ring_reset_tb = 1'b1;
   int unsigned ring_fall = 0;
   int unsigned ring_rise = 10;
+  bit          ring_trace = 1'b0;
 
   always @(negedge clk_ring) begin
     ring_tx_t t;
@@ -551,22 +555,28 @@ module attribute_cache_tb;
     if (ring_reset_tb && ring_cycle >= ring_fall + 4 && ring_cycle <= ring_rise + 2) begin
       if (ring_out_valid) fail($sformatf("ring_out_valid during ring reset, flit %h", ring_out_data));
     end else if (ring_cycle > 12 && ring_out_valid) begin
+      if (ring_trace) $display("TRACE ring cycle %0d out %h", ring_cycle, ring_out_data);
       f.flit = ring_out_data;
       f.cycle = ring_cycle;
       ring_rx.push_back(f);
     end
     if (ring_reset_tb && ring_cycle == ring_rise + 2) ring_reset_tb = 1'b0;
 
+    if (ring_trace && (ring_reset_hold > 0 || ring_cycle == ring_fall || ring_cycle == ring_rise)) begin
+      $display("TRACE ring cycle %0d rst_ring_n %0d", ring_cycle, rst_ring_n);
+    end
     ring_in_valid = 1'b0;
     if (ring_tx.size() != 0 && (!ring_reset_tb || !ring_tx[0].first)) begin
       t = ring_tx.pop_front();
       ring_in_valid = 1'b1;
       ring_in_data = t.flit;
       if (t.first) ring_first_cycle = ring_cycle;
+      if (ring_trace) $display("TRACE ring cycle %0d in %h (%0t)", ring_cycle, ring_in_data, $time);
     end else if (ring_reset_tb && ring_tx_in_reset.size() != 0) begin
       t = ring_tx_in_reset.pop_front();
       ring_in_valid = 1'b1;
       ring_in_data = t.flit;
+      if (ring_trace) $display("TRACE ring cycle %0d in %h during reset (%0t)", ring_cycle, ring_in_data, $time);
     end
   end
 
@@ -942,31 +952,50 @@ module attribute_cache_tb;
     wait_idle(8000);
   endtask
 
-  task automatic test_full();
-    logic [15:0] slots;
-    logic [15:0] status;
-    logic [31:0] parked;
-    logic [31:0] cold [$];
-    int          quiet_cycles;
-    int          entries;
-    build_and_warm(32);
-
-    // every slot: east stalled, all four lanes pushing hits
-    ready_percent = '{default: 0};
-    random_traffic(300, 0, 128, 100, 0, 4'b1111);
+  task automatic wait_admission_stopped();
+    int quiet_cycles;
     quiet_cycles = 0;
     while (quiet_cycles < 40) begin
       @(posedge clk_core);
       quiet_cycles = (cand_ready == 4'b0) ? quiet_cycles + 1 : 0;
     end
+  endtask
+
+  task automatic test_full();
+    logic [15:0] slots;
+    logic [15:0] status;
+    logic [31:0] parked;
+    logic [31:0] cold [$];
+    int          entries;
+    build_and_warm(32);
+
+    // every slot: misses on a few primitives whose fills are held park in their slots
+    for (int i = 0; i < 24; i++) begin
+      cold.push_back(fresh_prim(i % 4, 4));
+      prim_held[cold[i]] = 1'b1;
+    end
+    for (int i = 0; i < 300; i++) push_candidate(i % 4, $urandom_range(127), cold[$urandom_range(23)]);
+    wait_admission_stopped();
     ring_read(REG_SLOTS, slots);
     ring_read(REG_STATUS, status);
-    $display("INFO east stalled: SLOTS_USED %0d with %0d results outstanding", slots, in_flight);
+    $display("INFO fills held: SLOTS_USED %0d with %0d candidates accepted and waiting", slots, in_flight);
     // A half may keep up to three slots free, because ready looks one cycle ahead for both its lanes.
-    if (slots > 16'd256 || slots < 16'd250 || int'(slots) > in_flight) begin
-      fail($sformatf("SLOTS_USED %0d with admission stopped and %0d results outstanding", slots, in_flight));
+    if (int'(slots) != in_flight || slots < 16'd250) begin
+      fail($sformatf("SLOTS_USED %0d with admission stopped and %0d candidates waiting", slots, in_flight));
     end
     if (status[8]) fail("STATUS idle set with every slot in use");
+    prim_held.delete();
+    wait_idle(8000);
+
+    // east stalled while all four lanes push hits
+    ready_percent = '{default: 0};
+    random_traffic(300, 0, 128, 100, 0, 4'b1111);
+    wait_admission_stopped();
+    ring_read(REG_SLOTS, slots);
+    $display("INFO east stalled: SLOTS_USED %0d with %0d results outstanding", slots, in_flight);
+    if (slots > 16'd256 || int'(slots) > in_flight) begin
+      fail($sformatf("SLOTS_USED %0d with %0d results outstanding", slots, in_flight));
+    end
     ready_percent = '{default: 100};
     wait_idle(8000);
 
@@ -1007,16 +1036,19 @@ module attribute_cache_tb;
     logic [31:0] crowded [$];
     logic [15:0] miss;
     int          slice;
-    int          set;
+    int          sets [$];
     build_and_warm(8);
 
-    // sets 0-15 of one slice hold three primitives, sets 16-23 four
+    // In sixteen empty sets of one slice one primitive is warmed and a second installed, which no
+    // pseudo-LRU order can evict, since it never picks the way just used. Eight sets are filled.
     slice = $urandom_range(3);
-    for (set = 0; set < 24; set++) begin
-      for (int i = 0; i < ((set < 16) ? 3 : 4); i++) begin
-        if (set < 16) roomy.push_back(fresh_prim_in_set(slice, set));
-        else crowded.push_back(fresh_prim_in_set(slice, set));
-      end
+    for (int set = 0; set < 128; set++) begin
+      if (set_count[slice][set] == 0) sets.push_back(set);
+    end
+    sets.shuffle();
+    for (int i = 0; i < 24; i++) begin
+      if (i < 16) roomy.push_back(fresh_prim_in_set(slice, sets[i]));
+      else for (int way = 0; way < 4; way++) crowded.push_back(fresh_prim_in_set(slice, sets[i]));
     end
     begin
       logic [31:0] all [$];
@@ -1024,10 +1056,10 @@ module attribute_cache_tb;
       warm(all);
     end
 
-    // a fourth primitive per roomy set misses and installs under a stream of lookups to the same sets
+    // the second primitive of each roomy set misses and installs under lookups to the same sets
     fill_delay_min = 2;
     fill_delay_max = 40;
-    for (set = 0; set < 16; set++) fresh.push_back(fresh_prim_in_set(slice, set));
+    for (int i = 0; i < 16; i++) fresh.push_back(fresh_prim_in_set(slice, sets[i]));
     for (int i = 0; i < 900; i++) begin
       int lane;
       int pick;
@@ -1040,7 +1072,7 @@ module attribute_cache_tb;
     end
     wait_idle(8000);
 
-    // every roomy set now holds its four primitives
+    // every roomy set now holds both of its primitives
     clear_counters();
     for (int i = 0; i < 400; i++) begin
       if (i % 2) push_candidate($urandom_range(3), $urandom_range(127), fresh[$urandom_range(15)]);
@@ -1050,8 +1082,8 @@ module attribute_cache_tb;
     ring_read(REG_MISS, miss);
     if (miss != 0) fail($sformatf("%0d misses on primitives that installs should have left in place", miss));
 
-    // a fifth primitive per crowded set evicts one of four under lookups of all five
-    for (set = 16; set < 24; set++) crowded.push_back(fresh_prim_in_set(slice, set));
+    // a fifth primitive per full set evicts one of four under lookups of all five
+    for (int i = 16; i < 24; i++) crowded.push_back(fresh_prim_in_set(slice, sets[i]));
     for (int i = 0; i < 600; i++) push_candidate($urandom_range(3), $urandom_range(127), crowded[$urandom_range(crowded.size() - 1)]);
     wait_idle(8000);
   endtask
@@ -1455,10 +1487,12 @@ module attribute_cache_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    ring_trace = $test$plusargs("ring_trace");
     void'($urandom(seed));
     salt = $urandom;
     foreach (next_tag[r]) next_tag[r] = 9'(r * 37);
     foreach (last_east_cycle[r]) last_east_cycle[r] = 0;
+    foreach (rate_failed[r]) rate_failed[r] = 1'b0;
     foreach (tag_waiting[t]) tag_waiting[t] = 1'b0;
     foreach (set_count[s, i]) set_count[s][i] = 0;
     case (test_name)

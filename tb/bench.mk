@@ -8,10 +8,11 @@ TB_TESTS  := hits misses same_ray east_stall full install bad_fill reset_core re
 TEST      ?= $(TB_TESTS)
 SEED      ?= 1
 PERIOD_NS ?= 1.176
+TB_THREADS ?= 2
 
 $(TB_EXE): $(TB_MODELS) $(TB_RTL) $(TB_BENCH) design.json $(wildcard rtl/*/*.sv)
 	mkdir -p $(TB_BUILD)
-	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j $(TB_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
 	  --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
 	  -Irtl/common -Irtl/slice -Irtl/top --top-module $(TB_TOP) -Mdir $(TB_BUILD)/obj \
