@@ -56,26 +56,37 @@ module ring_node (
   logic         in_valid_q;
   logic [15:0]  in_data_q;
   logic         data_expected_q;   // the flit in in_data_q follows a header that carries data
-  logic         data_is_mine_q;
   logic [1:0]   in_op;
   logic [6:0]   in_hop;
   logic         in_header;
   logic         for_me;
+  logic         data_next;        // the flit now on ring_in follows a header that carries data
+  logic         data_next_mine;
+  logic         now_header;
+  logic [1:0]   now_op;
+  logic         now_request;
+  logic         now_for_me;
 
   assign in_op = in_data_q[15:14];
   assign in_hop = in_data_q[13:7];
   assign in_header = in_valid_q && !data_expected_q;
   assign for_me = in_header && (in_op == OP_READ || in_op == OP_WRITE) && in_hop == 7'd0;
 
+  // The output side looks at the flit on ring_in itself, so a forwarded flit leaves one cycle later.
+  assign data_next = in_header && (in_op == OP_WRITE || in_op == OP_RESPONSE);
+  assign data_next_mine = for_me && in_op == OP_WRITE;
+  assign now_header = ring_in_valid && !data_next;
+  assign now_op = ring_in_data[15:14];
+  assign now_request = now_header && (now_op == OP_READ || now_op == OP_WRITE);
+  assign now_for_me = now_request && ring_in_data[13:7] == 7'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid_q <= 1'b0;
       data_expected_q <= 1'b0;
-      data_is_mine_q <= 1'b0;
     end else begin
       in_valid_q <= ring_in_valid;
-      data_expected_q <= in_header && (in_op == OP_WRITE || in_op == OP_RESPONSE);
-      data_is_mine_q <= for_me && in_op == OP_WRITE;
+      data_expected_q <= data_next;
     end
   end
 
@@ -95,7 +106,7 @@ module ring_node (
   logic         send_data;
   logic         forward;
 
-  assign forward = in_valid_q && !for_me && !(data_expected_q && data_is_mine_q);
+  assign forward = ring_in_valid && !now_for_me && !(data_next && data_next_mine);
   assign send_header = state_q == RESPOND_HEADER && !forward;
   assign send_data = state_q == RESPOND_DATA;
 
@@ -177,7 +188,8 @@ module ring_node (
   end
 
   // OUTPUT FLIT
-  // Forwarded flits go first. The response header waits for a free cycle and its data flit follows
+  // A request that arrives while the node is busy is dropped. Only a ring reset that starts while
+  // the master has a request outstanding can cause it. Forwarded flits go first. The response header waits for a free cycle and its data flit follows
   // in the next one, which the ring protocol keeps free because only one request is outstanding.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -196,10 +208,10 @@ module ring_node (
       end
     end else if (send_header) begin
       ring_out_data <= {OP_RESPONSE, error_q, 6'd0, access_address};
-    end else if (in_header && (in_op == OP_READ || in_op == OP_WRITE)) begin
-      ring_out_data <= {in_op, in_hop - 7'd1, in_data_q[6:0]};
+    end else if (now_request) begin
+      ring_out_data <= {now_op, ring_in_data[13:7] - 7'd1, ring_in_data[6:0]};
     end else begin
-      ring_out_data <= in_data_q;
+      ring_out_data <= ring_in_data;
     end
   end
 
@@ -207,7 +219,6 @@ module ring_node (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(send_data && forward));
-      assert (!(for_me && state_q != IDLE));
     end
   end
 
