@@ -118,16 +118,17 @@ $(B)/$(SLICE)/$(SLICE).lef: $(B)/$(SLICE)/$(SLICE)_SS.lib
 # ---------------------------------------------------------------------------------------
 # CI
 # The slice through a quick global placement, then the checks. FAULT names a case in
-# tests/cases/ that is put into a copy of the run to show the check that catches it.
+# tests/cases/ci_place/ that is put into a copy of the run to show the check that catches it.
 # ---------------------------------------------------------------------------------------
 
 CI_DIR := $(B)/ci/$(if $(FAULT),$(FAULT),clean)/$(SLICE)
-CI_CASE = $(wildcard tests/cases/$(FAULT).*)
+CI_CASES := tests/cases/ci_place
+CI_CASE = $(if $(FAULT),$(wildcard $(CI_CASES)/$(FAULT).*))
 CI_SDC = $(if $(filter %.sdc,$(CI_CASE)),$(CI_DIR)/ci.sdc,$(call sdc,$(B)/$(SLICE)/x))
 
 ci-place:
 	@mkdir -p $(CI_DIR)
-	@if [ -n "$(FAULT)" ] && [ -z "$(CI_CASE)" ]; then echo "ci: no case tests/cases/$(FAULT).*" >&2; exit 1; fi
+	@if [ -n "$(FAULT)" ] && [ -z "$(CI_CASE)" ]; then echo "ci: no case $(CI_CASES)/$(FAULT).*" >&2; exit 1; fi
 	@$(if $(filter %.sdc,$(CI_CASE)),cat $(call sdc,$(B)/$(SLICE)/x) $(CI_CASE) > $(CI_DIR)/ci.sdc,rm -f $(CI_DIR)/ci.sdc)
 	@$(MAKE) --no-print-directory $(CI_DIR)/5_1_global.odb B=$(B) EFFORT=low
 	@$(if $(filter %.tcl,$(CI_CASE)),env $(call run,$(CI_DIR)/x) INPUT=$(CI_DIR)/5_1_global.odb \
@@ -138,7 +139,7 @@ ci-place:
 	  if [ $$status -ne 0 ]; then echo "ci-place: FAILED, see $(CI_DIR)/checks.log"; exit 1; fi
 
 ci-faults: ci-place
-	@for fault in $(basename $(notdir $(wildcard tests/cases/*))); do \
+	@for fault in $(basename $(notdir $(wildcard $(CI_CASES)/*))); do \
 	  mkdir -p $(B)/ci/$$fault/$(SLICE); \
 	  cp -p $(B)/ci/clean/$(SLICE)/[1-5]_*.{v,odb,sha256} $(B)/ci/$$fault/$(SLICE)/ 2>/dev/null; \
 	  if $(MAKE) --no-print-directory ci-place FAULT=$$fault > /dev/null 2>&1; then \
@@ -154,6 +155,28 @@ ci-faults: ci-place
 # ---------------------------------------------------------------------------------------
 
 -include flow/scan.mk
+include model/model.mk
+include tb/bench.mk
+
+# The test that CI runs: the bench at both levels, the slice through global placement with
+# its checks, early sign-off at both levels, and the floorplan check with its bad cases.
+SIGNOFF_ONLY ?= lock,design,bench
+
+.PHONY: test test-bench test-early test-floorplan
+test: test-bench ci-place test-early test-floorplan
+
+test-bench:
+	signoff run signoff/$(TOP).toml --only $(SIGNOFF_ONLY) --out $(B)/ci/signoff/$(TOP)
+	signoff run signoff/$(SLICE).toml --only $(SIGNOFF_ONLY) --out $(B)/ci/signoff/$(SLICE)
+
+test-early: ci-place $(B)/$(TOP)/1_synth.v
+	signoff run signoff/$(SLICE).toml --early $(B)/ci/clean/$(SLICE)/5_1_global.odb --out $(B)/ci/early/$(SLICE)
+	signoff run signoff/$(TOP).toml --early $(B)/$(TOP)/1_synth.v --out $(B)/ci/early/$(TOP)
+
+test-floorplan: ci-place
+	LEVEL=$(SLICE) ODB=$(B)/ci/clean/$(SLICE)/5_1_global.odb ROUTING_LAYER=M6 \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+	scripts/check_floorplan_cases.sh $(SLICE) $(B)/ci/clean/$(SLICE)/5_1_global.odb M6 $(B)/ci/floorplan_cases
 
 clean-flow:
 	rm -rf $(B)/$(SLICE) $(B)/$(TOP) $(B)/ci

@@ -103,9 +103,9 @@ tile                                             377.568 x 302.400 um
 
 The band's own cells set its height, not the traffic, so the band is expected near 55%. The
 figures are those of the first top synthesis (``runs/band_height.rst``). The top RTL of the last
-placement is larger (the ordering table grew from 14,068 to 15,550 um2), which would need a band of
-about 122 um at 55%. The band was left at 113.4 um for that run, and its utilization is reported as
-measured.
+placement is larger: the ordering table grew from 14,068 to 15,550 um2, and the top's cells with
+scan twins and the 12% are 22,785 um2, which needs 41,427 um2 of free rows and a band of 123.1 um
+at 55%. The band was left at 113.4 um for that run, and its utilization is reported as measured.
 
 Keep-out and corridors
 ----------------------
@@ -116,9 +116,12 @@ tile width and at the middle of the band, snapped to the macro grid. It is made 
 - a placement blockage over the keep-out and its 2 um halo,
 - routing obstructions over the 20 x 20 um on M1 to M7, which pdngen also honours, so that no
   supply strap below M8 crosses it,
-- rows cut around the keep-out and its halo, so that neither taps nor rails enter it,
 - two placement blockages over the keep-out's width, from the band's south edge to the halo and
-  from the halo to the north edge. They leave M2 in the corridors to the passing nets.
+  from the halo to the north edge. They leave M2 in the corridors to the passing nets,
+- rows cut over the keep-out with its halo and over the corridors, the whole band high, so that
+  neither taps nor M1 and M2 rails enter them. The first top run kept the corridor rows, and its
+  taps there stood inside the corridor blockages, which failed the placement check
+  (``runs/top_place.rst``).
 
 M8 and M9 pass over the keep-out.
 
@@ -202,3 +205,25 @@ top                    M2 to M7       M1, M2, M5 to M9
 
 The slice's abstract blocks M1 to M6 over its whole outline, so that the top routes over the slices
 on M7 only.
+
+Measured after placement
+------------------------
+
+Both levels were placed with ideal clocks (``runs/runs.csv``, runs 3 and 5). Timing is at SS with
+5% OCV, 10% on the memories and 35 ps of setup uncertainty.
+
+=============================== ==================== ======================
+figure                          slice                top
+=============================== ==================== ======================
+outline                         87.696 x 187.920 um  377.568 x 302.400 um
+standard cells                  43,638               191,977
+standard-cell area              5,841.3 um2          23,328.9 um2
+utilization of the free rows    50.3%                62.9% (band)
+WNS, TNS                        +6.6 ps, 0           -602.1 ps, -724,360 ps
+global-route overflow           0                    see ``runs/runs.csv``
+nets passing the keep-out       n/a                  3,116
+=============================== ==================== ======================
+
+The slice meets 53% once the tree and hold repair add their cells. The band is over 55% because
+the top RTL grew after the band height was set, and the passing nets are more than the count by
+unit since the placer spreads the ordering table over the whole band.

@@ -40,11 +40,12 @@ odb::dbBlockage_create $block \
   [dbu [expr {$keepout_west - $keepout_halo}]] [dbu [expr {$keepout_south - $keepout_halo}]] \
   [dbu [expr {$keepout_east + $keepout_halo}]] [dbu [expr {$keepout_north + $keepout_halo}]]
 
-# Rows are cut around the keep-out and its halo, so that neither taps nor rails enter it.
+# Rows are cut over the keep-out with its halo and over the corridors, the whole band high,
+# so that taps and rails stay out of both.
 set cut_west [dbu [expr {$keepout_west - $keepout_halo}]]
 set cut_east [dbu [expr {$keepout_east + $keepout_halo}]]
-set cut_south [dbu [expr {$keepout_south - $keepout_halo}]]
-set cut_north [dbu [expr {$keepout_north + $keepout_halo}]]
+set cut_south [dbu $band_bottom]
+set cut_north [dbu $tile_height]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $cut_south || [$box yMin] >= $cut_north || [$box xMax] <= $cut_west || [$box xMin] >= $cut_east} {

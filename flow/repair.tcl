@@ -17,7 +17,11 @@ repair_design -slew_margin 10 -cap_margin 10
 # Clocks are ideal before the tree, so this is setup alone. SLVT cells may replace LVT. The
 # share of violating endpoints worked on bounds the run time where the RTL leaves long paths.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -repair_tns $repair_tns_percent -max_utilization 80
+# The utilization limit counts the macros, which at the top are most of the core.
+if {[catch {repair_timing -setup -setup_margin 10 -repair_tns $repair_tns_percent \
+    -max_utilization $repair_max_utilization} message]} {
+  puts "repair: $message"
+}
 report_worst_slack -max
 report_tns
 

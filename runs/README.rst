@@ -18,4 +18,6 @@ record                    decision
 ``slice_outline.rst``     the slice outline follows its measured cells, not the plan's
 ``band_height.rst``       the band height follows the top's cell area, not the traffic
 ``ci_checks.rst``         how the CI checks read unconstrained endpoints and supplies
+``top_first_place.rst``   the top's repair works on 5% of the violating endpoints
+``top_place.rst``         the top placed on the designed floorplan, and what it leaves
 ========================= ==============================================================

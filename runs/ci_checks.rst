@@ -4,7 +4,7 @@ CI checks on the slice placement
 ``make ci-place`` runs the slice through synthesis, floorplan, scan swap, power grid and a quick
 global placement (no timing or routability passes, overflow target 0.2) into
 ``build/ci/clean/attribute_slice``, and then ``flow/checks.tcl``. ``make ci-faults`` copies that
-run into one folder for each case in ``tests/cases/``, puts the case into the copy and expects the
+run into one folder for each case in ``tests/cases/ci_place/``, puts the case into the copy and expects the
 checks to fail.
 
 =========================== ================================================= ==================

@@ -23,5 +23,6 @@ set mesh_pitch 21.6
 
 # PLACEMENT
 set place_density 0.60
+set repair_max_utilization 92
 set repair_tns_percent 5      ;# the ordering table leaves thousands of long paths
 set thread_count 4

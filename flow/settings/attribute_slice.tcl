@@ -25,5 +25,6 @@ set strap_pitch 5.4
 
 # PLACEMENT
 set place_density 0.62
+set repair_max_utilization 80
 set repair_tns_percent 100
 set thread_count 4
