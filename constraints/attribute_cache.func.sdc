@@ -64,11 +64,31 @@ set_output_delay {*}$core -max 640 $north_outputs
 set_output_delay {*}$core -min 0 $north_outputs
 
 # scan chains
-# The chain ports keep the tester's 40% share of the period in this mode as well.
-set_input_delay {*}$core -max 480 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 480 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# The chain ports keep the tester's 40% share of the period in this mode as well, each against the
+# clock of the flops that its chain holds.
+source constraints/scan_ports.tcl
+set ring_scan_in [scan_ports_on clk_ring [get_ports scan_in*]]
+set ring_scan_out [scan_ports_on clk_ring [get_ports scan_out*]]
+set core_scan_in [lmap port [get_ports scan_in*] {
+  if {$port in $ring_scan_in} continue
+  set port
+}]
+set core_scan_out [lmap port [get_ports scan_out*] {
+  if {$port in $ring_scan_out} continue
+  set port
+}]
+set_input_delay {*}$core -max 480 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 480 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+if {[llength $ring_scan_in]} {
+  set_input_delay {*}$ring -max 2000 $ring_scan_in
+  set_input_delay {*}$ring -min 0 $ring_scan_in
+}
+if {[llength $ring_scan_out]} {
+  set_output_delay {*}$ring -max 2000 $ring_scan_out
+  set_output_delay {*}$ring -min 0 $ring_scan_out
+}
 
 # CLK_RING PORTS
 # southwest register ring

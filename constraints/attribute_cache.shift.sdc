@@ -44,27 +44,7 @@ set ring [at_mean_arrival clk_ring]
 # scan chains
 # Each chain holds the flops of one clock, so each scan port is timed against the clock of the flops
 # it meets. A port that meets no flop yet stays with clk_core.
-proc scan_ports_on {clock ports} {
-  set names {}
-  foreach cell [all_registers -clock $clock -cells] {
-    dict set names [get_full_name $cell] 1
-  }
-  set found {}
-  foreach port $ports {
-    if {[get_property $port direction] eq "input"} {
-      set cells [get_fanout -from $port -endpoints_only -only_cells -flat]
-    } else {
-      set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
-    }
-    foreach cell $cells {
-      if {[dict exists $names [get_full_name $cell]]} {
-        lappend found $port
-        break
-      }
-    }
-  }
-  return $found
-}
+source constraints/scan_ports.tcl
 
 set ring_scan_in [scan_ports_on clk_ring [get_ports scan_in*]]
 set ring_scan_out [scan_ports_on clk_ring [get_ports scan_out*]]
