@@ -22,10 +22,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 set_case_analysis 1 [get_ports scan_en]
 
 # SLICE TIE-OFFS
-# Miss buffer entry numbers stay below 16, so the slice ties miss_entry[4] low and its timing view
-# has no arc to that pin. The pin is held low while the view shows it tied, so the band register
-# that captures it is not left unconstrained. With more entries the pin gets an arc and stays free.
-foreach pin [get_pins {u_slice*/miss_entry[4]}] {
+# With MISS_BUFFER_ENTRIES at 8 the slice ties the upper entry bits of miss_entry and rsp_entry low,
+# and its timing view has no arc to those pins. Such a pin is held low while the view shows it
+# tied, so the band register that captures it is not left unconstrained. A pin with an arc stays free.
+foreach pin [get_pins {u_slice*/miss_entry[*] u_slice*/rsp_entry[*]}] {
   if {![llength [get_timing_edges -to $pin]]} {
     set_case_analysis 0 $pin
   }
