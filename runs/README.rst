@@ -18,4 +18,5 @@ record                    decision
 ``slice_outline.rst``     the slice outline follows its measured cells, not the plan's
 ``band_height.rst``       the band height follows the top's cell area, not the traffic
 ``ci_checks.rst``         how the CI checks read unconstrained endpoints and supplies
+``top_area.rst``          the top orders by per-ray sequence numbers, not slot lists
 ========================= ==============================================================
