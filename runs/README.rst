@@ -20,4 +20,5 @@ record                    decision
 ``ci_checks.rst``         how the CI checks read unconstrained endpoints and supplies
 ``top_first_place.rst``   the top's repair works on 5% of the violating endpoints
 ``top_place.rst``         the top placed on the designed floorplan, and what it leaves
+``top_area.rst``          sequence-number ordering halves the top, but is not taken yet
 ========================= ==============================================================
