@@ -135,5 +135,10 @@ top-level testbench.
        interface document specifies.
      - test=reset_core, test=reset_ring
 
+On the current RTL every run named here passes except ``test=same_ray``: from the fourth result of
+a same-ray burst on, results committed from slots leave every second cycle. The order part of S2
+and S4 holds, and their rate part (one commit per ray per cycle for parked results) is open and
+listed in ``signoff/pending``.
+
 The faults that the Murphi models found while the plan's rules were written down are listed in the
 Model checking section of the plan, with the rules that fixed them.

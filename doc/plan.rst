@@ -324,6 +324,30 @@ state), and traffic beyond four candidates per run in the protocol model or six 
 pipeline model. In ``cache_protocol.m`` the slice answers each op at once, and its pipeline timing
 is left to ``slice_pipeline.m``.
 
+Size
+----
+
+The requirements estimated about 24,000 cells per slice and 17,000 at the top, and the first version
+of this plan corrected the top to about 25,000. The first syntheses with the project's script
+(``make synth``) give far more, and the planned sizes are corrected to them:
+
+===================== ================ ============================================================
+level                 planned          first synthesis
+===================== ================ ============================================================
+``attribute_slice``   24,000 cells     44,032 cells with 16 miss buffer entries, 41,905 with 8
+``attribute_cache``   25,000 cells     181,506 cells, of which 139,680 in ``ordering_table``
+===================== ================ ============================================================
+
+- The slice is set to ``MISS_BUFFER_ENTRIES`` = 8, the count within 8 to 24 that comes nearest its
+  estimate. Each entry costs about 460 cells. The interpolator alone is about 17,000 cells, so no
+  entry count reaches 24,000. The planned slice size is now about 42,000 cells.
+- The top's ordering table reads its 256-entry slot tables (ray, tag, next pointer and head bit)
+  for every slice response and every regfile offer, about 130 bits of 256-way reads per cycle. That,
+  and not storage, makes the top five times its plan. The specification's limit allows at most
+  51,000 logic cells at the top, so this size is a miss and stays open. A commit by per-ray sequence
+  numbers halves it (runs/top_area.rst) and is the next step.
+- The design is never padded or cut to meet an estimate.
+
 Verification
 ------------
 

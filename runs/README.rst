@@ -21,4 +21,5 @@ record                    decision
 ``top_first_place.rst``   the top's repair works on 5% of the violating endpoints
 ``top_place.rst``         the top placed on the designed floorplan, and what it leaves
 ``top_area.rst``          sequence-number ordering halves the top, but is not taken yet
+``cell_counts.rst``       the miss buffer depth of 8, from the first slice synthesis
 ========================= ==============================================================
