@@ -74,7 +74,8 @@
   "model": "model/attribute_cache_model.py",
   "macros": [
     "fakeram7_128x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -15,6 +15,11 @@ model = ["sim/fakeram7_128x64.sv"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# The slice is tested where it stands, by the top's bench, which needs the top's regfile model.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/attribute_slice.func.sdc"]

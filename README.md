@@ -71,7 +71,7 @@ project needs and which is the only judge of sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: `signoff run --only lock,design,bench` at both levels, the slice through global placement with its checks, `signoff run --early` at both levels, and the floorplan check with its bad cases |
+| `make -j3 test` | the CI test: `signoff run --only lock,design,bench` at both levels, the slice through global placement with its checks, `signoff run --early` at both levels, and the floorplan check with its bad cases |
 | `make place` | both levels from RTL to placement, one checkpoint database per stage in `build/LEVEL/` |
 | `make sim TEST=hits` | one bench run outside sign-off |
 | `make model` | the two Murphi models and the reference model's self-test |
