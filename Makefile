@@ -175,8 +175,9 @@ test-early: ci-place $(B)/$(TOP)/1_synth.v
 
 test-floorplan: ci-place
 	LEVEL=$(SLICE) ODB=$(B)/ci/clean/$(SLICE)/5_1_global.odb ROUTING_LAYER=M6 \
-	  $(OPENROAD) scripts/check_floorplan.tcl
-	scripts/check_floorplan_cases.sh $(SLICE) $(B)/ci/clean/$(SLICE)/5_1_global.odb M6 $(B)/ci/floorplan_cases
+	  CHAINS=$(B)/ci/clean/$(SLICE)/scan_chains.txt $(OPENROAD) scripts/check_floorplan.tcl
+	scripts/check_floorplan_cases.sh $(SLICE) $(B)/ci/clean/$(SLICE)/5_1_global.odb M6 $(B)/ci/floorplan_cases \
+	  $(B)/ci/clean/$(SLICE)/scan_chains.txt
 
 clean-flow:
 	rm -rf $(B)/$(SLICE) $(B)/$(TOP) $(B)/ci

@@ -351,16 +351,37 @@ if {[info exists ::env(CHAINS)] && $::env(CHAINS) ne ""} {
   set chains [open $::env(CHAINS)]
   set longest 0
   set count 0
+  set listed 0
+  set bad {}
+  set chain ""
+  set chain_lengths {}
+  set chain_flops {}
   while {[gets $chains line] >= 0} {
-    if {[regexp {^chain\s+\S+\s+(\d+)} $line -> length]} {
+    if {[regexp {^chain\s+(\S+)\s+clock\s+(\S+).*\slength\s+(\d+)} $line -> chain clock length]} {
       incr count
       set longest [expr {max($longest, $length)}]
+      dict set chain_lengths $chain $length
+      dict set chain_flops $chain 0
+    } elseif {[regexp {^\s+flop\s} $line] && $chain ne ""} {
+      dict incr chain_flops $chain
+      incr listed
     }
   }
   close $chains
-  item chains [expr {$count > 0 && $longest <= 1000}] "$count chains, longest $longest flops (at most 1000)"
+  if {$count > 0} {
+    dict for {chain length} $chain_lengths {
+      if {$level eq "attribute_slice" && [dict get $chain_flops $chain] != $length} {
+        lappend bad "chain $chain lists [dict get $chain_flops $chain] flops for length $length"
+      }
+    }
+  }
+  if {$level eq "attribute_slice" && $listed != [llength $flops]} {
+    lappend bad "$listed flops in chains, [llength $flops] scan flops placed"
+  }
+  item chains [expr {$count > 0 && $longest <= 1000 && [llength $bad] == 0}] \
+    "$count chains, longest $longest flops (at most 1000); [join [lrange $bad 0 3] {, }]"
 } else {
-  puts [format "SKIP  %-22s %s" chains "not stitched in this database; chains are stitched after placement"]
+  puts [format "SKIP  %-22s %s" chains "no chain file given"]
 }
 
 puts "[expr {$items - $failures}] of $items items passed"
