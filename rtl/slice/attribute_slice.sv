@@ -9,6 +9,9 @@ module attribute_slice #(
   input  logic           req_valid,
   output logic           req_ready,
   input  logic [7:0]     req_slot,
+  input  logic [6:0]     req_ray,
+  input  logic [7:0]     req_seq,
+  input  logic [8:0]     req_tag,
   input  logic [31:0]    req_prim,
   input  logic [31:0]    req_b1,
   input  logic [31:0]    req_b2,
@@ -17,6 +20,9 @@ module attribute_slice #(
   input  logic           rpl_valid,
   output logic           rpl_ready,
   input  logic [7:0]     rpl_slot,
+  input  logic [6:0]     rpl_ray,
+  input  logic [7:0]     rpl_seq,
+  input  logic [8:0]     rpl_tag,
   input  logic [4:0]     rpl_entry,
   input  logic [31:0]    rpl_b1,
   input  logic [31:0]    rpl_b2,
@@ -26,6 +32,9 @@ module attribute_slice #(
   input  logic           rsp_ready,
   output logic [1:0]     rsp_kind,
   output logic [7:0]     rsp_slot,
+  output logic [6:0]     rsp_ray,
+  output logic [7:0]     rsp_seq,
+  output logic [8:0]     rsp_tag,
   output logic [4:0]     rsp_entry,
   output logic [79:0]    rsp_data,
 
@@ -64,7 +73,7 @@ module attribute_slice #(
   logic         issue_replay;
   logic         issue_install;
   logic [31:0]  issue_prim;
-  logic [7:0]   issue_slot;
+  logic [31:0]  issue_ticket;   // {tag, seq, ray, slot}
   logic [4:0]   issue_entry;
   logic [31:0]  issue_b1;
   logic [31:0]  issue_b2;
@@ -80,7 +89,7 @@ module attribute_slice #(
   logic         s1_replay_q;
   logic         s1_install_q;
   logic [31:0]  s1_prim_q;
-  logic [7:0]   s1_slot_q;
+  logic [31:0]  s1_ticket_q;
   logic [4:0]   s1_entry_q;
   logic [63:0]  s1_barycentric_q;     // {b2, b1}, returned with a MISS
   logic         tag_hit;
@@ -102,7 +111,7 @@ module attribute_slice #(
   logic [1:0]   s2_kind_q;
   logic [6:0]   s2_set_q;
   logic [1:0]   s2_way_q;
-  logic [7:0]   s2_slot_q;
+  logic [31:0]  s2_ticket_q;
   logic [4:0]   s2_entry_q;
   logic [63:0]  s2_barycentric_q;
   logic [111:0] entry_record;
@@ -115,7 +124,7 @@ module attribute_slice #(
   logic         s3_way_high_q;
   logic [6:0]   s3_set_q;
   logic [1:0]   s3_kind_q;
-  logic [7:0]   s3_slot_q;
+  logic [31:0]  s3_ticket_q;
   logic [4:0]   s3_entry_q;
   logic [63:0]  s3_barycentric_q;
   logic [111:0] record;
@@ -123,7 +132,7 @@ module attribute_slice #(
   // S4 TO S8
   logic [8:4]   tail_valid_q;
   logic [1:0]   tail_kind_q [8:4];
-  logic [7:0]   tail_slot_q [8:4];
+  logic [31:0]  tail_ticket_q [8:4];
   logic [4:0]   tail_entry_q [8:4];
   logic [63:0]  tail_barycentric_q [8:4];
   logic [63:0]  miss_barycentric;
@@ -150,12 +159,18 @@ module attribute_slice #(
     .req_valid      (req_valid),
     .req_ready      (req_ready),
     .req_slot       (req_slot),
+    .req_ray        (req_ray),
+    .req_seq        (req_seq),
+    .req_tag        (req_tag),
     .req_prim       (req_prim),
     .req_b1         (req_b1),
     .req_b2         (req_b2),
     .rpl_valid      (rpl_valid),
     .rpl_ready      (rpl_ready),
     .rpl_slot       (rpl_slot),
+    .rpl_ray        (rpl_ray),
+    .rpl_seq        (rpl_seq),
+    .rpl_tag        (rpl_tag),
     .rpl_entry      (rpl_entry),
     .rpl_b1         (rpl_b1),
     .rpl_b2         (rpl_b2),
@@ -175,7 +190,7 @@ module attribute_slice #(
     .issue_replay   (issue_replay),
     .issue_install  (issue_install),
     .issue_prim     (issue_prim),
-    .issue_slot     (issue_slot),
+    .issue_ticket   (issue_ticket),
     .issue_entry    (issue_entry),
     .issue_b1       (issue_b1),
     .issue_b2       (issue_b2)
@@ -196,7 +211,7 @@ module attribute_slice #(
 
   always_ff @(posedge clk_core) begin
     s1_prim_q <= issue_prim;
-    s1_slot_q <= issue_slot;
+    s1_ticket_q <= issue_ticket;
     s1_entry_q <= issue_entry;
     s1_barycentric_q <= {issue_b2, issue_b1};
   end
@@ -297,7 +312,7 @@ module attribute_slice #(
     s2_kind_q <= s1_kind;
     s2_set_q <= s1_prim_q[6:0];
     s2_way_q <= s1_install_q ? victim_way : hit_way;
-    s2_slot_q <= s1_slot_q;
+    s2_ticket_q <= s1_ticket_q;
     s2_entry_q <= s1_response_entry;
     s2_barycentric_q <= s1_barycentric_q;
   end
@@ -341,7 +356,7 @@ module attribute_slice #(
     s3_way_high_q <= s2_way_q[1];
     s3_set_q <= s2_set_q;
     s3_kind_q <= s2_kind_q;
-    s3_slot_q <= s2_slot_q;
+    s3_ticket_q <= s2_ticket_q;
     s3_entry_q <= s2_entry_q;
     s3_barycentric_q <= s2_barycentric_q;
   end
@@ -357,12 +372,12 @@ module attribute_slice #(
 
   always_ff @(posedge clk_core) begin
     tail_kind_q[4] <= s3_kind_q;
-    tail_slot_q[4] <= s3_slot_q;
+    tail_ticket_q[4] <= s3_ticket_q;
     tail_entry_q[4] <= s3_entry_q;
     tail_barycentric_q[4] <= s3_barycentric_q;
     for (int stage = 5; stage <= 8; stage++) begin
       tail_kind_q[stage] <= tail_kind_q[stage-1];
-      tail_slot_q[stage] <= tail_slot_q[stage-1];
+      tail_ticket_q[stage] <= tail_ticket_q[stage-1];
       tail_entry_q[stage] <= tail_entry_q[stage-1];
       tail_barycentric_q[stage] <= tail_barycentric_q[stage-1];
     end
@@ -397,13 +412,16 @@ module attribute_slice #(
     .scan_en        (scan_en),
     .result_valid   (tail_valid_q[8]),
     .result_kind    (tail_kind_q[8]),
-    .result_slot    (tail_slot_q[8]),
+    .result_ticket  (tail_ticket_q[8]),
     .result_entry   (tail_entry_q[8]),
     .result_data    (result_data),
     .rsp_valid      (rsp_valid),
     .rsp_ready      (rsp_ready),
     .rsp_kind       (rsp_kind),
     .rsp_slot       (rsp_slot),
+    .rsp_ray        (rsp_ray),
+    .rsp_seq        (rsp_seq),
+    .rsp_tag        (rsp_tag),
     .rsp_entry      (rsp_entry),
     .rsp_data       (rsp_data),
     .response_taken (response_taken)

@@ -11,6 +11,9 @@ module slice_input #(
   input  logic        req_valid,
   output logic        req_ready,
   input  logic [7:0]  req_slot,
+  input  logic [6:0]  req_ray,
+  input  logic [7:0]  req_seq,
+  input  logic [8:0]  req_tag,
   input  logic [31:0] req_prim,
   input  logic [31:0] req_b1,
   input  logic [31:0] req_b2,
@@ -19,6 +22,9 @@ module slice_input #(
   input  logic        rpl_valid,
   output logic        rpl_ready,
   input  logic [7:0]  rpl_slot,
+  input  logic [6:0]  rpl_ray,
+  input  logic [7:0]  rpl_seq,
+  input  logic [8:0]  rpl_tag,
   input  logic [4:0]  rpl_entry,
   input  logic [31:0] rpl_b1,
   input  logic [31:0] rpl_b2,
@@ -44,24 +50,24 @@ module slice_input #(
   output logic        issue_replay,
   output logic        issue_install,
   output logic [31:0] issue_prim,
-  output logic [7:0]  issue_slot,
+  output logic [31:0] issue_ticket,   // {tag, seq, ray, slot}
   output logic [4:0]  issue_entry,
   output logic [31:0] issue_b1,
   output logic [31:0] issue_b2
 );
 
-  localparam int LOOKUP_WIDTH = 104;
-  localparam int REPLAY_WIDTH = 77;
+  localparam int LOOKUP_WIDTH = 128;
+  localparam int REPLAY_WIDTH = 101;
 
   logic                    lookup_valid;
   logic [LOOKUP_WIDTH-1:0] lookup_data;
-  logic [7:0]              lookup_slot;
+  logic [31:0]             lookup_ticket;
   logic [31:0]             lookup_prim;
   logic [31:0]             lookup_b1;
   logic [31:0]             lookup_b2;
   logic                    replay_valid;
   logic [REPLAY_WIDTH-1:0] replay_data;
-  logic [7:0]              replay_slot;
+  logic [31:0]             replay_ticket;
   logic [4:0]              replay_entry;
   logic [31:0]             replay_b1;
   logic [31:0]             replay_b2;
@@ -87,7 +93,7 @@ module slice_input #(
     .scan_en   (scan_en),
     .in_valid  (req_valid),
     .in_ready  (req_ready),
-    .in_data   ({req_slot, req_prim, req_b1, req_b2}),
+    .in_data   ({req_tag, req_seq, req_ray, req_slot, req_prim, req_b1, req_b2}),
     .out_valid (lookup_valid),
     .out_data  (lookup_data),
     .out_take  (lookup_go)
@@ -101,14 +107,14 @@ module slice_input #(
     .scan_en   (scan_en),
     .in_valid  (rpl_valid),
     .in_ready  (rpl_ready),
-    .in_data   ({rpl_slot, rpl_entry, rpl_b1, rpl_b2}),
+    .in_data   ({rpl_tag, rpl_seq, rpl_ray, rpl_slot, rpl_entry, rpl_b1, rpl_b2}),
     .out_valid (replay_valid),
     .out_data  (replay_data),
     .out_take  (replay_go)
   );
 
-  assign {lookup_slot, lookup_prim, lookup_b1, lookup_b2} = lookup_data;
-  assign {replay_slot, replay_entry, replay_b1, replay_b2} = replay_data;
+  assign {lookup_ticket, lookup_prim, lookup_b1, lookup_b2} = lookup_data;
+  assign {replay_ticket, replay_entry, replay_b1, replay_b2} = replay_data;
 
   // RESPONSE CREDITS
   // Every issued op returns exactly one response, so a credit is taken at issue and given
@@ -152,7 +158,7 @@ module slice_input #(
   assign issue_replay = replay_go;
   assign issue_install = install_go;
   assign issue_prim = install_go ? install_prim : lookup_prim;
-  assign issue_slot = install_go ? 8'd0 : (replay_valid ? replay_slot : lookup_slot);
+  assign issue_ticket = install_go ? 32'd0 : (replay_valid ? replay_ticket : lookup_ticket);
   assign issue_entry = install_go ? install_entry : replay_entry;
   assign issue_b1 = replay_valid ? replay_b1 : lookup_b1;
   assign issue_b2 = replay_valid ? replay_b2 : lookup_b2;

@@ -9,7 +9,7 @@ module slice_output #(
   // S8
   input  logic        result_valid,
   input  logic [1:0]  result_kind,
-  input  logic [7:0]  result_slot,
+  input  logic [31:0] result_ticket,   // {tag, seq, ray, slot}
   input  logic [4:0]  result_entry,
   input  logic [79:0] result_data,
 
@@ -18,6 +18,9 @@ module slice_output #(
   input  logic        rsp_ready,
   output logic [1:0]  rsp_kind,
   output logic [7:0]  rsp_slot,
+  output logic [6:0]  rsp_ray,
+  output logic [7:0]  rsp_seq,
+  output logic [8:0]  rsp_tag,
   output logic [4:0]  rsp_entry,
   output logic [79:0] rsp_data,
 
@@ -25,7 +28,7 @@ module slice_output #(
 );
 
   localparam int STORAGE = QUEUE_DEPTH - 1;
-  localparam int WIDTH = 95;
+  localparam int WIDTH = 119;
 
   logic [WIDTH-1:0]   result;
   logic [WIDTH-1:0]   stored_q [STORAGE];
@@ -43,7 +46,7 @@ module slice_output #(
   logic               rsp_valid_q;
   logic [WIDTH-1:0]   rsp_q;
 
-  assign result = {result_kind, result_slot, result_entry, result_data};
+  assign result = {result_kind, result_ticket, result_entry, result_data};
 
   // STORAGE
   // A result is written at the tail whether or not it goes straight to the output
@@ -114,7 +117,7 @@ module slice_output #(
   end
 
   assign rsp_valid = rsp_valid_q;
-  assign {rsp_kind, rsp_slot, rsp_entry, rsp_data} = rsp_q;
+  assign {rsp_kind, rsp_tag, rsp_seq, rsp_ray, rsp_slot, rsp_entry, rsp_data} = rsp_q;
   assign response_taken = rsp_valid_q & rsp_ready;
 
   // CHECKS

@@ -63,14 +63,17 @@ module attribute_cache (
   // SLICE PORTS
   logic [3:0]         slice_req_valid;
   logic [3:0]         slice_req_ready;
-  logic [3:0][103:0]  slice_req_payload;
+  logic [3:0][127:0]  slice_req_payload;
   logic [3:0]         slice_rpl_valid;
   logic [3:0]         slice_rpl_ready;
-  logic [3:0][76:0]   slice_rpl_payload;
+  logic [3:0][100:0]  slice_rpl_payload;
   logic [3:0]         slice_rsp_valid;
   logic [3:0]         slice_rsp_ready;
   logic [3:0][1:0]    slice_rsp_kind;
   logic [3:0][7:0]    slice_rsp_slot;
+  logic [3:0][6:0]    slice_rsp_ray;
+  logic [3:0][7:0]    slice_rsp_seq;
+  logic [3:0][8:0]    slice_rsp_tag;
   logic [3:0][4:0]    slice_rsp_entry;
   logic [3:0][79:0]   slice_rsp_data;
   logic [3:0]         slice_fill_valid;
@@ -90,12 +93,8 @@ module attribute_cache (
   logic               admit_stop;
   logic [3:0]         head_valid;
   logic [3:0][1:0]    head_slice;
-  logic [3:0][103:0]  head_request;
+  logic [3:0][127:0]  head_request;
   logic [3:0]         head_taken;
-  logic [3:0]         append_valid;
-  logic [3:0][6:0]    append_ray;
-  logic [3:0][7:0]    append_slot;
-  logic [3:0][8:0]    append_tag;
   logic [3:0]         freed_valid;
   logic [3:0][7:0]    freed_slot;
   logic [8:0]         slots_used;
@@ -112,10 +111,6 @@ module attribute_cache (
     .head_slice   (head_slice),
     .head_request (head_request),
     .head_taken   (head_taken),
-    .append_valid (append_valid),
-    .append_ray   (append_ray),
-    .append_slot  (append_slot),
-    .append_tag   (append_tag),
     .freed_valid  (freed_valid),
     .freed_slot   (freed_slot),
     .slots_used   (slots_used)
@@ -125,7 +120,7 @@ module attribute_cache (
   logic [3:0]         replay_reserve;
   logic [3:0]         replay_space;
   logic [3:0]         replay_push;
-  logic [3:0][76:0]   replay_push_data;
+  logic [3:0][100:0]  replay_push_data;
 
   distributor u_distributor (
     .clk              (clk_core),
@@ -166,14 +161,13 @@ module attribute_cache (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
-    .append_valid   (append_valid),
-    .append_ray     (append_ray),
-    .append_slot    (append_slot),
-    .append_tag     (append_tag),
     .rsp_valid      (slice_rsp_valid),
     .rsp_ready      (slice_rsp_ready),
     .rsp_kind       (slice_rsp_kind),
     .rsp_slot       (slice_rsp_slot),
+    .rsp_ray        (slice_rsp_ray),
+    .rsp_seq        (slice_rsp_seq),
+    .rsp_tag        (slice_rsp_tag),
     .rsp_entry      (slice_rsp_entry),
     .rsp_data       (slice_rsp_data),
     .park_valid     (park_valid),
@@ -330,16 +324,25 @@ module attribute_cache (
     .req_prim         (slice_req_payload[0][39:8]),
     .req_b1           (slice_req_payload[0][71:40]),
     .req_b2           (slice_req_payload[0][103:72]),
+    .req_ray          (slice_req_payload[0][110:104]),
+    .req_seq          (slice_req_payload[0][118:111]),
+    .req_tag          (slice_req_payload[0][127:119]),
     .rpl_valid        (slice_rpl_valid[0]),
     .rpl_ready        (slice_rpl_ready[0]),
     .rpl_slot         (slice_rpl_payload[0][7:0]),
     .rpl_entry        (slice_rpl_payload[0][12:8]),
     .rpl_b1           (slice_rpl_payload[0][44:13]),
     .rpl_b2           (slice_rpl_payload[0][76:45]),
+    .rpl_ray          (slice_rpl_payload[0][83:77]),
+    .rpl_seq          (slice_rpl_payload[0][91:84]),
+    .rpl_tag          (slice_rpl_payload[0][100:92]),
     .rsp_valid        (slice_rsp_valid[0]),
     .rsp_ready        (slice_rsp_ready[0]),
     .rsp_kind         (slice_rsp_kind[0]),
     .rsp_slot         (slice_rsp_slot[0]),
+    .rsp_ray          (slice_rsp_ray[0]),
+    .rsp_seq          (slice_rsp_seq[0]),
+    .rsp_tag          (slice_rsp_tag[0]),
     .rsp_entry        (slice_rsp_entry[0]),
     .rsp_data         (slice_rsp_data[0]),
     .fill_valid       (slice_fill_valid[0]),
@@ -367,16 +370,25 @@ module attribute_cache (
     .req_prim         (slice_req_payload[1][39:8]),
     .req_b1           (slice_req_payload[1][71:40]),
     .req_b2           (slice_req_payload[1][103:72]),
+    .req_ray          (slice_req_payload[1][110:104]),
+    .req_seq          (slice_req_payload[1][118:111]),
+    .req_tag          (slice_req_payload[1][127:119]),
     .rpl_valid        (slice_rpl_valid[1]),
     .rpl_ready        (slice_rpl_ready[1]),
     .rpl_slot         (slice_rpl_payload[1][7:0]),
     .rpl_entry        (slice_rpl_payload[1][12:8]),
     .rpl_b1           (slice_rpl_payload[1][44:13]),
     .rpl_b2           (slice_rpl_payload[1][76:45]),
+    .rpl_ray          (slice_rpl_payload[1][83:77]),
+    .rpl_seq          (slice_rpl_payload[1][91:84]),
+    .rpl_tag          (slice_rpl_payload[1][100:92]),
     .rsp_valid        (slice_rsp_valid[1]),
     .rsp_ready        (slice_rsp_ready[1]),
     .rsp_kind         (slice_rsp_kind[1]),
     .rsp_slot         (slice_rsp_slot[1]),
+    .rsp_ray          (slice_rsp_ray[1]),
+    .rsp_seq          (slice_rsp_seq[1]),
+    .rsp_tag          (slice_rsp_tag[1]),
     .rsp_entry        (slice_rsp_entry[1]),
     .rsp_data         (slice_rsp_data[1]),
     .fill_valid       (slice_fill_valid[1]),
@@ -404,16 +416,25 @@ module attribute_cache (
     .req_prim         (slice_req_payload[2][39:8]),
     .req_b1           (slice_req_payload[2][71:40]),
     .req_b2           (slice_req_payload[2][103:72]),
+    .req_ray          (slice_req_payload[2][110:104]),
+    .req_seq          (slice_req_payload[2][118:111]),
+    .req_tag          (slice_req_payload[2][127:119]),
     .rpl_valid        (slice_rpl_valid[2]),
     .rpl_ready        (slice_rpl_ready[2]),
     .rpl_slot         (slice_rpl_payload[2][7:0]),
     .rpl_entry        (slice_rpl_payload[2][12:8]),
     .rpl_b1           (slice_rpl_payload[2][44:13]),
     .rpl_b2           (slice_rpl_payload[2][76:45]),
+    .rpl_ray          (slice_rpl_payload[2][83:77]),
+    .rpl_seq          (slice_rpl_payload[2][91:84]),
+    .rpl_tag          (slice_rpl_payload[2][100:92]),
     .rsp_valid        (slice_rsp_valid[2]),
     .rsp_ready        (slice_rsp_ready[2]),
     .rsp_kind         (slice_rsp_kind[2]),
     .rsp_slot         (slice_rsp_slot[2]),
+    .rsp_ray          (slice_rsp_ray[2]),
+    .rsp_seq          (slice_rsp_seq[2]),
+    .rsp_tag          (slice_rsp_tag[2]),
     .rsp_entry        (slice_rsp_entry[2]),
     .rsp_data         (slice_rsp_data[2]),
     .fill_valid       (slice_fill_valid[2]),
@@ -441,16 +462,25 @@ module attribute_cache (
     .req_prim         (slice_req_payload[3][39:8]),
     .req_b1           (slice_req_payload[3][71:40]),
     .req_b2           (slice_req_payload[3][103:72]),
+    .req_ray          (slice_req_payload[3][110:104]),
+    .req_seq          (slice_req_payload[3][118:111]),
+    .req_tag          (slice_req_payload[3][127:119]),
     .rpl_valid        (slice_rpl_valid[3]),
     .rpl_ready        (slice_rpl_ready[3]),
     .rpl_slot         (slice_rpl_payload[3][7:0]),
     .rpl_entry        (slice_rpl_payload[3][12:8]),
     .rpl_b1           (slice_rpl_payload[3][44:13]),
     .rpl_b2           (slice_rpl_payload[3][76:45]),
+    .rpl_ray          (slice_rpl_payload[3][83:77]),
+    .rpl_seq          (slice_rpl_payload[3][91:84]),
+    .rpl_tag          (slice_rpl_payload[3][100:92]),
     .rsp_valid        (slice_rsp_valid[3]),
     .rsp_ready        (slice_rsp_ready[3]),
     .rsp_kind         (slice_rsp_kind[3]),
     .rsp_slot         (slice_rsp_slot[3]),
+    .rsp_ray          (slice_rsp_ray[3]),
+    .rsp_seq          (slice_rsp_seq[3]),
+    .rsp_tag          (slice_rsp_tag[3]),
     .rsp_entry        (slice_rsp_entry[3]),
     .rsp_data         (slice_rsp_data[3]),
     .fill_valid       (slice_fill_valid[3]),

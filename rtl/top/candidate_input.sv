@@ -1,4 +1,4 @@
-// West lanes: input registers, slot allocation, lane queues and the append message.
+// West lanes: input registers, slot and sequence number allocation, and lane queues.
 module candidate_input (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -13,14 +13,8 @@ module candidate_input (
   // LANE HEADS
   output logic [3:0]            head_valid,
   output logic [3:0][1:0]       head_slice,
-  output logic [3:0][103:0]     head_request,   // {b2, b1, prim, slot}
+  output logic [3:0][127:0]     head_request,   // {tag, seq, ray, b2, b1, prim, slot}
   input  logic [3:0]            head_taken,
-
-  // APPENDS
-  output logic [3:0]            append_valid,
-  output logic [3:0][6:0]       append_ray,
-  output logic [3:0][7:0]       append_slot,
-  output logic [3:0][8:0]       append_tag,
 
   // FREED SLOTS
   input  logic [3:0]            freed_valid,
@@ -29,7 +23,7 @@ module candidate_input (
   output logic [8:0]            slots_used
 );
 
-  localparam int QUEUE_WIDTH = 106;   // {slice, b2, b1, prim, slot}
+  localparam int QUEUE_WIDTH = 130;   // {slice, tag, seq, ray, b2, b1, prim, slot}
   localparam int QUEUE_DEPTH = 2;
 
   function automatic logic [1:0] slice_hash(input logic [31:0] prim);
@@ -175,20 +169,35 @@ module candidate_input (
 
   assign slots_used = 9'd256 - 9'(free_count_q[0]) - 9'(free_count_q[1]);
 
-  // APPEND MESSAGE
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      append_valid <= '0;
-    end else begin
-      append_valid <= input_valid_q;
+  // SEQUENCE NUMBERS
+  // A candidate takes its ray's next number in the cycle in which it is given its slot.
+  // Candidates of one ray in one cycle count up in lane order.
+  logic [127:0][7:0]  alloc_seq_q;
+  logic [3:0][7:0]    given_seq;
+  logic [3:0][127:0]  lane_ray_select;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [2:0] earlier_count;
+      earlier_count = 3'd0;
+      for (int earlier = 0; earlier < lane; earlier++) begin
+        if (input_valid_q[earlier] && input_data_q[earlier][6:0] == input_data_q[lane][6:0]) begin
+          earlier_count = earlier_count + 3'd1;
+        end
+      end
+      given_seq[lane] = alloc_seq_q[input_data_q[lane][6:0]] + 8'(earlier_count);
+      lane_ray_select[lane] = index_decode(input_data_q[lane][6:0]) & {128{input_valid_q[lane]}};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      append_ray[lane] <= input_data_q[lane][6:0];
-      append_slot[lane] <= given_slot[lane];
-      append_tag[lane] <= input_data_q[lane][111:103];
+    if (!rst_n) begin
+      alloc_seq_q <= '0;
+    end else begin
+      for (int ray = 0; ray < 128; ray++) begin
+        alloc_seq_q[ray] <= alloc_seq_q[ray] + 8'(lane_ray_select[0][ray]) + 8'(lane_ray_select[1][ray])
+                            + 8'(lane_ray_select[2][ray]) + 8'(lane_ray_select[3][ray]);
+      end
     end
   end
 
@@ -210,19 +219,20 @@ module candidate_input (
     logic [1:0]                              count_d;
 
     assign input_slice[lane] = slice_hash(input_data_q[lane][38:7]);
-    assign queue_push_data[lane] = {input_slice[lane], input_data_q[lane][102:7], given_slot[lane]};
+    assign queue_push_data[lane] = {input_slice[lane], input_data_q[lane][111:103], given_seq[lane],
+                                    input_data_q[lane][6:0], input_data_q[lane][102:7], given_slot[lane]};
 
     always_comb begin
       if (queue_valid[lane]) begin
         head_valid[lane] = 1'b1;
-        head_slice[lane] = queue_head[lane][105:104];
-        head_request[lane] = queue_head[lane][103:0];
+        head_slice[lane] = queue_head[lane][129:128];
+        head_request[lane] = queue_head[lane][127:0];
         queue_pop[lane] = head_taken[lane];
         queue_push[lane] = input_valid_q[lane];
       end else begin
         head_valid[lane] = input_valid_q[lane];
         head_slice[lane] = input_slice[lane];
-        head_request[lane] = queue_push_data[lane][103:0];
+        head_request[lane] = queue_push_data[lane][127:0];
         queue_pop[lane] = 1'b0;
         queue_push[lane] = input_valid_q[lane] && !head_taken[lane];
       end

@@ -7,22 +7,22 @@ module distributor (
   // LANE HEADS
   input  logic [3:0]            head_valid,
   input  logic [3:0][1:0]       head_slice,
-  input  logic [3:0][103:0]     head_request,   // {b2, b1, prim, slot}
+  input  logic [3:0][127:0]     head_request,   // {tag, seq, ray, b2, b1, prim, slot}
   output logic [3:0]            head_taken,
 
   // LOOKUP REQUESTS
   output logic [3:0]            req_valid,
   input  logic [3:0]            req_ready,
-  output logic [3:0][103:0]     req_payload,
+  output logic [3:0][127:0]     req_payload,
 
   // REPLAY REQUESTS
   input  logic [3:0]            replay_reserve,
   output logic [3:0]            replay_space,
   input  logic [3:0]            replay_push,
-  input  logic [3:0][76:0]      replay_push_data,   // {b2, b1, entry, slot}
+  input  logic [3:0][100:0]     replay_push_data,   // {tag, seq, ray, b2, b1, entry, slot}
   output logic [3:0]            rpl_valid,
   input  logic [3:0]            rpl_ready,
-  output logic [3:0][76:0]      rpl_payload
+  output logic [3:0][100:0]     rpl_payload
 );
 
   function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] last);
@@ -44,7 +44,7 @@ module distributor (
   logic [3:0][3:0]  lane_request;   // [slice][lane]
   logic [3:0][3:0]  grant;          // [slice][lane]
   logic [3:0]       request_push;
-  logic [3:0][103:0] request_push_data;
+  logic [3:0][127:0] request_push_data;
 
   always_comb begin
     head_taken = 4'b0000;
@@ -87,10 +87,10 @@ module distributor (
   // so req_ready reaches no further than the queue's own shift.
   for (genvar slice = 0; slice < 4; slice++) begin : g_request
     logic [1:0]              entries;
-    logic [1:0][103:0]       unused_request_entries;
+    logic [1:0][127:0]       unused_request_entries;
     logic                    departs;
     logic [1:0]              count_d;
-    logic [1:0][76:0]        unused_replay_entries;
+    logic [1:0][100:0]       unused_replay_entries;
     logic [1:0]              replay_entries;
     logic                    replay_departs;
     logic [1:0]              replay_count_d;
@@ -98,7 +98,7 @@ module distributor (
     assign departs = req_valid[slice] && req_ready[slice];
 
     port_queue #(
-      .WIDTH (104),
+      .WIDTH (128),
       .DEPTH (2)
     ) u_request_queue (
       .clk         (clk),
@@ -128,7 +128,7 @@ module distributor (
     assign replay_departs = rpl_valid[slice] && rpl_ready[slice];
 
     port_queue #(
-      .WIDTH (77),
+      .WIDTH (101),
       .DEPTH (2)
     ) u_replay_queue (
       .clk         (clk),

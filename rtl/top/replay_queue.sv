@@ -25,7 +25,7 @@ module replay_queue (
   input  logic [3:0]            replay_space,
   output logic [3:0]            replay_reserve,
   output logic [3:0]            replay_push,
-  output logic [3:0][76:0]      replay_push_data   // {b2, b1, entry, slot}
+  output logic [3:0][100:0]     replay_push_data   // {tag, seq, ray, b2, b1, entry, slot}
 );
 
   function automatic logic [7:0] lowest_index(input logic [127:0] bits);
@@ -261,7 +261,7 @@ module replay_queue (
         if (issue_valid_q[half] && issue_slice_q[half] == 2'(slice)) begin
           replay_push[slice] = 1'b1;
           replay_push_data[slice] = replay_push_data[slice]
-                                    | {read_low[half], read_high[half][4:0], 1'(half), issue_index_q[half]};
+                                    | {read_high[half][28:5], read_low[half], read_high[half][4:0], 1'(half), issue_index_q[half]};
         end
       end
     end
