@@ -397,11 +397,11 @@ module ordering_table (
   // half's offer register when the offer is picked, so a ray drains parked results at one per
   // cycle across both halves. A port with no such offer serves rays that advanced while they had
   // done slots in the half, one per cycle in round-robin order.
-  logic [1:0][127:0]  pending_q;
-  logic [1:0]         search_valid_q;
-  logic [1:0][6:0]    search_ray_q;
-  logic [1:0][7:0]    search_seq_q;
-  logic [1:0][6:0]    search_last_q;
+  logic [127:0]       pending_q;
+  logic               search_valid_q;
+  logic [6:0]         search_ray_q;
+  logic [7:0]         search_seq_q;
+  logic [6:0]         search_last_q;
   logic [1:0][6:0]    key_ray;
   logic [1:0][7:0]    key_seq;
   logic [1:0][127:0]  key_match;
@@ -429,7 +429,7 @@ module ordering_table (
       other_search[half] = !rf_offer_valid_q[half] && rf_offer_valid_q[1 - half];
       direct_search[half] = !rf_offer_valid_q[0] && !rf_offer_valid_q[1] && |direct_wanted;
       slow_search[half] = !rf_offer_valid_q[0] && !rf_offer_valid_q[1] && !(|direct_wanted)
-                          && search_valid_q[half];
+                          && search_valid_q;
       searched_offer[half] = '0;
       searched_offer[half][half] = own_search[half];
       searched_offer[half][1 - half] = other_search[half];
@@ -452,8 +452,8 @@ module ordering_table (
           end
         end
       end else begin
-        key_ray[half] = search_ray_q[half];
-        key_seq[half] = search_seq_q[half];
+        key_ray[half] = search_ray_q;
+        key_seq[half] = search_seq_q;
       end
 
       for (int index = 0; index < 128; index++) begin
@@ -470,17 +470,23 @@ module ordering_table (
   end
 
   // Stage one of a slow search takes a pending ray and its counter, corrected for an advance in the
-  // same cycle. Stage two searches, and a search that finds the port taken puts its ray back.
+  // same cycle. Stage two searches both halves, and a search that finds a port taken puts its ray
+  // back.
   logic [5:0][127:0]  offer_ray_select;
   logic [127:0]       advanced;
   logic [1:0][127:0]  advanced_elsewhere;
-  logic [1:0][127:0]  pending_d;
+  logic [127:0]       pending_d;
   logic [1:0][127:0]  has_done_d;
-  logic [1:0]         search_valid_d;
-  logic [1:0][6:0]    search_ray_d;
-  logic [1:0][7:0]    search_seq_d;
+  logic               search_valid_d;
+  logic [6:0]         search_ray_d;
+  logic [7:0]         search_seq_d;
 
   always_comb begin
+    logic [127:0] above;
+    logic [7:0]   upper;
+    logic [7:0]   lower;
+    logic [6:0]   chosen;
+
     for (int offer = 0; offer < 6; offer++) begin
       offer_ray_select[offer] = index_decode(offer_ray[offer]) & {128{pick[offer]}};
     end
@@ -488,13 +494,22 @@ module ordering_table (
     for (int offer = 0; offer < 6; offer++) begin
       advanced = advanced | offer_ray_select[offer];
     end
-    for (int half = 0; half < 2; half++) begin
-      logic [127:0] above;
-      logic [7:0]   upper;
-      logic [7:0]   lower;
-      logic [6:0]   chosen;
-      logic         retry;
 
+    for (int index = 0; index < 128; index++) begin
+      above[index] = 7'(index) > search_last_q;
+    end
+    upper = lowest_index(pending_q & above);
+    lower = lowest_index(pending_q);
+    chosen = upper[7] ? upper[6:0] : lower[6:0];
+    search_valid_d = lower[7];
+    search_ray_d = chosen;
+    search_seq_d = commit_seq_q[chosen] + 8'(advanced[chosen]);
+    pending_d = pending_q & ~(index_decode(chosen) & {128{lower[7]}});
+    if (search_valid_q && !(slow_search[0] && slow_search[1])) begin
+      pending_d = pending_d | index_decode(search_ray_q);
+    end
+
+    for (int half = 0; half < 2; half++) begin
       // An offer whose successor this half searched needs no search here.
       advanced_elsewhere[half] = '0;
       for (int offer = 0; offer < 6; offer++) begin
@@ -502,23 +517,7 @@ module ordering_table (
           advanced_elsewhere[half] = advanced_elsewhere[half] | offer_ray_select[offer];
         end
       end
-
-      for (int index = 0; index < 128; index++) begin
-        above[index] = 7'(index) > search_last_q[half];
-      end
-      upper = lowest_index(pending_q[half] & above);
-      lower = lowest_index(pending_q[half]);
-      chosen = upper[7] ? upper[6:0] : lower[6:0];
-      search_valid_d[half] = lower[7];
-      search_ray_d[half] = chosen;
-      search_seq_d[half] = commit_seq_q[chosen] + 8'(advanced[chosen]);
-
-      retry = search_valid_q[half] && !slow_search[half];
-      pending_d[half] = pending_q[half] & ~(index_decode(chosen) & {128{lower[7]}});
-      pending_d[half] = pending_d[half] | (advanced_elsewhere[half] & has_done_q[half]);
-      if (retry) begin
-        pending_d[half] = pending_d[half] | index_decode(search_ray_q[half]);
-      end
+      pending_d = pending_d | (advanced_elsewhere[half] & has_done_q[half]);
 
       // A ray keeps its flag while a search of the half still finds a done slot of it.
       has_done_d[half] = has_done_q[half];
@@ -537,16 +536,14 @@ module ordering_table (
     if (!rst_n) begin
       pending_q <= '0;
       has_done_q <= '0;
-      search_valid_q <= '0;
+      search_valid_q <= 1'b0;
       search_last_q <= '0;
     end else begin
       pending_q <= pending_d;
       has_done_q <= has_done_d;
       search_valid_q <= search_valid_d;
-      for (int half = 0; half < 2; half++) begin
-        if (search_valid_d[half]) begin
-          search_last_q[half] <= search_ray_d[half];
-        end
+      if (search_valid_d) begin
+        search_last_q <= search_ray_d;
       end
     end
   end

@@ -189,13 +189,23 @@ module replay_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 256; slot++) begin
-      if (parked_select[slot]) begin
-        key_slice_q[slot] <= write_slice_q[slot / 128];
-        key_entry_q[slot] <= write_entry_q[slot / 128];
-      end
+  // The key of a slot is written once per park, through a clock gate per slot.
+  for (genvar slot = 0; slot < 256; slot++) begin : g_key
+    logic       key_clk;
+    logic [6:0] key_q;
+
+    clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (parked_select[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      key_q <= {write_slice_q[slot / 128], write_entry_q[slot / 128]};
     end
+
+    assign {key_slice_q[slot], key_entry_q[slot]} = key_q;
   end
 
   // REGFILES
