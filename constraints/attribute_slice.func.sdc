@@ -38,14 +38,14 @@ set core [at_mean_arrival clk_core]
 # Budgets of version 1, for the farthest of the four positions (doc/budgets.rst).
 
 # lookups
-set lookup_inputs [get_ports {req_valid req_slot* req_prim* req_b1* req_b2*}]
+set lookup_inputs [get_ports {req_valid req_slot* req_ray* req_seq* req_tag* req_prim* req_b1* req_b2*}]
 set_input_delay {*}$core -max 590 $lookup_inputs
 set_input_delay {*}$core -min 0 $lookup_inputs
 set_output_delay {*}$core -max 590 [get_ports req_ready]
 set_output_delay {*}$core -min 0 [get_ports req_ready]
 
 # replays
-set replay_inputs [get_ports {rpl_valid rpl_slot* rpl_entry* rpl_b1* rpl_b2*}]
+set replay_inputs [get_ports {rpl_valid rpl_slot* rpl_ray* rpl_seq* rpl_tag* rpl_entry* rpl_b1* rpl_b2*}]
 set_input_delay {*}$core -max 610 $replay_inputs
 set_input_delay {*}$core -min 0 $replay_inputs
 set_output_delay {*}$core -max 620 [get_ports rpl_ready]
@@ -54,7 +54,7 @@ set_output_delay {*}$core -min 0 [get_ports rpl_ready]
 # responses
 set_input_delay {*}$core -max 490 [get_ports rsp_ready]
 set_input_delay {*}$core -min 0 [get_ports rsp_ready]
-set response_outputs [get_ports {rsp_valid rsp_kind* rsp_slot* rsp_entry* rsp_data*}]
+set response_outputs [get_ports {rsp_valid rsp_kind* rsp_slot* rsp_ray* rsp_seq* rsp_tag* rsp_entry* rsp_data*}]
 set_output_delay {*}$core -max 530 $response_outputs
 set_output_delay {*}$core -min 0 $response_outputs
 

@@ -40,10 +40,10 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # functional ports
 # Every other port gets the same tester timing while the chains shift.
-set functional_inputs [get_ports {rst_core_n req_valid req_slot* req_prim* req_b1* req_b2*}]
-lappend functional_inputs {*}[get_ports {rpl_valid rpl_slot* rpl_entry* rpl_b1* rpl_b2*}]
+set functional_inputs [get_ports {rst_core_n req_valid req_slot* req_ray* req_seq* req_tag* req_prim* req_b1* req_b2*}]
+lappend functional_inputs {*}[get_ports {rpl_valid rpl_slot* rpl_ray* rpl_seq* rpl_tag* rpl_entry* rpl_b1* rpl_b2*}]
 lappend functional_inputs {*}[get_ports {rsp_ready fill_* miss_ready}]
-set functional_outputs [get_ports {req_ready rpl_ready rsp_valid rsp_kind* rsp_slot* rsp_entry* rsp_data*}]
+set functional_outputs [get_ports {req_ready rpl_ready rsp_valid rsp_kind* rsp_slot* rsp_ray* rsp_seq* rsp_tag* rsp_entry* rsp_data*}]
 lappend functional_outputs {*}[get_ports {miss_valid miss_entry* miss_prim* ctl_*}]
 set_input_delay {*}$core -max 4000 $functional_inputs
 set_input_delay {*}$core -min 0 $functional_inputs

@@ -71,18 +71,21 @@ the time that the band needs from the slice pin to its register.
 group     ports                           dir band register             slice   route band side slice side budget
 ========= =============================== === ========================= ======= ===== ========= ========== ======
 lookups   ``req_valid``, ``req_slot``,    in  lookup request register,  3       190   258       217        590
-          ``req_prim``, ``req_b1``,           east of the keep-out
-          ``req_b2``
+          ``req_ray``, ``req_seq``,           east of the keep-out
+          ``req_tag``, ``req_prim``,
+          ``req_b1``, ``req_b2``
 lookups   ``req_ready``                   out request queue pop, with   3       190   297       250        590
-                                              its fan-out over 104 bits
+                                              its fan-out over 128 bits
 replays   ``rpl_valid``, ``rpl_slot``,    in  replay request register,  0       190   258       164        610
-          ``rpl_entry``, ``rpl_b1``,          fed by the regfiles
-          ``rpl_b2``
+          ``rpl_ray``, ``rpl_seq``,           fed by the regfiles
+          ``rpl_tag``, ``rpl_entry``,
+          ``rpl_b1``, ``rpl_b2``
 replays   ``rpl_ready``                   out replay queue pop          0       190   297       188        620
 responses ``rsp_ready``                   in  ordering table            0       290   320       470        490
 responses ``rsp_valid``, ``rsp_kind``,    out top response register     0       290   252       326        530
-          ``rsp_slot``, ``rsp_entry``,        in the ordering table
-          ``rsp_data``
+          ``rsp_slot``, ``rsp_ray``,          in the ordering table
+          ``rsp_seq``, ``rsp_tag``,
+          ``rsp_entry``, ``rsp_data``
 fills     ``fill_valid``, ``fill_entry``, in  fill router's fan-out     0       290   351       149        670
           ``fill_data``                       register, shared by
                                               four slices

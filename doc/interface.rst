@@ -262,15 +262,22 @@ clk_core                   in    1     core clock
 rst_core_n                 in    1     the top's synchronized core reset, active low, synchronous
 req_valid, req_ready       in/out 1    new lookup
 req_slot                   in    8     candidate slot, returned with the response
+req_ray                    in    7     the candidate's ray, returned with the response
+req_seq                    in    8     the candidate's sequence number within its ray, returned
+                                       with the response
+req_tag                    in    9     the candidate's tag, returned with the response
 req_prim                   in    32    primitive identifier
 req_b1, req_b2             in    32    barycentrics, FP32
 rpl_valid, rpl_ready       in/out 1    replay of a lookup that missed
 rpl_slot                   in    8     candidate slot
+rpl_ray, rpl_seq, rpl_tag  in    24    ray (7), sequence number (8) and tag (9) of the candidate,
+                                       as given with its lookup
 rpl_entry                  in    5     the miss buffer entry named by its MISS
 rpl_b1, rpl_b2             in    32    barycentrics, FP32
 rsp_valid, rsp_ready       out/in 1    response
 rsp_kind                   out   2     ``00`` HIT, ``01`` MISS, ``10`` WAKE
 rsp_slot                   out   8     slot of a HIT or MISS
+rsp_ray, rsp_seq, rsp_tag  out   24    ray (7), sequence number (8) and tag (9) of a HIT or MISS
 rsp_entry                  out   5     entry of a MISS or WAKE
 rsp_data                   out   80    ``{flags[13:0], alpha[1:0], v[31:0], u[31:0]}`` of a HIT,
                                        ``{16'b0, b2, b1}`` of a MISS
@@ -305,6 +312,9 @@ The slice's behaviour at these ports:
 - A MISS returns the lookup's barycentrics in ``rsp_data[63:0]`` as ``{b2, b1}``, so that the top can
   replay it. ``rsp_data`` is zero in a WAKE, ``rsp_entry`` is zero in a HIT and ``rsp_slot`` is zero
   in a WAKE.
+- A HIT or MISS returns the ray, sequence number and tag of its lookup or replay unchanged on
+  ``rsp_ray``, ``rsp_seq`` and ``rsp_tag``. The slice does not interpret them, and they are zero in a
+  WAKE.
 - The slice's responses leave in the order of the slice's pipeline. ``rsp_ready`` may fall at any
   time, and the response queue holds the responses in flight.
 - Bits 127:112 of a fill are not stored, and the slice's records hold zero there.

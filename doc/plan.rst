@@ -33,8 +33,8 @@ Data flow
 
 - A candidate is accepted on one of four west lanes. In the next cycle it is given a candidate slot
   from its lane's half of the 256 slots (lanes 0 and 2 use slots 0-127, lanes 1 and 3 use 128-255)
-  and the slot is appended to its ray's list. Both happen in lane order, whether or not the slice can
-  take the candidate then.
+  and its ray's next sequence number. Both happen in lane order, whether or not the slice can take
+  the candidate then.
 - The distributor hashes the primitive to a slice (the XOR of the sixteen 2-bit groups of the
   primitive) and sends it when that slice's round-robin over the lanes grants it.
 - The slice looks the primitive up in its tags and its miss buffer. A hit reads the record and
@@ -43,9 +43,9 @@ Data flow
   entry requests the line from the L1 once. When the fill has landed and been installed, the slice
   sends WAKE for the entry, and the top replays every candidate parked on it into the same slice,
   which serves it from the entry's data.
-- The ordering table commits each ray's results in arrival order. A result whose slot is the head of
-  its ray's list is picked directly. Any other result is parked in its slot and committed from the
-  regfile when its slot becomes the head. Results leave on the east lanes.
+- The ordering table commits each ray's results in arrival order. A result whose sequence number
+  equals its ray's commit counter is picked directly. Any other result is parked in its slot and
+  committed from the regfile when the counter reaches it. Results leave on the east lanes.
 
 Every in-flight candidate holds its slot from allocation to its pick, so at most 256 are in flight.
 With hits spread over the slices the cache takes four candidates per cycle, one per slice. With
@@ -58,28 +58,29 @@ Protocol between top and slices
 =============== ==================== ============================ ======================================
 message         channel              carries                      rule
 =============== ==================== ============================ ======================================
-REQ             ``req_``, top to     slot, primitive, b1, b2      answered by exactly one HIT or MISS
-                slice
-HIT             ``rsp_``, slice to   slot, result                 answer to a REQ or a REPLAY
+REQ             ``req_``, top to     slot, ray, seq, tag,         answered by exactly one HIT or MISS
+                slice                primitive, b1, b2
+HIT             ``rsp_``, slice to   slot, ray, seq, tag, result  answer to a REQ or a REPLAY
                 top
-MISS            ``rsp_``, slice to   slot, entry, ``{b2, b1}`` in the top parks the slot on (slice, entry)
-                top                  ``rsp_data[63:0]``
+MISS            ``rsp_``, slice to   slot, ray, seq, tag, entry,  the top parks the slot on (slice, entry)
+                top                  ``{b2, b1}`` in
+                                     ``rsp_data[63:0]``
 WAKE            ``rsp_``, slice to   entry                        follows every MISS that named the
                 top                                               entry
-REPLAY          ``rpl_``, top to     slot, entry, b1, b2          one per MISS, after its WAKE,
-                slice                                             answered by HIT
+REPLAY          ``rpl_``, top to     slot, ray, seq, tag, entry,  one per MISS, after its WAKE,
+                slice                b1, b2                       answered by HIT
 line request    ``miss_`` then       entry and primitive          once per allocated entry, one credit
                 ``l1_req_``                                       each
 credit          ``l1_credit``        none                         counted only while ``l1_credit_ready``
                                                                   is high
 FILL            ``l1_fill_`` then    entry, record                one per line request, any order and
                 ``fill_``                                         delay, never held back
-append          inside the top       ray, slot                    reaches the ray's list one cycle after
-                                                                  the slot is given
 =============== ==================== ============================ ======================================
 
 The top keeps no copy of b1 and b2 once a lookup has gone to its slice, so the slice returns them
-with the MISS and the top writes them into the slot.
+with the MISS and the top writes them into the slot. The ray, sequence number and tag travel
+through the slice for the same reason, so that the top orders a response without reading a
+per-slot table.
 
 Slice rules:
 
@@ -106,11 +107,15 @@ Top rules:
   candidate that the registered ready can still admit. A single count of free slots is not enough,
   because each lane allocates only from its own half and a registered ready admits one more
   candidate after the count has changed.
-- Late append. When the commit of a ray's only slot meets an append to that ray in one cycle, the
-  appended slot becomes the head. Appends of one ray in one cycle are chained in lane order.
-- A slot is marked done when its result is parked. A head that is done is committed from the
-  regfile. This covers a result parked in the cycle in which the head advances to its slot.
-- A MISS, and a HIT whose slot is not the head, is parked. A HIT at the head that finds no east lane
+- Sequence numbers. Each ray has an 8-bit allocation counter and an 8-bit commit counter. A candidate
+  takes the allocation count plus the number of candidates of its ray on lower lanes in the same
+  cycle. A result is its ray's next when its number equals the commit counter, and a pick
+  increments the counter.
+- A slot is marked done, with its ray and number as key, when its result is parked. When a ray's
+  counter reaches a done slot, a search over the done keys finds it and it is committed from the
+  regfile. A HIT one number above an offer of its ray waits instead of parking, so no result is
+  parked in the cycle in which its counter reaches it.
+- A MISS, and a HIT that is not its ray's next, is parked. A HIT that is next and finds no east lane
   stays in the top's response queue and is offered again in the next cycle.
 - Regfile commits go ahead of replays on the read port and ahead of direct results for the lanes.
   Parked responses get the write port of their half round-robin over the slices, and a response that
@@ -125,6 +130,9 @@ Top rules:
 - A slot returns to its half's free list in the cycle after its pick. No new owner can write the slot
   before the regfile read of a committed result, because a slot is first written by a MISS at least
   ten cycles after it is given.
+- Parked results of one ray commit at one per cycle. The successor of every regfile offer, and of a
+  response offer whose ray has done slots, is searched in the cycle of the pick and loaded into an
+  offer register at once.
 
 Pipeline and latency
 --------------------
@@ -137,9 +145,9 @@ slice, against the specification's bound of 16.
 edge stage                                                                level
 ==== ==================================================================== ===============
 0    west handshake, candidate in the input register                      top
-1    slot given, hash, round-robin, crossbar, ``req_`` register, append   top
-     registered
-2    ``req_`` handshake into S0, append applied to the ray's list         slice, top
+1    slot and sequence number given, hash, round-robin, crossbar,         top
+     ``req_`` register
+2    ``req_`` handshake into S0                                           slice
 3    S1: tag word read                                                    slice
 4    S2: way compare and miss buffer match done, hit way registered       slice
 5    S3: record read                                                      slice
@@ -317,6 +325,16 @@ We had to decide these points while writing the models, and they are rules of th
 - A WAKE always finds at least one parked slot, because the allocating lookup's MISS precedes it.
 - A line may be evicted while its entry still waits for replays. The entry keeps serving lookups
   from its data until it is freed, so a second entry for the primitive is never allocated.
+
+``cache_protocol.m`` still describes the ordering of the first RTL, with a list of slots per ray, a
+head bit and a done bit per slot, and the append message. The RTL now orders by sequence numbers
+and commit counters, and finds parked successors by a search over done keys. The model still covers
+what the two have in common: ownership of slots and entries, the messages between top and slice,
+parking and wakes, replays, the lane rule and equal delay, and ordering by arrival. It no longer
+matches the mechanism of the commit. Its late-append rule and its head-done bit have no
+counterpart in the RTL, and the search ports, the slow search with its pending flags and the
+8-bit wrap of the counters are not modelled. The testbench's same-ray, miss and workload runs are
+the check of that mechanism until the model is rewritten.
 
 The models leave out resets, the register ring, the numerics, more than one slice and so the
 contention for the regfile write ports, more than one set, the slice stages beyond S3 (they hold no

@@ -239,10 +239,16 @@ issue stops once the credits are spent, and everything already issued fits.
 
 A response is written into the queue's tail entry whenever one leaves S8, and the tail moves only
 when the response does not go straight into the empty output register. The write enables of the
-95-bit queue entries therefore do not depend on ``rsp_ready``. A MISS returns the lookup's
+119-bit queue entries therefore do not depend on ``rsp_ready``. A MISS returns the lookup's
 ``{b2, b1}`` in ``rsp_data[63:0]``, carried from S1 to S8 beside the slot, so that the top can
 replay it. ``rsp_data`` is otherwise zero for MISS and WAKE. ``rsp_entry`` is zero for HIT and
 ``rsp_slot`` is zero for WAKE.
+
+The slot travels in a 32-bit ticket ``{tag, seq, ray, slot}`` that the skids, the S1 to S8 registers
+and the response queue carry unchanged. The slice never looks at the ray, sequence number or tag,
+which the top needs to order a response without a table lookup. An install carries a zero ticket,
+so a WAKE returns zeros in these fields. The ticket adds 24 flops to each skid entry, each pipeline
+stage and each response queue entry.
 
 Numerics
 --------

@@ -14,11 +14,12 @@ Units
 unit                contents
 =================== =================================================================================
 ``candidate_input`` input register per lane, two free-slot bitmaps with counters, slot allocation,
-                    a two-entry queue per lane, the append message, ``cand_ready``
+                    the per-ray allocation counters, a two-entry queue per lane, ``cand_ready``
 ``distributor``     slice hash of the lane heads, round-robin per slice over the lanes, the 4x4 crossbar,
                     a two-entry ``req_`` queue and a two-entry ``rpl_`` queue per slice
-``ordering_table``  two-entry response queue per slice, slot and ray tables, the commit loop, regfile
-                    commit offers, the write port arbitration, pick stage and the east lane queues
+``ordering_table``  two-entry response queue per slice, per-ray commit counters, done slots with
+                    their keys and two search ports, the commit loop, regfile commit offers, the
+                    write port arbitration, pick stage and the east lane queues
 ``replay_queue``    four ``slot_regfile`` (``fakeregfile_128x64``), the write stage, parked-miss state
                     with its wake match, read port arbitration and replay issue
 ``miss_arbiter``    one held line request per slice, round-robin, the L1 credit counter, ``l1_req_*``
@@ -42,8 +43,8 @@ A hit without contention takes 15 cycles from the west handshake edge to the eas
 edge stage
 ==== ================================================================================================
 0    west handshake, candidate in the input register
-1    slot given, hash, round-robin and crossbar, ``req_`` register; append message registered
-2    slice takes the request (``req_`` handshake); append applied to the ray's list
+1    slot and sequence number given, hash, round-robin and crossbar, ``req_`` register
+2    slice takes the request (``req_`` handshake)
 11   slice response register (9 cycles after the ``req_`` handshake)
 12   top response register
 13   commit pick; a direct result moves to the pick stage, a regfile commit reads its slot
@@ -52,8 +53,9 @@ edge stage
 ==== ================================================================================================
 
 A direct result waits one cycle in a per-slice stage register so that it arrives at the east lane
-together with a result read from the regfile in the same cycle. Both paths take the slot's tag from
-the pick, never from the slot tables after the slot has been freed.
+together with a result read from the regfile in the same cycle. A direct result takes its ray and
+tag from the response and a regfile commit from the regfile word, so neither depends on a slot
+after it has been freed.
 
 Slot allocation and admission
 -----------------------------
@@ -74,83 +76,95 @@ Freed slots come back one cycle after their commit, which only delays the count.
 half drop together when a single slot is left, which is allowed by the interface and keeps the rule
 to one comparison.
 
-Slot lists and head bits
-------------------------
+Sequence numbers and commit counters
+------------------------------------
 
-Each ray keeps a tail slot and a non-empty bit. Each slot keeps its ray, its tag, a next pointer with
-a valid bit, an ``is_head`` bit and a ``done`` bit (its result is parked in the regfile). The
-requirement's per-ray commit counter is the set of ``is_head`` bits: exactly one slot of every
-non-empty ray has it.
+Each ray has an allocation counter in ``candidate_input`` and a commit counter in
+``ordering_table``, both 8 bits wide. A candidate is given its ray's allocation count, plus the
+number of candidates of the same ray on lower lanes in the same cycle, in the cycle in which it is
+given its slot. The ray, the sequence number and the tag go with the request to the slice and come
+back with its HIT or MISS, and a replay carries them again from the regfile. So the top never reads
+a per-slot table to order a response. A ray has at most 256 candidates in flight, because there
+are 256 slots, so 8 bits tell them apart.
 
-Appends arrive a cycle after the slot was given. Appends of one ray in one cycle are chained in lane
-order. The first one links to the ray's tail, or becomes the head when the list is empty. When the
-tail of a ray is committed in the cycle of a late append to that ray, the appended slot becomes the
-head at once, because the link it writes into the freed tail would otherwise be lost.
+A result is its ray's next when its sequence number equals the ray's commit counter. The counter
+is incremented when the result is picked. A HIT that is not next is parked in its slot, which sets
+the slot's ``done`` bit and stores the slot's key ``{ray, seq}`` beside it through a clock gate per
+slot. A MISS parks without ``done``. The requirement's per-ray commit counter is therefore held as
+it is written.
 
-A slot is ready for a regfile commit when ``is_head`` and ``done`` are both set. A result parked in
-the cycle in which the head advances to its slot sets ``done`` on the same edge that sets
-``is_head``, so the head-done condition needs no bit of its own and cannot be missed.
+Searching for a parked successor
+--------------------------------
+
+When a ray's counter reaches a number whose result is parked, that slot must be offered from the
+regfile. Each half has one search port that compares a key with the keys of its done slots. In
+every cycle the port of a half looks for the successor (same ray, number plus one) of exactly one
+offer, chosen in this order:
+
+#. the half's own regfile offer;
+#. the other half's regfile offer;
+#. the first response offer whose ray has done slots in the half (a flag per ray and half);
+#. otherwise the slow search below.
+
+The search runs in parallel with the pick. When the searched offer is picked and the successor is
+found, the successor goes straight into the half's offer register, so parked results of one ray
+commit at one per cycle, across both halves and after a direct result as well.
+
+A ray that advances while it has done slots in a half whose port did not search for it is marked
+pending. A shared slow search takes one pending ray per cycle in round-robin order, reads its
+commit counter (corrected for an advance in the same cycle) and, one cycle later, searches both
+halves whose ports are free. A search that finds a port taken puts its ray back. The per-ray flag
+of a half is cleared by a search of the half that finds no done slot of the ray left.
+
+A result is never parked in the cycle in which its ray's counter reaches it. A HIT whose number is
+one above an offer of its ray waits in its response register instead of parking (see below), and
+every pick is an offer. The done bit and key of a park are set on the pick edge, so a later
+search always sees them. This covers the case of R1 in Design review, and because there are no
+lists the late-append race no longer exists.
 
 Commit loop
 -----------
 
 Every cycle the loop considers six offers: one regfile commit per slot half and the head of each of
-the four response queues. A response offer needs a HIT whose slot has ``is_head`` set. Because only
-heads are offered, two offers never belong to one ray and one commit per ray and cycle holds by
+the four response queues. A response offer needs a HIT that is its ray's next. Every offer is its
+ray's next result, so two offers never belong to one ray and one commit per ray and cycle holds by
 construction.
 
 The loop, all in one cycle from registered state:
 
-#. look up ``is_head`` of the four response slots, and in parallel their ray, tag and next pointer;
-#. compare each offer's slot with the successors recorded by the 16 results in flight and with the
-   slot's own held lane (see below); a held offer must use that lane, any other offer uses its
-   default lane (the slice's lane or the next one with space for a response, a rotating lane for a
-   regfile offer);
+#. read the commit counter of each response's ray and compare it with the response's number;
+#. compare each offer's ray with the rays of the 16 results between pick and east handshake; a
+   held offer must use that lane, any other offer uses its default lane (the slice's lane or the
+   next one with space for a response, a rotating lane for a regfile offer);
 #. grant each lane to at most one offer, regfile offers first, among lanes whose registered space
    flag is set;
-#. update ``is_head`` and ``done`` of the picked slots and their successors, the non-empty bits,
-   the pick stage and the response queue pops.
+#. update the counters of the picked rays, the offers, the pick stage and the response queue pops.
 
-Every slot number is decoded once, and every per-slot term is a single gate on a decode, so the
-loop's depth does not grow with the 256 slots beyond the decoders and the 256-way ``is_head``
-lookup. The ray lookup feeds only the updates that wait for the pick anyway. The ``res_ready``
+The search ports work beside steps 1 to 3 and are gated by the pick at the end. The ``res_ready``
 inputs do not enter the loop.
 
 Held lanes
 ----------
 
 A ray with a result anywhere between pick and east handshake may only be picked onto that
-result's lane, behind it. We find this without the ray:
-
-- A picked result records the slot that becomes its ray's head (its next pointer, when valid).
-  The record travels with the result through the pick stage and the lane queue. An offer whose slot
-  matches a record on lane L is held to L.
-- A record is dropped in the cycle in which its slot is picked, because the slot can then be freed
-  and given to another ray while the result ahead of it still waits.
-- A slot that becomes a head by its append (empty list, or the old tail committed in the same
-  cycle) gets a held lane of its own: the lane of that cycle's pick of the old tail, or the lane on
-  which its ray is found in flight. It may outlive the results it refers to, which only keeps the
-  ray on a lane where nothing of it waits.
-
-An assertion checks every cycle that the held lane found this way contains every lane on which the
-offer's ray is in flight, computed from the rays directly.
+result's lane, behind it. The pick stage keeps the picked ray, and every lane queue entry holds the
+ray in its result bits, so an offer's ray is compared with 16 registered rays. An assertion checks
+that no offer is held to two lanes.
 
 Parking and holding
 -------------------
 
-A MISS, and a HIT that is not at the head, ask for the write port of their slot half and are
+A MISS, and a HIT that is not its ray's next, ask for the write port of their slot half and are
 parked when they get it. Two cases stay in the response queue instead and are offered again in the
 next cycle:
 
-- a head HIT that gets no lane;
-- a HIT whose predecessor is offered in the same cycle. It is the head one cycle later, so a ray
-  that is one result behind returns to direct commits. Without this rule a ray that receives one
-  candidate per cycle behind a parked result keeps parking, and its slice is held to the regfile
-  rate of one commit per half and cycle.
+- a HIT that is its ray's next and gets no lane;
+- a HIT whose number is one above an offer of its ray in the same cycle. It is next one cycle
+  later, so a ray that is one result behind returns to direct commits. Without this rule a ray that
+  receives one candidate per cycle behind a parked result keeps parking, and its slice is held to
+  the regfile rate of one commit per half and cycle.
 
-A WAKE is always taken. Because of the second rule a result is never parked in the cycle in which
-its predecessor is picked. The ``is_head`` and ``done`` bits still cover that case, as they are
-set on the same edge by independent terms.
+A WAKE is always taken.
 
 East lanes
 ----------
@@ -183,9 +197,9 @@ Regfiles
 --------
 
 Regfiles 0 and 1 hold the low and high 64 bits of slots 0-127, regfiles 2 and 3 those of slots
-128-255. A parked MISS stores ``{b2, b1}`` in the low half and its entry in the high half. A
-parked result stores its 80 result bits, ray and tag, so a regfile commit needs no table lookup
-after the read.
+128-255. A parked MISS stores ``{b2, b1}`` in the low half and ``{tag, seq, ray, entry}`` in the
+high half, which is all that its replay needs. A parked result stores its 80 result bits, ray and
+tag, so a regfile commit needs no table lookup after the read.
 
 - Write port of a half: one parked response per cycle, round-robin over the slices. The write is
   registered and lands one edge later. Nothing reads a slot earlier than two edges after it was
@@ -197,9 +211,8 @@ after the read.
 - Read port of a half: a commit offer whose lane has space reads first. Otherwise the replay
   scheduler may use the port. A commit that then loses its lane wastes the read.
 
-The regfile commit offer of a half is registered. After a pick it moves to the picked slot's
-successor when that slot is done and in the same half, so a ray drains parked results at one per
-cycle. Otherwise the next ready head is searched round-robin from the last offer.
+The regfile commit offer of a half is registered and is loaded only by its half's search port, as
+described above.
 
 The top needs ``b1`` and ``b2`` for a replay but keeps no copy of them. It takes them from bits 63:0
 of ``rsp_data`` of the MISS, which the slice must fill with ``{b2, b1}``. The interface document
@@ -216,8 +229,8 @@ keeps that order, no MISS can be parked after its WAKE.
 Each half picks its lowest woken slot whose slice has replay space and belongs to the half in that
 cycle. Slices 0 and 1 belong to half 0 in even cycles and to half 1 in odd cycles, and slices 2 and
 3 the other way round, so a slice's replay queue never receives two payloads in one cycle. The read
-is issued on the pick edge and the payload enters the ``rpl_`` queue one cycle later with the slot
-and entry.
+is issued on the pick edge and the payload enters the ``rpl_`` queue one cycle later with the slot,
+entry, ray, sequence number and tag.
 
 L1 requests, credits and fills
 ------------------------------
@@ -268,7 +281,7 @@ Reset of one domain
 -------------------
 
 A core reset clears every control flop of the band and, one cycle later, of the slices: slot
-bitmaps, lists, offers, queues, credits, counters and registers. Data registers keep their
+bitmaps, sequence and commit counters, done bits, offers, queues, credits and registers. Data registers keep their
 contents but are invalid. The regfiles keep stale payloads, which are never read before a slot is
 parked again.
 A ring reset clears only the ring node and its two synchronizers.
@@ -279,12 +292,13 @@ Implementation rules
 - All flops have synchronous resets, and only control state is reset.
 - Every group of entry data with a common enable (queue entries, input registers, stage registers,
   the write stage and the fill capture) is clocked through ``clock_gate`` with ``scan_en`` as test
-  enable. The ray and tag of each slot (16 bits) have a clock gate per slot, and the smaller
-  per-slot fields use plain enables.
+  enable. The done key of each slot (15 bits) and the miss key of each slot (7 bits) have a clock
+  gate per slot.
 - ``scan_out`` is tied low and ``scan_in`` is not read until scan insertion.
 - Immediate assertions check the internal invariants: no slot allocated twice, a regfile offer is
-  always a done head, no two picks of one ray, a ray in flight on at most one lane, a MISS never
-  parked twice, no two replays into one slice in a cycle, and the credit limit.
+  always a done slot whose number equals its ray's counter, no two offers of one ray, a ray in
+  flight on at most one lane, a search matches at most one slot, a result never parked twice, a
+  MISS never parked twice, no two replays into one slice in a cycle, and the credit limit.
 
 Size and timing
 ---------------
