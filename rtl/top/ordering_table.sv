@@ -182,10 +182,13 @@ module ordering_table (
       response_at_head[slice] = response_head_seq[slice] == response_seq[slice];
       response_second[slice] = response_head_seq[slice] == response_seq[slice] - 8'd1;
       response_seq_next[slice] = response_seq[slice] + 8'd1;
-      wake_valid[slice] = is_wake[slice];
       wake_entry[slice] = response_entry[slice];
     end
   end
+
+  // One WAKE is taken per cycle, so that every parked miss compares its key with a single one.
+  // A WAKE that waits keeps the responses behind it waiting as well, and so their order.
+  assign wake_valid = round_robin(is_wake, rotation_q);
 
   // OFFERS
   // Offers 0 and 1 are the regfile commits of the two slot halves, offers 2 to 5 the response
@@ -333,7 +336,7 @@ module ordering_table (
       end
     end
     for (int slice = 0; slice < 4; slice++) begin
-      response_pop[slice] = is_wake[slice] || pick[slice + 2] || write_grant[slice];
+      response_pop[slice] = wake_valid[slice] || pick[slice + 2] || write_grant[slice];
     end
   end
 

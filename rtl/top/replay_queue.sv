@@ -13,7 +13,7 @@ module replay_queue (
   input  logic [1:0][4:0]       park_entry,
 
   // WAKES
-  input  logic [3:0]            wake_valid,
+  input  logic [3:0]            wake_valid,   // at most one per cycle
   input  logic [3:0][4:0]       wake_entry,
 
   // COMMIT READS
@@ -74,8 +74,9 @@ module replay_queue (
   logic [1:0]        write_miss_q;
   logic [1:0][1:0]   write_slice_q;
   logic [1:0][4:0]   write_entry_q;
-  logic [3:0]        wake_valid_q;
-  logic [3:0][4:0]   wake_entry_q;
+  logic              wake_valid_q;
+  logic [6:0]        wake_key_q;      // {slice, entry}
+  logic [6:0]        wake_key;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,7 +84,16 @@ module replay_queue (
       wake_valid_q <= '0;
     end else begin
       write_valid_q <= park_valid;
-      wake_valid_q <= wake_valid;
+      wake_valid_q <= |wake_valid;
+    end
+  end
+
+  always_comb begin
+    wake_key = 7'd0;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (wake_valid[slice]) begin
+        wake_key = wake_key | {2'(slice), wake_entry[slice]};
+      end
     end
   end
 
@@ -91,7 +101,7 @@ module replay_queue (
     write_miss_q <= park_miss;
     write_slice_q <= park_slice;
     write_entry_q <= park_entry;
-    wake_entry_q <= wake_entry;
+    wake_key_q <= wake_key;
   end
 
   for (genvar half = 0; half < 2; half++) begin : g_write_stage
@@ -170,8 +180,7 @@ module replay_queue (
       replayed_select[128*half +: 128] = index_decode(replay_index[half]) & {128{replay_select[half]}};
     end
     for (int slot = 0; slot < 256; slot++) begin
-      woken_now[slot] = parked_q[slot] && wake_valid_q[key_slice_q[slot]]
-                        && wake_entry_q[key_slice_q[slot]] == key_entry_q[slot];
+      woken_now[slot] = parked_q[slot] && wake_valid_q && {key_slice_q[slot], key_entry_q[slot]} == wake_key_q;
     end
     parked_d = (parked_q & ~woken_now) | parked_select;
     woken_d = (woken_q & ~replayed_select) | woken_now;
@@ -285,6 +294,7 @@ module replay_queue (
                                                                 || woken_q[{1'(half), write_index_q[half]}])));
       end
       assert (!(issue_valid_q[0] && issue_valid_q[1] && issue_slice_q[0] == issue_slice_q[1]));
+      assert ((wake_valid & (wake_valid - 4'd1)) == 4'd0);
     end
   end
 
