@@ -186,10 +186,6 @@ module ordering_table (
     end
   end
 
-  // One WAKE is taken per cycle, so that every parked miss compares its key with a single one.
-  // A WAKE that waits keeps the responses behind it waiting as well, and so their order.
-  assign wake_valid = round_robin(is_wake, rotation_q);
-
   // OFFERS
   // Offers 0 and 1 are the regfile commits of the two slot halves, offers 2 to 5 the response
   // registers of slices 0 to 3. Every offer is its ray's next result, so two offers never share a
@@ -220,6 +216,10 @@ module ordering_table (
       offer_default_lane[slice + 2] = preferred_lane_q[slice];
     end
   end
+
+  // One WAKE is taken per cycle, so that every parked miss compares its key with a single one.
+  // A WAKE that waits keeps the responses behind it waiting as well, and so their order.
+  assign wake_valid = round_robin(is_wake, rotation_q);
 
   // A HIT that is next behind an offer of its ray waits in its response register instead of
   // being parked. It is at the head one cycle later, so a ray that is one result behind goes back
