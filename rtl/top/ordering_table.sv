@@ -126,8 +126,9 @@ module ordering_table (
   logic [3:0][4:0]                  response_entry;
   logic [3:0][79:0]                 response_data;
 
+  logic [3:0][1:0][RESPONSE_WIDTH-1:0] response_entry_data;
+
   for (genvar slice = 0; slice < 4; slice++) begin : g_response
-    logic [1:0][RESPONSE_WIDTH-1:0] unused_entries;
     logic [1:0]                     count_d;
 
     assign response_push[slice] = rsp_valid[slice] && rsp_ready[slice];
@@ -146,7 +147,7 @@ module ordering_table (
       .head_valid  (response_valid[slice]),
       .head_data   (response_head[slice]),
       .entry_valid (response_entries[slice]),
-      .entry_data  (unused_entries)
+      .entry_data  (response_entry_data[slice])
     );
 
     assign {response_kind[slice], response_tag[slice], response_seq[slice], response_ray[slice],
@@ -168,7 +169,7 @@ module ordering_table (
   logic [3:0]       is_hit;
   logic [3:0]       is_miss;
   logic [3:0]       is_wake;
-  logic [3:0][7:0]  response_head_seq;
+  logic [3:0][1:0][7:0] distance_q;   // number minus the ray's counter, per queue entry
   logic [3:0]       response_at_head;
   logic [3:0]       response_second;
   logic [3:0][7:0]  response_seq_next;
@@ -178,9 +179,8 @@ module ordering_table (
       is_hit[slice] = response_valid[slice] && response_kind[slice] == KIND_HIT;
       is_miss[slice] = response_valid[slice] && response_kind[slice] == KIND_MISS;
       is_wake[slice] = response_valid[slice] && response_kind[slice] == KIND_WAKE;
-      response_head_seq[slice] = commit_seq_q[response_ray[slice]];
-      response_at_head[slice] = response_head_seq[slice] == response_seq[slice];
-      response_second[slice] = response_head_seq[slice] == response_seq[slice] - 8'd1;
+      response_at_head[slice] = distance_q[slice][0] == 8'd0;
+      response_second[slice] = distance_q[slice][0] == 8'd1;
       response_seq_next[slice] = response_seq[slice] + 8'd1;
       wake_entry[slice] = response_entry[slice];
     end
@@ -480,6 +480,9 @@ module ordering_table (
   logic [1:0][127:0]  advanced_elsewhere;
   logic [127:0]       pending_d;
   logic [1:0][127:0]  has_done_d;
+  logic [1:0]         clear_valid_q;
+  logic [1:0]         clear_valid_d;
+  logic [1:0][6:0]    clear_ray_q;
   logic               search_valid_d;
   logic [6:0]         search_ray_d;
   logic [7:0]         search_seq_d;
@@ -522,12 +525,14 @@ module ordering_table (
       end
       pending_d = pending_d | (advanced_elsewhere[half] & has_done_q[half]);
 
-      // A ray keeps its flag while a search of the half still finds a done slot of it.
+      // A ray keeps its flag while a search of the half still finds a done slot of it. The flag is
+      // cleared one cycle after the search, to keep the pick out of 128 flag enables, and a park of
+      // the ray in the cycle of the search cancels the clear.
+      clear_valid_d[half] = (search_done[half] || slow_search[half]) && !ray_left[half]
+                            && !(park_done[half] && park_key[half][14:8] == key_ray[half]);
       has_done_d[half] = has_done_q[half];
-      if (search_done[half] || slow_search[half]) begin
-        if (!ray_left[half]) begin
-          has_done_d[half] = has_done_d[half] & ~index_decode(key_ray[half]);
-        end
+      if (clear_valid_q[half]) begin
+        has_done_d[half] = has_done_d[half] & ~index_decode(clear_ray_q[half]);
       end
       if (park_done[half]) begin
         has_done_d[half] = has_done_d[half] | index_decode(park_key[half][14:8]);
@@ -539,11 +544,13 @@ module ordering_table (
     if (!rst_n) begin
       pending_q <= '0;
       has_done_q <= '0;
+      clear_valid_q <= '0;
       search_valid_q <= 1'b0;
       search_last_q <= '0;
     end else begin
       pending_q <= pending_d;
       has_done_q <= has_done_d;
+      clear_valid_q <= clear_valid_d;
       search_valid_q <= search_valid_d;
       if (search_valid_d) begin
         search_last_q <= search_ray_d;
@@ -554,6 +561,54 @@ module ordering_table (
   always_ff @(posedge clk) begin
     search_ray_q <= search_ray_d;
     search_seq_q <= search_seq_d;
+    clear_ray_q <= key_ray;
+  end
+
+  // DISTANCES
+  // Each response queue entry keeps how far its number is ahead of its ray's counter. It is taken
+  // from the counter when the response arrives and counted down whenever its ray is picked, so the
+  // loop compares a register with zero instead of reading 128 counters.
+  logic [3:0][1:0][7:0] distance_d;
+
+  function automatic logic ray_picked(input logic [6:0] ray, input logic [5:0] picked,
+                                      input logic [5:0][6:0] picked_ray);
+    logic hit;
+    hit = 1'b0;
+    for (int offer = 0; offer < 6; offer++) begin
+      if (picked[offer] && picked_ray[offer] == ray) begin
+        hit = 1'b1;
+      end
+    end
+    return hit;
+  endfunction
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      logic [1:0][7:0] remaining;
+      logic [7:0]      arriving;
+      logic [1:0]      valid;
+      valid = response_entries[slice];
+      for (int entry = 0; entry < 2; entry++) begin
+        remaining[entry] = distance_q[slice][entry]
+                           - 8'(ray_picked(response_entry_data[slice][entry][99:93], pick, offer_ray));
+      end
+      arriving = rsp_seq[slice] - commit_seq_q[rsp_ray[slice]] - 8'(ray_picked(rsp_ray[slice], pick, offer_ray));
+
+      // Same shifts as the queue entries.
+      distance_d[slice] = remaining;
+      if (response_pop[slice]) begin
+        distance_d[slice][0] = valid[1] ? remaining[1] : arriving;
+        distance_d[slice][1] = arriving;
+      end else if (!valid[0]) begin
+        distance_d[slice][0] = arriving;
+      end else if (!valid[1]) begin
+        distance_d[slice][1] = arriving;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    distance_q <= distance_d;
   end
 
   // COMMIT COUNTERS
@@ -776,6 +831,8 @@ module ordering_table (
       end
       for (int slice = 0; slice < 4; slice++) begin
         assert (!(response_valid[slice] && response_kind[slice] == 2'b11));
+        assert (!(response_valid[slice] && !is_wake[slice]
+                  && distance_q[slice][0] != response_seq[slice] - commit_seq_q[response_ray[slice]]));
       end
     end
   end
