@@ -88,7 +88,10 @@ a per-slot table to order a response. A ray has at most 256 candidates in flight
 are 256 slots, so 8 bits tell them apart.
 
 A result is its ray's next when its sequence number equals the ray's commit counter. The counter
-is incremented when the result is picked. A HIT that is not next is parked in its slot, which sets
+is incremented when the result is picked. The loop does not read the counters. Each response queue
+entry keeps its distance (number minus counter), which is computed from the counter as the
+response arrives and counted down in every cycle in which its ray is picked, so a response is next
+when its distance is zero and one behind when it is one. A HIT that is not next is parked in its slot, which sets
 the slot's ``done`` bit and stores the slot's key ``{ray, seq}`` beside it through a clock gate per
 slot. A MISS parks without ``done``. The requirement's per-ray commit counter is therefore held as
 it is written.
@@ -114,7 +117,10 @@ A ray that advances while it has done slots in a half whose port did not search 
 pending. A shared slow search takes one pending ray per cycle in round-robin order, reads its
 commit counter (corrected for an advance in the same cycle) and, one cycle later, searches both
 halves whose ports are free. A search that finds a port taken puts its ray back. The per-ray flag
-of a half is cleared by a search of the half that finds no done slot of the ray left.
+of a half is cleared one cycle after a search of the half that finds no done slot of the ray left,
+unless the ray parks a result in that half in the cycle of the search. The delay keeps the pick out
+of the enables of the 256 flags, and a flag that is set one cycle too long only causes an extra
+search.
 
 A result is never parked in the cycle in which its ray's counter reaches it. A HIT whose number is
 one above an offer of its ray waits in its response register instead of parking (see below), and
@@ -132,7 +138,7 @@ construction.
 
 The loop, all in one cycle from registered state:
 
-#. read the commit counter of each response's ray and compare it with the response's number;
+#. compare the distance of each response queue head with zero and one;
 #. compare each offer's ray with the rays of the 16 results between pick and east handshake; a
    held offer must use that lane, any other offer uses its default lane (the slice's lane or the
    next one with space for a response, a rotating lane for a regfile offer);

@@ -111,6 +111,9 @@ module ordering_table (
   // commit_seq of a ray is the sequence number of its next result to leave.
   logic [127:0][7:0]  commit_seq_q;
   logic [1:0][127:0]  has_done_q;     // the ray may have done slots in this half
+  logic [1:0]         parked_last_q;  // a result parked in the half in the last cycle
+  logic [1:0][6:0]    parked_ray_q;
+  logic [1:0][127:0]  has_done;       // the flags with the last cycle's parks
 
   // RESPONSE REGISTERS
   logic [3:0]                       response_valid;
@@ -424,7 +427,8 @@ module ordering_table (
     for (int half = 0; half < 2; half++) begin
       logic [3:0] direct_wanted;
       for (int slice = 0; slice < 4; slice++) begin
-        direct_wanted[slice] = offer_request[slice + 2] && has_done_q[half][response_ray[slice]];
+        direct_wanted[slice] = offer_request[slice + 2] && (has_done_q[half][response_ray[slice]]
+                               || (parked_last_q[half] && parked_ray_q[half] == response_ray[slice]));
       end
       direct_chosen[half] = direct_wanted & ~(direct_wanted - 4'd1);
 
@@ -487,6 +491,28 @@ module ordering_table (
   logic [6:0]         search_ray_d;
   logic [7:0]         search_seq_d;
 
+  // A park sets its ray's flag one edge late, to keep the write grant out of 256 flag inputs.
+  // Until then the registered park stands in for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parked_last_q <= '0;
+    end else begin
+      parked_last_q <= park_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      parked_ray_q[half] <= park_key[half][14:8];
+    end
+  end
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      has_done[half] = has_done_q[half] | (index_decode(parked_ray_q[half]) & {128{parked_last_q[half]}});
+    end
+  end
+
   always_comb begin
     logic [127:0] above;
     logic [7:0]   upper;
@@ -523,7 +549,7 @@ module ordering_table (
           advanced_elsewhere[half] = advanced_elsewhere[half] | offer_ray_select[offer];
         end
       end
-      pending_d = pending_d | (advanced_elsewhere[half] & has_done_q[half]);
+      pending_d = pending_d | (advanced_elsewhere[half] & has_done[half]);
 
       // A ray keeps its flag while a search of the half still finds a done slot of it. The flag is
       // cleared one cycle after the search, to keep the pick out of 128 flag enables, and a park of
@@ -534,9 +560,7 @@ module ordering_table (
       if (clear_valid_q[half]) begin
         has_done_d[half] = has_done_d[half] & ~index_decode(clear_ray_q[half]);
       end
-      if (park_done[half]) begin
-        has_done_d[half] = has_done_d[half] | index_decode(park_key[half][14:8]);
-      end
+      has_done_d[half] = has_done_d[half] | (index_decode(parked_ray_q[half]) & {128{parked_last_q[half]}});
     end
   end
 
