@@ -553,8 +553,9 @@ module ordering_table (
 
       // A ray keeps its flag while a search of the half still finds a done slot of it. The flag is
       // cleared one cycle after the search, to keep the pick out of 128 flag enables, and a park of
-      // the ray in the cycle of the search cancels the clear.
-      clear_valid_d[half] = (search_done[half] || slow_search[half]) && !ray_left[half]
+      // the ray in the cycle of the search cancels the clear. A search for a response offer never
+      // clears, which keeps its late key out of this path, so a later search does it.
+      clear_valid_d[half] = ((search_done[half] && !direct_search[half]) || slow_search[half]) && !ray_left[half]
                             && !(park_done[half] && park_key[half][14:8] == key_ray[half]);
       has_done_d[half] = has_done_q[half];
       if (clear_valid_q[half]) begin
