@@ -239,8 +239,8 @@ a register access and a ring reset         dropped, no response
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset empties the whole cache: candidate slots, ray lists, tags, miss buffers, credits, counters
-and registers. In-flight candidates are lost without results. While it lasts ``cand_ready``,
+A core reset empties the whole cache: candidate slots, ray counters, tags, miss buffers, credits,
+counters and registers. In-flight candidates are lost without results. While it lasts ``cand_ready``,
 ``res_valid``, ``l1_req_valid`` and ``l1_credit_ready`` are low, and fills and credits are ignored.
 The L1 end is reset by the same input, so outstanding requests are forgotten at both ends. A fill
 that arrives after the reset for a request made before it finds no pending entry and is dropped with

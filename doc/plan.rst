@@ -256,7 +256,7 @@ No port accepts a transfer while the logic behind it is in reset.
 ====================== ======================================================================
 reset                  outcome
 ====================== ======================================================================
-core (``rst_core_n``)  The whole cache is emptied: slots, ray lists, tags, miss buffers,
+core (``rst_core_n``)  The whole cache is emptied: slots, ray counters, tags, miss buffers,
                        credits, counters and registers. In-flight candidates are lost without
                        results. ``cand_ready``, ``res_valid``, ``l1_req_valid`` and
                        ``l1_credit_ready`` are low, and fills and credits are ignored. The
@@ -318,7 +318,8 @@ back by a switch in the model, and ``make model`` checks that every such run fai
 We had to decide these points while writing the models, and they are rules of this plan:
 
 - The append of a slot reaches the ray's list before any response for the slot can reach the
-  ordering table. The RTL meets this by nine cycles. The model sends the lookup only after the append.
+  ordering table. The model sends the lookup only after the append. The RTL has no append since it
+  gives the sequence number with the slot.
 - A HIT at the head that finds no lane is held, not parked.
 - An install takes a response credit like any other op. The first version of the plan left this
   open.

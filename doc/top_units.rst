@@ -309,46 +309,60 @@ Implementation rules
 Size and timing
 ---------------
 
-The band is far larger than the specification's estimate of about 25,000 cells. Synthesis of the
-top with the slices as black boxes gives:
+The first RTL read per-slot ray, tag, next pointer and head bit tables from 256 entries for every
+response and offer, and this made the band seven times the specification's estimate. Carrying ray,
+sequence number and tag through the slice, counting per ray and searching only done slots halved
+it. The band is still well above the specification's planned 34,000 cells and above the 45,000
+that we aimed for. Synthesis of the top with the slices as black boxes (``flow/synth.tcl``, ASAP7
+LVT at SS, four regfiles counted as cells) gives:
 
-==================================== ================ =====================================
-figure                               value            run
-==================================== ================ =====================================
-generic cells (Yosys ``synth``)      189,939          ``synth -top attribute_cache -flatten``
-flops                                17,858           same run
-ASAP7 LVT cells, incl. 4 regfiles    181,506          project synthesis script, SS libraries
-clock gates                          316              same run
-cell area (regfiles excluded)        20,757 um2       same run
-==================================== ================ =====================================
+===================================== ============ ============
+unit                                  first RTL    now
+===================================== ============ ============
+``ordering_table``                    139,680      51,403
+``candidate_input``                   7,938        21,409
+``replay_queue``                      24,749       12,264
+``distributor``                       6,633        7,930
+other units and the top itself        2,506        2,507
+all cells                             181,506      95,513
+logic cells, buffers and ties aside   158,186      85,396
+flops                                 17,859       16,232
+clock gates                           316          572
+cell area, regfiles excluded          20,757 um2   12,677 um2
+===================================== ============ ============
 
-Most of it is the slot tables and their ports, which the estimate counted as storage only:
+Most of what is left is per-ray state with several read ports, and the done keys:
 
-- ``ordering_table`` holds about 11,400 flops and needs, every cycle, 256-way reads of
-  ``is_head``, ray, tag and next pointer for four response slots, next pointers for two regfile
-  offers, and 128-way reads of tail and non-empty bits for four appends. Each 256-way read costs
-  about 500 cells per bit, and there are about 130 such bits.
-- The next pointers take four write ports (any append may link any slot), and ``is_head``,
-  ``done`` and the held lanes take up to six terms per slot.
-- ``replay_queue`` holds 9 bits per slot (about 2,600 flops with its stages), and the wake match
-  costs about 30 cells per slot.
+- ``candidate_input`` reads the 128 allocation counters for four lanes every cycle and adds up to
+  four to each of them, which adds about 13,500 cells to the unit.
+- ``ordering_table`` reads a commit counter for each arriving response and for the slow search,
+  holds 3,840 flops of done keys with two 128-entry search ports, and keeps per-ray done flags with
+  several set and clear terms.
+- Every slice port and queue carries 24 more bits than before.
 
 Timing was estimated with OpenSTA on the mapped netlist at SS with ideal clocks, 35 ps uncertainty
-and a 5% late derate, without wires. Arrival times include the clock-to-output delay of the launch
-flop. The deepest paths are:
+and a 5% late derate, without wires, as for the first RTL. Arrival times include the clock-to-output
+delay of the launch flop. The deepest paths are:
 
 ======================================================= ========== ========
 path                                                    arrival    slack
 ======================================================= ========== ========
-replay space flag: space, woken-slot search, reserve    1,005 ps   119 ps
-``done``: response slot, next pointer read, write grant 972 ps     160 ps
-``is_head``: response slot, lookups, pick, advance      963 ps     169 ps
-woken bits: write stage, wake match                     944 ps     181 ps
-``rsp_ready``: response slot, write grant, pop          937 ps     195 ps
+flag clear: response ray, search key select, search     1,294 ps   -170 ps
+done key: response, write grant, key bus of 128 flops   1,099 ps   -36 ps
+pending flags: pick, advanced rays                      1,008 ps   124 ps
+replay space flag: space, woken-slot search, reserve    977 ps     147 ps
+distance: pick, ray compare, queue shift                973 ps     152 ps
+commit counters: pick, advanced rays                    964 ps     162 ps
+``rsp_ready``: distance, write grant, pop               838 ps     294 ps
 ======================================================= ========== ========
 
-About 200 ps of each loop path is the buffer tree that spreads a response slot bit to the
-256-way reads. An earlier version compared the offers' looked-up rays with the rays in flight,
-and its loop reached 1,046 ps. Comparing slots instead took about 90 ps out of the loop. Placement
-will add wire delay to these figures, and the loop has less than the 0.2 ns of margin that we
-would like to keep for it.
+The two failing paths both end in a single net that the mapped netlist drives from one small cell
+into about 130 loads (380 ps on the flag clear). The flag clear waits for the search key, whose
+select depends on the response offers even when the key itself comes from a register. The loop
+reached 1,005 ps in the first RTL, so the band is slower than before and misses the 0.95 ns that
+we wanted to keep. The fix is to select the search key from registered state only, which we have
+not done.
+
+The synthesis does not buffer every net of high fanout, and about 150 to 200 ps of each of these
+paths is the spread of one late signal over 128 flops or comparators. Placement will add wire
+delay.
