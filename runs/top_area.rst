@@ -42,7 +42,9 @@ before with results two cycles apart, passed, and ``full``, ``install``, ``regis
 the list-based RTL and ``registers`` and ``reset_ring`` pass after the ring node fix; this RTL has
 not been run against the current bench. No placement was run.
 
-This RTL is not taken into the design yet. Its commits are kept on the branch ``top-area`` (the
-merge that brought this record records them without their files), so that the next attempt starts
-from it: first the search key from registered state only, to bring the deepest path under 1.0 ns,
-then the allocation counters of ``candidate_input`` (about 13,500 cells of four 128-way reads).
+The RTL was then taken into the design, on top of the ring node fix, with the slice ports that
+carry ray, sequence number and tag. All twelve runs of the current bench pass on it (``make sim
+TB_THREADS=6``): ``FIGURE hit_latency 15``, ``FIGURE throughput 4.000``, ``park_rate 0.838`` and
+``regfile_commit_rate 0.487``, and ``same_ray`` passes. Its size and deepest path are as above, so
+both stay open for the next attempt: first the search key from registered state only, then the
+allocation counters of ``candidate_input`` (about 13,500 cells of four 128-way reads).
