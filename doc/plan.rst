@@ -110,11 +110,16 @@ Top rules:
 - Sequence numbers. Each ray has an 8-bit allocation counter and an 8-bit commit counter. A candidate
   takes the allocation count plus the number of candidates of its ray on lower lanes in the same
   cycle. A result is its ray's next when its number equals the commit counter, and a pick
-  increments the counter.
+  increments the counter. The increment lands one edge after the pick, and every read of a
+  counter adds the pick of the last cycle.
 - A slot is marked done, with its ray and number as key, when its result is parked. When a ray's
-  counter reaches a done slot, a search over the done keys finds it and it is committed from the
+  counter reaches a done slot, a search over the keys finds it and it is committed from the
   regfile. A HIT one number above an offer of its ray waits instead of parking, so no result is
-  parked in the cycle in which its counter reaches it.
+  parked in the cycle in which its counter reaches it. A park is written into the key one edge
+  after the pick edge, and the searches compare the registered park until then.
+- A parked MISS stores its slice and entry in the same key register, since a slot is never a
+  parked miss and a done result at once. A WAKE is registered and then takes both search ports for
+  a cycle, which compare it with every slot's key.
 - A MISS, and a HIT that is not its ray's next, is parked. A HIT that is next and finds no east lane
   stays in the top's response queue and is offered again in the next cycle.
 - Regfile commits go ahead of replays on the read port and ahead of direct results for the lanes.
@@ -144,7 +149,7 @@ slice, against the specification's bound of 16.
 ==== ==================================================================== ===============
 edge stage                                                                level
 ==== ==================================================================== ===============
-0    west handshake, candidate in the input register                      top
+0    west handshake, candidate in its lane entry                          top
 1    slot and sequence number given, hash, round-robin, crossbar,         top
      ``req_`` register
 2    ``req_`` handshake into S0                                           slice
@@ -329,12 +334,14 @@ We had to decide these points while writing the models, and they are rules of th
 
 ``cache_protocol.m`` still describes the ordering of the first RTL, with a list of slots per ray, a
 head bit and a done bit per slot, and the append message. The RTL now orders by sequence numbers
-and commit counters, and finds parked successors by a search over done keys. The model still covers
+and commit counters, finds parked successors by a search over the slot keys, and wakes parked
+misses with the same keys and comparators. The model still covers
 what the two have in common: ownership of slots and entries, the messages between top and slice,
 parking and wakes, replays, the lane rule and equal delay, and ordering by arrival. It no longer
 matches the mechanism of the commit. Its late-append rule and its head-done bit have no
-counterpart in the RTL, and the search ports, the slow search with its pending flags and the
-8-bit wrap of the counters are not modelled. The testbench's same-ray, miss and workload runs are
+counterpart in the RTL, and the search ports, the WAKE that takes them for a cycle, the slow search
+with its pending flags, the counter update one edge after the pick and the 8-bit wrap of the
+counters are not modelled. The testbench's same-ray, miss and workload runs are
 the check of that mechanism until the model is rewritten.
 
 The models leave out resets, the register ring, the numerics, more than one slice and so the
@@ -364,7 +371,9 @@ level                 planned          first synthesis
   for every slice response and every regfile offer, about 130 bits of 256-way reads per cycle. That,
   and not storage, makes the top five times its plan. The specification's limit allows at most
   51,000 logic cells at the top, so this size is a miss and stays open. A commit by per-ray sequence
-  numbers halves it (runs/top_area.rst) and is the next step.
+  numbers halved it (runs/top_area.rst), and shared decodes, one key register per slot and shorter
+  queues bring the top to 72,371 logic cells (runs/top_lean.rst). The slot keys and the per-ray
+  counter reads are most of what is left.
 - The design is never padded or cut to meet an estimate.
 
 Verification

@@ -13,15 +13,16 @@ Units
 =================== =================================================================================
 unit                contents
 =================== =================================================================================
-``candidate_input`` input register per lane, two free-slot bitmaps with counters, slot allocation,
-                    the per-ray allocation counters, a two-entry queue per lane, ``cand_ready``
+``candidate_input`` two candidate entries per lane, two free-slot bitmaps with counters, slot
+                    allocation, the per-ray allocation counters, ``cand_ready``
 ``distributor``     slice hash of the lane heads, round-robin per slice over the lanes, the 4x4 crossbar,
-                    a two-entry ``req_`` queue and a two-entry ``rpl_`` queue per slice
-``ordering_table``  two-entry response queue per slice, per-ray commit counters, done slots with
-                    their keys and two search ports, the commit loop, regfile commit offers, the
-                    write port arbitration, pick stage and the east lane queues
-``replay_queue``    four ``slot_regfile`` (``fakeregfile_128x64``), the write stage, parked-miss state
-                    with its wake match, read port arbitration and replay issue
+                    a two-entry ``req_`` queue and a one-entry ``rpl_`` register per slice
+``ordering_table``  two-entry response queue per slice, per-ray commit counters, one key per slot
+                    (a parked result or a parked miss) with two search ports that also match
+                    WAKEs, the commit loop, regfile commit offers, the write port arbitration, pick
+                    stage and the east lane queues
+``replay_queue``    four ``slot_regfile`` (``fakeregfile_128x64``), the write stage, parked and woken
+                    bits of the slots, read port arbitration and replay issue
 ``miss_arbiter``    one held line request per slice, round-robin, the L1 credit counter, ``l1_req_*``
 ``fill_router``     fill capture, tag decode, the shared fill bus with per-slice valids
 ``ring_node``       ring input and output flits, hop handling, request side of the register handshake
@@ -42,7 +43,7 @@ A hit without contention takes 15 cycles from the west handshake edge to the eas
 ==== ================================================================================================
 edge stage
 ==== ================================================================================================
-0    west handshake, candidate in the input register
+0    west handshake, candidate in its lane entry
 1    slot and sequence number given, hash, round-robin and crossbar, ``req_`` register
 2    slice takes the request (``req_`` handshake)
 11   slice response register (9 cycles after the ``req_`` handshake)
@@ -62,14 +63,18 @@ Slot allocation and admission
 
 Lanes 0 and 2 allocate from slots 0-127 and lanes 1 and 3 from slots 128-255. In the cycle after
 the handshake lane 0 or 1 takes the lowest free slot of its half and lane 2 or 3 the highest, so
-the two lanes of a half are served from one bitmap in one cycle. The candidate is then
-offered to its slice and, when the slice does not take it, waits in its lane queue with the slot.
+the two lanes of a half are served from one bitmap in one cycle. The candidate is offered to its
+slice in the same cycle and, when the slice does not take it, keeps its slot and number in its
+lane entry. A lane has two entries, of which the first is the head offered to the distributor. An
+accepted candidate goes into the first entry that is free after this cycle's grant, and while it
+is fresh its slot and number come straight from the allocation.
 
 ``cand_ready`` is a flop. Its next value for a lane is high when all of these hold:
 
 - the half's free count after this cycle, minus the handshakes of the half's lanes at the coming
   edge, is at least two (one for each lane of the half at the edge after);
-- the lane queue can hold the candidate in the input register and one more, assuming no grant;
+- the lane holds at most one candidate after this cycle's grant and the coming handshake, so that
+  one more fits with no grant;
 - CONTROL ``admit_stop`` is low and the core domain is out of reset.
 
 Freed slots come back one cycle after their commit, which only delays the count. Both lanes of a
@@ -82,50 +87,66 @@ Sequence numbers and commit counters
 Each ray has an allocation counter in ``candidate_input`` and a commit counter in
 ``ordering_table``, both 8 bits wide. A candidate is given its ray's allocation count, plus the
 number of candidates of the same ray on lower lanes in the same cycle, in the cycle in which it is
-given its slot. The ray, the sequence number and the tag go with the request to the slice and come
+given its slot. Each lane's ray is decoded once, and the decode serves the counter read (an
+AND-OR over 128 counters) and the update. A ray's counter takes the number after the one given
+on the highest lane of that ray in the cycle, through a clock gate per ray. The ray, the sequence
+number and the tag go with the request to the slice and come
 back with its HIT or MISS, and a replay carries them again from the regfile. So the top never reads
 a per-slot table to order a response. A ray has at most 256 candidates in flight, because there
 are 256 slots, so 8 bits tell them apart.
 
 A result is its ray's next when its sequence number equals the ray's commit counter. The counter
-is incremented when the result is picked. The loop does not read the counters. Each response queue
-entry keeps its distance (number minus counter), which is computed from the counter as the
-response arrives and counted down in every cycle in which its ray is picked, so a response is next
-when its distance is zero and one behind when it is one. A HIT that is not next is parked in its slot, which sets
-the slot's ``done`` bit and stores the slot's key ``{ray, seq}`` beside it through a clock gate per
-slot. A MISS parks without ``done``. The requirement's per-ray commit counter is therefore held as
-it is written.
+is incremented one edge after the result is picked, from registered picks, so the pick drives no
+counter enable. Every read of a counter adds one when the ray was picked in the last cycle. The
+loop does not read the counters. Each response queue entry keeps its distance (number minus
+counter), which is computed from the counter as the response arrives and counted down in every
+cycle in which its ray is picked, and two flags for a distance of zero and of one. A response is
+next when its first flag is set and one behind when its second is. The pick chooses between
+values computed without it as the last step. A HIT that is not next is parked in its slot, which
+sets the slot's ``done`` bit and stores the slot's key ``{ray, seq}`` beside it. A MISS parks
+without ``done`` and stores ``{slice, entry}`` in the same key register. The requirement's
+per-ray commit counter is therefore held as it is written.
 
 Searching for a parked successor
 --------------------------------
 
 When a ray's counter reaches a number whose result is parked, that slot must be offered from the
-regfile. Each half has one search port that compares a key with the keys of its done slots. In
+regfile. Each half has one search port that compares a key with the keys of its 128 slots. In
 every cycle the port of a half looks for the successor (same ray, number plus one) of exactly one
 offer, chosen in this order:
 
+#. a WAKE registered in the last cycle takes both ports (see Wake and replay);
 #. the half's own regfile offer;
 #. the other half's regfile offer;
-#. the first response offer whose ray has done slots in the half (a flag per ray and half);
+#. the first response offer whose ray may have done slots in the half;
 #. otherwise the slow search below.
+
+The choice reads only registers. Each response queue entry keeps, per half, whether its ray may
+have done slots there. The bit is read from the ray's flag when the response arrives and is set by
+every later park of the ray in the half. Clears are not followed, and a bit that stays set only
+costs a search.
 
 The search runs in parallel with the pick. When the searched offer is picked and the successor is
 found, the successor goes straight into the half's offer register, so parked results of one ray
 commit at one per cycle, across both halves and after a direct result as well.
 
-A ray that advances while it has done slots in a half whose port did not search for it is marked
-pending. A shared slow search takes one pending ray per cycle in round-robin order, reads its
-commit counter (corrected for an advance in the same cycle) and, one cycle later, searches both
-halves whose ports are free. A search that finds a port taken puts its ray back. The per-ray flag
-of a half is cleared one cycle after a search of the half that finds no done slot of the ray left,
-unless the ray parks a result in that half in the cycle of the search. The delay keeps the pick out
-of the enables of the 256 flags, and a flag that is set one cycle too long only causes an extra
-search.
+A ray that advanced in the last cycle while it has done slots in a half whose port did not search
+for it is marked pending. The pick is registered first, so it reaches none of the 128 flags. A
+shared slow search takes one pending ray per cycle in round-robin order, reads its commit counter
+one cycle later and keeps an advance in that cycle as a flag, and one cycle after that searches
+both halves whose ports are free. A search that finds a port taken puts its ray back. The per-ray
+flag of a half is cleared one cycle after a search for the other half's offer, a response offer
+or a slow search finds no done slot of the ray left in the half. A park of the ray in the cycle of
+the search sets the flag on the same edge, and the set wins. A search for the half's own offer
+never clears, since that offer may not be picked. A flag that is set too long only causes an
+extra search.
 
 A result is never parked in the cycle in which its ray's counter reaches it. A HIT whose number is
 one above an offer of its ray waits in its response register instead of parking (see below), and
-every pick is an offer. The done bit and key of a park are set on the pick edge, so a later
-search always sees them. This covers the case of R1 in Design review, and because there are no
+every pick is an offer. A park is registered on the pick edge and written into the done bit and
+key one edge later. In the cycle between, both search ports compare the registered park as well,
+so a later search always sees it. The write grant therefore drives two registers per half instead
+of 128 keys. This covers the case of R1 in Design review, and because there are no
 lists the late-append race no longer exists.
 
 Commit loop
@@ -138,13 +159,14 @@ construction.
 
 The loop, all in one cycle from registered state:
 
-#. compare the distance of each response queue head with zero and one;
+#. read the two distance flags of each response queue head;
 #. compare each offer's ray with the rays of the 16 results between pick and east handshake; a
    held offer must use that lane, any other offer uses its default lane (the slice's lane or the
    next one with space for a response, a rotating lane for a regfile offer);
 #. grant each lane to at most one offer, regfile offers first, among lanes whose registered space
    flag is set;
-#. update the counters of the picked rays, the offers, the pick stage and the response queue pops.
+#. update the offers, the pick stage, the distances and the response queue pops, and register the
+   picks, from which the counters are updated at the next edge.
 
 The search ports work beside steps 1 to 3 and are gated by the pick at the end. The ``res_ready``
 inputs do not enter the loop.
@@ -192,9 +214,9 @@ Queue depths
 ================== ======= ===================================================================
 queue              entries why
 ================== ======= ===================================================================
-lane queue (west)  2       the input register and one accepted candidate with no grant
+west lane          2       the head and one candidate accepted before ``cand_ready`` falls
 ``req_`` per slice 2       space flag from the count after this cycle's grant and departure
-``rpl_`` per slice 2       a replay is reserved one cycle before its payload leaves the regfile
+``rpl_`` per slice 1       replays are off the hit path, so a slice takes one every three cycles
 response per slice 2       ``rsp_ready`` from the exact count after this cycle's pops
 east lane          3       pick stage plus three entries at one result per cycle
 ================== ======= ===================================================================
@@ -210,10 +232,8 @@ tag, so a regfile commit needs no table lookup after the read.
 - Write port of a half: one parked response per cycle, round-robin over the slices. The write is
   registered and lands one edge later. Nothing reads a slot earlier than two edges after it was
   parked, so the regfile never has to forward.
-- The parked state and key of a MISS are set from the same write stage registers, one edge after
-  the MISS left its response queue. WAKEs are registered in ``replay_queue`` as well, so the two
-  keep their order: a WAKE leaves its response queue at least one cycle after the last MISS of its
-  entry. This keeps the write port arbitration out of the 256 key registers' enables.
+- The parked state of a MISS is set from the same write stage registers, one edge after the MISS
+  left its response queue, and its key is written on the same edge from the registered park.
 - Read port of a half: a commit offer whose lane has space reads first. Otherwise the replay
   scheduler may use the port. A commit that then loses its lane wastes the read.
 
@@ -221,22 +241,26 @@ The regfile commit offer of a half is registered and is loaded only by its half'
 described above.
 
 The top needs ``b1`` and ``b2`` for a replay but keeps no copy of them. It takes them from bits 63:0
-of ``rsp_data`` of the MISS, which the slice must fill with ``{b2, b1}``. The interface document
-defines ``rsp_data`` only for a HIT, so this must be added there.
+of ``rsp_data`` of the MISS, which the slice fills with ``{b2, b1}``.
 
 Wake and replay
 ---------------
 
-A parked MISS records its slice and entry. A WAKE from slice k for entry e moves every slot parked
-on (k, e) to the woken state in one cycle, one cycle after the WAKE left its response queue.
-Because the slice sends each WAKE after every MISS that named its entry, and the response queue
-keeps that order, no MISS can be parked after its WAKE.
+A parked MISS records its slice and entry in its slot's key. One WAKE is taken per cycle,
+round-robin over the slices, and registered. In the next cycle both search ports compare
+``{8'd0, slice, entry}`` with the keys of all 256 slots, and every parked slot that matches moves
+to the woken state. A slot is never a parked miss and a done result at once, so one key register
+and one comparator per slot serve both. A regfile offer picked in that cycle has no search for its
+successor and goes to the slow search instead. Because the slice sends each WAKE after every MISS
+that named its entry, and the response queue keeps that order, no MISS can be parked after its
+WAKE, and the key of every MISS has landed before its WAKE is compared.
 
 Each half picks its lowest woken slot whose slice has replay space and belongs to the half in that
 cycle. Slices 0 and 1 belong to half 0 in even cycles and to half 1 in odd cycles, and slices 2 and
-3 the other way round, so a slice's replay queue never receives two payloads in one cycle. The read
-is issued on the pick edge and the payload enters the ``rpl_`` queue one cycle later with the slot,
-entry, ray, sequence number and tag.
+3 the other way round, so a slice's replay register never receives two payloads in one cycle. The
+chosen slot's slice comes out of the priority search beside its index. The read is issued on the
+pick edge and the payload enters the ``rpl_`` register one cycle later with the slot, entry, ray,
+sequence number and tag.
 
 L1 requests, credits and fills
 ------------------------------
@@ -296,15 +320,16 @@ Implementation rules
 --------------------
 
 - All flops have synchronous resets, and only control state is reset.
-- Every group of entry data with a common enable (queue entries, input registers, stage registers,
+- Every group of entry data with a common enable (queue entries, lane entries, stage registers,
   the write stage and the fill capture) is clocked through ``clock_gate`` with ``scan_en`` as test
-  enable. The done key of each slot (15 bits) and the miss key of each slot (7 bits) have a clock
-  gate per slot.
+  enable. The key of each slot (15 bits) and the allocation counter of each ray (8 bits) have a
+  clock gate of their own. The counter's gate is open during reset, when its next value is zero.
 - ``scan_out`` is tied low and ``scan_in`` is not read until scan insertion.
 - Immediate assertions check the internal invariants: no slot allocated twice, a regfile offer is
   always a done slot whose number equals its ray's counter, no two offers of one ray, a ray in
   flight on at most one lane, a search matches at most one slot, a result never parked twice, a
-  MISS never parked twice, no two replays into one slice in a cycle, and the credit limit.
+  MISS never parked twice, the distance flags agree with the distance, no two replays into one
+  slice in a cycle, and the credit limit.
 
 Size and timing
 ---------------
@@ -312,57 +337,53 @@ Size and timing
 The first RTL read per-slot ray, tag, next pointer and head bit tables from 256 entries for every
 response and offer, and this made the band seven times the specification's estimate. Carrying ray,
 sequence number and tag through the slice, counting per ray and searching only done slots halved
-it. The band is still well above the specification's planned 34,000 cells and above the 45,000
-that we aimed for. Synthesis of the top with the slices as black boxes (``flow/synth.tcl``, ASAP7
-LVT at SS, four regfiles counted as cells) gives:
+it. The present RTL reads every per-ray table through a decode shared by all bits, keeps one key
+register per slot for parked results and parked misses, holds candidates in two entries per lane
+and replays through one register per slice. Synthesis of the top with the slices as black boxes
+(``make build/attribute_cache/1_synth.v``, ASAP7 LVT at SS, four regfiles counted as cells) gives:
 
-===================================== ============ ============
-unit                                  first RTL    now
-===================================== ============ ============
-``ordering_table``                    139,680      51,403
-``candidate_input``                   7,938        21,409
-``replay_queue``                      24,749       12,264
-``distributor``                       6,633        7,930
-other units and the top itself        2,506        2,507
-all cells                             181,506      95,513
-logic cells, buffers and ties aside   158,186      85,396
-flops                                 17,859       16,232
-clock gates                           316          572
-cell area, regfiles excluded          20,757 um2   12,677 um2
-===================================== ============ ============
+===================================== ============ ============ ============
+unit                                  first RTL    sequence     now
+                                                   numbers
+===================================== ============ ============ ============
+``ordering_table``                    139,680      51,403       48,545
+``candidate_input``                   7,938        21,409       17,642
+``replay_queue``                      24,749       12,264       7,744
+``distributor``                       6,633        7,930        6,008
+other units and the top itself        2,506        2,507        2,514
+all cells                             181,506      95,513       82,453
+logic cells, buffers and ties aside   158,186      85,396       72,371
+flops                                 17,859       16,232       13,728
+clock gates                           316          572          444
+cell area, regfiles excluded          20,757 um2   12,677 um2   11,106 um2
+===================================== ============ ============ ============
 
-Most of what is left is per-ray state with several read ports, and the done keys:
+The band is still above the specification's limit of 51,000 logic cells and the 45,000 that we aim
+for. What is left is mostly per-ray state with several read ports, and the slot keys. The shares
+below are estimates from trial syntheses of single units with the part removed:
 
-- ``candidate_input`` reads the 128 allocation counters for four lanes every cycle and adds up to
-  four to each of them, which adds about 13,500 cells to the unit.
-- ``ordering_table`` reads a commit counter for each arriving response and for the slow search,
-  holds 3,840 flops of done keys with two 128-entry search ports, and keeps per-ray done flags with
-  several set and clear terms.
-- Every slice port and queue carries 24 more bits than before.
+- the slot keys, 3,840 flops with a 15-bit comparator per slot, about 13,000 cells;
+- nine 128-way reads of 8-bit counters per cycle (four allocation reads at the west, four commit
+  counter reads for arriving responses and one for the slow search), about 1,000 cells each;
+- the allocation counter update, about 3,000 cells, and the commit counter increments;
+- the queues and stages of 96 to 128 bits between the west lanes and the east lanes.
 
-Timing was estimated with OpenSTA on the mapped netlist at SS with ideal clocks, 35 ps uncertainty
-and a 5% late derate, without wires, as for the first RTL. Arrival times include the clock-to-output
-delay of the launch flop. The deepest paths are:
+Timing is measured with OpenSTA on the mapped netlist at SS with ideal clocks, 35 ps setup
+uncertainty and a 5% late derate, without wires, with the slice instances removed. Arrival times
+include the clock-to-output delay of the launch flop. The deepest register-to-register paths are:
 
 ======================================================= ========== ========
 path                                                    arrival    slack
 ======================================================= ========== ========
-flag clear: response ray, search key select, search     1,294 ps   -170 ps
-done key: response, write grant, key bus of 128 flops   1,099 ps   -36 ps
-pending flags: pick, advanced rays                      1,008 ps   124 ps
-replay space flag: space, woken-slot search, reserve    977 ps     147 ps
-distance: pick, ray compare, queue shift                973 ps     152 ps
-commit counters: pick, advanced rays                    964 ps     162 ps
-``rsp_ready``: distance, write grant, pop               838 ps     294 ps
+search: distance flag, key select, key bus, match,      833 ps     289 ps
+offer index
+wake: distance flag, key select, key bus, match, woken  825 ps     300 ps
+slow search: round-robin over pending rays              813 ps     319 ps
+search: key select, match, offer valid                  812 ps     312 ps
+``cand_ready``: pick source, freed slots, free count    801 ps     331 ps
 ======================================================= ========== ========
 
-The two failing paths both end in a single net that the mapped netlist drives from one small cell
-into about 130 loads (380 ps on the flag clear). The flag clear waits for the search key, whose
-select depends on the response offers even when the key itself comes from a register. The loop
-reached 1,005 ps in the first RTL, so the band is slower than before and misses the 0.95 ns that
-we wanted to keep. The fix is to select the search key from registered state only, which we have
-not done.
-
-The synthesis does not buffer every net of high fanout, and about 150 to 200 ps of each of these
-paths is the spread of one late signal over 128 flops or comparators. Placement will add wire
-delay.
+Every search key comes from registers through a select of a few gates, and neither the write
+grant nor the pick reaches a per-ray or per-slot register. The search key bus still reaches 128
+comparators per half through the chain of buffers that the synthesis builds, about 100 ps of each
+of the first four paths. Placement will add wire delay and is expected to add 100 to 150 ps.

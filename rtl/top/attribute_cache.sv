@@ -147,10 +147,8 @@ module attribute_cache (
   logic [1:0][6:0]    park_index;
   logic [1:0][95:0]   park_data;
   logic [1:0]         park_miss;
-  logic [1:0][1:0]    park_slice;
-  logic [1:0][4:0]    park_entry;
-  logic [3:0]         wake_valid;
-  logic [3:0][4:0]    wake_entry;
+  logic [255:0]       wake_match;
+  logic [255:0][1:0]  slot_slice;
   logic [1:0]         commit_read;
   logic [1:0][6:0]    commit_index;
   logic [1:0][95:0]   read_data;
@@ -174,10 +172,8 @@ module attribute_cache (
     .park_index     (park_index),
     .park_data      (park_data),
     .park_miss      (park_miss),
-    .park_slice     (park_slice),
-    .park_entry     (park_entry),
-    .wake_valid     (wake_valid),
-    .wake_entry     (wake_entry),
+    .wake_match     (wake_match),
+    .slot_slice     (slot_slice),
     .commit_read    (commit_read),
     .commit_index   (commit_index),
     .read_data      (read_data),
@@ -198,10 +194,8 @@ module attribute_cache (
     .park_index       (park_index),
     .park_data        (park_data),
     .park_miss        (park_miss),
-    .park_slice       (park_slice),
-    .park_entry       (park_entry),
-    .wake_valid       (wake_valid),
-    .wake_entry       (wake_entry),
+    .wake_match       (wake_match),
+    .slot_slice       (slot_slice),
     .commit_read      (commit_read),
     .commit_index     (commit_index),
     .read_data        (read_data),

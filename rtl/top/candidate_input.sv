@@ -1,4 +1,4 @@
-// West lanes: input registers, slot and sequence number allocation, and lane queues.
+// West lanes: two candidate entries per lane, and slot and sequence number allocation.
 module candidate_input (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -22,9 +22,6 @@ module candidate_input (
 
   output logic [8:0]            slots_used
 );
-
-  localparam int QUEUE_WIDTH = 130;   // {slice, tag, seq, ray, b2, b1, prim, slot}
-  localparam int QUEUE_DEPTH = 2;
 
   function automatic logic [1:0] slice_hash(input logic [31:0] prim);
     logic [1:0] folded;
@@ -77,39 +74,26 @@ module candidate_input (
     return selected;
   endfunction
 
-  // INPUT REGISTERS
+  // LANE ENTRIES
+  // Each lane holds two candidates. An accepted candidate goes into the first free entry and is
+  // given its slot and sequence number in the next cycle, while it is fresh, whether or not its
+  // slice takes it then. Entry 0 is the lane's head.
   logic [3:0]         ready_q;
   logic [3:0]         handshake;
-  logic [3:0]         input_valid_q;
-  logic [3:0][111:0]  input_data_q;
+  logic [3:0]         fresh_q;           // one entry of the lane was filled at the last edge
+  logic [3:0]         fresh_second_q;    // the fresh entry is entry 1
+  logic [3:0][1:0]    entry_valid_q;
+  logic [3:0][1:0][111:0] entry_data_q;
+  logic [3:0][1:0][15:0]  entry_given_q;   // {seq, slot}
+  logic [3:0][6:0]    input_ray;         // ray of the fresh candidate
 
   assign handshake = cand_valid & ready_q;
   assign cand_ready = ready_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      input_valid_q <= '0;
-    end else begin
-      input_valid_q <= handshake;
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      input_ray[lane] = fresh_second_q[lane] ? entry_data_q[lane][1][6:0] : entry_data_q[lane][0][6:0];
     end
-  end
-
-  for (genvar lane = 0; lane < 4; lane++) begin : g_input
-    logic          input_clk;
-    logic [111:0]  lane_data_q;
-
-    clock_gate u_input_gate (
-      .clk         (clk),
-      .enable      (handshake[lane]),
-      .test_enable (scan_en),
-      .gated_clk   (input_clk)
-    );
-
-    always_ff @(posedge input_clk) begin
-      lane_data_q <= cand_data[112*lane +: 112];
-    end
-
-    assign input_data_q[lane] = lane_data_q;
   end
 
   // SLOT ALLOCATION
@@ -134,7 +118,7 @@ module candidate_input (
       high_index[half] = 7'd127 - lowest_index(reversed(free_q[half]));
       given_slot[half] = {1'(half), low_index[half]};
       given_slot[half + 2] = {1'(half), high_index[half]};
-      given_count[half] = 2'(input_valid_q[half]) + 2'(input_valid_q[half + 2]);
+      given_count[half] = 2'(fresh_q[half]) + 2'(fresh_q[half + 2]);
       admitted[half] = 2'(handshake[half]) + 2'(handshake[half + 2]);
       freed_mask[half] = '0;
       freed_count[half] = 3'd0;
@@ -145,10 +129,10 @@ module candidate_input (
         end
       end
       free_d[half] = free_q[half] | freed_mask[half];
-      if (input_valid_q[half]) begin
+      if (fresh_q[half]) begin
         free_d[half] = free_d[half] & ~index_decode(low_index[half]);
       end
-      if (input_valid_q[half + 2]) begin
+      if (fresh_q[half + 2]) begin
         free_d[half] = free_d[half] & ~index_decode(high_index[half]);
       end
       free_count_d[half] = free_count_q[half] - 8'(given_count[half]) + 8'(freed_count[half]);
@@ -171,94 +155,158 @@ module candidate_input (
 
   // SEQUENCE NUMBERS
   // A candidate takes its ray's next number in the cycle in which it is given its slot.
-  // Candidates of one ray in one cycle count up in lane order.
+  // Candidates of one ray in one cycle count up in lane order. Each lane's ray is decoded once and
+  // the decode serves the counter read and the update, so no read builds a mux tree per bit.
   logic [127:0][7:0]  alloc_seq_q;
+  logic [127:0][7:0]  alloc_seq_d;
   logic [3:0][7:0]    given_seq;
+  logic [3:0][7:0]    following_seq;
+  logic [3:0][127:0]  lane_ray_decode;
   logic [3:0][127:0]  lane_ray_select;
+  logic [3:0][127:0]  last_select;      // the highest lane of its ray in this cycle
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       logic [2:0] earlier_count;
+      logic [7:0] base;
       earlier_count = 3'd0;
       for (int earlier = 0; earlier < lane; earlier++) begin
-        if (input_valid_q[earlier] && input_data_q[earlier][6:0] == input_data_q[lane][6:0]) begin
+        if (fresh_q[earlier] && input_ray[earlier] == input_ray[lane]) begin
           earlier_count = earlier_count + 3'd1;
         end
       end
-      given_seq[lane] = alloc_seq_q[input_data_q[lane][6:0]] + 8'(earlier_count);
-      lane_ray_select[lane] = index_decode(input_data_q[lane][6:0]) & {128{input_valid_q[lane]}};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      alloc_seq_q <= '0;
-    end else begin
+      lane_ray_decode[lane] = index_decode(input_ray[lane]);
+      lane_ray_select[lane] = lane_ray_decode[lane] & {128{fresh_q[lane]}};
+      base = 8'd0;
       for (int ray = 0; ray < 128; ray++) begin
-        alloc_seq_q[ray] <= alloc_seq_q[ray] + 8'(lane_ray_select[0][ray]) + 8'(lane_ray_select[1][ray])
-                            + 8'(lane_ray_select[2][ray]) + 8'(lane_ray_select[3][ray]);
+        base = base | (alloc_seq_q[ray] & {8{lane_ray_decode[lane][ray]}});
+      end
+      given_seq[lane] = base + 8'(earlier_count);
+      following_seq[lane] = given_seq[lane] + 8'd1;
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      last_select[lane] = lane_ray_select[lane];
+      for (int later = lane + 1; later < 4; later++) begin
+        last_select[lane] = last_select[lane] & ~lane_ray_select[later];
+      end
+    end
+
+    for (int ray = 0; ray < 128; ray++) begin
+      alloc_seq_d[ray] = 8'd0;
+      for (int lane = 0; lane < 4; lane++) begin
+        alloc_seq_d[ray] = alloc_seq_d[ray] | (following_seq[lane] & {8{last_select[lane][ray] && rst_n}});
       end
     end
   end
 
-  // LANE QUEUES
-  // A candidate leaves the input register at the next edge, either into its slice's request
-  // register or into its lane queue, and it carries its slot from then on.
-  logic [3:0]                               queue_valid;
-  logic [3:0][QUEUE_WIDTH-1:0]              queue_head;
-  logic [3:0][QUEUE_DEPTH-1:0]              queue_entries;
-  logic [3:0]                               queue_push;
-  logic [3:0]                               queue_pop;
-  logic [3:0][QUEUE_WIDTH-1:0]              queue_push_data;
-  logic [3:0][1:0]                          input_slice;
-  logic [3:0]                               lane_open;
+  // A clock gate per ray instead of eight enable muxes. The gate is open during reset, when the
+  // next value is zero.
+  for (genvar ray = 0; ray < 128; ray++) begin : g_alloc
+    logic        alloc_clk;
+    logic [7:0]  count_q;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [QUEUE_DEPTH-1:0][QUEUE_WIDTH-1:0] unused_entries;
-    logic [1:0]                              count_q;
-    logic [1:0]                              count_d;
-
-    assign input_slice[lane] = slice_hash(input_data_q[lane][38:7]);
-    assign queue_push_data[lane] = {input_slice[lane], input_data_q[lane][111:103], given_seq[lane],
-                                    input_data_q[lane][6:0], input_data_q[lane][102:7], given_slot[lane]};
-
-    always_comb begin
-      if (queue_valid[lane]) begin
-        head_valid[lane] = 1'b1;
-        head_slice[lane] = queue_head[lane][129:128];
-        head_request[lane] = queue_head[lane][127:0];
-        queue_pop[lane] = head_taken[lane];
-        queue_push[lane] = input_valid_q[lane];
-      end else begin
-        head_valid[lane] = input_valid_q[lane];
-        head_slice[lane] = input_slice[lane];
-        head_request[lane] = queue_push_data[lane][127:0];
-        queue_pop[lane] = 1'b0;
-        queue_push[lane] = input_valid_q[lane] && !head_taken[lane];
-      end
-    end
-
-    port_queue #(
-      .WIDTH (QUEUE_WIDTH),
-      .DEPTH (QUEUE_DEPTH)
-    ) u_queue (
+    clock_gate u_alloc_gate (
       .clk         (clk),
-      .rst_n       (rst_n),
-      .scan_en     (scan_en),
-      .push        (queue_push[lane]),
-      .push_data   (queue_push_data[lane]),
-      .pop         (queue_pop[lane]),
-      .head_valid  (queue_valid[lane]),
-      .head_data   (queue_head[lane]),
-      .entry_valid (queue_entries[lane]),
-      .entry_data  (unused_entries)
+      .enable      (!rst_n || lane_ray_select[0][ray] || lane_ray_select[1][ray]
+                    || lane_ray_select[2][ray] || lane_ray_select[3][ray]),
+      .test_enable (scan_en),
+      .gated_clk   (alloc_clk)
     );
 
-    // The candidate in the input register and the one accepted at the coming edge must both find
-    // room in the lane queue if their slices do not take them.
-    assign count_q = 2'(queue_entries[lane][0]) + 2'(queue_entries[lane][1]);
-    assign count_d = count_q + 2'(queue_push[lane]) - 2'(queue_pop[lane]);
-    assign lane_open[lane] = 3'(count_d) + 3'(handshake[lane]) + 3'd1 <= 3'(QUEUE_DEPTH);
+    always_ff @(posedge alloc_clk) begin
+      count_q <= alloc_seq_d[ray];
+    end
+
+    assign alloc_seq_q[ray] = count_q;
+  end
+
+  // LANE HEADS
+  logic [3:0]  lane_open;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic         fresh_first;
+    logic         fresh_second;
+    logic         pop;
+    logic         shift;
+    logic [1:0]   remaining;
+    logic         new_first;
+    logic         new_second;
+    logic [15:0]  given;
+    logic [15:0]  head_given;
+    logic [1:0]   data_load;
+    logic [1:0]   given_load;
+    logic [111:0] first_data_d;
+    logic [15:0]  first_given_d;
+
+    assign fresh_first = fresh_q[lane] && !fresh_second_q[lane];
+    assign fresh_second = fresh_q[lane] && fresh_second_q[lane];
+    assign given = {given_seq[lane], given_slot[lane]};
+    assign head_given = fresh_first ? given : entry_given_q[lane][0];
+
+    assign head_valid[lane] = entry_valid_q[lane][0];
+    assign head_slice[lane] = slice_hash(entry_data_q[lane][0][38:7]);
+    assign head_request[lane] = {entry_data_q[lane][0][111:103], head_given[15:8], entry_data_q[lane][0][6:0],
+                                 entry_data_q[lane][0][102:7], head_given[7:0]};
+
+    // Entries left after the head leaves, and where an accepted candidate goes.
+    assign pop = entry_valid_q[lane][0] && head_taken[lane];
+    assign shift = pop && entry_valid_q[lane][1];
+    assign remaining = 2'(entry_valid_q[lane][0]) + 2'(entry_valid_q[lane][1]) - 2'(pop);
+    assign new_first = handshake[lane] && remaining == 2'd0;
+    assign new_second = handshake[lane] && remaining == 2'd1;
+
+    assign data_load = {new_second, shift || new_first};
+    assign first_data_d = shift ? entry_data_q[lane][1] : cand_data[112*lane +: 112];
+    assign given_load = {fresh_second && !shift, shift || (fresh_first && !pop)};
+    assign first_given_d = (shift && !fresh_second) ? entry_given_q[lane][1] : given;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid_q[lane] <= 2'b00;
+        fresh_q[lane] <= 1'b0;
+        fresh_second_q[lane] <= 1'b0;
+      end else begin
+        entry_valid_q[lane] <= {remaining == 2'd2 || new_second, remaining != 2'd0 || handshake[lane]};
+        fresh_q[lane] <= handshake[lane];
+        fresh_second_q[lane] <= new_second;
+      end
+    end
+
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+      logic          data_clk;
+      logic          given_clk;
+      logic [111:0]  data_q;
+      logic [15:0]   given_q;
+
+      clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (data_load[entry]),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+      );
+
+      clock_gate u_given_gate (
+        .clk         (clk),
+        .enable      (given_load[entry]),
+        .test_enable (scan_en),
+        .gated_clk   (given_clk)
+      );
+
+      always_ff @(posedge data_clk) begin
+        data_q <= (entry == 0) ? first_data_d : cand_data[112*lane +: 112];
+      end
+
+      always_ff @(posedge given_clk) begin
+        given_q <= (entry == 0) ? first_given_d : given;
+      end
+
+      assign entry_data_q[lane][entry] = data_q;
+      assign entry_given_q[lane][entry] = given_q;
+    end
+
+    // The lane must hold the candidate accepted at the coming edge and, with no grant, one more.
+    assign lane_open[lane] = 3'(remaining) + 3'(handshake[lane]) <= 3'd1;
   end
 
   // READY
@@ -276,9 +324,9 @@ module candidate_input (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int half = 0; half < 2; half++) begin
-        assert (!(input_valid_q[half] && !free_q[half][low_index[half]]));
-        assert (!(input_valid_q[half + 2] && !free_q[half][high_index[half]]));
-        assert (!(input_valid_q[half] && input_valid_q[half + 2] && low_index[half] == high_index[half]));
+        assert (!(fresh_q[half] && !free_q[half][low_index[half]]));
+        assert (!(fresh_q[half + 2] && !free_q[half][high_index[half]]));
+        assert (!(fresh_q[half] && fresh_q[half + 2] && low_index[half] == high_index[half]));
         assert (free_count_q[half] <= 8'd128);
         assert ((free_q[half] & freed_mask[half]) == 128'd0);
       end

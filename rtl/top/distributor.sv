@@ -90,8 +90,8 @@ module distributor (
     logic [1:0][127:0]       unused_request_entries;
     logic                    departs;
     logic [1:0]              count_d;
-    logic [1:0][100:0]       unused_replay_entries;
-    logic [1:0]              replay_entries;
+    logic [0:0][100:0]       unused_replay_entries;
+    logic                    replay_entries;
     logic                    replay_departs;
     logic [1:0]              replay_count_d;
 
@@ -123,13 +123,14 @@ module distributor (
       end
     end
 
-    // Replays are reserved a cycle before their payload arrives from the regfile, so the space
-    // flag covers the reserved one and the next.
+    // One entry per slice. A replay is reserved a cycle before its payload arrives from the
+    // regfile, so a slice takes at most one replay every three cycles. Replays are off the hit
+    // path, and the entry saves 101 flops per slice.
     assign replay_departs = rpl_valid[slice] && rpl_ready[slice];
 
     port_queue #(
       .WIDTH (101),
-      .DEPTH (2)
+      .DEPTH (1)
     ) u_replay_queue (
       .clk         (clk),
       .rst_n       (rst_n),
@@ -143,14 +144,13 @@ module distributor (
       .entry_data  (unused_replay_entries)
     );
 
-    assign replay_count_d = 2'(replay_entries[0]) + 2'(replay_entries[1]) + 2'(replay_push[slice])
-                            - 2'(replay_departs);
+    assign replay_count_d = 2'(replay_entries) + 2'(replay_push[slice]) - 2'(replay_departs);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         replay_space[slice] <= 1'b0;
       end else begin
-        replay_space[slice] <= 3'(replay_count_d) + 3'(replay_reserve[slice]) <= 3'd1;
+        replay_space[slice] <= replay_count_d == 2'd0 && !replay_reserve[slice];
       end
     end
   end

@@ -20,10 +20,8 @@ module ordering_table (
   output logic [1:0][6:0]       park_index,
   output logic [1:0][95:0]      park_data,   // {tag, ray, result} or {tag, seq, ray, entry, b2, b1}
   output logic [1:0]            park_miss,
-  output logic [1:0][1:0]       park_slice,
-  output logic [1:0][4:0]       park_entry,
-  output logic [3:0]            wake_valid,
-  output logic [3:0][4:0]       wake_entry,
+  output logic [255:0]          wake_match,  // slots whose key equals the registered WAKE
+  output logic [255:0][1:0]     slot_slice,  // slice of a parked miss
 
   // REGFILE COMMITS
   output logic [1:0]            commit_read,
@@ -107,12 +105,41 @@ module ordering_table (
     return selected;
   endfunction
 
+  function automatic logic [7:0] counter_read(input logic [127:0][7:0] counters, input logic [127:0] select);
+    logic [7:0] value;
+    value = 8'd0;
+    for (int ray = 0; ray < 128; ray++) begin
+      value = value | (counters[ray] & {8{select[ray]}});
+    end
+    return value;
+  endfunction
+
+  function automatic logic ray_picked(input logic [6:0] ray, input logic [5:0] picked,
+                                      input logic [5:0][6:0] picked_ray);
+    logic hit;
+    hit = 1'b0;
+    for (int offer = 0; offer < 6; offer++) begin
+      if (picked[offer] && picked_ray[offer] == ray) begin
+        hit = 1'b1;
+      end
+    end
+    return hit;
+  endfunction
+
   // RAY COUNTERS
-  // commit_seq of a ray is the sequence number of its next result to leave.
+  // A ray's counter is commit_seq plus one when it was picked in the last cycle, because the
+  // counters are updated one edge after the pick. That keeps the pick out of 1,024 flop enables.
   logic [127:0][7:0]  commit_seq_q;
+  logic [5:0]         picked_q;
+  logic [5:0][6:0]    picked_ray_q;
+  logic [127:0]       advanced_last;   // rays picked in the last cycle
   logic [1:0][127:0]  has_done_q;     // the ray may have done slots in this half
   logic [1:0]         parked_last_q;  // a result parked in the half in the last cycle
   logic [1:0][6:0]    parked_ray_q;
+  logic [1:0]         park_valid_q;   // the last cycle's park, written into the key registers now
+  logic [1:0][6:0]    park_index_q;
+  logic [1:0][14:0]   park_key_q;     // drives the 128 key registers of the half
+  logic [1:0][14:0]   parked_key_q;   // the key of a parked result, zero otherwise, for the searches
   logic [1:0][127:0]  has_done;       // the flags with the last cycle's parks
 
   // RESPONSE REGISTERS
@@ -173,6 +200,9 @@ module ordering_table (
   logic [3:0]       is_miss;
   logic [3:0]       is_wake;
   logic [3:0][1:0][7:0] distance_q;   // number minus the ray's counter, per queue entry
+  logic [3:0][1:0]      next_q;       // the distance is zero
+  logic [3:0][1:0]      second_q;     // the distance is one
+  logic [3:0][1:0][1:0] entry_done_q;   // [slice][entry][half]
   logic [3:0]       response_at_head;
   logic [3:0]       response_second;
   logic [3:0][7:0]  response_seq_next;
@@ -182,10 +212,9 @@ module ordering_table (
       is_hit[slice] = response_valid[slice] && response_kind[slice] == KIND_HIT;
       is_miss[slice] = response_valid[slice] && response_kind[slice] == KIND_MISS;
       is_wake[slice] = response_valid[slice] && response_kind[slice] == KIND_WAKE;
-      response_at_head[slice] = distance_q[slice][0] == 8'd0;
-      response_second[slice] = distance_q[slice][0] == 8'd1;
+      response_at_head[slice] = next_q[slice][0];
+      response_second[slice] = second_q[slice][0];
       response_seq_next[slice] = response_seq[slice] + 8'd1;
-      wake_entry[slice] = response_entry[slice];
     end
   end
 
@@ -199,6 +228,7 @@ module ordering_table (
   logic [1:0][7:0]   rf_offer_seq_q;
   logic [1:0][7:0]   rf_offer_seq_next_q;
   logic [1:0]        rf_offer_lane_open;
+  logic [1:0][7:0]   rf_stage_slot_q;    // the offer of the last cycle
   logic [1:0]        rotation_q;
   logic [3:0][1:0]   preferred_lane_q;
   logic [3:0]        lane_space_d;
@@ -222,7 +252,28 @@ module ordering_table (
 
   // One WAKE is taken per cycle, so that every parked miss compares its key with a single one.
   // A WAKE that waits keeps the responses behind it waiting as well, and so their order.
+  logic [3:0]  wake_valid;
+  logic        wake_active_q;
+  logic [6:0]  wake_key_q;       // {slice, entry}
+
   assign wake_valid = round_robin(is_wake, rotation_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wake_active_q <= 1'b0;
+    end else begin
+      wake_active_q <= |wake_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wake_key_q <= 7'd0;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (wake_valid[slice]) begin
+        wake_key_q <= {2'(slice), response_entry[slice]};
+      end
+    end
+  end
 
   // A HIT that is next behind an offer of its ray waits in its response register instead of
   // being parked. It is at the head one cycle later, so a ray that is one result behind goes back
@@ -302,7 +353,7 @@ module ordering_table (
   logic [1:0][3:0]  write_grant_half;
   logic [3:0]       write_grant;
   logic [1:0]       park_done;
-  logic [1:0][14:0] park_key;        // {ray, seq} of a parked result
+  logic [1:0][14:0] park_key;        // {ray, seq} of a parked result, {8'd0, slice, entry} of a miss
 
   always_comb begin
     write_grant = 4'b0000;
@@ -317,8 +368,6 @@ module ordering_table (
       park_index[half] = 7'd0;
       park_data[half] = 96'd0;
       park_miss[half] = 1'b0;
-      park_slice[half] = 2'd0;
-      park_entry[half] = 5'd0;
       park_done[half] = 1'b0;
       park_key[half] = 15'd0;
       for (int slice = 0; slice < 4; slice++) begin
@@ -331,10 +380,12 @@ module ordering_table (
             park_data[half] = park_data[half] | {response_tag[slice], response_ray[slice], response_data[slice]};
           end
           park_miss[half] = park_miss[half] | is_miss[slice];
-          park_slice[half] = park_slice[half] | 2'(slice);
-          park_entry[half] = park_entry[half] | response_entry[slice];
           park_done[half] = park_done[half] | is_hit[slice];
-          park_key[half] = park_key[half] | {response_ray[slice], response_seq[slice]};
+          if (is_miss[slice]) begin
+            park_key[half] = park_key[half] | {8'd0, 2'(slice), response_entry[slice]};
+          end else begin
+            park_key[half] = park_key[half] | {response_ray[slice], response_seq[slice]};
+          end
         end
       end
     end
@@ -357,17 +408,24 @@ module ordering_table (
     end
   end
 
-  // DONE SLOTS
+  // DONE SLOTS AND KEYS
   // A parked result keeps its ray and sequence number beside its done bit, so that the result that
-  // becomes its ray's next can be found by a search over the half.
+  // becomes its ray's next can be found by a search over the half. A parked miss keeps its slice
+  // and entry in the same key register, since a slot is never a parked miss and a done result at
+  // once, and the search ports compare them with a WAKE. The park is registered before it is
+  // written, so the write grant drives two registers instead of 128 keys, and the search ports
+  // compare the registered park as well until its key has landed. The searches use their own copy
+  // of the registered key, since the one that feeds the key registers has a fanout of 128.
   logic [1:0][127:0]        done_q;
   logic [1:0][127:0][14:0]  done_key_q;
+  logic [1:0][127:0]        key_write;
   logic [1:0][127:0]        done_set;
   logic [1:0][127:0]        done_clear;
 
   for (genvar half = 0; half < 2; half++) begin : g_done
-    assign done_set[half] = index_decode(park_index[half]) & {128{park_done[half]}};
-    assign done_clear[half] = index_decode(rf_offer_index_q[half]) & {128{pick[half]}};
+    assign key_write[half] = index_decode(park_index_q[half]) & {128{park_valid_q[half]}};
+    assign done_set[half] = key_write[half] & {128{parked_last_q[half]}};
+    assign done_clear[half] = index_decode(rf_stage_slot_q[half][6:0]) & {128{picked_q[half]}};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -383,16 +441,17 @@ module ordering_table (
 
       clock_gate u_key_gate (
         .clk         (clk),
-        .enable      (done_set[half][index]),
+        .enable      (key_write[half][index]),
         .test_enable (scan_en),
         .gated_clk   (key_clk)
       );
 
       always_ff @(posedge key_clk) begin
-        key_q <= park_key[half];
+        key_q <= park_key_q[half];
       end
 
       assign done_key_q[half][index] = key_q;
+      assign slot_slice[128 * half + index] = key_q[6:5];
     end
   end
 
@@ -407,6 +466,8 @@ module ordering_table (
   logic               search_valid_q;
   logic [6:0]         search_ray_q;
   logic [7:0]         search_seq_q;
+  logic [7:0]         search_seq_next_q;
+  logic               search_bump_q;
   logic [6:0]         search_last_q;
   logic [1:0][6:0]    key_ray;
   logic [1:0][7:0]    key_seq;
@@ -426,16 +487,17 @@ module ordering_table (
   always_comb begin
     for (int half = 0; half < 2; half++) begin
       logic [3:0] direct_wanted;
+      logic       parked_ray_equal;
+      logic       parked_found;
       for (int slice = 0; slice < 4; slice++) begin
-        direct_wanted[slice] = offer_request[slice + 2] && (has_done_q[half][response_ray[slice]]
-                               || (parked_last_q[half] && parked_ray_q[half] == response_ray[slice]));
+        direct_wanted[slice] = offer_request[slice + 2] && entry_done_q[slice][0][half];
       end
       direct_chosen[half] = direct_wanted & ~(direct_wanted - 4'd1);
 
-      own_search[half] = rf_offer_valid_q[half];
-      other_search[half] = !rf_offer_valid_q[half] && rf_offer_valid_q[1 - half];
-      direct_search[half] = !rf_offer_valid_q[0] && !rf_offer_valid_q[1] && |direct_wanted;
-      slow_search[half] = !rf_offer_valid_q[0] && !rf_offer_valid_q[1] && !(|direct_wanted)
+      own_search[half] = !wake_active_q && rf_offer_valid_q[half];
+      other_search[half] = !wake_active_q && !rf_offer_valid_q[half] && rf_offer_valid_q[1 - half];
+      direct_search[half] = !wake_active_q && !rf_offer_valid_q[0] && !rf_offer_valid_q[1] && |direct_wanted;
+      slow_search[half] = !wake_active_q && !rf_offer_valid_q[0] && !rf_offer_valid_q[1] && !(|direct_wanted)
                           && search_valid_q;
       searched_offer[half] = '0;
       searched_offer[half][half] = own_search[half];
@@ -443,7 +505,10 @@ module ordering_table (
       searched_offer[half][5:2] = direct_search[half] ? direct_chosen[half] : 4'd0;
       search_done[half] = |(searched_offer[half] & pick);
 
-      if (own_search[half]) begin
+      if (wake_active_q) begin
+        key_ray[half] = 7'd0;
+        key_seq[half] = {1'b0, wake_key_q};
+      end else if (own_search[half]) begin
         key_ray[half] = rf_offer_ray_q[half];
         key_seq[half] = rf_offer_seq_next_q[half];
       end else if (other_search[half]) begin
@@ -460,50 +525,69 @@ module ordering_table (
         end
       end else begin
         key_ray[half] = search_ray_q;
-        key_seq[half] = search_seq_q;
+        key_seq[half] = search_bump_q ? search_seq_next_q : search_seq_q;
       end
 
+      parked_ray_equal = parked_key_q[half][14:8] == key_ray[half];
+      parked_found = parked_last_q[half] && parked_ray_equal && parked_key_q[half][7:0] == key_seq[half];
       for (int index = 0; index < 128; index++) begin
-        ray_match[half][index] = done_q[half][index] && done_key_q[half][index][14:8] == key_ray[half];
-        key_match[half][index] = ray_match[half][index] && done_key_q[half][index][7:0] == key_seq[half];
+        logic ray_equal;
+        logic key_equal;
+        ray_equal = done_key_q[half][index][14:8] == key_ray[half];
+        key_equal = ray_equal && done_key_q[half][index][7:0] == key_seq[half];
+        ray_match[half][index] = done_q[half][index] && ray_equal;
+        key_match[half][index] = done_q[half][index] && key_equal;
+        wake_match[128 * half + index] = wake_active_q && key_equal;
       end
       if (own_search[half]) begin
         ray_match[half] = ray_match[half] & ~index_decode(rf_offer_index_q[half]);
       end
-      found[half] = |key_match[half];
-      found_index[half] = one_hot_index(key_match[half]);
-      ray_left[half] = |ray_match[half];
+      found[half] = |key_match[half] || parked_found;
+      found_index[half] = one_hot_index(key_match[half]) | (park_index_q[half] & {7{parked_found}});
+      ray_left[half] = |ray_match[half] || (parked_last_q[half] && parked_ray_equal);
     end
   end
 
-  // Stage one of a slow search takes a pending ray and its counter, corrected for an advance in the
-  // same cycle. Stage two searches both halves, and a search that finds a port taken puts its ray
-  // back.
-  logic [5:0][127:0]  offer_ray_select;
-  logic [127:0]       advanced;
+  // Stage one of a slow search takes a pending ray, stage two reads its counter and keeps an
+  // advance in the same cycle as a flag, and stage three searches both halves for the counter or
+  // the number after it. A search that finds a port taken puts its ray back.
   logic [1:0][127:0]  advanced_elsewhere;
   logic [127:0]       pending_d;
   logic [1:0][127:0]  has_done_d;
   logic [1:0]         clear_valid_q;
   logic [1:0]         clear_valid_d;
   logic [1:0][6:0]    clear_ray_q;
-  logic               search_valid_d;
-  logic [6:0]         search_ray_d;
+  logic [1:0][5:0]    searched_q;
+  logic               chosen_valid_q;
+  logic [6:0]         chosen_ray_q;
+  logic               chosen_valid_d;
+  logic [6:0]         chosen_ray_d;
   logic [7:0]         search_seq_d;
+  logic               search_bump_d;
 
   // A park sets its ray's flag one edge late, to keep the write grant out of 256 flag inputs.
   // Until then the registered park stands in for it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      park_valid_q <= '0;
       parked_last_q <= '0;
     end else begin
+      park_valid_q <= park_valid;
       parked_last_q <= park_done;
     end
   end
 
   always_ff @(posedge clk) begin
+    park_index_q <= park_index;
+    park_key_q <= park_key;
     for (int half = 0; half < 2; half++) begin
-      parked_ray_q[half] <= park_key[half][14:8];
+      parked_key_q[half] <= park_key[half] & {15{park_done[half]}};
+    end
+  end
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      parked_ray_q[half] = parked_key_q[half][14:8];
     end
   end
 
@@ -518,14 +602,7 @@ module ordering_table (
     logic [7:0]   upper;
     logic [7:0]   lower;
     logic [6:0]   chosen;
-
-    for (int offer = 0; offer < 6; offer++) begin
-      offer_ray_select[offer] = index_decode(offer_ray[offer]) & {128{pick[offer]}};
-    end
-    advanced = '0;
-    for (int offer = 0; offer < 6; offer++) begin
-      advanced = advanced | offer_ray_select[offer];
-    end
+    logic [127:0] chosen_select;
 
     for (int index = 0; index < 128; index++) begin
       above[index] = 7'(index) > search_last_q;
@@ -533,30 +610,33 @@ module ordering_table (
     upper = lowest_index(pending_q & above);
     lower = lowest_index(pending_q);
     chosen = upper[7] ? upper[6:0] : lower[6:0];
-    search_valid_d = lower[7];
-    search_ray_d = chosen;
-    search_seq_d = commit_seq_q[chosen] + 8'(advanced[chosen]);
+    chosen_valid_d = lower[7];
+    chosen_ray_d = chosen;
     pending_d = pending_q & ~(index_decode(chosen) & {128{lower[7]}});
+
+    chosen_select = index_decode(chosen_ray_q);
+    search_seq_d = counter_read(commit_seq_q, chosen_select) + 8'(|(advanced_last & chosen_select));
+    search_bump_d = ray_picked(chosen_ray_q, pick, offer_ray);
     if (search_valid_q && !(slow_search[0] && slow_search[1])) begin
       pending_d = pending_d | index_decode(search_ray_q);
     end
 
     for (int half = 0; half < 2; half++) begin
-      // An offer whose successor this half searched needs no search here.
+      // A ray that advanced in the last cycle, with done slots in a half that did not search for its
+      // successor, waits for a slow search. The pick is registered first, so it fans out to no flag.
       advanced_elsewhere[half] = '0;
       for (int offer = 0; offer < 6; offer++) begin
-        if (!searched_offer[half][offer]) begin
-          advanced_elsewhere[half] = advanced_elsewhere[half] | offer_ray_select[offer];
+        if (picked_q[offer] && !searched_q[half][offer]) begin
+          advanced_elsewhere[half] = advanced_elsewhere[half] | index_decode(picked_ray_q[offer]);
         end
       end
       pending_d = pending_d | (advanced_elsewhere[half] & has_done[half]);
 
       // A ray keeps its flag while a search of the half still finds a done slot of it. The flag is
-      // cleared one cycle after the search, to keep the pick out of 128 flag enables, and a park of
-      // the ray in the cycle of the search cancels the clear. A search for a response offer never
-      // clears, which keeps its late key out of this path, so a later search does it.
-      clear_valid_d[half] = ((search_done[half] && !direct_search[half]) || slow_search[half]) && !ray_left[half]
-                            && !(park_done[half] && park_key[half][14:8] == key_ray[half]);
+      // cleared one cycle after the search. A park of the ray in the cycle of the search sets the
+      // flag on the same edge, and the set wins. A search for the half's own offer never clears,
+      // since that offer may not be picked.
+      clear_valid_d[half] = (other_search[half] || direct_search[half] || slow_search[half]) && !ray_left[half];
       has_done_d[half] = has_done_q[half];
       if (clear_valid_q[half]) begin
         has_done_d[half] = has_done_d[half] & ~index_decode(clear_ray_q[half]);
@@ -570,81 +650,146 @@ module ordering_table (
       pending_q <= '0;
       has_done_q <= '0;
       clear_valid_q <= '0;
+      chosen_valid_q <= 1'b0;
       search_valid_q <= 1'b0;
       search_last_q <= '0;
     end else begin
       pending_q <= pending_d;
       has_done_q <= has_done_d;
       clear_valid_q <= clear_valid_d;
-      search_valid_q <= search_valid_d;
-      if (search_valid_d) begin
-        search_last_q <= search_ray_d;
+      chosen_valid_q <= chosen_valid_d;
+      search_valid_q <= chosen_valid_q;
+      if (chosen_valid_d) begin
+        search_last_q <= chosen_ray_d;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    search_ray_q <= search_ray_d;
+    chosen_ray_q <= chosen_ray_d;
+    search_ray_q <= chosen_ray_q;
     search_seq_q <= search_seq_d;
+    search_seq_next_q <= search_seq_d + 8'd1;
+    search_bump_q <= search_bump_d;
+    searched_q <= searched_offer;
     clear_ray_q <= key_ray;
   end
 
   // DISTANCES
   // Each response queue entry keeps how far its number is ahead of its ray's counter. It is taken
   // from the counter when the response arrives and counted down whenever its ray is picked, so the
-  // loop compares a register with zero instead of reading 128 counters.
+  // loop reads two flags (distance zero and one) instead of 128 counters. The pick selects
+  // between values computed without it, as the last step. Beside the distance each entry keeps
+  // whether its ray may have done slots in each half, read from the flags on arrival and set by
+  // every later park, so that the search key select reads no flag. Clears are not followed, and a
+  // bit that stays set only costs a search.
   logic [3:0][1:0][7:0] distance_d;
-
-  function automatic logic ray_picked(input logic [6:0] ray, input logic [5:0] picked,
-                                      input logic [5:0][6:0] picked_ray);
-    logic hit;
-    hit = 1'b0;
-    for (int offer = 0; offer < 6; offer++) begin
-      if (picked[offer] && picked_ray[offer] == ray) begin
-        hit = 1'b1;
-      end
-    end
-    return hit;
-  endfunction
+  logic [3:0][1:0]      next_d;
+  logic [3:0][1:0]      second_d;
+  logic [3:0][1:0][1:0] entry_done_d;
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
       logic [1:0][7:0] remaining;
+      logic [1:0]      remaining_next;
+      logic [1:0]      remaining_second;
+      logic [1:0][1:0] remaining_done;
+      logic [7:0]      base;
       logic [7:0]      arriving;
+      logic            arriving_next;
+      logic            arriving_second;
+      logic            arriving_picked;
+      logic [1:0]      arriving_done;
+      logic [127:0]    arriving_select;
       logic [1:0]      valid;
+      logic [6:0]      entry_ray;
+      logic            entry_picked;
       valid = response_entries[slice];
       for (int entry = 0; entry < 2; entry++) begin
-        remaining[entry] = distance_q[slice][entry]
-                           - 8'(ray_picked(response_entry_data[slice][entry][99:93], pick, offer_ray));
+        entry_ray = response_entry_data[slice][entry][99:93];
+        entry_picked = ray_picked(entry_ray, pick, offer_ray);
+        remaining[entry] = entry_picked ? distance_q[slice][entry] - 8'd1 : distance_q[slice][entry];
+        remaining_next[entry] = entry_picked ? second_q[slice][entry] : next_q[slice][entry];
+        remaining_second[entry] = entry_picked ? distance_q[slice][entry] == 8'd2 : second_q[slice][entry];
+        for (int half = 0; half < 2; half++) begin
+          remaining_done[entry][half] = entry_done_q[slice][entry][half]
+                                        || (park_done[half] && park_key[half][14:8] == entry_ray);
+        end
       end
-      arriving = rsp_seq[slice] - commit_seq_q[rsp_ray[slice]] - 8'(ray_picked(rsp_ray[slice], pick, offer_ray));
+
+      arriving_select = index_decode(rsp_ray[slice]);
+      base = rsp_seq[slice] - counter_read(commit_seq_q, arriving_select)
+             - 8'(ray_picked(rsp_ray[slice], picked_q, picked_ray_q));
+      arriving_picked = ray_picked(rsp_ray[slice], pick, offer_ray);
+      arriving = arriving_picked ? base - 8'd1 : base;
+      arriving_next = arriving_picked ? base == 8'd1 : base == 8'd0;
+      arriving_second = arriving_picked ? base == 8'd2 : base == 8'd1;
+      for (int half = 0; half < 2; half++) begin
+        arriving_done[half] = |(has_done[half] & arriving_select)
+                              || (park_done[half] && park_key[half][14:8] == rsp_ray[slice]);
+      end
 
       // Same shifts as the queue entries.
       distance_d[slice] = remaining;
+      next_d[slice] = remaining_next;
+      second_d[slice] = remaining_second;
+      entry_done_d[slice] = remaining_done;
       if (response_pop[slice]) begin
         distance_d[slice][0] = valid[1] ? remaining[1] : arriving;
+        next_d[slice][0] = valid[1] ? remaining_next[1] : arriving_next;
+        second_d[slice][0] = valid[1] ? remaining_second[1] : arriving_second;
+        entry_done_d[slice][0] = valid[1] ? remaining_done[1] : arriving_done;
         distance_d[slice][1] = arriving;
+        next_d[slice][1] = arriving_next;
+        second_d[slice][1] = arriving_second;
+        entry_done_d[slice][1] = arriving_done;
       end else if (!valid[0]) begin
         distance_d[slice][0] = arriving;
+        next_d[slice][0] = arriving_next;
+        second_d[slice][0] = arriving_second;
+        entry_done_d[slice][0] = arriving_done;
       end else if (!valid[1]) begin
         distance_d[slice][1] = arriving;
+        next_d[slice][1] = arriving_next;
+        second_d[slice][1] = arriving_second;
+        entry_done_d[slice][1] = arriving_done;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     distance_q <= distance_d;
+    next_q <= next_d;
+    second_q <= second_d;
+    entry_done_q <= entry_done_d;
   end
 
   // COMMIT COUNTERS
+  always_comb begin
+    advanced_last = '0;
+    for (int offer = 0; offer < 6; offer++) begin
+      advanced_last = advanced_last | (index_decode(picked_ray_q[offer]) & {128{picked_q[offer]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      picked_q <= '0;
+    end else begin
+      picked_q <= pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    picked_ray_q <= offer_ray;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_seq_q <= '0;
     end else begin
       for (int ray = 0; ray < 128; ray++) begin
-        if (advanced[ray]) begin
-          commit_seq_q[ray] <= commit_seq_q[ray] + 8'd1;
-        end
+        commit_seq_q[ray] <= commit_seq_q[ray] + 8'(advanced_last[ray]);
       end
     end
   end
@@ -701,7 +846,6 @@ module ordering_table (
   // PICK STAGE
   // Direct results wait here for one cycle, as long as a regfile commit takes to read.
   logic [3:0][103:0] direct_stage_q;   // {slot, tag, ray, data}
-  logic [1:0][7:0]   rf_stage_slot_q;
   logic [3:0][2:0]   pick_source_d;
   logic [3:0][6:0]   pick_ray_d;
 
@@ -843,8 +987,9 @@ module ordering_table (
     if (rst_n) begin
       for (int half = 0; half < 2; half++) begin
         assert (!rf_offer_valid_q[half] || (done_q[half][rf_offer_index_q[half]]
-                                            && rf_offer_seq_q[half] == commit_seq_q[rf_offer_ray_q[half]]));
-        assert (!(park_done[half] && done_q[half][park_index[half]]));
+                                            && rf_offer_seq_q[half] == commit_seq_q[rf_offer_ray_q[half]]
+                                               + 8'(advanced_last[rf_offer_ray_q[half]])));
+        assert (!(parked_last_q[half] && done_q[half][park_index_q[half]]));
         assert ((key_match[half] & (key_match[half] - 128'd1)) == 128'd0);
       end
       for (int offer = 0; offer < 6; offer++) begin
@@ -856,8 +1001,11 @@ module ordering_table (
       end
       for (int slice = 0; slice < 4; slice++) begin
         assert (!(response_valid[slice] && response_kind[slice] == 2'b11));
+        assert (!(response_valid[slice] && next_q[slice][0] != (distance_q[slice][0] == 8'd0)));
+        assert (!(response_valid[slice] && second_q[slice][0] != (distance_q[slice][0] == 8'd1)));
         assert (!(response_valid[slice] && !is_wake[slice]
-                  && distance_q[slice][0] != response_seq[slice] - commit_seq_q[response_ray[slice]]));
+                  && distance_q[slice][0] != response_seq[slice] - commit_seq_q[response_ray[slice]]
+                                             - 8'(advanced_last[response_ray[slice]])));
       end
     end
   end

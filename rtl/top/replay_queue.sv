@@ -9,12 +9,10 @@ module replay_queue (
   input  logic [1:0][6:0]       park_index,
   input  logic [1:0][95:0]      park_data,
   input  logic [1:0]            park_miss,
-  input  logic [1:0][1:0]       park_slice,
-  input  logic [1:0][4:0]       park_entry,
 
   // WAKES
-  input  logic [3:0]            wake_valid,   // at most one per cycle
-  input  logic [3:0][4:0]       wake_entry,
+  input  logic [255:0]          wake_match,   // slots whose key equals the registered WAKE
+  input  logic [255:0][1:0]     slot_slice,
 
   // COMMIT READS
   input  logic [1:0]            commit_read,
@@ -28,16 +26,21 @@ module replay_queue (
   output logic [3:0][100:0]     replay_push_data   // {tag, seq, ray, b2, b1, entry, slot}
 );
 
-  function automatic logic [7:0] lowest_index(input logic [127:0] bits);
+  // Index of the lowest set bit, with the two tag bits of that bit alongside, so that the slice
+  // of the chosen slot is known as early as its index.
+  function automatic logic [9:0] lowest_index(input logic [127:0] bits, input logic [127:0][1:0] tags);
     logic [15:0]      group_any;
     logic [15:0][2:0] group_low;
+    logic [15:0][1:0] group_tag;
     logic [3:0]       group;
     for (int g = 0; g < 16; g++) begin
       group_any[g] = |bits[8*g +: 8];
       group_low[g] = 3'd0;
+      group_tag[g] = 2'd0;
       for (int b = 7; b >= 0; b--) begin
         if (bits[8*g + b]) begin
           group_low[g] = 3'(b);
+          group_tag[g] = tags[8*g + b];
         end
       end
     end
@@ -47,7 +50,7 @@ module replay_queue (
         group = 4'(g);
       end
     end
-    return {|group_any, group, group_low[group]};
+    return {|group_any, group_tag[group], group, group_low[group]};
   endfunction
 
   function automatic logic [127:0] index_decode(input logic [6:0] index);
@@ -64,44 +67,25 @@ module replay_queue (
 
   // WRITE STAGE
   // Parked responses are written one edge after they leave their response register, and the
-  // parked state and key follow from the same registers. Wakes are registered as well, so a WAKE,
-  // which leaves its response queue at least one cycle after every MISS of its entry, still meets
-  // them in order. Nothing reads a slot until two edges after it was parked, so the regfile never
-  // has to bypass.
+  // parked state follows from the same registers. The ordering table writes the slot's key on the
+  // park edge and compares it with a WAKE one edge after the WAKE left its response queue. A WAKE
+  // leaves at least one cycle after every MISS of its entry, so it meets them parked. Nothing reads
+  // a slot until two edges after it was parked, so the regfile never has to bypass.
   logic [1:0]        write_valid_q;
   logic [1:0][6:0]   write_index_q;
   logic [1:0][95:0]  write_data_q;
   logic [1:0]        write_miss_q;
-  logic [1:0][1:0]   write_slice_q;
-  logic [1:0][4:0]   write_entry_q;
-  logic              wake_valid_q;
-  logic [6:0]        wake_key_q;      // {slice, entry}
-  logic [6:0]        wake_key;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid_q <= '0;
-      wake_valid_q <= '0;
     end else begin
       write_valid_q <= park_valid;
-      wake_valid_q <= |wake_valid;
-    end
-  end
-
-  always_comb begin
-    wake_key = 7'd0;
-    for (int slice = 0; slice < 4; slice++) begin
-      if (wake_valid[slice]) begin
-        wake_key = wake_key | {2'(slice), wake_entry[slice]};
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     write_miss_q <= park_miss;
-    write_slice_q <= park_slice;
-    write_entry_q <= park_entry;
-    wake_key_q <= wake_key;
   end
 
   for (genvar half = 0; half < 2; half++) begin : g_write_stage
@@ -128,8 +112,6 @@ module replay_queue (
   // PARKED SLOTS
   logic [255:0]       parked_q;
   logic [255:0]       woken_q;
-  logic [255:0][1:0]  key_slice_q;
-  logic [255:0][4:0]  key_entry_q;
   logic [255:0]       parked_d;
   logic [255:0]       woken_d;
   logic               toggle_q;
@@ -150,14 +132,14 @@ module replay_queue (
   always_comb begin
     for (int half = 0; half < 2; half++) begin
       logic [127:0] eligible;
-      logic [7:0]   chosen;
+      logic [9:0]   chosen;
       for (int index = 0; index < 128; index++) begin
-        eligible[index] = woken_q[128*half + index] && slice_allowed[half][key_slice_q[128*half + index]];
+        eligible[index] = woken_q[128*half + index] && slice_allowed[half][slot_slice[128*half + index]];
       end
-      chosen = lowest_index(eligible);
-      replay_select[half] = chosen[7] && !commit_read[half];
+      chosen = lowest_index(eligible, slot_slice[128*half +: 128]);
+      replay_select[half] = chosen[9] && !commit_read[half];
+      replay_slice[half] = chosen[8:7];
       replay_index[half] = chosen[6:0];
-      replay_slice[half] = key_slice_q[{1'(half), chosen[6:0]}];
     end
     for (int slice = 0; slice < 4; slice++) begin
       replay_reserve[slice] = 1'b0;
@@ -180,7 +162,7 @@ module replay_queue (
       replayed_select[128*half +: 128] = index_decode(replay_index[half]) & {128{replay_select[half]}};
     end
     for (int slot = 0; slot < 256; slot++) begin
-      woken_now[slot] = parked_q[slot] && wake_valid_q && {key_slice_q[slot], key_entry_q[slot]} == wake_key_q;
+      woken_now[slot] = parked_q[slot] && wake_match[slot];
     end
     parked_d = (parked_q & ~woken_now) | parked_select;
     woken_d = (woken_q & ~replayed_select) | woken_now;
@@ -196,25 +178,6 @@ module replay_queue (
       woken_q <= woken_d;
       toggle_q <= !toggle_q;
     end
-  end
-
-  // The key of a slot is written once per park, through a clock gate per slot.
-  for (genvar slot = 0; slot < 256; slot++) begin : g_key
-    logic       key_clk;
-    logic [6:0] key_q;
-
-    clock_gate u_key_gate (
-      .clk         (clk),
-      .enable      (parked_select[slot]),
-      .test_enable (scan_en),
-      .gated_clk   (key_clk)
-    );
-
-    always_ff @(posedge key_clk) begin
-      key_q <= {write_slice_q[slot / 128], write_entry_q[slot / 128]};
-    end
-
-    assign {key_slice_q[slot], key_entry_q[slot]} = key_q;
   end
 
   // REGFILES
@@ -294,7 +257,6 @@ module replay_queue (
                                                                 || woken_q[{1'(half), write_index_q[half]}])));
       end
       assert (!(issue_valid_q[0] && issue_valid_q[1] && issue_slice_q[0] == issue_slice_q[1]));
-      assert ((wake_valid & (wake_valid - 4'd1)) == 4'd0);
     end
   end
 
