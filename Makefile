@@ -16,7 +16,9 @@ CORNERS := SS TT FF
 
 .PHONY: all synth floorplan place abstract report \
         slice-synth slice-floorplan slice-scan slice-pdn slice-global slice-place slice-report slice-abstract \
+        slice-cts slice-global-route slice-route slice-final slice-gds \
         top-synth top-floorplan top-scan top-pdn top-global top-place top-report top-traffic \
+        top-cts top-global-route top-route top-final top-gds gds \
         ci-place ci-faults clean-flow FORCE
 
 all: place
@@ -29,6 +31,7 @@ synth: slice-synth top-synth
 floorplan: slice-floorplan top-floorplan
 place: slice-report slice-abstract top-report
 abstract: slice-abstract
+gds: slice-gds slice-abstract top-gds
 report: slice-report top-report
 
 slice-synth: $(B)/$(SLICE)/1_synth.v
@@ -39,6 +42,11 @@ slice-global: $(B)/$(SLICE)/5_1_global.odb
 slice-place: $(B)/$(SLICE)/5_place.odb
 slice-report: $(B)/$(SLICE)/5_place.metrics
 slice-abstract: $(foreach corner,$(CORNERS),$(B)/$(SLICE)/$(SLICE)_$(corner).lib)
+slice-cts: $(B)/$(SLICE)/6_cts.odb
+slice-global-route: $(B)/$(SLICE)/7_1_global_route.odb
+slice-route: $(B)/$(SLICE)/7_route.odb
+slice-final: $(B)/$(SLICE)/final.odb
+slice-gds: $(B)/$(SLICE)/final.gds
 
 top-synth: $(B)/$(TOP)/1_synth.v
 top-floorplan: $(B)/$(TOP)/2_floorplan.odb
@@ -47,6 +55,11 @@ top-pdn: $(B)/$(TOP)/4_pdn.odb
 top-global: $(B)/$(TOP)/5_1_global.odb
 top-place: $(B)/$(TOP)/5_place.odb
 top-report: $(B)/$(TOP)/5_place.metrics
+top-cts: $(B)/$(TOP)/6_cts.odb
+top-global-route: $(B)/$(TOP)/7_1_global_route.odb
+top-route: $(B)/$(TOP)/7_route.odb
+top-final: $(B)/$(TOP)/final.odb
+top-gds: $(B)/$(TOP)/final.gds
 
 # ---------------------------------------------------------------------------------------
 # STAGES
@@ -60,7 +73,7 @@ RTL_$(TOP) ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.
 # The constraints' own file once it exists, an interim one in the build folder until then,
 # and a CI case's faulty copy where there is one.
 sdc = $(firstword $(wildcard $(dir $(1))ci.sdc) $(wildcard constraints/$(call level,$(1)).func.sdc) $(dir $(1))interim.sdc)
-blocks = $(if $(filter $(TOP),$(call level,$(1))),$(B)/$(SLICE)/$(SLICE).lef $(B)/$(SLICE)/$(SLICE)_SS.lib)
+blocks = $(if $(filter $(TOP),$(call level,$(1))),$(B)/$(SLICE)/$(SLICE).lef $(B)/$(SLICE)/$(SLICE)_SS.lib $(B)/$(SLICE)/$(SLICE)_FF.lib)
 
 SETTINGS := flow/platform.tcl flow/settings/tile.tcl
 LOAD := flow/load.tcl $(SETTINGS)
@@ -103,15 +116,49 @@ run = LEVEL=$(call level,$(1)) OUT=$(dir $(1)) BLOCK_DIR=$(B)
 	  sh -c 'for corner in FF SS; do env $(call run,$@) INPUT=$< SDC="$(call sdc,$@)" STAGE=5_place CORNER=$$corner \
 	    $(OPENROAD) flow/report.tcl || exit 1; done'
 
+# Clock tree, routing and the final views. Repair stages load the slow and the fast corner.
+BACK_END := flow/settings/back_end.tcl $(LOAD)
+
+%/6_cts.odb: %/5_place.odb FORCE
+	@flow/stage.sh $@ $(@D)/cts.log \
+	  "$< $(call sdc,$@) $(call blocks,$@) flow/cts.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/cts.tcl
+
+%/7_1_global_route.odb: %/6_cts.odb FORCE
+	@flow/stage.sh $@ $(@D)/global_route.log \
+	  "$< $(call sdc,$@) $(call blocks,$@) flow/global_route.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl
+
+%/7_route.odb: %/7_1_global_route.odb FORCE
+	@flow/stage.sh $@ $(@D)/detail_route.log \
+	  "$< $(call blocks,$@) flow/detail_route.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) INPUT=$< $(OPENROAD) flow/detail_route.tcl
+
+%/final.odb: %/7_route.odb FORCE
+	@flow/stage.sh $@ $(@D)/final.log \
+	  "$< $(call sdc,$@) $(call blocks,$@) flow/final.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) INPUT=$< SDC="$(call sdc,$@)" $(OPENROAD) flow/final.tcl
+
+%/final.spef %/final.def %/final.v: %/final.odb
+	@test -f $@
+
+%/final.gds: %/final.odb FORCE
+	@flow/stage.sh $@ $(@D)/stream.log \
+	  "$(@D)/final.def flow/stream.sh $(call gds_inputs,$@)" \
+	  flow/stream.sh $(call level,$@) $(@D) $(call gds_inputs,$@)
+
+gds_inputs = $(if $(filter $(TOP),$(call level,$(1))),$(B)/$(SLICE)/final.gds $(B)/$(SLICE)/$(SLICE).lef)
+
 # Nets that must pass the keep-out, counted from the top netlist for the band height.
 top-traffic: $(B)/$(TOP)/1_synth.v
 	@env $(call run,$<) INPUT=$< $(OPENROAD) flow/traffic.tcl 2>&1 | grep '^traffic'
 
-# One session per corner, so that each view holds its own corner's delays.
-$(B)/$(SLICE)/$(SLICE)_%.lib: $(B)/$(SLICE)/5_place.odb FORCE
+# One session per corner, so that each view holds its own corner's delays. The views come from
+# the routed slice with its extracted parasitics.
+$(B)/$(SLICE)/$(SLICE)_%.lib: $(B)/$(SLICE)/final.odb FORCE
 	@flow/stage.sh $@ $(@D)/abstract_$*.log \
-	  "$< $(call sdc,$@) flow/abstract.tcl $(LOAD) flow/settings/$(SLICE).tcl" \
-	  env $(call run,$@) INPUT=$< SDC="$(call sdc,$@)" CORNER=$* $(OPENROAD) flow/abstract.tcl
+	  "$< $(@D)/final.spef $(call sdc,$@) flow/abstract.tcl $(LOAD) flow/settings/$(SLICE).tcl" \
+	  env $(call run,$@) INPUT=$< SPEF=$(@D)/final.spef SDC="$(call sdc,$@)" CORNER=$* $(OPENROAD) flow/abstract.tcl
 
 $(B)/$(SLICE)/$(SLICE).lef: $(B)/$(SLICE)/$(SLICE)_SS.lib
 

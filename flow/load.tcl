@@ -5,22 +5,37 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $thread_count}]
 
 # VIEWS
-# One corner per session, so that no view mixes the slow and the fast delays.
+# One corner per session, so that no view mixes the slow and the fast delays. Repair stages set
+# CORNERS to "SS FF" and get both, since they fix setup at the slow corner and hold at the fast one.
 source $platform_dir/liberty_suppressions.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs [memory_lefs]] {
   read_lef $lef
 }
-foreach lib [concat [cell_libs $corner {LVT SLVT}] [memory_libs]] {
-  read_liberty $lib
-}
 # The port driver of the constraints is an RVT buffer. RVT cells are otherwise not used.
 read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib.gz]
 set block_dir [expr {[info exists ::env(BLOCK_DIR)] ? $::env(BLOCK_DIR) : "build"}]
 foreach block $blocks {
   read_lef $block_dir/$block/$block.lef
-  read_liberty $block_dir/$block/${block}_$corner.lib
+}
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  set corner [lindex $corners 0]
+}
+foreach view_corner $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $view_corner]
+  }
+  set libs [concat [cell_libs $view_corner {LVT SLVT}] [memory_libs]]
+  lappend libs [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${view_corner}_nldm_2*.lib.gz]
+  foreach block $blocks {
+    lappend libs $block_dir/$block/${block}_$view_corner.lib
+  }
+  foreach lib $libs {
+    read_liberty {*}$corner_option $lib
+  }
 }
 
 proc load_design {input} {

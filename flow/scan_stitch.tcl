@@ -311,16 +311,35 @@ foreach root [lsort -command {apply {{a b} {expr {[dict get $::loads $b] - [dict
     set low [tcl::mathfunc::min {*}[expr {$wide ? $xs : $ys}]]
     set high [tcl::mathfunc::max {*}[expr {$wide ? $xs : $ys}]]
   }
+  # Flops of one clock net stay together, in the order of their nets' mean position. The tree
+  # balances the flops behind one clock gate among themselves but not against other branches,
+  # so a chain then crosses between branches only where a group ends.
+  set group_sum [dict create]
+  set group_count [dict create]
+  foreach inst $flops x $xs y $ys {
+    set group [[[$inst findITerm CLK] getNet] getName]
+    dict incr group_sum $group [expr {$wide ? $x : $y}]
+    dict incr group_count $group
+  }
+  set rank [dict create]
+  set means {}
+  foreach group [dict keys $group_sum] {
+    lappend means [list [expr {double([dict get $group_sum $group]) / [dict get $group_count $group]}] $group]
+  }
+  foreach item [lsort -real -index 0 $means] {
+    dict set rank [lindex $item 1] [dict size $rank]
+  }
   set keyed {}
   foreach inst $flops x $xs y $ys {
     set along [expr {$wide ? $x : $y}]
     set across [expr {$wide ? $y : $x}]
     set band [expr {$along / $strip}]
-    lappend keyed [list $band [expr {$band % 2 ? -$across : $across}] $inst]
+    set group [dict get $rank [[[$inst findITerm CLK] getNet] getName]]
+    lappend keyed [list $group $band [expr {$band % 2 ? -$across : $across}] $inst]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+    lappend ordered [lindex $item 3]
   }
 
   # A synchronizer's second stage follows its first, so in shift too the first stage feeds

@@ -1,0 +1,44 @@
+source flow/load.tcl
+source flow/settings/back_end.tcl
+load_design $::env(INPUT)
+set ::clock_tree_built 1
+load_constraints
+load_parasitics
+set_propagated_clock [all_clocks]
+file mkdir $out/reports
+
+# GLOBAL ROUTE
+# Clock nets stay on M4 to M6, the layers that the tree was estimated with.
+set layers [join $route_layers -]
+set_routing_layers -signal $layers -clock M4-[lindex $route_layers 1]
+set_global_routing_layer_adjustment $layers $route_adjustment
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $out/reports/congestion.rpt -verbose
+
+# TIMING REPAIR
+# Wires are now estimated from the routes. The router follows every change of the repair and
+# reroutes the nets that it touched, and a second round of hold repair sees those routes.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 \
+  -max_utilization $repair_max_utilization
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 \
+  -max_utilization $repair_max_utilization
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_hold.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+save 7_1_global_route
