@@ -3,7 +3,7 @@
 
 SHELL := /bin/bash
 B ?= build
-THREADS ?= 4
+THREADS ?= 6
 EFFORT ?= full
 YOSYS ?= yosys
 OPENROAD ?= openroad -exit -no_init -threads $(THREADS)
@@ -74,6 +74,10 @@ RTL_$(TOP) ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.
 # and a CI case's faulty copy where there is one.
 sdc = $(firstword $(wildcard $(dir $(1))ci.sdc) $(wildcard constraints/$(call level,$(1)).func.sdc) $(dir $(1))interim.sdc)
 blocks = $(if $(filter $(TOP),$(call level,$(1))),$(B)/$(SLICE)/$(SLICE).lef $(B)/$(SLICE)/$(SLICE)_SS.lib $(B)/$(SLICE)/$(SLICE)_FF.lib)
+# The top is floorplanned and placed with the slice's early views, which are written after the
+# slice's clock tree, and takes the routed slice's views from its own clock tree on.
+early_blocks = $(if $(filter $(TOP),$(call level,$(1))),$(B)/early/$(SLICE)/$(SLICE).lef $(B)/early/$(SLICE)/$(SLICE)_SS.lib $(B)/early/$(SLICE)/$(SLICE)_FF.lib)
+early = $(if $(filter $(TOP),$(call level,$(1))),BLOCK_DIR=$(B)/early)
 
 SETTINGS := flow/platform.tcl flow/settings/tile.tcl
 LOAD := flow/load.tcl $(SETTINGS)
@@ -86,34 +90,34 @@ run = LEVEL=$(call level,$(1)) OUT=$(dir $(1)) BLOCK_DIR=$(B)
 
 %/2_floorplan.odb: %/1_synth.v FORCE
 	@flow/stage.sh $@ $(@D)/floorplan.log \
-	  "$< $(call sdc,$@) $(call blocks,$@) flow/floorplan.tcl flow/floorplan_$(call level,$@).tcl flow/pins_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) INPUT=$< SDC="$(call sdc,$@)" $(OPENROAD) flow/floorplan.tcl
+	  "$< $(call sdc,$@) $(call early_blocks,$@) flow/floorplan.tcl flow/floorplan_$(call level,$@).tcl flow/pins_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" $(OPENROAD) flow/floorplan.tcl
 
 %/3_scan.odb: %/2_floorplan.odb FORCE
 	@flow/stage.sh $@ $(@D)/scan.log \
-	  "$< $(call blocks,$@) flow/scan_swap.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) INPUT=$< $(OPENROAD) flow/scan_swap.tcl
+	  "$< $(call early_blocks,$@) flow/scan_swap.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call early,$@) INPUT=$< $(OPENROAD) flow/scan_swap.tcl
 
 %/4_pdn.odb: %/3_scan.odb FORCE
 	@flow/stage.sh $@ $(@D)/pdn.log \
-	  "$< $(call blocks,$@) flow/pdn.tcl flow/pdn_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) INPUT=$< $(OPENROAD) flow/pdn.tcl
+	  "$< $(call early_blocks,$@) flow/pdn.tcl flow/pdn_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call early,$@) INPUT=$< $(OPENROAD) flow/pdn.tcl
 
 %/5_1_global.odb: %/4_pdn.odb FORCE
 	@flow/stage.sh $@ $(@D)/global.log \
-	  "$< $(call sdc,$@) $(call blocks,$@) flow/place.tcl flow/scan_stitch.tcl flow/pins_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) INPUT=$< SDC="$(call sdc,$@)" EFFORT=$(EFFORT) $(OPENROAD) flow/place.tcl
+	  "$< $(call sdc,$@) $(call early_blocks,$@) flow/place.tcl flow/scan_stitch.tcl flow/pins_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" EFFORT=$(EFFORT) $(OPENROAD) flow/place.tcl
 
 %/5_place.odb: %/5_1_global.odb FORCE
 	@flow/stage.sh $@ $(@D)/repair.log \
-	  "$< $(call sdc,$@) $(call blocks,$@) flow/repair.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) INPUT=$< SDC="$(call sdc,$@)" $(OPENROAD) flow/repair.tcl
+	  "$< $(call sdc,$@) $(call early_blocks,$@) flow/repair.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" $(OPENROAD) flow/repair.tcl
 
 # Hold at the fast corner first, then setup, area, congestion and the picture at the slow one.
 %/5_place.metrics: %/5_place.odb FORCE
 	@flow/stage.sh $@ $(@D)/report.log \
-	  "$< $(call sdc,$@) $(call blocks,$@) flow/report.tcl flow/picture.py $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  sh -c 'for corner in FF SS; do env $(call run,$@) INPUT=$< SDC="$(call sdc,$@)" STAGE=5_place CORNER=$$corner \
+	  "$< $(call sdc,$@) $(call early_blocks,$@) flow/report.tcl flow/picture.py $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  sh -c 'for corner in FF SS; do env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" STAGE=5_place CORNER=$$corner \
 	    $(OPENROAD) flow/report.tcl || exit 1; done'
 
 # Clock tree, routing and the final views. Repair stages load the slow and the fast corner.
@@ -149,6 +153,12 @@ BACK_END := flow/settings/back_end.tcl $(LOAD)
 
 gds_inputs = $(if $(filter $(TOP),$(call level,$(1))),$(B)/$(SLICE)/final.gds $(B)/$(SLICE)/$(SLICE).lef)
 
+# The top's stages need the slice's views, early ones up to placement.
+$(B)/$(TOP)/2_floorplan.odb: $(B)/early/$(SLICE)/$(SLICE).lef $(B)/early/$(SLICE)/$(SLICE)_SS.lib \
+  $(B)/early/$(SLICE)/$(SLICE)_FF.lib
+$(B)/$(TOP)/6_cts.odb: $(foreach corner,$(CORNERS),$(B)/$(SLICE)/$(SLICE)_$(corner).lib)
+$(B)/$(TOP)/final.gds: $(B)/$(SLICE)/final.gds
+
 # Nets that must pass the keep-out, counted from the top netlist for the band height.
 top-traffic: $(B)/$(TOP)/1_synth.v
 	@env $(call run,$<) INPUT=$< $(OPENROAD) flow/traffic.tcl 2>&1 | grep '^traffic'
@@ -161,6 +171,14 @@ $(B)/$(SLICE)/$(SLICE)_%.lib: $(B)/$(SLICE)/final.odb FORCE
 	  env $(call run,$@) INPUT=$< SPEF=$(@D)/final.spef SDC="$(call sdc,$@)" CORNER=$* $(OPENROAD) flow/abstract.tcl
 
 $(B)/$(SLICE)/$(SLICE).lef: $(B)/$(SLICE)/$(SLICE)_SS.lib
+
+$(B)/early/$(SLICE)/$(SLICE)_%.lib: $(B)/$(SLICE)/6_cts.odb FORCE
+	@flow/stage.sh $@ $(@D)/abstract_$*.log \
+	  "$< $(call sdc,$@) flow/abstract.tcl $(LOAD) flow/settings/$(SLICE).tcl" \
+	  env $(call run,$@) INPUT=$< SDC="$(call sdc,$@)" CORNER=$* $(OPENROAD) flow/abstract.tcl
+	@cp $(B)/$(SLICE)/scan_chains.txt $(@D)/
+
+$(B)/early/$(SLICE)/$(SLICE).lef: $(B)/early/$(SLICE)/$(SLICE)_SS.lib
 
 # ---------------------------------------------------------------------------------------
 # CI
@@ -225,6 +243,38 @@ test-floorplan: ci-place
 	  CHAINS=$(B)/ci/clean/$(SLICE)/scan_chains.txt $(OPENROAD) scripts/check_floorplan.tcl
 	scripts/check_floorplan_cases.sh $(SLICE) $(B)/ci/clean/$(SLICE)/5_1_global.odb M6 $(B)/ci/floorplan_cases \
 	  $(B)/ci/clean/$(SLICE)/scan_chains.txt
+
+# ---------------------------------------------------------------------------------------
+# PROJECT CHECKS
+# Flat timing across both levels and the targets that sign-off does not measure, on the final
+# databases. check-targets reads the commit-loop report that flat-timing writes.
+# ---------------------------------------------------------------------------------------
+
+CHECKS := $(B)/checks
+FLAT_PARASITICS ?= spef
+FLAT_INPUTS = PARASITICS=$(FLAT_PARASITICS) TOP_NETLIST=$(B)/$(TOP)/final.v SLICE_NETLIST=$(B)/$(SLICE)/final.v \
+  TOP_SPEF=$(B)/$(TOP)/final.spef SLICE_SPEF=$(B)/$(SLICE)/final.spef REPORTS=$(CHECKS)/flat
+
+.PHONY: flat-timing check-targets check-cases
+
+flat-timing: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
+	@mkdir -p $(CHECKS)
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  env $(FLAT_INPUTS) MODE=$$mode CORNER=$$corner sta -no_splash -exit scripts/flat_timing.tcl \
+	    > $(CHECKS)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|FLAT|ESTIMATE (FLAT|port bits|commit))' $(CHECKS)/flat_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+check-targets:
+	@status=0; \
+	LEVEL=$(SLICE) ODB=$(B)/$(SLICE)/final.odb ROUTING_LAYER=M6 ROUTED=1 $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	LEVEL=$(TOP) ODB=$(B)/$(TOP)/final.odb ROUTING_LAYER=M7 ROUTED=1 $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	COMMIT_REPORT=$(CHECKS)/flat/commit_loop_func_SS.rpt python3 scripts/check_targets.py || status=1; \
+	exit $$status
+
+check-cases: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
+	env $(FLAT_INPUTS) MODE=func CORNER=SS OUT=$(CHECKS)/cases SLICE_ODB=$(B)/$(SLICE)/final.odb \
+	  TOP_ODB=$(B)/$(TOP)/final.odb COMMIT_REPORT=$(CHECKS)/flat/commit_loop_func_SS.rpt scripts/check_cases.sh
 
 clean-flow:
 	rm -rf $(B)/$(SLICE) $(B)/$(TOP) $(B)/ci

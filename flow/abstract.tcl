@@ -6,7 +6,11 @@ load_parasitics
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # TIMING VIEW
 # The mean clock arrival at the registers goes with the view, so that the top can balance its

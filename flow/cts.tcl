@@ -28,10 +28,10 @@ puts "cts: [llength $memory_pins] memory clock pins held back"
 # pin, and the band's tree is then delayed so that the band's registers meet the block's.
 set block_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  set iterm [$inst findITerm clk_core]
+  if {![[$inst getMaster] isBlock] || $iterm eq "NULL"} {
     continue
   }
-  set iterm [$inst findITerm clk_core]
   lappend block_pins [list $iterm [$iterm getNet]]
   $iterm disconnect
 }

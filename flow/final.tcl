@@ -15,6 +15,25 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
+# PORT NETS
+# Port buffering leaves the net ahead of a port's buffer with the port's own name, and a written
+# netlist then joins it to the port in any Verilog reader. Such a net gets a name of its own.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || $net eq [$bterm getNet]} {
+    continue
+  }
+  set base [string map {[ _ ] _} $name]_inner
+  set new $base
+  for {set index 1} {[$block findNet $new] ne "NULL"} {incr index} {
+    set new ${base}_$index
+  }
+  $net rename $new
+  puts "final: net $name renamed $new"
+}
+
 # VIEWS
 save final
 write_def $out/final.def

@@ -1,5 +1,6 @@
 # Holds a placed database to the floorplan and scan targets.
-# openroad -exit -no_init scripts/check_floorplan.tcl, with LEVEL, ODB and ROUTING_LAYER in the environment.
+# openroad -exit -no_init scripts/check_floorplan.tcl, with LEVEL, ODB and ROUTING_LAYER in the environment,
+# and ROUTED=1 where the database must be routed.
 # Prints one line per item and CHECK PASS or CHECK FAIL last.
 
 set level $::env(LEVEL)
@@ -248,35 +249,65 @@ if {$level eq "attribute_slice"} {
   if {[llength $slices] != 4} { lappend bad "[llength $slices] slices" }
   set band_bottom 0
   set previous ""
+  set channels {}
   foreach slice $slices {
     if {[$slice getOrient] ne "R0"} { lappend bad "[$slice getName] [$slice getOrient]" }
     set band_bottom [expr {max($band_bottom, [[$slice getBBox] yMax])}]
     if {$previous ne ""} {
       set channel [um [expr {[[$slice getBBox] xMin] - [[$previous getBBox] xMax]}]]
-      if {$channel > 12.0} { lappend bad [format "channel %.1f um" $channel] }
+      lappend channels [format %.3f $channel]
+      if {$channel > 12.0} { lappend bad [format "channel %.3f um" $channel] }
     }
     set previous $slice
   }
+  set margin 0.0
   if {[llength $slices] > 0} {
-    set margin [um [expr {[[lindex $slices 0] getBBox] xMin - $die_x0}]]
+    set margin [um [expr {[[[lindex $slices 0] getBBox] xMin] - $die_x0}]]
     if {$margin < 4.0} { lappend bad [format "west margin %.1f um" $margin] }
   }
-  item slice_row [expr {[llength $bad] == 0}] "[join $bad {, }]"
+  item slice_row [expr {[llength $bad] == 0}] \
+    "channels [join $channels {, }] um (at most 12), west margin [format %.2f $margin] um; [join $bad {, }]"
 
   # KEEP-OUT
+  # The keep-out is the M1 obstruction nearest its planned centre. The floorplan snaps it to the
+  # site and row grids, so its centre may lie up to half a step from the plan.
   set keepout_x [expr {$die_x0 + round(0.4 * ($die_x1 - $die_x0))}]
   set keepout_y [expr {($band_bottom + $die_y1) / 2}]
   set side [expr {10 * $block_dbu}]
   set keepout [list [expr {$keepout_x - $side}] [expr {$keepout_y - $side}] [expr {$keepout_x + $side}] [expr {$keepout_y + $side}]]
-  set keepout_halo [list [expr {$keepout_x - $side - $halo}] [expr {$keepout_y - $side - $halo}] \
-    [expr {$keepout_x + $side + $halo}] [expr {$keepout_y + $side + $halo}]]
+  set nearest ""
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M1"} continue
+    set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $keepout_x, ([$box yMin] + [$box yMax]) / 2.0 - $keepout_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set found [box_of $box]
+    }
+  }
+  if {$nearest eq ""} {
+    item keepout_position 0 "no M1 obstruction in the band"
+  } else {
+    lassign $found x0 y0 x1 y1
+    set offset_x [um [expr {($x0 + $x1) / 2.0 - $keepout_x}]]
+    set offset_y [um [expr {($y0 + $y1) / 2.0 - $keepout_y}]]
+    set width [um [expr {$x1 - $x0}]]
+    set height [um [expr {$y1 - $y0}]]
+    item keepout_position [expr {abs($width - 20.0) < 0.001 && abs($height - 20.0) < 0.001 && \
+      abs($offset_x) <= 0.25 && abs($offset_y) <= 0.25}] \
+      [format "%.3f x %.3f um, centre %.3f, %.3f um, %+.3f and %+.3f um from 40%% of the width and the band's middle" \
+        $width $height [um [expr {($x0 + $x1) / 2.0}]] [um [expr {($y0 + $y1) / 2.0}]] $offset_x $offset_y]
+    set keepout $found
+  }
+  lassign $keepout k0 k1 k2 k3
+  set keepout_halo [list [expr {$k0 - $halo}] [expr {$k1 - $halo}] [expr {$k2 + $halo}] [expr {$k3 + $halo}]]
   set covered 0
   foreach blockage [$block getBlockages] {
     lassign [box_of [$blockage getBBox]] x0 y0 x1 y1
     lassign $keepout_halo k0 k1 k2 k3
     if {![$blockage isSoft] && $x0 <= $k0 && $y0 <= $k1 && $x1 >= $k2 && $y1 >= $k3} { set covered 1 }
   }
-  item keepout_placement $covered "hard placement blockage over the keep-out and its halo at [format %.1f [um $keepout_x]], [format %.1f [um $keepout_y]] um"
+  item keepout_placement $covered "hard placement blockage over the keep-out and its halo"
   set layers {}
   foreach obstruction [$block getObstructions] {
     set box [box_of [$obstruction getBBox]]
@@ -296,19 +327,59 @@ if {$level eq "attribute_slice"} {
   }
   foreach macro $macros { if {[overlap [box_of [$macro getBBox]] $keepout_halo]} { lappend bad [$macro getName] } }
   item keepout_cells [expr {[llength $bad] == 0}] "[llength $bad] instances in the keep-out or its halo"
+  # A via counts by its lower layer, so one from M7 to M8 is refused as well.
   set bad {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] {
       foreach wire [$swire getWires] {
-        if {[$wire isVia]} continue
-        set layer [$wire getTechLayer]
+        if {[$wire isVia]} {
+          set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+          set layer [$via getBottomLayer]
+        } else {
+          set layer [$wire getTechLayer]
+        }
         if {[$layer getRoutingLevel] > 7} continue
         if {[overlap [box_of $wire] $keepout]} { lappend bad "[$net getName] [$layer getName]" }
       }
     }
   }
-  item keepout_power [expr {[llength $bad] == 0}] "power shapes below M8 over the keep-out: [llength $bad]"
+  item keepout_power [expr {[llength $bad] == 0}] \
+    "supply wires and vias on M1 to M7 over the keep-out: [llength $bad]; [join [lrange [lsort -unique $bad] 0 4] {, }]"
+
+  set routed 0
+  set bad {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr routed
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          set layer [$via getBottomLayer]
+        } else {
+          set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > 7} continue
+        if {[overlap [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $keepout]} {
+          lappend bad "[$net getName] [$layer getName]"
+        }
+      }
+    }
+  }
+  if {$routed == 0 && !([info exists ::env(ROUTED)] && $::env(ROUTED))} {
+    puts [format "SKIP  %-22s %s" keepout_signal "no signal net is routed yet"]
+  } else {
+    item keepout_signal [expr {$routed > 0 && [llength $bad] == 0}] \
+      "signal wires and vias on M1 to M7 over the keep-out: [llength $bad] in $routed routed nets; [join [lrange [lsort -unique $bad] 0 4] {, }]"
+  }
 
   # TOP PINS BY SIDE
   set bad {}
@@ -339,12 +410,44 @@ if {$level eq "attribute_slice"} {
   }
   item regfiles [expr {[llength $regfiles] == 4 && [llength $bad] == 0}] "[llength $regfiles] regfiles, east of the keep-out in the band; [join $bad {, }]"
 
-  set band [list $die_x0 $band_bottom $die_x1 $die_y1]
+  # The band's rows end at the core margin, so the band is measured inside the core.
+  lassign $core core_x0 core_y0 core_x1 core_y1
+  set band [list $core_x0 $band_bottom $core_x1 $core_y1]
   set free [expr {[region_area $band] - [blocked_area $band $halo]}]
   set used [cell_area $cells $band]
   set utilization [expr {$used / $free}]
-  item band_utilization [expr {$utilization <= 0.55}] [format "%.1f%% of %.0f um2 (at most 55%%)" [expr {100 * $utilization}] $free]
+
+  # Nets with pins on both sides of the keep-out, which set the band height
+  lassign $keepout k0 k1 k2 k3
+  set passing 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set west 0
+    set east 0
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      if {[$box xMax] < $k0} { set west 1 }
+      if {[$box xMin] > $k2} { set east 1 }
+    }
+    if {$west && $east} { incr passing }
+  }
+  item band_utilization [expr {$utilization <= 0.55}] \
+    [format "%.1f%% of %.0f um2 (at most 55%%), %d nets pass the keep-out" [expr {100 * $utilization}] $free $passing]
 }
+
+# THRESHOLD FLAVOURS
+# Fill, decap and taps are physical only and are not counted.
+set logic_cells 0
+set slvt_cells 0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  incr logic_cells
+  if {[string match *_SL [$master getName]]} { incr slvt_cells }
+}
+set share [expr {$logic_cells ? double($slvt_cells) / $logic_cells : 1.0}]
+item slvt_share [expr {$logic_cells > 0 && $share <= 0.32}] \
+  [format "%d of %d cells SLVT, %.1f%% (at most 32%%)" $slvt_cells $logic_cells [expr {100 * $share}]]
 
 # SCAN CHAINS
 if {[info exists ::env(CHAINS)] && $::env(CHAINS) ne ""} {
