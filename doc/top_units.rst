@@ -27,7 +27,8 @@ unit                contents
 ``fill_router``     fill capture, tag decode, the shared fill bus with per-slice valids
 ``ring_node``       ring input and output flits, hop handling, request side of the register handshake
 ``csr_block``       registers and counters, acknowledge side of the register handshake
-``port_queue``      shifting queue whose head entry drives a port; used for every small queue above
+``port_queue``      shifting queue whose head entry drives a port; used for the request, replay,
+                    response and east lane queues
 =================== =================================================================================
 
 Every slice port is a flop on the band's side. ``req_ready`` and ``rpl_ready`` reach only the shift
@@ -90,10 +91,10 @@ number of candidates of the same ray on lower lanes in the same cycle, in the cy
 given its slot. Each lane's ray is decoded once, and the decode serves the counter read (an
 AND-OR over 128 counters) and the update. A ray's counter takes the number after the one given
 on the highest lane of that ray in the cycle, through a clock gate per ray. The ray, the sequence
-number and the tag go with the request to the slice and come
-back with its HIT or MISS, and a replay carries them again from the regfile. So the top never reads
-a per-slot table to order a response. A ray has at most 256 candidates in flight, because there
-are 256 slots, so 8 bits tell them apart.
+number and the tag go with the request to the slice and come back with its HIT or MISS, and a
+replay carries them again from the regfile. So the top never reads a per-slot table to order a
+response. A ray has at most 256 candidates in flight, because there are 256 slots, so 8 bits tell
+them apart.
 
 A result is its ray's next when its sequence number equals the ray's commit counter. The counter
 is incremented one edge after the result is picked, from registered picks, so the pick drives no
@@ -104,8 +105,9 @@ cycle in which its ray is picked, and two flags for a distance of zero and of on
 next when its first flag is set and one behind when its second is. The pick chooses between
 values computed without it as the last step. A HIT that is not next is parked in its slot, which
 sets the slot's ``done`` bit and stores the slot's key ``{ray, seq}`` beside it. A MISS parks
-without ``done`` and stores ``{slice, entry}`` in the same key register. The requirement's
-per-ray commit counter is therefore held as it is written.
+without ``done`` and stores ``{slice, entry}`` in the same key register. Every read sees the
+counter register plus the last cycle's pick, which is the counter after its update, so the
+requirement's read, compare, pick and update of a ray's counter still take one cycle.
 
 Searching for a parked successor
 --------------------------------
@@ -130,8 +132,9 @@ The search runs in parallel with the pick. When the searched offer is picked and
 found, the successor goes straight into the half's offer register, so parked results of one ray
 commit at one per cycle, across both halves and after a direct result as well.
 
-A ray that advanced in the last cycle while it has done slots in a half whose port did not search
-for it is marked pending. The pick is registered first, so it reaches none of the 128 flags. A
+A ray that advanced in the last cycle without a search for its successor in both halves, and that
+has done slots in either half, is marked pending. This marks a few rays more than needed, which
+only costs searches. The pick is registered first, so it reaches none of the 128 flags. A
 shared slow search takes one pending ray per cycle in round-robin order, reads its commit counter
 one cycle later and keeps an advance in that cycle as a flag, and one cycle after that searches
 both halves whose ports are free. A search that finds a port taken puts its ray back. The per-ray
@@ -146,8 +149,8 @@ one above an offer of its ray waits in its response register instead of parking 
 every pick is an offer. A park is registered on the pick edge and written into the done bit and
 key one edge later. In the cycle between, both search ports compare the registered park as well,
 so a later search always sees it. The write grant therefore drives two registers per half instead
-of 128 keys. This covers the case of R1 in Design review, and because there are no
-lists the late-append race no longer exists.
+of 128 keys. This covers the case of R1 in Design review, and because there are no lists the
+late-append race no longer exists.
 
 Commit loop
 -----------
@@ -346,16 +349,16 @@ and replays through one register per slice. Synthesis of the top with the slices
 unit                                  first RTL    sequence     now
                                                    numbers
 ===================================== ============ ============ ============
-``ordering_table``                    139,680      51,403       48,545
+``ordering_table``                    139,680      51,403       47,980
 ``candidate_input``                   7,938        21,409       17,642
 ``replay_queue``                      24,749       12,264       7,744
 ``distributor``                       6,633        7,930        6,008
-other units and the top itself        2,506        2,507        2,514
-all cells                             181,506      95,513       82,453
-logic cells, buffers and ties aside   158,186      85,396       72,371
+other units and the top itself        2,506        2,507        2,421
+all cells                             181,506      95,513       81,795
+logic cells, buffers and ties aside   158,186      85,396       72,105
 flops                                 17,859       16,232       13,728
 clock gates                           316          572          444
-cell area, regfiles excluded          20,757 um2   12,677 um2   11,106 um2
+cell area, regfiles excluded          20,757 um2   12,677 um2   11,025 um2
 ===================================== ============ ============ ============
 
 The band is still above the specification's limit of 51,000 logic cells and the 45,000 that we aim
@@ -372,18 +375,17 @@ Timing is measured with OpenSTA on the mapped netlist at SS with ideal clocks, 3
 uncertainty and a 5% late derate, without wires, with the slice instances removed. Arrival times
 include the clock-to-output delay of the launch flop. The deepest register-to-register paths are:
 
-======================================================= ========== ========
-path                                                    arrival    slack
-======================================================= ========== ========
-search: distance flag, key select, key bus, match,      833 ps     289 ps
-offer index
-wake: distance flag, key select, key bus, match, woken  825 ps     300 ps
-slow search: round-robin over pending rays              813 ps     319 ps
-search: key select, match, offer valid                  812 ps     312 ps
-``cand_ready``: pick source, freed slots, free count    801 ps     331 ps
-======================================================= ========== ========
+========================================================== ========== ========
+path                                                       arrival    slack
+========================================================== ========== ========
+search: direct choice, key select, key bus, match, index   806 ps     326 ps
+search: the same, to the offer's valid bit                 801 ps     332 ps
+replay: space flag, woken-slot search, woken bit           801 ps     332 ps
+replay: space flag, woken-slot search, reserve, space      794 ps     330 ps
+entry flags: response ray, write grant, park key compare   793 ps     331 ps
+========================================================== ========== ========
 
 Every search key comes from registers through a select of a few gates, and neither the write
 grant nor the pick reaches a per-ray or per-slot register. The search key bus still reaches 128
-comparators per half through the chain of buffers that the synthesis builds, about 100 ps of each
-of the first four paths. Placement will add wire delay and is expected to add 100 to 150 ps.
+comparators per half through the chain of buffers that the synthesis builds, about 150 ps of the
+first two paths. Placement will add wire delay and is expected to add 100 to 150 ps.

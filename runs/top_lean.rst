@@ -36,6 +36,8 @@ Fix. The changes, in the order in which they were made:
 - Each west lane holds two candidates, the head included, instead of an input register and a
   two-entry queue. The ``rpl_`` queue of each slice is one register, so a slice takes at most one
   replay every three cycles.
+- A ray is marked pending with one vector for both halves, which marks a few rays more than
+  needed and saved about 1,000 cells in a generic mapping.
 
 A one-hot form of the free-slot and woken-slot priority searches was tried as well. It made both
 units larger in a generic mapping (1,300 and 1,200 cells more) and was not kept.
@@ -47,30 +49,43 @@ ideal clocks, 35 ps setup uncertainty and a 5% late derate, without wires.
 ===================================== ============ ============
 figure                                before       after
 ===================================== ============ ============
-``ordering_table``                    51,403       48,545
+``ordering_table``                    51,403       47,980
 ``candidate_input``                   21,409       17,642
 ``replay_queue``                      12,264       7,744
 ``distributor``                       7,930        6,008
-other units and the top itself        2,507        2,514
-all cells                             95,513       82,453
-logic cells, buffers and ties aside   85,396       72,371
+other units and the top itself        2,507        2,421
+all cells                             95,513       81,795
+logic cells, buffers and ties aside   85,396       72,105
 flops                                 16,232       13,728
 clock gates                           572          444
-cell area, regfiles excluded          12,677 um2   11,106 um2
-deepest register-to-register arrival  1,294 ps     833 ps
+cell area, regfiles excluded          12,677 um2   11,025 um2
+deepest register-to-register arrival  1,294 ps     806 ps
 hit latency (testbench)               15           15
 throughput (testbench workload)       4.000        4.000
 ===================================== ============ ============
 
-The five deepest paths after the change, with their arrival and slack against the 1.176 ns clock:
+The five deepest endpoints after the change, with their arrival and slack against the 1.176 ns
+clock:
 
 ::
 
-   search, key to offer index    next_q -> key select -> key bus (128) -> match -> commit_index   833 ps  289 ps
-   wake, key to woken bit        next_q -> key select -> key bus (128) -> match -> woken_q        825 ps  300 ps
-   slow search round-robin       search_last_q -> pending priority -> pending_q                   813 ps  319 ps
-   search, key to offer valid    next_q -> key select -> match -> offer valid                     812 ps  312 ps
-   cand_ready                    pick_source_q -> freed slots -> free count -> cand_ready         801 ps  331 ps
+   search   response valid -> direct choice -> key select -> key bus -> match -> offer index  806 ps  326 ps
+   search   the same path to the offer's valid bit                                            801 ps  332 ps
+   replay   replay_space -> woken-slot search -> replayed slot -> woken_q                     801 ps  332 ps
+   replay   replay_space -> woken-slot search -> reserve -> replay_space                      794 ps  330 ps
+   entry    response ray -> write grant -> park key -> ray compare -> entry_done_q            793 ps  331 ps
+
+The first path spends about 150 ps in the chain of buffers that the synthesis puts on the search
+key, which reaches 128 comparators per half:
+
+::
+
+     1    50    50 v u_ordering_table/g_direct_stage[1].u_stage_gate.enable$_SDFF_PN0_/QN (DFFHQNx1_ASAP7_75t_L)
+    ...
+    10    38   431 ^ u_ordering_table/_69951_/Y (BUFx3_ASAP7_75t_L)
+    10    48   478 ^ u_ordering_table/_70073_/Y (BUFx2_ASAP7_75t_L)
+    10    53   531 ^ u_ordering_table/_70215_/Y (BUFx2_ASAP7_75t_L)
+     1    46   577 v u_ordering_table/_70569_/Y (XNOR2x2_ASAP7_75t_L)
 
 In an intermediate netlist the registered park key, which feeds the 128 key registers of its half,
 also fed the search comparators and reached 956 ps through one inverter with 130 loads:
@@ -86,10 +101,24 @@ The testbench (``make sim``, built with ``TB_THREADS=2``) passed all twelve runs
 ``hits``, ``misses``, ``same_ray``, ``east_stall``, ``full``, ``install``, ``bad_fill``,
 ``reset_core``, ``reset_ring``, ``registers``, ``latency`` (hit latency 15) and ``workload``
 (throughput 4.000). The same build passed all twelve with seeds 2 and 3 as well. The bench passed
-all twelve runs on the sequence-number RTL before the change and on three intermediate states.
+all twelve runs on the sequence-number RTL before the change and on four intermediate states.
+
+The runs with misses take a little longer, because a slice now takes at most one replay every
+three cycles and a WAKE takes the search ports for a cycle. Cycles per run with seed 1:
+
+============== ============ ============
+run            before       after
+============== ============ ============
+``misses``     3,702        3,982
+``same_ray``   2,907        3,038
+``east_stall`` 4,905        5,079
+``workload``   3,897        4,110
+``hits``       2,082        2,082
+``latency``    1,470        1,470
+============== ============ ============
 
 Not reached: the specification's 51,000 logic cells and the 45,000 that we aim for. The slot keys
 and their comparators (about 13,000 cells) and nine 128-way counter reads per cycle (about 1,000
 cells each) are most of what is left, and both belong to the sequence-number mechanism. The timing
-target of 0.90 ns before placement is met with 67 ps to spare. No placement was run, so the placed
+target of 0.90 ns before placement is met with 94 ps to spare. No placement was run, so the placed
 WNS is not known. The protocol model was not changed or run.

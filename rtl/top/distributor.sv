@@ -124,8 +124,7 @@ module distributor (
     end
 
     // One entry per slice. A replay is reserved a cycle before its payload arrives from the
-    // regfile, so a slice takes at most one replay every three cycles. Replays are off the hit
-    // path, and the entry saves 101 flops per slice.
+    // regfile, so a slice takes at most one replay every three cycles.
     assign replay_departs = rpl_valid[slice] && rpl_ready[slice];
 
     port_queue #(

@@ -551,7 +551,7 @@ module ordering_table (
   // Stage one of a slow search takes a pending ray, stage two reads its counter and keeps an
   // advance in the same cycle as a flag, and stage three searches both halves for the counter or
   // the number after it. A search that finds a port taken puts its ray back.
-  logic [1:0][127:0]  advanced_elsewhere;
+  logic [127:0]       unsearched;
   logic [127:0]       pending_d;
   logic [1:0][127:0]  has_done_d;
   logic [1:0]         clear_valid_q;
@@ -621,16 +621,19 @@ module ordering_table (
       pending_d = pending_d | index_decode(search_ray_q);
     end
 
-    for (int half = 0; half < 2; half++) begin
-      // A ray that advanced in the last cycle, with done slots in a half that did not search for its
-      // successor, waits for a slow search. The pick is registered first, so it fans out to no flag.
-      advanced_elsewhere[half] = '0;
-      for (int offer = 0; offer < 6; offer++) begin
-        if (picked_q[offer] && !searched_q[half][offer]) begin
-          advanced_elsewhere[half] = advanced_elsewhere[half] | index_decode(picked_ray_q[offer]);
-        end
+    // A ray that advanced in the last cycle without a search for its successor in both halves, and
+    // that has done slots in either half, waits for a slow search. This marks a few rays more than
+    // needed and costs one vector instead of one per half. The pick is registered first, so it fans
+    // out to no flag.
+    unsearched = '0;
+    for (int offer = 0; offer < 6; offer++) begin
+      if (picked_q[offer] && !(searched_q[0][offer] && searched_q[1][offer])) begin
+        unsearched = unsearched | index_decode(picked_ray_q[offer]);
       end
-      pending_d = pending_d | (advanced_elsewhere[half] & has_done[half]);
+    end
+    pending_d = pending_d | (unsearched & (has_done[0] | has_done[1]));
+
+    for (int half = 0; half < 2; half++) begin
 
       // A ray keeps its flag while a search of the half still finds a done slot of it. The flag is
       // cleared one cycle after the search. A park of the ray in the cycle of the search sets the

@@ -68,8 +68,9 @@ module replay_queue (
   // WRITE STAGE
   // Parked responses are written one edge after they leave their response register, and the
   // parked state follows from the same registers. The ordering table writes the slot's key on the
-  // park edge and compares it with a WAKE one edge after the WAKE left its response queue. A WAKE
-  // leaves at least one cycle after every MISS of its entry, so it meets them parked. Nothing reads
+  // same edge from its own registered park, and compares it with a WAKE one edge after the WAKE
+  // left its response queue. A WAKE leaves at least one cycle after every MISS of its entry, so it
+  // meets them parked. Nothing reads
   // a slot until two edges after it was parked, so the regfile never has to bypass.
   logic [1:0]        write_valid_q;
   logic [1:0][6:0]   write_index_q;
