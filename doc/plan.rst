@@ -372,7 +372,7 @@ level                 planned          first synthesis
   and not storage, makes the top five times its plan. The specification's limit allows at most
   51,000 logic cells at the top, so this size is a miss and stays open. A commit by per-ray sequence
   numbers halved it (runs/top_area.rst), and shared decodes, one key register per slot and shorter
-  queues bring the top to 72,105 logic cells (runs/top_lean.rst). The slot keys and the per-ray
+  queues bring the top to 71,938 logic cells (runs/top_lean.rst). The slot keys and the per-ray
   counter reads are most of what is left.
 - The design is never padded or cut to meet an estimate.
 

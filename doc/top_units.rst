@@ -120,29 +120,27 @@ offer, chosen in this order:
 #. a WAKE registered in the last cycle takes both ports (see Wake and replay);
 #. the half's own regfile offer;
 #. the other half's regfile offer;
-#. the first response offer whose ray may have done slots in the half;
+#. the first response offer whose ray may have done slots (the same offer in both halves);
 #. otherwise the slow search below.
 
-The choice reads only registers. Each response queue entry keeps, per half, whether its ray may
-have done slots there. The bit is read from the ray's flag when the response arrives and is set by
-every later park of the ray in the half. Clears are not followed, and a bit that stays set only
-costs a search.
+The choice reads only registers. Each ray has a flag that is set when it may have done slots, and
+each response queue entry keeps whether its ray may have done slots. The bit is read from the
+ray's flag when the response arrives and is set by every later park of the ray. Clears are not
+followed, and a bit that stays set only costs a search.
 
 The search runs in parallel with the pick. When the searched offer is picked and the successor is
 found, the successor goes straight into the half's offer register, so parked results of one ray
 commit at one per cycle, across both halves and after a direct result as well.
 
-A ray that advanced in the last cycle without a search for its successor in both halves, and that
-has done slots in either half, is marked pending. This marks a few rays more than needed, which
-only costs searches. The pick is registered first, so it reaches none of the 128 flags. A
+A ray that advanced in the last cycle without a search for its successor in both halves, and whose
+flag is set, is marked pending. The pick is registered first, so it reaches none of the 128 flags. A
 shared slow search takes one pending ray per cycle in round-robin order, reads its commit counter
 one cycle later and keeps an advance in that cycle as a flag, and one cycle after that searches
-both halves whose ports are free. A search that finds a port taken puts its ray back. The per-ray
-flag of a half is cleared one cycle after a search for the other half's offer, a response offer
-or a slow search finds no done slot of the ray left in the half. A park of the ray in the cycle of
-the search sets the flag on the same edge, and the set wins. A search for the half's own offer
-never clears, since that offer may not be picked. A flag that is set too long only causes an
-extra search.
+both halves whose ports are free. A search that finds a port taken puts its ray back. A ray's flag
+is cleared one cycle after a search for a response offer or a slow search, which both cover both
+halves, finds no done slot of the ray left. A park of the ray in the cycle of the search sets the
+flag on the same edge, and the set wins. Searches for regfile offers never clear, since the
+offer's own slot may not be picked. A flag that is set too long only causes an extra search.
 
 A result is never parked in the cycle in which its ray's counter reaches it. A HIT whose number is
 one above an offer of its ray waits in its response register instead of parking (see below), and
@@ -349,16 +347,16 @@ and replays through one register per slice. Synthesis of the top with the slices
 unit                                  first RTL    sequence     now
                                                    numbers
 ===================================== ============ ============ ============
-``ordering_table``                    139,680      51,403       47,980
+``ordering_table``                    139,680      51,403       47,561
 ``candidate_input``                   7,938        21,409       17,642
 ``replay_queue``                      24,749       12,264       7,744
-``distributor``                       6,633        7,930        6,008
-other units and the top itself        2,506        2,507        2,421
-all cells                             181,506      95,513       81,795
-logic cells, buffers and ties aside   158,186      85,396       72,105
-flops                                 17,859       16,232       13,728
+``distributor``                       6,633        7,930        6,006
+other units and the top itself        2,506        2,507        2,478
+all cells                             181,506      95,513       81,431
+logic cells, buffers and ties aside   158,186      85,396       71,938
+flops                                 17,859       16,232       13,580
 clock gates                           316          572          444
-cell area, regfiles excluded          20,757 um2   12,677 um2   11,025 um2
+cell area, regfiles excluded          20,757 um2   12,677 um2   10,927 um2
 ===================================== ============ ============ ============
 
 The band is still above the specification's limit of 51,000 logic cells and the 45,000 that we aim
@@ -378,14 +376,15 @@ include the clock-to-output delay of the launch flop. The deepest register-to-re
 ========================================================== ========== ========
 path                                                       arrival    slack
 ========================================================== ========== ========
-search: direct choice, key select, key bus, match, index   806 ps     326 ps
-search: the same, to the offer's valid bit                 801 ps     332 ps
-replay: space flag, woken-slot search, woken bit           801 ps     332 ps
+search: response kind, direct choice, key bus, woken bit   802 ps     323 ps
+search: the same, to the offer's valid bit                 797 ps     328 ps
 replay: space flag, woken-slot search, reserve, space      794 ps     330 ps
-entry flags: response ray, write grant, park key compare   793 ps     331 ps
+search: the same, to the offer's slot index                789 ps     336 ps
+replay: slot's slice, woken-slot search, regfile address   787 ps     304 ps
 ========================================================== ========== ========
 
 Every search key comes from registers through a select of a few gates, and neither the write
 grant nor the pick reaches a per-ray or per-slot register. The search key bus still reaches 128
-comparators per half through the chain of buffers that the synthesis builds, about 150 ps of the
-first two paths. Placement will add wire delay and is expected to add 100 to 150 ps.
+comparators per half through the chain of buffers that the synthesis builds, about 100 ps of the
+search paths. The only nets with more than 24 loads are the 30 registered park key bits, each
+driven from its flop into the 128 key registers of its half, and ``scan_en``. Placement will add wire delay and is expected to add 100 to 150 ps.

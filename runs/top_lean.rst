@@ -38,6 +38,9 @@ Fix. The changes, in the order in which they were made:
   replay every three cycles.
 - A ray is marked pending with one vector for both halves, which marks a few rays more than
   needed and saved about 1,000 cells in a generic mapping.
+- Each ray has one flag for both halves instead of one per half. Both ports search for the same
+  response offer, and only a search that covers both halves clears a flag. This saved 167 logic
+  cells and 148 flops.
 
 A one-hot form of the free-slot and woken-slot priority searches was tried as well. It made both
 units larger in a generic mapping (1,300 and 1,200 cells more) and was not kept.
@@ -49,17 +52,17 @@ ideal clocks, 35 ps setup uncertainty and a 5% late derate, without wires.
 ===================================== ============ ============
 figure                                before       after
 ===================================== ============ ============
-``ordering_table``                    51,403       47,980
+``ordering_table``                    51,403       47,561
 ``candidate_input``                   21,409       17,642
 ``replay_queue``                      12,264       7,744
-``distributor``                       7,930        6,008
-other units and the top itself        2,507        2,421
-all cells                             95,513       81,795
-logic cells, buffers and ties aside   85,396       72,105
-flops                                 16,232       13,728
+``distributor``                       7,930        6,006
+other units and the top itself        2,507        2,478
+all cells                             95,513       81,431
+logic cells, buffers and ties aside   85,396       71,938
+flops                                 16,232       13,580
 clock gates                           572          444
-cell area, regfiles excluded          12,677 um2   11,025 um2
-deepest register-to-register arrival  1,294 ps     806 ps
+cell area, regfiles excluded          12,677 um2   10,927 um2
+deepest register-to-register arrival  1,294 ps     802 ps
 hit latency (testbench)               15           15
 throughput (testbench workload)       4.000        4.000
 ===================================== ============ ============
@@ -69,23 +72,28 @@ clock:
 
 ::
 
-   search   response valid -> direct choice -> key select -> key bus -> match -> offer index  806 ps  326 ps
-   search   the same path to the offer's valid bit                                            801 ps  332 ps
-   replay   replay_space -> woken-slot search -> replayed slot -> woken_q                     801 ps  332 ps
-   replay   replay_space -> woken-slot search -> reserve -> replay_space                      794 ps  330 ps
-   entry    response ray -> write grant -> park key -> ray compare -> entry_done_q            793 ps  331 ps
+   search   response kind -> direct choice -> key select -> key bus -> match -> woken_q      802 ps  323 ps
+   search   the same path to the offer's valid bit                                           797 ps  328 ps
+   replay   replay_space -> woken-slot search -> reserve -> replay_space                     794 ps  330 ps
+   search   the same path to the offer's slot index                                          789 ps  336 ps
+   replay   slot_slice -> woken-slot search -> regfile read address                          787 ps  304 ps
 
-The first path spends about 150 ps in the chain of buffers that the synthesis puts on the search
+The search paths spend about 100 ps in the chain of buffers that the synthesis puts on the search
 key, which reaches 128 comparators per half:
 
 ::
 
-     1    50    50 v u_ordering_table/g_direct_stage[1].u_stage_gate.enable$_SDFF_PN0_/QN (DFFHQNx1_ASAP7_75t_L)
+     7    79    79 ^ u_ordering_table/g_response[0].u_response_queue.data_q[118]$_DFF_P_/QN (DFFHQNx1_ASAP7_75t_L)
     ...
-    10    38   431 ^ u_ordering_table/_69951_/Y (BUFx3_ASAP7_75t_L)
-    10    48   478 ^ u_ordering_table/_70073_/Y (BUFx2_ASAP7_75t_L)
-    10    53   531 ^ u_ordering_table/_70215_/Y (BUFx2_ASAP7_75t_L)
-     1    46   577 v u_ordering_table/_70569_/Y (XNOR2x2_ASAP7_75t_L)
+     7    42   397 ^ u_ordering_table/_72265_/Y (NAND2x1_ASAP7_75t_L)
+    10    54   452 ^ u_ordering_table/_72328_/Y (BUFx2_ASAP7_75t_L)
+    10    53   505 ^ u_ordering_table/_73186_/Y (BUFx2_ASAP7_75t_L)
+     1    46   550 v u_ordering_table/_74316_/Y (XNOR2x2_ASAP7_75t_L)
+    ...
+     1    35   797 ^ u_ordering_table/_79419_/Y (OA31x2_ASAP7_75t_L)
+
+The only nets in the netlist with more than 24 loads are the 30 registered park key bits, each
+driven from its flop into the 128 key registers of its half, and ``scan_en``.
 
 In an intermediate netlist the registered park key, which feeds the 128 key registers of its half,
 also fed the search comparators and reached 956 ps through one inverter with 130 loads:
@@ -100,8 +108,9 @@ A second copy of the key register for the searches removed it.
 The testbench (``make sim``, built with ``TB_THREADS=2``) passed all twelve runs on the final RTL:
 ``hits``, ``misses``, ``same_ray``, ``east_stall``, ``full``, ``install``, ``bad_fill``,
 ``reset_core``, ``reset_ring``, ``registers``, ``latency`` (hit latency 15) and ``workload``
-(throughput 4.000). The same build passed all twelve with seeds 2 and 3 as well. The bench passed
-all twelve runs on the sequence-number RTL before the change and on four intermediate states.
+(throughput 4.000). The same build passed all twelve with seeds 2, 3, 4 and 5 as well. The bench
+passed all twelve runs on the sequence-number RTL before the change and on five intermediate
+states.
 
 The runs with misses take a little longer, because a slice now takes at most one replay every
 three cycles and a WAKE takes the search ports for a cycle. Cycles per run with seed 1:
@@ -109,10 +118,10 @@ three cycles and a WAKE takes the search ports for a cycle. Cycles per run with 
 ============== ============ ============
 run            before       after
 ============== ============ ============
-``misses``     3,702        3,982
-``same_ray``   2,907        3,038
-``east_stall`` 4,905        5,079
-``workload``   3,897        4,110
+``misses``     3,702        3,948
+``same_ray``   2,907        3,081
+``east_stall`` 4,905        5,118
+``workload``   3,897        4,169
 ``hits``       2,082        2,082
 ``latency``    1,470        1,470
 ============== ============ ============
@@ -120,5 +129,5 @@ run            before       after
 Not reached: the specification's 51,000 logic cells and the 45,000 that we aim for. The slot keys
 and their comparators (about 13,000 cells) and nine 128-way counter reads per cycle (about 1,000
 cells each) are most of what is left, and both belong to the sequence-number mechanism. The timing
-target of 0.90 ns before placement is met with 94 ps to spare. No placement was run, so the placed
+target of 0.90 ns before placement is met with 98 ps to spare. No placement was run, so the placed
 WNS is not known. The protocol model was not changed or run.

@@ -133,14 +133,14 @@ module ordering_table (
   logic [5:0]         picked_q;
   logic [5:0][6:0]    picked_ray_q;
   logic [127:0]       advanced_last;   // rays picked in the last cycle
-  logic [1:0][127:0]  has_done_q;     // the ray may have done slots in this half
+  logic [127:0]       has_done_q;     // the ray may have done slots
   logic [1:0]         parked_last_q;  // a result parked in the half in the last cycle
   logic [1:0][6:0]    parked_ray_q;
   logic [1:0]         park_valid_q;   // the last cycle's park, written into the key registers now
   logic [1:0][6:0]    park_index_q;
   logic [1:0][14:0]   park_key_q;     // drives the 128 key registers of the half
   logic [1:0][14:0]   parked_key_q;   // the key of a parked result, zero otherwise, for the searches
-  logic [1:0][127:0]  has_done;       // the flags with the last cycle's parks
+  logic [127:0]       has_done;       // the flags with the last cycle's parks
 
   // RESPONSE REGISTERS
   logic [3:0]                       response_valid;
@@ -202,7 +202,7 @@ module ordering_table (
   logic [3:0][1:0][7:0] distance_q;   // number minus the ray's counter, per queue entry
   logic [3:0][1:0]      next_q;       // the distance is zero
   logic [3:0][1:0]      second_q;     // the distance is one
-  logic [3:0][1:0][1:0] entry_done_q;   // [slice][entry][half]
+  logic [3:0][1:0]      entry_done_q;   // the entry's ray may have done slots
   logic [3:0]       response_at_head;
   logic [3:0]       response_second;
   logic [3:0][7:0]  response_seq_next;
@@ -456,12 +456,12 @@ module ordering_table (
   end
 
   // SEARCH
-  // Each half has one search port over its done slots, which looks for the successor of one offer
-  // in this order: the half's own regfile offer, the other half's regfile offer, a response offer
-  // whose ray has done slots in the half. A successor found there is loaded straight into the
-  // half's offer register when the offer is picked, so a ray drains parked results at one per
-  // cycle across both halves. A port with no such offer serves rays that advanced while they had
-  // done slots in the half, one per cycle in round-robin order.
+  // Each half has one search port over its slots, which looks for the successor of one offer in
+  // this order: the half's own regfile offer, the other half's regfile offer, a response offer
+  // whose ray may have done slots. A successor found there is loaded straight into the half's
+  // offer register when the offer is picked, so a ray drains parked results at one per cycle
+  // across both halves. Ports with no such offer serve rays that advanced while they had done
+  // slots, one per cycle in round-robin order. A registered WAKE takes both ports first.
   logic [127:0]       pending_q;
   logic               search_valid_q;
   logic [6:0]         search_ray_q;
@@ -484,14 +484,19 @@ module ordering_table (
   logic [1:0][5:0]    searched_offer;
   logic [1:0]         search_done;     // the offer whose successor was searched is picked
 
+  // Both ports search for the same response offer, so its successor is looked for in both halves.
+  logic [3:0] direct_wanted;
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      direct_wanted[slice] = offer_request[slice + 2] && entry_done_q[slice][0];
+    end
+  end
+
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      logic [3:0] direct_wanted;
       logic       parked_ray_equal;
       logic       parked_found;
-      for (int slice = 0; slice < 4; slice++) begin
-        direct_wanted[slice] = offer_request[slice + 2] && entry_done_q[slice][0][half];
-      end
       direct_chosen[half] = direct_wanted & ~(direct_wanted - 4'd1);
 
       own_search[half] = !wake_active_q && rf_offer_valid_q[half];
@@ -553,10 +558,10 @@ module ordering_table (
   // the number after it. A search that finds a port taken puts its ray back.
   logic [127:0]       unsearched;
   logic [127:0]       pending_d;
-  logic [1:0][127:0]  has_done_d;
-  logic [1:0]         clear_valid_q;
-  logic [1:0]         clear_valid_d;
-  logic [1:0][6:0]    clear_ray_q;
+  logic [127:0]       has_done_d;
+  logic               clear_valid_q;
+  logic               clear_valid_d;
+  logic [6:0]         clear_ray_q;
   logic [1:0][5:0]    searched_q;
   logic               chosen_valid_q;
   logic [6:0]         chosen_ray_q;
@@ -592,8 +597,9 @@ module ordering_table (
   end
 
   always_comb begin
+    has_done = has_done_q;
     for (int half = 0; half < 2; half++) begin
-      has_done[half] = has_done_q[half] | (index_decode(parked_ray_q[half]) & {128{parked_last_q[half]}});
+      has_done = has_done | (index_decode(parked_ray_q[half]) & {128{parked_last_q[half]}});
     end
   end
 
@@ -622,8 +628,7 @@ module ordering_table (
     end
 
     // A ray that advanced in the last cycle without a search for its successor in both halves, and
-    // that has done slots in either half, waits for a slow search. This marks a few rays more than
-    // needed and costs one vector instead of one per half. The pick is registered first, so it fans
+    // that may have done slots, waits for a slow search. The pick is registered first, so it fans
     // out to no flag.
     unsearched = '0;
     for (int offer = 0; offer < 6; offer++) begin
@@ -631,20 +636,20 @@ module ordering_table (
         unsearched = unsearched | index_decode(picked_ray_q[offer]);
       end
     end
-    pending_d = pending_d | (unsearched & (has_done[0] | has_done[1]));
+    pending_d = pending_d | (unsearched & has_done);
 
+    // A ray keeps its flag while a search still finds a done slot of it. Only a search for a
+    // response offer or a slow search clears it, since both ports then look for the same ray, and
+    // the flag is cleared one cycle after the search. A park of the ray in the cycle of the search
+    // sets the flag on the same edge, and the set wins.
+    clear_valid_d = ((direct_search[0] && direct_search[1]) || (slow_search[0] && slow_search[1]))
+                    && !ray_left[0] && !ray_left[1];
+    has_done_d = has_done_q;
+    if (clear_valid_q) begin
+      has_done_d = has_done_d & ~index_decode(clear_ray_q);
+    end
     for (int half = 0; half < 2; half++) begin
-
-      // A ray keeps its flag while a search of the half still finds a done slot of it. The flag is
-      // cleared one cycle after the search. A park of the ray in the cycle of the search sets the
-      // flag on the same edge, and the set wins. A search for the half's own offer never clears,
-      // since that offer may not be picked.
-      clear_valid_d[half] = (other_search[half] || direct_search[half] || slow_search[half]) && !ray_left[half];
-      has_done_d[half] = has_done_q[half];
-      if (clear_valid_q[half]) begin
-        has_done_d[half] = has_done_d[half] & ~index_decode(clear_ray_q[half]);
-      end
-      has_done_d[half] = has_done_d[half] | (index_decode(parked_ray_q[half]) & {128{parked_last_q[half]}});
+      has_done_d = has_done_d | (index_decode(parked_ray_q[half]) & {128{parked_last_q[half]}});
     end
   end
 
@@ -675,7 +680,7 @@ module ordering_table (
     search_seq_next_q <= search_seq_d + 8'd1;
     search_bump_q <= search_bump_d;
     searched_q <= searched_offer;
-    clear_ray_q <= key_ray;
+    clear_ray_q <= key_ray[0];
   end
 
   // DISTANCES
@@ -683,26 +688,26 @@ module ordering_table (
   // from the counter when the response arrives and counted down whenever its ray is picked, so the
   // loop reads two flags (distance zero and one) instead of 128 counters. The pick selects
   // between values computed without it, as the last step. Beside the distance each entry keeps
-  // whether its ray may have done slots in each half, read from the flags on arrival and set by
-  // every later park, so that the search key select reads no flag. Clears are not followed, and a
-  // bit that stays set only costs a search.
+  // whether its ray may have done slots, read from the flags on arrival and set by every later
+  // park, so that the search key select reads no flag. Clears are not followed, and a bit that
+  // stays set only costs a search.
   logic [3:0][1:0][7:0] distance_d;
   logic [3:0][1:0]      next_d;
   logic [3:0][1:0]      second_d;
-  logic [3:0][1:0][1:0] entry_done_d;
+  logic [3:0][1:0]      entry_done_d;
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
       logic [1:0][7:0] remaining;
       logic [1:0]      remaining_next;
       logic [1:0]      remaining_second;
-      logic [1:0][1:0] remaining_done;
+      logic [1:0]      remaining_done;
       logic [7:0]      base;
       logic [7:0]      arriving;
       logic            arriving_next;
       logic            arriving_second;
       logic            arriving_picked;
-      logic [1:0]      arriving_done;
+      logic            arriving_done;
       logic [127:0]    arriving_select;
       logic [1:0]      valid;
       logic [6:0]      entry_ray;
@@ -714,9 +719,9 @@ module ordering_table (
         remaining[entry] = entry_picked ? distance_q[slice][entry] - 8'd1 : distance_q[slice][entry];
         remaining_next[entry] = entry_picked ? second_q[slice][entry] : next_q[slice][entry];
         remaining_second[entry] = entry_picked ? distance_q[slice][entry] == 8'd2 : second_q[slice][entry];
+        remaining_done[entry] = entry_done_q[slice][entry];
         for (int half = 0; half < 2; half++) begin
-          remaining_done[entry][half] = entry_done_q[slice][entry][half]
-                                        || (park_done[half] && park_key[half][14:8] == entry_ray);
+          remaining_done[entry] = remaining_done[entry] || (park_done[half] && park_key[half][14:8] == entry_ray);
         end
       end
 
@@ -727,9 +732,9 @@ module ordering_table (
       arriving = arriving_picked ? base - 8'd1 : base;
       arriving_next = arriving_picked ? base == 8'd1 : base == 8'd0;
       arriving_second = arriving_picked ? base == 8'd2 : base == 8'd1;
+      arriving_done = |(has_done & arriving_select);
       for (int half = 0; half < 2; half++) begin
-        arriving_done[half] = |(has_done[half] & arriving_select)
-                              || (park_done[half] && park_key[half][14:8] == rsp_ray[slice]);
+        arriving_done = arriving_done || (park_done[half] && park_key[half][14:8] == rsp_ray[slice]);
       end
 
       // Same shifts as the queue entries.
