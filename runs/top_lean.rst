@@ -112,6 +112,18 @@ The testbench (``make sim``, built with ``TB_THREADS=2``) passed all twelve runs
 passed all twelve runs on the sequence-number RTL before the change and on five intermediate
 states.
 
+On the final RTL and netlist, ``signoff run signoff/attribute_cache.toml --only lock,design,bench``
+passed lock and design, and 16 of 17 bench items. The one failing item is the pending row for
+``same_ray`` that this branch still carries, which fails because the run now passes:
+
+::
+
+   fail pending/run/test=same_ray,seed=1: nothing fails under the pending row attribute_cache:bench:run/test=same_ray,seed=1: remove the row
+
+The same row has already been removed from the pending list on the main line. ``signoff run
+signoff/attribute_cache.toml --early build/attribute_cache/1_synth.v`` gave SIGNOFF PARTIAL with
+lock, exceptions, constrained and sdc passed and nothing failed.
+
 The runs with misses take a little longer, because a slice now takes at most one replay every
 three cycles and a WAKE takes the search ports for a cycle. Cycles per run with seed 1:
 
