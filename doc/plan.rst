@@ -335,14 +335,14 @@ We had to decide these points while writing the models, and they are rules of th
 ``cache_protocol.m`` still describes the ordering of the first RTL, with a list of slots per ray, a
 head bit and a done bit per slot, and the append message. The RTL now orders by sequence numbers
 and commit counters, finds parked successors by a search over the slot keys, and wakes parked
-misses with the same keys and comparators. The model still covers
-what the two have in common: ownership of slots and entries, the messages between top and slice,
-parking and wakes, replays, the lane rule and equal delay, and ordering by arrival. It no longer
-matches the mechanism of the commit. Its late-append rule and its head-done bit have no
-counterpart in the RTL, and the search ports, the WAKE that takes them for a cycle, the slow search
-with its pending flags, the counter update one edge after the pick and the 8-bit wrap of the
-counters are not modelled. The testbench's same-ray, miss and workload runs are
-the check of that mechanism until the model is rewritten.
+misses with the same keys and comparators. The model still covers what the two have in common:
+ownership of slots and entries, the messages between top and slice, parking and wakes, replays,
+the lane rule and equal delay, and ordering by arrival. It no longer matches the mechanism of the
+commit. Its late-append rule and its head-done bit have no counterpart in the RTL, and the search
+ports, the WAKE that takes them for a cycle, the slow search with its pending flags, the counter
+update one edge after the pick and the 8-bit wrap of the counters are not modelled. The
+testbench's same-ray, miss and workload runs are the check of that mechanism until the model is
+rewritten.
 
 The models leave out resets, the register ring, the numerics, more than one slice and so the
 contention for the regfile write ports, more than one set, the slice stages beyond S3 (they hold no
