@@ -136,8 +136,9 @@ Top rules:
   before the regfile read of a committed result, because a slot is first written by a MISS at least
   ten cycles after it is given.
 - Parked results of one ray commit at one per cycle. The successor of every regfile offer, and of a
-  response offer whose ray has done slots, is searched in the cycle of the pick and loaded into an
-  offer register at once.
+  response offer whose ray may have done slots, is searched in the cycle of the pick and loaded into
+  an offer register at once. In the cycle in which a WAKE takes the search ports, a regfile offer
+  that is picked has no such search, and its ray goes on from the slow search a few cycles later.
 
 Pipeline and latency
 --------------------
