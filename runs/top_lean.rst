@@ -125,7 +125,10 @@ signoff/attribute_cache.toml --early build/attribute_cache/1_synth.v`` gave SIGN
 lock, exceptions, constrained and sdc passed and nothing failed.
 
 The runs with misses take a little longer, because a slice now takes at most one replay every
-three cycles and a WAKE takes the search ports for a cycle. Cycles per run with seed 1:
+three cycles and a WAKE takes the search ports for a cycle. A ray whose parked results are being
+committed from the regfile in that cycle waits a few cycles for the slow search, so parked results
+commit at one per cycle only between WAKEs. The bench checks that rate on hits alone (``same_ray``),
+and no run measures it with misses. Cycles per run with seed 1:
 
 ============== ============ ============
 run            before       after
