@@ -118,8 +118,8 @@ Top rules:
   parked in the cycle in which its counter reaches it. A park is written into the key one edge
   after the pick edge, and the searches compare the registered park until then.
 - A parked MISS stores its slice and entry in the same key register, since a slot is never a
-  parked miss and a done result at once. A WAKE is registered and then takes both search ports for
-  a cycle, which compare it with every slot's key.
+  parked miss and a done result at once. A WAKE is registered and compared with every slot's key
+  in the next cycle, beside the search ports.
 - A MISS, and a HIT that is not its ray's next, is parked. A HIT that is next and finds no east lane
   stays in the top's response queue and is offered again in the next cycle.
 - Regfile commits go ahead of replays on the read port and ahead of direct results for the lanes.
@@ -137,8 +137,7 @@ Top rules:
   ten cycles after it is given.
 - Parked results of one ray commit at one per cycle. The successor of every regfile offer, and of a
   response offer whose ray may have done slots, is searched in the cycle of the pick and loaded into
-  an offer register at once. In the cycle in which a WAKE takes the search ports, a regfile offer
-  that is picked has no such search, and its ray goes on from the slow search a few cycles later.
+  an offer register at once.
 
 Pipeline and latency
 --------------------
@@ -336,12 +335,12 @@ We had to decide these points while writing the models, and they are rules of th
 ``cache_protocol.m`` still describes the ordering of the first RTL, with a list of slots per ray, a
 head bit and a done bit per slot, and the append message. The RTL now orders by sequence numbers
 and commit counters, finds parked successors by a search over the slot keys, and wakes parked
-misses with the same keys and comparators. The model still covers what the two have in common:
+misses by a match on the same keys. The model still covers what the two have in common:
 ownership of slots and entries, the messages between top and slice, parking and wakes, replays,
 the lane rule and equal delay, and ordering by arrival. It no longer matches the mechanism of the
 commit. Its late-append rule and its head-done bit have no counterpart in the RTL, and the search
-ports, the WAKE that takes them for a cycle, the slow search with its pending flags, the counter
-update one edge after the pick and the 8-bit wrap of the counters are not modelled. The
+ports, the slow search with its pending flags, the counter update one edge after the pick and the
+8-bit wrap of the counters are not modelled. The
 testbench's same-ray, miss and workload runs are the check of that mechanism until the model is
 rewritten.
 
@@ -373,7 +372,7 @@ level                 planned          first synthesis
   and not storage, makes the top five times its plan. The specification's limit allows at most
   51,000 logic cells at the top, so this size is a miss and stays open. A commit by per-ray sequence
   numbers halved it (runs/top_area.rst), and shared decodes, one key register per slot and shorter
-  queues bring the top to 71,938 logic cells (runs/top_lean.rst). The slot keys and the per-ray
+  queues bring the top to 75,569 logic cells (runs/top_lean.rst). The slot keys and the per-ray
   counter reads are most of what is left.
 - The design is never padded or cut to meet an estimate.
 

@@ -18,9 +18,9 @@ unit                contents
 ``distributor``     slice hash of the lane heads, round-robin per slice over the lanes, the 4x4 crossbar,
                     a two-entry ``req_`` queue and a one-entry ``rpl_`` register per slice
 ``ordering_table``  two-entry response queue per slice, per-ray commit counters, one key per slot
-                    (a parked result or a parked miss) with two search ports that also match
-                    WAKEs, the commit loop, regfile commit offers, the write port arbitration, pick
-                    stage and the east lane queues
+                    (a parked result or a parked miss) with two search ports and a WAKE match, the
+                    commit loop, regfile commit offers, the write port arbitration, pick stage and
+                    the east lane queues
 ``replay_queue``    four ``slot_regfile`` (``fakeregfile_128x64``), the write stage, parked and woken
                     bits of the slots, read port arbitration and replay issue
 ``miss_arbiter``    one held line request per slice, round-robin, the L1 credit counter, ``l1_req_*``
@@ -117,7 +117,6 @@ regfile. Each half has one search port that compares a key with the keys of its 
 every cycle the port of a half looks for the successor (same ray, number plus one) of exactly one
 offer, chosen in this order:
 
-#. a WAKE registered in the last cycle takes both ports (see Wake and replay);
 #. the half's own regfile offer;
 #. the other half's regfile offer;
 #. the first response offer whose ray may have done slots (the same offer in both halves);
@@ -247,14 +246,13 @@ of ``rsp_data`` of the MISS, which the slice fills with ``{b2, b1}``.
 Wake and replay
 ---------------
 
-A parked MISS records its slice and entry in its slot's key. One WAKE is taken per cycle,
-round-robin over the slices, and registered. In the next cycle both search ports compare
-``{8'd0, slice, entry}`` with the keys of all 256 slots, and every parked slot that matches moves
-to the woken state. A slot is never a parked miss and a done result at once, so one key register
-and one comparator per slot serve both. A regfile offer picked in that cycle has no search for its
-successor and goes to the slow search instead. Because the slice sends each WAKE after every MISS
-that named its entry, and the response queue keeps that order, no MISS can be parked after its
-WAKE, and the key of every MISS has landed before its WAKE is compared.
+A parked MISS records its slice and entry in the low seven bits of its slot's key. A slot is
+never a parked miss and a done result at once, so one key register per slot serves both. One WAKE
+is taken per cycle, round-robin over the slices, and registered. In the next cycle a seven-bit
+comparator per slot, beside the search ports, compares ``{slice, entry}`` with the keys of all 256
+slots, and every parked slot that matches moves to the woken state. Because the slice sends each
+WAKE after every MISS that named its entry, and the response queue keeps that order, no MISS can
+be parked after its WAKE, and the key of every MISS has landed before its WAKE is compared.
 
 Each half picks its lowest woken slot whose slice has replay space and belongs to the half in that
 cycle. Slices 0 and 1 belong to half 0 in even cycles and to half 1 in odd cycles, and slices 2 and
@@ -347,23 +345,24 @@ and replays through one register per slice. Synthesis of the top with the slices
 unit                                  first RTL    sequence     now
                                                    numbers
 ===================================== ============ ============ ============
-``ordering_table``                    139,680      51,403       47,561
+``ordering_table``                    139,680      51,403       51,683
 ``candidate_input``                   7,938        21,409       17,642
 ``replay_queue``                      24,749       12,264       7,744
 ``distributor``                       6,633        7,930        6,006
-other units and the top itself        2,506        2,507        2,478
-all cells                             181,506      95,513       81,431
-logic cells, buffers and ties aside   158,186      85,396       71,938
+other units and the top itself        2,506        2,507        2,541
+all cells                             181,506      95,513       85,616
+logic cells, buffers and ties aside   158,186      85,396       75,569
 flops                                 17,859       16,232       13,580
 clock gates                           316          572          444
-cell area, regfiles excluded          20,757 um2   12,677 um2   10,927 um2
+cell area, regfiles excluded          20,757 um2   12,677 um2   11,445 um2
 ===================================== ============ ============ ============
 
 The band is still above the specification's limit of 51,000 logic cells and the 45,000 that we aim
 for. What is left is mostly per-ray state with several read ports, and the slot keys. The shares
 below are estimates from trial syntheses of single units with the part removed:
 
-- the slot keys, 3,840 flops with a 15-bit comparator per slot, about 13,000 cells;
+- the slot keys, 3,840 flops with a 15-bit search comparator per slot, about 13,000 cells, and a
+  seven-bit WAKE comparator per slot, about 3,600 cells;
 - nine 128-way reads of 8-bit counters per cycle (four allocation reads at the west, four commit
   counter reads for arriving responses and one for the slow search), about 1,000 cells each;
 - the allocation counter update, about 3,000 cells, and the commit counter increments;
@@ -376,15 +375,16 @@ include the clock-to-output delay of the launch flop. The deepest register-to-re
 ========================================================== ========== ========
 path                                                       arrival    slack
 ========================================================== ========== ========
-search: response kind, direct choice, key bus, woken bit   802 ps     323 ps
-search: the same, to the offer's valid bit                 797 ps     328 ps
-replay: space flag, woken-slot search, reserve, space      794 ps     330 ps
-search: the same, to the offer's slot index                789 ps     336 ps
-replay: slot's slice, woken-slot search, regfile address   787 ps     304 ps
+search: response kind, direct choice, key bus, index       844 ps     289 ps
+search: the same, to the offer's valid bit                 838 ps     294 ps
+replay: space flag, woken-slot search, woken bit           801 ps     332 ps
+replay: slot's slice, woken-slot search, regfile address   797 ps     294 ps
+``cand_ready``: pick source, freed slots, free count       795 ps     338 ps
 ========================================================== ========== ========
 
 Every search key comes from registers through a select of a few gates, and neither the write
 grant nor the pick reaches a per-ray or per-slot register. The search key bus still reaches 128
 comparators per half through the chain of buffers that the synthesis builds, about 100 ps of the
 search paths. The only nets with more than 24 loads are the 30 registered park key bits, each
-driven from its flop into the 128 key registers of its half, and ``scan_en``. Placement will add wire delay and is expected to add 100 to 150 ps.
+driven from its flop into the 128 key registers of its half, and ``scan_en``. Placement will add
+wire delay and is expected to add 100 to 150 ps.

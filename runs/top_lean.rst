@@ -22,12 +22,12 @@ Fix. The changes, in the order in which they were made:
 - The commit counters are updated one edge after the pick from registered picks, and every
   counter read adds the registered pick. The done bit of a committed slot is cleared one edge late
   in the same way. Pending rays are marked from the registered pick.
-- Each response queue entry keeps, per half, whether its ray may have done slots there, and flags
-  for a distance of zero and one. The search key select reads only registers, and the pick chooses
+- Each response queue entry keeps whether its ray may have done slots, and flags for a distance
+  of zero and one. The search key select reads only registers, and the pick chooses
   between precomputed distances as the last step.
 - One key register per slot holds ``{ray, seq}`` of a parked result or ``{8'd0, slice, entry}`` of
-  a parked miss. A registered WAKE takes both search ports for a cycle, and the same comparators
-  find the slots that it wakes. ``replay_queue`` keeps only the parked and woken bits.
+  a parked miss. A registered WAKE is compared with the low seven bits of every key by a
+  comparator of its own. ``replay_queue`` keeps only the parked and woken bits.
 - A park is registered before its key is written, and the search ports compare the registered park
   until the key has landed. The searches use their own copy of the registered key, because the copy
   that feeds the 128 key registers of a half is driven from one cell.
@@ -45,6 +45,14 @@ Fix. The changes, in the order in which they were made:
 A one-hot form of the free-slot and woken-slot priority searches was tried as well. It made both
 units larger in a generic mapping (1,300 and 1,200 cells more) and was not kept.
 
+For a while a registered WAKE took both search ports for a cycle, so that the search comparators
+also found the slots that it wakes. That netlist had 71,938 logic cells and a deepest path of
+802 ps, and the bench passed with seeds 1 to 5. But a ray whose parked results were being
+committed from the regfile in the WAKE's cycle lost the search for its successor and went on from
+the slow search a few cycles later, which breaks the rule that parked results of one ray commit at
+one per cycle. The final RTL gives the WAKE a seven-bit comparator per slot beside the search
+ports, for 3,631 logic cells more.
+
 The cells come from ``make build/attribute_cache/1_synth.v`` (``build/attribute_cache/synth_stat.txt``),
 and the paths from an OpenSTA run on that netlist with the slice instances removed, at SS with
 ideal clocks, 35 ps setup uncertainty and a 5% late derate, without wires.
@@ -52,17 +60,17 @@ ideal clocks, 35 ps setup uncertainty and a 5% late derate, without wires.
 ===================================== ============ ============
 figure                                before       after
 ===================================== ============ ============
-``ordering_table``                    51,403       47,561
+``ordering_table``                    51,403       51,683
 ``candidate_input``                   21,409       17,642
 ``replay_queue``                      12,264       7,744
 ``distributor``                       7,930        6,006
-other units and the top itself        2,507        2,478
-all cells                             95,513       81,431
-logic cells, buffers and ties aside   85,396       71,938
+other units and the top itself        2,507        2,541
+all cells                             95,513       85,616
+logic cells, buffers and ties aside   85,396       75,569
 flops                                 16,232       13,580
 clock gates                           572          444
-cell area, regfiles excluded          12,677 um2   10,927 um2
-deepest register-to-register arrival  1,294 ps     802 ps
+cell area, regfiles excluded          12,677 um2   11,445 um2
+deepest register-to-register arrival  1,294 ps     844 ps
 hit latency (testbench)               15           15
 throughput (testbench workload)       4.000        4.000
 ===================================== ============ ============
@@ -72,25 +80,26 @@ clock:
 
 ::
 
-   search   response kind -> direct choice -> key select -> key bus -> match -> woken_q      802 ps  323 ps
-   search   the same path to the offer's valid bit                                           797 ps  328 ps
-   replay   replay_space -> woken-slot search -> reserve -> replay_space                     794 ps  330 ps
-   search   the same path to the offer's slot index                                          789 ps  336 ps
-   replay   slot_slice -> woken-slot search -> regfile read address                          787 ps  304 ps
+   search   response kind -> direct choice -> key select -> key bus -> match -> offer index  844 ps  289 ps
+   search   the same path to the offer's valid bit                                           838 ps  294 ps
+   replay   replay_space -> woken-slot search -> replayed slot -> woken_q                    801 ps  332 ps
+   replay   slot_slice -> woken-slot search -> regfile read address                          797 ps  294 ps
+   ready    pick_source_q -> freed slots -> free count -> cand_ready                         795 ps  338 ps
 
 The search paths spend about 100 ps in the chain of buffers that the synthesis puts on the search
 key, which reaches 128 comparators per half:
 
 ::
 
-     7    79    79 ^ u_ordering_table/g_response[0].u_response_queue.data_q[118]$_DFF_P_/QN (DFFHQNx1_ASAP7_75t_L)
+     7    74    74 ^ u_ordering_table/g_response[1].u_response_queue.data_q[118]$_DFF_P_/QN (DFFHQNx1_ASAP7_75t_L)
     ...
-     7    42   397 ^ u_ordering_table/_72265_/Y (NAND2x1_ASAP7_75t_L)
-    10    54   452 ^ u_ordering_table/_72328_/Y (BUFx2_ASAP7_75t_L)
-    10    53   505 ^ u_ordering_table/_73186_/Y (BUFx2_ASAP7_75t_L)
-     1    46   550 v u_ordering_table/_74316_/Y (XNOR2x2_ASAP7_75t_L)
+     6    43   398 ^ u_ordering_table/_78025_/Y (NAND2x1_ASAP7_75t_L)
+    10    45   443 ^ u_ordering_table/_78026_/Y (BUFx3_ASAP7_75t_L)
+    10    49   492 ^ u_ordering_table/_78027_/Y (BUFx2_ASAP7_75t_L)
+    10    53   545 ^ u_ordering_table/_78396_/Y (BUFx2_ASAP7_75t_L)
+     1    46   591 v u_ordering_table/_78397_/Y (XNOR2x2_ASAP7_75t_L)
     ...
-     1    35   797 ^ u_ordering_table/_79419_/Y (OA31x2_ASAP7_75t_L)
+     1    23   844 v u_ordering_table/_81777_/Y (OA21x2_ASAP7_75t_L)
 
 The only nets in the netlist with more than 24 loads are the 30 registered park key bits, each
 driven from its flop into the 128 key registers of its half, and ``scan_en``.
@@ -109,7 +118,7 @@ The testbench (``make sim``, built with ``TB_THREADS=2``) passed all twelve runs
 ``hits``, ``misses``, ``same_ray``, ``east_stall``, ``full``, ``install``, ``bad_fill``,
 ``reset_core``, ``reset_ring``, ``registers``, ``latency`` (hit latency 15) and ``workload``
 (throughput 4.000). The same build passed all twelve with seeds 2, 3, 4 and 5 as well. The bench
-passed all twelve runs on the sequence-number RTL before the change and on five intermediate
+passed all twelve runs on the sequence-number RTL before the change and on six intermediate
 states.
 
 On the final RTL and netlist, ``signoff run signoff/attribute_cache.toml --only lock,design,bench``
@@ -125,18 +134,15 @@ signoff/attribute_cache.toml --early build/attribute_cache/1_synth.v`` gave SIGN
 lock, exceptions, constrained and sdc passed and nothing failed.
 
 The runs with misses take a little longer, because a slice now takes at most one replay every
-three cycles and a WAKE takes the search ports for a cycle. A ray whose parked results are being
-committed from the regfile in that cycle waits a few cycles for the slow search, so parked results
-commit at one per cycle only between WAKEs. The bench checks that rate on hits alone (``same_ray``),
-and no run measures it with misses. Cycles per run with seed 1:
+three cycles. Cycles per run with seed 1:
 
 ============== ============ ============
 run            before       after
 ============== ============ ============
-``misses``     3,702        3,948
-``same_ray``   2,907        3,081
-``east_stall`` 4,905        5,118
-``workload``   3,897        4,169
+``misses``     3,702        3,727
+``same_ray``   2,907        2,996
+``bad_fill``   3,209        3,430
+``workload``   3,897        4,050
 ``hits``       2,082        2,082
 ``latency``    1,470        1,470
 ============== ============ ============
@@ -144,5 +150,5 @@ run            before       after
 Not reached: the specification's 51,000 logic cells and the 45,000 that we aim for. The slot keys
 and their comparators (about 13,000 cells) and nine 128-way counter reads per cycle (about 1,000
 cells each) are most of what is left, and both belong to the sequence-number mechanism. The timing
-target of 0.90 ns before placement is met with 98 ps to spare. No placement was run, so the placed
+target of 0.90 ns before placement is met with 56 ps to spare. No placement was run, so the placed
 WNS is not known. The protocol model was not changed or run.

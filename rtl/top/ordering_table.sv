@@ -411,8 +411,9 @@ module ordering_table (
   // DONE SLOTS AND KEYS
   // A parked result keeps its ray and sequence number beside its done bit, so that the result that
   // becomes its ray's next can be found by a search over the half. A parked miss keeps its slice
-  // and entry in the same key register, since a slot is never a parked miss and a done result at
-  // once, and the search ports compare them with a WAKE. The park is registered before it is
+  // and entry in the low bits of the same key register, since a slot is never a parked miss and a
+  // done result at once. A comparator of seven bits per slot matches them with a WAKE, beside the
+  // search ports, so a WAKE never holds up a search. The park is registered before it is
   // written, so the write grant drives two registers instead of 128 keys, and the search ports
   // compare the registered park as well until its key has landed. The searches use their own copy
   // of the registered key, since the one that feeds the key registers has a fanout of 128.
@@ -461,7 +462,7 @@ module ordering_table (
   // whose ray may have done slots. A successor found there is loaded straight into the half's
   // offer register when the offer is picked, so a ray drains parked results at one per cycle
   // across both halves. Ports with no such offer serve rays that advanced while they had done
-  // slots, one per cycle in round-robin order. A registered WAKE takes both ports first.
+  // slots, one per cycle in round-robin order.
   logic [127:0]       pending_q;
   logic               search_valid_q;
   logic [6:0]         search_ray_q;
@@ -499,10 +500,10 @@ module ordering_table (
       logic       parked_found;
       direct_chosen[half] = direct_wanted & ~(direct_wanted - 4'd1);
 
-      own_search[half] = !wake_active_q && rf_offer_valid_q[half];
-      other_search[half] = !wake_active_q && !rf_offer_valid_q[half] && rf_offer_valid_q[1 - half];
-      direct_search[half] = !wake_active_q && !rf_offer_valid_q[0] && !rf_offer_valid_q[1] && |direct_wanted;
-      slow_search[half] = !wake_active_q && !rf_offer_valid_q[0] && !rf_offer_valid_q[1] && !(|direct_wanted)
+      own_search[half] = rf_offer_valid_q[half];
+      other_search[half] = !rf_offer_valid_q[half] && rf_offer_valid_q[1 - half];
+      direct_search[half] = !rf_offer_valid_q[0] && !rf_offer_valid_q[1] && |direct_wanted;
+      slow_search[half] = !rf_offer_valid_q[0] && !rf_offer_valid_q[1] && !(|direct_wanted)
                           && search_valid_q;
       searched_offer[half] = '0;
       searched_offer[half][half] = own_search[half];
@@ -510,10 +511,7 @@ module ordering_table (
       searched_offer[half][5:2] = direct_search[half] ? direct_chosen[half] : 4'd0;
       search_done[half] = |(searched_offer[half] & pick);
 
-      if (wake_active_q) begin
-        key_ray[half] = 7'd0;
-        key_seq[half] = {1'b0, wake_key_q};
-      end else if (own_search[half]) begin
+      if (own_search[half]) begin
         key_ray[half] = rf_offer_ray_q[half];
         key_seq[half] = rf_offer_seq_next_q[half];
       end else if (other_search[half]) begin
@@ -542,7 +540,7 @@ module ordering_table (
         key_equal = ray_equal && done_key_q[half][index][7:0] == key_seq[half];
         ray_match[half][index] = done_q[half][index] && ray_equal;
         key_match[half][index] = done_q[half][index] && key_equal;
-        wake_match[128 * half + index] = wake_active_q && key_equal;
+        wake_match[128 * half + index] = wake_active_q && done_key_q[half][index][6:0] == wake_key_q;
       end
       if (own_search[half]) begin
         ray_match[half] = ray_match[half] & ~index_decode(rf_offer_index_q[half]);
