@@ -10,7 +10,7 @@ Cause. Three things made the top large and slow:
 - every per-ray table was read through a binary mux tree per bit, and each allocation counter was
   updated by four adders;
 - the done keys of parked results and the miss keys of parked misses were two sets of per-slot
-  registers with two sets of comparators, although a slot never needs both at once;
+  registers, although a slot never needs both at once;
 - late signals (the write grant, the pick and the response offers) selected the search key or
   drove the enables of 128 or 256 registers.
 
@@ -23,8 +23,8 @@ Fix. The changes, in the order in which they were made:
   counter read adds the registered pick. The done bit of a committed slot is cleared one edge late
   in the same way. Pending rays are marked from the registered pick.
 - Each response queue entry keeps whether its ray may have done slots, and flags for a distance
-  of zero and one. The search key select reads only registers, and the pick chooses
-  between precomputed distances as the last step.
+  of zero and one. The search key select reads only registers, and the pick chooses between
+  precomputed distances as the last step.
 - One key register per slot holds ``{ray, seq}`` of a parked result or ``{8'd0, slice, entry}`` of
   a parked miss. A registered WAKE is compared with the low seven bits of every key by a
   comparator of its own. ``replay_queue`` keeps only the parked and woken bits.
