@@ -18,16 +18,17 @@ unit                contents
 ``distributor``     slice hash of the lane heads, round-robin per slice over the lanes, the 4x4 crossbar,
                     a two-entry ``req_`` queue and a one-entry ``rpl_`` register per slice
 ``ordering_table``  two-entry response queue per slice, per-ray commit counters, one key per slot
-                    (a parked result or a parked miss) with two search ports that also match
-                    WAKEs, the commit loop, regfile commit offers, the write port arbitration, pick
-                    stage and the east lane queues
+                    (a parked result or a parked miss) with two search ports and a WAKE match, the
+                    commit loop, regfile commit offers, the write port arbitration, pick stage and
+                    the east lane queues
 ``replay_queue``    four ``slot_regfile`` (``fakeregfile_128x64``), the write stage, parked and woken
                     bits of the slots, read port arbitration and replay issue
 ``miss_arbiter``    one held line request per slice, round-robin, the L1 credit counter, ``l1_req_*``
 ``fill_router``     fill capture, tag decode, the shared fill bus with per-slice valids
 ``ring_node``       ring input and output flits, hop handling, request side of the register handshake
 ``csr_block``       registers and counters, acknowledge side of the register handshake
-``port_queue``      shifting queue whose head entry drives a port; used for every small queue above
+``port_queue``      shifting queue whose head entry drives a port; used for the request, replay,
+                    response and east lane queues
 =================== =================================================================================
 
 Every slice port is a flop on the band's side. ``req_ready`` and ``rpl_ready`` reach only the shift
@@ -90,10 +91,10 @@ number of candidates of the same ray on lower lanes in the same cycle, in the cy
 given its slot. Each lane's ray is decoded once, and the decode serves the counter read (an
 AND-OR over 128 counters) and the update. A ray's counter takes the number after the one given
 on the highest lane of that ray in the cycle, through a clock gate per ray. The ray, the sequence
-number and the tag go with the request to the slice and come
-back with its HIT or MISS, and a replay carries them again from the regfile. So the top never reads
-a per-slot table to order a response. A ray has at most 256 candidates in flight, because there
-are 256 slots, so 8 bits tell them apart.
+number and the tag go with the request to the slice and come back with its HIT or MISS, and a
+replay carries them again from the regfile. So the top never reads a per-slot table to order a
+response. A ray has at most 256 candidates in flight, because there are 256 slots, so 8 bits tell
+them apart.
 
 A result is its ray's next when its sequence number equals the ray's commit counter. The counter
 is incremented one edge after the result is picked, from registered picks, so the pick drives no
@@ -104,8 +105,9 @@ cycle in which its ray is picked, and two flags for a distance of zero and of on
 next when its first flag is set and one behind when its second is. The pick chooses between
 values computed without it as the last step. A HIT that is not next is parked in its slot, which
 sets the slot's ``done`` bit and stores the slot's key ``{ray, seq}`` beside it. A MISS parks
-without ``done`` and stores ``{slice, entry}`` in the same key register. The requirement's
-per-ray commit counter is therefore held as it is written.
+without ``done`` and stores ``{slice, entry}`` in the same key register. Every read sees the
+counter register plus the last cycle's pick, which is the counter after its update, so the
+requirement's read, compare, pick and update of a ray's counter still take one cycle.
 
 Searching for a parked successor
 --------------------------------
@@ -115,39 +117,37 @@ regfile. Each half has one search port that compares a key with the keys of its 
 every cycle the port of a half looks for the successor (same ray, number plus one) of exactly one
 offer, chosen in this order:
 
-#. a WAKE registered in the last cycle takes both ports (see Wake and replay);
 #. the half's own regfile offer;
 #. the other half's regfile offer;
-#. the first response offer whose ray may have done slots in the half;
+#. the first response offer whose ray may have done slots (the same offer in both halves);
 #. otherwise the slow search below.
 
-The choice reads only registers. Each response queue entry keeps, per half, whether its ray may
-have done slots there. The bit is read from the ray's flag when the response arrives and is set by
-every later park of the ray in the half. Clears are not followed, and a bit that stays set only
-costs a search.
+The choice reads only registers. Each ray has a flag that is set when it may have done slots, and
+each response queue entry keeps whether its ray may have done slots. The bit is read from the
+ray's flag when the response arrives and is set by every later park of the ray. Clears are not
+followed, and a bit that stays set only costs a search.
 
 The search runs in parallel with the pick. When the searched offer is picked and the successor is
 found, the successor goes straight into the half's offer register, so parked results of one ray
 commit at one per cycle, across both halves and after a direct result as well.
 
-A ray that advanced in the last cycle while it has done slots in a half whose port did not search
-for it is marked pending. The pick is registered first, so it reaches none of the 128 flags. A
+A ray that advanced in the last cycle without a search for its successor in both halves, and whose
+flag is set, is marked pending. The pick is registered first, so it reaches none of the 128 flags. A
 shared slow search takes one pending ray per cycle in round-robin order, reads its commit counter
 one cycle later and keeps an advance in that cycle as a flag, and one cycle after that searches
-both halves whose ports are free. A search that finds a port taken puts its ray back. The per-ray
-flag of a half is cleared one cycle after a search for the other half's offer, a response offer
-or a slow search finds no done slot of the ray left in the half. A park of the ray in the cycle of
-the search sets the flag on the same edge, and the set wins. A search for the half's own offer
-never clears, since that offer may not be picked. A flag that is set too long only causes an
-extra search.
+both halves whose ports are free. A search that finds a port taken puts its ray back. A ray's flag
+is cleared one cycle after a search for a response offer or a slow search, which both cover both
+halves, finds no done slot of the ray left. A park of the ray in the cycle of the search sets the
+flag on the same edge, and the set wins. Searches for regfile offers never clear, since the
+offer's own slot may not be picked. A flag that is set too long only causes an extra search.
 
 A result is never parked in the cycle in which its ray's counter reaches it. A HIT whose number is
 one above an offer of its ray waits in its response register instead of parking (see below), and
 every pick is an offer. A park is registered on the pick edge and written into the done bit and
 key one edge later. In the cycle between, both search ports compare the registered park as well,
 so a later search always sees it. The write grant therefore drives two registers per half instead
-of 128 keys. This covers the case of R1 in Design review, and because there are no
-lists the late-append race no longer exists.
+of 128 keys. This covers the case of R1 in Design review, and because there are no lists the
+late-append race no longer exists.
 
 Commit loop
 -----------
@@ -246,14 +246,13 @@ of ``rsp_data`` of the MISS, which the slice fills with ``{b2, b1}``.
 Wake and replay
 ---------------
 
-A parked MISS records its slice and entry in its slot's key. One WAKE is taken per cycle,
-round-robin over the slices, and registered. In the next cycle both search ports compare
-``{8'd0, slice, entry}`` with the keys of all 256 slots, and every parked slot that matches moves
-to the woken state. A slot is never a parked miss and a done result at once, so one key register
-and one comparator per slot serve both. A regfile offer picked in that cycle has no search for its
-successor and goes to the slow search instead. Because the slice sends each WAKE after every MISS
-that named its entry, and the response queue keeps that order, no MISS can be parked after its
-WAKE, and the key of every MISS has landed before its WAKE is compared.
+A parked MISS records its slice and entry in the low seven bits of its slot's key. A slot is
+never a parked miss and a done result at once, so one key register per slot serves both. One WAKE
+is taken per cycle, round-robin over the slices, and registered. In the next cycle a seven-bit
+comparator per slot, beside the search ports, compares ``{slice, entry}`` with the keys of all 256
+slots, and every parked slot that matches moves to the woken state. Because the slice sends each
+WAKE after every MISS that named its entry, and the response queue keeps that order, no MISS can
+be parked after its WAKE, and the key of every MISS has landed before its WAKE is compared.
 
 Each half picks its lowest woken slot whose slice has replay space and belongs to the half in that
 cycle. Slices 0 and 1 belong to half 0 in even cycles and to half 1 in odd cycles, and slices 2 and
@@ -346,23 +345,24 @@ and replays through one register per slice. Synthesis of the top with the slices
 unit                                  first RTL    sequence     now
                                                    numbers
 ===================================== ============ ============ ============
-``ordering_table``                    139,680      51,403       48,545
+``ordering_table``                    139,680      51,403       51,683
 ``candidate_input``                   7,938        21,409       17,642
 ``replay_queue``                      24,749       12,264       7,744
-``distributor``                       6,633        7,930        6,008
-other units and the top itself        2,506        2,507        2,514
-all cells                             181,506      95,513       82,453
-logic cells, buffers and ties aside   158,186      85,396       72,371
-flops                                 17,859       16,232       13,728
+``distributor``                       6,633        7,930        6,006
+other units and the top itself        2,506        2,507        2,541
+all cells                             181,506      95,513       85,616
+logic cells, buffers and ties aside   158,186      85,396       75,569
+flops                                 17,859       16,232       13,580
 clock gates                           316          572          444
-cell area, regfiles excluded          20,757 um2   12,677 um2   11,106 um2
+cell area, regfiles excluded          20,757 um2   12,677 um2   11,445 um2
 ===================================== ============ ============ ============
 
 The band is still above the specification's limit of 51,000 logic cells and the 45,000 that we aim
 for. What is left is mostly per-ray state with several read ports, and the slot keys. The shares
 below are estimates from trial syntheses of single units with the part removed:
 
-- the slot keys, 3,840 flops with a 15-bit comparator per slot, about 13,000 cells;
+- the slot keys, 3,840 flops with a 15-bit search comparator per slot, about 13,000 cells, and a
+  seven-bit WAKE comparator per slot, about 3,600 cells;
 - nine 128-way reads of 8-bit counters per cycle (four allocation reads at the west, four commit
   counter reads for arriving responses and one for the slow search), about 1,000 cells each;
 - the allocation counter update, about 3,000 cells, and the commit counter increments;
@@ -372,18 +372,19 @@ Timing is measured with OpenSTA on the mapped netlist at SS with ideal clocks, 3
 uncertainty and a 5% late derate, without wires, with the slice instances removed. Arrival times
 include the clock-to-output delay of the launch flop. The deepest register-to-register paths are:
 
-======================================================= ========== ========
-path                                                    arrival    slack
-======================================================= ========== ========
-search: distance flag, key select, key bus, match,      833 ps     289 ps
-offer index
-wake: distance flag, key select, key bus, match, woken  825 ps     300 ps
-slow search: round-robin over pending rays              813 ps     319 ps
-search: key select, match, offer valid                  812 ps     312 ps
-``cand_ready``: pick source, freed slots, free count    801 ps     331 ps
-======================================================= ========== ========
+========================================================== ========== ========
+path                                                       arrival    slack
+========================================================== ========== ========
+search: response kind, direct choice, key bus, index       844 ps     289 ps
+search: the same, to the offer's valid bit                 838 ps     294 ps
+replay: space flag, woken-slot search, woken bit           801 ps     332 ps
+replay: slot's slice, woken-slot search, regfile address   797 ps     294 ps
+``cand_ready``: pick source, freed slots, free count       795 ps     338 ps
+========================================================== ========== ========
 
 Every search key comes from registers through a select of a few gates, and neither the write
 grant nor the pick reaches a per-ray or per-slot register. The search key bus still reaches 128
-comparators per half through the chain of buffers that the synthesis builds, about 100 ps of each
-of the first four paths. Placement will add wire delay and is expected to add 100 to 150 ps.
+comparators per half through the chain of buffers that the synthesis builds, about 100 ps of the
+search paths. The only nets with more than 24 loads are the 30 registered park key bits, each
+driven from its flop into the 128 key registers of its half, and ``scan_en``. Placement will add
+wire delay and is expected to add 100 to 150 ps.

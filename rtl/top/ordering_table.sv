@@ -133,14 +133,14 @@ module ordering_table (
   logic [5:0]         picked_q;
   logic [5:0][6:0]    picked_ray_q;
   logic [127:0]       advanced_last;   // rays picked in the last cycle
-  logic [1:0][127:0]  has_done_q;     // the ray may have done slots in this half
+  logic [127:0]       has_done_q;     // the ray may have done slots
   logic [1:0]         parked_last_q;  // a result parked in the half in the last cycle
   logic [1:0][6:0]    parked_ray_q;
   logic [1:0]         park_valid_q;   // the last cycle's park, written into the key registers now
   logic [1:0][6:0]    park_index_q;
   logic [1:0][14:0]   park_key_q;     // drives the 128 key registers of the half
   logic [1:0][14:0]   parked_key_q;   // the key of a parked result, zero otherwise, for the searches
-  logic [1:0][127:0]  has_done;       // the flags with the last cycle's parks
+  logic [127:0]       has_done;       // the flags with the last cycle's parks
 
   // RESPONSE REGISTERS
   logic [3:0]                       response_valid;
@@ -202,7 +202,7 @@ module ordering_table (
   logic [3:0][1:0][7:0] distance_q;   // number minus the ray's counter, per queue entry
   logic [3:0][1:0]      next_q;       // the distance is zero
   logic [3:0][1:0]      second_q;     // the distance is one
-  logic [3:0][1:0][1:0] entry_done_q;   // [slice][entry][half]
+  logic [3:0][1:0]      entry_done_q;   // the entry's ray may have done slots
   logic [3:0]       response_at_head;
   logic [3:0]       response_second;
   logic [3:0][7:0]  response_seq_next;
@@ -411,8 +411,9 @@ module ordering_table (
   // DONE SLOTS AND KEYS
   // A parked result keeps its ray and sequence number beside its done bit, so that the result that
   // becomes its ray's next can be found by a search over the half. A parked miss keeps its slice
-  // and entry in the same key register, since a slot is never a parked miss and a done result at
-  // once, and the search ports compare them with a WAKE. The park is registered before it is
+  // and entry in the low bits of the same key register, since a slot is never a parked miss and a
+  // done result at once. A comparator of seven bits per slot matches them with a WAKE, beside the
+  // search ports, so a WAKE never holds up a search. The park is registered before it is
   // written, so the write grant drives two registers instead of 128 keys, and the search ports
   // compare the registered park as well until its key has landed. The searches use their own copy
   // of the registered key, since the one that feeds the key registers has a fanout of 128.
@@ -456,12 +457,12 @@ module ordering_table (
   end
 
   // SEARCH
-  // Each half has one search port over its done slots, which looks for the successor of one offer
-  // in this order: the half's own regfile offer, the other half's regfile offer, a response offer
-  // whose ray has done slots in the half. A successor found there is loaded straight into the
-  // half's offer register when the offer is picked, so a ray drains parked results at one per
-  // cycle across both halves. A port with no such offer serves rays that advanced while they had
-  // done slots in the half, one per cycle in round-robin order.
+  // Each half has one search port over its slots, which looks for the successor of one offer in
+  // this order: the half's own regfile offer, the other half's regfile offer, a response offer
+  // whose ray may have done slots. A successor found there is loaded straight into the half's
+  // offer register when the offer is picked, so a ray drains parked results at one per cycle
+  // across both halves. Ports with no such offer serve rays that advanced while they had done
+  // slots, one per cycle in round-robin order.
   logic [127:0]       pending_q;
   logic               search_valid_q;
   logic [6:0]         search_ray_q;
@@ -484,20 +485,25 @@ module ordering_table (
   logic [1:0][5:0]    searched_offer;
   logic [1:0]         search_done;     // the offer whose successor was searched is picked
 
+  // Both ports search for the same response offer, so its successor is looked for in both halves.
+  logic [3:0] direct_wanted;
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      direct_wanted[slice] = offer_request[slice + 2] && entry_done_q[slice][0];
+    end
+  end
+
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      logic [3:0] direct_wanted;
       logic       parked_ray_equal;
       logic       parked_found;
-      for (int slice = 0; slice < 4; slice++) begin
-        direct_wanted[slice] = offer_request[slice + 2] && entry_done_q[slice][0][half];
-      end
       direct_chosen[half] = direct_wanted & ~(direct_wanted - 4'd1);
 
-      own_search[half] = !wake_active_q && rf_offer_valid_q[half];
-      other_search[half] = !wake_active_q && !rf_offer_valid_q[half] && rf_offer_valid_q[1 - half];
-      direct_search[half] = !wake_active_q && !rf_offer_valid_q[0] && !rf_offer_valid_q[1] && |direct_wanted;
-      slow_search[half] = !wake_active_q && !rf_offer_valid_q[0] && !rf_offer_valid_q[1] && !(|direct_wanted)
+      own_search[half] = rf_offer_valid_q[half];
+      other_search[half] = !rf_offer_valid_q[half] && rf_offer_valid_q[1 - half];
+      direct_search[half] = !rf_offer_valid_q[0] && !rf_offer_valid_q[1] && |direct_wanted;
+      slow_search[half] = !rf_offer_valid_q[0] && !rf_offer_valid_q[1] && !(|direct_wanted)
                           && search_valid_q;
       searched_offer[half] = '0;
       searched_offer[half][half] = own_search[half];
@@ -505,10 +511,7 @@ module ordering_table (
       searched_offer[half][5:2] = direct_search[half] ? direct_chosen[half] : 4'd0;
       search_done[half] = |(searched_offer[half] & pick);
 
-      if (wake_active_q) begin
-        key_ray[half] = 7'd0;
-        key_seq[half] = {1'b0, wake_key_q};
-      end else if (own_search[half]) begin
+      if (own_search[half]) begin
         key_ray[half] = rf_offer_ray_q[half];
         key_seq[half] = rf_offer_seq_next_q[half];
       end else if (other_search[half]) begin
@@ -537,7 +540,7 @@ module ordering_table (
         key_equal = ray_equal && done_key_q[half][index][7:0] == key_seq[half];
         ray_match[half][index] = done_q[half][index] && ray_equal;
         key_match[half][index] = done_q[half][index] && key_equal;
-        wake_match[128 * half + index] = wake_active_q && key_equal;
+        wake_match[128 * half + index] = wake_active_q && done_key_q[half][index][6:0] == wake_key_q;
       end
       if (own_search[half]) begin
         ray_match[half] = ray_match[half] & ~index_decode(rf_offer_index_q[half]);
@@ -551,12 +554,12 @@ module ordering_table (
   // Stage one of a slow search takes a pending ray, stage two reads its counter and keeps an
   // advance in the same cycle as a flag, and stage three searches both halves for the counter or
   // the number after it. A search that finds a port taken puts its ray back.
-  logic [1:0][127:0]  advanced_elsewhere;
+  logic [127:0]       unsearched;
   logic [127:0]       pending_d;
-  logic [1:0][127:0]  has_done_d;
-  logic [1:0]         clear_valid_q;
-  logic [1:0]         clear_valid_d;
-  logic [1:0][6:0]    clear_ray_q;
+  logic [127:0]       has_done_d;
+  logic               clear_valid_q;
+  logic               clear_valid_d;
+  logic [6:0]         clear_ray_q;
   logic [1:0][5:0]    searched_q;
   logic               chosen_valid_q;
   logic [6:0]         chosen_ray_q;
@@ -592,8 +595,9 @@ module ordering_table (
   end
 
   always_comb begin
+    has_done = has_done_q;
     for (int half = 0; half < 2; half++) begin
-      has_done[half] = has_done_q[half] | (index_decode(parked_ray_q[half]) & {128{parked_last_q[half]}});
+      has_done = has_done | (index_decode(parked_ray_q[half]) & {128{parked_last_q[half]}});
     end
   end
 
@@ -621,27 +625,29 @@ module ordering_table (
       pending_d = pending_d | index_decode(search_ray_q);
     end
 
-    for (int half = 0; half < 2; half++) begin
-      // A ray that advanced in the last cycle, with done slots in a half that did not search for its
-      // successor, waits for a slow search. The pick is registered first, so it fans out to no flag.
-      advanced_elsewhere[half] = '0;
-      for (int offer = 0; offer < 6; offer++) begin
-        if (picked_q[offer] && !searched_q[half][offer]) begin
-          advanced_elsewhere[half] = advanced_elsewhere[half] | index_decode(picked_ray_q[offer]);
-        end
+    // A ray that advanced in the last cycle without a search for its successor in both halves, and
+    // that may have done slots, waits for a slow search. The pick is registered first, so it fans
+    // out to no flag.
+    unsearched = '0;
+    for (int offer = 0; offer < 6; offer++) begin
+      if (picked_q[offer] && !(searched_q[0][offer] && searched_q[1][offer])) begin
+        unsearched = unsearched | index_decode(picked_ray_q[offer]);
       end
-      pending_d = pending_d | (advanced_elsewhere[half] & has_done[half]);
+    end
+    pending_d = pending_d | (unsearched & has_done);
 
-      // A ray keeps its flag while a search of the half still finds a done slot of it. The flag is
-      // cleared one cycle after the search. A park of the ray in the cycle of the search sets the
-      // flag on the same edge, and the set wins. A search for the half's own offer never clears,
-      // since that offer may not be picked.
-      clear_valid_d[half] = (other_search[half] || direct_search[half] || slow_search[half]) && !ray_left[half];
-      has_done_d[half] = has_done_q[half];
-      if (clear_valid_q[half]) begin
-        has_done_d[half] = has_done_d[half] & ~index_decode(clear_ray_q[half]);
-      end
-      has_done_d[half] = has_done_d[half] | (index_decode(parked_ray_q[half]) & {128{parked_last_q[half]}});
+    // A ray keeps its flag while a search still finds a done slot of it. Only a search for a
+    // response offer or a slow search clears it, since both ports then look for the same ray, and
+    // the flag is cleared one cycle after the search. A park of the ray in the cycle of the search
+    // sets the flag on the same edge, and the set wins.
+    clear_valid_d = ((direct_search[0] && direct_search[1]) || (slow_search[0] && slow_search[1]))
+                    && !ray_left[0] && !ray_left[1];
+    has_done_d = has_done_q;
+    if (clear_valid_q) begin
+      has_done_d = has_done_d & ~index_decode(clear_ray_q);
+    end
+    for (int half = 0; half < 2; half++) begin
+      has_done_d = has_done_d | (index_decode(parked_ray_q[half]) & {128{parked_last_q[half]}});
     end
   end
 
@@ -672,7 +678,7 @@ module ordering_table (
     search_seq_next_q <= search_seq_d + 8'd1;
     search_bump_q <= search_bump_d;
     searched_q <= searched_offer;
-    clear_ray_q <= key_ray;
+    clear_ray_q <= key_ray[0];
   end
 
   // DISTANCES
@@ -680,26 +686,26 @@ module ordering_table (
   // from the counter when the response arrives and counted down whenever its ray is picked, so the
   // loop reads two flags (distance zero and one) instead of 128 counters. The pick selects
   // between values computed without it, as the last step. Beside the distance each entry keeps
-  // whether its ray may have done slots in each half, read from the flags on arrival and set by
-  // every later park, so that the search key select reads no flag. Clears are not followed, and a
-  // bit that stays set only costs a search.
+  // whether its ray may have done slots, read from the flags on arrival and set by every later
+  // park, so that the search key select reads no flag. Clears are not followed, and a bit that
+  // stays set only costs a search.
   logic [3:0][1:0][7:0] distance_d;
   logic [3:0][1:0]      next_d;
   logic [3:0][1:0]      second_d;
-  logic [3:0][1:0][1:0] entry_done_d;
+  logic [3:0][1:0]      entry_done_d;
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
       logic [1:0][7:0] remaining;
       logic [1:0]      remaining_next;
       logic [1:0]      remaining_second;
-      logic [1:0][1:0] remaining_done;
+      logic [1:0]      remaining_done;
       logic [7:0]      base;
       logic [7:0]      arriving;
       logic            arriving_next;
       logic            arriving_second;
       logic            arriving_picked;
-      logic [1:0]      arriving_done;
+      logic            arriving_done;
       logic [127:0]    arriving_select;
       logic [1:0]      valid;
       logic [6:0]      entry_ray;
@@ -711,9 +717,9 @@ module ordering_table (
         remaining[entry] = entry_picked ? distance_q[slice][entry] - 8'd1 : distance_q[slice][entry];
         remaining_next[entry] = entry_picked ? second_q[slice][entry] : next_q[slice][entry];
         remaining_second[entry] = entry_picked ? distance_q[slice][entry] == 8'd2 : second_q[slice][entry];
+        remaining_done[entry] = entry_done_q[slice][entry];
         for (int half = 0; half < 2; half++) begin
-          remaining_done[entry][half] = entry_done_q[slice][entry][half]
-                                        || (park_done[half] && park_key[half][14:8] == entry_ray);
+          remaining_done[entry] = remaining_done[entry] || (park_done[half] && park_key[half][14:8] == entry_ray);
         end
       end
 
@@ -724,9 +730,9 @@ module ordering_table (
       arriving = arriving_picked ? base - 8'd1 : base;
       arriving_next = arriving_picked ? base == 8'd1 : base == 8'd0;
       arriving_second = arriving_picked ? base == 8'd2 : base == 8'd1;
+      arriving_done = |(has_done & arriving_select);
       for (int half = 0; half < 2; half++) begin
-        arriving_done[half] = |(has_done[half] & arriving_select)
-                              || (park_done[half] && park_key[half][14:8] == rsp_ray[slice]);
+        arriving_done = arriving_done || (park_done[half] && park_key[half][14:8] == rsp_ray[slice]);
       end
 
       // Same shifts as the queue entries.
