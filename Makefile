@@ -223,12 +223,13 @@ ci-faults: ci-place
 include model/model.mk
 include tb/bench.mk
 
-# The test that CI runs: the bench at both levels, the slice through global placement with
-# its checks, early sign-off at both levels, and the floorplan check with its bad cases.
-SIGNOFF_ONLY ?= lock,design,bench
+# The test that CI runs: the bench and mutants at both levels, the slice through global placement
+# with its checks, early sign-off at both levels, the floorplan check with its bad cases, and the
+# four-state reset check with its bad cases.
+SIGNOFF_ONLY ?= lock,design,bench,mutants
 
-.PHONY: test test-bench test-early test-floorplan
-test: test-bench ci-place test-early test-floorplan
+.PHONY: test test-bench test-early test-floorplan test-xcheck
+test: test-bench ci-place test-early test-floorplan test-xcheck
 
 test-bench:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_ONLY) --out $(B)/ci/signoff/$(TOP)
@@ -275,6 +276,11 @@ check-targets:
 check-cases: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
 	env $(FLAT_INPUTS) MODE=func CORNER=SS OUT=$(CHECKS)/cases SLICE_ODB=$(B)/$(SLICE)/final.odb \
 	  TOP_ODB=$(B)/$(TOP)/final.odb COMMIT_REPORT=$(CHECKS)/flat/commit_loop_func_SS.rpt scripts/check_cases.sh
+
+# Four-state reset check of the top RTL in Icarus, then its bad cases, each of which must fail.
+test-xcheck:
+	scripts/reset_xcheck.sh
+	scripts/reset_xcheck.sh --cases
 
 clean-flow:
 	rm -rf $(B)/$(SLICE) $(B)/$(TOP) $(B)/ci

@@ -173,6 +173,8 @@ The error bit is set, the data flit is zero and the access is not performed when
 in reset when the request arrives. A core reset that begins while an access is in progress also ends
 it with an error response, and a write may or may not have been performed. A ring reset during an
 access drops the request and its response. The next access after either reset is served normally.
+While ``rst_ring_n`` is low the core domain takes no request from the ring, even when the core domain
+itself is out of reset, so the order in which the two resets end is free.
 
 Scan
 ~~~~

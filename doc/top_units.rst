@@ -282,7 +282,11 @@ Register ring
 cycle later, with the hop reduced for a request that is not its own. A header of op ``10`` or ``11``
 marks the next flit as data. A request with hop zero is taken off the ring.
 
-The access crosses to ``csr_block`` by a four-phase handshake through ``sync_2ff`` on each side. The
+The access crosses to ``csr_block`` by a four-phase handshake through ``sync_2ff`` on each side.
+``csr_block`` also synchronizes the ``rst_ring_n`` input itself, since at power-up the ring node's
+request flop holds no known value until the ring reset has acted, and the core domain may leave its
+reset first. The request synchronizer resets high, so that only a low level that has passed it arms
+the block. The
 address, write flag and write data are set on the edge before ``access_request`` rises and are held
 until it falls, and ``csr_block`` sets its read data one core cycle before it raises the
 acknowledge. The ring node sends its response as soon as it sees the acknowledge, drops the request,
@@ -299,6 +303,9 @@ core reset too short to be seen in the ring domain    ``csr_block`` stays disarm
                                                       24-cycle limit with an error response
 ring reset during the access                          request dropped, no response; ``csr_block``
                                                       drops its acknowledge when the request falls
+core domain out of reset while ``rst_ring_n`` is low  ``csr_block`` stays disarmed and takes no
+                                                      request until it has seen ``rst_ring_n`` high
+                                                      and then the request low
 first access after either reset                       served normally
 ===================================================== ============================================
 

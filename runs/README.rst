@@ -7,6 +7,9 @@ cells and nets, 10% on the memory macros and 35 ps of setup uncertainty. Hold is
 also with ideal clocks, and means little before the clock tree. Overflow is the global router's
 total overflow on the level's routing layers after placement. Utilization is standard-cell area,
 taps included, over the rows left free by macros, halos, the keep-out and the corridor blockages.
+Rows of the later stages (``6_cts``, ``7_1_global_route``, ``7_route``, ``final``) take the figures
+from the stage's own log: propagated clocks, setup over both corners' worst and hold at FF, with
+the parasitics that the stage had (placement estimate, global routes, or the extracted SPEF).
 
 Runs that decided something have a record beside this file. Pictures of the placed levels are
 ``attribute_slice_place.png`` and ``attribute_cache_place.png``. Cells are coloured by their
@@ -22,4 +25,8 @@ record                    decision
 ``top_place.rst``         the top placed on the designed floorplan, and what it leaves
 ``top_area.rst``          sequence-number ordering halves the top, but is not taken yet
 ``cell_counts.rst``       the miss buffer depth of 8, from the first slice synthesis
+``top_lean.rst``          the lean top: one-hot table reads and registered picks, 844 ps
+``slice_clock_tree.rst``  scan chains grouped by clock net, memories on the register tree
+``checks.rst``            the project's own checks and flat timing, with their bad cases
+``coverage.rst``          coverage, slice mutants and the four-state reset check
 ========================= ==============================================================

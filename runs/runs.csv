@@ -4,3 +4,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 3,attribute_slice,5_place,6.6,0.0,-10.0,0,5841.3,0.503,43638,0.1,87.696x187.920,slice RTL with 8 miss buffer entries; scan chains stitched by location
 4,attribute_cache,5_1_global,-680.6,-947390,NA,NA,21261.9,0.576,174438,0.0,375.840x300.240,first top RTL; repair stopped; no stitching (top_first_place.rst)
 5,attribute_cache,5_place,-602.1,-724360,-9.5,pending,23328.9,0.629,191977,1.2,377.568x302.400,second top RTL; stages by hand; 162 corridor taps removed (top_place.rst)
+6,attribute_slice,5_place,7.3,0.0,-10.1,0,6102.6,0.502,45042,0.0,88.560x192.240,slice ports carry ray and sequence number and tag; chains stitched by location
+7,attribute_slice,6_cts,NA,NA,-96.4,NA,NA,NA,NA,NA,88.560x192.240,hold repair stopped at 9194 buffers (slice_clock_tree.rst)
+8,attribute_slice,5_place,9.4,0.0,-9.8,0,6023.7,0.496,44152,0.2,88.560x192.240,chains keep each clock net's flops together
+9,attribute_slice,6_cts,2.6,0.0,5.4,NA,NA,NA,NA,NA,88.560x192.240,memories on the register tree; 3423 hold buffers
+10,attribute_slice,7_1_global_route,-10.6,-125.1,-47.8,0,NA,NA,47262,NA,88.560x192.240,one repair round; a rerouted clock net gave a gated branch 87 ps; stopped before detailed route
+11,attribute_slice,7_1_global_route,-5.0,-45.9,8.1,0,NA,NA,46640,NA,88.560x192.240,clock nets on M4-M6; second hold round
+12,attribute_cache,5_place,10.4,0.0,-12.8,51,12269.9,0.337,85363,0.1,381.024x304.560,lean top RTL (first commit); slice early views

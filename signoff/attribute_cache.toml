@@ -73,3 +73,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis; the RTL ties scan_out low"
+
+[[coverage.exclude]]
+module = "ring_node"
+text = ["default: begin"]
+reason = "state_q holds one of its six encoded states from the ring reset on, and no input leads to codes 6 and 7"

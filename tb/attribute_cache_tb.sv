@@ -96,6 +96,7 @@ module attribute_cache_tb;
   bit          ray_taken [128];
   bit          rate_failed [128];        // one report per burst
   int          worst_latency [4] = '{default: 0};
+  int          latency_of_prim [logic [31:0]];   // of the last result of each primitive
   bit          admit_stop_check = 1'b0;
   int unsigned window_start = 0;
   int unsigned window_end = 0;
@@ -157,6 +158,7 @@ module attribute_cache_tb;
 
   // PRIMITIVE POOLS
   logic [31:0] warm_pool [4][$];
+  logic [127:0] record_override [logic [31:0]];   // records chosen by a test, not hashed
   int          set_count [4][128];
   bit          prim_known [logic [31:0]];
 
@@ -223,6 +225,19 @@ module attribute_cache_tb;
     return prim;
   endfunction
 
+  function automatic logic [127:0] record_of(input logic [31:0] prim);
+    if (record_override.exists(prim)) return record_override[prim];
+    return make_record(prim, salt);
+  endfunction
+
+  // a new primitive whose record the test gives
+  function automatic logic [31:0] chosen_prim(input int slice, input logic [127:0] record);
+    logic [31:0] prim;
+    prim = fresh_prim(slice, 4);
+    record_override[prim] = record;
+    return prim;
+  endfunction
+
   function automatic logic [31:0] warm_prim(input int slice);
     return warm_pool[slice][$urandom_range(warm_pool[slice].size() - 1)];
   endfunction
@@ -236,6 +251,20 @@ module attribute_cache_tb;
     s.cand.ray = 7'(ray);
     s.cand.prim = prim;
     random_barycentrics(s.cand.b1, s.cand.b2);
+    s.cand.tag = next_tag[ray];
+    next_tag[ray] = next_tag[ray] + 9'd1;
+    lane_queue[lane].push_back(s);
+  endfunction
+
+  function automatic void push_chosen(input int lane, input int ray, input logic [31:0] prim,
+                                      input logic [31:0] b1, input logic [31:0] b2);
+    stimulus_t s;
+    s.bubble = 1'b0;
+    s.rate = RATE_FREE;
+    s.cand.ray = 7'(ray);
+    s.cand.prim = prim;
+    s.cand.b1 = b1;
+    s.cand.b2 = b2;
     s.cand.tag = next_tag[ray];
     next_tag[ray] = next_tag[ray] + 9'd1;
     lane_queue[lane].push_back(s);
@@ -342,7 +371,7 @@ module attribute_cache_tb;
       end else begin
         fail($sformatf("lane %0d prim %h west cycle %0d: got %s, expected %s (b1 %h b2 %h record %h)", lane,
                        e.prim, e.west_edge, show_result(got), show_result(e.result), e.b1, e.b2,
-                       make_record(e.prim, salt)));
+                       record_of(e.prim)));
       end
     end
     if (e.rate == RATE_FIRST) rate_failed[ray] = 1'b0;
@@ -354,6 +383,7 @@ module attribute_cache_tb;
     last_east_cycle[ray] = cycle;
     latency = int'(cycle - e.west_edge);
     if (latency > worst_latency[slice_of(e.prim)]) worst_latency[slice_of(e.prim)] = latency;
+    latency_of_prim[e.prim] = latency;
     in_flight--;
     results_total++;
   endfunction
@@ -384,7 +414,7 @@ module attribute_cache_tb;
     candidate_t c;
     expected_t  e;
     c = lane_cand[lane];
-    e.result = expected_result(c, make_record(c.prim, salt));
+    e.result = expected_result(c, record_of(c.prim));
     e.prim = c.prim;
     e.b1 = c.b1;
     e.b2 = c.b2;
@@ -481,7 +511,7 @@ module attribute_cache_tb;
     l1_pending.delete(pick);
     l1_fill_valid = 1'b1;
     l1_fill_tag = r.tag;
-    l1_fill_data = make_record(r.prim, salt);
+    l1_fill_data = record_of(r.prim);
     tag_waiting[r.tag] = 1'b0;
     prim_waiting.delete(r.prim);
     waiting_in_slice[r.tag[7:6]]--;
@@ -862,6 +892,7 @@ module attribute_cache_tb;
   endtask
 
   task automatic test_misses();
+    logic [31:0] prim;
     build_and_warm(16);
     fill_delay_min = 5;
     fill_delay_max = 150;
@@ -875,6 +906,29 @@ module attribute_cache_tb;
     fill_delay_max = 12;
     random_traffic(800, 0, 32, 20, 5, 4'b1111);
     wait_idle(8000);
+
+    // Numeric corner cases, in every slice:
+    // - 0x00AAAAAA times 0.75 is (1 - 2^-24) * 2^-126 and rounds up to 2^-126
+    // - 0x3F7F00FF times 1.00390625 is (2^34 - 4) * 2^-34 and rounds to 1.0, a carry into the
+    //   exponent, and 0x3B7F0100 makes b0 that value
+    // - b1 = 1 and a subnormal b2, which is taken as zero, give b0 = +0 and u = v = +0
+    // - exact cancellation to +0 in the first sum of u and the second of v, then the other way
+    for (int slice = 0; slice < 4; slice++) begin
+      prim = chosen_prim(slice, {16'hFFFF, 14'h1A5A, 2'b01, 16'h3A00, 16'h3A00, 16'hBA00, 16'h3A00, 16'h4000, 16'h3C00});
+      for (int i = 0; i < 3; i++) push_chosen(i, 3 + i, prim, 32'h00AA_AAAA, (i == 1) ? 32'h00AA_AAAA : 32'h0);
+      prim = chosen_prim(slice, {16'h0, 14'h0, 2'b10, {6{16'h3C04}}});
+      push_chosen(0, 6, prim, 32'h3F7F_00FF, 32'h0);
+      push_chosen(1, 7, prim, 32'h0, 32'h3F7F_00FF);
+      push_chosen(2, 8, prim, 32'h3B7F_0100, 32'h0);
+      prim = chosen_prim(slice, {16'h0, 14'h3FFF, 2'b11, 16'h3C00, 16'h3C00, 16'h0000, 16'h0000, 16'h4000, 16'h4000});
+      push_chosen(3, 9, prim, ONE, 32'h007F_FFFF);
+      push_chosen(0, 10, prim, ONE, 32'h807F_FFFF);
+      prim = chosen_prim(slice, {16'h0, 14'h0, 2'b00, 16'hC200, 16'h3C00, 16'h3C00, 16'hC000, 16'h3C00, 16'h3C00});
+      push_chosen(1, 11, prim, 32'h3E80_0000, 32'h3E80_0000);
+      prim = chosen_prim(slice, {16'h0, 14'h0, 2'b00, 16'h3C00, 16'hC200, 16'hC000, 16'h3C00, 16'h3C00, 16'h3C00});
+      push_chosen(2, 12, prim, 32'h3E80_0000, 32'h3E80_0000);
+      wait_idle(2000);
+    end
 
     // no set ever holds more than four primitives, so each primitive is requested once
     foreach (requests_of_prim[p]) begin
@@ -1038,10 +1092,13 @@ module attribute_cache_tb;
     int          slice;
     int          sets [$];
     build_and_warm(8);
+    replacement_rounds();
+    install_timing();
 
     // In sixteen empty sets of one slice one primitive is warmed and a second installed, which no
     // pseudo-LRU order can evict, since it never picks the way just used. Eight sets are filled.
-    slice = $urandom_range(3);
+    // Slice 0 has no empty set left after the replacement rounds.
+    slice = 1 + $urandom_range(2);
     for (int set = 0; set < 128; set++) begin
       if (set_count[slice][set] == 0) sets.push_back(set);
     end
@@ -1086,6 +1143,145 @@ module attribute_cache_tb;
     for (int i = 16; i < 24; i++) crowded.push_back(fresh_prim_in_set(slice, sets[i]));
     for (int i = 0; i < 600; i++) push_candidate($urandom_range(3), $urandom_range(127), crowded[$urandom_range(crowded.size() - 1)]);
     wait_idle(8000);
+  endtask
+
+  // PSEUDO-LRU
+  function automatic int model_victim(input logic [3:0] valid, input logic [2:0] plru);
+    for (int way = 0; way < 4; way++) begin
+      if (!valid[way]) return way;
+    end
+    return plru[0] ? 2 + int'(plru[2]) : int'(plru[1]);
+  endfunction
+
+  function automatic logic [2:0] model_touch(input logic [2:0] plru, input int way);
+    logic [2:0] next;
+    next = plru;
+    next[0] = !way[1];
+    if (way[1]) next[2] = !way[0];
+    else next[1] = !way[0];
+    return next;
+  endfunction
+
+  // Each round makes one access to every set of slice 0, so the order within a set is known
+  // and the bench predicts every eviction, and with it the L1 requests of every primitive. A
+  // set that holds a warm primitive starts with it in way 0. The first nine rounds fill the set
+  // and then evict through each of the three tree bits. Random accesses follow.
+  task automatic replacement_rounds();
+    int          order [9] = '{0, 1, 2, 3, 0, 4, 5, 2, 1};
+    logic [31:0] way_prim [128][4];
+    logic [3:0]  way_valid [128];
+    logic [2:0]  plru [128];
+    logic [31:0] pool [128][$];
+    int          predicted [logic [31:0]];
+    logic [31:0] prim;
+    int          way;
+    int          requests;
+    int          saved_min;
+    int          saved_max;
+    saved_min = fill_delay_min;
+    saved_max = fill_delay_max;
+    fill_delay_min = 1;
+    fill_delay_max = 8;
+    for (int set = 0; set < 128; set++) begin
+      way_valid[set] = 4'b0000;
+      plru[set] = 3'b000;
+    end
+    foreach (warm_pool[0][i]) begin
+      prim = warm_pool[0][i];
+      way_valid[prim[6:0]] = 4'b0001;
+      way_prim[prim[6:0]][0] = prim;
+      plru[prim[6:0]] = model_touch(3'b000, 0);
+      pool[prim[6:0]].push_back(prim);
+    end
+    for (int set = 0; set < 128; set++) begin
+      while (pool[set].size() < 6) pool[set].push_back(fresh_prim_in_set(0, set));
+      foreach (pool[set][i]) begin
+        predicted[pool[set][i]] = requests_of_prim.exists(pool[set][i]) ? requests_of_prim[pool[set][i]] : 0;
+      end
+    end
+    for (int round = 0; round < 14; round++) begin
+      for (int set = 0; set < 128; set++) begin
+        prim = (round < 9) ? pool[set][order[round]] : pool[set][$urandom_range(5)];
+        way = -1;
+        for (int w = 0; w < 4; w++) begin
+          if (way_valid[set][w] && way_prim[set][w] == prim) way = w;
+        end
+        if (way < 0) begin
+          way = model_victim(way_valid[set], plru[set]);
+          way_valid[set][way] = 1'b1;
+          way_prim[set][way] = prim;
+          predicted[prim]++;
+        end
+        plru[set] = model_touch(plru[set], way);
+        push_candidate(set % 4, set, prim);
+      end
+      wait_idle(8000);
+    end
+    foreach (predicted[p]) begin
+      requests = requests_of_prim.exists(p) ? requests_of_prim[p] : 0;
+      if (requests != predicted[p]) begin
+        fail($sformatf("slice 0 set %0d: prim %h requested %0d times, the replacement order gives %0d",
+                       p[6:0], p, requests, predicted[p]));
+      end
+    end
+    fill_delay_min = saved_min;
+    fill_delay_max = saved_max;
+  endtask
+
+  // returns at the rising edge before the bench's cycle number target begins
+  task automatic wait_cycle(input int unsigned target);
+    while (cycle + 1 < target) @(posedge clk_core);
+  endtask
+
+  // A hit to another set of slice 0 is sent at offsets around the fill of a parked miss. The
+  // install takes two issue slots, so it can delay the hit by two cycles and no more.
+  task automatic install_timing();
+    logic [31:0] hit;
+    logic [31:0] missed;
+    int          base;
+    int          worst;
+    int unsigned fill_cycle;
+    int          saved_min;
+    int          saved_max;
+    string       profile;
+    hit = warm_pool[0][0];
+    saved_min = fill_delay_min;
+    saved_max = fill_delay_max;
+    fill_delay_min = 1;
+    fill_delay_max = 2;
+    for (int i = 0; i < 2; i++) begin
+      push_candidate(0, 20, hit);
+      wait_idle(500);
+    end
+    base = latency_of_prim[hit];
+    worst = base;
+    profile = "";
+    for (int offset = -6; offset <= 14; offset++) begin
+      missed = fresh_prim_in_set(0, (int'(hit[6:0]) + offset + 7) % 128);
+      prim_held[missed] = 1'b1;
+      push_candidate(1, 21, missed);
+      while (!requests_of_prim.exists(missed)) @(posedge clk_core);
+      core_cycles(12);
+      fill_cycle = cycle + 8;
+      if (offset < 0) begin
+        wait_cycle(fill_cycle + offset);
+        push_candidate(0, 20, hit);
+        wait_cycle(fill_cycle);
+        prim_held.delete(missed);
+      end else begin
+        wait_cycle(fill_cycle);
+        prim_held.delete(missed);
+        wait_cycle(fill_cycle + offset);
+        push_candidate(0, 20, hit);
+      end
+      wait_idle(1000);
+      if (latency_of_prim[hit] > worst) worst = latency_of_prim[hit];
+      profile = {profile, $sformatf(" %0d", latency_of_prim[hit])};
+    end
+    $display("INFO hit latency %0d alone, around an install at offsets -6 to 14:%s", base, profile);
+    if (worst > base + 2) fail($sformatf("a hit to another set took %0d cycles next to one install, %0d alone", worst, base));
+    fill_delay_min = saved_min;
+    fill_delay_max = saved_max;
   endtask
 
   task automatic bad_fill_tag(input logic [7:0] tag, input int delay);

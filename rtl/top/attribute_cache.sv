@@ -291,6 +291,7 @@ module attribute_cache (
   csr_block u_csr_block (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .ring_reset_n       (rst_ring_n),
     .access_request     (access_request),
     .access_address     (access_address),
     .access_write       (access_write),

@@ -2,6 +2,7 @@
 module csr_block (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  ring_reset_n,     // rst_ring_n as it enters the chip
 
   // RING NODE HANDSHAKE
   input  logic                  access_request,   // from clk_ring
@@ -41,13 +42,26 @@ module csr_block (
 
   // HANDSHAKE
   // After a core reset the block waits to see the request low before it serves one, so an access
-  // cut by the reset is never half-served afterwards.
+  // cut by the reset is never half-served afterwards. The request synchronizer resets high, so only
+  // a low level that came through from the ring domain arms the block. While the ring reset input
+  // is low the block stays disarmed, because at power-up the ring domain's flops are not yet reset
+  // when the core domain leaves its reset.
   logic  request_sync;
+  logic  ring_ready_sync;
   logic  armed_q;
   logic  busy_q;
   logic  start;
 
-  sync_2ff u_request_sync (
+  sync_2ff u_ring_ready_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ring_reset_n),
+    .q     (ring_ready_sync)
+  );
+
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (access_request),
@@ -62,7 +76,9 @@ module csr_block (
       busy_q <= 1'b0;
       access_ack <= 1'b0;
     end else begin
-      if (!request_sync) begin
+      if (!ring_ready_sync) begin
+        armed_q <= 1'b0;
+      end else if (!request_sync) begin
         armed_q <= 1'b1;
       end
       if (start) begin
