@@ -126,7 +126,7 @@ together again. Inputs are held at known values, and the L1 returns its 32 credi
 ``l1_credit_ready`` is high. Each control output is judged at every falling edge of its clock from
 four edges after its reset first fell. It takes about 30 s.
 
-The check fails, with the same lines on the sequence-number top and on the lean top:
+The check first failed, with the same lines on the sequence-number top and on the lean top:
 
 .. code-block:: text
 
@@ -148,9 +148,21 @@ an access. ``admit_stop``, and with it ``cand_ready``, stays unknown until the n
 silicon this is a register write of unknown data to an unknown address at power-up whenever the
 ring node's request flop comes up high. A first version of the sequence, with the core reset
 alone at power-up and the ring never reset, failed in the same way. With the core reset held for
-24 cycles instead of 8, past the ring reset, the check passes. Either the integration notes must
-state that order, or ``csr_block`` must not serve a request before the ring reset can have acted.
-The RTL is not changed here, so the check stays failing.
+24 cycles instead of 8, past the ring reset, the check passes.
+
+Fix. ``csr_block`` now synchronizes the ``rst_ring_n`` input into the core domain and stays
+disarmed while it is low, and its request synchronizer resets high, so that only a low level that
+has come through from the ring domain arms it. The second change also closes the case of a core
+reset alone during an access, in which the synchronizer's reset value of zero had armed the block
+one cycle after the reset. With both, the check passes on the lean top:
+
+.. code-block:: text
+
+   reset_xcheck: cand_ready       known in all 376 samples
+   ...
+   RESET XCHECK PASS
+
+All twelve bench runs pass on the changed RTL (``make sim``).
 
 Each bad case in ``tests/cases/reset_xcheck/`` is a patch applied to a copy of the RTL and names
 the output that it must make unknown. ``scripts/reset_xcheck.sh --cases`` gave:
