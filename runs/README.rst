@@ -28,5 +28,6 @@ record                    decision
 ``top_lean.rst``          the lean top: one-hot table reads and registered picks, 844 ps
 ``slice_clock_tree.rst``  scan chains grouped by clock net, memories on the register tree
 ``checks.rst``            the project's own checks and flat timing, with their bad cases
-``coverage.rst``          coverage, slice mutants and the four-state reset check
+``coverage.rst``          coverage, mutants and the four-state reset check
+``synthesis_reading.rst`` a lane choice that Yosys read differently cut throughput to 1.3
 ========================= ==============================================================

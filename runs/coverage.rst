@@ -174,9 +174,26 @@ the output that it must make unknown. ``scripts/reset_xcheck.sh --cases`` gave:
    reset_xcheck case ring_valid_unreset: caught
    reset_xcheck: ring_out_valid   FAIL, unknown in 5 of 85 samples, first at 21.337 ns; both resets at power-up 5
 
+Top mutants
+-----------
+
+After the fix in ``synthesis_reading.rst`` the top's mutant check passes (``signoff run
+signoff/attribute_cache.toml --only lock,design,bench,mutants``, 509 s): 28 mutants were set aside
+by rule and redrawn, and four of the 50 drawn survived. None of them has a better test yet, so
+they stand here as known weaknesses of the bench:
+
+- ``fp32_adder.sv:82``, bit 4 of ``exponent_a`` stuck at 1 in the zero test of the second sum of
+  ``v`` in slice 1. No run adds an operand whose exponent is zero apart from bit 4.
+- ``csr_block.sv:71``, ``!busy_q`` stuck at 1 in ``start``. A second start during a busy access
+  needs the request to stay high after the acknowledge, which the ring master never does.
+- ``tag_array.sv:149``, bit 1 of the pseudo-LRU state of set 2 in group 4 of slice 2 inverted.
+  The replacement rounds of ``install`` model slice 0 only.
+- ``attribute_slice.sv:337``, ``s3_from_entry_q`` of slice 3 stuck at 1. A lookup served from the
+  tags then takes the record from a miss buffer entry, whose data equals the memory's in every run
+  that reaches it.
+
 Not done
 --------
 
-- The top's mutants were not run.
 - The ``else`` arms of ``ring_node`` listed above have no test.
 - Gate-level simulation was not run.

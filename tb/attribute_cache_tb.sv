@@ -403,8 +403,10 @@ module attribute_cache_tb;
       ready[l] = !(l == stall_lane && cycle < stall_end) && ($urandom_range(99) < ready_percent[l]);
     end
     res_ready = ready;
+    // Outputs are not judged while the core is in reset: until the reset has acted, the registers
+    // behind them hold whatever they came up with. The reset check covers those cycles.
     for (int l = 0; l < 4; l++) begin
-      if (valid[l] && ready[l]) check_result(l, got[l]);
+      if (valid[l] && ready[l] && !core_reset_tb) check_result(l, got[l]);
       east_wait[l] = valid[l] && !ready[l] && !core_quiet;
       east_held[l] = got[l];
     end

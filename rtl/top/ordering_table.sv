@@ -266,13 +266,19 @@ module ordering_table (
     end
   end
 
-  always_ff @(posedge clk) begin
-    wake_key_q <= 7'd0;
+  logic [6:0]  wake_key_d;
+
+  always_comb begin
+    wake_key_d = 7'd0;
     for (int slice = 0; slice < 4; slice++) begin
       if (wake_valid[slice]) begin
-        wake_key_q <= {2'(slice), response_entry[slice]};
+        wake_key_d = {2'(slice), response_entry[slice]};
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    wake_key_q <= wake_key_d;
   end
 
   // A HIT that is next behind an offer of its ray waits in its response register instead of
@@ -966,15 +972,23 @@ module ordering_table (
 
   // A response that is not held goes to its own slice's lane, or to the next lane with space when
   // that one is full, so a stalled lane does not stop a slice.
-  always_ff @(posedge clk) begin
+  logic [3:0][1:0] preferred_lane_d;
+
+  always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      preferred_lane_q[slice] <= 2'(slice);
+      logic [1:0] candidate;
+      preferred_lane_d[slice] = 2'(slice);
       for (int step = 3; step >= 0; step--) begin
-        if (lane_space_d[2'(slice + step)]) begin
-          preferred_lane_q[slice] <= 2'(slice + step);
+        candidate = 2'(slice + step);
+        if (lane_space_d[candidate]) begin
+          preferred_lane_d[slice] = candidate;
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    preferred_lane_q <= preferred_lane_d;
   end
 
   // EVENTS
