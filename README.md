@@ -9,74 +9,84 @@ times beneath it (tag lookup, attribute records, miss buffer, interpolator).
 
 ![Top level after placement: band with the keep-out and regfiles, four slices beneath](runs/attribute_cache_place.png)
 
-The design is **not signed off**. It is at the trial-netlist stage: both levels are synthesized and
-placed at full size on the designed floorplan, the slice meets timing after placement, and the top
-does not (see below).
+The design is **not signed off**. Both levels are synthesized and placed at full size on the
+designed floorplan and meet setup after placement. The slice has its clock tree and global route,
+and its detailed route was still converging when these figures were taken. The top has not been
+taken past placement, and no GDS, hand-off view or whole sign-off run exists yet.
 
 ## Targets and results
 
-Figures are from the runs named in the table. The slice runs and the bench are from the RTL of this
-commit. The top placement (run 5) is from the top netlist synthesized before the ring node and
-constraint changes of the last commits, run stage by stage with the committed scripts
-(runs/top_place.rst).
-Timing after placement is at SS with ideal clocks, 5% OCV on cells and nets, 10% on the memories and
-35 ps setup uncertainty (`flow/report.tcl`).
+Figures come from the runs named in the table (`runs/runs.csv`, records beside it). Timing after
+placement is at SS with ideal clocks, 5% OCV on cells and nets, 10% on the memories and 35 ps setup
+uncertainty; after the clock tree it is with propagated clocks, SS for setup and FF for hold.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit latency, every slice | at most 16 cycles | 15 | bench `test=latency` |
-| throughput, hits spread over slices | 3.98 per cycle or more | 4.000 | bench `test=workload` |
-| one commit per ray per cycle | every cycle | parked results of one ray every second cycle | bench `test=same_ray` fails (listed) |
-| slice placed WNS at SS | -60 ps or better | +6.6 ps, TNS 0 | runs/runs.csv run 3 |
-| top placed WNS at SS | -60 ps or better | -307 ps in the commit loop (-602 ps reported on a scan port, since corrected in the constraints) | runs/runs.csv run 5, runs/top_place.rst |
-| slice utilization | 53% | 50.3% at placement | run 3 |
-| band utilization | 55% | 62.9% at placement | run 5 |
-| top cells (specification's plan 34,000, 1.5x allowed) | at most 51,000 logic cells | 181,506 cells | `make synth`, runs/top_area.rst |
-| slice cells (planned 24,000; locked plan 48,000) | nearest 24,000 within 8 to 24 entries | 41,905 at 8 entries (44,032 at 16) | `make synth`, runs/slice_outline.rst |
-| SLVT share | at most 32% | 0.1% slice, 1.2% top | runs 3 and 5 |
+| hit latency, every slice | at most 16 cycles | 15 | bench `test=latency` on this commit |
+| throughput, hits spread over slices | 3.98 per cycle or more | 4.000 | bench `test=workload` on this commit |
+| one commit per ray per cycle | every cycle | parked results of one ray commit back to back | bench `test=same_ray` passes |
+| slice placed WNS at SS | -60 ps or better | +9.4 ps, TNS 0 | run 8 |
+| slice after clock tree | setup and hold met | +2.6 ps setup, +5.4 ps hold (3,423 hold buffers) | run 9 |
+| slice after global route | no overflow, timing nearly met | overflow 0, -5.0 ps setup, +8.1 ps hold | run 11 |
+| top placed WNS at SS | -60 ps or better | +10.4 ps, TNS 0 (lean top, before the last two RTL fixes) | run 12 |
+| top cells | at most 51,000 logic cells (1.5 x 34,000) | 85,247 cells, 75,437 logic cells | `make top-synth`, runs/top_lean.rst (listed) |
+| slice cells | at most 72,000 (1.5 x 48,000) | 43,314 | `make slice-synth` |
+| slice utilization | 53% | 49.6% at placement | run 8 |
+| band utilization | 55% | 33.7% at placement | run 12 (listed) |
+| SLVT share | at most 32% | 0.2% slice, 0.1% top | runs 8 and 12 |
 | channels between slices | at most 12 um | 6.048 um | doc/floorplan.rst |
-| tile aspect | 5:4 | 377.568 x 302.400 um | run 5 |
+| tile aspect | 5:4 | 381.024 x 304.560 um | run 12 |
 | I/O budgets, uncertainty, derates | as locked | early sign-off PARTIAL with no failure at both levels | `make test-early` |
-| scan chains | at most 1,000 flops | slice 10 x 566, top 48 chains of at most 860 | `make scan-sim` |
-| static IR drop, clock skew, routing, DRC, LVS | as locked | not run yet | |
+| scan chains | at most 1,000 flops | slice 10 x 619, top 48 chains | `make scan-sim` |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 99.86% and 99.40% | runs/coverage.rst |
+| mutants | sign-off's bars | slice 30/30 and 19/20, top passes with four survivors listed | runs/coverage.rst |
+| no control output unknown after either reset | every control output | passes, bad cases caught | `make test-xcheck` |
+| routing, GDS, DRC, LVS, IR drop, clock skew, flat timing | as locked | not run to the end yet | |
 
 ## What is closed and what is open
 
-Closed at this stage:
+Closed:
 
-- Ports, clocks, memories and the register map are fixed in `doc/interface.rst`, the specification
-  and its review table in `doc/plan.rst` and `doc/design_review.rst`.
-- Both Murphi models pass and every earlier, weaker rule fails in them (`make model`, outside CI).
-- The testbench runs eleven of its twelve runs clean on the RTL, with the figures above.
-- Both levels are synthesized, scan-swapped, stitched, power-gridded and placed by `make place`; the
-  scan shift simulation passes on every chain at both levels.
+- Ports, clocks, memories and the register map in `doc/interface.rst`, the specification and its
+  review table in `doc/plan.rst` and `doc/design_review.rst`.
+- Both Murphi models pass under `make model` (outside CI). The sequence-number ordering that the top
+  now uses is described in the plan, with what the message model no longer matches.
+- The bench passes all twelve runs at both levels, with the figures above, and the mutant checks
+  pass at both levels. The four-state reset check passes.
+- Both levels are synthesized, scan-swapped, stitched, power-gridded and placed by make, and the
+  scan shift simulation passes on every chain.
+- The back end is scripted by stage: clock tree, global route with repair, detailed route, fill,
+  final views, GDS stream, slice views per corner, flat timing across both levels and the target
+  checks with their bad cases (`runs/checks.rst`).
 
-Open:
+Open (also in `signoff/pending`):
 
-- `test=same_ray` fails: parked results of one ray commit every second cycle, against one commit per
-  ray per cycle. It is listed in `signoff/pending`.
-- The top is about five times its planned size (181,506 cells against 34,000), because the ordering
-  table's slot tables have many 256-way read ports. The band was grown to 113.4 um to hold it. A
-  second architecture with per-ray sequence numbers (runs/top_area.rst) halves the top and passes
-  `test=same_ray`, but is still above the limit and is slower, so it is not taken yet.
-- The top's placed timing misses by about 300 ps in the one-cycle commit loop.
-- Clock trees, routing, GDS, hand-off views, the whole sign-off run, flat timing, coverage and
-  mutants have not been run. Mutants wait for a passing bench.
+- The top is 75,437 logic cells against 51,000. Three ordering designs were tried.
+- Band utilization is 33.7% against 55%, because the outline was set when the top was twice its
+  present size.
+- The slice's detailed route had not converged in this session. The top has no clock tree or route
+  yet. No GDS, no hand-off view and no whole sign-off run exist, so routing, DRC, LVS, IR drop,
+  clock skew, power and flat timing are unmeasured.
+- The flat timing script found the slice's `scan_in` budget too tight for the top's lockup latches
+  on the placed databases, which the one rebudget of the slice ports must take up.
+- RTL freeze is not declared.
 
 ## Using it
 
 Tools: the machine's ASAP7 platform in `$FLOW_HOME`, Yosys with read_slang, OpenROAD and OpenSTA,
-Verilator, Icarus Verilog, rumur (for `make model`), and the sign-off tool `signoff`, which the
-project needs and which is the only judge of sign-off.
+KLayout, Verilator, Icarus Verilog, rumur (for `make model`), and the sign-off tool `signoff`, which
+the project needs and which is the only judge of sign-off.
 
 | command | what it does |
 |---|---|
-| `make -j3 test` | the CI test: `signoff run --only lock,design,bench` at both levels, the slice through global placement with its checks, `signoff run --early` at both levels, and the floorplan check with its bad cases |
+| `make -j3 test` | the CI test: `signoff run --only lock,design,bench,mutants` at both levels, the slice through global placement with its checks, `signoff run --early` at both levels, the floorplan check with its bad cases, and the four-state reset check with its bad cases |
 | `make place` | both levels from RTL to placement, one checkpoint database per stage in `build/LEVEL/` |
+| `make gds` | both levels through clock tree, routing, final views and GDS |
+| `make flat-timing check-targets check-cases` | flat timing over both levels, the target checks and their bad cases, on the final databases |
 | `make sim TEST=hits` | one bench run outside sign-off |
 | `make model` | the two Murphi models and the reference model's self-test |
 | `make scan-sim` | the scan shift simulation through every chain |
 | `make ci-faults` | shows each CI placement check failing on its bad input |
 
 `build/` may be a link to a folder outside the checkout. Stages are redone when the content of their
-inputs changes.
+inputs or the thread count changes (`THREADS`, 6 by default).
