@@ -11,3 +11,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 10,attribute_slice,7_1_global_route,-10.6,-125.1,-47.8,0,NA,NA,47262,NA,88.560x192.240,one repair round; a rerouted clock net gave a gated branch 87 ps; stopped before detailed route
 11,attribute_slice,7_1_global_route,-5.0,-45.9,8.1,0,NA,NA,46640,NA,88.560x192.240,clock nets on M4-M6; second hold round
 12,attribute_cache,5_place,10.4,0.0,-12.8,51,12269.9,0.337,85363,0.1,381.024x304.560,lean top RTL (first commit); slice early views
+13,attribute_cache,5_place,-22.8,-22.8,-14.5,23,12395.9,0.341,86478,0.3,381.024x304.560,lean top with the register block and lane choice fixes; slice early views

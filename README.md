@@ -28,14 +28,14 @@ uncertainty; after the clock tree it is with propagated clocks, SS for setup and
 | slice placed WNS at SS | -60 ps or better | +9.4 ps, TNS 0 | run 8 |
 | slice after clock tree | setup and hold met | +2.6 ps setup, +5.4 ps hold (3,423 hold buffers) | run 9 |
 | slice after global route | no overflow, timing nearly met | overflow 0, -5.0 ps setup, +8.1 ps hold | run 11 |
-| top placed WNS at SS | -60 ps or better | +10.4 ps, TNS 0 (lean top, before the last two RTL fixes) | run 12 |
+| top placed WNS at SS | -60 ps or better | -22.8 ps, TNS -22.8 ps (one endpoint), overflow 23 | run 13 |
 | top cells | at most 51,000 logic cells (1.5 x 34,000) | 85,247 cells, 75,437 logic cells | `make top-synth`, runs/top_lean.rst (listed) |
 | slice cells | at most 72,000 (1.5 x 48,000) | 43,314 | `make slice-synth` |
 | slice utilization | 53% | 49.6% at placement | run 8 |
-| band utilization | 55% | 33.7% at placement | run 12 (listed) |
-| SLVT share | at most 32% | 0.2% slice, 0.1% top | runs 8 and 12 |
+| band utilization | 55% | 34.1% at placement | run 13 (listed) |
+| SLVT share | at most 32% | 0.2% slice, 0.3% top | runs 8 and 13 |
 | channels between slices | at most 12 um | 6.048 um | doc/floorplan.rst |
-| tile aspect | 5:4 | 381.024 x 304.560 um | run 12 |
+| tile aspect | 5:4 | 381.024 x 304.560 um | run 13 |
 | I/O budgets, uncertainty, derates | as locked | early sign-off PARTIAL with no failure at both levels | `make test-early` |
 | scan chains | at most 1,000 flops | slice 10 x 619, top 48 chains | `make scan-sim` |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 99.86% and 99.40% | runs/coverage.rst |
@@ -62,7 +62,7 @@ Closed:
 Open (also in `signoff/pending`):
 
 - The top is 75,437 logic cells against 51,000. Three ordering designs were tried.
-- Band utilization is 33.7% against 55%, because the outline was set when the top was twice its
+- Band utilization is 34.1% against 55%, because the outline was set when the top was twice its
   present size.
 - The slice's detailed route had not converged in this session. The top has no clock tree or route
   yet. No GDS, no hand-off view and no whole sign-off run exist, so routing, DRC, LVS, IR drop,
