@@ -101,17 +101,22 @@ if {[llength $block_pins] > 0} {
   }
   set root_net [lindex $block_pins 0 1]
   for {set step 0} {$step < 20} {incr step} {
+    set band [mean_clock_arrival clk_core SS]
     set pins 0.0
     foreach entry $block_pins {
       set pin [get_pins [[[lindex $entry 0] getInst] getName]/clk_core]
-      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core SS]
-      set pins [expr {$pins + [sta::time_sta_ui $arrival]}]
+      set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+      set pins [expr {$pins + [sta::time_sta_ui [$path arrival]]}]
     }
     set target [expr {$pins / [llength $block_pins] + $inner}]
-    set band [mean_clock_arrival clk_core SS]
     puts [format "cts: band %.1f ps, blocks %.1f ps" $band $target]
     if {$band >= $target - 10.0} {
       break
+    }
+    # Delay buffers only mend a small gap. A larger one means that the feed of the block pins is
+    # too slow, and a band tree delayed to match it would be worse than the skew it removes.
+    if {$target - $band > $band_delay_limit} {
+      error [format "cts: the blocks' registers see the clock %.1f ps after the band's" [expr {$target - $band}]]
     }
     set loads {}
     foreach iterm [$root_net getITerms] {

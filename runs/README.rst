@@ -30,4 +30,5 @@ record                    decision
 ``checks.rst``            the project's own checks and flat timing, with their bad cases
 ``coverage.rst``          coverage, mutants and the four-state reset check
 ``synthesis_reading.rst`` a lane choice that Yosys read differently cut throughput to 1.3
+``top_clock_tree.rst``    the slice pins' feed from the root is 750 ps slow, tree not kept
 ========================= ==============================================================

@@ -65,7 +65,8 @@ Open (also in `signoff/pending`):
 - Band utilization is 34.1% against 55%, because the outline was set when the top was twice its
   present size.
 - The slice's detailed route had not converged in this session. The top has no clock tree or route
-  yet. No GDS, no hand-off view and no whole sign-off run exist, so routing, DRC, LVS, IR drop,
+  yet: a first attempt found the feed of the slice clock pins about 750 ps slow against the band's
+  511 ps and was stopped (runs/top_clock_tree.rst). No GDS, no hand-off view and no whole sign-off run exist, so routing, DRC, LVS, IR drop,
   clock skew, power and flat timing are unmeasured.
 - The flat timing script found the slice's `scan_in` budget too tight for the top's lockup latches
   on the placed databases, which the one rebudget of the slice ports must take up.
