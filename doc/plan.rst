@@ -372,8 +372,9 @@ level                 planned          first synthesis
   and not storage, makes the top five times its plan. The specification's limit allows at most
   51,000 logic cells at the top, so this size is a miss and stays open. A commit by per-ray sequence
   numbers halved it (runs/top_area.rst), and shared decodes, one key register per slot and shorter
-  queues bring the top to 75,569 logic cells (runs/top_lean.rst). The slot keys and the per-ray
-  counter reads are most of what is left.
+  queues bring the top to 75,437 logic cells and 85,247 cells in all (``make top-synth`` on the
+  RTL with the register block and lane choice fixes, runs/top_lean.rst). The slot keys and the
+  per-ray counter reads are most of what is left.
 - The design is never padded or cut to meet an estimate.
 
 Verification
