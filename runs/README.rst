@@ -31,4 +31,5 @@ record                    decision
 ``coverage.rst``          coverage, mutants and the four-state reset check
 ``synthesis_reading.rst`` a lane choice that Yosys read differently cut throughput to 1.3
 ``top_clock_tree.rst``    the slice pins' feed from the root is 750 ps slow, tree not kept
+``slice_route.rst``       the slice's detailed route: M2 markers and hours of iterations
 ========================= ==============================================================
