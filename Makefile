@@ -29,7 +29,7 @@ all: place
 
 synth: slice-synth top-synth
 floorplan: slice-floorplan top-floorplan
-place: slice-report slice-abstract top-report
+place: slice-report top-report
 abstract: slice-abstract
 gds: slice-gds slice-abstract top-gds
 report: slice-report top-report
