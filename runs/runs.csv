@@ -12,3 +12,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 11,attribute_slice,7_1_global_route,-5.0,-45.9,8.1,0,NA,NA,46640,NA,88.560x192.240,clock nets on M4-M6; second hold round
 12,attribute_cache,5_place,10.4,0.0,-12.8,51,12269.9,0.337,85363,0.1,381.024x304.560,lean top RTL (first commit); slice early views
 13,attribute_cache,5_place,-22.8,-22.8,-14.5,23,12395.9,0.341,86478,0.3,381.024x304.560,lean top with the register block and lane choice fixes; slice early views
+14,attribute_slice,7_route,NA,NA,NA,0,NA,NA,NA,NA,88.560x192.240,detailed route stopped in its seventh iteration; 16 router markers left after six (slice_route.rst)

@@ -13,7 +13,11 @@ iteration             violations   elapsed
 2                     1,636        47 min
 3                     83           22 min
 4 (guides tiles)      33           about 5 min
+5 (guides tiles)      16           about 15 min
 ===================== ============ ============
+
+The run was stopped in iteration 6 (stubborn tiles), so it has no routed
+database, and the final views, GDS and sign-off run of the slice were not reached.
 
 After iteration 0 most markers were on M2: 5,175 end-of-line keep-out, 3,090 to be checked again,
 1,360 shorts and 852 end-of-line spacing, against 1,915 to check again and 781 spacing on M3. M2

@@ -28,6 +28,7 @@ uncertainty; after the clock tree it is with propagated clocks, SS for setup and
 | slice placed WNS at SS | -60 ps or better | +9.4 ps, TNS 0 | run 8 |
 | slice after clock tree | setup and hold met | +2.6 ps setup, +5.4 ps hold (3,423 hold buffers) | run 9 |
 | slice after global route | no overflow, timing nearly met | overflow 0, -5.0 ps setup, +8.1 ps hold | run 11 |
+| slice detailed route | no router marker | 16 markers after six iterations, run stopped | run 14, runs/slice_route.rst |
 | top placed WNS at SS | -60 ps or better | -22.8 ps, TNS -22.8 ps (one endpoint), overflow 23 | run 13 |
 | top cells | at most 51,000 logic cells (1.5 x 34,000) | 85,247 cells, 75,437 logic cells | `make top-synth`, runs/top_lean.rst (listed) |
 | slice cells | at most 72,000 (1.5 x 48,000) | 43,314 | `make slice-synth` |
@@ -59,15 +60,16 @@ Closed:
   final views, GDS stream, slice views per corner, flat timing across both levels and the target
   checks with their bad cases (`runs/checks.rst`).
 
-Open (also in `signoff/pending`):
+Open (the first two also stand in `signoff/pending`):
 
 - The top is 75,437 logic cells against 51,000. Three ordering designs were tried.
 - Band utilization is 34.1% against 55%, because the outline was set when the top was twice its
   present size.
-- The slice's detailed route had not converged in this session. The top has no clock tree or route
-  yet: a first attempt found the feed of the slice clock pins about 750 ps slow against the band's
-  511 ps and was stopped (runs/top_clock_tree.rst). No GDS, no hand-off view and no whole sign-off run exist, so routing, DRC, LVS, IR drop,
-  clock skew, power and flat timing are unmeasured.
+- The slice's detailed route had 16 markers left after six iterations when it was stopped, so
+  there is no routed database yet (runs/slice_route.rst). The top has no clock tree or route: a
+  first attempt found the feed of the slice clock pins about 750 ps slow against the band's 511 ps
+  and was stopped (runs/top_clock_tree.rst). No GDS, no hand-off view and no whole sign-off run
+  exist, so routing, DRC, LVS, IR drop, clock skew, power and flat timing are unmeasured.
 - The flat timing script found the slice's `scan_in` budget too tight for the top's lockup latches
   on the placed databases, which the one rebudget of the slice ports must take up.
 - RTL freeze is not declared.
