@@ -73,9 +73,9 @@ RTL_$(TOP) ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.
 # The constraints' own file once it exists, an interim one in the build folder until then,
 # and a CI case's faulty copy where there is one.
 sdc = $(firstword $(wildcard $(dir $(1))ci.sdc) $(wildcard constraints/$(call level,$(1)).func.sdc) $(dir $(1))interim.sdc)
-blocks = $(if $(filter $(TOP),$(call level,$(1))),$(B)/$(SLICE)/$(SLICE).lef $(B)/$(SLICE)/$(SLICE)_SS.lib $(B)/$(SLICE)/$(SLICE)_FF.lib)
-# The top is floorplanned and placed with the slice's early views, which are written after the
-# slice's clock tree, and takes the routed slice's views from its own clock tree on.
+# The top is built up to its final database with the slice's early views, which are written after
+# the slice's clock tree, so that it need not wait for the slice's detailed route. Its GDS,
+# sign-off and the flat timing take the routed slice's views.
 early_blocks = $(if $(filter $(TOP),$(call level,$(1))),$(B)/early/$(SLICE)/$(SLICE).lef $(B)/early/$(SLICE)/$(SLICE)_SS.lib $(B)/early/$(SLICE)/$(SLICE)_FF.lib)
 early = $(if $(filter $(TOP),$(call level,$(1))),BLOCK_DIR=$(B)/early)
 
@@ -125,23 +125,23 @@ BACK_END := flow/settings/back_end.tcl $(LOAD)
 
 %/6_cts.odb: %/5_place.odb FORCE
 	@flow/stage.sh $@ $(@D)/cts.log \
-	  "$< $(call sdc,$@) $(call blocks,$@) flow/cts.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/cts.tcl
+	  "$< $(call sdc,$@) $(call early_blocks,$@) $(if $(call early_blocks,$@),flow/cts_blocks.tcl) flow/cts.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/cts.tcl
 
 %/7_1_global_route.odb: %/6_cts.odb FORCE
 	@flow/stage.sh $@ $(@D)/global_route.log \
-	  "$< $(call sdc,$@) $(call blocks,$@) flow/global_route.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl
+	  "$< $(call sdc,$@) $(call early_blocks,$@) flow/global_route.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl
 
 %/7_route.odb: %/7_1_global_route.odb FORCE
 	@flow/stage.sh $@ $(@D)/detail_route.log \
-	  "$< $(call blocks,$@) flow/detail_route.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) INPUT=$< $(OPENROAD) flow/detail_route.tcl
+	  "$< $(call early_blocks,$@) flow/detail_route.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call early,$@) INPUT=$< $(OPENROAD) flow/detail_route.tcl
 
 %/final.odb: %/7_route.odb FORCE
 	@flow/stage.sh $@ $(@D)/final.log \
-	  "$< $(call sdc,$@) $(call blocks,$@) flow/final.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) INPUT=$< SDC="$(call sdc,$@)" $(OPENROAD) flow/final.tcl
+	  "$< $(call sdc,$@) $(call early_blocks,$@) flow/final.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" $(OPENROAD) flow/final.tcl
 
 %/final.spef %/final.def %/final.v: %/final.odb
 	@test -f $@
@@ -156,8 +156,7 @@ gds_inputs = $(if $(filter $(TOP),$(call level,$(1))),$(B)/$(SLICE)/final.gds $(
 # The top's stages need the slice's views, early ones up to placement.
 $(B)/$(TOP)/2_floorplan.odb: $(B)/early/$(SLICE)/$(SLICE).lef $(B)/early/$(SLICE)/$(SLICE)_SS.lib \
   $(B)/early/$(SLICE)/$(SLICE)_FF.lib
-$(B)/$(TOP)/6_cts.odb: $(foreach corner,$(CORNERS),$(B)/$(SLICE)/$(SLICE)_$(corner).lib)
-$(B)/$(TOP)/final.gds: $(B)/$(SLICE)/final.gds
+$(B)/$(TOP)/final.gds: $(B)/$(SLICE)/final.gds $(foreach corner,$(CORNERS),$(B)/$(SLICE)/$(SLICE)_$(corner).lib)
 
 # Nets that must pass the keep-out, counted from the top netlist for the band height.
 top-traffic: $(B)/$(TOP)/1_synth.v

@@ -24,8 +24,9 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $memory_pins] memory clock pins held back"
 
 # BLOCK CLOCK PINS
-# A hardened block has its own tree. Its clock pin is fed from the root by a buffer beside the
-# pin, and the band's tree is then delayed so that the band's registers meet the block's.
+# A hardened block has its own tree. Its clock pin is fed by a trunk of its own after the tree is
+# built, and the band's tree or the trunk is then delayed so that the band's registers meet the
+# block's (flow/cts_blocks.tcl).
 set block_pins {}
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm clk_core]
@@ -69,14 +70,9 @@ foreach entry $memory_pins {
   puts "cts: [[$iterm getInst] getName] on [$best_net getName]"
 }
 
-foreach entry $block_pins {
-  lassign $entry iterm root_net
-  $iterm connect $root_net
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $clock_root_buffer -load_pins [list [get_pins [[$iterm getInst] getName]/clk_core]] \
-    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu + 2.0}]] \
-    -buffer_name clkbuf_block_[[$iterm getInst] getName] -net_name clknet_block_[[$iterm getInst] getName]
+if {[llength $block_pins] > 0} {
+  source flow/cts_blocks.tcl
+  feed_block_pins $block_pins
 }
 
 # Port delays now count from the clock's mean arrival at the registers.
@@ -88,48 +84,8 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
-# BAND DELAY
-# Buffers go in series ahead of the band's tree until the band's mean arrival reaches the mean
-# of the blocks' pins plus the blocks' own mean arrival, both at the slow corner.
 if {[llength $block_pins] > 0} {
-  set inner 0.0
-  foreach entry $block_pins {
-    set master [[[lindex $entry 0] getInst] getMaster]
-    set file [open $block_dir/[$master getName]/[$master getName]_clock_SS.txt]
-    regexp {mean_clock_arrival_ps (\S+)} [read $file] -> inner
-    close $file
-  }
-  set root_net [lindex $block_pins 0 1]
-  for {set step 0} {$step < 20} {incr step} {
-    set band [mean_clock_arrival clk_core SS]
-    set pins 0.0
-    foreach entry $block_pins {
-      set pin [get_pins [[[lindex $entry 0] getInst] getName]/clk_core]
-      set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
-      set pins [expr {$pins + [sta::time_sta_ui [$path arrival]]}]
-    }
-    set target [expr {$pins / [llength $block_pins] + $inner}]
-    puts [format "cts: band %.1f ps, blocks %.1f ps" $band $target]
-    if {$band >= $target - 10.0} {
-      break
-    }
-    # Delay buffers only mend a small gap. A larger one means that the feed of the block pins is
-    # too slow, and a band tree delayed to match it would be worse than the skew it removes.
-    if {$target - $band > $band_delay_limit} {
-      error [format "cts: the blocks' registers see the clock %.1f ps after the band's" [expr {$target - $band}]]
-    }
-    set loads {}
-    foreach iterm [$root_net getITerms] {
-      if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]] &&
-          ![string match clkbuf_block_* [[$iterm getInst] getName]]} {
-        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -buffer_name clkbuf_band_delay_$step \
-      -net_name clknet_band_delay_$step
-    detailed_placement
-    estimate_parasitics -placement
-  }
+  balance_blocks $block_pins
 }
 report_clock_skew
 report_worst_slack -max

@@ -11,7 +11,19 @@ file mkdir $out/reports
 # Clock nets stay on M4 to M6, the layers that the tree was estimated with.
 set layers [join $route_layers -]
 set_routing_layers -signal $layers -clock M4-[lindex $route_layers 1]
-set_global_routing_layer_adjustment $layers $route_adjustment
+set route_layer_names {}
+set low [[[ord::get_db_tech] findLayer [lindex $route_layers 0]] getRoutingLevel]
+set high [[[ord::get_db_tech] findLayer [lindex $route_layers 1]] getRoutingLevel]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] <= $high} {
+    lappend route_layer_names [$layer getName]
+  }
+}
+foreach {layer adjustment} $route_adjustments {
+  if {[lsearch $route_layer_names $layer] >= 0} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/congestion.rpt -verbose
 

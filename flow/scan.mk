@@ -12,8 +12,8 @@ scan_inputs = $(if $(filter $(TOP),$(call level,$(1))),$(B)/$(SLICE)/scan_chains
 
 %/5_scan.odb: %/5_place.odb FORCE
 	@flow/stage.sh $@ $(@D)/stitch.log \
-	  "$< $(call blocks,$@) $(call scan_inputs,$@) flow/scan_stitch.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) INPUT=$< $(OPENROAD) flow/scan_stitch.tcl
+	  "$< $(call early_blocks,$@) $(call scan_inputs,$@) flow/scan_stitch.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call early,$@) INPUT=$< $(OPENROAD) flow/scan_stitch.tcl
 
 $(B)/$(TOP)/5_scan.odb: $(B)/$(SLICE)/5_scan.odb
 

@@ -7,5 +7,9 @@ set hold_margin 8
 set band_delay_limit 150      ;# ps of delay buffers ahead of the band's tree
 
 # ROUTING
-set route_adjustment 0.25
+# Share of each layer's capacity that the global router leaves to the detailed router. The lower
+# layers get more, since the cells' pins, the rails and the power vias crowd them: with 0.25 on
+# every layer, M2 and M3 carried 43% and 47% of their capacity and M4 to M6 17%, 12% and 1%, and
+# the first detailed route left 16,296 markers, most on M2 (runs/slice_route.rst).
+set route_adjustments {M2 0.65 M3 0.5 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route_iterations 64
