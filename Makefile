@@ -276,10 +276,34 @@ check-cases: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
 	env $(FLAT_INPUTS) MODE=func CORNER=SS OUT=$(CHECKS)/cases SLICE_ODB=$(B)/$(SLICE)/final.odb \
 	  TOP_ODB=$(B)/$(TOP)/final.odb COMMIT_REPORT=$(CHECKS)/flat/commit_loop_func_SS.rpt scripts/check_cases.sh
 
+# Scan shift through every chain of the final netlists, the top's through the slices'.
+.PHONY: scan-sim-final
+scan-sim-final: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
+	B=$(B) SCAN_WORK=$(B)/scan/final_$(SLICE) scripts/scan_shift.sh $(SLICE) $(B)/$(SLICE)/final.v $(B)/$(SLICE)/scan_chains.txt
+	B=$(B) SCAN_WORK=$(B)/scan/final_$(TOP) SLICE_NETLIST=$(B)/$(SLICE)/final.v \
+	  scripts/scan_shift.sh $(TOP) $(B)/$(TOP)/final.v $(B)/$(TOP)/scan_chains.txt
+
 # Four-state reset check of the top RTL in Icarus, then its bad cases, each of which must fail.
 test-xcheck:
 	scripts/reset_xcheck.sh
 	scripts/reset_xcheck.sh --cases
+
+# ---------------------------------------------------------------------------------------
+# SIGN-OFF
+# Both levels to GDS with the slice's views, sign-off at the slice and then at the top, and the
+# project's own checks. Every step runs, and the target fails if any of them failed.
+# ---------------------------------------------------------------------------------------
+
+.PHONY: signoff slice-views
+slice-views: $(foreach corner,$(CORNERS),$(B)/$(SLICE)/$(SLICE)_$(corner).lib)
+
+signoff: slice-gds slice-views top-gds
+	@status=0; \
+	signoff run signoff/$(SLICE).toml || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	for check in flat-timing check-targets scan-sim-final test-xcheck; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; exit $$status
 
 clean-flow:
 	rm -rf $(B)/$(SLICE) $(B)/$(TOP) $(B)/ci

@@ -51,9 +51,9 @@ proc balance_blocks {block_pins} {
     set band [mean_clock_arrival clk_core SS]
     set pins 0.0
     foreach entry $block_pins {
+      # The rising edge's: the worst arrival of either edge is the falling one, half a period later.
       set pin [get_pins [[[lindex $entry 0] getInst] getName]/clk_core]
-      set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
-      set pins [expr {$pins + [sta::time_sta_ui [$path arrival]]}]
+      set pins [expr {$pins + [get_property $pin arrival_max_rise]}]
     }
     set target [expr {$pins / [llength $block_pins] + $inner}]
     puts [format "cts: band %.1f ps, blocks %.1f ps" $band $target]
