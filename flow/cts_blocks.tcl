@@ -30,6 +30,36 @@ proc feed_block_pins {block_pins} {
   }
 }
 
+# insert_buffer appends a number to the name that it is given.
+proc find_inst {prefix} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${prefix}* [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "cts: no instance $prefix"
+}
+
+# The root net's pin through which the clock reaches an instance, up its chain of buffers.
+proc root_entry {root_net inst} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set input [$inst findITerm A]
+    if {[$input getNet] eq $root_net} {
+      return $input
+    }
+    set inst ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq ""} {
+      error "cts: no driver up the trunk"
+    }
+  }
+  error "cts: the trunk does not reach the root net"
+}
+
 # BAND DELAY
 # Buffers go in series ahead of the later side until the band's mean arrival is within 10 ps of
 # the mean of the blocks' pins plus the blocks' own mean arrival, both at the slow corner: ahead
@@ -46,7 +76,7 @@ proc balance_blocks {block_pins} {
     close $file
   }
   set root_net [lindex $block_pins 0 1]
-  set trunk_input clkbuf_block_trunk/A
+  set trunk [find_inst clkbuf_block_trunk]
   for {set step 0} {$step < 20} {incr step} {
     set band [mean_clock_arrival clk_core SS]
     set pins 0.0
@@ -66,18 +96,17 @@ proc balance_blocks {block_pins} {
       error [format "cts: the blocks' registers see the clock %.1f ps after the band's, more than the limit" [expr {$target - $band}]]
     }
     if {$band > $target} {
-      set trunk [[ord::get_db_block] findInst [lindex [split $trunk_input /] 0]]
       lassign [$trunk getLocation] x y
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_pins $trunk_input]] \
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_pins [$trunk getName]/A]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] \
         -buffer_name clkbuf_trunk_delay_$step -net_name clknet_trunk_delay_$step
-      set trunk_input clkbuf_trunk_delay_$step/A
+      set trunk [find_inst clkbuf_trunk_delay_$step]
     } else {
+      # Every load of the root net but the one that leads to the trunk.
+      set entry_pin [root_entry $root_net $trunk]
       set loads {}
       foreach iterm [$root_net getITerms] {
-        if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]] &&
-            ![string match clkbuf_block_* [[$iterm getInst] getName]] &&
-            ![string match clkbuf_trunk_* [[$iterm getInst] getName]]} {
+        if {[$iterm isInputSignal] && $iterm ne $entry_pin} {
           lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         }
       }
