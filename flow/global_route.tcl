@@ -28,26 +28,26 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/congestion.rpt -verbose
 
 # TIMING REPAIR
-# Wires are now estimated from the routes. The router follows every change of the repair and
-# reroutes the nets that it touched, and a second round of hold repair sees those routes.
+# Wires are estimated from the routes. After each repair round the design is routed again from
+# scratch: with the lower layers' adjustments the incremental router spent over 45 minutes
+# removing overflow after the first round, where a whole route takes under three.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 \
   -max_utilization $repair_max_utilization
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+global_route -congestion_iterations 100 -congestion_report_file $out/reports/congestion_repair.rpt
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 \
   -max_utilization $repair_max_utilization
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/congestion_hold.rpt
+global_route -congestion_iterations 100 -congestion_report_file $out/reports/congestion_hold.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
