@@ -24,6 +24,11 @@ if [ -f "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; the
   exit 0
 fi
 
+if [ -n "$STAGE_DRY_RUN" ]; then
+  echo "stage: $output would be made"
+  exit 0
+fi
+
 mkdir -p "$(dirname "$output")" "$(dirname "$log")"
 rm -f "$stamp"
 echo "stage: $output ($log)"

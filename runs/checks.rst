@@ -189,3 +189,131 @@ What is not done
   most 16 as a goal, so sign-off's ``goals`` check judges it.
 - The flat run was not made on the current RTL, because no placed top of it existed yet. The
   default commit state was only matched against the names of its synthesized netlist.
+
+Clock report
+------------
+
+``clock_report.tcl`` reads the same two netlists as the flat timing, the slice once per instance,
+and times the clock trees of both levels together with propagated clocks. It reports the insertion
+delay and skew of ``clk_core`` at the band's registers, at each slice instance and over all, and of
+``clk_ring`` at the ring node. It then compares the clock arrival at the registers on either side
+of every slice pin at every instance. One session reads one mode and one corner. The settings are
+those of the flat timing (``CORNER``, ``MODE``, ``PARASITICS``, ``CLOCKS``, ``TOP_NETLIST``,
+``SLICE_NETLIST``, ``TOP_SPEF``, ``SLICE_SPEF``, ``TOP_SDC``, ``REPORTS``), and the netlists and
+SPEF default to the final views of both levels.
+
+- A register's arrival is taken midway between the early and the late latency of its active clock
+  edge, with the derates of the flat run. Flop and memory clock pins are sinks, clock gates are not.
+- For a slice input the band registers are the fan-in of the pin's driver outside the instance and
+  the slice registers the fan-out of its loads inside. An output is the other way round. Fan-in
+  stops at register clock pins, so a pin fed through logic (``rsp_ready``) counts every register
+  behind it.
+- Each pin gets the difference between the mean arrival of its band registers and that of its slice
+  registers. The figure of a port group (``req_``, ``rpl_``, ``rsp_``, ``miss_``, ``fill_``,
+  ``ctl_``) at an instance is its largest difference, and it fails above the specification's 30 ps.
+  The table also gives each pin's widest pair, the largest gap between any of its band registers
+  and any of its slice registers, which is not judged.
+- ``rst_core_n`` and the scan pins are in the table but not judged. Pins with registers on one side
+  only are listed apart: ``fill_data[127:112]``, which the slice does not store, the tied
+  ``miss_entry[4:3]``, and the scan pins, whose band side is a lockup latch.
+
+The log gets one line per figure and the tables go to ``REPORTS/clock_MODE_CORNER.txt``. The report
+ends with ``CLOCK PASS`` or ``CLOCK FAIL``. It fails on a missing file, a netlist, SPEF or SDC that
+cannot be read, a loaded net without parasitics, a section or port group without registers, a
+register that never sees its clock's active edge, and ideal clocks, under which there is nothing to
+measure. ``PARASITICS=none`` marks every line ``ESTIMATE``.
+
+Trial tree
+~~~~~~~~~~
+
+No top database with a clock tree exists yet, because the top's clock tree stage stopped on its
+balance check on the current placement. To have a tree to measure, we built one by hand in a
+scratch session on the placed top (``build/attribute_cache/5_place.odb``) with the commands of
+``flow/cts.tcl`` up to the slice feed: the band's tree, the memories on the nearest leaf, the trunk
+and a buffer beside each slice pin. There was no band delay and no timing repair. Its netlist and a
+SPEF estimated from placement were written from that session. The slice is its database after the
+clock tree (``build/attribute_slice/6_cts.odb``) with a SPEF estimated the same way. Nothing is
+routed, so every figure here is an estimate, including those on lines that are not marked.
+
+=================================== =============== =============== =============== ===============
+figure (ps)                         SS func         FF func         SS func,        SS shift
+                                                                    no SPEF
+=================================== =============== =============== =============== ===============
+``clk_core`` band, min/mean/max     483/552/673     289/346/413     219/323/425     483/562/613
+``clk_core`` band skew              189.9           123.8           205.5           130.4
+``clk_core`` mean, slices 0 to 3    560/542/541/559 387/371/370/386 214 at each     570/553/552/569
+``clk_core`` skew in each slice     125.3           90.4            103.8           125.3
+``clk_core`` skew over all          214.1           132.9           267.4           154.6
+``clk_ring`` ring node, mean/skew   263.9/28.5      181.0/25.6      91.3/1.7        263.9/28.5
+port groups over 30 ps, of 24       18              FF_GROUPS       24              11 on 116 pins
+worst port group difference         +128.2 at       FF_WORST        +179.3 at       +69.0 at
+                                    ``u_slice2/``                   ``u_slice0/``   ``u_slice1/``
+                                    ``fill_data``                   ``fill_entry``  ``ctl_hit``
+session                             481 s, 4.1 GB   FF_SESSION      170 s, 2.2 GB   374 s, 3.4 GB
+=================================== =============== =============== =============== ===============
+
+The means already agree at SS: 552 ps in the band against 541 to 560 ps in the slices. The port
+skew comes from where the band's registers sit on its tree. The fill router's registers are on the
+band's latest leaves at 657 to 673 ps, 110 to 128 ps after the slice registers that take
+``fill_data``. At most instances the band's request, replay and response registers are 50 to 86 ps
+earlier than the slice registers across from them, while the slices' ready and control outputs are
+captured up to 69 ps later. Some lines of the SS run:
+
+::
+
+    FAIL  ports_u_slice0_rpl     -86.1 ps at rpl_seq[0] (band 489.3, slice 575.4) over 103 pins, limit 30
+    FAIL  ports_u_slice2_fill    128.2 ps at fill_data[94] (band 672.6, slice 544.4) over 118 pins, limit 30
+    PASS  ports_u_slice3_req     -24.9 ps at req_b1[0] (band 549.1, slice 574.0) over 130 pins, limit 30
+    port skew worst 128.2 ps at u_slice2/fill_data[94] over 2056 pins, 156 pins with registers on one side only
+
+Three faults turned up on the way:
+
+- A worst-arrival query at a clock pin (``sta::vertex_worst_arrival_path ... max``) returns the
+  falling edge. At ``u_slice0/clk_core`` of the trial tree it gave 905.0 ps where the rising edge
+  arrives at 312.6 ps, half a period (588 ps) apart. The band balance in ``flow/cts_blocks.tcl``
+  and the per-instance mean in ``flat_timing.tcl`` read the clock pins this way. The balance
+  therefore put the slices' registers at 1,160 ps on the trial tree, where this report measures
+  541 to 560 ps, and most of the 614 ps gap on which the clock tree stage stopped is that half
+  period. The clock report reads only paths of the active edge.
+- In shift mode ``scan_en`` is held high, which makes one conditional arc of the kit's clock gate
+  true, and sta then drops the gate's unconditional arc, the only one that carries the rising
+  edge. Every register behind a clock gate is unclocked in such a run: 25,207 of 38,263 clock pins
+  on the trial tree (10,451 in the band, 3,689 in each slice). The report fails on it
+  (``active_edge``). The shift timing of both levels is affected in the same way, so its
+  unclocked registers should be checked there.
+- ``report_parasitic_annotation`` of the installed sta names the unannotated drivers without their
+  loads, so the load count of the flat timing's parasitics check is always zero, and it catches
+  only partly annotated nets. The clock report looks up each listed driver's net instead.
+
+Bad cases
+~~~~~~~~~
+
+``clock_report_cases.sh`` runs each case below and the report on the clean inputs, and counts a
+case only when the report exits non-zero with a matching FAIL line that the clean run does not
+have. A ``.tcl`` case is appended to the top's SDC, a ``.env`` case changes settings, and a
+``.awk`` case edits the slice's SPEF or netlist. We ran them on the trial tree at SS in func mode.
+
+============================== ================================================ ===================
+case                           fault                                            FAIL line
+============================== ================================================ ===================
+``slice3_clock_late.tcl``      100 ps on the wire into ``u_slice3``'s own tree  ``ports_u_slice3_req``
+``ring_clock_stopped.tcl``     ``clk_ring`` stopped at its port                 ``insertion_clk_ring``
+``ideal_clocks.env``           ``CLOCKS=ideal``                                 ``clocks``
+``missing_slice_spef.env``     a slice SPEF that does not exist                 ``inputs``
+``slice_netlist_cut.awk``      the slice netlist cut off after 2,000 lines      ``inputs``
+``slice_spef_clock_nets.awk``  the slice SPEF without its 609 clock nets        ``parasitics``
+============================== ================================================ ===================
+
+CASE_LINES
+
+What is not done
+~~~~~~~~~~~~~~~~
+
+- No routed database, extracted SPEF or flow-built top tree exists, so the report has not run on
+  the data that it is meant for. The trial tree is not the flow's, and its figures only show that
+  the report works.
+- Shift mode cannot be measured until the clock gate's rising edge is timed (see above), and FF in
+  shift mode was not run.
+- The port figure judges means per pin. The widest pair is printed and not judged, and clock gate
+  enables fed across a slice pin are not counted as registers.
+- The cases were run on the trial tree only, and no make target runs the report or its cases yet.
