@@ -125,7 +125,7 @@ BACK_END := flow/settings/back_end.tcl $(LOAD)
 
 %/6_cts.odb: %/5_place.odb FORCE
 	@flow/stage.sh $@ $(@D)/cts.log \
-	  "$< $(call sdc,$@) $(call early_blocks,$@) $(if $(call early_blocks,$@),flow/cts_blocks.tcl) flow/cts.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  "$< $(call sdc,$@) $(call early_blocks,$@) $(if $(call early_blocks,$@),flow/cts_blocks.tcl) $(wildcard flow/settings/$(call level,$@)_clock.tcl) flow/cts.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
 	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/cts.tcl
 
 %/7_1_global_route.odb: %/6_cts.odb FORCE

@@ -1,5 +1,8 @@
 source flow/load.tcl
 source flow/settings/back_end.tcl
+if {[file exists flow/settings/${design}_clock.tcl]} {
+  source flow/settings/${design}_clock.tcl
+}
 load_design $::env(INPUT)
 load_constraints
 load_parasitics
@@ -41,9 +44,10 @@ puts "cts: [llength $block_pins] block clock pins held back"
 # CLOCK TREE
 # Clock wires are estimated on M5, whose resistance is well under the platform's default.
 set_wire_rc -clock -layer M5
+set tree_options [expr {[info exists clock_tree_options] ? $clock_tree_options : {}}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets {*}$tree_options
 
 # Each memory joins the leaf net whose driver is nearest to its clock pin.
 foreach entry $memory_pins {
@@ -68,6 +72,48 @@ foreach entry $memory_pins {
   }
   $iterm connect $best_net
   puts "cts: [[$iterm getInst] getName] on [$best_net getName]"
+}
+
+# Where memory_clock_buffers is set, each memory gets a buffer of its own beside it, fed from its
+# leaf's input, since several memories on one leaf slowed that leaf's registers by over 100 ps.
+if {[info exists memory_clock_buffers] && $memory_clock_buffers} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set memories {}
+  foreach entry $memory_pins {
+    set inst [[lindex $entry 0] getInst]
+    if {[lsearch $memories $inst] < 0} {
+      lappend memories $inst
+    }
+  }
+  foreach inst $memories {
+    set loads {}
+    set leaf_net ""
+    foreach iterm [$inst getITerms] {
+      foreach entry $memory_pins {
+        if {[lindex $entry 0] eq $iterm} {
+          set leaf_net [$iterm getNet]
+          lappend loads $iterm
+        }
+      }
+    }
+    set leaf ""
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    set leaf_input [[$leaf findITerm A] getNet]
+    set pins {}
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $leaf_input
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+    lassign [[lindex $loads 0] getAvgXY] found pin_x pin_y
+    insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins $pins \
+      -location [list [expr {double($pin_x) / $dbu - 2.0}] [expr {double($pin_y) / $dbu}]] \
+      -buffer_name clkbuf_memory -net_name clknet_memory
+  }
 }
 
 if {[llength $block_pins] > 0} {
