@@ -27,28 +27,11 @@ foreach {layer adjustment} $route_adjustments {
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/congestion.rpt -verbose
 
-# TIMING REPAIR
-# Wires are estimated from the routes. After each repair round the design is routed again from
-# scratch: with the lower layers' adjustments the incremental router spent over 45 minutes
-# removing overflow after the first round, where a whole route takes under three.
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization $repair_max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 \
-  -max_utilization $repair_max_utilization
-detailed_placement
-global_route -congestion_iterations 100 -congestion_report_file $out/reports/congestion_repair.rpt
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 \
-  -max_utilization $repair_max_utilization
-detailed_placement
-global_route -congestion_iterations 100 -congestion_report_file $out/reports/congestion_hold.rpt
-check_placement -verbose
+# TIMING
+# No repair here. With the lower layers' adjustments the router spent over 30 minutes on the
+# overflow that a repair round's buffers brought, incremental or from scratch, where the whole
+# route takes four (runs/slice_route.rst). Timing is repaired after the clock tree and again on
+# the routed database, whose extracted wires are nearer sign-off than the router's estimate.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

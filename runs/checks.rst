@@ -245,11 +245,11 @@ figure (ps)                         SS func         FF func         SS func,    
 ``clk_core`` skew in each slice     125.3           90.4            103.8           125.3
 ``clk_core`` skew over all          214.1           132.9           267.4           154.6
 ``clk_ring`` ring node, mean/skew   263.9/28.5      181.0/25.6      91.3/1.7        263.9/28.5
-port groups over 30 ps, of 24       18              FF_GROUPS       24              11 on 116 pins
-worst port group difference         +128.2 at       FF_WORST        +179.3 at       +69.0 at
-                                    ``u_slice2/``                   ``u_slice0/``   ``u_slice1/``
-                                    ``fill_data``                   ``fill_entry``  ``ctl_hit``
-session                             481 s, 4.1 GB   FF_SESSION      170 s, 2.2 GB   374 s, 3.4 GB
+port groups over 30 ps, of 24       18              22              24              11 on 116 pins
+worst port group difference         +128.2 at       -89.0 at        +179.3 at       +69.0 at
+                                    ``u_slice2/``   ``u_slice0/``   ``u_slice0/``   ``u_slice1/``
+                                    ``fill_data``   ``miss_prim``   ``fill_entry``  ``ctl_hit``
+session                             481 s, 4.1 GB   692 s, 4.5 GB   170 s, 2.2 GB   374 s, 3.4 GB
 =================================== =============== =============== =============== ===============
 
 The means already agree at SS: 552 ps in the band against 541 to 560 ps in the slices. The port
@@ -257,7 +257,9 @@ skew comes from where the band's registers sit on its tree. The fill router's re
 band's latest leaves at 657 to 673 ps, 110 to 128 ps after the slice registers that take
 ``fill_data``. At most instances the band's request, replay and response registers are 50 to 86 ps
 earlier than the slice registers across from them, while the slices' ready and control outputs are
-captured up to 69 ps later. Some lines of the SS run:
+captured up to 69 ps later. At FF the band's tree speeds up more than the slices' (346 ps against
+370 to 387 ps), so a tree balanced on the means at SS leaves the slices 25 to 40 ps late at FF.
+Some lines of the SS run:
 
 ::
 
@@ -296,7 +298,7 @@ have. A ``.tcl`` case is appended to the top's SDC, a ``.env`` case changes sett
 ============================== ================================================ ===================
 case                           fault                                            FAIL line
 ============================== ================================================ ===================
-``slice3_clock_late.tcl``      100 ps on the wire into ``u_slice3``'s own tree  ``ports_u_slice3_req``
+``slice3_clock_late.tcl``      100 ps more on the wire into ``u_slice3``'s tree ``ports_u_slice3_req``
 ``ring_clock_stopped.tcl``     ``clk_ring`` stopped at its port                 ``insertion_clk_ring``
 ``ideal_clocks.env``           ``CLOCKS=ideal``                                 ``clocks``
 ``missing_slice_spef.env``     a slice SPEF that does not exist                 ``inputs``
@@ -304,7 +306,22 @@ case                           fault                                            
 ``slice_spef_clock_nets.awk``  the slice SPEF without its 609 clock nets        ``parasitics``
 ============================== ================================================ ===================
 
-CASE_LINES
+All six were caught. Some of the driver's lines:
+
+::
+
+    clean run: CLOCK FAIL
+    case slice3_clock_late: failed on 'ports_u_slice3_req' as it must
+      FAIL  ports_u_slice3_req     -126.7 ps at req_b1[0] (band 549.1, slice 675.8) over 130 pins, limit 30
+    case ring_clock_stopped: failed on 'insertion_clk_ring' as it must
+      FAIL  insertion_clk_ring     no register of band has a clk_ring arrival
+    case slice_spef_clock_nets: failed on 'parasitics' as it must
+      FAIL  parasitics             2436 drivers with loads unannotated (4502 in all), 0 partially annotated; ...
+
+The late clock moves the mean of ``u_slice3`` from 558.8 to 660.5 ps, and all six of its groups
+fail, by 110.8 to 163.2 ps. This sta has no ``set_annotated_delay`` command, so the case uses the
+older ``set_assigned_delay``. Its first version failed on ``constraints`` and was not counted. The
+corrected case was run alone afterwards, against the log of the same clean run (``CLEAN``).
 
 What is not done
 ~~~~~~~~~~~~~~~~
