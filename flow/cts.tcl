@@ -141,7 +141,7 @@ report_worst_slack -min
 # Setup at the slow corner, then hold at every corner with a margin for the flat run, which
 # reads hold inside a block a few picoseconds worse than the block alone.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization $repair_max_utilization
+repair_timing -setup -setup_margin 5 -repair_tns $repair_tns_percent -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 \
   -max_utilization $repair_max_utilization
 detailed_placement
