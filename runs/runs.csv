@@ -13,3 +13,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 12,attribute_cache,5_place,10.4,0.0,-12.8,51,12269.9,0.337,85363,0.1,381.024x304.560,lean top RTL (first commit); slice early views
 13,attribute_cache,5_place,-22.8,-22.8,-14.5,23,12395.9,0.341,86478,0.3,381.024x304.560,lean top with the register block and lane choice fixes; slice early views
 14,attribute_slice,7_route,NA,NA,NA,0,NA,NA,NA,NA,88.560x192.240,detailed route stopped in its seventh iteration; 16 router markers left after six (slice_route.rst)
+15,attribute_cache,5_place,12.4,0.0,-14.0,82,12682.9,0.349,89384,0.5,381.024x304.560,lean top as landed before this run set; slice early views (make place)
+16,attribute_slice,7_1_global_route,-39.8,NA,-24.1,0,NA,NA,NA,NA,88.560x192.240,global-route adjustments by layer; the reroute after repair stalled and was stopped (slice_route.rst)
+17,attribute_cache,6_cts,-131.2,-68368.2,NA,NA,NA,NA,NA,NA,381.024x304.560,trunk to the slice pins; band registers 488 to 643 ps; setup repair stopped in its first pass (top_clock_tree.rst)

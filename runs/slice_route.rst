@@ -30,3 +30,31 @@ Not yet tried, for the next run: a larger global-route adjustment on M2 and M3 t
 that the global router moves nets to M4 and M5, and a wider strap pitch if the drop allows it.
 These are judged at global route by the layer usage and at the first detailed-route iteration by
 its marker count.
+
+Second attempt: adjustments by layer
+------------------------------------
+
+The global router now leaves 65% of M2, 50% of M3, 20% of M4 and 15% of M5 and M6 to the detailed
+router (``route_adjustments`` in ``flow/settings/back_end.tcl``). On the same tree (the slice's clock
+tree stage reproduced run 9 exactly, +2.56 ps setup and +5.41 ps hold) the first global route took
+2 min 37 s with no overflow and moved the wiring up:
+
+=========== ================================ ================================
+layer       usage at 0.25 (run 11)           usage by layer (run 16)
+=========== ================================ ================================
+M2          43%                              60% of 35%
+M3          47%                              56% of 50%
+M4          17%                              30%
+M5          12%                              22%
+M6          1%                               3%
+=========== ================================ ================================
+
+Setup was -39.8 ps and hold -24.1 ps on the global router's wires before repair. The repair round
+that followed (27 buffers and 126 resized cells for setup, 299 hold buffers) went through, but the
+incremental reroute of the changed nets then ran for 45 minutes without a line of output and was
+stopped. Routing the whole design again in its place ran for 28 minutes without finishing and was
+stopped too. Both stalls came from the overflow that the repair's buffers bring into rows that the
+larger adjustments leave little room in.
+
+The global-route stage therefore routes once and repairs nothing. Timing is repaired after the
+clock tree, as before, and then on the routed database with extracted wires (run 18).
