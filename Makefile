@@ -222,10 +222,10 @@ ci-faults: ci-place
 include model/model.mk
 include tb/bench.mk
 
-# The test that CI runs: the bench and mutants at both levels, the slice through global placement
+# The test that CI runs: the bench, mutants and coverage at both levels, the slice through global placement
 # with its checks, early sign-off at both levels, the floorplan check with its bad cases, and the
 # four-state reset check with its bad cases.
-SIGNOFF_ONLY ?= lock,design,bench,mutants
+SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 
 .PHONY: test test-bench test-early test-floorplan test-xcheck
 test: test-bench ci-place test-early test-floorplan test-xcheck

@@ -377,6 +377,41 @@ level                 planned          first synthesis
   per-ray counter reads are most of what is left.
 - The design is never padded or cut to meet an estimate.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. The runs of the first full pass called for
+no RTL change, since their misses lie in the clock tree, the routing and the top's size. From
+here on an RTL change needs a reason from a report, a review or a failing test, written in its
+commit, and the bench, mutants and coverage run in CI on every landing.
+
+The die area that the utilization targets give at the frozen size is derived as the outline was,
+from the placed cell areas (slice run 8, top run 15 in ``runs/runs.csv``):
+
+- Slice. 6,024 um2 of cells at 53% need 11,366 um2, and the two ``fakeram7_128x64`` and two
+  ``fakeram_256x128`` with their 2 um halos take 4,708 um2, so the slice core is 16,073 um2.
+- Band. 12,683 um2 of cells at 55% need 23,060 um2 of free rows beside the keep-out with its halo
+  (24 um wide, the band high) and the eight ``fakeregfile_128x64`` with their halos (3,718 um2).
+- Tile. Four slices, three 6.048 um channels, 4.32 um side margins, a 1.08 um south margin and
+  1.08 um core margins, at 5:4. Solving for the slice width that gives the band exactly its free
+  area:
+
+================== ======================= =======================
+figure             derived at freeze       as built (run 15)
+================== ======================= =======================
+slice outline      82.5 x 202.3 um         88.56 x 192.24 um
+band height        82.1 um                 111.2 um
+tile               356.7 x 285.4 um        381.024 x 304.560 um
+die area           101,800 um2             116,043 um2
+================== ======================= =======================
+
+``make top-traffic`` counts 1,228 nets past the keep-out on the frozen netlist, which need
+20 + 1,228 / 29.6 = 61.5 um of band, so the area and not the traffic sets the band at 82.1 um. The
+tree and the hold repair add to both cell areas after placement (3,423 hold buffers in the slice's
+tree stage), so the derived die is a lower bound. The layout of this pass keeps the larger outline
+that was set when the top had 181,506 cells; the band's 34% utilization there stands open in
+``signoff/pending``.
+
 Verification
 ------------
 
