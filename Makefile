@@ -16,9 +16,9 @@ CORNERS := SS TT FF
 
 .PHONY: all synth floorplan place abstract report \
         slice-synth slice-floorplan slice-scan slice-pdn slice-global slice-place slice-report slice-abstract \
-        slice-cts slice-global-route slice-route slice-final slice-gds \
+        slice-cts slice-global-route slice-route slice-eco slice-final slice-gds \
         top-synth top-floorplan top-scan top-pdn top-global top-place top-report top-traffic \
-        top-cts top-global-route top-route top-final top-gds gds \
+        top-cts top-global-route top-route top-eco top-final top-gds gds \
         ci-place ci-faults clean-flow FORCE
 
 all: place
@@ -45,6 +45,7 @@ slice-abstract: $(foreach corner,$(CORNERS),$(B)/$(SLICE)/$(SLICE)_$(corner).lib
 slice-cts: $(B)/$(SLICE)/6_cts.odb
 slice-global-route: $(B)/$(SLICE)/7_1_global_route.odb
 slice-route: $(B)/$(SLICE)/7_route.odb
+slice-eco: $(B)/$(SLICE)/7_2_eco.odb
 slice-final: $(B)/$(SLICE)/final.odb
 slice-gds: $(B)/$(SLICE)/final.gds
 
@@ -58,6 +59,7 @@ top-report: $(B)/$(TOP)/5_place.metrics
 top-cts: $(B)/$(TOP)/6_cts.odb
 top-global-route: $(B)/$(TOP)/7_1_global_route.odb
 top-route: $(B)/$(TOP)/7_route.odb
+top-eco: $(B)/$(TOP)/7_2_eco.odb
 top-final: $(B)/$(TOP)/final.odb
 top-gds: $(B)/$(TOP)/final.gds
 
@@ -138,7 +140,13 @@ BACK_END := flow/settings/back_end.tcl $(LOAD)
 	  "$< $(call early_blocks,$@) flow/detail_route.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
 	  env $(call run,$@) $(call early,$@) INPUT=$< $(OPENROAD) flow/detail_route.tcl
 
-%/final.odb: %/7_route.odb FORCE
+# Timing repaired on the routed database with extracted wires, and the changed nets routed again.
+%/7_2_eco.odb: %/7_route.odb FORCE
+	@flow/stage.sh $@ $(@D)/eco.log \
+	  "$< $(call sdc,$@) $(call early_blocks,$@) flow/eco.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/eco.tcl
+
+%/final.odb: %/7_2_eco.odb FORCE
 	@flow/stage.sh $@ $(@D)/final.log \
 	  "$< $(call sdc,$@) $(call early_blocks,$@) flow/final.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
 	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" $(OPENROAD) flow/final.tcl

@@ -1,0 +1,64 @@
+source flow/load.tcl
+source flow/settings/back_end.tcl
+load_design $::env(INPUT)
+set ::clock_tree_built 1
+load_constraints
+load_parasitics
+set_propagated_clock [all_clocks]
+file mkdir $out/reports
+set block [ord::get_db_block]
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/eco_before.spef
+foreach view_corner $corners {
+  read_spef -corner $view_corner $out/eco_before.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# REPAIR
+# Placed cells are locked, so that only new and resized cells move in legalisation, and the
+# nets of those cells lose their wires and are routed again.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -max_utilization 100
+detailed_placement
+set changed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $changed $net] < 0} {
+        lappend changed $net
+      }
+    }
+  }
+}
+foreach net $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] nets rerouted"
+global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+
+# ROUTING
+set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
+detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+check_antennas
+save 7_2_eco
