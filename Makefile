@@ -127,7 +127,7 @@ BACK_END := flow/settings/back_end.tcl $(LOAD)
 
 %/6_cts.odb: %/5_place.odb FORCE
 	@flow/stage.sh $@ $(@D)/cts.log \
-	  "$< $(call sdc,$@) $(call early_blocks,$@) $(if $(call early_blocks,$@),flow/cts_blocks.tcl) $(wildcard flow/settings/$(call level,$@)_clock.tcl) flow/cts.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  "$< $(call sdc,$@) $(call early_blocks,$@) $(if $(call early_blocks,$@),flow/cts_blocks.tcl) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/cts.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
 	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/cts.tcl
 
 %/7_1_global_route.odb: %/6_cts.odb FORCE
@@ -143,7 +143,7 @@ BACK_END := flow/settings/back_end.tcl $(LOAD)
 # Timing repaired on the routed database with extracted wires, and the changed nets routed again.
 %/7_2_eco.odb: %/7_route.odb FORCE
 	@flow/stage.sh $@ $(@D)/eco.log \
-	  "$< $(call sdc,$@) $(call early_blocks,$@) flow/eco.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  "$< $(call sdc,$@) $(call early_blocks,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/eco.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
 	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/eco.tcl
 
 %/final.odb: %/7_2_eco.odb FORCE

@@ -1,7 +1,7 @@
 source flow/load.tcl
 source flow/settings/back_end.tcl
-if {[file exists flow/settings/${design}_clock.tcl]} {
-  source flow/settings/${design}_clock.tcl
+if {[file exists flow/settings/${design}_back_end.tcl]} {
+  source flow/settings/${design}_back_end.tcl
 }
 load_design $::env(INPUT)
 load_constraints
@@ -141,7 +141,9 @@ report_worst_slack -min
 # Setup at the slow corner, then hold at every corner with a margin for the flat run, which
 # reads hold inside a block a few picoseconds worse than the block alone.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns $repair_tns_percent -max_utilization $repair_max_utilization
+if {![info exists setup_repair] || $setup_repair} {
+  repair_timing -setup -setup_margin 5 -repair_tns $repair_tns_percent -max_utilization $repair_max_utilization
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 \
   -max_utilization $repair_max_utilization
 detailed_placement

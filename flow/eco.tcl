@@ -1,5 +1,8 @@
 source flow/load.tcl
 source flow/settings/back_end.tcl
+if {[file exists flow/settings/${design}_back_end.tcl]} {
+  source flow/settings/${design}_back_end.tcl
+}
 load_design $::env(INPUT)
 set ::clock_tree_built 1
 load_constraints
@@ -30,7 +33,9 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 100
+if {![info exists setup_repair] || $setup_repair} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 100
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -max_utilization 100
 detailed_placement
 set changed {}

@@ -62,7 +62,7 @@ run was stopped.
 Third attempt: balanced levels
 ------------------------------
 
-The top's clock settings (``flow/settings/attribute_cache_clock.tcl``) now build the tree with
+The top's clock settings (``flow/settings/attribute_cache_back_end.tcl``) now build the tree with
 ``-balance_levels``, so that levels are counted through the clock gates, and give each regfile a
 clock buffer of its own, fed from its leaf's input. The tree stage repairs setup over the level's
 share of failing endpoints (5% at the top), as placement does. Before repair this tree gave:
