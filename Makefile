@@ -159,6 +159,10 @@ BACK_END := flow/settings/back_end.tcl $(LOAD)
 	  "$(@D)/final.def flow/stream.sh $(call gds_inputs,$@)" \
 	  flow/stream.sh $(call level,$@) $(@D) $(call gds_inputs,$@)
 
+# Picture of the routed layout, for runs/.
+%/final.png: %/final.gds flow/gds_picture.py
+	$(PYTHON_EXE) flow/gds_picture.py $< $@
+
 gds_inputs = $(if $(filter $(TOP),$(call level,$(1))),$(B)/$(SLICE)/final.gds $(B)/$(SLICE)/$(SLICE).lef)
 
 # The top's stages need the slice's views, early ones up to placement.
@@ -302,7 +306,8 @@ test-xcheck:
 # project's own checks. Every step runs, and the target fails if any of them failed.
 # ---------------------------------------------------------------------------------------
 
-.PHONY: signoff slice-views
+.PHONY: signoff slice-views pictures
+pictures: $(B)/$(SLICE)/final.png $(B)/$(TOP)/final.png
 slice-views: $(foreach corner,$(CORNERS),$(B)/$(SLICE)/$(SLICE)_$(corner).lib)
 
 signoff: slice-gds slice-views top-gds

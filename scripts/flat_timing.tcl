@@ -104,28 +104,47 @@ proc annotation {} {
   set partial 0
   regexp {Found (\d+) unannotated drivers} $text -> unannotated
   regexp {Found (\d+) partially unannotated drivers} $text -> partial
-  # A driver without loads (an unused memory output) needs no parasitics.
+  # The report names drivers only. A driver without loads (an unused memory output) needs no
+  # parasitics, so each one's net is looked at, and a name that is not found counts as loaded.
   set loaded 0
   set examples {}
-  set driver ""
   set section ""
   foreach line [split $text \n] {
     if {[regexp {^Found \d+ (partially )?unannotated} $line -> word]} {
       set section [expr {$word eq "" ? "none" : "partial"}]
-      set driver ""
-    } elseif {$section eq "none" && [regexp {^ (\S+)$} $line -> name]} {
-      set driver $name
-    } elseif {$section eq "none" && $driver ne "" && [regexp {^  \S} $line]} {
-      incr loaded
-      if {[llength $examples] < 5} {
-        lappend examples $driver
+    } elseif {[regexp {^ (\S+)$} $line -> name]} {
+      if {$section eq "none"} {
+        if {![has_loads $name]} continue
+        incr loaded
       }
-      set driver ""
-    } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> name] && [llength $examples] < 5} {
-      lappend examples "$name (partly)"
+      if {[llength $examples] < 5} {
+        lappend examples [expr {$section eq "none" ? $name : "$name (partly)"}]
+      }
     }
   }
   return [list $unannotated $loaded $partial $examples]
+}
+
+proc has_loads {name} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set port [get_ports -quiet $name]
+    if {![llength $port]} {
+      return 1
+    }
+    set pin [sta::get_port_pin $port]
+  }
+  set pins [$pin connected_pin_iterator]
+  set found 0
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {$other ne $pin && ([$other is_load] || [$other is_top_level_port])} {
+      set found 1
+      break
+    }
+  }
+  $pins finish
+  return $found
 }
 
 if {$parasitics eq "spef"} {
@@ -231,17 +250,15 @@ proc budget_of {port direction} {
 # own mean, midway between the early and the late arrival at every flop's clock pin. Ideal clocks
 # have no latency.
 sta::worst_slack_cmd max
+# The rising edge's early and late arrival. The worst arrival over both edges would be the
+# falling edge's, half a period later.
 proc clock_pin_arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set total 0.0
-  foreach side {min max} {
-    set path [sta::vertex_worst_arrival_path $vertex $side]
-    if {$path eq "NULL"} {
-      return ""
-    }
-    set total [expr {$total + [ps [$path arrival]]}]
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq ""} {
+    return ""
   }
-  return [expr {$total / 2}]
+  return [expr {($early + $late) / 2.0}]
 }
 
 set register_pins [all_registers -edge_triggered -clock_pins]

@@ -1,0 +1,3 @@
+# expect: inputs
+# The slice netlist cut off in the middle of an instance.
+NR <= 2000 { print }
