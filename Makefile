@@ -267,7 +267,22 @@ FLAT_PARASITICS ?= spef
 FLAT_INPUTS = PARASITICS=$(FLAT_PARASITICS) TOP_NETLIST=$(B)/$(TOP)/final.v SLICE_NETLIST=$(B)/$(SLICE)/final.v \
   TOP_SPEF=$(B)/$(TOP)/final.spef SLICE_SPEF=$(B)/$(SLICE)/final.spef REPORTS=$(CHECKS)/flat
 
-.PHONY: flat-timing check-targets check-cases
+.PHONY: flat-timing clock-report clock-report-cases check-targets check-cases
+
+# Clock insertion and skew over both levels, and across every slice port at every instance.
+CLOCK_INPUTS = PARASITICS=$(FLAT_PARASITICS) TOP_NETLIST=$(B)/$(TOP)/final.v SLICE_NETLIST=$(B)/$(SLICE)/final.v \
+  TOP_SPEF=$(B)/$(TOP)/final.spef SLICE_SPEF=$(B)/$(SLICE)/final.spef REPORTS=$(CHECKS)/clock
+
+clock-report: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
+	@mkdir -p $(CHECKS)
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  env $(CLOCK_INPUTS) MODE=$$mode CORNER=$$corner sta -no_splash -exit scripts/clock_report.tcl \
+	    > $(CHECKS)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|CLOCK|ESTIMATE)' $(CHECKS)/clock_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+clock-report-cases: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
+	env $(CLOCK_INPUTS) CORNER=SS OUT=$(CHECKS)/clock_cases scripts/clock_report_cases.sh
 
 flat-timing: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
 	@mkdir -p $(CHECKS)
@@ -314,7 +329,7 @@ signoff: slice-gds slice-views top-gds
 	@status=0; \
 	signoff run signoff/$(SLICE).toml || status=1; \
 	signoff run signoff/$(TOP).toml || status=1; \
-	for check in flat-timing check-targets scan-sim-final test-xcheck; do \
+	for check in flat-timing clock-report check-targets scan-sim-final test-xcheck; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; exit $$status
 
