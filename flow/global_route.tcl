@@ -1,5 +1,8 @@
 source flow/load.tcl
 source flow/settings/back_end.tcl
+if {[file exists flow/settings/${design}_back_end.tcl]} {
+  source flow/settings/${design}_back_end.tcl
+}
 load_design $::env(INPUT)
 set ::clock_tree_built 1
 load_constraints
