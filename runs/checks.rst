@@ -41,10 +41,21 @@ The arrival is read at the slice's side of the pin: the latest of its loads for 
 driver for an output, so the wire between pin and cell counts to the band. The per-bit table goes
 to ``REPORTS/ports_MODE_CORNER.txt``, and the log shows the worst bit of each bus at each instance.
 
+In shift mode the top's SDC holds ``scan_en`` high by case analysis. Held at the port, the case
+also reaches the SE pin of every clock gate, where it makes a conditional ``CLK`` to ``GCLK`` arc of
+the kit's ICG true. Sta then drops the gate's unconditional arc, which is the only one that carries
+the rising edge, so every register behind a gate is left without a check and no report says so.
+The script therefore takes the case off the port and puts it on the SE pins of the scan flops that
+the SDC holds high. These are the edge-triggered registers whose Liberty cell has SI and SE pins
+(``SDFH*`` and ``SDFL*``), so the shift paths are timed while the clock gates keep their clock arc.
+The slice's SDC is only read for its budgets here, and its own case on ``scan_en`` is never applied.
+
 The script fails on a missing file, on a SPEF that leaves a loaded net unannotated or partly
 annotated, on an empty report section, on negative setup or hold slack, and on any bit over budget.
-``PARASITICS=none`` runs without SPEF and ``CLOCKS=ideal`` without a tree. Either marks every
-summary line ``ESTIMATE``.
+In either mode it also fails on a register clock pin without an early and a late arrival of its
+clock's active edge (``active_edge``), and in shift mode when no scan flop's SE pin is held high
+(``scan_enable``). ``PARASITICS=none`` runs without SPEF and ``CLOCKS=ideal`` without a tree. Either
+marks every summary line ``ESTIMATE``.
 
 Results on the placed databases
 -------------------------------
@@ -168,23 +179,40 @@ case                               fault                                        
 ``flat_unannotated.awk``           the slice SPEF without its ``req_`` nets       ``parasitics``
 ``flat_no_commit_state.env``       a commit state that matches no register        ``commit_loop``
 ``flat_over_budget.sed``           the lookup input budget set to -1,000 ps       ``budget_u_slice0``
+``flat_scan_enable_at_port.env``   the shift SDC in a func-mode session, so the   ``active_edge``
+                                   case stays on the ``scan_en`` port
+``flat_shift_func_sdc.env``        the func SDC in a shift-mode session           ``scan_enable``
 ================================== ============================================== ====================
 
 The band utilization has no case, because it already fails on run 5's database. The IR cases carry
-both levels' reports in one file, with only the keys that the check reads.
+both levels' reports in one file, with only the keys that the check reads. The two scan-enable
+cases were run one at a time (``CASES``) on the trial tree of the clock report in shift mode at SS,
+with the log of the clean shift run on the same inputs given to the driver as its clean log. Both
+were caught, and the other cases were not run again after the shift-mode change. The driver's
+lines, then the FAIL line in each case's log:
+
+::
+
+    case flat_scan_enable_at_port: failed on 'active_edge' as it must
+    case flat_shift_func_sdc: failed on 'scan_enable' as it must
+
+    FAIL  active_edge            25207 of 38357 register clock pins see no arrival of their clock's active edge, ...
+    FAIL  scan_enable            no scan flop has its SE pin held high by constraints/attribute_cache.func.sdc
 
 What is not done
 ----------------
 
 - No routed database or extracted SPEF exists yet, so the flat run has not been made with
-  parasitics and propagated clocks, and ``keepout_signal`` has only seen the wire of its case.
+  extracted parasitics and a tree built by the flow, and ``keepout_signal`` has only seen the wire
+  of its case.
 - The IR check has not read a real sign-off report. Its figure names come from the command's
   layout help, and its cases are written by hand.
-- Propagated clocks have not been timed flat. On the placed databases the top's clock net and the
-  four slices' join into one unbuffered net of about 41,000 sinks, and a session with propagated
-  clocks was stopped after 20 minutes at 13 GB, still reading the SDC. The slice alone took 31 s
-  more with propagated clocks, with latencies up to 4.3 ns that mean nothing without a tree. So the
-  per-instance mean clock arrival has only been computed with ideal clocks, where it is zero.
+- Propagated clocks have not been timed flat on the placed databases. There the top's clock net
+  and the four slices' join into one unbuffered net of about 41,000 sinks, and a session with
+  propagated clocks was stopped after 20 minutes at 13 GB, still reading the SDC. The slice alone
+  took 31 s more with propagated clocks, with latencies up to 4.3 ns that mean nothing without a
+  tree. The flat timing has since run with propagated clocks on the trial tree of the clock report,
+  in shift and func mode at SS (see the clock report below), and not at FF.
 - The hit latency is not checked here. The top's limits file binds ``bench_hit_latency`` to at
   most 16 as a goal, so sign-off's ``goals`` check judges it.
 - The flat run was not made on the current RTL, because no placed top of it existed yet. The
@@ -216,12 +244,15 @@ SPEF default to the final views of both levels.
 - ``rst_core_n`` and the scan pins are in the table but not judged. Pins with registers on one side
   only are listed apart: ``fill_data[127:112]``, which the slice does not store, the tied
   ``miss_entry[4:3]``, and the scan pins, whose band side is a lockup latch.
+- In shift mode the case on ``scan_en`` is moved from the port to the SE pins of the scan flops, as
+  in the flat timing, so that the registers behind the clock gates have a clock.
 
 The log gets one line per figure and the tables go to ``REPORTS/clock_MODE_CORNER.txt``. The report
 ends with ``CLOCK PASS`` or ``CLOCK FAIL``. It fails on a missing file, a netlist, SPEF or SDC that
 cannot be read, a loaded net without parasitics, a section or port group without registers, a
-register that never sees its clock's active edge, and ideal clocks, under which there is nothing to
-measure. ``PARASITICS=none`` marks every line ``ESTIMATE``.
+register that never sees its clock's active edge, a shift-mode SDC that holds no scan flop's SE pin
+high, and ideal clocks, under which there is nothing to measure. ``PARASITICS=none`` marks every
+line ``ESTIMATE``.
 
 Trial tree
 ~~~~~~~~~~
@@ -239,17 +270,17 @@ routed, so every figure here is an estimate, including those on lines that are n
 figure (ps)                         SS func         FF func         SS func,        SS shift
                                                                     no SPEF
 =================================== =============== =============== =============== ===============
-``clk_core`` band, min/mean/max     483/552/673     289/346/413     219/323/425     483/562/613
-``clk_core`` band skew              189.9           123.8           205.5           130.4
-``clk_core`` mean, slices 0 to 3    560/542/541/559 387/371/370/386 214 at each     570/553/552/569
+``clk_core`` band, min/mean/max     483/552/673     289/346/413     219/323/425     483/552/673
+``clk_core`` band skew              189.9           123.8           205.5           189.9
+``clk_core`` mean, slices 0 to 3    560/542/541/559 387/371/370/386 214 at each     560/542/541/559
 ``clk_core`` skew in each slice     125.3           90.4            103.8           125.3
-``clk_core`` skew over all          214.1           132.9           267.4           154.6
+``clk_core`` skew over all          214.1           132.9           267.4           214.1
 ``clk_ring`` ring node, mean/skew   263.9/28.5      181.0/25.6      91.3/1.7        263.9/28.5
-port groups over 30 ps, of 24       18              22              24              11 on 116 pins
-worst port group difference         +128.2 at       -89.0 at        +179.3 at       +69.0 at
-                                    ``u_slice2/``   ``u_slice0/``   ``u_slice0/``   ``u_slice1/``
-                                    ``fill_data``   ``miss_prim``   ``fill_entry``  ``ctl_hit``
-session                             481 s, 4.1 GB   692 s, 4.5 GB   196 s, 2.2 GB   374 s, 3.4 GB
+port groups over 30 ps, of 24       18              22              24              18
+worst port group difference         +128.2 at       -89.0 at        +179.3 at       +128.2 at
+                                    ``u_slice2/``   ``u_slice0/``   ``u_slice0/``   ``u_slice2/``
+                                    ``fill_data``   ``miss_prim``   ``fill_entry``  ``fill_data``
+session                             481 s, 4.1 GB   692 s, 4.5 GB   196 s, 2.2 GB   490 s, 4.2 GB
 =================================== =============== =============== =============== ===============
 
 The means already agree at SS: 552 ps in the band against 541 to 560 ps in the slices. The port
@@ -259,7 +290,8 @@ band's latest leaves at 657 to 673 ps, 110 to 128 ps after the slice registers t
 earlier than the slice registers across from them, while the slices' ready and control outputs are
 captured up to 69 ps later. At FF the band's tree speeds up more than the slices' (346 ps against
 370 to 387 ps), so a tree balanced on the means at SS leaves the slices 25 to 40 ps late at FF.
-Some lines of the SS run:
+Shift mode at SS gives the func figures again, because the gates' clock arcs are the same in both
+modes once the case is off their SE pins. Some lines of the SS func run:
 
 ::
 
@@ -277,15 +309,59 @@ Three faults turned up on the way:
   therefore put the slices' registers at 1,160 ps on the trial tree, where this report measures
   541 to 560 ps, and most of the 614 ps gap on which the clock tree stage stopped is that half
   period. The clock report reads only paths of the active edge.
-- In shift mode ``scan_en`` is held high, which makes one conditional arc of the kit's clock gate
-  true, and sta then drops the gate's unconditional arc, the only one that carries the rising
-  edge. Every register behind a clock gate is unclocked in such a run: 25,207 of 38,263 clock pins
-  on the trial tree (10,451 in the band, 3,689 in each slice). The report fails on it
-  (``active_edge``). The shift timing of both levels is affected in the same way, so its
-  unclocked registers should be checked there.
+- In shift mode the SDC holds ``scan_en`` high at the port, which makes one conditional arc of the
+  kit's clock gate true, and sta then drops the gate's unconditional arc, the only one that carries
+  the rising edge. Every register behind a clock gate was unclocked in such a run: 25,207 of 38,263
+  ``clk_core`` pins on the trial tree (10,451 in the band, 3,689 in each slice), and the report
+  failed on ``active_edge``. Both scripts now move the case to the scan flops' SE pins, and the
+  shift run above measures all 38,263. Its earlier figures covered only the 13,056 ungated
+  registers (band skew 130.4 ps, 11 port groups over 30 ps on 116 pins).
 - ``report_parasitic_annotation`` of the installed sta names the unannotated drivers without their
   loads, so the load count of the flat timing's parasitics check is always zero, and it catches
   only partly annotated nets. The clock report looks up each listed driver's net instead.
+
+Flat timing in shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran ``flat_timing.tcl`` on the same views in shift mode at SS. As it stood, the script stopped
+after 368 s with a Tcl error (``domain error: argument not in valid range``) in the per-instance
+mean, because the clock pins behind the gates read as infinite arrivals. Such pins are now left out
+of the mean, and ``active_edge`` reports them. The first column below is the run of the case
+``flat_scan_enable_at_port.env``, which reads the same shift SDC with the case left on the port
+(its port budgets are the func ones, so its port figures are not compared).
+
+============================================= ================== ==================
+figure (shift mode, SS, trial tree)           case on the port   case on the scan
+                                                                 flops' SE pins
+============================================= ================== ==================
+register clock pins without the active edge   25,207 of 38,357   0 of 38,357
+flops in each slice's mean clock arrival      2,499              6,188
+mean clock arrival, slices 0 to 3 (ps)        519/501/500/518    505/487/486/504
+``clk_core`` worst setup slack                +622.7 ps          +622.7 ps
+``clk_core`` worst hold slack                 -157.6 ps          -178.6 ps
+``clk_ring`` worst setup slack                +779.8 ps          +779.8 ps
+``clk_ring`` worst hold slack                 -88.7 ps           -88.7 ps
+session                                       356 s, 3.4 GB      546 s, 4.1 GB
+============================================= ================== ==================
+
+With every register clocked, the worst hold paths end at the fill router's registers behind
+``u_fill_router.u_bus_gate``, whose clock reaches them at 712 ps in the hold check. The worst is
+-178.6 ps from ``scan_in[3]``, whose zero minimum input delay counts from the mean arrival. On the
+chain itself, ``u_fill_router.capture_data_q[117]`` behind the capture gate is clocked at 504 ps
+and gives -136.5 ps into ``slice_fill_data[41]``. These paths were not timed at all before. The
+trial tree had no hold repair, so the hold figures do not describe the flow's tree. The worst setup
+paths are a clock crossing and a reset input, both bound to one core period, and do not change. The
+``scan_in`` bits stay over their 4,000 ps budget at every instance (-1,298 to -1,359 ps), for the
+lockup-latch reason given with the func results above. A func run at SS on the same views (486 s,
+4.0 GB) also passed ``active_edge`` on all 38,357 clock pins, so the check does not trip on a clean
+func run.
+
+::
+
+    PASS  scan_enable            case moved from scan_en to the SE pins of 38337 of 38337 scan flops
+    PASS  active_edge            38357 register clock pins, each sees its clock's active edge
+    FAIL  hold_clk_core          clk_core worst hold slack -178.6 ps at slice_fill_data[24]$_DFF_P_/SI
+    FAIL  hold_clk_ring          clk_ring worst hold slack -88.7 ps at u_ring_node.response_data_q[3]$_DFFE_PP_/SI
 
 Bad cases
 ~~~~~~~~~
@@ -293,7 +369,8 @@ Bad cases
 ``clock_report_cases.sh`` runs each case below and the report on the clean inputs, and counts a
 case only when the report exits non-zero with a matching FAIL line that the clean run does not
 have. A ``.tcl`` case is appended to the top's SDC, a ``.env`` case changes settings, and a
-``.awk`` case edits the slice's SPEF or netlist. We ran them on the trial tree at SS in func mode.
+``.awk`` case edits the slice's SPEF or netlist. We ran the first six on the trial tree at SS in
+func mode.
 
 ============================== ================================================ ===================
 case                           fault                                            FAIL line
@@ -304,9 +381,10 @@ case                           fault                                            
 ``missing_slice_spef.env``     a slice SPEF that does not exist                 ``inputs``
 ``slice_netlist_cut.awk``      the slice netlist cut off after 2,000 lines      ``inputs``
 ``slice_spef_clock_nets.awk``  the slice SPEF without its 609 clock nets        ``parasitics``
+``clock_gate_enable_held.tcl`` every clock gate's SE pin held high              ``active_edge``
 ============================== ================================================ ===================
 
-All six were caught. Some of the driver's lines:
+All six of the func run were caught. Some of the driver's lines:
 
 ::
 
@@ -323,14 +401,22 @@ fail, by 110.8 to 163.2 ps. This sta has no ``set_annotated_delay`` command, so 
 older ``set_assigned_delay``. The driver ran the clean report and the six cases in one pass of
 2,146 s and exited with zero.
 
+``clock_gate_enable_held.tcl`` was added with the shift-mode change and run alone (``CASES``) in
+shift mode at SS, with the clean shift run given as ``CLEAN``. It was caught in 355 s:
+
+::
+
+    case clock_gate_enable_held: failed on 'active_edge' as it must
+      FAIL  active_edge            25207 register clock pins see no arrival of their clock's active edge, ...
+
 What is not done
 ~~~~~~~~~~~~~~~~
 
 - No routed database, extracted SPEF or flow-built top tree exists, so the report has not run on
   the data that it is meant for. The trial tree is not the flow's, and its figures only show that
   the report works.
-- Shift mode cannot be measured until the clock gate's rising edge is timed (see above), and FF in
-  shift mode was not run.
+- FF in shift mode was not run, and in shift mode only the clean run and
+  ``clock_gate_enable_held.tcl`` were made.
 - The port figure judges means per pin. The widest pair is printed and not judged, and clock gate
   enables fed across a slice pin are not counted as registers.
 - The cases were run on the trial tree only, and no make target runs the report or its cases yet.

@@ -201,6 +201,31 @@ foreach slice $slices {
     catch {unset_case_analysis $pin}
   }
 }
+
+# SHIFT MODE
+# The case on the scan_en port is moved to the SE pins of the scan flops (cells with SI and SE
+# pins), as in the flat timing run. Held at the port, it makes a conditional arc of the kit's clock
+# gate true, and sta then drops the unconditional arc that carries the rising edge, so no register
+# behind a gate would have an arrival of its active edge.
+if {$mode eq "shift"} {
+  set scan_cells [lsort -unique [lmap pin [get_lib_pins -quiet */*/SI] { get_name [$pin cell] }]]
+  set scan_flops [lmap cell [all_registers -edge_triggered -cells] {
+    if {[get_property $cell ref_name] ni $scan_cells} continue
+    set cell
+  }]
+  set scan_enables [lmap pin [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] ne "1"} continue
+    set pin
+  }]
+  if {![llength $scan_enables]} {
+    fail scan_enable "no scan flop has its SE pin held high by $top_sdc"
+  } else {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 $scan_enables
+    pass scan_enable "case moved from scan_en to the SE pins of [llength $scan_enables] of [llength $scan_flops] scan flops"
+  }
+}
+
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set typical_only [get_lib_cells [lmap memory $memories { list */$memory }]]
@@ -300,9 +325,8 @@ dict for {name wanted} $sections {
   }
 }
 
-# In shift mode the kit's clock gate passes only the falling edge, because scan_en makes one of its
-# conditional arcs true and sta then drops the unconditional arc that carries the rise. Registers
-# behind a gate are then not clocked and the tree cannot be measured.
+# A register without an arrival of its active edge is not clocked, and a case on a clock gate's SE
+# pin (scan_en held at the port in shift mode) does this to every register behind the gate.
 if {[llength $unclocked]} {
   fail active_edge "[llength $unclocked] register clock pins see no arrival of their clock's active edge,\
 e.g. [join [lrange $unclocked 0 2] {, }]"

@@ -178,6 +178,32 @@ foreach slice $slices {
     catch {unset_case_analysis $pin}
   }
 }
+
+# SHIFT MODE
+# The case on the scan_en port is moved to the SE pins of the scan flops (cells with SI and SE pins)
+# that it holds high, and the clock gates' SE pins are left free. Held at the port, it makes a
+# conditional CLK to GCLK arc of the kit's clock gate true, and sta then drops the gate's
+# unconditional arc, the only one that carries the rising edge, so every register behind a gate
+# would be left unclocked and silently untimed.
+if {$mode eq "shift"} {
+  set scan_cells [lsort -unique [lmap pin [get_lib_pins -quiet */*/SI] { get_name [$pin cell] }]]
+  set scan_flops [lmap cell [all_registers -edge_triggered -cells] {
+    if {[get_property $cell ref_name] ni $scan_cells} continue
+    set cell
+  }]
+  set scan_enables [lmap pin [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] ne "1"} continue
+    set pin
+  }]
+  if {![llength $scan_enables]} {
+    fail scan_enable "no scan flop has its SE pin held high by $top_sdc"
+  } else {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 $scan_enables
+    pass scan_enable "case moved from scan_en to the SE pins of [llength $scan_enables] of [llength $scan_flops] scan flops"
+  }
+}
+
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set typical_only [get_lib_cells [lmap memory $memories { list */$memory }]]
@@ -245,17 +271,64 @@ proc budget_of {port direction} {
   return $found
 }
 
+# ACTIVE CLOCK EDGE
+# Every register clock pin must have an early and a late arrival of its clock's active edge. A pin
+# that sees only the other edge has no checks, and report_checks leaves it out without a word.
+sta::worst_slack_cmd max
+proc sees_active_edge {pin clock edge} {
+  set name [get_name $clock]
+  set mark [expr {$edge eq "rise" ? "^" : "v"}]
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    foreach transition {rise fall} {
+      set paths [$vertex path_iterator $transition $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] -> path_clock path_mark]
+            && $path_clock eq $name && $path_mark eq $mark} {
+          lappend found $side
+        }
+      }
+      $paths finish
+    }
+  }
+  return [expr {"min" in $found && "max" in $found}]
+}
+
+set clock_pin_count 0
+set unclocked {}
+foreach clock [all_clocks] {
+  foreach edge {rise fall} {
+    foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
+      incr clock_pin_count
+      if {![sees_active_edge $pin $clock $edge]} {
+        lappend unclocked [get_full_name $pin]
+      }
+    }
+  }
+}
+if {[llength $unclocked]} {
+  fail active_edge "[llength $unclocked] of $clock_pin_count register clock pins see no arrival of their clock's\
+active edge, e.g. [join [lrange $unclocked 0 2] {, }]"
+  set channel [open $reports/unclocked_$tag.txt w]
+  puts $channel [join $unclocked \n]
+  close $channel
+} else {
+  pass active_edge "$clock_pin_count register clock pins, each sees its clock's active edge"
+}
+
 # CLOCK ARRIVAL AT EACH SLICE
 # The budgets count from the mean clock arrival at the slice's registers, so each instance gets its
 # own mean, midway between the early and the late arrival at every flop's clock pin. Ideal clocks
 # have no latency.
-sta::worst_slack_cmd max
 # The rising edge's early and late arrival. The worst arrival over both edges would be the
 # falling edge's, half a period later.
 proc clock_pin_arrival {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  if {$early eq "" || $late eq ""} {
+  # A pin that the rising edge does not reach reads as infinite and is left out of the mean.
+  if {$early eq "" || $late eq "" || abs($early) > 1e9 || abs($late) > 1e9} {
     return ""
   }
   return [expr {($early + $late) / 2.0}]
