@@ -138,7 +138,13 @@ BACK_END := flow/settings/back_end.tcl $(LOAD)
 %/7_route.odb: %/7_1_global_route.odb FORCE
 	@flow/stage.sh $@ $(@D)/detail_route.log \
 	  "$< $(call early_blocks,$@) flow/detail_route.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< $(OPENROAD) flow/detail_route.tcl
+	  env $(call run,$@) $(call early,$@) INPUT=$< $(if $(ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)) $(OPENROAD) flow/detail_route.tcl
+
+# A quick first pass through to sign-off: ROUTE_ITERATIONS bounds the detailed router's iterations,
+# and ECO=0 takes the final views from the routed database without the ECO stage.
+ROUTE_ITERATIONS ?=
+ECO ?= 1
+FINAL_FROM = $(if $(filter 0,$(ECO)),7_route,7_2_eco)
 
 # Timing repaired on the routed database with extracted wires, and the changed nets routed again.
 %/7_2_eco.odb: %/7_route.odb FORCE
@@ -146,7 +152,7 @@ BACK_END := flow/settings/back_end.tcl $(LOAD)
 	  "$< $(call sdc,$@) $(call early_blocks,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/eco.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
 	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/eco.tcl
 
-%/final.odb: %/7_2_eco.odb FORCE
+%/final.odb: %/$(FINAL_FROM).odb FORCE
 	@flow/stage.sh $@ $(@D)/final.log \
 	  "$< $(call sdc,$@) $(call early_blocks,$@) flow/final.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
 	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" $(OPENROAD) flow/final.tcl

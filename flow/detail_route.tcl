@@ -5,7 +5,7 @@ file mkdir $out/reports
 
 # DETAILED ROUTE
 set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
-detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/maze.log -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/maze.log -droute_end_iter [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : $route_iterations}] -drc_report_iter_step 10 -verbose 1
 
 # ANTENNAS
 # The kit's technology LEF holds no antenna rules.
