@@ -74,5 +74,25 @@ share of failing endpoints (5% at the top), as placement does. Before repair thi
    worst slack min -112.85
 
 The regfiles now see the clock earlier than behind the loaded leaf, which costs their address
-inputs setup. The skew inside the band is not mended by either change.
+inputs setup. Setup repair over 5% of the failing endpoints again did not finish its first pass
+in 25 minutes, and the run was stopped. The top's back-end settings now leave setup unrepaired
+after the tree and in the ECO, since the misses come from the tree and not from the logic, and
+the stage went through with hold repair alone (run 19):
+
+============ ======== ======== ======== ======== ======== ========
+percentile   1        10       50       90       99       max
+============ ======== ======== ======== ======== ======== ========
+arrival, ps  484      506      552      602      615      630
+============ ======== ======== ======== ======== ======== ========
+
+::
+
+   [INFO RSZ-0032] Inserted 5161 hold buffers.
+   worst slack max -193.15
+   worst slack min 5.78
+
+Balancing levels cut the tail (684 to 630 ps) but not the spread of 130 ps between the 1st and the
+99th percentile, which costs the band about 190 ps of setup and 5,161 hold buffers. The next step
+is the tree itself: the gated subtrees and the sink clusters of the band, judged by the project's
+clock report (``scripts/clock_report.tcl``) on the tree stage's database before repair.
 
