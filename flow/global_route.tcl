@@ -28,7 +28,9 @@ foreach {layer adjustment} $route_adjustments {
   }
 }
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $out/reports/congestion.rpt -verbose
+set iterations [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 100}]
+set allow [expr {[info exists route_allow_congestion] && $route_allow_congestion ? "-allow_congestion" : ""}]
+global_route -congestion_iterations $iterations {*}$allow -congestion_report_file $out/reports/congestion.rpt -verbose
 
 # TIMING
 # No repair here. With the lower layers' adjustments the router spent over 30 minutes on the

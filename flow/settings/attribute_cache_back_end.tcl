@@ -14,3 +14,9 @@ set setup_repair 0
 # (doc/floorplan.rst). The slice's larger M2 and M3 adjustments cut the corridor's tracks, and
 # the top's global route was still removing overflow after 20 minutes.
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# The top's placement left overflow at the keep-out's corridors, which the global router could
+# not remove at 40 seconds an iteration. A routed first pass with some overflow is taken, and the
+# detailed router sees the rest as markers.
+set route_congestion_iterations 30
+set route_allow_congestion 1
