@@ -58,3 +58,10 @@ larger adjustments leave little room in.
 
 The global-route stage therefore routes once and repairs nothing. Timing is repaired after the
 clock tree, as before, and then on the routed database with extracted wires (run 18).
+
+The detailed route on this global route (run 18) had 12,110 markers after its first iteration, in
+40 minutes on 6 threads, against 16,296 in 48 minutes with the single adjustment. It was at 6,057
+markers, 60% through the second iteration, when it was stopped to make a first pass that reaches
+GDS and sign-off within the session. ``make slice-gds ROUTE_ITERATIONS=1 ECO=0`` bounds the router;
+``-droute_end_iter 1`` still runs the router's first optimization iteration after the initial
+one, so that first pass takes about 100 minutes (run 20).

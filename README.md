@@ -9,10 +9,18 @@ times beneath it (tag lookup, attribute records, miss buffer, interpolator).
 
 ![Top level after placement: band with the keep-out and regfiles, four slices beneath](runs/attribute_cache_place.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at full size on the
-designed floorplan and meet setup after placement. The slice has its clock tree and global route,
-and its detailed route was still converging when these figures were taken. The top has not been
-taken past placement, and no GDS, hand-off view or whole sign-off run exists yet.
+The design is **not signed off**. The RTL is frozen (see below). Both levels are synthesized and
+placed at full size on the designed floorplan. The slice has been taken through its clock tree,
+global route and a first-pass detailed route of one iteration to GDS and a whole sign-off run; the
+top through its clock tree and global route. The top's clock tree spreads the band's registers
+over 130 ps, which costs it about 190 ps of setup, and both levels' detailed routes are unfinished.
+
+## RTL freeze
+
+The RTL is frozen at the commit that declares it in `doc/plan.rst` (section RTL freeze), which
+also derives the die area that the utilization targets give at the frozen size: about 101,800 um2
+(a 356.7 x 285.4 um tile) against the 116,043 um2 of the present layout. From here on an RTL change
+needs a reason from a report, a review or a failing test, written in its commit.
 
 ## Targets and results
 
