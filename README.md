@@ -10,9 +10,9 @@ times beneath it (tag lookup, attribute records, miss buffer, interpolator).
 ![Top level after placement: band with the keep-out and regfiles, four slices beneath](runs/attribute_cache_place.png)
 
 The design is **not signed off**. The RTL is frozen (see below). Both levels are synthesized and
-placed at full size on the designed floorplan. The slice has been taken through its clock tree,
-global route and a first-pass detailed route of one iteration to GDS and a whole sign-off run; the
-top through its clock tree and global route. The top's clock tree spreads the band's registers
+placed at full size on the designed floorplan, and both have their clock trees. The slice has its
+global route and its detailed route is under way; the top's global route had not removed its
+overflow when this landed. The top's clock tree spreads the band's registers
 over 130 ps, which costs it about 190 ps of setup, and both levels' detailed routes are unfinished.
 
 ## RTL freeze
@@ -85,7 +85,8 @@ Open (the first two also stand in `signoff/pending`):
   and ECO stages leave setup unrepaired (runs/top_clock_tree.rst).
 - Neither level's detailed route has finished. The slice's first iteration left 12,110 router
   markers with the new layer adjustments, and a bounded first pass (`ROUTE_ITERATIONS=1 ECO=0`)
-  was still routing when this landed. The top's global route keeps its overflow for the first pass.
+  was still routing when this landed (run 20). The top's global route had not removed its overflow
+  after 30 extra iterations and a second round, and was still running (run 21).
   So there is no GDS, no hand-off view and no whole sign-off run at either level, and routing, DRC,
   LVS, IR drop, power, clock skew and flat timing on routed data are unmeasured.
 - The flat timing script found the slice's `scan_in` budget too tight for the top's lockup latches
