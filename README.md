@@ -12,8 +12,8 @@ times beneath it (tag lookup, attribute records, miss buffer, interpolator).
 The design is **not signed off**. The RTL is frozen (see below). Both levels are synthesized and
 placed at full size on the designed floorplan, and both have their clock trees. The slice has its
 global route and its detailed route is under way; the top's global route had not removed its
-overflow when this landed. The top's clock tree spreads the band's registers
-over 130 ps, which costs it about 190 ps of setup, and both levels' detailed routes are unfinished.
+overflow when this landed. The top's clock tree spreads the band's registers over 130 ps, which
+costs it about 190 ps of setup. No GDS or whole sign-off run exists yet.
 
 ## RTL freeze
 
@@ -74,7 +74,7 @@ Closed:
   both levels, the clock report across both levels, the target checks and the scan shift
   simulation, each with bad cases that fail (`runs/checks.rst`).
 
-Open (the first two also stand in `signoff/pending`):
+Open (the first three also stand in `signoff/pending`):
 
 - The top is 75,437 logic cells against 51,000. Three ordering designs were tried.
 - Band utilization is 34.9% against 55%, because the outline was set when the top was twice its
