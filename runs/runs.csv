@@ -18,5 +18,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 17,attribute_cache,6_cts,-131.2,-68368.2,NA,NA,NA,NA,NA,NA,381.024x304.560,trunk to the slice pins; band registers 488 to 643 ps; setup repair stopped in its first pass (top_clock_tree.rst)
 18,attribute_slice,7_route,NA,NA,NA,0,NA,NA,NA,NA,88.560x192.240,layer adjustments; 12110 router markers after the first iteration (40 min) against 16296; stopped in the second for a one-iteration first pass (slice_route.rst)
 19,attribute_cache,6_cts,-193.2,-65986.0,5.8,NA,NA,NA,NA,NA,381.024x304.560,balanced levels and regfile clock buffers; band registers 484 to 615 ps; 5161 hold buffers; no setup repair (top_clock_tree.rst)
-20,attribute_slice,7_route,NA,NA,NA,0,NA,NA,NA,NA,88.560x192.240,first pass (ROUTE_ITERATIONS=1 ECO=0): 12110 markers after the first iteration and 3264 at 80% of the second; still routing at landing
+20,attribute_slice,7_route,NA,NA,NA,0,NA,NA,NA,NA,88.560x192.240,first pass (ROUTE_ITERATIONS=1 ECO=0): 12110 router markers after the first iteration and 1219 after the second (2313 with the single adjustment); final views not reached at landing
 21,attribute_cache,7_1_global_route,NA,NA,NA,pending,NA,NA,NA,NA,381.024x304.560,0.25 on every layer; overflow not removed in 30 extra iterations and a second round; still routing at landing

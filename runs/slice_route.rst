@@ -64,4 +64,5 @@ The detailed route on this global route (run 18) had 12,110 markers after its fi
 markers, 60% through the second iteration, when it was stopped to make a first pass that reaches
 GDS and sign-off within the session. ``make slice-gds ROUTE_ITERATIONS=1 ECO=0`` bounds the router;
 ``-droute_end_iter 1`` still runs the router's first optimization iteration after the initial
-one, so that first pass takes about 100 minutes (run 20).
+one, so that first pass takes about 100 minutes. It left 1,219 markers after that second iteration,
+against 2,313 after the same iteration with the single adjustment (run 20).

@@ -85,7 +85,8 @@ Open (the first three also stand in `signoff/pending`):
   and ECO stages leave setup unrepaired (runs/top_clock_tree.rst).
 - Neither level's detailed route has finished. The slice's first iteration left 12,110 router
   markers with the new layer adjustments, and a bounded first pass (`ROUTE_ITERATIONS=1 ECO=0`)
-  was still routing when this landed (run 20). The top's global route had not removed its overflow
+  left 1,219 router markers after its second iteration (2,313 before) and was writing its routed
+  database when this landed (run 20). The top's global route had not removed its overflow
   after 30 extra iterations and a second round, and was still running (run 21).
   So there is no GDS, no hand-off view and no whole sign-off run at either level, and routing, DRC,
   LVS, IR drop, power, clock skew and flat timing on routed data are unmeasured.
