@@ -7,6 +7,9 @@ THREADS ?= 6
 EFFORT ?= full
 YOSYS ?= yosys
 OPENROAD ?= openroad -exit -no_init -threads $(THREADS)
+# The detailed router scales further than the other stages: its stages take their own count.
+ROUTE_THREADS ?= 8
+ROUTE_OPENROAD ?= openroad -exit -no_init -threads $(ROUTE_THREADS)
 export TMPDIR := /tmp
 export THREADS EFFORT
 
@@ -138,7 +141,7 @@ BACK_END := flow/settings/back_end.tcl $(LOAD)
 %/7_route.odb: %/7_1_global_route.odb FORCE
 	@flow/stage.sh $@ $(@D)/detail_route.log \
 	  "$< $(call early_blocks,$@) flow/detail_route.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< $(if $(ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)) $(OPENROAD) flow/detail_route.tcl
+	  env $(call run,$@) $(call early,$@) INPUT=$< $(if $(ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)) THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) flow/detail_route.tcl
 
 # A quick first pass through to sign-off: ROUTE_ITERATIONS bounds the detailed router's iterations,
 # and ECO=0 takes the final views from the routed database without the ECO stage.
@@ -150,7 +153,7 @@ FINAL_FROM = $(if $(filter 0,$(ECO)),7_route,7_2_eco)
 %/7_2_eco.odb: %/7_route.odb FORCE
 	@flow/stage.sh $@ $(@D)/eco.log \
 	  "$< $(call sdc,$@) $(call early_blocks,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/eco.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/eco.tcl
+	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) flow/eco.tcl
 
 %/final.odb: %/$(FINAL_FROM).odb FORCE
 	@flow/stage.sh $@ $(@D)/final.log \
