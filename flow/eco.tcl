@@ -64,6 +64,35 @@ global_route -end_incremental -congestion_report_file $out/reports/congestion_ec
 
 # ROUTING
 set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
-detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not
+# touch. That net's wires are destroyed too and the route is run again, up to three times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]} {
+    break
+  }
+  puts "eco: detailed route attempt $attempt stopped: $message"
+  set nets {}
+  foreach {match inst_name pin_name} [regexp -all -inline {([^\s/()]+(?:/[^\s/()]+)*)/([A-Za-z0-9_]+) \(} $message] {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  if {$attempt >= 3 || [llength $nets] == 0} {
+    error "eco: detailed route failed: $message"
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: wires of [$net getName] destroyed"
+  }
+  global_route -start_incremental
+  global_route -end_incremental
+}
 check_antennas
 save 7_2_eco

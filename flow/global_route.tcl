@@ -67,14 +67,36 @@ proc upsize_slew_drivers {} {
 # the slice and 14,034 at the top on the port, at 55 ns of slew. Its case is lifted for one
 # repair_design, which buffers it to the kit's slew and capacitance limits along with any
 # other net over them (44 s and 289 buffers in the slice). Nets held constant by tie cells in
-# kept modules are not repaired by it: their drivers are sized up. The new cells are legalised
-# before any wire exists.
+# kept modules are not repaired by it: their drivers are sized up. Only the new and resized
+# cells are legalised: with every cell free, legalisation moved the slice's cells by 2,818 um in
+# all and the global router then took 53 extra iterations to clear the overflow, with 372,391 um
+# of wire and -159 ps of setup; with the placed cells locked, 453 um and 5 overflows left after
+# 5 iterations, with 358,177 um.
 estimate_parasitics -placement
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 upsize_slew_drivers
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 check_placement
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -violators
