@@ -7,9 +7,12 @@ THREADS ?= 6
 EFFORT ?= full
 YOSYS ?= yosys
 OPENROAD ?= openroad -exit -no_init -threads $(THREADS)
-# The detailed router scales further than the other stages: its stages take their own count.
+# The detailed router scales further than the other stages: its stages take their own count,
+# 8 for the slice and 6 for the top, so that both routes run side by side on 15 cores.
 ROUTE_THREADS ?= 8
-ROUTE_OPENROAD ?= openroad -exit -no_init -threads $(ROUTE_THREADS)
+TOP_ROUTE_THREADS ?= 6
+route_threads = $(if $(filter $(TOP),$(call level,$(1))),$(TOP_ROUTE_THREADS),$(ROUTE_THREADS))
+route_openroad = openroad -exit -no_init -threads $(call route_threads,$(1))
 export TMPDIR := /tmp
 export THREADS EFFORT
 
@@ -141,7 +144,7 @@ BACK_END := flow/settings/back_end.tcl $(LOAD)
 %/7_route.odb: %/7_1_global_route.odb FORCE
 	@flow/stage.sh $@ $(@D)/detail_route.log \
 	  "$< $(call early_blocks,$@) flow/detail_route.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< $(if $(ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)) THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) flow/detail_route.tcl
+	  env $(call run,$@) $(call early,$@) INPUT=$< $(if $(ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)) THREADS=$(call route_threads,$@) $(call route_openroad,$@) flow/detail_route.tcl
 
 # A quick first pass through to sign-off: ROUTE_ITERATIONS bounds the detailed router's iterations,
 # and ECO=0 takes the final views from the routed database without the ECO stage.
@@ -153,7 +156,7 @@ FINAL_FROM = $(if $(filter 0,$(ECO)),7_route,7_2_eco)
 %/7_2_eco.odb: %/7_route.odb FORCE
 	@flow/stage.sh $@ $(@D)/eco.log \
 	  "$< $(call sdc,$@) $(call early_blocks,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/eco.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) flow/eco.tcl
+	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(call route_threads,$@) $(call route_openroad,$@) flow/eco.tcl
 
 %/final.odb: %/$(FINAL_FROM).odb FORCE
 	@flow/stage.sh $@ $(@D)/final.log \
