@@ -66,3 +66,27 @@ GDS and sign-off within the session. ``make slice-gds ROUTE_ITERATIONS=1 ECO=0``
 ``-droute_end_iter 1`` still runs the router's first optimization iteration after the initial
 one, so that first pass takes about 100 minutes. It left 1,219 markers after that second iteration,
 against 2,313 after the same iteration with the single adjustment (run 20).
+
+Scan enable buffered before the global route
+--------------------------------------------
+
+The flow's constraints hold ``scan_en`` low, so neither placement nor the tree's repair saw it,
+and the port drove all 6,234 scan-flop and clock-gate enables of the slice alone: 55 ns of slew at
+SS on a 6 pF net, far over the kit's 320 ps. The top's port drove 14,034. The global-route stage
+now lifts that case for one ``repair_design`` (289 buffers in the slice, 44 s), sizes up the
+driver of the one constant net that ``repair_design`` leaves (an OR5 held at 1 by tie cells in a
+kept module, 36 loads at 359 ps), and legalises the new cells before the route. Two ways of
+legalising were compared on the same tree:
+
+=============================== ===================== ==================================
+legalisation                    every cell free       placed cells locked
+=============================== ===================== ==================================
+movement, all cells             2,818 um (max 6.6)    453 um (max 15.8)
+extra global-route iterations   53, then no overflow  12, then no overflow (run 22)
+wire length                     372,391 um            359,688 um
+setup on the routed guides      -159.2 ps             -81.9 ps
+hold                            -38.9 ps              -24.7 ps
+=============================== ===================== ==================================
+
+The stage keeps the placed cells locked. Setup is 42 ps worse than run 16's global route on the
+same tree (-39.8 ps); both are before any repair on extracted wires, which the ECO stage does.
