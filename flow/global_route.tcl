@@ -72,12 +72,15 @@ proc upsize_slew_drivers {} {
 # all and the global router then took 53 extra iterations to clear the overflow, with 372,391 um
 # of wire and -159 ps of setup; with the placed cells locked, 453 um and 5 overflows left after
 # 5 iterations, with 358,177 um.
+# A level may legalise every cell instead (repair_legalise_all): at the top, locked neighbours
+# left new buffers inside the slices' padding.
 estimate_parasitics -placement
 set block [ord::get_db_block]
+set lock [expr {![info exists repair_legalise_all] || !$repair_legalise_all}]
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {$lock && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -100,6 +103,21 @@ foreach inst [$block getInsts] {
 check_placement
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -violators
+
+# NON-DEFAULT RULES
+# A level may route its clock nets with the default rule (clock_ndr 0). When overflow is left,
+# the global router takes the double spacing off one clock net at a time and starts its
+# iterations again, which at the top's 2,813 clock nets never ends.
+if {[info exists clock_ndr] && !$clock_ndr} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr count
+    }
+  }
+  puts "global route: non-default rule taken off $count nets"
+}
 
 # GLOBAL ROUTE
 # Clock nets stay on M4 to M6, the layers that the tree was estimated with.

@@ -10,13 +10,24 @@ set memory_clock_buffers 1
 set setup_repair 0
 
 # ROUTING
-# One adjustment on every layer, as the corridor beside the keep-out was sized with
-# (doc/floorplan.rst). The slice's larger M2 and M3 adjustments cut the corridor's tracks, and
-# the top's global route was still removing overflow after 20 minutes.
-set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# One adjustment on every layer. With 0.25, as the corridor beside the keep-out was sized with
+# (doc/floorplan.rst), the global router left 139 overflows after 10 iterations (1.2 to 2.5 min
+# each), 119 of them horizontal at the east edge of the replay queue's four regfiles, which stand
+# in a row beside the keep-out and make it a 71 x 34 um obstacle (runs/top_route.rst). The
+# adjustment is the global router's reserve for pin access; there are no cell pins over the
+# regfiles, and the top's cells fill 35% of the band, so the reserve is lowered to 0.15.
+set route_adjustments {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 
-# The top's placement left overflow at the keep-out's corridors, which the global router could
-# not remove at 40 seconds an iteration. A routed first pass with some overflow is taken, and the
-# detailed router sees the rest as markers.
-set route_congestion_iterations 30
+# What overflow is left after 10 iterations goes to the detailed router as markers.
+set route_congestion_iterations 10
 set route_allow_congestion 1
+
+# The clock nets are routed with the default rule. With overflow left, the global router takes
+# the double spacing off one of the 921 clock nets that have it and starts again, 12 minutes a
+# round at the top (runs/top_route.rst). Sign-off's timing has no crosstalk analysis, so the
+# clock wires' spacing changes only their capacitance, which extraction sees.
+set clock_ndr 0
+
+# New buffers of the scan enable's repair are legalised with every cell free: with the placed
+# cells locked, some landed inside the slices' padding (DPL-0033).
+set repair_legalise_all 1
