@@ -150,7 +150,9 @@ BACK_END := flow/settings/back_end.tcl $(LOAD)
 # and ECO=0 takes the final views from the routed database without the ECO stage.
 ROUTE_ITERATIONS ?=
 ECO ?= 1
-FINAL_FROM = $(if $(filter 0,$(ECO)),7_route,7_2_eco)
+SLICE_ECO ?= $(ECO)
+TOP_ECO ?= $(ECO)
+final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1))),$(TOP_ECO),$(SLICE_ECO))),7_route,7_2_eco).odb
 
 # Timing repaired on the routed database with extracted wires, and the changed nets routed again.
 %/7_2_eco.odb: %/7_route.odb FORCE
@@ -158,10 +160,14 @@ FINAL_FROM = $(if $(filter 0,$(ECO)),7_route,7_2_eco)
 	  "$< $(call sdc,$@) $(call early_blocks,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/eco.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
 	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(call route_threads,$@) $(call route_openroad,$@) flow/eco.tcl
 
-%/final.odb: %/$(FINAL_FROM).odb FORCE
+# Each level takes its final views from the ECO stage, or from the routed database with
+# SLICE_ECO=0 or TOP_ECO=0 (ECO=0 for both).
+%/final.odb: FORCE
 	@flow/stage.sh $@ $(@D)/final.log \
-	  "$< $(call sdc,$@) $(call early_blocks,$@) flow/final.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" $(OPENROAD) flow/final.tcl
+	  "$(call final_from,$@) $(call sdc,$@) $(call early_blocks,$@) flow/final.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call early,$@) INPUT=$(call final_from,$@) SDC="$(call sdc,$@)" $(OPENROAD) flow/final.tcl
+$(B)/$(SLICE)/final.odb: $(call final_from,$(B)/$(SLICE)/final.odb)
+$(B)/$(TOP)/final.odb: $(call final_from,$(B)/$(TOP)/final.odb)
 
 %/final.spef %/final.def %/final.v: %/final.odb
 	@test -f $@
