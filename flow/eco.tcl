@@ -25,11 +25,18 @@ report_tns
 # REPAIR
 # Placed cells are locked, so that only new and resized cells move in legalisation, and the
 # nets of those cells lose their wires and are routed again.
+# Macros and well taps are locked again first: the global-route stage of the slice's run 22
+# released them with the cells that it had locked.
 set masters {}
+set locked {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] in {BLOCK CORE_WELLTAP}} {
+    $inst setPlacementStatus LOCKED
+  }
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 global_route -start_incremental
@@ -37,22 +44,28 @@ if {![info exists setup_repair] || $setup_repair} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 100
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -max_utilization 100
-detailed_placement
-set changed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+foreach inst $locked {
+  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED
   }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set changed {}
+foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $changed $net] < 0} {
-        lappend changed $net
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed $net 1
       }
     }
   }
 }
+set changed [dict keys $changed]
 foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -78,27 +78,27 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set lock [expr {![info exists repair_legalise_all] || !$repair_legalise_all}]
 set masters {}
+set locked {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
   if {$lock && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 upsize_slew_drivers
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+foreach inst $locked {
+  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+# Only the cells locked here are released; macros and taps keep the status that they came with.
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement
 estimate_parasitics -placement
