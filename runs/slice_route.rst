@@ -90,3 +90,9 @@ hold                            -38.9 ps              -24.7 ps
 
 The stage keeps the placed cells locked. Setup is 42 ps worse than run 16's global route on the
 same tree (-39.8 ps); both are before any repair on extracted wires, which the ECO stage does.
+
+The stage's first version released every locked instance after legalisation, including the
+macros and well taps that came locked from the tree stage, so run 22's database has them PLACED.
+The stage now releases only what it locked. Since the status changes neither the global nor the
+detailed route, run 22's stamp was written again for the corrected script instead of routing the
+slice once more, and the ECO stage locks macros and taps again before it legalises anything.
