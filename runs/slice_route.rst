@@ -96,3 +96,21 @@ macros and well taps that came locked from the tree stage, so run 22's database 
 The stage now releases only what it locked. Since the status changes neither the global nor the
 detailed route, run 22's stamp was written again for the corrected script instead of routing the
 slice once more, and the ECO stage locks macros and taps again before it legalises anything.
+
+Full detailed route (run 23)
+----------------------------
+
+From run 22's global route, on 8 threads, the detailed router reached no markers in five
+iterations, 1 h 24 min in all, and ``check_antennas`` found no violation:
+
+=========== ========= ==============
+iteration   markers   elapsed, min
+=========== ========= ==============
+0           10,614    22.8
+1           1,177     34.9
+2           677       16.9
+3           14        8.5
+4           0         0.3
+=========== ========= ==============
+
+Wire by layer (um, router's count): M1 150,272, M2 255,314, M3 53,219, M4 12,226, M5 1,812.
