@@ -40,6 +40,13 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+# The loaded database has the router's guides but no global routes, and the resizer then stops
+# on the first net that it buffers (RSZ-0074). New and changed nets are estimated from placement,
+# and every other net keeps its extracted parasitics, read again after the switch.
+estimate_parasitics -placement
+foreach view_corner $corners {
+  read_spef -corner $view_corner $out/eco_before.spef
+}
 if {![info exists setup_repair] || $setup_repair} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 100
 }
