@@ -48,7 +48,9 @@ foreach view_corner $corners {
   read_spef -corner $view_corner $out/eco_before.spef
 }
 if {![info exists setup_repair] || $setup_repair} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 100
+  # Sizing, threshold swaps and pin swaps only: the resizer's buffering and cloning build their
+  # trees from global routes, which a routed database does not have (RSZ-0074).
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 100 -skip_buffering -skip_gate_cloning
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -max_utilization 100
 foreach inst $locked {
