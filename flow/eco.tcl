@@ -39,10 +39,39 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# GLOBAL ROUTES
+# The loaded database has the router's guides but no global routes, and the resizer stops on the
+# first net that it changes under an incremental global route (RSZ-0074, even with sizing
+# alone). The design is routed globally again, as the global-route stage does, which leaves the
+# detailed wires in place; only nets without wires take the new guides.
+set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
+set route_layer_names {}
+set low [[[ord::get_db_tech] findLayer [lindex $route_layers 0]] getRoutingLevel]
+set high [[[ord::get_db_tech] findLayer [lindex $route_layers 1]] getRoutingLevel]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] <= $high} {
+    lappend route_layer_names [$layer getName]
+  }
+}
+foreach {layer adjustment} $route_adjustments {
+  if {[lsearch $route_layer_names $layer] >= 0} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+if {[info exists clock_ndr] && !$clock_ndr} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+pin_access
+set iterations [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 100}]
+global_route -congestion_iterations $iterations -allow_congestion -congestion_report_file $out/reports/congestion_eco_start.rpt
+
 global_route -start_incremental
-# The loaded database has the router's guides but no global routes, and the resizer then stops
-# on the first net that it buffers (RSZ-0074). New and changed nets are estimated from placement,
-# and every other net keeps its extracted parasitics, read again after the switch.
+# New and changed nets are estimated from placement, and every other net keeps its extracted
+# parasitics, read again after the switch.
 estimate_parasitics -placement
 foreach view_corner $corners {
   read_spef -corner $view_corner $out/eco_before.spef
