@@ -7,9 +7,12 @@ set_propagated_clock [all_clocks]
 file mkdir $out/reports
 
 # FILL
+# The filler placer matches each gap's threshold implant, so every flavour in use gets its own.
 set fillers {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fillers ${name}_ASAP7_75t_$primary_tag
+foreach tag [lsort -unique [list $primary_tag SL]] {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$tag
+  }
 }
 filler_placement $fillers
 check_placement -verbose
