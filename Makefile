@@ -146,10 +146,11 @@ BACK_END := flow/settings/back_end.tcl $(LOAD)
 	  "$< $(call early_blocks,$@) flow/detail_route.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
 	  env $(call run,$@) $(call early,$@) INPUT=$< $(if $(ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)) THREADS=$(call route_threads,$@) $(call route_openroad,$@) flow/detail_route.tcl
 
-# A quick first pass through to sign-off: ROUTE_ITERATIONS bounds the detailed router's iterations,
-# and ECO=0 takes the final views from the routed database without the ECO stage.
+# ROUTE_ITERATIONS bounds the detailed router's iterations for a quick pass. ECO=1 takes the final
+# views from the ECO stage; it is off by default, since its repair stops on a routed database
+# (RSZ-0074, runs/slice_route.rst), and the final views come from the routed database.
 ROUTE_ITERATIONS ?=
-ECO ?= 1
+ECO ?= 0
 SLICE_ECO ?= $(ECO)
 TOP_ECO ?= $(ECO)
 final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1))),$(TOP_ECO),$(SLICE_ECO))),7_route,7_2_eco).odb
