@@ -8,9 +8,9 @@ EFFORT ?= full
 YOSYS ?= yosys
 OPENROAD ?= openroad -exit -no_init -threads $(THREADS)
 # The detailed router scales further than the other stages: its stages take their own count,
-# 8 for the slice and 6 for the top, so that both routes run side by side on 15 cores.
+# 8 at both levels.
 ROUTE_THREADS ?= 8
-TOP_ROUTE_THREADS ?= 6
+TOP_ROUTE_THREADS ?= 8
 route_threads = $(if $(filter $(TOP),$(call level,$(1))),$(TOP_ROUTE_THREADS),$(ROUTE_THREADS))
 route_openroad = openroad -exit -no_init -threads $(call route_threads,$(1))
 export TMPDIR := /tmp

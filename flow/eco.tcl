@@ -39,36 +39,6 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# GLOBAL ROUTES
-# The loaded database has the router's guides but no global routes, and the resizer stops on the
-# first net that it changes under an incremental global route (RSZ-0074, even with sizing
-# alone). The design is routed globally again, as the global-route stage does, which leaves the
-# detailed wires in place; only nets without wires take the new guides.
-set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
-set route_layer_names {}
-set low [[[ord::get_db_tech] findLayer [lindex $route_layers 0]] getRoutingLevel]
-set high [[[ord::get_db_tech] findLayer [lindex $route_layers 1]] getRoutingLevel]
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] <= $high} {
-    lappend route_layer_names [$layer getName]
-  }
-}
-foreach {layer adjustment} $route_adjustments {
-  if {[lsearch $route_layer_names $layer] >= 0} {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-}
-if {[info exists clock_ndr] && !$clock_ndr} {
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-    }
-  }
-}
-pin_access
-set iterations [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 100}]
-global_route -congestion_iterations $iterations -allow_congestion -congestion_report_file $out/reports/congestion_eco_start.rpt
-
 global_route -start_incremental
 # New and changed nets are estimated from placement, and every other net keeps its extracted
 # parasitics, read again after the switch.
@@ -76,10 +46,58 @@ estimate_parasitics -placement
 foreach view_corner $corners {
   read_spef -corner $view_corner $out/eco_before.spef
 }
+
+# CLOCK SLEW
+# Sign-off holds the clock pins' slew to 60 ps at TT. The slice's leaf nets reached 70.5 ps there
+# (96 ps at SS, 1.36 times the TT figure). The driver of every clock pin over clock_slew_ss ps at
+# SS is swapped for the next stronger cell of its function: 75 ps at SS stands for 55 ps at TT.
+set clock_slew_ss 75
+for {set round 0} {$round < 3} {incr round} {
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $clock_slew_ss} {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  set sized 0
+  foreach inst [dict keys $drivers] {
+    set master [get_property [get_cells $inst] ref_name]
+    if {![regexp {^(.*)x([0-9p]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> function strength fast flavor]} {
+      continue
+    }
+    set current [string map {p .} $strength]
+    set best {}
+    foreach candidate [get_lib_cells -quiet */${function}x*_$flavor] {
+      if {[regexp "^${function}x(\[0-9p\]+)f?_$flavor\$" [get_name $candidate] -> other]} {
+        set drive [string map {p .} $other]
+        if {$drive > $current && ($best eq "" || $drive < [lindex $best 0])} {
+          set best [list $drive [get_name $candidate]]
+        }
+      }
+    }
+    if {$best ne ""} {
+      replace_cell [get_cells $inst] [lindex $best 1]
+      puts "eco: clock driver $inst $master -> [lindex $best 1]"
+      incr sized
+    }
+  }
+  if {$sized == 0} {
+    break
+  }
+}
+
+# SETUP AND HOLD
 if {![info exists setup_repair] || $setup_repair} {
-  # Sizing, threshold swaps and pin swaps only: the resizer's buffering and cloning build their
-  # trees from global routes, which a routed database does not have (RSZ-0074).
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 100 -skip_buffering -skip_gate_cloning
+  # Sizing, threshold swaps and pin swaps only: the resizer's buffering, cloning and buffer
+  # removal build trees from global routes, which a routed database does not have (RSZ-0074).
+  # If the repair stops all the same, what it changed is kept and routed, and hold is repaired.
+  if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 100 \
+                -skip_buffering -skip_gate_cloning -skip_buffer_removal} message]} {
+    puts "eco: setup repair stopped: $message"
+  }
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -max_utilization 100
 foreach inst $locked {
