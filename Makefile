@@ -13,6 +13,8 @@ ROUTE_THREADS ?= 8
 TOP_ROUTE_THREADS ?= 8
 route_threads = $(if $(filter $(TOP),$(call level,$(1))),$(TOP_ROUTE_THREADS),$(ROUTE_THREADS))
 route_openroad = openroad -exit -no_init -threads $(call route_threads,$(1))
+# The ECO stage's count, 6, leaves room for a level's detailed route beside it.
+ECO_THREADS ?= 6
 export TMPDIR := /tmp
 export THREADS EFFORT
 
@@ -159,7 +161,7 @@ final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1)))
 %/7_2_eco.odb: %/7_route.odb FORCE
 	@flow/stage.sh $@ $(@D)/eco.log \
 	  "$< $(call sdc,$@) $(call early_blocks,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/eco.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(call route_threads,$@) $(call route_openroad,$@) flow/eco.tcl
+	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_THREADS) flow/eco.tcl
 
 # Each level takes its final views from the ECO stage, or from the routed database with
 # SLICE_ECO=0 or TOP_ECO=0 (ECO=0 for both).

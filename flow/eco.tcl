@@ -89,6 +89,36 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# PORT BUFFERS
+# Every signal port meets a buffer. Inputs that scan stitching or the flow's repair left on logic
+# (the slice's miss_ready, rsp_ready, scan_in[0] and scan_in[1] in run 23) get one beside the pin.
+proc is_buffer_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [regexp {^(BUF|INV|HB)} $master]
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  if {[string match clk* [$bterm getName]]} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![is_buffer_cell [$iterm getInst]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set box [lindex [$bterm getBBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_tag -net [get_nets [$net getName]] -location [list $x $y]
+    puts "eco: buffer on port [$bterm getName]"
+  }
+}
+
 # SETUP AND HOLD
 if {![info exists setup_repair] || $setup_repair} {
   # Sizing, threshold swaps and pin swaps only: the resizer's buffering, cloning and buffer
