@@ -22,3 +22,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 21,attribute_cache,7_1_global_route,NA,NA,NA,pending,NA,NA,NA,NA,381.024x304.560,0.25 on every layer; overflow not removed in 30 extra iterations and a second round; still routing at landing
 22,attribute_slice,7_1_global_route,-81.9,-2481.0,-24.7,0,NA,NA,NA,NA,88.560x192.240,scan_en buffered by repair_design (289 buffers) and new cells legalised alone; 12 extra iterations; 359688 um (slice_route.rst)
 23,attribute_slice,7_route,NA,NA,NA,0,NA,NA,NA,NA,88.560x192.240,full detailed route on 8 threads from run 22: 10614 / 1177 / 677 / 14 / 0 markers after iterations 0 to 4 in 1 h 24 min; no antenna violation (slice_route.rst)
+24,attribute_slice,final,-46.2,-487.9,-22.8,0,6515.1,0.615,46715,NA,88.560x192.240,final views from run 23 without ECO; first whole sign-off run: FAIL on slack clocks electrical structure gatesim (slice_signoff.rst)

@@ -20,6 +20,17 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# Port fields wider than this slice needs, as the interface defines them (doc/interface.rst).
+[[allow]]
+what = "constant_output"
+names = ["miss_entry[3]", "miss_entry[4]"]
+reason = "the entry field is 5 bits wide at every port for up to 32 miss-buffer entries; the slice has 8, so its two upper bits are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_data[112]", "fill_data[113]", "fill_data[114]", "fill_data[115]", "fill_data[116]", "fill_data[117]", "fill_data[118]", "fill_data[119]", "fill_data[120]", "fill_data[121]", "fill_data[122]", "fill_data[123]", "fill_data[124]", "fill_data[125]", "fill_data[126]", "fill_data[127]"]
+reason = "bits 127 to 112 of the attribute record are reserved and ignored (doc/interface.rst, attribute record)"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/attribute_slice.func.sdc"]
