@@ -245,8 +245,13 @@ Clocks, scan and resets
   the register handshake below.
 - Clock gates are the kit's ICG behind ``clock_gate``, with the test enable on ``scan_en``, on every
   register group that has a common enable.
-- All flops have synchronous resets, because the ASAP7 scan flops have no reset pin. Each reset input
-  passes a two-flop synchronizer in its own domain. The slice's ``rst_core_n`` is the top's
+- All flops have synchronous resets, because the ASAP7 scan flops have no reset pin, except the two
+  of each reset synchronizer: each reset input passes a two-flop synchronizer in its own domain that
+  asserts asynchronously (the kit's DFFASRHQN, outside the scan chains) and releases two edges
+  after the input rises. With both stages reset at once, the synchronized reset holds from the
+  moment the input falls, whatever state the flops powered up in; with plain flops it was released
+  for the first two cycles after power-up, and the gate-level runs from random starts failed on it
+  (RTL change after freeze, see the RTL freeze section). The slice's ``rst_core_n`` is the top's
   synchronized reset through one more flop per slice.
 - Full scan covers both levels, with shift at 10 ns (100 MHz) on both clocks. Chains hold at most
   1,000 flops and one clock domain each. A lockup latch sits wherever a chain passes between the
@@ -384,6 +389,15 @@ The RTL is frozen at the commit that adds this section. The runs of the first fu
 no RTL change, since their misses lie in the clock tree, the routing and the top's size. From
 here on an RTL change needs a reason from a report, a review or a failing test, written in its
 commit, and the bench, mutants and coverage run in CI on every landing.
+
+RTL changes after freeze:
+
+- ``reset_sync`` asserts asynchronously. Reason: a failing test. The slice's sign-off (run 24,
+  gatesim) failed all 24 gate-level runs from random starts and from all ones: the synchronizer's
+  plain flops powered up at 1 released the synchronized reset for two cycles while the input was
+  low, and the top's assertions, which that reset guards, saw uninitialised credits. Both stages
+  are now cleared by the input, on the kit's DFFASRHQN (the top's synthesis keeps it in use), and
+  the scan chains leave them out. The slice's netlist is unchanged by it.
 
 The die area that the utilization targets give at the frozen size is derived as the outline was,
 from the placed cell areas (slice run 8, top run 15 in ``runs/runs.csv``):

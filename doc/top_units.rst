@@ -325,7 +325,8 @@ A ring reset clears only the ring node and its two synchronizers.
 Implementation rules
 --------------------
 
-- All flops have synchronous resets, and only control state is reset.
+- All flops have synchronous resets, except the two of each reset synchronizer, which assert
+  asynchronously; only control state is reset.
 - Every group of entry data with a common enable (queue entries, lane entries, stage registers,
   the write stage and the fill capture) is clocked through ``clock_gate`` with ``scan_en`` as test
   enable. The key of each slot (15 bits) and the allocation counter of each ray (8 bits) have a

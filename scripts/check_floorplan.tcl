@@ -102,9 +102,6 @@ set found [regexp -line {^set route_layers \{(\S+) (\S+)\}} $text -> bottom top]
 item route_layers [expr {$found && $top eq $want && $::env(ROUTING_LAYER) eq $want}] \
   "flow settings route to [expr {$found ? $top : {nothing found}}], level limit $want"
 
-# SCAN FLOPS
-item scan_flops [expr {[llength $plain_flops] == 0 && [llength $flops] > 0}] \
-  "[llength $flops] scan flops, [llength $plain_flops] flops without a scan twin"
 proc driven_by_port {net port} {
   # follow buffers and inverters back to the port
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -120,6 +117,24 @@ proc driven_by_port {net port} {
   }
   return 0
 }
+
+# SCAN FLOPS
+# A reset synchronizer's flops (DFFASRHQN with the reset pin on a reset input) assert reset
+# asynchronously and have no scan twin; they stay out of the chains. Every other flop is a scan flop.
+set sync_flops {}
+set other_plain {}
+foreach flop $plain_flops {
+  set resetn [$flop findITerm RESETN]
+  set synchronizer 0
+  if {[string match DFFASRHQN* [[$flop getMaster] getName]] && $resetn ne "NULL" && [$resetn getNet] ne "NULL"} {
+    foreach port {rst_core_n rst_ring_n} {
+      if {[driven_by_port [$resetn getNet] $port]} { set synchronizer 1 }
+    }
+  }
+  if {$synchronizer} { lappend sync_flops $flop } else { lappend other_plain $flop }
+}
+item scan_flops [expr {[llength $other_plain] == 0 && [llength $flops] > 0}] \
+  "[llength $flops] scan flops, [llength $sync_flops] reset synchronizer flops outside the chains, [llength $other_plain] other flops without a scan twin"
 
 set unconnected 0
 foreach flop $flops {
