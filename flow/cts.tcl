@@ -140,12 +140,20 @@ report_worst_slack -min
 # TIMING REPAIR
 # Setup at the slow corner, then hold at every corner with a margin for the flat run, which
 # reads hold inside a block a few picoseconds worse than the block alone.
+# A level may ask for more setup margin here (cts_setup_margin): the slice's setup fell by 49 ps
+# from this stage's estimate to its routed wires (runs 9 and 24).
+# The shift paths are repaired for hold with the functional ones: the constraints hold scan_en
+# low, which hid them from every repair, and the slice's shift mode then missed hold by 22.8 ps at
+# FF on 74 scan paths (run 24). The case is lifted for the hold repair alone.
 repair_design -slew_margin 10 -cap_margin 10
+set setup_margin [expr {[info exists cts_setup_margin] ? $cts_setup_margin : 5}]
 if {![info exists setup_repair] || $setup_repair} {
-  repair_timing -setup -setup_margin 5 -repair_tns $repair_tns_percent -max_utilization $repair_max_utilization
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_utilization $repair_max_utilization
 }
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 \
   -max_utilization $repair_max_utilization
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,4 +1,6 @@
 source flow/load.tcl
+source flow/port_buffers.tcl
+source flow/clock_slew.tcl
 source flow/settings/back_end.tcl
 if {[file exists flow/settings/${design}_back_end.tcl]} {
   source flow/settings/${design}_back_end.tcl
@@ -49,75 +51,14 @@ foreach view_corner $corners {
 
 # CLOCK SLEW
 # Sign-off holds the clock pins' slew to 60 ps at TT. The slice's leaf nets reached 70.5 ps there
-# (96 ps at SS, 1.36 times the TT figure). The driver of every clock pin over clock_slew_ss ps at
-# SS is swapped for the next stronger cell of its function: 75 ps at SS stands for 55 ps at TT.
-set clock_slew_ss 75
-for {set round 0} {$round < 3} {incr round} {
-  set drivers {}
-  foreach pin [all_registers -clock_pins] {
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew > $clock_slew_ss} {
-      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-      }
-    }
-  }
-  set sized 0
-  foreach inst [dict keys $drivers] {
-    set master [get_property [get_cells $inst] ref_name]
-    if {![regexp {^(.*)x([0-9p]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> function strength fast flavor]} {
-      continue
-    }
-    set current [string map {p .} $strength]
-    set best {}
-    foreach candidate [get_lib_cells -quiet */${function}x*_$flavor] {
-      if {[regexp "^${function}x(\[0-9p\]+)f?_$flavor\$" [get_name $candidate] -> other]} {
-        set drive [string map {p .} $other]
-        if {$drive > $current && ($best eq "" || $drive < [lindex $best 0])} {
-          set best [list $drive [get_name $candidate]]
-        }
-      }
-    }
-    if {$best ne ""} {
-      replace_cell [get_cells $inst] [lindex $best 1]
-      puts "eco: clock driver $inst $master -> [lindex $best 1]"
-      incr sized
-    }
-  }
-  if {$sized == 0} {
-    break
-  }
-}
+# (96 ps at SS, 1.36 times the TT figure) in run 24. 75 ps at SS on extracted wires stands for
+# 55 ps at TT.
+upsize_clock_drivers 75 1
 
 # PORT BUFFERS
-# Every signal port meets a buffer. Inputs that scan stitching or the flow's repair left on logic
-# (the slice's miss_ready, rsp_ready, scan_in[0] and scan_in[1] in run 23) get one beside the pin.
-proc is_buffer_cell {inst} {
-  set master [[$inst getMaster] getName]
-  return [regexp {^(BUF|INV|HB)} $master]
-}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
-    continue
-  }
-  if {[string match clk* [$bterm getName]]} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![is_buffer_cell [$iterm getInst]]} {
-      set bare 1
-    }
-  }
-  if {$bare} {
-    set box [lindex [$bterm getBBoxes] 0]
-    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_tag -net [get_nets [$net getName]] -location [list $x $y]
-    puts "eco: buffer on port [$bterm getName]"
-  }
-}
+# The placement stage buffers every input port (flow/port_buffers.tcl); any that a later repair
+# left bare gets one here.
+buffer_input_ports BUFx4_ASAP7_75t_$primary_tag
 
 # SETUP AND HOLD
 if {![info exists setup_repair] || $setup_repair} {

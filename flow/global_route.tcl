@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/clock_slew.tcl
 source flow/settings/back_end.tcl
 if {[file exists flow/settings/${design}_back_end.tcl]} {
   source flow/settings/${design}_back_end.tcl
@@ -90,6 +91,10 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 upsize_slew_drivers
+# Clock pins over clock_slew_placement_ss at SS on placement wires get a stronger driver: the
+# slice's run 24 left 38 clock pins behind three BUFx8 leaves at 70.5 ps at TT (96 ps at SS) on
+# the routed wires, against sign-off's 60 ps at TT.
+upsize_clock_drivers $clock_slew_placement_ss
 foreach inst $locked {
   if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/port_buffers.tcl
 load_design $::env(INPUT)
 load_constraints
 load_parasitics
@@ -24,6 +25,9 @@ if {[catch {repair_timing -setup -setup_margin 10 -repair_tns $repair_tns_percen
 }
 report_worst_slack -max
 report_tns
+
+# PORT BUFFERS
+buffer_input_ports BUFx4_ASAP7_75t_$primary_tag
 
 # LEGALIZATION
 detailed_placement

@@ -4,6 +4,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set hold_margin 8
+# Clock-pin slew at SS on placement wires above which the global-route stage upsizes the driver.
+# Sign-off holds 60 ps at TT, about 82 ps at SS (1.36 times); routed leaf nets came out about a
+# fifth slower than their placement estimate, hence the margin.
+set clock_slew_placement_ss 60
 set band_delay_limit 150      ;# ps of delay buffers ahead of the band's tree
 
 # ROUTING
