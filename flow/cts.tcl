@@ -144,11 +144,13 @@ report_worst_slack -min
 # from this stage's estimate to its routed wires (runs 9 and 24).
 # The shift paths are repaired for hold with the functional ones: the constraints hold scan_en
 # low, which hid them from every repair, and the slice's shift mode then missed hold by 22.8 ps at
-# FF on 74 scan paths (run 24). The case is lifted for the hold repair alone.
+# FF on 74 scan paths (run 24). The case is lifted for the hold repair alone. Buffer removal is
+# skipped, since it would take out the input ports' buffers (flow/port_buffers.tcl).
 repair_design -slew_margin 10 -cap_margin 10
 set setup_margin [expr {[info exists cts_setup_margin] ? $cts_setup_margin : 5}]
 if {![info exists setup_repair] || $setup_repair} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_utilization $repair_max_utilization
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_utilization $repair_max_utilization \
+    -skip_buffer_removal
 }
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 \

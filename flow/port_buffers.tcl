@@ -3,7 +3,9 @@
 # the logic behind it one known driver (sign-off's electrical check). Scan stitching connects the
 # scan inputs straight to the first flop of each chain, and repair leaves inputs with short nets
 # on their loads: in the slice's run 23, miss_ready, rsp_ready, scan_in[0] and scan_in[1] met logic
-# directly. Clock inputs are left to the tree. The new buffers are kept from later buffer removal.
+# directly. Clock inputs are left to the tree. Later setup repairs skip buffer removal, so that the
+# buffers stay; they are not marked dont_touch, since the hold repair must be free to add a buffer
+# behind them (it stopped with RSZ-3009 on a dont_touch port buffer).
 proc is_buffer_cell {inst} {
   set master [[$inst getMaster] getName]
   return [regexp {^(BUF|INV|HB)} $master]
@@ -43,9 +45,6 @@ proc buffer_input_ports {buffer_cell} {
     set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
     insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
       -buffer_name port_buffer_$name -net_name port_net_$name
-    foreach iterm [$net getITerms] {
-      set_dont_touch [get_cells [[$iterm getInst] getName]]
-    }
     puts "port buffer: [$bterm getName]"
     incr count
   }
