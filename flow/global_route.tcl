@@ -87,6 +87,41 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# PORT BUFFERS AT THEIR LOADS
+# A level may move the input ports' buffers (flow/port_buffers.tcl) from beside their pins to the
+# centre of their loads (port_buffers_at_loads). The slice's 360 filled the 8.6 um strip above its
+# tag memories, where a probe of this stage left 696 of its 698 overflows after 10 iterations
+# (x 10 to 50 um, y 180 to 192 um) and the full stage never cleared them.
+set moved {}
+if {[info exists port_buffers_at_loads] && $port_buffers_at_loads} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match port_buffer_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+      incr loads
+    }
+    if {$loads == 0} {
+      continue
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+    lappend moved $inst
+  }
+  puts "global route: [llength $moved] port buffers moved to their loads"
+}
+
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
