@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/port_buffers.tcl
 source flow/clock_slew.tcl
+source flow/upsize.tcl
 source flow/settings/back_end.tcl
 if {[file exists flow/settings/${design}_back_end.tcl]} {
   source flow/settings/${design}_back_end.tcl
@@ -54,6 +55,11 @@ foreach view_corner $corners {
 # (96 ps at SS, 1.36 times the TT figure) in run 24. 75 ps at SS on extracted wires stands for
 # 55 ps at TT.
 upsize_clock_drivers 75 1
+
+# ELECTRICAL
+# Drivers of nets over the slew limit on the extracted wires are sized up: seven pins in the
+# slice's u_miss_buffer reached 0.374 ns at SS against 0.32 after the route of run 30.
+upsize_slew_drivers 1
 
 # PORT BUFFERS
 # The placement stage buffers every input port (flow/port_buffers.tcl); any that a later repair
