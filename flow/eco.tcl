@@ -66,17 +66,19 @@ upsize_slew_drivers 1
 # left bare gets one here.
 buffer_input_ports BUFx4_ASAP7_75t_$primary_tag
 
-# SETUP AND HOLD
+# HOLD AND SETUP
+# Hold first: with the extracted parasitics read, the setup repair stops with EST-0104
+# (inconsistent parasitics state) on the slice's routed database of run 30, and after that stop the
+# hold repair stopped with it too. What the setup repair changes before it stops is kept and routed.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -max_utilization 100
 if {![info exists setup_repair] || $setup_repair} {
   # Sizing, threshold swaps and pin swaps only: the resizer's buffering, cloning and buffer
   # removal build trees from global routes, which a routed database does not have (RSZ-0074).
-  # If the repair stops all the same, what it changed is kept and routed, and hold is repaired.
   if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 100 \
                 -skip_buffering -skip_gate_cloning -skip_buffer_removal} message]} {
     puts "eco: setup repair stopped: $message"
   }
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -max_utilization 100
 foreach inst $locked {
   if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED
