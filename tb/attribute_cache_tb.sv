@@ -6,8 +6,8 @@ module attribute_cache_tb;
   // DUT PORTS
   logic           clk_core = 1'b0;
   logic           clk_ring = 1'b0;
-  logic           rst_core_n = 1'b0;
-  logic           rst_ring_n = 1'b0;
+  logic           rst_core_n = 1'b1;
+  logic           rst_ring_n = 1'b1;
   logic [3:0]     cand_valid = '0;
   logic [3:0]     cand_ready;
   logic [447:0]   cand_data = '0;
@@ -56,6 +56,16 @@ module attribute_cache_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // POWER-ON RESET
+  // Both resets fall 0.1 ns after time zero, before the first edge of either clock, as a
+  // power-on reset does: the reset synchronizers clear their flops on that falling edge, whatever
+  // state they powered up in. A reset that started low would give the simulators no edge.
+  initial begin
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
   end
 
   // The ring clock starts at an odd offset so that its edges drift against the core clock.
