@@ -50,6 +50,20 @@ foreach view_corner $corners {
   read_spef -corner $view_corner $out/eco_before.spef
 }
 
+# HOLD AND SETUP
+# Hold first, and both before any cell is swapped by hand below: with the extracted parasitics
+# read, the repairs stopped with EST-0104 (inconsistent parasitics state) on the slice's routed
+# database of run 30 once replace_cell had swapped a cell. What the setup repair changes before it
+# stops is kept and routed.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -max_utilization 100
+if {![info exists setup_repair] || $setup_repair} {
+  # Sizing, threshold swaps and pin swaps only: the resizer's buffering, cloning and buffer
+  # removal build trees from global routes, which a routed database does not have (RSZ-0074).
+  if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 100 \
+                -skip_buffering -skip_gate_cloning -skip_buffer_removal} message]} {
+    puts "eco: setup repair stopped: $message"
+  }
+}
 # CLOCK SLEW
 # Sign-off holds the clock pins' slew to 60 ps at TT. The slice's leaf nets reached 70.5 ps there
 # (96 ps at SS, 1.36 times the TT figure) in run 24. 75 ps at SS on extracted wires stands for
@@ -66,19 +80,6 @@ upsize_slew_drivers 1
 # left bare gets one here.
 buffer_input_ports BUFx4_ASAP7_75t_$primary_tag
 
-# HOLD AND SETUP
-# Hold first: with the extracted parasitics read, the setup repair stops with EST-0104
-# (inconsistent parasitics state) on the slice's routed database of run 30, and after that stop the
-# hold repair stopped with it too. What the setup repair changes before it stops is kept and routed.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -max_utilization 100
-if {![info exists setup_repair] || $setup_repair} {
-  # Sizing, threshold swaps and pin swaps only: the resizer's buffering, cloning and buffer
-  # removal build trees from global routes, which a routed database does not have (RSZ-0074).
-  if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 100 \
-                -skip_buffering -skip_gate_cloning -skip_buffer_removal} message]} {
-    puts "eco: setup repair stopped: $message"
-  }
-}
 foreach inst $locked {
   if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED
