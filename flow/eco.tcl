@@ -66,9 +66,10 @@ if {![info exists setup_repair] || $setup_repair} {
 }
 # CLOCK SLEW
 # Sign-off holds the clock pins' slew to 60 ps at TT. The slice's leaf nets reached 70.5 ps there
-# (96 ps at SS, 1.36 times the TT figure) in run 24. 75 ps at SS on extracted wires stands for
-# 55 ps at TT.
-upsize_clock_drivers 75 1
+# in run 24 (96 ps at SS, 1.36 times the TT figure), but in run 30 five pins of one leaf reached
+# 61.3 ps at TT while no pin was over 75 ps at SS: where the wire sets the slew, SS and TT differ
+# less. 65 ps at SS is taken as the bound.
+upsize_clock_drivers 65 1
 
 # ELECTRICAL
 # Drivers of nets over the slew limit on the extracted wires are sized up: seven pins in the
