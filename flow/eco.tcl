@@ -103,13 +103,23 @@ foreach inst [$block getInsts] {
   }
 }
 set changed [dict keys $changed]
-foreach net $changed {
+puts "eco: [llength $changed] nets changed"
+# Every signal net's wires are destroyed and the detailed router starts afresh on the global
+# routes. With only the changed nets' wires destroyed, the router's first iteration on the slice
+# counted some 478,000 violations by half way (runs/second_pass.rst), against 11,683 for the whole
+# of a fresh route, whose 33 minutes are known.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-puts "eco: [llength $changed] nets rerouted"
+puts "eco: wires of $destroyed nets destroyed"
 global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
 
 # ROUTING
