@@ -146,12 +146,18 @@ BACK_END := flow/settings/back_end.tcl $(LOAD)
 %/7_route.odb: %/7_1_global_route.odb FORCE
 	@flow/stage.sh $@ $(@D)/detail_route.log \
 	  "$< $(call early_blocks,$@) flow/detail_route.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< $(if $(ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)) THREADS=$(call route_threads,$@) $(call route_openroad,$@) flow/detail_route.tcl
+	  env $(call run,$@) $(call early,$@) INPUT=$< $(if $(call route_iterations,$@),ROUTE_ITERATIONS=$(call route_iterations,$@)) THREADS=$(call route_threads,$@) $(call route_openroad,$@) flow/detail_route.tcl
 
 # ROUTE_ITERATIONS bounds the detailed router's iterations for a quick pass. ECO=1 takes the final
 # views from the ECO stage; it is off by default, since its repair stops on a routed database
 # (RSZ-0074, runs/slice_route.rst), and the final views come from the routed database.
 ROUTE_ITERATIONS ?=
+# The top's detailed route is bounded to two iterations in this pass. Unbounded, it went from
+# 94,180 router markers after its first iteration to 48,700 after its second and still held about
+# 48,600 at 70% of its third, two hours into the stage on 8 threads (runs/second_pass.rst). Its
+# routed database is dirty, and sign-off's routing and DRC checks say so.
+TOP_ROUTE_ITERATIONS ?= 2
+route_iterations = $(if $(filter $(TOP),$(call level,$(1))),$(TOP_ROUTE_ITERATIONS),$(ROUTE_ITERATIONS))
 ECO ?= 0
 SLICE_ECO ?= $(ECO)
 TOP_ECO ?= $(ECO)

@@ -32,4 +32,7 @@ record                    decision
 ``synthesis_reading.rst`` a lane choice that Yosys read differently cut throughput to 1.3
 ``top_clock_tree.rst``    the slice pins' feed from the root is 750 ps slow, tree not kept
 ``slice_route.rst``       the slice's detailed route: M2 markers and hours of iterations
+``slice_signoff.rst``     the slice's first whole sign-off run, and its five failures
+``top_route.rst``         the top's global route: clock rules off, the regfile row's overflow
+``second_pass.rst``       both levels rebuilt after the reset fix, with the sign-off fixes
 ========================= ==============================================================

@@ -23,3 +23,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 22,attribute_slice,7_1_global_route,-81.9,-2481.0,-24.7,0,NA,NA,NA,NA,88.560x192.240,scan_en buffered by repair_design (289 buffers) and new cells legalised alone; 12 extra iterations; 359688 um (slice_route.rst)
 23,attribute_slice,7_route,NA,NA,NA,0,NA,NA,NA,NA,88.560x192.240,full detailed route on 8 threads from run 22: 10614 / 1177 / 677 / 14 / 0 markers after iterations 0 to 4 in 1 h 24 min; no antenna violation (slice_route.rst)
 24,attribute_slice,final,-46.2,-487.9,-22.8,0,6515.1,0.615,46715,NA,88.560x192.240,final views from run 23 without ECO; first whole sign-off run: FAIL on slack clocks electrical structure gatesim (slice_signoff.rst)
+25,attribute_slice,6_cts,27.7,0.0,6.9,NA,NA,NA,NA,NA,88.560x192.240,rebuild at the reset_sync fix: 360 input ports buffered at placement; shift paths in the hold repair (2832 hold buffers); setup repaired with 40 ps margin (second_pass.rst)
+26,attribute_slice,7_1_global_route,-30.7,-136.8,-15.3,698,NA,NA,NA,NA,88.560x192.240,probe of 10 iterations with the port buffers beside the pins: 696 of the 698 overflows in the strip above the tag memories; the stage itself looped on clock rules after 100 iterations and was stopped (second_pass.rst)
+27,attribute_cache,6_cts,-119.9,-19156.1,5.6,NA,NA,NA,NA,NA,381.024x304.560,626 input ports buffered; shift paths in the hold repair (5475 hold buffers); band 525.4 ps against blocks 533.9 ps; no setup repair (second_pass.rst)
+28,attribute_slice,7_1_global_route,-35.5,-115.8,-21.4,0,NA,NA,NA,NA,88.560x192.240,358 port buffers moved to their loads; three memory leaves upsized for clock slew; 15 extra iterations; 361067 um (second_pass.rst)
+29,attribute_cache,7_1_global_route,-390.3,-247394.6,-61.0,288,NA,NA,NA,NA,381.024x304.560,0.15 adjustment and 10 iterations with congestion allowed; 30 clock drivers left over 60 ps after three upsizing rounds; 1521795 um (second_pass.rst)
+30,attribute_slice,7_route,NA,NA,NA,0,NA,NA,NA,NA,88.560x192.240,detailed route of run 28 on 8 threads: 11683 / 1249 / 778 / 5 / 0 markers in 33 min; 276670 um and 471961 vias (second_pass.rst)
+31,attribute_slice,final,-8.5,-28.7,-23.3,0,6465.2,NA,NA,NA,88.560x192.240,final views of run 30 without ECO; sign-off FAIL on slack (hold at FF on scan inputs behind a slow clock branch) clocks (61.3 ps at TT) electrical (7 pins) gatesim (bench reset gave no edge) (second_pass.rst)
