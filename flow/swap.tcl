@@ -54,7 +54,7 @@ foreach line [split $report "\n"] {
     if {[lsearch $swapped [get_full_name $inst]] >= 0 || ![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
       continue
     }
-    set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+    set twin [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
     if {$twin eq ""} {
       continue
     }
