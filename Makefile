@@ -53,7 +53,7 @@ slice-abstract: $(foreach corner,$(CORNERS),$(B)/$(SLICE)/$(SLICE)_$(corner).lib
 slice-cts: $(B)/$(SLICE)/6_cts.odb
 slice-global-route: $(B)/$(SLICE)/7_1_global_route.odb
 slice-route: $(B)/$(SLICE)/7_route.odb
-slice-eco: $(B)/$(SLICE)/7_3_swap.odb
+slice-eco: $(B)/$(SLICE)/7_2_eco.odb
 slice-final: $(B)/$(SLICE)/final.odb
 slice-gds: $(B)/$(SLICE)/final.gds
 
@@ -67,7 +67,7 @@ top-report: $(B)/$(TOP)/5_place.metrics
 top-cts: $(B)/$(TOP)/6_cts.odb
 top-global-route: $(B)/$(TOP)/7_1_global_route.odb
 top-route: $(B)/$(TOP)/7_route.odb
-top-eco: $(B)/$(TOP)/7_3_swap.odb
+top-eco: $(B)/$(TOP)/7_2_eco.odb
 top-final: $(B)/$(TOP)/final.odb
 top-gds: $(B)/$(TOP)/final.gds
 
@@ -156,13 +156,12 @@ ROUTE_ITERATIONS ?=
 # routed database is dirty, and sign-off's routing and DRC checks say so.
 TOP_ROUTE_ITERATIONS ?= 2
 route_iterations = $(if $(filter $(TOP),$(call level,$(1))),$(TOP_ROUTE_ITERATIONS),$(ROUTE_ITERATIONS))
-# The slice takes its final views from the ECO stage and the threshold swaps after it
-# (SLICE_ECO=1, runs/second_pass.rst). The top takes them from its routed database (TOP_ECO=0):
+# The slice takes its final views from the ECO stage (SLICE_ECO=1, runs/second_pass.rst). The top takes them from its routed database (TOP_ECO=0):
 # its route is dirty, and an ECO stage would route it afresh. ECO=0 or ECO=1 sets both.
 ECO ?=
 SLICE_ECO ?= $(if $(ECO),$(ECO),1)
 TOP_ECO ?= $(if $(ECO),$(ECO),0)
-final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1))),$(TOP_ECO),$(SLICE_ECO))),7_route,7_3_swap).odb
+final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1))),$(TOP_ECO),$(SLICE_ECO))),7_route,7_2_eco).odb
 
 # Timing repaired on the routed database with extracted wires, and the changed nets routed again.
 %/7_2_eco.odb: %/7_route.odb FORCE
@@ -170,14 +169,8 @@ final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1)))
 	  "$< $(call sdc,$@) $(call early_blocks,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/eco.tcl flow/port_buffers.tcl flow/clock_slew.tcl flow/upsize.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
 	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_THREADS) flow/eco.tcl
 
-# Setup repaired by threshold swaps alone on the ECO stage's final wires; no cell moves.
-%/7_3_swap.odb: %/7_2_eco.odb FORCE
-	@flow/stage.sh $@ $(@D)/swap.log \
-	  "$< $(call sdc,$@) $(call early_blocks,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/swap.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/swap.tcl
-
-# Each level takes its final views from the threshold swaps after the ECO stage, or from the
-# routed database with SLICE_ECO=0 or TOP_ECO=0.
+# Each level takes its final views from the ECO stage, or from the routed database with
+# SLICE_ECO=0 or TOP_ECO=0.
 %/final.odb: FORCE
 	@flow/stage.sh $@ $(@D)/final.log \
 	  "$(call final_from,$@) $(call sdc,$@) $(call early_blocks,$@) flow/final.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
