@@ -144,9 +144,14 @@ Top floorplan
 -------------
 
 The slices are placed by name (``u_slice0`` to ``u_slice3``, west to east) at the west margin and
-one channel apart, on the south margin. The four regfiles stand in a row just east of the
-keep-out's halo, centred on the band, 4.32 um apart, mirrored so that their pins face east to the
-replay queue. Their instance names give the order.
+one channel apart, on the south margin. The four regfiles stand east of the keep-out's halo,
+centred on the band, in two back-to-back pairs in the order of their instance names: regfiles 0
+and 1 (the low and high halves of slots 0 to 127), then 2 and 3. The first of each pair is R0,
+with its pins on its west edge, the second mirrored (MY), with its pins on its east edge; the
+backs of a pair are 4.32 um apart, and each pin edge faces a channel of 12.96 um (twice that
+between the pairs). A single row 4.32 um apart with every pin edge facing east left three pin
+edges facing a 4.32 um channel, and the global router's overflow at the row's east end
+(``runs/top_route.rst``).
 
 ======================== ======================================= =========
 pins                     edge and span                           layers

@@ -82,15 +82,26 @@ odb::dbBlockage_create $block [dbu $keepout_west] [dbu [expr {$keepout_north + $
   [dbu $keepout_east] [dbu $tile_height]
 
 # REGFILES
-# In a row east of the keep-out, centred on the band, pins facing east to the replay queue.
+# East of the keep-out, centred on the band, in two back-to-back pairs (regfiles 0 and 1, 2 and
+# 3, each pair one half of the slots), so that each pin edge faces a channel of its own: R0 puts
+# a regfile's pins on its west edge, MY on its east. In one row 4.32 um apart with every pin
+# edge facing east, three of the four pin edges faced a 4.32 um channel, and the global router
+# left 120 of its 139 overflows at the row's east end (runs/top_route.rst).
 set regfiles [instances_of fakeregfile_128x64]
 set regfile_master [[$block findInst [lindex $regfiles 0]] getMaster]
 set regfile_width [microns [$regfile_master getWidth]]
 set regfile_y [snap [expr {$band_centre - [microns [$regfile_master getHeight]] / 2}] $macro_y_step]
-set x [snap [expr {$keepout_east + $keepout_halo + $macro_halo}] $macro_x_step up]
+set x [snap [expr {$keepout_east + $keepout_halo + $macro_halo + $regfile_pin_channel}] $macro_x_step up]
+set index 0
 foreach name $regfiles {
-  place_macro -macro_name $name -location [list $x $regfile_y] -orientation MY -exact
-  set x [snap [expr {$x + $regfile_width + $regfile_channel}] $macro_x_step up]
+  if {$index % 2 == 0} {
+    place_macro -macro_name $name -location [list $x $regfile_y] -orientation R0 -exact
+    set x [snap [expr {$x + $regfile_width + $regfile_channel}] $macro_x_step up]
+  } else {
+    place_macro -macro_name $name -location [list $x $regfile_y] -orientation MY -exact
+    set x [snap [expr {$x + $regfile_width + 2 * $regfile_pin_channel}] $macro_x_step up]
+  }
+  incr index
 }
 
 source flow/pins_$design.tcl

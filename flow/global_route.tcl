@@ -16,7 +16,10 @@ file mkdir $out/reports
 # The flow's constraints hold scan_en low, so the repairs before here left its 6,234 loads in
 # the slice and 14,034 at the top on the port, at 55 ns of slew. Its case is lifted for one
 # repair_design, which buffers it to the kit's slew and capacitance limits along with any
-# other net over them (44 s and 289 buffers in the slice). Nets held constant by tie cells in
+# other net over them (44 s and 289 buffers in the slice). It aims scan_enable_slew_margin percent under
+# the limits: on the slice's routed wires, 21 enable pins behind one BUFx24 with 66 loads came out
+# at 0.337 ns at FF against 0.32 (run 34), and routed nets read about a fifth slower than their
+# placement estimate. Nets held constant by tie cells in
 # kept modules are not repaired by it: their drivers are sized up. Only the new and resized
 # cells are legalised: with every cell free, legalisation moved the slice's cells by 2,818 um in
 # all and the global router then took 53 extra iterations to clear the overflow, with 372,391 um
@@ -72,7 +75,7 @@ if {[info exists port_buffers_at_loads] && $port_buffers_at_loads} {
 }
 
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $scan_enable_slew_margin -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 upsize_slew_drivers
 # Clock pins over clock_slew_placement_ss at SS on placement wires get a stronger driver: the
@@ -119,6 +122,10 @@ foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] <= $high} {
     lappend route_layer_names [$layer getName]
   }
+}
+# A probe of this stage may give other adjustments (ROUTE_ADJUSTMENTS, layer and share pairs).
+if {[info exists ::env(ROUTE_ADJUSTMENTS)]} {
+  set route_adjustments $::env(ROUTE_ADJUSTMENTS)
 }
 foreach {layer adjustment} $route_adjustments {
   if {[lsearch $route_layer_names $layer] >= 0} {

@@ -31,4 +31,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 30,attribute_slice,7_route,NA,NA,NA,0,NA,NA,NA,NA,88.560x192.240,detailed route of run 28 on 8 threads: 11683 / 1249 / 778 / 5 / 0 markers in 33 min; 276670 um and 471961 vias (second_pass.rst)
 31,attribute_slice,final,-8.5,-28.7,-23.3,0,6465.2,NA,NA,NA,88.560x192.240,final views of run 30 without ECO; sign-off FAIL on slack (hold at FF on scan inputs behind a slow clock branch) clocks (61.3 ps at TT) electrical (7 pins) gatesim (bench reset gave no edge) (second_pass.rst)
 32,attribute_cache,7_route,NA,NA,NA,288,NA,NA,NA,NA,381.024x304.560,unbounded detailed route of run 29 on 8 threads: 94180 markers after iteration 0 (42 min) and 48700 after iteration 1; about 48600 at 70% of iteration 2; stopped (second_pass.rst)
+33,attribute_cache,7_route,NA,NA,NA,288,NA,NA,NA,NA,381.024x304.560,detailed route of run 29 bounded to two iterations on 8 threads: 94180 and 48700 markers as in run 32; the machine was replaced before the stage was seen to save its database and nothing of it was kept (second_pass.rst)
 34,attribute_slice,7_2_eco,-11.0,-34.9,7.8,0,6489.5,NA,NA,NA,88.560x192.240,ECO on run 30: 282 hold buffers; one threshold swap; seven slew drivers and two clock leaves upsized; every wire routed afresh (11730 / 1497 / 889 / 44 / 3 / 1 / 1 / 0 markers; 40 min); sign-off FAIL on slack (setup on the new wires) clocks (64.0 ps at TT on the memory leaf) electrical (scan-enable pins 0.337 ns at FF) (second_pass.rst)
+35,attribute_slice,final,5.1,0.0,7.8,0,NA,NA,NA,NA,88.560x192.240,threshold swaps on the ECO's final wires (6 for setup and 2 slew drivers): sign-off lvs and parasitics FAIL with 21 nets open at the swapped cells' pins; stage taken out (second_pass.rst)

@@ -16,7 +16,8 @@ set core_margin 1.08
 set macro_halo 2.0
 set macro_x_step 0.432
 set macro_y_step 2.16
-set regfile_channel 4.32
+set regfile_channel 4.32          ;# between the backs of a pair
+set regfile_pin_channel 12.96     ;# in front of each regfile's pin edge
 set ring_pin_span 20.0
 set route_layers {M2 M7}
 

@@ -6,3 +6,8 @@ set cts_setup_margin 40
 # The input ports' buffers go to the centre of their loads before the global route
 # (flow/global_route.tcl): beside the pins they crowded the strip above the tag memories.
 set port_buffers_at_loads 1
+
+# Each memory gets a clock buffer of its own, fed from its leaf's input (flow/cts.tcl). On the
+# shared leaf, the low attribute memory's clock pin and its wire held ten register clock pins at
+# 64.0 ps at TT behind a BUFx24, the strongest buffer (run 34), against sign-off's 60 ps.
+set memory_clock_buffers 1

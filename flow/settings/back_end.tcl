@@ -8,6 +8,8 @@ set hold_margin 8
 # Sign-off holds 60 ps at TT, about 82 ps at SS (1.36 times); routed leaf nets came out about a
 # fifth slower than their placement estimate, hence the margin.
 set clock_slew_placement_ss 60
+# Slew margin, in percent, of the scan enable's repair before the global route.
+set scan_enable_slew_margin 20
 set band_delay_limit 150      ;# ps of delay buffers ahead of the band's tree
 
 # ROUTING
