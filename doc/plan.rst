@@ -419,6 +419,12 @@ tile               356.7 x 285.4 um        381.024 x 304.560 um
 die area           101,800 um2             116,043 um2
 ================== ======================= =======================
 
+Correction. The band item above counts eight regfiles with their halos; the top has four, in
+``u_replay_queue``, whose 8.36 x 33.6 um outlines with 2 um halos take 1,859 um2. Solved again
+with four, holding the slice outline's area at the derived 16,690 um2, it gives a slice of about
+81.8 x 204.0 um, a band of about 78.2 um and a tile of about 354.0 x 283.2 um: a die about 1.9%
+smaller than the figure above, about 99,900 um2. The derived die remains a lower bound, and the layout keeps its larger outline either way.
+
 ``make top-traffic`` counts 1,228 nets past the keep-out on the frozen netlist, which need
 20 + 1,228 / 29.6 = 61.5 um of band, so the area and not the traffic sets the band at 82.1 um. The
 tree and the hold repair add to both cell areas after placement (3,423 hold buffers in the slice's

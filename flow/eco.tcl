@@ -59,7 +59,14 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -max_utiliza
 if {![info exists setup_repair] || $setup_repair} {
   # Sizing, threshold swaps and pin swaps only: the resizer's buffering, cloning and buffer
   # removal build trees from global routes, which a routed database does not have (RSZ-0074).
-  if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 100 \
+  # A level may aim above the target (ps), since the fresh detailed route below replaces the
+  # wires that the repair was judged on. The margins stand here, not in the level's settings,
+  # which every stage from the clock tree on reads. The fresh route moved the slice's worst setup
+  # from +7.4 ps on the extracted wires that the repair judged to -2.3 ps in its final views
+  # (run 39), and from +1.6 to -11.0 ps before (run 34).
+  set eco_setup_margins {attribute_slice 15}
+  set eco_margin [expr {[dict exists $eco_setup_margins $design] ? [dict get $eco_setup_margins $design] : 0}]
+  if {[catch {repair_timing -setup -setup_margin $eco_margin -repair_tns 100 -max_utilization 100 \
                 -skip_buffering -skip_gate_cloning -skip_buffer_removal} message]} {
     puts "eco: setup repair stopped: $message"
   }

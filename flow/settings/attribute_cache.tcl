@@ -26,7 +26,13 @@ set m7_pitch 10.8
 set mesh_pitch 21.6
 
 # PLACEMENT
-set place_density 0.60
+# The band's cells fill about 35% of its free rows, so a target density of 0.60 left them in
+# clusters with the rest of the band empty. There the detailed router's first iteration left
+# 93,808 markers, 64,000 of them on M2 and M3 (eolKeepOut, shorts, end-of-line and spacing:
+# pin access), and the global router with the slice's layer reserves (M2 0.65, M3 0.5) left
+# 8,031 overflows (runs 41 to 43). A lower target spreads the cells over the band; with the one-site
+# padding on each side the cells take about 44% of the free rows, so the target stays above that.
+set place_density 0.46
 set repair_max_utilization 92
 set repair_tns_percent 5      ;# the ordering table leaves thousands of long paths
 set thread_count 4
