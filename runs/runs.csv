@@ -34,3 +34,16 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 33,attribute_cache,7_route,NA,NA,NA,288,NA,NA,NA,NA,381.024x304.560,detailed route of run 29 bounded to two iterations on 8 threads: 94180 and 48700 markers as in run 32; the machine was replaced before the stage was seen to save its database and nothing of it was kept (second_pass.rst)
 34,attribute_slice,7_2_eco,-11.0,-34.9,7.8,0,6489.5,NA,NA,NA,88.560x192.240,ECO on run 30: 282 hold buffers; one threshold swap; seven slew drivers and two clock leaves upsized; every wire routed afresh (11730 / 1497 / 889 / 44 / 3 / 1 / 1 / 0 markers; 40 min); sign-off FAIL on slack (setup on the new wires) clocks (64.0 ps at TT on the memory leaf) electrical (scan-enable pins 0.337 ns at FF) (second_pass.rst)
 35,attribute_slice,final,5.1,0.0,7.8,0,NA,NA,NA,NA,88.560x192.240,threshold swaps on the ECO's final wires (6 for setup and 2 slew drivers): sign-off lvs and parasitics FAIL with 21 nets open at the swapped cells' pins; stage taken out (second_pass.rst)
+36,attribute_slice,6_cts,39.9,0.0,6.9,NA,NA,NA,NA,NA,88.560x192.240,third pass from an empty build folder; each memory on a clock buffer of its own (third_pass.rst)
+37,attribute_slice,7_1_global_route,-6.4,NA,-17.9,0,NA,NA,NA,NA,88.560x192.240,scan enable repaired 20% under the slew limit (121 buffers on 41 nets); 357644 um (third_pass.rst)
+38,attribute_slice,7_route,NA,NA,NA,0,NA,NA,NA,NA,88.560x192.240,11472 / 1205 / 618 / 2 / 0 markers in 24 min on 8 threads; 273759 um and 467725 vias (third_pass.rst)
+39,attribute_slice,final,-2.3,-3.7,22.1,0,6473.5,NA,NA,NA,88.560x192.240,ECO on run 38 (356 hold buffers; setup +7.4 ps before the fresh route); sign-off FAIL on slack alone (setup -2.3 ps); clocks and electrical pass (third_pass.rst)
+40,attribute_cache,6_cts,-179.2,-46321.4,-0.7,NA,NA,NA,NA,NA,381.024x304.560,regfiles in two back-to-back pairs; density 0.60; band 586.1 ps against the slices' 577.1 ps; 5506 hold buffers (third_pass.rst)
+41,attribute_cache,7_1_global_route,-410.8,-256958.0,-76.1,21,NA,NA,NA,NA,381.024x304.560,0.15 on every layer; overflow at the west edge's cand_data pins only; 1551469 um (third_pass.rst)
+42,attribute_cache,7_1_global_route,NA,NA,NA,8031,NA,NA,NA,NA,381.024x304.560,probe of run 40 with the slice's layer reserves (M2 0.65 M3 0.5 M4 0.2); not kept (third_pass.rst)
+43,attribute_cache,7_route,NA,NA,NA,21,NA,NA,NA,NA,381.024x304.560,detailed route of run 41: 93808 markers after the first iteration (29 min; 8 threads; 23.6 GB); mostly M2 to M4 pin access; stopped (third_pass.rst)
+44,attribute_slice,final,20.3,0.0,6.6,0,6473.5,NA,NA,NA,88.560x192.240,ECO aimed 15 ps above the target; sign-off FAIL on electrical alone (one inverter at 0.3229 ns against 0.32 at SS); slack passes (third_pass.rst)
+45,attribute_cache,5_place,1.9,0.0,-13.6,928,12882.5,0.354,91819,0.3,381.024x304.560,target density 0.46 in place of 0.60: the band's cells spread over it (third_pass.rst)
+46,attribute_cache,6_cts,-121.8,NA,5.2,NA,NA,NA,NA,NA,381.024x304.560,band 500.5 ps against the slices' 500.5 ps; 4793 hold buffers (third_pass.rst)
+47,attribute_cache,7_1_global_route,-544.0,-97406.1,-112.4,66,NA,NA,NA,NA,381.024x304.560,0.15 on every layer; 1672391 um (third_pass.rst)
+48,attribute_cache,7_1_global_route,NA,NA,NA,2618,NA,NA,NA,NA,381.024x304.560,probe of run 46 with M2 0.4 M3 0.3 M4 0.2; not kept (third_pass.rst)

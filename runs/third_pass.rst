@@ -1,0 +1,99 @@
+Third pass: both levels rebuilt from an empty build folder
+==========================================================
+
+Every stage of both levels was run again by make from an empty build folder on a new machine,
+with the flow changes below, each taken from a failure of the second pass
+(``runs/second_pass.rst``). Runs 36 onwards in ``runs/runs.csv``. The slice's stages ran at the
+default of 6 threads (8 for the detailed route), like the top's.
+
+Changes from the second pass
+----------------------------
+
+================================== ===============================================================
+change                             from
+================================== ===============================================================
+each slice memory gets a clock     the low attribute memory's leaf held ten clock pins at 64.0 ps
+buffer of its own                  at TT behind a BUFx24 (run 34)
+(``memory_clock_buffers``)
+the scan enable's repair aims 20%  21 scan-enable pins at 0.337 ns at FF against 0.32 (run 34)
+under the slew limit
+the top's regfiles in two          120 of 139 global-route overflows at the east end of the
+back-to-back pairs, each pin edge  regfile row, where three pin edges faced 4.32 um channels
+facing a 12.96 um channel          (``runs/top_route.rst``)
+the router's markers written after a bounded or stopped route left no places of its markers
+every iteration
+================================== ===============================================================
+
+The slice
+---------
+
+========================= ======================================================================
+stage                     figures
+========================= ======================================================================
+clock tree (run 36)       +39.9 ps setup at SS, +6.9 ps hold at FF; four memory clock buffers
+                          (BUFx8), each fed from its leaf's input
+global route (run 37)     no overflow, 357,644 um; -6.4 ps setup and -17.9 ps hold on the
+                          router's wires (-35.5 and -21.4 ps in run 28). The scan enable's repair
+                          found 42 slew violations and put in 121 buffers on 41 nets
+detailed route (run 38)   11,472, 1,205, 618, 2 and 0 markers, 24 minutes on 8 threads, peak
+                          16.4 GB; 273,759 um and 467,725 vias
+ECO (run 39)              356 hold buffers; setup -2.4 to +7.4 ps on the extracted wires by one
+                          threshold swap; six inverters sized up for slew; no clock driver over
+                          65 ps at SS; the fresh route ended with no marker
+final views (run 39)      -2.3 ps setup (TNS -3.7 ps), +22.1 ps hold
+========================= ======================================================================
+
+``signoff run signoff/attribute_slice.toml --record`` on run 39's final views passed 26 checks and
+failed one: slack, with setup -2.3 ps at SS. Clocks and electrical, which failed in run 34, now
+pass: the memory leaf's ten pins are off the shared leaf, and the enable's slew is within the
+limit. Routing, drc (14,472 markers in the 15 rules that the check does not judge), lvs, ir,
+power (30.55 mW), gatesim (24 of 24), mutants, rtl and equiv pass as before.
+
+The fresh detailed route of the ECO stage replaces the wires that its setup repair judged, and
+moved the worst setup by -9.7 ps here (+7.4 to -2.3) and by -12.6 ps in run 34 (+1.6 to -11.0).
+The ECO's setup repair of the slice now aims 15 ps above the target (``flow/eco.tcl``), and the
+stage was run again from run 38's routed database (run 44): one threshold swap and one pin swap
+took setup to +15.0 ps on the extracted wires, and sign-off on its final views read +20.3 ps of
+setup and +6.6 ps of hold, so slack passed. That run failed one check, electrical: one inverter in
+``u_miss_buffer`` (``_5077_``) at 0.3229 ns at SS against 0.32, which the fresh route had taken
+over the limit after the ECO's slew sizing had passed it. The ECO now sizes slew drivers to 5%
+under the limit, and the stage was run a third time (run 49).
+
+The top
+-------
+
+========================= ======================================================================
+stage                     figures
+========================= ======================================================================
+clock tree (run 40)       band 586.1 ps against the slices' 577.1 ps; setup -179.2 ps at SS (TNS
+                          -46,321 ps, no setup repair at the top), hold -0.7 ps at FF with 5,506
+                          hold buffers
+global route (run 41)     21 overflows (M2 7, M4 6, M6 8) after 10 iterations with 0.15 on every
+                          layer, against 288 in run 29: the regfile pairs took the hot spot away.
+                          What is left lies at the west edge, x 2.8 to 7.4 um, y 210 to 222 um,
+                          among the ``cand_data`` pins' buffers. 1,551,469 um; setup -410.8 ps and
+                          hold -76.1 ps on the router's wires
+global route probe        with the slice's reserves (M2 0.65, M3 0.5, M4 0.2, 0.15 above): 8,031
+(run 42)                  overflows after 10 iterations (M4 3,300, M6 2,180, M2 1,560, M3 467,
+                          M5 356, M7 168)
+detailed route (run 43)   93,808 markers after the first iteration (29 minutes on 8 threads, peak
+                          23.6 GB), 94,180 in run 32. Of them 25,623 eolKeepOut, 11,458 shorts,
+                          5,823 rechecks, 5,717 end-of-line and 2,738 spacing on M2, and about
+                          22,000 on M3 and 13,000 on M4: pin access and local crowding, not the
+                          regfiles. Stopped in its second iteration
+========================= ======================================================================
+
+The band's cells fill about 35% of its free rows, but the placer's target density of 0.60 packed
+them in clusters and left the rest of the band empty (``runs/attribute_cache_place.png``). The
+clusters need more tracks than M2 to M4 give at the reserves that the detailed router needs, which
+the probe of run 42 shows. The top is now placed at a target of 0.46, just above what its cells
+with their padding take, so that they spread over the band.
+
+Spread at 0.46 (run 45), the band's cells fill it from edge to edge (``runs/attribute_cache_place.png``),
+at 35.4% of its free rows. Setup after placement is +1.9 ps with ideal clocks. After the tree (run
+46) the band and the slices meet at 500.5 ps, 4,793 hold buffers went in, and setup is -121.8 ps,
+58 ps better than at 0.60. The global route with 0.15 on every layer (run 47) left 66 overflows
+(M4 33, M6 21, M2 8) and 1,672,391 um of wire, 8% more than at 0.60; setup on the router's wires
+is -544.0 ps and hold -112.4 ps. A probe with reserves of 0.4 on M2, 0.3 on M3 and 0.2 on M4 (run
+48) left 2,618 overflows, so the band has no spare tracks for a larger reserve at this size. The
+detailed route of run 47 is run 50.
