@@ -81,8 +81,9 @@ upsize_clock_drivers 65 1
 # ELECTRICAL
 # Drivers of nets over the slew limit on the extracted wires are sized up: seven pins in the
 # slice's u_miss_buffer reached 0.374 ns at SS against 0.32 after the route of run 30. They are
-# sized to 5% under the kit's 320 ps limit, set on the design for this step alone: the fresh route
-# below took one such inverter from under the limit to 0.3229 ns at SS (run 44).
+# sized to 5% under the kit's 320 ps limit, set on the design from here on (the final views read
+# the constraints afresh): the fresh route below took one such inverter from under the limit to
+# 0.3229 ns at SS (run 44).
 set_max_transition 304 [current_design]
 upsize_slew_drivers 1
 

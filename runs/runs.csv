@@ -47,3 +47,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 46,attribute_cache,6_cts,-121.8,NA,5.2,NA,NA,NA,NA,NA,381.024x304.560,band 500.5 ps against the slices' 500.5 ps; 4793 hold buffers (third_pass.rst)
 47,attribute_cache,7_1_global_route,-544.0,-97406.1,-112.4,66,NA,NA,NA,NA,381.024x304.560,0.15 on every layer; 1672391 um (third_pass.rst)
 48,attribute_cache,7_1_global_route,NA,NA,NA,2618,NA,NA,NA,NA,381.024x304.560,probe of run 46 with M2 0.4 M3 0.3 M4 0.2; not kept (third_pass.rst)
+49,attribute_slice,final,14.3,0.0,7.9,0,6473.6,NA,NA,NA,88.560x192.240,ECO sizing slew drivers to 5% under the limit (10 inverters) on run 38; fresh route 11727 / 1409 / 863 / 15 / 2 / 2 / 0; sign-off PASS with 27 checks passed (third_pass.rst)

@@ -59,6 +59,14 @@ setup and +6.6 ps of hold, so slack passed. That run failed one check, electrica
 over the limit after the ECO's slew sizing had passed it. The ECO now sizes slew drivers to 5%
 under the limit, and the stage was run a third time (run 49).
 
+Run 49: the ECO put in the same 356 hold buffers and swaps, and sized ten inverters up for slew,
+``_5077_`` among them; its fresh route left 11,727, 1,409, 863, 15, 2, 2 and 0 markers. The final
+stage read +14.3 ps of setup and +22.3 ps of hold (both corners in one session).
+``signoff run signoff/attribute_slice.toml --record`` on its final views ended **SIGNOFF PASS**:
+27 checks passed and seven had nothing to judge (frozen, antenna, rebuilt, levels, goals, faults,
+record). Its figures, in ``runs/signoff.csv``: setup +14.3 ps at SS, hold +7.9 ps at FF, 25,958
+timed endpoints, 6,473.6 um2 of cells, 276,400 um of wire, 30.55 mW at TT on the workload test.
+
 The top
 -------
 
@@ -97,3 +105,17 @@ at 35.4% of its free rows. Setup after placement is +1.9 ps with ideal clocks. A
 is -544.0 ps and hold -112.4 ps. A probe with reserves of 0.4 on M2, 0.3 on M3 and 0.2 on M4 (run
 48) left 2,618 overflows, so the band has no spare tracks for a larger reserve at this size. The
 detailed route of run 47 is run 50.
+
+The top's detailed route at 0.46 (run 50)
+-----------------------------------------
+
+The first iteration left 79,195 markers in 26 minutes on 8 threads (peak 23.8 GB), 16% fewer than
+at 0.60 (run 43), with the same mix: on M2 24,741 eolKeepOut, 9,944 shorts, 5,437 end-of-line,
+4,963 rechecks and 2,352 spacing; about 17,000 on M3 and 9,000 on M4. Spreading the cells did not
+change what the router meets. The band carries about 40 um of global-route wire per um2 of its
+area (1,672,391 um over 381 x 111 um, less the keep-out and the regfiles), the slice about 21
+(357,644 um over 88.6 x 192.2 um): the top's logic needs about twice the tracks per area that the
+slice's does, on the same layers. The cause is the top's size, 75,437 logic cells against the
+51,000 of the specification (``signoff/pending``, size), in a band whose area the outline fixes.
+Within this outline neither the placement density nor the router's reserves make those tracks; a
+band with more area, or a smaller top, would.
