@@ -119,3 +119,21 @@ slice's does, on the same layers. The cause is the top's size, 75,437 logic cell
 51,000 of the specification (``signoff/pending``, size), in a band whose area the outline fixes.
 Within this outline neither the placement density nor the router's reserves make those tracks; a
 band with more area, or a smaller top, would.
+
+The second and third iterations left 32,426 and 31,504 markers (1 hour 22 minutes in all, peak
+25.2 GB; 1,465,362 um of wire and 1,489,622 vias, no antenna violation), against 48,700 and about
+49,000 at 0.60 in the second pass. The router's report of the last iteration, binned by 20 um
+(``route_drc.rpt``), holds 25,936 markers, 11,750 of them on M2, 6,435 on M3 and 4,634 on M4
+(Lef58EolKeepOut 10,000, shorts 6,136, spacing 3,926, end-of-line 3,735), in three places:
+
+================================= ========= ===================================================
+place, um                         markers   what is there
+================================= ========= ===================================================
+x 0 to 80, y 200 to 300           12,140    the west edge, where the ``cand_*`` pins and their
+                                            buffers enter, and ``u_candidate_input``
+x 180 to 260, y 200 to 240        7,889     below the regfile pairs and the 26 um channel
+                                            between them, which two pin edges face
+x 220 to 260, y 260 to 280        2,097     above the second pair
+================================= ========= ===================================================
+
+The top's routed database is dirty, and its GDS and sign-off run are made from it as it stands.
