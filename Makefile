@@ -150,10 +150,11 @@ BACK_END := flow/settings/back_end.tcl $(LOAD)
 
 # ROUTE_ITERATIONS bounds the detailed router's iterations for a quick pass.
 ROUTE_ITERATIONS ?=
-# The top's detailed route is bounded to two iterations in this pass. Unbounded, it went from
-# 94,180 router markers after its first iteration to 48,700 after its second and still held about
-# 48,600 at 70% of its third, two hours into the stage on 8 threads (runs/second_pass.rst). Its
-# routed database is dirty, and sign-off's routing and DRC checks say so.
+# The top's detailed route is bounded in this pass: TOP_ROUTE_ITERATIONS is the router's last
+# iteration (-droute_end_iter), so 2 gives three iterations, 0 to 2. At a placement density of
+# 0.46 they left 79,195, 32,426 and 31,504 router markers in 82 minutes on 8 threads (run 50,
+# runs/third_pass.rst); unbounded at 0.60, the third still held about 48,600 two hours in (run 32).
+# The routed database is dirty, and sign-off's routing and DRC checks say so.
 TOP_ROUTE_ITERATIONS ?= 2
 route_iterations = $(if $(filter $(TOP),$(call level,$(1))),$(TOP_ROUTE_ITERATIONS),$(ROUTE_ITERATIONS))
 # The slice takes its final views from the ECO stage (SLICE_ECO=1, runs/second_pass.rst). The top takes them from its routed database (TOP_ECO=0):

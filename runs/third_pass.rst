@@ -115,7 +115,7 @@ at 0.60 (run 43), with the same mix: on M2 24,741 eolKeepOut, 9,944 shorts, 5,43
 change what the router meets. The band carries about 40 um of global-route wire per um2 of its
 area (1,672,391 um over 381 x 111 um, less the keep-out and the regfiles), the slice about 21
 (357,644 um over 88.6 x 192.2 um): the top's logic needs about twice the tracks per area that the
-slice's does, on the same layers. The cause is the top's size, 75,437 logic cells against the
+slice's does, on the same layers. The cause is the top's size, 75,429 logic cells against the
 51,000 of the specification (``signoff/pending``, size), in a band whose area the outline fixes.
 Within this outline neither the placement density nor the router's reserves make those tracks; a
 band with more area, or a smaller top, would.
@@ -137,3 +137,59 @@ x 220 to 260, y 260 to 280        2,097     above the second pair
 ================================= ========= ===================================================
 
 The top's routed database is dirty, and its GDS and sign-off run are made from it as it stands.
+
+The top's sign-off (run 51)
+---------------------------
+
+``make top-gds`` streamed the top's final database (its routed database of run 50, no ECO stage)
+with the slice's GDS of run 49, and ``signoff run signoff/attribute_cache.toml --record`` ran on
+it whole, in both modes, in 40 minutes (``runs/signoff_attribute_cache.txt``; figures in
+``runs/signoff.csv``). Verdict SIGNOFF FAIL: 17 checks passed, 11 failed and size is open.
+
+Passed: lock, placement, design, grid, bench, crossings, coverage, parasitics, corners, power
+(171.9 mW at TT on the workload test), mutants, ir (1.86% on VSS and 1.97% on VDD, at most 2%),
+exceptions, constrained, sdc, levels and goals.
+
+============ =================================================================================
+check        what failed, and the cause
+============ =================================================================================
+slack        setup -620.4 ps at SS (``u_slice1/rsp_ray[6]`` to ``u_ordering_table/distance_q``,
+             1,712 of 29,344 endpoints), -234.4 ps at TT and -30.5 ps at FF; hold -88.7 ps at
+             SS, -108.4 ps at TT and -119.8 ps at FF (1,437 endpoints). No setup repair after
+             placement and no ECO stage at the top.
+electrical   1,742 pins over the slew limit at SS (worst 0.723 ns in ``u_ordering_table``) and
+             24 drivers over the capacitance limit: no ECO stage at the top
+clocks       port skew 121 ps at SS (15 of 1,547 port registers); clock-pin slew 336.8 ps at
+             TT on 505 of 13,625 pins, not yet analysed
+routing,     the bounded route: router violations and shorts, most at the west edge around the
+drc, lvs     ``cand_*`` pins; drc fails 14 rules that stock blocks do not break; lvs finds
+             1,052 shorts, VDD to VSS among them
+gatesim      0 of 24: the slice's credit assertion fires in ``u_slice0`` at about 1,000 ns from
+             random and all-ones starts, on the top's netlists; not yet analysed
+rtl          8 of 13,628 registers' next states differ from the RTL (bit 135 of the
+             distributor's request queues and payload), 4 RTL registers without a partner
+             (``u_candidate_input.entry_given_q``); not yet analysed
+macros       the top was built with the slice's early LEF (after its clock tree), whose
+             obstructions differ from the routed slice's in ten layers
+structure    40 scan lockup latches and ``l1_req_data[37]``, a tag bit that the interface defines
+             as 0, were not listed
+equiv        the slices' scan inputs, which the stitching rewires, were not declared
+============ =================================================================================
+
+The last two were configuration. With the lockups and the tag bit under ``[[allow]]`` and the
+slices' scan inputs held at 0 under ``[[inserted]]`` (they feed only scan paths), ``signoff run
+signoff/attribute_cache.toml --only structure,equiv --out build/signoff_try/attribute_cache``
+passed both (run 52). The whole top run has not been repeated with them.
+
+Project checks on the final databases
+-------------------------------------
+
+``make flat-timing`` (``runs/flat_timing.txt``) read both final netlists with their SPEFs, the
+slice once per instance. In functional mode at SS: setup -449.6 ps and hold -134.1 ps on
+``clk_core``, ``clk_ring`` met; at FF setup +64.0 ps and hold -119.8 ps. Every functional bit of
+every slice port is within its budget at every instance, the least margin +49.6 ps (slice 3's
+``req_b2`` at SS); the ten ``scan_in`` bits of every slice are over their budget, by 163 to 411 ps
+in functional mode and by over a nanosecond in shift mode, behind the top's lockup latches. The
+per-instance table of every port bus is ``runs/flat_ports.txt`` (``scripts/port_summary.py``), the
+input to the one rebudget of the slice ports. ``make clock-report`` found 21 of the 24 slice port
+groups over 30 ps at SS, from -124.0 ps (slice 0's requests) to +125.8 ps (slice 3's).

@@ -69,10 +69,20 @@ from = ["*access_address*", "*access_write*", "*access_read_data*"]
 reason = "address, write flag and data are held while the request or acknowledge is high and used only after the synchronized handshake"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched after synthesis; the RTL ties scan_out low"
+reason = "scan flops are swapped in and chains stitched after synthesis, through the slices' scan inputs, which the RTL ties low and functional mode does not use; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) that the scan stitching puts wherever a chain passes between the top's clock tree and a slice's (flow/scan_stitch.tcl); their outputs feed only the next flops' scan inputs, which functional mode does not use"
+
+[[allow]]
+what = "constant_output"
+names = ["l1_req_data[37]"]
+reason = "bit 5 of the request tag is 0 by definition: the tag is {slice[1:0], 1'b0, entry[4:0]} (doc/interface.rst, North: L1 requests, credits and fills)"
 
 [[coverage.exclude]]
 module = "ring_node"

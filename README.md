@@ -7,52 +7,61 @@ ASAP7 for 850 MHz (1.176 ns) at the SS corner, as a top level `attribute_cache` 
 1R1W regfiles in a band along the north edge) and one hardened slice `attribute_slice` placed four
 times beneath it (tag lookup, attribute records, miss buffer, interpolator).
 
-![Top level after placement: band with the keep-out and regfiles, four slices beneath](runs/attribute_cache_place.png)
+![The assembled top from its GDS: the band with the keep-out and the two regfile pairs, four slices beneath](runs/attribute_cache_route.png)
 
-The design is **not signed off**. The RTL is frozen (see below). Both levels are synthesized and
-placed at full size on the designed floorplan, and both have their clock trees. The slice has its
-global route and its detailed route is under way; the top's global route had not removed its
-overflow when this landed. The top's clock tree spreads the band's registers over 130 ps, which
-costs it about 190 ps of setup. No GDS or whole sign-off run exists yet.
+The design is **not signed off**. The slice is: `signoff run signoff/attribute_slice.toml` on its
+final views ends **SIGNOFF PASS** (run 49, `runs/signoff_attribute_slice.txt`). The top is not. It
+has a GDS, assembled with the slice's, and a whole sign-off run in both modes (run 51), which fails:
+its detailed route is bounded to three iterations and leaves 31,504 router markers (1,052 shorts in
+lvs), setup misses by 620 ps at SS with no setup repair at the top, hold by 120 ps at FF, 1,742
+pins are over the slew limit, and the gate-level simulation fails from random starts. The top has
+75,429 logic cells against the specification's 51,000 and needs about twice the slice's routing
+tracks per area. Every miss stands in `signoff/pending` and in the list below. The flat timing
+across both levels, the clock report across the slice ports and the project's target checks have
+run on the final databases (`runs/third_pass.rst`).
 
 ## RTL freeze
 
 The RTL is frozen at the commit that declares it in `doc/plan.rst` (section RTL freeze), which
-also derives the die area that the utilization targets give at the frozen size: about 101,800 um2
-(a 356.7 x 285.4 um tile) against the 116,043 um2 of the present layout. From here on an RTL change
-needs a reason from a report, a review or a failing test, written in its commit.
+also derives the die area that the utilization targets give at the frozen size: about 99,900 um2
+(a tile of about 354.0 x 283.2 um) against the 116,043 um2 of the present layout. That section
+also lists the one RTL change made after freeze, with its reason: the reset synchronizers assert
+asynchronously, after the slice's gate-level simulation failed from random starts. From here on an
+RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 ## Targets and results
 
-Figures come from the runs named in the table (`runs/runs.csv`, records beside it). Timing after
-placement is at SS with ideal clocks, 5% OCV on cells and nets, 10% on the memories and 35 ps setup
-uncertainty; after the clock tree it is with propagated clocks, SS for setup and FF for hold.
+Figures come from the runs named in the table (`runs/runs.csv`, records beside it; sign-off
+figures also in `runs/signoff.csv`). Timing after placement is at SS with ideal clocks, 5% OCV on
+cells and nets, 10% on the memories and 35 ps setup uncertainty; after the clock tree it is with
+propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit latency, every slice | at most 16 cycles | 15 | bench `test=latency` on this commit |
-| throughput, hits spread over slices | 3.98 per cycle or more | 4.000 | bench `test=workload` on this commit |
-| one commit per ray per cycle | every cycle | parked results of one ray commit back to back | bench `test=same_ray` passes |
-| slice placed WNS at SS | -60 ps or better | +9.4 ps, TNS 0 | run 8 |
-| slice after clock tree | setup and hold met | +2.6 ps setup, +5.4 ps hold (3,423 hold buffers) | run 9 |
-| slice after global route | no overflow, timing nearly met | overflow 0; -39.8 ps setup, -24.1 ps hold on the router's wires, repaired later on the routed database | run 16, runs/slice_route.rst |
-| slice detailed route | no router marker | 12,110 markers after the first iteration with the layer adjustments (16,296 before); the full route not yet finished | run 18, runs/slice_route.rst |
-| top placed WNS at SS | -60 ps or better | +12.4 ps, TNS 0, overflow 82 | run 15 |
-| top after clock tree | setup and hold met | -193.2 ps setup (not repaired), +5.8 ps hold with 5,161 hold buffers; band registers spread 484 to 615 ps (1st to 99th percentile) | run 19, runs/top_clock_tree.rst |
-| top cells | at most 51,000 logic cells (1.5 x 34,000) | 85,247 cells, 75,437 logic cells | `make top-synth`, runs/top_lean.rst (listed) |
-| slice cells | at most 72,000 (1.5 x 48,000) | 43,314 | `make slice-synth` |
+| hit latency, every slice | at most 16 cycles | 15 | bench `test=latency`, CI |
+| throughput, hits spread over slices | 3.98 per cycle or more | 4.000 | bench `test=workload`, CI |
+| one commit per ray per cycle | every cycle | parked results of one ray commit back to back | bench `test=same_ray`, CI |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed | run 49 |
+| slice timing at sign-off | met in both modes | setup +14.3 ps at SS, hold +7.9 ps at FF | run 49 |
+| slice routing, DRC, LVS | clean | no open, short or router violation; no deck violation in the 36 windows drawn; lvs passes | run 49 |
+| slice IR drop, power | as locked | 0.387% (VSS), 0.379% (VDD); 30.55 mW at TT on the workload test | run 49 |
+| slice clocks | as locked | clock-pin slew 47.9 ps at TT (at most 60), port skew 32.0 ps at SS (at most 58.8) | run 49 |
+| slice cells | at most 72,000 (1.5 x 48,000) | 43,310 | `make slice-synth` |
 | slice utilization | 53% | 49.6% at placement | run 8 |
-| band utilization | 55% | 34.9% at placement | run 15 (listed) |
-| SLVT share | at most 32% | 0.2% slice, 0.5% top | runs 8 and 15 |
+| top sign-off | SIGNOFF PASS | FAIL (run 51): slack, electrical, lvs, routing and drc (dirty route), gatesim, rtl, macros, size; structure and equiv pass with the configuration now committed (run 52) | runs 51, 52 |
+| top timing at sign-off | met in both modes | setup -620.4 ps at SS (1,712 of 29,344 endpoints), hold -119.8 ps at FF (1,437 endpoints) | run 51 |
+| top detailed route | no router marker | 31,504 markers after three iterations (79,195 and 32,426 before) | run 50 |
+| top cells | at most 51,000 logic cells (1.5 x 34,000) | 85,240 cells, 75,429 logic cells | run 51, runs/top_lean.rst (listed) |
+| band utilization | 55% | 35.4% at placement | run 45 (listed) |
+| SLVT share | at most 32% | 0.2% slice, 0.3% top at placement | runs 8 and 45 |
 | channels between slices | at most 12 um | 6.048 um | doc/floorplan.rst |
-| tile aspect | 5:4 | 381.024 x 304.560 um | run 15 |
-| I/O budgets, uncertainty, derates | as locked | early sign-off PARTIAL with no failure at both levels | `make test-early` |
+| tile aspect | 5:4 | 381.024 x 304.560 um | run 45 |
+| registers on either side of a slice port | within 30 ps | 21 of 24 port groups over 30 ps at SS, from -124.0 ps (slice 0's requests) to +125.8 ps (slice 3's requests) | `make clock-report` on runs 49 and 51 (listed) |
+| flat timing across both levels | met | func SS: setup -449.6 ps, hold -134.1 ps; func FF: setup +64.0 ps, hold -119.8 ps; every functional slice port bit within its budget at every instance, the worst +49.6 ps (slice 3's `req_b2` at SS); `scan_in` over budget at every instance | `make flat-timing`, runs/flat_timing.txt, runs/flat_ports.txt |
 | scan chains | at most 1,000 flops | slice 10 x 619, top 48 chains | `make scan-sim` |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 99.86% and 99.40% | `make test` (CI), runs/coverage.rst |
-| mutants | sign-off's bars | slice 30/30 and 19/20, top passes with four survivors listed | runs/coverage.rst |
+| mutants | sign-off's bars | pass at both levels | CI, runs 49 and 51 |
 | no control output unknown after either reset | every control output | passes, bad cases caught | `make test-xcheck` |
-| registers on either side of a slice port | within 30 ps | 18 of 24 port groups over 30 ps at SS, worst +128 ps at the fill data (estimate on a trial tree) | `scripts/clock_report.tcl`, runs/checks.rst |
-| routing, GDS, DRC, LVS, IR drop, power, flat timing | as locked | not run to the end yet | |
 
 ## What is closed and what is open
 
@@ -60,60 +69,84 @@ Closed:
 
 - Ports, clocks, memories and the register map in `doc/interface.rst`, the specification and its
   review table in `doc/plan.rst` and `doc/design_review.rst`.
-- Both Murphi models pass under `make model` (outside CI). The sequence-number ordering that the top
-  now uses is described in the plan, with what the message model no longer matches.
-- The bench passes all twelve runs at both levels, with the figures above, and the mutant and
-  coverage checks pass at both levels in CI. The four-state reset check passes.
+- Both Murphi models pass under `make model` (outside CI).
+- The bench passes all its runs at both levels, with the figures above; the mutant and coverage
+  checks pass at both levels in CI; the four-state reset check passes.
 - RTL freeze, with the die area that the utilization targets give derived in `doc/plan.rst`.
-- Both levels are synthesized, scan-swapped, stitched, power-gridded and placed by make, and the
-  scan shift simulation passes on every chain of the placed netlists.
-- The back end is scripted by stage through GDS and sign-off (`make signoff`): clock tree with a
-  trunk to the slice pins and a balance against the slice's own tree, global route, detailed
-  route, an ECO stage on the routed database, fill, final views, GDS stream, slice views one
-  corner per session. The project's own checks on the final databases are flat timing across
-  both levels, the clock report across both levels, the target checks and the scan shift
-  simulation, each with bad cases that fail (`runs/checks.rst`).
+- The slice, from RTL to GDS and its views (LEF, Liberty at SS, TT and FF written one corner per
+  session, netlist, SPEF), by make, signed off: SIGNOFF PASS in both modes (run 49).
+- The back end of both levels by stage through GDS and sign-off (`make signoff`): scripted scan
+  insertion with lockup latches, clock trees with the slice pins fed by a trunk and the band
+  balanced against the slice's tree, each memory on a clock buffer of its own, power grids,
+  global and detailed route, the slice's ECO stage on the routed database, final views, GDS.
+- The top's GDS, assembled with the slice's, and a whole sign-off run on it in both modes (run 51).
+- The project's own checks on the final databases: flat timing across both levels with the slice
+  read once per instance, the per-port per-instance slacks (`runs/flat_ports.txt`), the clock
+  report across the slice ports, the target checks and the scan shift simulation through every
+  chain, each with bad cases that fail (`runs/checks.rst`).
 
-Open (the first three also stand in `signoff/pending`):
+Open (each also stands in `signoff/pending`, the project's own targets as rows of their own):
 
-- The top is 75,437 logic cells against 51,000. Three ordering designs were tried.
-- Band utilization is 34.9% against 55%, because the outline was set when the top was twice its
-  present size. The die derived at freeze would be about 12% smaller.
-- The top's clock tree spreads the band's registers over 130 ps (484 to 615 ps, 1st to 99th
-  percentile, at SS), behind the clock gates' subtrees. That costs about 190 ps of setup and
-  5,161 hold buffers. Setup repair over those misses did not finish a pass, so the top's tree
-  and ECO stages leave setup unrepaired (runs/top_clock_tree.rst).
-- Neither level's detailed route has finished. The slice's first iteration left 12,110 router
-  markers with the new layer adjustments, and a bounded first pass (`ROUTE_ITERATIONS=1 ECO=0`)
-  left 1,219 router markers after its second iteration (2,313 before) and was writing its routed
-  database when this landed (run 20). The top's global route had not removed its overflow
-  after 30 extra iterations and a second round, and was still running (run 21).
-  So there is no GDS, no hand-off view and no whole sign-off run at either level, and routing, DRC,
-  LVS, IR drop, power, clock skew and flat timing on routed data are unmeasured.
-- The flat timing script found the slice's `scan_in` budget too tight for the top's lockup latches
-  on the placed databases, which the one rebudget of the slice ports must take up.
+- The top's size: 75,429 logic cells against 51,000. Three ordering designs were tried. Its band
+  carries about 40 um of wire per um2 against the slice's 21, so its detailed route, bounded to
+  three iterations, leaves 31,504 markers (run 50): sign-off's routing, drc and lvs (1,052 shorts,
+  VDD to VSS among them) fail on it. Spreading the cells (density 0.60 to 0.46) and moving the
+  regfiles took the markers from about 49,000 to 31,504; a band with more area, or a smaller top,
+  is what is left.
+- The top's timing: setup -620.4 ps at SS and hold -119.8 ps at FF in sign-off; 1,742 pins over
+  the slew limit. The top has no setup repair after placement (its misses come from the band's
+  clock spread, and a repair pass did not finish in 45 minutes) and no ECO stage on its dirty
+  route.
+- The top's gate-level simulation fails 24 of 24 runs from random and all-ones starts: the slice's
+  credit assertion in `u_slice0` fires at about 1,000 ns. Sign-off's rtl check finds 8 of 13,628
+  registers whose next state differs from the RTL (bit 135 of the distributor's request queues
+  and payload) and 4 RTL registers without a partner (`u_candidate_input.entry_given_q`). Neither
+  is analysed yet.
+- The top was built with the slice's early views, written after the slice's clock tree, so that
+  it could start before the slice's route. Sign-off's macros check finds the routed slice's LEF
+  different in ten layers' obstructions, and the slice ports' clock skew is off by up to 126 ps
+  at SS (21 of 24 port groups over 30 ps), since the top's tree was balanced against the early
+  views' latency. The top must be built again from the routed slice's views.
+- Band utilization is 35.4% against 55%, because the outline was set when the top was twice its
+  present size. The die derived at freeze would be about 14% smaller.
+- The flat timing's `scan_in` budget of the slice ports is missed at every instance, in shift mode
+  by over a nanosecond: the top's lockup latches and chains reach the slices late. The one
+  rebudget of the slice ports takes its input from `runs/flat_ports.txt`.
+- Structure and equiv failed in run 51 for want of configuration: the scan lockup latches, a tag
+  bit that the interface defines as 0, and the slices' scan inputs that the stitching rewires.
+  With those entries, now in `signoff/attribute_cache.toml`, both pass (run 52); the whole top run
+  has not been repeated with them.
+- A weakness of the project's flat timing script: the last column of its per-bit port tables
+  ('flat') reads as minus the arrival for every pin on the routed databases, not as a path's slack.
+  `runs/flat_ports.txt` leaves it out; the script is not yet corrected.
 
 ## Using it
 
 Tools: the machine's ASAP7 platform in `$FLOW_HOME`, Yosys with read_slang, OpenROAD and OpenSTA,
 KLayout, Verilator, Icarus Verilog, rumur (for `make model`), and the sign-off tool `signoff`, which
-the project needs and which is the only judge of sign-off.
+the project needs and which is the only judge of sign-off: only its SIGNOFF PASS is signed off.
 
 | command | what it does |
 |---|---|
 | `make -j3 test` | the CI test: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice through global placement with its checks, `signoff run --early` at both levels, the floorplan check with its bad cases, and the four-state reset check with its bad cases |
+| `make signoff` | every result from the committed files: both levels through placement, clock tree, routing, the slice's ECO stage, final views, GDS and the slice's views one corner per session, then `signoff run` at the slice and at the top and the project's own checks; fails if any of them fails |
 | `make place` | both levels from RTL to placement, one checkpoint database per stage in `build/LEVEL/` |
 | `make gds` | both levels through clock tree, routing, final views and GDS |
-| `make signoff` | both levels to GDS with the slice's views, `signoff run` at the slice and then at the top, and the project's own checks; fails if any of them fails |
 | `make slice-gds ROUTE_ITERATIONS=1 ECO=0` | a quick first pass: the detailed router bounded and no ECO stage |
 | `make flat-timing clock-report check-targets check-cases clock-report-cases` | flat timing and the clock report over both levels, the target checks and their bad cases, on the final databases |
 | `make scan-sim-final` | the scan shift simulation through every chain of the final netlists |
 | `make pictures` | pictures of the routed levels from their GDS |
 | `make sim TEST=hits` | one bench run outside sign-off |
 | `make model` | the two Murphi models and the reference model's self-test |
-| `make scan-sim` | the scan shift simulation through every chain |
+| `make scan-sim` | the scan shift simulation through every chain of the placed netlists |
 | `make ci-faults` | shows each CI placement check failing on its bad input |
 
+The slice takes its final views from the ECO stage (`SLICE_ECO=1`), the top from its routed
+database (`TOP_ECO=0`), whose detailed route is bounded to two iterations (`TOP_ROUTE_ITERATIONS=2`).
+
 `build/` may be a link to a folder outside the checkout. Stages are redone when the content of their
-inputs or the thread count changes (`THREADS`, 6 by default). `STAGE_DRY_RUN=1 make ...` lists the
-stages that would be redone.
+inputs or the command changes, the thread count included (`THREADS`, 6 by default; 8 for the
+detailed routes): the runs of this pass used the defaults, and a different count gives slightly
+different layouts. `STAGE_DRY_RUN=1 make ...` lists the stages that would be redone. Sign-off's
+own checks are never repeated or wrapped here; the project's checks cover what it does not
+measure.
