@@ -193,3 +193,11 @@ in functional mode and by over a nanosecond in shift mode, behind the top's lock
 per-instance table of every port bus is ``runs/flat_ports.txt`` (``scripts/port_summary.py``), the
 input to the one rebudget of the slice ports. ``make clock-report`` found 21 of the 24 slice port
 groups over 30 ps at SS, from -124.0 ps (slice 0's requests) to +125.8 ps (slice 3's).
+
+``make check-targets`` (``runs/check_targets.txt``): the IR drop of both levels added per rail is
+2.349% on VDD and 2.249% on VSS (at most 3%); SLVT is 0.7% of the slice's cells and 0.5% of the
+top's; the 5:4 tile, the slice row, the keep-out with its halo, its blockages and the absence of
+any wire over it pass. Four items fail: the slice's utilization (53.7% against 53%), three of the
+top's L1 pins west of the keep-out, and the commit loop (-148.8 ps in the flat timing); the band is
+at 38.4%. ``make scan-sim-final`` shifted through all 10 chains of the slice's final netlist and
+all 48 of the top's (with the slices' netlists inside) with no mismatch.

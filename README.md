@@ -17,8 +17,8 @@ lvs), setup misses by 620 ps at SS with no setup repair at the top, hold by 120 
 pins are over the slew limit, and the gate-level simulation fails from random starts. The top has
 75,429 logic cells against the specification's 51,000 and needs about twice the slice's routing
 tracks per area. Every miss stands in `signoff/pending` and in the list below. The flat timing
-across both levels, the clock report across the slice ports and the project's target checks have
-run on the final databases (`runs/third_pass.rst`).
+across both levels, the clock report across the slice ports, the project's target checks and the
+scan shift simulation have run on the final databases (`runs/third_pass.rst`).
 
 ## RTL freeze
 
@@ -47,18 +47,21 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | slice IR drop, power | as locked | 0.387% (VSS), 0.379% (VDD); 30.55 mW at TT on the workload test | run 49 |
 | slice clocks | as locked | clock-pin slew 47.9 ps at TT (at most 60), port skew 32.0 ps at SS (at most 58.8) | run 49 |
 | slice cells | at most 72,000 (1.5 x 48,000) | 43,310 | `make slice-synth` |
-| slice utilization | 53% | 49.6% at placement | run 8 |
+| slice utilization | 53% | 49.6% at placement; 53.7% in the final database | run 8; `make check-targets` on run 49 (listed) |
 | top sign-off | SIGNOFF PASS | FAIL (run 51): slack, electrical, lvs, routing and drc (dirty route), gatesim, rtl, macros, size; structure and equiv pass with the configuration now committed (run 52) | runs 51, 52 |
 | top timing at sign-off | met in both modes | setup -620.4 ps at SS (1,712 of 29,344 endpoints), hold -119.8 ps at FF (1,437 endpoints) | run 51 |
 | top detailed route | no router marker | 31,504 markers after three iterations (79,195 and 32,426 before) | run 50 |
 | top cells | at most 51,000 logic cells (1.5 x 34,000) | 85,240 cells, 75,429 logic cells | run 51, runs/top_lean.rst (listed) |
-| band utilization | 55% | 35.4% at placement | run 45 (listed) |
-| SLVT share | at most 32% | 0.2% slice, 0.3% top at placement | runs 8 and 45 |
+| band utilization | 55% | 35.4% at placement; 38.4% in the final database | run 45; `make check-targets` on run 51 (listed) |
+| SLVT share | at most 32% | 0.7% slice, 0.5% top in the final databases | `make check-targets` on runs 49 and 51 |
+| IR drop of both levels added per rail | at most 3% | 2.349% VDD (slice 0.379% + top 1.970%), 2.249% VSS | `make check-targets` on runs 49 and 51 |
+| commit loop | met at SS | -148.8 ps in the flat timing | `make check-targets` on runs 49 and 51 (listed) |
+| pin sides | as planned | three L1 pins of the top west of the keep-out | `make check-targets` on run 51 (listed) |
 | channels between slices | at most 12 um | 6.048 um | doc/floorplan.rst |
 | tile aspect | 5:4 | 381.024 x 304.560 um | run 45 |
 | registers on either side of a slice port | within 30 ps | 21 of 24 port groups over 30 ps at SS, from -124.0 ps (slice 0's requests) to +125.8 ps (slice 3's requests) | `make clock-report` on runs 49 and 51 (listed) |
 | flat timing across both levels | met | func SS: setup -449.6 ps, hold -134.1 ps; func FF: setup +64.0 ps, hold -119.8 ps; every functional slice port bit within its budget at every instance, the worst +49.6 ps (slice 3's `req_b2` at SS); `scan_in` over budget at every instance | `make flat-timing`, runs/flat_timing.txt, runs/flat_ports.txt |
-| scan chains | at most 1,000 flops | slice 10 x 619, top 48 chains | `make scan-sim` |
+| scan chains | at most 1,000 flops | slice 10 x 619, top 48 chains (at most 813); shift simulation passes through every chain of both final netlists | `make scan-sim-final` on runs 49 and 51 |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 99.86% and 99.40% | `make test` (CI), runs/coverage.rst |
 | mutants | sign-off's bars | pass at both levels | CI, runs 49 and 51 |
 | no control output unknown after either reset | every control output | passes, bad cases caught | `make test-xcheck` |
@@ -107,7 +110,10 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
   different in ten layers' obstructions, and the slice ports' clock skew is off by up to 126 ps
   at SS (21 of 24 port groups over 30 ps), since the top's tree was balanced against the early
   views' latency. The top must be built again from the routed slice's views.
-- Band utilization is 35.4% against 55%, because the outline was set when the top was twice its
+- The slice's final utilization is 53.7% against 53%, after the hold buffers and repairs that
+  came after its outline; three of the top's L1 pins followed their cells to the west of the
+  keep-out; the commit loop misses by 148.8 ps in the flat timing (with the top's setup).
+- Band utilization is 38.4% in the final top against 55%, because the outline was set when the top was twice its
   present size. The die derived at freeze would be about 14% smaller.
 - The flat timing's `scan_in` budget of the slice ports is missed at every instance, in shift mode
   by over a nanosecond: the top's lockup latches and chains reach the slices late. The one
