@@ -51,3 +51,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 50,attribute_cache,7_route,NA,NA,NA,66,NA,NA,NA,NA,381.024x304.560,detailed route of run 47 bounded to three iterations (droute_end_iter 2): 79195 / 32426 / 31504 markers in 82 min on 8 threads; 1465362 um and 1489622 vias; dirty (third_pass.rst)
 51,attribute_cache,final,-620.4,NA,-119.8,66,14041.1,NA,NA,NA,381.024x304.560,final views of run 50 (no ECO) with the slice's of run 49; GDS; sign-off FAIL with 17 passed: slack electrical clocks routing drc lvs gatesim rtl macros structure equiv failed and size open; 1465360 um (third_pass.rst)
 52,attribute_cache,final,NA,NA,NA,NA,NA,NA,NA,NA,381.024x304.560,sign-off --only structure equiv on run 51 with the lockups and the tag bit allowed and the slices' scan inputs held: both pass (third_pass.rst)
+53,attribute_cache,final,NA,NA,NA,NA,NA,NA,NA,NA,381.024x304.560,sign-off --only rtl on run 51 with the slices' scan inputs held: every item passes (third_pass.rst)

@@ -164,11 +164,11 @@ clocks       port skew 121 ps at SS (15 of 1,547 port registers); clock-pin slew
 routing,     the bounded route: router violations and shorts, most at the west edge around the
 drc, lvs     ``cand_*`` pins; drc fails 14 rules that stock blocks do not break; lvs finds
              1,052 shorts, VDD to VSS among them
-gatesim      0 of 24: the slice's credit assertion fires in ``u_slice0`` at about 1,000 ns from
-             random and all-ones starts, on the top's netlists; not yet analysed
+gatesim      0 of 24: the slice's credit and miss-buffer assertions fire in ``u_slice0`` at
+             about 1,000 ns from random and all-ones starts, on both of the top's netlists (seed
+             2 and all zeros pass); not yet analysed
 rtl          8 of 13,628 registers' next states differ from the RTL (bit 135 of the
-             distributor's request queues and payload), 4 RTL registers without a partner
-             (``u_candidate_input.entry_given_q``); not yet analysed
+             distributor's request queues and payload), and the slices' scan inputs differ
 macros       the top was built with the slice's early LEF (after its clock tree), whose
              obstructions differ from the routed slice's in ten layers
 structure    40 scan lockup latches and ``l1_req_data[37]``, a tag bit that the interface defines
@@ -176,10 +176,13 @@ structure    40 scan lockup latches and ``l1_req_data[37]``, a tag bit that the 
 equiv        the slices' scan inputs, which the stitching rewires, were not declared
 ============ =================================================================================
 
-The last two were configuration. With the lockups and the tag bit under ``[[allow]]`` and the
+Structure, equiv and rtl were configuration. With the lockups and the tag bit under ``[[allow]]`` and the
 slices' scan inputs held at 0 under ``[[inserted]]`` (they feed only scan paths), ``signoff run
 signoff/attribute_cache.toml --only structure,equiv --out build/signoff_try/attribute_cache``
-passed both (run 52). The whole top run has not been repeated with them.
+passed both (run 52), and ``--only rtl`` with an out folder of its own passed every item of rtl but
+the one that asked for the pending row to go (run 53): the eight registers differed only through
+the slices' scan inputs, and the row is gone. The whole top run
+has not been repeated with them.
 
 Project checks on the final databases
 -------------------------------------

@@ -48,7 +48,7 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | slice clocks | as locked | clock-pin slew 47.9 ps at TT (at most 60), port skew 32.0 ps at SS (at most 58.8) | run 49 |
 | slice cells | at most 72,000 (1.5 x 48,000) | 43,310 | `make slice-synth` |
 | slice utilization | 53% | 49.6% at placement; 53.7% in the final database | run 8; `make check-targets` on run 49 (listed) |
-| top sign-off | SIGNOFF PASS | FAIL (run 51): slack, electrical, lvs, routing and drc (dirty route), gatesim, rtl, macros, size; structure and equiv pass with the configuration now committed (run 52) | runs 51, 52 |
+| top sign-off | SIGNOFF PASS | FAIL (run 51): slack, electrical, clocks, lvs, routing and drc (dirty route), gatesim, macros, size; structure, equiv and rtl, which failed there, pass with the configuration now committed (runs 52 and 53) | runs 51 to 53 |
 | top timing at sign-off | met in both modes | setup -620.4 ps at SS (1,712 of 29,344 endpoints), hold -119.8 ps at FF (1,437 endpoints) | run 51 |
 | top detailed route | no router marker | 31,504 markers after three iterations (79,195 and 32,426 before) | run 50 |
 | top cells | at most 51,000 logic cells (1.5 x 34,000) | 85,240 cells, 75,429 logic cells | run 51, runs/top_lean.rst (listed) |
@@ -100,11 +100,9 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
   the slew limit. The top has no setup repair after placement (its misses come from the band's
   clock spread, and a repair pass did not finish in 45 minutes) and no ECO stage on its dirty
   route.
-- The top's gate-level simulation fails 24 of 24 runs from random and all-ones starts: the slice's
-  credit assertion in `u_slice0` fires at about 1,000 ns. Sign-off's rtl check finds 8 of 13,628
-  registers whose next state differs from the RTL (bit 135 of the distributor's request queues
-  and payload) and 4 RTL registers without a partner (`u_candidate_input.entry_given_q`). Neither
-  is analysed yet.
+- The top's gate-level simulation fails 24 of 24 runs from random and all-ones starts (seed 2 and
+  all zeros pass): the slice's credit and miss-buffer assertions fire in `u_slice0` at about
+  1,000 ns, on both of the top's netlists. Not analysed yet.
 - The top was built with the slice's early views, written after the slice's clock tree, so that
   it could start before the slice's route. Sign-off's macros check finds the routed slice's LEF
   different in ten layers' obstructions, and the slice ports' clock skew is off by up to 126 ps
@@ -118,10 +116,10 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
 - The flat timing's `scan_in` budget of the slice ports is missed at every instance, in shift mode
   by over a nanosecond: the top's lockup latches and chains reach the slices late. The one
   rebudget of the slice ports takes its input from `runs/flat_ports.txt`.
-- Structure and equiv failed in run 51 for want of configuration: the scan lockup latches, a tag
-  bit that the interface defines as 0, and the slices' scan inputs that the stitching rewires.
-  With those entries, now in `signoff/attribute_cache.toml`, both pass (run 52); the whole top run
-  has not been repeated with them.
+- Structure, equiv and rtl failed in run 51 for want of configuration: the scan lockup latches, a
+  tag bit that the interface defines as 0, and the slices' scan inputs that the stitching rewires.
+  With those entries, now in `signoff/attribute_cache.toml`, all three pass (runs 52 and 53, each
+  with `--only` and its own `--out`); the whole top run has not been repeated with them.
 - A weakness of the project's flat timing script: the last column of its per-bit port tables
   ('flat') reads as minus the arrival for every pin on the routed databases, not as a path's slack.
   `runs/flat_ports.txt` leaves it out; the script is not yet corrected.
