@@ -80,3 +80,7 @@ min = 3.98
 [[goal]]
 figure = "bench_hit_latency"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 100300
