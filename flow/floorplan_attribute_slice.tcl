@@ -19,11 +19,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   set cell_area [expr {$cell_area + $width * $height}]
 }
 set cell_area [expr {$cell_area * (1 + $repair_growth)}]
-set slice_area [expr {$cell_area / $slice_utilization + $macro_area}]
 set fixed_width [expr {$tile_west_margin + $tile_east_margin + 3 * $tile_channel}]
 set fixed_height [expr {$band_height + $tile_south_margin}]
 set b [expr {$fixed_width - $tile_aspect * $fixed_height}]
-set slice_width [expr {(-$b + sqrt($b * $b + 16.0 * $tile_aspect * $slice_area)) / 8.0}]
+
+# The core margins hold no rows. The macro halos cover those on the east and west edges, so
+# the outline grows by the north and south ones until the two agree.
+set margin_area 0.0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set slice_area [expr {$cell_area / $slice_utilization + $macro_area + $margin_area}]
+  set slice_width [expr {(-$b + sqrt($b * $b + 16.0 * $tile_aspect * $slice_area)) / 8.0}]
+  set margin_area [expr {2 * $core_margin * $slice_width}]
+}
 set slice_width [snap $slice_width $macro_x_step up]
 set slice_height [snap [expr {$slice_area / $slice_width}] $macro_y_step up]
 puts [format "outline: cells %.1f um2, macros with halos %.1f um2, slice %.1f um2, %.3f x %.3f um" \

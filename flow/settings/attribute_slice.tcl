@@ -10,7 +10,7 @@ set keep_hierarchy_cost 3000
 
 # FLOORPLAN
 set slice_utilization 0.53
-set repair_growth 0.12        ;# cell area added by repair and the clock tree
+set repair_growth 0.14        ;# routed over synthesized cell area, taps included (run 49: 6,534 / 5,743 um2)
 set core_margin 1.08
 set macro_halo 2.0
 set macro_x_step 0.432

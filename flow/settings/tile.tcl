@@ -1,7 +1,7 @@
 # TILE
 # Shared by both levels and derived in doc/floorplan.rst
 set tile_aspect 1.25
-set band_height 113.4         ;# set by the top's cell area, not by the passing traffic
+set band_height 61.5          ;# set by the nets that pass the keep-out (doc/plan.rst, Outline)
 set tile_channel 6.048
 set tile_west_margin 4.32
 set tile_east_margin 4.32
