@@ -19,26 +19,27 @@ Slice area
 ~~~~~~~~~~
 
 ``flow/floorplan_attribute_slice.tcl`` measures the slice netlist once ABC's buffers are taken
-out. Every flop is counted as its scan twin (SDFH in place of DFFHQN), and the sum is grown by 12%
-for what repair, hold fixing and the clock tree will add, since that is the cell area at which
-utilization is judged. The macros count with a 2 um halo all round.
+out. Every flop is counted as its scan twin (SDFH in place of DFFHQN), and the sum is grown by 14%,
+the ratio of the routed cell area (taps, repair, hold buffers and the clock tree included) to this
+figure in the signed-off slice of run 49 (6,534 against 5,743 um2). The macros count with a 2 um
+halo all round. The halos of the memory columns cover the core margins on the east and west edges,
+so only the north and south margins are added.
 
 ================================================ ===================
 item                                             value
 ================================================ ===================
-slice cells after synthesis                      41,905
-of which ABC buffers, taken out                  3,734
-flops, all with a scan twin                      5,660
-cell area with scan twins, plus 12%              6,141.2 um2
-cells at 53%                                     11,587.2 um2
+cell area with scan twins, plus 14%              6,546.9 um2
+cells at 53%                                     12,352.6 um2
 two fakeram7_128x64, 20.72 x 25.6 um with halos  1,060.9 um2
 two fakeram_256x128, 20.72 x 88.0 um with halos  3,646.7 um2
-slice area                                       16,294.7 um2
-slice outline, snapped to 0.432 x 2.16 um        87.696 x 187.920 um
+north and south core margins                     173.6 um2
+slice area                                       17,233.2 um2
+slice outline, snapped up to 0.432 x 2.16 um     80.352 x 216.000 um
 ================================================ ===================
 
 The outline is derived again at every floorplan run, so it follows the slice RTL. The first slice
-RTL gave 79.488 x 224.640 um with the band at 50 um (``runs/slice_outline.rst``).
+RTL gave 79.488 x 224.640 um with the band at 50 um (``runs/slice_outline.rst``), and the slice of
+the first full pass was 88.56 x 192.24 um with the band at 113.4 um (run 49).
 
 Tile and band
 ~~~~~~~~~~~~~
@@ -59,7 +60,8 @@ south margin        1.08 um  the core margin, four rows
 core margin         1.08 um  at both levels
 =================== ======== ================================================================
 
-The band height is set in ``flow/settings/tile.tcl``. It is the larger of the two heights below.
+The band height is set in ``flow/settings/tile.tcl``. It is the larger of the two heights below,
+and it is never less than the keep-out with its halo and the regfiles with theirs.
 
 Traffic past the keep-out. The nets that join cells or pins west of the keep-out to cells or pins
 east of it are counted from the synthesized top netlist, with each unit on the side that the plan
@@ -92,20 +94,22 @@ halo along the south edge (3.08 um of height).
 ================================================ ===================
 item                                             value
 ================================================ ===================
-nets past the keep-out                           1,232
-band height for the traffic, 20 + 1,232 / 29.6   61.6 um
-top cell area with scan twins, plus 12%          21,138 um2
-free band area at 55%                            38,433 um2
-band height for the area                         113 to 117 um
-band height set                                  113.4 um
-tile                                             377.568 x 302.400 um
+nets past the keep-out (``make top-traffic``)    1,228
+band height for the traffic, 20 + 1,228 / 29.6   61.5 um
+band height set                                  61.5 um
+tile, 4 x 80.352 + 26.784 at 5:4                 348.192 x 278.640 um
+band as built, 278.640 - 216.000 - 1.08          61.56 um
+die area                                         97,020 um2
 ================================================ ===================
 
-The band's own cells set its height, not the traffic, so the band is expected near 55%. The
-figures are those of the first top synthesis (``runs/band_height.rst``). The top RTL of the last
-placement is larger: the ordering table grew from 14,068 to 15,550 um2, and the top's cells with
-scan twins and the 12% are 22,785 um2, which needs 41,427 um2 of free rows and a band of 123.1 um
-at 55%. The band was left at 113.4 um for that run, and its utilization is reported as measured.
+The traffic sets the band's height. The first full pass had a 113.4 um band, set for a top of
+22,785 um2 of cells at 55%, and it routed with 31,504 markers left (run 50) while its cells
+filled only 38.4% of its free rows (run 51), because the top's wire, not its cell area, was what
+the band had to carry. The top's logic is restructured to carry less wire and to pass fewer nets,
+and the band is now as low as the passing nets allow at the count of the frozen netlist. At this
+height the band has about 17,000 um2 of free rows, which hold about 9,300 um2 of cells at 55%.
+A top with less cell area than that leaves the band below 55%, and its utilization is reported as
+measured with this count. The band is never filled to reach the target.
 
 Keep-out and corridors
 ----------------------

@@ -432,6 +432,40 @@ tree stage), so the derived die is a lower bound. The layout of this pass keeps 
 that was set when the top had 181,506 cells; the band's 34% utilization there stands open in
 ``signoff/pending``.
 
+Outline from routed cell areas
+------------------------------
+
+The first full pass settles the cell areas that the outline is derived from. The slice is signed
+off at 53.7% of 12,167 um2 of free rows (run 49), so its routed cells with taps are 6,534 um2, and
+the band's 111.2 um were set by a cell area that the restructured top will not have. The outline
+is derived again from these figures, in the order of the floorplan section:
+
+- Slice. 6,534 um2 of routed cells at 53% need 12,353 um2 of free rows. The four memories with
+  their 2 um halos take 4,708 um2 and the north and south core margins 174 um2, so the slice needs
+  17,233 um2. The floorplan script grows the synthesized cell area by 14%, the ratio seen in
+  run 49, so that it reaches the same figure from the netlist.
+- Band. Its height is the larger of what its cells need at 55% and what the passing nets need, and
+  never less than the keep-out and the regfiles with their halos (28 um and 37.6 um). The frozen
+  netlist passes 1,228 nets, which need 20 + 1,228 / 29.6 = 61.5 um. The restructured top aims at
+  about 1,080 and at fewer cells than the 17,000 um2 of free rows hold at 55%, so the traffic sets
+  the height, and the count of the frozen netlist keeps a margin for the unit arrangement.
+- Tile. Four slices, three 6.048 um channels, 4.32 um side margins and a 1.08 um south margin at
+  5:4 give a slice of 80.352 x 216.000 um after snapping, a tile of 348.192 x 278.640 um and a
+  band of 61.56 um.
+
+=================== ======================= ======================= =========================
+figure              first full pass         derived again           specification's goal
+=================== ======================= ======================= =========================
+slice outline       88.56 x 192.24 um       80.352 x 216.000 um
+band height         111.2 um                61.56 um
+tile                381.024 x 304.560 um    348.192 x 278.640 um
+die area            116,044 um2             97,020 um2              at most 100,300 um2
+=================== ======================= ======================= =========================
+
+The 3.3% between the derived die and the goal is what both levels may grow by at closure. If the
+placed top passes more nets than the corridors carry, the band must grow, and the count that set
+it is then reported with the band's utilization.
+
 Verification
 ------------
 
