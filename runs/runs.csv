@@ -52,3 +52,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 51,attribute_cache,final,-620.4,NA,-119.8,66,14041.1,NA,NA,NA,381.024x304.560,final views of run 50 (no ECO) with the slice's of run 49; GDS; sign-off FAIL with 17 passed: slack electrical clocks routing drc lvs gatesim rtl macros structure equiv failed and size open; 1465360 um (third_pass.rst)
 52,attribute_cache,final,NA,NA,NA,NA,NA,NA,NA,NA,381.024x304.560,sign-off --only structure equiv on run 51 with the lockups and the tag bit allowed and the slices' scan inputs held: both pass (third_pass.rst)
 53,attribute_cache,final,NA,NA,NA,NA,NA,NA,NA,NA,381.024x304.560,sign-off --only rtl on run 51 with the slices' scan inputs held: every item passes (third_pass.rst)
+54,attribute_slice,7_1_global_route,NA,NA,NA,2,NA,NA,NA,NA,80.352x216.000,outline derived again (band 61.5 um); CTS +14.1 ps setup / +7.3 ps hold with 2113 hold buffers; global route stopped with one overflow on M5 and one on M6 at the north edge beside the keep-out pin gap (x 33.6 y 214 um) after 100 extra iterations; 370066 um (fourth_pass.rst)
