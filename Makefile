@@ -25,7 +25,7 @@ CORNERS := SS TT FF
 .PHONY: all synth floorplan place abstract report \
         slice-synth slice-floorplan slice-scan slice-pdn slice-global slice-place slice-report slice-abstract \
         slice-cts slice-global-route slice-route slice-eco slice-final slice-gds \
-        top-synth top-floorplan top-scan top-pdn top-global top-place top-report top-traffic \
+        top-synth top-floorplan top-scan top-pdn top-global top-place top-report top-traffic top-traffic-placed top-traffic-cases \
         top-cts top-global-route top-route top-eco top-final top-gds gds \
         ci-place ci-faults clean-flow FORCE
 
@@ -83,11 +83,19 @@ RTL_$(TOP) ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.
 # The constraints' own file once it exists, an interim one in the build folder until then,
 # and a CI case's faulty copy where there is one.
 sdc = $(firstword $(wildcard $(dir $(1))ci.sdc) $(wildcard constraints/$(call level,$(1)).func.sdc) $(dir $(1))interim.sdc)
-# The top is built up to its final database with the slice's early views, which are written after
-# the slice's clock tree, so that it need not wait for the slice's detailed route. Its GDS,
-# sign-off and the flat timing take the routed slice's views.
-early_blocks = $(if $(filter $(TOP),$(call level,$(1))),$(B)/early/$(SLICE)/$(SLICE).lef $(B)/early/$(SLICE)/$(SLICE)_SS.lib $(B)/early/$(SLICE)/$(SLICE)_FF.lib)
-early = $(if $(filter $(TOP),$(call level,$(1))),BLOCK_DIR=$(B)/early)
+# The top is built from the routed slice's views, written from the slice's final database, and
+# its clock tree is balanced against the routed slice's insertion delay. EARLY_SLICE_VIEWS=1 takes
+# the views written after the slice's clock tree instead, so that the top can be placed before the
+# slice is routed. Their latency was 40 ps over a routed block's in a trial, so a top built from
+# them is for judging placement and routing only.
+EARLY_SLICE_VIEWS ?=
+slice_view_dir = $(B)$(if $(EARLY_SLICE_VIEWS),/early)
+slice_views = $(foreach file,$(SLICE).lef $(SLICE)_SS.lib $(SLICE)_FF.lib scan_chains.txt,$(slice_view_dir)/$(SLICE)/$(file))
+# Scripts that only the top's settings call are inputs of the top's stages alone.
+top_only = $(if $(filter $(TOP),$(call level,$(1))),$(2))
+block_views = $(if $(filter $(TOP),$(call level,$(1))),$(slice_views))
+block_clock = $(if $(filter $(TOP),$(call level,$(1))),$(slice_view_dir)/$(SLICE)/$(SLICE)_clock_SS.txt)
+block_dir = $(if $(and $(filter $(TOP),$(call level,$(1))),$(EARLY_SLICE_VIEWS)),BLOCK_DIR=$(slice_view_dir))
 
 SETTINGS := flow/platform.tcl flow/settings/tile.tcl
 LOAD := flow/load.tcl $(SETTINGS)
@@ -100,34 +108,34 @@ run = LEVEL=$(call level,$(1)) OUT=$(dir $(1)) BLOCK_DIR=$(B)
 
 %/2_floorplan.odb: %/1_synth.v FORCE
 	@flow/stage.sh $@ $(@D)/floorplan.log \
-	  "$< $(call sdc,$@) $(call early_blocks,$@) flow/floorplan.tcl flow/floorplan_$(call level,$@).tcl flow/pins_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" $(OPENROAD) flow/floorplan.tcl
+	  "$< $(call sdc,$@) $(call block_views,$@) flow/floorplan.tcl flow/floorplan_$(call level,$@).tcl flow/pins_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" $(OPENROAD) flow/floorplan.tcl
 
 %/3_scan.odb: %/2_floorplan.odb FORCE
 	@flow/stage.sh $@ $(@D)/scan.log \
-	  "$< $(call early_blocks,$@) flow/scan_swap.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< $(OPENROAD) flow/scan_swap.tcl
+	  "$< $(call block_views,$@) flow/scan_swap.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< $(OPENROAD) flow/scan_swap.tcl
 
 %/4_pdn.odb: %/3_scan.odb FORCE
 	@flow/stage.sh $@ $(@D)/pdn.log \
-	  "$< $(call early_blocks,$@) flow/pdn.tcl flow/pdn_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< $(OPENROAD) flow/pdn.tcl
+	  "$< $(call block_views,$@) flow/pdn.tcl flow/pdn_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< $(OPENROAD) flow/pdn.tcl
 
 %/5_1_global.odb: %/4_pdn.odb FORCE
 	@flow/stage.sh $@ $(@D)/global.log \
-	  "$< $(call sdc,$@) $(call early_blocks,$@) flow/place.tcl flow/scan_stitch.tcl flow/pins_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" EFFORT=$(EFFORT) $(OPENROAD) flow/place.tcl
+	  "$< $(call sdc,$@) $(call block_views,$@) flow/place.tcl $(call top_only,$@,flow/regions.tcl) flow/scan_stitch.tcl flow/pins_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" EFFORT=$(EFFORT) $(OPENROAD) flow/place.tcl
 
 %/5_place.odb: %/5_1_global.odb FORCE
 	@flow/stage.sh $@ $(@D)/repair.log \
-	  "$< $(call sdc,$@) $(call early_blocks,$@) flow/repair.tcl flow/port_buffers.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" $(OPENROAD) flow/repair.tcl
+	  "$< $(call sdc,$@) $(call block_views,$@) flow/repair.tcl flow/port_buffers.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" $(OPENROAD) flow/repair.tcl
 
 # Hold at the fast corner first, then setup, area, congestion and the picture at the slow one.
 %/5_place.metrics: %/5_place.odb FORCE
 	@flow/stage.sh $@ $(@D)/report.log \
-	  "$< $(call sdc,$@) $(call early_blocks,$@) flow/report.tcl flow/picture.py $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  sh -c 'for corner in FF SS; do env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" STAGE=5_place CORNER=$$corner \
+	  "$< $(call sdc,$@) $(call block_views,$@) flow/report.tcl flow/picture.py $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  sh -c 'for corner in FF SS; do env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" STAGE=5_place CORNER=$$corner \
 	    $(OPENROAD) flow/report.tcl || exit 1; done'
 
 # Clock tree, routing and the final views. Repair stages load the slow and the fast corner.
@@ -135,47 +143,46 @@ BACK_END := flow/settings/back_end.tcl $(LOAD)
 
 %/6_cts.odb: %/5_place.odb FORCE
 	@flow/stage.sh $@ $(@D)/cts.log \
-	  "$< $(call sdc,$@) $(call early_blocks,$@) $(if $(call early_blocks,$@),flow/cts_blocks.tcl) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/cts.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/cts.tcl
+	  "$< $(call sdc,$@) $(call block_views,$@) $(call block_clock,$@) $(if $(call block_views,$@),flow/cts_blocks.tcl) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/cts.tcl $(call top_only,$@,flow/clock_leaves.tcl) $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/cts.tcl
 
 %/7_1_global_route.odb: %/6_cts.odb FORCE
 	@flow/stage.sh $@ $(@D)/global_route.log \
-	  "$< $(call sdc,$@) $(call early_blocks,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/global_route.tcl flow/clock_slew.tcl flow/upsize.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl
+	  "$< $(call sdc,$@) $(call block_views,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/global_route.tcl flow/clock_slew.tcl flow/upsize.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl
 
 %/7_route.odb: %/7_1_global_route.odb FORCE
 	@flow/stage.sh $@ $(@D)/detail_route.log \
-	  "$< $(call early_blocks,$@) flow/detail_route.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< $(if $(call route_iterations,$@),ROUTE_ITERATIONS=$(call route_iterations,$@)) THREADS=$(call route_threads,$@) $(call route_openroad,$@) flow/detail_route.tcl
+	  "$< $(call block_views,$@) flow/detail_route.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< $(if $(call route_iterations,$@),ROUTE_ITERATIONS=$(call route_iterations,$@)) THREADS=$(call route_threads,$@) $(call route_openroad,$@) flow/detail_route.tcl
 
-# ROUTE_ITERATIONS bounds the detailed router's iterations for a quick pass.
+# ROUTE_ITERATIONS bounds the detailed router's iterations for a quick pass. Both levels route
+# to convergence by default. TOP_ROUTE_ITERATIONS bounds the top's route for a probe: it is the
+# router's last iteration (-droute_end_iter), so 2 gives three iterations, 0 to 2. Bounded at 2,
+# the top of run 50 kept 31,504 markers and failed sign-off's routing, drc and lvs (run 51).
 ROUTE_ITERATIONS ?=
-# The top's detailed route is bounded in this pass: TOP_ROUTE_ITERATIONS is the router's last
-# iteration (-droute_end_iter), so 2 gives three iterations, 0 to 2. At a placement density of
-# 0.46 they left 79,195, 32,426 and 31,504 router markers in 82 minutes on 8 threads (run 50,
-# runs/third_pass.rst); unbounded at 0.60, the third still held about 48,600 two hours in (run 32).
-# The routed database is dirty, and sign-off's routing and DRC checks say so.
-TOP_ROUTE_ITERATIONS ?= 2
+TOP_ROUTE_ITERATIONS ?=
 route_iterations = $(if $(filter $(TOP),$(call level,$(1))),$(TOP_ROUTE_ITERATIONS),$(ROUTE_ITERATIONS))
-# The slice takes its final views from the ECO stage (SLICE_ECO=1, runs/second_pass.rst). The top takes them from its routed database (TOP_ECO=0):
-# its route is dirty, and an ECO stage would route it afresh. ECO=0 or ECO=1 sets both.
+# Each level takes its final views from its ECO stage, which repairs hold, setup, slew,
+# capacitance and the clock drivers on the extracted wires and routes afresh. SLICE_ECO=0 or
+# TOP_ECO=0 takes them from the routed database instead; ECO=0 or ECO=1 sets both.
 ECO ?=
 SLICE_ECO ?= $(if $(ECO),$(ECO),1)
-TOP_ECO ?= $(if $(ECO),$(ECO),0)
+TOP_ECO ?= $(if $(ECO),$(ECO),1)
 final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1))),$(TOP_ECO),$(SLICE_ECO))),7_route,7_2_eco).odb
 
 # Timing repaired on the routed database with extracted wires, and the changed nets routed again.
 %/7_2_eco.odb: %/7_route.odb FORCE
 	@flow/stage.sh $@ $(@D)/eco.log \
-	  "$< $(call sdc,$@) $(call early_blocks,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/eco.tcl flow/port_buffers.tcl flow/clock_slew.tcl flow/upsize.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_THREADS) flow/eco.tcl
+	  "$< $(call sdc,$@) $(call block_views,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/eco.tcl flow/port_buffers.tcl flow/clock_slew.tcl flow/upsize.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_THREADS) flow/eco.tcl
 
 # Each level takes its final views from the ECO stage, or from the routed database with
 # SLICE_ECO=0 or TOP_ECO=0.
 %/final.odb: FORCE
 	@flow/stage.sh $@ $(@D)/final.log \
-	  "$(call final_from,$@) $(call sdc,$@) $(call early_blocks,$@) flow/final.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$(call final_from,$@) SDC="$(call sdc,$@)" $(OPENROAD) flow/final.tcl
+	  "$(call final_from,$@) $(call sdc,$@) $(call block_views,$@) flow/final.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$(call final_from,$@) SDC="$(call sdc,$@)" $(OPENROAD) flow/final.tcl
 $(B)/$(SLICE)/final.odb: $(call final_from,$(B)/$(SLICE)/final.odb)
 $(B)/$(TOP)/final.odb: $(call final_from,$(B)/$(TOP)/final.odb)
 
@@ -193,14 +200,33 @@ $(B)/$(TOP)/final.odb: $(call final_from,$(B)/$(TOP)/final.odb)
 
 gds_inputs = $(if $(filter $(TOP),$(call level,$(1))),$(B)/$(SLICE)/final.gds $(B)/$(SLICE)/$(SLICE).lef)
 
-# The top's stages need the slice's views, early ones up to placement.
-$(B)/$(TOP)/2_floorplan.odb: $(B)/early/$(SLICE)/$(SLICE).lef $(B)/early/$(SLICE)/$(SLICE)_SS.lib \
-  $(B)/early/$(SLICE)/$(SLICE)_FF.lib
+# The top's stages need the slice's views.
+$(B)/$(TOP)/2_floorplan.odb: $(slice_views)
+$(B)/$(TOP)/6_cts.odb: $(slice_view_dir)/$(SLICE)/$(SLICE)_clock_SS.txt
 $(B)/$(TOP)/final.gds: $(B)/$(SLICE)/final.gds $(foreach corner,$(CORNERS),$(B)/$(SLICE)/$(SLICE)_$(corner).lib)
 
 # Nets that must pass the keep-out, counted from the top netlist for the band height.
 top-traffic: $(B)/$(TOP)/1_synth.v
 	@env $(call run,$<) INPUT=$< $(OPENROAD) flow/traffic.tcl 2>&1 | grep '^traffic'
+
+# Nets that pass the keep-out on the placed top, against what the corridors beside it carry.
+# Each case in tests/cases/traffic/ moves cells of a placed copy, and the count must then fail.
+TRAFFIC_CASES := tests/cases/traffic
+top-traffic-placed: $(B)/$(TOP)/5_place.odb
+	@env $(call run,$<) $(call block_dir,$<) INPUT=$< $(OPENROAD) flow/traffic_placed.tcl 2>&1 | grep '^traffic'; exit $${PIPESTATUS[0]}
+
+top-traffic-cases: $(B)/$(TOP)/5_place.odb
+	@mkdir -p $(B)/traffic_cases; status=0; \
+	for case in $(wildcard $(TRAFFIC_CASES)/*.tcl); do \
+	  name=$$(basename $$case .tcl); \
+	  INPUT=$< CASE_OUTPUT=$(B)/traffic_cases/$$name.odb $(OPENROAD) $$case > $(B)/traffic_cases/$$name.log 2>&1 || status=1; \
+	  if env $(call run,$<) $(call block_dir,$<) INPUT=$(B)/traffic_cases/$$name.odb $(OPENROAD) flow/traffic_placed.tcl \
+	      >> $(B)/traffic_cases/$$name.log 2>&1; then \
+	    echo "top-traffic-cases: $$name passed the count"; status=1; \
+	  else \
+	    echo "top-traffic-cases: $$name caught: $$(grep 'nets pass' $(B)/traffic_cases/$$name.log)"; \
+	  fi; \
+	done; exit $$status
 
 # One session per corner, so that each view holds its own corner's delays. The views come from
 # the routed slice with its extracted parasitics.
@@ -209,7 +235,8 @@ $(B)/$(SLICE)/$(SLICE)_%.lib: $(B)/$(SLICE)/final.odb FORCE
 	  "$< $(@D)/final.spef $(call sdc,$@) flow/abstract.tcl $(LOAD) flow/settings/$(SLICE).tcl" \
 	  env $(call run,$@) INPUT=$< SPEF=$(@D)/final.spef SDC="$(call sdc,$@)" CORNER=$* $(OPENROAD) flow/abstract.tcl
 
-$(B)/$(SLICE)/$(SLICE).lef: $(B)/$(SLICE)/$(SLICE)_SS.lib
+$(B)/$(SLICE)/$(SLICE).lef $(B)/$(SLICE)/$(SLICE)_clock_SS.txt: $(B)/$(SLICE)/$(SLICE)_SS.lib
+$(B)/$(SLICE)/scan_chains.txt: $(B)/$(SLICE)/5_1_global.odb
 
 $(B)/early/$(SLICE)/$(SLICE)_%.lib: $(B)/$(SLICE)/6_cts.odb FORCE
 	@flow/stage.sh $@ $(@D)/abstract_$*.log \
@@ -217,7 +244,8 @@ $(B)/early/$(SLICE)/$(SLICE)_%.lib: $(B)/$(SLICE)/6_cts.odb FORCE
 	  env $(call run,$@) INPUT=$< SDC="$(call sdc,$@)" CORNER=$* $(OPENROAD) flow/abstract.tcl
 	@cp $(B)/$(SLICE)/scan_chains.txt $(@D)/
 
-$(B)/early/$(SLICE)/$(SLICE).lef: $(B)/early/$(SLICE)/$(SLICE)_SS.lib
+$(B)/early/$(SLICE)/$(SLICE).lef $(B)/early/$(SLICE)/$(SLICE)_clock_SS.txt \
+  $(B)/early/$(SLICE)/scan_chains.txt: $(B)/early/$(SLICE)/$(SLICE)_SS.lib
 
 # ---------------------------------------------------------------------------------------
 # CI

@@ -48,6 +48,10 @@ set tree_options [expr {[info exists clock_tree_options] ? $clock_tree_options :
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets {*}$tree_options
+if {[info exists clock_leaf_reach]} {
+  source flow/clock_leaves.tcl
+  mend_clock_leaves $clock_leaf_reach $clock_leaf_square
+}
 
 # Each memory joins the leaf net whose driver is nearest to its clock pin.
 foreach entry $memory_pins {
@@ -148,9 +152,12 @@ report_worst_slack -min
 # skipped, since it would take out the input ports' buffers (flow/port_buffers.tcl).
 repair_design -slew_margin 10 -cap_margin 10
 set setup_margin [expr {[info exists cts_setup_margin] ? $cts_setup_margin : 5}]
+# A level may bound the setup repair (setup_repair_options), where a pass over its failing
+# endpoints would not end in reasonable time.
 if {![info exists setup_repair] || $setup_repair} {
+  set bounds [expr {[info exists setup_repair_options] ? $setup_repair_options : {}}]
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_utilization $repair_max_utilization \
-    -skip_buffer_removal
+    -skip_buffer_removal {*}$bounds
 }
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 \

@@ -66,8 +66,9 @@ if {![info exists setup_repair] || $setup_repair} {
   # (run 39), and from +1.6 to -11.0 ps before (run 34).
   set eco_setup_margins {attribute_slice 15}
   set eco_margin [expr {[dict exists $eco_setup_margins $design] ? [dict get $eco_setup_margins $design] : 0}]
+  set bounds [expr {[info exists setup_repair_options] ? $setup_repair_options : {}}]
   if {[catch {repair_timing -setup -setup_margin $eco_margin -repair_tns 100 -max_utilization 100 \
-                -skip_buffering -skip_gate_cloning -skip_buffer_removal} message]} {
+                -skip_buffering -skip_gate_cloning -skip_buffer_removal {*}$bounds} message]} {
     puts "eco: setup repair stopped: $message"
   }
 }

@@ -1,11 +1,11 @@
-# Drivers of nets over the slew limit, each swapped for the next stronger cell of its function
+# Drivers of nets over the slew or the capacitance limit, each swapped for the next stronger cell of its function
 # (x1 to x1p5, x2 and so on), until none is left or no stronger cell exists. For the nets that
 # repair_design leaves, such as those held constant by tie cells, and on a routed database, where
 # the resizer may only size. The caller estimates or reads the parasitics first; each round
 # estimates them again from placement unless keep_parasitics is set.
 proc upsize_slew_drivers {{keep_parasitics 0}} {
   for {set round 0} {$round < 4} {incr round} {
-    with_output_to_variable report {report_check_types -max_slew -violators}
+    with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
     set drivers {}
     foreach line [split $report "\n"] {
       if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
