@@ -292,8 +292,15 @@ test-floorplan: ci-place
 
 CHECKS := $(B)/checks
 FLAT_PARASITICS ?= spef
-FLAT_INPUTS = PARASITICS=$(FLAT_PARASITICS) TOP_NETLIST=$(B)/$(TOP)/final.v SLICE_NETLIST=$(B)/$(SLICE)/final.v \
-  TOP_SPEF=$(B)/$(TOP)/final.spef SLICE_SPEF=$(B)/$(SLICE)/final.spef REPORTS=$(CHECKS)/flat
+FLAT_INPUTS = PARASITICS=$(FLAT_PARASITICS) TOP_NETLIST=$(FINAL)/$(TOP)/final.v SLICE_NETLIST=$(FINAL)/$(SLICE)/final.v \
+  TOP_SPEF=$(FINAL)/$(TOP)/final.spef SLICE_SPEF=$(FINAL)/$(SLICE)/final.spef REPORTS=$(CHECKS)/flat
+
+# FINAL names the folder that holds each level's final views (LEVEL/final.odb, .v, .spef, .gds).
+# In the build they are make's own targets and are brought up to date first. A folder elsewhere,
+# such as a copy of a signed-off run, is read as it stands: make would otherwise rebuild every
+# stage behind its files.
+FINAL ?= $(B)
+from_build = $(if $(filter $(abspath $(B)),$(abspath $(FINAL))),$(1))
 
 .PHONY: flat-timing clock-report clock-report-cases check-targets check-cases
 
@@ -312,7 +319,7 @@ clock-report: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
 clock-report-cases: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
 	env $(CLOCK_INPUTS) CORNER=SS OUT=$(CHECKS)/clock_cases scripts/clock_report_cases.sh
 
-flat-timing: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
+flat-timing: $(call from_build,$(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb)
 	@mkdir -p $(CHECKS)
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 	  env $(FLAT_INPUTS) MODE=$$mode CORNER=$$corner sta -no_splash -exit scripts/flat_timing.tcl \
@@ -330,6 +337,43 @@ check-targets:
 check-cases: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
 	env $(FLAT_INPUTS) MODE=func CORNER=SS OUT=$(CHECKS)/cases SLICE_ODB=$(B)/$(SLICE)/final.odb \
 	  TOP_ODB=$(B)/$(TOP)/final.odb COMMIT_REPORT=$(CHECKS)/flat/commit_loop_func_SS.rpt scripts/check_cases.sh
+
+MODES := func shift
+
+# The slice's constraint set in each version, func before shift. Version 2 is taken once any of
+# its files exists, and from then on every one of them must.
+SLICE_SDC_V1 ?= constraints/$(SLICE).func.sdc constraints/$(SLICE).shift.sdc
+SLICE_SDC_V2 ?= constraints/$(SLICE).v2.func.sdc constraints/$(SLICE).v2.shift.sdc
+SLICE_SDC_VERSIONS ?= 1 $(if $(wildcard $(SLICE_SDC_V2)),2)
+
+# Every timing exception in each mode's constraints, every version of the slice's included, with
+# what it matches in the level's final netlist. The top is linked with the slice's slow view.
+.PHONY: exception-review exception-review-cases
+review_slice_sdc = $(foreach version,$(SLICE_SDC_VERSIONS),$(SLICE_SDC_V$(version)))
+review = env LEVEL=$(1) MODE=$(if $(3),$(3),$(lastword $(subst ., ,$(basename $(2))))) NETLIST=$(FINAL)/$(1)/final.v SDC=$(2) \
+  $(if $(filter $(TOP),$(1)),VIEWS=$(FINAL)/$(SLICE)/$(SLICE)_SS.lib) sta -no_splash -exit scripts/exception_review.tcl
+
+exception-review: $(call from_build,$(B)/$(SLICE)/final.odb $(B)/$(TOP)/final.odb $(B)/$(SLICE)/$(SLICE)_SS.lib)
+	@mkdir -p $(CHECKS)/exceptions
+	@status=0; \
+	$(foreach sdc,$(review_slice_sdc),$(call review,$(SLICE),$(sdc)) > $(CHECKS)/exceptions/$(notdir $(sdc:.sdc=.txt)) 2>&1 || status=1; \
+	  grep -E '^(FAIL|REVIEW|no )' $(CHECKS)/exceptions/$(notdir $(sdc:.sdc=.txt)) | sed 's|^|$(notdir $(sdc)): |';) \
+	$(foreach mode,$(MODES),$(call review,$(TOP),constraints/$(TOP).$(mode).sdc) > $(CHECKS)/exceptions/$(TOP).$(mode).txt 2>&1 || status=1; \
+	  grep -E '^(FAIL|REVIEW|no )' $(CHECKS)/exceptions/$(TOP).$(mode).txt | sed 's|^|$(TOP).$(mode).sdc: |';) \
+	exit $$status
+
+# Each case is added to the end of the slice's functional constraints and must fail the review.
+exception-review-cases: $(call from_build,$(B)/$(SLICE)/final.odb)
+	@mkdir -p $(CHECKS)/exception_cases
+	@status=0; for case in tests/cases/exception_review/*.sdc; do \
+	  name=$$(basename $$case .sdc); sdc=$(CHECKS)/exception_cases/$$name.func.sdc; \
+	  cat $(firstword $(SLICE_SDC_V1)) $$case > $$sdc; \
+	  if $(call review,$(SLICE),$$sdc,func) > $(CHECKS)/exception_cases/$$name.txt 2>&1; then \
+	    echo "exception-review-cases: $$name passed the review"; status=1; \
+	  else \
+	    echo "exception-review-cases: $$name failed:"; grep '^FAIL' $(CHECKS)/exception_cases/$$name.txt; \
+	  fi; \
+	done; exit $$status
 
 # Scan shift through every chain of the final netlists, the top's through the slices'.
 .PHONY: scan-sim-final

@@ -87,8 +87,9 @@ set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # RESETS
-# The reset inputs are asynchronous and enter only their reset_sync, so they get a bound of one core
-# period instead of a budget.
+# The reset inputs are asynchronous. Each enters its own reset_sync, and rst_ring_n also enters
+# u_ring_ready_sync in csr_block, which keeps register accesses off while the ring is in reset. So
+# they get a bound of one core period instead of a budget.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 

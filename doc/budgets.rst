@@ -133,3 +133,84 @@ No budget has been checked against routed parasitics, with a built clock tree, o
 across both levels. After the first assembly, the flat run with extracted parasitics gives each port its worst context of
 the four. The budgets are then set once more from those figures, as version 2, and each port's old
 and new budget is recorded here with the flat slack behind the change.
+
+Exception review
+----------------
+
+Every timing exception in the constraints was reviewed against the final netlists: run 49 for the
+slice and run 51 for the top, in both modes. ``make exception-review`` runs
+``scripts/exception_review.tcl`` in OpenSTA on each level's ``final.v`` and each mode's SDC, the
+top linked with the slice's slow timing view. The script replaces every exception command
+(``set_false_path``, ``set_multicycle_path``, ``set_max_delay``, ``set_min_delay``,
+``set_clock_groups``, ``set_disable_timing``, ``set_case_analysis``) by one that records the
+objects it is given, already resolved in the netlist, and its SDC line. A path exception's
+endpoints are found before it is applied, since sta drops the paths that a false path covers. Its
+written reason is the comment above it. The review fails when a line does not parse, when an
+exception matches no object or no path, or when it has no reason. The cases in
+``tests/cases/exception_review/`` (a register of an earlier netlist, an open bracket, an exception
+without a comment) each fail it under ``make exception-review-cases``.
+
+Slice
+~~~~~
+
+The slice's constraints of version 1 hold no exception beyond the mode's case analysis, in either
+mode. The review shows this from the netlist as well as from the text:
+
+============================== ====================== ======================
+query on the run 49 netlist    func                   shift
+============================== ====================== ======================
+path exceptions                none                   none
+``scan_en`` held at            0                      1
+pins held by the case          6,354: SE of 6,188     the same
+                               scan flops, SE of 46
+                               clock gates, 120
+                               buffer inputs
+endpoints                      12,979                 5,594
+of them under an exception     0                      0
+of them unconstrained          0                      0
+============================== ====================== ======================
+
+Every endpoint of the slice is timed by its clock in both modes, so no exception can cover a path
+that it was not written for. Version 2 of the budgets does not exist yet. The target takes its
+files once they are written and reviews them the same way.
+
+Top
+~~~
+
+The top's constraints hold the same exceptions in both modes. They bound the reset inputs and the
+crossings between ``clk_ring`` and ``clk_core`` to one core period and remove their hold checks.
+
+=========================================== ========================================== =========
+exception                                   matches in the run 51 netlist              endpoints
+=========================================== ========================================== =========
+``set_max_delay 1176``, hold false path,    ``u_core_reset`` and ``u_ring_reset``      5
+from ``rst_core_n`` and ``rst_ring_n``      (RESETN of both flops of each), and the D
+                                            of ``u_csr_block.u_ring_ready_sync``
+                                            from ``rst_ring_n``
+the same, ``clk_ring`` to                   its first flop, from ``access_request``    1
+``u_request_sync``
+the same, from ``access_address`` and       24 registers to ``scratch_q``, the five    114
+``access_write`` to ``clk_core``            counters, ``access_read_data``,
+                                            ``fill_dropped_q`` and ``admit_stop``
+the same, ``clk_core`` to ``u_ack_sync``    their first flops, from ``access_ack``     2
+and ``u_core_active_sync``                  and ``core_rst_n``
+the same, from ``access_read_data`` to      16 registers to ``response_data_q`` of     16
+``clk_ring``                                ``u_ring_node``
+case analysis 0 on slice pins without an    ``miss_entry[4:3]`` of each slice, each    8 pins
+arc                                         holding one band flop's D
+case analysis on ``scan_en``                SE of 13,581 scan flops and 444 clock      14,309
+                                            gates, 280 buffer inputs and the four      pins
+                                            slices' ``scan_en``
+=========================================== ========================================== =========
+
+The paths between the two clocks are those that the crossing exceptions name and no others: 18
+endpoints from ``clk_core`` to ``clk_ring`` and 115 from ``clk_ring`` to ``clk_core``, each bounded
+by ``set_max_delay``, none timed as if the clocks were related. Of the 29,980 endpoints in
+functional mode and 7,031 in shift mode, 138 are under a bound and the rest are timed by their
+clocks. ``rsp_entry[4:3]`` of the slices have arcs in the run 49 view and stay free.
+
+One reason did not match the netlist. The reset bound was written for inputs that "enter only
+their reset_sync", but ``rst_ring_n`` also drives ``u_ring_ready_sync`` in ``csr_block`` directly,
+which tells the core domain that the ring is out of reset. That input is a synchronizer, so one
+core period without a hold check is what it needs, and the bound stays. Its reason in both modes
+now names it.

@@ -1,0 +1,2 @@
+
+set_false_path -from [get_ports rsp_ready]
