@@ -259,45 +259,46 @@ Slice level: ``attribute_slice``
 The slice is placed four times beneath the band. Its ports are registered on both sides of the
 boundary, so each crossing wire has a whole cycle. Every channel is valid/ready unless noted.
 
-========================== ===== ===== ======================================================
-port                       dir   width description
-========================== ===== ===== ======================================================
-clk_core                   in    1     core clock
-rst_core_n                 in    1     the top's synchronized core reset, active low, synchronous
-req_valid, req_ready       in/out 1    new lookup
-req_slot                   in    8     candidate slot, returned with the response
-req_ray                    in    7     the candidate's ray, returned with the response
-req_seq                    in    8     the candidate's sequence number within its ray, returned
-                                       with the response
-req_tag                    in    9     the candidate's tag, returned with the response
-req_prim                   in    32    primitive identifier
-req_b1, req_b2             in    32    barycentrics, FP32
-rpl_valid, rpl_ready       in/out 1    replay of a lookup that missed
-rpl_slot                   in    8     candidate slot
-rpl_ray, rpl_seq, rpl_tag  in    24    ray (7), sequence number (8) and tag (9) of the candidate,
-                                       as given with its lookup
-rpl_entry                  in    5     the miss buffer entry named by its MISS
-rpl_b1, rpl_b2             in    32    barycentrics, FP32
-rsp_valid, rsp_ready       out/in 1    response
-rsp_kind                   out   2     ``00`` HIT, ``01`` MISS, ``10`` WAKE
-rsp_slot                   out   8     slot of a HIT or MISS
-rsp_ray, rsp_seq, rsp_tag  out   24    ray (7), sequence number (8) and tag (9) of a HIT or MISS
-rsp_entry                  out   5     entry of a MISS or WAKE
-rsp_data                   out   80    ``{flags[13:0], alpha[1:0], v[31:0], u[31:0]}`` of a HIT,
-                                       ``{16'b0, b2, b1}`` of a MISS
-fill_valid                 in    1     fill for one entry, cannot be held back
-fill_entry                 in    5     entry
-fill_data                  in    128   attribute record
-miss_valid, miss_ready     out/in 1    line request of a newly allocated entry
-miss_entry                 out   5     entry
-miss_prim                  out   32    primitive identifier
-ctl_hit                    out   1     pulse: a lookup was served without a miss
-ctl_miss                   out   1     pulse: a lookup was answered by a miss
-ctl_fill_taken             out   1     pulse: a fill was taken into a pending entry
-ctl_fill_dropped           out   1     pulse: a fill named an entry that was not pending
-scan_en                    in    1     shift enable
-scan_in, scan_out          in/out 10   chain inputs and outputs
-========================== ===== ===== ======================================================
+========================== ====== ===== ======================================================
+port                       dir    width description
+========================== ====== ===== ======================================================
+clk_core                   in     1     core clock
+rst_core_n                 in     1     the top's synchronized core reset, active low, synchronous
+req_valid, req_ready       in/out 1     new lookup
+req_slot                   in     8     candidate slot, returned with the response
+req_ray                    in     7     the candidate's ray, returned with the response
+req_seq                    in     8     the candidate's sequence number within its ray, returned
+                                        with the response
+req_tag                    in     9     the candidate's tag, returned with the response
+req_prim                   in     32    primitive identifier
+req_b1, req_b2             in     32    barycentrics, FP32
+rpl_valid, rpl_ready       in/out 1     replay of a lookup that missed
+rpl_slot                   in     8     candidate slot
+rpl_ray, rpl_seq, rpl_tag  in     24    ray (7), sequence number (8) and tag (9) of the candidate,
+                                        as given with its lookup
+rpl_entry                  in     5     the miss buffer entry named by its MISS
+rpl_b1, rpl_b2             in     32    barycentrics, FP32
+rsp_valid, rsp_ready       out/in 1     response
+rsp_kind                   out    2     ``00`` HIT, ``01`` MISS, ``10`` WAKE
+rsp_slot                   out    8     slot of a HIT or MISS
+rsp_ray, rsp_seq, rsp_tag  out    24    ray (7), sequence number (8) and tag (9) of a HIT or MISS
+rsp_entry                  out    5     entry of a MISS or WAKE
+rsp_data                   out    80    ``{flags[13:0], alpha[1:0], v[31:0], u[31:0]}`` of a HIT,
+                                        ``{16'b0, b2, b1}`` of a MISS
+fill_valid                 in     1     fill for one entry, cannot be held back
+fill_entry                 in     5     entry
+fill_data                  in     128   attribute record
+miss_valid, miss_ready     out/in 1     line request of a newly allocated entry
+miss_entry                 out    5     entry
+miss_prim                  out    32    primitive identifier
+ctl_hit                    out    1     pulse: a lookup was served without a miss
+ctl_miss                   out    1     pulse: a lookup was answered by a miss
+ctl_fill_taken             out    1     pulse: a fill was taken into a pending entry
+ctl_fill_dropped           out    1     pulse: a fill named an entry that was not pending
+scan_en                    in     1     shift enable
+scan_in, scan_out          in/out 10    chain inputs and outputs, ``scan_out`` low until chains
+                                        are inserted
+========================== ====== ===== ======================================================
 
 The slice's behaviour at these ports:
 
@@ -325,7 +326,9 @@ The slice's behaviour at these ports:
 - ``miss_valid`` holds until ``miss_ready``. A fill for an entry that is not pending is dropped and
   pulses ``ctl_fill_dropped``.
 - Set index is ``prim[6:0]`` and the tag ``prim[31:7]``. The slice holds 512 records (128 sets of
-  4 ways), replaced by pseudo-LRU. The parameter ``MISS_BUFFER_ENTRIES`` sets the entry count.
+  4 ways), replaced by pseudo-LRU. The parameter ``MISS_BUFFER_ENTRIES`` sets the entry count. The
+  slice is built with 8 entries, so entries are 0 to 7 and bits 4:3 of ``miss_entry`` and
+  ``rsp_entry`` are always zero. A fill that names entry 8 or above is dropped as not pending.
 
 Numerics
 --------
