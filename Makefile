@@ -203,11 +203,14 @@ top-traffic: $(B)/$(TOP)/1_synth.v
 	@env $(call run,$<) INPUT=$< $(OPENROAD) flow/traffic.tcl 2>&1 | grep '^traffic'
 
 # One session per corner, so that each view holds its own corner's delays. The views come from
-# the routed slice with its extracted parasitics.
+# a routed level with its extracted parasitics, final.odb and final.spef in the folder $(1);
+# $(2) names further inputs and $(3) further settings. The hand-off writes the top's the same way.
+timing_view = flow/stage.sh $@ $(@D)/abstract_$*.log \
+  "$(1)/final.odb $(1)/final.spef $(call sdc,$@) flow/abstract.tcl $(LOAD) flow/settings/$(call level,$@).tcl $(2)" \
+  env $(call run,$@) $(3) INPUT=$(1)/final.odb SPEF=$(1)/final.spef SDC="$(call sdc,$@)" CORNER=$* $(OPENROAD) flow/abstract.tcl
+
 $(B)/$(SLICE)/$(SLICE)_%.lib: $(B)/$(SLICE)/final.odb FORCE
-	@flow/stage.sh $@ $(@D)/abstract_$*.log \
-	  "$< $(@D)/final.spef $(call sdc,$@) flow/abstract.tcl $(LOAD) flow/settings/$(SLICE).tcl" \
-	  env $(call run,$@) INPUT=$< SPEF=$(@D)/final.spef SDC="$(call sdc,$@)" CORNER=$* $(OPENROAD) flow/abstract.tcl
+	@$(call timing_view,$(B)/$(SLICE))
 
 $(B)/$(SLICE)/$(SLICE).lef: $(B)/$(SLICE)/$(SLICE)_SS.lib
 
@@ -403,6 +406,88 @@ signoff: slice-gds slice-views top-gds
 	signoff run signoff/$(TOP).toml || status=1; \
 	for check in flat-timing clock-report check-targets scan-sim-final test-xcheck; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; exit $$status
+
+# ---------------------------------------------------------------------------------------
+# HAND-OFF
+# Both levels as chip integration takes them, from the final views in FINAL: database, GDS,
+# LEF, Liberty at every corner, netlist, SPEF and the SDC of each mode, the slice's constraints
+# in every version, the flat timing reports and a README that lists each file with its source
+# run. SLICE_RUN and TOP_RUN name the runs (runs/runs.csv) that made the final views. The flat
+# timing's verdict is handed over as it stands, but a run that stopped before its reports were
+# written fails the hand-off.
+# ---------------------------------------------------------------------------------------
+
+.PHONY: handoff handoff-inputs handoff-views handoff-cases
+HANDOFF := $(B)/handoff
+SLICE_RUN ?=
+TOP_RUN ?=
+TOP_SDC := $(foreach mode,$(MODES),constraints/$(TOP).$(mode).sdc) constraints/scan_ports.tcl
+
+handoff_finals = $(foreach level,$(SLICE) $(TOP),$(addprefix $(FINAL)/$(level)/,final.odb final.gds final.v final.spef))
+handoff_views = $(foreach level,$(SLICE) $(TOP),$(HANDOFF)/$(level)/$(level).lef \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib))
+
+handoff: handoff-inputs
+	@rm -rf $(HANDOFF)/$(SLICE)/constraints $(HANDOFF)/$(TOP)/constraints $(HANDOFF)/flat_timing
+	@$(MAKE) --no-print-directory handoff-views
+	@for level in $(SLICE) $(TOP); do \
+	  for kind in odb gds v spef; do cp $(FINAL)/$$level/final.$$kind $(HANDOFF)/$$level/$$level.$$kind || exit 1; done; \
+	done
+	@$(foreach version,$(SLICE_SDC_VERSIONS),mkdir -p $(HANDOFF)/$(SLICE)/constraints/v$(version) && \
+	  $(foreach mode,$(MODES),cp $(filter %.$(mode).sdc,$(SLICE_SDC_V$(version))) \
+	    $(HANDOFF)/$(SLICE)/constraints/v$(version)/$(SLICE).$(mode).sdc &&) true &&) true
+	@mkdir -p $(HANDOFF)/$(TOP)/constraints && cp $(TOP_SDC) $(HANDOFF)/$(TOP)/constraints/
+	@$(MAKE) --no-print-directory flat-timing FINAL=$(FINAL) CHECKS=$(HANDOFF)/flat_timing > $(HANDOFF)/flat_timing.txt 2>&1 || true
+	@for mode in $(MODES); do for corner in SS FF; do \
+	  for report in setup_$${mode}_$$corner.rpt hold_$${mode}_$$corner.rpt ports_$${mode}_$$corner.txt; do \
+	    test -s $(HANDOFF)/flat_timing/flat/$$report || { echo "handoff: flat timing wrote no $$report, see $(HANDOFF)/flat_timing/flat_$${mode}_$$corner.log" >&2; exit 1; }; \
+	  done; \
+	done; done
+	@mv $(HANDOFF)/flat_timing.txt $(HANDOFF)/flat_timing/summary.txt
+	@HANDOFF=$(HANDOFF) FINAL=$(FINAL) SLICE_RUN="$(SLICE_RUN)" TOP_RUN="$(TOP_RUN)" \
+	  SLICE_SDC_VERSIONS="$(SLICE_SDC_VERSIONS)" $(foreach version,1 2,SLICE_SDC_V$(version)="$(SLICE_SDC_V$(version))") \
+	  TOP_SDC="$(TOP_SDC)" scripts/handoff_readme.sh
+	@echo "handoff: $(HANDOFF)/README.rst"
+
+# Every input is checked before anything is written, and a missing one stops the hand-off.
+handoff-inputs: $(call from_build,$(handoff_finals))
+	@status=0; \
+	for run in SLICE_RUN=$(SLICE_RUN) TOP_RUN=$(TOP_RUN); do \
+	  case $$run in *=) echo "handoff: $${run%=} is not set; name the run that made its final views (runs/runs.csv)" >&2; status=1;; esac; \
+	done; \
+	for file in $(handoff_finals) $(TOP_SDC); do \
+	  test -f $$file || { echo "handoff: $$file does not exist" >&2; status=1; }; \
+	done; \
+	$(foreach version,$(SLICE_SDC_VERSIONS), \
+	  $(if $(SLICE_SDC_V$(version)),,echo "handoff: SLICE_SDC_V$(version) names no files for slice constraints version $(version)" >&2; status=1;) \
+	  $(foreach mode,$(MODES),file="$(filter %.$(mode).sdc,$(SLICE_SDC_V$(version)))"; \
+	    test -n "$$file" -a -f "$$file" || { status=1; \
+	      echo "handoff: slice constraints version $(version), mode $(mode): $${file:-no file} does not exist" >&2; };)) \
+	$(if $(filter 2,$(SLICE_SDC_VERSIONS)),,echo "handoff: slice constraints version 2 ($(SLICE_SDC_V2)) not written yet, version 1 alone is handed over";) \
+	exit $$status
+
+handoff-views: $(handoff_views)
+
+$(HANDOFF)/$(SLICE)/$(SLICE)_%.lib: FORCE
+	@$(call timing_view,$(FINAL)/$(SLICE))
+
+# The top's views read the slice's views of the same corner from the hand-off.
+$(HANDOFF)/$(TOP)/$(TOP)_%.lib: $(HANDOFF)/$(SLICE)/$(SLICE)_%.lib $(HANDOFF)/$(SLICE)/$(SLICE).lef FORCE
+	@$(call timing_view,$(FINAL)/$(TOP),$(HANDOFF)/$(SLICE)/$(SLICE).lef $(HANDOFF)/$(SLICE)/$(SLICE)_$*.lib,BLOCK_DIR=$(HANDOFF))
+
+$(HANDOFF)/%.lef: $(HANDOFF)/%_SS.lib
+	@test -f $@
+
+# Each case holds make settings under which the hand-off must stop before it writes anything,
+# with the same FINAL, SLICE_RUN and TOP_RUN as a hand-off that passes the check.
+handoff-cases: handoff-inputs
+	@status=0; for case in tests/cases/handoff/*.mk; do \
+	  if eval '$(MAKE) --no-print-directory handoff-inputs' $$(grep -v '^#' $$case) > $(B)/handoff_case.log 2>&1; then \
+	    echo "handoff-cases: $$case passed the input check"; status=1; \
+	  else \
+	    echo "handoff-cases: $$case stopped the hand-off:"; grep '^handoff:' $(B)/handoff_case.log; \
+	  fi; \
 	done; exit $$status
 
 clean-flow:

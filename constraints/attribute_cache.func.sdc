@@ -32,7 +32,11 @@ foreach pin [get_pins {u_slice*/miss_entry[*] u_slice*/rsp_entry[*]}] {
 }
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off's timing view is written with ::timing_view_without_drivers set, because
+# write_timing_model would fold the input driver into every arc.
+if {![info exists ::timing_view_without_drivers] || !$::timing_view_without_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers, once the tree is built.

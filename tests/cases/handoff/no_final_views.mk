@@ -1,0 +1,1 @@
+FINAL=tests/cases/handoff
