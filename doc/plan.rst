@@ -25,8 +25,8 @@ level                     contents
 
 The ports and registers are specified in the Agrimony-LSC interface document, and this note does not
 repeat them. The units of each level are described in Top-level units and in Slice
-microarchitecture. The measured floorplan is in Floorplan and power grid, and the slice port budgets
-in Slice port budgets.
+microarchitecture. The measured floorplan is in Floorplan and power grid, the slice port budgets
+in Slice port budgets, and how the chip places and connects the partition in Chip integration.
 
 Data flow
 ---------
