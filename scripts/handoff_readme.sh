@@ -1,7 +1,4 @@
 #!/bin/bash
-# Writes README.rst into the hand-off folder: every file in it with its size, digest and source.
-# Settings from make handoff: HANDOFF, FINAL, SLICE_RUN, TOP_RUN, SLICE_SDC_VERSIONS,
-# SLICE_SDC_V1, SLICE_SDC_V2 and TOP_SDC.
 set -eu
 slice=attribute_slice
 top=attribute_cache
@@ -56,7 +53,7 @@ source_of() {
   echo "from the final views in \`\`$FINAL\`\`. The slice \`\`$slice\`\` comes from run $SLICE_RUN"
   echo "and the top \`\`$top\`\` from run $TOP_RUN (runs/runs.csv of the repository). The top holds"
   echo "four instances of this slice. How the chip places and connects it is in the repository's"
-  echo "integration notes (doc/integration.rst)."
+  echo "Chip integration notes."
   echo
   echo "The slice's constraints are handed over in version$( [ "$(echo $SLICE_SDC_VERSIONS | wc -w)" -gt 1 ] && echo s)"
   echo "$(echo $SLICE_SDC_VERSIONS | sed 's/ / and /g'), one folder each under $slice/constraints/."

@@ -139,8 +139,8 @@ the project needs and which is the only judge of sign-off: only its SIGNOFF PASS
 | `make slice-gds ROUTE_ITERATIONS=1 ECO=0` | a quick first pass: the detailed router bounded and no ECO stage |
 | `make flat-timing clock-report check-targets check-cases clock-report-cases` | flat timing and the clock report over both levels, the target checks and their bad cases, on the final databases |
 | `make scan-sim-final` | the scan shift simulation through every chain of the final netlists |
-| `make handoff SLICE_RUN=49 TOP_RUN=51` | the hand-off to chip integration in `build/handoff/`: each level's database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs, the slice's constraints in every version, the flat timing reports and a README listing every file with its run; `FINAL=folder` takes the final views from a copy of those runs instead of the build (`doc/integration.rst`) |
-| `make exception-review exception-review-cases` | every timing exception of each mode's constraints with what it matches in the final netlists, and its bad cases (`doc/budgets.rst`) |
+| `make handoff SLICE_RUN=49 TOP_RUN=51` | the hand-off to chip integration in `build/handoff/`: each level's database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs, the slice's constraints in every version, the flat timing reports and a README listing every file with its run; `FINAL=folder` takes the final views from a copy of those runs instead of the build (Chip integration notes) |
+| `make exception-review exception-review-cases` | every timing exception of each mode's constraints with what it matches in the final netlists, and its bad cases (Slice port budgets, section Exception review) |
 | `make handoff-cases` | the hand-off's input check stopping on its bad cases |
 | `make pictures` | pictures of the routed levels from their GDS |
 | `make sim TEST=hits` | one bench run outside sign-off |
