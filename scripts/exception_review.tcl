@@ -163,7 +163,6 @@ if {[catch {source $sdc} message options]} {
     set where " at [file tail $where_file] line $where_line"
   }
   fail "$sdc cannot be read$where: $message"
-  if {[info exists ::env(DEBUG)]} { puts [dict get $options -errorinfo] }
   puts "REVIEW FAIL"
   exit 1
 }
