@@ -229,11 +229,14 @@ top-traffic-cases: $(B)/$(TOP)/5_place.odb
 	done; exit $$status
 
 # One session per corner, so that each view holds its own corner's delays. The views come from
-# the routed slice with its extracted parasitics.
+# a routed level with its extracted parasitics, final.odb and final.spef in the folder $(1);
+# $(2) names further inputs and $(3) further settings. The hand-off writes the top's the same way.
+timing_view = flow/stage.sh $@ $(@D)/abstract_$*.log \
+  "$(1)/final.odb $(1)/final.spef $(call sdc,$@) flow/abstract.tcl $(LOAD) flow/settings/$(call level,$@).tcl $(2)" \
+  env $(call run,$@) $(3) INPUT=$(1)/final.odb SPEF=$(1)/final.spef SDC="$(call sdc,$@)" CORNER=$* $(OPENROAD) flow/abstract.tcl
+
 $(B)/$(SLICE)/$(SLICE)_%.lib: $(B)/$(SLICE)/final.odb FORCE
-	@flow/stage.sh $@ $(@D)/abstract_$*.log \
-	  "$< $(@D)/final.spef $(call sdc,$@) flow/abstract.tcl $(LOAD) flow/settings/$(SLICE).tcl" \
-	  env $(call run,$@) INPUT=$< SPEF=$(@D)/final.spef SDC="$(call sdc,$@)" CORNER=$* $(OPENROAD) flow/abstract.tcl
+	@$(call timing_view,$(B)/$(SLICE))
 
 $(B)/$(SLICE)/$(SLICE).lef $(B)/$(SLICE)/$(SLICE)_clock_SS.txt: $(B)/$(SLICE)/$(SLICE)_SS.lib
 $(B)/$(SLICE)/scan_chains.txt: $(B)/$(SLICE)/5_1_global.odb
@@ -320,8 +323,15 @@ test-floorplan: ci-place
 
 CHECKS := $(B)/checks
 FLAT_PARASITICS ?= spef
-FLAT_INPUTS = PARASITICS=$(FLAT_PARASITICS) TOP_NETLIST=$(B)/$(TOP)/final.v SLICE_NETLIST=$(B)/$(SLICE)/final.v \
-  TOP_SPEF=$(B)/$(TOP)/final.spef SLICE_SPEF=$(B)/$(SLICE)/final.spef REPORTS=$(CHECKS)/flat
+FLAT_INPUTS = PARASITICS=$(FLAT_PARASITICS) TOP_NETLIST=$(FINAL)/$(TOP)/final.v SLICE_NETLIST=$(FINAL)/$(SLICE)/final.v \
+  TOP_SPEF=$(FINAL)/$(TOP)/final.spef SLICE_SPEF=$(FINAL)/$(SLICE)/final.spef REPORTS=$(CHECKS)/flat
+
+# FINAL names the folder that holds each level's final views (LEVEL/final.odb, .v, .spef, .gds).
+# In the build they are make's own targets and are brought up to date first. A folder elsewhere,
+# such as a copy of a signed-off run, is read as it stands: make would otherwise rebuild every
+# stage behind its files.
+FINAL ?= $(B)
+from_build = $(if $(filter $(abspath $(B)),$(abspath $(FINAL))),$(1))
 
 .PHONY: flat-timing clock-report clock-report-cases check-targets check-cases
 
@@ -340,7 +350,7 @@ clock-report: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
 clock-report-cases: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
 	env $(CLOCK_INPUTS) CORNER=SS OUT=$(CHECKS)/clock_cases scripts/clock_report_cases.sh
 
-flat-timing: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
+flat-timing: $(call from_build,$(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb)
 	@mkdir -p $(CHECKS)
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 	  env $(FLAT_INPUTS) MODE=$$mode CORNER=$$corner sta -no_splash -exit scripts/flat_timing.tcl \
@@ -358,6 +368,43 @@ check-targets:
 check-cases: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
 	env $(FLAT_INPUTS) MODE=func CORNER=SS OUT=$(CHECKS)/cases SLICE_ODB=$(B)/$(SLICE)/final.odb \
 	  TOP_ODB=$(B)/$(TOP)/final.odb COMMIT_REPORT=$(CHECKS)/flat/commit_loop_func_SS.rpt scripts/check_cases.sh
+
+MODES := func shift
+
+# The slice's constraint set in each version, func before shift. Version 2 is taken once any of
+# its files exists, and from then on every one of them must.
+SLICE_SDC_V1 ?= constraints/$(SLICE).func.sdc constraints/$(SLICE).shift.sdc
+SLICE_SDC_V2 ?= constraints/$(SLICE).v2.func.sdc constraints/$(SLICE).v2.shift.sdc
+SLICE_SDC_VERSIONS ?= 1 $(if $(wildcard $(SLICE_SDC_V2)),2)
+
+# Every timing exception in each mode's constraints, every version of the slice's included, with
+# what it matches in the level's final netlist. The top is linked with the slice's slow view.
+.PHONY: exception-review exception-review-cases
+review_slice_sdc = $(foreach version,$(SLICE_SDC_VERSIONS),$(SLICE_SDC_V$(version)))
+review = env LEVEL=$(1) MODE=$(if $(3),$(3),$(lastword $(subst ., ,$(basename $(2))))) NETLIST=$(FINAL)/$(1)/final.v SDC=$(2) \
+  $(if $(filter $(TOP),$(1)),VIEWS=$(FINAL)/$(SLICE)/$(SLICE)_SS.lib) sta -no_splash -exit scripts/exception_review.tcl
+
+exception-review: $(call from_build,$(B)/$(SLICE)/final.odb $(B)/$(TOP)/final.odb $(B)/$(SLICE)/$(SLICE)_SS.lib)
+	@mkdir -p $(CHECKS)/exceptions
+	@status=0; \
+	$(foreach sdc,$(review_slice_sdc),$(call review,$(SLICE),$(sdc)) > $(CHECKS)/exceptions/$(notdir $(sdc:.sdc=.txt)) 2>&1 || status=1; \
+	  grep -E '^(FAIL|REVIEW|no )' $(CHECKS)/exceptions/$(notdir $(sdc:.sdc=.txt)) | sed 's|^|$(notdir $(sdc)): |';) \
+	$(foreach mode,$(MODES),$(call review,$(TOP),constraints/$(TOP).$(mode).sdc) > $(CHECKS)/exceptions/$(TOP).$(mode).txt 2>&1 || status=1; \
+	  grep -E '^(FAIL|REVIEW|no )' $(CHECKS)/exceptions/$(TOP).$(mode).txt | sed 's|^|$(TOP).$(mode).sdc: |';) \
+	exit $$status
+
+# Each case is added to the end of the slice's functional constraints and must fail the review.
+exception-review-cases: $(call from_build,$(B)/$(SLICE)/final.odb)
+	@mkdir -p $(CHECKS)/exception_cases
+	@status=0; for case in tests/cases/exception_review/*.sdc; do \
+	  name=$$(basename $$case .sdc); sdc=$(CHECKS)/exception_cases/$$name.func.sdc; \
+	  cat $(firstword $(SLICE_SDC_V1)) $$case > $$sdc; \
+	  if $(call review,$(SLICE),$$sdc,func) > $(CHECKS)/exception_cases/$$name.txt 2>&1; then \
+	    echo "exception-review-cases: $$name passed the review"; status=1; \
+	  else \
+	    echo "exception-review-cases: $$name failed:"; grep '^FAIL' $(CHECKS)/exception_cases/$$name.txt; \
+	  fi; \
+	done; exit $$status
 
 # Scan shift through every chain of the final netlists, the top's through the slices'.
 .PHONY: scan-sim-final
@@ -387,6 +434,88 @@ signoff: slice-gds slice-views top-gds
 	signoff run signoff/$(TOP).toml || status=1; \
 	for check in flat-timing clock-report check-targets scan-sim-final test-xcheck; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; exit $$status
+
+# ---------------------------------------------------------------------------------------
+# HAND-OFF
+# Both levels as chip integration takes them, from the final views in FINAL: database, GDS,
+# LEF, Liberty at every corner, netlist, SPEF and the SDC of each mode, the slice's constraints
+# in every version, the flat timing reports and a README that lists each file with its source
+# run. SLICE_RUN and TOP_RUN name the runs (runs/runs.csv) that made the final views. The flat
+# timing's verdict is handed over as it stands, but a run that stopped before its reports were
+# written fails the hand-off.
+# ---------------------------------------------------------------------------------------
+
+.PHONY: handoff handoff-inputs handoff-views handoff-cases
+HANDOFF := $(B)/handoff
+SLICE_RUN ?=
+TOP_RUN ?=
+TOP_SDC := $(foreach mode,$(MODES),constraints/$(TOP).$(mode).sdc) constraints/scan_ports.tcl
+
+handoff_finals = $(foreach level,$(SLICE) $(TOP),$(addprefix $(FINAL)/$(level)/,final.odb final.gds final.v final.spef))
+handoff_views = $(foreach level,$(SLICE) $(TOP),$(HANDOFF)/$(level)/$(level).lef \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib))
+
+handoff: handoff-inputs
+	@rm -rf $(HANDOFF)/$(SLICE)/constraints $(HANDOFF)/$(TOP)/constraints $(HANDOFF)/flat_timing
+	@$(MAKE) --no-print-directory handoff-views
+	@for level in $(SLICE) $(TOP); do \
+	  for kind in odb gds v spef; do cp $(FINAL)/$$level/final.$$kind $(HANDOFF)/$$level/$$level.$$kind || exit 1; done; \
+	done
+	@$(foreach version,$(SLICE_SDC_VERSIONS),mkdir -p $(HANDOFF)/$(SLICE)/constraints/v$(version) && \
+	  $(foreach mode,$(MODES),cp $(filter %.$(mode).sdc,$(SLICE_SDC_V$(version))) \
+	    $(HANDOFF)/$(SLICE)/constraints/v$(version)/$(SLICE).$(mode).sdc &&) true &&) true
+	@mkdir -p $(HANDOFF)/$(TOP)/constraints && cp $(TOP_SDC) $(HANDOFF)/$(TOP)/constraints/
+	@$(MAKE) --no-print-directory flat-timing FINAL=$(FINAL) CHECKS=$(HANDOFF)/flat_timing > $(HANDOFF)/flat_timing.txt 2>&1 || true
+	@for mode in $(MODES); do for corner in SS FF; do \
+	  for report in setup_$${mode}_$$corner.rpt hold_$${mode}_$$corner.rpt ports_$${mode}_$$corner.txt; do \
+	    test -s $(HANDOFF)/flat_timing/flat/$$report || { echo "handoff: flat timing wrote no $$report, see $(HANDOFF)/flat_timing/flat_$${mode}_$$corner.log" >&2; exit 1; }; \
+	  done; \
+	done; done
+	@mv $(HANDOFF)/flat_timing.txt $(HANDOFF)/flat_timing/summary.txt
+	@HANDOFF=$(HANDOFF) FINAL=$(FINAL) SLICE_RUN="$(SLICE_RUN)" TOP_RUN="$(TOP_RUN)" \
+	  SLICE_SDC_VERSIONS="$(SLICE_SDC_VERSIONS)" $(foreach version,1 2,SLICE_SDC_V$(version)="$(SLICE_SDC_V$(version))") \
+	  TOP_SDC="$(TOP_SDC)" scripts/handoff_readme.sh
+	@echo "handoff: $(HANDOFF)/README.rst"
+
+# Every input is checked before anything is written, and a missing one stops the hand-off.
+handoff-inputs: $(call from_build,$(handoff_finals))
+	@status=0; \
+	for run in SLICE_RUN=$(SLICE_RUN) TOP_RUN=$(TOP_RUN); do \
+	  case $$run in *=) echo "handoff: $${run%=} is not set; name the run that made its final views (runs/runs.csv)" >&2; status=1;; esac; \
+	done; \
+	for file in $(handoff_finals) $(TOP_SDC); do \
+	  test -f $$file || { echo "handoff: $$file does not exist" >&2; status=1; }; \
+	done; \
+	$(foreach version,$(SLICE_SDC_VERSIONS), \
+	  $(if $(SLICE_SDC_V$(version)),,echo "handoff: SLICE_SDC_V$(version) names no files for slice constraints version $(version)" >&2; status=1;) \
+	  $(foreach mode,$(MODES),file="$(filter %.$(mode).sdc,$(SLICE_SDC_V$(version)))"; \
+	    test -n "$$file" -a -f "$$file" || { status=1; \
+	      echo "handoff: slice constraints version $(version), mode $(mode): $${file:-no file} does not exist" >&2; };)) \
+	$(if $(filter 2,$(SLICE_SDC_VERSIONS)),,echo "handoff: slice constraints version 2 ($(SLICE_SDC_V2)) not written yet, version 1 alone is handed over";) \
+	exit $$status
+
+handoff-views: $(handoff_views)
+
+$(HANDOFF)/$(SLICE)/$(SLICE)_%.lib: FORCE
+	@$(call timing_view,$(FINAL)/$(SLICE))
+
+# The top's views read the slice's views of the same corner from the hand-off.
+$(HANDOFF)/$(TOP)/$(TOP)_%.lib: $(HANDOFF)/$(SLICE)/$(SLICE)_%.lib $(HANDOFF)/$(SLICE)/$(SLICE).lef FORCE
+	@$(call timing_view,$(FINAL)/$(TOP),$(HANDOFF)/$(SLICE)/$(SLICE).lef $(HANDOFF)/$(SLICE)/$(SLICE)_$*.lib,BLOCK_DIR=$(HANDOFF))
+
+$(HANDOFF)/%.lef: $(HANDOFF)/%_SS.lib
+	@test -f $@
+
+# Each case holds make settings under which the hand-off must stop before it writes anything,
+# with the same FINAL, SLICE_RUN and TOP_RUN as a hand-off that passes the check.
+handoff-cases: handoff-inputs
+	@status=0; for case in tests/cases/handoff/*.mk; do \
+	  if eval '$(MAKE) --no-print-directory handoff-inputs' $$(grep -v '^#' $$case) > $(B)/handoff_case.log 2>&1; then \
+	    echo "handoff-cases: $$case passed the input check"; status=1; \
+	  else \
+	    echo "handoff-cases: $$case stopped the hand-off:"; grep '^handoff:' $(B)/handoff_case.log; \
+	  fi; \
 	done; exit $$status
 
 clean-flow:

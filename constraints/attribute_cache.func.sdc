@@ -32,7 +32,11 @@ foreach pin [get_pins {u_slice*/miss_entry[*] u_slice*/rsp_entry[*]}] {
 }
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off's timing view is written with ::timing_view_without_drivers set, because
+# write_timing_model would fold the input driver into every arc.
+if {![info exists ::timing_view_without_drivers] || !$::timing_view_without_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers, once the tree is built.
@@ -100,8 +104,9 @@ set_output_delay {*}$ring -max 2500 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # RESETS
-# The reset inputs are asynchronous and enter only their reset_sync, so they get a bound of one core
-# period instead of a budget.
+# The reset inputs are asynchronous. Each enters its own reset_sync, and rst_ring_n also enters
+# u_ring_ready_sync in csr_block, which keeps register accesses off while the ring is in reset. So
+# they get a bound of one core period instead of a budget.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
