@@ -16,4 +16,4 @@ for {set copy 0} {$copy < 4} {incr copy} {
     lappend excluded -exclude [format "top:%.3f-%.3f" $west $east]
   }
 }
-place_pins -hor_layers M4 -ver_layers $pin_layers {*}$excluded
+place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance $pin_min_distance {*}$excluded

@@ -17,6 +17,10 @@ set macro_x_step 0.432
 set macro_y_step 2.16
 set macro_north_strip 8.64    ;# logic and pin escape above the tag memories
 set pin_layers {M5 M3}
+# Pins at least 0.16 um apart on each layer, so that the 554 signal pins fill about 80% of the
+# edge left beside the keep-out. Packed by their cells, 350 of them sat in the 20 um west of the
+# keep-out's gap, and global route overflowed on M5 and M6 at its edge (runs 54 and 55).
+set pin_min_distance 0.16
 set route_layers {M2 M6}
 
 # POWER

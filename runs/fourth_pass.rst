@@ -1,0 +1,44 @@
+Fourth pass: the slice at the derived outline
+=============================================
+
+The outline was derived again from routed cell areas (Implementation plan, section Outline from
+routed cell areas): the slice is 80.352 x 216.000 um, the band 61.56 um high and the tile 348.192 x
+278.640 um, 97,020 um2 against the top's goal of at most 100,300 um2. The slice was placed at the
+new outline with the same scripts and the version 1 budgets. Runs 54 onwards in ``runs/runs.csv``.
+
+Global route beside the keep-out's pin gap
+------------------------------------------
+
+Where the keep-out stands over slice 1, the north edge of every copy has no pins from 36.56 to
+60.56 um. Run 54 stopped in global route after 100 extra iterations::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+with one overflow on M5 and one on M6 at x 33.6 um, y 214 um, just west of the gap. Its clock tree
+had +14.1 ps of setup and +7.3 ps of hold with 2,113 hold buffers.
+
+Run 55 lowered the reserve of M5 and M6 to 0.05 (``flow/settings/attribute_slice_back_end.tcl``),
+since no cell pin sits on them. The tree came out at +1.8 ps setup and +5.8 ps hold with 2,359 hold
+buffers. Global route still needed its extra iterations, and after the first 100 it took the
+non-default rule off two clock nets and started again::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_slice_input.u_replay_skid.entry0_clk
+
+The run was stopped there after 13 minutes. The pins show the cause. The pin placer puts each pin
+near its cells, and the tag memories fill the west end of the slice up to y 205.2 um, so no pin sat
+from x 0 to 16 um and 350 of the 554 signal pins sat in the 20 um from x 16 to 36 um, beside the
+gap. Their wires fan out on M4 to M6 in the strip above the memories.
+
+========================= =================== ===================
+pins on the north edge    x 0 to 16 um        x 16 to 36.56 um
+========================= =================== ===================
+run 55 (two tracks apart) 1                   about 350
+========================= =================== ===================
+
+The pins are now at least 0.16 um apart on each layer (``pin_min_distance``), which leaves 594
+places for the 554 pins and so spreads them over the whole edge beside the gap (run 56).
+
+Run 56 placed 554 pins in 594 places on the edge. Its tree came out at +6.9 ps setup and +6.4 ps
+hold with 2,730 hold buffers, and global route ended without overflow after 19 extra iterations
+(369,053 um; M2 56.9% and M3 59.1% of their derated resources), at -27.4 ps setup and +2.6 ps hold
+on the router's wires.
