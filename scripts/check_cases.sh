@@ -115,9 +115,18 @@ print(case["expect"])' "$file" "$out/$name.slice.json" "$out/$name.top.json")
           )
           ;;
         *.awk)
-          if [ "${PARASITICS:-spef}" != spef ]; then missing "$name" SLICE_SPEF; continue; fi
-          awk -f "$file" "$SLICE_SPEF" >"$out/$name.spef"
-          SLICE_SPEF=$out/$name.spef REPORTS=$out/$name flat "$out/$name.log"
+          # A case edits the slice's SPEF unless it names the top's on a '# spef: top' line.
+          if [ "${PARASITICS:-spef}" != spef ]; then missing "$name" SPEF; continue; fi
+          if grep -q '^# spef: top' "$file"; then
+            awk -f "$file" "$TOP_SPEF" >"$out/$name.spef"
+            TOP_SPEF=$out/$name.spef REPORTS=$out/$name flat "$out/$name.log"
+          else
+            awk -f "$file" "$SLICE_SPEF" >"$out/$name.spef"
+            SLICE_SPEF=$out/$name.spef REPORTS=$out/$name flat "$out/$name.log"
+          fi
+          code=$?
+          rm -f "$out/$name.spef"
+          (exit $code)
           ;;
         *.sed)
           sed -f "$file" "${SLICE_SDC:-constraints/attribute_slice.${MODE:-func}.sdc}" >"$out/$name.sdc"

@@ -95,7 +95,7 @@ if {[llength $slices] != 4} {
   pass slices "[join $slices {, }]"
 }
 
-# PARASITICS
+# ANNOTATION CHECK
 proc annotation {} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -147,26 +147,6 @@ proc has_loads {name} {
   return $found
 }
 
-if {$parasitics eq "spef"} {
-  if {[catch {
-    read_spef $::env(TOP_SPEF)
-    foreach slice $slices {
-      read_spef -path $slice $::env(SLICE_SPEF)
-    }
-  } message]} {
-    fail parasitics "a SPEF cannot be read: $message"
-    puts "FLAT FAIL"
-    exit 1
-  }
-  lassign [annotation] unannotated loaded partial examples
-  set text "$loaded drivers with loads unannotated ($unannotated in all), $partial partially annotated"
-  if {$loaded > 0 || $partial > 0} {
-    fail parasitics "$text; [join $examples {, }]"
-  } else {
-    pass parasitics $text
-  }
-}
-
 # CONSTRAINTS
 # The top's SDC is read as it stands. Its slice tie-offs are written for the slice's timing view, in
 # which a hierarchical pin has no arc, so they would hold every entry bit low in a flat netlist.
@@ -212,10 +192,29 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
+
+# PARASITICS
+# Both levels are read once, after the SDC, because a set_load that comes after the SPEF is not
+# timed. A second read of the top's SPEF would replace each crossing net's network, joined with
+# its slice's part, by the top's part alone, and the crossing nets would lose their wire.
 if {$parasitics eq "spef"} {
-  # The SDC's set_load on the top's ports comes after the SPEF, and a load set later is only timed
-  # once the parasitics are read again.
-  read_spef $::env(TOP_SPEF)
+  if {[catch {
+    read_spef $::env(TOP_SPEF)
+    foreach slice $slices {
+      read_spef -path $slice $::env(SLICE_SPEF)
+    }
+  } message]} {
+    fail parasitics "a SPEF cannot be read: $message"
+    puts "FLAT FAIL"
+    exit 1
+  }
+  lassign [annotation] unannotated loaded partial examples
+  set text "$loaded drivers with loads unannotated ($unannotated in all), $partial partially annotated"
+  if {$loaded > 0 || $partial > 0} {
+    fail parasitics "$text; [join $examples {, }]"
+  } else {
+    pass parasitics $text
+  }
 }
 
 # SLICE BUDGETS
@@ -395,13 +394,16 @@ foreach clock [all_clocks] {
 # after its instance's mean clock arrival. An output's budget is the time that the band may take
 # from the pin, so the slice must have its data there by the period, plus the mean clock arrival,
 # less the setup uncertainty and the budget.
-proc inside_pins {slice pin direction} {
+proc net_pins {slice pin side kind} {
   set found {}
   set pins [$pin connected_pin_iterator]
   while {[$pins has_next]} {
     set other [$pins next]
-    if {![$other is_leaf] || [string first $slice/ [get_full_name $other]] != 0} continue
-    if {($direction eq "input" && [$other is_load]) || ($direction eq "output" && [$other is_driver])} {
+    # A chain's last slice output goes straight to a scan_out port of the top.
+    if {![$other is_leaf] && ![$other is_top_level_port]} continue
+    set inside [expr {[string first $slice/ [get_full_name $other]] == 0}]
+    if {$inside != ($side eq "inside")} continue
+    if {($kind eq "load" && [$other is_load]) || ($kind eq "driver" && [$other is_driver])} {
       lappend found $other
     }
   }
@@ -409,23 +411,31 @@ proc inside_pins {slice pin direction} {
   return $found
 }
 
-proc latest {pins kind} {
+proc latest_arrival {pins} {
   set worst ""
   foreach pin $pins {
     set vertex [lindex [$pin vertices] end]
-    if {$kind eq "arrival"} {
-      set path [sta::vertex_worst_arrival_path $vertex max]
-      if {$path eq "NULL"} continue
-      set value [ps [$path arrival]]
-      if {$value > 1e9 || $value < -1e9} continue
-      if {$worst eq "" || $value > $worst} { set worst $value }
-    } else {
-      set path [sta::vertex_worst_slack_path $vertex max]
-      if {$path eq "NULL"} continue
-      set value [ps [$path slack]]
-      if {$value > 1e9 || $value < -1e9} continue
-      if {$worst eq "" || $value < $worst} { set worst $value }
-    }
+    set path [sta::vertex_worst_arrival_path $vertex max]
+    if {$path eq "NULL"} continue
+    set value [ps [$path arrival]]
+    if {$value > 1e9 || $value < -1e9} continue
+    if {$worst eq "" || $value > $worst} { set worst $value }
+  }
+  return $worst
+}
+
+# The flat figure is the worst setup slack of any path through the port bit, over both levels.
+# Every such path passes a load of the crossing net on the far side of the pin: inside the slice
+# for an input, in the band for an output, so the output's figure runs from the slice's launching
+# register to the band's capturing one. The pin's own slack property is read, because a path
+# object taken at a vertex that is not an endpoint carries no required time, and its slack then
+# reads as minus its arrival.
+proc worst_slack {pins} {
+  set worst ""
+  foreach pin $pins {
+    set value [get_property $pin slack_max]
+    if {$value eq "" || $value > 1e9 || $value < -1e9} continue
+    if {$worst eq "" || $value < $worst} { set worst $value }
   }
   return $worst
 }
@@ -439,8 +449,14 @@ foreach slice $slices {
     if {$port eq "clk_core"} continue
     set budget [budget_of $port $direction]
     if {$budget eq ""} continue
-    set leaves [inside_pins $slice $pin $direction]
-    set arrival [latest $leaves arrival]
+    if {$direction eq "input"} {
+      set leaves [net_pins $slice $pin inside load]
+      set far_loads $leaves
+    } else {
+      set leaves [net_pins $slice $pin inside driver]
+      set far_loads [net_pins $slice $pin outside load]
+    }
+    set arrival [latest_arrival $leaves]
     if {$arrival eq ""} {
       lappend untimed $slice/$port
       continue
@@ -450,7 +466,7 @@ foreach slice $slices {
     } else {
       set required [expr {$budget_period + $mean($slice) - $budget_uncertainty - $budget}]
     }
-    set flat_slack [latest $leaves slack]
+    set flat_slack [worst_slack $far_loads]
     lappend rows [list $slice $port $direction $budget $arrival $required [expr {$required - $arrival}] $flat_slack]
   }
 }
@@ -471,40 +487,68 @@ if {![llength $rows]} {
   fail slice_ports "no slice pin has both a budget and a timed arrival"
 }
 
-# Ports by bus, worst bit at each instance
+# Ports by bus, worst bit at each instance against the budget, then through the whole path
 set buses {}
 foreach row $rows {
   lassign $row slice port direction budget arrival required slack flat_slack
   regsub {\[\d+\]$} $port {} bus
   set key [list $bus $direction $budget]
-  if {![dict exists $buses $key $slice] || $slack < [dict get $buses $key $slice]} {
-    dict set buses $key $slice $slack
+  if {![dict exists $buses $key budget $slice] || $slack < [dict get $buses $key budget $slice]} {
+    dict set buses $key budget $slice $slack
+  }
+  if {$flat_slack ne "" && (![dict exists $buses $key flat $slice] || $flat_slack < [dict get $buses $key flat $slice])} {
+    dict set buses $key flat $slice $flat_slack
   }
 }
-puts [format "%s%-16s %-6s %6s  %s" $marker port dir budget [join [lmap slice $slices { format %9s $slice }] " "]]
+set header {}
+foreach figure {slack flat} {
+  foreach slice $slices {
+    lappend header [format %9s ${figure}_[string range $slice end end]]
+  }
+}
+puts [format "%s%-16s %-6s %6s %s" $marker port dir budget [join $header " "]]
 foreach key [lsort -index 0 [dict keys $buses]] {
   lassign $key bus direction budget
   set cells {}
-  foreach slice $slices {
-    lappend cells [expr {[dict exists $buses $key $slice] ? [format %9.1f [dict get $buses $key $slice]] : [format %9s -]}]
+  foreach figure {budget flat} {
+    foreach slice $slices {
+      if {[dict exists $buses $key $figure $slice]} {
+        lappend cells [format %9.1f [dict get $buses $key $figure $slice]]
+      } else {
+        lappend cells [format %9s -]
+      }
+    }
   }
-  puts [format "%s%-16s %-6s %6s  %s" $marker $bus $direction $budget [join $cells " "]]
+  puts [format "%s%-16s %-6s %6s %s" $marker $bus $direction $budget [join $cells " "]]
 }
 
 # Summary per instance
 set over_total 0
+set failing_total 0
+set without_path 0
 foreach slice $slices {
   set worst ""
+  set worst_flat ""
   set over 0
+  set failing 0
   set count 0
+  set flat_count 0
   foreach row $rows {
-    lassign $row name port direction budget arrival required slack
+    lassign $row name port direction budget arrival required slack flat_slack
     if {$name ne $slice} continue
     incr count
     if {$slack < 0} { incr over }
     if {$worst eq "" || $slack < [lindex $worst 1]} { set worst [list $port $slack] }
+    if {$flat_slack eq ""} {
+      incr without_path
+      continue
+    }
+    incr flat_count
+    if {$flat_slack < 0} { incr failing }
+    if {$worst_flat eq "" || $flat_slack < [lindex $worst_flat 1]} { set worst_flat [list $port $flat_slack] }
   }
   incr over_total $over
+  incr failing_total $failing
   if {$count == 0} {
     fail budget_$slice "no port of $slice was timed"
     continue
@@ -515,8 +559,20 @@ foreach slice $slices {
   } else {
     pass budget_$slice $text
   }
+  if {$flat_count == 0} {
+    fail flat_$slice "no path through any port of $slice"
+    continue
+  }
+  set text [format "%s%d of %d port bits on a failing path, worst %s at %.1f ps" $marker $failing $flat_count \
+    {*}$worst_flat]
+  if {$failing > 0} {
+    fail flat_$slice $text
+  } else {
+    pass flat_$slice $text
+  }
 }
-puts "${marker}port bits over budget $over_total, without a timed path [llength $untimed]"
+puts "${marker}port bits over budget $over_total, on a failing path $failing_total,\
+without a timed path [llength $untimed], without a path through the port $without_path"
 
 # COMMIT LOOP
 # Paths that start and end in the ordering table's commit state: the per-ray commit counters, the
