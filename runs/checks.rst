@@ -41,6 +41,26 @@ The arrival is read at the slice's side of the pin: the latest of its loads for 
 driver for an output, so the wire between pin and cell counts to the band. The per-bit table goes
 to ``REPORTS/ports_MODE_CORNER.txt``, and the log shows the worst bit of each bus at each instance.
 
+Each bit also gets its flat slack (column ``flat``), the worst setup slack of any path through it
+over both levels. It is read at the loads of the crossing net on the far side of the pin: inside
+the slice for an input, and in the band or at a top ``scan_out`` port for an output. An output's
+figure therefore runs on through the band's logic to its capturing register, which the budget
+column does not see. The figure is the pin's own slack. The first assembly's tables read the slack
+of the worst arrival path at the slice's side, which is not an endpoint and has no required time,
+so the column showed minus the arrival. ``runs/flat_ports.txt`` leaves that column out, and its
+``rsp_ray`` row shows +447.9 ps at ``u_slice1`` against the budget, on the path that the top's
+sign-off found at -620.4 ps (run 51). The log's bus table gives both figures for every bus and instance,
+and ``flat_INSTANCE`` fails when any bit of that instance lies on a failing path.
+
+Both SPEFs are read once, after the SDC. The script used to read the top's SPEF a second time
+after the SDC, so that the ports' ``set_load`` would be timed. That second read replaced every
+crossing net's network, joined with its slice's part, by the top's part alone: With the star
+parasitics described below, ``report_net`` on ``u_slice0/rsp_valid`` gave 3.50 fF of wire before
+it and 0.00 fF after it, and 55 more drivers became partly annotated. The annotation check, made
+before the second read, did not see it. The first assembly's flat runs read the SPEFs in the same
+order, so their port figures have probably lost the same wire, but this has not been repeated on
+extracted SPEFs.
+
 In shift mode the top's SDC holds ``scan_en`` high by case analysis. Held at the port, the case
 also reaches the SE pin of every clock gate, where it makes a conditional ``CLK`` to ``GCLK`` arc of
 the kit's ICG true. Sta then drops the gate's unconditional arc, which is the only one that carries
@@ -51,7 +71,8 @@ the SDC holds high. These are the edge-triggered registers whose Liberty cell ha
 The slice's SDC is only read for its budgets here, and its own case on ``scan_en`` is never applied.
 
 The script fails on a missing file, on a SPEF that leaves a loaded net unannotated or partly
-annotated, on an empty report section, on negative setup or hold slack, and on any bit over budget.
+annotated, on an empty report section, on negative setup or hold slack, on any bit over budget and
+on any bit on a failing path.
 In either mode it also fails on a register clock pin without an early and a late arrival of its
 clock's active edge (``active_edge``), and in shift mode when no scan flop's SE pin is held high
 (``scan_enable``). ``PARASITICS=none`` runs without SPEF and ``CLOCKS=ideal`` without a tree. Either
@@ -177,6 +198,8 @@ case                               fault                                        
 ``commit_no_path.awk``             a report with no path                          ``commit_loop``
 ``flat_missing_netlist.env``       a slice netlist that does not exist            ``inputs``
 ``flat_unannotated.awk``           the slice SPEF without its ``req_`` nets       ``parasitics``
+``flat_band_side_slow.awk``        1 MOhm on every resistor of the band's part    ``flat_u_slice0``
+                                   of each slice's ``rsp_valid`` net
 ``flat_no_commit_state.env``       a commit state that matches no register        ``commit_loop``
 ``flat_over_budget.sed``           the lookup input budget set to -1,000 ps       ``budget_u_slice0``
 ``flat_scan_enable_at_port.env``   the shift SDC in a func-mode session, so the   ``active_edge``
@@ -198,6 +221,42 @@ lines, then the FAIL line in each case's log:
 
     FAIL  active_edge            25207 of 38357 register clock pins see no arrival of their clock's active edge, ...
     FAIL  scan_enable            no scan flop has its SE pin held high by constraints/attribute_cache.func.sdc
+
+Flat slack per port bit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The corrected column and its case have not run on final databases, because none exist on this
+tree's machine while both levels are rebuilt at the new outline. They ran on the synthesized
+netlists of both levels (``make slice-synth top-synth``), each flattened by Yosys below the slice,
+with a star SPEF made for them by a throw-away script (20 Ohm and 0.5 fF at every pin, not kept
+in the repository), ideal clocks, func mode at SS. The SPEF was written once with a name map and
+once without, since the form of the extracted one has not been checked here. The figures are
+estimates that say nothing of the design's timing. What they show:
+
+- The ``flat`` figure of a bit equals the worst slack that ``find_timing_paths -through`` gives
+  for the same slice pin, on seven bits of ``rsp_ray``, ``rsp_valid``, ``miss_valid``,
+  ``req_valid``, ``req_tag`` and ``rst_core_n``.
+- ``rsp_ray`` has the least flat slack at every instance (+100.9 ps at ``u_slice0``), while its
+  budget column shows +498.6 ps.
+- The scan ports of a synthesized netlist have no chains yet, so no bit reached a top
+  ``scan_out`` port. That branch was only run on a hand-made netlist of two flops.
+- The bad case failed in both SPEF forms, and the clean run had no such line:
+
+::
+
+    case flat_band_side_slow: failed on 'flat_u_slice[0-3] .*worst rsp_valid' as it must
+
+    ESTIMATE rsp_valid  output  530  501.2  501.2  501.2  501.2  -4397.5  -3295.7  -2570.8  -1103.3
+    PASS  budget_u_slice0        ESTIMATE 0 of 514 port bits over budget, worst rst_core_n at 69.6 ps
+    FAIL  flat_u_slice0          ESTIMATE 1 of 514 port bits on a failing path, worst rsp_valid at -4397.5 ps
+
+The clean run itself fails on ``parasitics`` (1,104 loaded drivers unannotated, 4,247 partly),
+because the star SPEF does not match every escaped name of the flattened netlists. That does not
+touch the nets of the case. ``flat_unannotated.awk`` now also finds its nets through a name map
+(it took 130 ``req_`` nets out of either form, the old one none out of the mapped form), and was
+not run through the flat timing, since its clean run would fail on the same line.
+
+On the final databases, the case and the column are shown by ``make flat-timing check-cases``.
 
 What is not done
 ----------------

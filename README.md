@@ -115,14 +115,19 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
   present size. The die derived at freeze would be about 14% smaller.
 - The flat timing's `scan_in` budget of the slice ports is missed at every instance, in shift mode
   by over a nanosecond: the top's lockup latches and chains reach the slices late. The one
-  rebudget of the slice ports takes its input from `runs/flat_ports.txt`.
+  rebudget of the slice ports comes from the flat run of the restructured top, and the `scan_in`
+  budgets of version 2 from the lockup latch's phase (`doc/budgets.rst`).
 - Structure, equiv and rtl failed in run 51 for want of configuration: the scan lockup latches, a
   tag bit that the interface defines as 0, and the slices' scan inputs that the stitching rewires.
   With those entries, now in `signoff/attribute_cache.toml`, all three pass (runs 52 and 53, each
   with `--only` and its own `--out`); the whole top run has not been repeated with them.
-- A weakness of the project's flat timing script: the last column of its per-bit port tables
-  ('flat') reads as minus the arrival for every pin on the routed databases, not as a path's slack.
-  `runs/flat_ports.txt` leaves it out; the script is not yet corrected.
+- The flat timing script's per-bit 'flat' column read as minus the arrival on the routed
+  databases, and its second read of the top's SPEF dropped the wire of crossing nets (seen with
+  test parasitics, not yet on extracted ones). Both
+  are corrected (the column is now the worst slack through each bit, an output's measured on to
+  the band's register), with a bad case, but neither has run on final databases yet
+  (`runs/checks.rst`). The figures of run 51's flat timing and `runs/flat_ports.txt` predate
+  both corrections.
 
 ## Using it
 
