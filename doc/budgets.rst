@@ -133,3 +133,88 @@ No budget has been checked against routed parasitics, with a built clock tree, o
 across both levels. After the first assembly, the flat run with extracted parasitics gives each port its worst context of
 the four. The budgets are then set once more from those figures, as version 2, and each port's old
 and new budget is recorded here with the flat slack behind the change.
+
+Version 2 scan_in budgets
+-------------------------
+
+Every slice ``scan_in`` bit is driven by a lockup latch in the band. The scan stitching leads each
+slice chain with a run of band flops and a ``DLLx1_ASAP7_75t_L``, clocked with the run's last flop
+and open while ``clk_core`` is low. The bit therefore leaves the latch after the falling edge, half
+a period after the edge that launched it, and a budget of 40% of the period cannot be met. In the
+first assembly's flat timing at SS (run 51, before the SPEF correction in ``runs/checks.rst``) the
+worst bit of each instance arrived 780 to 891 ps after the mean clock arrival in func mode and
+5,192 to 5,303 ps in shift mode, against 480 and 4,000 ps.
+
+We derive the budget from the latch's phase, its delay and a wire allowance from the new
+floorplan, with the rules of version 1: the 5% late derate on every delay and 30 ps for the skew
+between the band's and the slice's registers. The latch passes its input on the falling edge only
+if the input is already there. Even over 290 um, the longest route of the delay table above, the
+run's last flop and its wire to the latch take 102 and 174 ps, well within half a period in both
+modes.
+
+=============================== ======== ======== ===================================================
+item                            func     shift    source
+=============================== ======== ======== ===================================================
+half period                     588      5,000    the clock periods of both slice SDCs, 1,176 and
+                                                  10,000 ps
+latch, CLK falling to Q         109.8    109.8    SS Liberty of the LVT sequential cells,
+                                                  ``DLLx1_ASAP7_75t_L`` falling edge to Q, the slower
+                                                  (fall) table at 80 ps clock slew and 11.52 fF
+wire and repeaters, 190 um      127      127      the 190 um row of the delay table above
+late derate on both delays      11.8     11.8     5% of 236.8 ps
+skew                            30       30       the plan's limit across a slice port
+band side                       866.6    5,278.6
+budget, rounded up to 10 ps     870      5,280
+=============================== ======== ======== ===================================================
+
+All times are in ps. The wire allowance comes from the new floorplan (slice 80.352 x 216.000 um,
+tile 348.192 x 278.640 um, band 61.56 um). The latch is placed in the band between the run's last
+flop and the slice pin, and the runs are cut along the band in the order of the slice pins. Its
+output wire is therefore at most the band's height down to the slice's north edge and one slice
+pitch (80.352 um and a 6.048 um channel) across, 148.0 um, or 170 um with 15% for the detour round
+the keep-out, which lies over slice 1. We take the table's 190 um row with two repeaters. The latch
+then drives the first of three segments, about 65 um of M5 and a repeater input, so its load is
+taken at the table point of 11.52 fF. The 80 ps clock slew is a table point above the 60 ps that
+sign-off allows at a clock pin at TT.
+
+The slice side was measured on the slice placed at the new outline (``5_place.odb`` of ``make
+slice-place``, 80.352 x 216.000 um) with parasitics estimated from placement and ideal clocks, at
+SS, with the func SDC and ``scan_en`` held high on the scan flops' SE pins. From the pin to the SI
+pin of each chain's first flop, setup included, the ten bits need 57.3 to 194.1 ps. The worst is
+``scan_in[2]``: 18.6 ps for the SDC's input driver, 146.4 ps through two buffers to a flop in the
+interpolator, and 29.1 ps of setup. The slice gets what the budget and the setup uncertainty leave
+of the period:
+
+===== ======== ========= ============ =========== ==========
+mode  period   budget    left to the  slice side  margin
+                         slice        (worst)
+===== ======== ========= ============ =========== ==========
+func  1,176    870       271          194.1       76.9
+shift 10,000   5,280     4,685        194.1       4,490.9
+===== ======== ========= ============ =========== ==========
+
+The budgets replace 480 and 4,000 ps. In shift mode the slice side is far inside what remains. In
+func mode the 76.9 ps must cover what the placement estimate leaves out, chiefly the first flop's
+clock arrival against the slice's mean and the routed wire.
+
+What these figures rest on, and what was not measured:
+
+- The half periods and the uncertainty are the SDCs' own values.
+- The latch delay is a Liberty table point, not a timing run of a placed latch with its real load
+  and clock slew.
+- The wire allowance is geometry from the floorplan and the hand-made RC chain of version 1. No
+  top is placed at the new outline, so no latch position or route was measured.
+- The 30 ps skew is the plan's limit. The first assembly's tree was up to 126 ps over it at the
+  slice ports, and the rebuilt tree has not been measured.
+- The slice side has placement parasitics and ideal clocks, so it leaves out the tree and the
+  routed wire.
+- Minimum delays are not derived here. The latch holds the bit until the next falling edge, so
+  the earliest arrival at the pin is about half a period after the edge, and the 0 of version 1
+  is pessimistic for hold.
+- ``scan_out`` is not derived here either. A slice's ``scan_out`` goes straight to a top
+  ``scan_out`` port, whose output delay in the top's SDCs (480 and 4,000 ps) equals the slice's
+  budget, so nothing is left for the wire across the band.
+
+The constraint files keep version 1 until the flat run of the restructured top gives version 2.
+Flat timing of ``scan_in`` at every instance in both modes (``make flat-timing``) on those final
+databases checks these budgets.
