@@ -116,7 +116,7 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
 - The flat timing's `scan_in` budget of the slice ports is missed at every instance, in shift mode
   by over a nanosecond: the top's lockup latches and chains reach the slices late. The one
   rebudget of the slice ports comes from the flat run of the restructured top, and the `scan_in`
-  budgets of version 2 from the lockup latch's phase (`doc/budgets.rst`).
+  budgets of version 2 from the lockup latch's phase (Slice port budgets, section Version 2 scan_in budgets).
 - Structure, equiv and rtl failed in run 51 for want of configuration: the scan lockup latches, a
   tag bit that the interface defines as 0, and the slices' scan inputs that the stitching rewires.
   With those entries, now in `signoff/attribute_cache.toml`, all three pass (runs 52 and 53, each
