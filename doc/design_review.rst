@@ -135,10 +135,171 @@ top-level testbench.
        interface document specifies.
      - test=reset_core, test=reset_ring
 
-On the current RTL every run named here passes except ``test=same_ray``: from the fourth result of
-a same-ray burst on, results committed from slots leave every second cycle. The order part of S2
-and S4 holds, and their rate part (one commit per ray per cycle for parked results) is open and
-listed in ``signoff/pending``.
+Every run named in these rows passes on the current RTL, ``test=same_ray`` included since the
+sequence-number ordering (one commit per ray per cycle for parked results).
 
 The faults that the Murphi models found while the plan's rules were written down are listed in the
 Model checking section of the plan, with the rules that fixed them.
+
+Closure findings
+----------------
+
+The first assembly of both levels (runs 50 to 53) was checked against the plan's second pass. Rows
+R11 to R15 are the faults found in the plan for the closure work. Each is closed by the run or test
+named in its last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - shown by
+   * - R11
+     - A version 2 port budget read from the first assembly. Its output columns hold only the slice-side
+       arrival (``rsp_ray`` at +448 ps where the flat path through it is -620 ps), its inputs carry up
+       to 126 ps of port clock skew that the rebuilt tree removes, and its outline is being replaced.
+     - high
+     - The slice is closed at its new outline with version 1. The one rebudget comes from the flat
+       run of the restructured top on that slice, with the band side of every output measured and
+       the per-bit slack column corrected. The slice is then closed with version 2.
+     - the rebudget table in Slice port budgets, the final flat run
+   * - R12
+     - The wire target mixed the slice's wire over its whole outline with its utilization over free
+       rows, so it asked for a third of today's wire per cell area, not half.
+     - high
+     - One figure over free rows counting the top's own global-route wire: at most about 29 um per
+       um2 at 55%, as the slice's 29.4 at 53.7%.
+     - ``scripts/band_wire.tcl`` on the restructured top's global route, against run 47
+       (``runs/band_wire.rst``)
+   * - R13
+     - At 1,228 nets past the keep-out the band must be 61.5 um high, and a top at the cell bar fills
+       only about 49% of its free rows.
+     - high
+     - The count on the placed design is a target of the restructure and the unit arrangement (about
+       1,080 or fewer), checked before the outline is set. Otherwise the band's utilization is
+       reported as measured with the count.
+     - ``make top-traffic-placed`` and its bad case, the band's utilization from ``make
+       check-targets``
+   * - R14
+     - The frozen die was derived from placed, pre-tree slice cells. With routed cells it comes to
+       about 102,300 um2, above the goal.
+     - medium
+     - The outline is derived from routed cell areas: slice 80.352 x 216.000 um, band 61.56 um, die
+       97,020 um2 against the goal of 100,300 um2.
+     - the outline derivation in the plan, the die-area goal in the top's sign-off limits
+   * - R15
+     - Every slice's ``scan_in`` is fed by a lockup latch that opens on the falling edge, so it arrives
+       after half a period, against budgets of 40% of the period.
+     - medium
+     - The ``scan_in`` budgets of both modes come from the latch's phase, its delay and a wire
+       allowance from the new floorplan, and the slice side is checked against what remains.
+     - the scan_in derivation in Slice port budgets, flat timing of ``scan_in`` at every instance
+
+Review of the restructured ordering
+-----------------------------------
+
+The ordering and allocation design of the second pass (Top-level units, as first written for it) was
+reviewed before its RTL by working concrete cases cycle by cycle, without the RTL. Cases that held:
+two results of one ray at two slices in one cycle with an earlier result parked, results that
+alternate hit and miss, a fill for an entry with several waiters, east back-pressure with all 128
+rays active, and all 256 slots allocated with misses parked. The findings are below. A test name is
+a run of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix proposed
+     - shown by
+   * - O1
+     - A core reset whose first edge also completes a response transfer and a line request. The
+       response register and the line-request holder load only while their ready flops are high, and
+       those are low through the reset, so the stale valid bits survive it. A hit then leaves without
+       a candidate or is given twice, and an old line request can install a record under a new tag.
+       At power-up the same bits start unknown.
+     - high
+     - A synchronous reset on the valid bit of each slice-output capture register, data bits ungated.
+     - test=core_reset_at_capture, test=reset_sweep, the four-state reset check
+   * - O2
+     - Four candidates of one ray per cycle, one per slice, with the ray changing every cycle. Two of
+       each burst park and the single search port is busy three cycles per burst, so the cache
+       settles near 1.33 results per cycle.
+     - high
+     - Hold a hit whenever its ray has an offer in that cycle, at any distance, and park it only when
+       its ray has none.
+     - test=sustained_same_ray_bursts
+   * - O3
+     - The design as written counts about 13,900 flops and 41,000 other cells, which projects to
+       72,000 to 80,000 synthesized cells against the bar of 51,000. Per-ray state with eight 128-way
+       reads, the payload path and the slot keys with their search take most of it.
+     - high
+     - A per-unit projection before the RTL, and the size recorded as a miss with its cause if no
+       change inside the function closes it.
+     - synthesis of the restructured top with its per-unit table, sign-off's size check
+   * - O4
+     - The message model still describes the first RTL's lists, so the new counters, done flags,
+       single search port, waiting lists and 8-bit wrap are not model-checked.
+     - high
+     - The model rewritten at 2 rays, 2 slices, 4 slots and 2-bit sequence numbers, with a switch for
+       each rule whose removal must fail.
+     - ``make model``
+   * - O5
+     - With random rays, an offer's fixed default lane collides with an offer held to that lane, and
+       the throughput falls to about 3.8 per cycle.
+     - medium
+     - Grant held offers their lanes first, then the other offers the remaining lanes in rotation.
+     - test=sustained_random_rays, test=spread
+   * - O6
+     - The regfile offer keeps the search port while its lane is stalled, so one lane's back-pressure
+       stops every flagged commit in all four slices.
+     - medium
+     - Search the regfile offer only while its lane has space, and otherwise the rotating flagged
+       response offer.
+     - test=chain_with_stalled_lane
+   * - O7
+     - With one regfile offer, two rays with parked results share one parked commit per cycle.
+     - medium
+     - State the rule as one parked commit per cycle for the cache, or keep one regfile offer per half.
+     - test=two_ray_parked_chains
+   * - O8
+     - The hit latency is exactly 16 at every slice with no margin, and the path from lane entry to the
+       request queues of slices 2 and 3 crosses the keep-out without a timing figure.
+     - medium
+     - Reserve the lane entry at the pick edge to win back a cycle, and give that path a figure.
+     - test=hit_latency_each_slice, test=latency, flat timing
+   * - O9
+     - ``req_ready`` and ``rpl_ready`` drive their queues' control through about three gates, an
+       exception to the rule that no slice pin feeds band logic before a band register, with no
+       budget.
+     - medium
+     - Write the exception into the rule with its budget and check it at every instance in flat
+       timing.
+     - flat timing of ``req_ready`` and ``rpl_ready`` at every instance
+   * - O10
+     - The lowest woken entry always goes first, the clearing of the woken mark is not stated, and two
+       slices of a pair wanting one half have no tie-break.
+     - low
+     - Clear the mark when the list is taken, serve woken entries in wake order, round-robin between
+       the pair.
+     - test=wake_fairness, test=wake_bound
+   * - O11
+     - "Any other done slot" in the flag-clear rule is not defined.
+     - low
+     - Define it as any done slot of the ray but the searched offer's own and the successor found.
+     - test=long_stream
+   * - O12
+     - The size and timing sections of the units note still describe the previous RTL.
+     - low
+     - Replace them with the projection for this design until its synthesis.
+     - Top-level units
+   * - O13
+     - The commit-loop target does not name the register-to-register path that is measured.
+     - low
+     - Name the path's endpoints in the plan and measure that path.
+     - the commit-loop report of the flat timing
