@@ -49,8 +49,7 @@ Data flow
 
 Every in-flight candidate holds its slot from allocation to its pick, so at most 256 are in flight.
 With hits spread over the slices the cache takes four candidates per cycle, one per slice. With
-misses outstanding the regfiles allow two parks and two regfile commits per cycle, one of each per
-half.
+misses outstanding the regfiles allow two parks per cycle, one per half, and one regfile commit.
 
 Protocol between top and slices
 -------------------------------
@@ -112,19 +111,23 @@ Top rules:
   cycle. A result is its ray's next when its number equals the commit counter, and a pick
   increments the counter. The increment lands one edge after the pick, and every read of a
   counter adds the pick of the last cycle.
-- A slot is marked done, with its ray and number as key, when its result is parked. When a ray's
-  counter reaches a done slot, a search over the keys finds it and it is committed from the
-  regfile. A HIT one number above an offer of its ray waits instead of parking, so no result is
-  parked in the cycle in which its counter reaches it. A park is written into the key one edge
-  after the pick edge, and the searches compare the registered park until then.
-- A parked MISS stores its slice and entry in the same key register, since a slot is never a
-  parked miss and a done result at once. A WAKE is registered and compared with every slot's key
-  in the next cycle, beside the search ports.
+- A slot is marked done, with its ray and number as key, when its result is parked, and its ray's
+  done flag is set. One search port compares a key with all 256 keys. It looks for the successor
+  of the regfile offer, or else of one response offer whose ray's flag was set, and a successor
+  that it finds becomes the regfile offer when the searched offer is picked. An offer whose ray may
+  have done slots is picked only in a cycle in which its successor is searched. A HIT one number
+  above an offer of its ray waits instead of parking, so no result is parked in the cycle in which
+  its counter reaches it. A park is written into the key one edge after the pick edge, and the
+  search compares the registered park until then.
+- A parked MISS is pushed on the waiting list of its slice's miss buffer entry, a head register per
+  entry with the links in the parked words. A WAKE marks its entry woken, and each slice walks the
+  list of one woken entry at a time, one replay read per slot.
 - A MISS, and a HIT that is not its ray's next, is parked. A HIT that is next and finds no east lane
   stays in the top's response queue and is offered again in the next cycle.
 - Regfile commits go ahead of replays on the read port and ahead of direct results for the lanes.
-  Parked responses get the write port of their half round-robin over the slices, and a response that
-  loses it is held with ``rsp_ready`` low.
+  There is one regfile offer, so at most one parked result is committed per cycle. Parked responses
+  get the write port of their half round-robin over the slices, and a response that loses it is
+  held with ``rsp_ready`` low.
 - Lane rule. While a ray has a result between its pick and its east handshake on lane L, the ray's
   next result may be picked only for lane L, where it queues behind the first. A ray can
   therefore commit once per cycle, and its results complete their handshakes in order, at most one per cycle,
@@ -135,16 +138,20 @@ Top rules:
 - A slot returns to its half's free list in the cycle after its pick. No new owner can write the slot
   before the regfile read of a committed result, because a slot is first written by a MISS at least
   ten cycles after it is given.
-- Parked results of one ray commit at one per cycle. The successor of every regfile offer, and of a
-  response offer whose ray may have done slots, is searched in the cycle of the pick and loaded into
-  an offer register at once.
+- Parked results of one ray commit at one per cycle. The successor of the searched offer is found
+  in the cycle of its pick and becomes the regfile offer at once. Rays with parked results take
+  turns on the search port.
+- Slice outputs. Every slice output lands in a band flop with no logic in front of it, and every
+  slice input comes straight from a band flop. ``req_ready`` and ``rpl_ready`` drive only the load
+  of their own port register, because a source that holds valid and data must know at the edge
+  whether the transfer took place.
 
 Pipeline and latency
 --------------------
 
 Latency is counted from the edge that accepts a candidate at the west to the edge that completes its
-result's east handshake with ``res_ready`` high. A hit without contention takes 15 cycles in every
-slice, against the specification's bound of 16.
+result's east handshake with ``res_ready`` high. A hit without contention takes 16 cycles in every
+slice, the specification's bound.
 
 ==== ==================================================================== ===============
 edge stage                                                                level
@@ -162,15 +169,17 @@ edge stage                                                                level
 9    S7: first sums                                                       slice
 10   S8: second sum, first stage                                          slice
 11   slice response register                                              slice
-12   top response register                                                top
-13   commit pick: direct result into the pick stage, or regfile read      top
-14   east output register                                                 top
-15   east handshake                                                       top
+12   band response register, loaded from the slice's pins                 top
+13   response queue: distance to the ray's counter and done flag          top
+14   commit pick: direct result into the pick stage, or regfile read      top
+15   east output register                                                 top
+16   east handshake                                                       top
 ==== ==================================================================== ===============
 
 The first version of the plan had 14 cycles, with the pick writing the east output register
-directly. The pick stage of edge 13 adds the fifteenth cycle so that direct and regfile results
-have the same pick-to-output delay. Every slice port is registered on both sides of the boundary,
+directly. The pick stage adds the fifteenth cycle so that direct and regfile results have the same
+pick-to-output delay. The sixteenth is the band response register: the counter read that orders a
+response starts from it, and not from the slice's pins. Every slice port is registered on both sides of the boundary,
 so each wire between band and slice has a whole cycle. Unit timing within these edges is in Top-level
 units and Slice microarchitecture.
 
@@ -340,12 +349,12 @@ We had to decide these points while writing the models, and they are rules of th
 ``cache_protocol.m`` still describes the ordering of the first RTL, with a list of slots per ray, a
 head bit and a done bit per slot, and the append message. The RTL now orders by sequence numbers
 and commit counters, finds parked successors by a search over the slot keys, and wakes parked
-misses by a match on the same keys. The model still covers what the two have in common:
+misses through a waiting list per miss buffer entry. The model still covers what the two have in common:
 ownership of slots and entries, the messages between top and slice, parking and wakes, replays,
 the lane rule and equal delay, and ordering by arrival. It no longer matches the mechanism of the
 commit. Its late-append rule and its head-done bit have no counterpart in the RTL, and the search
-ports, the slow search with its pending flags, the counter update one edge after the pick and the
-8-bit wrap of the counters are not modelled. The
+port with its done flags, the single regfile offer, the waiting lists, the counter update one edge
+after the pick and the 8-bit wrap of the counters are not modelled. The
 testbench's same-ray, miss and workload runs are the check of that mechanism until the model is
 rewritten.
 

@@ -16,30 +16,49 @@ unit                contents
 ``candidate_input`` two candidate entries per lane, two free-slot bitmaps with counters, slot
                     allocation, the per-ray allocation counters, ``cand_ready``
 ``distributor``     slice hash of the lane heads, round-robin per slice over the lanes, the 4x4 crossbar,
-                    a two-entry ``req_`` queue and a one-entry ``rpl_`` register per slice
-``ordering_table``  two-entry response queue per slice, per-ray commit counters, one key per slot
-                    (a parked result or a parked miss) with two search ports and a WAKE match, the
-                    commit loop, regfile commit offers, the write port arbitration, pick stage and
-                    the east lane queues
-``replay_queue``    four ``slot_regfile`` (``fakeregfile_128x64``), the write stage, parked and woken
-                    bits of the slots, read port arbitration and replay issue
+                    a two-entry ``req_`` queue per slice, the ``rpl_`` registers of slices 0 and 1
+``ordering_table``  response registers and two-entry response queues, per-ray commit counters and
+                    done flags, one key per slot for parked results with one search port, the regfile
+                    commit offer, the commit loop, the write port arbitration, pick stage and the
+                    east lane queues
+``replay_queue``    four ``slot_regfile`` (``fakeregfile_128x64``), the write stage, the waiting lists
+                    of the miss buffer entries, replay reads, the ``rpl_`` registers of slices 2 and 3
+                    and the replay bus to the west
 ``miss_arbiter``    one held line request per slice, round-robin, the L1 credit counter, ``l1_req_*``
 ``fill_router``     fill capture, tag decode, the shared fill bus with per-slice valids
 ``ring_node``       ring input and output flits, hop handling, request side of the register handshake
 ``csr_block``       registers and counters, acknowledge side of the register handshake
-``port_queue``      shifting queue whose head entry drives a port; used for the request, replay,
-                    response and east lane queues
+``port_queue``      shifting queue whose head entry drives a port; used for the request, response and
+                    east lane queues
 =================== =================================================================================
 
-Every slice port is a flop on the band's side. ``req_ready`` and ``rpl_ready`` reach only the shift
-of their queue and ``rsp_*`` is captured straight into the response queue, so the wire to each slice
-has the cycle to itself. The slice reset is a copy of the synchronized core reset taken through one
-more flop per slice.
+Slice ports
+-----------
+
+Every slice input is driven straight from a band flop, and every slice output lands in a band flop
+before any band logic sees it:
+
+- ``rsp_*`` is taken into a response register per slice that loads, with no gate in front of it,
+  whenever the band's own ``rsp_ready`` flop is high. The register is the first place where the
+  response is decoded.
+- ``miss_*`` is taken the same way into the held request of ``miss_arbiter``, whose ``miss_ready``
+  flop is its load enable. ``miss_ready`` falls for one cycle after each cycle in which it was high,
+  while the arbiter learns from the register whether a request came, so a slice sends at most one
+  line request every two cycles.
+- ``ctl_*`` are registered without a reset and counted from the registers.
+
+``req_ready`` and ``rpl_ready`` are the exception. A source must hold valid and data until the
+transfer, so it must know at the edge whether the transfer took place. Each of them therefore
+drives the load of its own port register and valid bit, and nothing else. A registered copy serves
+every other use, such as the space flag of the request queue.
+
+The slice reset is a copy of the synchronized core reset taken through one more flop per slice.
 
 Pipeline
 --------
 
-A hit without contention takes 15 cycles from the west handshake edge to the east handshake edge.
+A hit without contention takes 16 cycles from the west handshake edge to the east handshake edge,
+the bound of the specification.
 
 ==== ================================================================================================
 edge stage
@@ -48,16 +67,19 @@ edge stage
 1    slot and sequence number given, hash, round-robin and crossbar, ``req_`` register
 2    slice takes the request (``req_`` handshake)
 11   slice response register (9 cycles after the ``req_`` handshake)
-12   top response register
-13   commit pick; a direct result moves to the pick stage, a regfile commit reads its slot
-14   east output register (or a skid entry)
-15   east handshake with ``res_ready`` high
+12   band response register, loaded from the slice's pins
+13   response queue entry, with the distance to its ray's counter and its ray's done flag
+14   commit pick; a direct result moves to the pick stage, a regfile commit reads its slot
+15   east output register (or a queue entry behind it)
+16   east handshake with ``res_ready`` high
 ==== ================================================================================================
 
-A direct result waits one cycle in a per-slice stage register so that it arrives at the east lane
-together with a result read from the regfile in the same cycle. A direct result takes its ray and
-tag from the response and a regfile commit from the regfile word, so neither depends on a slot
-after it has been freed.
+The cycle between edges 12 and 13 reads the commit counter and done flag of the registered
+response's ray. The previous design read them from the slice's ``rsp_ray`` pins in the cycle of the
+wire between slice and band, which was its worst path. A direct result waits one cycle in a
+per-slice stage register so that it arrives at the east lane together with a result read from the
+regfile in the same cycle. A direct result takes its ray and tag from the response and a regfile
+commit from the regfile word, so neither depends on a slot after it has been freed.
 
 Slot allocation and admission
 -----------------------------
@@ -85,91 +107,98 @@ to one comparison.
 Sequence numbers and commit counters
 ------------------------------------
 
-Each ray has an allocation counter in ``candidate_input`` and a commit counter in
-``ordering_table``, both 8 bits wide. A candidate is given its ray's allocation count, plus the
-number of candidates of the same ray on lower lanes in the same cycle, in the cycle in which it is
-given its slot. Each lane's ray is decoded once, and the decode serves the counter read (an
-AND-OR over 128 counters) and the update. A ray's counter takes the number after the one given
+Each ray has an allocation counter in ``candidate_input`` and a commit counter and a done flag in
+``ordering_table``. The counters are 8 bits wide. A candidate is given its ray's allocation count,
+plus the number of candidates of the same ray on lower lanes in the same cycle, in the cycle in
+which it is given its slot. Each lane's ray is decoded once, and the decode serves the counter read
+(an AND-OR over 128 counters) and the update. A ray's counter takes the number after the one given
 on the highest lane of that ray in the cycle, through a clock gate per ray. The ray, the sequence
 number and the tag go with the request to the slice and come back with its HIT or MISS, and a
-replay carries them again from the regfile. So the top never reads a per-slot table to order a
-response. A ray has at most 256 candidates in flight, because there are 256 slots, so 8 bits tell
-them apart.
+replay carries them again from the regfile. A ray has at most 256 candidates in flight, because
+there are 256 slots, so 8 bits tell them apart. Allocation never reads the commit side, so a
+candidate given its number in the cycle in which its ray's last result commits needs no rule of
+its own: its number is already the counter's next value.
+
+=============================== ======== ==================================================================
+state                           per      written by
+=============================== ======== ==================================================================
+allocation counter, 8 bits      ray      allocation, the highest lane of the ray in the cycle
+commit counter, 8 bits          ray      the registered pick of the ray, one edge after the pick
+done flag                       ray      set one edge after a park of a result of the ray; cleared
+                                         one edge after a search for the ray finds no other done slot
+free bit                        slot     allocation clears, the pick stage's freed slot sets
+done bit and key ``{ray, seq}`` slot     a parked HIT, one edge after the park; the done bit is cleared
+                                         one edge after its regfile commit is picked
+waiting-list head, 9 bits       entry    a parked MISS of the entry; a WAKE of the entry takes the list
+=============================== ======== ==================================================================
+
+Wide reads per cycle are the four allocation counter reads at the west and, for each of the four
+response registers, one read of its ray's commit counter and done flag. Nothing else reads a
+128-way or 256-way table by index.
 
 A result is its ray's next when its sequence number equals the ray's commit counter. The counter
 is incremented one edge after the result is picked, from registered picks, so the pick drives no
-counter enable. Every read of a counter adds one when the ray was picked in the last cycle. The
-loop does not read the counters. Each response queue entry keeps its distance (number minus
-counter), which is computed from the counter as the response arrives and counted down in every
-cycle in which its ray is picked, and two flags for a distance of zero and of one. A response is
-next when its first flag is set and one behind when its second is. The pick chooses between
-values computed without it as the last step. A HIT that is not next is parked in its slot, which
-sets the slot's ``done`` bit and stores the slot's key ``{ray, seq}`` beside it. A MISS parks
-without ``done`` and stores ``{slice, entry}`` in the same key register. Every read sees the
-counter register plus the last cycle's pick, which is the counter after its update, so the
-requirement's read, compare, pick and update of a ray's counter still take one cycle.
-
-Searching for a parked successor
---------------------------------
-
-When a ray's counter reaches a number whose result is parked, that slot must be offered from the
-regfile. Each half has one search port that compares a key with the keys of its 128 slots. In
-every cycle the port of a half looks for the successor (same ray, number plus one) of exactly one
-offer, chosen in this order:
-
-#. the half's own regfile offer;
-#. the other half's regfile offer;
-#. the first response offer whose ray may have done slots (the same offer in both halves);
-#. otherwise the slow search below.
-
-The choice reads only registers. Each ray has a flag that is set when it may have done slots, and
-each response queue entry keeps whether its ray may have done slots. The bit is read from the
-ray's flag when the response arrives and is set by every later park of the ray. Clears are not
-followed, and a bit that stays set only costs a search.
-
-The search runs in parallel with the pick. When the searched offer is picked and the successor is
-found, the successor goes straight into the half's offer register, so parked results of one ray
-commit at one per cycle, across both halves and after a direct result as well.
-
-A ray that advanced in the last cycle without a search for its successor in both halves, and whose
-flag is set, is marked pending. The pick is registered first, so it reaches none of the 128 flags. A
-shared slow search takes one pending ray per cycle in round-robin order, reads its commit counter
-one cycle later and keeps an advance in that cycle as a flag, and one cycle after that searches
-both halves whose ports are free. A search that finds a port taken puts its ray back. A ray's flag
-is cleared one cycle after a search for a response offer or a slow search, which both cover both
-halves, finds no done slot of the ray left. A park of the ray in the cycle of the search sets the
-flag on the same edge, and the set wins. Searches for regfile offers never clear, since the
-offer's own slot may not be picked. A flag that is set too long only causes an extra search.
-
-A result is never parked in the cycle in which its ray's counter reaches it. A HIT whose number is
-one above an offer of its ray waits in its response register instead of parking (see below), and
-every pick is an offer. A park is registered on the pick edge and written into the done bit and
-key one edge later. In the cycle between, both search ports compare the registered park as well,
-so a later search always sees it. The write grant therefore drives two registers per half instead
-of 128 keys. This covers the case of R1 in Design review, and because there are no lists the
-late-append race no longer exists.
+counter enable. Every read of a counter adds one when the ray was picked in the last cycle, which
+gives the counter after its update. When a response moves from its response register into the
+queue, it is given its distance (number minus counter, less one when its ray is picked in that
+cycle), flags for a distance of zero and of one, and its ray's done flag together with the parks of
+its ray registered in the last cycle and made in this one. In the queue the distance is counted
+down in every cycle in which its ray is picked, and the done bit is set by every park of its ray.
+The loop reads only these registered flags, and the pick chooses between values computed without
+it as the last step. So the requirement's read, compare, pick and update of a ray's counter still
+take one cycle.
 
 Commit loop
 -----------
 
-Every cycle the loop considers six offers: one regfile commit per slot half and the head of each of
-the four response queues. A response offer needs a HIT that is its ray's next. Every offer is its
-ray's next result, so two offers never belong to one ray and one commit per ray and cycle holds by
-construction.
+Every cycle the loop considers five offers: the regfile offer and the head of each of the four
+response queues. A response offer is a HIT at distance zero. Every offer is its ray's next result,
+so two offers never belong to one ray and one commit per ray and cycle holds by construction.
+
+An offer is flagged when its ray may have done slots. The regfile offer is always flagged, and a
+response offer is flagged by its entry's done bit. A flagged offer may be picked only in a cycle in
+which the search port looks for its successor. An offer that is not flagged has no parked successor
+when it is picked, for the reasons given under Parking and holding, so it needs no search.
 
 The loop, all in one cycle from registered state:
 
-#. read the two distance flags of each response queue head;
+#. choose the searched offer: the regfile offer when it is valid, otherwise the first flagged
+   response offer in an order that rotates every cycle;
 #. compare each offer's ray with the rays of the 16 results between pick and east handshake; a
    held offer must use that lane, any other offer uses its default lane (the slice's lane or the
-   next one with space for a response, a rotating lane for a regfile offer);
-#. grant each lane to at most one offer, regfile offers first, among lanes whose registered space
-   flag is set;
-#. update the offers, the pick stage, the distances and the response queue pops, and register the
-   picks, from which the counters are updated at the next edge.
+   next one with space for a response, a rotating lane for the regfile offer);
+#. grant each lane to at most one offer, the regfile offer first, among lanes whose registered
+   space flag is set, leaving out flagged offers that are not searched;
+#. update the regfile offer, the pick stage, the distances and the response queue pops, and
+   register the picks, from which the counters are updated at the next edge.
 
-The search ports work beside steps 1 to 3 and are gated by the pick at the end. The ``res_ready``
+The search works beside steps 2 and 3 and is gated by the pick at the end. The ``res_ready``
 inputs do not enter the loop.
+
+Searching for a parked successor
+--------------------------------
+
+One search port compares a key with the keys of all 256 slots, 128 comparators in each half. Its
+key is the successor (same ray, number plus one) of the searched offer, and it is selected from
+registers. When the searched offer is picked and its successor is found, the successor becomes the
+regfile offer at the pick edge. The regfile offer is then always the offer searched, so at most
+one regfile offer exists and it needs one register, whichever half holds its slot. A ray with
+parked results commits one of them per cycle, after a direct result as well. When two rays have
+parked results at once, they take turns on the port.
+
+A park is registered on its pick edge and written into the done bit and key one edge later. In the
+cycle between, the search also compares the registered parks, so a search always sees every park
+made before its cycle.
+
+The search also reports whether any other done slot of the searched ray is left, counting the
+registered parks. When none is, the ray's done flag is cleared one edge later. A park of the ray
+in that cycle sets the flag on the same edge, and the set wins. A flag that stays set too long only
+costs a search.
+
+A result is never parked in the cycle in which its ray's counter reaches it. A HIT at distance one
+whose ray has an offer in the same cycle waits in its response queue instead of parking (see
+below), and every pick is an offer. This covers the case of R1 in Design review. There are no
+lists, so the late append of a list-based design has no counterpart.
 
 Held lanes
 ----------
@@ -186,13 +215,17 @@ A MISS, and a HIT that is not its ray's next, ask for the write port of their sl
 parked when they get it. Two cases stay in the response queue instead and are offered again in the
 next cycle:
 
-- a HIT that is its ray's next and gets no lane;
+- a HIT that is its ray's next and gets no lane, or is flagged and not searched;
 - a HIT whose number is one above an offer of its ray in the same cycle. It is next one cycle
   later, so a ray that is one result behind returns to direct commits. Without this rule a ray that
-  receives one candidate per cycle behind a parked result keeps parking, and its slice is held to
-  the regfile rate of one commit per half and cycle.
+  receives one candidate per cycle behind a parked result keeps parking.
 
 A WAKE is always taken.
+
+An offer that is not flagged has no parked successor. Its entry's done bit holds every park of its
+ray up to the pick, because it was set from the flag, from the parks registered in the last cycle
+and from those of its own cycle when the entry was filled, and from every park after that. A park
+in the cycle of the pick cannot be the successor, because that HIT is held by the rule above.
 
 East lanes
 ----------
@@ -211,34 +244,34 @@ complete their handshakes in order however the four ``res_ready`` inputs are hel
 Queue depths
 ------------
 
-================== ======= ===================================================================
-queue              entries why
-================== ======= ===================================================================
-west lane          2       the head and one candidate accepted before ``cand_ready`` falls
-``req_`` per slice 2       space flag from the count after this cycle's grant and departure
-``rpl_`` per slice 1       replays are off the hit path, so a slice takes one every three cycles
-response per slice 2       ``rsp_ready`` from the exact count after this cycle's pops
-east lane          3       pick stage plus three entries at one result per cycle
-================== ======= ===================================================================
+======================= ======= ================================================================
+queue                   entries why
+======================= ======= ================================================================
+west lane               2       the head and one candidate accepted before ``cand_ready`` falls
+``req_`` per slice      2       space flag from the count after this cycle's grant and departure
+``rpl_`` per slice      1       replays are off the hit path, so a slice takes one every three cycles
+response per slice      1 + 2   the response register loads on ``rsp_ready`` alone and holds when
+                                the queue is full, so ``rsp_ready`` is set when the queue after this
+                                cycle's pop and push, plus one for the register, has room for one
+                                more; this carries one response per cycle
+east lane               3       pick stage plus three entries at one result per cycle
+======================= ======= ================================================================
 
 Regfiles
 --------
 
 Regfiles 0 and 1 hold the low and high 64 bits of slots 0-127, regfiles 2 and 3 those of slots
-128-255. A parked MISS stores ``{b2, b1}`` in the low half and ``{tag, seq, ray, entry}`` in the
-high half, which is all that its replay needs. A parked result stores its 80 result bits, ray and
-tag, so a regfile commit needs no table lookup after the read.
+128-255. A parked MISS stores ``{b2, b1}`` in the low half and ``{link, tag, seq, ray, entry}`` in
+the high half, where the link (a valid bit and a slot) is the next slot on its entry's waiting
+list. A parked result stores its 80 result bits, ray and tag, so a regfile commit needs no table
+lookup after the read.
 
 - Write port of a half: one parked response per cycle, round-robin over the slices. The write is
   registered and lands one edge later. Nothing reads a slot earlier than two edges after it was
   parked, so the regfile never has to forward.
-- The parked state of a MISS is set from the same write stage registers, one edge after the MISS
-  left its response queue, and its key is written on the same edge from the registered park.
-- Read port of a half: a commit offer whose lane has space reads first. Otherwise the replay
-  scheduler may use the port. A commit that then loses its lane wastes the read.
-
-The regfile commit offer of a half is registered and is loaded only by its half's search port, as
-described above.
+- Read port of a half: the regfile offer's commit, when its slot is in the half and its lane has
+  space, reads first. Otherwise a replay may use the port. A commit that then loses its lane
+  wastes the read.
 
 The top needs ``b1`` and ``b2`` for a replay but keeps no copy of them. It takes them from bits 63:0
 of ``rsp_data`` of the MISS, which the slice fills with ``{b2, b1}``.
@@ -246,20 +279,30 @@ of ``rsp_data`` of the MISS, which the slice fills with ``{b2, b1}``.
 Wake and replay
 ---------------
 
-A parked MISS records its slice and entry in the low seven bits of its slot's key. A slot is
-never a parked miss and a done result at once, so one key register per slot serves both. One WAKE
-is taken per cycle, round-robin over the slices, and registered. In the next cycle a seven-bit
-comparator per slot, beside the search ports, compares ``{slice, entry}`` with the keys of all 256
-slots, and every parked slot that matches moves to the woken state. Because the slice sends each
-WAKE after every MISS that named its entry, and the response queue keeps that order, no MISS can
-be parked after its WAKE, and the key of every MISS has landed before its WAKE is compared.
+Each miss buffer entry of each slice has a waiting list of the slots parked on it: a head register
+in ``replay_queue`` and the links in the parked words. A parked MISS is pushed at the head on its
+park edge. Its word gets the old head as its link, and the head takes the slot. Two parks in one
+cycle come from two slices, so they never touch the same list. The order of a list does not matter,
+because the results are ordered by their sequence numbers.
 
-Each half picks its lowest woken slot whose slice has replay space and belongs to the half in that
-cycle. Slices 0 and 1 belong to half 0 in even cycles and to half 1 in odd cycles, and slices 2 and
-3 the other way round, so a slice's replay register never receives two payloads in one cycle. The
-chosen slot's slice comes out of the priority search beside its index. The read is issued on the
-pick edge and the payload enters the ``rpl_`` register one cycle later with the slot, entry, ray,
-sequence number and tag.
+A WAKE of an entry marks the entry woken, and every slice can deliver one WAKE per cycle. Because
+the slice sends each WAKE after every MISS that named its entry, and the response queue keeps that
+order, every such MISS has been pushed on the list by then. Each slice has one replay pointer. When
+it is empty, it takes the list of the slice's lowest woken entry on the next edge and leaves that
+list empty. The entry cannot be named by a new MISS before its last replay has entered the slice,
+and the pointer has moved past every slot of the list by then.
+
+A replay read uses the read port of the pointer's half when the commit does not, and the slice's
+``rpl_`` register has space. Slices 0 and 1 may read from half 0 in even cycles and from half 1 in
+odd cycles, and slices 2 and 3 the other way round, so each half serves one replay per cycle and
+each pair of slices receives at most one. The payload enters the ``rpl_`` register one cycle after
+the read with the slot, entry, ray, sequence number and tag, and the pointer takes the word's link
+on the same edge. A slice therefore walks its list at one slot every two cycles, while its ``rpl_``
+register takes one replay every three.
+
+The ``rpl_`` registers of slices 2 and 3 are in ``replay_queue``, east of the keep-out beside the
+regfiles, and those of slices 0 and 1 in ``distributor``. At most one replay per cycle goes to the
+west pair, so a single payload bus with a push bit per slice crosses the keep-out.
 
 L1 requests, credits and fills
 ------------------------------
@@ -317,7 +360,8 @@ Reset of one domain
 -------------------
 
 A core reset clears every control flop of the band and, one cycle later, of the slices: slot
-bitmaps, sequence and commit counters, done bits, offers, queues, credits and registers. Data registers keep their
+bitmaps, sequence and commit counters, done bits and flags, waiting lists, offers, queues, credits
+and registers. Data registers keep their
 contents but are invalid. The regfiles keep stale payloads, which are never read before a slot is
 parked again.
 A ring reset clears only the ring node and its two synchronizers.
@@ -326,7 +370,8 @@ Implementation rules
 --------------------
 
 - All flops have synchronous resets, except the two of each reset synchronizer, which assert
-  asynchronously; only control state is reset.
+  asynchronously, and the registers that take slice outputs, which have no logic in front of them;
+  only control state is reset.
 - Every group of entry data with a common enable (queue entries, lane entries, stage registers,
   the write stage and the fill capture) is clocked through ``clock_gate`` with ``scan_en`` as test
   enable. The key of each slot (15 bits) and the allocation counter of each ray (8 bits) have a
@@ -335,8 +380,9 @@ Implementation rules
 - Immediate assertions check the internal invariants: no slot allocated twice, a regfile offer is
   always a done slot whose number equals its ray's counter, no two offers of one ray, a ray in
   flight on at most one lane, a search matches at most one slot, a result never parked twice, a
-  MISS never parked twice, the distance flags agree with the distance, no two replays into one
-  slice in a cycle, and the credit limit.
+  flagged offer picked only when searched, a woken entry never without a waiting list, the
+  distance flags agree with the distance, no two replays into one slice in a cycle, and the credit
+  limit.
 
 Size and timing
 ---------------
