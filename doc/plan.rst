@@ -142,8 +142,8 @@ Top rules:
   in the cycle of its pick and becomes the regfile offer at once. Rays with parked results take
   turns on the search port.
 - Slice outputs. Every slice output lands in a band flop with no logic in front of it, and every
-  slice input comes straight from a band flop. ``req_ready`` and ``rpl_ready`` drive only the load
-  of their own port register, because a source that holds valid and data must know at the edge
+  slice input comes straight from a band flop. ``req_ready`` and ``rpl_ready`` drive only the
+  control of their own queue, because a source that holds valid and data must know at the edge
   whether the transfer took place.
 
 Pipeline and latency

@@ -49,8 +49,8 @@ before any band logic sees it:
 
 ``req_ready`` and ``rpl_ready`` are the exception. A source must hold valid and data until the
 transfer, so it must know at the edge whether the transfer took place. Each of them therefore
-drives the load of its own port register and valid bit, and nothing else. A registered copy serves
-every other use, such as the space flag of the request queue.
+drives the control of its own queue beside the slice's pins (the loads and valid bits of its
+entries and its space flag flop) and nothing else, through about three gates.
 
 The slice reset is a copy of the synchronized core reset taken through one more flop per slice.
 
