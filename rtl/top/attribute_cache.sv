@@ -246,18 +246,14 @@ module attribute_cache (
   logic [2:0]  miss_events;
   logic [2:0]  fill_events;
 
+  // No reset in front of these, so that the slice pins reach a flop directly. The slices are
+  // in reset for all but the first cycle of the band's reset, so the flops are cleared before
+  // the counters leave theirs.
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      hit_q <= '0;
-      miss_q <= '0;
-      fill_taken_q <= '0;
-      fill_dropped_q <= '0;
-    end else begin
-      hit_q <= slice_ctl_hit;
-      miss_q <= slice_ctl_miss;
-      fill_taken_q <= slice_ctl_fill_taken;
-      fill_dropped_q <= slice_ctl_fill_dropped;
-    end
+    hit_q <= slice_ctl_hit;
+    miss_q <= slice_ctl_miss;
+    fill_taken_q <= slice_ctl_fill_taken;
+    fill_dropped_q <= slice_ctl_fill_dropped;
   end
 
   assign hit_events = 3'(hit_q[0]) + 3'(hit_q[1]) + 3'(hit_q[2]) + 3'(hit_q[3]);

@@ -35,34 +35,41 @@ module miss_arbiter (
   endfunction
 
   // CAPTURE
-  // One held request per slice. miss_ready comes from a flop and is high while the holder is
-  // empty after this cycle's grant.
+  // One held request per slice. The pins load the holder whenever miss_ready is high, with no
+  // gate in front of it, and the arbiter learns from the loaded valid bit whether a request came.
+  // Until then it cannot know that the holder is free, so miss_ready is low for the cycle after
+  // each cycle in which it was high.
   logic [3:0]        held_valid_q;
   logic [3:0]        held_valid_d;
+  logic [3:0]        loaded_q;         // the holder loaded at the last edge
+  logic [3:0]        landed_q;         // miss_valid as loaded
+  logic [3:0]        request_valid;
   logic [3:0][36:0]  held_request_q;   // {entry, prim}
-  logic [3:0]        capture;
   logic [3:0]        grant;
   logic [1:0]        last_q;
-
-  assign capture = miss_valid & miss_ready;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_capture
     logic         capture_clk;
     logic [36:0]  request_q;
+    logic         valid_q;
 
     clock_gate u_capture_gate (
       .clk         (clk),
-      .enable      (capture[slice]),
+      .enable      (miss_ready[slice]),
       .test_enable (scan_en),
       .gated_clk   (capture_clk)
     );
 
     always_ff @(posedge capture_clk) begin
       request_q <= {miss_entry[slice], miss_prim[slice]};
+      valid_q <= miss_valid[slice];
     end
 
     assign held_request_q[slice] = request_q;
+    assign landed_q[slice] = valid_q;
   end
+
+  assign request_valid = (loaded_q & landed_q) | (~loaded_q & held_valid_q);
 
   // CREDITS
   logic        credit_seen_q;
@@ -70,16 +77,17 @@ module miss_arbiter (
 
   always_comb begin
     if (credits_q != 6'd0) begin
-      grant = round_robin(held_valid_q, last_q);
+      grant = round_robin(request_valid, last_q);
     end else begin
       grant = 4'b0000;
     end
-    held_valid_d = (held_valid_q & ~grant) | capture;
+    held_valid_d = request_valid & ~grant;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid_q <= '0;
+      loaded_q <= '0;
       miss_ready <= '0;
       last_q <= 2'd0;
       credit_seen_q <= 1'b0;
@@ -88,7 +96,8 @@ module miss_arbiter (
       l1_req_valid <= 1'b0;
     end else begin
       held_valid_q <= held_valid_d;
-      miss_ready <= ~held_valid_d;
+      loaded_q <= miss_ready;
+      miss_ready <= ~miss_ready & ~held_valid_d;
       for (int slice = 0; slice < 4; slice++) begin
         if (grant[slice]) begin
           last_q <= 2'(slice);

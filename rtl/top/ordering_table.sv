@@ -158,10 +158,51 @@ module ordering_table (
 
   logic [3:0][1:0][RESPONSE_WIDTH-1:0] response_entry_data;
 
-  for (genvar slice = 0; slice < 4; slice++) begin : g_response
-    logic [1:0]                     count_d;
+  // RESPONSE REGISTERS
+  // The pins load a register of their own whenever rsp_ready is high, with no gate in front of
+  // it, and the response moves into the queue from there. The register holds while the queue is
+  // full, so rsp_ready is set only when the queue can take what the register holds at the edge
+  // after next, counting a response at the coming edge whenever rsp_ready is high.
+  logic [3:0]                       arrived_valid;   // the register holds a response
+  logic [3:0][RESPONSE_WIDTH-1:0]   arrived;
+  logic [3:0]                       arrived_move;
+  logic [3:0][1:0]                  arrived_kind;
+  logic [3:0][7:0]                  arrived_seq;
+  logic [3:0][6:0]                  arrived_ray;
 
-    assign response_push[slice] = rsp_valid[slice] && rsp_ready[slice];
+  for (genvar slice = 0; slice < 4; slice++) begin : g_response
+    logic                       capture_clk;
+    logic [RESPONSE_WIDTH-1:0]  capture_q;
+    logic                       landed_q;        // rsp_valid as loaded
+    logic                       loaded_q;        // the register loaded at the last edge
+    logic                       kept_q;          // an older response still waits in the register
+    logic [1:0]                 queued_after;
+    logic                       kept_after;
+
+    clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (rsp_ready[slice]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      capture_q <= {rsp_kind[slice], rsp_tag[slice], rsp_seq[slice], rsp_ray[slice], rsp_slot[slice],
+                    rsp_entry[slice], rsp_data[slice]};
+      landed_q <= rsp_valid[slice];
+    end
+
+    assign arrived[slice] = capture_q;
+    assign arrived_valid[slice] = loaded_q ? landed_q : kept_q;
+    assign arrived_kind[slice] = capture_q[118:117];
+    assign arrived_seq[slice] = capture_q[107:100];
+    assign arrived_ray[slice] = capture_q[99:93];
+
+    assign queued_after = 2'(response_entries[slice][0]) + 2'(response_entries[slice][1])
+                          - 2'(response_pop[slice]);
+    assign arrived_move[slice] = arrived_valid[slice] && queued_after <= 2'd1;
+    assign response_push[slice] = arrived_move[slice];
+    assign kept_after = rsp_ready[slice] || (arrived_valid[slice] && !arrived_move[slice]);
 
     port_queue #(
       .WIDTH (RESPONSE_WIDTH),
@@ -171,8 +212,7 @@ module ordering_table (
       .rst_n       (rst_n),
       .scan_en     (scan_en),
       .push        (response_push[slice]),
-      .push_data   ({rsp_kind[slice], rsp_tag[slice], rsp_seq[slice], rsp_ray[slice], rsp_slot[slice],
-                     rsp_entry[slice], rsp_data[slice]}),
+      .push_data   (capture_q),
       .pop         (response_pop[slice]),
       .head_valid  (response_valid[slice]),
       .head_data   (response_head[slice]),
@@ -183,14 +223,15 @@ module ordering_table (
     assign {response_kind[slice], response_tag[slice], response_seq[slice], response_ray[slice],
             response_slot[slice], response_entry[slice], response_data[slice]} = response_head[slice];
 
-    assign count_d = 2'(response_entries[slice][0]) + 2'(response_entries[slice][1])
-                     + 2'(response_push[slice]) - 2'(response_pop[slice]);
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         rsp_ready[slice] <= 1'b0;
+        loaded_q <= 1'b0;
+        kept_q <= 1'b0;
       end else begin
-        rsp_ready[slice] <= count_d <= 2'd1;
+        rsp_ready[slice] <= !kept_after || queued_after + 2'(arrived_move[slice]) <= 2'd1;
+        loaded_q <= rsp_ready[slice];
+        kept_q <= arrived_valid[slice] && !arrived_move[slice];
       end
     end
   end
@@ -729,16 +770,16 @@ module ordering_table (
         end
       end
 
-      arriving_select = index_decode(rsp_ray[slice]);
-      base = rsp_seq[slice] - counter_read(commit_seq_q, arriving_select)
-             - 8'(ray_picked(rsp_ray[slice], picked_q, picked_ray_q));
-      arriving_picked = ray_picked(rsp_ray[slice], pick, offer_ray);
+      arriving_select = index_decode(arrived_ray[slice]);
+      base = arrived_seq[slice] - counter_read(commit_seq_q, arriving_select)
+             - 8'(ray_picked(arrived_ray[slice], picked_q, picked_ray_q));
+      arriving_picked = ray_picked(arrived_ray[slice], pick, offer_ray);
       arriving = arriving_picked ? base - 8'd1 : base;
       arriving_next = arriving_picked ? base == 8'd1 : base == 8'd0;
       arriving_second = arriving_picked ? base == 8'd2 : base == 8'd1;
       arriving_done = |(has_done & arriving_select);
       for (int half = 0; half < 2; half++) begin
-        arriving_done = arriving_done || (park_done[half] && park_key[half][14:8] == rsp_ray[slice]);
+        arriving_done = arriving_done || (park_done[half] && park_key[half][14:8] == arrived_ray[slice]);
       end
 
       // Same shifts as the queue entries.
