@@ -117,10 +117,10 @@ module attribute_cache (
   );
 
   // DISTRIBUTION
-  logic [3:0]         replay_reserve;
-  logic [3:0]         replay_space;
-  logic [3:0]         replay_push;
-  logic [3:0][100:0]  replay_push_data;
+  logic [1:0]         replay_reserve;
+  logic [1:0]         replay_space;
+  logic [1:0]         replay_push;
+  logic [100:0]       replay_push_data;
 
   distributor u_distributor (
     .clk              (clk_core),
@@ -137,9 +137,9 @@ module attribute_cache (
     .replay_space     (replay_space),
     .replay_push      (replay_push),
     .replay_push_data (replay_push_data),
-    .rpl_valid        (slice_rpl_valid),
-    .rpl_ready        (slice_rpl_ready),
-    .rpl_payload      (slice_rpl_payload)
+    .rpl_valid        (slice_rpl_valid[1:0]),
+    .rpl_ready        (slice_rpl_ready[1:0]),
+    .rpl_payload      (slice_rpl_payload[1:0])
   );
 
   // ORDERING
@@ -199,10 +199,13 @@ module attribute_cache (
     .commit_read      (commit_read),
     .commit_index     (commit_index),
     .read_data        (read_data),
-    .replay_space     (replay_space),
-    .replay_reserve   (replay_reserve),
-    .replay_push      (replay_push),
-    .replay_push_data (replay_push_data)
+    .west_space       (replay_space),
+    .west_reserve     (replay_reserve),
+    .west_push        (replay_push),
+    .west_push_data   (replay_push_data),
+    .rpl_valid        (slice_rpl_valid[3:2]),
+    .rpl_ready        (slice_rpl_ready[3:2]),
+    .rpl_payload      (slice_rpl_payload[3:2])
   );
 
   // NORTH

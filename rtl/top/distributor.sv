@@ -15,14 +15,14 @@ module distributor (
   input  logic [3:0]            req_ready,
   output logic [3:0][127:0]     req_payload,
 
-  // REPLAY REQUESTS
-  input  logic [3:0]            replay_reserve,
-  output logic [3:0]            replay_space,
-  input  logic [3:0]            replay_push,
-  input  logic [3:0][100:0]     replay_push_data,   // {tag, seq, ray, b2, b1, entry, slot}
-  output logic [3:0]            rpl_valid,
-  input  logic [3:0]            rpl_ready,
-  output logic [3:0][100:0]     rpl_payload
+  // REPLAY REQUESTS OF SLICES 0 AND 1
+  input  logic [1:0]            replay_reserve,
+  output logic [1:0]            replay_space,
+  input  logic [1:0]            replay_push,
+  input  logic [100:0]          replay_push_data,   // {tag, seq, ray, b2, b1, entry, slot}
+  output logic [1:0]            rpl_valid,
+  input  logic [1:0]            rpl_ready,
+  output logic [1:0][100:0]     rpl_payload
 );
 
   function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] last);
@@ -84,16 +84,12 @@ module distributor (
 
   // REQUEST REGISTERS
   // Two entries per slice. The head entry drives req_ and the grant needs only registered space,
-  // so req_ready reaches no further than the queue's own shift.
+  // so req_ready reaches no further than the queue's own control.
   for (genvar slice = 0; slice < 4; slice++) begin : g_request
     logic [1:0]              entries;
     logic [1:0][127:0]       unused_request_entries;
     logic                    departs;
     logic [1:0]              count_d;
-    logic [0:0][100:0]       unused_replay_entries;
-    logic                    replay_entries;
-    logic                    replay_departs;
-    logic [1:0]              replay_count_d;
 
     assign departs = req_valid[slice] && req_ready[slice];
 
@@ -122,9 +118,18 @@ module distributor (
         request_space_q[slice] <= count_d <= 2'd1;
       end
     end
+  end
 
-    // One entry per slice. A replay is reserved a cycle before its payload arrives from the
-    // regfile, so a slice takes at most one replay every three cycles.
+  // REPLAY REGISTERS
+  // One entry per slice. A replay is reserved a cycle before its payload arrives from the
+  // regfile, so a slice takes at most one replay every three cycles. Slices 0 and 1 share one
+  // payload bus, since at most one of them receives a replay in a cycle.
+  for (genvar slice = 0; slice < 2; slice++) begin : g_replay
+    logic [0:0][100:0]       unused_replay_entries;
+    logic                    replay_entries;
+    logic                    replay_departs;
+    logic [1:0]              replay_count_d;
+
     assign replay_departs = rpl_valid[slice] && rpl_ready[slice];
 
     port_queue #(
@@ -135,7 +140,7 @@ module distributor (
       .rst_n       (rst_n),
       .scan_en     (scan_en),
       .push        (replay_push[slice]),
-      .push_data   (replay_push_data[slice]),
+      .push_data   (replay_push_data),
       .pop         (replay_departs),
       .head_valid  (rpl_valid[slice]),
       .head_data   (rpl_payload[slice]),

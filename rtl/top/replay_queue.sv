@@ -19,11 +19,16 @@ module replay_queue (
   input  logic [1:0][6:0]       commit_index,
   output logic [1:0][95:0]      read_data,
 
-  // REPLAYS
-  input  logic [3:0]            replay_space,
-  output logic [3:0]            replay_reserve,
-  output logic [3:0]            replay_push,
-  output logic [3:0][100:0]     replay_push_data   // {tag, seq, ray, b2, b1, entry, slot}
+  // REPLAYS TO SLICES 0 AND 1
+  input  logic [1:0]            west_space,
+  output logic [1:0]            west_reserve,
+  output logic [1:0]            west_push,
+  output logic [100:0]          west_push_data,   // {tag, seq, ray, b2, b1, entry, slot}
+
+  // REPLAYS TO SLICES 2 AND 3
+  output logic [1:0]            rpl_valid,
+  input  logic [1:0]            rpl_ready,
+  output logic [1:0][100:0]     rpl_payload
 );
 
   // Index of the lowest set bit, with the two tag bits of that bit alongside, so that the slice
@@ -120,6 +125,12 @@ module replay_queue (
   logic [1:0]         replay_select;
   logic [1:0][6:0]    replay_index;
   logic [1:0][1:0]    replay_slice;
+  logic [3:0]         replay_space;
+  logic [3:0]         replay_reserve;
+  logic [1:0]         east_space;
+
+  assign replay_space = {east_space, west_space};
+  assign west_reserve = replay_reserve[1:0];
 
   // Each slice takes replays from one half per cycle, and the halves swap every cycle.
   always_comb begin
@@ -236,16 +247,62 @@ module replay_queue (
     issue_slice_q <= replay_slice;
   end
 
+  logic [3:0]         replay_push;
+  logic [1:0][100:0]  half_payload;
+  logic               west_half;        // the half whose replay goes west
+
   always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      half_payload[half] = {read_high[half][28:5], read_low[half], read_high[half][4:0], 1'(half),
+                            issue_index_q[half]};
+    end
     for (int slice = 0; slice < 4; slice++) begin
       replay_push[slice] = 1'b0;
-      replay_push_data[slice] = '0;
       for (int half = 0; half < 2; half++) begin
         if (issue_valid_q[half] && issue_slice_q[half] == 2'(slice)) begin
           replay_push[slice] = 1'b1;
-          replay_push_data[slice] = replay_push_data[slice]
-                                    | {read_high[half][28:5], read_low[half], read_high[half][4:0], 1'(half), issue_index_q[half]};
         end
+      end
+    end
+  end
+
+  // The issue registers are one cycle behind the toggle that chose the half.
+  assign west_half = !toggle_q;
+  assign west_push = replay_push[1:0];
+  assign west_push_data = half_payload[west_half];
+
+  // REPLAY REGISTERS OF SLICES 2 AND 3
+  for (genvar slice = 0; slice < 2; slice++) begin : g_replay
+    logic [0:0][100:0]  unused_replay_entries;
+    logic               replay_entries;
+    logic               replay_departs;
+    logic [1:0]         replay_count_d;
+
+    assign replay_departs = rpl_valid[slice] && rpl_ready[slice];
+
+    port_queue #(
+      .WIDTH (101),
+      .DEPTH (1)
+    ) u_replay_register (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .push        (replay_push[slice + 2]),
+      .push_data   (half_payload[!west_half]),
+      .pop         (replay_departs),
+      .head_valid  (rpl_valid[slice]),
+      .head_data   (rpl_payload[slice]),
+      .entry_valid (replay_entries),
+      .entry_data  (unused_replay_entries)
+    );
+
+    assign replay_count_d = 2'(replay_entries) + 2'(replay_push[slice + 2]) - 2'(replay_departs);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        east_space[slice] <= 1'b0;
+      end else begin
+        east_space[slice] <= replay_count_d == 2'd0 && !replay_reserve[slice + 2];
       end
     end
   end
