@@ -25,7 +25,7 @@ CORNERS := SS TT FF
 .PHONY: all synth floorplan place abstract report \
         slice-synth slice-floorplan slice-scan slice-pdn slice-global slice-place slice-report slice-abstract \
         slice-cts slice-global-route slice-route slice-eco slice-final slice-gds \
-        top-synth top-floorplan top-scan top-pdn top-global top-place top-report top-traffic \
+        top-synth top-floorplan top-scan top-pdn top-global top-place top-report top-traffic top-traffic-placed top-traffic-cases \
         top-cts top-global-route top-route top-eco top-final top-gds gds \
         ci-place ci-faults clean-flow FORCE
 
@@ -83,11 +83,19 @@ RTL_$(TOP) ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.
 # The constraints' own file once it exists, an interim one in the build folder until then,
 # and a CI case's faulty copy where there is one.
 sdc = $(firstword $(wildcard $(dir $(1))ci.sdc) $(wildcard constraints/$(call level,$(1)).func.sdc) $(dir $(1))interim.sdc)
-# The top is built up to its final database with the slice's early views, which are written after
-# the slice's clock tree, so that it need not wait for the slice's detailed route. Its GDS,
-# sign-off and the flat timing take the routed slice's views.
-early_blocks = $(if $(filter $(TOP),$(call level,$(1))),$(B)/early/$(SLICE)/$(SLICE).lef $(B)/early/$(SLICE)/$(SLICE)_SS.lib $(B)/early/$(SLICE)/$(SLICE)_FF.lib)
-early = $(if $(filter $(TOP),$(call level,$(1))),BLOCK_DIR=$(B)/early)
+# The top is built from the routed slice's views, written from the slice's final database, and
+# its clock tree is balanced against the routed slice's insertion delay. EARLY_SLICE_VIEWS=1 takes
+# the views written after the slice's clock tree instead, so that the top can be placed before the
+# slice is routed. Their latency was 40 ps over a routed block's in a trial, so a top built from
+# them is for judging placement and routing only.
+EARLY_SLICE_VIEWS ?=
+slice_view_dir = $(B)$(if $(EARLY_SLICE_VIEWS),/early)
+slice_views = $(foreach file,$(SLICE).lef $(SLICE)_SS.lib $(SLICE)_FF.lib scan_chains.txt,$(slice_view_dir)/$(SLICE)/$(file))
+# Scripts that only the top's settings call are inputs of the top's stages alone.
+top_only = $(if $(filter $(TOP),$(call level,$(1))),$(2))
+block_views = $(if $(filter $(TOP),$(call level,$(1))),$(slice_views))
+block_clock = $(if $(filter $(TOP),$(call level,$(1))),$(slice_view_dir)/$(SLICE)/$(SLICE)_clock_SS.txt)
+block_dir = $(if $(and $(filter $(TOP),$(call level,$(1))),$(EARLY_SLICE_VIEWS)),BLOCK_DIR=$(slice_view_dir))
 
 SETTINGS := flow/platform.tcl flow/settings/tile.tcl
 LOAD := flow/load.tcl $(SETTINGS)
@@ -100,34 +108,34 @@ run = LEVEL=$(call level,$(1)) OUT=$(dir $(1)) BLOCK_DIR=$(B)
 
 %/2_floorplan.odb: %/1_synth.v FORCE
 	@flow/stage.sh $@ $(@D)/floorplan.log \
-	  "$< $(call sdc,$@) $(call early_blocks,$@) flow/floorplan.tcl flow/floorplan_$(call level,$@).tcl flow/pins_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" $(OPENROAD) flow/floorplan.tcl
+	  "$< $(call sdc,$@) $(call block_views,$@) flow/floorplan.tcl flow/floorplan_$(call level,$@).tcl flow/pins_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" $(OPENROAD) flow/floorplan.tcl
 
 %/3_scan.odb: %/2_floorplan.odb FORCE
 	@flow/stage.sh $@ $(@D)/scan.log \
-	  "$< $(call early_blocks,$@) flow/scan_swap.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< $(OPENROAD) flow/scan_swap.tcl
+	  "$< $(call block_views,$@) flow/scan_swap.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< $(OPENROAD) flow/scan_swap.tcl
 
 %/4_pdn.odb: %/3_scan.odb FORCE
 	@flow/stage.sh $@ $(@D)/pdn.log \
-	  "$< $(call early_blocks,$@) flow/pdn.tcl flow/pdn_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< $(OPENROAD) flow/pdn.tcl
+	  "$< $(call block_views,$@) flow/pdn.tcl flow/pdn_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< $(OPENROAD) flow/pdn.tcl
 
 %/5_1_global.odb: %/4_pdn.odb FORCE
 	@flow/stage.sh $@ $(@D)/global.log \
-	  "$< $(call sdc,$@) $(call early_blocks,$@) flow/place.tcl flow/scan_stitch.tcl flow/pins_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" EFFORT=$(EFFORT) $(OPENROAD) flow/place.tcl
+	  "$< $(call sdc,$@) $(call block_views,$@) flow/place.tcl $(call top_only,$@,flow/regions.tcl) flow/scan_stitch.tcl flow/pins_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" EFFORT=$(EFFORT) $(OPENROAD) flow/place.tcl
 
 %/5_place.odb: %/5_1_global.odb FORCE
 	@flow/stage.sh $@ $(@D)/repair.log \
-	  "$< $(call sdc,$@) $(call early_blocks,$@) flow/repair.tcl flow/port_buffers.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" $(OPENROAD) flow/repair.tcl
+	  "$< $(call sdc,$@) $(call block_views,$@) flow/repair.tcl flow/port_buffers.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" $(OPENROAD) flow/repair.tcl
 
 # Hold at the fast corner first, then setup, area, congestion and the picture at the slow one.
 %/5_place.metrics: %/5_place.odb FORCE
 	@flow/stage.sh $@ $(@D)/report.log \
-	  "$< $(call sdc,$@) $(call early_blocks,$@) flow/report.tcl flow/picture.py $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  sh -c 'for corner in FF SS; do env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" STAGE=5_place CORNER=$$corner \
+	  "$< $(call sdc,$@) $(call block_views,$@) flow/report.tcl flow/picture.py $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  sh -c 'for corner in FF SS; do env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" STAGE=5_place CORNER=$$corner \
 	    $(OPENROAD) flow/report.tcl || exit 1; done'
 
 # Clock tree, routing and the final views. Repair stages load the slow and the fast corner.
@@ -135,47 +143,46 @@ BACK_END := flow/settings/back_end.tcl $(LOAD)
 
 %/6_cts.odb: %/5_place.odb FORCE
 	@flow/stage.sh $@ $(@D)/cts.log \
-	  "$< $(call sdc,$@) $(call early_blocks,$@) $(if $(call early_blocks,$@),flow/cts_blocks.tcl) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/cts.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/cts.tcl
+	  "$< $(call sdc,$@) $(call block_views,$@) $(call block_clock,$@) $(if $(call block_views,$@),flow/cts_blocks.tcl) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/cts.tcl $(call top_only,$@,flow/clock_leaves.tcl) $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/cts.tcl
 
 %/7_1_global_route.odb: %/6_cts.odb FORCE
 	@flow/stage.sh $@ $(@D)/global_route.log \
-	  "$< $(call sdc,$@) $(call early_blocks,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/global_route.tcl flow/clock_slew.tcl flow/upsize.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl
+	  "$< $(call sdc,$@) $(call block_views,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/global_route.tcl flow/clock_slew.tcl flow/upsize.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl
 
 %/7_route.odb: %/7_1_global_route.odb FORCE
 	@flow/stage.sh $@ $(@D)/detail_route.log \
-	  "$< $(call early_blocks,$@) flow/detail_route.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< $(if $(call route_iterations,$@),ROUTE_ITERATIONS=$(call route_iterations,$@)) THREADS=$(call route_threads,$@) $(call route_openroad,$@) flow/detail_route.tcl
+	  "$< $(call block_views,$@) flow/detail_route.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< $(if $(call route_iterations,$@),ROUTE_ITERATIONS=$(call route_iterations,$@)) THREADS=$(call route_threads,$@) $(call route_openroad,$@) flow/detail_route.tcl
 
-# ROUTE_ITERATIONS bounds the detailed router's iterations for a quick pass.
+# ROUTE_ITERATIONS bounds the detailed router's iterations for a quick pass. Both levels route
+# to convergence by default. TOP_ROUTE_ITERATIONS bounds the top's route for a probe: it is the
+# router's last iteration (-droute_end_iter), so 2 gives three iterations, 0 to 2. Bounded at 2,
+# the top of run 50 kept 31,504 markers and failed sign-off's routing, drc and lvs (run 51).
 ROUTE_ITERATIONS ?=
-# The top's detailed route is bounded in this pass: TOP_ROUTE_ITERATIONS is the router's last
-# iteration (-droute_end_iter), so 2 gives three iterations, 0 to 2. At a placement density of
-# 0.46 they left 79,195, 32,426 and 31,504 router markers in 82 minutes on 8 threads (run 50,
-# runs/third_pass.rst); unbounded at 0.60, the third still held about 48,600 two hours in (run 32).
-# The routed database is dirty, and sign-off's routing and DRC checks say so.
-TOP_ROUTE_ITERATIONS ?= 2
+TOP_ROUTE_ITERATIONS ?=
 route_iterations = $(if $(filter $(TOP),$(call level,$(1))),$(TOP_ROUTE_ITERATIONS),$(ROUTE_ITERATIONS))
-# The slice takes its final views from the ECO stage (SLICE_ECO=1, runs/second_pass.rst). The top takes them from its routed database (TOP_ECO=0):
-# its route is dirty, and an ECO stage would route it afresh. ECO=0 or ECO=1 sets both.
+# Each level takes its final views from its ECO stage, which repairs hold, setup, slew,
+# capacitance and the clock drivers on the extracted wires and routes afresh. SLICE_ECO=0 or
+# TOP_ECO=0 takes them from the routed database instead; ECO=0 or ECO=1 sets both.
 ECO ?=
 SLICE_ECO ?= $(if $(ECO),$(ECO),1)
-TOP_ECO ?= $(if $(ECO),$(ECO),0)
+TOP_ECO ?= $(if $(ECO),$(ECO),1)
 final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1))),$(TOP_ECO),$(SLICE_ECO))),7_route,7_2_eco).odb
 
 # Timing repaired on the routed database with extracted wires, and the changed nets routed again.
 %/7_2_eco.odb: %/7_route.odb FORCE
 	@flow/stage.sh $@ $(@D)/eco.log \
-	  "$< $(call sdc,$@) $(call early_blocks,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/eco.tcl flow/port_buffers.tcl flow/clock_slew.tcl flow/upsize.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_THREADS) flow/eco.tcl
+	  "$< $(call sdc,$@) $(call block_views,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/eco.tcl flow/port_buffers.tcl flow/clock_slew.tcl flow/upsize.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_THREADS) flow/eco.tcl
 
 # Each level takes its final views from the ECO stage, or from the routed database with
 # SLICE_ECO=0 or TOP_ECO=0.
 %/final.odb: FORCE
 	@flow/stage.sh $@ $(@D)/final.log \
-	  "$(call final_from,$@) $(call sdc,$@) $(call early_blocks,$@) flow/final.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call early,$@) INPUT=$(call final_from,$@) SDC="$(call sdc,$@)" $(OPENROAD) flow/final.tcl
+	  "$(call final_from,$@) $(call sdc,$@) $(call block_views,$@) flow/final.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$(call final_from,$@) SDC="$(call sdc,$@)" $(OPENROAD) flow/final.tcl
 $(B)/$(SLICE)/final.odb: $(call final_from,$(B)/$(SLICE)/final.odb)
 $(B)/$(TOP)/final.odb: $(call final_from,$(B)/$(TOP)/final.odb)
 
@@ -193,23 +200,46 @@ $(B)/$(TOP)/final.odb: $(call final_from,$(B)/$(TOP)/final.odb)
 
 gds_inputs = $(if $(filter $(TOP),$(call level,$(1))),$(B)/$(SLICE)/final.gds $(B)/$(SLICE)/$(SLICE).lef)
 
-# The top's stages need the slice's views, early ones up to placement.
-$(B)/$(TOP)/2_floorplan.odb: $(B)/early/$(SLICE)/$(SLICE).lef $(B)/early/$(SLICE)/$(SLICE)_SS.lib \
-  $(B)/early/$(SLICE)/$(SLICE)_FF.lib
+# The top's stages need the slice's views.
+$(B)/$(TOP)/2_floorplan.odb: $(slice_views)
+$(B)/$(TOP)/6_cts.odb: $(slice_view_dir)/$(SLICE)/$(SLICE)_clock_SS.txt
 $(B)/$(TOP)/final.gds: $(B)/$(SLICE)/final.gds $(foreach corner,$(CORNERS),$(B)/$(SLICE)/$(SLICE)_$(corner).lib)
 
 # Nets that must pass the keep-out, counted from the top netlist for the band height.
 top-traffic: $(B)/$(TOP)/1_synth.v
 	@env $(call run,$<) INPUT=$< $(OPENROAD) flow/traffic.tcl 2>&1 | grep '^traffic'
 
-# One session per corner, so that each view holds its own corner's delays. The views come from
-# the routed slice with its extracted parasitics.
-$(B)/$(SLICE)/$(SLICE)_%.lib: $(B)/$(SLICE)/final.odb FORCE
-	@flow/stage.sh $@ $(@D)/abstract_$*.log \
-	  "$< $(@D)/final.spef $(call sdc,$@) flow/abstract.tcl $(LOAD) flow/settings/$(SLICE).tcl" \
-	  env $(call run,$@) INPUT=$< SPEF=$(@D)/final.spef SDC="$(call sdc,$@)" CORNER=$* $(OPENROAD) flow/abstract.tcl
+# Nets that pass the keep-out on the placed top, against what the corridors beside it carry.
+# Each case in tests/cases/traffic/ moves cells of a placed copy, and the count must then fail.
+TRAFFIC_CASES := tests/cases/traffic
+top-traffic-placed: $(B)/$(TOP)/5_place.odb
+	@env $(call run,$<) $(call block_dir,$<) INPUT=$< $(OPENROAD) flow/traffic_placed.tcl 2>&1 | grep '^traffic'; exit $${PIPESTATUS[0]}
 
-$(B)/$(SLICE)/$(SLICE).lef: $(B)/$(SLICE)/$(SLICE)_SS.lib
+top-traffic-cases: $(B)/$(TOP)/5_place.odb
+	@mkdir -p $(B)/traffic_cases; status=0; \
+	for case in $(wildcard $(TRAFFIC_CASES)/*.tcl); do \
+	  name=$$(basename $$case .tcl); \
+	  INPUT=$< CASE_OUTPUT=$(B)/traffic_cases/$$name.odb $(OPENROAD) $$case > $(B)/traffic_cases/$$name.log 2>&1 || status=1; \
+	  if env $(call run,$<) $(call block_dir,$<) INPUT=$(B)/traffic_cases/$$name.odb $(OPENROAD) flow/traffic_placed.tcl \
+	      >> $(B)/traffic_cases/$$name.log 2>&1; then \
+	    echo "top-traffic-cases: $$name passed the count"; status=1; \
+	  else \
+	    echo "top-traffic-cases: $$name caught: $$(grep 'nets pass' $(B)/traffic_cases/$$name.log)"; \
+	  fi; \
+	done; exit $$status
+
+# One session per corner, so that each view holds its own corner's delays. The views come from
+# a routed level with its extracted parasitics, final.odb and final.spef in the folder $(1);
+# $(2) names further inputs and $(3) further settings. The hand-off writes the top's the same way.
+timing_view = flow/stage.sh $@ $(@D)/abstract_$*.log \
+  "$(1)/final.odb $(1)/final.spef $(call sdc,$@) flow/abstract.tcl $(LOAD) flow/settings/$(call level,$@).tcl $(2)" \
+  env $(call run,$@) $(3) INPUT=$(1)/final.odb SPEF=$(1)/final.spef SDC="$(call sdc,$@)" CORNER=$* $(OPENROAD) flow/abstract.tcl
+
+$(B)/$(SLICE)/$(SLICE)_%.lib: $(B)/$(SLICE)/final.odb FORCE
+	@$(call timing_view,$(B)/$(SLICE))
+
+$(B)/$(SLICE)/$(SLICE).lef $(B)/$(SLICE)/$(SLICE)_clock_SS.txt: $(B)/$(SLICE)/$(SLICE)_SS.lib
+$(B)/$(SLICE)/scan_chains.txt: $(B)/$(SLICE)/5_1_global.odb
 
 $(B)/early/$(SLICE)/$(SLICE)_%.lib: $(B)/$(SLICE)/6_cts.odb FORCE
 	@flow/stage.sh $@ $(@D)/abstract_$*.log \
@@ -217,7 +247,8 @@ $(B)/early/$(SLICE)/$(SLICE)_%.lib: $(B)/$(SLICE)/6_cts.odb FORCE
 	  env $(call run,$@) INPUT=$< SDC="$(call sdc,$@)" CORNER=$* $(OPENROAD) flow/abstract.tcl
 	@cp $(B)/$(SLICE)/scan_chains.txt $(@D)/
 
-$(B)/early/$(SLICE)/$(SLICE).lef: $(B)/early/$(SLICE)/$(SLICE)_SS.lib
+$(B)/early/$(SLICE)/$(SLICE).lef $(B)/early/$(SLICE)/$(SLICE)_clock_SS.txt \
+  $(B)/early/$(SLICE)/scan_chains.txt: $(B)/early/$(SLICE)/$(SLICE)_SS.lib
 
 # ---------------------------------------------------------------------------------------
 # CI
@@ -292,8 +323,15 @@ test-floorplan: ci-place
 
 CHECKS := $(B)/checks
 FLAT_PARASITICS ?= spef
-FLAT_INPUTS = PARASITICS=$(FLAT_PARASITICS) TOP_NETLIST=$(B)/$(TOP)/final.v SLICE_NETLIST=$(B)/$(SLICE)/final.v \
-  TOP_SPEF=$(B)/$(TOP)/final.spef SLICE_SPEF=$(B)/$(SLICE)/final.spef REPORTS=$(CHECKS)/flat
+FLAT_INPUTS = PARASITICS=$(FLAT_PARASITICS) TOP_NETLIST=$(FINAL)/$(TOP)/final.v SLICE_NETLIST=$(FINAL)/$(SLICE)/final.v \
+  TOP_SPEF=$(FINAL)/$(TOP)/final.spef SLICE_SPEF=$(FINAL)/$(SLICE)/final.spef REPORTS=$(CHECKS)/flat
+
+# FINAL names the folder that holds each level's final views (LEVEL/final.odb, .v, .spef, .gds).
+# In the build they are make's own targets and are brought up to date first. A folder elsewhere,
+# such as a copy of a signed-off run, is read as it stands: make would otherwise rebuild every
+# stage behind its files.
+FINAL ?= $(B)
+from_build = $(if $(filter $(abspath $(B)),$(abspath $(FINAL))),$(1))
 
 .PHONY: flat-timing clock-report clock-report-cases check-targets check-cases
 
@@ -312,7 +350,7 @@ clock-report: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
 clock-report-cases: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
 	env $(CLOCK_INPUTS) CORNER=SS OUT=$(CHECKS)/clock_cases scripts/clock_report_cases.sh
 
-flat-timing: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
+flat-timing: $(call from_build,$(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb)
 	@mkdir -p $(CHECKS)
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 	  env $(FLAT_INPUTS) MODE=$$mode CORNER=$$corner sta -no_splash -exit scripts/flat_timing.tcl \
@@ -330,6 +368,43 @@ check-targets:
 check-cases: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
 	env $(FLAT_INPUTS) MODE=func CORNER=SS OUT=$(CHECKS)/cases SLICE_ODB=$(B)/$(SLICE)/final.odb \
 	  TOP_ODB=$(B)/$(TOP)/final.odb COMMIT_REPORT=$(CHECKS)/flat/commit_loop_func_SS.rpt scripts/check_cases.sh
+
+MODES := func shift
+
+# The slice's constraint set in each version, func before shift. Version 2 is taken once any of
+# its files exists, and from then on every one of them must.
+SLICE_SDC_V1 ?= constraints/$(SLICE).func.sdc constraints/$(SLICE).shift.sdc
+SLICE_SDC_V2 ?= constraints/$(SLICE).v2.func.sdc constraints/$(SLICE).v2.shift.sdc
+SLICE_SDC_VERSIONS ?= 1 $(if $(wildcard $(SLICE_SDC_V2)),2)
+
+# Every timing exception in each mode's constraints, every version of the slice's included, with
+# what it matches in the level's final netlist. The top is linked with the slice's slow view.
+.PHONY: exception-review exception-review-cases
+review_slice_sdc = $(foreach version,$(SLICE_SDC_VERSIONS),$(SLICE_SDC_V$(version)))
+review = env LEVEL=$(1) MODE=$(if $(3),$(3),$(lastword $(subst ., ,$(basename $(2))))) NETLIST=$(FINAL)/$(1)/final.v SDC=$(2) \
+  $(if $(filter $(TOP),$(1)),VIEWS=$(FINAL)/$(SLICE)/$(SLICE)_SS.lib) sta -no_splash -exit scripts/exception_review.tcl
+
+exception-review: $(call from_build,$(B)/$(SLICE)/final.odb $(B)/$(TOP)/final.odb $(B)/$(SLICE)/$(SLICE)_SS.lib)
+	@mkdir -p $(CHECKS)/exceptions
+	@status=0; \
+	$(foreach sdc,$(review_slice_sdc),$(call review,$(SLICE),$(sdc)) > $(CHECKS)/exceptions/$(notdir $(sdc:.sdc=.txt)) 2>&1 || status=1; \
+	  grep -E '^(FAIL|REVIEW|no )' $(CHECKS)/exceptions/$(notdir $(sdc:.sdc=.txt)) | sed 's|^|$(notdir $(sdc)): |';) \
+	$(foreach mode,$(MODES),$(call review,$(TOP),constraints/$(TOP).$(mode).sdc) > $(CHECKS)/exceptions/$(TOP).$(mode).txt 2>&1 || status=1; \
+	  grep -E '^(FAIL|REVIEW|no )' $(CHECKS)/exceptions/$(TOP).$(mode).txt | sed 's|^|$(TOP).$(mode).sdc: |';) \
+	exit $$status
+
+# Each case is added to the end of the slice's functional constraints and must fail the review.
+exception-review-cases: $(call from_build,$(B)/$(SLICE)/final.odb)
+	@mkdir -p $(CHECKS)/exception_cases
+	@status=0; for case in tests/cases/exception_review/*.sdc; do \
+	  name=$$(basename $$case .sdc); sdc=$(CHECKS)/exception_cases/$$name.func.sdc; \
+	  cat $(firstword $(SLICE_SDC_V1)) $$case > $$sdc; \
+	  if $(call review,$(SLICE),$$sdc,func) > $(CHECKS)/exception_cases/$$name.txt 2>&1; then \
+	    echo "exception-review-cases: $$name passed the review"; status=1; \
+	  else \
+	    echo "exception-review-cases: $$name failed:"; grep '^FAIL' $(CHECKS)/exception_cases/$$name.txt; \
+	  fi; \
+	done; exit $$status
 
 # Scan shift through every chain of the final netlists, the top's through the slices'.
 .PHONY: scan-sim-final
@@ -359,6 +434,88 @@ signoff: slice-gds slice-views top-gds
 	signoff run signoff/$(TOP).toml || status=1; \
 	for check in flat-timing clock-report check-targets scan-sim-final test-xcheck; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; exit $$status
+
+# ---------------------------------------------------------------------------------------
+# HAND-OFF
+# Both levels as chip integration takes them, from the final views in FINAL: database, GDS,
+# LEF, Liberty at every corner, netlist, SPEF and the SDC of each mode, the slice's constraints
+# in every version, the flat timing reports and a README that lists each file with its source
+# run. SLICE_RUN and TOP_RUN name the runs (runs/runs.csv) that made the final views. The flat
+# timing's verdict is handed over as it stands, but a run that stopped before its reports were
+# written fails the hand-off.
+# ---------------------------------------------------------------------------------------
+
+.PHONY: handoff handoff-inputs handoff-views handoff-cases
+HANDOFF := $(B)/handoff
+SLICE_RUN ?=
+TOP_RUN ?=
+TOP_SDC := $(foreach mode,$(MODES),constraints/$(TOP).$(mode).sdc) constraints/scan_ports.tcl
+
+handoff_finals = $(foreach level,$(SLICE) $(TOP),$(addprefix $(FINAL)/$(level)/,final.odb final.gds final.v final.spef))
+handoff_views = $(foreach level,$(SLICE) $(TOP),$(HANDOFF)/$(level)/$(level).lef \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib))
+
+handoff: handoff-inputs
+	@rm -rf $(HANDOFF)/$(SLICE)/constraints $(HANDOFF)/$(TOP)/constraints $(HANDOFF)/flat_timing
+	@$(MAKE) --no-print-directory handoff-views
+	@for level in $(SLICE) $(TOP); do \
+	  for kind in odb gds v spef; do cp $(FINAL)/$$level/final.$$kind $(HANDOFF)/$$level/$$level.$$kind || exit 1; done; \
+	done
+	@$(foreach version,$(SLICE_SDC_VERSIONS),mkdir -p $(HANDOFF)/$(SLICE)/constraints/v$(version) && \
+	  $(foreach mode,$(MODES),cp $(filter %.$(mode).sdc,$(SLICE_SDC_V$(version))) \
+	    $(HANDOFF)/$(SLICE)/constraints/v$(version)/$(SLICE).$(mode).sdc &&) true &&) true
+	@mkdir -p $(HANDOFF)/$(TOP)/constraints && cp $(TOP_SDC) $(HANDOFF)/$(TOP)/constraints/
+	@$(MAKE) --no-print-directory flat-timing FINAL=$(FINAL) CHECKS=$(HANDOFF)/flat_timing > $(HANDOFF)/flat_timing.txt 2>&1 || true
+	@for mode in $(MODES); do for corner in SS FF; do \
+	  for report in setup_$${mode}_$$corner.rpt hold_$${mode}_$$corner.rpt ports_$${mode}_$$corner.txt; do \
+	    test -s $(HANDOFF)/flat_timing/flat/$$report || { echo "handoff: flat timing wrote no $$report, see $(HANDOFF)/flat_timing/flat_$${mode}_$$corner.log" >&2; exit 1; }; \
+	  done; \
+	done; done
+	@mv $(HANDOFF)/flat_timing.txt $(HANDOFF)/flat_timing/summary.txt
+	@HANDOFF=$(HANDOFF) FINAL=$(FINAL) SLICE_RUN="$(SLICE_RUN)" TOP_RUN="$(TOP_RUN)" \
+	  SLICE_SDC_VERSIONS="$(SLICE_SDC_VERSIONS)" $(foreach version,1 2,SLICE_SDC_V$(version)="$(SLICE_SDC_V$(version))") \
+	  TOP_SDC="$(TOP_SDC)" scripts/handoff_readme.sh
+	@echo "handoff: $(HANDOFF)/README.rst"
+
+# Every input is checked before anything is written, and a missing one stops the hand-off.
+handoff-inputs: $(call from_build,$(handoff_finals))
+	@status=0; \
+	for run in SLICE_RUN=$(SLICE_RUN) TOP_RUN=$(TOP_RUN); do \
+	  case $$run in *=) echo "handoff: $${run%=} is not set; name the run that made its final views (runs/runs.csv)" >&2; status=1;; esac; \
+	done; \
+	for file in $(handoff_finals) $(TOP_SDC); do \
+	  test -f $$file || { echo "handoff: $$file does not exist" >&2; status=1; }; \
+	done; \
+	$(foreach version,$(SLICE_SDC_VERSIONS), \
+	  $(if $(SLICE_SDC_V$(version)),,echo "handoff: SLICE_SDC_V$(version) names no files for slice constraints version $(version)" >&2; status=1;) \
+	  $(foreach mode,$(MODES),file="$(filter %.$(mode).sdc,$(SLICE_SDC_V$(version)))"; \
+	    test -n "$$file" -a -f "$$file" || { status=1; \
+	      echo "handoff: slice constraints version $(version), mode $(mode): $${file:-no file} does not exist" >&2; };)) \
+	$(if $(filter 2,$(SLICE_SDC_VERSIONS)),,echo "handoff: slice constraints version 2 ($(SLICE_SDC_V2)) not written yet, version 1 alone is handed over";) \
+	exit $$status
+
+handoff-views: $(handoff_views)
+
+$(HANDOFF)/$(SLICE)/$(SLICE)_%.lib: FORCE
+	@$(call timing_view,$(FINAL)/$(SLICE))
+
+# The top's views read the slice's views of the same corner from the hand-off.
+$(HANDOFF)/$(TOP)/$(TOP)_%.lib: $(HANDOFF)/$(SLICE)/$(SLICE)_%.lib $(HANDOFF)/$(SLICE)/$(SLICE).lef FORCE
+	@$(call timing_view,$(FINAL)/$(TOP),$(HANDOFF)/$(SLICE)/$(SLICE).lef $(HANDOFF)/$(SLICE)/$(SLICE)_$*.lib,BLOCK_DIR=$(HANDOFF))
+
+$(HANDOFF)/%.lef: $(HANDOFF)/%_SS.lib
+	@test -f $@
+
+# Each case holds make settings under which the hand-off must stop before it writes anything,
+# with the same FINAL, SLICE_RUN and TOP_RUN as a hand-off that passes the check.
+handoff-cases: handoff-inputs
+	@status=0; for case in tests/cases/handoff/*.mk; do \
+	  if eval '$(MAKE) --no-print-directory handoff-inputs' $$(grep -v '^#' $$case) > $(B)/handoff_case.log 2>&1; then \
+	    echo "handoff-cases: $$case passed the input check"; status=1; \
+	  else \
+	    echo "handoff-cases: $$case stopped the hand-off:"; grep '^handoff:' $(B)/handoff_case.log; \
+	  fi; \
 	done; exit $$status
 
 clean-flow:
