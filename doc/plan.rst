@@ -113,8 +113,9 @@ Top rules:
   counter adds the pick of the last cycle.
 - A slot is marked done, with its ray and number as key, when its result is parked, and its ray's
   done flag is set. One search port compares a key with all 256 keys. It looks for the successor
-  of the regfile offer, or else of one response offer whose ray's flag was set, and a successor
-  that it finds becomes the regfile offer when the searched offer is picked. An offer whose ray may
+  of one of the two regfile offers or of one response offer whose ray's flag was set, in turn, and
+  a successor that it finds becomes a regfile offer when the searched offer is picked. Only HIT
+  parks have keys. An offer whose ray may
   have done slots is picked only in a cycle in which its successor is searched. A HIT one number
   above an offer of its ray waits instead of parking, so no result is parked in the cycle in which
   its counter reaches it. A park is written into the key one edge after the pick edge, and the
@@ -125,7 +126,8 @@ Top rules:
 - A MISS, and a HIT that is not its ray's next, is parked. A HIT that is next and finds no east lane
   stays in the top's response queue and is offered again in the next cycle.
 - Regfile commits go ahead of replays on the read port and ahead of direct results for the lanes.
-  There is one regfile offer, so at most one parked result is committed per cycle. Parked responses
+  Only the searched regfile offer can be picked, so at most one parked result is committed per
+  cycle. Parked responses
   get the write port of their half round-robin over the slices, and a response that loses it is
   held with ``rsp_ready`` low.
 - Lane rule. While a ray has a result between its pick and its east handshake on lane L, the ray's
@@ -139,7 +141,7 @@ Top rules:
   before the regfile read of a committed result, because a slot is first written by a MISS at least
   ten cycles after it is given.
 - Parked results of one ray commit at one per cycle. The successor of the searched offer is found
-  in the cycle of its pick and becomes the regfile offer at once. Rays with parked results take
+  in the cycle of its pick and becomes a regfile offer at once. Rays with parked results take
   turns on the search port.
 - Slice outputs. Every slice output lands in a band flop with no logic in front of it, and every
   slice input comes straight from a band flop. ``req_ready`` and ``rpl_ready`` drive only the

@@ -18,8 +18,8 @@ unit                contents
 ``distributor``     slice hash of the lane heads, round-robin per slice over the lanes, the 4x4 crossbar,
                     a two-entry ``req_`` queue per slice, the ``rpl_`` registers of slices 0 and 1
 ``ordering_table``  response registers and two-entry response queues, per-ray commit counters and
-                    done flags, one key per slot for parked results with one search port, the regfile
-                    commit offer, the commit loop, the write port arbitration, pick stage and the
+                    done flags, one key per slot for parked results with one search port, two regfile
+                    offer registers, the commit loop, the write port arbitration, pick stage and the
                     east lane queues
 ``replay_queue``    four ``slot_regfile`` (``fakeregfile_128x64``), the write stage, the waiting lists
                     of the miss buffer entries, replay reads, the ``rpl_`` registers of slices 2 and 3
@@ -46,6 +46,12 @@ before any band logic sees it:
   while the arbiter learns from the register whether a request came, so a slice sends at most one
   line request every two cycles.
 - ``ctl_*`` are registered without a reset and counted from the registers.
+
+None of these registers has a reset in front of it, so a response or request that the slice
+handed over on the first edge of a core reset stays in it. Its valid bit counts only together
+with the load flag and the holding flag beside it, and the reset clears those, so the stale
+contents are never used. The event counters are held at zero by the same reset until the
+registers have taken the slices' own reset outputs.
 
 ``req_ready`` and ``rpl_ready`` are the exception. A source must hold valid and data until the
 transfer, so it must know at the edge whether the transfer took place. Each of them therefore
@@ -151,25 +157,26 @@ take one cycle.
 Commit loop
 -----------
 
-Every cycle the loop considers five offers: the regfile offer and the head of each of the four
+Every cycle the loop considers six offers: two regfile offers and the head of each of the four
 response queues. A response offer is a HIT at distance zero. Every offer is its ray's next result,
 so two offers never belong to one ray and one commit per ray and cycle holds by construction.
 
-An offer is flagged when its ray may have done slots. The regfile offer is always flagged, and a
+An offer is flagged when its ray may have done slots. A regfile offer is always flagged, and a
 response offer is flagged by its entry's done bit. A flagged offer may be picked only in a cycle in
 which the search port looks for its successor. An offer that is not flagged has no parked successor
 when it is picked, for the reasons given under Parking and holding, so it needs no search.
 
 The loop, all in one cycle from registered state:
 
-#. choose the searched offer: the regfile offer when it is valid, otherwise the first flagged
-   response offer in an order that rotates every cycle;
+#. choose the searched offer: the two regfile offers and the first flagged response offer (in an
+   order that rotates every cycle) take turns, and the response offer joins only while a regfile
+   offer register is free;
 #. compare each offer's ray with the rays of the 16 results between pick and east handshake; a
    held offer must use that lane, any other offer uses its default lane (the slice's lane or the
-   next one with space for a response, a rotating lane for the regfile offer);
-#. grant each lane to at most one offer, the regfile offer first, among lanes whose registered
+   next one with space for a response, a rotating lane for a regfile offer);
+#. grant each lane to at most one offer, the regfile offers first, among lanes whose registered
    space flag is set, leaving out flagged offers that are not searched;
-#. update the regfile offer, the pick stage, the distances and the response queue pops, and
+#. update the regfile offers, the pick stage, the distances and the response queue pops, and
    register the picks, from which the counters are updated at the next edge.
 
 The search works beside steps 2 and 3 and is gated by the pick at the end. The ``res_ready``
@@ -180,15 +187,22 @@ Searching for a parked successor
 
 One search port compares a key with the keys of all 256 slots, 128 comparators in each half. Its
 key is the successor (same ray, number plus one) of the searched offer, and it is selected from
-registers. When the searched offer is picked and its successor is found, the successor becomes the
-regfile offer at the pick edge. The regfile offer is then always the offer searched, so at most
-one regfile offer exists and it needs one register, whichever half holds its slot. A ray with
-parked results commits one of them per cycle, after a direct result as well. When two rays have
-parked results at once, they take turns on the port.
+registers. When the searched offer is picked and its successor is found, the successor goes into
+the searched offer's register, or into a free one when a response offer was searched. Only the
+searched offer can be picked, so at most one parked result is committed per cycle. A ray with
+parked results commits one of them per cycle, after a direct result as well, while it is alone on
+the port. When two rays have parked results at once, the port serves them in turn, one result each
+per two cycles. A flagged response offer waits at most two cycles while a register is free. With
+both registers busy it waits until one of the two rays has no parked successor left. Its slice's
+queue waits behind it meanwhile, which in turn throttles the candidates of those rays that hash to
+that slice, so the wait ends.
 
-A park is registered on its pick edge and written into the done bit and key one edge later. In the
-cycle between, the search also compares the registered parks, so a search always sees every park
-made before its cycle.
+A regfile offer whose slot's half owes its read port to a replay (see Regfiles) sits out the turn.
+
+A park of a HIT is registered on its pick edge and written into the done bit and key one edge
+later. In the cycle between, the search also compares the registered HIT parks, so a search always
+sees every parked result made before its cycle. A parked MISS has no key and never enters the
+compare or the done flags, so a search cannot take a parked miss for a result.
 
 The search also reports whether any other done slot of the searched ray is left, counting the
 registered parks. When none is, the ray's done flag is cleared one edge later. A park of the ray
@@ -207,6 +221,12 @@ A ray with a result anywhere between pick and east handshake may only be picked 
 result's lane, behind it. The pick stage keeps the picked ray, and every lane queue entry holds the
 ray in its result bits, so an offer's ray is compared with 16 registered rays. An assertion checks
 that no offer is held to two lanes.
+
+A held response offer leaves its own default lane free and takes another slice's. A response offer
+that is not held, and whose default lane a held response offer wants, therefore uses the default
+lane of that held offer instead. Without this, a ray that sends one candidate per cycle to rotating
+slices would keep one slice's results from a lane in three cycles of four, and the four results per
+cycle would fall to about three.
 
 Parking and holding
 -------------------
@@ -269,9 +289,12 @@ lookup after the read.
 - Write port of a half: one parked response per cycle, round-robin over the slices. The write is
   registered and lands one edge later. Nothing reads a slot earlier than two edges after it was
   parked, so the regfile never has to forward.
-- Read port of a half: the regfile offer's commit, when its slot is in the half and its lane has
-  space, reads first. Otherwise a replay may use the port. A commit that then loses its lane
-  wastes the read.
+- Read port of a half: a searched regfile offer's commit, when its slot is in the half and its
+  lane has space, reads first. Otherwise a replay may use the port. A commit that then loses its
+  lane wastes the read. A replay that has found the port taken by commits for three cycles in a row
+  sets a registered flag, and in the next cycle no regfile offer of that half is searched, so the
+  replay reads. A chain of parked results that lie in one half thus leaves every fourth read to the
+  replays.
 
 The top needs ``b1`` and ``b2`` for a replay but keeps no copy of them. It takes them from bits 63:0
 of ``rsp_data`` of the MISS, which the slice fills with ``{b2, b1}``.
@@ -288,8 +311,8 @@ because the results are ordered by their sequence numbers.
 A WAKE of an entry marks the entry woken, and every slice can deliver one WAKE per cycle. Because
 the slice sends each WAKE after every MISS that named its entry, and the response queue keeps that
 order, every such MISS has been pushed on the list by then. Each slice has one replay pointer. When
-it is empty, it takes the list of the slice's lowest woken entry on the next edge and leaves that
-list empty. The entry cannot be named by a new MISS before its last replay has entered the slice,
+it is empty, it takes the list of the slice's next woken entry on the next edge, in round-robin
+order after the entry it took last, and leaves that list empty. The entry cannot be named by a new MISS before its last replay has entered the slice,
 and the pointer has moved past every slot of the list by then.
 
 A replay read uses the read port of the pointer's half when the commit does not, and the slice's

@@ -147,8 +147,10 @@ module attribute_cache (
   logic [1:0][6:0]    park_index;
   logic [1:0][95:0]   park_data;
   logic [1:0]         park_miss;
-  logic [255:0]       wake_match;
-  logic [255:0][1:0]  slot_slice;
+  logic [1:0][1:0]    park_slice;
+  logic [3:0]         wake_valid;
+  logic [3:0][4:0]    wake_entry;
+  logic [1:0]         replay_urgent;
   logic [1:0]         commit_read;
   logic [1:0][6:0]    commit_index;
   logic [1:0][95:0]   read_data;
@@ -172,11 +174,13 @@ module attribute_cache (
     .park_index     (park_index),
     .park_data      (park_data),
     .park_miss      (park_miss),
-    .wake_match     (wake_match),
-    .slot_slice     (slot_slice),
+    .park_slice     (park_slice),
+    .wake_valid     (wake_valid),
+    .wake_entry     (wake_entry),
     .commit_read    (commit_read),
     .commit_index   (commit_index),
     .read_data      (read_data),
+    .replay_urgent  (replay_urgent),
     .res_valid      (res_valid),
     .res_ready      (res_ready),
     .res_data       (res_data),
@@ -194,11 +198,13 @@ module attribute_cache (
     .park_index       (park_index),
     .park_data        (park_data),
     .park_miss        (park_miss),
-    .wake_match       (wake_match),
-    .slot_slice       (slot_slice),
+    .park_slice       (park_slice),
+    .wake_valid       (wake_valid),
+    .wake_entry       (wake_entry),
     .commit_read      (commit_read),
     .commit_index     (commit_index),
     .read_data        (read_data),
+    .replay_urgent    (replay_urgent),
     .west_space       (replay_space),
     .west_reserve     (replay_reserve),
     .west_push        (replay_push),

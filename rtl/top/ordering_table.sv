@@ -20,13 +20,15 @@ module ordering_table (
   output logic [1:0][6:0]       park_index,
   output logic [1:0][95:0]      park_data,   // {tag, ray, result} or {tag, seq, ray, entry, b2, b1}
   output logic [1:0]            park_miss,
-  output logic [255:0]          wake_match,  // slots whose key equals the registered WAKE
-  output logic [255:0][1:0]     slot_slice,  // slice of a parked miss
+  output logic [1:0][1:0]       park_slice,
+  output logic [3:0]            wake_valid,
+  output logic [3:0][4:0]       wake_entry,
 
   // REGFILE COMMITS
   output logic [1:0]            commit_read,
   output logic [1:0][6:0]       commit_index,
   input  logic [1:0][95:0]      read_data,
+  input  logic [1:0]            replay_urgent,   // the half's read port goes to a replay next
 
   // EAST
   output logic [3:0]            res_valid,
@@ -58,28 +60,6 @@ module ordering_table (
       end
     end
     return grant;
-  endfunction
-
-  function automatic logic [7:0] lowest_index(input logic [127:0] bits);
-    logic [15:0]      group_any;
-    logic [15:0][2:0] group_low;
-    logic [3:0]       group;
-    for (int g = 0; g < 16; g++) begin
-      group_any[g] = |bits[8*g +: 8];
-      group_low[g] = 3'd0;
-      for (int b = 7; b >= 0; b--) begin
-        if (bits[8*g + b]) begin
-          group_low[g] = 3'(b);
-        end
-      end
-    end
-    group = 4'd0;
-    for (int g = 15; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group = 4'(g);
-      end
-    end
-    return {|group_any, group, group_low[group]};
   endfunction
 
   function automatic logic [6:0] one_hot_index(input logic [127:0] bits);
@@ -126,21 +106,21 @@ module ordering_table (
     return hit;
   endfunction
 
-  // RAY COUNTERS
+  // RAY STATE
   // A ray's counter is commit_seq plus one when it was picked in the last cycle, because the
   // counters are updated one edge after the pick. That keeps the pick out of 1,024 flop enables.
   logic [127:0][7:0]  commit_seq_q;
   logic [5:0]         picked_q;
   logic [5:0][6:0]    picked_ray_q;
   logic [127:0]       advanced_last;   // rays picked in the last cycle
-  logic [127:0]       has_done_q;     // the ray may have done slots
-  logic [1:0]         parked_last_q;  // a result parked in the half in the last cycle
-  logic [1:0][6:0]    parked_ray_q;
-  logic [1:0]         park_valid_q;   // the last cycle's park, written into the key registers now
+  logic [127:0]       has_done_q;      // the ray may have done slots
+  logic [127:0]       has_done;        // the flags with the last cycle's parks
+
+  // Parks of results, registered before they reach the keys
+  logic [1:0]         parked_last_q;   // a result parked in the half in the last cycle
   logic [1:0][6:0]    park_index_q;
-  logic [1:0][14:0]   park_key_q;     // drives the 128 key registers of the half
-  logic [1:0][14:0]   parked_key_q;   // the key of a parked result, zero otherwise, for the searches
-  logic [127:0]       has_done;       // the flags with the last cycle's parks
+  logic [1:0][14:0]   park_key_q;      // drives the 128 key registers of the half
+  logic [1:0][14:0]   parked_key_q;    // the same key, for the search
 
   // RESPONSE REGISTERS
   logic [3:0]                       response_valid;
@@ -164,9 +144,7 @@ module ordering_table (
   // full, so rsp_ready is set only when the queue can take what the register holds at the edge
   // after next, counting a response at the coming edge whenever rsp_ready is high.
   logic [3:0]                       arrived_valid;   // the register holds a response
-  logic [3:0][RESPONSE_WIDTH-1:0]   arrived;
   logic [3:0]                       arrived_move;
-  logic [3:0][1:0]                  arrived_kind;
   logic [3:0][7:0]                  arrived_seq;
   logic [3:0][6:0]                  arrived_ray;
 
@@ -192,9 +170,7 @@ module ordering_table (
       landed_q <= rsp_valid[slice];
     end
 
-    assign arrived[slice] = capture_q;
     assign arrived_valid[slice] = loaded_q ? landed_q : kept_q;
-    assign arrived_kind[slice] = capture_q[118:117];
     assign arrived_seq[slice] = capture_q[107:100];
     assign arrived_ray[slice] = capture_q[99:93];
 
@@ -243,7 +219,7 @@ module ordering_table (
   logic [3:0][1:0][7:0] distance_q;   // number minus the ray's counter, per queue entry
   logic [3:0][1:0]      next_q;       // the distance is zero
   logic [3:0][1:0]      second_q;     // the distance is one
-  logic [3:0][1:0]      entry_done_q;   // the entry's ray may have done slots
+  logic [3:0][1:0]      entry_done_q; // the entry's ray may have done slots
   logic [3:0]       response_at_head;
   logic [3:0]       response_second;
   logic [3:0][7:0]  response_seq_next;
@@ -259,72 +235,119 @@ module ordering_table (
     end
   end
 
+  // Every WAKE is taken at once and passed to the waiting lists.
+  assign wake_valid = is_wake;
+  assign wake_entry = response_entry;
+
   // OFFERS
-  // Offers 0 and 1 are the regfile commits of the two slot halves, offers 2 to 5 the response
-  // registers of slices 0 to 3. Every offer is its ray's next result, so two offers never share a
-  // ray and one commit per ray and cycle holds by construction.
+  // Offers 0 and 1 are the two regfile offer registers, offers 2 to 5 the response queue heads of
+  // slices 0 to 3. Every offer is its ray's next result, so two offers never share a ray and one
+  // commit per ray and cycle holds by construction.
   logic [1:0]        rf_offer_valid_q;
-  logic [1:0][6:0]   rf_offer_index_q;
+  logic [1:0][7:0]   rf_offer_slot_q;
   logic [1:0][6:0]   rf_offer_ray_q;
   logic [1:0][7:0]   rf_offer_seq_q;
   logic [1:0][7:0]   rf_offer_seq_next_q;
-  logic [1:0]        rf_offer_lane_open;
   logic [1:0][7:0]   rf_stage_slot_q;    // the offer of the last cycle
   logic [1:0]        rotation_q;
   logic [3:0][1:0]   preferred_lane_q;
   logic [3:0]        lane_space_d;
 
+  logic [5:0]        offer_base;         // offers before the search gate
   logic [5:0]        offer_request;
   logic [5:0][6:0]   offer_ray;
   logic [5:0][1:0]   offer_default_lane;
 
   always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      offer_request[half] = rf_offer_valid_q[half];
-      offer_ray[half] = rf_offer_ray_q[half];
-      offer_default_lane[half] = rotation_q + 2'(2 * half);
+    for (int index = 0; index < 2; index++) begin
+      offer_base[index] = rf_offer_valid_q[index];
+      offer_ray[index] = rf_offer_ray_q[index];
+      offer_default_lane[index] = rotation_q + 2'(2 * index);
     end
     for (int slice = 0; slice < 4; slice++) begin
-      offer_request[slice + 2] = is_hit[slice] && response_at_head[slice];
+      offer_base[slice + 2] = is_hit[slice] && response_at_head[slice];
       offer_ray[slice + 2] = response_ray[slice];
       offer_default_lane[slice + 2] = preferred_lane_q[slice];
     end
   end
 
-  // One WAKE is taken per cycle, so that every parked miss compares its key with a single one.
-  // A WAKE that waits keeps the responses behind it waiting as well, and so their order.
-  logic [3:0]  wake_valid;
-  logic        wake_active_q;
-  logic [6:0]  wake_key_q;       // {slice, entry}
+  // SEARCH CHOICE
+  // One search port looks for the successor of one offer per cycle. An offer whose ray may have
+  // done slots is picked only in a cycle in which its successor is searched. The two regfile
+  // offers and the first flagged response offer take turns, and a response offer joins only while
+  // an offer register is free to take its successor. A regfile offer whose half's read port is
+  // owed to a replay sits out the cycle. All of it reads registers only.
+  logic [3:0]   direct_flagged;
+  logic [3:0]   direct_chosen;
+  logic [2:0]   contender;          // regfile offer 0, regfile offer 1, a response offer
+  logic [2:0]   chosen;
+  logic [1:0]   turn_q;
+  logic [5:0]   searched;
+  logic         search_active;
+  logic [6:0]   key_ray;
+  logic [7:0]   key_seq;
 
-  assign wake_valid = round_robin(is_wake, rotation_q);
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      direct_flagged[slice] = offer_base[slice + 2] && entry_done_q[slice][0];
+    end
+    direct_chosen = round_robin(direct_flagged, rotation_q);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wake_active_q <= 1'b0;
-    end else begin
-      wake_active_q <= |wake_valid;
+    for (int index = 0; index < 2; index++) begin
+      contender[index] = rf_offer_valid_q[index] && !replay_urgent[rf_offer_slot_q[index][7]];
+    end
+    contender[2] = |direct_flagged && !(rf_offer_valid_q[0] && rf_offer_valid_q[1]);
+
+    chosen = 3'b000;
+    for (int step = 2; step >= 0; step--) begin
+      int candidate;
+      candidate = (int'(turn_q) + step) % 3;
+      if (contender[candidate]) begin
+        chosen = 3'b001 << candidate;
+      end
+    end
+    search_active = |chosen;
+
+    searched = {direct_chosen & {4{chosen[2]}}, chosen[1:0]};
+
+    key_ray = 7'd0;
+    key_seq = 8'd0;
+    for (int index = 0; index < 2; index++) begin
+      if (chosen[index]) begin
+        key_ray = key_ray | rf_offer_ray_q[index];
+        key_seq = key_seq | rf_offer_seq_next_q[index];
+      end
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      if (searched[slice + 2]) begin
+        key_ray = key_ray | response_ray[slice];
+        key_seq = key_seq | response_seq_next[slice];
+      end
+    end
+
+    for (int index = 0; index < 2; index++) begin
+      offer_request[index] = searched[index];
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      offer_request[slice + 2] = offer_base[slice + 2] && (searched[slice + 2] || !direct_flagged[slice]);
     end
   end
 
-  logic [6:0]  wake_key_d;
-
-  always_comb begin
-    wake_key_d = 7'd0;
-    for (int slice = 0; slice < 4; slice++) begin
-      if (wake_valid[slice]) begin
-        wake_key_d = {2'(slice), response_entry[slice]};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_q <= 2'd0;
+    end else begin
+      for (int candidate = 0; candidate < 3; candidate++) begin
+        if (chosen[candidate]) begin
+          turn_q <= (candidate == 2) ? 2'd0 : 2'(candidate + 1);
+        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    wake_key_q <= wake_key_d;
-  end
-
-  // A HIT that is next behind an offer of its ray waits in its response register instead of
-  // being parked. It is at the head one cycle later, so a ray that is one result behind goes back
-  // to direct commits. This also keeps a park out of the cycle in which its ray's counter reaches
+  // A HIT that is next behind an offer of its ray waits in its response queue instead of being
+  // parked. It is at the head one cycle later, so a ray that is one result behind goes back to
+  // direct commits. This also keeps a park out of the cycle in which its ray's counter reaches
   // it, which no search would see.
   logic [3:0] follows_offer;
   logic [3:0] park_request;
@@ -333,7 +356,7 @@ module ordering_table (
     for (int slice = 0; slice < 4; slice++) begin
       follows_offer[slice] = 1'b0;
       for (int offer = 0; offer < 6; offer++) begin
-        if (offer_request[offer] && offer_ray[offer] == response_ray[slice]) begin
+        if (offer_base[offer] && offer_ray[offer] == response_ray[slice]) begin
           follows_offer[slice] = response_second[slice];
         end
       end
@@ -343,7 +366,9 @@ module ordering_table (
   end
 
   // LANES IN FLIGHT
-  // A ray with a result between pick and east handshake may only be picked onto that lane.
+  // A ray with a result between pick and east handshake may only be picked onto that lane. An
+  // offer that is not held and whose default lane a held response offer takes moves to the lane
+  // of that offer's slice, which the held offer leaves free.
   logic [3:0]                       pick_valid_q;
   logic [3:0][2:0]                  pick_source_q;
   logic [3:0][6:0]                  pick_ray_q;
@@ -351,7 +376,9 @@ module ordering_table (
   logic [3:0][LANE_DEPTH-1:0]       lane_entries;
   logic [3:0][LANE_DEPTH-1:0][95:0] lane_entry_data;
   logic [5:0][3:0]                  held_lane;
+  logic [5:0]                       held;
   logic [5:0][3:0]                  wanted_lane;
+  logic [5:0]                       offer_lane_open;
 
   always_comb begin
     for (int offer = 0; offer < 6; offer++) begin
@@ -363,20 +390,29 @@ module ordering_table (
           end
         end
       end
-      if (|held_lane[offer]) begin
+      held[offer] = |held_lane[offer];
+    end
+    for (int offer = 0; offer < 6; offer++) begin
+      if (held[offer]) begin
         wanted_lane[offer] = held_lane[offer];
       end else begin
         wanted_lane[offer] = 4'b0001 << offer_default_lane[offer];
+        if (offer >= 2) begin
+          for (int other = 2; other < 6; other++) begin
+            if (other != offer && offer_base[other] && held[other]
+                && held_lane[other][offer_default_lane[offer]]) begin
+              wanted_lane[offer] = 4'b0001 << offer_default_lane[other];
+            end
+          end
+        end
       end
-    end
-    for (int half = 0; half < 2; half++) begin
-      rf_offer_lane_open[half] = |(wanted_lane[half] & lane_space_q);
+      offer_lane_open[offer] = |(wanted_lane[offer] & lane_space_q);
     end
   end
 
   // COMMIT PICK
   // At most one pick per lane and cycle, the regfile offers first. A head result that finds no
-  // lane stays in its response register and is offered again.
+  // lane stays in its response queue and is offered again.
   logic [3:0][5:0]   lane_grant;
   logic [5:0]        pick;
 
@@ -395,12 +431,12 @@ module ordering_table (
 
   // REGFILE WRITE PORTS
   // One parked response per slot half and cycle, round-robin over the slices. A response that
-  // loses stays in its response register.
+  // loses stays in its response queue.
   logic [1:0][1:0]  write_last_q;
   logic [1:0][3:0]  write_grant_half;
   logic [3:0]       write_grant;
   logic [1:0]       park_done;
-  logic [1:0][14:0] park_key;        // {ray, seq} of a parked result, {8'd0, slice, entry} of a miss
+  logic [1:0][14:0] park_key;        // {ray, seq} of a parked result
 
   always_comb begin
     write_grant = 4'b0000;
@@ -415,6 +451,7 @@ module ordering_table (
       park_index[half] = 7'd0;
       park_data[half] = 96'd0;
       park_miss[half] = 1'b0;
+      park_slice[half] = 2'd0;
       park_done[half] = 1'b0;
       park_key[half] = 15'd0;
       for (int slice = 0; slice < 4; slice++) begin
@@ -427,17 +464,14 @@ module ordering_table (
             park_data[half] = park_data[half] | {response_tag[slice], response_ray[slice], response_data[slice]};
           end
           park_miss[half] = park_miss[half] | is_miss[slice];
+          park_slice[half] = park_slice[half] | 2'(slice);
           park_done[half] = park_done[half] | is_hit[slice];
-          if (is_miss[slice]) begin
-            park_key[half] = park_key[half] | {8'd0, 2'(slice), response_entry[slice]};
-          end else begin
-            park_key[half] = park_key[half] | {response_ray[slice], response_seq[slice]};
-          end
+          park_key[half] = park_key[half] | {response_ray[slice], response_seq[slice]};
         end
       end
     end
     for (int slice = 0; slice < 4; slice++) begin
-      response_pop[slice] = wake_valid[slice] || pick[slice + 2] || write_grant[slice];
+      response_pop[slice] = is_wake[slice] || pick[slice + 2] || write_grant[slice];
     end
   end
 
@@ -457,29 +491,48 @@ module ordering_table (
 
   // DONE SLOTS AND KEYS
   // A parked result keeps its ray and sequence number beside its done bit, so that the result that
-  // becomes its ray's next can be found by a search over the half. A parked miss keeps its slice
-  // and entry in the low bits of the same key register, since a slot is never a parked miss and a
-  // done result at once. A comparator of seven bits per slot matches them with a WAKE, beside the
-  // search ports, so a WAKE never holds up a search. The park is registered before it is
-  // written, so the write grant drives two registers instead of 128 keys, and the search ports
-  // compare the registered park as well until its key has landed. The searches use their own copy
-  // of the registered key, since the one that feeds the key registers has a fanout of 128.
+  // becomes its ray's next can be found by the search. Only parked HITs have keys. The park is
+  // registered before it is written, so the write grant drives two registers instead of 128 keys,
+  // and the search compares the registered park as well until its key has landed. The search uses
+  // its own copy of the registered key, since the one that feeds the key registers has a fanout
+  // of 128.
   logic [1:0][127:0]        done_q;
   logic [1:0][127:0][14:0]  done_key_q;
   logic [1:0][127:0]        key_write;
-  logic [1:0][127:0]        done_set;
   logic [1:0][127:0]        done_clear;
 
-  for (genvar half = 0; half < 2; half++) begin : g_done
-    assign key_write[half] = index_decode(park_index_q[half]) & {128{park_valid_q[half]}};
-    assign done_set[half] = key_write[half] & {128{parked_last_q[half]}};
-    assign done_clear[half] = index_decode(rf_stage_slot_q[half][6:0]) & {128{picked_q[half]}};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parked_last_q <= '0;
+    end else begin
+      parked_last_q <= park_done;
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    park_index_q <= park_index;
+    park_key_q <= park_key;
+    parked_key_q <= park_key;
+  end
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      key_write[half] = index_decode(park_index_q[half]) & {128{parked_last_q[half]}};
+      done_clear[half] = '0;
+      for (int index = 0; index < 2; index++) begin
+        if (picked_q[index] && rf_stage_slot_q[index][7] == 1'(half)) begin
+          done_clear[half] = done_clear[half] | index_decode(rf_stage_slot_q[index][6:0]);
+        end
+      end
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_done
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         done_q[half] <= '0;
       end else begin
-        done_q[half] <= (done_q[half] & ~done_clear[half]) | done_set[half];
+        done_q[half] <= (done_q[half] & ~done_clear[half]) | key_write[half];
       end
     end
 
@@ -499,233 +552,84 @@ module ordering_table (
       end
 
       assign done_key_q[half][index] = key_q;
-      assign slot_slice[128 * half + index] = key_q[6:5];
     end
   end
 
   // SEARCH
-  // Each half has one search port over its slots, which looks for the successor of one offer in
-  // this order: the half's own regfile offer, the other half's regfile offer, a response offer
-  // whose ray may have done slots. A successor found there is loaded straight into the half's
-  // offer register when the offer is picked, so a ray drains parked results at one per cycle
-  // across both halves. Ports with no such offer serve rays that advanced while they had done
-  // slots, one per cycle in round-robin order.
-  logic [127:0]       pending_q;
-  logic               search_valid_q;
-  logic [6:0]         search_ray_q;
-  logic [7:0]         search_seq_q;
-  logic [7:0]         search_seq_next_q;
-  logic               search_bump_q;
-  logic [6:0]         search_last_q;
-  logic [1:0][6:0]    key_ray;
-  logic [1:0][7:0]    key_seq;
+  // The key is compared with all 256 slots and with the two registered parks of results. The
+  // search also reports whether any other done slot of the ray is left; the slot of the searched
+  // regfile offer itself does not count.
   logic [1:0][127:0]  key_match;
   logic [1:0][127:0]  ray_match;
-  logic [1:0]         found;
-  logic [1:0][6:0]    found_index;
-  logic [1:0]         ray_left;
-  logic [1:0]         own_search;      // successor of the half's own offer
-  logic [1:0]         other_search;    // successor of the other half's offer
-  logic [1:0]         direct_search;   // successor of a response offer
-  logic [1:0][3:0]    direct_chosen;
-  logic [1:0]         slow_search;
-  logic [1:0][5:0]    searched_offer;
-  logic [1:0]         search_done;     // the offer whose successor was searched is picked
-
-  // Both ports search for the same response offer, so its successor is looked for in both halves.
-  logic [3:0] direct_wanted;
+  logic [1:0]         parked_found;
+  logic               found;
+  logic [7:0]         found_slot;
+  logic               ray_left;
+  logic               search_done;     // the searched offer is picked
 
   always_comb begin
-    for (int slice = 0; slice < 4; slice++) begin
-      direct_wanted[slice] = offer_request[slice + 2] && entry_done_q[slice][0];
-    end
-  end
-
-  always_comb begin
+    found_slot = 8'd0;
+    ray_left = 1'b0;
     for (int half = 0; half < 2; half++) begin
-      logic       parked_ray_equal;
-      logic       parked_found;
-      direct_chosen[half] = direct_wanted & ~(direct_wanted - 4'd1);
-
-      own_search[half] = rf_offer_valid_q[half];
-      other_search[half] = !rf_offer_valid_q[half] && rf_offer_valid_q[1 - half];
-      direct_search[half] = !rf_offer_valid_q[0] && !rf_offer_valid_q[1] && |direct_wanted;
-      slow_search[half] = !rf_offer_valid_q[0] && !rf_offer_valid_q[1] && !(|direct_wanted)
-                          && search_valid_q;
-      searched_offer[half] = '0;
-      searched_offer[half][half] = own_search[half];
-      searched_offer[half][1 - half] = other_search[half];
-      searched_offer[half][5:2] = direct_search[half] ? direct_chosen[half] : 4'd0;
-      search_done[half] = |(searched_offer[half] & pick);
-
-      if (own_search[half]) begin
-        key_ray[half] = rf_offer_ray_q[half];
-        key_seq[half] = rf_offer_seq_next_q[half];
-      end else if (other_search[half]) begin
-        key_ray[half] = rf_offer_ray_q[1 - half];
-        key_seq[half] = rf_offer_seq_next_q[1 - half];
-      end else if (direct_search[half]) begin
-        key_ray[half] = 7'd0;
-        key_seq[half] = 8'd0;
-        for (int slice = 0; slice < 4; slice++) begin
-          if (direct_chosen[half][slice]) begin
-            key_ray[half] = key_ray[half] | response_ray[slice];
-            key_seq[half] = key_seq[half] | response_seq_next[slice];
-          end
-        end
-      end else begin
-        key_ray[half] = search_ray_q;
-        key_seq[half] = search_bump_q ? search_seq_next_q : search_seq_q;
-      end
-
-      parked_ray_equal = parked_key_q[half][14:8] == key_ray[half];
-      parked_found = parked_last_q[half] && parked_ray_equal && parked_key_q[half][7:0] == key_seq[half];
+      logic parked_ray_equal;
       for (int index = 0; index < 128; index++) begin
         logic ray_equal;
-        logic key_equal;
-        ray_equal = done_key_q[half][index][14:8] == key_ray[half];
-        key_equal = ray_equal && done_key_q[half][index][7:0] == key_seq[half];
+        ray_equal = done_key_q[half][index][14:8] == key_ray;
         ray_match[half][index] = done_q[half][index] && ray_equal;
-        key_match[half][index] = done_q[half][index] && key_equal;
-        wake_match[128 * half + index] = wake_active_q && done_key_q[half][index][6:0] == wake_key_q;
+        key_match[half][index] = ray_match[half][index] && done_key_q[half][index][7:0] == key_seq;
       end
-      if (own_search[half]) begin
-        ray_match[half] = ray_match[half] & ~index_decode(rf_offer_index_q[half]);
+      for (int offer = 0; offer < 2; offer++) begin
+        if (chosen[offer] && rf_offer_slot_q[offer][7] == 1'(half)) begin
+          ray_match[half] = ray_match[half] & ~index_decode(rf_offer_slot_q[offer][6:0]);
+        end
       end
-      found[half] = |key_match[half] || parked_found;
-      found_index[half] = one_hot_index(key_match[half]) | (park_index_q[half] & {7{parked_found}});
-      ray_left[half] = |ray_match[half] || (parked_last_q[half] && parked_ray_equal);
+      parked_ray_equal = parked_last_q[half] && parked_key_q[half][14:8] == key_ray;
+      parked_found[half] = parked_ray_equal && parked_key_q[half][7:0] == key_seq;
+      if (|key_match[half] || parked_found[half]) begin
+        found_slot = found_slot | {1'(half), 7'd0};
+      end
+      found_slot[6:0] = found_slot[6:0] | one_hot_index(key_match[half])
+                        | (park_index_q[half] & {7{parked_found[half]}});
+      ray_left = ray_left || |ray_match[half] || parked_ray_equal;
     end
+    found = |key_match[0] || |key_match[1] || |parked_found;
+    search_done = |(searched & pick);
   end
 
-  // Stage one of a slow search takes a pending ray, stage two reads its counter and keeps an
-  // advance in the same cycle as a flag, and stage three searches both halves for the counter or
-  // the number after it. A search that finds a port taken puts its ray back.
-  logic [127:0]       unsearched;
-  logic [127:0]       pending_d;
-  logic [127:0]       has_done_d;
-  logic               clear_valid_q;
-  logic               clear_valid_d;
-  logic [6:0]         clear_ray_q;
-  logic [1:0][5:0]    searched_q;
-  logic               chosen_valid_q;
-  logic [6:0]         chosen_ray_q;
-  logic               chosen_valid_d;
-  logic [6:0]         chosen_ray_d;
-  logic [7:0]         search_seq_d;
-  logic               search_bump_d;
-
-  // A park sets its ray's flag one edge late, to keep the write grant out of 256 flag inputs.
-  // Until then the registered park stands in for it.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      park_valid_q <= '0;
-      parked_last_q <= '0;
-    end else begin
-      park_valid_q <= park_valid;
-      parked_last_q <= park_done;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    park_index_q <= park_index;
-    park_key_q <= park_key;
-    for (int half = 0; half < 2; half++) begin
-      parked_key_q[half] <= park_key[half] & {15{park_done[half]}};
-    end
-  end
-
-  always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      parked_ray_q[half] = parked_key_q[half][14:8];
-    end
-  end
+  // DONE FLAGS
+  // A park sets its ray's flag one edge late, to keep the write grant out of 128 flag inputs.
+  // Until then the registered park stands in for it. A search that finds no other done slot of
+  // its ray clears the flag one edge later, and a park of the ray on that edge wins.
+  logic [127:0]  has_done_d;
+  logic          clear_valid_q;
+  logic [6:0]    clear_ray_q;
 
   always_comb begin
     has_done = has_done_q;
     for (int half = 0; half < 2; half++) begin
-      has_done = has_done | (index_decode(parked_ray_q[half]) & {128{parked_last_q[half]}});
+      has_done = has_done | (index_decode(parked_key_q[half][14:8]) & {128{parked_last_q[half]}});
     end
-  end
-
-  always_comb begin
-    logic [127:0] above;
-    logic [7:0]   upper;
-    logic [7:0]   lower;
-    logic [6:0]   chosen;
-    logic [127:0] chosen_select;
-
-    for (int index = 0; index < 128; index++) begin
-      above[index] = 7'(index) > search_last_q;
-    end
-    upper = lowest_index(pending_q & above);
-    lower = lowest_index(pending_q);
-    chosen = upper[7] ? upper[6:0] : lower[6:0];
-    chosen_valid_d = lower[7];
-    chosen_ray_d = chosen;
-    pending_d = pending_q & ~(index_decode(chosen) & {128{lower[7]}});
-
-    chosen_select = index_decode(chosen_ray_q);
-    search_seq_d = counter_read(commit_seq_q, chosen_select) + 8'(|(advanced_last & chosen_select));
-    search_bump_d = ray_picked(chosen_ray_q, pick, offer_ray);
-    if (search_valid_q && !(slow_search[0] && slow_search[1])) begin
-      pending_d = pending_d | index_decode(search_ray_q);
-    end
-
-    // A ray that advanced in the last cycle without a search for its successor in both halves, and
-    // that may have done slots, waits for a slow search. The pick is registered first, so it fans
-    // out to no flag.
-    unsearched = '0;
-    for (int offer = 0; offer < 6; offer++) begin
-      if (picked_q[offer] && !(searched_q[0][offer] && searched_q[1][offer])) begin
-        unsearched = unsearched | index_decode(picked_ray_q[offer]);
-      end
-    end
-    pending_d = pending_d | (unsearched & has_done);
-
-    // A ray keeps its flag while a search still finds a done slot of it. Only a search for a
-    // response offer or a slow search clears it, since both ports then look for the same ray, and
-    // the flag is cleared one cycle after the search. A park of the ray in the cycle of the search
-    // sets the flag on the same edge, and the set wins.
-    clear_valid_d = ((direct_search[0] && direct_search[1]) || (slow_search[0] && slow_search[1]))
-                    && !ray_left[0] && !ray_left[1];
     has_done_d = has_done_q;
     if (clear_valid_q) begin
       has_done_d = has_done_d & ~index_decode(clear_ray_q);
     end
     for (int half = 0; half < 2; half++) begin
-      has_done_d = has_done_d | (index_decode(parked_ray_q[half]) & {128{parked_last_q[half]}});
+      has_done_d = has_done_d | (index_decode(parked_key_q[half][14:8]) & {128{parked_last_q[half]}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_q <= '0;
       has_done_q <= '0;
-      clear_valid_q <= '0;
-      chosen_valid_q <= 1'b0;
-      search_valid_q <= 1'b0;
-      search_last_q <= '0;
+      clear_valid_q <= 1'b0;
     end else begin
-      pending_q <= pending_d;
       has_done_q <= has_done_d;
-      clear_valid_q <= clear_valid_d;
-      chosen_valid_q <= chosen_valid_d;
-      search_valid_q <= chosen_valid_q;
-      if (chosen_valid_d) begin
-        search_last_q <= chosen_ray_d;
-      end
+      clear_valid_q <= search_active && !ray_left;
     end
   end
 
   always_ff @(posedge clk) begin
-    chosen_ray_q <= chosen_ray_d;
-    search_ray_q <= chosen_ray_q;
-    search_seq_q <= search_seq_d;
-    search_seq_next_q <= search_seq_d + 8'd1;
-    search_bump_q <= search_bump_d;
-    searched_q <= searched_offer;
-    clear_ray_q <= key_ray[0];
+    clear_ray_q <= key_ray;
   end
 
   // DISTANCES
@@ -848,23 +752,29 @@ module ordering_table (
   end
 
   // REGFILE OFFERS
+  // A found successor goes into the register of the regfile offer that was searched, or into a
+  // free register when a response offer was searched.
   logic [1:0]        rf_offer_valid_d;
-  logic [1:0][6:0]   rf_offer_index_d;
+  logic [1:0][7:0]   rf_offer_slot_d;
   logic [1:0][6:0]   rf_offer_ray_d;
   logic [1:0][7:0]   rf_offer_seq_d;
+  logic [1:0]        load_successor;
 
   always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      rf_offer_index_d[half] = found_index[half];
-      rf_offer_ray_d[half] = key_ray[half];
-      rf_offer_seq_d[half] = key_seq[half];
-      if (rf_offer_valid_q[half] && !pick[half]) begin
-        rf_offer_valid_d[half] = 1'b1;
-        rf_offer_index_d[half] = rf_offer_index_q[half];
-        rf_offer_ray_d[half] = rf_offer_ray_q[half];
-        rf_offer_seq_d[half] = rf_offer_seq_q[half];
+    load_successor[0] = search_done && found && (chosen[0] || (chosen[2] && !rf_offer_valid_q[0]));
+    load_successor[1] = search_done && found
+                        && (chosen[1] || (chosen[2] && rf_offer_valid_q[0] && !rf_offer_valid_q[1]));
+    for (int index = 0; index < 2; index++) begin
+      if (load_successor[index]) begin
+        rf_offer_valid_d[index] = 1'b1;
+        rf_offer_slot_d[index] = found_slot;
+        rf_offer_ray_d[index] = key_ray;
+        rf_offer_seq_d[index] = key_seq;
       end else begin
-        rf_offer_valid_d[half] = (search_done[half] || slow_search[half]) && found[half];
+        rf_offer_valid_d[index] = rf_offer_valid_q[index] && !pick[index];
+        rf_offer_slot_d[index] = rf_offer_slot_q[index];
+        rf_offer_ray_d[index] = rf_offer_ray_q[index];
+        rf_offer_seq_d[index] = rf_offer_seq_q[index];
       end
     end
   end
@@ -880,19 +790,26 @@ module ordering_table (
   end
 
   always_ff @(posedge clk) begin
-    rf_offer_index_q <= rf_offer_index_d;
+    rf_offer_slot_q <= rf_offer_slot_d;
     rf_offer_ray_q <= rf_offer_ray_d;
     rf_offer_seq_q <= rf_offer_seq_d;
-    for (int half = 0; half < 2; half++) begin
-      rf_offer_seq_next_q[half] <= rf_offer_seq_d[half] + 8'd1;
+    for (int index = 0; index < 2; index++) begin
+      rf_offer_seq_next_q[index] <= rf_offer_seq_d[index] + 8'd1;
     end
   end
 
-  // The read port goes to the commit only when its lane has room, otherwise a replay may use it.
+  // The read port goes to the searched regfile offer only when its lane has room, otherwise a
+  // replay may use it.
   always_comb begin
+    commit_read = 2'b00;
+    commit_index = '0;
     for (int half = 0; half < 2; half++) begin
-      commit_read[half] = rf_offer_valid_q[half] && rf_offer_lane_open[half];
-      commit_index[half] = rf_offer_index_q[half];
+      for (int index = 0; index < 2; index++) begin
+        if (searched[index] && offer_lane_open[index] && rf_offer_slot_q[index][7] == 1'(half)) begin
+          commit_read[half] = 1'b1;
+          commit_index[half] = rf_offer_slot_q[index][6:0];
+        end
+      end
     end
   end
 
@@ -921,9 +838,7 @@ module ordering_table (
   end
 
   always_ff @(posedge clk) begin
-    for (int half = 0; half < 2; half++) begin
-      rf_stage_slot_q[half] <= {1'(half), rf_offer_index_q[half]};
-    end
+    rf_stage_slot_q <= rf_offer_slot_q;
   end
 
   always_comb begin
@@ -961,7 +876,7 @@ module ordering_table (
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       if (pick_source_q[lane] < 3'd2) begin
-        lane_push_data[lane] = read_data[pick_source_q[lane][0]];
+        lane_push_data[lane] = read_data[rf_stage_slot_q[pick_source_q[lane][0]][7]];
         freed_slot[lane] = rf_stage_slot_q[pick_source_q[lane][0]];
       end else begin
         lane_push_data[lane] = direct_stage_q[2'(pick_source_q[lane] - 3'd2)][95:0];
@@ -1046,21 +961,26 @@ module ordering_table (
   // INVARIANTS
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      for (int index = 0; index < 2; index++) begin
+        assert (!rf_offer_valid_q[index]
+                || (done_q[rf_offer_slot_q[index][7]][rf_offer_slot_q[index][6:0]]
+                    && rf_offer_seq_q[index] == commit_seq_q[rf_offer_ray_q[index]]
+                                               + 8'(advanced_last[rf_offer_ray_q[index]])));
+      end
       for (int half = 0; half < 2; half++) begin
-        assert (!rf_offer_valid_q[half] || (done_q[half][rf_offer_index_q[half]]
-                                            && rf_offer_seq_q[half] == commit_seq_q[rf_offer_ray_q[half]]
-                                               + 8'(advanced_last[rf_offer_ray_q[half]])));
         assert (!(parked_last_q[half] && done_q[half][park_index_q[half]]));
         assert ((key_match[half] & (key_match[half] - 128'd1)) == 128'd0);
       end
+      assert (!(pick[0] && pick[1]));
       for (int offer = 0; offer < 6; offer++) begin
         assert ((held_lane[offer] & (held_lane[offer] - 4'd1)) == 4'd0);
         for (int other = 0; other < 6; other++) begin
-          assert (!(other != offer && offer_request[offer] && offer_request[other]
+          assert (!(other != offer && offer_base[offer] && offer_base[other]
                     && offer_ray[offer] == offer_ray[other]));
         end
       end
       for (int slice = 0; slice < 4; slice++) begin
+        assert (!(pick[slice + 2] && direct_flagged[slice] && !searched[slice + 2]));
         assert (!(response_valid[slice] && response_kind[slice] == 2'b11));
         assert (!(response_valid[slice] && next_q[slice][0] != (distance_q[slice][0] == 8'd0)));
         assert (!(response_valid[slice] && second_q[slice][0] != (distance_q[slice][0] == 8'd1)));

@@ -1,5 +1,7 @@
-// Slot payload regfiles, parked misses, wakes and replay scheduling.
-module replay_queue (
+// Slot payload regfiles, waiting lists of parked misses, and replay scheduling.
+module replay_queue #(
+  parameter int MISS_BUFFER_ENTRIES = 8   // as in the slice
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
@@ -9,15 +11,17 @@ module replay_queue (
   input  logic [1:0][6:0]       park_index,
   input  logic [1:0][95:0]      park_data,
   input  logic [1:0]            park_miss,
+  input  logic [1:0][1:0]       park_slice,
 
   // WAKES
-  input  logic [255:0]          wake_match,   // slots whose key equals the registered WAKE
-  input  logic [255:0][1:0]     slot_slice,
+  input  logic [3:0]            wake_valid,
+  input  logic [3:0][4:0]       wake_entry,
 
   // COMMIT READS
   input  logic [1:0]            commit_read,
   input  logic [1:0][6:0]       commit_index,
   output logic [1:0][95:0]      read_data,
+  output logic [1:0]            replay_urgent,
 
   // REPLAYS TO SLICES 0 AND 1
   input  logic [1:0]            west_space,
@@ -31,56 +35,126 @@ module replay_queue (
   output logic [1:0][100:0]     rpl_payload
 );
 
-  // Index of the lowest set bit, with the two tag bits of that bit alongside, so that the slice
-  // of the chosen slot is known as early as its index.
-  function automatic logic [9:0] lowest_index(input logic [127:0] bits, input logic [127:0][1:0] tags);
-    logic [15:0]      group_any;
-    logic [15:0][2:0] group_low;
-    logic [15:0][1:0] group_tag;
-    logic [3:0]       group;
-    for (int g = 0; g < 16; g++) begin
-      group_any[g] = |bits[8*g +: 8];
-      group_low[g] = 3'd0;
-      group_tag[g] = 2'd0;
-      for (int b = 7; b >= 0; b--) begin
-        if (bits[8*g + b]) begin
-          group_low[g] = 3'(b);
-          group_tag[g] = tags[8*g + b];
+  localparam int ENTRY_BITS = $clog2(MISS_BUFFER_ENTRIES);
+
+  function automatic logic [MISS_BUFFER_ENTRIES-1:0] entry_decode(input logic [4:0] entry);
+    return MISS_BUFFER_ENTRIES'(1) << entry[ENTRY_BITS-1:0];
+  endfunction
+
+  // WAITING LISTS
+  // Each miss buffer entry of each slice has a list of the slots parked on it. A parked miss is
+  // pushed at the head, and its regfile word keeps the old head as its link. Two parks in one cycle
+  // come from two slices, so they never meet on one list.
+  logic [3:0][MISS_BUFFER_ENTRIES-1:0]        head_valid_q;
+  logic [3:0][MISS_BUFFER_ENTRIES-1:0][7:0]   head_slot_q;
+  logic [3:0][MISS_BUFFER_ENTRIES-1:0]        woken_q;
+  logic [1:0][8:0]                            park_link;    // {valid, slot}
+  logic [1:0][ENTRY_BITS-1:0]                 park_entry;
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      park_entry[half] = park_data[half][64 +: ENTRY_BITS];
+      park_link[half] = {head_valid_q[park_slice[half]][park_entry[half]],
+                         head_slot_q[park_slice[half]][park_entry[half]]};
+    end
+  end
+
+  // Each slice walks one list at a time. Its pointer takes the list of a woken entry, chosen
+  // round-robin, and follows the links as the replays are read.
+  logic [3:0]                   chain_valid_q;
+  logic [3:0][7:0]              chain_slot_q;
+  logic [3:0][ENTRY_BITS-1:0]   last_taken_q;
+  logic [3:0]                   take;
+  logic [3:0][ENTRY_BITS-1:0]   take_entry;
+  logic [3:0]                   busy;            // a replay read of the slice is in flight
+  logic [1:0]                   issue_valid_q;
+  logic [1:0][1:0]              issue_slice_q;
+  logic [1:0][6:0]              issue_index_q;
+  logic [1:0][63:0]             read_low;
+  logic [1:0][63:0]             read_high;
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      busy[slice] = 1'b0;
+      for (int half = 0; half < 2; half++) begin
+        if (issue_valid_q[half] && issue_slice_q[half] == 2'(slice)) begin
+          busy[slice] = 1'b1;
+        end
+      end
+      take[slice] = !chain_valid_q[slice] && !busy[slice] && |woken_q[slice];
+      take_entry[slice] = last_taken_q[slice];
+      for (int step = MISS_BUFFER_ENTRIES; step >= 1; step--) begin
+        logic [ENTRY_BITS-1:0] candidate;
+        candidate = last_taken_q[slice] + ENTRY_BITS'(step);
+        if (woken_q[slice][candidate]) begin
+          take_entry[slice] = candidate;
         end
       end
     end
-    group = 4'd0;
-    for (int g = 15; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group = 4'(g);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_q <= '0;
+      woken_q <= '0;
+      chain_valid_q <= '0;
+      last_taken_q <= '0;
+    end else begin
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int entry = 0; entry < MISS_BUFFER_ENTRIES; entry++) begin
+          if (wake_valid[slice] && wake_entry[slice][ENTRY_BITS-1:0] == ENTRY_BITS'(entry)) begin
+            woken_q[slice][entry] <= 1'b1;
+          end
+          if (take[slice] && take_entry[slice] == ENTRY_BITS'(entry)) begin
+            woken_q[slice][entry] <= 1'b0;
+            head_valid_q[slice][entry] <= 1'b0;
+          end
+          for (int half = 0; half < 2; half++) begin
+            if (park_valid[half] && park_miss[half] && park_slice[half] == 2'(slice)
+                && park_entry[half] == ENTRY_BITS'(entry)) begin
+              head_valid_q[slice][entry] <= 1'b1;
+            end
+          end
+        end
+        if (take[slice]) begin
+          chain_valid_q[slice] <= 1'b1;
+          last_taken_q[slice] <= take_entry[slice];
+        end
+        for (int half = 0; half < 2; half++) begin
+          if (issue_valid_q[half] && issue_slice_q[half] == 2'(slice)) begin
+            chain_valid_q[slice] <= read_high[half][40];
+          end
+        end
       end
     end
-    return {|group_any, group_tag[group], group, group_low[group]};
-  endfunction
+  end
 
-  function automatic logic [127:0] index_decode(input logic [6:0] index);
-    logic [7:0]   upper;
-    logic [15:0]  lower;
-    logic [127:0] selected;
-    upper = 8'd1 << index[6:4];
-    lower = 16'd1 << index[3:0];
-    for (int i = 0; i < 128; i++) begin
-      selected[i] = upper[i / 16] && lower[i % 16];
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++) begin
+      if (take[slice]) begin
+        chain_slot_q[slice] <= head_slot_q[slice][take_entry[slice]];
+      end
+      for (int half = 0; half < 2; half++) begin
+        if (issue_valid_q[half] && issue_slice_q[half] == 2'(slice)) begin
+          chain_slot_q[slice] <= read_high[half][39:32];
+        end
+        for (int entry = 0; entry < MISS_BUFFER_ENTRIES; entry++) begin
+          if (park_valid[half] && park_miss[half] && park_slice[half] == 2'(slice)
+              && park_entry[half] == ENTRY_BITS'(entry)) begin
+            head_slot_q[slice][entry] <= {1'(half), park_index[half]};
+          end
+        end
+      end
     end
-    return selected;
-  endfunction
+  end
 
   // WRITE STAGE
-  // Parked responses are written one edge after they leave their response register, and the
-  // parked state follows from the same registers. The ordering table writes the slot's key on the
-  // same edge from its own registered park, and compares it with a WAKE one edge after the WAKE
-  // left its response queue. A WAKE leaves at least one cycle after every MISS of its entry, so it
-  // meets them parked. Nothing reads
-  // a slot until two edges after it was parked, so the regfile never has to bypass.
+  // Parked responses are written one edge after they leave their response queue. Nothing reads a
+  // slot until two edges after it was parked, so the regfile never has to bypass.
   logic [1:0]        write_valid_q;
   logic [1:0][6:0]   write_index_q;
   logic [1:0][95:0]  write_data_q;
-  logic [1:0]        write_miss_q;
+  logic [1:0][8:0]   write_link_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -90,14 +164,11 @@ module replay_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    write_miss_q <= park_miss;
-  end
-
   for (genvar half = 0; half < 2; half++) begin : g_write_stage
     logic         write_clk;
     logic [6:0]   index_q;
     logic [95:0]  data_q;
+    logic [8:0]   link_q;
 
     clock_gate u_write_gate (
       .clk         (clk),
@@ -106,52 +177,56 @@ module replay_queue (
       .gated_clk   (write_clk)
     );
 
+    // A parked result has no link, and its high word ends at bit 31.
     always_ff @(posedge write_clk) begin
       index_q <= park_index[half];
       data_q <= park_data[half];
+      link_q <= park_link[half] & {9{park_miss[half]}};
     end
 
     assign write_index_q[half] = index_q;
     assign write_data_q[half] = data_q;
+    assign write_link_q[half] = link_q;
   end
 
-  // PARKED SLOTS
-  logic [255:0]       parked_q;
-  logic [255:0]       woken_q;
-  logic [255:0]       parked_d;
-  logic [255:0]       woken_d;
+  // REPLAY READS
+  // Slices 0 and 1 may read from half 0 in even cycles and from half 1 in odd cycles, and slices
+  // 2 and 3 the other way round, so each half serves one replay per cycle and each pair of slices
+  // receives at most one. A commit read goes first. A replay kept from its port for three cycles
+  // in a row makes the port its own for the next cycle.
   logic               toggle_q;
-  logic [1:0][3:0]    slice_allowed;
-  logic [1:0]         replay_select;
-  logic [1:0][6:0]    replay_index;
-  logic [1:0][1:0]    replay_slice;
   logic [3:0]         replay_space;
   logic [3:0]         replay_reserve;
   logic [1:0]         east_space;
+  logic [1:0]         replay_wanted;
+  logic [1:0]         replay_select;
+  logic [1:0][1:0]    replay_slice;
+  logic [1:0][6:0]    replay_index;
+  logic [1:0][1:0]    wait_count_q;
+  logic [1:0]         second_first_q;   // the pair's second slice goes first when both are ready
 
   assign replay_space = {east_space, west_space};
   assign west_reserve = replay_reserve[1:0];
 
-  // Each slice takes replays from one half per cycle, and the halves swap every cycle.
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      for (int slice = 0; slice < 4; slice++) begin
-        slice_allowed[half][slice] = replay_space[slice] && ((slice / 2) == (half ^ int'(toggle_q)));
+      logic [1:0] pair;
+      logic [1:0] ready_slice;
+      pair = 2'(half) ^ {1'b0, toggle_q};
+      for (int member = 0; member < 2; member++) begin
+        int slice;
+        slice = 2 * pair + member;
+        ready_slice[member] = chain_valid_q[slice] && !busy[slice] && replay_space[slice]
+                              && chain_slot_q[slice][7] == 1'(half);
       end
-    end
-  end
-
-  always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      logic [127:0] eligible;
-      logic [9:0]   chosen;
-      for (int index = 0; index < 128; index++) begin
-        eligible[index] = woken_q[128*half + index] && slice_allowed[half][slot_slice[128*half + index]];
+      if (ready_slice[0] && (!ready_slice[1] || !second_first_q[half])) begin
+        replay_slice[half] = 2'(2 * pair);
+      end else begin
+        replay_slice[half] = 2'(2 * pair + 1);
       end
-      chosen = lowest_index(eligible, slot_slice[128*half +: 128]);
-      replay_select[half] = chosen[9] && !commit_read[half];
-      replay_slice[half] = chosen[8:7];
-      replay_index[half] = chosen[6:0];
+      replay_wanted[half] = |ready_slice;
+      replay_index[half] = chain_slot_q[replay_slice[half]][6:0];
+      replay_select[half] = replay_wanted[half] && !commit_read[half];
     end
     for (int slice = 0; slice < 4; slice++) begin
       replay_reserve[slice] = 1'b0;
@@ -163,41 +238,31 @@ module replay_queue (
     end
   end
 
-  logic [255:0]  parked_select;
-  logic [255:0]  replayed_select;
-  logic [255:0]  woken_now;
-
-  always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      parked_select[128*half +: 128] = index_decode(write_index_q[half])
-                                       & {128{write_valid_q[half] && write_miss_q[half]}};
-      replayed_select[128*half +: 128] = index_decode(replay_index[half]) & {128{replay_select[half]}};
-    end
-    for (int slot = 0; slot < 256; slot++) begin
-      woken_now[slot] = parked_q[slot] && wake_match[slot];
-    end
-    parked_d = (parked_q & ~woken_now) | parked_select;
-    woken_d = (woken_q & ~replayed_select) | woken_now;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      parked_q <= '0;
-      woken_q <= '0;
       toggle_q <= 1'b0;
+      second_first_q <= '0;
+      wait_count_q <= '0;
+      replay_urgent <= '0;
     end else begin
-      parked_q <= parked_d;
-      woken_q <= woken_d;
       toggle_q <= !toggle_q;
+      for (int half = 0; half < 2; half++) begin
+        if (replay_select[half]) begin
+          second_first_q[half] <= !replay_slice[half][0];
+        end
+        if (replay_wanted[half] && commit_read[half]) begin
+          wait_count_q[half] <= wait_count_q[half] + 2'd1;
+        end else if (replay_select[half]) begin
+          wait_count_q[half] <= 2'd0;
+        end
+        replay_urgent[half] <= replay_wanted[half] && commit_read[half] && wait_count_q[half] == 2'd2;
+      end
     end
   end
 
   // REGFILES
   // Regfiles 0 and 1 hold the low and high halves of slots 0-127, regfiles 2 and 3 those of
-  // slots 128-255. A commit read goes before a replay.
-  logic [1:0][63:0]  read_low;
-  logic [1:0][63:0]  read_high;
-
+  // slots 128-255. A parked miss keeps its link in bits 40:32 of the high half.
   for (genvar half = 0; half < 2; half++) begin : g_regfile
     logic       read_enable;
     logic [6:0] read_address;
@@ -222,7 +287,7 @@ module replay_queue (
       .read_data     (read_high[half]),
       .write_enable  (write_valid_q[half]),
       .write_address (write_index_q[half]),
-      .write_data    ({32'd0, write_data_q[half][95:64]})
+      .write_data    ({23'd0, write_link_q[half], write_data_q[half][95:64]})
     );
 
     assign read_data[half] = {read_high[half][31:0], read_low[half]};
@@ -230,10 +295,6 @@ module replay_queue (
 
   // REPLAY ISSUE
   // The payload, and the entry that a parked miss stored beside it, come from the regfile read.
-  logic [1:0]       issue_valid_q;
-  logic [1:0][6:0]  issue_index_q;
-  logic [1:0][1:0]  issue_slice_q;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_valid_q <= '0;
@@ -310,9 +371,16 @@ module replay_queue (
   // INVARIANTS
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        assert (!(take[slice] && !head_valid_q[slice][take_entry[slice]]));
+        assert (!(wake_valid[slice] && wake_entry[slice] >= 5'(MISS_BUFFER_ENTRIES)));
+      end
       for (int half = 0; half < 2; half++) begin
-        assert (!(write_valid_q[half] && write_miss_q[half] && (parked_q[{1'(half), write_index_q[half]}]
-                                                                || woken_q[{1'(half), write_index_q[half]}])));
+        assert (!(park_valid[half] && park_miss[half] && park_data[half][68:64] >= 5'(MISS_BUFFER_ENTRIES)));
+        for (int slice = 0; slice < 4; slice++) begin
+          assert (!(park_valid[half] && park_miss[half] && take[slice] && park_slice[half] == 2'(slice)
+                    && take_entry[slice] == park_entry[half]));
+        end
       end
       assert (!(issue_valid_q[0] && issue_valid_q[1] && issue_slice_q[0] == issue_slice_q[1]));
     end
