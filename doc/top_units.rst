@@ -410,58 +410,60 @@ Implementation rules
 Size and timing
 ---------------
 
-The first RTL read per-slot ray, tag, next pointer and head bit tables from 256 entries for every
-response and offer, and this made the band seven times the specification's estimate. Carrying ray,
-sequence number and tag through the slice, counting per ray and searching only done slots halved
-it. The present RTL reads every per-ray table through a decode shared by all bits, keeps one key
-register per slot for parked results and parked misses, holds candidates in two entries per lane
-and replays through one register per slice. Synthesis of the top with the slices as black boxes
-(``make build/attribute_cache/1_synth.v``, ASAP7 LVT at SS, four regfiles counted as cells) gives:
+Sign-off counts every cell of the synthesized top with the slices as black boxes, and the
+specification allows at most 51,000. We hold the band's logic to a budget of 46,000, which leaves
+about 10% for the buffers, hold cells and tree that closure adds. The budget below was set from
+the flops that the function needs, about 13,700, and the logic that the queues, lanes and crossbar
+take today:
 
-===================================== ============ ============ ============
-unit                                  first RTL    sequence     now
-                                                   numbers
-===================================== ============ ============ ============
-``ordering_table``                    139,680      51,403       51,683
-``candidate_input``                   7,938        21,409       17,642
-``replay_queue``                      24,749       12,264       7,744
-``distributor``                       6,633        7,930        6,006
-other units and the top itself        2,506        2,507        2,541
-all cells                             181,506      95,513       85,616
-logic cells, buffers and ties aside   158,186      85,396       75,569
-flops                                 17,859       16,232       13,580
-clock gates                           316          572          444
-cell area, regfiles excluded          20,757 um2   12,677 um2   11,445 um2
-===================================== ============ ============ ============
+===================================== ========= ========= ===================================
+unit                                  budget    now       over the budget
+===================================== ========= ========= ===================================
+``ordering_table``                    20,500    41,038    commit counters, slot keys
+``candidate_input``                   8,000     18,009    allocation counters
+``distributor``                       5,500     5,574
+``replay_queue``                      5,500     5,498
+the top itself and the small units    2,500     2,324
+all cells                             42,000    72,443
+flops                                           13,751
+clock gates                                     448
+===================================== ========= ========= ===================================
 
-The band is still above the specification's limit of 51,000 logic cells and the 45,000 that we aim
-for. What is left is mostly per-ray state with several read ports, and the slot keys. The shares
-below are estimates from trial syntheses of single units with the part removed:
+The figures under "now" come from ``make top-synth`` (``synth_stat.txt``, ASAP7 LVT at SS, four
+slices and four regfiles counted as one cell each), with the small units (``ring_node``,
+``csr_block``, ``miss_arbiter``, ``fill_router``) flattened into the top. The budget leaves
+4,000 cells in reserve under 46,000.
 
-- the slot keys, 3,840 flops with a 15-bit search comparator per slot, about 13,000 cells, and a
-  seven-bit WAKE comparator per slot, about 3,600 cells;
-- nine 128-way reads of 8-bit counters per cycle (four allocation reads at the west, four commit
-  counter reads for arriving responses and one for the slow search), about 1,000 cells each;
-- the allocation counter update, about 3,000 cells, and the commit counter increments;
-- the queues and stages of 96 to 128 bits between the west lanes and the east lanes.
+The distributor, the replay queue and the small units are at their budget. The two units over
+it hold the ordering state, and trial syntheses of each unit alone, with one part taken out,
+show what that state costs:
 
-Timing is measured with OpenSTA on the mapped netlist at SS with ideal clocks, 35 ps setup
-uncertainty and a 5% late derate, without wires, with the slice instances removed. Arrival times
-include the clock-to-output delay of the launch flop. The deepest register-to-register paths are:
+========================================================== ==========
+part                                                       cells
+========================================================== ==========
+allocation counters: 1,024 flops, four 128-way reads,      10,400
+the update of up to four rays per cycle
+commit counters and done flags: 1,152 flops, four 128-way  12,200
+reads at the response queues, 128 increments
+slot keys: 3,840 key flops and 256 done bits, one 15-bit   14,200
+comparator per slot, the found-slot encoders
+held-lane compare: six offers against 16 registered rays   3,500
+free-slot bitmaps with their four priority encoders        3,000
+========================================================== ==========
 
-========================================================== ========== ========
-path                                                       arrival    slack
-========================================================== ========== ========
-search: response kind, direct choice, key bus, index       844 ps     289 ps
-search: the same, to the offer's valid bit                 838 ps     294 ps
-replay: space flag, woken-slot search, woken bit           801 ps     332 ps
-replay: slot's slice, woken-slot search, regfile address   797 ps     294 ps
-``cand_ready``: pick source, freed slots, free count       795 ps     338 ps
-========================================================== ========== ========
+Without the first three the two units would come to about 22,200 cells, which leaves about 6,300
+of their budget of 28,500 for the ordering state. The counters and the keys take 36,800, so the
+ordering design of this note cannot meet the budget however it is written. Each arriving response must read its ray's counter
+and each west lane its ray's allocation count, every cycle, for four results per cycle, and a
+parked result must be found by its key in the cycle in which its predecessor is picked, for one
+commit per ray per cycle. Trial syntheses with a fourfold slower clock give the same counts, so
+the size is set by these ports and not by timing. Meeting the budget needs an ordering state
+with fewer per-ray reads and no search over 256 keys, which has not been designed. Until then the
+size stays open at the count above.
 
-Every search key comes from registers through a select of a few gates, and neither the write
-grant nor the pick reaches a per-ray or per-slot register. The search key bus still reaches 128
-comparators per half through the chain of buffers that the synthesis builds, about 100 ps of the
-search paths. The only nets with more than 24 loads are the 30 registered park key bits, each
-driven from its flop into the 128 key registers of its half, and ``scan_en``. Placement will add
-wire delay and is expected to add 100 to 150 ps.
+The deepest register-to-register path of the synthesized top, timed with OpenSTA at SS with ideal
+clocks, 35 ps setup uncertainty, a 5% late derate and no wires, the slices removed, runs from the
+registered park key through the done-flag decode into a response queue entry's done bit: 1,079 ps
+against 1,133 ps required (54 ps of slack). Synthesis merges the two copies of the registered park
+key, so the copy meant for the search and the flags shares the 128 loads of the key registers.
+Placement will add wire delay to this path.
