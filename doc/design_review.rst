@@ -3,8 +3,8 @@ Design review
 
 The plan was broken against concrete cases before design work started. Rows R1 to R10 are the faults
 found in the first pass and S1 to S5 those of a second pass over the fixed plan. Every row held against
-the plan as it stood, and every fix is now a rule of the plan. The test names are runs of the
-top-level testbench.
+the plan as it stood, and every fix is now a rule of the plan. Rows O1, O2 and O5 come from the review
+of the restructured ordering and allocation. The test names are runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -135,10 +135,33 @@ top-level testbench.
        interface document specifies.
      - test=reset_core, test=reset_ring
 
-On the current RTL every run named here passes except ``test=same_ray``: from the fourth result of
-a same-ray burst on, results committed from slots leave every second cycle. The order part of S2
-and S4 holds, and their rate part (one commit per ray per cycle for parked results) is open and
-listed in ``signoff/pending``.
+   * - O1
+     - The registers that take ``rsp_*`` and ``miss_*`` have no reset, so a valid bit captured on the
+       first edge of a core reset survives it. If the band read that bit, a response or line request
+       from before the reset would be handled after it.
+     - high
+     - The captured valid bit counts only together with the load flag and the holding flag beside it,
+       which the reset clears. The four-state reset check has a case for each register in which the
+       bit counts alone, and both are caught.
+     - make test-xcheck, test=reset_core
+   * - O2
+     - A ray that sends one candidate per cycle to rotating slices is held to the lane of its previous
+       result, so its response offer takes another slice's default lane. That slice's offer finds its
+       lane taken in three cycles of four, and the workload falls to about three results per cycle.
+     - high
+     - A response offer that is not held, and whose default lane a held response offer wants, takes the
+       default lane of the held offer instead.
+     - test=workload (four results per cycle)
+   * - O5
+     - The restructured top was estimated at 67,000 to 74,000 cells against the specification's
+       limit of 51,000.
+     - high
+     - Not fixed. The top synthesizes to about 72,000 cells. The units now have a budget of 46,000 in
+       all, and the per-ray counters and slot keys alone take about 36,800 (Top-level units, section
+       Size and timing). The size stays listed as open.
+     - make top-synth
+
+On the current RTL every testbench run named here passes.
 
 The faults that the Murphi models found while the plan's rules were written down are listed in the
 Model checking section of the plan, with the rules that fixed them.

@@ -391,7 +391,7 @@ level                 planned          first synthesis
   queues bring the top to 75,437 logic cells and 85,247 cells in all (``make top-synth`` on the
   RTL with the register block and lane choice fixes, runs/top_lean.rst). The restructure of the
   second pass (slice outputs registered, one search port, waiting lists per miss buffer entry)
-  brings it to 72,443 cells (``make top-synth``). The per-ray counters and the slot keys take
+  brings it to 71,892 cells (``make top-synth``). The per-ray counters and the slot keys take
   about 36,800 of them, more than the budget allows for the whole ordering state (Top-level
   units, section Size and timing).
 - The design is never padded or cut to meet an estimate.

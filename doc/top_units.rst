@@ -312,8 +312,9 @@ A WAKE of an entry marks the entry woken, and every slice can deliver one WAKE p
 the slice sends each WAKE after every MISS that named its entry, and the response queue keeps that
 order, every such MISS has been pushed on the list by then. Each slice has one replay pointer. When
 it is empty, it takes the list of the slice's next woken entry on the next edge, in round-robin
-order after the entry it took last, and leaves that list empty. The entry cannot be named by a new MISS before its last replay has entered the slice,
-and the pointer has moved past every slot of the list by then.
+order after the entry it took last, and leaves that list empty. The entry cannot be named by a new
+MISS before its last replay has entered the slice, and the pointer has moved past every slot of the
+list by then.
 
 A replay read uses the read port of the pointer's half when the commit does not, and the slice's
 ``rpl_`` register has space. Slices 0 and 1 may read from half 0 in even cycles and from half 1 in
@@ -396,8 +397,8 @@ Implementation rules
   asynchronously, and the registers that take slice outputs, which have no logic in front of them;
   only control state is reset.
 - Every group of entry data with a common enable (queue entries, lane entries, stage registers,
-  the write stage and the fill capture) is clocked through ``clock_gate`` with ``scan_en`` as test
-  enable. The key of each slot (15 bits) and the allocation counter of each ray (8 bits) have a
+  the write stage, the waiting-list heads and the fill capture) is clocked through ``clock_gate``
+  with ``scan_en`` as test enable. The key of each slot (15 bits) and the allocation counter of each ray (8 bits) have a
   clock gate of their own. The counter's gate is open during reset, when its next value is zero.
 - ``scan_out`` is tied low and ``scan_in`` is not read until scan insertion.
 - Immediate assertions check the internal invariants: no slot allocated twice, a regfile offer is
@@ -419,14 +420,14 @@ take today:
 ===================================== ========= ========= ===================================
 unit                                  budget    now       over the budget
 ===================================== ========= ========= ===================================
-``ordering_table``                    20,500    41,038    commit counters, slot keys
+``ordering_table``                    20,500    40,704    commit counters, slot keys
 ``candidate_input``                   8,000     18,009    allocation counters
 ``distributor``                       5,500     5,574
-``replay_queue``                      5,500     5,498
-the top itself and the small units    2,500     2,324
-all cells                             42,000    72,443
+``replay_queue``                      5,500     5,172
+the top itself and the small units    2,500     2,433
+all cells                             42,000    71,892
 flops                                           13,751
-clock gates                                     448
+clock gates                                     480
 ===================================== ========= ========= ===================================
 
 The figures under "now" come from ``make top-synth`` (``synth_stat.txt``, ASAP7 LVT at SS, four
@@ -434,9 +435,9 @@ slices and four regfiles counted as one cell each), with the small units (``ring
 ``csr_block``, ``miss_arbiter``, ``fill_router``) flattened into the top. The budget leaves
 4,000 cells in reserve under 46,000.
 
-The distributor, the replay queue and the small units are at their budget. The two units over
-it hold the ordering state, and trial syntheses of each unit alone, with one part taken out,
-show what that state costs:
+The distributor, the replay queue and the small units are at their budget. The two units over it
+hold the ordering state, and trial syntheses of each unit alone, with one part taken out, show what
+that state costs:
 
 ========================================================== ==========
 part                                                       cells
@@ -451,10 +452,14 @@ held-lane compare: six offers against 16 registered rays   3,500
 free-slot bitmaps with their four priority encoders        3,000
 ========================================================== ==========
 
-Without the first three the two units would come to about 22,200 cells, which leaves about 6,300
+Synthesis of an unchanged unit moves by a few hundred cells when other units change, and by up to
+about 3,000 for small edits of the ordering table, so these figures are good to about that.
+
+Without the first three the two units would come to about 21,900 cells, which leaves about 6,600
 of their budget of 28,500 for the ordering state. The counters and the keys take 36,800, so the
-ordering design of this note cannot meet the budget however it is written. Each arriving response must read its ray's counter
-and each west lane its ray's allocation count, every cycle, for four results per cycle, and a
+ordering design of this note cannot meet the budget however it is written. Each arriving response
+must read its ray's counter and each west lane its ray's allocation count, every cycle, for four
+results per cycle, and a
 parked result must be found by its key in the cycle in which its predecessor is picked, for one
 commit per ray per cycle. Trial syntheses with a fourfold slower clock give the same counts, so
 the size is set by these ports and not by timing. Meeting the budget needs an ordering state
@@ -463,7 +468,9 @@ size stays open at the count above.
 
 The deepest register-to-register path of the synthesized top, timed with OpenSTA at SS with ideal
 clocks, 35 ps setup uncertainty, a 5% late derate and no wires, the slices removed, runs from the
-registered park key through the done-flag decode into a response queue entry's done bit: 1,079 ps
-against 1,133 ps required (54 ps of slack). Synthesis merges the two copies of the registered park
-key, so the copy meant for the search and the flags shares the 128 loads of the key registers.
-Placement will add wire delay to this path.
+registered park key through the search into the next number of a regfile offer: 1,005 ps against
+1,125 ps required (120 ps of slack). In an earlier synthesis of the same ordering table the path
+from the registered park key through the done flags into a response queue entry was deepest, with
+54 ps of slack. Synthesis merges the two copies of the registered park key, so the copy meant for
+the search and the flags shares the 128 loads of the key registers. Placement will add wire delay
+to these paths.

@@ -138,13 +138,35 @@ module replay_queue #(
         if (issue_valid_q[half] && issue_slice_q[half] == 2'(slice)) begin
           chain_slot_q[slice] <= read_high[half][39:32];
         end
-        for (int entry = 0; entry < MISS_BUFFER_ENTRIES; entry++) begin
-          if (park_valid[half] && park_miss[half] && park_slice[half] == 2'(slice)
-              && park_entry[half] == ENTRY_BITS'(entry)) begin
-            head_slot_q[slice][entry] <= {1'(half), park_index[half]};
-          end
-        end
       end
+    end
+  end
+
+  // Head registers, one clock gate each. Two parks in a cycle come from two slices, so an entry
+  // takes at most one of them.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_head
+    for (genvar entry = 0; entry < MISS_BUFFER_ENTRIES; entry++) begin : g_entry
+      logic [1:0] hit;
+      logic       head_clk;
+      logic [7:0] slot_q;
+
+      for (genvar half = 0; half < 2; half++) begin : g_half
+        assign hit[half] = park_valid[half] && park_miss[half] && park_slice[half] == 2'(slice)
+                           && park_entry[half] == ENTRY_BITS'(entry);
+      end
+
+      clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (|hit),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+      );
+
+      always_ff @(posedge head_clk) begin
+        slot_q <= hit[1] ? {1'b1, park_index[1]} : {1'b0, park_index[0]};
+      end
+
+      assign head_slot_q[slice][entry] = slot_q;
     end
   end
 

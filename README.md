@@ -38,7 +38,7 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit latency, every slice | at most 16 cycles | 15 | bench `test=latency`, CI |
+| hit latency, every slice | at most 16 cycles | 16 (the restructured top registers the slice's responses before the counter read) | bench `test=latency`, CI |
 | throughput, hits spread over slices | 3.98 per cycle or more | 4.000 | bench `test=workload`, CI |
 | one commit per ray per cycle | every cycle | parked results of one ray commit back to back | bench `test=same_ray`, CI |
 | slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed | run 49 |
@@ -51,7 +51,7 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | top sign-off | SIGNOFF PASS | FAIL (run 51): slack, electrical, clocks, lvs, routing and drc (dirty route), gatesim, macros, size; structure, equiv and rtl, which failed there, pass with the configuration now committed (runs 52 and 53) | runs 51 to 53 |
 | top timing at sign-off | met in both modes | setup -620.4 ps at SS (1,712 of 29,344 endpoints), hold -119.8 ps at FF (1,437 endpoints) | run 51 |
 | top detailed route | no router marker | 31,504 markers after three iterations (79,195 and 32,426 before) | run 50 |
-| top cells | at most 51,000 logic cells (1.5 x 34,000) | 85,240 cells, 75,429 logic cells | run 51, runs/top_lean.rst (listed) |
+| top cells | at most 51,000 logic cells (1.5 x 34,000) | 85,240 cells, 75,429 logic cells in run 51; 71,892 cells in the restructured RTL | run 51, runs/top_lean.rst; `make top-synth` (listed) |
 | band utilization | 55% | 35.4% at placement; 38.4% in the final database | run 45; `make check-targets` on run 51 (listed) |
 | SLVT share | at most 32% | 0.7% slice, 0.5% top in the final databases | `make check-targets` on runs 49 and 51 |
 | IR drop of both levels added per rail | at most 3% | 2.349% VDD (slice 0.379% + top 1.970%), 2.249% VSS | `make check-targets` on runs 49 and 51 |
