@@ -225,7 +225,10 @@ a run of the top-level testbench.
        At power-up the same bits start unknown.
      - high
      - A synchronous reset on the valid bit of each slice-output capture register, data bits ungated.
-     - test=core_reset_at_capture, test=reset_sweep, the four-state reset check
+       The RTL instead counts a captured valid bit only together with the load flag and the holding
+       flag beside it, which the reset clears. The four-state reset check has a bad case for each
+       register in which the bit counts alone, and both are caught.
+     - test=core_reset_at_capture, test=reset_sweep, ``make test-xcheck``
    * - O2
      - Four candidates of one ray per cycle, one per slice, with the ray changing every cycle. Two of
        each burst park and the single search port is busy three cycles per burst, so the cache
@@ -240,7 +243,10 @@ a run of the top-level testbench.
        reads, the payload path and the slot keys with their search take most of it.
      - high
      - A per-unit projection before the RTL, and the size recorded as a miss with its cause if no
-       change inside the function closes it.
+       change inside the function closes it. The units have a budget of 46,000 cells in all (Top-level
+       units, section Size and timing). The restructured top synthesizes to 71,892 cells, and the
+       per-ray counters and the slot keys with their search alone take about 36,800. The size stays
+       listed as open.
      - synthesis of the restructured top with its per-unit table, sign-off's size check
    * - O4
      - The message model still describes the first RTL's lists, so the new counters, done flags,
@@ -254,7 +260,10 @@ a run of the top-level testbench.
        the throughput falls to about 3.8 per cycle.
      - medium
      - Grant held offers their lanes first, then the other offers the remaining lanes in rotation.
-     - test=sustained_random_rays, test=spread
+       The RTL gives a response offer that is not held, and whose default lane a held offer wants,
+       the held offer's default lane instead. Without it, one ray sending a candidate per cycle to
+       rotating slices took the workload to about three results per cycle.
+     - test=sustained_random_rays, test=spread, test=workload
    * - O6
      - The regfile offer keeps the search port while its lane is stalled, so one lane's back-pressure
        stops every flagged commit in all four slices.

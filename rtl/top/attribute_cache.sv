@@ -117,10 +117,10 @@ module attribute_cache (
   );
 
   // DISTRIBUTION
-  logic [3:0]         replay_reserve;
-  logic [3:0]         replay_space;
-  logic [3:0]         replay_push;
-  logic [3:0][100:0]  replay_push_data;
+  logic [1:0]         replay_reserve;
+  logic [1:0]         replay_space;
+  logic [1:0]         replay_push;
+  logic [100:0]       replay_push_data;
 
   distributor u_distributor (
     .clk              (clk_core),
@@ -137,9 +137,9 @@ module attribute_cache (
     .replay_space     (replay_space),
     .replay_push      (replay_push),
     .replay_push_data (replay_push_data),
-    .rpl_valid        (slice_rpl_valid),
-    .rpl_ready        (slice_rpl_ready),
-    .rpl_payload      (slice_rpl_payload)
+    .rpl_valid        (slice_rpl_valid[1:0]),
+    .rpl_ready        (slice_rpl_ready[1:0]),
+    .rpl_payload      (slice_rpl_payload[1:0])
   );
 
   // ORDERING
@@ -147,8 +147,10 @@ module attribute_cache (
   logic [1:0][6:0]    park_index;
   logic [1:0][95:0]   park_data;
   logic [1:0]         park_miss;
-  logic [255:0]       wake_match;
-  logic [255:0][1:0]  slot_slice;
+  logic [1:0][1:0]    park_slice;
+  logic [3:0]         wake_valid;
+  logic [3:0][4:0]    wake_entry;
+  logic [1:0]         replay_urgent;
   logic [1:0]         commit_read;
   logic [1:0][6:0]    commit_index;
   logic [1:0][95:0]   read_data;
@@ -172,11 +174,13 @@ module attribute_cache (
     .park_index     (park_index),
     .park_data      (park_data),
     .park_miss      (park_miss),
-    .wake_match     (wake_match),
-    .slot_slice     (slot_slice),
+    .park_slice     (park_slice),
+    .wake_valid     (wake_valid),
+    .wake_entry     (wake_entry),
     .commit_read    (commit_read),
     .commit_index   (commit_index),
     .read_data      (read_data),
+    .replay_urgent  (replay_urgent),
     .res_valid      (res_valid),
     .res_ready      (res_ready),
     .res_data       (res_data),
@@ -194,15 +198,20 @@ module attribute_cache (
     .park_index       (park_index),
     .park_data        (park_data),
     .park_miss        (park_miss),
-    .wake_match       (wake_match),
-    .slot_slice       (slot_slice),
+    .park_slice       (park_slice),
+    .wake_valid       (wake_valid),
+    .wake_entry       (wake_entry),
     .commit_read      (commit_read),
     .commit_index     (commit_index),
     .read_data        (read_data),
-    .replay_space     (replay_space),
-    .replay_reserve   (replay_reserve),
-    .replay_push      (replay_push),
-    .replay_push_data (replay_push_data)
+    .replay_urgent    (replay_urgent),
+    .west_space       (replay_space),
+    .west_reserve     (replay_reserve),
+    .west_push        (replay_push),
+    .west_push_data   (replay_push_data),
+    .rpl_valid        (slice_rpl_valid[3:2]),
+    .rpl_ready        (slice_rpl_ready[3:2]),
+    .rpl_payload      (slice_rpl_payload[3:2])
   );
 
   // NORTH
@@ -246,18 +255,14 @@ module attribute_cache (
   logic [2:0]  miss_events;
   logic [2:0]  fill_events;
 
+  // No reset in front of these, so that the slice pins reach a flop directly. The slices are
+  // in reset for all but the first cycle of the band's reset, so the flops are cleared before
+  // the counters leave theirs.
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      hit_q <= '0;
-      miss_q <= '0;
-      fill_taken_q <= '0;
-      fill_dropped_q <= '0;
-    end else begin
-      hit_q <= slice_ctl_hit;
-      miss_q <= slice_ctl_miss;
-      fill_taken_q <= slice_ctl_fill_taken;
-      fill_dropped_q <= slice_ctl_fill_dropped;
-    end
+    hit_q <= slice_ctl_hit;
+    miss_q <= slice_ctl_miss;
+    fill_taken_q <= slice_ctl_fill_taken;
+    fill_dropped_q <= slice_ctl_fill_dropped;
   end
 
   assign hit_events = 3'(hit_q[0]) + 3'(hit_q[1]) + 3'(hit_q[2]) + 3'(hit_q[3]);
