@@ -111,6 +111,29 @@ module attribute_cache_tb;
   int unsigned window_start = 0;
   int unsigned window_end = 0;
   int unsigned window_count = 0;
+  int          east_count = 0;               // handshakes in this cycle so far
+  int          east_count_previous = 0;      // handshakes in the cycle before
+  int unsigned east_window_start = 0;
+  int unsigned east_window_end = 0;
+  int unsigned east_window_count = 0;
+  int          ray_queued [128];           // pushed and not yet accepted
+  int unsigned accepted_after_reset = 0;
+
+  // RATE CHECKS
+  // Without contention a hit leaves within HIT_LATENCY cycles of its west handshake. A paced ray's
+  // result must leave in the cycle after its ray's previous result once it is HIT_LATENCY cycles
+  // old, because a ray commits one result per cycle, parked or not.
+  localparam int HIT_LATENCY = 16;
+  bit          latency_check = 1'b0;
+  int          late_results = 0;
+  int          worst_late = 0;               // worst latency while latency_check is set
+  string       first_late = "";
+  bit          paced [128];
+  bit          paced_started [128];
+  int          paced_gaps = 0;
+  bit          reset_watch_enabled = 1'b0;
+  bit          reset_watch = 1'b0;
+  int          length_percent = 100;
 
   // EAST POLICY
   int          ready_percent [4] = '{default: 100};
@@ -263,6 +286,7 @@ module attribute_cache_tb;
     random_barycentrics(s.cand.b1, s.cand.b2);
     s.cand.tag = next_tag[ray];
     next_tag[ray] = next_tag[ray] + 9'd1;
+    ray_queued[ray]++;
     lane_queue[lane].push_back(s);
   endfunction
 
@@ -277,6 +301,7 @@ module attribute_cache_tb;
     s.cand.b2 = b2;
     s.cand.tag = next_tag[ray];
     next_tag[ray] = next_tag[ray] + 9'd1;
+    ray_queued[ray]++;
     lane_queue[lane].push_back(s);
   endfunction
 
@@ -297,6 +322,7 @@ module attribute_cache_tb;
   always @(negedge clk_core) begin
     cycle++;
     core_reset_step();
+    reset_watch_step();
     east_step();
     west_step();
     l1_step();
@@ -327,6 +353,12 @@ module attribute_cache_tb;
     credit_ready_cycle = 0;
     first_credit_cycle = 0;
     core_quiet = 1'b1;
+    foreach (ray_queued[r]) ray_queued[r] = 0;
+    accepted_after_reset = 0;
+    reset_watch = 1'b0;
+    foreach (paced_started[r]) paced_started[r] = 1'b0;
+    foreach (warm_pool[sl]) warm_pool[sl].delete();
+    foreach (set_count[sl, i]) set_count[sl][i] = 0;
     core_flushes++;
   endfunction
 
@@ -350,6 +382,20 @@ module attribute_cache_tb;
     if (cycle == reset_rise + 2) begin
       core_reset_tb = 1'b0;
       core_quiet = 1'b0;
+      reset_watch = reset_watch_enabled;
+    end
+  endfunction
+
+  // Until the first candidate after a core reset is accepted, nothing from before the reset may leave.
+  function automatic void reset_watch_step();
+    if (!reset_watch || core_reset_tb) return;
+    if (accepted_after_reset != 0) begin
+      reset_watch = 1'b0;
+      return;
+    end
+    if (res_valid != 4'b0 || l1_req_valid) begin
+      fail($sformatf("%0d cycles after the core reset, before any candidate: res_valid %b l1_req_valid %b (tag %h prim %h)",
+                     cycle - reset_rise, res_valid, l1_req_valid, l1_req_data[39:32], l1_req_data[31:0]));
     end
   endfunction
 
@@ -390,6 +436,22 @@ module attribute_cache_tb;
                      ray, got.tag, cycle - last_east_cycle[ray], e.west_edge));
       rate_failed[ray] = 1'b1;
     end
+    if (paced[ray] && paced_started[ray] && cycle > last_east_cycle[ray] + 1 &&
+        cycle > e.west_edge + HIT_LATENCY) begin
+      fail($sformatf("ray %0d tag %h (west cycle %0d) left %0d cycles after the previous result of its ray, %0d results of other rays left in the cycle before",
+                     ray, got.tag, e.west_edge, cycle - last_east_cycle[ray], east_count_previous));
+      paced_gaps++;
+    end
+    if (paced[ray]) paced_started[ray] = 1'b1;
+    if (latency_check && int'(cycle - e.west_edge) > worst_late) worst_late = int'(cycle - e.west_edge);
+    if (latency_check && cycle > e.west_edge + HIT_LATENCY) begin
+      if (late_results == 0) begin
+        first_late = $sformatf("ray %0d tag %h (prim %h, west cycle %0d) after %0d cycles", ray, got.tag, e.prim,
+                               e.west_edge, cycle - e.west_edge);
+      end
+      late_results++;
+    end
+    if (cycle >= east_window_start && cycle < east_window_end) east_window_count++;
     last_east_cycle[ray] = cycle;
     latency = int'(cycle - e.west_edge);
     if (latency > worst_latency[slice_of(e.prim)]) worst_latency[slice_of(e.prim)] = latency;
@@ -415,8 +477,13 @@ module attribute_cache_tb;
     res_ready = ready;
     // Outputs are not judged while the core is in reset: until the reset has acted, the registers
     // behind them hold whatever they came up with. The reset check covers those cycles.
+    east_count_previous = east_count;
+    east_count = 0;
     for (int l = 0; l < 4; l++) begin
-      if (valid[l] && ready[l] && !core_reset_tb) check_result(l, got[l]);
+      if (valid[l] && ready[l] && !core_reset_tb) begin
+        check_result(l, got[l]);
+        east_count++;
+      end
       east_wait[l] = valid[l] && !ready[l] && !core_quiet;
       east_held[l] = got[l];
     end
@@ -436,6 +503,8 @@ module attribute_cache_tb;
     expected[c.ray].push_back(e);
     in_flight++;
     accepted_total++;
+    accepted_after_reset++;
+    if (ray_queued[c.ray] > 0) ray_queued[c.ray]--;
     lookups++;
     prim_seen[c.prim] = 1'b1;
     if (cycle >= window_start && cycle < window_end) window_count++;
@@ -1691,30 +1760,364 @@ module attribute_cache_tb;
     $display("FIGURE regfile_commit_rate %0.3f", real'(16'(rf_after - rf_before)) / real'(phase_cycles));
   endtask
 
-  // MAIN
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    ring_trace = $test$plusargs("ring_trace");
-    void'($urandom(seed));
-    salt = $urandom;
-    foreach (next_tag[r]) next_tag[r] = 9'(r * 37);
-    foreach (last_east_cycle[r]) last_east_cycle[r] = 0;
-    foreach (rate_failed[r]) rate_failed[r] = 1'b0;
-    foreach (tag_waiting[t]) tag_waiting[t] = 1'b0;
-    foreach (set_count[s, i]) set_count[s][i] = 0;
-    case (test_name)
-      "latency": watchdog_us = 15;
-      "registers": watchdog_us = 50;
-      default: watchdog_us = 30;
+  function automatic int scaled(input int count);
+    int n;
+    n = count * length_percent / 100;
+    return (n < 1) ? 1 : n;
+  endfunction
+
+  // Three new primitives per slice, each named by two rays, refill the cache from empty.
+  function automatic void push_warm_set(input int round);
+    logic [31:0] prim;
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 3; i++) begin
+        prim = fresh_prim(s, 1);
+        warm_pool[s].push_back(prim);
+        push_candidate((s + i) % 4, (7 * round + 3 * s + i) % 128, prim);
+        push_candidate((s + i + 1) % 4, (7 * round + 3 * s + i + 64) % 128, prim);
+      end
+    end
+  endfunction
+
+  // Four candidates per cycle over the four slices: two new misses in the first cycle, joins of
+  // them two cycles later, a new miss every eight cycles, hits otherwise.
+  function automatic void push_stream(input int groups);
+    logic [31:0] first_miss [2];
+    logic [31:0] prim;
+    int          order [$];
+    for (int g = 0; g < groups; g++) begin
+      order = '{0, 1, 2, 3};
+      order.shuffle();
+      for (int l = 0; l < 4; l++) begin
+        if (g == 0 && l < 2) begin
+          first_miss[l] = fresh_prim(order[l], 4);
+          prim = first_miss[l];
+        end else if (g == 2 && l < 2) begin
+          prim = first_miss[1 - l];
+        end else if (g % 8 == 5 && l == 3) begin
+          prim = fresh_prim(order[l], 4);
+        end else begin
+          prim = warm_prim(order[l]);
+        end
+        push_candidate(l, $urandom_range(127), prim);
+      end
+    end
+  endfunction
+
+  // The core reset falls 1, 2, 3 ... cycles after the first handshake of a busy stream, so that it
+  // meets every stage of the stream's hits and of its misses' requests, fills and replays. In even
+  // rounds the next candidates wait to be presented in the first cycle after the reset ends. In odd
+  // rounds the core is watched for 40 cycles first, and nothing may leave it.
+  task automatic test_reset_sweep();
+    int          offsets;
+    int          flushes;
+    int          stale_fills;
+    int unsigned accepted_before;
+    int unsigned stream_start;
+    offsets = scaled(48);
+    fill_delay_min = 8;
+    fill_delay_max = 8;
+    credit_percent = 100;
+    reset_watch_enabled = 1'b1;
+    stale_fills = 0;
+    push_warm_set(0);
+    for (int round = 0; round < offsets; round++) begin
+      wait_idle(4000);
+      ring_expect(REG_STATUS, STATUS_IDLE, "STATUS before the stream");
+      if (round % 8 == 7) check_quiet_registers();
+
+      ready_percent = '{default: (round % 3 == 2) ? 60 : 100};
+      lockstep = 1'b1;
+      accepted_before = accepted_total;
+      push_stream(offsets + 16);
+      while (accepted_total == accepted_before) @(posedge clk_core);
+      stream_start = cycle;
+      wait_cycle(stream_start + 1 + round);
+      flushes = core_flushes;
+      stale_tags.delete();
+      reset_hold = 4 + round % 4;
+      while (core_flushes == flushes) @(posedge clk_core);
+      lockstep = 1'b0;
+      ready_percent = '{default: 100};
+      $display("INFO round %0d: core reset %0d cycles into the stream for %0d cycles, %0d L1 requests outstanding",
+               round, reset_fall - stream_start, reset_rise - reset_fall, stale_tags.size());
+
+      // a fill during the reset is dropped without setting fill_dropped
+      if (stale_tags.size() != 0) begin
+        bad_fill_tag(stale_tags[0], 0);
+        stale_fills++;
+      end
+
+      if (round % 2 == 0) push_warm_set(round + 1);
+      while (core_reset_tb) @(posedge clk_core);
+      if (round % 2 == 1) begin
+        core_cycles(40);
+        push_warm_set(round + 1);
+      end
+    end
+    wait_idle(4000);
+    if (stale_fills == 0) fail("no L1 request was outstanding at any of the core resets");
+    reset_watch_enabled = 1'b0;
+
+    fill_delay_min = 4;
+    fill_delay_max = 40;
+    credit_percent = 60;
+    random_traffic(scaled(400), 0, 128, 50, 10, 4'b1111);
+  endtask
+
+  // All hits, four per cycle, one to each slice in a new order every cycle. Each result must leave
+  // within the hit latency, and the window's rate must be four per cycle at both ends.
+  task automatic run_spread(input string name, input int groups, input int ray_set);
+    int          order [$];
+    int          rays [4];
+    int          ray;
+    int          window;
+    int unsigned accepted_before;
+    real         west_rate;
+    real         east_rate;
+    for (int r = 0; r < 4; r++) rays[r] = 32 * r + $urandom_range(15);
+    if (ray_set == 2) rays[0] = 0;
+    for (int g = 0; g < groups; g++) begin
+      order = '{0, 1, 2, 3};
+      order.shuffle();
+      for (int l = 0; l < 4; l++) begin
+        case (ray_set)
+          1: ray = rays[l];
+          2: ray = (l == 0) ? rays[0] : 1 + (3 * g + l - 1) % 127;
+          3: ray = rays[(l + 4 * g - g) % 4];
+          4: ray = rays[(l + g) % 4];
+          8: ray = rays[(l + g) % 4] + 16 * (g % 2);
+          default: ray = (4 * g + (l + g) % 4) % 128;
+        endcase
+        push_candidate(l, ray, warm_prim(order[l]));
+      end
+    end
+    late_results = 0;
+    worst_late = 0;
+    accepted_before = accepted_total;
+    while (accepted_total == accepted_before) @(posedge clk_core);
+    window = groups - 140;
+    window_count = 0;
+    east_window_count = 0;
+    window_start = cycle + 40;
+    window_end = window_start + window;
+    east_window_start = window_start + HIT_LATENCY;
+    east_window_end = window_end + HIT_LATENCY;
+    while (cycle < east_window_end + 2) @(posedge clk_core);
+    if (queued() == 0) fail($sformatf("%s: the candidates ran out inside the window", name));
+    west_rate = real'(window_count) / real'(window);
+    east_rate = real'(east_window_count) / real'(window);
+    $display("FIGURE %s_throughput %0.3f", name, west_rate);
+    $display("FIGURE %s_results_per_cycle %0.3f", name, east_rate);
+    if (west_rate < 3.98) fail($sformatf("%s: %0.3f candidates accepted per cycle, below 3.98", name, west_rate));
+    if (east_rate < 3.98) fail($sformatf("%s: %0.3f results per cycle, below 3.98", name, east_rate));
+    wait_idle(10000);
+    $display("FIGURE %s_worst_latency %0d", name, worst_late);
+    if (late_results != 0) begin
+      fail($sformatf("%s: %0d results over the hit latency of %0d cycles without contention, the first %s, the worst after %0d",
+                     name, late_results, HIT_LATENCY, first_late, worst_late));
+    end
+  endtask
+
+  // Four rays that each arrive in every cycle on a lane one lower than the cycle before, the same
+  // with the lane one higher, four rays that each keep one lane, eight rays that each arrive every
+  // second cycle, all 128 rays in turn, and ray 0 on lane 0 in every cycle beside the other rays in
+  // turn.
+  task automatic test_spread();
+    int groups;
+    build_and_warm(48);
+    ready_percent = '{default: 100};
+    special_percent = 2;
+    lockstep = 1'b1;
+    latency_check = 1'b1;
+    groups = scaled(1400);
+    if (groups < 300) groups = 300;
+    run_spread("spread_four_rays", groups, 4);
+    run_spread("spread_rising_lanes", groups, 3);
+    run_spread("spread_lane_rays", groups, 1);
+    run_spread("spread_eight_rays", groups, 8);
+    run_spread("spread_all_rays", groups, 128);
+    run_spread("spread_one_ray", groups, 2);
+    latency_check = 1'b0;
+    lockstep = 1'b0;
+  endtask
+
+  // Ray 3 misses and then sends a candidate on lane 0 in every cycle that lane 0 is ready, 300 in
+  // all. Its fill is held for 200 cycles, so its half of the slots fills with its parked results,
+  // which must then leave one per cycle while its later results join them. Ray 7 has a hit parked
+  // behind a miss whose fill lands during that stream, six misses of other rays wait in ray 3's
+  // half, and lanes 1 and 3 take turns sending hits of other rays. No more than four results can
+  // be due in one cycle.
+  task automatic test_long_stream();
+    logic [31:0] stream_miss;
+    logic [31:0] waiting_miss;
+    logic [31:0] half_misses [$];
+    int unsigned first;
+    int          stream_length;
+    int          lane;
+    build_and_warm(32);
+    ready_percent = '{default: 100};
+    fill_delay_min = 1;
+    fill_delay_max = 1;
+    credit_percent = 100;
+    stream_length = scaled(300);
+
+    stream_miss = fresh_prim(0, 4);
+    waiting_miss = fresh_prim(2, 4);
+    prim_held[stream_miss] = 1'b1;
+    prim_held[waiting_miss] = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      half_misses.push_back(fresh_prim(1, 4));
+      prim_held[half_misses[i]] = 1'b1;
+      push_candidate(2, 60 + i, half_misses[i]);
+    end
+    push_candidate(1, 7, waiting_miss);
+    push_candidate(1, 7, warm_prim(1));
+    push_candidate(0, 3, stream_miss);
+    for (int i = 0; i < stream_length; i++) push_candidate(0, 3, warm_prim(i % 4));
+    paced[3] = 1'b1;
+
+    first = cycle;
+    for (int t = 0; t < 200 + stream_length; t++) begin
+      @(posedge clk_core);
+      if (t == 200) prim_held.delete(stream_miss);
+      if (t == 220) prim_held.delete(waiting_miss);
+      if (t == 230) foreach (half_misses[i]) prim_held.delete(half_misses[i]);
+      if (t == 250) push_candidate(1, 7, warm_prim(2));
+      lane = 1 + 2 * (t % 2);
+      if (lane_queue[lane].size() == 0 && t % 4 < 2) push_candidate(lane, 20 + $urandom_range(39), warm_prim($urandom_range(3)));
+    end
+    wait_idle(8000);
+    paced[3] = 1'b0;
+    $display("FIGURE long_stream_cycles %0d", last_east_cycle[3] - first);
+    $display("FIGURE long_stream_gaps %0d", paced_gaps);
+  endtask
+
+  // A fill lands while lookups of its line are in the slice, and while misses of the same ray, of
+  // other rays on the same line and of other lines wait. The round's offset places a join of the
+  // line from 8 cycles before to 17 cycles after the fill, and the other lines' fills follow out of
+  // order.
+  task automatic test_miss_race();
+    logic [31:0] line;
+    logic [31:0] others [3];
+    int          slice;
+    int          ray;
+    int          offset;
+    int unsigned fill_cycle;
+    build_and_warm(8);
+    ready_percent = '{default: 100};
+    fill_delay_min = 0;
+    fill_delay_max = 0;
+    credit_percent = 100;
+    for (int round = 0; round < scaled(52); round++) begin
+      offset = round % 26 - 8;
+      slice = round % 4;
+      ray = (11 * round) % 120;
+      line = fresh_prim(slice, 4);
+      others[0] = fresh_prim(slice, 4);
+      others[1] = fresh_prim((slice + 1) % 4, 4);
+      others[2] = fresh_prim(slice, 4);
+      prim_held[line] = 1'b1;
+      foreach (others[i]) prim_held[others[i]] = 1'b1;
+
+      push_candidate(0, ray, warm_prim(slice));
+      push_candidate(0, ray, others[0]);
+      push_candidate(0, ray, line);
+      push_candidate(0, ray, warm_prim((slice + 2) % 4));
+      push_candidate(0, ray, others[1]);
+      push_candidate(1, ray + 1, line);
+      push_candidate(1, ray + 1, others[2]);
+      push_candidate(1, ray + 1, warm_prim(slice));
+      push_candidate(2, ray + 2, warm_prim(slice));
+      push_candidate(2, ray + 2, others[0]);
+      while (queued() != 0 || lane_busy != 4'b0 || !requests_of_prim.exists(line)) @(posedge clk_core);
+      core_cycles(24);
+
+      fill_cycle = cycle + 12;
+      if (offset < 0) begin
+        wait_cycle(fill_cycle + offset);
+        push_candidate(0, ray, line);
+        push_candidate(3, ray + 3, line);
+        push_candidate(0, ray, warm_prim(slice));
+        wait_cycle(fill_cycle);
+        prim_held.delete(line);
+      end else begin
+        wait_cycle(fill_cycle);
+        prim_held.delete(line);
+        wait_cycle(fill_cycle + offset);
+        push_candidate(0, ray, line);
+        push_candidate(3, ray + 3, line);
+        push_candidate(0, ray, warm_prim(slice));
+      end
+      core_cycles(5);
+      prim_held.delete(others[1]);
+      core_cycles(4);
+      prim_held.delete(others[2]);
+      core_cycles(5);
+      prim_held.delete(others[0]);
+      wait_idle(3000);
+    end
+
+    // no line was requested twice
+    foreach (requests_of_prim[p]) begin
+      if (requests_of_prim[p] != 1) fail($sformatf("prim %h requested %0d times", p, requests_of_prim[p]));
+    end
+  endtask
+
+  // Nearly every slot waits on one miss buffer entry: the fill of one line is held while all four
+  // lanes name it until admission stops. In the later rounds a second line of the slice shares the
+  // slots, the east side stalls during the wakes, and candidates go on naming the line while its
+  // fill lands.
+  task automatic test_wake_bound();
+    logic [31:0] line;
+    logic [31:0] second;
+    logic [15:0] slots;
+    int          lines;
+    build_and_warm(4);
+    fill_delay_min = 1;
+    fill_delay_max = 4;
+    credit_percent = 100;
+    for (int round = 0; round < 4; round++) begin
+      line = fresh_prim(round, 4);
+      second = fresh_prim(round, 4);
+      prim_held[line] = 1'b1;
+      prim_held[second] = 1'b1;
+      for (int i = 0; i < 300; i++) begin
+        push_candidate(i % 4, (37 * i + round) % 128, (round == 1 && i % 4 == 3) ? second : line);
+      end
+      wait_admission_stopped();
+      ring_read(REG_SLOTS, slots);
+      lines = (round == 1) ? 2 : 1;
+      $display("INFO round %0d: SLOTS_USED %0d, %0d candidates waiting on %0d lines of slice %0d", round, slots,
+               in_flight, lines, round);
+      if (int'(slots) != in_flight || slots < 16'd250) begin
+        fail($sformatf("SLOTS_USED %0d with admission stopped and %0d candidates waiting", slots, in_flight));
+      end
+      if (waiting_in_slice[round] != lines) fail($sformatf("slice %0d has %0d lines requested, expected %0d",
+                                                           round, waiting_in_slice[round], lines));
+      if (round == 2) ready_percent = '{default: 40};
+      prim_held.delete();
+      if (round == 3) begin
+        for (int i = 0; i < scaled(200); i++) push_candidate(i % 4, (5 * i) % 128, line);
+      end
+      wait_idle(10000);
+      ready_percent = '{default: 100};
+      if (requests_of_prim[line] != 1) fail($sformatf("line %h requested %0d times", line, requests_of_prim[line]));
+    end
+  endtask
+
+  // RUN SEQUENCE
+  function automatic int watchdog_of(input string name);
+    case (name)
+      "latency": return 15;
+      "registers": return 50;
+      "reset_sweep", "spread": return 80;
+      default: return 30;
     endcase
-    $display("INFO test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+  endfunction
 
-    // both resets from time zero, released at cycle 10 of each clock
-    while (core_reset_tb || ring_reset_tb) @(posedge clk_core);
-    core_cycles(4);
-
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "hits": test_hits();
       "misses": test_misses();
       "same_ray": test_same_ray();
@@ -1727,8 +2130,81 @@ module attribute_cache_tb;
       "registers": test_registers();
       "latency": test_latency();
       "workload": test_workload();
-      default: fail($sformatf("unknown test %s", test_name));
+      "reset_sweep": test_reset_sweep();
+      "spread": test_spread();
+      "long_stream": test_long_stream();
+      "miss_race": test_miss_race();
+      "wake_bound": test_wake_bound();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // A run may name several tests. Each one after the first starts from a core reset, with the
+  // bench's settings as at time zero.
+  task automatic next_test();
+    int flushes;
+    wait_idle(8000);
+    check_quiet_registers();
+    flushes = core_flushes;
+    reset_hold = 6;
+    while (core_flushes == flushes) @(posedge clk_core);
+    ready_percent = '{default: 100};
+    stall_lane = -1;
+    lockstep = 1'b0;
+    special_percent = 15;
+    hold_all_fills = 1'b0;
+    prim_held.delete();
+    credit_percent = 60;
+    credit_hold = 1'b0;
+    fill_delay_min = 4;
+    fill_delay_max = 60;
+    duplicate_gap = 0;
+    fill_dropped_expected = 1'b0;
+    admit_stop_check = 1'b0;
+    latency_check = 1'b0;
+    reset_watch_enabled = 1'b0;
+    foreach (paced[r]) paced[r] = 1'b0;
+    while (core_reset_tb) @(posedge clk_core);
+    core_cycles(4);
+  endtask
+
+  initial begin
+    string tests [$];
+    int    start;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("length=%d", length_percent));
+    ring_trace = $test$plusargs("ring_trace");
+    void'($urandom(seed));
+    salt = $urandom;
+    foreach (next_tag[r]) next_tag[r] = 9'(r * 37);
+    foreach (last_east_cycle[r]) last_east_cycle[r] = 0;
+    foreach (ray_queued[r]) ray_queued[r] = 0;
+    foreach (paced[r]) paced[r] = 1'b0;
+    foreach (paced_started[r]) paced_started[r] = 1'b0;
+    foreach (rate_failed[r]) rate_failed[r] = 1'b0;
+    foreach (tag_waiting[t]) tag_waiting[t] = 1'b0;
+    foreach (set_count[s, i]) set_count[s][i] = 0;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    watchdog_us = 0;
+    foreach (tests[i]) watchdog_us += watchdog_of(tests[i]);
+    $display("INFO test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    // both resets from time zero, released at cycle 10 of each clock
+    while (core_reset_tb || ring_reset_tb) @(posedge clk_core);
+    core_cycles(4);
+
+    foreach (tests[i]) begin
+      if (i > 0) next_test();
+      $display("INFO test %s begins at cycle %0d", tests[i], cycle);
+      run_test(tests[i]);
+    end
     finish_run();
   end
 

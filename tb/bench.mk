@@ -4,9 +4,11 @@ TB_EXE    := $(TB_BUILD)/obj/V$(TB_TOP)
 TB_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TB_BENCH  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 TB_MODELS := $(wildcard sim/*.sv)
-TB_TESTS  := hits misses same_ray east_stall full install bad_fill reset_core reset_ring registers latency workload
+TB_TESTS  := hits misses same_ray east_stall full install bad_fill reset_core reset_ring registers latency workload \
+             reset_sweep spread long_stream miss_race wake_bound
 TEST      ?= $(TB_TESTS)
 SEED      ?= 1
+LENGTH    ?= 100
 PERIOD_NS ?= 1.176
 TB_THREADS ?= 2
 
@@ -22,16 +24,17 @@ $(TB_EXE): $(TB_MODELS) $(TB_RTL) $(TB_BENCH) design.json $(wildcard rtl/*/*.sv)
 .PHONY: sim sim-build
 sim-build: $(TB_EXE)
 
-# Each run leaves its log in build/tb/TEST.log and prints its figures and last line.
+# Each run leaves its log in build/tb/TEST.log and prints its figures and last line. A run may name
+# several tests, comma-separated, as sign-off's runs do. LENGTH scales the newer tests, in percent.
 sim: $(TB_EXE)
 	@status=0; \
 	for test in $(TEST); do \
 	  start=$$(date +%s.%N); \
-	  $(TB_EXE) +verilator+seed+$(SEED) +test=$$test +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(TB_BUILD)/$$test.log 2>&1; \
+	  $(TB_EXE) +verilator+seed+$(SEED) +test=$$test +seed=$(SEED) +length=$(LENGTH) +period_ns=$(PERIOD_NS) > $(TB_BUILD)/$$test.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  grep -h '^FIGURE' $(TB_BUILD)/$$test.log; \
 	  last=$$(grep -h 'BENCH' $(TB_BUILD)/$$test.log | tail -1); \
-	  printf '%-11s %6.2f s  %s\n' $$test $$seconds "$${last:-no verdict}"; \
+	  printf '%-24s %6.2f s  %s\n' $$test $$seconds "$${last:-no verdict}"; \
 	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
