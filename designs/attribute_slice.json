@@ -57,16 +57,15 @@
     "seconds": 30,
     "plusargs": [
       "+test=hits +seed=1",
-      "+test=misses +seed=1",
+      "+test=misses,miss_race +seed=1",
       "+test=same_ray +seed=1",
       "+test=east_stall +seed=1",
-      "+test=full +seed=1",
+      "+test=full,wake_bound +seed=1",
       "+test=install +seed=1",
       "+test=bad_fill +seed=1",
-      "+test=reset_core +seed=1",
-      "+test=reset_ring +seed=1",
+      "+test=reset_core,reset_sweep +seed=1",
+      "+test=latency,reset_ring +seed=1",
       "+test=registers +seed=1",
-      "+test=latency +seed=1",
       "+test=workload +seed=1"
     ]
   },
