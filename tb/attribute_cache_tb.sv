@@ -1886,6 +1886,7 @@ module attribute_cache_tb;
           2: ray = (l == 0) ? rays[0] : 1 + (3 * g + l - 1) % 127;
           3: ray = rays[(l + 4 * g - g) % 4];
           4: ray = rays[(l + g) % 4];
+          7: ray = (g % 2 == 0) ? rays[(l + g) % 4] : ((l + g) % 4 == 0) ? rays[2] : rays[(l + g) % 4] + 16;
           8: ray = rays[(l + g) % 4] + 16 * (g % 2);
           default: ray = (4 * g + (l + g) % 4) % 128;
         endcase
@@ -1921,8 +1922,8 @@ module attribute_cache_tb;
 
   // Four rays that each arrive in every cycle on a lane one lower than the cycle before, the same
   // with the lane one higher, four rays that each keep one lane, eight rays that each arrive every
-  // second cycle, all 128 rays in turn, and ray 0 on lane 0 in every cycle beside the other rays in
-  // turn.
+  // second cycle, all 128 rays in turn, one ray in every cycle on a rising lane beside six rays that
+  // arrive every second cycle, and ray 0 on lane 0 in every cycle beside the other rays in turn.
   task automatic test_spread();
     int groups;
     build_and_warm(48);
@@ -1937,6 +1938,7 @@ module attribute_cache_tb;
     run_spread("spread_lane_rays", groups, 1);
     run_spread("spread_eight_rays", groups, 8);
     run_spread("spread_all_rays", groups, 128);
+    run_spread("spread_mixed_rates", groups, 7);
     run_spread("spread_one_ray", groups, 2);
     latency_check = 1'b0;
     lockstep = 1'b0;
