@@ -470,5 +470,6 @@ Verification
 ------------
 
 The testbench is written from the interface document by an engineer other than the RTL's authors.
-Its runs and the fault that each covers are listed in Design review. The Murphi models and the
+Its tests, sign-off's runs of it and the tests that fail on the present RTL are described in
+Agrimony-LSC testbench, and the fault that each run covers is listed in Design review. The Murphi models and the
 reference model's self-test run under ``make model``, outside CI.

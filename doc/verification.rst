@@ -1,0 +1,217 @@
+Agrimony-LSC testbench
+======================
+
+The top-level testbench drives every port of ``attribute_cache`` and checks what it sees against the
+interface document alone. It was written from that document and the plan, not from the RTL. One
+bench serves both levels: the slice is tested where it stands, through the top.
+
+The bench is built from these parts:
+
+- Four west lanes, each with its own queue of candidates or idle turns. In lockstep mode a new group
+  of four is presented only when all four lanes are free, so that a group enters in one cycle.
+- An east agent with a ready policy per lane (a percentage, or one lane held low for a time). It
+  checks that ``res_valid`` and ``res_data`` hold until their handshake.
+- An L1 model that returns credits as pulses after ``l1_credit_ready`` rises and answers every request
+  once, in random order after a random delay, with hold-backs per primitive or for all fills. It
+  checks each request against the credits returned, the tag format, the slice of the primitive and
+  the rule that no primitive or tag is requested twice while it waits.
+- A ring master that sends one access at a time and checks the response's timing, header and data.
+- A scoreboard with one queue per ray. Each accepted candidate's result is computed by the bench's
+  own implementation of the interface's Numerics section (``tb/attribute_cache_tb_pkg.sv``), so every
+  result is checked bit for bit, in its ray's arrival order, with at most one result of a ray per
+  cycle.
+- A core reset agent that checks ``cand_ready``, ``res_valid``, ``l1_req_valid`` and
+  ``l1_credit_ready`` low while the reset lasts and empties the scoreboard and the L1 model.
+- A watchdog in simulated time.
+
+At the end of every run the bench waits until all results are back and then reads STATUS,
+SLOTS_USED, CREDITS and the counters over the ring and checks them against its own counts.
+
+Tests
+-----
+
+A run prints ``BENCH PASS`` or ``BENCH FAIL`` and its figures as ``FIGURE name value`` lines.
+``+seed=N`` sets the random seed, and ``+length=P`` scales the loop counts of the tests from
+reset_sweep on, in percent (default 100).
+
+================ ==================================================== =====================================
+test             stimulus                                             rules checked beyond the scoreboard
+================ ==================================================== =====================================
+hits             2,400 random hits over 128 rays, 10% idle turns      HIT_COUNT equals the lookups,
+                                                                      MISS_COUNT is zero
+misses           random traffic with 25% and 20% hits, fills after    each primitive requested once, the
+                 0 to 150 cycles, east ready 90%, then numeric        rounding, flush and cancellation
+                 corner cases in every slice                          cases of the Numerics section
+same_ray         bursts of 32 candidates of one ray, four per cycle   results of a burst leave in
+                 to four slices; two rays in alternate cycles; one    consecutive cycles
+                 ray on all lanes into one slice while it replays
+east_stall       random ready per lane, one lane held low for 300     order and hold of the east lanes
+                 cycles at a time
+full             every slot parked on held fills; east stalled;       SLOTS_USED and the idle bit, lane 0
+                 one ray's miss at its head while its half fills;     held while its half is full, 8 to
+                 30 distinct misses to one slice                      24 lines requested per slice
+install          replacement rounds in slice 0, hits around an        every eviction and L1 request that
+                 install, installs under lookups of the same sets     pseudo-LRU predicts, an install
+                                                                      delays a hit by two cycles at most
+bad_fill         fills with impossible tags, for entries never        STATUS ``fill_dropped`` set and
+                 requested or already filled, duplicates 1 and 20     cleared, dropped data never lands
+                 cycles after the real fill
+reset_core       short core reset in mid-traffic with fills           outputs low in reset, first credit
+                 outstanding, a candidate in the first cycle after,   as ``l1_credit_ready`` rises, stale
+                 stale fills, a long reset begun during a ring        fills dropped with the status bit,
+                 access                                               error responses, registers reset
+reset_ring       ring resets cutting a read and a write, a request    dropped accesses, first access after
+                 sent during the reset                                the reset, forwarding
+registers        every register, unlisted addresses, forwarded        the register map, admit_stop,
+                 packets                                              counters against the bench's counts
+latency          32 lone hits over the four slices                    hit latency at most 16 cycles per
+                                                                      slice (``FIGURE hit_latency``)
+workload         four hits per cycle over four slices and four new    at least 3.98 per cycle over 1,200
+                 rays, then misses with joins                         cycles (``FIGURE throughput``)
+reset_sweep      48 rounds: a stream of four candidates per cycle     no result or L1 request before the
+                 with misses and joins, and a core reset 1, 2 ...     first candidate after the reset, a
+                 48 cycles after its first handshake; candidates      fill during the reset sets no status
+                 presented in the first cycle after the reset, or     bit, the cache refills correctly,
+                 the core watched for 40 cycles first                 registers every eighth round
+spread           all hits, one per slice per cycle in a new order     at least 3.98 candidates and 3.98
+                 each cycle, in seven ray patterns (below)              results per cycle, every hit within
+                                                                      16 cycles
+long_stream      ray 3 misses, then sends 300 hits one per cycle      a paced result leaves in the cycle
+                 while its fill is held for 200 cycles; a parked      after its ray's previous one once it
+                 hit of ray 7, six misses in ray 3's half, hits of    is 16 cycles old
+                 other rays on lanes 1 and 3
+miss_race        52 rounds: a line missed by two rays, with misses    every result, each line requested
+                 of other lines parked in the same and another        once
+                 slice; joins of the line from 8 cycles before to
+                 17 cycles after its fill; the other fills out of
+                 order
+wake_bound       one line's fill held while all four lanes name it    SLOTS_USED equals the candidates
+                 until admission stops (254 slots on one entry), in   waiting and is at least 250, one L1
+                 each slice; a second line sharing the slots; east    request per line, every waiter's
+                 ready 40% during the wakes; joins racing the fill    result after one fill
+================ ==================================================== =====================================
+
+The tests from reset_sweep on aim at the ordering and allocation logic of the top, whatever its
+structure:
+
+- reset_sweep. A captured slice response, a miss request in the arbiter or a parked replay that
+  survives a core reset would leave after it. The interface's Reset of one domain alone section says
+  that the reset empties the whole cache and forgets outstanding requests at both ends, so nothing
+  may come out before a new candidate arrives, and every later result must be the new candidates'.
+- spread. The requirements ask for four candidates per cycle when hits spread over the slices and
+  for one commit per ray per cycle, and bound a hit without contention by 16 cycles. Each phase
+  sends one candidate to every slice in every cycle, so none of them has contention, and no ray gets
+  more than one candidate per cycle. The ray patterns are: four rays that each arrive in every cycle
+  on a lane one lower than before (``spread_four_rays``) and one higher (``spread_rising_lanes``),
+  four rays that each keep their own lane (``spread_lane_rays``), eight rays each arriving every
+  second cycle (``spread_eight_rays``), all 128 rays in turn (``spread_all_rays``), one ray in every
+  cycle on a rising lane beside six rays that each arrive every second cycle
+  (``spread_mixed_rates``), and ray 0 on lane 0 in every cycle beside the other rays in turn
+  (``spread_one_ray``).
+- long_stream. Parked results and direct results of one ray interleave over a long stream. The rule
+  checked is the requirement's one commit per ray per cycle for parked results. At most four results
+  are due in any cycle, no other ray has parked results in ray 3's half of the slots while they
+  drain, and a commit from a slot reads before a replay (Where requests meet), so a correct cache has
+  no reason to delay one.
+- miss_race. The interface's Where requests meet section gives the outcome of a fill and a lookup on
+  one entry: either a miss on the entry or a hit on the fill's data, with the same value. The test
+  moves a join across the fill's arrival, install and wake while other entries of the same slice
+  wait.
+- wake_bound. Every slot can wait on one miss buffer entry, so the entry's count of waiting misses
+  must reach 256 without loss. With admission stopped the bench holds 254 candidates on one entry,
+  the most that the lanes' ready rule lets in.
+
+Sign-off runs
+-------------
+
+Sign-off runs the bench at most twelve times per level. A run may therefore name several tests,
+comma-separated. The first starts from power-on. Each later one starts after the earlier test's
+end checks and a core reset, with the bench's settings as at time zero. The top's runs are:
+
+===================================== ====================================================
+run                                   note
+===================================== ====================================================
+``+test=hits +seed=1``
+``+test=misses,miss_race +seed=1``
+``+test=same_ray +seed=1``
+``+test=east_stall +seed=1``
+``+test=full,wake_bound +seed=1``
+``+test=install +seed=1``
+``+test=bad_fill +seed=1``
+``+test=reset_core,reset_sweep +seed=1``
+``+test=latency,reset_ring +seed=1``
+``+test=registers +seed=1``
+``+test=workload +seed=1``            the run whose activity gives power
+``+test=spread,long_stream +seed=1``  fails on the present RTL, listed below
+===================================== ====================================================
+
+The slice's list holds the first eleven. The last run aims at the top's ordering and allocation
+logic and fails there, and in the slice's list it would stop the slice's bench, coverage and mutant
+checks for a fault outside the slice.
+
+Listed misses
+-------------
+
+Two tests fail on the present RTL. Both were checked against the requirements and the interface
+document again, and both stand as written. Each is listed in ``signoff/pending``.
+
+- spread, with seeds 1 and 2 at full length (``make sim TEST=spread SEED=1`` and ``SEED=2``). Five
+  phases reach 4.000 candidates and results per cycle with a worst latency of 15 cycles: four rays
+  on falling lanes, on rising lanes and on fixed lanes, eight rays and all 128 rays. Two phases fail.
+
+  ==================== ============================== ==============================
+  phase                seed 1                         seed 2
+  ==================== ============================== ==============================
+  spread_mixed_rates   1.197 in, 1.112 out per cycle, passes: 4.000, worst 15
+                       5,302 hits over 16 cycles,
+                       worst 859
+  spread_one_ray       2.360 in, 2.352 out per cycle, 2.304 in, 2.301 out per cycle,
+                       2,586 hits over 16 cycles,     2,547 hits over 16 cycles,
+                       worst 47                       worst 45
+  ==================== ============================== ==============================
+
+  The mixed phase depends on which rays are drawn. Both phases fail at 20% length as well.
+- long_stream, with seeds 1 and 2 at full length. Ray 3's parked results leave with gaps of 2 to
+  11 cycles, 20 of them in each seed run alone and 14 in sign-off's run, while no more than two
+  results of other rays leave in the cycle before the late one. At 20% length (60 hits behind the
+  miss) it passes.
+
+While a run of the top's list fails, sign-off's coverage and mutant checks at the top cannot pass,
+because both need every run to pass with no mutant on. Both stand in ``signoff/pending`` for that
+reason. Without the failing run the top's eleven other runs pass both checks (see Sign-off figures).
+
+Sign-off figures
+----------------
+
+We ran ``signoff run CONFIG --only lock,design,bench,mutants,coverage`` at both levels with the lists
+above, and once more at the top with a copy of its configuration whose design file lists only the
+first eleven runs. That run was made before spread got its mixed phase, and spread is not among
+those runs. The mutant draw is the default one. With the pending rows the top's result is OPEN.
+
+=========================== ===================== ============================= ======================
+level and runs              bench                 mutants (all, control)        coverage (lines,
+                                                                                branches)
+=========================== ===================== ============================= ======================
+top, twelve runs            spread,long_stream    not run: a run fails with no  not run, as for
+                            fails (listed)        mutant on                     mutants
+top, first eleven runs      passes                26 of 30, 20 of 20            99.864%, 99.404%
+slice, eleven runs          passes                30 of 30, 19 of 20            100%, 100%
+=========================== ===================== ============================= ======================
+
+The four top survivors are those already named as weaknesses of the bench in the coverage record.
+The slice's survivor is bit 5 of the install FIFO's counter stuck at 0
+(``u_miss_buffer.u_install_fifo``). No input can reach it, because the FIFO holds each of the eight
+miss buffer entries at most once, but sign-off's proof did not decide it.
+
+Running the bench
+-----------------
+
+============================================== =============================================
+command                                        runs
+============================================== =============================================
+``make sim``                                   every test alone, seed 1, full length
+``make sim TEST=spread SEED=2 LENGTH=20``      one test, another seed, a fifth of its length
+``make sim TEST=misses,miss_race``             one of sign-off's combined runs
+``make test-bench``                            sign-off's lock, design, bench, mutants and
+                                               coverage at both levels
+============================================== =============================================

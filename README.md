@@ -38,9 +38,9 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit latency, every slice | at most 16 cycles | 15 | bench `test=latency`, CI |
-| throughput, hits spread over slices | 3.98 per cycle or more | 4.000 | bench `test=workload`, CI |
-| one commit per ray per cycle | every cycle | parked results of one ray commit back to back | bench `test=same_ray`, CI |
+| hit latency, every slice | at most 16 cycles | 15 alone and at four per cycle in five ray patterns; up to 859 in two others (listed) | bench `test=latency`, `test=spread`, CI |
+| throughput, hits spread over slices | 3.98 per cycle or more | 4.000 in five ray patterns; 2.360 with ray 0 on lane 0 in every cycle and 1.197 in another (listed) | bench `test=workload`, `test=spread`, CI |
+| one commit per ray per cycle | every cycle | bursts of parked results commit back to back; a long run of them leaves 14 to 20 gaps of 2 to 11 cycles (listed) | bench `test=same_ray`, `test=long_stream`, CI |
 | slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed | run 49 |
 | slice timing at sign-off | met in both modes | setup +14.3 ps at SS, hold +7.9 ps at FF | run 49 |
 | slice routing, DRC, LVS | clean | no open, short or router violation; no deck violation in the 36 windows drawn; lvs passes | run 49 |
@@ -73,8 +73,9 @@ Closed:
 - Ports, clocks, memories and the register map in `doc/interface.rst`, the specification and its
   review table in `doc/plan.rst` and `doc/design_review.rst`.
 - Both Murphi models pass under `make model` (outside CI).
-- The bench passes all its runs at both levels, with the figures above; the mutant and coverage
-  checks pass at both levels in CI; the four-state reset check passes.
+- The bench passes all its runs at the slice and eleven of twelve at the top, with the figures
+  above; the mutant and coverage checks pass at the slice, and at the top on those eleven runs; the
+  four-state reset check passes.
 - RTL freeze, with the die area that the utilization targets give derived in `doc/plan.rst`.
 - The slice, from RTL to GDS and its views (LEF, Liberty at SS, TT and FF written one corner per
   session, netlist, SPEF), by make, signed off: SIGNOFF PASS in both modes (run 49).
@@ -89,6 +90,11 @@ Closed:
   chain, each with bad cases that fail (`runs/checks.rst`).
 
 Open (each also stands in `signoff/pending`, the project's own targets as rows of their own):
+
+- The bench's run of `spread` and `long_stream` fails on the top: with one ray arriving in every
+  cycle beside changing rays the top falls to 2.360 candidates per cycle or below and its hit latency
+  reaches 47 to 859 cycles, and a long run of one ray's parked results leaves with gaps. While it
+  fails, the top's coverage and mutant checks cannot pass (Agrimony-LSC testbench, Listed misses).
 
 - The top's size: 75,429 logic cells against 51,000. Three ordering designs were tried. Its band
   carries about 40 um of wire per um2 against the slice's 21, so its detailed route, bounded to
