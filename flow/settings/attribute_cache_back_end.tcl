@@ -1,13 +1,21 @@
 # CLOCK TREE
-# Levels are balanced through the clock gates, whose subtrees otherwise came up to 180 ps after
-# the ungated registers of the same leaf level.
-set clock_tree_options {-balance_levels}
+# The tree builder's obstruction-aware mode put the branch buffers of a clock gate whose registers
+# straddle the keep-out and the regfiles next to the gate. Rebuilt alone on run 51's placement,
+# one response queue's gate got its 16 leaf buffers at x 188 to 204 um for sinks at x 111 to
+# 278 um (142.7 um of sink wire on average), and at x 130 to 190 um without the mode (91.9 um).
+# -balance_levels, given before, is obsolete in this OpenROAD (CTS-0132) and did nothing.
+set clock_tree_options {-no_obstruction_aware}
 set memory_clock_buffers 1
+# Leaves with a sink over 25 um from their driver are mended after the tree (flow/clock_leaves.tcl),
+# in squares of 20 um.
+set clock_leaf_reach 25
+set clock_leaf_square 20
 
 # REPAIR
-# No setup repair after the tree or on the routed top. Its misses come from the band's clock
-# spread (runs/top_clock_tree.rst), and repair over them did not finish one pass in 45 minutes.
-set setup_repair 0
+# Setup is repaired after the tree and in the ECO stage within a bound: over the band's failing
+# endpoints an unbounded repair did not finish one pass in 45 minutes (runs/top_clock_tree.rst).
+set setup_repair 1
+set setup_repair_options {-max_iterations 300 -skip_gate_cloning}
 
 # ROUTING
 # One adjustment on every layer. With 0.25, as the corridor beside the keep-out was sized with
