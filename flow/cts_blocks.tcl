@@ -40,24 +40,30 @@ proc find_inst {prefix} {
   error "cts: no instance $prefix"
 }
 
-# The root net's pin through which the clock reaches an instance, up its chain of buffers.
-proc root_entry {root_net inst} {
+# The net where the trunk parts from the band's tree, and the pin through which the trunk leaves
+# it, found up the trunk's chain of buffers. The clock net repair may have put a buffer between
+# the port and both, so this need not be the root net: in a trial it was, and the band's delay
+# buffer found no loads there.
+proc trunk_split {inst} {
   for {set depth 0} {$depth < 20} {incr depth} {
     set input [$inst findITerm A]
-    if {[$input getNet] eq $root_net} {
-      return $input
+    set net [$input getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && $iterm ne $input} {
+        return [list $net $input]
+      }
     }
     set inst ""
-    foreach iterm [[$input getNet] getITerms] {
+    foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set inst [$iterm getInst]
       }
     }
     if {$inst eq ""} {
-      error "cts: no driver up the trunk"
+      error "cts: the trunk does not part from the band's tree"
     }
   }
-  error "cts: the trunk does not reach the root net"
+  error "cts: the trunk does not part from the band's tree within 20 buffers"
 }
 
 # BAND DELAY
@@ -75,7 +81,6 @@ proc balance_blocks {block_pins} {
     regexp {mean_clock_arrival_ps (\S+)} [read $file] -> inner
     close $file
   }
-  set root_net [lindex $block_pins 0 1]
   set trunk [find_inst clkbuf_block_trunk]
   for {set step 0} {$step < 20} {incr step} {
     set band [mean_clock_arrival clk_core SS]
@@ -102,10 +107,10 @@ proc balance_blocks {block_pins} {
         -buffer_name clkbuf_trunk_delay_$step -net_name clknet_trunk_delay_$step
       set trunk [find_inst clkbuf_trunk_delay_$step]
     } else {
-      # Every load of the root net but the one that leads to the trunk.
-      set entry_pin [root_entry $root_net $trunk]
+      # Every load of the net where the trunk parts but the one that leads to the trunk.
+      lassign [trunk_split $trunk] split_net entry_pin
       set loads {}
-      foreach iterm [$root_net getITerms] {
+      foreach iterm [$split_net getITerms] {
         if {[$iterm isInputSignal] && $iterm ne $entry_pin} {
           lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         }
