@@ -1,6 +1,7 @@
 # Unit sides of a level with a keep-out, sourced by flow/place.tcl. Every movable cell is given
-# the west or the east side by the level's unit_sides patterns; a cell that no pattern names goes
-# with the majority of the pins that it is wired to. The cells start global placement spread over
+# the west or the east side by the first of the level's unit_sides patterns (regular expressions
+# on the instance name) that matches it; a cell that no pattern names, or whose pattern gives
+# "wiring", goes with the majority of the pins that it is wired to. The cells start global placement spread over
 # their side of the band, and the placer's density force at the keep-out, its halo and the
 # corridors then keeps each side's cells on their side. Fences (dbRegion groups) did not serve: the
 # placer ignored the slices inside them and left over a thousand ordering-table cells west of the
@@ -23,8 +24,8 @@ proc unit_side {name} {
   global unit_sides
   set plain [string map {\\ {}} $name]
   foreach {pattern side} $unit_sides {
-    if {[string match $pattern $plain]} {
-      return $side
+    if {[regexp -- $pattern $plain]} {
+      return [expr {$side eq "wiring" ? {} : $side}]
     }
   }
   return {}

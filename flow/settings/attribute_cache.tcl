@@ -33,23 +33,28 @@ set mesh_pitch 21.6
 # 8,031 overflows (runs 41 to 43). A lower target spreads the cells over the band; with the one-site
 # padding on each side the cells take about 44% of the free rows, so the target stays above that.
 set place_density 0.46
-# The density is raised above the fullest fence's padded cells by this much where they fill more
+# The density is raised above the fuller side's padded cells by this much where they fill more
 # than the set target (flow/regions.tcl).
 set place_density_margin 0.04
-# Units on either side of the keep-out, first match wins. The request registers of slices 2 and 3
-# go east with their slices.
+# Units on either side of the keep-out, first match wins; "wiring" leaves a cell to the side of
+# what it is wired to. The request and replay registers of slices 2 and 3 (request bits 256 to
+# 511, replay bits 202 to 403) go east with their slices, and the distributor's unnamed logic
+# follows its registers.
 set unit_sides {
-  {u_distributor/g_request\[[01]\]*} west
-  {u_distributor/g_request\[[23]\]*} east
-  u_candidate_input* west
-  u_distributor* west
-  u_ring_node* west
-  u_ring_reset* west
-  u_ordering_table* east
-  u_replay_queue* east
-  u_miss_arbiter* east
-  u_fill_router* east
-  u_csr_block* east
+  {^u_distributor/g_request\[[23]\]} east
+  {^u_distributor/req_payload\[(25[6-9]|2[6-9][0-9]|[34][0-9][0-9]|50[0-9]|51[01])\]} east
+  {^u_distributor/rpl_payload\[(20[2-9]|2[1-9][0-9]|3[0-9][0-9]|40[0-3])\]} east
+  {^u_distributor/(request_space_q|replay_space)\[[23]\]} east
+  {^u_distributor/_[0-9]+_$} wiring
+  ^u_candidate_input west
+  ^u_distributor west
+  ^u_ring_node west
+  ^u_ring_reset west
+  ^u_ordering_table east
+  ^u_replay_queue east
+  ^u_miss_arbiter east
+  ^u_fill_router east
+  ^u_csr_block east
 }
 set repair_max_utilization 92
 set repair_tns_percent 5      ;# the ordering table leaves thousands of long paths
