@@ -1,0 +1,2 @@
+# expect: deadlock
+s/^  FILL_PARKS: true;/  FILL_PARKS: false;/

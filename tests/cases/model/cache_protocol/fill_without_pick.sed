@@ -1,0 +1,2 @@
+# expect: deadlock
+s/^  FILL_PICK: true;/  FILL_PICK: false;/

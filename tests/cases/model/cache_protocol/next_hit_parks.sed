@@ -1,0 +1,2 @@
+# expect: deadlock
+s/^  NEXT_HIT_WAITS: true;/  NEXT_HIT_WAITS: false;/

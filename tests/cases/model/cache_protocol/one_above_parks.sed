@@ -1,0 +1,2 @@
+# expect: deadlock
+s/^  ONE_ABOVE_WAITS: true;/  ONE_ABOVE_WAITS: false;/

@@ -1,0 +1,2 @@
+# expect: deadlock
+s/^  READ_ADDS_PICK: true;/  READ_ADDS_PICK: false;/

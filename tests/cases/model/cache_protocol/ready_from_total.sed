@@ -1,0 +1,2 @@
+# expect: accepted candidate finds no slot in its half
+s/^  LANE_READY: true;/  LANE_READY: false;/

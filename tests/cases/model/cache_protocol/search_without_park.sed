@@ -1,0 +1,2 @@
+# expect: deadlock
+s/^  SEARCH_PARKS: true;/  SEARCH_PARKS: false;/
