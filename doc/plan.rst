@@ -295,65 +295,62 @@ The rules that make each reset safe on its own:
 Model checking
 --------------
 
-The ordering and replay rules are checked with two Murphi models under ``model/``, at one slice, two
-miss buffer entries, two rays, two lanes and three slots. ``make model`` runs them. Their state
-counts, run times and traces are in ``model/README.rst``.
+The ordering and replay rules are checked with two Murphi models under ``model/``. ``make model``
+runs them. Their sizes, state counts, run times and traces are in ``model/README.rst``.
 
-- ``cache_protocol.m`` covers the messages between the top's slots and ray lists and the slice's
-  entries. It checks that every slot and entry has one owner, that every result carries its own
-  primitive's record, that each ray's results are picked in arrival order and stay in one east lane,
-  and that every candidate can complete from every reachable state. A message that its receiver does
-  not expect is an error.
+- ``cache_protocol.m`` covers the messages between the top and one slice with the top's ordering as
+  it now stands: sequence numbers given at allocation, commit counters and done flags per ray, the
+  distance and done bit of each response queue entry, one search port over the slot keys and the
+  registered park, one regfile offer, the lane rule with the pick stage, waiting lists per miss
+  buffer entry with one replay pointer, and the band register in front of every use of ``rsp_``. It
+  runs at two sizes: two rays, two primitives, two entries, three slots and three candidates with a
+  core reset at any point, and four candidates of one primitive with east lanes of one result. It
+  checks arrival order, one commit per ray per cycle, that no result is lost or duplicated, that
+  every parked miss is woken and replayed exactly once, that every result carries its own
+  primitive's record, the credit count and the queue bounds, and all of these after a reset. A
+  message that its receiver does not expect is an error.
 - ``slice_pipeline.m`` covers the slice cycle by cycle, with the tag word, valid bits, replacement
   pointer, records, miss buffer, install queue, fill register, the single tag port and response
   credits. It checks the same properties for the slice, with three primitives in one set of two ways
   so that lines are evicted and entries reused.
 
-With the rules above both models pass. Each rule that the plan first had in a weaker form can be put
-back by a switch in the model, and ``make model`` checks that every such run fails:
+With the rules above both models pass. Each rule can be taken out or weakened by a seeded fault in
+``tests/cases/model/``, and ``make model`` checks that each such run ends in the error its case
+names. Without the one-above wait, the counter read of the last pick, the pick or the parks seen at
+fill, or the registered park in the search, a parked result is never offered and its ray stops.
+Without the pick stage in the hold, a ray has results in two lanes. Without equal delay, a direct
+result lands ahead of a regfile commit of its ray. With sequence numbers that wrap below the slot
+count, a result is picked out of order. The remaining cases are listed in ``model/README.rst``.
 
-- Without the head-done condition, a regfile commit and the park of the next slot in one cycle
-  leave the ray stuck (R1 of Design review).
-- Without the late append rule, a commit of a ray's only slot in the cycle of its next append drops
-  the appended slot from the list.
-- With the east hold on the output registers only, a ray's second result is picked into another
-  lane while the first is still in the pick stage.
-- Without equal delay, a direct result overtakes the regfile commit of the same ray in one lane.
-- With ``cand_ready`` from a total count of free slots, an accepted candidate finds no slot in its
-  half.
-- If an install takes no response credit, the response queue overflows while ``rsp_ready`` is low.
-- Without both the empty slot and the set hazard, a lookup reads the tag memory on the edge on which
-  an install writes it.
+We had to decide these points while writing the model, and they are rules of this plan:
 
-We had to decide these points while writing the models, and they are rules of this plan:
-
-- The append of a slot reaches the ray's list before any response for the slot can reach the
-  ordering table. The model sends the lookup only after the append. The RTL has no append since it
-  gives the sequence number with the slot.
-- A HIT at the head that finds no lane is held, not parked.
-- An install takes a response credit like any other op. The first version of the plan left this
-  open.
-- A WAKE always finds at least one parked slot, because the allocating lookup's MISS precedes it.
+- A HIT at distance zero that gets no lane, or is flagged and not searched, waits in its queue and
+  is never parked.
+- The done flag is cleared when a search finds no done slot of its ray other than the searched
+  offer's own. The successor found counts as another done slot.
+- ``rsp_ready`` counts the response that moves from the register into the queue in the same cycle.
+- The woken mark of an entry is cleared on the edge on which the replay pointer takes its list, and
+  the pointer takes a new list only when it is empty. Otherwise a list is taken twice or cut short.
+- After a core reset the valid of the band's capture of ``rsp_`` reads low until its first load,
+  although the capture itself has no reset. The RTL does this with the reset of ``loaded_q`` and
+  ``kept_q``. Without it, a response that the slice sent on the reset edge parks a free slot.
+- ``miss_ready`` resets low, so the band takes no line request in its first cycle out of reset,
+  while the slice still holds its entries. The first version of the model took one, and its fill
+  came back for an entry that the slice had freed in its own reset.
+- The credit counter resets to zero, because the L1 returns every credit after a reset.
+- An install takes a response credit like any other op, and a WAKE always finds a parked slot,
+  because the allocating lookup's MISS precedes it.
 - A line may be evicted while its entry still waits for replays. The entry keeps serving lookups
   from its data until it is freed, so a second entry for the primitive is never allocated.
 
-``cache_protocol.m`` still describes the ordering of the first RTL, with a list of slots per ray, a
-head bit and a done bit per slot, and the append message. The RTL now orders by sequence numbers
-and commit counters, finds parked successors by a search over the slot keys, and wakes parked
-misses by a match on the same keys. The model still covers what the two have in common:
-ownership of slots and entries, the messages between top and slice, parking and wakes, replays,
-the lane rule and equal delay, and ordering by arrival. It no longer matches the mechanism of the
-commit. Its late-append rule and its head-done bit have no counterpart in the RTL, and the search
-ports, the slow search with its pending flags, the counter update one edge after the pick and the
-8-bit wrap of the counters are not modelled. The
-testbench's same-ray, miss and workload runs are the check of that mechanism until the model is
-rewritten.
-
-The models leave out resets, the register ring, the numerics, more than one slice and so the
-contention for the regfile write ports, more than one set, the slice stages beyond S3 (they hold no
-state), and traffic beyond four candidates per run in the protocol model or six lookups in the
-pipeline model. In ``cache_protocol.m`` the slice answers each op at once, and its pipeline timing
-is left to ``slice_pipeline.m``.
+The models leave out the register ring, the numerics, more than one slice and so the contention
+for the regfile write ports and the cases in which two slices answer for one ray in a cycle, more
+than one set, the slice stages beyond S3 (they hold no state), and traffic beyond three or four
+candidates per run in the protocol model or six lookups in the pipeline model. In
+``cache_protocol.m`` the slice answers each op at once, and its pipeline timing is left to
+``slice_pipeline.m``. Two rules of the commit loop are not shown to be needed at these sizes: a
+flagged offer picked only when searched, and the park winning over a flag clear on one edge. With
+either taken out, no result is lost in any run we made.
 
 Size
 ----
