@@ -1237,6 +1237,14 @@ invariant "a woken entry has a waiting list"
   endforall;
 
 -- ORDER
+-- A parked result that has become its ray's next must be the regfile offer,
+-- since nothing else will ever offer it.
+invariant "a parked result that is next is the regfile offer"
+  forall s: slot_t do
+    (slot[s].state = S_DONE & slot[s].seq = counter(slot[s].ray))
+      -> (regfile_offer.valid & regfile_offer.slot = s)
+  endforall;
+
 invariant "results of one ray wait in one lane"
   forall r: ray_t do
     forall l: lane_t do

@@ -15,7 +15,7 @@ MODEL_CASES := $(wildcard tests/cases/model/*/*.sed)
 model: model-check model-faults model-reference
 
 model-check: $(MODEL_BUILD)/cache_protocol.pass $(MODEL_BUILD)/cache_protocol_four.pass \
-             $(MODEL_BUILD)/slice_pipeline.pass
+             $(MODEL_BUILD)/cache_protocol_one_ray.pass $(MODEL_BUILD)/slice_pipeline.pass
 
 model-faults: $(patsubst tests/cases/model/%.sed,$(MODEL_BUILD)/faults/%.fail,$(MODEL_CASES))
 
@@ -38,11 +38,16 @@ $(MODEL_BUILD)/%.pass: model/%.m
 	$(check_model)
 
 # The protocol model at its second size: four candidates of one primitive and
-# east lanes of one result, so that lanes back up within three slots.
+# east lanes of two results, so that lanes back up within three slots.
 $(MODEL_BUILD)/cache_protocol_four.m: model/cache_protocol_four.sed model/cache_protocol.m
 	$(seed_fault)
 
-$(MODEL_BUILD)/cache_protocol_four.pass: $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.m
+# Its third size: five candidates of one ray, so that a ray can have a result
+# in a lane, a regfile offer, a miss and two more hits at once.
+$(MODEL_BUILD)/cache_protocol_one_ray.m: model/cache_protocol_one_ray.sed model/cache_protocol.m
+	$(seed_fault)
+
+$(MODEL_BUILD)/cache_protocol_four.pass $(MODEL_BUILD)/cache_protocol_one_ray.pass: $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.m
 	$(check_model)
 
 # A case is a sed script that seeds one fault into a copy of its model (the

@@ -1,0 +1,2 @@
+# expect: deadlock
+s/^      woken\[e\] := true;$/      woken[e] := false;/
