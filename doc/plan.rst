@@ -305,11 +305,10 @@ runs them. Their sizes, state counts, run times and traces are in ``model/README
   buffer entry with one replay pointer, and the band register in front of every use of ``rsp_``. It
   runs at three sizes: two rays, two primitives, two entries, three slots and three candidates with
   a core reset at any point; four candidates of one primitive with east lanes of two results; and
-  the same with one ray and five candidates. It
-  checks arrival order, one commit per ray per cycle, that no result is lost or duplicated, that
-  every parked miss is woken and replayed exactly once, that every result carries its own
-  primitive's record, the credit count and the queue bounds, and all of these after a reset. A
-  message that its receiver does not expect is an error.
+  the same with one ray and five candidates. It checks arrival order, one commit per ray per cycle,
+  that no result is lost or duplicated, that every parked miss is woken and replayed exactly once,
+  that every result carries its own primitive's record, the credit count and the queue bounds, and
+  all of these after a reset. A message that its receiver does not expect is an error.
 - ``slice_pipeline.m`` covers the slice cycle by cycle, with the tag word, valid bits, replacement
   pointer, records, miss buffer, install queue, fill register, the single tag port and response
   credits. It checks the same properties for the slice, with three primitives in one set of two ways
@@ -319,10 +318,10 @@ With the rules above both models pass. Each rule can be taken out or weakened by
 ``tests/cases/model/``, and ``make model`` checks that each such run ends in the error its case
 names. Without the one-above wait, the counter read of the last pick, the pick or the parks seen at
 fill, the registered park in the search, or the park winning over a flag clear, a parked result
-becomes its ray's next without being offered, and the ray stops.
-Without the pick stage in the hold, a ray has results in two lanes. Without equal delay, a direct
-result lands ahead of a regfile commit of its ray. With sequence numbers that wrap below the slot
-count, a result is picked out of order. The remaining cases are listed in ``model/README.rst``.
+becomes its ray's next without being offered, and the ray stops. Without the pick stage in the
+hold, a ray has results in two lanes. Without equal delay, a direct result lands ahead of a regfile
+commit of its ray. With sequence numbers that wrap below the slot count, a result is picked out of
+order. The remaining cases are listed in ``model/README.rst``.
 
 We had to decide these points while writing the model, and they are rules of this plan:
 
@@ -340,19 +339,20 @@ We had to decide these points while writing the model, and they are rules of thi
   while the slice still holds its entries. The first version of the model took one, and its fill
   came back for an entry that the slice had freed in its own reset.
 - The credit counter resets to zero, because the L1 returns every credit after a reset.
-- A run of the model decides at its start whether it will have a core reset, because a reset can
-  follow any stuck state and would hide it from the deadlock check. East lanes of one result are not
-  used, because the space flag of an idle lane then changes in every cycle and a stuck run never
-  repeats a state.
 - An install takes a response credit like any other op, and a WAKE always finds a parked slot,
   because the allocating lookup's MISS precedes it.
 - A line may be evicted while its entry still waits for replays. The entry keeps serving lookups
   from its data until it is freed, so a second entry for the primitive is never allocated.
 
+Two points concern the protocol model itself. A run decides at its start whether it will have a
+core reset, because a reset can follow any stuck state and would hide it from the deadlock check.
+East lanes of one result are not used, because the space flag of an idle lane then changes in every
+cycle and a stuck run never repeats a state.
+
 The models leave out the register ring, the numerics, more than one slice and so the contention
 for the regfile write ports and the cases in which two slices answer for one ray in a cycle, more
-than one set, the slice stages beyond S3 (they hold no state), and traffic beyond three or four
-candidates per run in the protocol model or six lookups in the pipeline model. In
+than one set, the slice stages beyond S3 (they hold no state), and traffic beyond three, four or
+five candidates per run in the protocol model (by size) or six lookups in the pipeline model. In
 ``cache_protocol.m`` the slice answers each op at once, and its pipeline timing is left to
 ``slice_pipeline.m``. One rule of the commit loop is not shown to be needed at these sizes: a
 flagged offer is picked only when it is searched. It needs two rays with parked results at once,
