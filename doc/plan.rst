@@ -305,7 +305,7 @@ runs them. Their sizes, state counts, run times and traces are in ``model/README
   buffer entry with one replay pointer, and the band register in front of every use of ``rsp_``. It
   runs at three sizes: two rays, two primitives, two entries, three slots and three candidates with
   a core reset at any point; four candidates of one primitive with east lanes of two results; and
-  the same with one ray and five candidates. It checks arrival order, one commit per ray per cycle,
+  the same with five candidates. It checks arrival order, one commit per ray per cycle,
   that no result is lost or duplicated, that every parked miss is woken and replayed exactly once,
   that every result carries its own primitive's record, the credit count and the queue bounds, and
   all of these after a reset. A message that its receiver does not expect is an error.
@@ -317,11 +317,12 @@ runs them. Their sizes, state counts, run times and traces are in ``model/README
 With the rules above both models pass. Each rule can be taken out or weakened by a seeded fault in
 ``tests/cases/model/``, and ``make model`` checks that each such run ends in the error its case
 names. Without the one-above wait, the counter read of the last pick, the pick or the parks seen at
-fill, the registered park in the search, or the park winning over a flag clear, a parked result
-becomes its ray's next without being offered, and the ray stops. Without the pick stage in the
-hold, a ray has results in two lanes. Without equal delay, a direct result lands ahead of a regfile
-commit of its ray. With sequence numbers that wrap below the slot count, a result is picked out of
-order. The remaining cases are listed in ``model/README.rst``.
+fill, the registered park in the search, the park winning over a flag clear, or the search of a
+flagged offer before its pick, a parked result becomes its ray's next without being offered, and
+the ray stops. Without the pick stage in the hold, a ray has results in two lanes. Without equal
+delay, a direct result lands ahead of a regfile commit of its ray. With sequence numbers that wrap
+below the slot count, a result is picked out of order. The remaining cases are listed in
+``model/README.rst``.
 
 We had to decide these points while writing the model, and they are rules of this plan:
 
@@ -354,9 +355,7 @@ for the regfile write ports and the cases in which two slices answer for one ray
 than one set, the slice stages beyond S3 (they hold no state), and traffic beyond three, four or
 five candidates per run in the protocol model (by size) or six lookups in the pipeline model. In
 ``cache_protocol.m`` the slice answers each op at once, and its pipeline timing is left to
-``slice_pipeline.m``. One rule of the commit loop is not shown to be needed at these sizes: a
-flagged offer is picked only when it is searched. It needs two rays with parked results at once,
-which the sizes that finish cannot hold.
+``slice_pipeline.m``.
 
 Size
 ----

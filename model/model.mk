@@ -15,7 +15,7 @@ MODEL_CASES := $(wildcard tests/cases/model/*/*.sed)
 model: model-check model-faults model-reference
 
 model-check: $(MODEL_BUILD)/cache_protocol.pass $(MODEL_BUILD)/cache_protocol_four.pass \
-             $(MODEL_BUILD)/cache_protocol_one_ray.pass $(MODEL_BUILD)/slice_pipeline.pass
+             $(MODEL_BUILD)/cache_protocol_five.pass $(MODEL_BUILD)/slice_pipeline.pass
 
 model-faults: $(patsubst tests/cases/model/%.sed,$(MODEL_BUILD)/faults/%.fail,$(MODEL_CASES))
 
@@ -42,12 +42,13 @@ $(MODEL_BUILD)/%.pass: model/%.m
 $(MODEL_BUILD)/cache_protocol_four.m: model/cache_protocol_four.sed model/cache_protocol.m
 	$(seed_fault)
 
-# Its third size: five candidates of one ray, so that a ray can have a result
-# in a lane, a regfile offer, a miss and two more hits at once.
-$(MODEL_BUILD)/cache_protocol_one_ray.m: model/cache_protocol_one_ray.sed model/cache_protocol.m
+# Its third size: five candidates, so that two rays can hold parked results at
+# once and one ray can have results in a lane, a regfile offer, a miss and two
+# more hits in flight.
+$(MODEL_BUILD)/cache_protocol_five.m: model/cache_protocol_five.sed model/cache_protocol.m
 	$(seed_fault)
 
-$(MODEL_BUILD)/cache_protocol_four.pass $(MODEL_BUILD)/cache_protocol_one_ray.pass: $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.m
+$(MODEL_BUILD)/cache_protocol_four.pass $(MODEL_BUILD)/cache_protocol_five.pass: $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.m
 	$(check_model)
 
 # A case is a sed script that seeds one fault into a copy of its model (the

@@ -1,5 +1,4 @@
 # expect: invariant "a parked result that is next is the regfile offer" failed
-s/^  RAYS: 2;/  RAYS: 1;/
 s/^  PRIMS: 2;/  PRIMS: 1;/
 s/^  ENTRIES: 2;/  ENTRIES: 1;/
 s/^  CANDIDATES: 3;/  CANDIDATES: 5;/
