@@ -38,7 +38,7 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit latency, every slice | at most 16 cycles | 15 | bench `test=latency`, CI |
+| hit latency, every slice | at most 16 cycles | 16 (the restructured top registers the slice's responses before the counter read) | bench `test=latency`, CI |
 | throughput, hits spread over slices | 3.98 per cycle or more | 4.000 | bench `test=workload`, CI |
 | one commit per ray per cycle | every cycle | parked results of one ray commit back to back | bench `test=same_ray`, CI |
 | slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed | run 49 |
@@ -51,7 +51,7 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | top sign-off | SIGNOFF PASS | FAIL (run 51): slack, electrical, clocks, lvs, routing and drc (dirty route), gatesim, macros, size; structure, equiv and rtl, which failed there, pass with the configuration now committed (runs 52 and 53) | runs 51 to 53 |
 | top timing at sign-off | met in both modes | setup -620.4 ps at SS (1,712 of 29,344 endpoints), hold -119.8 ps at FF (1,437 endpoints) | run 51 |
 | top detailed route | no router marker | 31,504 markers after three iterations (79,195 and 32,426 before) | run 50 |
-| top cells | at most 51,000 logic cells (1.5 x 34,000) | 85,240 cells, 75,429 logic cells | run 51, runs/top_lean.rst (listed) |
+| top cells | at most 51,000 logic cells (1.5 x 34,000) | 85,240 cells, 75,429 logic cells in run 51; 71,892 cells in the restructured RTL | run 51, runs/top_lean.rst; `make top-synth` (listed) |
 | band utilization | 55% | 35.4% at placement; 38.4% in the final database | run 45; `make check-targets` on run 51 (listed) |
 | SLVT share | at most 32% | 0.7% slice, 0.5% top in the final databases | `make check-targets` on runs 49 and 51 |
 | IR drop of both levels added per rail | at most 3% | 2.349% VDD (slice 0.379% + top 1.970%), 2.249% VSS | `make check-targets` on runs 49 and 51 |
@@ -115,14 +115,19 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
   present size. The die derived at freeze would be about 14% smaller.
 - The flat timing's `scan_in` budget of the slice ports is missed at every instance, in shift mode
   by over a nanosecond: the top's lockup latches and chains reach the slices late. The one
-  rebudget of the slice ports takes its input from `runs/flat_ports.txt`.
+  rebudget of the slice ports comes from the flat run of the restructured top, and the `scan_in`
+  budgets of version 2 from the lockup latch's phase (Slice port budgets, section Version 2 scan_in budgets).
 - Structure, equiv and rtl failed in run 51 for want of configuration: the scan lockup latches, a
   tag bit that the interface defines as 0, and the slices' scan inputs that the stitching rewires.
   With those entries, now in `signoff/attribute_cache.toml`, all three pass (runs 52 and 53, each
   with `--only` and its own `--out`); the whole top run has not been repeated with them.
-- A weakness of the project's flat timing script: the last column of its per-bit port tables
-  ('flat') reads as minus the arrival for every pin on the routed databases, not as a path's slack.
-  `runs/flat_ports.txt` leaves it out; the script is not yet corrected.
+- The flat timing script's per-bit 'flat' column read as minus the arrival on the routed
+  databases, and its second read of the top's SPEF dropped the wire of crossing nets (seen with
+  test parasitics, not yet on extracted ones). Both
+  are corrected (the column is now the worst slack through each bit, an output's measured on to
+  the band's register), with a bad case, but neither has run on final databases yet
+  (`runs/checks.rst`). The figures of run 51's flat timing and `runs/flat_ports.txt` predate
+  both corrections.
 
 ## Using it
 
