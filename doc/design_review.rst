@@ -254,8 +254,9 @@ a run of the top-level testbench.
      - high
      - The message model rewritten for the counters, done flags, search port, waiting lists and a
        core reset, at one slice, 2 rays, 3 slots and numbers that wrap at 3, in three sizes, with a
-       seeded fault for each rule whose removal must fail. Two slices and the second regfile offer
-       register are not in it, and are left to the testbench runs of O2 and O5 to O7.
+       seeded fault for each rule whose removal must fail. It has both regfile offer registers and
+       their turns on the search port. Two slices are not in it, and are left to the testbench runs
+       of O2 and O5 to O7.
      - ``make model``
    * - O5
      - With random rays, an offer's fixed default lane collides with an offer held to that lane, and

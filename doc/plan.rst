@@ -312,14 +312,15 @@ runs them. Their sizes, state counts, run times and traces are in ``model/README
 - ``cache_protocol.m`` covers the messages between the top and one slice with the top's ordering as
   it now stands: sequence numbers given at allocation, commit counters and done flags per ray, the
   distance and done bit of each response queue entry, one search port over the slot keys and the
-  registered park, one regfile offer, the lane rule with the pick stage, waiting lists per miss
-  buffer entry with one replay pointer, and the band register in front of every use of ``rsp_``. It
-  runs at three sizes: two rays, two primitives, two entries, three slots and three candidates with
-  a core reset at any point; four candidates of one primitive with east lanes of two results; and
-  the same with five candidates. It checks arrival order, one commit per ray per cycle,
-  that no result is lost or duplicated, that every parked miss is woken and replayed exactly once,
-  that every result carries its own primitive's record, the credit count and the queue bounds, and
-  all of these after a reset. A message that its receiver does not expect is an error.
+  registered park with its turns, two regfile offer registers, the lane rule with the pick stage,
+  waiting lists per miss buffer entry with one replay pointer, and the band register in front of
+  every use of ``rsp_``. It runs at three sizes: two rays, two primitives, two entries, three slots
+  and three candidates with a core reset at any point; four candidates of one primitive with east
+  lanes of two results; and the same with five candidates. It checks arrival order, one commit per
+  ray per cycle, that no result is lost or duplicated, that every parked miss is woken and replayed
+  exactly once, that every result carries its own primitive's record, the credit count and the
+  queue bounds, and all of these after a reset. A message that its receiver does not expect is an
+  error.
 - ``slice_pipeline.m`` covers the slice cycle by cycle, with the tag word, valid bits, replacement
   pointer, records, miss buffer, install queue, fill register, the single tag port and response
   credits. It checks the same properties for the slice, with three primitives in one set of two ways
@@ -361,12 +362,10 @@ core reset, because a reset can follow any stuck state and would hide it from th
 East lanes of one result are not used, because the space flag of an idle lane then changes in every
 cycle and a stuck run never repeats a state.
 
-The protocol model follows the ordering as Top-level units first gave it, with one regfile offer
-register that is always the searched offer when it is valid. The two regfile offer registers that
-take turns with a flagged response offer on the search port, a regfile offer that sits out its turn
-for a starved replay, and the lane given to a response offer whose default lane a held offer wants
-(O5 to O7 of Design review) are not in it yet. Their order and loss are checked by the testbench
-runs of those rows until the model has them.
+The protocol model takes any order of turns on the search port among the two regfile offers and a
+flagged response offer. A regfile offer that sits out its turn for a starved replay, and the lane
+given to a response offer whose default lane a held offer wants (O5 of Design review), are not in
+it. Both concern progress and throughput, which the testbench runs of O5 to O7 measure.
 
 The models leave out the register ring, the numerics, more than one slice and so the contention
 for the regfile write ports and the cases in which two slices answer for one ray in a cycle, more

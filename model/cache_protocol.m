@@ -42,6 +42,7 @@ type
   entry_t: 0..ENTRIES-1;
   prim_t: scalarset(PRIMS);
   half_t: 0..1;
+  offer_index_t: 0..1;
   count_t: 0..SLOTS;
   seq_t: 0..SEQUENCE-1;
   queue_count_t: 0..QUEUE_DEPTH;
@@ -151,7 +152,7 @@ var
   park: park_rec;                                   -- registered park
   done_clear: pointer_rec;
   flag_clear: ray_register_rec;
-  regfile_offer: pointer_rec;
+  regfile_offer: array [offer_index_t] of pointer_rec;
 
   -- TOP, REPLAY
   head: array [entry_t] of pointer_rec;
@@ -352,7 +353,8 @@ begin
       endforall
     & forall r: ray_t do !picked[r] endforall
     & !response.valid & queue_count = 0 & !slice_out.valid
-    & !park.valid & !done_clear.valid & !flag_clear.valid & !regfile_offer.valid;
+    & !park.valid & !done_clear.valid & !flag_clear.valid
+    & forall k: offer_index_t do !regfile_offer[k].valid endforall;
 end;
 
 -- A pick must be the ray's oldest candidate and carry its primitive's record.
@@ -411,7 +413,7 @@ begin
   clear_pointer(done_clear);
   flag_clear.valid := false;
   undefine flag_clear.ray;
-  clear_pointer(regfile_offer);
+  for k: offer_index_t do clear_pointer(regfile_offer[k]); endfor;
   for e: entry_t do
     clear_pointer(head[e]);
     woken[e] := false;
@@ -456,14 +458,33 @@ begin
   endfor;
 end;
 
+-- Offers that may take the search port in this cycle: every regfile offer,
+-- and a flagged response offer while a regfile offer register is free.
+function search_choices(): 0..3;
+var n: 0..3;
+begin
+  n := 0;
+  for k: offer_index_t do
+    if regfile_offer[k].valid then n := n + 1; endif;
+  endfor;
+  if n < 2 & queue_count > 0 then
+    if queue[0].kind = HIT then
+      if queue[0].distance = 0 & queue[0].done then n := n + 1; endif;
+    endif;
+  endif;
+  return n;
+end;
+
 -- CORE CYCLE
 -- One clk_core cycle of the top. The parameters are the inputs of the cycle:
 -- the phase of the replay reads (and of the distributor's and the regfile
--- offer's rotation) and the res_ready inputs.
+-- offer's rotation), the res_ready inputs, and which of the offers that take
+-- turns on the search port has its turn.
 -- Decisions use the state at the start of the cycle, as the registers would.
-ruleset phase: half_t; drain: 0..3 do
+ruleset phase: half_t; drain: 0..3; turn: 0..2 do
 rule "core cycle"
   forall l: lane_t do lane_drains(l, drain) -> east[l].count > 0 endforall
+  & (turn = 0 | turn < search_choices())
 ==>
 var
   was_free: array [slot_t] of boolean;
@@ -476,7 +497,12 @@ var
   new_park: park_rec;
   new_done_clear: pointer_rec;
   new_flag_clear: ray_register_rec;
-  new_regfile_offer: pointer_rec;
+  new_regfile_offer: array [offer_index_t] of pointer_rec;
+  reg_valid: array [offer_index_t] of boolean;
+  reg_slot: array [offer_index_t] of slot_t;
+  reg_ray: array [offer_index_t] of ray_t;
+  searched_reg: offer_index_t;
+  choice: 0..3;
   old_stage: array [lane_t] of ray_register_rec;
   old_space: array [lane_t] of boolean;
   regfile_valid: boolean;
@@ -536,16 +562,21 @@ begin
   popped := false;
 
   -- OFFERS
-  regfile_valid := regfile_offer.valid;
-  if regfile_valid then
-    regfile_slot := regfile_offer.slot;
-    if slot[regfile_slot].state != S_DONE | !key[regfile_slot].done then
-      error "regfile offer is not a done slot";
+  for k: offer_index_t do
+    reg_valid[k] := regfile_offer[k].valid;
+    if reg_valid[k] then
+      reg_slot[k] := regfile_offer[k].slot;
+      if slot[reg_slot[k]].state != S_DONE | !key[reg_slot[k]].done then
+        error "regfile offer is not a done slot";
+      endif;
+      reg_ray[k] := slot[reg_slot[k]].ray;
+      if slot[reg_slot[k]].seq != counter(reg_ray[k]) then
+        error "regfile offer is not its ray's next";
+      endif;
     endif;
-    regfile_ray := slot[regfile_slot].ray;
-    if slot[regfile_slot].seq != counter(regfile_ray) then
-      error "regfile offer is not its ray's next";
-    endif;
+  endfor;
+  if reg_valid[0] & reg_valid[1] then
+    if reg_ray[0] = reg_ray[1] then error "two offers of one ray"; endif;
   endif;
 
   offer_valid := false;
@@ -559,28 +590,44 @@ begin
         offer_slot := queue[0].slot;
         offer_ray := slot[offer_slot].ray;
         offer_flagged := queue[0].done;
-        if regfile_valid then
-          if regfile_ray = offer_ray then error "two offers of one ray"; endif;
-        endif;
+        for k: offer_index_t do
+          if reg_valid[k] then
+            if reg_ray[k] = offer_ray then error "two offers of one ray"; endif;
+          endif;
+        endfor;
       endif;
     endif;
   endif;
 
   -- SEARCH
-  -- The regfile offer is searched when there is one, else a flagged response offer.
+  -- The regfile offers and a flagged response offer take turns. Only the
+  -- searched regfile offer can be picked.
   searched := NOT_SEARCHED;
-  if regfile_valid then
-    searched := SEARCH_REGFILE;
+  regfile_valid := false;
+  choice := 0;
+  for k: offer_index_t do
+    if reg_valid[k] then
+      if choice = turn & searched = NOT_SEARCHED then
+        searched := SEARCH_REGFILE;
+        searched_reg := k;
+      endif;
+      choice := choice + 1;
+    endif;
+  endfor;
+  if offer_valid & offer_flagged & !(reg_valid[0] & reg_valid[1]) then
+    if choice = turn & searched = NOT_SEARCHED then searched := SEARCH_RESPONSE; endif;
+  endif;
+  if searched = SEARCH_REGFILE then
+    regfile_valid := true;
+    regfile_slot := reg_slot[searched_reg];
+    regfile_ray := reg_ray[searched_reg];
     search_ray := regfile_ray;
     search_seq := slot[regfile_slot].seq;
     search_own := regfile_slot;
-  elsif offer_valid then
-    if offer_flagged then
-      searched := SEARCH_RESPONSE;
-      search_ray := offer_ray;
-      search_seq := slot[offer_slot].seq;
-      search_own := offer_slot;
-    endif;
+  elsif searched = SEARCH_RESPONSE then
+    search_ray := offer_ray;
+    search_seq := slot[offer_slot].seq;
+    search_own := offer_slot;
   endif;
   found := false;
   other_done := false;
@@ -652,7 +699,7 @@ begin
     check_pick(regfile_ray, regfile_slot, slot[regfile_slot].data);
     free_slot(regfile_slot);
     set_pointer(new_done_clear, regfile_slot);
-    if OFFER_CLEARS then clear_pointer(new_regfile_offer); endif;
+    if OFFER_CLEARS then clear_pointer(new_regfile_offer[searched_reg]); endif;
   endif;
 
   if offer_lane < LANES then
@@ -668,9 +715,17 @@ begin
 
   searched_picked := (searched = SEARCH_REGFILE & regfile_lane < LANES)
                      | (searched = SEARCH_RESPONSE & offer_lane < LANES);
+  -- A successor found for a response offer goes into a free register, of
+  -- which there is one, since the response offer joins the turns only then.
   if searched_picked then
     if found then
-      set_pointer(new_regfile_offer, successor);
+      if searched = SEARCH_REGFILE then
+        set_pointer(new_regfile_offer[searched_reg], successor);
+      elsif !regfile_offer[0].valid then
+        set_pointer(new_regfile_offer[0], successor);
+      else
+        set_pointer(new_regfile_offer[1], successor);
+      endif;
     endif;
     if !other_done then
       new_flag_clear.valid := true;
@@ -716,8 +771,12 @@ begin
       waits := false;
       if queue[0].distance = 0 then
         waits := NEXT_HIT_WAITS;
-      elsif queue[0].distance = 1 & ONE_ABOVE_WAITS & regfile_valid then
-        waits := regfile_ray = r;
+      elsif queue[0].distance = 1 & ONE_ABOVE_WAITS then
+        for k: offer_index_t do
+          if reg_valid[k] then
+            if reg_ray[k] = r then waits := true; endif;
+          endif;
+        endfor;
       endif;
       if !waits then
         popped := true;
@@ -1242,7 +1301,7 @@ invariant "a woken entry has a waiting list"
 invariant "a parked result that is next is the regfile offer"
   forall s: slot_t do
     (slot[s].state = S_DONE & slot[s].seq = counter(slot[s].ray))
-      -> (regfile_offer.valid & regfile_offer.slot = s)
+      -> exists k: offer_index_t do regfile_offer[k].valid & regfile_offer[k].slot = s endexists
   endforall;
 
 invariant "results of one ray wait in one lane"
