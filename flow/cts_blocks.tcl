@@ -95,6 +95,13 @@ proc balance_blocks {block_pins} {
     if {abs($band - $target) <= 10.0} {
       break
     }
+    # A delay buffer adds about 24 ps, so a gap of 10 to 14 ps flips its sign at every step. The
+    # loop stops at the first flip: in run 58 it had put eight buffers on each side in turn.
+    set side [expr {$band > $target}]
+    if {[info exists last_side] && $side != $last_side} {
+      break
+    }
+    set last_side $side
     # Delay buffers only mend a small gap. A larger one means that one side's feed is too slow,
     # and a tree delayed to match it would be worse than the skew it removes.
     if {abs($target - $band) > $band_delay_limit} {

@@ -42,3 +42,38 @@ Run 56 placed 554 pins in 594 places on the edge. Its tree came out at +6.9 ps s
 hold with 2,730 hold buffers, and global route ended without overflow after 19 extra iterations
 (369,053 um; M2 56.9% and M3 59.1% of their derated resources), at -27.4 ps setup and +2.6 ps hold
 on the router's wires.
+
+The restructured top at the derived outline
+-------------------------------------------
+
+The restructured ordering and allocation (Top-level units) synthesizes to 71,892 cells against
+85,240 before and the specification's 51,000. It was placed at the derived outline with the routed
+slice views of run 56 (run 57), after two trial placements on the slice's early views in
+``runs/top_trial.rst`` (trial A with the RTL before the restructure, trial B with the restructured
+one).
+
+================================== ================== ================== ==================
+figure                             run 51 (old RTL,   trial B            run 57
+                                   111.2 um band)     (early views)      (routed views)
+================================== ================== ================== ==================
+synthesized cells                  85,240             72,443             71,892
+placed cells                       NA                 76,091             73,449
+band utilization at placement      35.4% (run 45)     68.7%              66.4%
+padded fill west / east of the     NA                 46.7% / 94.0%      46.7% / 93.3%
+keep-out
+setup at SS, ideal clocks          NA                 -73.4 ps           -79.6 ps
+nets past the keep-out, placed     3,116 (run 5)      1,871              NA
+band wire per um2 of free rows     46.0 (run 47)      98.7               NA
+band wire per um2 of cell area     118.1 (run 47)     143.5              NA
+================================== ================== ================== ==================
+
+The restructure removed the fifth counter read, the slow search and the WAKE comparators, and it
+registers every slice output before the band uses it. It did not reach either aim. Synthesis of
+each unit with one part removed puts the per-ray allocation counters at about 10,400 cells, the
+commit counters with their done flags at about 12,200 and the slot keys with their search at about
+14,200, so the ordering state alone takes 36,800 of a unit budget of 46,000 (Top-level units,
+section Size and timing). The wire per um2 of cell area rose, because the same reads and searches
+now serve fewer cells: ``u_ordering_table`` carries 625,009 um and ``u_candidate_input`` 317,233 um
+of trial B's 1,663,294 um of guides, and nets inside the units are 71% of it. These trial figures
+are global routes over a band that overflows (83,259), so they overstate what a routable
+placement would need. They are still about three times the slice's 29 um per um2 of free rows.

@@ -53,3 +53,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 52,attribute_cache,final,NA,NA,NA,NA,NA,NA,NA,NA,381.024x304.560,sign-off --only structure equiv on run 51 with the lockups and the tag bit allowed and the slices' scan inputs held: both pass (third_pass.rst)
 53,attribute_cache,final,NA,NA,NA,NA,NA,NA,NA,NA,381.024x304.560,sign-off --only rtl on run 51 with the slices' scan inputs held: every item passes (third_pass.rst)
 54,attribute_slice,7_1_global_route,NA,NA,NA,2,NA,NA,NA,NA,80.352x216.000,outline derived again (band 61.5 um); CTS +14.1 ps setup / +7.3 ps hold with 2113 hold buffers; global route stopped with one overflow on M5 and one on M6 at the north edge beside the keep-out pin gap (x 33.6 y 214 um) after 100 extra iterations; 370066 um (fourth_pass.rst)
+55,attribute_slice,7_1_global_route,NA,NA,NA,NA,NA,NA,NA,NA,80.352x216.000,M5 and M6 reserve 0.05; CTS +1.8 ps setup / +5.8 ps hold with 2359 hold buffers; global route stopped by hand after 100 extra iterations and a restart with the NDR of two clock nets disabled; 350 of 554 pins between x 16 and 36 um (fourth_pass.rst)
+56,attribute_slice,final,-5.95,-16.0,16.8,0,6509.2,NA,NA,NA,80.352x216.000,pins at least 0.16 um apart; CTS +6.9 / +6.4 ps with 2730 hold buffers; global route without overflow after 19 extra iterations (369053 um); detailed route 11155 / 1278 / 806 / 14 / 2 / 2 / 0; ECO +16.0 ps on the extracted wires then a fresh route; sign-off FAIL: slack (setup -5.95 ps at 5 endpoints and hold -0.155 ps at rpl_seq[3]) and record; 26 passed (fourth_pass.rst)
+57,attribute_cache,5_place,-79.6,-3077.0,-13.1,72483,11198.2,0.664,73449,0.3,348.192x278.640,restructured RTL (71892 synthesized cells) with run 56's routed slice views; padded cells fill 46.7% of the free rows west of the keep-out and 93.3% east; band 61.56 um (fourth_pass.rst)
