@@ -138,6 +138,8 @@ registers first.
 Trial B's tree stage stopped at its first legalisation after the tree: 71 cells, most of them
 ``u_ordering_table/done_key_q`` registers, found no site within the legaliser's reach (DPL-0036).
 The east side's rows were 94% full with padding before 1,560 leaves and 420 mend buffers came in.
+The stage run again in a scratch folder without the mend stopped at the same point with 69 cells
+unplaced, so the tree's own buffers in a full east side are the cause, not the mend.
 
 Clock-pin slew
 --------------
