@@ -12,10 +12,14 @@ trial       RTL                                               cells        slice
 =========== ================================================= ============ ==================
 A           main as it stands                                 85,248       early
 B           the restructured ordering (bench passes, 0a61cf5) 72,443       early
+C           as B                                              72,443       routed
 =========== ================================================= ============ ==================
 
 The views were written by main's build from the slice's clock-tree database and copied into the
-trial's build folder, so make was told not to remake them::
+trial's build folder, so make was told not to remake them. They were the views of 21:28, from a
+slice run that main's build replaced soon after. The slice's later views, early (22:10) and
+routed (23:38), have 552 pins in other places, up to 65 um away, and a mean clock arrival at SS
+of 283.8 and 232.8 ps against 287.6 ps. Trial C below uses the routed ones. ::
 
     V="-o build/early/attribute_slice/attribute_slice_SS.lib -o build/early/attribute_slice/attribute_slice_FF.lib \
        -o build/early/attribute_slice/attribute_slice.lef -o build/early/attribute_slice/scan_chains.txt \
@@ -23,14 +27,16 @@ trial's build folder, so make was told not to remake them::
     make $V EARLY_SLICE_VIEWS=1 THREADS=4 ROUTE_THREADS=4 TOP_ROUTE_THREADS=4 ECO_THREADS=4 top-global-route
 
 Trial B ran the same in ``build/rtl_trial`` with ``RTL_attribute_cache`` set to the snapshot's 31
-files in the Makefile's order.
+files in the Makefile's order. Trial C ran in ``build/rtl_routed`` without ``EARLY_SLICE_VIEWS``,
+with the routed views copied into its ``attribute_slice`` folder and the same ``-o`` options for
+them, through placement only, since trial B had shown that the tree does not fit.
 
 Floorplan and pins
 ------------------
 
 The tile is 348.192 x 278.640 um with the band at 61.560 um, the keep-out at x 129.168 to
-149.168 um and y 237.870 to 257.870 um. The pins were counted on the placed database of trial A
-(the floorplan's placement was the same):
+149.168 um and y 237.870 to 257.870 um. The pins were counted on the placed database of trial A;
+trials B and C placed them the same way:
 
 ====== =============================================================== ==================
 edge   pins                                                            layers
@@ -54,12 +60,12 @@ while the head registers of the slices' request and replay queues keep their own
 every cell at its seeded place (``flow/regions.tcl``, before any placement), the count of
 ``flow/traffic_placed.tcl`` gives:
 
-=============================================== ============ ============
-arrangement                                     trial A RTL  trial B RTL
-=============================================== ============ ============
-as trial A ran (glob patterns)                  1,932        not run
-regular expressions, head registers east        1,035        926
-=============================================== ============ ============
+======================================== ======= ======= =======
+arrangement                              trial A trial B trial C
+======================================== ======= ======= =======
+as trial A ran (glob patterns)           1,932   not run not run
+regular expressions, head registers east 1,035   926     916
+======================================== ======= ======= =======
 
 The largest groups left on trial A's RTL are the request crossbar's outputs for slices 2 and 3
 (315 nets), the replay payloads for slices 0 and 1 (202) and slice 0's responses (121). Trial B's
@@ -67,22 +73,23 @@ RTL shares one replay bus between slices 0 and 1 (101 nets).
 
 Placed, the counts are far above that (``make top-traffic-placed``, on ``5_place.odb``):
 
-=============================================== ================ ================
-figure                                          trial A          trial B
-=============================================== ================ ================
-cells west / east as seeded                     20,371 / 55,064  19,313 / 45,027
-padded cells over free rows, west / east        50.5% / 106.9%   46.7% / 94.0%
-target density                                  1.00             0.98
-cells on the wrong side after the first pass    11,783           6,485
-cells on the wrong side after the second pass   12,308           6,930
-nets past the keep-out, placed                  1,701            1,871
-limit for the 61.56 um band                     1,230            1,230
-=============================================== ================ ================
+============================================= =============== =============== ===============
+figure                                        trial A         trial B         trial C
+============================================= =============== =============== ===============
+cells west / east as seeded                   20,371 / 55,064 19,313 / 45,027 19,313 / 45,027
+padded cells over free rows, west / east      50.5% / 106.9%  46.7% / 94.0%   46.7% / 94.0%
+target density                                1.00            0.98            0.98
+cells on the wrong side after the first pass  11,783          6,485           6,312
+cells on the wrong side after the second pass 12,308          6,930           6,143
+nets past the keep-out, placed                1,701           1,871           1,822
+limit for the 61.56 um band                   1,230           1,230           1,230
+============================================= =============== =============== ===============
 
-Both fail. The east side cannot hold its cells, so the placer pushes several thousand of them
+All three fail. The east side cannot hold its cells, so the placer pushes several thousand of them
 across the keep-out, and their units' own nets then pass it (``u_ordering_table`` 450 and 385,
-``u_replay_queue`` 66 and 236). Trial A was placed with the glob patterns, trial B with the
-regular expressions. ``make top-traffic-cases`` caught its case on both (3,325 and 3,249 nets).
+``u_replay_queue`` 66 and 236 in trials A and B). Trial A was placed with the glob patterns,
+trials B and C with the regular expressions. ``make top-traffic-cases`` caught its case on trials
+A and B (3,325 and 3,249 nets).
 
 Placement
 ---------
@@ -114,9 +121,15 @@ the tree, mended 326 leaves (8 buffers moved, 318 added) and fed the slices by t
 The band's registers saw the clock 54 ps before the slices' registers, and the delay buffer ahead
 of the band's tree found no loads, 20 times over. The clock net repair had put a buffer between
 the port and both the trunk and the band's tree, so the root net held the trunk alone. The stage
-now puts the buffer where the trunk parts from the band's tree. On the tree of trial A, rebuilt in
-a scratch session, that net is the one after the repair buffer, with the band's tree as its other
-load. No complete tree stage has run with the change yet.
+now puts the buffer where the trunk parts from the band's tree. Trial A's tree stage was run
+again with that change, by hand in a scratch folder on the same placed database, and two buffers
+brought the band level with the slices:
+
+::
+
+   cts: band 443.9 ps, blocks 498.3 ps
+   cts: band 474.7 ps, blocks 496.4 ps
+   cts: band 499.0 ps, blocks 496.4 ps
 
 Setup repair after the tree, bounded to 300 iterations (``setup_repair_options``), over 5% of the
 1,070 failing endpoints:
