@@ -88,8 +88,8 @@ limit for the 61.56 um band                   1,230           1,230           1,
 All three fail. The east side cannot hold its cells, so the placer pushes several thousand of them
 across the keep-out, and their units' own nets then pass it (``u_ordering_table`` 450 and 385,
 ``u_replay_queue`` 66 and 236 in trials A and B). Trial A was placed with the glob patterns,
-trials B and C with the regular expressions. ``make top-traffic-cases`` caught its case on trials
-A and B (3,325 and 3,249 nets).
+trials B and C with the regular expressions. ``make top-traffic-cases`` caught its case on every
+trial (3,325, 3,249 and 3,330 nets).
 
 Placement
 ---------
@@ -241,15 +241,17 @@ a top that fits.
 Not run or not shown
 --------------------
 
-- Neither trial was routed in detail, and the ECO stage did not run. The flow routes the top to
+- No trial was routed in detail, and the ECO stage did not run. The flow routes the top to
   convergence with no iteration bound and takes its final views from the ECO stage by default,
   but no top that fits the band exists yet.
-- The top was not built from the routed slice's views.
+- Only trial C was built from the routed slice's views, and only through placement.
 - Trial B has no tree, so no setup figure after the tree and no global-route stage of its own.
-- The band's delay buffer placement was checked on a scratch tree only.
-- The placed keep-out count is over the limit on both trials. The seeded count shows that the
-  arrangement meets about 1,080 on trial B's RTL, but only while each side can hold its cells.
+- The band's delay with the new buffer place ran in a scratch rerun of trial A's tree stage, not
+  through make.
+- The placed keep-out count is over the limit on every trial. The seeded count shows that the
+  arrangement meets about 1,080 on the restructured RTL, but only while each side can hold its
+  cells.
 - Clock-pin slew was judged on placement wires, not on routed ones, and sign-off's clock check
   did not run.
-- Trial A's tree-stage log was overwritten by a rerun that was stopped, so its figures
-  above were taken from the log while the stage ran.
+- Trial A's tree-stage log was overwritten by a rerun that was stopped, so its figures above were
+  taken from the log while the stage ran.
