@@ -94,18 +94,20 @@ trial (3,325, 3,249 and 3,330 nets).
 Placement
 ---------
 
-================================== ================ ================
-figure (``5_place.metrics``)       trial A          trial B
-================================== ================ ================
-cells                              86,806           76,091
-band utilization                   74.9%            68.7%
-setup at SS, ideal clocks          +2.4 ps          -73.4 ps
-hold at FF, ideal clocks           -14.2 ps         -13.9 ps
-global-route overflow (estimate)   86,072           161,645
-================================== ================ ================
+================================ ======== ======== ========
+figure (``5_place.metrics``)     trial A  trial B  trial C
+================================ ======== ======== ========
+cells                            86,806   76,091   76,045
+band utilization                 74.9%    68.7%    68.8%
+setup at SS, ideal clocks        +2.4 ps  -73.4 ps -13.4 ps
+hold at FF, ideal clocks         -14.2 ps -13.9 ps -14.0 ps
+global-route overflow (estimate) 86,072   161,645  174,270
+================================ ======== ======== ========
 
 The report stage's global route uses 0.25 on every layer. Trial B's worst placement path runs from
-``u_ordering_table/g_direct_stage[0].u_stage_gate.enable`` to ``rf_offer_seq_q[8]``.
+``u_ordering_table/g_direct_stage[0].u_stage_gate.enable`` to ``rf_offer_seq_q[8]``, trial C's
+from a response queue entry (``g_response[3].u_response_queue.data_q[118]``) to
+``rf_offer_seq_next_q[1]``.
 
 Clock tree and setup repair
 ---------------------------
