@@ -249,7 +249,8 @@ Not run or not shown
 - Only trial C was built from the routed slice's views, and only through placement.
 - Trial B has no tree, so no setup figure after the tree and no global-route stage of its own.
 - The band's delay with the new buffer place ran in a scratch rerun of trial A's tree stage, not
-  through make.
+  through make. That rerun ended without a message in its setup repair, so it gave no figures
+  after the balance.
 - The placed keep-out count is over the limit on every trial. The seeded count shows that the
   arrangement meets about 1,080 on the restructured RTL, but only while each side can hold its
   cells.
