@@ -1,12 +1,11 @@
 # Unit sides of a level with a keep-out, sourced by flow/place.tcl. Every movable cell is given
 # the west or the east side by the first of the level's unit_sides patterns (regular expressions
 # on the instance name) that matches it; a cell that no pattern names, or whose pattern gives
-# "wiring", goes with the majority of the pins that it is wired to. The cells start global
-# placement spread over their side of the band, and the placer's density force at the keep-out,
-# its halo and the corridors then keeps each side's cells on their side, as long as that side can
-# hold them (on an east side at 94% of its free rows, 6,930 cells crossed). Fences (dbRegion
-# groups) did not serve: the placer ignored the slices inside them and left over a thousand
-# ordering-table cells west of the keep-out.
+# "wiring", goes with the majority of the pins that it is wired to. The cells start global placement spread over
+# their side of the band, and the placer's density force at the keep-out, its halo and the
+# corridors then keeps each side's cells on their side. Fences (dbRegion groups) did not serve: the
+# placer ignored the slices inside them and left over a thousand ordering-table cells west of the
+# keep-out.
 
 proc keepout_span {} {
   global keepout_halo
