@@ -1,11 +1,11 @@
 Top trials at the 61.5 um band
 ==============================
 
-The top was taken through the second-pass flow on the new outline, before the slice was routed,
-to exercise the scripts: the band's pins, the unit sides, the tree with its leaf mend and the
-band's delay, setup repair after the tree, and global route. Both trials read the slice's early
-views (written after the slice's clock tree) and neither RTL fits the band, so no figure here is a
-closure figure.
+The top was taken through the second-pass flow on the new outline to exercise the scripts: the
+band's pins, the unit sides, the tree with its leaf mend and the band's delay, setup repair after
+the tree, and global route. Trials A and B read the slice's early views (written after the slice's
+clock tree), trial C its routed views. Neither RTL fits the band, so no figure here is a closure
+figure.
 
 =========== ================================================= ============ ==================
 trial       RTL                                               cells        slice views
@@ -15,11 +15,11 @@ B           the restructured ordering (bench passes, 0a61cf5) 72,443       early
 C           as B                                              72,443       routed
 =========== ================================================= ============ ==================
 
-The views were written by main's build from the slice's clock-tree database and copied into the
-trial's build folder, so make was told not to remake them. They were the views of 21:28, from a
-slice run that main's build replaced soon after. The slice's later views, early (22:10) and
-routed (23:38), have 552 pins in other places, up to 65 um away, and a mean clock arrival at SS
-of 283.8 and 232.8 ps against 287.6 ps. Trial C below uses the routed ones. ::
+The early views were written by the main build from the slice's clock-tree database and copied
+into the trial's build folder, so make was told not to remake them. They were the views of 21:28,
+from a slice run that the main build replaced soon after. The slice's later views, early (22:10)
+and routed (23:38), have 552 pins in other places, up to 65 um away, and a mean clock arrival at
+SS of 283.8 and 232.8 ps against 287.6 ps. Trial C below uses the routed ones. ::
 
     V="-o build/early/attribute_slice/attribute_slice_SS.lib -o build/early/attribute_slice/attribute_slice_FF.lib \
        -o build/early/attribute_slice/attribute_slice.lef -o build/early/attribute_slice/scan_chains.txt \
@@ -113,7 +113,8 @@ Clock tree and setup repair
 ---------------------------
 
 Trial A's tree stage (``make top-cts``) held the memories' and the slices' clock pins back, built
-the tree, mended 326 leaves (8 buffers moved, 318 added) and fed the slices by their trunk:
+the tree, mended its far leaves (8 leaf buffers moved, 318 buffers added) and fed the slices by
+their trunk:
 
 ::
 
@@ -184,8 +185,9 @@ table whose registers the placer spread over the band:
 
 On trial A's own tree stage database and its global-route database the worst clock pin was 46.9
 and 45.1 ps at TT on placement wires. The routed wires were not judged. One register on trial A
-is clocked straight from a clock gate 77.7 um away (``net42086``, 49.2 ps), which the mend does not
-treat, since it only moves or splits the tree's own buffers.
+hangs alone on a long-wire buffer that the tree's net repair added (``wire42113``, on a response
+queue's gated clock) 77.7 um away, at 49.2 ps. The mend leaves it, since it treats only the tree's
+own ``clkbuf_`` buffers.
 
 Global route and band wire
 --------------------------
@@ -209,9 +211,10 @@ band wire per um2 of cell area   120.2 um                 143.5 um
 setup / hold at the stage's end  -277.0 / -141.5 ps       not run
 ================================ ======================== ========================
 
-The target is at most about 29 um per um2 of free rows at 55%, the slice's figure. Trial B's RTL
-carries about the same wire as trial A's in 12% fewer cells: its intra-unit nets are 71% of the
-wire (``u_ordering_table`` 625,009 um, ``u_candidate_input`` 317,233 um), and scan takes 5%.
+The target is at most about 29 um per um2 of free rows at 55%, the slice's figure. Placed, trial B
+carries as much wire as trial A after its tree, with 17% less cell area: its intra-unit nets are
+71% of the wire (``u_ordering_table`` 625,009 um, ``u_candidate_input`` 317,233 um), and scan
+takes 5%.
 
 On placement wires, trial A's global-route database has its worst setup path at -47.1 ps
 (``u_ordering_table/offer_request[1]`` to ``offer_request[0]``) and slice 0's response paths behind
@@ -223,7 +226,7 @@ Regfile channels
 
 Each regfile pin edge faces a channel: 15.15 um west of regfile 0, 26.20 um between regfiles 1
 and 2 (both pin edges), 12.96 um east of regfile 3. Summed from trial A's congestion report over
-the regfiles' height:
+the regfiles' height (the report's bins, which add up to less than the router's total):
 
 =========================================== ======== =========== ==========================
 zone                                        width    overflow    per 100 um2
