@@ -1691,6 +1691,441 @@ module attribute_cache_tb;
     $display("FIGURE regfile_commit_rate %0.3f", real'(16'(rf_after - rf_before)) / real'(phase_cycles));
   endtask
 
+  // ORDERING AND THROUGHPUT RUNS
+  typedef struct packed {
+    logic [31:0] cycle;
+    logic [1:0]  lane;
+  } handshake_t;
+
+  handshake_t  east_log [128][$];
+  int unsigned request_log [$];
+
+  // East handshakes by ray, taken just after the core agent has set res_ready, so an entry is a
+  // handshake at the next rising edge and carries the bench's cycle number of check_result.
+  always @(negedge clk_core) begin
+    handshake_t h;
+    #0.01;
+    if (!core_reset_tb) begin
+      for (int l = 0; l < 4; l++) begin
+        if (res_valid[l] && res_ready[l]) begin
+          h.cycle = cycle;
+          h.lane = 2'(l);
+          east_log[res_data[96*l + 80 +: 7]].push_back(h);
+        end
+      end
+      if (l1_req_valid) request_log.push_back(cycle);
+    end
+  end
+
+  function automatic int run_length(input int normal, input int brief);
+    return $test$plusargs("short") ? brief : normal;
+  endfunction
+
+  function automatic int commits_between(input int ray, input int unsigned from, input int unsigned to);
+    int count;
+    count = 0;
+    foreach (east_log[ray][i]) begin
+      if (east_log[ray][i].cycle >= from && east_log[ray][i].cycle < to) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic wait_requested(input logic [31:0] prim, input int limit);
+    int unsigned start;
+    start = cycle;
+    while (!requests_of_prim.exists(prim) && cycle - start < limit) @(posedge clk_core);
+    if (!requests_of_prim.exists(prim)) fail($sformatf("no L1 request for prim %h after %0d cycles", prim, limit));
+  endtask
+
+  task automatic wait_accepted(input int limit);
+    int unsigned start;
+    start = cycle;
+    while ((queued() != 0 || lane_busy != 4'b0) && cycle - start < limit) @(posedge clk_core);
+    if (queued() != 0 || lane_busy != 4'b0) fail($sformatf("%0d candidates not accepted after %0d cycles", queued(), limit));
+  endtask
+
+  // Candidates accepted per cycle over a window that opens once the stream runs.
+  task automatic measure_throughput(input int window, output real rate);
+    int first_size;
+    first_size = lane_queue[0].size();
+    while (lane_queue[0].size() > first_size - 50) @(posedge clk_core);
+    window_count = 0;
+    window_start = cycle + 20;
+    window_end = window_start + window;
+    while (cycle < window_end + 2) @(posedge clk_core);
+    if (lane_queue[0].size() == 0) fail("the stream ran out of candidates inside the window");
+    rate = real'(window_count) / real'(window);
+  endtask
+
+  // Core reset against a busy stream, at a sweep of offsets. Slice 1 answers a hit in every cycle
+  // and slice 2 allocates entries and sends line requests, so some offsets put the reset's first
+  // edge on a response transfer and on a line request. Interface, reset of one domain alone: the
+  // reset empties the cache and in-flight candidates are lost. Traffic afterwards on the same rays,
+  // slices and entries must give one correct result per candidate accepted after the reset, line
+  // requests only for primitives named after it, and no dropped fill.
+  task automatic test_core_reset_at_capture();
+    logic [31:0] hot [4][$];
+    logic [31:0] all [$];
+    logic [31:0] prim;
+    logic [15:0] status;
+    logic [15:0] slots;
+    int          rounds;
+    int          flushes;
+    int unsigned accepted_before;
+    int unsigned stream_start;
+    int          requests;
+    int          results;
+    rounds = run_length(24, 6);
+    ready_percent = '{default: 100};
+    fill_delay_min = 1;
+    fill_delay_max = 6;
+    credit_percent = 100;
+    for (int round = 0; round < rounds; round++) begin
+
+      // hot primitives, loaded again after every reset
+      all.delete();
+      for (int s = 0; s < 4; s++) begin
+        hot[s].delete();
+        for (int i = 0; i < 4; i++) hot[s].push_back(fresh_prim(s, 64));
+        all = {all, hot[s]};
+      end
+      warm(all);
+
+      // hits to slice 1 from lanes 0 and 2, new primitives to slice 2 from lane 1
+      accepted_before = accepted_total;
+      request_log.delete();
+      for (int i = 0; i < 120; i++) begin
+        push_candidate(0, 8 + i % 8, hot[1][i % 4]);
+        push_candidate(2, 8 + (i + 4) % 8, hot[1][(i + 1) % 4]);
+        push_candidate(1, 16 + i % 8, fresh_prim(2, 64));
+        if (i % 2) push_candidate(3, 16 + (i + 3) % 8, hot[3 * (i % 4 / 2)][i % 4]);
+        else push_bubble(3);
+      end
+      while (accepted_total == accepted_before) @(posedge clk_core);
+      stream_start = cycle;
+      wait_cycle(stream_start + 40 + round);
+      flushes = core_flushes;
+      reset_hold = 6 + round % 3;
+      while (core_flushes == flushes || core_reset_tb) @(posedge clk_core);
+      requests = 0;
+      foreach (request_log[i]) if (request_log[i] + 20 >= reset_fall && request_log[i] < reset_fall) requests++;
+      results = 0;
+      for (int ray = 8; ray < 16; ray++) results += commits_between(ray, reset_fall - 20, reset_fall);
+
+      // the same rays, slices and entries
+      for (int i = 0; i < 24; i++) begin
+        for (int ray = 8; ray < 24; ray++) begin
+          if (ray < 16) prim = hot[1][(i + ray) % 4];
+          else if (i % 4 == 0) prim = fresh_prim(2, 64);
+          else prim = hot[(i % 4 == 1) ? 0 : 3][(i + ray) % 4];
+          push_candidate((i + ray) % 4, ray, prim);
+        end
+      end
+      wait_idle(8000);
+      ring_read(REG_SLOTS, slots);
+      ring_read(REG_STATUS, status);
+      $display("INFO round %0d: reset at cycle %0d, %0d cycles into the stream after %0d line requests and %0d slice 1 results in 20 cycles, SLOTS_USED %0d STATUS %h",
+               round, reset_fall, reset_fall - stream_start, requests, results, slots, status);
+      if (slots != 16'd0) fail($sformatf("SLOTS_USED %0d at idle after a reset %0d cycles into the stream", slots, reset_fall - stream_start));
+      if (status != STATUS_IDLE) fail($sformatf("STATUS %h at idle after a reset %0d cycles into the stream", status, reset_fall - stream_start));
+    end
+  endtask
+
+  // Four hits of one ray in every cycle, lane l to slice l, and another ray in the next cycle. The
+  // requirement's throughput covers this: hits spread over the slices, one per slice per cycle. The
+  // interface's one result per ray per cycle allows it, since each ray's four results can leave in
+  // four cycles while the next rays' leave beside them.
+  task automatic test_sustained_same_ray_bursts();
+    logic [15:0] park_before;
+    logic [15:0] park_after;
+    int          groups;
+    real         rate;
+    build_and_warm(48);
+    ready_percent = '{default: 100};
+    special_percent = 2;
+    groups = run_length(1400, 450);
+    ring_read(REG_PARK, park_before);
+    lockstep = 1'b1;
+    for (int group = 0; group < groups; group++) begin
+      for (int l = 0; l < 4; l++) push_candidate(l, group % 128, warm_prim(l));
+    end
+    measure_throughput(run_length(1200, 300), rate);
+    $display("FIGURE throughput %0.3f", rate);
+    if (rate < 3.98) fail($sformatf("same-ray bursts: throughput %0.3f below 3.98", rate));
+    wait_idle(20000);
+    lockstep = 1'b0;
+    ring_read(REG_PARK, park_after);
+    $display("INFO %0d of %0d hits parked", 16'(park_after - park_before), 4 * groups);
+  endtask
+
+  // Four hits per cycle, one per slice, with each ray drawn from all 128: the requirement's
+  // throughput of four per cycle when hits spread over the slices.
+  task automatic test_sustained_random_rays();
+    int  order [$];
+    int  groups;
+    real rate;
+    build_and_warm(48);
+    ready_percent = '{default: 100};
+    special_percent = 2;
+    groups = run_length(1400, 450);
+    lockstep = 1'b1;
+    for (int group = 0; group < groups; group++) begin
+      order = '{0, 1, 2, 3};
+      order.shuffle();
+      for (int l = 0; l < 4; l++) push_candidate(l, $urandom_range(127), warm_prim(order[l]));
+    end
+    measure_throughput(run_length(1200, 300), rate);
+    $display("FIGURE throughput %0.3f", rate);
+    if (rate < 3.98) fail($sformatf("random rays: throughput %0.3f below 3.98", rate));
+    wait_idle(20000);
+    lockstep = 1'b0;
+  endtask
+
+  // Ray 8 has 40 results parked behind a miss, and rays 21 to 23 have 12 each behind misses on the
+  // other slices. When ray 8's first result leaves, its lane is stalled for 100 cycles and the
+  // other rays' fills are given. The interface keeps each ray's order however res_ready is held,
+  // which the scoreboard checks, and promises no progress of other rays while one lane is stalled,
+  // so their commits during the stall are a figure only.
+  task automatic test_chain_with_stalled_lane();
+    int          rays [4] = '{8, 21, 22, 23};
+    int          slices [4] = '{1, 0, 2, 3};
+    int          lengths [4] = '{40, 12, 12, 12};
+    logic [31:0] head [4];
+    int          lane;
+    int          others;
+    int          least;
+    int unsigned stall_start;
+    int unsigned limit;
+    build_and_warm(16);
+    ready_percent = '{default: 100};
+    least = 36;
+    for (int round = 0; round < run_length(4, 1); round++) begin
+      foreach (rays[i]) begin
+        head[i] = fresh_prim(slices[i], 4);
+        prim_held[head[i]] = 1'b1;
+        east_log[rays[i]].delete();
+        push_candidate(i, rays[i], head[i]);
+      end
+      foreach (head[i]) wait_requested(head[i], 400);
+      for (int n = 0; n < 40; n++) begin
+        foreach (rays[i]) if (n < lengths[i]) push_candidate((n + i) % 4, rays[i], warm_prim($urandom_range(3)));
+      end
+      wait_accepted(2000);
+      core_cycles(60);
+
+      prim_held.delete(head[0]);
+      limit = cycle + 2000;
+      while (east_log[8].size() == 0 && cycle < limit) @(posedge clk_core);
+      if (east_log[8].size() == 0) begin
+        fail("ray 8 gave no result after its fill");
+        prim_held.delete();
+        wait_idle(4000);
+        continue;
+      end
+      lane = east_log[8][0].lane;
+      stall_start = cycle + 1;
+      stall_lane = lane;
+      stall_end = stall_start + 100;
+      for (int i = 1; i < 4; i++) prim_held.delete(head[i]);
+      while (cycle < stall_end) @(posedge clk_core);
+      stall_lane = -1;
+      others = 0;
+      for (int i = 1; i < 4; i++) others += commits_between(rays[i], stall_start, stall_end);
+      $display("INFO round %0d: lane %0d stalled from cycle %0d: rays 21-23 committed %0d of 36, ray 8 %0d",
+               round, lane, stall_start, others, commits_between(8, stall_start, stall_end));
+      if (others < least) least = others;
+      wait_idle(4000);
+    end
+    $display("FIGURE stalled_lane_other_commits %0d", least);
+  endtask
+
+  // Rays 3 and 4 each have 16 results parked behind a miss, and both fills are given together.
+  // Requirement, targets: one commit per ray per cycle, which the architecture keeps for parked
+  // results. Each ray's 17 results must therefore leave in 17 consecutive cycles, whatever the
+  // other ray does. The scoreboard checks the rate as for same-ray bursts.
+  task automatic test_two_ray_parked_chains();
+    int          pairs [6][2] = '{'{0, 2}, '{1, 3}, '{0, 1}, '{2, 3}, '{3, 0}, '{1, 2}};
+    int          rays [2] = '{3, 4};
+    logic [31:0] head [2];
+    int unsigned first [2];
+    int unsigned last [2];
+    int unsigned span;
+    int          both;
+    real         ray_rate;
+    real         total_rate;
+    real         worst_ray_rate;
+    real         worst_total_rate;
+    build_and_warm(16);
+    ready_percent = '{default: 100};
+    worst_ray_rate = 1.0;
+    worst_total_rate = 2.0;
+    for (int round = 0; round < run_length(6, 2); round++) begin
+      foreach (rays[r]) begin
+        head[r] = fresh_prim(pairs[round][r], 4);
+        prim_held[head[r]] = 1'b1;
+        east_log[rays[r]].delete();
+        push_candidate(2 * r, rays[r], head[r], RATE_FIRST);
+      end
+      foreach (head[r]) wait_requested(head[r], 400);
+      for (int n = 0; n < 16; n++) begin
+        foreach (rays[r]) push_candidate((n + r) % 4, rays[r], warm_prim($urandom_range(3)), RATE_NEXT);
+      end
+      wait_accepted(2000);
+      core_cycles(60);
+      prim_held.delete();
+      wait_idle(4000);
+
+      foreach (rays[r]) begin
+        if (east_log[rays[r]].size() != 17) begin
+          fail($sformatf("ray %0d left %0d results, expected 17", rays[r], east_log[rays[r]].size()));
+          continue;
+        end
+        first[r] = east_log[rays[r]][0].cycle;
+        last[r] = east_log[rays[r]][16].cycle;
+        ray_rate = 17.0 / real'(last[r] - first[r] + 1);
+        if (ray_rate < worst_ray_rate) worst_ray_rate = ray_rate;
+      end
+      span = ((last[0] > last[1]) ? last[0] : last[1]) - ((first[0] < first[1]) ? first[0] : first[1]) + 1;
+      total_rate = 34.0 / real'(span);
+      if (total_rate < worst_total_rate) worst_total_rate = total_rate;
+      both = 0;
+      foreach (east_log[3][i]) begin
+        foreach (east_log[4][j]) if (east_log[4][j].cycle == east_log[3][i].cycle) both++;
+      end
+      $display("INFO slices %0d and %0d: ray 3 cycles %0d-%0d, ray 4 cycles %0d-%0d, %0d cycles with both, %0.3f per cycle in total",
+               pairs[round][0], pairs[round][1], first[0], last[0], first[1], last[1], both, total_rate);
+    end
+    $display("FIGURE parked_commits_per_ray %0.3f", worst_ray_rate);
+    $display("FIGURE parked_commits_total %0.3f", worst_total_rate);
+  endtask
+
+  // Lone hits from every lane to every slice, and a lone hit of a ray whose earlier results were
+  // parked and have all left. Requirement, targets: hit latency at most 16 cycles without
+  // contention, for every slice.
+  task automatic test_hit_latency_each_slice();
+    logic [31:0] prim;
+    int          worst [4];
+    int          best [4];
+    int          latency;
+    int          ray;
+    build_and_warm(4);
+    ready_percent = '{default: 100};
+    worst = '{default: 0};
+    best = '{default: 1000};
+    for (int s = 0; s < 4; s++) begin
+      for (int l = 0; l < 4; l++) begin
+        for (int r = 0; r < run_length(4, 1); r++) begin
+          prim = warm_pool[s][(l + r) % 4];
+          push_candidate(l, $urandom_range(127), prim);
+          wait_idle(300);
+          core_cycles(3);
+          latency = latency_of_prim[prim];
+          if (latency > worst[s]) worst[s] = latency;
+          if (latency < best[s]) best[s] = latency;
+        end
+      end
+
+      // a miss and three hits parked behind it, then a lone hit of the same ray
+      ray = 100 + s;
+      push_candidate(0, ray, fresh_prim(s, 4));
+      for (int i = 0; i < 3; i++) push_candidate(1 + i, ray, warm_prim((s + i) % 4));
+      wait_idle(1000);
+      core_cycles(3);
+      for (int l = 0; l < 4; l++) begin
+        prim = warm_pool[s][l];
+        push_candidate(l, ray, prim);
+        wait_idle(300);
+        core_cycles(3);
+        latency = latency_of_prim[prim];
+        if (latency > worst[s]) worst[s] = latency;
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      $display("FIGURE hit_latency_slice%0d %0d", s, worst[s]);
+      $display("INFO slice %0d hit latency %0d to %0d cycles", s, best[s], worst[s]);
+      if (worst[s] > 16) fail($sformatf("slice %0d hit latency %0d cycles exceeds 16", s, worst[s]));
+    end
+  endtask
+
+  // Every miss buffer entry of slice 2 pending, eight waiters on the entry with the highest number,
+  // and that entry's fill given while, in the second kind of round, the other entries keep taking
+  // new misses with short fills. The interface asks for exactly one result per candidate and gives
+  // no bound on the wait, so the wait from the fill to the last waiter's result is a figure only.
+  task automatic test_wake_fairness();
+    logic [31:0] cold [8];
+    logic [31:0] high;
+    int          high_index;
+    int          high_entry;
+    int          entry;
+    int          waiter_rays [$];
+    int          wait_alone;
+    int          wait_busy;
+    int unsigned fill_cycle;
+    int unsigned limit;
+    int          fills_before;
+    bit          busy;
+    build_and_warm(8);
+    ready_percent = '{default: 100};
+    credit_percent = 100;
+    wait_alone = 0;
+    wait_busy = 0;
+    for (int round = 0; round < run_length(6, 2); round++) begin
+      busy = round % 2;
+      fill_delay_min = 1;
+      fill_delay_max = 4;
+      foreach (cold[i]) begin
+        cold[i] = fresh_prim(2, 64);
+        prim_held[cold[i]] = 1'b1;
+        push_candidate(i % 4, 40 + i, cold[i]);
+      end
+      foreach (cold[i]) wait_requested(cold[i], 400);
+
+      high_index = 0;
+      high_entry = -1;
+      foreach (cold[i]) begin
+        entry = -1;
+        foreach (l1_pending[p]) begin
+          if (l1_pending[p].prim == cold[i]) entry = int'(l1_pending[p].tag[4:0]);
+        end
+        if (entry > high_entry) begin
+          high_entry = entry;
+          high_index = i;
+        end
+      end
+      high = cold[high_index];
+      waiter_rays = '{40 + high_index};
+      for (int i = 0; i < 7; i++) begin
+        push_candidate(i % 4, 60 + i, high);
+        waiter_rays.push_back(60 + i);
+      end
+      wait_accepted(1000);
+      core_cycles(40);
+
+      // the other entries keep missing and filling
+      if (busy) begin
+        foreach (cold[i]) if (i != high_index) prim_held.delete(cold[i]);
+        for (int i = 0; i < run_length(400, 150); i++) push_candidate(i % 4, 70 + i % 50, fresh_prim(2, 64));
+        core_cycles(30);
+      end
+      prim_held.delete(high);
+      while (prim_waiting.exists(high)) @(posedge clk_core);
+      fill_cycle = cycle;
+      fills_before = fills_taken;
+      limit = cycle + 6000;
+      foreach (waiter_rays[i]) begin
+        while (expected[waiter_rays[i]].size() != 0 && cycle < limit) @(posedge clk_core);
+      end
+      $display("INFO round %0d: entry %0d, last of 8 waiters %0d cycles after its fill, %0d other fills meanwhile",
+               round, high_entry, cycle - fill_cycle, fills_taken - fills_before);
+      if (busy && int'(cycle - fill_cycle) > wait_busy) wait_busy = cycle - fill_cycle;
+      if (!busy && int'(cycle - fill_cycle) > wait_alone) wait_alone = cycle - fill_cycle;
+      prim_held.delete();
+      wait_idle(8000);
+    end
+    $display("FIGURE wake_wait_alone %0d", wait_alone);
+    $display("FIGURE wake_wait_busy %0d", wait_busy);
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1706,6 +2141,9 @@ module attribute_cache_tb;
     case (test_name)
       "latency": watchdog_us = 15;
       "registers": watchdog_us = 50;
+      "core_reset_at_capture": watchdog_us = 200;
+      "sustained_same_ray_bursts", "sustained_random_rays": watchdog_us = 60;
+      "wake_fairness": watchdog_us = 60;
       default: watchdog_us = 30;
     endcase
     $display("INFO test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
@@ -1727,6 +2165,13 @@ module attribute_cache_tb;
       "registers": test_registers();
       "latency": test_latency();
       "workload": test_workload();
+      "core_reset_at_capture": test_core_reset_at_capture();
+      "sustained_same_ray_bursts": test_sustained_same_ray_bursts();
+      "sustained_random_rays": test_sustained_random_rays();
+      "chain_with_stalled_lane": test_chain_with_stalled_lane();
+      "two_ray_parked_chains": test_two_ray_parked_chains();
+      "hit_latency_each_slice": test_hit_latency_each_slice();
+      "wake_fairness": test_wake_fairness();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -4,7 +4,9 @@ TB_EXE    := $(TB_BUILD)/obj/V$(TB_TOP)
 TB_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TB_BENCH  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 TB_MODELS := $(wildcard sim/*.sv)
-TB_TESTS  := hits misses same_ray east_stall full install bad_fill reset_core reset_ring registers latency workload
+TB_TESTS  := hits misses same_ray east_stall full install bad_fill reset_core reset_ring registers latency workload \
+             core_reset_at_capture sustained_same_ray_bursts sustained_random_rays chain_with_stalled_lane \
+             two_ray_parked_chains hit_latency_each_slice wake_fairness
 TEST      ?= $(TB_TESTS)
 SEED      ?= 1
 PERIOD_NS ?= 1.176
