@@ -142,3 +142,61 @@ listed in ``signoff/pending``.
 
 The faults that the Murphi models found while the plan's rules were written down are listed in the
 Model checking section of the plan, with the rules that fixed them.
+
+Ordering and throughput runs
+----------------------------
+
+These runs hold the ordering, reset and throughput rules to the ports alone. They are written from
+the interface document and the requirements, so that they stay valid for any implementation of the
+top's ordering. They run in sign-off as a second bench of the same testbench, because
+``design.json`` takes at most twelve runs. The results below are from ``make sim TEST=NAME SEED=1``
+and ``SEED=2`` on the RTL of commit 7728f83.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - run
+     - case and rule
+     - result
+   * - test=core_reset_at_capture
+     - A core reset at 24 consecutive offsets into a stream in which slice 1 returns a hit in every
+       cycle and slice 2 allocates entries and sends line requests, then traffic on the same rays,
+       slices and entries. Reset of one domain alone: every candidate accepted after the reset gives
+       one correct result, no result appears without a candidate, line requests name only
+       primitives sent after the reset, SLOTS_USED is 0 at idle and ``fill_dropped`` stays clear.
+     - passes
+   * - test=sustained_same_ray_bursts
+     - Four hits of one ray in each cycle, lane l to slice l, with the ray changing every cycle. This
+       is the requirement's throughput case (hits spread over the slices, one per slice per cycle),
+       and one result per ray per cycle does not limit it, so it is held to 3.98.
+     - **fails**: 1.516 per cycle, 2,236 of 5,600 hits parked
+   * - test=sustained_random_rays
+     - Four hits per cycle, one per slice, each ray drawn from all 128. Held to 3.98.
+     - **fails**: 3.444 (seed 1), 3.440 (seed 2)
+   * - test=chain_with_stalled_lane
+     - Ray 8 commits 40 parked results while its lane's ``res_ready`` is low for 100 cycles, and
+       rays 21 to 23 have 12 parked results each. The order of every ray is checked. The interface
+       promises no progress of other rays while a lane is stalled, so their commits are a figure.
+     - passes; 3 of the 36 results of rays 21 to 23 leave during the stall
+   * - test=two_ray_parked_chains
+     - Rays 3 and 4 each have 16 results parked behind a miss, and both fills are given together.
+       One commit per ray per cycle, with parked results, means that each ray's 17 results leave in
+       17 consecutive cycles.
+     - **fails**: the second ray waits for the first, 0.515 commits per cycle per ray and 0.971 in
+       total
+   * - test=hit_latency_each_slice
+     - Lone hits from every lane to every slice, and a lone hit of a ray whose parked results have
+       all left. Hit latency at most 16 cycles for every slice.
+     - passes; 15 cycles at every slice
+   * - test=wake_fairness
+     - Every entry of slice 2 pending, eight waiters on the highest entry, whose fill is given while
+       the other entries keep missing and filling. The interface bounds no wait, so the time from the
+       fill to the last waiter's result is a figure.
+     - passes; 47 cycles alone, 74 (seed 1) and 81 (seed 2) with the other entries busy
+
+The three failing runs stand in ``signoff/pending`` and stay in the bench. In the same-ray run,
+hits that are not their ray's next result are parked and committed from the regfiles (2,236 of
+5,600 by PARK_COUNT), and the rate settles at about one and a half per cycle. In the parked-chain
+run the second ray's chain starts only when the first one's last result has left. Neither cause
+has been traced in the RTL.
