@@ -165,11 +165,11 @@ so the three runs that fail are run by ``make sim`` alone until the RTL passes t
      - result
    * - test=core_reset_at_capture
      - A core reset at 24 consecutive offsets into a stream in which slice 1 returns a hit in every
-       cycle and slice 2 allocates entries and sends line requests, then traffic on the same rays,
-       slices and entries. Reset of one domain alone: every candidate accepted after the reset gives
+       cycle and slices 0, 2 and 3 allocate entries and send line requests, then traffic on the same
+       rays, slices and entries. Reset of one domain alone: every candidate accepted after the reset gives
        one correct result, no result appears without a candidate, line requests name only
        primitives sent after the reset, SLOTS_USED is 0 at idle and ``fill_dropped`` stays clear.
-     - passes
+     - passes; 0 to 9 line requests and 20 results of slice 1 in the 20 cycles before each reset
    * - test=sustained_same_ray_bursts
      - Four hits of one ray in each cycle, lane l to slice l, with the ray changing every cycle. This
        is the requirement's throughput case (hits spread over the slices, one per slice per cycle),

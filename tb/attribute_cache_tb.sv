@@ -1758,8 +1758,8 @@ module attribute_cache_tb;
   endtask
 
   // Core reset against a busy stream, at a sweep of offsets. Slice 1 answers a hit in every cycle
-  // and slice 2 allocates entries and sends line requests, so some offsets put the reset's first
-  // edge on a response transfer and on a line request. Interface, reset of one domain alone: the
+  // and slices 0, 2 and 3 allocate entries and send line requests, so some offsets put the reset's
+  // first edge on a response transfer and on a line request. Interface, reset of one domain alone: the
   // reset empties the cache and in-flight candidates are lost. Traffic afterwards on the same rays,
   // slices and entries must give one correct result per candidate accepted after the reset, line
   // requests only for primitives named after it, and no dropped fill.
@@ -1791,15 +1791,14 @@ module attribute_cache_tb;
       end
       warm(all);
 
-      // hits to slice 1 from lanes 0 and 2, new primitives to slice 2 from lane 1
+      // hits to slice 1 from lanes 0 and 2, new primitives to slices 0, 2 and 3 from lanes 1 and 3
       accepted_before = accepted_total;
       request_log.delete();
       for (int i = 0; i < 120; i++) begin
         push_candidate(0, 8 + i % 8, hot[1][i % 4]);
         push_candidate(2, 8 + (i + 4) % 8, hot[1][(i + 1) % 4]);
-        push_candidate(1, 16 + i % 8, fresh_prim(2, 64));
-        if (i % 2) push_candidate(3, 16 + (i + 3) % 8, hot[3 * (i % 4 / 2)][i % 4]);
-        else push_bubble(3);
+        push_candidate(1, 16 + i % 8, fresh_prim((i % 2) ? 2 : 0, 64));
+        push_candidate(3, 16 + (i + 3) % 8, fresh_prim((i % 2) ? 3 : 2, 64));
       end
       while (accepted_total == accepted_before) @(posedge clk_core);
       stream_start = cycle;
@@ -1817,6 +1816,7 @@ module attribute_cache_tb;
         for (int ray = 8; ray < 24; ray++) begin
           if (ray < 16) prim = hot[1][(i + ray) % 4];
           else if (i % 4 == 0) prim = fresh_prim(2, 64);
+          else if (i % 4 == 2) prim = fresh_prim((ray % 2) ? 0 : 3, 64);
           else prim = hot[(i % 4 == 1) ? 0 : 3][(i + ray) % 4];
           push_candidate((i + ray) % 4, ray, prim);
         end
