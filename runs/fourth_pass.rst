@@ -43,6 +43,40 @@ hold with 2,730 hold buffers, and global route ended without overflow after 19 e
 (369,053 um; M2 56.9% and M3 59.1% of their derated resources), at -27.4 ps setup and +2.6 ps hold
 on the router's wires.
 
+The slice signed off at the new outline
+---------------------------------------
+
+Run 56 went on through detailed route (11,155, 1,278, 806, 14, 2, 2 and 0 markers) and the ECO
+stage, whose setup repair took the extracted wires from -14.1 to +16.0 ps with 43 sizings and 10
+pin swaps. The stage's fresh route then moved the worst setup to -6.0 ps, and sign-off failed
+slack on five setup endpoints and one hold endpoint::
+
+    fail setup/func/SS: -0.00595 ns (at least 0), u_slice_input.u_replay_skid.occupied_q[0]$_SDFF_PN0_/QN to u_interpolator.u_one_minus_b1/sum_high_carry_q[11]$_DFF_P_/D; 5 of 12807 endpoints miss, by 0.016 ns in all
+    fail hold/func/FF: -0.000155 ns (at least 0), rpl_seq[3] to u_slice_input.u_replay_skid.entry1_q[87]$_DFF_P_/D; 1 of 12807 endpoints miss, by 0.000155 ns in all
+
+The fresh route has now moved the worst setup by -9.7, -12.6 and -22.0 ps in three runs, and the
+hold path from ``rpl_seq[3]`` lost 8.2 ps. The ECO stage aims 30 ps above the setup target and
+14 ps above the hold target for the slice (``flow/eco.tcl``), and the stage was run again on run
+56's routed database (run 59).
+
+============================== ================== ==================
+figure                         run 56             run 59
+============================== ================== ==================
+ECO hold buffers               49                 36
+setup on the extracted wires   +16.0 ps           +30.4 ps
+fresh route markers            to 0               11,128 to 0
+final views, flow's setup      -6.0 ps            +5.1 ps
+sign-off setup at SS           -5.95 ps           +5.1 ps
+sign-off hold at FF            -0.2 ps            +4.1 ps
+sign-off                       FAIL (slack)       **SIGNOFF PASS**
+============================== ================== ==================
+
+``signoff run signoff/attribute_slice.toml`` on run 59's final views ends SIGNOFF PASS with 26
+checks passed (``runs/signoff_attribute_slice.txt``). The cell area is 6,585 um2, 53.4% of the
+12,465 um2 of free rows against 53%, which stays listed. The slice's views of run 59 were not yet
+read by any top: run 57 and the tree stages below read run 56's.
+
+
 The restructured top at the derived outline
 -------------------------------------------
 

@@ -56,3 +56,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 55,attribute_slice,7_1_global_route,NA,NA,NA,NA,NA,NA,NA,NA,80.352x216.000,M5 and M6 reserve 0.05; CTS +1.8 ps setup / +5.8 ps hold with 2359 hold buffers; global route stopped by hand after 100 extra iterations and a restart with the NDR of two clock nets disabled; 350 of 554 pins between x 16 and 36 um (fourth_pass.rst)
 56,attribute_slice,final,-5.95,-16.0,16.8,0,6509.2,NA,NA,NA,80.352x216.000,pins at least 0.16 um apart; CTS +6.9 / +6.4 ps with 2730 hold buffers; global route without overflow after 19 extra iterations (369053 um); detailed route 11155 / 1278 / 806 / 14 / 2 / 2 / 0; ECO +16.0 ps on the extracted wires then a fresh route; sign-off FAIL: slack (setup -5.95 ps at 5 endpoints and hold -0.155 ps at rpl_seq[3]) and record; 26 passed (fourth_pass.rst)
 57,attribute_cache,5_place,-79.6,-3077.0,-13.1,72483,11198.2,0.664,73449,0.3,348.192x278.640,restructured RTL (71892 synthesized cells) with run 56's routed slice views; padded cells fill 46.7% of the free rows west of the keep-out and 93.3% east; band 61.56 um (fourth_pass.rst)
+58,attribute_cache,6_cts,NA,NA,NA,NA,NA,NA,NA,NA,348.192x278.640,tree stage on run 57 stopped by hand: the balance of band and slices put eight delay buffers on each side in turn (a 24 ps step against a 10 ps window); the loop now stops at the first change of side (fourth_pass.rst)
+59,attribute_slice,final,5.1,0.0,4.1,0,6585.0,0.534,NA,0.9,80.352x216.000,ECO stage again on run 56's route aiming 30 ps above setup and 14 ps above hold: 36 hold buffers and +30.4 ps on the extracted wires; fresh route 11128 / 1448 / 803 / 74 / 20 / 20 / 0; sign-off PASS with 26 checks passed (setup +5.1 ps at SS and hold +4.1 ps at FF from sign-off); 285040 um; 53.4% of 12465 um2 of free rows (fourth_pass.rst)
+60,attribute_cache,6_cts,-73.2,-2573.0,8.0,NA,NA,NA,NA,NA,348.192x278.640,tree stage on run 57 with the balance fixed: band 462.6 ps against the slices' 444.3; -251.6 ps setup and -97.0 ps hold after the tree; setup repair on 25 of 514 endpoints to -73.2 ps; 4776 hold buffers; then legalisation failed (DPL-0036) with u_ordering_table/done_key_q registers unplaced east of the keep-out (fourth_pass.rst)
