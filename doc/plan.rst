@@ -488,6 +488,24 @@ The 3.3% between the derived die and the goal is what both levels may grow by at
 placed top passes more nets than the corridors carry, the band must grow, and the count that set
 it is then reported with the band's utilization.
 
+The restructured top does not fit this band. It synthesizes to 71,892 cells, and placed with the
+routed slice's views its 11,198 um2 of cells fill 66.4% of the band's 16,865 um2 of free rows
+(run 57), 93.3% east of the keep-out. Derived the same way from its cells:
+
+- At 55% its placed cells need 20,360 um2 of free rows. Each um of band height adds about 322 um2
+  of free rows (the tile's width less the keep-out with its halo), so the band needs about
+  72.4 um before the tree and the repairs add their cells.
+- At that band the slice comes to about 82.2 x 211.1 um and the tile to about 355.7 x 284.6 um,
+  so the die is about 101,200 um2, above the goal before either level grows at closure.
+- Its routing asks for more. The trial global route of the same RTL (``runs/top_trial.rst``,
+  trial B) carried 143.5 um of wire per um2 of cell area. At the slice's 29 um per um2 of free
+  rows that is about 20% utilization, a band of about 180 um and a die of about 150,000 um2. The
+  trial's wire is inflated by its overflow, so this figure is an upper estimate.
+
+Neither outline has been built. The band's utilization and the die area stay listed in
+``signoff/pending`` with these figures, and the cause is the top's size (Top-level units, section
+Size and timing).
+
 Verification
 ------------
 
