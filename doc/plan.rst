@@ -421,6 +421,15 @@ RTL changes after freeze:
   are now cleared by the input, on the kit's DFFASRHQN (the top's synthesis keeps it in use), and
   the scan chains leave them out. The slice's netlist is unchanged by it.
 
+Second freeze. The restructured ordering and allocation (Top-level units) replaced the frozen
+top's after the first assembly, whose reports gave the reason: the band carried about 46 um of
+wire per um2 of free rows against the slice's 29, the top had 85,240 cells against 51,000, and
+its worst path ran from a slice pin through a counter read in one cycle. The RTL is frozen again
+at the merge that brought it in. It has passed every run of the bench that passed before, the
+four-state reset check and the model, and it has been placed at the derived outline (run 57). The
+runs that it fails are listed in Agrimony-LSC testbench and in ``signoff/pending``, with their
+causes. The rule for later changes is the same as before.
+
 The die area that the utilization targets give at the frozen size is derived as the outline was,
 from the placed cell areas (slice run 8, top run 15 in ``runs/runs.csv``):
 

@@ -152,29 +152,35 @@ checks for a fault outside the slice.
 Listed misses
 -------------
 
-Two tests fail on the present RTL. Both were checked against the requirements and the interface
-document again, and both stand as written. Each is listed in ``signoff/pending``.
+On the restructured top (``make sim SEED=1``, 24 tests), 20 tests pass and four fail. Each was
+checked against the requirements and the interface document again, and each stands as written and
+is listed in ``signoff/pending``.
 
-- spread, with seeds 1 and 2 at full length (``make sim TEST=spread SEED=1`` and ``SEED=2``). Five
-  phases reach 4.000 candidates and results per cycle with a worst latency of 15 cycles: four rays
-  on falling lanes, on rising lanes and on fixed lanes, eight rays and all 128 rays. Two phases fail.
+===================================== ========================================== ==================
+test                                  restructured top                           top before it
+===================================== ========================================== ==================
+long_stream                           45 gaps of two cycles in one ray's parked  14 to 20 gaps of
+                                      results                                    2 to 11 cycles
+sustained_same_ray_bursts             1.252 candidates per cycle                 1.516
+sustained_random_rays                 3.803 candidates per cycle                 3.444
+two_ray_parked_chains                 0.531 commits per cycle per ray            0.515
+spread                                passes: 4.000 in all seven phases, worst   2.360 and 1.197
+                                      latency 16                                 in two phases
+===================================== ========================================== ==================
 
-  ==================== ============================== ==============================
-  phase                seed 1                         seed 2
-  ==================== ============================== ==============================
-  spread_mixed_rates   1.197 in, 1.112 out per cycle, passes: 4.000, worst 15
-                       5,302 hits over 16 cycles,
-                       worst 859
-  spread_one_ray       2.360 in, 2.352 out per cycle, 2.304 in, 2.301 out per cycle,
-                       2,586 hits over 16 cycles,     2,547 hits over 16 cycles,
-                       worst 47                       worst 45
-  ==================== ============================== ==============================
+The cause of long_stream was traced in a debug build. The ray's chain of parked results and the
+replays of its own misses share the one regfile read port of their half. A replay held three
+cycles takes the port for a cycle, which gave 43 of the 45 gaps, and turns with a flagged response
+offer gave the other two. A bounded priority for the chain left 22 to 24 gaps, because the chain
+then reached results whose replays were still waiting for the port, so that change was not taken.
+sustained_same_ray_bursts, sustained_random_rays and two_ray_parked_chains are findings O2, O5 and
+O7 of Design review. They run under ``make sim`` and stand in ``signoff/pending`` under their own
+keys. The runs of sign-off's second bench are the four review runs that pass.
 
-  The mixed phase depends on which rays are drawn. Both phases fail at 20% length as well.
-- long_stream, with seeds 1 and 2 at full length. Ray 3's parked results leave with gaps of 2 to
-  11 cycles, 20 of them in each seed run alone and 14 in sign-off's run, while no more than two
-  results of other rays leave in the cycle before the late one. At 20% length (60 hits behind the
-  miss) it passes.
+With seeds 2 to 8 each of the twelve original tests passes on the restructured top except ``install`` at seed 4, where one
+fresh primitive of the check phase is not among those looked up in the second phase, so its first
+lookup misses. This is a weakness of the test's random draw, not a fault of the RTL. It passes at
+seeds 9 to 40 and stays as written.
 
 While a run of the top's list fails, sign-off's coverage and mutant checks at the top cannot pass,
 because both need every run to pass with no mutant on. Both stand in ``signoff/pending`` for that
