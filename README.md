@@ -7,27 +7,27 @@ ASAP7 for 850 MHz (1.176 ns) at the SS corner, as a top level `attribute_cache` 
 1R1W regfiles in a band along the north edge) and one hardened slice `attribute_slice` placed four
 times beneath it (tag lookup, attribute records, miss buffer, interpolator).
 
-![The assembled top from its GDS: the band with the keep-out and the two regfile pairs, four slices beneath](runs/attribute_cache_route.png)
+![The restructured top placed at the derived outline (run 57): the band along the north edge with the keep-out (hatched) west of centre and the two regfile pairs east of it, the four slices beneath; cells coloured by unit](runs/attribute_cache_place.png)
 
 The design is **not signed off**. The slice is: `signoff run signoff/attribute_slice.toml` on its
-final views ends **SIGNOFF PASS** (run 49, `runs/signoff_attribute_slice.txt`). The top is not. It
-has a GDS, assembled with the slice's, and a whole sign-off run in both modes (run 51), which fails:
-its detailed route is bounded to three iterations and leaves 31,504 router markers (1,052 shorts in
-lvs), setup misses by 620 ps at SS with no setup repair at the top, hold by 120 ps at FF, 1,742
-pins are over the slew limit, and the gate-level simulation fails from random starts. The top has
-75,429 logic cells against the specification's 51,000 and needs about twice the slice's routing
-tracks per area. Every miss stands in `signoff/pending` and in the list below. The flat timing
-across both levels, the clock report across the slice ports, the project's target checks and the
-scan shift simulation have run on the final databases (`runs/third_pass.rst`).
+final views at the outline derived from routed cell areas (80.352 x 216.000 um) ends **SIGNOFF
+PASS** with 27 checks passed (run 59, `runs/signoff_attribute_slice.txt`). The top is not. Its
+ordering and allocation were restructured for wire and area: every slice output is registered
+in the band before use, and the top synthesizes to 71,892 cells, against 85,240 before and the
+specification's 51,000. At the derived outline (a 61.56 um band, a tile of 348.192 x 278.640 um)
+its cells fill 66.4% of the band's free rows at placement (run 57), 93.3% east of the keep-out,
+and its tree stage fails to legalise the hold buffers there (run 60). Its global route carries
+about 99 um of wire per um2 of free rows where the slice carries 29 (`runs/top_trial.rst`). No
+top has been routed or signed off on this RTL. The last top sign-off (run 51, on the RTL before
+the restructure and the first outline) failed, and its figures below are marked as such. Every
+miss stands in `signoff/pending` and in the list below (`runs/fourth_pass.rst`).
 
 ## RTL freeze
 
-The RTL is frozen at the commit that declares it in `doc/plan.rst` (section RTL freeze), which
-also derives the die area that the utilization targets give at the frozen size: about 99,900 um2
-(a tile of about 354.0 x 283.2 um) against the 116,043 um2 of the present layout. That section
-also lists the one RTL change made after freeze, with its reason: the reset synchronizers assert
-asynchronously, after the slice's gate-level simulation failed from random starts. From here on an
-RTL change needs a reason from a report, a review or a failing test, written in its commit.
+The RTL was frozen after the first full pass and again at the merge of the restructured ordering
+and allocation, whose reason came from the first assembly's reports (`doc/plan.rst`, section RTL
+freeze). From here on an RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
 
 ## Targets and results
 
@@ -38,32 +38,35 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit latency, every slice | at most 16 cycles | 15 alone and at four per cycle in five ray patterns; up to 859 in two others (listed) | bench `test=latency`, `test=spread`, CI |
-| throughput, hits spread over slices | 3.98 per cycle or more | 4.000 in five ray patterns; 2.360 with ray 0 on lane 0 in every cycle and 1.197 in another (listed) | bench `test=workload`, `test=spread`, CI |
-| one commit per ray per cycle | every cycle | bursts of parked results commit back to back; a long run of them leaves 14 to 20 gaps of 2 to 11 cycles (listed) | bench `test=same_ray`, `test=long_stream`, CI |
-| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed | run 49 |
-| slice timing at sign-off | met in both modes | setup +14.3 ps at SS, hold +7.9 ps at FF | run 49 |
-| slice routing, DRC, LVS | clean | no open, short or router violation; no deck violation in the 36 windows drawn; lvs passes | run 49 |
-| slice IR drop, power | as locked | 0.387% (VSS), 0.379% (VDD); 30.55 mW at TT on the workload test | run 49 |
-| slice clocks | as locked | clock-pin slew 47.9 ps at TT (at most 60), port skew 32.0 ps at SS (at most 58.8) | run 49 |
+| hit latency, every slice | at most 16 cycles | 16 at every slice, and in all seven spread phases | bench `test=latency`, `test=hit_latency_each_slice`, `test=spread` (`make sim SEED=1`), CI |
+| throughput, hits spread over slices | 3.98 per cycle or more | 4.000 on the workload and in all seven spread phases; 3.803 with rays drawn at random and 1.252 with four hits of one ray per cycle (listed) | bench `test=workload`, `test=spread`, `test=sustained_random_rays`, `test=sustained_same_ray_bursts` |
+| one commit per ray per cycle | every cycle | bursts of parked results commit back to back; a long run of one ray's leaves with 45 gaps of two cycles, and two rays' chains commit one after the other (0.531 per ray per cycle) (listed) | bench `test=same_ray`, `test=long_stream`, `test=two_ray_parked_chains` |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, at the derived outline 80.352 x 216.000 um | run 59 |
+| slice timing at sign-off | met in both modes | setup +5.1 ps at SS, hold +4.1 ps at FF | run 59 |
+| slice routing, DRC, LVS | clean | routing, drc (40 of 198 windows drawn) and lvs pass | run 59 |
+| slice IR drop, power | as locked | ir passes; 30.68 mW at TT on the workload test | run 59 |
+| slice clocks | as locked | clocks passes (clock-pin slew, port skew) | run 59 |
 | slice cells | at most 72,000 (1.5 x 48,000) | 43,310 | `make slice-synth` |
-| slice utilization | 53% | 49.6% at placement; 53.7% in the final database | run 8; `make check-targets` on run 49 (listed) |
-| top sign-off | SIGNOFF PASS | FAIL (run 51): slack, electrical, clocks, lvs, routing and drc (dirty route), gatesim, macros, size; structure, equiv and rtl, which failed there, pass with the configuration now committed (runs 52 and 53) | runs 51 to 53 |
-| top timing at sign-off | met in both modes | setup -620.4 ps at SS (1,712 of 29,344 endpoints), hold -119.8 ps at FF (1,437 endpoints) | run 51 |
-| top detailed route | no router marker | 31,504 markers after three iterations (79,195 and 32,426 before) | run 50 |
-| top cells | at most 51,000 logic cells (1.5 x 34,000) | 85,240 cells, 75,429 logic cells in run 51; 71,892 cells in the restructured RTL | run 51, runs/top_lean.rst; `make top-synth` (listed) |
-| band utilization | 55% | 35.4% at placement; 38.4% in the final database | run 45; `make check-targets` on run 51 (listed) |
-| SLVT share | at most 32% | 0.7% slice, 0.5% top in the final databases | `make check-targets` on runs 49 and 51 |
-| IR drop of both levels added per rail | at most 3% | 2.349% VDD (slice 0.379% + top 1.970%), 2.249% VSS | `make check-targets` on runs 49 and 51 |
-| commit loop | met at SS | -148.8 ps in the flat timing | `make check-targets` on runs 49 and 51 (listed) |
-| pin sides | as planned | three L1 pins of the top west of the keep-out | `make check-targets` on run 51 (listed) |
+| slice utilization | 53% | 53.4% of 12,465 um2 of free rows in the final database | `scripts/check_floorplan.tcl` on run 59 (listed) |
+| top sign-off | SIGNOFF PASS | not run on the restructured top, which has not been routed; FAIL in run 51 (the RTL before the restructure, first outline): slack, electrical, clocks, lvs, routing and drc, gatesim, macros, size | runs 51 to 53 |
+| top timing at sign-off | met in both modes | restructured top: -79.6 ps at placement (run 57), -73.2 ps after the tree's bounded setup repair before legalisation failed (run 60); run 51: setup -620.4 ps at SS, hold -119.8 ps at FF | runs 57, 60, 51 |
+| top detailed route | no router marker | not reached on the restructured top; run 50: 31,504 markers after three iterations | run 50 |
+| top cells | at most 51,000 (1.5 x 34,000) | 71,892 in the restructured RTL (85,240 in run 51) | `make top-synth` (listed) |
+| band utilization | 55% | 66.4% of the derived 61.56 um band's free rows at placement, 93.3% east of the keep-out; 57.0% in a trial at a 72.36 um band | runs 57 and 61 (listed) |
+| SLVT share | at most 32% | 0.7% slice, 0.5% top in the final databases | `make check-targets` on runs 49 and 51, before the restructure |
+| IR drop of both levels added per rail | at most 3% | 2.349% VDD (slice 0.379% + top 1.970%), 2.249% VSS | `make check-targets` on runs 49 and 51, before the restructure |
+| commit loop | met at SS | -148.8 ps in the flat timing | `make check-targets` on runs 49 and 51 (listed), before the restructure |
+| pin sides | as planned | every top pin on its planned edge with none in the keep-out's halo on the placed trials; three L1 pins west of the keep-out in run 51's final top | `runs/top_trial.rst`; `make check-targets` on run 51 (listed) |
 | channels between slices | at most 12 um | 6.048 um | doc/floorplan.rst |
-| tile aspect | 5:4 | 381.024 x 304.560 um | run 45 |
-| registers on either side of a slice port | within 30 ps | 21 of 24 port groups over 30 ps at SS, from -124.0 ps (slice 0's requests) to +125.8 ps (slice 3's requests) | `make clock-report` on runs 49 and 51 (listed) |
-| flat timing across both levels | met | func SS: setup -449.6 ps, hold -134.1 ps; func FF: setup +64.0 ps, hold -119.8 ps; every functional slice port bit within its budget at every instance, the worst +49.6 ps (slice 3's `req_b2` at SS); `scan_in` over budget at every instance | `make flat-timing`, runs/flat_timing.txt, runs/flat_ports.txt |
-| scan chains | at most 1,000 flops | slice 10 x 619, top 48 chains (at most 813); shift simulation passes through every chain of both final netlists | `make scan-sim-final` on runs 49 and 51 |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 99.86% and 99.40% | `make test` (CI), runs/coverage.rst |
-| mutants | sign-off's bars | pass at both levels | CI, runs 49 and 51 |
+| die area | at most 100,300 um2 | 97,020 um2 derived; the restructured top's cells need about 101,200 and its trial routing about 150,000 | Agrimony-LSC plan, section Outline from routed cell areas (listed) |
+| nets past the keep-out | about 1,080 or fewer, placed | 926 with every cell on its seeded side; 1,822 and 1,871 placed, since the east side cannot hold its cells | `runs/top_trial.rst`, trials B and C |
+| band wire | about 29 um per um2 of free rows at 55% | 98.7 (trial B, overflowing global route); 46.0 in run 47 | `scripts/band_wire.tcl`, `runs/top_trial.rst`, `runs/band_wire.rst` |
+| tile aspect | 5:4 | 348.192 x 278.640 um, derived from routed cell areas | run 57 |
+| registers on either side of a slice port | within 30 ps | 21 of 24 port groups over 30 ps at SS, from -124.0 ps (slice 0's requests) to +125.8 ps (slice 3's requests) | `make clock-report` on runs 49 and 51 (listed), before the restructure |
+| flat timing across both levels | met | func SS: setup -449.6 ps, hold -134.1 ps; func FF: setup +64.0 ps, hold -119.8 ps; every functional slice port bit within its budget at every instance, the worst +49.6 ps (slice 3's `req_b2` at SS); `scan_in` over budget at every instance | `make flat-timing`, runs/flat_timing.txt, runs/flat_ports.txt, before the restructure |
+| scan chains | at most 1,000 flops | slice 10 x 619, top 48 chains (at most 813); shift simulation passes through every chain of both final netlists | `make scan-sim-final` on runs 49 and 51, before the restructure |
+| coverage | 90% of lines and branches | slice 100% and 100%; top not run while its spread,long_stream run fails (99.9% and 99.4% on the other runs and the second bench) | `make test` (CI), doc/verification.rst (listed) |
+| mutants | sign-off's bars | slice passes; top not run while its spread,long_stream run fails | CI (listed) |
 | no control output unknown after either reset | every control output | passes, bad cases caught | `make test-xcheck` |
 
 ## What is closed and what is open
@@ -71,69 +74,58 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 Closed:
 
 - Ports, clocks, memories and the register map in `doc/interface.rst`, the specification and its
-  review table in `doc/plan.rst` and `doc/design_review.rst`.
-- Both Murphi models pass under `make model` (outside CI).
-- The bench passes all its runs at the slice and eleven of twelve at the top, with the figures
-  above; the mutant and coverage checks pass at the slice, and at the top on those eleven runs; the
-  four-state reset check passes.
-- RTL freeze, with the die area that the utilization targets give derived in `doc/plan.rst`.
-- The slice, from RTL to GDS and its views (LEF, Liberty at SS, TT and FF written one corner per
-  session, netlist, SPEF), by make, signed off: SIGNOFF PASS in both modes (run 49).
-- The back end of both levels by stage through GDS and sign-off (`make signoff`): scripted scan
-  insertion with lockup latches, clock trees with the slice pins fed by a trunk and the band
-  balanced against the slice's tree, each memory on a clock buffer of its own, power grids,
-  global and detailed route, the slice's ECO stage on the routed database, final views, GDS.
-- The top's GDS, assembled with the slice's, and a whole sign-off run on it in both modes (run 51).
-- The project's own checks on the final databases: flat timing across both levels with the slice
-  read once per instance, the per-port per-instance slacks (`runs/flat_ports.txt`), the clock
-  report across the slice ports, the target checks and the scan shift simulation through every
-  chain, each with bad cases that fail (`runs/checks.rst`).
+  review tables (R1 to R15, and O1 to O13 of the review of the restructured ordering) in
+  `doc/plan.rst` and `doc/design_review.rst`.
+- The protocol model rewritten for the restructured ordering and the slice's pipeline model pass
+  under `make model` (62 of 62 checks, each rule's seeded fault failing; outside CI).
+- The top's ordering and allocation restructured: slice outputs registered in the band before
+  use, one search port and one regfile offer with per-ray done flags, waiting lists per miss buffer
+  entry; 71,892 cells against 85,240. RTL frozen again at that merge (`doc/plan.rst`, RTL freeze).
+- The bench: every slice run passes; at the top 20 of 24 tests pass (`make sim SEED=1`), and
+  sign-off's bench, coverage and mutant checks pass at the slice. The four-state reset check passes
+  with bad cases for the captured valid bits.
+- The slice at the outline derived from routed cell areas, from RTL to GDS and its views by make,
+  signed off: SIGNOFF PASS with 27 checks (run 59). Its pins are spread over the north edge beside
+  the keep-out's gap, where packed pins had stopped global route (runs 54 and 55).
+- The top's flow for closure: built from the routed slice's views, `cand_*` and `res_*` spread over
+  the band's west and east edges, units seeded on their side of the keep-out, the band's clock
+  balanced against the slices', leaf buffers mended (clock-pin slew), setup repair after the tree,
+  an ECO stage, detailed route to convergence.
+- The project's own checks, each with bad cases that fail: flat timing across both levels (its
+  per-bit column now measured on to the band's register), the clock report, the target checks,
+  the placed keep-out traffic count, the band wire report, the exception review, the scan shift
+  simulation and the hand-off's input check (`runs/checks.rst`).
+- `make handoff` and the integration notes (Chip integration notes), run on runs 49 and 51.
 
 Open (each also stands in `signoff/pending`, the project's own targets as rows of their own):
 
-- The bench's run of `spread` and `long_stream` fails on the top: with one ray arriving in every
-  cycle beside changing rays the top falls to 2.360 candidates per cycle or below and its hit latency
-  reaches 47 to 859 cycles, and a long run of one ray's parked results leaves with gaps. While it
-  fails, the top's coverage and mutant checks cannot pass (Agrimony-LSC testbench, Listed misses).
-
-- The top's size: 75,429 logic cells against 51,000. Three ordering designs were tried. Its band
-  carries about 40 um of wire per um2 against the slice's 21, so its detailed route, bounded to
-  three iterations, leaves 31,504 markers (run 50): sign-off's routing, drc and lvs (1,052 shorts,
-  VDD to VSS among them) fail on it. Spreading the cells (density 0.60 to 0.46) and moving the
-  regfiles took the markers from about 49,000 to 31,504; a band with more area, or a smaller top,
-  is what is left.
-- The top's timing: setup -620.4 ps at SS and hold -119.8 ps at FF in sign-off; 1,742 pins over
-  the slew limit. The top has no setup repair after placement (its misses come from the band's
-  clock spread, and a repair pass did not finish in 45 minutes) and no ECO stage on its dirty
-  route.
-- The top's gate-level simulation fails 24 of 24 runs from random and all-ones starts (seed 2 and
-  all zeros pass): the slice's credit and miss-buffer assertions fire in `u_slice0` at about
-  1,000 ns, on both of the top's netlists. Not analysed yet.
-- The top was built with the slice's early views, written after the slice's clock tree, so that
-  it could start before the slice's route. Sign-off's macros check finds the routed slice's LEF
-  different in ten layers' obstructions, and the slice ports' clock skew is off by up to 126 ps
-  at SS (21 of 24 port groups over 30 ps), since the top's tree was balanced against the early
-  views' latency. The top must be built again from the routed slice's views.
-- The slice's final utilization is 53.7% against 53%, after the hold buffers and repairs that
-  came after its outline; three of the top's L1 pins followed their cells to the west of the
-  keep-out; the commit loop misses by 148.8 ps in the flat timing (with the top's setup).
-- Band utilization is 38.4% in the final top against 55%, because the outline was set when the top was twice its
-  present size. The die derived at freeze would be about 14% smaller.
-- The flat timing's `scan_in` budget of the slice ports is missed at every instance, in shift mode
-  by over a nanosecond: the top's lockup latches and chains reach the slices late. The one
-  rebudget of the slice ports comes from the flat run of the restructured top, and the `scan_in`
-  budgets of version 2 from the lockup latch's phase (Slice port budgets, section Version 2 scan_in budgets).
-- Structure, equiv and rtl failed in run 51 for want of configuration: the scan lockup latches, a
-  tag bit that the interface defines as 0, and the slices' scan inputs that the stitching rewires.
-  With those entries, now in `signoff/attribute_cache.toml`, all three pass (runs 52 and 53, each
-  with `--only` and its own `--out`); the whole top run has not been repeated with them.
-- The flat timing script's per-bit 'flat' column read as minus the arrival on the routed
-  databases, and its second read of the top's SPEF dropped the wire of crossing nets (seen with
-  test parasitics, not yet on extracted ones). Both
-  are corrected (the column is now the worst slack through each bit, an output's measured on to
-  the band's register), with a bad case, but neither has run on final databases yet
-  (`runs/checks.rst`). The figures of run 51's flat timing and `runs/flat_ports.txt` predate
-  both corrections.
+- The top's size and wire. The restructured top has 71,892 cells against 51,000. Its per-ray
+  counters, read four times a cycle on each side, and the 256 slot keys with their search take
+  about 36,800 cells, more than the unit budget leaves for the whole ordering state (Top-level
+  units, section Size and timing). Its global route carries about 99 um of wire per um2 of free
+  rows where the slice carries 29 (trial B). One more attempt at this cause has not been made.
+- The top at the derived outline. It fills 66.4% of the 61.56 um band at placement, 93.3% east of
+  the keep-out, so its tree stage cannot legalise the hold buffers there (run 60), and the nets
+  past the keep-out are 1,822 to 1,871 placed against about 1,080. At a 72.36 um band (a trial
+  with the tile's aspect at 1.20, not 5:4) it fills 57.0% (run 61). The band its cells need at 55% gives a die of about
+  101,200 um2 and the band its trial routing needs about 150,000, against the goal of 100,300.
+- The top has not been routed, repaired by ECO or signed off on the restructured RTL. Its last
+  sign-off (run 51, the RTL before the restructure and the first outline) failed slack,
+  electrical, clocks, lvs, routing, drc, gatesim, macros and size, with the figures above; the
+  gate-level failure from random starts (the slice's credit assertion in `u_slice0` at about
+  1,000 ns) has not been analysed.
+- Four top tests fail: `long_stream` (a ray's chain of parked results shares the regfile read
+  port with the replays of its own misses), and the review's `sustained_same_ray_bursts`,
+  `sustained_random_rays` and `two_ray_parked_chains` (Agrimony-LSC testbench, Listed misses).
+  While `long_stream` fails in sign-off's list, the top's coverage and mutant checks are not run.
+- The slice's final utilization is 53.4% against 53%.
+- The one rebudget of the slice ports (version 2) needs the flat timing of the restructured top on
+  the routed slice, which does not exist yet. The `scan_in` budgets of version 2 are derived from
+  the lockup latch's phase (Slice port budgets, section Version 2 scan_in budgets). The flat timing,
+  clock report, target checks and scan simulation figures in the table are those of runs 49 and 51
+  and predate both the restructure and the flat column's correction.
+- The final flat run, `make handoff` on final views of both levels and release 1.0 wait for a top
+  that is routed.
 
 ## Using it
 
@@ -159,8 +151,11 @@ the project needs and which is the only judge of sign-off: only its SIGNOFF PASS
 | `make scan-sim` | the scan shift simulation through every chain of the placed netlists |
 | `make ci-faults` | shows each CI placement check failing on its bad input |
 
-The slice takes its final views from the ECO stage (`SLICE_ECO=1`), the top from its routed
-database (`TOP_ECO=0`), whose detailed route is bounded to two iterations (`TOP_ROUTE_ITERATIONS=2`).
+Both levels take their final views from their ECO stage (`SLICE_ECO=1`, `TOP_ECO=1`), and both
+detailed routes run to convergence. `TOP_ROUTE_ITERATIONS=2` bounds the top's route for a probe,
+whose database is never signed off. The top is built from the routed slice's views;
+`EARLY_SLICE_VIEWS=1` takes the views written after the slice's clock tree instead, for trial
+placements only.
 
 `build/` may be a link to a folder outside the checkout. Stages are redone when the content of their
 inputs or the command changes, the thread count included (`THREADS`, 6 by default; 8 for the
