@@ -111,3 +111,53 @@ now serve fewer cells: ``u_ordering_table`` carries 625,009 um and ``u_candidate
 of trial B's 1,663,294 um of guides, and nets inside the units are 71% of it. These trial figures
 are global routes over a band that overflows (83,259), so they overstate what a routable
 placement would need. They are still about three times the slice's 29 um per um2 of free rows.
+
+The tree stage of run 57's placement first put eight delay buffers on each side of the balance
+between the band's registers and the slices' in turn (run 58, stopped): a BUFx4 adds about 24 ps,
+and the loop's window was 10 ps. It now stops at the first change of side. Run 60 then built the
+tree (band 462.6 ps against the slices' 444.3 ps), repaired setup on 25 of 514 endpoints to
+-73.2 ps and hold with 4,776 buffers, and failed in legalisation::
+
+    [INFO DPL-0035]  u_ordering_table/done_key_q\[3824\]$_DFF_P_
+    [ERROR DPL-0036] Detailed placement failed.
+
+The east side of the keep-out, 93.3% full with padding before the tree, had no room for the hold
+buffers, as in trial B (``runs/top_trial.rst``).
+
+A taller band, as a trial
+-------------------------
+
+To see what the restructured top needs, run 61 placed the same netlist at a 72.36 um band, the
+height that its placed cells need at 55%, by setting the tile's aspect to 1.2029 in a scratch
+checkout (the tile is then 348.192 x 289.440 um, not 5:4, and the slices keep run 56's views).
+
+========================================= ================== ==================
+figure                                    run 57 / 60        run 61
+========================================= ================== ==================
+band                                      61.56 um           72.36 um
+band utilization at placement             66.4%              57.0%
+padded fill west / east of the keep-out   46.7% / 93.3%      39.4% / 76.3%
+tree stage                                DPL-0036           passes, 4,410 hold buffers
+setup / hold after the tree's repair      -73.2 / +8.0 ps    -148.6 / +5.8 ps
+cells over free rows after the tree       NA                 64.9%
+global-route overflow                     NA                 27,096 (M4 14,453)
+band wire per um2 of free rows            NA                 84.2 um
+band wire per um2 of cell area            NA                 129.7 um
+nets past the keep-out, placed            NA                 1,779 (at most 1,549)
+========================================= ================== ==================
+
+At 129.7 um of wire per um2 of cells, the slice's 29 um per um2 of free rows would be reached at
+about 22% utilization. The restructured top therefore misses the wire aim by the same factor as
+the top before it, and its band would need about 2.5 times run 61's free rows to route. That
+outline was not built: its die of about 150,000 um2 is far above the goal, and the cause is the
+logic, not the floorplan (Top-level units, section Size and timing). No detailed route was started
+on either band.
+
+What was not run
+----------------
+
+- The top's detailed route, ECO stage, final views, GDS and sign-off on the restructured RTL.
+- The flat timing, the clock report, the target checks of the top and the scan simulation on
+  final databases, and so the version 2 rebudget of the slice ports.
+- A second attempt at the top's size beyond the restructure. A bounded priority for parked
+  chains was tried for ``long_stream`` and not taken (Agrimony-LSC testbench, Listed misses).
