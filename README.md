@@ -60,7 +60,7 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | channels between slices | at most 12 um | 6.048 um | doc/floorplan.rst |
 | die area | at most 100,300 um2 | 97,020 um2 derived; the restructured top's cells need about 101,200 and its trial routing about 150,000 | Agrimony-LSC plan, section Outline from routed cell areas (listed) |
 | nets past the keep-out | about 1,080 or fewer, placed | 926 with every cell on its seeded side; 1,822 and 1,871 placed, since the east side cannot hold its cells | `runs/top_trial.rst`, trials B and C |
-| band wire | about 29 um per um2 of free rows at 55% | 98.7 (trial B, overflowing global route); 46.0 in run 47 | `scripts/band_wire.tcl`, `runs/top_trial.rst`, `runs/band_wire.rst` |
+| band wire | about 29 um per um2 of free rows at 55% | 84.2 at a 72.36 um trial band (run 61) and 98.7 at the derived band (trial B), both over overflowing global routes; 46.0 in run 47 before the restructure | `scripts/band_wire.tcl`, `runs/top_trial.rst`, `runs/band_wire.rst` |
 | tile aspect | 5:4 | 348.192 x 278.640 um, derived from routed cell areas | run 57 |
 | registers on either side of a slice port | within 30 ps | 21 of 24 port groups over 30 ps at SS, from -124.0 ps (slice 0's requests) to +125.8 ps (slice 3's requests) | `make clock-report` on runs 49 and 51 (listed), before the restructure |
 | flat timing across both levels | met | func SS: setup -449.6 ps, hold -134.1 ps; func FF: setup +64.0 ps, hold -119.8 ps; every functional slice port bit within its budget at every instance, the worst +49.6 ps (slice 3's `req_b2` at SS); `scan_in` over budget at every instance | `make flat-timing`, runs/flat_timing.txt, runs/flat_ports.txt, before the restructure |
