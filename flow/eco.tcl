@@ -57,7 +57,7 @@ foreach view_corner $corners {
 # stops is kept and routed.
 # The slice's hold repair aims above the stage margin for the same reason as its setup repair
 # below: the fresh route took an input port's path from +8 ps to -0.2 ps at FF (run 56).
-set eco_hold_margins {attribute_slice 14}
+set eco_hold_margins {attribute_slice 14 attribute_cache 14}
 set eco_hold_margin [expr {[dict exists $eco_hold_margins $design] ? [dict get $eco_hold_margins $design] : $hold_margin}]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 -max_utilization 100
 if {![info exists setup_repair] || $setup_repair} {
@@ -68,7 +68,8 @@ if {![info exists setup_repair] || $setup_repair} {
   # which every stage from the clock tree on reads. The fresh route moved the slice's worst setup
   # from +7.4 ps on the extracted wires that the repair judged to -2.3 ps in its final views
   # (run 39), from +1.6 to -11.0 ps before (run 34), and from +16.0 to -6.0 ps (run 56).
-  set eco_setup_margins {attribute_slice 30}
+  # The top takes the slice's margins: its fresh route follows the same steps.
+  set eco_setup_margins {attribute_slice 30 attribute_cache 30}
   set eco_margin [expr {[dict exists $eco_setup_margins $design] ? [dict get $eco_setup_margins $design] : 0}]
   set bounds [expr {[info exists setup_repair_options] ? $setup_repair_options : {}}]
   if {[catch {repair_timing -setup -setup_margin $eco_margin -repair_tns 100 -max_utilization 100 \

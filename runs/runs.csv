@@ -60,3 +60,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 59,attribute_slice,final,5.1,0.0,4.1,0,6585.0,0.534,NA,0.9,80.352x216.000,ECO stage again on run 56's route aiming 30 ps above setup and 14 ps above hold: 36 hold buffers and +30.4 ps on the extracted wires; fresh route 11128 / 1448 / 803 / 74 / 20 / 20 / 0; sign-off PASS with 26 checks passed (setup +5.1 ps at SS and hold +4.1 ps at FF from sign-off); 285040 um; 53.4% of 12465 um2 of free rows (fourth_pass.rst)
 60,attribute_cache,6_cts,-73.2,-2573.0,8.0,NA,NA,NA,NA,NA,348.192x278.640,tree stage on run 57 with the balance fixed: band 462.6 ps against the slices' 444.3; -251.6 ps setup and -97.0 ps hold after the tree; setup repair on 25 of 514 endpoints to -73.2 ps; 4776 hold buffers; then legalisation failed (DPL-0036) with u_ordering_table/done_key_q registers unplaced east of the keep-out (fourth_pass.rst)
 61,attribute_cache,7_1_global_route,-421.5,-317700.8,-182.4,27096,13203.5,0.649,NA,NA,348.192x289.440,trial of run 57's RTL at a 72.36 um band (tile aspect 1.2029; not 5:4) with run 56's slice views: 57.0% at placement; after the tree -148.6 ps setup and +5.8 ps hold with 4410 hold buffers; global route overflow 27096 (M4 14453 M2 7346 M6 4796); 1709215 um; band wire 84.2 um per um2 of free rows and 129.7 per um2 of cells; 1779 nets past the keep-out placed against 1549 (fourth_pass.rst)
+62,attribute_cache,7_1_global_route,-90.4,-11580.0,-15.8,0,13509.3,0.345,83845,NA,348.192x347.760,restructured RTL at a 130.68 um band (tile aspect 1.0012; not 5:4) with run 59's routed slice views: 31.0% at placement (+15.1 ps estimate); tree -27.2 ps setup after repair on 43 of 860 endpoints and 3908 hold buffers; global route without overflow after 3 extra iterations; 1300501 um; band wire 33.3 um per um2 of free rows and 96.3 per um2 of cells; 1168 nets past the keep-out placed (fifth_pass.rst)

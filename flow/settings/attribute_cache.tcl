@@ -1,5 +1,14 @@
 set design attribute_cache
 source flow/settings/tile.tcl
+# The band at the height that its routing needs. At the derived 61.56 um band the restructured
+# top filled 66.4% of the free rows at placement and its tree stage could not legalise east of
+# the keep-out (runs 57 and 60); at 72.36 um its global route left 27,096 overflows at 84.2 um of
+# wire per um2 of free rows (run 61). The top before the restructure routed globally with 66
+# overflows over a band of about 42,400 um2 (run 47); this band, 130.68 um over the same slices,
+# gives about 45,500 um2. The tile is then 348.192 x 347.760 um, not 5:4, and the slices keep
+# the derived outline, since the top alone reads this setting (Agrimony-LSC plan, section
+# Outline from routed cell areas).
+set tile_aspect 1.0012
 
 # SYNTHESIS
 set rtl_files [concat [lsort [glob rtl/common/*.sv]] [lsort [glob rtl/slice/*.sv]] [lsort [glob rtl/top/*.sv]]]

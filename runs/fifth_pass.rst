@@ -1,0 +1,59 @@
+Fifth pass: the restructured top at the band its routing needs
+==============================================================
+
+The restructured top does not route at the derived 61.56 um band (runs 57 to 60) nor at a 72.36 um
+trial band (run 61, 27,096 global-route overflows). It is therefore built here at the height that
+its routing needs, with the routed slice of run 59 unchanged. Runs 62 onwards in ``runs.csv``.
+
+Band height
+-----------
+
+The top before the restructure routed globally with 66 overflows over a band of about 42,400 um2
+(run 47, 381.024 um wide and 111.2 um high). The restructured top is 348.192 um wide, so the same
+band area needs about 122 um. We took 130.68 um, one macro step above a square tile, which gives
+45,500 um2 of band. The tile is then 348.192 x 347.760 um (121,088 um2) and not 5:4. The setting
+is ``tile_aspect`` in ``flow/settings/attribute_cache.tcl``, which only the top reads, so the
+slice keeps the derived outline and its signed-off databases.
+
+Placement, clock tree and global route (run 62)
+-----------------------------------------------
+
+==================================== ================== ================== ==================
+figure                               run 57 (61.56 um)  run 61 (72.36 um)  run 62 (130.68 um)
+==================================== ================== ================== ==================
+cells over free rows at placement    66.4%              57.0%              31.0%
+setup at placement (estimate)        -79.6 ps           NA                 +15.1 ps
+nets past the keep-out, placed       NA                 1,779              1,168
+setup / hold after the tree's repair -73.2 / +8.0 ps    -148.6 / +5.8 ps   -27.2 / +8.0 ps
+hold buffers in the tree stage       4,776              4,410              3,908
+cells over free rows after the tree  NA                 64.9%              34.5%
+global-route overflow                NA                 27,096             0
+global-route wire                    NA                 1,709,215 um       1,300,501 um
+band wire per um2 of free rows       NA                 84.2 um            33.3 um
+band wire per um2 of cell area       NA                 129.7 um           96.3 um
+setup / hold on global routes        NA                 -421.5 / -182.4 ps -90.4 / -15.8 ps
+==================================== ================== ================== ==================
+
+The passing nets come from ``make top-traffic-placed`` (1,168 against a corridor capacity of
+3,276 at this band), and the wire from ``scripts/band_wire.tcl`` on the global route::
+
+    band_wire: band rows 39110.3 um2, free 39110.3 um2, cells 13509.3 um2 (34.5%)
+    band_wire: route per um2 of free rows 33.3, per um2 of cell area 96.3
+
+The global router ended without overflow after three extra iterations::
+
+    M2             1561448        520119           33.31%             0 /  0 /  0
+    M3             1947324        616574           31.66%             0 /  0 /  0
+    M4             1514828        445128           29.38%             0 /  0 /  0
+    Total          8454405       1925770           22.78%             0 /  0 /  0
+
+At 33.3 um per um2 of free rows the band is close to the slice's 29 um, so the detailed route was
+started. Its worst setup path on the global routes runs from a response queue register in
+``u_ordering_table`` (clock at 587 ps) to a regfile write register in ``u_replay_queue`` (clock at
+454.6 ps). Less the common path's pessimism (33.1 ps), the capture clock comes 99.3 ps early,
+more than the 90.4 ps miss. On placement wires
+the band's gated registers see the clock at 580 ps on average and the ungated ones at 560 ps, but
+the gated branches of ``u_ordering_table`` and ``u_replay_queue`` reach up to 682 ps, so the
+spread lies within the gated branches, not between gated and ungated ones. The ECO stage repairs setup by
+sizing on the extracted wires, and aims 30 ps above setup and 14 ps above hold at the top as at
+the slice (``flow/eco.tcl``).
