@@ -36,8 +36,8 @@ rst_ring_n     in    1     asynchronous active-low reset of the ring domain
 
 Each reset passes a synchronizer of two flip-flops of its own clock, which asserts as soon as the
 input falls and releases two clock edges after it rises. Every other flip-flop has a synchronous
-reset, so a reset takes effect at the first clock edge after the input falls (one more edge inside
-each slice) and ends two edges after it rises. The reset must be held low for at least four cycles
+reset, so a reset takes effect at the first clock edge after the input falls and ends two edges
+after it rises (one more edge inside each slice). The reset must be held low for at least four cycles
 of its clock.
 
 West: candidates (``clk_core``)

@@ -263,7 +263,8 @@ Clocks, scan and resets
   moment the input falls, whatever state the flops powered up in; with plain flops it was released
   for the first two cycles after power-up, and the gate-level runs from random starts failed on it
   (RTL change after freeze, see the RTL freeze section). The slice's ``rst_core_n`` is the top's
-  synchronized reset through one more flop per slice.
+  synchronized reset through one more flop per slice, which the reset input also clears
+  asynchronously, as it clears the synchronizer (the same DFFASRHQN, outside the scan chains).
 - Full scan covers both levels, with shift at 10 ns (100 MHz) on both clocks. Chains hold at most
   1,000 flops and one clock domain each. A lockup latch sits wherever a chain passes between the
   top's tree and a slice's. No chain ends on the first stage of a synchronizer. The scan ports stand
@@ -420,6 +421,13 @@ RTL changes after freeze:
   low, and the top's assertions, which that reset guards, saw uninitialised credits. Both stages
   are now cleared by the input, on the kit's DFFASRHQN (the top's synthesis keeps it in use), and
   the scan chains leave them out. The slice's netlist is unchanged by it.
+- The per-slice reset flop in ``attribute_cache`` is cleared by ``rst_core_n`` as well. Reason: a
+  failing test. The top's gate-level runs from random starts and from all ones failed in
+  ``u_slice0`` on the slice's credit and miss-buffer assertions at the first ``clk_core`` edge. The
+  flop had no reset, so when it powered up at 1 the slices were out of reset at that edge and ran
+  on their power-up state, with the credit count above ten and a replay of an entry beyond the
+  miss buffer. The slices now see reset from the moment the input falls and still leave it one
+  cycle after the band. Only the top's RTL changed, and the slice's netlist is unchanged by it.
 
 Second freeze. The restructured ordering and allocation (Top-level units) replaced the frozen
 top's after the first assembly, whose reports gave the reason: the band carried about 46 um of

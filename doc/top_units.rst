@@ -59,6 +59,8 @@ drives the control of its own queue beside the slice's pins (the loads and valid
 entries and its space flag flop) and nothing else, through about three gates.
 
 The slice reset is a copy of the synchronized core reset taken through one more flop per slice.
+The reset input clears that flop asynchronously, as it clears the synchronizer, so that the slices
+do not run on their power-up state at the first edge.
 
 Pipeline
 --------
@@ -383,7 +385,8 @@ answers within about 10 ring cycles, an error within 28.
 Reset of one domain
 -------------------
 
-A core reset clears every control flop of the band and, one cycle later, of the slices: slot
+A core reset clears every control flop of the band and of the slices at the same edge, and the
+slices leave it one cycle after the band. It clears slot
 bitmaps, sequence and commit counters, done bits and flags, waiting lists, offers, queues, credits
 and registers. Data registers keep their
 contents but are invalid. The regfiles keep stale payloads, which are never read before a slot is
@@ -393,8 +396,8 @@ A ring reset clears only the ring node and its two synchronizers.
 Implementation rules
 --------------------
 
-- All flops have synchronous resets, except the two of each reset synchronizer, which assert
-  asynchronously, and the registers that take slice outputs, which have no logic in front of them;
+- All flops have synchronous resets, except the two of each reset synchronizer and the per-slice
+  reset flop, which assert asynchronously, and the registers that take slice outputs, which have no logic in front of them;
   only control state is reset.
 - Every group of entry data with a common enable (queue entries, lane entries, stage registers,
   the write stage, the waiting-list heads and the fill capture) is clocked through ``clock_gate``

@@ -7,8 +7,9 @@ set blackbox_modules {attribute_slice}
 set blocks {attribute_slice}
 set clock_period 1176
 set keep_hierarchy_cost 3000
-# The reset synchronizers assert reset asynchronously (reset_sync), on DFFASRHQN, the kit's only
-# flop with a reset pin, which the platform's list otherwise keeps out. The slice has none.
+# The reset synchronizers (reset_sync) and the per-slice reset flops assert reset asynchronously, on
+# DFFASRHQN, the kit's only flop with a reset pin, which the platform's list otherwise keeps out.
+# The slice has none.
 set dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells DFFASRHQN*]
 
 # FLOORPLAN

@@ -53,11 +53,17 @@ module attribute_cache (
     .sync_rst_n  (ring_rst_n)
   );
 
-  // One more flop per slice, so the reset crosses to each slice in a cycle of its own.
+  // One more flop per slice, so the reset crosses to each slice in a cycle of its own. The reset
+  // input clears it as it clears the synchronizer, because a plain flop that powered up at 1 would
+  // let the slices run on their power-up state at the first edge.
   logic [3:0]  slice_rst_n_q;
 
-  always_ff @(posedge clk_core) begin
-    slice_rst_n_q <= {4{core_rst_n}};
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      slice_rst_n_q <= 4'b0000;
+    end else begin
+      slice_rst_n_q <= {4{core_rst_n}};
+    end
   end
 
   // SLICE PORTS
@@ -255,9 +261,9 @@ module attribute_cache (
   logic [2:0]  miss_events;
   logic [2:0]  fill_events;
 
-  // No reset in front of these, so that the slice pins reach a flop directly. The slices are
-  // in reset for all but the first cycle of the band's reset, so the flops are cleared before
-  // the counters leave theirs.
+  // No reset in front of these, so that the slice pins reach a flop directly. The slices enter
+  // reset with the band and leave it a cycle later, so the flops are cleared before the counters
+  // leave theirs.
   always_ff @(posedge clk_core) begin
     hit_q <= slice_ctl_hit;
     miss_q <= slice_ctl_miss;
