@@ -423,8 +423,8 @@ RTL changes after freeze:
   the scan chains leave them out. The slice's netlist is unchanged by it.
 - The per-slice reset flop in ``attribute_cache`` is cleared by ``rst_core_n`` as well. Reason: a
   failing test. The top's gate-level runs from random starts and from all ones failed in
-  ``u_slice0`` on the slice's credit and miss-buffer assertions at the first ``clk_core`` edge. The
-  flop had no reset, so when it powered up at 1 the slices were out of reset at that edge and ran
+  ``u_slice0`` on the slice's credit and miss-buffer assertions, and the RTL bench from the same
+  starts failed every run on slice assertions at the first ``clk_core`` edge. The flop had no reset, so when it powered up at 1 the slices were out of reset at that edge and ran
   on their power-up state, with the credit count above ten and a replay of an entry beyond the
   miss buffer. The slices now see reset from the moment the input falls and still leave it one
   cycle after the band. Only the top's RTL changed, and the slice's netlist is unchanged by it.
