@@ -245,7 +245,7 @@ a run of the top-level testbench.
      - A per-unit projection before the RTL, and the size recorded as a miss with its cause if no
        change inside the function closes it. The units have a budget of 46,000 cells in all (Top-level
        units, section Size and timing). The restructured top synthesizes to 71,892 cells, and the
-       per-ray counters and the slot keys with their search alone take about 36,800. The size stays
+       per-ray counters and the slot keys with their search alone take about 34,500. The size stays
        listed as open.
      - synthesis of the restructured top with its per-unit table, sign-off's size check
    * - O4

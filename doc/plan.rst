@@ -400,7 +400,7 @@ level                 planned          first synthesis
   RTL with the register block and lane choice fixes, runs/top_lean.rst). The restructure of the
   second pass (slice outputs registered, one search port, waiting lists per miss buffer entry)
   brings it to 71,892 cells (``make top-synth``). The per-ray counters and the slot keys take
-  about 36,800 of them, more than the budget allows for the whole ordering state (Top-level
+  about 34,500 of them, more than the budget allows for the whole ordering state (Top-level
   units, section Size and timing).
 - The design is never padded or cut to meet an estimate.
 

@@ -437,34 +437,43 @@ slices and four regfiles counted as one cell each), with the small units (``ring
 
 The distributor, the replay queue and the small units are at their budget. The two units over it
 hold the ordering state, and trial syntheses of each unit alone, with one part taken out, show what
-that state costs:
+that state costs (``runs/top_structure.rst``):
 
-========================================================== ==========
-part                                                       cells
-========================================================== ==========
-allocation counters: 1,024 flops, four 128-way reads,      10,400
-the update of up to four rays per cycle
-commit counters and done flags: 1,152 flops, four 128-way  12,200
-reads at the response queues, 128 increments
-slot keys: 3,840 key flops and 256 done bits, one 15-bit   14,200
-comparator per slot, the found-slot encoders
-held-lane compare: six offers against 16 registered rays   3,500
-free-slot bitmaps with their four priority encoders        3,000
-========================================================== ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
 
-Synthesis of an unchanged unit moves by a few hundred cells when other units change, and by up to
-about 3,000 for small edits of the ordering table, so these figures are good to about that.
+   * - part
+     - cells
+   * - allocation counters: 1,024 flops, four 128-way reads, the update of up to four rays per cycle
+     - 10,654
+   * - commit counters: 1,024 flops, four 128-way reads at the response queues, 128 increments
+     - 9,446
+   * - done flags: 128 flags, four reads at the response queues
+     - 1,940
+   * - slot keys: 3,840 key flops and 256 done bits, one 15-bit comparator per slot, the found-slot
+       encoders
+     - 12,418
+   * - held-lane compare: six offers against 16 registered rays
+     - 739
+   * - the four priority encoders of the free-slot bitmaps
+     - 2,406
 
-Without the first three the two units would come to about 21,900 cells, which leaves about 6,600
-of their budget of 28,500 for the ordering state. The counters and the keys take 36,800, so the
-ordering design of this note cannot meet the budget however it is written. Each arriving response
-must read its ray's counter and each west lane its ray's allocation count, every cycle, for four
-results per cycle, and a
-parked result must be found by its key in the cycle in which its predecessor is picked, for one
-commit per ray per cycle. Trial syntheses with a fourfold slower clock give the same counts, so
-the size is set by these ports and not by timing. Meeting the budget needs an ordering state
-with fewer per-ray reads and no search over 256 keys, which has not been designed. Until then the
-size stays open at the count above.
+Each 128-way read of eight bits costs about 1,000 cells. Synthesis of an unchanged unit moves by a
+few hundred cells when other units change, and by up to about 3,000 for small edits of the ordering
+table, so these figures are good to about that.
+
+Without the counters, flags and keys the two units would come to about 24,500 cells, which leaves
+about 4,000 of their budget of 28,500 for the ordering state. The counters, flags and keys take
+34,500, so the ordering design of this note cannot meet the budget however it is written. Each
+arriving response must read its ray's counter and each west lane its ray's allocation count, every
+cycle, for four results per cycle, and a parked result must be found by its key in the cycle in
+which its predecessor is picked, for one commit per ray per cycle. Trial syntheses with a fourfold
+slower clock give the same counts, so the size is set by these ports and not by timing. Rewriting
+the counters' updates (a load through a clock gate per ray, registered deltas for the allocation
+counters) made the units no smaller. Meeting the budget needs an ordering state with fewer per-ray
+reads and no search over 256 keys, which has not been designed. Until then the size stays open at
+the count above.
 
 The deepest register-to-register path of the synthesized top, timed with OpenSTA at SS with ideal
 clocks, 35 ps setup uncertainty, a 5% late derate and no wires, the slices removed, runs from the

@@ -101,9 +101,10 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
 
 - The top's size and wire. The restructured top has 71,892 cells against 51,000. Its per-ray
   counters, read four times a cycle on each side, and the 256 slot keys with their search take
-  about 36,800 cells, more than the unit budget leaves for the whole ordering state (Top-level
+  about 34,500 cells, more than the unit budget leaves for the whole ordering state (Top-level
   units, section Size and timing). Its global route carries about 99 um of wire per um2 of free
-  rows where the slice carries 29 (trial B). One more attempt at this cause has not been made.
+  rows where the slice carries 29 (trial B). A second attempt measured the cells by structure and
+  rewrote the counters' updates, which made the units no smaller (runs/top_structure.rst).
 - The top at the derived outline. It fills 66.4% of the 61.56 um band at placement, 93.3% east of
   the keep-out, so its tree stage cannot legalise the hold buffers there (run 60), and the nets
   past the keep-out are 1,822 to 1,871 placed against about 1,080. At a 72.36 um band (a trial
