@@ -128,15 +128,17 @@ without the slot keys and their search                          59,771
 without the keys, both counter tables and the done flags        38,235
 =============================================================== ===========
 
-The ordering state therefore takes about 33,700 cells of the top, and to meet 51,000 it would
-have to fit in about 12,800. Its storage alone is 6,656 cells (2,176 counter and flag flops,
-4,096 key and done flops, 384 clock gates), its eight 128-way reads about 8,000 and the search's
-compares one cell per key bit (3,504 XNOR2 cells in the synthesized search). So no way of writing
-these accesses reaches the bar: with nothing for the updates, the encoders and the buffers the top
-would still be about 56,400 cells. These are the accesses that the ordering rules ask for in every
-cycle. Meeting the bar needs an ordering design with fewer accesses to per-ray and per-slot state
-per cycle, which changes the ordering rules, so the protocol model and a review come before its
-RTL. The size stays open in ``signoff/pending`` at 71,892 cells.
+The ordering state therefore takes about 33,700 cells of the top, and to meet 51,000 it would have
+to fit in about 12,800. Its storage alone is 6,656 cells (2,176 counter and flag flops, 4,096 key
+and done flops, 384 clock gates). Its eight 128-way reads of eight bits cost about 8,000 cells as
+synthesized, and at least about 3,700 even if each took one AO222 per three counter bits and an OR
+tree and nothing else. The search compares 3,840 key bits, one XNOR2 each (3,504 in the synthesized
+search). So with nothing at all for the decodes, updates, match trees, encoders and buffers the top
+would still be about 52,400 cells, and no way of writing these accesses reaches the bar. These are
+the accesses that the ordering rules ask for in every cycle. Meeting the bar needs an ordering
+design with fewer accesses to per-ray and per-slot state per cycle, which changes the ordering
+rules, so the protocol model and a review come before its RTL. The size stays open in
+``signoff/pending`` at 71,892 cells.
 
 Timing of the unchanged netlist, from OpenSTA on ``1_synth.v`` at SS with ideal clocks, 35 ps of
 setup uncertainty, a 5% late derate, no wires and the slices' SS view: the deepest
