@@ -315,6 +315,7 @@ a run of the top-level testbench.
      - low
      - Name the path's endpoints in the plan and measure that path.
      - the commit-loop report of the flat timing
+
 Ordering and throughput runs
 ----------------------------
 
