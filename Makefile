@@ -13,8 +13,11 @@ ROUTE_THREADS ?= 8
 TOP_ROUTE_THREADS ?= 8
 route_threads = $(if $(filter $(TOP),$(call level,$(1))),$(TOP_ROUTE_THREADS),$(ROUTE_THREADS))
 route_openroad = openroad -exit -no_init -threads $(call route_threads,$(1))
-# The ECO stage's count, 6, leaves room for a level's detailed route beside it.
+# The ECO stage's count, 6, leaves room for a level's detailed route beside it. The top's ECO
+# stage routes the whole top afresh and takes the top's routing count.
 ECO_THREADS ?= 6
+TOP_ECO_THREADS ?= 8
+eco_threads = $(if $(filter $(TOP),$(call level,$(1))),$(TOP_ECO_THREADS),$(ECO_THREADS))
 export TMPDIR := /tmp
 export THREADS EFFORT
 
@@ -175,7 +178,7 @@ final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1)))
 %/7_2_eco.odb: %/7_route.odb FORCE
 	@flow/stage.sh $@ $(@D)/eco.log \
 	  "$< $(call sdc,$@) $(call block_views,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/eco.tcl flow/port_buffers.tcl flow/clock_slew.tcl flow/upsize.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_THREADS) flow/eco.tcl
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(call eco_threads,$@) openroad -exit -no_init -threads $(call eco_threads,$@) flow/eco.tcl
 
 # Each level takes its final views from the ECO stage, or from the routed database with
 # SLICE_ECO=0 or TOP_ECO=0.
