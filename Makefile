@@ -8,15 +8,15 @@ EFFORT ?= full
 YOSYS ?= yosys
 OPENROAD ?= openroad -exit -no_init -threads $(THREADS)
 # The detailed router scales further than the other stages: its stages take their own count,
-# 8 at both levels.
+# 8 at the slice and 12 at the top, whose stages run alone.
 ROUTE_THREADS ?= 8
-TOP_ROUTE_THREADS ?= 8
+TOP_ROUTE_THREADS ?= 12
 route_threads = $(if $(filter $(TOP),$(call level,$(1))),$(TOP_ROUTE_THREADS),$(ROUTE_THREADS))
 route_openroad = openroad -exit -no_init -threads $(call route_threads,$(1))
 # The ECO stage's count, 6, leaves room for a level's detailed route beside it. The top's ECO
 # stage routes the whole top afresh and takes the top's routing count.
 ECO_THREADS ?= 6
-TOP_ECO_THREADS ?= 8
+TOP_ECO_THREADS ?= 12
 eco_threads = $(if $(filter $(TOP),$(call level,$(1))),$(TOP_ECO_THREADS),$(ECO_THREADS))
 export TMPDIR := /tmp
 export THREADS EFFORT
@@ -159,12 +159,16 @@ BACK_END := flow/settings/back_end.tcl $(LOAD)
 	  "$< $(call block_views,$@) flow/detail_route.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
 	  env $(call run,$@) $(call block_dir,$@) INPUT=$< $(if $(call route_iterations,$@),ROUTE_ITERATIONS=$(call route_iterations,$@)) THREADS=$(call route_threads,$@) $(call route_openroad,$@) flow/detail_route.tcl
 
-# ROUTE_ITERATIONS bounds the detailed router's iterations for a quick pass. Both levels route
-# to convergence by default. TOP_ROUTE_ITERATIONS bounds the top's route for a probe: it is the
-# router's last iteration (-droute_end_iter), so 2 gives three iterations, 0 to 2. Bounded at 2,
-# the top of run 50 kept 31,504 markers and failed sign-off's routing, drc and lvs (run 51).
+# ROUTE_ITERATIONS bounds the detailed router's iterations for a quick pass. TOP_ROUTE_ITERATIONS
+# is the router's last iteration at the top (-droute_end_iter), so 2 gives three iterations, 0
+# to 2. Bounded at 2, the top of run 50 kept 31,504 markers and failed sign-off's routing, drc and
+# lvs (run 51). The top's route stage stops after the first iteration, since the ECO stage only
+# extracts its wires, destroys them and routes the top afresh to convergence, and its final views
+# come from that route. The first iteration routes every net (53,841 markers in 25 minutes on
+# 8 threads, run 62), and the next took another 25. TOP_ECO=0 therefore needs
+# TOP_ROUTE_ITERATIONS= to give a converged route.
 ROUTE_ITERATIONS ?=
-TOP_ROUTE_ITERATIONS ?=
+TOP_ROUTE_ITERATIONS ?= 0
 route_iterations = $(if $(filter $(TOP),$(call level,$(1))),$(TOP_ROUTE_ITERATIONS),$(ROUTE_ITERATIONS))
 # Each level takes its final views from its ECO stage, which repairs hold, setup, slew,
 # capacitance and the clock drivers on the extracted wires and routes afresh. SLICE_ECO=0 or
