@@ -209,6 +209,17 @@ The slice's survivor is bit 5 of the install FIFO's counter stuck at 0
 (``u_miss_buffer.u_install_fifo``). No input can reach it, because the FIFO holds each of the eight
 miss buffer entries at most once, but sign-off's proof did not decide it.
 
+Four-state reset check
+----------------------
+
+``scripts/reset_xcheck.sh`` runs the top in Icarus from unknown power-up state, with both resets low
+from time zero, then each reset alone and both together. Every control output must be known at each
+falling edge of its clock from four edges after its reset input first falls. Every slice's
+``rst_core_n`` pin must be a known 0 at each rising edge of ``clk_core`` while the top's
+``rst_core_n`` is low, from the first edge on, because a slice that is out of reset at that edge
+runs on its power-up state. That is what the per-slice reset flop did before it was given a reset
+(Agrimony-LSC plan, RTL freeze), and the bad case ``slice_reset_flop_unreset`` restores it.
+
 Running the bench
 -----------------
 
@@ -220,4 +231,5 @@ command                                        runs
 ``make sim TEST=misses,miss_race``             one of sign-off's combined runs
 ``make test-bench``                            sign-off's lock, design, bench, mutants and
                                                coverage at both levels
+``make test-xcheck``                           the four-state reset check and its bad cases
 ============================================== =============================================

@@ -15,7 +15,8 @@ not_run() {
 }
 
 # CASES
-# Each case names on a line 'fails: OUTPUT' the control output that it must make unknown.
+# Each case names on a line 'fails: NAME' the control output that it must make unknown, or
+# slice_rst_core_n for the slices' reset pins.
 if [ "${1:-}" = "--cases" ]; then
   status=0
   cases=$(ls tests/cases/reset_xcheck/*.patch 2>/dev/null)
@@ -38,7 +39,7 @@ if [ "${1:-}" = "--cases" ]; then
       echo "reset_xcheck case $name: caught"
       grep "^reset_xcheck: $expected " "$log"
     else
-      echo "reset_xcheck case $name: $expected stayed known, so the fault was missed"
+      echo "reset_xcheck case $name: $expected did not fail, so the fault was missed"
       status=1
     fi
   done

@@ -153,6 +153,32 @@ module reset_xcheck_tb;
     end
   end
 
+  // SLICE RESET PINS
+  // Every slice's rst_core_n must be a known 0 at each core edge while rst_core_n is low, from
+  // the first edge on. It is sampled at the rising edge, as the slice's flops take it, and not
+  // four edges in, because a slice out of reset at the first edge runs on its power-up state.
+  wire [3:0]   slice_reset_n = {dut.u_slice3.rst_core_n, dut.u_slice2.rst_core_n,
+                                dut.u_slice1.rst_core_n, dut.u_slice0.rst_core_n};
+  int unsigned reset_edges = 0;
+  int unsigned released_edges = 0;
+  int unsigned released_in_phase [PHASES];
+  realtime     first_released;
+  logic [3:0]  first_released_pins;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n === 1'b0) begin
+      reset_edges++;
+      if (slice_reset_n !== 4'b0000) begin
+        if (released_edges == 0) begin
+          first_released = $realtime;
+          first_released_pins = slice_reset_n;
+        end
+        released_edges++;
+        released_in_phase[phase]++;
+      end
+    end
+  end
+
   // RESETS
   // Judging of a domain starts four edges after its reset input first falls, once the
   // synchronizer and the output registers have taken the reset, and never stops.
@@ -179,8 +205,11 @@ module reset_xcheck_tb;
   // SEQUENCE
   // Both resets are low from time zero, as at power-up, so that no register has had a known
   // input before its reset acts. Each reset is then applied alone while the other domain runs.
+  // The first fall waits for #0, so that every asynchronous clear is already waiting for it
+  // whatever order the simulator starts its processes in.
   initial begin
     phase = 0;
+    #0;
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
     fork
@@ -246,8 +275,25 @@ module reset_xcheck_tb;
         $display("reset_xcheck: %-16s known in all %0d samples", output_name[index], samples[index]);
       end
     end
+    if (reset_edges == 0) begin
+      $display("reset_xcheck: %-16s FAIL, no core edge in reset", "slice_rst_core_n");
+      failures++;
+    end else if (released_edges != 0) begin
+      phases = "";
+      for (int step = 0; step < PHASES; step++) begin
+        if (released_in_phase[step] != 0) begin
+          phases = {phases, $sformatf("; %0s %0d", phase_name[step], released_in_phase[step])};
+        end
+      end
+      $display("reset_xcheck: %-16s FAIL, not 0 at %0d of %0d core edges in reset, first at %0.3f ns (slices 3 to 0 %b)%0s",
+               "slice_rst_core_n", released_edges, reset_edges, first_released, first_released_pins, phases);
+      failures++;
+    end else begin
+      $display("reset_xcheck: %-16s 0 at all %0d core edges in reset", "slice_rst_core_n", reset_edges);
+    end
+
     if (failures == 0) $display("RESET XCHECK PASS");
-    else $display("RESET XCHECK FAIL (%0d outputs)", failures);
+    else $display("RESET XCHECK FAIL (%0d checks)", failures);
   endtask
 
   // WATCHDOG
