@@ -519,9 +519,15 @@ routed slice's views its 11,198 um2 of cells fill 66.4% of the band's 16,865 um2
   rows that is about 20% utilization, a band of about 180 um and a die of about 150,000 um2. The
   trial's wire is inflated by its overflow, so this figure is an upper estimate.
 
-Neither outline has been built. The band's utilization and the die area stay listed in
-``signoff/pending`` with these figures, and the cause is the top's size (Top-level units, section
-Size and timing).
+Neither outline routes. At the derived band the tree stage could not legalise east of the
+keep-out (run 60), and a trial at 72.36 um left 27,096 global-route overflows (run 61). The top is
+therefore closed at a band of 130.68 um, the height at which the top before the restructure routed
+globally (about 42,400 um2 of band in run 47), with the slices at the derived outline. Its cells
+fill 31.0% of the band's free rows at placement and its global route ends without overflow at
+33.3 um of wire per um2 of free rows (run 62, ``runs/fifth_pass.rst``). The tile is 348.192 x
+347.760 um, 121,088 um2 and not 5:4. The band's utilization, the tile's aspect and the die area
+stay listed in ``signoff/pending`` with these figures, and the cause is the top's size (Top-level
+units, section Size and timing).
 
 Verification
 ------------
