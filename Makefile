@@ -372,6 +372,20 @@ check-targets:
 	COMMIT_REPORT=$(CHECKS)/flat/commit_loop_func_SS.rpt python3 scripts/check_targets.py || status=1; \
 	exit $$status
 
+# Version 2 of the slice budgets from the flat timing's port tables (doc/budgets.rst). Each case in
+# tests/cases/budget_v2 is a folder of tables that must fail the derivation.
+.PHONY: budget-v2 budget-v2-cases
+budget-v2:
+	python3 scripts/budget_v2.py $(CHECKS)/flat $(SLICE_SDC_V1) > $(CHECKS)/budget_v2.txt; \
+	  status=$$?; cat $(CHECKS)/budget_v2.txt; exit $$status
+
+budget-v2-cases:
+	@status=0; for case in tests/cases/budget_v2/*/; do \
+	  if python3 scripts/budget_v2.py $$case $(SLICE_SDC_V1) > /dev/null 2> $(B)/budget_v2_case.txt; then \
+	    echo "budget-v2-cases: $$case passed"; status=1; \
+	  else echo "budget-v2-cases: $$case failed: $$(cat $(B)/budget_v2_case.txt)"; fi; \
+	done; exit $$status
+
 check-cases: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
 	env $(FLAT_INPUTS) MODE=func CORNER=SS OUT=$(CHECKS)/cases SLICE_ODB=$(B)/$(SLICE)/final.odb \
 	  TOP_ODB=$(B)/$(TOP)/final.odb COMMIT_REPORT=$(CHECKS)/flat/commit_loop_func_SS.rpt scripts/check_cases.sh
