@@ -57,3 +57,28 @@ the gated branches of ``u_ordering_table`` and ``u_replay_queue`` reach up to 68
 spread lies within the gated branches, not between gated and ungated ones. The ECO stage repairs setup by
 sizing on the extracted wires, and aims 30 ps above setup and 14 ps above hold at the top as at
 the slice (``flow/eco.tcl``).
+
+Run 62's detailed route was stopped in the router's second iteration. The first had left 53,841
+markers in 24.7 minutes on 8 threads (peak 21.0 GB), and the second stood at 30,047 at 70% after
+18.5 minutes::
+
+    [INFO DRT-0199]   Number of violations = 53841.
+        Completing 70% with 30047 violations.
+
+Two findings came in meanwhile. The gate simulation's failure from random and all-ones starts
+(run 51) has a real cause in the top's RTL: the per-slice reset flop had no reset, so a slice
+whose bit powered up at 1 left reset at the first edge and ran on its power-up state (Agrimony-LSC
+plan, section RTL freeze). The flop is now cleared by ``rst_core_n``, and the four-state reset
+check judges the slices' reset pins from the first edge, with a bad case for the old flop. Run 62's
+netlist has the fault, so it was stopped and the top built again from the fixed RTL (run 63), with
+the same settings and the routed slice of run 59.
+
+The second attempt at the top's size measured the ordering state by structure and tried rewrites
+of the counters' updates. None made the top smaller, and the ordering accesses alone keep it above
+51,000 (``runs/top_structure.rst``). The top is therefore closed with the restructured ordering
+at the band that its routing needs.
+
+The route stage now stops after the router's first iteration, which routes every net. The ECO
+stage extracts those wires, repairs on them, destroys every wire and routes the top afresh to
+convergence, and the final views come from that route. A converged route in the route stage would
+only be destroyed, and its second iteration alone took 25 minutes.
