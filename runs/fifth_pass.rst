@@ -82,3 +82,22 @@ The route stage now stops after the router's first iteration, which routes every
 stage extracts those wires, repairs on them, destroys every wire and routes the top afresh to
 convergence, and the final views come from that route. A converged route in the route stage would
 only be destroyed, and its second iteration alone took 25 minutes.
+
+Run 63 came out as run 62 did:
+
+==================================== ================== ==================
+figure                               run 62             run 63
+==================================== ================== ==================
+synthesized cells                    71,892             71,860
+cells over free rows at placement    31.0%              30.8%
+setup at placement (estimate)        +15.1 ps           +10.3 ps
+nets past the keep-out, placed       1,168              1,133
+band and slices' mean clock arrival  474.2 / 471.5 ps   471.9 / 470.7 ps
+setup after the tree's repair        -27.2 ps           -35.2 ps
+hold buffers in the tree stage       3,908              4,573
+global-route overflow                0                  0
+global-route wire                    1,300,501 um       1,309,009 um
+band wire per um2 of free rows       33.3 um            33.5 um
+band wire per um2 of cell area       96.3 um            97.1 um
+setup / hold on global routes        -90.4 / -15.8 ps   -89.8 / -9.0 ps
+==================================== ================== ==================
