@@ -1,40 +1,39 @@
 Chip integration
 ================
 
-The attribute cache is placed in the chip as one partition, ``attribute_cache``, a 5:4 tile. It
-holds four instances of one hardened slice, ``attribute_slice``, in a row along its south edge, and
-a band of shared logic with four regfiles along its north edge. The chip places the tile, connects
-its pins and its power pins on M9, and puts the core's droop detector and process monitor into the
-keep-out that the band leaves for them. Everything else inside the tile, the slices included, is
-delivered placed and routed.
+The attribute cache is placed in the chip as one partition, ``attribute_cache``, a tile of
+348.192 x 347.760 um. It holds four instances of one hardened slice, ``attribute_slice``, in a row
+along its south edge, and a band of shared logic with four regfiles along its north edge. The chip
+places the tile, connects its pins and its power pins on M9, and puts the core's droop detector and
+process monitor into the keep-out that the band leaves for them. Everything else inside the tile,
+the slices included, is delivered placed and routed.
 
 ``make handoff`` writes what the chip needs into ``build/handoff/`` from the final views of both
 levels, with a generated ``README.rst`` that lists every file and the run it comes from. The
-signed-off slice is run 49. The top is run 51, which is not signed off (see Open items).
+signed-off slice is run 59. The top is run 63 (see Open items for what it has not passed).
 
 Outline
 -------
 
-The outline is being derived again from the routed cell areas (Agrimony-LSC plan, Outline). The
-tile that runs 49 and 51 were built in is the old one. The scripts now compute a smaller tile from
-``flow/settings/tile.tcl`` and the slice netlist, and no layout of it exists yet. Both are given
-below. Where a figure depends on the rebuilt layout it is marked as awaited, and every measured
-figure names its run.
+The slice outline is derived from routed cell areas (Agrimony-LSC plan, Outline from routed cell
+areas). The band is not: at the derived 61.56 um the restructured top does not route, and it is
+built at the 130.68 um that its routing needs, so the tile is not 5:4 and is above the die-area
+goal of 100,300 um2.
 
 ================================= ===================================== =====================
-figure                            derived by the scripts, not yet built as built, runs 49 and 51
+figure                            as built, runs 59 and 63              derived, 5:4
 ================================= ===================================== =====================
-slice outline                     80.352 x 216.000 um                   88.560 x 192.240 um
-band height                       61.56 um (61.5 um set)                111.24 um
-tile                              348.192 x 278.640 um                  381.024 x 304.560 um
-tile area                         97,020 um2                            116,044 um2
+slice outline                     80.352 x 216.000 um                   80.352 x 216.000 um
+band height                       130.68 um                             61.56 um
+tile                              348.192 x 347.760 um                  348.192 x 278.640 um
+tile area                         121,088 um2                           97,020 um2
 ================================= ===================================== =====================
 
 The slice outline comes from ``flow/floorplan_attribute_slice.tcl`` (cells at 53% with 14% growth
 for repair and the clock tree, plus the memories with their halos and the core margins). The tile
 follows from ``flow/floorplan_attribute_cache.tcl``: four slices, three 6.048 um channels, 4.32 um
-margins west and east, and the height at 5:4 snapped to the 2.16 um row pair. The band takes what
-is left above the slices, 61.56 um against the 61.5 um that the nets past the keep-out need.
+margins west and east, and the height from ``tile_aspect`` snapped to the 2.16 um row pair. The
+band takes what is left above the slices.
 
 Slice positions
 ---------------

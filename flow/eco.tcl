@@ -71,8 +71,13 @@ if {![info exists setup_repair] || $setup_repair} {
   # The top takes the slice's margins: its fresh route follows the same steps.
   set eco_setup_margins {attribute_slice 30 attribute_cache 30}
   set eco_margin [expr {[dict exists $eco_setup_margins $design] ? [dict get $eco_setup_margins $design] : 0}]
+  # The top's repair works on the worst 5% of its failing endpoints, as after its tree: on run 63's
+  # extracted wires a repair of all 1,364 had not finished its first report interval after 11
+  # minutes, where 52 endpoints took 15 minutes after the tree.
+  set eco_tns_shares {attribute_cache 5}
+  set eco_tns [expr {[dict exists $eco_tns_shares $design] ? [dict get $eco_tns_shares $design] : 100}]
   set bounds [expr {[info exists setup_repair_options] ? $setup_repair_options : {}}]
-  if {[catch {repair_timing -setup -setup_margin $eco_margin -repair_tns 100 -max_utilization 100 \
+  if {[catch {repair_timing -setup -setup_margin $eco_margin -repair_tns $eco_tns -max_utilization 100 \
                 -skip_buffering -skip_gate_cloning -skip_buffer_removal {*}$bounds} message]} {
     puts "eco: setup repair stopped: $message"
   }
