@@ -68,8 +68,10 @@ if {![info exists setup_repair] || $setup_repair} {
   # which every stage from the clock tree on reads. The fresh route moved the slice's worst setup
   # from +7.4 ps on the extracted wires that the repair judged to -2.3 ps in its final views
   # (run 39), from +1.6 to -11.0 ps before (run 34), and from +16.0 to -6.0 ps (run 56).
-  # The top takes the slice's margins: its fresh route follows the same steps.
-  set eco_setup_margins {attribute_slice 30 attribute_cache 30}
+  # The top aims at the target itself: a margin widens the set of endpoints that its bounded
+  # repair below takes its share of, and the top misses the target by far more than the fresh
+  # route moves it.
+  set eco_setup_margins {attribute_slice 30}
   set eco_margin [expr {[dict exists $eco_setup_margins $design] ? [dict get $eco_setup_margins $design] : 0}]
   # The top's repair works on the worst 5% of its failing endpoints, as after its tree: on run 63's
   # extracted wires a repair of all 1,364 had not finished its first report interval after 11
