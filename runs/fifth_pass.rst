@@ -101,3 +101,19 @@ band wire per um2 of free rows       33.3 um            33.5 um
 band wire per um2 of cell area       96.3 um            97.1 um
 setup / hold on global routes        -90.4 / -15.8 ps   -89.8 / -9.0 ps
 ==================================== ================== ==================
+
+ECO stage of run 63
+-------------------
+
+On the wires of the route's first iteration, extracted, the top stood at -110.6 ps of setup and
+-6.4 ps of hold. The hold repair put in 740 buffers. The setup repair then took all 1,364 failing
+endpoints, since the ECO stage repairs the whole TNS at the slice, and after 11 minutes it had not
+printed the first report of its progress::
+
+    [INFO RSZ-0099] Repairing 1364 out of 1364 (100.00%) violating endpoints...
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -110.573 |    -5124.5 |   -25375.5 |   1364 | u_ordering_table/rf_offer_slot_q\[14\]$_DFFE_PP_/D
+
+The stage was stopped. After the tree, the same bounded repair over 5% of the endpoints had taken
+15 minutes for 52 of them. The top's ECO now repairs the worst 5% and aims at the target itself,
+not 30 ps above it (``flow/eco.tcl``): a margin would widen the set that the share is taken of,
+and the top misses by far more than the fresh route moves a path. The slice's ECO is unchanged.
