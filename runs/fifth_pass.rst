@@ -117,3 +117,27 @@ The stage was stopped. After the tree, the same bounded repair over 5% of the en
 15 minutes for 52 of them. The top's ECO now repairs the worst 5% and aims at the target itself,
 not 30 ps above it (``flow/eco.tcl``): a margin would widen the set that the share is taken of,
 and the top misses by far more than the fresh route moves a path. The slice's ECO is unchanged.
+
+Clock skew between gated branches
+---------------------------------
+
+The worst setup paths run between registers of different clock gates. On run 63's tree, with
+placement wires, the mean clock arrival of each of the band's 481 gated and ungated register
+groups ranges from 525.0 ps to 609.8 ps (10th to 90th percentile 538.5 to 562.3 ps). The small
+gates come early and the large ones late:
+
+=============================================================== ====== ============
+register group (clock gate)                                     sinks  mean arrival
+=============================================================== ====== ============
+``u_ordering_table/g_done[0].g_key[0].u_key_gate``              15     525.0 ps
+``u_distributor/g_request[0].u_request_queue.g_entry[1]``       128    532.6 ps
+``u_fill_router.u_capture_gate``                                136    533.9 ps
+``u_ordering_table/g_response[3].u_response_queue.g_entry[1]``  119    598.6 ps
+``u_ordering_table/g_response[3].u_capture_gate``               120    609.3 ps
+=============================================================== ====== ============
+
+The tree builder balances a gate's branch against the free branches only coarsely, as noted for
+this kit, and the response queues' 120-sink branches take about 70 ps more than the slot keys'
+15-sink ones. A path from a late branch to an early one, as the worst path of run 62 from a
+response queue into the replay queue's regfile write registers, loses that difference. The flow
+has no step that balances the gated branches against each other yet.
