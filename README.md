@@ -143,6 +143,7 @@ the project needs and which is the only judge of sign-off: only its SIGNOFF PASS
 | `make slice-gds ROUTE_ITERATIONS=1 ECO=0` | a quick first pass: the detailed router bounded and no ECO stage |
 | `make flat-timing clock-report check-targets check-cases clock-report-cases` | flat timing and the clock report over both levels, the target checks and their bad cases, on the final databases |
 | `make scan-sim-final` | the scan shift simulation through every chain of the final netlists |
+| `make budget-v2 budget-v2-cases` | version 2 of the slice port budgets from the flat timing's port tables, and its bad cases (Slice port budgets) |
 | `make handoff SLICE_RUN=49 TOP_RUN=51` | the hand-off to chip integration in `build/handoff/`: each level's database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs, the slice's constraints in every version, the flat timing reports and a README listing every file with its run; `FINAL=folder` takes the final views from a copy of those runs instead of the build (Chip integration notes) |
 | `make exception-review exception-review-cases` | every timing exception of each mode's constraints with what it matches in the final netlists, and its bad cases (Slice port budgets, section Exception review) |
 | `make handoff-cases` | the hand-off's input check stopping on its bad cases |
@@ -152,15 +153,16 @@ the project needs and which is the only judge of sign-off: only its SIGNOFF PASS
 | `make scan-sim` | the scan shift simulation through every chain of the placed netlists |
 | `make ci-faults` | shows each CI placement check failing on its bad input |
 
-Both levels take their final views from their ECO stage (`SLICE_ECO=1`, `TOP_ECO=1`), and both
-detailed routes run to convergence. `TOP_ROUTE_ITERATIONS=2` bounds the top's route for a probe,
-whose database is never signed off. The top is built from the routed slice's views;
-`EARLY_SLICE_VIEWS=1` takes the views written after the slice's clock tree instead, for trial
-placements only.
+Both levels take their final views from their ECO stage (`SLICE_ECO=1`, `TOP_ECO=1`), whose
+detailed route runs to convergence. The top's route stage stops after the router's first
+iteration (`TOP_ROUTE_ITERATIONS=0`), since the ECO stage only extracts its wires and routes the
+top afresh; with `TOP_ECO=0`, `TOP_ROUTE_ITERATIONS=` gives a converged route. The top is built
+from the routed slice's views; `EARLY_SLICE_VIEWS=1` takes the views written after the slice's
+clock tree instead, for trial placements only.
 
 `build/` may be a link to a folder outside the checkout. Stages are redone when the content of their
 inputs or the command changes, the thread count included (`THREADS`, 6 by default; 8 for the
-detailed routes): the runs of this pass used the defaults, and a different count gives slightly
-different layouts. `STAGE_DRY_RUN=1 make ...` lists the stages that would be redone. Sign-off's
+slice's detailed route and 6 for its ECO stage, 12 for the top's): the runs of this pass used the
+defaults, and a different count gives slightly different layouts. `STAGE_DRY_RUN=1 make ...` lists the stages that would be redone. Sign-off's
 own checks are never repeated or wrapped here; the project's checks cover what it does not
 measure.
