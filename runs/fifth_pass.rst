@@ -141,3 +141,15 @@ this kit, and the response queues' 120-sink branches take about 70 ps more than 
 15-sink ones. A path from a late branch to an early one, as the worst path of run 62 from a
 response queue into the replay queue's regfile write registers, loses that difference. The flow
 has no step that balances the gated branches against each other yet.
+
+The second ECO stage repaired hold with 740 buffers and setup on the worst 49 of 995 failing
+endpoints, from -110.6 to -33.9 ps on the extracted wires (1,124 cells resized, 1,017 of them to a
+faster threshold, and 81 pin swaps), and sized 630 drivers for clock-pin slew and slew. It then
+destroyed the wires of 82,520 nets and routed the top afresh. The detailed route converged with no
+marker after 31 iterations, in 1 hour 33 minutes on 12 threads (peak 29.3 GB)::
+
+    54382 18123 15512 2434 1015 728 564 438 394 263 103 53 45 38 34 34 7 7 7 4 4 1 1 1 1 1 1 1 1 1 0
+
+with 1,136,206 um of wire and 1,210,399 vias, and no antenna violation. On the final views the
+top stands at -74.3 ps of setup (TNS -4,558.4 ps) and +16.6 ps of hold: the fresh route took
+40.4 ps from the setup that the repair had reached, against 10 to 22 ps at the slice.
