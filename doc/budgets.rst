@@ -134,6 +134,74 @@ across both levels. After the first assembly, the flat run with extracted parasi
 the four. The budgets are then set once more from those figures, as version 2, and each port's old
 and new budget is recorded here with the flat slack behind the change.
 
+Version 2
+---------
+
+Version 2 comes from the flat timing of the restructured top on the signed-off slice (runs 59 and
+63), with extracted parasitics on both levels and the same slice database at all four positions
+(``make flat-timing``). For every slice pin bit at every instance the flat timing gives the arrival
+at the slice's side of the pin, the slack against the version 1 budget, and the worst slack of any
+path through the bit over both levels. From these ``make budget-v2`` (``scripts/budget_v2.py``)
+takes, for each port group of the version 1 constraints and each mode at SS:
+
+- the band side of the worst bit at the worst instance: for an input its arrival after the
+  instance's mean clock arrival, for an output what the flat path leaves of the period once the
+  slice side is taken off
+- the slice side of the worst bit: for an output its arrival after the mean clock arrival, for an
+  input what the flat path leaves of the period once the band side is taken off
+- the margin that both leave of the period less the setup uncertainty, and the budget that puts
+  half of it on each side, rounded down to 10 ps, as in version 1
+
+The band side of an output is thus measured on to the band's capturing register, and the first
+assembly's figures (slice side only for outputs, up to 126 ps of port clock skew) are not used.
+
+The flat run of runs 59 and 63 (``make flat-timing``, ``runs/flat_timing.txt``) has every
+functional port bit within its version 1 budget at every instance in both modes, and setup met on
+every path through a slice pin except one ``scan_in`` bit. The derivation (``runs/budget_v2.txt``)
+gives, in ps, with the flat slack of the group's worst path at u_slice0 to u_slice3:
+
+============================ === ===== ===== ===== ====== ===== ===========================
+group                        dir v1    band  slice margin v2    flat slack, slices 0 to 3
+============================ === ===== ===== ===== ====== ===== ===========================
+``req_*`` (lookups)          in  590   396.8 299.7 444.5  610   676.8 641.0 599.5 444.5
+``req_ready``                out 590   418.5 183.5 539.0  680   648.6 694.6 605.2 539.0
+``rpl_*`` (replays)          in  610   285.3 281.9 573.8  570   722.9 691.1 634.1 573.8
+``rpl_ready``                out 620   303.2 226.0 611.8  600   741.1 768.3 642.7 611.8
+``rsp_ready``                in  490   320.1 500.7 320.2  480   320.2 416.9 427.0 423.4
+``rsp_*`` (responses)        out 530   234.2 353.1 553.7  510   636.1 713.7 725.7 697.4
+``fill_*``                   in  670   503.4 285.9 351.7  670   378.1 385.4 510.1 677.9
+``miss_ready``               in  530   320.8 414.3 405.9  520   432.4 455.3 561.9 479.7
+``miss_*`` (line requests)   out 580   195.9 287.3 657.8  520   685.7 822.5 836.5 718.1
+``ctl_*`` (events)           out 560   256.3 208.6 676.1  590   724.0 787.6 881.0 823.1
+``rst_core_n``               in  410   319.3 671.5 150.2  390   171.8 170.7 169.2 185.1
+``scan_in``                  in  480   1,007 217.7 -83.8  960   50.5  -5.2  37.6  27.0
+``scan_out``                 out 480   717.7 328.2 95.1   760   351.3 356.8 303.9 180.0
+============================ === ===== ===== ===== ====== ===== ===========================
+
+In shift mode (period 10,000 ps) the same rule gives 4,890 for the functional inputs and 5,010 for
+the functional outputs, which had the tester's 4,000, and 7,580 for ``scan_in`` and 6,980 for
+``scan_out``. The functional band sides there equal those of func mode, and the
+``scan_in`` band side of 5,419.1 ps is above the 5,280 ps derived from the latch's phase below.
+
+The budgets are in ``constraints/attribute_slice.v2.func.sdc`` and
+``constraints/attribute_slice.v2.shift.sdc``, beside version 1, which the slice is signed off with
+and which both are handed over with. What the figures rest on, and what is open:
+
+- The margins are the worst band side against the worst slice side, which may come from
+  different instances and bits, so each is a lower bound on what a single path has.
+- ``scan_in`` in func mode has no margin. Its band side holds half a period behind the lockup
+  latch, and version 2 leaves the slice 181 ps where its worst bit takes 217.7 ps today, so the
+  slice misses the new budget by about 37 ps until its first flops of each chain move closer to
+  their pins. The path carries no function, since func mode holds ``scan_en`` low, but sign-off
+  times it. ``scan_in[8]`` of ``u_slice1`` misses by 5.2 ps in the flat run.
+- ``rst_core_n`` keeps the least margin of the functional ports, 150.2 ps, because the slice's
+  reset tree takes 671.5 ps.
+- The slice has not been closed with version 2, and ``signoff/attribute_slice.toml`` still holds
+  the version 1 figures as its port limits. The top's setup misses (-74.3 ps) lie inside the band,
+  not on a slice port, so version 2 does not depend on them.
+- Hold was not budgeted. The flat run misses hold by 7.2 ps in func mode at FF and by 53.2 and
+  29.1 ps on scan paths in shift mode, each inside the band (``runs/flat_timing.txt``).
+
 Exception review
 ----------------
 
@@ -171,8 +239,8 @@ of them unconstrained          0                      0
 ============================== ====================== ======================
 
 Every endpoint of the slice is timed by its clock in both modes, so no exception can cover a path
-that it was not written for. Version 2 of the budgets does not exist yet. The target takes its
-files once they are written and reviews them the same way.
+that it was not written for. Version 2 changes only the port delays, and the review of its files
+awaits its next run.
 
 Top
 ~~~
