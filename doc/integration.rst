@@ -245,34 +245,28 @@ their synchronizers above.
 Open items
 ----------
 
-The slice is signed off. ``signoff run`` on its final views gave SIGNOFF PASS (run 49). The top is
-not, and these items stand in ``signoff/pending``:
+The slice is signed off. ``signoff run`` on its final views gave SIGNOFF PASS (run 59). The top is
+not, and its items stand in ``signoff/pending`` with their figures:
 
-- Size. The synthesized top has 75,429 logic cells against 51,000 (run 51), and its RTL is being
-  restructured.
-- Routing. The top's detailed route was bounded to three iterations and left 31,504 router
-  markers (run 50), so sign-off's routing, drc and lvs fail on it (1,052 shorts in run 51).
-- Timing. Setup -620.4 ps at SS and hold -119.8 ps at FF in sign-off (run 51). The flat timing of
-  both levels gave setup -449.6 ps and hold -134.1 ps in functional mode at SS (runs 49 and 51),
-  every functional slice port bit within its budget at every instance, and ``scan_in`` of every
-  slice over its budget.
-- Electrical. 1,742 pins over the slew limit and 24 drivers over the capacitance limit (run 51).
-- Clocks. The registers on the two sides of the slice ports are up to 125.8 ps apart at SS (see
-  Clocks).
-- Gate-level simulation of the top fails from random starts (run 51), not yet analysed.
-- The top's macros check finds its slice LEF different from the routed slice's, since the top was
-  built with the slice's early views (run 51).
-- Three L1 pins west of the keep-out (run 51), and the band at 38.4% against 55% (run 51).
-- Die area. 116,044 um2 as built against the goal of at most 100,300 um2. The derived tile above
-  gives 97,020 um2 and is not built yet.
+- Size. The synthesized top has 71,860 cells against 51,000, and the ordering state's accesses
+  alone keep it above 51,000 (``runs/top_structure.rst``).
+- Outline. The band is 130.68 um high, the height that the top's routing needs, so the tile is
+  348.192 x 347.760 um (121,088 um2), not 5:4, and above the goal of 100,300 um2. The band's cells
+  fill 30.8% of its free rows at placement against 55%.
+- Timing. The top's final views miss setup by 74.3 ps at SS (run 63), on paths between clock
+  gates whose branches arrive up to 85 ps apart (``runs/fifth_pass.rst``). The flat timing of
+  runs 59 and 63 gives the same setup, hold -7.2 ps in func mode at FF, and hold misses of 53.2 and
+  29.1 ps on scan paths in shift mode, since the top's ECO stage repairs hold in func mode only.
+  Every functional slice port bit is within its budget at every instance.
+- Function. Four top tests fail (Agrimony-LSC testbench, Listed misses), so sign-off's bench,
+  coverage, mutants and the gate-level run of ``long_stream`` fail with them.
 
 Two items concern the hand-off itself and are not in ``signoff/pending``:
 
 - The top's LEF blocks the keep-out on every layer (see Keep-out).
-- Only version 1 of the slice constraints exists. The hand-off takes version 2 as soon as its
-  files are in ``constraints/``, but the flat timing still reads the slice budgets of version 1
-  until its ``SLICE_SDC`` is set to version 2.
+- Version 2 of the slice constraints is in ``constraints/`` beside version 1, and the hand-off
+  carries both, but the slice is signed off with version 1 only. The flat timing reads the slice
+  budgets of version 1 until its ``SLICE_SDC`` is set to version 2.
 
-The rebuilt top, its views and its flat timing with version 2 of the slice budgets are awaited.
-Until then the hand-off views of the top are those of run 51 and must not be used for the chip's
-sign-off.
+The top's views of run 63 are routed with no router marker but are not signed off, and must not be
+used for the chip's sign-off.

@@ -153,3 +153,37 @@ marker after 31 iterations, in 1 hour 33 minutes on 12 threads (peak 29.3 GB)::
 with 1,136,206 um of wire and 1,210,399 vias, and no antenna violation. On the final views the
 top stands at -74.3 ps of setup (TNS -4,558.4 ps) and +16.6 ps of hold: the fresh route took
 40.4 ps from the setup that the repair had reached, against 10 to 22 ps at the slice.
+
+Flat timing and port clock skew
+-------------------------------
+
+``make flat-timing`` on the final databases of runs 59 and 63, with extracted parasitics on both
+levels and the slice database at all four positions (``runs/flat_timing.txt``):
+
+========== ============ ============ ==================================================
+session    setup        hold         slice ports
+========== ============ ============ ==================================================
+func SS    -74.3 ps     +12.2 ps     every functional bit within version 1; the ten
+                                     ``scan_in`` bits over it at each instance, and
+                                     ``u_slice1/scan_in[8]`` on a path 5.2 ps short
+func FF    +188.8 ps    -7.2 ps      the same, no failing path through a pin
+shift SS   +594.1 ps    -53.2 ps     the ten ``scan_in`` bits over 4,000 ps at each
+                                     instance, no failing path through a pin
+shift FF   +803.1 ps    -29.1 ps     the same
+========== ============ ============ ==================================================
+
+The setup miss is the top's own (``u_ordering_table/rf_offer_seq_next_q[7]``), and so is every hold
+miss. The shift-mode hold misses lie on scan paths in the band (``direct_stage_q[113]/SI`` at SS,
+``u_candidate_input/entry_data_q[113]`` at FF): the tree stage repairs hold with the scan enable's
+case lifted, but the ECO stage repairs hold in func mode only, and its fresh route moved those
+paths. Version 2 of the slice budgets follows from the port tables (``make budget-v2``,
+``runs/budget_v2.txt``, Slice port budgets, section Version 2).
+
+``make clock-report`` found the registers on either side of the slice ports closer than in the
+first assembly, but still over the 30 ps limit in 17 of 24 port groups at SS::
+
+    FAIL  ports_u_slice3_fill    -69.4 ps at fill_data[70] (band 406.4, slice 475.8) over 118 pins, limit 30
+    FAIL  ports_u_slice2_req     53.6 ps at req_ready (band 485.1, slice 431.5) over 130 pins, limit 30
+
+against -124.0 to +125.8 ps on runs 49 and 51. The band's registers behind a slice port sit on
+gated branches that arrive from 406 to 489 ps, for the reason given above.

@@ -7,27 +7,25 @@ ASAP7 for 850 MHz (1.176 ns) at the SS corner, as a top level `attribute_cache` 
 1R1W regfiles in a band along the north edge) and one hardened slice `attribute_slice` placed four
 times beneath it (tag lookup, attribute records, miss buffer, interpolator).
 
-![The restructured top placed at the derived outline (run 57): the band along the north edge with the keep-out (hatched) west of centre and the two regfile pairs east of it, the four slices beneath; cells coloured by unit](runs/attribute_cache_place.png)
+![The top of run 63 placed at the 130.68 um band: the band along the north edge with the keep-out and its corridors (hatched) west of centre and the two regfile pairs east of it, the four slices beneath; cells coloured by unit](runs/attribute_cache_place.png)
 
 The design is **not signed off**. The slice is: `signoff run signoff/attribute_slice.toml` on its
 final views at the outline derived from routed cell areas (80.352 x 216.000 um) ends **SIGNOFF
-PASS** with 27 checks passed (run 59, `runs/signoff_attribute_slice.txt`). The top is not. Its
-ordering and allocation were restructured for wire and area: every slice output is registered
-in the band before use, and the top synthesizes to 71,892 cells, against 85,240 before and the
-specification's 51,000. At the derived outline (a 61.56 um band, a tile of 348.192 x 278.640 um)
-its cells fill 66.4% of the band's free rows at placement (run 57), 93.3% east of the keep-out,
-and its tree stage fails to legalise the hold buffers there (run 60). Its global route carries
-about 99 um of wire per um2 of free rows where the slice carries 29 (`runs/top_trial.rst`). No
-top has been routed or signed off on this RTL. The last top sign-off (run 51, on the RTL before
-the restructure and the first outline) failed, and its figures below are marked as such. Every
-miss stands in `signoff/pending` and in the list below (`runs/fourth_pass.rst`).
+PASS** with 27 checks passed (run 59, `runs/signoff_attribute_slice.txt`). The top is not. It was
+restructured for wire and area (71,860 cells against 85,240 before and the specification's 51,000),
+and a second attempt at its size found that the ordering state's accesses alone keep it above
+51,000 (`runs/top_structure.rst`). It does not route at the derived 61.56 um band, so it is built
+at the 130.68 um that its routing needs (a tile of 348.192 x 347.760 um, not 5:4), where its global
+route ends without overflow at 33.5 um of wire per um2 of free rows (run 63). @@TOPRESULT@@ Every
+miss stands in `signoff/pending` and in the list below (`runs/fifth_pass.rst`).
 
 ## RTL freeze
 
 The RTL was frozen after the first full pass and again at the merge of the restructured ordering
 and allocation, whose reason came from the first assembly's reports (`doc/plan.rst`, section RTL
 freeze). From here on an RTL change needs a reason from a report, a review or a failing test,
-written in its commit.
+written in its commit. One such change followed: the per-slice reset flop is now cleared by
+`rst_core_n`, because the top's gate-level runs from random and all-ones starts failed on it.
 
 ## Targets and results
 
@@ -48,26 +46,26 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | slice clocks | as locked | clocks passes (clock-pin slew, port skew) | run 59 |
 | slice cells | at most 72,000 (1.5 x 48,000) | 43,310 | `make slice-synth` |
 | slice utilization | 53% | 53.4% of 12,465 um2 of free rows in the final database | `scripts/check_floorplan.tcl` on run 59 (listed) |
-| top sign-off | SIGNOFF PASS | not run on the restructured top, which has not been routed; FAIL in run 51 (the RTL before the restructure, first outline): slack, electrical, clocks, lvs, routing and drc, gatesim, macros, size | runs 51 to 53 |
-| top timing at sign-off | met in both modes | restructured top: -79.6 ps at placement (run 57), -73.2 ps after the tree's bounded setup repair before legalisation failed (run 60); run 51: setup -620.4 ps at SS, hold -119.8 ps at FF | runs 57, 60, 51 |
-| top detailed route | no router marker | not reached on the restructured top; run 50: 31,504 markers after three iterations | run 50 |
-| top cells | at most 51,000 (1.5 x 34,000) | 71,892 in the restructured RTL (85,240 in run 51) | `make top-synth` (listed) |
-| band utilization | 55% | 66.4% of the derived 61.56 um band's free rows at placement, 93.3% east of the keep-out; 57.0% in a trial at a 72.36 um band | runs 57 and 61 (listed) |
-| SLVT share | at most 32% | 0.7% slice, 0.5% top in the final databases | `make check-targets` on runs 49 and 51, before the restructure |
-| IR drop of both levels added per rail | at most 3% | 2.349% VDD (slice 0.379% + top 1.970%), 2.249% VSS | `make check-targets` on runs 49 and 51, before the restructure |
-| commit loop | met at SS | -148.8 ps in the flat timing | `make check-targets` on runs 49 and 51 (listed), before the restructure |
-| pin sides | as planned | every top pin on its planned edge with none in the keep-out's halo on the placed trials; three L1 pins west of the keep-out in run 51's final top | `runs/top_trial.rst`; `make check-targets` on run 51 (listed) |
+| top sign-off | SIGNOFF PASS | @@TOPVERDICT@@ | run 63 |
+| top timing at sign-off | met in both modes | @@TOPTIMING@@ | run 63 |
+| top detailed route | no router marker | none, after 31 iterations of the ECO stage's fresh route (1,136,206 um) | run 63 |
+| top cells | at most 51,000 (1.5 x 34,000) | 71,860 (85,240 before the restructure) | `make top-synth` (listed) |
+| band utilization | 55% | 30.8% of the free rows of the 130.68 um band that the top's routing needs, at placement; 66.4% at the derived 61.56 um band, where the tree stage could not legalise | runs 63 and 57 (listed) |
+| SLVT share | at most 32% | @@SLVT@@ | `make check-targets` on runs 59 and 63 |
+| IR drop of both levels added per rail | at most 3% | @@IR@@ | `make check-targets` on runs 59 and 63 |
+| commit loop | met at SS | @@COMMIT@@ | `make check-targets` on runs 59 and 63 |
+| pin sides | as planned | @@PINS@@ | `make check-targets` on run 63 |
 | channels between slices | at most 12 um | 6.048 um | doc/floorplan.rst |
-| die area | at most 100,300 um2 | 97,020 um2 derived; the restructured top's cells need about 101,200 and its trial routing about 150,000 | Agrimony-LSC plan, section Outline from routed cell areas (listed) |
-| nets past the keep-out | about 1,080 or fewer, placed | 926 with every cell on its seeded side; 1,822 and 1,871 placed, since the east side cannot hold its cells | `runs/top_trial.rst`, trials B and C |
-| band wire | about 29 um per um2 of free rows at 55% | 84.2 at a 72.36 um trial band (run 61) and 98.7 at the derived band (trial B), both over overflowing global routes; 46.0 in run 47 before the restructure | `scripts/band_wire.tcl`, `runs/top_trial.rst`, `runs/band_wire.rst` |
-| tile aspect | 5:4 | 348.192 x 278.640 um, derived from routed cell areas | run 57 |
-| registers on either side of a slice port | within 30 ps | 21 of 24 port groups over 30 ps at SS, from -124.0 ps (slice 0's requests) to +125.8 ps (slice 3's requests) | `make clock-report` on runs 49 and 51 (listed), before the restructure |
-| flat timing across both levels | met | func SS: setup -449.6 ps, hold -134.1 ps; func FF: setup +64.0 ps, hold -119.8 ps; every functional slice port bit within its budget at every instance, the worst +49.6 ps (slice 3's `req_b2` at SS); `scan_in` over budget at every instance | `make flat-timing`, runs/flat_timing.txt, runs/flat_ports.txt, before the restructure |
-| scan chains | at most 1,000 flops | slice 10 x 619, top 48 chains (at most 813); shift simulation passes through every chain of both final netlists | `make scan-sim-final` on runs 49 and 51, before the restructure |
+| die area | at most 100,300 um2 | 121,088 um2 (348.192 x 347.760 um); 97,020 derived, where the top does not route | run 63 (listed) |
+| nets past the keep-out | about 1,080 or fewer, placed | 1,133 at the 130.68 um band; 1,779 at 72.36 um | `make top-traffic-placed` on runs 63 and 61 |
+| band wire | about 29 um per um2 of free rows at 55% | 33.5 at 34.5% after the tree, without overflow; 84.2 at a 72.36 um band with 27,096 overflows | `scripts/band_wire.tcl` on runs 63 and 61 |
+| tile aspect | 5:4 | 348.192 x 347.760 um, 1.001 | run 63 (listed) |
+| registers on either side of a slice port | within 30 ps | 17 of 24 port groups over 30 ps at SS, from -69.4 ps (slice 3's `fill_data`) to +53.6 ps (slice 2's `req_ready`) | `make clock-report` on runs 59 and 63 (listed) |
+| flat timing across both levels | met | func SS setup -74.3 ps, func FF hold -7.2 ps, shift hold -53.2 ps at SS and -29.1 ps at FF; every functional slice port bit within its version 1 budget at every instance, `scan_in` over it; version 2 derived from it | `make flat-timing` and `make budget-v2` on runs 59 and 63, `runs/flat_timing.txt`, `runs/budget_v2.txt` |
+| scan chains | at most 1,000 flops | slice 10 x 619, top 48 chains (at most 818 of the top's own flops); @@SCAN@@ | `make scan-sim-final` on runs 59 and 63 |
 | coverage | 90% of lines and branches | slice 100% and 100%; top not run while its spread,long_stream run fails (99.9% and 99.4% on the other runs and the second bench) | `make test` (CI), doc/verification.rst (listed) |
 | mutants | sign-off's bars | slice passes; top not run while its spread,long_stream run fails | CI (listed) |
-| no control output unknown after either reset | every control output | passes, bad cases caught | `make test-xcheck` |
+| no control output unknown after either reset, slices held in reset from the first edge | every control output and slice reset pin | passes, bad cases caught (the unreset per-slice reset flop among them) | `make test-xcheck` |
 
 ## What is closed and what is open
 
@@ -80,53 +78,45 @@ Closed:
   under `make model` (62 of 62 checks, each rule's seeded fault failing; outside CI).
 - The top's ordering and allocation restructured: slice outputs registered in the band before
   use, one search port and one regfile offer with per-ray done flags, waiting lists per miss buffer
-  entry; 71,892 cells against 85,240. RTL frozen again at that merge (`doc/plan.rst`, RTL freeze).
+  entry; 71,860 cells against 85,240. RTL frozen again at that merge, with one later fix, the
+  per-slice reset flop cleared by `rst_core_n` (`doc/plan.rst`, RTL freeze).
 - The bench: every slice run passes; at the top 20 of 24 tests pass (`make sim SEED=1`), and
   sign-off's bench, coverage and mutant checks pass at the slice. The four-state reset check passes
-  with bad cases for the captured valid bits.
+  with bad cases for the captured valid bits and for the unreset per-slice reset flop.
 - The slice at the outline derived from routed cell areas, from RTL to GDS and its views by make,
-  signed off: SIGNOFF PASS with 27 checks (run 59). Its pins are spread over the north edge beside
-  the keep-out's gap, where packed pins had stopped global route (runs 54 and 55).
-- The top's flow for closure: built from the routed slice's views, `cand_*` and `res_*` spread over
-  the band's west and east edges, units seeded on their side of the keep-out, the band's clock
-  balanced against the slices', leaf buffers mended (clock-pin slew), setup repair after the tree,
-  an ECO stage, detailed route to convergence.
-- The project's own checks, each with bad cases that fail: flat timing across both levels (its
-  per-bit column now measured on to the band's register), the clock report, the target checks,
-  the placed keep-out traffic count, the band wire report, the exception review, the scan shift
-  simulation and the hand-off's input check (`runs/checks.rst`).
-- `make handoff` and the integration notes (Chip integration notes), run on runs 49 and 51.
+  signed off: SIGNOFF PASS with 27 checks (run 59).
+- The top from RTL to GDS on the routed slice's views at the band that its routing needs: global
+  route without overflow, a fresh detailed route with no router marker, and sign-off's structure,
+  equiv, rtl, crossings, macros, grid, power, ir, corners, parasitics, placement and lvs checks
+  passing (run 63, `runs/fifth_pass.rst`).
+- Version 2 of the slice port budgets from the flat timing of runs 59 and 63, beside version 1
+  (Slice port budgets, section Version 2).
+- The project's own checks, each with bad cases that fail: flat timing across both levels, the
+  clock report, the target checks, the placed keep-out traffic count, the band wire report, the
+  exception review, the version 2 derivation, the scan shift simulation and the hand-off's input
+  check (`runs/checks.rst`).
+- `make handoff` and the integration notes (Chip integration notes).
 
 Open (each also stands in `signoff/pending`, the project's own targets as rows of their own):
 
-- The top's size and wire. The restructured top has 71,892 cells against 51,000. Its per-ray
-  counters, read four times a cycle on each side, and the 256 slot keys with their search take
-  about 34,500 cells, more than the unit budget leaves for the whole ordering state (Top-level
-  units, section Size and timing). Its global route carries about 99 um of wire per um2 of free
-  rows where the slice carries 29 (trial B). A second attempt measured the cells by structure and
-  rewrote the counters' updates, which made the units no smaller (runs/top_structure.rst).
-- The top at the derived outline. It fills 66.4% of the 61.56 um band at placement, 93.3% east of
-  the keep-out, so its tree stage cannot legalise the hold buffers there (run 60), and the nets
-  past the keep-out are 1,822 to 1,871 placed against about 1,080. At a 72.36 um band (a trial
-  with the tile's aspect at 1.20, not 5:4) it fills 57.0% (run 61). The band its cells need at 55% gives a die of about
-  101,200 um2 and the band its trial routing needs about 150,000, against the goal of 100,300.
-- The top has not been routed, repaired by ECO or signed off on the restructured RTL. Its last
-  sign-off (run 51, the RTL before the restructure and the first outline) failed slack,
-  electrical, clocks, lvs, routing, drc, gatesim, macros and size, with the figures above; the
-  gate-level failure from random starts (the slice's credit assertion in `u_slice0` at about
-  1,000 ns) has not been analysed.
-- Four top tests fail: `long_stream` (a ray's chain of parked results shares the regfile read
-  port with the replays of its own misses), and the review's `sustained_same_ray_bursts`,
+- The top's size: 71,860 cells against 51,000. Two attempts missed (the restructure, and rewrites
+  of the counters' updates), and the ordering state's accesses alone keep the top at about 52,400
+  cells or more (`runs/top_structure.rst`). A smaller top needs an ordering design with fewer
+  accesses per cycle, whose rules need the model and an independent review first.
+- The outline. The top does not route at the derived 61.56 um band (runs 57, 60, 61), so it is
+  built at 130.68 um: the band at 30.8% against 55%, the tile 1.001 against 5:4, the die 121,088
+  against 100,300 um2.
+- The top's timing: setup -74.3 ps at SS on its final views, on paths between clock gates whose
+  branches arrive 525 to 610 ps apart, and the flat run's hold misses in shift mode, whose paths the
+  ECO stage's hold repair does not see. Port clock skew is over 30 ps on 17 of 24 groups.
+- Four top tests fail: `long_stream` and the review's `sustained_same_ray_bursts`,
   `sustained_random_rays` and `two_ray_parked_chains` (Agrimony-LSC testbench, Listed misses).
-  While `long_stream` fails in sign-off's list, the top's coverage and mutant checks are not run.
-- The slice's final utilization is 53.4% against 53%.
-- The one rebudget of the slice ports (version 2) needs the flat timing of the restructured top on
-  the routed slice, which does not exist yet. The `scan_in` budgets of version 2 are derived from
-  the lockup latch's phase (Slice port budgets, section Version 2 scan_in budgets). The flat timing,
-  clock report, target checks and scan simulation figures in the table are those of runs 49 and 51
-  and predate both the restructure and the flat column's correction.
-- The final flat run, `make handoff` on final views of both levels and release 1.0 wait for a top
-  that is routed.
+  While `long_stream` fails in sign-off's list, the top's bench, coverage, mutant and gate-level
+  checks fail with it.
+- The slice's final utilization is 53.4% against 53%, and the slice is not yet closed with
+  version 2 of its budgets, under which its `scan_in` paths miss by about 37 ps.
+- The final flat run with version 2, `make handoff` on signed-off views of both levels and
+  release 1.0 wait for a top that is signed off.
 
 ## Using it
 
