@@ -283,6 +283,16 @@ which tells the core domain that the ring is out of reset. That input is a synch
 core period without a hold check is what it needs, and the bound stays. Its reason in both modes
 now names it.
 
+The review was run again on the final netlists of runs 59 and 63 (``make exception-review``) and
+passes in both modes at both levels. The slice's constraints of version 1 still hold no path
+exception. At the top the reset bound now matches six endpoints: the five above and
+``slice_rst_n_q/RESETN``, the per-slice reset flop that ``rst_core_n`` now clears. That match is
+intended, because the flop's D is the synchronized reset, which stays low for two edges after the
+input rises, so the moment at which the clear is released cannot change its state (and the
+four-state reset check asserts the slices' reset pins low from the first edge). The written
+reason does not name the flop yet. It is to be added with the next change of the top's
+constraints, since the constraint files are inputs of every top stage.
+
 Version 2 scan_in budgets
 -------------------------
 

@@ -187,3 +187,38 @@ first assembly, but still over the 30 ps limit in 17 of 24 port groups at SS::
 
 against -124.0 to +125.8 ps on runs 49 and 51. The band's registers behind a slice port sit on
 gated branches that arrive from 406 to 489 ps, for the reason given above.
+
+Sign-off of run 63
+------------------
+
+``signoff run signoff/attribute_cache.toml -j 10 --record`` on run 63's final views, with the slice
+of run 59, took 45 minutes (``runs/signoff_attribute_cache.txt``)::
+
+    SIGNOFF FAIL attribute_cache (not signed off): 14 passed; failed: macros, routing, drc, lvs, clocks, levels; open: bench, coverage, mutants, gatesim, size, slack, electrical, goals
+
+=============== =====================================================================================
+check           run 63
+=============== =====================================================================================
+routing, drc,   every item of the design passes; each failed only on its pending row, which the
+lvs, macros,    pass left with nothing to hold (``nothing fails under the pending row ...: remove
+clocks          the row``). The rows are gone.
+levels          the slice's report of run 59 names ``rtl/top/attribute_cache.sv`` among its inputs,
+                and the reset fix changed it, so sign-off does not take that report for the same
+                RTL. The slice's sign-off was run again on the same GDS (run 64).
+slack           setup -74.3 ps at SS on 239 of 29,730 endpoints (4.558 ns in all); hold -0.9 ps at
+                SS and -0.2 ps at FF on one endpoint each, a scan input and a ``cand_data`` input
+electrical      37 pins over the slew limit (worst 0.577 ns at SS on a repeater of a long net), and
+                20 ``scan_out`` ports that meet logic with no buffer
+gatesim         22 of 24: only ``test=spread,long_stream`` fails, on both netlists from every start,
+                as it does at RTL
+size            63,867 cells with buffers and ties aside (71,852 in all) against 51,000
+bench,          the ``spread,long_stream`` run fails, as listed
+coverage,
+mutants
+goals           die area 121,087 um2 against 100,300
+power, ir       pass; 50.44 mW at TT on the workload test (171.86 mW in run 51)
+=============== =====================================================================================
+
+Every other check passed: placement, structure, design, crossings, equiv, rtl, grid, parasitics,
+corners, exceptions, constrained and sdc. The run was not repeated whole after the pending rows
+were corrected.

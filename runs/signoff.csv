@@ -1,22 +1,22 @@
 name,figure,value
-attribute_cache,bench_cycles,4050
-attribute_cache,bench_hit_latency,15
-attribute_cache,bench_park_rate,0.777
-attribute_cache,bench_regfile_commit_rate,0.46
+attribute_cache,bench_cycles,4101
+attribute_cache,bench_hit_latency,16
+attribute_cache,bench_park_rate,0.695
+attribute_cache,bench_regfile_commit_rate,0.405
 attribute_cache,bench_throughput,4
-attribute_cache,cell_area_um2,14041.1
-attribute_cache,core_area_um2,114568
-attribute_cache,die_area_um2,116045
-attribute_cache,excepted_endpoints,552
+attribute_cache,cell_area_um2,13506
+attribute_cache,core_area_um2,119589
+attribute_cache,die_area_um2,121087
+attribute_cache,excepted_endpoints,556
 attribute_cache,exceptions,24
-attribute_cache,hold_slack_ns,-0.119831
+attribute_cache,hold_slack_ns,-0.000912
 attribute_cache,max_delays_ns,1.176
 attribute_cache,period_ns,1.176
-attribute_cache,power_mw,171.86
-attribute_cache,setup_slack_ns,-0.620432
-attribute_cache,synth_cells,85240
-attribute_cache,timed_endpoints,59692
-attribute_cache,wire_length_um,1.46536e+06
+attribute_cache,power_mw,50.4431
+attribute_cache,setup_slack_ns,-0.07428
+attribute_cache,synth_cells,71852
+attribute_cache,timed_endpoints,60466
+attribute_cache,wire_length_um,1.13621e+06
 attribute_slice,bench_cycles,4101
 attribute_slice,bench_hit_latency,16
 attribute_slice,bench_park_rate,0.695

@@ -16,7 +16,7 @@ restructured for wire and area (71,860 cells against 85,240 before and the speci
 and a second attempt at its size found that the ordering state's accesses alone keep it above
 51,000 (`runs/top_structure.rst`). It does not route at the derived 61.56 um band, so it is built
 at the 130.68 um that its routing needs (a tile of 348.192 x 347.760 um, not 5:4), where its global
-route ends without overflow at 33.5 um of wire per um2 of free rows (run 63). @@TOPRESULT@@ Every
+route ends without overflow at 33.5 um of wire per um2 of free rows (run 63). Its ECO stage's fresh detailed route converged with no router marker, and its sign-off (run 63) passes 14 checks and every item of routing, drc, lvs, macros and clocks, but it misses setup by 74.3 ps and stays open in size, slack, electrical, bench, coverage, mutants, gatesim and the die-area goal. Every
 miss stands in `signoff/pending` and in the list below (`runs/fifth_pass.rst`).
 
 ## RTL freeze
@@ -46,15 +46,15 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | slice clocks | as locked | clocks passes (clock-pin slew, port skew) | run 59 |
 | slice cells | at most 72,000 (1.5 x 48,000) | 43,310 | `make slice-synth` |
 | slice utilization | 53% | 53.4% of 12,465 um2 of free rows in the final database | `scripts/check_floorplan.tcl` on run 59 (listed) |
-| top sign-off | SIGNOFF PASS | @@TOPVERDICT@@ | run 63 |
-| top timing at sign-off | met in both modes | @@TOPTIMING@@ | run 63 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL in run 63: 14 checks pass; routing, drc, lvs, macros and clocks pass every item of the design and failed only on pending rows that their pass made stale (the rows are gone); levels failed because the slice's sign-off predated the top RTL's reset fix (`runs/fifth_pass.rst`); open: size, slack, electrical, bench, coverage, mutants, gatesim, goals | run 63 |
+| top timing at sign-off | met in both modes | setup -74.3 ps at SS (239 of 29,730 endpoints), hold -0.9 ps at SS and -0.2 ps at FF (one endpoint each); -620.4 ps and -119.8 ps in run 51 | run 63 |
 | top detailed route | no router marker | none, after 31 iterations of the ECO stage's fresh route (1,136,206 um) | run 63 |
 | top cells | at most 51,000 (1.5 x 34,000) | 71,860 (85,240 before the restructure) | `make top-synth` (listed) |
 | band utilization | 55% | 30.8% of the free rows of the 130.68 um band that the top's routing needs, at placement; 66.4% at the derived 61.56 um band, where the tree stage could not legalise | runs 63 and 57 (listed) |
-| SLVT share | at most 32% | @@SLVT@@ | `make check-targets` on runs 59 and 63 |
+| SLVT share | at most 32% | 0.9% slice, 3.1% top in the final databases | `make check-targets` on runs 59 and 63 |
 | IR drop of both levels added per rail | at most 3% | @@IR@@ | `make check-targets` on runs 59 and 63 |
-| commit loop | met at SS | @@COMMIT@@ | `make check-targets` on runs 59 and 63 |
-| pin sides | as planned | @@PINS@@ | `make check-targets` on run 63 |
+| commit loop | met at SS | -5.2 ps in the flat timing (-148.8 ps on runs 49 and 51) (listed) | `make check-targets` on runs 59 and 63 |
+| pin sides | as planned | every top pin on its planned edge, none in the keep-out's halo | `make check-targets` on run 63 |
 | channels between slices | at most 12 um | 6.048 um | doc/floorplan.rst |
 | die area | at most 100,300 um2 | 121,088 um2 (348.192 x 347.760 um); 97,020 derived, where the top does not route | run 63 (listed) |
 | nets past the keep-out | about 1,080 or fewer, placed | 1,133 at the 130.68 um band; 1,779 at 72.36 um | `make top-traffic-placed` on runs 63 and 61 |
@@ -62,7 +62,7 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | tile aspect | 5:4 | 348.192 x 347.760 um, 1.001 | run 63 (listed) |
 | registers on either side of a slice port | within 30 ps | 17 of 24 port groups over 30 ps at SS, from -69.4 ps (slice 3's `fill_data`) to +53.6 ps (slice 2's `req_ready`) | `make clock-report` on runs 59 and 63 (listed) |
 | flat timing across both levels | met | func SS setup -74.3 ps, func FF hold -7.2 ps, shift hold -53.2 ps at SS and -29.1 ps at FF; every functional slice port bit within its version 1 budget at every instance, `scan_in` over it; version 2 derived from it | `make flat-timing` and `make budget-v2` on runs 59 and 63, `runs/flat_timing.txt`, `runs/budget_v2.txt` |
-| scan chains | at most 1,000 flops | slice 10 x 619, top 48 chains (at most 818 of the top's own flops); @@SCAN@@ | `make scan-sim-final` on runs 59 and 63 |
+| scan chains | at most 1,000 flops | slice 10 x 619, top 48 chains (at most 818 of the top's own flops); the shift simulation passes through all 10 slice chains and all 48 top chains | `make scan-sim-final` on runs 59 and 63 |
 | coverage | 90% of lines and branches | slice 100% and 100%; top not run while its spread,long_stream run fails (99.9% and 99.4% on the other runs and the second bench) | `make test` (CI), doc/verification.rst (listed) |
 | mutants | sign-off's bars | slice passes; top not run while its spread,long_stream run fails | CI (listed) |
 | no control output unknown after either reset, slices held in reset from the first edge | every control output and slice reset pin | passes, bad cases caught (the unreset per-slice reset flop among them) | `make test-xcheck` |
