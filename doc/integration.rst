@@ -35,6 +35,9 @@ follows from ``flow/floorplan_attribute_cache.tcl``: four slices, three 6.048 um
 margins west and east, and the height from ``tile_aspect`` snapped to the 2.16 um row pair. The
 band takes what is left above the slices.
 
+The sections below that give figures of runs 49 and 51 describe the old tile and have not yet been
+measured again on runs 59 and 63, except where a figure names those runs.
+
 Slice positions
 ---------------
 
