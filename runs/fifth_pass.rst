@@ -222,3 +222,16 @@ power, ir       pass; 50.44 mW at TT on the workload test (171.86 mW in run 51)
 Every other check passed: placement, structure, design, crossings, equiv, rtl, grid, parasitics,
 corners, exceptions, constrained and sdc. The run was not repeated whole after the pending rows
 were corrected.
+
+The slice's sign-off was run again on run 59's final views, unchanged, with the fixed top RTL
+(run 64)::
+
+    SIGNOFF PASS attribute_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+with the figures of run 59 (its record check compared all 19). ``make check-targets`` then added
+the IR drop of both levels per rail, 2.185% on VDD (slice 0.434%, top 1.751%) and 2.157% on VSS
+(slice 0.564%, top 1.594%) against 3%, and found the SLVT share at 0.9% in the slice and 3.1% in
+the top, the commit loop at -5.2 ps, the keep-out clear of cells and wires, every pin on its
+planned side and the tile at 1.001 against 5:4 (``runs/check_targets.txt``). ``make
+scan-sim-final`` shifted through the 10 chains of the slice's netlist and the 48 of the top's with
+no mismatch.

@@ -63,3 +63,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 62,attribute_cache,7_1_global_route,-90.4,-11580.0,-15.8,0,13509.3,0.345,83845,NA,348.192x347.760,restructured RTL at a 130.68 um band (tile aspect 1.0012; not 5:4) with run 59's routed slice views: 31.0% at placement (+15.1 ps estimate); tree -27.2 ps setup after repair on 43 of 860 endpoints and 3908 hold buffers; global route without overflow after 3 extra iterations; 1300501 um; band wire 33.3 um per um2 of free rows and 96.3 per um2 of cells; 1168 nets past the keep-out placed (fifth_pass.rst)
 63,attribute_cache,7_1_global_route,-89.8,-10288.2,-9.0,0,13492.9,0.345,83101,0.5,348.192x347.760,run 62 again on the RTL with the per-slice reset flop cleared by rst_core_n (71860 synthesized cells): 30.8% at placement (+10.3 ps estimate); tree band 471.9 ps against the slices' 470.7 ps; setup -35.2 ps after repair on 52 of 1052 endpoints and 4573 hold buffers; global route without overflow; 1309009 um; band wire 33.5 um per um2 of free rows and 97.1 per um2 of cells; 1133 nets past the keep-out placed (fifth_pass.rst)
 63,attribute_cache,final,-74.3,-4558.4,-0.9,0,13506.0,0.344,NA,3.1,348.192x347.760,ECO stage on the first router iteration's wires (setup -110.6 to -33.9 ps on the worst 49 of 995 endpoints; 740 hold buffers); fresh route 54382 to 0 markers in 31 iterations (1136206 um); sign-off FAIL with 14 passed: routing drc lvs macros clocks pass every design item and fail on stale pending rows; levels fails on the slice report predating the reset fix; open size slack electrical bench coverage mutants gatesim goals; 50.44 mW (fifth_pass.rst)
+64,attribute_slice,final,5.1,0.0,4.1,0,6585.0,0.534,NA,0.9,80.352x216.000,sign-off of run 59's final views again after the top RTL's reset fix (the slice report names the top RTL among its inputs): SIGNOFF PASS with 27 checks passed and the same figures (record 19 of 19) (fifth_pass.rst)

@@ -39,20 +39,20 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | hit latency, every slice | at most 16 cycles | 16 at every slice, and in all seven spread phases | bench `test=latency`, `test=hit_latency_each_slice`, `test=spread` (`make sim SEED=1`), CI |
 | throughput, hits spread over slices | 3.98 per cycle or more | 4.000 on the workload and in all seven spread phases; 3.803 with rays drawn at random and 1.252 with four hits of one ray per cycle (listed) | bench `test=workload`, `test=spread`, `test=sustained_random_rays`, `test=sustained_same_ray_bursts` |
 | one commit per ray per cycle | every cycle | bursts of parked results commit back to back; a long run of one ray's leaves with 45 gaps of two cycles, and two rays' chains commit one after the other (0.531 per ray per cycle) (listed) | bench `test=same_ray`, `test=long_stream`, `test=two_ray_parked_chains` |
-| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, at the derived outline 80.352 x 216.000 um | run 59 |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, at the derived outline 80.352 x 216.000 um; again on the same views with the fixed top RTL | runs 59 and 64 |
 | slice timing at sign-off | met in both modes | setup +5.1 ps at SS, hold +4.1 ps at FF | run 59 |
 | slice routing, DRC, LVS | clean | routing, drc (40 of 198 windows drawn) and lvs pass | run 59 |
 | slice IR drop, power | as locked | ir passes; 30.68 mW at TT on the workload test | run 59 |
 | slice clocks | as locked | clocks passes (clock-pin slew, port skew) | run 59 |
 | slice cells | at most 72,000 (1.5 x 48,000) | 43,310 | `make slice-synth` |
 | slice utilization | 53% | 53.4% of 12,465 um2 of free rows in the final database | `scripts/check_floorplan.tcl` on run 59 (listed) |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL in run 63: 14 checks pass; routing, drc, lvs, macros and clocks pass every item of the design and failed only on pending rows that their pass made stale (the rows are gone); levels failed because the slice's sign-off predated the top RTL's reset fix (`runs/fifth_pass.rst`); open: size, slack, electrical, bench, coverage, mutants, gatesim, goals | run 63 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL in run 63: 14 checks pass; routing, drc, lvs, macros and clocks pass every item of the design and failed only on pending rows that their pass made stale (the rows are gone); levels failed because the slice's sign-off predated the top RTL's reset fix, and the slice passed again with it (run 64, `runs/fifth_pass.rst`); open: size, slack, electrical, bench, coverage, mutants, gatesim, goals | run 63 |
 | top timing at sign-off | met in both modes | setup -74.3 ps at SS (239 of 29,730 endpoints), hold -0.9 ps at SS and -0.2 ps at FF (one endpoint each); -620.4 ps and -119.8 ps in run 51 | run 63 |
 | top detailed route | no router marker | none, after 31 iterations of the ECO stage's fresh route (1,136,206 um) | run 63 |
 | top cells | at most 51,000 (1.5 x 34,000) | 71,860 (85,240 before the restructure) | `make top-synth` (listed) |
 | band utilization | 55% | 30.8% of the free rows of the 130.68 um band that the top's routing needs, at placement; 66.4% at the derived 61.56 um band, where the tree stage could not legalise | runs 63 and 57 (listed) |
 | SLVT share | at most 32% | 0.9% slice, 3.1% top in the final databases | `make check-targets` on runs 59 and 63 |
-| IR drop of both levels added per rail | at most 3% | @@IR@@ | `make check-targets` on runs 59 and 63 |
+| IR drop of both levels added per rail | at most 3% | 2.185% VDD (slice 0.434% + top 1.751%), 2.157% VSS | `make check-targets` on runs 59 and 63 |
 | commit loop | met at SS | -5.2 ps in the flat timing (-148.8 ps on runs 49 and 51) (listed) | `make check-targets` on runs 59 and 63 |
 | pin sides | as planned | every top pin on its planned edge, none in the keep-out's halo | `make check-targets` on run 63 |
 | channels between slices | at most 12 um | 6.048 um | doc/floorplan.rst |
