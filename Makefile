@@ -374,10 +374,21 @@ check-targets:
 
 # Version 2 of the slice budgets from the flat timing's port tables (doc/budgets.rst). Each case in
 # tests/cases/budget_v2 is a folder of tables that must fail the derivation.
-.PHONY: budget-v2 budget-v2-cases
+.PHONY: budget-v2 budget-v2-cases slice-v2-timing
 budget-v2:
 	python3 scripts/budget_v2.py $(CHECKS)/flat $(SLICE_SDC_V1) > $(CHECKS)/budget_v2.txt; \
 	  status=$$?; cat $(CHECKS)/budget_v2.txt; exit $$status
+
+# The slice's final views timed with the constraints of version 2, each mode and corner in a
+# session of its own; fails on any negative slack.
+slice-v2-timing: $(call from_build,$(B)/$(SLICE)/final.odb)
+	@mkdir -p $(CHECKS)
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  env LEVEL=$(SLICE) OUT=$(CHECKS)/ BLOCK_DIR=$(B) INPUT=$(FINAL)/$(SLICE)/final.odb SPEF=$(FINAL)/$(SLICE)/final.spef \
+	    SDC=constraints/$(SLICE).v2.$$mode.sdc CORNER=$$corner $(OPENROAD) scripts/slice_timing.tcl \
+	    > $(CHECKS)/slice_v2_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|SLACK)' $(CHECKS)/slice_v2_$${mode}_$$corner.log; \
+	done; done; exit $$status
 
 budget-v2-cases:
 	@status=0; for case in tests/cases/budget_v2/*/; do \
