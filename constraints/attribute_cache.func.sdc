@@ -105,8 +105,11 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 
 # RESETS
 # The reset inputs are asynchronous. Each enters its own reset_sync, and rst_ring_n also enters
-# u_ring_ready_sync in csr_block, which keeps register accesses off while the ring is in reset. So
-# they get a bound of one core period instead of a budget.
+# u_ring_ready_sync in csr_block, which keeps register accesses off while the ring is in reset.
+# rst_core_n also clears the per-slice reset flops (slice_rst_n_q) asynchronously; their D is the
+# synchronized reset, which stays low for two edges after the input rises, so the moment at which
+# the clear is released cannot change their state. So the inputs get a bound of one core period
+# instead of a budget.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 

@@ -134,6 +134,13 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
+# GATED BRANCHES
+# A level may balance its clock leaves against each other (flow/cts_gates.tcl) before the band is
+# balanced against the blocks.
+if {[info exists clock_gate_balance] && $clock_gate_balance} {
+  source flow/cts_gates.tcl
+  balance_clock_groups clk_core
+}
 if {[llength $block_pins] > 0} {
   balance_blocks $block_pins
 }

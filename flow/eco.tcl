@@ -6,6 +6,13 @@ source flow/settings/back_end.tcl
 if {[file exists flow/settings/${design}_back_end.tcl]} {
   source flow/settings/${design}_back_end.tcl
 }
+# FIX=1 runs the stage as the last fix on the ECO's converged route (7_3_fix): the same repairs,
+# judged on that route's extracted wires with smaller margins, after which only the nets of new
+# and changed cells lose their wires and are routed again. The fresh route of the top's ECO left
+# 37 pins over the slew limit and two hold misses under 1 ps in run 63, on wires that its repairs
+# had not seen.
+set fix [expr {[info exists ::env(FIX)] && $::env(FIX)}]
+set stage [expr {$fix ? "7_3_fix" : "7_2_eco"}]
 load_design $::env(INPUT)
 set ::clock_tree_built 1
 load_constraints
@@ -17,9 +24,10 @@ set block [ord::get_db_block]
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/eco_before.spef
+set spef $out/${stage}_before.spef
+write_spef $spef
 foreach view_corner $corners {
-  read_spef -corner $view_corner $out/eco_before.spef
+  read_spef -corner $view_corner $spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -47,7 +55,7 @@ global_route -start_incremental
 # parasitics, read again after the switch.
 estimate_parasitics -placement
 foreach view_corner $corners {
-  read_spef -corner $view_corner $out/eco_before.spef
+  read_spef -corner $view_corner $spef
 }
 
 # HOLD AND SETUP
@@ -57,9 +65,25 @@ foreach view_corner $corners {
 # stops is kept and routed.
 # The slice's hold repair aims above the stage margin for the same reason as its setup repair
 # below: the fresh route took an input port's path from +8 ps to -0.2 ps at FF (run 56).
+# The fix stage aims 4 ps above hold, since only the changed nets are routed again after it.
 set eco_hold_margins {attribute_slice 14 attribute_cache 14}
 set eco_hold_margin [expr {[dict exists $eco_hold_margins $design] ? [dict get $eco_hold_margins $design] : $hold_margin}]
+if {$fix} {
+  set eco_hold_margin 4
+}
+# At the top the shift paths are repaired for hold with the functional ones, as in the tree stage
+# (flow/cts.tcl): with scan_en held low this repair left them, and the flat timing of runs 59 and
+# 63 missed hold in shift mode by 53.2 ps at SS and 29.1 ps at FF on scan paths in the band. The
+# slice's ECO keeps the functional case.
+set eco_shift_hold {attribute_cache 1}
+set shift_hold [expr {[dict exists $eco_shift_hold $design] && [dict get $eco_shift_hold $design]}]
+if {$shift_hold} {
+  unset_case_analysis [get_ports scan_en]
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 -max_utilization 100
+if {$shift_hold} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 if {![info exists setup_repair] || $setup_repair} {
   # Sizing, threshold swaps and pin swaps only: the resizer's buffering, cloning and buffer
   # removal build trees from global routes, which a routed database does not have (RSZ-0074).
@@ -73,6 +97,9 @@ if {![info exists setup_repair] || $setup_repair} {
   # route moves it.
   set eco_setup_margins {attribute_slice 30}
   set eco_margin [expr {[dict exists $eco_setup_margins $design] ? [dict get $eco_setup_margins $design] : 0}]
+  if {$fix} {
+    set eco_margin 0
+  }
   # The top's repair works on the worst 5% of its failing endpoints, as after its tree: on run 63's
   # extracted wires a repair of all 1,364 had not finished its first report interval after 11
   # minutes, where 52 endpoints took 15 minutes after the tree.
@@ -104,6 +131,9 @@ upsize_slew_drivers 1
 # The placement stage buffers every input port (flow/port_buffers.tcl); any that a later repair
 # left bare gets one here.
 buffer_input_ports BUFx4_ASAP7_75t_$primary_tag
+if {[info exists output_port_buffers] && $output_port_buffers} {
+  buffer_output_ports BUFx4_ASAP7_75t_$primary_tag
+}
 
 foreach inst $locked {
   if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
@@ -131,9 +161,11 @@ puts "eco: [llength $changed] nets changed"
 # Every signal net's wires are destroyed and the detailed router starts afresh on the global
 # routes. With only the changed nets' wires destroyed, the router's first iteration on the slice
 # counted some 478,000 violations by half way (runs/second_pass.rst), against 11,683 for the whole
-# of a fresh route, whose 33 minutes are known.
+# of a fresh route, whose 33 minutes are known. The fix stage changes a few hundred cells on a
+# converged route, so there only the changed nets lose their wires.
 set destroyed 0
-foreach net [$block getNets] {
+set wired [expr {$fix ? $changed : [$block getNets]}]
+foreach net $wired {
   if {[$net isSpecial]} {
     continue
   }
@@ -179,4 +211,4 @@ for {set attempt 1} {1} {incr attempt} {
   global_route -end_incremental
 }
 check_antennas
-save 7_2_eco
+save $stage

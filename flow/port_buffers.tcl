@@ -51,3 +51,46 @@ proc buffer_input_ports {buffer_cell} {
   puts "port buffers: $count inserted"
   return $count
 }
+
+# Every signal output port is driven by a buffer beside its pin. Scan stitching connects the scan
+# outputs straight to a chain's last flop or to a block's scan output, which left 20 of the top's
+# scan_out ports with no buffer in run 63. The buffer takes the driver's place on the port's net,
+# so the net keeps the port's name, and the driver gets a net of its own.
+proc buffer_output_ports {buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if {$master eq "NULL"} {
+    error "port buffers: no master $buffer_cell"
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [is_buffer_cell [$driver getInst]]} {
+      continue
+    }
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block $master port_out_buffer_$name]
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block port_drive_$name]
+    $driver disconnect
+    $driver connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    puts "port buffer: [$bterm getName]"
+    incr count
+  }
+  global_connect
+  puts "port buffers: $count outputs buffered"
+  return $count
+}

@@ -28,6 +28,11 @@ report_tns
 
 # PORT BUFFERS
 buffer_input_ports BUFx4_ASAP7_75t_$primary_tag
+# A level may buffer its outputs here too (output_port_buffers): the top's scan outputs are
+# stitched to a flop or a block pin with nothing between.
+if {[info exists output_port_buffers] && $output_port_buffers} {
+  buffer_output_ports BUFx4_ASAP7_75t_$primary_tag
+}
 
 # LEGALIZATION
 detailed_placement

@@ -67,5 +67,9 @@ set unit_sides {
   ^u_csr_block east
 }
 set repair_max_utilization 92
+# Every output port gets a buffer in the placement stage's repair (flow/port_buffers.tcl): 20
+# scan_out ports met a flop or a slice pin directly in run 63, which sign-off's electrical check
+# counts.
+set output_port_buffers 1
 set repair_tns_percent 5      ;# the ordering table leaves thousands of long paths
 set thread_count 4

@@ -6,6 +6,10 @@
 # -balance_levels, given before, is obsolete in this OpenROAD (CTS-0132) and did nothing.
 set clock_tree_options {-no_obstruction_aware}
 set memory_clock_buffers 1
+# The gated branches are balanced against each other after the tree (flow/cts_gates.tcl): on run
+# 63's tree the register groups' mean arrivals spread from 525 to 610 ps by the size of their
+# clock gate's branch, and the worst setup paths ran from late branches to early ones.
+set clock_gate_balance 0
 # Leaves with a sink over 25 um from their driver are mended after the tree (flow/clock_leaves.tcl),
 # in squares of 20 um.
 set clock_leaf_reach 25
