@@ -41,6 +41,14 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $block_pins] block clock pins held back"
 
+# LARGE CLOCK GATES
+# A level may split its clock gates into clones of at most clock_gate_split sinks each
+# (flow/cts_gates.tcl), so that every gated branch hangs on the tree as a small one.
+if {[info exists clock_gate_split]} {
+  source flow/cts_gates.tcl
+  split_clock_gates $clock_gate_split
+}
+
 # CLOCK TREE
 # Clock wires are estimated on M5, whose resistance is well under the platform's default.
 set_wire_rc -clock -layer M5

@@ -258,3 +258,94 @@ proc balance_clock_groups {clock_port} {
   set means [lindex [clock_balance_measure $groups] 0]
   clock_balance_report "legalised, $inserted buffers in all" $groups $means $target
 }
+
+# SPLIT
+# Before the tree, a clock gate with more sinks than max_sinks is cloned, and its sinks are shared
+# out among the clones by place (halved along the longer side until each part is small enough).
+# Each clone takes the gate's clock, enable and test enable. On run 63's tree a gate with 8 or 15
+# registers added about 75 ps, and one with 100 to 128 registers 100 to 145 ps through the tree of
+# its own that the tree builder drew behind it; its enable was captured 110 ps before the small
+# gates' enables. Split, every gate is a small one.
+proc clock_split_sinks {iterms max_sinks} {
+  if {[llength $iterms] <= $max_sinks} {
+    return [list $iterms]
+  }
+  set points {}
+  set x_low 1e18
+  set x_high -1e18
+  set y_low 1e18
+  set y_high -1e18
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $iterm $x $y]
+    set x_low [expr {min($x_low, $x)}]
+    set x_high [expr {max($x_high, $x)}]
+    set y_low [expr {min($y_low, $y)}]
+    set y_high [expr {max($y_high, $y)}]
+  }
+  set axis [expr {($x_high - $x_low) >= ($y_high - $y_low) ? 1 : 2}]
+  set sorted {}
+  foreach point [lsort -integer -index $axis $points] {
+    lappend sorted [lindex $point 0]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clock_split_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
+                 [clock_split_sinks [lrange $sorted $half end] $max_sinks]]
+}
+
+proc split_clock_gates {max_sinks} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[clock_is_gate $inst]} {
+      lappend gates $inst
+    }
+  }
+  set split 0
+  set clones 0
+  foreach gate $gates {
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] <= $max_sinks} {
+      continue
+    }
+    set parts [clock_split_sinks $sinks $max_sinks]
+    set index 0
+    foreach part [lrange $parts 1 end] {
+      incr index
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split_$index"]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set clone_net [odb::dbNet_create $block "[$net getName]_split_$index"]
+      [$clone findITerm GCLK] connect $clone_net
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $clone_net
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      $clone setLocation [expr {int($sum_x / [llength $part])}] [expr {int($sum_y / [llength $part])}]
+      $clone setPlacementStatus PLACED
+      incr clones
+    }
+    puts "cts: [$gate getName] with [llength $sinks] sinks split in [llength $parts]"
+    incr split
+  }
+  global_connect
+  puts "cts: $split clock gates split, $clones clones"
+}

@@ -123,8 +123,10 @@ upsize_clock_drivers 65 1
 # slice's u_miss_buffer reached 0.374 ns at SS against 0.32 after the route of run 30. They are
 # sized to 5% under the kit's 320 ps limit, set on the design from here on (the final views read
 # the constraints afresh): the fresh route below took one such inverter from under the limit to
-# 0.3229 ns at SS (run 44).
-set_max_transition 304 [current_design]
+# 0.3229 ns at SS (run 44). The top aims at 15% under it: its fresh route left 37 pins over the
+# limit in run 63 (worst 0.577 ns at SS, on a repeater of a long net).
+set eco_slew_limits {attribute_cache 272}
+set_max_transition [expr {[dict exists $eco_slew_limits $design] ? [dict get $eco_slew_limits $design] : 304}] [current_design]
 upsize_slew_drivers 1
 
 # PORT BUFFERS

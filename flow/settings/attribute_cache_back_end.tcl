@@ -9,7 +9,10 @@ set memory_clock_buffers 1
 # The gated branches are balanced against each other after the tree (flow/cts_gates.tcl): on run
 # 63's tree the register groups' mean arrivals spread from 525 to 610 ps by the size of their
 # clock gate's branch, and the worst setup paths ran from late branches to early ones.
-set clock_gate_balance 0
+set clock_gate_balance 1
+# Before the tree, clock gates with more than 16 sinks are split into clones of at most 16, so
+# that every gated branch is a small one (flow/cts_gates.tcl).
+set clock_gate_split 16
 # Leaves with a sink over 25 um from their driver are mended after the tree (flow/clock_leaves.tcl),
 # in squares of 20 um.
 set clock_leaf_reach 25
