@@ -178,7 +178,13 @@ foreach net $wired {
   }
 }
 puts "eco: wires of $destroyed nets destroyed"
-global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+# On a converged route the wires that stay take their tracks from the global router's count, which
+# then ends with congestion (GRT-0116) on run 63's ECO route; the detailed router resolves it.
+if {$fix} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/congestion_fix.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+}
 
 # ROUTING
 set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
