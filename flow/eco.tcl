@@ -216,7 +216,7 @@ for {set attempt 1} {1} {incr attempt} {
     puts "eco: wires of [$net getName] destroyed"
   }
   global_route -start_incremental
-  global_route -end_incremental
+  global_route -end_incremental {*}[expr {$fix ? "-allow_congestion" : ""}]
 }
 check_antennas
 save $stage
