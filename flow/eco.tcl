@@ -33,6 +33,41 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# CLOCK BALANCE
+# Where the level balances its clock leaves after the tree (clock_gate_balance), the ECO stage
+# balances them again on the extracted wires, before any repair. On run 66 the leaf groups' mean
+# arrivals lay at 452.7 to 481.6 ps (5% to 95% of the sinks) after the tree's balance on placement
+# wires, and at 460.3 to 507.2 ps on the first router iteration's wires: leaf nets routed on M2
+# and M3 carry about twice the resistance per um of the M5 that the tree was estimated on. New
+# buffers are legalised with every other cell locked; every wire is routed afresh below. Changed
+# nets are estimated from placement and the rest keep their extracted parasitics.
+if {!$fix && [info exists clock_gate_balance] && $clock_gate_balance} {
+  source flow/cts_gates.tcl
+  set clock_balance_passes 2
+  set refresh {
+    estimate_parasitics -placement
+    foreach view_corner $corners {
+      read_spef -corner $view_corner $spef
+    }
+  }
+  balance_clock_groups clk_core [list refresh $refresh legalise 0 prefix eco]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match clkbuf_balance_eco* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  eval $refresh
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
 # REPAIR
 # Placed cells are locked, so that only new and resized cells move in legalisation, and the
 # nets of those cells lose their wires and are routed again.
