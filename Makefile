@@ -29,7 +29,7 @@ CORNERS := SS TT FF
         slice-synth slice-floorplan slice-scan slice-pdn slice-global slice-place slice-report slice-abstract \
         slice-cts slice-global-route slice-route slice-eco slice-final slice-gds \
         top-synth top-floorplan top-scan top-pdn top-global top-place top-report top-traffic top-traffic-placed top-traffic-cases \
-        top-cts top-global-route top-route top-eco top-fix top-final top-gds gds \
+        top-cts top-global-route top-route top-eco top-final top-gds gds \
         ci-place ci-faults clean-flow FORCE
 
 all: place
@@ -71,7 +71,6 @@ top-cts: $(B)/$(TOP)/6_cts.odb
 top-global-route: $(B)/$(TOP)/7_1_global_route.odb
 top-route: $(B)/$(TOP)/7_route.odb
 top-eco: $(B)/$(TOP)/7_2_eco.odb
-top-fix: $(B)/$(TOP)/7_3_fix.odb
 top-final: $(B)/$(TOP)/final.odb
 top-gds: $(B)/$(TOP)/final.gds
 
@@ -177,24 +176,13 @@ route_iterations = $(if $(filter $(TOP),$(call level,$(1))),$(TOP_ROUTE_ITERATIO
 ECO ?=
 SLICE_ECO ?= $(if $(ECO),$(ECO),1)
 TOP_ECO ?= $(if $(ECO),$(ECO),1)
-# The top's final views come from a last fix on the ECO's converged route (7_3_fix), which
-# repairs what the fresh route moved and routes only the changed nets again; TOP_FIX=0 takes them
-# from the ECO stage.
-TOP_FIX ?= 1
-eco_from = $(if $(and $(filter $(TOP),$(call level,$(1))),$(filter-out 0,$(TOP_FIX))),7_3_fix,7_2_eco)
-final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1))),$(TOP_ECO),$(SLICE_ECO))),7_route,$(call eco_from,$(1))).odb
+final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1))),$(TOP_ECO),$(SLICE_ECO))),7_route,7_2_eco).odb
 
 # Timing repaired on the routed database with extracted wires, and the changed nets routed again.
 %/7_2_eco.odb: %/7_route.odb FORCE
 	@flow/stage.sh $@ $(@D)/eco.log \
-	  "$< $(call sdc,$@) $(call block_views,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/eco.tcl $(call top_only,$@,flow/cts_gates.tcl) flow/port_buffers.tcl flow/clock_slew.tcl flow/upsize.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(call eco_threads,$@) openroad -exit -no_init -threads $(call eco_threads,$@) flow/eco.tcl
-
-# The last fix on the ECO's route, for the top.
-%/7_3_fix.odb: %/7_2_eco.odb FORCE
-	@flow/stage.sh $@ $(@D)/fix.log \
 	  "$< $(call sdc,$@) $(call block_views,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/eco.tcl flow/port_buffers.tcl flow/clock_slew.tcl flow/upsize.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
-	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" FIX=1 THREADS=$(call eco_threads,$@) openroad -exit -no_init -threads $(call eco_threads,$@) flow/eco.tcl
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(call eco_threads,$@) openroad -exit -no_init -threads $(call eco_threads,$@) flow/eco.tcl
 
 # Each level takes its final views from the ECO stage, or from the routed database with
 # SLICE_ECO=0 or TOP_ECO=0.

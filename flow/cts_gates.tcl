@@ -166,14 +166,8 @@ proc clock_balance_report {label groups means target} {
     [lindex $weighted 0 0] [lindex $weighted end 0]]
 }
 
-# Options: refresh, a script run at the top level to update the parasitics after a change
-# (estimate_parasitics -placement by default); legalise, 0 to leave the new buffers unlegalised for
-# the caller; prefix, a word in the new buffers' names.
-proc balance_clock_groups {clock_port {options {}}} {
+proc balance_clock_groups {clock_port} {
   global clock_balance_window clock_balance_passes clock_balance_buffer clock_balance_gate clock_balance_step
-  set refresh [expr {[dict exists $options refresh] ? [dict get $options refresh] : "estimate_parasitics -placement"}]
-  set legalise [expr {[dict exists $options legalise] ? [dict get $options legalise] : 1}]
-  set prefix [expr {[dict exists $options prefix] ? "[dict get $options prefix]_" : ""}]
   set block [ord::get_db_block]
   set root [[$block findBTerm $clock_port] getNet]
   set groups [clock_groups $root ""]
@@ -194,7 +188,7 @@ proc balance_clock_groups {clock_port {options {}}} {
     }
   }
   if {[llength $resized] > 0} {
-    uplevel #0 $refresh
+    estimate_parasitics -placement
     lassign [clock_balance_measure $groups] means target
     clock_balance_report "[llength $resized] late gates sized up" $groups $means $target
   }
@@ -224,7 +218,7 @@ proc balance_clock_groups {clock_port {options {}}} {
           set pins $sinks
         }
         insert_buffer -buffer_cell $clock_balance_buffer -load_pins $pins \
-          -buffer_name clkbuf_balance_${prefix}${pass}_$index -net_name clknet_balance_${prefix}${pass}_$index
+          -buffer_name clkbuf_balance_${pass}_$index -net_name clknet_balance_${pass}_$index
         incr added
         if {!$whole} {
           set net [$first getNet]
@@ -241,7 +235,7 @@ proc balance_clock_groups {clock_port {options {}}} {
     if {$added == 0} {
       break
     }
-    uplevel #0 $refresh
+    estimate_parasitics -placement
     set before $means
     set means [lindex [clock_balance_measure $groups] 0]
     set moved {0.0 0.0}
@@ -259,13 +253,10 @@ proc balance_clock_groups {clock_port {options {}}} {
     puts [format "cts: pass %d: a buffer added %.1f ps, the other groups moved %.1f ps" $pass $step $drift]
     clock_balance_report "pass $pass, $added buffers" $groups $means $target
   }
-  if {$legalise} {
-    detailed_placement
-    uplevel #0 $refresh
-    set means [lindex [clock_balance_measure $groups] 0]
-    clock_balance_report "legalised, $inserted buffers in all" $groups $means $target
-  }
-  return $inserted
+  detailed_placement
+  estimate_parasitics -placement
+  set means [lindex [clock_balance_measure $groups] 0]
+  clock_balance_report "legalised, $inserted buffers in all" $groups $means $target
 }
 
 # SPLIT

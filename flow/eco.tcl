@@ -6,13 +6,6 @@ source flow/settings/back_end.tcl
 if {[file exists flow/settings/${design}_back_end.tcl]} {
   source flow/settings/${design}_back_end.tcl
 }
-# FIX=1 runs the stage as the last fix on the ECO's converged route (7_3_fix): the same repairs,
-# judged on that route's extracted wires with smaller margins, after which only the nets of new
-# and changed cells lose their wires and are routed again. The fresh route of the top's ECO left
-# 37 pins over the slew limit and two hold misses under 1 ps in run 63, on wires that its repairs
-# had not seen.
-set fix [expr {[info exists ::env(FIX)] && $::env(FIX)}]
-set stage [expr {$fix ? "7_3_fix" : "7_2_eco"}]
 load_design $::env(INPUT)
 set ::clock_tree_built 1
 load_constraints
@@ -24,49 +17,13 @@ set block [ord::get_db_block]
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $out/${stage}_before.spef
-write_spef $spef
+write_spef $out/eco_before.spef
 foreach view_corner $corners {
-  read_spef -corner $view_corner $spef
+  read_spef -corner $view_corner $out/eco_before.spef
 }
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# CLOCK BALANCE
-# Where the level balances its clock leaves after the tree (clock_gate_balance), the ECO stage
-# balances them again on the extracted wires, before any repair. On run 66 the leaf groups' mean
-# arrivals lay at 452.7 to 481.6 ps (5% to 95% of the sinks) after the tree's balance on placement
-# wires, and at 460.3 to 507.2 ps on the first router iteration's wires: leaf nets routed on M2
-# and M3 carry about twice the resistance per um of the M5 that the tree was estimated on. New
-# buffers are legalised with every other cell locked; every wire is routed afresh below. Changed
-# nets are estimated from placement and the rest keep their extracted parasitics.
-if {!$fix && [info exists clock_gate_balance] && $clock_gate_balance} {
-  source flow/cts_gates.tcl
-  set clock_balance_passes 2
-  set refresh {
-    estimate_parasitics -placement
-    foreach view_corner $corners {
-      read_spef -corner $view_corner $spef
-    }
-  }
-  balance_clock_groups clk_core [list refresh $refresh legalise 0 prefix eco]
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match clkbuf_balance_eco* [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  eval $refresh
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-}
 
 # REPAIR
 # Placed cells are locked, so that only new and resized cells move in legalisation, and the
@@ -90,7 +47,7 @@ global_route -start_incremental
 # parasitics, read again after the switch.
 estimate_parasitics -placement
 foreach view_corner $corners {
-  read_spef -corner $view_corner $spef
+  read_spef -corner $view_corner $out/eco_before.spef
 }
 
 # HOLD AND SETUP
@@ -100,12 +57,8 @@ foreach view_corner $corners {
 # stops is kept and routed.
 # The slice's hold repair aims above the stage margin for the same reason as its setup repair
 # below: the fresh route took an input port's path from +8 ps to -0.2 ps at FF (run 56).
-# The fix stage aims 4 ps above hold, since only the changed nets are routed again after it.
 set eco_hold_margins {attribute_slice 14 attribute_cache 14}
 set eco_hold_margin [expr {[dict exists $eco_hold_margins $design] ? [dict get $eco_hold_margins $design] : $hold_margin}]
-if {$fix} {
-  set eco_hold_margin 4
-}
 # At the top the shift paths are repaired for hold with the functional ones, as in the tree stage
 # (flow/cts.tcl): with scan_en held low this repair left them, and the flat timing of runs 59 and
 # 63 missed hold in shift mode by 53.2 ps at SS and 29.1 ps at FF on scan paths in the band. The
@@ -127,23 +80,35 @@ if {![info exists setup_repair] || $setup_repair} {
   # which every stage from the clock tree on reads. The fresh route moved the slice's worst setup
   # from +7.4 ps on the extracted wires that the repair judged to -2.3 ps in its final views
   # (run 39), from +1.6 to -11.0 ps before (run 34), and from +16.0 to -6.0 ps (run 56).
-  # The top aims at the target itself: a margin widens the set of endpoints that its bounded
-  # repair below takes its share of, and the top misses the target by far more than the fresh
-  # route moves it.
-  set eco_setup_margins {attribute_slice 30}
+  # The top aimed at the target itself in run 63, and its fresh route then moved the worst setup
+  # from -33.9 ps on the extracted wires to -74.3 ps in its final views. It now aims 20 ps above the
+  # target, in rounds (below).
+  set eco_setup_margins {attribute_slice 30 attribute_cache 20}
   set eco_margin [expr {[dict exists $eco_setup_margins $design] ? [dict get $eco_setup_margins $design] : 0}]
-  if {$fix} {
-    set eco_margin 0
-  }
   # The top's repair works on the worst 5% of its failing endpoints, as after its tree: on run 63's
   # extracted wires a repair of all 1,364 had not finished its first report interval after 11
   # minutes, where 52 endpoints took 15 minutes after the tree.
   set eco_tns_shares {attribute_cache 5}
   set eco_tns [expr {[dict exists $eco_tns_shares $design] ? [dict get $eco_tns_shares $design] : 100}]
+  # The top repeats its bounded repair in rounds, each on the worst 5% of the endpoints that then
+  # miss, while a round raises the worst slack by a picosecond or more: in run 63 one round took the
+  # worst 49 of 995 failing endpoints from -110.6 to -33.9 ps and left the rest.
+  set eco_rounds_by_level {attribute_cache 3}
+  set eco_rounds [expr {[dict exists $eco_rounds_by_level $design] ? [dict get $eco_rounds_by_level $design] : 1}]
   set bounds [expr {[info exists setup_repair_options] ? $setup_repair_options : {}}]
-  if {[catch {repair_timing -setup -setup_margin $eco_margin -repair_tns $eco_tns -max_utilization 100 \
-                -skip_buffering -skip_gate_cloning -skip_buffer_removal {*}$bounds} message]} {
-    puts "eco: setup repair stopped: $message"
+  set last [sta::worst_slack_cmd max]
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    if {[catch {repair_timing -setup -setup_margin $eco_margin -repair_tns $eco_tns -max_utilization 100 \
+                  -skip_buffering -skip_gate_cloning -skip_buffer_removal {*}$bounds} message]} {
+      puts "eco: setup repair stopped: $message"
+      break
+    }
+    set slack [sta::worst_slack_cmd max]
+    puts [format "eco: setup round %d: worst slack %.1f ps" $round [expr {$slack * 1e12}]]
+    if {$slack * 1e12 >= $eco_margin || ($slack - $last) * 1e12 < 1.0} {
+      break
+    }
+    set last $slack
   }
 }
 # CLOCK SLEW
@@ -198,11 +163,9 @@ puts "eco: [llength $changed] nets changed"
 # Every signal net's wires are destroyed and the detailed router starts afresh on the global
 # routes. With only the changed nets' wires destroyed, the router's first iteration on the slice
 # counted some 478,000 violations by half way (runs/second_pass.rst), against 11,683 for the whole
-# of a fresh route, whose 33 minutes are known. The fix stage changes a few hundred cells on a
-# converged route, so there only the changed nets lose their wires.
+# of a fresh route, whose 33 minutes are known.
 set destroyed 0
-set wired [expr {$fix ? $changed : [$block getNets]}]
-foreach net $wired {
+foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
@@ -213,13 +176,7 @@ foreach net $wired {
   }
 }
 puts "eco: wires of $destroyed nets destroyed"
-# On a converged route the wires that stay take their tracks from the global router's count, which
-# then ends with congestion (GRT-0116) on run 63's ECO route; the detailed router resolves it.
-if {$fix} {
-  global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/congestion_fix.rpt
-} else {
-  global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
-}
+global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
 
 # ROUTING
 set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
@@ -251,7 +208,7 @@ for {set attempt 1} {1} {incr attempt} {
     puts "eco: wires of [$net getName] destroyed"
   }
   global_route -start_incremental
-  global_route -end_incremental {*}[expr {$fix ? "-allow_congestion" : ""}]
+  global_route -end_incremental
 }
 check_antennas
-save $stage
+save 7_2_eco
