@@ -146,7 +146,7 @@ BACK_END := flow/settings/back_end.tcl $(LOAD)
 
 %/6_cts.odb: %/5_place.odb FORCE
 	@flow/stage.sh $@ $(@D)/cts.log \
-	  "$< $(call sdc,$@) $(call block_views,$@) $(call block_clock,$@) $(if $(call block_views,$@),flow/cts_blocks.tcl) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/cts.tcl $(call top_only,$@,flow/clock_leaves.tcl) $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  "$< $(call sdc,$@) $(call block_views,$@) $(call block_clock,$@) $(if $(call block_views,$@),flow/cts_blocks.tcl) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/cts.tcl $(call top_only,$@,flow/clock_leaves.tcl flow/cts_gates.tcl) $(BACK_END) flow/settings/$(call level,$@).tcl" \
 	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/cts.tcl
 
 %/7_1_global_route.odb: %/6_cts.odb FORCE

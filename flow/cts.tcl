@@ -41,6 +41,14 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $block_pins] block clock pins held back"
 
+# LARGE CLOCK GATES
+# A level may split its clock gates into clones of at most clock_gate_split sinks each
+# (flow/cts_gates.tcl), so that every gated branch hangs on the tree as a small one.
+if {[info exists clock_gate_split]} {
+  source flow/cts_gates.tcl
+  split_clock_gates $clock_gate_split
+}
+
 # CLOCK TREE
 # Clock wires are estimated on M5, whose resistance is well under the platform's default.
 set_wire_rc -clock -layer M5
@@ -134,6 +142,13 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
+# GATED BRANCHES
+# A level may balance its clock leaves against each other (flow/cts_gates.tcl) before the band is
+# balanced against the blocks.
+if {[info exists clock_gate_balance] && $clock_gate_balance} {
+  source flow/cts_gates.tcl
+  balance_clock_groups clk_core
+}
 if {[llength $block_pins] > 0} {
   balance_blocks $block_pins
 }

@@ -59,7 +59,19 @@ foreach view_corner $corners {
 # below: the fresh route took an input port's path from +8 ps to -0.2 ps at FF (run 56).
 set eco_hold_margins {attribute_slice 14 attribute_cache 14}
 set eco_hold_margin [expr {[dict exists $eco_hold_margins $design] ? [dict get $eco_hold_margins $design] : $hold_margin}]
+# At the top the shift paths are repaired for hold with the functional ones, as in the tree stage
+# (flow/cts.tcl): with scan_en held low this repair left them, and the flat timing of runs 59 and
+# 63 missed hold in shift mode by 53.2 ps at SS and 29.1 ps at FF on scan paths in the band. The
+# slice's ECO keeps the functional case.
+set eco_shift_hold {attribute_cache 1}
+set shift_hold [expr {[dict exists $eco_shift_hold $design] && [dict get $eco_shift_hold $design]}]
+if {$shift_hold} {
+  unset_case_analysis [get_ports scan_en]
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 -max_utilization 100
+if {$shift_hold} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 if {![info exists setup_repair] || $setup_repair} {
   # Sizing, threshold swaps and pin swaps only: the resizer's buffering, cloning and buffer
   # removal build trees from global routes, which a routed database does not have (RSZ-0074).
@@ -68,20 +80,35 @@ if {![info exists setup_repair] || $setup_repair} {
   # which every stage from the clock tree on reads. The fresh route moved the slice's worst setup
   # from +7.4 ps on the extracted wires that the repair judged to -2.3 ps in its final views
   # (run 39), from +1.6 to -11.0 ps before (run 34), and from +16.0 to -6.0 ps (run 56).
-  # The top aims at the target itself: a margin widens the set of endpoints that its bounded
-  # repair below takes its share of, and the top misses the target by far more than the fresh
-  # route moves it.
-  set eco_setup_margins {attribute_slice 30}
+  # The top aimed at the target itself in run 63, and its fresh route then moved the worst setup
+  # from -33.9 ps on the extracted wires to -74.3 ps in its final views. It now aims 20 ps above the
+  # target, in rounds (below).
+  set eco_setup_margins {attribute_slice 30 attribute_cache 20}
   set eco_margin [expr {[dict exists $eco_setup_margins $design] ? [dict get $eco_setup_margins $design] : 0}]
   # The top's repair works on the worst 5% of its failing endpoints, as after its tree: on run 63's
   # extracted wires a repair of all 1,364 had not finished its first report interval after 11
   # minutes, where 52 endpoints took 15 minutes after the tree.
   set eco_tns_shares {attribute_cache 5}
   set eco_tns [expr {[dict exists $eco_tns_shares $design] ? [dict get $eco_tns_shares $design] : 100}]
+  # The top repeats its bounded repair in rounds, each on the worst 5% of the endpoints that then
+  # miss, while a round raises the worst slack by a picosecond or more: in run 63 one round took the
+  # worst 49 of 995 failing endpoints from -110.6 to -33.9 ps and left the rest.
+  set eco_rounds_by_level {attribute_cache 3}
+  set eco_rounds [expr {[dict exists $eco_rounds_by_level $design] ? [dict get $eco_rounds_by_level $design] : 1}]
   set bounds [expr {[info exists setup_repair_options] ? $setup_repair_options : {}}]
-  if {[catch {repair_timing -setup -setup_margin $eco_margin -repair_tns $eco_tns -max_utilization 100 \
-                -skip_buffering -skip_gate_cloning -skip_buffer_removal {*}$bounds} message]} {
-    puts "eco: setup repair stopped: $message"
+  set last [sta::worst_slack_cmd max]
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    if {[catch {repair_timing -setup -setup_margin $eco_margin -repair_tns $eco_tns -max_utilization 100 \
+                  -skip_buffering -skip_gate_cloning -skip_buffer_removal {*}$bounds} message]} {
+      puts "eco: setup repair stopped: $message"
+      break
+    }
+    set slack [sta::worst_slack_cmd max]
+    puts [format "eco: setup round %d: worst slack %.1f ps" $round [expr {$slack * 1e12}]]
+    if {$slack * 1e12 >= $eco_margin || ($slack - $last) * 1e12 < 1.0} {
+      break
+    }
+    set last $slack
   }
 }
 # CLOCK SLEW
@@ -96,14 +123,19 @@ upsize_clock_drivers 65 1
 # slice's u_miss_buffer reached 0.374 ns at SS against 0.32 after the route of run 30. They are
 # sized to 5% under the kit's 320 ps limit, set on the design from here on (the final views read
 # the constraints afresh): the fresh route below took one such inverter from under the limit to
-# 0.3229 ns at SS (run 44).
-set_max_transition 304 [current_design]
+# 0.3229 ns at SS (run 44). The top aims at 15% under it: its fresh route left 37 pins over the
+# limit in run 63 (worst 0.577 ns at SS, on a repeater of a long net).
+set eco_slew_limits {attribute_cache 272}
+set_max_transition [expr {[dict exists $eco_slew_limits $design] ? [dict get $eco_slew_limits $design] : 304}] [current_design]
 upsize_slew_drivers 1
 
 # PORT BUFFERS
 # The placement stage buffers every input port (flow/port_buffers.tcl); any that a later repair
 # left bare gets one here.
 buffer_input_ports BUFx4_ASAP7_75t_$primary_tag
+if {[info exists output_port_buffers] && $output_port_buffers} {
+  buffer_output_ports BUFx4_ASAP7_75t_$primary_tag
+}
 
 foreach inst $locked {
   if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
