@@ -64,3 +64,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 63,attribute_cache,7_1_global_route,-89.8,-10288.2,-9.0,0,13492.9,0.345,83101,0.5,348.192x347.760,run 62 again on the RTL with the per-slice reset flop cleared by rst_core_n (71860 synthesized cells): 30.8% at placement (+10.3 ps estimate); tree band 471.9 ps against the slices' 470.7 ps; setup -35.2 ps after repair on 52 of 1052 endpoints and 4573 hold buffers; global route without overflow; 1309009 um; band wire 33.5 um per um2 of free rows and 97.1 per um2 of cells; 1133 nets past the keep-out placed (fifth_pass.rst)
 63,attribute_cache,final,-74.3,-4558.4,-0.9,0,13506.0,0.344,NA,3.1,348.192x347.760,ECO stage on the first router iteration's wires (setup -110.6 to -33.9 ps on the worst 49 of 995 endpoints; 740 hold buffers); fresh route 54382 to 0 markers in 31 iterations (1136206 um); sign-off FAIL with 14 passed: routing drc lvs macros clocks pass every design item and fail on stale pending rows; levels fails on the slice report predating the reset fix; open size slack electrical bench coverage mutants gatesim goals; 50.44 mW (fifth_pass.rst)
 64,attribute_slice,final,5.1,0.0,4.1,0,6585.0,0.534,NA,0.9,80.352x216.000,sign-off of run 59's final views again after the top RTL's reset fix (the slice report names the top RTL among its inputs): SIGNOFF PASS with 27 checks passed and the same figures (record 19 of 19) (fifth_pass.rst)
+65,attribute_cache,6_cts,-95.8,NA,-73.5,NA,NA,NA,NA,NA,348.192x347.760,run 63's flow with a buffer on every output port (21 at placement) and the reset bound's reason updated: placement +10.3 ps; the tree stage stopped once when its script was rewritten while it ran and again by hand after reproducing run 63's tree before repair (sixth_pass.rst)
+66,attribute_cache,6_cts,-12.9,-106.5,5.1,NA,NA,NA,NA,NA,348.192x347.760,run 65 with 56 clock gates split into 394 clones before the tree and 1165 balance buffers after it (groups 452.7 to 481.6 ps at 5% and 95% of sinks against 536.1 to 589.1 in run 63); 4660 hold buffers (sixth_pass.rst)
+66,attribute_cache,7_1_global_route,-86.3,-7281.2,-27.1,0,NA,NA,NA,NA,348.192x347.760,global route without overflow (1313932 um); first router iteration 54923 markers in 13.8 min on 12 threads (sixth_pass.rst)
+66,attribute_cache,7_2_eco,17.1,0.0,1.5,NA,NA,NA,NA,NA,348.192x347.760,ECO on the extracted first-iteration wires (-118.7 / -32.4 ps): 71 hold buffers with the scan enable lifted; setup in three rounds to -24.5 / +8.0 / +17.1 ps; 844 drivers sized for slew; fresh route at 1 marker from iteration 36 to 49 and stopped at the end of the session; no final views and no sign-off (sixth_pass.rst)

@@ -114,7 +114,14 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
   While `long_stream` fails in sign-off's list, the top's bench, coverage, mutant and gate-level
   checks fail with it.
 - The slice's final utilization is 53.4% against 53%, and the slice is not yet closed with
-  version 2 of its budgets, under which its `scan_in` paths miss by about 37 ps.
+  version 2 of its budgets: `make slice-v2-timing` on run 59 fails in func mode at SS by 41.7 ps
+  on five `scan_in` paths (port wire to a far first flop, hold buffers) and passes the other three
+  sessions.
+- A second attempt at the top's setup (run 66, `runs/sixth_pass.rst`): clock gates over 16 sinks
+  split into clones before the tree and the leaves balanced after it (-12.9 ps after the tree's
+  repair, against -33.2 ps in run 63), and the ECO's setup repair in rounds (+17.1 ps on the
+  extracted wires). Its fresh detailed route stood at one marker from iteration 36 to 49 and was
+  stopped, so run 66 has no final views or sign-off; the README's figures stay those of run 63.
 - The final flat run with version 2, `make handoff` on signed-off views of both levels and
   release 1.0 wait for a top that is signed off.
 
