@@ -180,25 +180,82 @@ global_route -end_incremental -congestion_report_file $out/reports/congestion_ec
 
 # ROUTING
 set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
-# The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not
-# touch. That net's wires are destroyed too and the route is run again, up to three times.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]} {
-    break
+
+# Counts the markers in a report of the detailed router and collects the signal nets named in them.
+# The router writes the report empty when it ends with no marker; a missing report is an error.
+proc route_markers {report} {
+  if {![file exists $report]} {
+    error "eco: no router report $report"
   }
-  puts "eco: detailed route attempt $attempt stopped: $message"
+  set channel [open $report]
+  set count 0
   set nets {}
-  foreach {match inst_name pin_name} [regexp -all -inline {([^\s/()]+(?:/[^\s/()]+)*)/([A-Za-z0-9_]+) \(} $message] {
-    set inst [$block findInst $inst_name]
-    if {$inst ne "NULL"} {
-      set iterm [$inst findITerm $pin_name]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend nets [$iterm getNet]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    } elseif {[regexp {^\s*srcs:} $line]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set nets $name 1
       }
+    } elseif {![regexp {^\s*(bbox|srcs|violation type)} $line] && [string trim $line] ne ""} {
+      close $channel
+      error "eco: unparsed line in $report: $line"
     }
   }
-  if {$attempt >= 3 || [llength $nets] == 0} {
-    error "eco: detailed route failed: $message"
+  close $channel
+  return [list $count [dict keys $nets]]
+}
+
+# The fresh route is bounded. Run 66's stood at one M3 spacing marker from its 36th iteration to its
+# 49th, where the late iterations took up to 18 minutes each (runs/sixth_pass.rst), while run 63's
+# ended clean at its 31st. Markers left after the bound have their nets' wires destroyed and those
+# nets routed again on the routed database, up to three times; a marker left after that stops the
+# stage. The router can also stop on a pin without an access point (DRT-1231) on a net that the
+# ECO did not touch: that net's wires are destroyed too and the route is run again.
+set eco_route_iterations 40
+set iterations $eco_route_iterations
+for {set attempt 1} {1} {incr attempt} {
+  set nets {}
+  file delete -force $out/reports/eco_drc.rpt
+  if {[catch {detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $iterations -verbose 1} message]} {
+    puts "eco: detailed route attempt $attempt stopped: $message"
+    foreach {match inst_name pin_name} [regexp -all -inline {([^\s/()]+(?:/[^\s/()]+)*)/([A-Za-z0-9_]+) \(} $message] {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+    if {[llength $nets] == 0} {
+      error "eco: detailed route failed: $message"
+    }
+  } else {
+    lassign [route_markers $out/reports/eco_drc.rpt] count names
+    puts "eco: detailed route attempt $attempt ended with $count markers on [llength $names] nets"
+    if {$count == 0} {
+      break
+    }
+    if {$attempt == 1} {
+      # The bounded route is kept, so that a later repair of its markers can start from it.
+      write_db $out/7_2_eco_bounded_route.odb
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: marker net $name not found"
+      }
+      if {![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+    if {[llength $nets] == 0} {
+      error "eco: $count markers with no signal net"
+    }
+  }
+  if {$attempt >= 4} {
+    error "eco: markers left after [expr {$attempt - 1}] repairs of the route"
   }
   foreach net $nets {
     set wire [$net getWire]
@@ -209,6 +266,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   global_route -start_incremental
   global_route -end_incremental
+  set iterations 20
 }
 check_antennas
 save 7_2_eco
