@@ -6,13 +6,25 @@ source flow/settings/back_end.tcl
 if {[file exists flow/settings/${design}_back_end.tcl]} {
   source flow/settings/${design}_back_end.tcl
 }
-load_design $::env(INPUT)
+# With ECO_RESUME=1 in the environment, the stage starts again from the bounded route that an
+# earlier run of it kept (7_2_eco_bounded_route.odb, see Routing below), and only repairs its
+# markers: the repairs before the route are in that database already.
+set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "1"}]
+if {$resume} {
+  if {![file exists $out/7_2_eco_bounded_route.odb]} {
+    error "eco: ECO_RESUME is set and there is no $out/7_2_eco_bounded_route.odb"
+  }
+  load_design $out/7_2_eco_bounded_route.odb
+} else {
+  load_design $::env(INPUT)
+}
 set ::clock_tree_built 1
 load_constraints
 load_parasitics
 set_propagated_clock [all_clocks]
 file mkdir $out/reports
 set block [ord::get_db_block]
+if {!$resume} {
 
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
@@ -178,6 +190,7 @@ foreach net [$block getNets] {
 puts "eco: wires of $destroyed nets destroyed"
 global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
 
+}
 # ROUTING
 set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
 
@@ -190,6 +203,7 @@ proc route_markers {report} {
   set channel [open $report]
   set count 0
   set nets {}
+  set boxes {}
   while {[gets $channel line] >= 0} {
     if {[string match "violation type:*" $line]} {
       incr count
@@ -197,25 +211,38 @@ proc route_markers {report} {
       foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
         dict set nets $name 1
       }
+    } elseif {[regexp {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line match x1 y1 x2 y2]} {
+      lappend boxes [list $x1 $y1 $x2 $y2]
     } elseif {![regexp {^\s*(bbox|srcs|violation type)} $line] && [string trim $line] ne ""} {
       close $channel
       error "eco: unparsed line in $report: $line"
     }
   }
   close $channel
-  return [list $count [dict keys $nets]]
+  if {[llength $boxes] != $count} {
+    error "eco: $count markers and [llength $boxes] boxes in $report"
+  }
+  return [list $count [dict keys $nets] $boxes]
 }
 
 # The fresh route is bounded. Run 66's stood at one M3 spacing marker from its 36th iteration to its
 # 49th, where the late iterations took up to 18 minutes each (runs/sixth_pass.rst), while run 63's
-# ended clean at its 31st. Markers left after the bound have their nets' wires destroyed and those
-# nets routed again on the routed database, up to three times; a marker left after that stops the
-# stage. The router can also stop on a pin without an access point (DRT-1231) on a net that the
-# ECO did not touch: that net's wires are destroyed too and the route is run again.
+# ended clean at its 31st. Markers left after the bound are repaired on the routed database, up to
+# three times: the wires of every signal net of each cell within eco_ripup_margin of a marker, and
+# of the marker's own signal nets, are destroyed, and those nets are routed again. Destroying the
+# marker's net alone left run 66's marker in place (a spacing to a supply shape on M3, next to the
+# net's pins), since the router then found the same way round the same neighbours. A marker left
+# after three repairs stops the stage. The router can also stop on a pin without an access point
+# (DRT-1231) on a net that the ECO did not touch: that net's wires are destroyed too and the route
+# is run again. On a resume (ECO_RESUME=1) the first route is one iteration on the kept route,
+# which finds its markers.
 set eco_route_iterations 40
-set iterations $eco_route_iterations
+set eco_ripup_margin 3.0
+set iterations [expr {$resume ? 1 : $eco_route_iterations}]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
 for {set attempt 1} {1} {incr attempt} {
   set nets {}
+  set boxes {}
   file delete -force $out/reports/eco_drc.rpt
   if {[catch {detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $iterations -verbose 1} message]} {
     puts "eco: detailed route attempt $attempt stopped: $message"
@@ -232,12 +259,13 @@ for {set attempt 1} {1} {incr attempt} {
       error "eco: detailed route failed: $message"
     }
   } else {
-    lassign [route_markers $out/reports/eco_drc.rpt] count names
+    lassign [route_markers $out/reports/eco_drc.rpt] count names boxes
     puts "eco: detailed route attempt $attempt ended with $count markers on [llength $names] nets"
     if {$count == 0} {
       break
     }
-    if {$attempt == 1} {
+    file copy -force $out/reports/eco_drc.rpt $out/reports/eco_drc_attempt$attempt.rpt
+    if {$attempt == 1 && !$resume} {
       # The bounded route is kept, so that a later repair of its markers can start from it.
       write_db $out/7_2_eco_bounded_route.odb
     }
@@ -250,6 +278,32 @@ for {set attempt 1} {1} {incr attempt} {
         lappend nets $net
       }
     }
+    set margin [expr {$eco_ripup_margin * $units}]
+    set windows {}
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      lappend windows [list [expr {$x1 * $units - $margin}] [expr {$y1 * $units - $margin}] \
+        [expr {$x2 * $units + $margin}] [expr {$y2 * $units + $margin}]]
+    }
+    set near 0
+    foreach inst [$block getInsts] {
+      set bbox [$inst getBBox]
+      foreach window $windows {
+        lassign $window wx1 wy1 wx2 wy2
+        if {[$bbox xMax] >= $wx1 && [$bbox xMin] <= $wx2 && [$bbox yMax] >= $wy1 && [$bbox yMin] <= $wy2} {
+          incr near
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              lappend nets $net
+            }
+          }
+          break
+        }
+      }
+    }
+    set nets [lsort -unique $nets]
+    puts "eco: $count markers: [llength $nets] signal nets of $near cells within $eco_ripup_margin um to be routed again"
     if {[llength $nets] == 0} {
       error "eco: $count markers with no signal net"
     }
