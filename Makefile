@@ -85,7 +85,10 @@ RTL_$(SLICE) ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/
 RTL_$(TOP) ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 # The constraints' own file once it exists, an interim one in the build folder until then,
 # and a CI case's faulty copy where there is one.
-sdc = $(firstword $(wildcard $(dir $(1))ci.sdc) $(wildcard constraints/$(call level,$(1)).func.sdc) $(dir $(1))interim.sdc)
+# SLICE_SDC_VERSION=2 builds the slice with the port budgets of version 2 (doc/budgets.rst).
+SLICE_SDC_VERSION ?= 1
+sdc_version = $(if $(and $(filter $(SLICE),$(call level,$(1))),$(filter 2,$(SLICE_SDC_VERSION))),.v2)
+sdc = $(firstword $(wildcard $(dir $(1))ci.sdc) $(wildcard constraints/$(call level,$(1))$(call sdc_version,$(1)).func.sdc) $(dir $(1))interim.sdc)
 # The top is built from the routed slice's views, written from the slice's final database, and
 # its clock tree is balanced against the routed slice's insertion delay. EARLY_SLICE_VIEWS=1 takes
 # the views written after the slice's clock tree instead, so that the top can be placed before the
@@ -126,7 +129,7 @@ run = LEVEL=$(call level,$(1)) OUT=$(dir $(1)) BLOCK_DIR=$(B)
 
 %/5_1_global.odb: %/4_pdn.odb FORCE
 	@flow/stage.sh $@ $(@D)/global.log \
-	  "$< $(call sdc,$@) $(call block_views,$@) flow/place.tcl $(call top_only,$@,flow/regions.tcl) flow/scan_stitch.tcl flow/pins_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
+	  "$< $(call sdc,$@) $(call block_views,$@) flow/place.tcl $(call top_only,$@,flow/regions.tcl) flow/scan_stitch.tcl flow/scan_heads.tcl flow/pins_$(call level,$@).tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
 	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" EFFORT=$(EFFORT) $(OPENROAD) flow/place.tcl
 
 %/5_place.odb: %/5_1_global.odb FORCE

@@ -83,6 +83,10 @@ set_input_delay {*}$core -min 0 [get_ports rst_core_n]
 # scan chains
 # scan_in leaves a lockup latch in the band, half a period after the launching edge.
 set_input_delay {*}$core -max 960 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+# The lockup latch is open only while clk_core is low, so the bit cannot change before half a
+# period (588 ps) after the edge that launched it. The minimum takes off the 30 ps allowed for the
+# skew between the band's and the slice's registers, and counts neither the latch's delay nor the
+# wire (doc/budgets.rst, section Version 2 scan_in budgets).
+set_input_delay {*}$core -min 558 [get_ports scan_in*]
 set_output_delay {*}$core -max 760 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

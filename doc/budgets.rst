@@ -290,8 +290,8 @@ exception. At the top the reset bound now matches six endpoints: the five above 
 intended, because the flop's D is the synchronized reset, which stays low for two edges after the
 input rises, so the moment at which the clear is released cannot change its state (and the
 four-state reset check asserts the slices' reset pins low from the first edge). The written
-reason does not name the flop yet. It is to be added with the next change of the top's
-constraints, since the constraint files are inputs of every top stage.
+reason of the bound in both top SDCs names the flop since runs 65 and 66, whose stages read the
+changed files; the review has not been run again on a signed-off netlist of those runs.
 
 Version 2 scan_in budgets
 -------------------------
@@ -367,12 +367,51 @@ What these figures rest on, and what was not measured:
   slice ports, and the rebuilt tree has not been measured.
 - The slice side has placement parasitics and ideal clocks, so it leaves out the tree and the
   routed wire.
-- Minimum delays are not derived here. The latch holds the bit until the next falling edge, so
-  the earliest arrival at the pin is about half a period after the edge, and the 0 of version 1
-  is pessimistic for hold.
+- Minimum delays were not derived with the maximum. The latch holds the bit until the next
+  falling edge, so the earliest arrival at the pin is half a period after the edge, and the 0 of
+  version 1 is pessimistic for hold. The slice of run 59, closed with that 0, carries hold buffers
+  on its ``scan_in`` paths (four on ``scan_in[5]``), and they count against the setup budget
+  above. Version 2 therefore takes as its minimum the half period less the 30 ps skew, with the
+  latch's delay and the wire taken as zero: 558 ps in func mode and 4,970 ps in shift mode (see
+  Minimum of scan_in below).
 - ``scan_out`` is not derived here either. A slice's ``scan_out`` goes straight to a top
   ``scan_out`` port, whose output delay in the top's SDCs (480 and 4,000 ps) equals the slice's
   budget, so nothing is left for the wire across the band.
+
+Chains led from their pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched after the first global placement, which places the cells with the pins
+free; the pins then follow the cells, and the second placement moves each chain's first flop
+away from its pin. In the slice of run 59 the worst ``scan_in`` bit reached its first flop over
+94 ps of port wire and a 60 ps repeater, and the slice missed the func budget of 960 ps by 41.7 ps
+at SS on its final views (``make slice-v2-timing``). Where the level's settings ask for it (the
+slice's do), ``flow/scan_heads.tcl`` then makes each chain's first flop change places with the flop
+nearest to its ``scan_in`` pin by the second placement's positions, and stitches the chains again.
+Chains keep their lengths and inversions.
+
+In run 67, the slice built with version 2 (``make SLICE_SDC_VERSION=2``), every chain's new first
+flop stood 1.8 to 6.4 um from its pin (input skid registers), and at placement (``5_place.odb``,
+placement parasitics, ideal clocks, SS, the v2 func SDC) the ten ``scan_in`` bits had 94.8 to
+126.4 ps of setup slack, against 24.1 to 69.8 ps with the chains' first flops as stitched.
+
+Minimum of scan_in
+~~~~~~~~~~~~~~~~~~
+
+=============================== ======== ======== ===================================================
+item                            func     shift    source
+=============================== ======== ======== ===================================================
+half period                     588      5,000    the clock periods of both slice SDCs
+latch, CLK falling to Q         0        0        not counted (it only delays the bit further)
+wire and repeaters              0        0        not counted (as above)
+skew                            -30      -30      the plan's limit across a slice port
+minimum, in both v2 SDCs        558      4,970
+=============================== ======== ======== ===================================================
+
+The figures hold only where the band leads every slice chain with the lockup latch that the scan
+stitching puts there (flow/scan_stitch.tcl, section Stitch), which is so at every instance in the
+top's scan chains. Flat timing of the top on a slice closed with version 2 (``make flat-timing``)
+is what checks them; it has not been run on such a slice.
 
 The constraint files keep version 1 until the flat run of the restructured top gives version 2.
 Flat timing of ``scan_in`` at every instance in both modes (``make flat-timing``) on those final

@@ -39,6 +39,9 @@ if {$effort eq "low"} {
 if {[info exists unit_sides]} {
   check_unit_sides
 }
+if {[info exists scan_heads_near_ports] && $scan_heads_near_ports} {
+  source flow/scan_heads.tcl
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -27,6 +27,10 @@ set route_layers {M2 M6}
 set pdn_pin_layer M6
 set strap_pitch 5.4
 
+# SCAN
+# Each chain is led by the flop nearest to its scan_in pin after placement (flow/scan_heads.tcl).
+set scan_heads_near_ports 1
+
 # PLACEMENT
 set place_density 0.62
 set repair_max_utilization 80
