@@ -386,14 +386,24 @@ free; the pins then follow the cells, and the second placement moves each chain'
 away from its pin. In the slice of run 59 the worst ``scan_in`` bit reached its first flop over
 94 ps of port wire and a 60 ps repeater, and the slice missed the func budget of 960 ps by 41.7 ps
 at SS on its final views (``make slice-v2-timing``). Where the level's settings ask for it (the
-slice's do), ``flow/scan_heads.tcl`` then makes each chain's first flop change places with the flop
-nearest to its ``scan_in`` pin by the second placement's positions, and stitches the chains again.
-Chains keep their lengths and inversions.
+slice's do), ``flow/scan_heads.tcl`` then takes a flop near each chain's ``scan_in`` pin, by the
+second placement's positions, out of its chain and puts it at the head: of the 32 free flops
+nearest to the pin, the nearest whose QN has 150 ps of setup slack at placement, since its QN
+then also drives a scan wire to the chain's old first flop. A chain gains one flop and its donor
+loses one.
 
-In run 67, the slice built with version 2 (``make SLICE_SDC_VERSION=2``), every chain's new first
-flop stood 1.8 to 6.4 um from its pin (input skid registers), and at placement (``5_place.odb``,
-placement parasitics, ideal clocks, SS, the v2 func SDC) the ten ``scan_in`` bits had 94.8 to
-126.4 ps of setup slack, against 24.1 to 69.8 ps with the chains' first flops as stitched.
+Run 67 builds the slice with version 2 (``make SLICE_SDC_VERSION=2``). A first version swapped
+the flop near the pin with the chain's first flop; that put three long scan wires on each chain,
+one of them 94 um on a flop with -52 ps at placement, and global route then missed setup by
+60.0 ps (against -27.4 ps in run 59). With the heads taken as above, every chain is led by an
+input skid register 1.8 to 10.0 um from its pin, with 116.7 to 973.6 ps of QN slack at placement.
+The ten ``scan_in`` bits then have 92.5 to 126.4 ps of setup slack at placement and 32.8 to 71.9 ps
+after the tree (SS, the v2 func SDC; 24.1 to 69.8 ps at placement with the chains as stitched),
+and none carries a hold buffer. Its global route ends without overflow at 372,550 um, with setup
+-33.3 ps (TNS -1,920.3 ps) and hold +4.2 ps, against -27.4 ps, -1,345.5 ps and +2.6 ps in run 59;
+the worst paths lie inside the interpolator, as in run 59, whose ECO stage closed them. Run 67 was
+stopped at global route, since its detailed route could not share the machine's memory with the
+top's; the slice is not yet routed or signed off with version 2.
 
 Minimum of scan_in
 ~~~~~~~~~~~~~~~~~~

@@ -6,11 +6,16 @@
 # to 94 ps of port wire and a 60 ps repeater from its scan_in pin, and the slice missed the version
 # 2 budget of scan_in in func mode by 41.7 ps at SS (runs/sixth_pass.rst).
 #
-# Each chain's first flop here changes places with the flop of its domain nearest to its scan_in
-# pin, by the second placement's positions, unless an earlier chain took that flop. Every chain
-# keeps its length and its inversions, and crosses between clock branches at most twice more.
-# Synchronizer stages (*stage1_q* and the flop that follows one) never move. The chains' SI
-# connections are made again from the new order, and scan_chains.txt is written again.
+# Each chain is then led by a flop near its scan_in pin, by the second placement's positions,
+# taken from wherever it stands in the chains: its old neighbours are joined, and it leads the
+# chain with one new scan wire from its QN to the chain's old first flop. That wire can be long and
+# loads a functional output, so of the 32 free flops nearest to the pin the nearest is taken whose
+# QN has at least scan_head_slack ps of setup slack at placement, or else the one with the most.
+# (Swapping a flop near the pin with the chain's first flop added three such wires a chain; one of
+# them, 94 um on a flop with -52 ps at placement, made the slice of run 67 miss setup by 60 ps at
+# global route.) A chain thus gains one flop and its donor loses one. Synchronizer stages
+# (*stage1_q* and the flop that follows one) never move. The chains' SI connections are made again
+# from the new order, and scan_chains.txt is written again with the new lengths.
 set block [ord::get_db_block]
 
 proc scan_heads_read {file} {
@@ -63,8 +68,11 @@ proc scan_heads_pinned {chains} {
   return $pinned
 }
 
+estimate_parasitics -placement
 set chains [scan_heads_read $out/scan_chains.txt]
 set pinned [scan_heads_pinned $chains]
+set scan_head_slack [expr {[info exists scan_head_slack] ? $scan_head_slack : 150}]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set heads [dict create]
 set moved 0
 for {set index 0} {$index < [llength $chains]} {incr index} {
@@ -76,7 +84,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   set box [[$block findBTerm "scan_in\[[dict get $chain port]\]"] getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best {}
+  set near {}
   for {set other 0} {$other < [llength $chains]} {incr other} {
     set candidates [lindex $chains $other]
     if {[dict exists $candidates hosted] || [dict get $candidates clock] ne [dict get $chain clock]} {
@@ -84,38 +92,46 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     }
     set position 0
     foreach inst [dict get $candidates flops] {
-      if {![dict exists $pinned $inst] && ![dict exists $heads $inst]} {
+      if {![dict exists $pinned $inst] && ![dict exists $heads $inst] && !($other == $index && $position == 0)} {
         set si [[$inst findITerm SI] getBBox]
-        set distance [expr {abs(([$si xMin] + [$si xMax]) / 2 - $px) + abs(([$si yMin] + [$si yMax]) / 2 - $py)}]
-        if {$best eq {} || $distance < [lindex $best 0]} {
-          set best [list $distance $other $position $inst]
-        }
+        lappend near [list [expr {abs(([$si xMin] + [$si xMax]) / 2 - $px) + abs(([$si yMin] + [$si yMax]) / 2 - $py)}] $other $position $inst]
       }
       incr position
     }
   }
+  set best {}
+  set most {}
+  foreach item [lrange [lsort -integer -index 0 $near] 0 31] {
+    set inst [lindex $item 3]
+    set slack [get_property [get_pins "[$inst getName]/QN"] slack_max]
+    if {![string is double -strict $slack]} {
+      error "scan heads: no slack at [$inst getName]/QN"
+    }
+    if {$most eq {} || $slack > [lindex $most end]} {
+      set most [concat $item $slack]
+    }
+    if {$slack >= $scan_head_slack} {
+      set best [concat $item $slack]
+      break
+    }
+  }
+  if {$best eq {}} {
+    set best $most
+  }
   if {$best eq {}} {
     continue
   }
-  lassign $best distance other position inst
-  set head [lindex $flops 0]
+  lassign $best distance other position inst slack
   dict set heads $inst 1
-  if {$inst eq $head} {
-    continue
-  }
   set donor [lindex $chains $other]
-  set donor_flops [dict get $donor flops]
-  lset donor_flops $position $head
-  dict set donor flops $donor_flops
+  dict set donor flops [lreplace [dict get $donor flops] $position $position]
   lset chains $other $donor
   set chain [lindex $chains $index]
-  set flops [dict get $chain flops]
-  lset flops 0 $inst
-  dict set chain flops $flops
+  dict set chain flops [linsert [dict get $chain flops] 0 $inst]
   lset chains $index $chain
   incr moved
-  puts [format "scan heads: chain %d led by %s, %.1f um from its pin" [dict get $chain port] [$inst getName] \
-    [expr {double($distance) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+  puts [format "scan heads: chain %d led by %s from chain %d, %.1f um from its pin, QN slack %.1f ps" \
+    [dict get $chain port] [$inst getName] [dict get $donor port] [expr {double($distance) / $units}] $slack]
 }
 
 # STITCH AGAIN
@@ -137,7 +153,9 @@ foreach chain $chains {
   if {$previous eq "NULL"} {
     error "scan heads: scan_in\[$port\] has no net"
   }
-  lappend description [dict get $chain header]
+  regexp {^chain \d+ clock \S+ in (\d+) out (\d+) length (\d+) inversions (\d+)$} [dict get $chain header] -> in_index out_index length inversions
+  set length [llength $flops]
+  lappend description "chain $port clock [dict get $chain clock] in $in_index out $out_index length $length inversions $length"
   foreach inst $flops {
     set si [$inst findITerm SI]
     if {[$si getNet] ne $previous} {
