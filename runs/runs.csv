@@ -68,3 +68,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 66,attribute_cache,6_cts,-12.9,-106.5,5.1,NA,NA,NA,NA,NA,348.192x347.760,run 65 with 56 clock gates split into 394 clones before the tree and 1165 balance buffers after it (groups 452.7 to 481.6 ps at 5% and 95% of sinks against 536.1 to 589.1 in run 63); 4660 hold buffers (sixth_pass.rst)
 66,attribute_cache,7_1_global_route,-86.3,-7281.2,-27.1,0,NA,NA,NA,NA,348.192x347.760,global route without overflow (1313932 um); first router iteration 54923 markers in 13.8 min on 12 threads (sixth_pass.rst)
 66,attribute_cache,7_2_eco,17.1,0.0,1.5,NA,NA,NA,NA,NA,348.192x347.760,ECO on the extracted first-iteration wires (-118.7 / -32.4 ps): 71 hold buffers with the scan enable lifted; setup in three rounds to -24.5 / +8.0 / +17.1 ps; 844 drivers sized for slew; fresh route at 1 marker from iteration 36 to 49 and stopped at the end of the session; no final views and no sign-off (sixth_pass.rst)
+67,attribute_slice,5_place,8.3,0.0,NA,NA,NA,NA,NA,NA,80.352x216.000,the slice with the version 2 constraints (make SLICE_SDC_VERSION=2) and each scan chain led by a flop near its scan_in pin (flow/scan_heads.tcl): scan_in setup 92.5 to 126.4 ps at SS with the v2 func SDC (Slice port budgets; runs/seventh_pass.rst)
+67,attribute_slice,6_cts,7.3,0.0,5.6,NA,NA,NA,NA,NA,80.352x216.000,2747 hold buffers (2730 in run 59); scan_in setup 32.8 to 71.9 ps and no hold buffer on a scan_in path (seventh_pass.rst)
+67,attribute_slice,7_1_global_route,-33.3,-1920.3,4.2,0,NA,NA,NA,NA,80.352x216.000,global route without overflow (372550 um; run 59 -27.4 ps / -1345.5 ps); shift simulation of the ten chains (613 to 620 flops) passes on its netlist; stopped here, the detailed route not sharing the memory with the top's (seventh_pass.rst)

@@ -115,8 +115,12 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
   checks fail with it.
 - The slice's final utilization is 53.4% against 53%, and the slice is not yet closed with
   version 2 of its budgets: `make slice-v2-timing` on run 59 fails in func mode at SS by 41.7 ps
-  on five `scan_in` paths (port wire to a far first flop, hold buffers) and passes the other three
-  sessions.
+  on five `scan_in` paths (port wire to a far first flop, hold buffers). Run 67 rebuilds the slice
+  with version 2 (`make SLICE_SDC_VERSION=2`), each chain led by a flop near its pin and the
+  `scan_in` minimum taken from the lockup latch's phase: `scan_in` setup 32.8 to 71.9 ps after the
+  tree, global route without overflow at -33.3 ps (run 59: -27.4 ps). It was stopped there, since
+  its detailed route could not share the memory with the top's; it is not routed or signed off
+  (`runs/seventh_pass.rst`).
 - A second attempt at the top's setup (run 66, `runs/sixth_pass.rst`): clock gates over 16 sinks
   split into clones before the tree and the leaves balanced after it (-12.9 ps after the tree's
   repair, against -33.2 ps in run 63), and the ECO's setup repair in rounds (+17.1 ps on the
@@ -138,6 +142,7 @@ the project needs and which is the only judge of sign-off: only its SIGNOFF PASS
 | `make place` | both levels from RTL to placement, one checkpoint database per stage in `build/LEVEL/` |
 | `make gds` | both levels through clock tree, routing, final views and GDS |
 | `make slice-gds ROUTE_ITERATIONS=1 ECO=0` | a quick first pass: the detailed router bounded and no ECO stage |
+| `make SLICE_SDC_VERSION=2 slice-gds` | the slice with the port budgets of version 2; `signoff run signoff/attribute_slice.v2.toml` judges it |
 | `make flat-timing clock-report check-targets check-cases clock-report-cases` | flat timing and the clock report over both levels, the target checks and their bad cases, on the final databases |
 | `make scan-sim-final` | the scan shift simulation through every chain of the final netlists |
 | `make budget-v2 budget-v2-cases` | version 2 of the slice port budgets from the flat timing's port tables, and its bad cases (Slice port budgets) |
@@ -151,7 +156,9 @@ the project needs and which is the only judge of sign-off: only its SIGNOFF PASS
 | `make ci-faults` | shows each CI placement check failing on its bad input |
 
 Both levels take their final views from their ECO stage (`SLICE_ECO=1`, `TOP_ECO=1`), whose
-detailed route runs to convergence. The top's route stage stops after the router's first
+detailed route runs to convergence (the top's is bounded at 40 iterations, and markers left then
+are repaired by routing the nets around them again; `ECO_RESUME=1` restarts that repair from the
+kept bounded route). The top's route stage stops after the router's first
 iteration (`TOP_ROUTE_ITERATIONS=0`), since the ECO stage only extracts its wires and routes the
 top afresh; with `TOP_ECO=0`, `TOP_ROUTE_ITERATIONS=` gives a converged route. The top is built
 from the routed slice's views; `EARLY_SLICE_VIEWS=1` takes the views written after the slice's
