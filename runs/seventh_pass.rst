@@ -36,7 +36,14 @@ to its routing, each made when the run before had shown its cause:
 The stage's log of the first of these runs was replaced by the second's (``flow/stage.sh`` writes
 each run's log afresh), so its figures above are those read from it while it ran.
 
-RUN66_RESULT
+The rerouted nets include long ones (clock and high-fanout nets that pass within 3 um), whose new
+routes meet wires all over the band: the repair route counted 5,159, 1,957, 1,522, then 746, 664,
+554, 478, 384, 265, 209, 131 and 121 markers in its first twelve iterations (about 50 minutes).
+It was still running when these records were written, bounded at 20 iterations with two more
+repairs after it, so run 66 has no final views, no sign-off and no flat run yet. The cause of the
+slow repair is the choice of nets: a repair that reroutes only nets that lie near the marker
+(bounding box within a few micrometres of it), or that moves the AND4 off the supply shape, would
+touch a few dozen short nets. Neither has been run.
 
 Run 67: the slice under version 2, to global route
 --------------------------------------------------
