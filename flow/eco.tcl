@@ -234,11 +234,29 @@ proc route_markers {report} {
 # net's pins), since the router then found the same way round the same neighbours. A marker left
 # after three repairs stops the stage. The router can also stop on a pin without an access point
 # (DRT-1231) on a net that the ECO did not touch: that net's wires are destroyed too and the route
-# is run again. On a resume (ECO_RESUME=1) the first route is one iteration on the kept route,
+# is run again. On a resume (ECO_RESUME=1) the first route is the first iteration alone on the kept route,
 # which finds its markers.
 set eco_route_iterations 40
 set eco_ripup_margin 3.0
-set iterations [expr {$resume ? 1 : $eco_route_iterations}]
+set eco_ripup_reach 10.0
+# A neighbour's net is routed again only if it has no port and every pin of it lies within
+# eco_ripup_reach of the window round the marker. With every net of the cells within 3 um, 401
+# nets of 119 cells, long ones among them, were routed again on run 66's route: the router
+# restarted at 5,159 markers and ended its 20 iterations at 10 (runs/seventh_pass.rst).
+proc eco_local_net {net window reach} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  lassign $window wx1 wy1 wx2 wy2
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {[$box xMin] < $wx1 - $reach || [$box xMax] > $wx2 + $reach || [$box yMin] < $wy1 - $reach || [$box yMax] > $wy2 + $reach} {
+      return 0
+    }
+  }
+  return 1
+}
+set iterations [expr {$resume ? 0 : $eco_route_iterations}]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 for {set attempt 1} {1} {incr attempt} {
   set nets {}
@@ -285,6 +303,7 @@ for {set attempt 1} {1} {incr attempt} {
       lappend windows [list [expr {$x1 * $units - $margin}] [expr {$y1 * $units - $margin}] \
         [expr {$x2 * $units + $margin}] [expr {$y2 * $units + $margin}]]
     }
+    set reach [expr {$eco_ripup_reach * $units}]
     set near 0
     foreach inst [$block getInsts] {
       set bbox [$inst getBBox]
@@ -294,7 +313,7 @@ for {set attempt 1} {1} {incr attempt} {
           incr near
           foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
+            if {$net ne "NULL" && ![$net isSpecial] && [eco_local_net $net $window $reach]} {
               lappend nets $net
             }
           }
@@ -303,7 +322,7 @@ for {set attempt 1} {1} {incr attempt} {
       }
     }
     set nets [lsort -unique $nets]
-    puts "eco: $count markers: [llength $nets] signal nets of $near cells within $eco_ripup_margin um to be routed again"
+    puts "eco: $count markers: [llength $nets] signal nets within $eco_ripup_reach um, of $near cells within $eco_ripup_margin um, to be routed again"
     if {[llength $nets] == 0} {
       error "eco: $count markers with no signal net"
     }
