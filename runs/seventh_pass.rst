@@ -36,14 +36,27 @@ to its routing, each made when the run before had shown its cause:
 The stage's log of the first of these runs was replaced by the second's (``flow/stage.sh`` writes
 each run's log afresh), so its figures above are those read from it while it ran.
 
-The rerouted nets include long ones (clock and high-fanout nets that pass within 3 um), whose new
-routes meet wires all over the band: the repair route counted 5,159, 1,957, 1,522, then 746, 664,
-554, 478, 384, 265, 209, 131 and 121 markers in its first twelve iterations (about 50 minutes).
-It was still running when these records were written, bounded at 20 iterations with two more
-repairs after it, so run 66 has no final views, no sign-off and no flat run yet. The cause of the
-slow repair is the choice of nets: a repair that reroutes only nets that lie near the marker
-(bounding box within a few micrometres of it), or that moves the AND4 off the supply shape, would
-touch a few dozen short nets. Neither has been run.
+The rerouted nets included long ones (clock and high-fanout nets that pass within 3 um), whose new
+routes met wires all over the band: the repair route counted 5,159, 1,957, 1,522, then 746, 664,
+554, 478, 384, 265, 209, 131, 121, 91, 86, 22, 22, 19, 18 and 10 markers in its 20 iterations
+(about 75 minutes), and its next repair would have rerouted 899 nets of 304 cells. It was stopped.
+
+3. A neighbour's net is routed again only if it has no port and all its pins lie within 10 um of
+   the marker's window. From the kept route again, the router's first iteration alone found the
+   same marker; 192 signal nets were routed again, and the router counted 1,451, 712, 578, 477,
+   441, 353, 343, 314, 314, 314, 184, 136, 110 and 103 markers in its first fourteen iterations
+   (about 70 minutes). That was too slow to end, with final views and a sign-off, within the
+   working session, and the run was stopped.
+
+The marker lies in ``u_candidate_input`` near the west edge, the band's most crowded region (the
+``cand_*`` pins; 12,140 router markers there in run 50). Around it every rerouted net has to find
+room among fixed neighbours, so each repair of the routed database restarts with hundreds of
+markers however few nets it takes. What is left to try, for the next pass: move the cells whose
+pins lie at the marker by a few sites (the marker is a spacing from the net's wire at pin B of an
+AND4x1 to a VSS shape on M3) and route only their nets, or give the fresh route room in that
+region before it starts (padding or a lower placement density in ``u_candidate_input`` near the
+west pins). Run 66 has no final views, no sign-off and no flat run; its figures end at the
+extracted wires of the sixth pass (-118.7 / -32.4 ps before the repairs, +17.1 ps after them).
 
 Run 67: the slice under version 2, to global route
 --------------------------------------------------

@@ -125,9 +125,10 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
   split into clones before the tree and the leaves balanced after it (-12.9 ps after the tree's
   repair, against -33.2 ps in run 63), and the ECO's setup repair in rounds (+17.1 ps on the
   extracted wires). Its fresh detailed route stood at one marker from iteration 36 to 49; run
-  again bounded at 40 iterations, it left one M3 spacing marker to VSS, whose repair (the 401 nets
-  of the cells around it routed again) was still converging at this record (`runs/seventh_pass.rst`).
-  Run 66 has no final views or sign-off; the README's figures stay those of run 63.
+  again bounded at 40 iterations, it left one M3 spacing marker to VSS in the crowded west of the
+  band, and two repairs that routed the nets around it again on the routed database converged too
+  slowly and were stopped (`runs/seventh_pass.rst`). Run 66 has no final views or sign-off; the
+  README's figures stay those of run 63.
 - The final flat run with version 2, `make handoff` on signed-off views of both levels and
   release 1.0 wait for a top that is signed off.
 
