@@ -71,3 +71,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 67,attribute_slice,5_place,8.3,0.0,NA,NA,NA,NA,NA,NA,80.352x216.000,the slice with the version 2 constraints (make SLICE_SDC_VERSION=2) and each scan chain led by a flop near its scan_in pin (flow/scan_heads.tcl): scan_in setup 92.5 to 126.4 ps at SS with the v2 func SDC (Slice port budgets; runs/seventh_pass.rst)
 67,attribute_slice,6_cts,7.3,0.0,5.6,NA,NA,NA,NA,NA,80.352x216.000,2747 hold buffers (2730 in run 59); scan_in setup 32.8 to 71.9 ps and no hold buffer on a scan_in path (seventh_pass.rst)
 67,attribute_slice,7_1_global_route,-33.3,-1920.3,4.2,0,NA,NA,NA,NA,80.352x216.000,global route without overflow (372550 um; run 59 -27.4 ps / -1345.5 ps); shift simulation of the ten chains (613 to 620 flops) passes on its netlist; stopped here, the detailed route not sharing the memory with the top's (seventh_pass.rst)
+66,attribute_cache,7_2_eco,NA,NA,NA,NA,NA,NA,NA,NA,348.192x347.760,the ECO again with its route bounded at 40 iterations: 1 M3 spacing marker to VSS left (u_candidate_input/_03469_); repairs on the routed database rerouting 401 nets near it (10 markers after 20 iterations) and 192 local nets (103 after 14) stopped as too slow; no final views (seventh_pass.rst)
