@@ -404,6 +404,27 @@ check-cases: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
 	env $(FLAT_INPUTS) MODE=func CORNER=SS OUT=$(CHECKS)/cases SLICE_ODB=$(B)/$(SLICE)/final.odb \
 	  TOP_ODB=$(B)/$(TOP)/final.odb COMMIT_REPORT=$(CHECKS)/flat/commit_loop_func_SS.rpt scripts/check_cases.sh
 
+# The interface document's port tables and register map against the RTL: each level's ports as
+# yosys reads them for synthesis, and the register block's address decode. Each case in
+# tests/cases/interface is a faulty copy of the document, or an RTL file added to the slice's list,
+# that must fail with the line that its "expect:" comment gives.
+.PHONY: interface-check interface-check-cases
+interface_check = RTL_$(SLICE)="$(RTL_$(SLICE))$(2)" RTL_$(TOP)="$(RTL_$(TOP))" python3 scripts/interface_check.py $(1)
+
+interface-check:
+	@$(call interface_check,doc/interface.rst)
+
+interface-check-cases:
+	@status=0; for case in tests/cases/interface/*; do \
+	  expect=$$(sed -n 's/^.*expect: //p' $$case); \
+	  if [ "$${case##*.}" = sv ]; then document=doc/interface.rst extra=" $$case"; else document=$$case extra=; fi; \
+	  if output=$$($(call interface_check,$$document,$$extra) 2>&1); then \
+	    echo "interface-check-cases: $$case passed"; status=1; \
+	  elif [ -z "$$expect" ] || ! grep -qF -- "$$expect" <<< "$$output"; then \
+	    echo "interface-check-cases: $$case failed, but not with '$$expect':"; grep -E '^(MISMATCH|FAIL)' <<< "$$output"; status=1; \
+	  else echo "interface-check-cases: $$case failed: $$(grep -F -- "$$expect" <<< "$$output" | head -1)"; fi; \
+	done; exit $$status
+
 MODES := func shift
 
 # The slice's constraint set in each version, func before shift. Version 2 is taken once any of
