@@ -228,36 +228,22 @@ proc route_markers {report} {
 # The fresh route is bounded. Run 66's stood at one M3 spacing marker from its 36th iteration to its
 # 49th, where the late iterations took up to 18 minutes each (runs/sixth_pass.rst), while run 63's
 # ended clean at its 31st. Markers left after the bound are repaired on the routed database, up to
-# three times: the wires of every signal net of each cell within eco_ripup_margin of a marker, and
-# of the marker's own signal nets, are destroyed, and those nets are routed again. Destroying the
-# marker's net alone left run 66's marker in place (a spacing to a supply shape on M3, next to the
-# net's pins), since the router then found the same way round the same neighbours. A marker left
-# after three repairs stops the stage. The router can also stop on a pin without an access point
-# (DRT-1231) on a net that the ECO did not touch: that net's wires are destroyed too and the route
-# is run again. On a resume (ECO_RESUME=1) the first route is the first iteration alone on the kept route,
-# which finds its markers.
+# three times: the cells whose signal pins lie within eco_move_reach of a marker are moved by
+# eco_move_sites sites away from it (flow/eco_move.tcl), and their nets and the marker's own signal
+# nets are routed again. Run 66's marker was a spacing from a net's wire at pin B of an AND4x1 to a
+# VSS shape of the grid's via stack on M3. Routing that net alone again left it in place, since the
+# router found the same way round the same neighbours; routing every net of the cells within 3 um
+# again (401 nets, long ones among them) restarted the route at 5,159 markers and left 10 after 20
+# iterations, and the 192 short nets among them restarted it at 1,451 and left 103 after 14
+# (runs/seventh_pass.rst). A marker left after three repairs stops the stage. The router can also
+# stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch: that net's
+# wires are destroyed too and the route is run again. On a resume (ECO_RESUME=1) the first route is
+# the first iteration alone on the kept route, which finds its markers.
+source flow/eco_move.tcl
 set eco_route_iterations 40
-set eco_ripup_margin 3.0
-set eco_ripup_reach 10.0
-# A neighbour's net is routed again only if it has no port and every pin of it lies within
-# eco_ripup_reach of the window round the marker. With every net of the cells within 3 um, 401
-# nets of 119 cells, long ones among them, were routed again on run 66's route: the router
-# restarted at 5,159 markers and ended its 20 iterations at 10 (runs/seventh_pass.rst).
-proc eco_local_net {net window reach} {
-  if {[llength [$net getBTerms]] > 0} {
-    return 0
-  }
-  lassign $window wx1 wy1 wx2 wy2
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    if {[$box xMin] < $wx1 - $reach || [$box xMax] > $wx2 + $reach || [$box yMin] < $wy1 - $reach || [$box yMax] > $wy2 + $reach} {
-      return 0
-    }
-  }
-  return 1
-}
+set eco_move_reach 0.3
+set eco_move_sites 4
 set iterations [expr {$resume ? 0 : $eco_route_iterations}]
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
 for {set attempt 1} {1} {incr attempt} {
   set nets {}
   set boxes {}
@@ -296,40 +282,23 @@ for {set attempt 1} {1} {incr attempt} {
         lappend nets $net
       }
     }
-    set margin [expr {$eco_ripup_margin * $units}]
-    set windows {}
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      lappend windows [list [expr {$x1 * $units - $margin}] [expr {$y1 * $units - $margin}] \
-        [expr {$x2 * $units + $margin}] [expr {$y2 * $units + $margin}]]
+    if {$attempt >= 4} {
+      error "eco: $count markers left after [expr {$attempt - 1}] repairs of the route"
     }
-    set reach [expr {$eco_ripup_reach * $units}]
-    set near 0
-    foreach inst [$block getInsts] {
-      set bbox [$inst getBBox]
-      foreach window $windows {
-        lassign $window wx1 wy1 wx2 wy2
-        if {[$bbox xMax] >= $wx1 && [$bbox xMin] <= $wx2 && [$bbox yMax] >= $wy1 && [$bbox yMin] <= $wy2} {
-          incr near
-          foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [eco_local_net $net $window $reach]} {
-              lappend nets $net
-            }
-          }
-          break
-        }
-      }
-    }
+    # The incremental global route starts before the cells move, so that it sees their nets change.
+    global_route -start_incremental
+    set moved [eco_move_cells $block $boxes $eco_move_reach $eco_move_sites]
+    lappend nets {*}$moved
     set nets [lsort -unique $nets]
-    puts "eco: $count markers: [llength $nets] signal nets within $eco_ripup_reach um, of $near cells within $eco_ripup_margin um, to be routed again"
-    if {[llength $nets] == 0} {
-      error "eco: $count markers with no signal net"
-    }
+    puts "eco: $count markers: [llength $nets] signal nets of the moved cells and the markers to be routed again"
   }
   if {$attempt >= 4} {
-    error "eco: markers left after [expr {$attempt - 1}] repairs of the route"
+    error "eco: the route stopped again after [expr {$attempt - 1}] repairs"
   }
+  if {![info exists moved]} {
+    global_route -start_incremental
+  }
+  unset -nocomplain moved
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -337,7 +306,6 @@ for {set attempt 1} {1} {incr attempt} {
     }
     puts "eco: wires of [$net getName] destroyed"
   }
-  global_route -start_incremental
   global_route -end_incremental
   set iterations 20
 }
