@@ -29,7 +29,7 @@ CORNERS := SS TT FF
         slice-synth slice-floorplan slice-scan slice-pdn slice-global slice-place slice-report slice-abstract \
         slice-cts slice-global-route slice-route slice-eco slice-final slice-gds \
         top-synth top-floorplan top-scan top-pdn top-global top-place top-report top-traffic top-traffic-placed top-traffic-cases \
-        top-cts top-global-route top-route top-eco top-final top-gds gds \
+        top-cts top-global-route top-route top-eco top-vt-swap top-final top-gds gds \
         ci-place ci-faults clean-flow FORCE
 
 all: place
@@ -71,6 +71,7 @@ top-cts: $(B)/$(TOP)/6_cts.odb
 top-global-route: $(B)/$(TOP)/7_1_global_route.odb
 top-route: $(B)/$(TOP)/7_route.odb
 top-eco: $(B)/$(TOP)/7_2_eco.odb
+top-vt-swap: $(B)/$(TOP)/7_3_vt_swap.odb
 top-final: $(B)/$(TOP)/final.odb
 top-gds: $(B)/$(TOP)/final.gds
 
@@ -179,7 +180,12 @@ route_iterations = $(if $(filter $(TOP),$(call level,$(1))),$(TOP_ROUTE_ITERATIO
 ECO ?=
 SLICE_ECO ?= $(if $(ECO),$(ECO),1)
 TOP_ECO ?= $(if $(ECO),$(ECO),1)
-final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1))),$(TOP_ECO),$(SLICE_ECO))),7_route,7_2_eco).odb
+# The top's final views come from a last stage of threshold swaps on the ECO's converged route
+# (TOP_VT_SWAP=0 leaves it out); the slice's come from its ECO stage (SLICE_VT_SWAP=1 adds it).
+SLICE_VT_SWAP ?= 0
+TOP_VT_SWAP ?= 1
+vt_swap = $(filter 1,$(if $(filter $(TOP),$(call level,$(1))),$(TOP_VT_SWAP),$(SLICE_VT_SWAP)))
+final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1))),$(TOP_ECO),$(SLICE_ECO))),7_route,$(if $(call vt_swap,$(1)),7_3_vt_swap,7_2_eco)).odb
 
 # Timing repaired on the routed database with extracted wires, and the changed nets routed again.
 %/7_2_eco.odb: %/7_route.odb FORCE
@@ -187,8 +193,14 @@ final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1)))
 	  "$< $(call sdc,$@) $(call block_views,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/eco.tcl flow/eco_move.tcl flow/port_buffers.tcl flow/clock_slew.tcl flow/upsize.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
 	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(call eco_threads,$@) openroad -exit -no_init -threads $(call eco_threads,$@) flow/eco.tcl
 
-# Each level takes its final views from the ECO stage, or from the routed database with
-# SLICE_ECO=0 or TOP_ECO=0.
+# Setup repaired on the converged route by threshold swaps alone, which change no wire.
+%/7_3_vt_swap.odb: %/7_2_eco.odb FORCE
+	@flow/stage.sh $@ $(@D)/vt_swap.log \
+	  "$< $(call sdc,$@) $(call block_views,$@) flow/vt_swap.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(call eco_threads,$@) openroad -exit -no_init -threads $(call eco_threads,$@) flow/vt_swap.tcl
+
+# Each level takes its final views from the ECO stage (the top's through its threshold swaps), or
+# from the routed database with SLICE_ECO=0 or TOP_ECO=0.
 %/final.odb: FORCE
 	@flow/stage.sh $@ $(@D)/final.log \
 	  "$(call final_from,$@) $(call sdc,$@) $(call block_views,$@) flow/final.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
