@@ -86,8 +86,11 @@ RTL_$(SLICE) ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/
 RTL_$(TOP) ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 # The constraints' own file once it exists, an interim one in the build folder until then,
 # and a CI case's faulty copy where there is one.
-# SLICE_SDC_VERSION=2 builds the slice with the port budgets of version 2 (doc/budgets.rst).
-SLICE_SDC_VERSION ?= 1
+# The slice is built and signed off with the port budgets of version 2 (doc/budgets.rst).
+# SLICE_SDC_VERSION=1 builds it with those of version 1, which are handed over beside them.
+SLICE_SDC_VERSION ?= 2
+slice_sdc_suffix = $(if $(filter 2,$(SLICE_SDC_VERSION)),.v2)
+slice_signoff = signoff/$(SLICE)$(slice_sdc_suffix).toml
 sdc_version = $(if $(and $(filter $(SLICE),$(call level,$(1))),$(filter 2,$(SLICE_SDC_VERSION))),.v2)
 sdc = $(firstword $(wildcard $(dir $(1))ci.sdc) $(wildcard constraints/$(call level,$(1))$(call sdc_version,$(1)).func.sdc) $(dir $(1))interim.sdc)
 # The top is built from the routed slice's views, written from the slice's final database, and
@@ -375,7 +378,8 @@ clock-report-cases: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
 flat-timing: $(call from_build,$(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb)
 	@mkdir -p $(CHECKS)
 	@status=0; for mode in func shift; do for corner in SS FF; do \
-	  env $(FLAT_INPUTS) MODE=$$mode CORNER=$$corner sta -no_splash -exit scripts/flat_timing.tcl \
+	  env $(FLAT_INPUTS) SLICE_SDC=constraints/$(SLICE)$(slice_sdc_suffix).$$mode.sdc MODE=$$mode CORNER=$$corner \
+	    sta -no_splash -exit scripts/flat_timing.tcl \
 	    > $(CHECKS)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|FLAT|ESTIMATE (FLAT|port bits|commit))' $(CHECKS)/flat_$${mode}_$$corner.log; \
 	done; done; exit $$status
@@ -413,7 +417,7 @@ budget-v2-cases:
 	done; exit $$status
 
 check-cases: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb
-	env $(FLAT_INPUTS) MODE=func CORNER=SS OUT=$(CHECKS)/cases SLICE_ODB=$(B)/$(SLICE)/final.odb \
+	env $(FLAT_INPUTS) SLICE_SDC=constraints/$(SLICE)$(slice_sdc_suffix).func.sdc MODE=func CORNER=SS OUT=$(CHECKS)/cases SLICE_ODB=$(B)/$(SLICE)/final.odb \
 	  TOP_ODB=$(B)/$(TOP)/final.odb COMMIT_REPORT=$(CHECKS)/flat/commit_loop_func_SS.rpt scripts/check_cases.sh
 
 # The interface document's port tables and register map against the RTL: each level's ports as
@@ -498,7 +502,7 @@ slice-views: $(foreach corner,$(CORNERS),$(B)/$(SLICE)/$(SLICE)_$(corner).lib)
 
 signoff: slice-gds slice-views top-gds
 	@status=0; \
-	signoff run signoff/$(SLICE).toml || status=1; \
+	signoff run $(slice_signoff) || status=1; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	for check in flat-timing clock-report check-targets scan-sim-final test-xcheck; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
