@@ -72,3 +72,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 67,attribute_slice,6_cts,7.3,0.0,5.6,NA,NA,NA,NA,NA,80.352x216.000,2747 hold buffers (2730 in run 59); scan_in setup 32.8 to 71.9 ps and no hold buffer on a scan_in path (seventh_pass.rst)
 67,attribute_slice,7_1_global_route,-33.3,-1920.3,4.2,0,NA,NA,NA,NA,80.352x216.000,global route without overflow (372550 um; run 59 -27.4 ps / -1345.5 ps); shift simulation of the ten chains (613 to 620 flops) passes on its netlist; stopped here, the detailed route not sharing the memory with the top's (seventh_pass.rst)
 66,attribute_cache,7_2_eco,NA,NA,NA,NA,NA,NA,NA,NA,348.192x347.760,the ECO again with its route bounded at 40 iterations: 1 M3 spacing marker to VSS left (u_candidate_input/_03469_); repairs on the routed database rerouting 401 nets near it (10 markers after 20 iterations) and 192 local nets (103 after 14) stopped as too slow; no final views (seventh_pass.rst)
+68,attribute_slice,7_1_global_route,-33.3,-1920.3,4.2,0,NA,NA,NA,NA,80.352x216.000,run 67's flow again from RTL on a new machine (the version 2 constraints and flow/scan_heads.tcl): the same figures at placement (+8.3 ps) after the tree (+7.3 / +5.6 ps) and at global route (372550 um); stages about five times faster than before (eighth_pass.rst)
+68,attribute_slice,7_route,NA,NA,NA,0,NA,NA,NA,NA,80.352x216.000,detailed route 11146 / 1207 / 739 / 38 / 28 / 28 / 0 in about 40 min on 8 threads (eighth_pass.rst)
+68,attribute_slice,final,8.2,0.0,5.5,0,6595.7,NA,NA,NA,80.352x216.000,ECO on the extracted wires from -7.3 ps (TNS -38.9) and hold +5.1 ps: 694 hold buffers and 141 cells resized to +30.4 ps; fresh route 11510 / 1287 / 980 / 157 / 37 / 12 / 11 / 11 / 5 / 0; signoff/attribute_slice.v2.toml SIGNOFF PASS with 27 checks passed (setup +8.2 ps at SS and hold +5.5 ps from sign-off); 288606 um (eighth_pass.rst)
+69,attribute_cache,7_1_global_route,-84.2,-10672.9,-33.8,0,NA,NA,NA,NA,348.192x347.760,trial of the top on run 68's slice views written after its tree (EARLY_SLICE_VIEWS=1; the slices 521.5 ps against the band's 514.4): placement -2.0 ps; after the tree -18.7 ps / hold +3.3 ps with 4180 hold buffers; global route without overflow at 1313891 um; judged here only (eighth_pass.rst)
