@@ -145,7 +145,7 @@ the project needs and which is the only judge of sign-off: only its SIGNOFF PASS
 | `make place` | both levels from RTL to placement, one checkpoint database per stage in `build/LEVEL/` |
 | `make gds` | both levels through clock tree, routing, final views and GDS |
 | `make slice-gds ROUTE_ITERATIONS=1 ECO=0` | a quick first pass: the detailed router bounded and no ECO stage |
-| `make SLICE_SDC_VERSION=2 slice-gds` | the slice with the port budgets of version 2; `signoff run signoff/attribute_slice.v2.toml` judges it |
+| `make SLICE_SDC_VERSION=1 slice-gds` | the slice with the port budgets of version 1 (version 2 is the default, judged by `signoff run signoff/attribute_slice.v2.toml`) |
 | `make flat-timing clock-report check-targets check-cases clock-report-cases` | flat timing and the clock report over both levels, the target checks and their bad cases, on the final databases |
 | `make scan-sim-final` | the scan shift simulation through every chain of the final netlists |
 | `make budget-v2 budget-v2-cases` | version 2 of the slice port budgets from the flat timing's port tables, and its bad cases (Slice port budgets) |
@@ -159,13 +159,15 @@ the project needs and which is the only judge of sign-off: only its SIGNOFF PASS
 | `make ci-faults` | shows each CI placement check failing on its bad input |
 
 Both levels take their final views from their ECO stage (`SLICE_ECO=1`, `TOP_ECO=1`), whose
-detailed route runs to convergence (the top's is bounded at 40 iterations, and markers left then
-are repaired by routing the nets around them again; `ECO_RESUME=1` restarts that repair from the
-kept bounded route). The top's route stage stops after the router's first
-iteration (`TOP_ROUTE_ITERATIONS=0`), since the ECO stage only extracts its wires and routes the
-top afresh; with `TOP_ECO=0`, `TOP_ROUTE_ITERATIONS=` gives a converged route. The top is built
-from the routed slice's views; `EARLY_SLICE_VIEWS=1` takes the views written after the slice's
-clock tree instead, for trial placements only.
+detailed route runs to convergence. The top's is bounded at 40 iterations, and markers left then
+are repaired by moving the cells at them a few sites and routing their nets again;
+`ECO_RESUME=1` restarts that repair from the kept bounded route. The top then gets threshold swaps
+alone on its converged route (`7_3_vt_swap.odb`, `TOP_VT_SWAP=0` leaves them out), which change
+no wire. The top's route stage stops after the router's first iteration
+(`TOP_ROUTE_ITERATIONS=0`), since the ECO stage only extracts its wires and routes the top afresh;
+with `TOP_ECO=0`, `TOP_ROUTE_ITERATIONS=` gives a converged route. The top is built from the
+routed slice's views; `EARLY_SLICE_VIEWS=1` takes the views written after the slice's clock tree
+instead, for trial placements only.
 
 `build/` may be a link to a folder outside the checkout. Stages are redone when the content of their
 inputs or the command changes, the thread count included (`THREADS`, 6 by default; 8 for the
