@@ -403,7 +403,13 @@ and none carries a hold buffer. Its global route ends without overflow at 372,55
 -33.3 ps (TNS -1,920.3 ps) and hold +4.2 ps, against -27.4 ps, -1,345.5 ps and +2.6 ps in run 59;
 the worst paths lie inside the interpolator, as in run 59, whose ECO stage closed them. Run 67 was
 stopped at global route, since its detailed route could not share the machine's memory with the
-top's; the slice is not yet routed or signed off with version 2.
+top's.
+
+Run 68 took the same flow from RTL to final views (the same figures up to global route). Its ECO
+stage put in 694 hold buffers and resized 141 cells, and its final views pass
+``signoff run signoff/attribute_slice.v2.toml`` (SIGNOFF PASS, 27 checks; setup +8.2 ps at SS and
+hold +5.5 ps) and ``make slice-v2-timing`` in both modes at SS and FF (func setup +8.2 ps at SS,
+hold +6.9 ps at FF; shift hold +10.9 ps at FF). Version 2 is the slice's default from here on.
 
 Minimum of scan_in
 ~~~~~~~~~~~~~~~~~~
