@@ -9,9 +9,10 @@ times beneath it (tag lookup, attribute records, miss buffer, interpolator).
 
 ![The top of run 63 placed at the 130.68 um band: the band along the north edge with the keep-out and its corridors (hatched) west of centre and the two regfile pairs east of it, the four slices beneath; cells coloured by unit](runs/attribute_cache_place.png)
 
-The design is **not signed off**. The slice is: `signoff run signoff/attribute_slice.toml` on its
-final views at the outline derived from routed cell areas (80.352 x 216.000 um) ends **SIGNOFF
-PASS** with 27 checks passed (run 59, `runs/signoff_attribute_slice.txt`). The top is not. It was
+The design is **not signed off**. The slice is: built with version 2 of its port budgets,
+`signoff run signoff/attribute_slice.v2.toml` on its final views at the outline derived from routed
+cell areas (80.352 x 216.000 um) ends **SIGNOFF PASS** with 27 checks passed (run 68,
+`runs/signoff_attribute_slice.txt`). The top is not. It was
 restructured for wire and area (71,860 cells against 85,240 before and the specification's 51,000),
 and a second attempt at its size found that the ordering state's accesses alone keep it above
 51,000 (`runs/top_structure.rst`). It does not route at the derived 61.56 um band, so it is built
@@ -39,13 +40,13 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | hit latency, every slice | at most 16 cycles | 16 at every slice, and in all seven spread phases | bench `test=latency`, `test=hit_latency_each_slice`, `test=spread` (`make sim SEED=1`), CI |
 | throughput, hits spread over slices | 3.98 per cycle or more | 4.000 on the workload and in all seven spread phases; 3.803 with rays drawn at random and 1.252 with four hits of one ray per cycle (listed) | bench `test=workload`, `test=spread`, `test=sustained_random_rays`, `test=sustained_same_ray_bursts` |
 | one commit per ray per cycle | every cycle | bursts of parked results commit back to back; a long run of one ray's leaves with 45 gaps of two cycles, and two rays' chains commit one after the other (0.531 per ray per cycle) (listed) | bench `test=same_ray`, `test=long_stream`, `test=two_ray_parked_chains` |
-| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, at the derived outline 80.352 x 216.000 um; again on the same views with the fixed top RTL | runs 59 and 64 |
-| slice timing at sign-off | met in both modes | setup +5.1 ps at SS, hold +4.1 ps at FF | run 59 |
-| slice routing, DRC, LVS | clean | routing, drc (40 of 198 windows drawn) and lvs pass | run 59 |
-| slice IR drop, power | as locked | ir passes; 30.68 mW at TT on the workload test | run 59 |
-| slice clocks | as locked | clocks passes (clock-pin slew, port skew) | run 59 |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, with version 2 of its port budgets at the derived outline 80.352 x 216.000 um (version 1: runs 59 and 64) | run 68 (9f10d38) |
+| slice timing at sign-off | met in both modes | setup +8.2 ps at SS, hold +5.5 ps; `make slice-v2-timing` passes func and shift at SS and FF | run 68 |
+| slice routing, DRC, LVS | clean | routing, drc and lvs pass | run 68 |
+| slice IR drop, power | as locked | ir passes; 30.70 mW at TT on the workload test | run 68 |
+| slice clocks | as locked | clocks passes (clock-pin slew, port skew) | run 68 |
 | slice cells | at most 72,000 (1.5 x 48,000) | 43,310 | `make slice-synth` |
-| slice utilization | 53% | 53.4% of 12,465 um2 of free rows in the final database | `scripts/check_floorplan.tcl` on run 59 (listed) |
+| slice utilization | 53% | 53.5% of 12,465 um2 of free rows in the final database (53.4% in run 59) | `scripts/check_floorplan.tcl` on run 68 (listed) |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL in run 63: 14 checks pass; routing, drc, lvs, macros and clocks pass every item of the design and failed only on pending rows that their pass made stale (the rows are gone); levels failed because the slice's sign-off predated the top RTL's reset fix, and the slice passed again with it (run 64, `runs/fifth_pass.rst`); open: size, slack, electrical, bench, coverage, mutants, gatesim, goals | run 63 |
 | top timing at sign-off | met in both modes | setup -74.3 ps at SS (239 of 29,730 endpoints), hold -0.9 ps at SS and -0.2 ps at FF (one endpoint each); -620.4 ps and -119.8 ps in run 51 | run 63 |
 | top detailed route | no router marker | none, after 31 iterations of the ECO stage's fresh route (1,136,206 um) | run 63 |
@@ -84,7 +85,9 @@ Closed:
   sign-off's bench, coverage and mutant checks pass at the slice. The four-state reset check passes
   with bad cases for the captured valid bits and for the unreset per-slice reset flop.
 - The slice at the outline derived from routed cell areas, from RTL to GDS and its views by make,
-  signed off: SIGNOFF PASS with 27 checks (run 59).
+  signed off with version 1 of its port budgets (run 59) and with version 2 (run 68): SIGNOFF PASS
+  with 27 checks, and `make slice-v2-timing` and the shift simulation of its ten chains pass on
+  its final views.
 - The top from RTL to GDS on the routed slice's views at the band that its routing needs: global
   route without overflow, a fresh detailed route with no router marker, and sign-off's structure,
   equiv, rtl, crossings, macros, grid, power, ir, corners, parasitics, placement and lvs checks
@@ -113,14 +116,8 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
   `sustained_random_rays` and `two_ray_parked_chains` (Agrimony-LSC testbench, Listed misses).
   While `long_stream` fails in sign-off's list, the top's bench, coverage, mutant and gate-level
   checks fail with it.
-- The slice's final utilization is 53.4% against 53%, and the slice is not yet closed with
-  version 2 of its budgets: `make slice-v2-timing` on run 59 fails in func mode at SS by 41.7 ps
-  on five `scan_in` paths (port wire to a far first flop, hold buffers). Run 67 rebuilds the slice
-  with version 2 (`make SLICE_SDC_VERSION=2`), each chain led by a flop near its pin and the
-  `scan_in` minimum taken from the lockup latch's phase: `scan_in` setup 32.8 to 71.9 ps after the
-  tree, global route without overflow at -33.3 ps (run 59: -27.4 ps). It was stopped there, since
-  its detailed route could not share the memory with the top's; it is not routed or signed off
-  (`runs/seventh_pass.rst`).
+- The slice's final utilization is 53.5% against 53% (run 68): the outline is sized from run 49's
+  routed cells, and the trees and ECO stages put in about 3,400 hold buffers.
 - A second attempt at the top's setup (run 66, `runs/sixth_pass.rst`): clock gates over 16 sinks
   split into clones before the tree and the leaves balanced after it (-12.9 ps after the tree's
   repair, against -33.2 ps in run 63), and the ECO's setup repair in rounds (+17.1 ps on the
