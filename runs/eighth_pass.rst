@@ -97,3 +97,15 @@ global-route wire                   1,313,932 um      1,316,807 um
 setup / hold on global routes       -86.3 / -27.1 ps  -72.5 / -6.2 ps
 first router iteration's markers    54,923            55,077
 =================================== ================= =================
+
+The ECO stage on the first router iteration's extracted wires started at -94.0 ps of setup
+(TNS -20,122.1 ps) and -26.4 ps of hold, against -118.7 and -32.4 ps in run 66::
+
+    [INFO RSZ-0032] Inserted 684 hold buffers.
+    eco: setup round 1: worst slack -27.7 ps
+    eco: setup round 2: worst slack 10.1 ps
+    eco: setup round 3: worst slack 20.0 ps
+    eco: 10770 nets changed
+    eco: wires of 81827 nets destroyed
+
+Round one resized 1,453 cells (1,360 of them threshold swaps), round two 807 and round three 130.
