@@ -239,8 +239,26 @@ of them unconstrained          0                      0
 ============================== ====================== ======================
 
 Every endpoint of the slice is timed by its clock in both modes, so no exception can cover a path
-that it was not written for. Version 2 changes only the port delays, and the review of its files
-awaits its next run.
+that it was not written for. Version 2 changes only the port delays. Its files, and those of
+version 1, were reviewed again on the netlist of run 68, the slice signed off under version 2
+(``scripts/exception_review.tcl`` on ``final.v`` with each file, as ``make exception-review``
+runs it):
+
+============================== ====================== ======================
+query on the run 68 netlist    func                   shift
+============================== ====================== ======================
+path exceptions                none                   none
+``scan_en`` held at            0                      1
+pins held by the case          6,352: SE of 6,188     the same
+                               scan flops, SE of 46
+                               clock gates, 118
+                               buffer inputs
+endpoints                      12,979                 5,590
+of them under an exception     0                      0
+of them unconstrained          0                      0
+============================== ====================== ======================
+
+Each of the four files ends ``REVIEW PASS``.
 
 Top
 ~~~
