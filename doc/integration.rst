@@ -10,7 +10,8 @@ the slices included, is delivered placed and routed.
 
 ``make handoff`` writes what the chip needs into ``build/handoff/`` from the final views of both
 levels, with a generated ``README.rst`` that lists every file and the run it comes from. The
-signed-off slice is run 59. The top is run 63 (see Open items for what it has not passed).
+signed-off slice is run 68, built with version 2 of its port budgets. The top is run 63 (see
+Open items for what it has not passed).
 
 Outline
 -------
@@ -168,7 +169,7 @@ counted from its clock pin, so that the level above can balance its tree against
 ======================== ========= ========= ========= ==================================
 level                    SS        TT        FF        source
 ======================== ========= ========= ========= ==================================
-slice, from its clk pin  219.5 ps  170.7 ps  143.1 ps  run 49
+slice, from its clk pin  233.1 ps  181.2 ps  151.8 ps  run 68
 top, from ``clk_core``   538.2 ps  425.3 ps  361.8 ps  run 51, with the slice of run 49
 ======================== ========= ========= ========= ==================================
 
@@ -248,8 +249,9 @@ their synchronizers above.
 Open items
 ----------
 
-The slice is signed off. ``signoff run`` on its final views gave SIGNOFF PASS (run 59). The top is
-not, and its items stand in ``signoff/pending`` with their figures:
+The slice is signed off. ``signoff run signoff/attribute_slice.v2.toml`` on its final views gave
+SIGNOFF PASS (run 68). The top is not, and its items stand in ``signoff/pending`` with their
+figures:
 
 - Size. The synthesized top has 71,860 cells against 51,000, and the ordering state's accesses
   alone keep it above 51,000 (``runs/top_structure.rst``).
@@ -267,9 +269,9 @@ not, and its items stand in ``signoff/pending`` with their figures:
 Two items concern the hand-off itself and are not in ``signoff/pending``:
 
 - The top's LEF blocks the keep-out on every layer (see Keep-out).
-- Version 2 of the slice constraints is in ``constraints/`` beside version 1, and the hand-off
-  carries both, but the slice is signed off with version 1 only. The flat timing reads the slice
-  budgets of version 1 until its ``SLICE_SDC`` is set to version 2.
+- The slice is built and signed off with version 2 of its constraints (run 68; version 1 in run
+  59), and the hand-off carries both versions. ``make flat-timing`` judges the slice ports against
+  the version that the build uses, version 2 by default.
 
 The top's views of run 63 are routed with no router marker but are not signed off, and must not be
 used for the chip's sign-off.
