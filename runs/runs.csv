@@ -76,3 +76,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 68,attribute_slice,7_route,NA,NA,NA,0,NA,NA,NA,NA,80.352x216.000,detailed route 11146 / 1207 / 739 / 38 / 28 / 28 / 0 in about 40 min on 8 threads (eighth_pass.rst)
 68,attribute_slice,final,8.2,0.0,5.5,0,6595.7,NA,NA,NA,80.352x216.000,ECO on the extracted wires from -7.3 ps (TNS -38.9) and hold +5.1 ps: 694 hold buffers and 141 cells resized to +30.4 ps; fresh route 11510 / 1287 / 980 / 157 / 37 / 12 / 11 / 11 / 5 / 0; signoff/attribute_slice.v2.toml SIGNOFF PASS with 27 checks passed (setup +8.2 ps at SS and hold +5.5 ps from sign-off); 288606 um (eighth_pass.rst)
 69,attribute_cache,7_1_global_route,-84.2,-10672.9,-33.8,0,NA,NA,NA,NA,348.192x347.760,trial of the top on run 68's slice views written after its tree (EARLY_SLICE_VIEWS=1; the slices 521.5 ps against the band's 514.4): placement -2.0 ps; after the tree -18.7 ps / hold +3.3 ps with 4180 hold buffers; global route without overflow at 1313891 um; judged here only (eighth_pass.rst)
+70,attribute_cache,5_place,6.6,0.0,NA,NA,NA,NA,NA,NA,348.192x347.760,the top of run 66's flow on run 68's routed slice views (version 2) with the ECO's cell-move marker repair and the threshold-swap stage: placement +6.6 ps (eighth_pass.rst)
+70,attribute_cache,6_cts,-18.6,-330.6,3.4,NA,NA,NA,NA,NA,348.192x347.760,band 480.4 ps against the slices' 471.1 ps; 4449 hold buffers (eighth_pass.rst)
+70,attribute_cache,7_1_global_route,-72.5,-6449.7,-6.2,0,NA,NA,NA,NA,348.192x347.760,global route without overflow (1316807 um); first router iteration 55077 markers in about 20 min on 12 threads (eighth_pass.rst)
