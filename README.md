@@ -124,8 +124,13 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
   extracted wires). Its fresh detailed route stood at one marker from iteration 36 to 49; run
   again bounded at 40 iterations, it left one M3 spacing marker to VSS in the crowded west of the
   band, and two repairs that routed the nets around it again on the routed database converged too
-  slowly and were stopped (`runs/seventh_pass.rst`). Run 66 has no final views or sign-off; the
-  README's figures stay those of run 63.
+  slowly and were stopped (`runs/seventh_pass.rst`). Run 66 has no final views or sign-off.
+- The top rebuilt on the slice signed off under version 2 (run 70, `runs/eighth_pass.rst`), with
+  run 66's flow, a marker repair that moves the cells at a marker, and a last stage of threshold
+  swaps on the converged route: -18.6 ps after the tree, -72.5 ps at global route (run 66: -86.3
+  ps), and +20.0 ps after the ECO's repairs on the extracted wires. Its fresh detailed route was
+  still running at this writing, so it has no final views or sign-off yet, and the README's top
+  figures stay those of run 63.
 - The final flat run with version 2, `make handoff` on signed-off views of both levels and
   release 1.0 wait for a top that is signed off.
 
