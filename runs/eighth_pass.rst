@@ -109,3 +109,21 @@ The ECO stage on the first router iteration's extracted wires started at -94.0 p
     eco: wires of 81827 nets destroyed
 
 Round one resized 1,453 cells (1,360 of them threshold swaps), round two 807 and round three 130.
+
+The fresh detailed route, on 12 threads, counted these markers in its first fourteen iterations
+(about 1 h 45 min; run 66: 56,546 / 18,045 / 15,752 / 2,340 / 894 / 603 / 508 / 399 / 290 / 235 /
+214 / 159 / 159 / 131)::
+
+    54830 18237 16845 3037 1727 1238 945 770 724 587 421 386 287 237
+
+and was still running when this record was written. Run 70 has no final views, threshold swaps or
+sign-off here; what follows them is the next record's.
+
+What was not run
+----------------
+
+- Run 70's final views, its threshold-swap stage, its sign-off, the flat timing of both levels,
+  the clock report and the target checks on them, and ``make handoff``.
+- The cell-move repair on a top marker: the probe above was on the slice.
+- A clean ``make signoff`` from an empty build folder: run 68 and run 70 were built from the
+  committed files by make, but in steps, with the commits of this pass landing between them.
