@@ -71,9 +71,9 @@ it, legalises them with every other cell locked, and routes only their nets and 
 (``flow/eco_move.tcl``). A probe on run 68's routed slice, with a marker placed at pin B of an
 AND4x1, moved that cell and an AND5x1 beside it by 0.216 um and routed their 8 nets again; the
 router's first iteration left no marker within 3 um of them. It counted 245 markers elsewhere, 238
-of them between clock nets and the supply on the routed database that the probe had read back, as
-any incremental route of that database does; that is not seen in a route that runs in the session
-that routed. A marker with no cell at it stops the repair (seen on a marker inside a macro).
+of them metal spacings between clock nets and the supply, all over the slice, on the routed
+database that the probe had read back; their cause was not analysed. Run 66's resume from its kept
+route found only its one marker. A marker with no cell at it stops the repair (seen on a marker inside a macro).
 
 Run 63's fresh route took 40.4 ps of setup from what the ECO's repair had reached on the first
 iteration's wires. A last stage, ``flow/vt_swap.tcl`` (``7_3_vt_swap.odb``), now repairs setup on
