@@ -29,7 +29,11 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
+# A swap marks the cell's nets dirty for the global router, which crashed (signal 11 in
+# grt::GlobalRouter::addDirtyNet) on the top's routed database without an incremental session open.
+# The session only refreshes the guides of those nets; their wires stay as routed.
 set vt_swap_margin 10
+global_route -start_incremental
 repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $vt_swap_margin \
   -repair_tns 100 -max_utilization 100 -skip_pin_swap -skip_gate_cloning -skip_buffering \
   -skip_buffer_removal -skip_size_down -skip_last_gasp
@@ -55,6 +59,7 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $masters]} {
   error "vt_swap: cells were removed"
 }
+global_route -end_incremental -congestion_report_file $out/reports/congestion_vt_swap.rpt
 puts "vt_swap: $swapped cells swapped"
 report_worst_slack -max
 report_worst_slack -min
