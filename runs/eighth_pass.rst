@@ -114,16 +114,45 @@ The fresh detailed route, on 12 threads, counted these markers in its first four
 (about 1 h 45 min; run 66: 56,546 / 18,045 / 15,752 / 2,340 / 894 / 603 / 508 / 399 / 290 / 235 /
 214 / 159 / 159 / 131)::
 
-    54830 18237 16845 3037 1727 1238 945 770 724 587 421 386 287 237
+    54830 18237 16845 3037 1727 1238 945 770 724 587 421 386 287 237 198 191 184 184 118 94 81 68 67
 
-and was still running when this record was written. Run 70 has no final views, threshold swaps or
-sign-off here; what follows them is the next record's.
+From about the twelfth iteration on, the router ran on one thread for most of each iteration
+(load average 1.1 on 15 cores), at 4 to 8 minutes an iteration against 2 to 4 in run 66. At 67
+markers after 23 iterations (about 2 h 30 min) the route could not reach its bound of 40, the
+threshold swaps, final views and a sign-off within the working session, and it was left to end
+with it. Run 70 has no final views, threshold swaps or sign-off.
+
+The threshold-swap stage, tried on run 70's first router iteration (``7_route.odb``, before the
+ECO's repairs), stopped with signal 11 in ``grt::GlobalRouter::addDirtyNet``, called from
+``dbInst::swapMaster`` on the first swap. The stage now opens an incremental global-route session
+around its repair, as the ECO stage does; the wires are not touched, and only the swapped cells'
+guides are refreshed. Run again on the same database::
+
+    [INFO RSZ-0051] Resized 944 instances: 0 up, 0 up match, 0 down, 944 VT
+    vt_swap: 944 cells swapped
+    worst slack max -48.77
+    worst slack min -26.36
+    tns max -1173.53
+
+that is, -94.0 to -48.8 ps (TNS -20,122.1 to -1,173.5 ps) by swaps alone, with hold unchanged. On
+run 68's routed slice it swapped 2 cells (+8.2 to +11.2 ps). Neither probe's database was kept or
+signed off.
 
 What was not run
 ----------------
 
-- Run 70's final views, its threshold-swap stage, its sign-off, the flat timing of both levels,
-  the clock report and the target checks on them, and ``make handoff``.
+- Run 70's final views, its threshold-swap stage on the converged route, its sign-off, the flat
+  timing of both levels, the clock report and the target checks on them, and ``make handoff``.
 - The cell-move repair on a top marker: the probe above was on the slice.
 - A clean ``make signoff`` from an empty build folder: run 68 and run 70 were built from the
   committed files by make, but in steps, with the commits of this pass landing between them.
+
+What follows
+------------
+
+- Run 70 again from its ECO stage on a machine that keeps the build: the tree, global route and
+  first router iteration are made by the same commands. The fresh route's late iterations ran on
+  one thread here, so a lower bound than 40 iterations, with the cell-move repair taking the last
+  markers, would end the stage sooner; that bound is to be chosen from this route's counts.
+- The ECO stage writes no database between its repairs and its route, so a stopped route repeats
+  the repairs (about 25 minutes on the top).
