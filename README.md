@@ -128,9 +128,10 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
 - The top rebuilt on the slice signed off under version 2 (run 70, `runs/eighth_pass.rst`), with
   run 66's flow, a marker repair that moves the cells at a marker, and a last stage of threshold
   swaps on the converged route: -18.6 ps after the tree, -72.5 ps at global route (run 66: -86.3
-  ps), and +20.0 ps after the ECO's repairs on the extracted wires. Its fresh detailed route was
-  still running at this writing, so it has no final views or sign-off yet, and the README's top
-  figures stay those of run 63.
+  ps), and +20.0 ps after the ECO's repairs on the extracted wires. Its fresh detailed route
+  stood at 67 markers after 23 of its 40 iterations when the working session ended, so it has no
+  final views or sign-off, and the README's top figures stay those of run 63. Threshold swaps
+  alone took the first router iteration's wires from -94.0 to -48.8 ps in a probe.
 - The final flat run with version 2, `make handoff` on signed-off views of both levels and
   release 1.0 wait for a top that is signed off.
 
