@@ -8,13 +8,25 @@ if {[file exists flow/settings/${design}_back_end.tcl]} {
 }
 # With ECO_RESUME=1 in the environment, the stage starts again from the bounded route that an
 # earlier run of it kept (7_2_eco_bounded_route.odb, see Routing below), and only repairs its
-# markers: the repairs before the route are in that database already.
-set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "1"}]
+# markers: the repairs before the route are in that database already. With ECO_RESUME=route it
+# starts from the database that an earlier run kept after its repairs and before its route
+# (7_2_eco_repaired.odb), and routes afresh: the top's repairs take about 25 minutes (run 70).
+set resume_mode [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : ""}]
+if {$resume_mode ni {"" 0 1 route}} {
+  error "eco: ECO_RESUME is $resume_mode; it is 1, route or unset"
+}
+set resume [expr {$resume_mode eq "1"}]
+set resume_route [expr {$resume_mode eq "route"}]
 if {$resume} {
   if {![file exists $out/7_2_eco_bounded_route.odb]} {
     error "eco: ECO_RESUME is set and there is no $out/7_2_eco_bounded_route.odb"
   }
   load_design $out/7_2_eco_bounded_route.odb
+} elseif {$resume_route} {
+  if {![file exists $out/7_2_eco_repaired.odb]} {
+    error "eco: ECO_RESUME is route and there is no $out/7_2_eco_repaired.odb"
+  }
+  load_design $out/7_2_eco_repaired.odb
 } else {
   load_design $::env(INPUT)
 }
@@ -24,7 +36,7 @@ load_parasitics
 set_propagated_clock [all_clocks]
 file mkdir $out/reports
 set block [ord::get_db_block]
-if {!$resume} {
+if {!$resume && !$resume_route} {
 
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
@@ -189,6 +201,8 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $destroyed nets destroyed"
 global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+# Kept for ECO_RESUME=route: the repairs are done and every signal wire is destroyed.
+write_db $out/7_2_eco_repaired.odb
 
 }
 # ROUTING
@@ -239,16 +253,24 @@ proc route_markers {report} {
 # stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch: that net's
 # wires are destroyed too and the route is run again. On a resume (ECO_RESUME=1) the first route is
 # the first iteration alone on the kept route, which finds its markers.
+# The top's fresh route is bounded at 23 iterations (0 to 22): in run 70 it counted 67 markers
+# after its 23rd iteration, at about 2 h 20 min on 12 threads, and 64, 61, 61 and 61 in the next
+# four at 2 to 7 minutes each, so the iterations after the 23rd are left to the cell-move repair.
+# The fresh route writes its markers after every iteration (eco_drc.rpt-N.rpt or as the router
+# names them), so that a long route can be read while it runs.
 source flow/eco_move.tcl
-set eco_route_iterations 40
+set eco_route_iterations_by_level {attribute_slice 40 attribute_cache 23}
+set eco_route_iterations [expr {[dict exists $eco_route_iterations_by_level $design] ? [dict get $eco_route_iterations_by_level $design] : 40}]
 set eco_move_reach 0.3
 set eco_move_sites 4
 set iterations [expr {$resume ? 0 : $eco_route_iterations}]
+set report_step [list -drc_report_iter_step 1]
+file delete -force $out/reports/eco_markers_left.rpt
 for {set attempt 1} {1} {incr attempt} {
   set nets {}
   set boxes {}
   file delete -force $out/reports/eco_drc.rpt
-  if {[catch {detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $iterations -verbose 1} message]} {
+  if {[catch {detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $iterations {*}$report_step -verbose 1} message]} {
     puts "eco: detailed route attempt $attempt stopped: $message"
     foreach {match inst_name pin_name} [regexp -all -inline {([^\s/()]+(?:/[^\s/()]+)*)/([A-Za-z0-9_]+) \(} $message] {
       set inst [$block findInst $inst_name]
@@ -283,7 +305,12 @@ for {set attempt 1} {1} {incr attempt} {
       }
     }
     if {$attempt >= 4} {
-      error "eco: $count markers left after [expr {$attempt - 1}] repairs of the route"
+      # The route is not converged. The database is kept, so that the final views and sign-off
+      # can measure it, and the markers are written where the records and the sign-off read them:
+      # sign-off's routing and drc judge the layout, and a route with markers is not signed off.
+      file copy -force $out/reports/eco_drc.rpt $out/reports/eco_markers_left.rpt
+      puts "eco: WARNING: $count markers left after [expr {$attempt - 1}] repairs of the route; the route is not converged (reports/eco_markers_left.rpt)"
+      break
     }
     # The incremental global route starts before the cells move, so that it sees their nets change.
     global_route -start_incremental
@@ -308,6 +335,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   global_route -end_incremental
   set iterations 20
+  set report_step {}
 }
 check_antennas
 save 7_2_eco

@@ -37,8 +37,10 @@ proc eco_cells_at {block box reach} {
 
 # Moves the cells at each marker box (in um) by sites away from it and legalises them with every
 # other cell locked; a cell that legalisation puts back where it stood is moved the other way.
-# Returns the signal nets of the moved cells. A marker with no cell at it, or a cell that stays
-# where it stood both ways, is an error: the caller must not route again without a change.
+# Returns the signal nets of the moved cells. A marker with no cell at it (at a macro's or a
+# block's pin) and a cell that stays where it stood both ways are reported and left; the marker's
+# own nets are still routed again by the caller. If no cell moves at all, that is an error: the
+# caller must not route again without a change.
 proc eco_move_cells {block boxes reach_um sites} {
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -48,7 +50,8 @@ proc eco_move_cells {block boxes reach_um sites} {
     set dbu [lmap value $box {expr {round($value * $units)}}]
     set cells [eco_cells_at $block $dbu $reach]
     if {[llength $cells] == 0} {
-      error "eco_move: no cell with a signal pin within $reach_um um of the marker at $box"
+      puts "eco_move: WARNING: no cell with a signal pin within $reach_um um of the marker at $box"
+      continue
     }
     set centre [expr {([lindex $dbu 0] + [lindex $dbu 2]) / 2.0}]
     foreach inst $cells {
@@ -96,13 +99,16 @@ proc eco_move_cells {block boxes reach_um sites} {
     detailed_placement
   }
   set nets {}
+  set count 0
   dict for {name move} $moves {
     lassign $move x y target
     set inst [$block findInst $name]
     lassign [$inst getLocation] nx ny
     if {$nx == $x && $ny == $y} {
-      error "eco_move: $name was legalised back to where it stood, in both directions"
+      puts "eco_move: WARNING: $name was legalised back to where it stood, in both directions"
+      continue
     }
+    incr count
     puts [format "eco_move: %s (%s) moved from (%.3f, %.3f) to (%.3f, %.3f) um" $name \
       [[$inst getMaster] getName] [expr {double($x) / $units}] [expr {double($y) / $units}] \
       [expr {double($nx) / $units}] [expr {double($ny) / $units}]]
@@ -116,5 +122,9 @@ proc eco_move_cells {block boxes reach_um sites} {
   dict for {name state} $status {
     [$block findInst $name] setPlacementStatus $state
   }
+  if {$count == 0} {
+    error "eco_move: no cell moved at [llength $boxes] markers"
+  }
+  puts "eco_move: $count cells moved at [llength $boxes] markers"
   return [dict values $nets]
 }
