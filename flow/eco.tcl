@@ -242,14 +242,14 @@ proc route_markers {report} {
 # The fresh route is bounded. Run 66's stood at one M3 spacing marker from its 36th iteration to its
 # 49th, where the late iterations took up to 18 minutes each (runs/sixth_pass.rst), while run 63's
 # ended clean at its 31st. Markers left after the bound are repaired on the routed database, up to
-# three times: the cells whose signal pins lie within eco_move_reach of a marker are moved by
+# eco_repairs times (below): the cells whose signal pins lie within eco_move_reach of a marker are moved by
 # eco_move_sites sites away from it (flow/eco_move.tcl), and their nets and the marker's own signal
 # nets are routed again. Run 66's marker was a spacing from a net's wire at pin B of an AND4x1 to a
 # VSS shape of the grid's via stack on M3. Routing that net alone again left it in place, since the
 # router found the same way round the same neighbours; routing every net of the cells within 3 um
 # again (401 nets, long ones among them) restarted the route at 5,159 markers and left 10 after 20
 # iterations, and the 192 short nets among them restarted it at 1,451 and left 103 after 14
-# (runs/seventh_pass.rst). A marker left after three repairs stops the stage. The router can also
+# (runs/seventh_pass.rst). Markers left after the last repair are kept and written (reports/eco_markers_left.rpt). The router can also
 # stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch: that net's
 # wires are destroyed too and the route is run again. On a resume (ECO_RESUME=1) the first route is
 # the first iteration alone on the kept route, which finds its markers.
@@ -258,9 +258,18 @@ proc route_markers {report} {
 # four at 2 to 7 minutes each, so the iterations after the 23rd are left to the cell-move repair.
 # The fresh route writes its markers after every iteration (eco_drc.rpt-N.rpt or as the router
 # names them), so that a long route can be read while it runs.
+# The top repairs its route twice, with 10 router iterations each: run 66's one repair of 20
+# iterations on the routed top took about 75 minutes (runs/seventh_pass.rst), and the top's late
+# iterations take 2 to 7 minutes each however few its markers. The slice keeps three repairs of 20.
+# The route after each attempt that left markers is kept (7_2_eco_bounded_route.odb), so that
+# ECO_RESUME=1 starts from the latest.
 source flow/eco_move.tcl
 set eco_route_iterations_by_level {attribute_slice 40 attribute_cache 23}
 set eco_route_iterations [expr {[dict exists $eco_route_iterations_by_level $design] ? [dict get $eco_route_iterations_by_level $design] : 40}]
+set eco_repairs_by_level {attribute_slice 3 attribute_cache 2}
+set eco_repairs [expr {[dict exists $eco_repairs_by_level $design] ? [dict get $eco_repairs_by_level $design] : 3}]
+set eco_repair_iterations_by_level {attribute_slice 20 attribute_cache 10}
+set eco_repair_iterations [expr {[dict exists $eco_repair_iterations_by_level $design] ? [dict get $eco_repair_iterations_by_level $design] : 20}]
 set eco_move_reach 0.3
 set eco_move_sites 4
 set iterations [expr {$resume ? 0 : $eco_route_iterations}]
@@ -291,8 +300,8 @@ for {set attempt 1} {1} {incr attempt} {
       break
     }
     file copy -force $out/reports/eco_drc.rpt $out/reports/eco_drc_attempt$attempt.rpt
-    if {$attempt == 1 && !$resume} {
-      # The bounded route is kept, so that a later repair of its markers can start from it.
+    if {$attempt <= $eco_repairs} {
+      # The route is kept, so that a later repair of its markers can start from it.
       write_db $out/7_2_eco_bounded_route.odb
     }
     foreach name $names {
@@ -304,7 +313,7 @@ for {set attempt 1} {1} {incr attempt} {
         lappend nets $net
       }
     }
-    if {$attempt >= 4} {
+    if {$attempt > $eco_repairs} {
       # The route is not converged. The database is kept, so that the final views and sign-off
       # can measure it, and the markers are written where the records and the sign-off read them:
       # sign-off's routing and drc judge the layout, and a route with markers is not signed off.
@@ -319,7 +328,7 @@ for {set attempt 1} {1} {incr attempt} {
     set nets [lsort -unique $nets]
     puts "eco: $count markers: [llength $nets] signal nets of the moved cells and the markers to be routed again"
   }
-  if {$attempt >= 4} {
+  if {$attempt > $eco_repairs} {
     error "eco: the route stopped again after [expr {$attempt - 1}] repairs"
   }
   if {![info exists moved]} {
@@ -334,7 +343,7 @@ for {set attempt 1} {1} {incr attempt} {
     puts "eco: wires of [$net getName] destroyed"
   }
   global_route -end_incremental
-  set iterations 20
+  set iterations $eco_repair_iterations
   set report_step {}
 }
 check_antennas
