@@ -253,20 +253,22 @@ proc route_markers {report} {
 # stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch: that net's
 # wires are destroyed too and the route is run again. On a resume (ECO_RESUME=1) the first route is
 # the first iteration alone on the kept route, which finds its markers.
-# The top's fresh route is bounded at 23 iterations (0 to 22): in run 70 it counted 67 markers
-# after its 23rd iteration, at about 2 h 20 min on 12 threads, and 64, 61, 61 and 61 in the next
-# four at 2 to 7 minutes each, so the iterations after the 23rd are left to the cell-move repair.
+# The top's fresh route is bounded at -droute_end_iter 23, which runs 24 iterations (0 to 23): in
+# run 70 it counted 67 markers after its 23rd iteration and 64 after its 24th, at about 2 h 30 min
+# on 12 threads, and then 61, 61 and 61 at 2 to 7 minutes each.
 # The fresh route writes its markers after every iteration (eco_drc.rpt-N.rpt or as the router
 # names them), so that a long route can be read while it runs.
-# The top repairs its route twice, with 10 router iterations each: run 66's one repair of 20
-# iterations on the routed top took about 75 minutes (runs/seventh_pass.rst), and the top's late
-# iterations take 2 to 7 minutes each however few its markers. The slice keeps three repairs of 20.
+# The top takes no cell-move repair. In run 71 its fresh route ended at 64 markers after 24
+# iterations, all but one in a 20 x 40 um patch of u_candidate_input, and one repair there (64
+# cells moved, 281 nets routed again) restarted the router at 6,316 markers and stood at 255 after
+# nine of its ten iterations (runs/ninth_pass.rst): the moved cells stay in the same crowded patch.
+# The slice keeps three repairs of 20 iterations.
 # The route after each attempt that left markers is kept (7_2_eco_bounded_route.odb), so that
 # ECO_RESUME=1 starts from the latest.
 source flow/eco_move.tcl
 set eco_route_iterations_by_level {attribute_slice 40 attribute_cache 23}
 set eco_route_iterations [expr {[dict exists $eco_route_iterations_by_level $design] ? [dict get $eco_route_iterations_by_level $design] : 40}]
-set eco_repairs_by_level {attribute_slice 3 attribute_cache 2}
+set eco_repairs_by_level {attribute_slice 3 attribute_cache 0}
 set eco_repairs [expr {[dict exists $eco_repairs_by_level $design] ? [dict get $eco_repairs_by_level $design] : 3}]
 set eco_repair_iterations_by_level {attribute_slice 20 attribute_cache 10}
 set eco_repair_iterations [expr {[dict exists $eco_repair_iterations_by_level $design] ? [dict get $eco_repair_iterations_by_level $design] : 20}]
