@@ -183,10 +183,13 @@ route_iterations = $(if $(filter $(TOP),$(call level,$(1))),$(TOP_ROUTE_ITERATIO
 ECO ?=
 SLICE_ECO ?= $(if $(ECO),$(ECO),1)
 TOP_ECO ?= $(if $(ECO),$(ECO),1)
-# The top's final views come from a last stage of threshold swaps on the ECO's converged route
-# (TOP_VT_SWAP=0 leaves it out); the slice's come from its ECO stage (SLICE_VT_SWAP=1 adds it).
+# Both levels take their final views from the ECO stage. TOP_VT_SWAP=1 or SLICE_VT_SWAP=1 adds a
+# last stage of threshold swaps on the ECO's route (flow/vt_swap.tcl), which is left out: in run 71
+# its incremental global-route session destroyed the detailed wires of the 351 nets of the 77 cells
+# that it swapped, and sign-off found those nets open (runs/ninth_pass.rst). The stage now stops
+# when a net loses its wires.
 SLICE_VT_SWAP ?= 0
-TOP_VT_SWAP ?= 1
+TOP_VT_SWAP ?= 0
 vt_swap = $(filter 1,$(if $(filter $(TOP),$(call level,$(1))),$(TOP_VT_SWAP),$(SLICE_VT_SWAP)))
 final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1))),$(TOP_ECO),$(SLICE_ECO))),7_route,$(if $(call vt_swap,$(1)),7_3_vt_swap,7_2_eco)).odb
 
@@ -196,13 +199,13 @@ final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1)))
 	  "$< $(call sdc,$@) $(call block_views,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/eco.tcl flow/eco_move.tcl flow/port_buffers.tcl flow/clock_slew.tcl flow/upsize.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
 	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(call eco_threads,$@) openroad -exit -no_init -threads $(call eco_threads,$@) flow/eco.tcl
 
-# Setup repaired on the converged route by threshold swaps alone, which change no wire.
+# Setup repaired on the routed database by threshold swaps (left out by default, see TOP_VT_SWAP).
 %/7_3_vt_swap.odb: %/7_2_eco.odb FORCE
 	@flow/stage.sh $@ $(@D)/vt_swap.log \
 	  "$< $(call sdc,$@) $(call block_views,$@) flow/vt_swap.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
 	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(call eco_threads,$@) openroad -exit -no_init -threads $(call eco_threads,$@) flow/vt_swap.tcl
 
-# Each level takes its final views from the ECO stage (the top's through its threshold swaps), or
+# Each level takes its final views from the ECO stage (or its threshold swaps, if asked for), or
 # from the routed database with SLICE_ECO=0 or TOP_ECO=0.
 %/final.odb: FORCE
 	@flow/stage.sh $@ $(@D)/final.log \

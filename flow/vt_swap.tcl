@@ -31,7 +31,19 @@ foreach inst [$block getInsts] {
 }
 # A swap marks the cell's nets dirty for the global router, which crashed (signal 11 in
 # grt::GlobalRouter::addDirtyNet) on the top's routed database without an incremental session open.
-# The session only refreshes the guides of those nets; their wires stay as routed.
+# Closing the session destroyed the detailed wires of the swapped cells' nets: in run 71, 351 nets of
+# 77 swapped cells had no wire in 7_3_vt_swap.odb, and sign-off's lvs found them open. The nets
+# with wires are counted before and after, and a net that lost its wires stops the stage.
+proc vt_swap_routed_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+set routed_before [vt_swap_routed_nets $block]
 set vt_swap_margin 10
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $vt_swap_margin \
@@ -60,6 +72,10 @@ if {[llength [$block getInsts]] != [dict size $masters]} {
   error "vt_swap: cells were removed"
 }
 global_route -end_incremental -congestion_report_file $out/reports/congestion_vt_swap.rpt
+set routed_after [vt_swap_routed_nets $block]
+if {$routed_after != $routed_before} {
+  error "vt_swap: [expr {$routed_before - $routed_after}] of $routed_before routed nets lost their wires"
+}
 puts "vt_swap: $swapped cells swapped"
 report_worst_slack -max
 report_worst_slack -min
