@@ -58,7 +58,8 @@ if [ ! -s "$cells" ]; then
   yosys -q "$(dirname "$cells")/cells.ys" > "$(dirname "$cells")/cells.log" 2>&1 || fail "cell models, see $(dirname "$cells")/cells.log"
   mv "$cells.tmp" "$cells"
 fi
-others=$(grep -ho 'ICG[A-Za-z0-9_]*' "$netlist" "${sources[@]}" | sort -u | grep -vx ICGx1_ASAP7_75t_L || true)
+modelled=$(sed -n 's/^module \(ICG[A-Za-z0-9_]*\) .*/\1/p' sim/ICGx1_ASAP7_75t_L.sv sim/ICG_sizes_ASAP7_75t_L.sv)
+others=$(grep -ho 'ICG[A-Za-z0-9_]*' "$netlist" "${sources[@]}" | sort -u | grep -vxF "$modelled" || true)
 [ -z "$others" ] || fail "no model for $others"
 
 # Taps and other cells without pins get empty modules.
@@ -105,7 +106,7 @@ ports=$((ports + 1))
 # BUILD AND RUN
 verilator --binary --timing -j 2 -O1 --MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --top-module scan_shift_tb -DSCAN_PORTS=$ports --Mdir "$work/obj" \
-  "$cells" "$work/empty_cells.v" sim/ICGx1_ASAP7_75t_L.sv sim/fakeram7_128x64.sv sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv \
+  "$cells" "$work/empty_cells.v" sim/ICGx1_ASAP7_75t_L.sv sim/ICG_sizes_ASAP7_75t_L.sv sim/fakeram7_128x64.sv sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv \
   "${sources[@]}" "$netlist" "$work/scan_dut.sv" tests/scan/scan_shift_tb.sv \
   > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; fail "build failed, see $work/build.log"; }
 status=0
