@@ -10,8 +10,9 @@ the slices included, is delivered placed and routed.
 
 ``make handoff`` writes what the chip needs into ``build/handoff/`` from the final views of both
 levels, with a generated ``README.rst`` that lists every file and the run it comes from. The
-signed-off slice is run 68, built with version 2 of its port budgets. The top is run 63 (see
-Open items for what it has not passed).
+signed-off slice is run 68, built with version 2 of its port budgets. The top is run 71, not
+signed off (see Open items and ``signoff/pending``); sections that give figures of older runs
+name them.
 
 Outline
 -------
@@ -258,7 +259,7 @@ figures:
 - Outline. The band is 130.68 um high, the height that the top's routing needs, so the tile is
   348.192 x 347.760 um (121,088 um2), not 5:4, and above the goal of 100,300 um2. The band's cells
   fill 30.8% of its free rows at placement against 55%.
-- Timing. The top's final views miss setup by 74.3 ps at SS (run 63), on paths between clock
+- Timing. The top's final views miss setup by 40.3 ps at SS (run 71; 74.3 ps in run 63), on paths between clock
   gates whose branches arrive up to 85 ps apart (``runs/fifth_pass.rst``). The flat timing of
   runs 59 and 63 gives the same setup, hold -7.2 ps in func mode at FF, and hold misses of 53.2 and
   29.1 ps on scan paths in shift mode, since the top's ECO stage repairs hold in func mode only.

@@ -61,3 +61,122 @@ OA33x2, 124 AND4x1 of about 2,500 cells, nearly all in ``u_candidate_input``). T
 demand through the patch rather than pin access; the global route's congestion there was not
 read in this pass. Run 66's last marker was in the same unit,
 near the west pins.
+
+The route bounded at ``-droute_end_iter 23`` ran 24 iterations (0 to 23) in about 2 h 35 min on
+12 threads and ended at 64 markers on 39 nets, all but one in that patch::
+
+    eco: detailed route attempt 1 ended with 64 markers on 39 nets
+
+    Viol/Layer          M2     M3     M5
+    EOL                 10      1      1
+    Metal Spacing        2      7      0
+    Short                4      3      0
+    eolKeepOut          30      3      3
+
+The cell-move repair
+--------------------
+
+The repair moved 64 cells by four sites (0.216 um), all in ``u_candidate_input``; one marker had
+no cell within 0.3 um and one cell was legalised back both ways::
+
+    eco_move: 64 cells moved at 64 markers
+    eco: 64 markers: 281 signal nets of the moved cells and the markers to be routed again
+
+Routing those 281 nets again on the routed database counted 6,316, 2,092, 1,657, 900, 755, 635,
+459, 374 and 255 markers in nine of its ten iterations (about 30 minutes). The moved cells stayed
+in the same crowded patch, and the repair was 191 markers behind the route it started from with
+one iteration to go, so it was stopped. This is the third time that a repair of the routed top
+near the west of ``u_candidate_input`` has restarted the router at thousands of markers (runs 66
+and 70 in ``runs/seventh_pass.rst`` and here): moving cells a few sites, or routing their nets
+again, does not relieve a patch whose trouble is the wire through it.
+
+The top's ECO stage now takes no cell-move repair (``eco_repairs`` 0 at the top in
+``flow/eco.tcl``) and keeps what the bounded route leaves. The stage was resumed from the kept
+64-marker route (``ECO_RESUME=1``); its first router iteration on the kept wires found the same
+64 markers, and the stage wrote them to ``reports/eco_markers_left.rpt`` and saved::
+
+    eco: detailed route attempt 1 ended with 64 markers on 39 nets
+    eco: WARNING: 64 markers left after 0 repairs of the route; the route is not converged (reports/eco_markers_left.rpt)
+    [INFO ANT-0002] Found 0 net violations.
+
+Threshold swaps, and the wires they lost
+----------------------------------------
+
+The fresh route took setup from the +20.0 ps that the ECO's repairs had reached on the first
+iteration's wires to -40.3 ps (TNS -865.2 ps, 87 endpoints) on its own extracted wires, with hold
++8.4 ps. The threshold-swap stage then swapped 77 cells::
+
+    vt_swap: 77 cells swapped
+    worst slack max -11.30
+    worst slack min 8.38
+    tns max -25.40
+
+Its final views read -7.9 ps of setup, and sign-off on them (stopped after 20 minutes, when the
+fault below was clear) failed parasitics and lvs::
+
+    FAIL  parasitics   0 of 3 items passed, 995 s
+            fail SS: 351 of 91739 loaded nets have no or partial parasitics (unrouted or open?): net19997, net17384, ...
+    FAIL  lvs          4 of 7 items passed, 996 s
+            fail opens: 351 of 91795 nets open: net17384 (place17409/A on M1 at 210.960 259.938 um does not reach u_ordering_table/_36451_/A), ...
+
+The 351 nets are those of the swapped cells. They have wires in ``7_2_eco.odb`` and none in
+``7_3_vt_swap.odb``: closing the incremental global-route session that the stage opens around its
+swaps (since run 70's probe, to avoid a crash in the router's dirty-net callback) destroyed the
+detailed wires of every net that the swaps had marked dirty. The stage's comment said that the
+wires stay as routed; that was not checked, and the probes of the eighth pass signed nothing off.
+The -7.9 ps, and that sign-off's other figures, are of a database with open nets and stand for
+nothing. The stage now counts the nets with wires before and after and stops if any is lost,
+which this database would have done, and it is left out (``TOP_VT_SWAP ?= 0``): the top's final
+views come from the ECO stage, as the slice's do.
+
+Final views and sign-off
+------------------------
+
+The final views come from the ECO stage (``7_2_eco.odb``): -40.3 ps of setup (TNS -865.2 ps) and
+-1.0 ps of hold in the final stage's report. ``signoff run -j 10 --record
+signoff/attribute_cache.toml`` on them, with the pending rows of this pass (excerpt in
+``runs/signoff_attribute_cache.txt`` where the run ended before the landing; otherwise its lines
+here are as far as it had gone)::
+
+    OPEN  slack        41 of 42 items passed
+            fail setup/func/SS: -0.040256 ns (at least 0), u_ordering_table/g_direct_stage[1].u_stage_gate.enable$_SDFF_PN0_/QN to u_ordering_table/rf_offer_seq_next_q[15]$_DFF_P_/D; 59 of 30124 endpoints miss, by 0.8652 ns in all
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 62 pins over; worst wire28627/A 0.5738 ns (at most 0.32)
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 6 shorts: VDD to u_candidate_input/_02232_ to u_candidate_input/_15136_, ...
+    PASS  parasitics, corners, power, macros, crossings, equiv, grid, rtl, placement, structure, design, lock
+
+Hold is met at sign-off in both modes at every corner. The lvs row was added to the pending list
+after this run, so this run reads it as FAIL.
+
+The project's checks on runs 68 and 71:
+
+- ``make flat-timing``: func SS setup -40.3 ps and hold +12.2 ps; func FF hold -14.3 ps at
+  ``res_data[36]``; shift hold -38.5 ps at SS and -23.2 ps at FF in ``u_candidate_input``; every
+  slice port bit within its version 2 budget at every instance in both modes at SS and FF.
+- ``make clock-report``: 15 of 24 port groups over 30 ps at SS, from -72.8 ps (``u_slice0``'s
+  ``fill_data[10]``: band 418.8 ps, slice 491.6 ps) to +24.6 ps.
+- ``make check-targets``: the slice as in run 68 (utilization 53.5%, listed); the top passes every
+  floorplan item but the tile ratio (1.001), with the band at 35.4% of its free rows and 1,121 nets
+  past the keep-out, and SLVT 4.0%. Its IR item needs sign-off's report and was run before it.
+- ``make exception-review``: REVIEW PASS for every mode of both levels.
+- ``make scan-sim-final``: the slice's ten chains pass; the top's stopped with ``scan: no model for
+  ICGx3_ASAP7_75t_L`` (the ECO sizes clock gates up), and models of the larger gates were added.
+
+What was not run
+----------------
+
+- The top's sign-off to its end, the target checks' IR item and the top's scan shift simulation
+  with the new models, where this record does not give them.
+- ``make handoff SLICE_RUN=68 TOP_RUN=71``.
+- The threshold-swap stage's new wire check on a bad input: it would have stopped run 71's stage,
+  but it has not been run.
+- A clean ``make signoff`` from an empty build folder.
+
+What follows
+------------
+
+- A density bound over the crowded patch of ``u_candidate_input`` at placement, so that the top's
+  route converges there; it needs the top placed and routed again (about six hours here).
+- Threshold swaps that keep the wires: swap with the global router's callbacks out of the way, or
+  route the swapped nets again.

@@ -79,3 +79,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 70,attribute_cache,5_place,6.6,0.0,NA,NA,NA,NA,NA,NA,348.192x347.760,the top of run 66's flow on run 68's routed slice views (version 2) with the ECO's cell-move marker repair and the threshold-swap stage: placement +6.6 ps (eighth_pass.rst)
 70,attribute_cache,6_cts,-18.6,-330.6,3.4,NA,NA,NA,NA,NA,348.192x347.760,band 480.4 ps against the slices' 471.1 ps; 4449 hold buffers (eighth_pass.rst)
 70,attribute_cache,7_1_global_route,-72.5,-6449.7,-6.2,0,NA,NA,NA,NA,348.192x347.760,global route without overflow (1316807 um); first router iteration 55077 markers in about 20 min on 12 threads (eighth_pass.rst)
+71,attribute_cache,7_2_eco,-40.3,-865.2,-1.0,NA,NA,NA,NA,NA,348.192x347.760,ECO stage on run 70's first router iteration: repairs as in run 70 (-94.0 to +20.0 ps; 684 hold buffers); fresh route bounded at 24 iterations ended at 64 markers on 39 nets in one patch of u_candidate_input; a cell-move repair went 6316 ... 255 in nine iterations and was stopped; resumed from the 64-marker route and kept it; figures from the final stage's extraction (ninth_pass.rst)
+71,attribute_cache,7_3_vt_swap,-11.3,-25.4,8.4,NA,NA,NA,NA,NA,348.192x347.760,77 threshold swaps; the incremental global-route session destroyed the wires of the 351 nets of the swapped cells (sign-off: 351 nets open); not used (ninth_pass.rst)

@@ -1,0 +1,44 @@
+Releases
+========
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit that adds this section, tagged ``release-1.0``. It hands the partition
+to chip integration as it stands: the slice signed off, the top not.
+
+============================ ===========================================================================
+item                         release 1.0
+============================ ===========================================================================
+RTL                          ``rtl/``, frozen at the merge of the restructured ordering, with the one
+                             later fix named in the plan (Agrimony-LSC plan, RTL freeze)
+slice, final views           run 68, built by make at commit 9f10d38 with version 2 of its port budgets
+slice, sign-off              **SIGNOFF PASS**, 27 checks (``signoff run signoff/attribute_slice.v2.toml``,
+                             ``runs/signoff_attribute_slice.txt``)
+top, final views             run 71: run 70's tree, global route and first router iteration (eighth
+                             pass, ``runs/eighth_pass.rst``), the ECO stage of commit 970ac2f and
+                             final views from the ECO stage (commit 40b49dc)
+top, sign-off                **not signed off**: see below and ``signoff/pending``
+hand-off views               ``make handoff SLICE_RUN=68 TOP_RUN=71`` (Chip integration notes)
+============================ ===========================================================================
+
+The README's figures name their runs; those of the slice are run 68's and those of the top run
+71's, except where a row names another run.
+
+The top is not signed off. Its rows in ``signoff/pending`` are open: size, slack, electrical,
+routing and lvs (the 64 markers that its bounded route leaves in one patch of
+``u_candidate_input``), gatesim, bench, coverage and mutants (one bench test fails at RTL), band
+utilization, the die-area goal, the tile ratio, port clock skew, the commit loop and the
+review's throughput rows.
+
+What was not run for this release:
+
+- ``make signoff`` once from a clean checkout with an empty build folder. Both levels were built
+  from the committed files by make in the eighth pass, on a new machine with an empty build
+  folder, but in steps, with commits landing between them; the top's ECO stage and final views of
+  run 71 were then made again from run 70's first router iteration with the ECO stage of this
+  release. The slice's ECO stage of this release differs from run 68's in code that run 68's
+  route did not reach (its route converged at its first attempt), apart from per-iteration marker
+  reports; it was not run again.
+- The threshold-swap stage is in the flow but off by default (``TOP_VT_SWAP``), since it lost the
+  wires of the nets it touched in run 71.

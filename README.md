@@ -17,7 +17,10 @@ restructured for wire and area (71,860 cells against 85,240 before and the speci
 and a second attempt at its size found that the ordering state's accesses alone keep it above
 51,000 (`runs/top_structure.rst`). It does not route at the derived 61.56 um band, so it is built
 at the 130.68 um that its routing needs (a tile of 348.192 x 347.760 um, not 5:4), where its global
-route ends without overflow at 33.5 um of wire per um2 of free rows (run 63). Its ECO stage's fresh detailed route converged with no router marker, and its sign-off (run 63) passes 14 checks and every item of routing, drc, lvs, macros and clocks, but it misses setup by 74.3 ps and stays open in size, slack, electrical, bench, coverage, mutants, gatesim and the die-area goal. Every
+route ends without overflow at 33.5 um of wire per um2 of free rows (run 63). Its last build (run 71, on the slice of run 68) meets hold at sign-off and misses setup by 40.3 ps
+at SS (74.3 ps in run 63); its bounded detailed route leaves 64 router markers in one crowded patch
+of `u_candidate_input`, which sign-off's lvs reads as 6 shorts, and it stays open in size, slack,
+electrical, lvs, bench, coverage, mutants, gatesim and the die-area goal (`runs/ninth_pass.rst`). Every
 miss stands in `signoff/pending` and in the list below (`runs/fifth_pass.rst`).
 
 ## RTL freeze
@@ -47,9 +50,9 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | slice clocks | as locked | clocks passes (clock-pin slew, port skew) | run 68 |
 | slice cells | at most 72,000 (1.5 x 48,000) | 43,310 | `make slice-synth` |
 | slice utilization | 53% | 53.5% of 12,465 um2 of free rows in the final database (53.4% in run 59) | `scripts/check_floorplan.tcl` on run 68 (listed) |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL in run 63: 14 checks pass; routing, drc, lvs, macros and clocks pass every item of the design and failed only on pending rows that their pass made stale (the rows are gone); levels failed because the slice's sign-off predated the top RTL's reset fix, and the slice passed again with it (run 64, `runs/fifth_pass.rst`); open: size, slack, electrical, bench, coverage, mutants, gatesim, goals | run 63 |
-| top timing at sign-off | met in both modes | setup -74.3 ps at SS (239 of 29,730 endpoints), hold -0.9 ps at SS and -0.2 ps at FF (one endpoint each); -620.4 ps and -119.8 ps in run 51 | run 63 |
-| top detailed route | no router marker | none, after 31 iterations of the ECO stage's fresh route (1,136,206 um) | run 63 |
+| top sign-off | SIGNOFF PASS | not signed off in run 71: hold, parasitics, corners, power, macros, crossings, equiv, grid and rtl pass; open: size, slack, electrical, lvs (6 shorts at the route's markers), bench, coverage, mutants, gatesim, goals (`runs/signoff_attribute_cache.txt`) | run 71 |
+| top timing at sign-off | met in both modes | setup -40.3 ps at SS (59 of 30,124 endpoints, 0.865 ns in all), hold met at every corner; -74.3 ps in run 63, -620.4 ps in run 51 (listed) | run 71 |
+| top detailed route | no router marker | 64 markers on 39 nets after the ECO stage's fresh route, bounded at 24 iterations, all but one in a 20 x 40 um patch of `u_candidate_input`; none in run 63 (listed) | run 71 |
 | top cells | at most 51,000 (1.5 x 34,000) | 71,860 (85,240 before the restructure) | `make top-synth` (listed) |
 | band utilization | 55% | 30.8% of the free rows of the 130.68 um band that the top's routing needs, at placement; 66.4% at the derived 61.56 um band, where the tree stage could not legalise | runs 63 and 57 (listed) |
 | SLVT share | at most 32% | 0.9% slice, 3.1% top in the final databases | `make check-targets` on runs 59 and 63 |
@@ -61,8 +64,8 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | nets past the keep-out | about 1,080 or fewer, placed | 1,133 at the 130.68 um band; 1,779 at 72.36 um | `make top-traffic-placed` on runs 63 and 61 |
 | band wire | about 29 um per um2 of free rows at 55% | 33.5 at 34.5% after the tree, without overflow; 84.2 at a 72.36 um band with 27,096 overflows | `scripts/band_wire.tcl` on runs 63 and 61 |
 | tile aspect | 5:4 | 348.192 x 347.760 um, 1.001 | run 63 (listed) |
-| registers on either side of a slice port | within 30 ps | 17 of 24 port groups over 30 ps at SS, from -69.4 ps (slice 3's `fill_data`) to +53.6 ps (slice 2's `req_ready`) | `make clock-report` on runs 59 and 63 (listed) |
-| flat timing across both levels | met | func SS setup -74.3 ps, func FF hold -7.2 ps, shift hold -53.2 ps at SS and -29.1 ps at FF; every functional slice port bit within its version 1 budget at every instance, `scan_in` over it; version 2 derived from it | `make flat-timing` and `make budget-v2` on runs 59 and 63, `runs/flat_timing.txt`, `runs/budget_v2.txt` |
+| registers on either side of a slice port | within 30 ps | 15 of 24 port groups over 30 ps at SS, from -72.8 ps (slice 0's `fill_data`) to +24.6 ps | `make clock-report` on runs 68 and 71 (listed) |
+| flat timing across both levels | met | func SS setup -40.3 ps, func FF hold -14.3 ps (at `res_data[36]`), shift hold -38.5 ps at SS and -23.2 ps at FF; every slice port bit within its version 2 budget at every instance, in both modes at SS and FF | `make flat-timing` on runs 68 and 71 (version 1 budgets derived from runs 59 and 63: `runs/flat_timing.txt`, `runs/budget_v2.txt`) |
 | scan chains | at most 1,000 flops | slice 10 x 619, top 48 chains (at most 818 of the top's own flops); the shift simulation passes through all 10 slice chains and all 48 top chains | `make scan-sim-final` on runs 59 and 63 |
 | coverage | 90% of lines and branches | slice 100% and 100%; top not run while its spread,long_stream run fails (99.9% and 99.4% on the other runs and the second bench) | `make test` (CI), doc/verification.rst (listed) |
 | mutants | sign-off's bars | slice passes; top not run while its spread,long_stream run fails | CI (listed) |
@@ -118,22 +121,17 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
   checks fail with it.
 - The slice's final utilization is 53.5% against 53% (run 68): the outline is sized from run 49's
   routed cells, and the trees and ECO stages put in about 3,400 hold buffers.
-- A second attempt at the top's setup (run 66, `runs/sixth_pass.rst`): clock gates over 16 sinks
-  split into clones before the tree and the leaves balanced after it (-12.9 ps after the tree's
-  repair, against -33.2 ps in run 63), and the ECO's setup repair in rounds (+17.1 ps on the
-  extracted wires). Its fresh detailed route stood at one marker from iteration 36 to 49; run
-  again bounded at 40 iterations, it left one M3 spacing marker to VSS in the crowded west of the
-  band, and two repairs that routed the nets around it again on the routed database converged too
-  slowly and were stopped (`runs/seventh_pass.rst`). Run 66 has no final views or sign-off.
-- The top rebuilt on the slice signed off under version 2 (run 70, `runs/eighth_pass.rst`), with
-  run 66's flow, a marker repair that moves the cells at a marker, and a last stage of threshold
-  swaps on the converged route: -18.6 ps after the tree, -72.5 ps at global route (run 66: -86.3
-  ps), and +20.0 ps after the ECO's repairs on the extracted wires. Its fresh detailed route
-  stood at 67 markers after 23 of its 40 iterations when the working session ended, so it has no
-  final views or sign-off, and the README's top figures stay those of run 63. Threshold swaps
-  alone took the first router iteration's wires from -94.0 to -48.8 ps in a probe.
-- The final flat run with version 2, `make handoff` on signed-off views of both levels and
-  release 1.0 wait for a top that is signed off.
+- The top's setup: three attempts missed it. Run 63 (-74.3 ps), run 66 (clock gates split and
+  leaves balanced after the tree, the ECO's setup repair in rounds; its route did not end,
+  `runs/sixth_pass.rst`, `runs/seventh_pass.rst`), and runs 70 and 71 on the slice signed off under
+  version 2: +20.0 ps after the ECO's repairs on the first router iteration's wires, -40.3 ps after
+  the fresh route (`runs/ninth_pass.rst`). Threshold swaps on the routed database reached -11.3 ps
+  but lost the swapped cells' wires, and are left out.
+- The top's route: bounded at 24 iterations, it leaves 64 markers in one patch of
+  `u_candidate_input` (6 shorts at sign-off), where repairs of the routed database restarted the
+  router at thousands of markers three times; a density bound over that patch at placement is the
+  next step, not yet tried.
+- Release 1.0 (`doc/release.rst`) hands over the slice signed off and the top as it stands.
 
 ## Using it
 
@@ -161,12 +159,15 @@ the project needs and which is the only judge of sign-off: only its SIGNOFF PASS
 | `make scan-sim` | the scan shift simulation through every chain of the placed netlists |
 | `make ci-faults` | shows each CI placement check failing on its bad input |
 
-Both levels take their final views from their ECO stage (`SLICE_ECO=1`, `TOP_ECO=1`), whose
-detailed route runs to convergence. The top's is bounded at 40 iterations, and markers left then
-are repaired by moving the cells at them a few sites and routing their nets again;
-`ECO_RESUME=1` restarts that repair from the kept bounded route. The top then gets threshold swaps
-alone on its converged route (`7_3_vt_swap.odb`, `TOP_VT_SWAP=0` leaves them out), which change
-no wire. The top's route stage stops after the router's first iteration
+Both levels take their final views from their ECO stage (`SLICE_ECO=1`, `TOP_ECO=1`). The
+slice's detailed route runs to convergence (bounded at 40 iterations, then up to three repairs that
+move the cells at each marker a few sites and route their nets again). The top's fresh route is
+bounded at 24 iterations and takes no repair: in run 71 the repair made its markers worse, so what
+the route leaves is kept for sign-off to judge (`reports/eco_markers_left.rpt`).
+`ECO_RESUME=route` restarts the stage from the database kept after its repairs, before its route,
+and `ECO_RESUME=1` from the kept bounded route. A stage of threshold swaps on the routed database
+(`TOP_VT_SWAP=1`) exists but is off: in run 71 it lost the wires of the nets that it touched, and
+it now stops when that happens. The top's route stage stops after the router's first iteration
 (`TOP_ROUTE_ITERATIONS=0`), since the ECO stage only extracts its wires and routes the top afresh;
 with `TOP_ECO=0`, `TOP_ROUTE_ITERATIONS=` gives a converged route. The top is built from the
 routed slice's views; `EARLY_SLICE_VIEWS=1` takes the views written after the slice's clock tree
