@@ -19,19 +19,23 @@ top, final views             run 71: run 70's tree, global route and first route
                              pass, ``runs/eighth_pass.rst``), the ECO stage of commit 970ac2f and
                              final views from the ECO stage (commit 40b49dc)
 top, sign-off                **not signed off**: see below and ``signoff/pending``
-hand-off views               ``make handoff SLICE_RUN=68 TOP_RUN=71`` (Chip integration notes)
+hand-off views               ``make handoff SLICE_RUN=68 TOP_RUN=71`` (Chip integration notes); not
+                             yet run on run 71 when this release was marked
 ============================ ===========================================================================
 
 The README's figures name their runs; those of the slice are run 68's and those of the top run
 71's, except where a row names another run.
 
 The top is not signed off. Its rows in ``signoff/pending`` are open: size, slack, electrical,
-routing and lvs (the 64 markers that its bounded route leaves in one patch of
+lvs and drc (the 64 markers that its bounded route leaves in one patch of
 ``u_candidate_input``), gatesim, bench, coverage and mutants (one bench test fails at RTL), band
 utilization, the die-area goal, the tile ratio, port clock skew, the commit loop and the
 review's throughput rows.
 
 What was not run for this release:
+
+- The top's sign-off of run 71 to its end: routing, clocks, sdc, exceptions, constrained and
+  levels had not reported when the release was marked (``runs/ninth_pass.rst``).
 
 - ``make signoff`` once from a clean checkout with an empty build folder. Both levels were built
   from the committed files by make in the eighth pass, on a new machine with an empty build

@@ -144,10 +144,14 @@ here are as far as it had gone)::
             fail slew/func/SS: 62 pins over; worst wire28627/A 0.5738 ns (at most 0.32)
     FAIL  lvs          6 of 7 items passed
             fail shorts: 6 shorts: VDD to u_candidate_input/_02232_ to u_candidate_input/_15136_, ...
+    FAIL  drc          3 of 4 items passed, 3170 s
+            fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' at (56.03, 300.18) in attribute_cache, (56.03, 300.21) in attribute_cache; stock blocks have none
+    PASS  ir           2 of 2 items passed, 4099 s
     PASS  parasitics, corners, power, macros, crossings, equiv, grid, rtl, placement, structure, design, lock
 
-Hold is met at sign-off in both modes at every corner. The lvs row was added to the pending list
-after this run, so this run reads it as FAIL.
+Hold is met at sign-off in both modes at every corner. The lvs and drc rows were added to the pending list
+after this run, so this run reads them as FAIL. The run had not ended (routing, clocks, sdc,
+exceptions, constrained and levels were still running after 68 minutes) when this pass landed.
 
 The project's checks on runs 68 and 71:
 
@@ -166,7 +170,7 @@ The project's checks on runs 68 and 71:
 What was not run
 ----------------
 
-- The top's sign-off to its end, the target checks' IR item and the top's scan shift simulation
+- The top's sign-off to its end (routing, clocks, sdc, exceptions, constrained, levels), the target checks' IR item and the top's scan shift simulation
   with the new models, where this record does not give them.
 - ``make handoff SLICE_RUN=68 TOP_RUN=71``.
 - The threshold-swap stage's new wire check on a bad input: it would have stopped run 71's stage,

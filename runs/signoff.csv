@@ -4,19 +4,19 @@ attribute_cache,bench_hit_latency,16
 attribute_cache,bench_park_rate,0.695
 attribute_cache,bench_regfile_commit_rate,0.405
 attribute_cache,bench_throughput,4
-attribute_cache,cell_area_um2,13506
+attribute_cache,cell_area_um2,13911.3
 attribute_cache,core_area_um2,119589
 attribute_cache,die_area_um2,121087
 attribute_cache,excepted_endpoints,556
 attribute_cache,exceptions,24
-attribute_cache,hold_slack_ns,-0.000912
+attribute_cache,hold_slack_ns,0.000319
 attribute_cache,max_delays_ns,1.176
 attribute_cache,period_ns,1.176
-attribute_cache,power_mw,50.4431
-attribute_cache,setup_slack_ns,-0.07428
+attribute_cache,power_mw,176.07
+attribute_cache,setup_slack_ns,-0.040256
 attribute_cache,synth_cells,71852
-attribute_cache,timed_endpoints,60466
-attribute_cache,wire_length_um,1.13621e+06
+attribute_cache,timed_endpoints,61254
+attribute_cache,wire_length_um,1.14213e+06
 attribute_slice,bench_cycles,4101
 attribute_slice,bench_hit_latency,16
 attribute_slice,bench_park_rate,0.695
