@@ -208,6 +208,14 @@ write_db $out/7_2_eco_repaired.odb
 # ROUTING
 set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
 
+# ROUTE PATCHES
+# Where a level lists boxes in which its fresh route was seen to leave markers, the cells there
+# are spread and the lower layers' reserve raised before the route (flow/route_patch.tcl). It
+# runs on every signal wire destroyed, so not on a resume from a bounded route (ECO_RESUME=1).
+if {!$resume && [info exists route_patches] && [llength $route_patches] > 0} {
+  source flow/route_patch.tcl
+}
+
 # Counts the markers in a report of the detailed router and collects the signal nets named in them.
 # The router writes the report empty when it ends with no marker; a missing report is an error.
 proc route_markers {report} {

@@ -46,3 +46,12 @@ set clock_ndr 0
 # New buffers of the scan enable's repair are legalised with every cell free: with the placed
 # cells locked, some landed inside the slices' padding (DPL-0033).
 set repair_legalise_all 1
+
+# ROUTE PATCHES (flow/route_patch.tcl)
+# The strip of u_candidate_input where run 71's fresh route left all but one of its 64 markers
+# (x 50 to 60 um, y 285 to 315 um; from its 5th iteration on, the markers lay within x 39 to 62
+# and y 280 to 318), with a margin. The cells there get two sites of padding on each side, which
+# takes them from about 35% to about 53% of the rows, and M2 and M3 the slice's reserves.
+set route_patches {{40 280 64 320}}
+set route_patch_padding 2
+set route_patch_adjustments {M2 0.65 M3 0.5}
