@@ -202,7 +202,7 @@ final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1)))
 # Setup repaired on the routed database by threshold swaps (left out by default, see TOP_VT_SWAP).
 %/7_3_vt_swap.odb: %/7_2_eco.odb FORCE
 	@flow/stage.sh $@ $(@D)/vt_swap.log \
-	  "$< $(call sdc,$@) $(call block_views,$@) flow/vt_swap.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  "$< $(call sdc,$@) $(call block_views,$@) flow/vt_swap.tcl flow/vt_swap_apply.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
 	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(call eco_threads,$@) openroad -exit -no_init -threads $(call eco_threads,$@) flow/vt_swap.tcl
 
 # Each level takes its final views from the ECO stage (or its threshold swaps, if asked for), or

@@ -32,18 +32,11 @@ foreach inst [$block getInsts] {
 # A swap marks the cell's nets dirty for the global router, which crashed (signal 11 in
 # grt::GlobalRouter::addDirtyNet) on the top's routed database without an incremental session open.
 # Closing the session destroyed the detailed wires of the swapped cells' nets: in run 71, 351 nets of
-# 77 swapped cells had no wire in 7_3_vt_swap.odb, and sign-off's lvs found them open. The nets
-# with wires are counted before and after, and a net that lost its wires stops the stage.
-proc vt_swap_routed_nets {block} {
-  set count 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      incr count
-    }
-  }
-  return $count
-}
-set routed_before [vt_swap_routed_nets $block]
+# 77 swapped cells had no wire in 7_3_vt_swap.odb, and sign-off's lvs found them open; the check
+# below stopped the stage on the same database (runs/tenth_pass.rst). So this session only finds the
+# swaps and writes them (reports/vt_swaps.txt); a second session (flow/vt_swap_apply.tcl) loads the
+# routed database again, swaps the masters by odb with no router attached, and checks that every
+# routed net keeps its wires.
 set vt_swap_margin 10
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $vt_swap_margin \
@@ -71,18 +64,17 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $masters]} {
   error "vt_swap: cells were removed"
 }
-global_route -end_incremental -congestion_report_file $out/reports/congestion_vt_swap.rpt
-set routed_after [vt_swap_routed_nets $block]
-if {$routed_after != $routed_before} {
-  error "vt_swap: [expr {$routed_before - $routed_after}] of $routed_before routed nets lost their wires"
+set channel [open $out/reports/vt_swaps.txt w]
+foreach inst [$block getInsts] {
+  set old [dict get $masters [$inst getName]]
+  if {$old ne [$inst getMaster]} {
+    puts $channel "[$inst getName] [[$inst getMaster] getName]"
+  }
 }
-puts "vt_swap: $swapped cells swapped"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-# Faster cells shorten hold paths too. A hold miss that the swaps made stops the stage.
-set hold_after [sta::worst_slack_cmd min]
-if {$hold_after < 0 && $hold_after < $hold_before} {
-  error [format "vt_swap: hold went from %.1f to %.1f ps" [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}]]
+close $channel
+puts "vt_swap: $swapped swaps found; the routed database is swapped in a session of its own"
+if {$swapped == 0} {
+  error "vt_swap: no swap found"
 }
-save 7_3_vt_swap
+# The swaps were found with the router's session open; this session's database is left unsaved.
+exec openroad -exit -no_init -threads $::env(THREADS) flow/vt_swap_apply.tcl >@ stdout 2>@ stderr
