@@ -183,13 +183,14 @@ route_iterations = $(if $(filter $(TOP),$(call level,$(1))),$(TOP_ROUTE_ITERATIO
 ECO ?=
 SLICE_ECO ?= $(if $(ECO),$(ECO),1)
 TOP_ECO ?= $(if $(ECO),$(ECO),1)
-# Both levels take their final views from the ECO stage. TOP_VT_SWAP=1 or SLICE_VT_SWAP=1 adds a
-# last stage of threshold swaps on the ECO's route (flow/vt_swap.tcl), which is left out: in run 71
-# its incremental global-route session destroyed the detailed wires of the 351 nets of the 77 cells
-# that it swapped, and sign-off found those nets open (runs/ninth_pass.rst). The stage now stops
-# when a net loses its wires.
+# The top takes its final views from a last stage of threshold swaps on the ECO's route
+# (flow/vt_swap.tcl), the slice from the ECO stage, which its sign-off passed without them
+# (SLICE_VT_SWAP=1 adds the stage there). The swaps are found in one session and made on the routed
+# database in a second, with no router attached: in run 71 one session's incremental global-route
+# session destroyed the wires of the 351 nets of the 77 cells it swapped, and sign-off found those
+# nets open (runs/ninth_pass.rst, runs/tenth_pass.rst). The stage stops when a net loses its wires.
 SLICE_VT_SWAP ?= 0
-TOP_VT_SWAP ?= 0
+TOP_VT_SWAP ?= 1
 vt_swap = $(filter 1,$(if $(filter $(TOP),$(call level,$(1))),$(TOP_VT_SWAP),$(SLICE_VT_SWAP)))
 final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1))),$(TOP_ECO),$(SLICE_ECO))),7_route,$(if $(call vt_swap,$(1)),7_3_vt_swap,7_2_eco)).odb
 
