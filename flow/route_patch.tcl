@@ -2,7 +2,8 @@
 # route_patches: boxes {x1 y1 x2 y2} in um where the detailed router is known to leave markers.
 # In each box the cells are given route_patch_padding sites of padding on each side and legalised
 # with every other cell locked, and the global router is given the slice's reserves on the lower
-# layers there (route_patch_adjustments) on top of the level's own. Every signal wire is destroyed
+# layers (route_patch_adjustments) on top of the level's own, there or in the boxes listed in
+# route_patch_reserve_boxes. Every signal wire is destroyed
 # at this point, so the global route is run afresh over the whole level, and it must end without
 # overflow: the detailed router gets no congestion to clear.
 #
@@ -104,7 +105,12 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
-foreach box $route_patches {
+# The reserve may be raised over smaller boxes than the padding (route_patch_reserve_boxes).
+set reserve_boxes [expr {[info exists route_patch_reserve_boxes] ? $route_patch_reserve_boxes : $route_patches}]
+foreach box $reserve_boxes {
+  if {[llength $box] != 4} {
+    error "route patch: reserve box '$box' is not x1 y1 x2 y2"
+  }
   foreach {layer adjustment} $route_patch_adjustments {
     set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
   }
