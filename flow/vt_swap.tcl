@@ -19,6 +19,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 set hold_before [sta::worst_slack_cmd min]
+set channel [open $out/reports/vt_swap_hold_before.txt w]
+puts $channel $hold_before
+close $channel
 
 # THRESHOLD SWAPS
 # The ECO's fresh route moved run 63's worst setup by 40.4 ps after its repair had judged the

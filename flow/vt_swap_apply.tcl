@@ -21,22 +21,6 @@ proc vt_swap_routed_nets {block} {
   }
   return $count
 }
-# Extracted and read back for each corner, as in the first session: extract_parasitics alone with
-# both corners loaded gave +212.3 ps of setup and -53.3 ps of hold on run 71's database, against
-# -40.3 and +8.4 ps read so (runs/tenth_pass.rst).
-define_process_corner -ext_model_index 0 X
-proc vt_swap_extract {spef} {
-  global platform_dir corners
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach view_corner $corners {
-    read_spef -corner $view_corner $spef
-  }
-}
-vt_swap_extract $out/vt_swap_apply_before.spef
-report_worst_slack -max
-report_worst_slack -min
-set hold_before [sta::worst_slack_cmd min]
 set routed_before [vt_swap_routed_nets $block]
 
 set channel [open $out/reports/vt_swaps.txt]
@@ -75,15 +59,34 @@ if {$routed_after != $routed_before} {
 }
 puts "vt_swap_apply: $swapped cells swapped, $routed_after of $routed_before routed nets keep their wires"
 
-# The wires are unchanged; the swapped cells' pins differ in capacitance only, so extraction is run
-# again for timing.
-vt_swap_extract $out/vt_swap_apply_after.spef
+# The database is saved before any extraction: extract_parasitics rewrites the wires in memory
+# without the router's patch shapes (RECT), and a database saved after it lost every patch. Run
+# 72's 7_3_vt_swap.odb, saved so, had none of the 4,882 patches that the first 3,000 nets carry in
+# its 7_2_eco.odb, and sign-off's routing check counted 27,529 M2 minimum-area misses and 16,410
+# corner spacings in it (runs/tenth_pass.rst).
+save 7_3_vt_swap
+
+# Timing on the swapped wires, extracted and read back for each corner as in the first session:
+# extract_parasitics alone with both corners loaded gave +212.3 ps of setup and -53.3 ps of hold
+# on run 71's database, against -40.3 and +8.4 ps read so.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/vt_swap_apply_after.spef
+foreach view_corner $corners {
+  read_spef -corner $view_corner $out/vt_swap_apply_after.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-# Faster cells shorten hold paths too. A hold miss that the swaps made stops the stage.
+# Faster cells shorten hold paths too. A hold miss that the swaps made stops the stage; hold before
+# the swaps is the first session's (reports/vt_swap_hold_before.txt, in seconds).
+set channel [open $out/reports/vt_swap_hold_before.txt]
+set hold_before [string trim [read $channel]]
+close $channel
+if {![string is double -strict $hold_before]} {
+  error "vt_swap_apply: no hold figure in $out/reports/vt_swap_hold_before.txt"
+}
 set hold_after [sta::worst_slack_cmd min]
 if {$hold_after < 0 && $hold_after < $hold_before} {
   error [format "vt_swap_apply: hold went from %.1f to %.1f ps" [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}]]
 }
-save 7_3_vt_swap
