@@ -46,3 +46,23 @@ What was not run for this release:
   reports; it was not run again.
 - The threshold-swap stage is in the flow but off by default (``TOP_VT_SWAP``), since it lost the
   wires of the nets it touched in run 71.
+
+After release 1.0
+~~~~~~~~~~~~~~~~~
+
+Done on the release's databases after it was marked:
+
+- ``make handoff SLICE_RUN=68 TOP_RUN=71`` ran to its end and wrote every hand-off view: for each
+  level the database, GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (one corner per session)
+  and the constraints, the slice's in both versions, and the flat timing reports. Its flat timing
+  gave the figures of ``runs/ninth_pass.rst`` (func SS setup -40.3 ps, func FF hold -14.3 ps at
+  ``res_data[36]``; every slice port bit within version 2 at every instance). The hand-off's flat
+  timing ran make without the ``-o`` options that kept the slice's ECO stage, so that stage ran again
+  (its stamp had gone stale with the ECO code of this release); its final database came out the
+  same, byte for byte, since the slice's GDS stayed up to date on it.
+- The scan shift simulation of run 71's top (``make scan-sim-final``, with the models of the larger
+  clock gates) passes through all 48 chains (3,457 shift cycles), as the slice's 10 chains do.
+
+Changed in the flow since (``runs/tenth_pass.rst``): route patches in the top's ECO stage before its
+fresh route, and the threshold swaps in two sessions, which keep every wire and patch, taken as the
+top's final views again (``TOP_VT_SWAP ?= 1``). The release's own databases are unchanged.

@@ -81,3 +81,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 70,attribute_cache,7_1_global_route,-72.5,-6449.7,-6.2,0,NA,NA,NA,NA,348.192x347.760,global route without overflow (1316807 um); first router iteration 55077 markers in about 20 min on 12 threads (eighth_pass.rst)
 71,attribute_cache,7_2_eco,-40.3,-865.2,-1.0,NA,NA,NA,NA,NA,348.192x347.760,ECO stage on run 70's first router iteration: repairs as in run 70 (-94.0 to +20.0 ps; 684 hold buffers); fresh route bounded at 24 iterations ended at 64 markers on 39 nets in one patch of u_candidate_input; a cell-move repair went 6316 ... 255 in nine iterations and was stopped; resumed from the 64-marker route and kept it; figures from the final stage's extraction (ninth_pass.rst)
 71,attribute_cache,7_3_vt_swap,-11.3,-25.4,8.4,NA,NA,NA,NA,NA,348.192x347.760,77 threshold swaps; the incremental global-route session destroyed the wires of the 351 nets of the swapped cells (sign-off: 351 nets open); not used (ninth_pass.rst)
+72,attribute_cache,7_2_eco,-210.7,-113484.9,-3.1,0,NA,NA,NA,NA,348.192x347.760,ECO stage resumed from run 71's repaired database with a route patch over u_candidate_input (x 40-64 um; y 280-320 um): two sites of padding and M2/M3 reserves 0.65/0.5 there; global route without overflow (1365607 um); fresh route converged with 0 markers after 9 iterations (1 h 12 min); the patch's nets went round it and setup fell (tenth_pass.rst)
+72,attribute_cache,7_3_vt_swap,-168.6,-61772.5,-3.1,NA,NA,NA,NA,NA,348.192x347.760,threshold swaps in two sessions: 1634 swaps; 91739 of 91739 routed nets keep their wires (tenth_pass.rst)
+73,attribute_cache,7_2_eco,NA,NA,NA,0,NA,NA,NA,NA,348.192x347.760,as run 72 with the padding alone (no raised reserve): global route without overflow (1319938 um); router iterations 55300 and 18034 markers (4659 in the patch box against 5291 in run 71); stopped (tenth_pass.rst)
+74,attribute_cache,7_2_eco,-141.9,-59129.3,-4.2,0,NA,NA,NA,NA,348.192x347.760,as run 72 with the raised M2/M3 reserve over x 49-61 um; y 284-316 um only (padding over the whole box): global route without overflow (1347208 um); fresh route converged with 0 markers after 9 iterations (1 h 16 min) (tenth_pass.rst)
+74,attribute_cache,7_3_vt_swap,-80.0,-6038.5,-4.2,NA,NA,NA,NA,NA,348.192x347.760,812 threshold swaps in two sessions; every routed net and router patch kept (tenth_pass.rst)

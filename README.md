@@ -17,10 +17,12 @@ restructured for wire and area (71,860 cells against 85,240 before and the speci
 and a second attempt at its size found that the ordering state's accesses alone keep it above
 51,000 (`runs/top_structure.rst`). It does not route at the derived 61.56 um band, so it is built
 at the 130.68 um that its routing needs (a tile of 348.192 x 347.760 um, not 5:4), where its global
-route ends without overflow at 33.5 um of wire per um2 of free rows (run 63). Its last build (run 71, on the slice of run 68) meets hold at sign-off and misses setup by 40.3 ps
-at SS (74.3 ps in run 63); its bounded detailed route leaves 64 router markers in one crowded patch
+route ends without overflow at 33.5 um of wire per um2 of free rows (run 63). Its last signed-off build (run 71, on the slice of run 68) meets hold at sign-off and misses setup by 40.3 ps
+at SS (74.3 ps in run 63); its bounded detailed route leaves 64 router markers in one crowded strip
 of `u_candidate_input`, which sign-off's lvs reads as 6 shorts, and it stays open in size, slack,
-electrical, lvs, bench, coverage, mutants, gatesim and the die-area goal (`runs/ninth_pass.rst`). Every
+electrical, lvs, bench, coverage, mutants, gatesim and the die-area goal (`runs/ninth_pass.rst`).
+Route patches over that strip make the route converge (run 74) at a cost in setup
+(`runs/tenth_pass.rst`). Every
 miss stands in `signoff/pending` and in the list below (`runs/fifth_pass.rst`).
 
 ## RTL freeze
@@ -51,8 +53,8 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | slice cells | at most 72,000 (1.5 x 48,000) | 43,310 | `make slice-synth` |
 | slice utilization | 53% | 53.5% of 12,465 um2 of free rows in the final database (53.4% in run 59) | `scripts/check_floorplan.tcl` on run 68 (listed) |
 | top sign-off | SIGNOFF PASS | not signed off in run 71: hold, parasitics, corners, power, macros, crossings, equiv, grid and rtl pass; open: size, slack, electrical, lvs (6 shorts at the route's markers), bench, coverage, mutants, gatesim, goals (`runs/signoff_attribute_cache.txt`) | run 71 |
-| top timing at sign-off | met in both modes | setup -40.3 ps at SS (59 of 30,124 endpoints, 0.865 ns in all), hold met at every corner; -74.3 ps in run 63, -620.4 ps in run 51 (listed) | run 71 |
-| top detailed route | no router marker | 64 markers on 39 nets after the ECO stage's fresh route, bounded at 24 iterations, all but one in a 20 x 40 um patch of `u_candidate_input`; none in run 63 (listed) | run 71 |
+| top timing at sign-off | met in both modes | setup -40.3 ps at SS (59 of 30,124 endpoints, 0.865 ns in all), hold met at every corner; -74.3 ps in run 63, -620.4 ps in run 51. With the route patches the route converges but setup falls: -141.9 ps before and -80.0 ps after threshold swaps at the stage in run 74 (listed) | run 71; run 74 |
+| top detailed route | no router marker | none after nine iterations with route patches over the crowded strip of `u_candidate_input` (runs 72 and 74, `runs/tenth_pass.rst`); 64 markers after 24 iterations without them (run 71, whose sign-off the table gives) (listed) | run 74 (83beddc) |
 | top cells | at most 51,000 (1.5 x 34,000) | 71,860 (85,240 before the restructure) | `make top-synth` (listed) |
 | band utilization | 55% | 30.8% of the free rows of the 130.68 um band that the top's routing needs, at placement; 66.4% at the derived 61.56 um band, where the tree stage could not legalise | runs 63 and 57 (listed) |
 | SLVT share | at most 32% | 0.9% slice, 3.1% top in the final databases | `make check-targets` on runs 59 and 63 |
@@ -66,7 +68,7 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | tile aspect | 5:4 | 348.192 x 347.760 um, 1.001 | run 63 (listed) |
 | registers on either side of a slice port | within 30 ps | 15 of 24 port groups over 30 ps at SS, from -72.8 ps (slice 0's `fill_data`) to +24.6 ps | `make clock-report` on runs 68 and 71 (listed) |
 | flat timing across both levels | met | func SS setup -40.3 ps, func FF hold -14.3 ps (at `res_data[36]`), shift hold -38.5 ps at SS and -23.2 ps at FF; every slice port bit within its version 2 budget at every instance, in both modes at SS and FF | `make flat-timing` on runs 68 and 71 (version 1 budgets derived from runs 59 and 63: `runs/flat_timing.txt`, `runs/budget_v2.txt`) |
-| scan chains | at most 1,000 flops | slice 10 x 619, top 48 chains (at most 818 of the top's own flops); the shift simulation passes through all 10 slice chains and all 48 top chains | `make scan-sim-final` on runs 59 and 63 |
+| scan chains | at most 1,000 flops | slice 10 x 619, top 48 chains (at most 818 of the top's own flops); the shift simulation passes through all 10 slice chains and all 48 top chains (3,457 shift cycles) | `make scan-sim-final` on runs 68 and 71 |
 | coverage | 90% of lines and branches | slice 100% and 100%; top not run while its spread,long_stream run fails (99.9% and 99.4% on the other runs and the second bench) | `make test` (CI), doc/verification.rst (listed) |
 | mutants | sign-off's bars | slice passes; top not run while its spread,long_stream run fails | CI (listed) |
 | no control output unknown after either reset, slices held in reset from the first edge | every control output and slice reset pin | passes, bad cases caught (the unreset per-slice reset flop among them) | `make test-xcheck` |
@@ -112,9 +114,9 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
 - The outline. The top does not route at the derived 61.56 um band (runs 57, 60, 61), so it is
   built at 130.68 um: the band at 30.8% against 55%, the tile 1.001 against 5:4, the die 121,088
   against 100,300 um2.
-- The top's timing: setup -74.3 ps at SS on its final views, on paths between clock gates whose
-  branches arrive 525 to 610 ps apart, and the flat run's hold misses in shift mode, whose paths the
-  ECO stage's hold repair does not see. Port clock skew is over 30 ps on 17 of 24 groups.
+- The top's timing: setup -40.3 ps at SS at run 71's sign-off, on paths between clock gates whose
+  branches arrive apart, and the flat run's hold misses in shift mode (-38.5 ps at SS), whose paths
+  the ECO stage's hold repair does not see. Port clock skew is over 30 ps on 15 of 24 groups.
 - Four top tests fail: `long_stream` and the review's `sustained_same_ray_bursts`,
   `sustained_random_rays` and `two_ray_parked_chains` (Agrimony-LSC testbench, Listed misses).
   While `long_stream` fails in sign-off's list, the top's bench, coverage, mutant and gate-level
@@ -127,10 +129,15 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
   version 2: +20.0 ps after the ECO's repairs on the first router iteration's wires, -40.3 ps after
   the fresh route (`runs/ninth_pass.rst`). Threshold swaps on the routed database reached -11.3 ps
   but lost the swapped cells' wires, and are left out.
-- The top's route: bounded at 24 iterations, it leaves 64 markers in one patch of
-  `u_candidate_input` (6 shorts at sign-off), where repairs of the routed database restarted the
-  router at thousands of markers three times; a density bound over that patch at placement is the
-  next step, not yet tried.
+- The top's route: without route patches it leaves 64 markers in one strip of
+  `u_candidate_input` (6 shorts at run 71's sign-off). With two sites of padding there and the
+  slice's M2/M3 reserve over the strip, it converges with no marker in nine iterations (runs 72 and
+  74), but the strip's nets go round the reserve and setup falls (-80.0 ps after swaps in run 74),
+  since the ECO's repairs judge wires routed without the patch; the patch at the global-route stage
+  is the next step. The lvs item gds/wires (14 to 15 M2 shapes of the database not in the GDS) has
+  no cause found yet. Run 74's sign-off had not ended at this writing (`runs/tenth_pass.rst`).
+- The worst slew pins at the top are the ring ports' first buffers, some 207 um from their pins in
+  the southwest corner up a west margin that has no rows for repeaters.
 - Release 1.0 (`doc/release.rst`) hands over the slice signed off and the top as it stands.
 
 ## Using it
@@ -159,15 +166,18 @@ the project needs and which is the only judge of sign-off: only its SIGNOFF PASS
 | `make scan-sim` | the scan shift simulation through every chain of the placed netlists |
 | `make ci-faults` | shows each CI placement check failing on its bad input |
 
-Both levels take their final views from their ECO stage (`SLICE_ECO=1`, `TOP_ECO=1`). The
+The slice takes its final views from its ECO stage (`SLICE_ECO=1`), the top from a last stage
+of threshold swaps on its ECO stage's route (`TOP_VT_SWAP=1`, flow/vt_swap.tcl): the swaps are
+found in one session and made on the routed database by odb in a second, and the stage stops if a
+routed net loses its wires (run 71's one-session stage lost 351; `runs/tenth_pass.rst`). The
 slice's detailed route runs to convergence (bounded at 40 iterations, then up to three repairs that
 move the cells at each marker a few sites and route their nets again). The top's fresh route is
-bounded at 24 iterations and takes no repair: in run 71 the repair made its markers worse, so what
-the route leaves is kept for sign-off to judge (`reports/eco_markers_left.rpt`).
+bounded at 24 iterations and takes no repair, so what it leaves is kept for sign-off to judge
+(`reports/eco_markers_left.rpt`); before it, the cells of the listed route patches get two sites of
+padding and the global router a larger reserve on M2 and M3 over the strip where run 71's route
+left its markers (flow/route_patch.tcl, `route_patches` in the top's back-end settings).
 `ECO_RESUME=route` restarts the stage from the database kept after its repairs, before its route,
-and `ECO_RESUME=1` from the kept bounded route. A stage of threshold swaps on the routed database
-(`TOP_VT_SWAP=1`) exists but is off: in run 71 it lost the wires of the nets that it touched, and
-it now stops when that happens. The top's route stage stops after the router's first iteration
+and `ECO_RESUME=1` from the kept bounded route. The top's route stage stops after the router's first iteration
 (`TOP_ROUTE_ITERATIONS=0`), since the ECO stage only extracts its wires and routes the top afresh;
 with `TOP_ECO=0`, `TOP_ROUTE_ITERATIONS=` gives a converged route. The top is built from the
 routed slice's views; `EARLY_SLICE_VIEWS=1` takes the views written after the slice's clock tree
