@@ -66,3 +66,7 @@ Done on the release's databases after it was marked:
 Changed in the flow since (``runs/tenth_pass.rst``): route patches in the top's ECO stage before its
 fresh route, and the threshold swaps in two sessions, which keep every wire and patch, taken as the
 top's final views again (``TOP_VT_SWAP ?= 1``). The release's own databases are unchanged.
+
+The build after the release, run 74 (``runs/tenth_pass.rst``), routes the top with no router marker
+and passes sign-off's routing, drc and lvs, but misses setup by 80.0 ps and hold by 24.1 ps at SS;
+it is not a release, and the hand-off views of release 1.0 stay run 71's.

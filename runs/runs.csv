@@ -86,3 +86,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 73,attribute_cache,7_2_eco,NA,NA,NA,0,NA,NA,NA,NA,348.192x347.760,as run 72 with the padding alone (no raised reserve): global route without overflow (1319938 um); router iterations 55300 and 18034 markers (4659 in the patch box against 5291 in run 71); stopped (tenth_pass.rst)
 74,attribute_cache,7_2_eco,-141.9,-59129.3,-4.2,0,NA,NA,NA,NA,348.192x347.760,as run 72 with the raised M2/M3 reserve over x 49-61 um; y 284-316 um only (padding over the whole box): global route without overflow (1347208 um); fresh route converged with 0 markers after 9 iterations (1 h 16 min) (tenth_pass.rst)
 74,attribute_cache,7_3_vt_swap,-80.0,-6038.5,-4.2,NA,NA,NA,NA,NA,348.192x347.760,812 threshold swaps in two sessions; every routed net and router patch kept (tenth_pass.rst)
+74,attribute_cache,final,-80.0,-6039.0,-24.1,0,13911.0,NA,NA,4.8,348.192x347.760,final views from the threshold swaps; sign-off: SIGNOFF FAIL with 19 checks passed: routing and the design's drc and lvs clean (their pending rows removed); open: size slack electrical bench coverage mutants gatesim goals; 277 slew pins at SS (tenth_pass.rst)

@@ -9,14 +9,14 @@ attribute_cache,core_area_um2,119589
 attribute_cache,die_area_um2,121087
 attribute_cache,excepted_endpoints,556
 attribute_cache,exceptions,24
-attribute_cache,hold_slack_ns,0.000319
+attribute_cache,hold_slack_ns,-0.024117
 attribute_cache,max_delays_ns,1.176
 attribute_cache,period_ns,1.176
-attribute_cache,power_mw,176.07
-attribute_cache,setup_slack_ns,-0.040256
+attribute_cache,power_mw,176.126
+attribute_cache,setup_slack_ns,-0.079986
 attribute_cache,synth_cells,71852
 attribute_cache,timed_endpoints,61254
-attribute_cache,wire_length_um,1.14213e+06
+attribute_cache,wire_length_um,1.16603e+06
 attribute_slice,bench_cycles,4101
 attribute_slice,bench_hit_latency,16
 attribute_slice,bench_park_rate,0.695

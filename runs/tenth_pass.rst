@@ -262,14 +262,46 @@ Final views and sign-off
 ------------------------
 
 Run 74's final views come from its threshold-swap stage (``7_3_vt_swap.odb``).
-``signoff run -j 10 --record signoff/attribute_cache.toml`` on them, and the project's checks
-(flat timing, clock report, target checks, scan shift, exception review), were started after
-the final stage; their figures follow here once they have ended.
+``signoff run -j 10 --record signoff/attribute_cache.toml`` on them took 50 minutes::
+
+    SIGNOFF FAIL attribute_cache (not signed off): 19 passed; failed: drc, lvs; open: bench, coverage, mutants, gatesim, size, slack, electrical, goals
+
+    PASS  routing      6 of 6 items passed, 3020 s
+    FAIL  lvs          7 of 8 items passed, 980 s
+            fail pending/*: nothing fails under the pending row attribute_cache:lvs: remove the row
+    FAIL  drc          3 of 4 items passed, 2290 s
+            fail pending/*: nothing fails under the pending row attribute_cache:drc: remove the row
+    OPEN  slack        35 of 42 items passed, 1294 s
+            fail setup/func/SS: -0.079986 ns (at least 0), u_candidate_input/entry_data_q[114]$_DFF_P_/QN to u_candidate_input/alloc_seq_q[749]$_DFF_P_/D; 314 of 30124 endpoints miss, by 6.039 ns in all
+            fail hold/func/SS: -0.024117 ns (at least 0), cand_data[340] to u_candidate_input/entry_data_q[788]$_DFF_P_/D; 7 of 30124 endpoints miss, by 0.07554 ns in all
+    OPEN  electrical   7 of 13 items passed, 1289 s
+            fail slew/func/SS: 277 pins over; worst wire28627/A 0.5754 ns (at most 0.32)
+
+The top's routing, drc and lvs are clean for the first time since run 63: drc and lvs fail only
+because their pending rows hold nothing, and the rows were removed after the run (the gds/wires
+item of runs 71 and 72 passed too). Every other check that ran to its end passed: placement,
+structure, design, equiv, crossings, grid, power, parasitics, corners, macros, rtl, ir,
+constrained, clocks, exceptions, sdc, levels and lock. Setup is -80.0 ps (run 71: -40.3 ps) and
+hold misses by 24.1 ps at SS (16.8 at TT, 17.9 at FF) on seven endpoints in the patch, fed by
+``cand_data`` inputs; 277 slew pins at SS (run 71: 62).
+
+The project's checks on runs 68 and 74:
+
+- ``make flat-timing``: func SS setup -80.0 ps, hold +5.0 ps; func FF hold -6.5 ps at
+  ``u_ordering_table/arrived_seq[15]``; shift hold -62.7 ps at SS and -43.5 ps at FF at
+  ``u_candidate_input/entry_data_q[788]``; slice port bits: ``rst_core_n`` over its version 2
+  budget at ``u_slice0`` by 9.6 ps and at ``u_slice1`` by 1.6 ps in func at SS, every other bit
+  at every instance within it in both modes at SS and FF.
+- ``make clock-report``: 13 of 24 port groups over 30 ps at SS, from -62.4 to +30.9 ps.
+- ``make check-targets``: band 35.4% of its free rows, 1,121 nets past the keep-out, SLVT 4.8%,
+  commit loop +37.1 ps (met; -5.2 ps on runs 59 and 63), tile 1.001 and the slice's 53.5% as
+  before; IR drop of both levels added per rail 2.275% on VDD (slice 0.526% + top 1.749%) and 2.117% on VSS, within 3% (run again after sign-off).
+- ``make scan-sim-final``: all 10 slice chains and all 48 top chains pass.
+- ``make exception-review``: REVIEW PASS for every mode of both levels.
 
 What was not run
 ----------------
 
-- Run 74's sign-off and the project's checks on it, where this record does not give them.
 - The patch at the global-route stage (the next step for setup), and rows in the west margin for
   the ring ports' repeaters (the next step for the worst slew pins).
 - The new checks' bad inputs: the threshold-swap stage's wire check was seen to stop run 71's

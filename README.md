@@ -17,12 +17,11 @@ restructured for wire and area (71,860 cells against 85,240 before and the speci
 and a second attempt at its size found that the ordering state's accesses alone keep it above
 51,000 (`runs/top_structure.rst`). It does not route at the derived 61.56 um band, so it is built
 at the 130.68 um that its routing needs (a tile of 348.192 x 347.760 um, not 5:4), where its global
-route ends without overflow at 33.5 um of wire per um2 of free rows (run 63). Its last signed-off build (run 71, on the slice of run 68) meets hold at sign-off and misses setup by 40.3 ps
-at SS (74.3 ps in run 63); its bounded detailed route leaves 64 router markers in one crowded strip
-of `u_candidate_input`, which sign-off's lvs reads as 6 shorts, and it stays open in size, slack,
-electrical, lvs, bench, coverage, mutants, gatesim and the die-area goal (`runs/ninth_pass.rst`).
-Route patches over that strip make the route converge (run 74) at a cost in setup
-(`runs/tenth_pass.rst`). Every
+route ends without overflow at 33.5 um of wire per um2 of free rows (run 63). Its last build (run 74, on the slice of run 68) routes with no router marker, and sign-off's
+routing, drc and lvs pass, with route patches over a crowded strip of `u_candidate_input`; it
+misses setup by 80.0 ps and hold by 24.1 ps at SS in that strip (run 71, without the patches,
+missed setup by 40.3 ps and met hold, but its route left 64 markers), and it stays open in size,
+slack, electrical, bench, coverage, mutants, gatesim and the die-area goal (`runs/tenth_pass.rst`). Every
 miss stands in `signoff/pending` and in the list below (`runs/fifth_pass.rst`).
 
 ## RTL freeze
@@ -52,23 +51,23 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | slice clocks | as locked | clocks passes (clock-pin slew, port skew) | run 68 |
 | slice cells | at most 72,000 (1.5 x 48,000) | 43,310 | `make slice-synth` |
 | slice utilization | 53% | 53.5% of 12,465 um2 of free rows in the final database (53.4% in run 59) | `scripts/check_floorplan.tcl` on run 68 (listed) |
-| top sign-off | SIGNOFF PASS | not signed off in run 71: hold, parasitics, corners, power, macros, crossings, equiv, grid and rtl pass; open: size, slack, electrical, lvs (6 shorts at the route's markers), bench, coverage, mutants, gatesim, goals (`runs/signoff_attribute_cache.txt`) | run 71 |
-| top timing at sign-off | met in both modes | setup -40.3 ps at SS (59 of 30,124 endpoints, 0.865 ns in all), hold met at every corner; -74.3 ps in run 63, -620.4 ps in run 51. With the route patches the route converges but setup falls: -141.9 ps before and -80.0 ps after threshold swaps at the stage in run 74 (listed) | run 71; run 74 |
-| top detailed route | no router marker | none after nine iterations with route patches over the crowded strip of `u_candidate_input` (runs 72 and 74, `runs/tenth_pass.rst`); 64 markers after 24 iterations without them (run 71, whose sign-off the table gives) (listed) | run 74 (83beddc) |
+| top sign-off | SIGNOFF PASS | not signed off in run 74: 19 checks pass, routing, drc and lvs clean among them; open: size, slack, electrical, bench, coverage, mutants, gatesim, goals (`runs/tenth_pass.rst`) | run 74 (6db60b6) |
+| top timing at sign-off | met in both modes | setup -80.0 ps at SS (314 of 30,124 endpoints), hold -24.1 ps at SS on 7 endpoints, on the route patches that let the route converge; -40.3 ps with hold met in run 71, whose route did not converge; -74.3 ps in run 63, -620.4 ps in run 51 (listed) | run 74; run 71 |
+| top detailed route | no router marker | none after nine iterations with route patches over the crowded strip of `u_candidate_input`; sign-off's routing, drc and lvs pass; 64 markers after 24 iterations without the patches (run 71) | run 74 (83beddc) |
 | top cells | at most 51,000 (1.5 x 34,000) | 71,860 (85,240 before the restructure) | `make top-synth` (listed) |
 | band utilization | 55% | 30.8% of the free rows of the 130.68 um band that the top's routing needs, at placement; 66.4% at the derived 61.56 um band, where the tree stage could not legalise | runs 63 and 57 (listed) |
-| SLVT share | at most 32% | 0.9% slice, 3.1% top in the final databases | `make check-targets` on runs 59 and 63 |
-| IR drop of both levels added per rail | at most 3% | 2.185% VDD (slice 0.434% + top 1.751%), 2.157% VSS | `make check-targets` on runs 59 and 63 |
-| commit loop | met at SS | -5.2 ps in the flat timing (-148.8 ps on runs 49 and 51) (listed) | `make check-targets` on runs 59 and 63 |
+| SLVT share | at most 32% | 0.9% slice, 4.8% top in the final databases | `make check-targets` on runs 68 and 74 |
+| IR drop of both levels added per rail | at most 3% | 2.275% VDD (slice 0.526% + top 1.749%), 2.117% VSS | `make check-targets` on runs 68 and 74 |
+| commit loop | met at SS | +37.1 ps in the flat timing (-5.2 ps on runs 59 and 63, -148.8 ps on runs 49 and 51) | `make check-targets` on runs 68 and 74 |
 | pin sides | as planned | every top pin on its planned edge, none in the keep-out's halo | `make check-targets` on run 63 |
 | channels between slices | at most 12 um | 6.048 um | doc/floorplan.rst |
 | die area | at most 100,300 um2 | 121,088 um2 (348.192 x 347.760 um); 97,020 derived, where the top does not route | run 63 (listed) |
 | nets past the keep-out | about 1,080 or fewer, placed | 1,133 at the 130.68 um band; 1,779 at 72.36 um | `make top-traffic-placed` on runs 63 and 61 |
 | band wire | about 29 um per um2 of free rows at 55% | 33.5 at 34.5% after the tree, without overflow; 84.2 at a 72.36 um band with 27,096 overflows | `scripts/band_wire.tcl` on runs 63 and 61 |
 | tile aspect | 5:4 | 348.192 x 347.760 um, 1.001 | run 63 (listed) |
-| registers on either side of a slice port | within 30 ps | 15 of 24 port groups over 30 ps at SS, from -72.8 ps (slice 0's `fill_data`) to +24.6 ps | `make clock-report` on runs 68 and 71 (listed) |
-| flat timing across both levels | met | func SS setup -40.3 ps, func FF hold -14.3 ps (at `res_data[36]`), shift hold -38.5 ps at SS and -23.2 ps at FF; every slice port bit within its version 2 budget at every instance, in both modes at SS and FF | `make flat-timing` on runs 68 and 71 (version 1 budgets derived from runs 59 and 63: `runs/flat_timing.txt`, `runs/budget_v2.txt`) |
-| scan chains | at most 1,000 flops | slice 10 x 619, top 48 chains (at most 818 of the top's own flops); the shift simulation passes through all 10 slice chains and all 48 top chains (3,457 shift cycles) | `make scan-sim-final` on runs 68 and 71 |
+| registers on either side of a slice port | within 30 ps | 13 of 24 port groups over 30 ps at SS, from -62.4 to +30.9 ps (15 of 24 on runs 68 and 71) | `make clock-report` on runs 68 and 74 (listed) |
+| flat timing across both levels | met | func SS setup -80.0 ps, func FF hold -6.5 ps, shift hold -62.7 ps at SS and -43.5 ps at FF; `rst_core_n` over its version 2 budget at `u_slice0` (9.6 ps) and `u_slice1` (1.6 ps) in func at SS, every other slice port bit within it at every instance in both modes (on runs 68 and 71 every bit was within it) (listed) | `make flat-timing` on runs 68 and 74 (version 1 budgets derived from runs 59 and 63: `runs/flat_timing.txt`, `runs/budget_v2.txt`) |
+| scan chains | at most 1,000 flops | slice 10 x 619, top 48 chains (at most 818 of the top's own flops); the shift simulation passes through all 10 slice chains and all 48 top chains (3,457 shift cycles) | `make scan-sim-final` on runs 68 and 71, and 68 and 74 |
 | coverage | 90% of lines and branches | slice 100% and 100%; top not run while its spread,long_stream run fails (99.9% and 99.4% on the other runs and the second bench) | `make test` (CI), doc/verification.rst (listed) |
 | mutants | sign-off's bars | slice passes; top not run while its spread,long_stream run fails | CI (listed) |
 | no control output unknown after either reset, slices held in reset from the first edge | every control output and slice reset pin | passes, bad cases caught (the unreset per-slice reset flop among them) | `make test-xcheck` |
@@ -114,9 +113,10 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
 - The outline. The top does not route at the derived 61.56 um band (runs 57, 60, 61), so it is
   built at 130.68 um: the band at 30.8% against 55%, the tile 1.001 against 5:4, the die 121,088
   against 100,300 um2.
-- The top's timing: setup -40.3 ps at SS at run 71's sign-off, on paths between clock gates whose
-  branches arrive apart, and the flat run's hold misses in shift mode (-38.5 ps at SS), whose paths
-  the ECO stage's hold repair does not see. Port clock skew is over 30 ps on 15 of 24 groups.
+- The top's timing: setup -80.0 ps and hold -24.1 ps at SS at run 74's sign-off, in the strip of
+  `u_candidate_input` whose nets go round the route patch's reserve (run 71: -40.3 ps, hold met),
+  and the flat run's hold misses in shift mode (-62.7 ps at SS); `rst_core_n` over its version 2
+  budget at two slice instances (9.6 and 1.6 ps). Port clock skew is over 30 ps on 13 of 24 groups.
 - Four top tests fail: `long_stream` and the review's `sustained_same_ray_bursts`,
   `sustained_random_rays` and `two_ray_parked_chains` (Agrimony-LSC testbench, Listed misses).
   While `long_stream` fails in sign-off's list, the top's bench, coverage, mutant and gate-level
@@ -129,13 +129,11 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
   version 2: +20.0 ps after the ECO's repairs on the first router iteration's wires, -40.3 ps after
   the fresh route (`runs/ninth_pass.rst`). Threshold swaps on the routed database reached -11.3 ps
   but lost the swapped cells' wires, and are left out.
-- The top's route: without route patches it leaves 64 markers in one strip of
-  `u_candidate_input` (6 shorts at run 71's sign-off). With two sites of padding there and the
-  slice's M2/M3 reserve over the strip, it converges with no marker in nine iterations (runs 72 and
-  74), but the strip's nets go round the reserve and setup falls (-80.0 ps after swaps in run 74),
-  since the ECO's repairs judge wires routed without the patch; the patch at the global-route stage
-  is the next step. The lvs item gds/wires (14 to 15 M2 shapes of the database not in the GDS) has
-  no cause found yet. Run 74's sign-off had not ended at this writing (`runs/tenth_pass.rst`).
+- The top's route converges only at a cost in setup: with two sites of padding over the crowded
+  strip of `u_candidate_input` and the slice's M2/M3 reserve there, it ends with no marker and
+  clean routing, drc and lvs (run 74), but the strip's nets go round the reserve, since the ECO's
+  repairs judge wires routed without the patch; the patch at the global-route stage is the next
+  step (`runs/tenth_pass.rst`).
 - The worst slew pins at the top are the ring ports' first buffers, some 207 um from their pins in
   the southwest corner up a west margin that has no rows for repeaters.
 - Release 1.0 (`doc/release.rst`) hands over the slice signed off and the top as it stands.
