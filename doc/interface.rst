@@ -37,8 +37,10 @@ rst_ring_n     in    1     asynchronous active-low reset of the ring domain
 Each reset passes a synchronizer of two flip-flops of its own clock, which asserts as soon as the
 input falls and releases two clock edges after it rises. Every other flip-flop has a synchronous
 reset, so a reset takes effect at the first clock edge after the input falls and ends two edges
-after it rises (one more edge inside each slice). The reset must be held low for at least four cycles
-of its clock.
+after it rises (one more edge inside each slice). The third rising edge after the input rises is the
+first at which the domain takes a ring flit or a fill, and a fill at an earlier edge is ignored
+without setting STATUS ``fill_dropped``. The reset must be held low for at least four cycles of its
+clock.
 
 West: candidates (``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -95,7 +97,9 @@ bits       field   description
 Every accepted candidate gives exactly one result. The cache chooses the lane of each result. The
 results of one ray complete their handshakes in the ray's arrival order, and at most one result of a
 ray completes its handshake in any cycle, however the four ``res_ready`` inputs are held. Results of
-different rays may leave in any order.
+different rays may leave in any order. The lanes are not independent: a ray's next result waits for
+the lane of its earlier one, and while it waits it holds the later results of its slice, so one lane
+whose ``res_ready`` stays low can stop all four.
 
 North: L1 requests, credits and fills (``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,11 +172,13 @@ a non-zero hop, with the hop reduced by one, and forwards every response and eve
 ``00`` unchanged, one cycle later. The addressed node takes the request off the ring, performs the
 access in the core domain and sends a response: header ``{2'b11, error, 6'b0, addr}`` and a data flit
 holding the read data, or the written data for a write. The ring master has at most one request
-outstanding and sends the next only after the response has come back. A node's response leaves
+outstanding and sends the next only after the response has come back. No flit may reach ``ring_in``
+while this node has an access outstanding. A node's response leaves
 between 4 and 40 ``clk_ring`` cycles after its request's header arrived.
 
 The error bit is set, the data flit is zero and the access is not performed when the core domain is
-in reset when the request arrives. A core reset that begins while an access is in progress also ends
+in reset when the request arrives. A request whose header arrives in the last three ``clk_ring``
+cycles before ``rst_core_n`` rises may instead be performed after the reset and answered normally. A core reset that begins while an access is in progress also ends
 it with an error response, and a write may or may not have been performed. A ring reset during an
 access drops the request and its response. The next access after either reset is served normally.
 While ``rst_ring_n`` is low the core domain takes no request from the ring, even when the core domain
@@ -193,7 +199,8 @@ Control and status registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 All registers are 16 bits and are reset by the core reset. Unlisted addresses read zero and ignore
-writes. Counters wrap and are cleared by a write of any value.
+writes. HIT_COUNT to RFCOMMIT_COUNT are counters: they wrap and are cleared by a write of any value.
+Writes to the other RO registers are ignored.
 
 ======= ============== ====== =====================================================================
 address name           access description
@@ -236,6 +243,9 @@ two fills for one entry                    the first is taken, the second droppe
                                            the entry has not been allocated again; once it has, the
                                            second fill is taken as the new request's fill, so the L1
                                            must answer each request exactly once
+a counter clear and its event in one cycle the clear wins and the event is not counted
+STATUS ``fill_dropped`` clear and a drop   a write of 1 to the bit and a dropped fill in one cycle
+                                           leave the bit set
 a register access and a core reset         error response, see the ring section
 a register access and a ring reset         dropped, no response
 ========================================== ============================================================

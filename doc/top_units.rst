@@ -365,7 +365,11 @@ and waits for the acknowledge to fall before it raises the next request.
 case                                                  outcome
 ===================================================== ============================================
 core domain in reset when the request arrives         error response once the synchronized level
-                                                      has been seen for two ring cycles
+                                                      has been seen for two ring cycles; a request
+                                                      whose header arrives in the last three
+                                                      ``clk_ring`` cycles before ``rst_core_n``
+                                                      rises may instead be performed after the
+                                                      reset and answered normally
 core reset during the access                          error response; a write may have been done
 core reset too short to be seen in the ring domain    ``csr_block`` stays disarmed until it sees the
                                                       request low, and the access ends by the
