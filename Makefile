@@ -158,7 +158,7 @@ BACK_END := flow/settings/back_end.tcl $(LOAD)
 
 %/7_1_global_route.odb: %/6_cts.odb FORCE
 	@flow/stage.sh $@ $(@D)/global_route.log \
-	  "$< $(call sdc,$@) $(call block_views,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/global_route.tcl flow/clock_slew.tcl flow/upsize.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  "$< $(call sdc,$@) $(call block_views,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) $(wildcard flow/settings/$(call level,$@)_route_patch.tcl) $(call top_only,$@,flow/route_patch.tcl) flow/global_route.tcl flow/clock_slew.tcl flow/upsize.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
 	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl
 
 %/7_route.odb: %/7_1_global_route.odb FORCE
@@ -197,7 +197,7 @@ final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1)))
 # Timing repaired on the routed database with extracted wires, and the changed nets routed again.
 %/7_2_eco.odb: %/7_route.odb FORCE
 	@flow/stage.sh $@ $(@D)/eco.log \
-	  "$< $(call sdc,$@) $(call block_views,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) flow/eco.tcl flow/eco_move.tcl flow/route_patch.tcl flow/port_buffers.tcl flow/clock_slew.tcl flow/upsize.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  "$< $(call sdc,$@) $(call block_views,$@) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) $(wildcard flow/settings/$(call level,$@)_route_patch.tcl) flow/eco.tcl flow/eco_move.tcl flow/route_patch.tcl flow/port_buffers.tcl flow/clock_slew.tcl flow/upsize.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
 	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(call eco_threads,$@) openroad -exit -no_init -threads $(call eco_threads,$@) flow/eco.tcl
 
 # Setup repaired on the routed database by threshold swaps (left out by default, see TOP_VT_SWAP).

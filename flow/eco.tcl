@@ -6,6 +6,9 @@ source flow/settings/back_end.tcl
 if {[file exists flow/settings/${design}_back_end.tcl]} {
   source flow/settings/${design}_back_end.tcl
 }
+if {[file exists flow/settings/${design}_route_patch.tcl]} {
+  source flow/settings/${design}_route_patch.tcl
+}
 # With ECO_RESUME=1 in the environment, the stage starts again from the bounded route that an
 # earlier run of it kept (7_2_eco_bounded_route.odb, see Routing below), and only repairs its
 # markers: the repairs before the route are in that database already. With ECO_RESUME=route it

@@ -5,6 +5,9 @@ source flow/settings/back_end.tcl
 if {[file exists flow/settings/${design}_back_end.tcl]} {
   source flow/settings/${design}_back_end.tcl
 }
+if {[file exists flow/settings/${design}_route_patch.tcl]} {
+  source flow/settings/${design}_route_patch.tcl
+}
 load_design $::env(INPUT)
 set ::clock_tree_built 1
 load_constraints
@@ -131,6 +134,12 @@ foreach {layer adjustment} $route_adjustments {
   if {[lsearch $route_layer_names $layer] >= 0} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+}
+# A level may make its route patches here too (flow/route_patch.tcl), so that the detailed
+# router's first iteration, on whose wires the ECO stage repairs, routes round their reserve.
+if {[info exists route_patch_at_global_route] && $route_patch_at_global_route} {
+  set route_patch_stage global_route
+  source flow/route_patch.tcl
 }
 pin_access
 set iterations [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 100}]

@@ -1,5 +1,7 @@
 # Sourced by flow/eco.tcl between its repairs and its fresh route, when the level's settings list
 # route_patches: boxes {x1 y1 x2 y2} in um where the detailed router is known to leave markers.
+# Sourced by flow/global_route.tcl with route_patch_stage set to global_route, it spreads the
+# cells and sets the reserve, and leaves the route to that stage.
 # In each box the cells are given route_patch_padding sites of padding on each side and legalised
 # with every other cell locked, and the global router is given the slice's reserves on the lower
 # layers (route_patch_adjustments) on top of the level's own, there or in the boxes listed in
@@ -114,6 +116,9 @@ foreach box $reserve_boxes {
   foreach {layer adjustment} $route_patch_adjustments {
     set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
   }
+}
+if {[info exists route_patch_stage] && $route_patch_stage eq "global_route"} {
+  return
 }
 # Without -allow_congestion the router stops with an error if overflow is left.
 global_route -congestion_iterations 30 -congestion_report_file $out/reports/congestion_patch.rpt -verbose
