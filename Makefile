@@ -482,6 +482,18 @@ exception-review-cases: $(call from_build,$(B)/$(SLICE)/final.odb)
 	  fi; \
 	done; exit $$status
 
+# One clock gate driving one scan flop in shift mode. With the case on the scan_en port the flop's
+# D and SI must have no check, and with the case on the flop's SE pin alone both must be timed.
+.PHONY: shift-case
+shift_case = SDC=tests/cases/shift_clock_gate/$(1).sdc sta -no_splash -exit tests/cases/shift_clock_gate/time.tcl > $(B)/shift_case_$(1).log 2>&1
+shift-case:
+	@mkdir -p $(B); status=0; \
+	if $(call shift_case,port); then echo "shift-case: the case on scan_en timed the flop, see $(B)/shift_case_port.log"; status=1; \
+	else echo "shift-case: case on the scan_en port: $$(grep '^SHIFT CASE' $(B)/shift_case_port.log)"; fi; \
+	if $(call shift_case,scan_flops); then echo "shift-case: case on the flop's SE: $$(grep '^SHIFT CASE' $(B)/shift_case_scan_flops.log)"; \
+	else echo "shift-case: the case on the flop's SE left it untimed, see $(B)/shift_case_scan_flops.log"; status=1; fi; \
+	exit $$status
+
 # Scan shift through every chain of the final netlists, the top's through the slices'.
 .PHONY: scan-sim-final
 scan-sim-final: $(B)/$(TOP)/final.odb $(B)/$(SLICE)/final.odb

@@ -18,8 +18,18 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # MODE
-# Shift mode holds scan_en high, so every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds SE high on the scan flops alone, so every scan flop takes SI. The clock gates'
+# SE pins stay free, because a case there makes the kit gate's conditional CLK to GCLK arc true,
+# sta then drops the unconditional arc that carries the rising edge, and every register behind a
+# gate is left unclocked without a warning. The flops are found by their cells' names, since the
+# synthesized netlist has none yet.
+set scan_flops [lmap cell [all_registers -edge_triggered -cells] {
+  if {![string match SDFH* [get_property $cell ref_name]]} continue
+  set cell
+}]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # SLICE TIE-OFFS
 # With MISS_BUFFER_ENTRIES at 8 the slice ties the upper entry bits of miss_entry and rsp_entry low,
@@ -76,8 +86,9 @@ if {[llength $ring_scan_out]} {
 }
 
 # functional ports
-# Every other port gets the same tester timing while the chains shift.
-set core_inputs [get_ports {cand_valid* cand_data* res_ready* l1_credit l1_fill_*}]
+# Every other port gets the same tester timing while the chains shift, scan_en among them, which
+# still reaches the clock gates' SE pins.
+set core_inputs [get_ports {cand_valid* cand_data* res_ready* l1_credit l1_fill_* scan_en}]
 set core_outputs [get_ports {cand_ready* res_valid* res_data* l1_req_* l1_credit_ready}]
 set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data*}]

@@ -18,8 +18,18 @@ set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
 
 # MODE
-# Shift mode holds scan_en high, so every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds SE high on the scan flops alone, so every scan flop takes SI. The clock gates'
+# SE pins stay free, because a case there makes the kit gate's conditional CLK to GCLK arc true,
+# sta then drops the unconditional arc that carries the rising edge, and every register behind a
+# gate is left unclocked without a warning. The flops are found by their cells' names, since the
+# synthesized netlist has none yet.
+set scan_flops [lmap cell [all_registers -edge_triggered -cells] {
+  if {![string match SDFH* [get_property $cell ref_name]]} continue
+  set cell
+}]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # PORT DRIVERS AND LOADS
 if {![info exists ::timing_view_without_drivers] || !$::timing_view_without_drivers} {
@@ -39,8 +49,9 @@ set_output_delay {*}$core -max 4000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # functional ports
-# Every other port gets the same tester timing while the chains shift.
-set functional_inputs [get_ports {rst_core_n req_valid req_slot* req_ray* req_seq* req_tag* req_prim* req_b1* req_b2*}]
+# Every other port gets the same tester timing while the chains shift, scan_en among them, which
+# still reaches the clock gates' SE pins.
+set functional_inputs [get_ports {rst_core_n scan_en req_valid req_slot* req_ray* req_seq* req_tag* req_prim* req_b1* req_b2*}]
 lappend functional_inputs {*}[get_ports {rpl_valid rpl_slot* rpl_ray* rpl_seq* rpl_tag* rpl_entry* rpl_b1* rpl_b2*}]
 lappend functional_inputs {*}[get_ports {rsp_ready fill_* miss_ready}]
 set functional_outputs [get_ports {req_ready rpl_ready rsp_valid rsp_kind* rsp_slot* rsp_ray* rsp_seq* rsp_tag* rsp_entry* rsp_data*}]

@@ -116,7 +116,9 @@ Other port settings
 - Every output carries 17 fF, which is about 100 um of M5 up to the band's first repeater and that
   repeater's input.
 - The scan ports get 40% of the period in both modes, as the top's scan ports do in shift mode. In
-  shift mode every other port gets the same tester timing.
+  shift mode every other port gets the same tester timing, ``scan_en`` among them. Shift mode holds
+  SE high on the scan flops alone, so the enable still reaches the clock gates' SE pins and is timed
+  there.
 
 What was run
 ------------

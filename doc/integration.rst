@@ -205,7 +205,10 @@ Scan
 ----
 
 Full scan covers both levels, with every flop in a chain except the four flops of the reset
-synchronizers. Shift mode holds ``scan_en`` high and runs both clocks at 10 ns. The chains are
+synchronizers. Shift mode runs both clocks at 10 ns, and its SDCs hold SE high on the scan flops
+alone, by case analysis on their pins. ``scan_en`` itself gets an input delay like the functional
+inputs, since a case that reaches the clock gates' SE pins would leave every register behind a gate
+untimed in sta. A chip-level shift SDC must do the same. The chains are
 stitched through the slices, so the chip sees only the top's 48 chains from ``scan_in[i]`` to
 ``scan_out[i]``:
 

@@ -203,10 +203,10 @@ foreach slice $slices {
 }
 
 # SHIFT MODE
-# The case on the scan_en port is moved to the SE pins of the scan flops (cells with SI and SE
-# pins), as in the flat timing run. Held at the port, it makes a conditional arc of the kit's clock
-# gate true, and sta then drops the unconditional arc that carries the rising edge, so no register
-# behind a gate would have an arrival of its active edge.
+# The shift SDC holds SE high on the scan flops alone (cells with SI and SE pins). A case that
+# reaches a clock gate's SE pin makes the kit gate's conditional CLK to GCLK arc true, and sta then
+# drops the unconditional arc that carries the rising edge, so every register behind the gate
+# would be left unclocked and silently untimed.
 if {$mode eq "shift"} {
   set scan_cells [lsort -unique [lmap pin [get_lib_pins -quiet */*/SI] { get_name [$pin cell] }]]
   set scan_flops [lmap cell [all_registers -edge_triggered -cells] {
@@ -217,12 +217,18 @@ if {$mode eq "shift"} {
     if {[sta::pin_sim_logic_value $pin] ne "1"} continue
     set pin
   }]
-  if {![llength $scan_enables]} {
-    fail scan_enable "no scan flop has its SE pin held high by $top_sdc"
+  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
+  set gate_enables [lmap pin [get_pins -quiet -of_objects $gates -filter "lib_pin_name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] ne "1"} continue
+    get_full_name $pin
+  }]
+  if {![llength $scan_flops] || [llength $scan_enables] < [llength $scan_flops]} {
+    fail scan_enable "[llength $scan_enables] of [llength $scan_flops] scan flops have their SE pin held high by $top_sdc"
+  } elseif {[llength $gate_enables]} {
+    fail scan_enable "$top_sdc holds SE high on [llength $gate_enables] of [llength $gates] clock gates,\
+e.g. [join [lrange $gate_enables 0 2] {, }]"
   } else {
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 $scan_enables
-    pass scan_enable "case moved from scan_en to the SE pins of [llength $scan_enables] of [llength $scan_flops] scan flops"
+    pass scan_enable "SE held high on all [llength $scan_flops] scan flops and on none of [llength $gates] clock gates"
   }
 }
 

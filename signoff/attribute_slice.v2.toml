@@ -117,7 +117,7 @@ output_ns = [0.0, 6.980]
 load_ff = 17.0
 
 [[timing.port]]
-name = ["req_*", "rpl_*", "rsp_*", "fill_*", "miss_*", "ctl_*", "rst_core_n"]
+name = ["req_*", "rpl_*", "rsp_*", "fill_*", "miss_*", "ctl_*", "rst_core_n", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 4.890]
 output_ns = [0.0, 5.010]

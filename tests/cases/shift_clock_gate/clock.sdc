@@ -1,0 +1,5 @@
+create_clock -name clk -period 10000 [get_ports clk]
+set_input_delay -clock clk -max 4000 [get_ports {enable d si}]
+set_input_delay -clock clk -min 100 [get_ports {enable d si}]
+set_output_delay -clock clk -max 4000 [get_ports q]
+set_output_delay -clock clk -min 0 [get_ports q]
