@@ -454,31 +454,46 @@ SLICE_SDC_V2 ?= constraints/$(SLICE).v2.func.sdc constraints/$(SLICE).v2.shift.s
 SLICE_SDC_VERSIONS ?= 1 $(if $(wildcard $(SLICE_SDC_V2)),2)
 
 # Every timing exception in each mode's constraints, every version of the slice's included, with
-# what it matches in the level's final netlist. The top is linked with the slice's slow view.
+# what it matches in the level's final netlist. The top is linked with the slice's slow view. Each
+# review writes the register data pins that its mode times, and a shift review fails on any that
+# the func review of the same level and version times and it does not.
 .PHONY: exception-review exception-review-cases
 review_slice_sdc = $(foreach version,$(SLICE_SDC_VERSIONS),$(SLICE_SDC_V$(version)))
+review_endpoints = $(CHECKS)/exceptions/$(notdir $(1:.sdc=.endpoints))
 review = env LEVEL=$(1) MODE=$(if $(3),$(3),$(lastword $(subst ., ,$(basename $(2))))) NETLIST=$(FINAL)/$(1)/final.v SDC=$(2) \
-  $(if $(filter $(TOP),$(1)),VIEWS=$(FINAL)/$(SLICE)/$(SLICE)_SS.lib) sta -no_splash -exit scripts/exception_review.tcl
+  ENDPOINTS=$(4) FUNC_ENDPOINTS=$(5) $(if $(filter $(TOP),$(1)),VIEWS=$(FINAL)/$(SLICE)/$(SLICE)_SS.lib) \
+  sta -no_splash -exit scripts/exception_review.tcl
 
 exception-review: $(call from_build,$(B)/$(SLICE)/final.odb $(B)/$(TOP)/final.odb $(B)/$(SLICE)/$(SLICE)_SS.lib)
-	@mkdir -p $(CHECKS)/exceptions
+	@mkdir -p $(CHECKS)/exceptions && rm -f $(CHECKS)/exceptions/*.endpoints
 	@status=0; \
-	$(foreach sdc,$(review_slice_sdc),$(call review,$(SLICE),$(sdc)) > $(CHECKS)/exceptions/$(notdir $(sdc:.sdc=.txt)) 2>&1 || status=1; \
-	  grep -E '^(FAIL|REVIEW|no )' $(CHECKS)/exceptions/$(notdir $(sdc:.sdc=.txt)) | sed 's|^|$(notdir $(sdc)): |';) \
-	$(foreach mode,$(MODES),$(call review,$(TOP),constraints/$(TOP).$(mode).sdc) > $(CHECKS)/exceptions/$(TOP).$(mode).txt 2>&1 || status=1; \
-	  grep -E '^(FAIL|REVIEW|no )' $(CHECKS)/exceptions/$(TOP).$(mode).txt | sed 's|^|$(TOP).$(mode).sdc: |';) \
+	$(foreach sdc,$(review_slice_sdc),$(call review,$(SLICE),$(sdc),,$(call review_endpoints,$(sdc)),$(call review_endpoints,$(subst .shift.,.func.,$(sdc)))) \
+	    > $(CHECKS)/exceptions/$(notdir $(sdc:.sdc=.txt)) 2>&1 || status=1; \
+	  grep -E '^(FAIL|REVIEW|no |endpoints)' $(CHECKS)/exceptions/$(notdir $(sdc:.sdc=.txt)) | sed 's|^|$(notdir $(sdc)): |';) \
+	$(foreach mode,$(MODES),$(call review,$(TOP),constraints/$(TOP).$(mode).sdc,,$(CHECKS)/exceptions/$(TOP).$(mode).endpoints,$(CHECKS)/exceptions/$(TOP).func.endpoints) \
+	    > $(CHECKS)/exceptions/$(TOP).$(mode).txt 2>&1 || status=1; \
+	  grep -E '^(FAIL|REVIEW|no |endpoints)' $(CHECKS)/exceptions/$(TOP).$(mode).txt | sed 's|^|$(TOP).$(mode).sdc: |';) \
 	exit $$status
 
-# Each case is added to the end of the slice's functional constraints and must fail the review.
+# Each case is added to the end of the built slice's constraints of its mode (a case NAME.shift.sdc
+# to the shift file, any other to the func file) and must fail the review. Shift cases are judged
+# against a func review of the same netlist, which must pass.
+slice_mode_sdc = constraints/$(SLICE)$(slice_sdc_suffix).$(1).sdc
 exception-review-cases: $(call from_build,$(B)/$(SLICE)/final.odb)
-	@mkdir -p $(CHECKS)/exception_cases
-	@status=0; for case in tests/cases/exception_review/*.sdc; do \
-	  name=$$(basename $$case .sdc); sdc=$(CHECKS)/exception_cases/$$name.func.sdc; \
-	  cat $(firstword $(SLICE_SDC_V1)) $$case > $$sdc; \
-	  if $(call review,$(SLICE),$$sdc,func) > $(CHECKS)/exception_cases/$$name.txt 2>&1; then \
+	@mkdir -p $(CHECKS)/exception_cases && rm -f $(CHECKS)/exception_cases/*.endpoints
+	@status=0; cases=$(CHECKS)/exception_cases; \
+	if ! $(call review,$(SLICE),$(call slice_mode_sdc,func),func,$$cases/func.endpoints) > $$cases/func.txt 2>&1; then \
+	  echo "exception-review-cases: the func review that shift cases are judged against failed, see $$cases/func.txt"; status=1; \
+	fi; \
+	for case in tests/cases/exception_review/*.sdc; do \
+	  name=$$(basename $$case .sdc); \
+	  case $$name in *.shift) mode=shift;; *) mode=func;; esac; \
+	  sdc=$$cases/$${name%.shift}.$$mode.sdc; \
+	  cat $(call slice_mode_sdc,$$mode) $$case > $$sdc; \
+	  if $(call review,$(SLICE),$$sdc,$$mode,$$cases/$$name.endpoints,$$cases/func.endpoints) > $$cases/$$name.txt 2>&1; then \
 	    echo "exception-review-cases: $$name passed the review"; status=1; \
 	  else \
-	    echo "exception-review-cases: $$name failed:"; grep '^FAIL' $(CHECKS)/exception_cases/$$name.txt; \
+	    echo "exception-review-cases: $$name failed:"; grep '^FAIL' $$cases/$$name.txt; \
 	  fi; \
 	done; exit $$status
 

@@ -216,9 +216,15 @@ top linked with the slice's slow timing view. The script replaces every exceptio
 objects it is given, already resolved in the netlist, and its SDC line. A path exception's
 endpoints are found before it is applied, since sta drops the paths that a false path covers. Its
 written reason is the comment above it. The review fails when a line does not parse, when an
-exception matches no object or no path, or when it has no reason. The cases in
-``tests/cases/exception_review/`` (a register of an earlier netlist, an open bracket, an exception
-without a comment) each fail it under ``make exception-review-cases``.
+exception matches no object or no path, or when it has no reason.
+
+Each review also lists the register data pins (D, SI and the like) that its mode times. The shift
+review of a level and version states its endpoint counts beside those of the func review and fails
+on any register data pin that func mode times and shift mode does not, since a clock gate that
+loses its clock arc in one mode leaves its registers without a check and no report says so. The
+cases in ``tests/cases/exception_review/`` (a register of an earlier netlist, an open bracket, an
+exception without a comment, and ``scan_en`` held high at its port in shift mode) each fail it
+under ``make exception-review-cases``.
 
 Slice
 ~~~~~
@@ -262,6 +268,35 @@ of them unconstrained          0                      0
 
 Each of the four files ends ``REVIEW PASS``.
 
+The shift columns of both tables come from an earlier form of the mode's case, which held
+``scan_en`` high at its port and so held the SE pins of the 46 clock gates too. The kit's ICG is
+then left with its conditional CLK to GCLK arc, which carries no rising edge in sta, so every
+register behind a gate had no check in shift mode. The shift SDCs now hold SE high on the scan
+flops alone (the ``SDFH`` cells, found by cell name, since the synthesized netlist has none), and
+``scan_en`` is timed with the functional inputs. We reviewed both forms on the netlist of the
+slice that ``make ci-place`` places (version 2 SDCs; version 1 gives the same counts):
+
+============================== ====================== ====================== ======================
+query on the CI placement      func                   shift, case on the     shift, case on the
+                                                      port                   scan flops' SE
+============================== ====================== ====================== ======================
+pins held by the case          SE of 6,188 scan       the same               SE of 6,188 scan flops
+                               flops and of 46 clock
+                               gates
+endpoints                      12,979                 5,590                  13,025
+register data pins timed       12,761                 5,378                  12,761
+review                         PASS                   FAIL: 7,383 pins of    PASS
+                                                      25 registers untimed
+============================== ====================== ====================== ======================
+
+The 46 endpoints that shift mode adds are the clock gates' SE pins, which ``scan_en`` reaches. On
+that placement the unbuffered ``scan_en`` net (6,234 loads) misses them by 7.8 ns; the flow buffers
+it at global route (``flow/global_route.tcl``). Sign-off times the gated registers under either
+form: its early run on the same placement times 25,958 endpoints over both modes with the case on
+the port and 26,004 with the new one. The fault thus hid registers from the project's own sta runs
+(this review, ``make slice-v2-timing``, the flat run and the clock report) and from any user of the
+handed-over SDCs. The final netlist has not been reviewed with the new form.
+
 Top
 ~~~
 
@@ -296,6 +331,13 @@ endpoints from ``clk_core`` to ``clk_ring`` and 115 from ``clk_ring`` to ``clk_c
 by ``set_max_delay``, none timed as if the clocks were related. Of the 29,980 endpoints in
 functional mode and 7,031 in shift mode, 138 are under a bound and the rest are timed by their
 clocks. ``rsp_entry[4:3]`` of the slices have arcs in the run 49 view and stay free.
+
+The 7,031 endpoints of shift mode came from the case on the port, which held the SE pins of the
+444 clock gates as well. On the synthesized top (``make top-synth``, linked with a view of the CI
+placement of the slice) the review gives 16,492 endpoints in func mode with 15,562 register data
+pins timed, 3,257 with 2,711 under the case on the port, and 16,972 with all 15,562 under the case
+on the scan flops' SE. The synthesized netlist has no scan flop, so there the case does not run and
+the review fails on that alone. The final netlist has not been reviewed with the new form.
 
 One reason did not match the netlist. The reset bound was written for inputs that "enter only
 their reset_sync", but ``rst_ring_n`` also drives ``u_ring_ready_sync`` in ``csr_block`` directly,
@@ -449,6 +491,5 @@ stitching puts there (flow/scan_stitch.tcl, section Stitch), which is so at ever
 top's scan chains. Flat timing of the top on a slice closed with version 2 (``make flat-timing``)
 is what checks them; it has not been run on such a slice.
 
-The constraint files keep version 1 until the flat run of the restructured top gives version 2.
 Flat timing of ``scan_in`` at every instance in both modes (``make flat-timing``) on those final
 databases checks these budgets.

@@ -25,7 +25,13 @@ set netlist [setting NETLIST]
 set sdc [file normalize [setting SDC]]
 set corner [setting CORNER SS]
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : ""}]
-foreach file [concat $netlist $sdc $views] {
+set endpoint_file [setting ENDPOINTS]
+set inputs [concat $netlist $sdc $views]
+if {$mode eq "shift"} {
+  set func_endpoint_file [setting FUNC_ENDPOINTS]
+  lappend inputs $func_endpoint_file
+}
+foreach file $inputs {
   if {![file readable $file]} {
     puts "FAIL  $file is missing"
     puts "REVIEW FAIL"
@@ -382,7 +388,8 @@ foreach call $merged {
 
 foreach line $written {
   if {![dict exists $reached $line]} {
-    fail "[lindex [string trim [lindex $lines [expr {$line - 1}]]] 0] at line $line never ran, so it matches nothing"
+    set command [lindex [regexp -inline {^\s*([a-z_]+)} [lindex $lines [expr {$line - 1}]]] 1]
+    fail "$command at line $line never ran, so it matches nothing"
   }
 }
 
@@ -418,18 +425,72 @@ foreach launch $clocks {
 # Every endpoint of the mode, with the checks it has once the exceptions are in.
 set ends [find_timing_paths -path_delay max -unconstrained -group_path_count 10000000 -endpoint_path_count 1 \
   -unique_paths_to_endpoint]
+set data_pins {}
+foreach pin [all_registers -data_pins] {
+  dict set data_pins [get_full_name $pin] 1
+}
 set kinds {}
+set timed_registers {}
 foreach end $ends {
   if {[$end is_unconstrained]} {
     dict incr kinds unconstrained
-  } elseif {[$end is_path_delay]} {
+    continue
+  }
+  if {[$end is_path_delay]} {
     dict incr kinds "bounded by set_max_delay"
   } else {
     dict incr kinds "timed by their clocks"
   }
+  set name [get_full_name [$end pin]]
+  if {[dict exists $data_pins $name]} {
+    lappend timed_registers $name
+  }
 }
+set summary "[llength $ends], [join [lmap {kind count} $kinds { format "%d %s" $count $kind }] {, }];\
+[llength $timed_registers] register data pins timed"
 puts ""
-puts "endpoints: [llength $ends], [join [lmap {kind count} $kinds { format "%d %s" $count $kind }] {, }]"
+if {$mode ne "shift"} {
+  puts "endpoints: $summary"
+}
+
+# The register data pins that the mode times go to ENDPOINTS. Shift mode must time every one that
+# functional mode times: a clock gate that loses its clock arc in one mode leaves its registers
+# without a check there, and no other report shows it.
+set channel [open $endpoint_file w]
+puts $channel "# $mode: $summary"
+puts $channel [join $timed_registers \n]
+close $channel
+if {$mode eq "shift"} {
+  set channel [open $func_endpoint_file]
+  set func_summary [string range [gets $channel] 2 end]
+  set func_timed [lsearch -all -inline -not [split [read $channel] \n] {}]
+  close $channel
+  if {![string match "func: *" $func_summary]} {
+    fail "$func_endpoint_file is not a func-mode endpoint list"
+  }
+  puts "endpoints, $func_summary"
+  puts "endpoints, shift: $summary"
+  set shift_timed {}
+  foreach name $timed_registers {
+    dict set shift_timed $name 1
+  }
+  set lost [lmap name $func_timed {
+    if {[dict exists $shift_timed $name]} continue
+    set name
+  }]
+  if {[llength $lost]} {
+    set groups {}
+    foreach name $lost {
+      regsub -all {\[\d+\]} $name {[*]} group
+      dict incr groups [regsub -all {\$_[A-Z0-9_]+_} $group {}]
+    }
+    fail "[llength $lost] of [llength $func_timed] register data pins timed in func mode are untimed in shift mode,\
+in [dict size $groups] registers (bits folded), e.g. [join [lrange [dict keys $groups] 0 2] {, }]"
+    dict for {group count} $groups {
+      puts [format "    %4d  %s" $count $group]
+    }
+  }
+}
 
 puts ""
 if {!$paths_found} {
