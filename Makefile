@@ -324,7 +324,8 @@ include tb/bench.mk
 
 # The test that CI runs: the bench, mutants and coverage at both levels, the slice through global placement
 # with its checks, early sign-off at both levels, the floorplan check with its bad cases, and the
-# four-state reset check with its bad cases.
+# four-state reset check with its bad cases. The slice is judged by the configuration that it is
+# built with and handed over in (slice_signoff).
 SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 
 .PHONY: test test-bench test-early test-floorplan test-xcheck
@@ -332,10 +333,10 @@ test: test-bench ci-place test-early test-floorplan test-xcheck
 
 test-bench:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_ONLY) --out $(B)/ci/signoff/$(TOP)
-	signoff run signoff/$(SLICE).toml --only $(SIGNOFF_ONLY) --out $(B)/ci/signoff/$(SLICE)
+	signoff run $(slice_signoff) --only $(SIGNOFF_ONLY) --out $(B)/ci/signoff/$(SLICE)
 
 test-early: ci-place $(B)/$(TOP)/1_synth.v
-	signoff run signoff/$(SLICE).toml --early $(B)/ci/clean/$(SLICE)/5_1_global.odb --out $(B)/ci/early/$(SLICE)
+	signoff run $(slice_signoff) --early $(B)/ci/clean/$(SLICE)/5_1_global.odb --out $(B)/ci/early/$(SLICE)
 	signoff run signoff/$(TOP).toml --early $(B)/$(TOP)/1_synth.v --out $(B)/ci/early/$(TOP)
 
 test-floorplan: ci-place

@@ -5,9 +5,10 @@ The slice is hardened once and placed four times beneath the band, so one set of
 hold at all four positions. Every slice port is registered on both sides of the boundary. A port path
 is therefore either a band register to a slice pin, or a slice pin to a band register, and the wire
 between band and slice has a whole ``clk_core`` cycle to itself. This note derives version 1 of the
-budgets from floorplan estimates, before any assembly exists. The budgets are in
-``constraints/attribute_slice.func.sdc`` and, as the limits that the slice is signed off against, in
-the ``[[timing.port]]`` entries of ``signoff/attribute_slice.toml``.
+budgets from floorplan estimates, before any assembly exists. Version 1 is in
+``constraints/attribute_slice.func.sdc`` and ``constraints/attribute_slice.shift.sdc``, and as port
+limits in the ``[[timing.port]]`` entries of ``signoff/attribute_slice.toml``. The slice is built and
+signed off with version 2 (section Version 2).
 
 Floorplan basis
 ---------------
@@ -186,8 +187,10 @@ the functional outputs, which had the tester's 4,000, and 7,580 for ``scan_in`` 
 ``scan_in`` band side of 5,419.1 ps is above the 5,280 ps derived from the latch's phase below.
 
 The budgets are in ``constraints/attribute_slice.v2.func.sdc`` and
-``constraints/attribute_slice.v2.shift.sdc``, beside version 1, which the slice is signed off with
-and which both are handed over with. What the figures rest on, and what is open:
+``constraints/attribute_slice.v2.shift.sdc``, beside version 1. The slice is built and signed off
+with version 2, and CI judges it with ``signoff/attribute_slice.v2.toml`` (the bench, mutant and
+coverage checks, and the early run on its placement). Both versions are handed over. What the
+figures rest on, and what is open:
 
 - The margins are the worst band side against the worst slice side, which may come from
   different instances and bits, so each is a lower bound on what a single path has.
@@ -198,9 +201,10 @@ and which both are handed over with. What the figures rest on, and what is open:
   times it. ``scan_in[8]`` of ``u_slice1`` misses by 5.2 ps in the flat run.
 - ``rst_core_n`` keeps the least margin of the functional ports, 150.2 ps, because the slice's
   reset tree takes 671.5 ps.
-- The slice has not been closed with version 2, and ``signoff/attribute_slice.toml`` still holds
-  the version 1 figures as its port limits. The top's setup misses (-74.3 ps) lie inside the band,
-  not on a slice port, so version 2 does not depend on them.
+- The slice is closed with version 2 (run 68), whose figures are the port limits in
+  ``signoff/attribute_slice.v2.toml``. ``signoff/attribute_slice.toml`` keeps those of version 1
+  for a slice built with ``SLICE_SDC_VERSION=1``. The top's setup misses (-74.3 ps) lie inside the
+  band, not on a slice port, so version 2 does not depend on them.
 - Hold was not budgeted. The flat run misses hold by 7.2 ps in func mode at FF and by 53.2 and
   29.1 ps on scan paths in shift mode, each inside the band (``runs/flat_timing.txt``).
 
