@@ -293,10 +293,13 @@ lookup after the read.
   parked, so the regfile never has to forward.
 - Read port of a half: a searched regfile offer's commit, when its slot is in the half and its
   lane has space, reads first. Otherwise a replay may use the port. A commit that then loses its
-  lane wastes the read. A replay that has found the port taken by commits for three cycles in a row
-  sets a registered flag, and in the next cycle no regfile offer of that half is searched, so the
-  replay reads. A chain of parked results that lie in one half thus leaves every fourth read to the
-  replays.
+  lane wastes the read. A pair of slices may read a half only in every second cycle (see Wake and
+  replay), and its waits are counted in these turns alone. When commits have taken the port in
+  three turns of the pair in a row, a registered flag marks its next turn, in which no regfile
+  offer of that half is searched, so the replay reads. A ready replay thus reads in its fourth turn
+  at the latest, six cycles after the first. The two slices of a pair alternate when both are
+  ready in the half, so a slice reads within 14 cycles. A chain of parked results that lie in one
+  half leaves at least every fourth turn of each waiting pair to the replays.
 
 The top needs ``b1`` and ``b2`` for a replay but keeps no copy of them. It takes them from bits 63:0
 of ``rsp_data`` of the MISS, which the slice fills with ``{b2, b1}``.
@@ -408,8 +411,8 @@ Implementation rules
   always a done slot whose number equals its ray's counter, no two offers of one ray, a ray in
   flight on at most one lane, a search matches at most one slot, a result never parked twice, a
   flagged offer picked only when searched, a woken entry never without a waiting list, the
-  distance flags agree with the distance, no two replays into one slice in a cycle, and the credit
-  limit.
+  distance flags agree with the distance, no two replays into one slice in a cycle, no commit read
+  in a replay's urgent turn, and the credit limit.
 
 Size and timing
 ---------------

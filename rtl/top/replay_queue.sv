@@ -214,8 +214,8 @@ module replay_queue #(
   // REPLAY READS
   // Slices 0 and 1 may read from half 0 in even cycles and from half 1 in odd cycles, and slices
   // 2 and 3 the other way round, so each half serves one replay per cycle and each pair of slices
-  // receives at most one. A commit read goes first. A replay kept from its port for three cycles
-  // in a row makes the port its own for the next cycle.
+  // receives at most one. A commit read goes first. A pair kept from the port by commits in three
+  // of its turns in a row gets the port in its next turn.
   logic               toggle_q;
   logic [3:0]         replay_space;
   logic [3:0]         replay_reserve;
@@ -224,8 +224,9 @@ module replay_queue #(
   logic [1:0]         replay_select;
   logic [1:0][1:0]    replay_slice;
   logic [1:0][6:0]    replay_index;
-  logic [1:0][1:0]    wait_count_q;
-  logic [1:0]         second_first_q;   // the pair's second slice goes first when both are ready
+  logic [1:0][1:0][1:0] turn_waits_q;  // per half: waits of the other pair, then of the pair in turn
+  logic [1:0][1:0]    turn_waits;       // the pair in turn, after this cycle
+  logic [1:0]         second_first_q;   // per pair: its second slice goes first when both are ready
 
   assign replay_space = {east_space, west_space};
   assign west_reserve = replay_reserve[1:0];
@@ -241,7 +242,7 @@ module replay_queue #(
         ready_slice[member] = chain_valid_q[slice] && !busy[slice] && replay_space[slice]
                               && chain_slot_q[slice][7] == 1'(half);
       end
-      if (ready_slice[0] && (!ready_slice[1] || !second_first_q[half])) begin
+      if (ready_slice[0] && (!ready_slice[1] || !second_first_q[pair[0]])) begin
         replay_slice[half] = 2'(2 * pair);
       end else begin
         replay_slice[half] = 2'(2 * pair + 1);
@@ -249,6 +250,14 @@ module replay_queue #(
       replay_wanted[half] = |ready_slice;
       replay_index[half] = chain_slot_q[replay_slice[half]][6:0];
       replay_select[half] = replay_wanted[half] && !commit_read[half];
+
+      // Waits are counted in the pair's own turns only, so the urgent turn is one in which it
+      // may read.
+      if (replay_wanted[half] && commit_read[half]) begin
+        turn_waits[half] = turn_waits_q[half][0] + 2'd1;
+      end else begin
+        turn_waits[half] = 2'd0;
+      end
     end
     for (int slice = 0; slice < 4; slice++) begin
       replay_reserve[slice] = 1'b0;
@@ -264,20 +273,17 @@ module replay_queue #(
     if (!rst_n) begin
       toggle_q <= 1'b0;
       second_first_q <= '0;
-      wait_count_q <= '0;
+      turn_waits_q <= '0;
       replay_urgent <= '0;
     end else begin
       toggle_q <= !toggle_q;
       for (int half = 0; half < 2; half++) begin
         if (replay_select[half]) begin
-          second_first_q[half] <= !replay_slice[half][0];
+          second_first_q[replay_slice[half][1]] <= !replay_slice[half][0];
         end
-        if (replay_wanted[half] && commit_read[half]) begin
-          wait_count_q[half] <= wait_count_q[half] + 2'd1;
-        end else if (replay_select[half]) begin
-          wait_count_q[half] <= 2'd0;
-        end
-        replay_urgent[half] <= replay_wanted[half] && commit_read[half] && wait_count_q[half] == 2'd2;
+        // The two pairs take turns on the half, so the counts swap at every edge.
+        turn_waits_q[half] <= {turn_waits[half], turn_waits_q[half][1]};
+        replay_urgent[half] <= turn_waits_q[half][1] == 2'd3;
       end
     end
   end
@@ -405,6 +411,7 @@ module replay_queue #(
         end
       end
       assert (!(issue_valid_q[0] && issue_valid_q[1] && issue_slice_q[0] == issue_slice_q[1]));
+      assert ((replay_urgent & commit_read) == 2'b00);
     end
   end
 
