@@ -170,9 +170,9 @@ when it is picked, for the reasons given under Parking and holding, so it needs 
 
 The loop, all in one cycle from registered state:
 
-#. choose the searched offer: the two regfile offers and the first flagged response offer (in an
-   order that rotates every cycle) take turns, and the response offer joins only while a regfile
-   offer register is free;
+#. choose the searched offer: the two regfile offers and one flagged response offer (round-robin
+   over the slices, starting after the one searched last) take turns, and the response offer joins
+   only while a regfile offer register is free;
 #. compare each offer's ray with the rays of the 16 results between pick and east handshake; a
    held offer must use that lane, any other offer uses its default lane (the slice's lane or the
    next one with space for a response, a rotating lane for a regfile offer);
@@ -194,10 +194,23 @@ the searched offer's register, or into a free one when a response offer was sear
 searched offer can be picked, so at most one parked result is committed per cycle. A ray with
 parked results commits one of them per cycle, after a direct result as well, while it is alone on
 the port. When two rays have parked results at once, the port serves them in turn, one result each
-per two cycles. A flagged response offer waits at most two cycles while a register is free. With
-both registers busy it waits until one of the two rays has no parked successor left. Its slice's
-queue waits behind it meanwhile, which in turn throttles the candidates of those rays that hash to
-that slice, so the wait ends.
+per two cycles. While a register is free, the response offers have a turn at least every second
+cycle, and the turns go round-robin over the slices. A flagged response offer is therefore
+searched within eight cycles, unless another slice's offer fills the free register first.
+
+With both registers busy a flagged response offer has no turn, and two rays that keep sending
+could extend both chains without end. Each response offer therefore has an age, the number of
+cycles in which its lane had space, and it is overdue once the age reaches 31. While an offer is
+overdue, HITs of the two rays in the registers are not parked (see Parking and holding), so each
+chain ends with the results parked before that. The two rays have fewer than 256 done slots
+between them, so the shorter chain has at most 127 results left. It commits one of them every two
+cycles, and the urgent turns of the replays (see Regfiles) take at most one search cycle in four,
+which gives at most 2 x 127 x 4/3, about 340 cycles. With ``res_ready`` high a flagged response
+offer is thus searched within 33 + 340 + 8, about 380 cycles. Each flagged response offer of
+another slice that comes before it in the round-robin order can take the free register once more,
+with its chain closed at once, so the bound over all four slices is about 1,500 cycles. The same
+flag ends chains whose regfile offers take a lane in every cycle from a response offer that is not
+flagged, since the regfile offers are granted their lanes first.
 
 A regfile offer whose slot's half owes its read port to a replay (see Regfiles) sits out the turn.
 
@@ -234,13 +247,16 @@ Parking and holding
 -------------------
 
 A MISS, and a HIT that is not its ray's next, ask for the write port of their slot half and are
-parked when they get it. Two cases stay in the response queue instead and are offered again in the
+parked when they get it. Three cases stay in the response queue instead and are offered again in the
 next cycle:
 
 - a HIT that is its ray's next and gets no lane, or is flagged and not searched;
 - a HIT whose number is one above an offer of its ray in the same cycle. It is next one cycle
   later, so a ray that is one result behind returns to direct commits. Without this rule a ray that
-  receives one candidate per cycle behind a parked result keeps parking.
+  receives one candidate per cycle behind a parked result keeps parking;
+- a HIT of a ray that holds a regfile offer register, while a response offer is overdue (see
+  Searching for a parked successor). Its slice's queue waits behind it until the chain of that
+  register has ended.
 
 A WAKE is always taken.
 

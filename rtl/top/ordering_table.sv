@@ -48,6 +48,7 @@ module ordering_table (
   localparam int RESPONSE_WIDTH = 119;  // {kind, tag, seq, ray, slot, entry, data}
   localparam int LANE_DEPTH = 3;
   localparam int LANE_RESERVE = 3;      // results counted from pick to handshake
+  localparam int OFFER_PATIENCE = 31;   // cycles a response offer waits before the chains are closed
 
   function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] last);
     logic [3:0] grant;
@@ -274,11 +275,12 @@ module ordering_table (
   // SEARCH CHOICE
   // One search port looks for the successor of one offer per cycle. An offer whose ray may have
   // done slots is picked only in a cycle in which its successor is searched. The two regfile
-  // offers and the first flagged response offer take turns, and a response offer joins only while
-  // an offer register is free to take its successor. A regfile offer whose half's read port is
-  // owed to a replay sits out the cycle. All of it reads registers only.
+  // offers and one flagged response offer, round-robin over the slices, take turns, and a response
+  // offer joins only while an offer register is free to take its successor. A regfile offer whose
+  // half's read port is owed to a replay sits out the cycle. All of it reads registers only.
   logic [3:0]   direct_flagged;
   logic [3:0]   direct_chosen;
+  logic [1:0]   direct_last_q;      // slice of the response offer searched last
   logic [2:0]   contender;          // regfile offer 0, regfile offer 1, a response offer
   logic [2:0]   chosen;
   logic [1:0]   turn_q;
@@ -291,7 +293,7 @@ module ordering_table (
     for (int slice = 0; slice < 4; slice++) begin
       direct_flagged[slice] = offer_base[slice + 2] && entry_done_q[slice][0];
     end
-    direct_chosen = round_robin(direct_flagged, rotation_q);
+    direct_chosen = round_robin(direct_flagged, direct_last_q);
 
     for (int index = 0; index < 2; index++) begin
       contender[index] = rf_offer_valid_q[index] && !replay_urgent[rf_offer_slot_q[index][7]];
@@ -336,10 +338,16 @@ module ordering_table (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn_q <= 2'd0;
+      direct_last_q <= 2'd0;
     end else begin
       for (int candidate = 0; candidate < 3; candidate++) begin
         if (chosen[candidate]) begin
           turn_q <= (candidate == 2) ? 2'd0 : 2'(candidate + 1);
+        end
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        if (searched[slice + 2]) begin
+          direct_last_q <= 2'(slice);
         end
       end
     end
@@ -349,19 +357,30 @@ module ordering_table (
   // parked. It is at the head one cycle later, so a ray that is one result behind goes back to
   // direct commits. This also keeps a park out of the cycle in which its ray's counter reaches
   // it, which no search would see.
+  //
+  // While a response offer is overdue, a HIT of a ray held in an offer register is not parked
+  // either, so the chains in the registers end. Otherwise two rays that keep sending can extend
+  // their chains without end and hold both registers, and with them the lanes the chains use.
   logic [3:0] follows_offer;
+  logic [3:0] chain_closed;
   logic [3:0] park_request;
+  logic       offer_overdue_q;
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
       follows_offer[slice] = 1'b0;
+      chain_closed[slice] = 1'b0;
       for (int offer = 0; offer < 6; offer++) begin
         if (offer_base[offer] && offer_ray[offer] == response_ray[slice]) begin
           follows_offer[slice] = response_second[slice];
+          if (offer < 2) begin
+            chain_closed[slice] = offer_overdue_q;
+          end
         end
       end
       park_request[slice] = is_miss[slice]
-                            || (is_hit[slice] && !response_at_head[slice] && !follows_offer[slice]);
+                            || (is_hit[slice] && !response_at_head[slice] && !follows_offer[slice]
+                                && !chain_closed[slice]);
     end
   end
 
@@ -426,6 +445,33 @@ module ordering_table (
         end
       end
       pick = pick | lane_grant[lane];
+    end
+  end
+
+  // OFFER AGES
+  // A response offer stays at the head of its queue until it is picked. Its age counts the cycles
+  // in which its lane had space. The age is taken from the registered pick, to keep the pick out
+  // of the counters, so an overdue flag may last one cycle after the pick.
+  logic [3:0][4:0]  offer_age_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_age_q <= '0;
+      offer_overdue_q <= 1'b0;
+    end else begin
+      offer_overdue_q <= 1'b0;
+      for (int slice = 0; slice < 4; slice++) begin
+        logic [4:0] age;
+        age = picked_q[slice + 2] ? 5'd0 : offer_age_q[slice];
+        if (!offer_base[slice + 2]) begin
+          offer_age_q[slice] <= 5'd0;
+        end else begin
+          offer_age_q[slice] <= age + 5'(offer_lane_open[slice + 2] && age != 5'(OFFER_PATIENCE));
+          if (age == 5'(OFFER_PATIENCE)) begin
+            offer_overdue_q <= 1'b1;
+          end
+        end
+      end
     end
   end
 
