@@ -442,13 +442,13 @@ take today:
 ===================================== ========= ========= ===================================
 unit                                  budget    now       over the budget
 ===================================== ========= ========= ===================================
-``ordering_table``                    20,500    40,704    commit counters, slot keys
+``ordering_table``                    20,500    41,123    commit counters, slot keys
 ``candidate_input``                   8,000     18,009    allocation counters
 ``distributor``                       5,500     5,574
-``replay_queue``                      5,500     5,172
-the top itself and the small units    2,500     2,433
-all cells                             42,000    71,892
-flops                                           13,751
+``replay_queue``                      5,500     5,441
+the top itself and the small units    2,500     2,456
+all cells                             42,000    72,603
+flops                                           13,779
 clock gates                                     480
 ===================================== ========= ========= ===================================
 
