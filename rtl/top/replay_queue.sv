@@ -226,7 +226,7 @@ module replay_queue #(
   logic [1:0][6:0]    replay_index;
   logic [1:0][1:0][1:0] turn_waits_q;  // per half: waits of the other pair, then of the pair in turn
   logic [1:0][1:0]    turn_waits;       // the pair in turn, after this cycle
-  logic [1:0]         second_first_q;   // per pair: its second slice goes first when both are ready
+  logic [1:0]         second_first_q;   // the pair's second slice goes first when both are ready
 
   assign replay_space = {east_space, west_space};
   assign west_reserve = replay_reserve[1:0];
@@ -242,7 +242,7 @@ module replay_queue #(
         ready_slice[member] = chain_valid_q[slice] && !busy[slice] && replay_space[slice]
                               && chain_slot_q[slice][7] == 1'(half);
       end
-      if (ready_slice[0] && (!ready_slice[1] || !second_first_q[pair[0]])) begin
+      if (ready_slice[0] && (!ready_slice[1] || !second_first_q[half])) begin
         replay_slice[half] = 2'(2 * pair);
       end else begin
         replay_slice[half] = 2'(2 * pair + 1);
@@ -279,7 +279,7 @@ module replay_queue #(
       toggle_q <= !toggle_q;
       for (int half = 0; half < 2; half++) begin
         if (replay_select[half]) begin
-          second_first_q[replay_slice[half][1]] <= !replay_slice[half][0];
+          second_first_q[half] <= !replay_slice[half][0];
         end
         // The two pairs take turns on the half, so the counts swap at every edge.
         turn_waits_q[half] <= {turn_waits[half], turn_waits_q[half][1]};
