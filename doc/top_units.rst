@@ -170,9 +170,9 @@ when it is picked, for the reasons given under Parking and holding, so it needs 
 
 The loop, all in one cycle from registered state:
 
-#. choose the searched offer: the two regfile offers and one flagged response offer (round-robin
-   over the slices, starting after the one searched last) take turns, and the response offer joins
-   only while a regfile offer register is free;
+#. choose the searched offer: the two regfile offers and one flagged response offer (in an order
+   that rotates every cycle, among the overdue ones when there are any) take turns, and the
+   response offer joins only while a regfile offer register is free;
 #. compare each offer's ray with the rays of the 16 results between pick and east handshake; a
    held offer must use that lane, any other offer uses its default lane (the slice's lane or the
    next one with space for a response, a rotating lane for a regfile offer);
@@ -195,22 +195,24 @@ searched offer can be picked, so at most one parked result is committed per cycl
 parked results commits one of them per cycle, after a direct result as well, while it is alone on
 the port. When two rays have parked results at once, the port serves them in turn, one result each
 per two cycles. While a register is free, the response offers have a turn at least every second
-cycle, and the turns go round-robin over the slices. A flagged response offer is therefore
-searched within eight cycles, unless another slice's offer fills the free register first.
+cycle. Their order rotates every cycle, and since the turns can keep step with the rotation, the
+order alone does not bound the wait of one slice's offer.
 
-With both registers busy a flagged response offer has no turn, and two rays that keep sending
-could extend both chains without end. Each response offer therefore has an age, the number of
-cycles in which its lane had space, and it is overdue once the age reaches 31. While an offer is
-overdue, HITs of the two rays in the registers are not parked (see Parking and holding), so each
-chain ends with the results parked before that. The two rays have fewer than 256 done slots
-between them, so the shorter chain has at most 127 results left. It commits one of them every two
-cycles, and the urgent turns of the replays (see Regfiles) take at most one search cycle in four,
-which gives at most 2 x 127 x 4/3, about 340 cycles. With ``res_ready`` high a flagged response
-offer is thus searched within 33 + 340 + 8, about 380 cycles. Each flagged response offer of
-another slice that comes before it in the round-robin order can take the free register once more,
-with its chain closed at once, so the bound over all four slices is about 1,500 cycles. The same
-flag ends chains whose regfile offers take a lane in every cycle from a response offer that is not
-flagged, since the regfile offers are granted their lanes first.
+With both registers busy a flagged response offer has no turn, and two rays that keep sending could
+extend both chains without end. Each response offer therefore has an age, the number of cycles in
+which its lane had space, and it is overdue once the age reaches 127. In the response offers' turns
+an overdue flagged offer goes before the others. While any offer is overdue, HITs of the two rays in
+the registers are not parked (see Parking and holding), so each chain ends with the results parked
+before that. The two rays have fewer than 256 done slots between them, so the shorter chain has at
+most 127 results left. It commits one of them every two cycles, and the urgent turns of the replays
+(see Regfiles) take at most one search cycle in four, which gives at most 2 x 127 x 4/3, about 340
+cycles. With ``res_ready`` high a flagged response offer is thus searched within 129 + 340 + 2,
+about 470 cycles. Each other overdue offer that is searched before it can take the free register
+once more, with its chain closed at once, which adds up to about 340 cycles each, so with all four
+slices overdue the bound is about 1,500 cycles. The same flag ends chains whose regfile offers take
+a lane in every cycle from a response offer that is not flagged, since the regfile offers are
+granted their lanes first. Such chains hold fewer than 256 results in all and commit at least one of
+them in three cycles of four, so that wait is also below about 470 cycles.
 
 A regfile offer whose slot's half owes its read port to a replay (see Regfiles) sits out the turn.
 
@@ -312,10 +314,11 @@ lookup after the read.
   lane wastes the read. A pair of slices may read a half only in every second cycle (see Wake and
   replay), and its waits are counted in these turns alone. When commits have taken the port in
   three turns of the pair in a row, a registered flag marks its next turn, in which no regfile
-  offer of that half is searched, so the replay reads. A ready replay thus reads in its fourth turn
-  at the latest, six cycles after the first. The two slices of a pair alternate when both are
-  ready in the half, so a slice reads within 14 cycles. A chain of parked results that lie in one
-  half leaves at least every fourth turn of each waiting pair to the replays.
+  offer of that half is searched, so the replay reads. A pair with a ready replay thus reads in its
+  fourth turn at the latest, six cycles after the first. When both slices of the pair are ready,
+  a flag kept per half chooses between them, so this bound holds for the pair and not for each
+  slice. A chain of parked results that lie in one half leaves at least every fourth turn of each
+  waiting pair to the replays.
 
 The top needs ``b1`` and ``b2`` for a replay but keeps no copy of them. It takes them from bits 63:0
 of ``rsp_data`` of the MISS, which the slice fills with ``{b2, b1}``.

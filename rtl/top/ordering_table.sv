@@ -48,7 +48,7 @@ module ordering_table (
   localparam int RESPONSE_WIDTH = 119;  // {kind, tag, seq, ray, slot, entry, data}
   localparam int LANE_DEPTH = 3;
   localparam int LANE_RESERVE = 3;      // results counted from pick to handshake
-  localparam int OFFER_PATIENCE = 31;   // cycles a response offer waits before the chains are closed
+  localparam int OFFER_PATIENCE = 127;  // cycles a response offer waits before the chains are closed
 
   function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] last);
     logic [3:0] grant;
@@ -275,12 +275,15 @@ module ordering_table (
   // SEARCH CHOICE
   // One search port looks for the successor of one offer per cycle. An offer whose ray may have
   // done slots is picked only in a cycle in which its successor is searched. The two regfile
-  // offers and one flagged response offer, round-robin over the slices, take turns, and a response
-  // offer joins only while an offer register is free to take its successor. A regfile offer whose
-  // half's read port is owed to a replay sits out the cycle. All of it reads registers only.
+  // offers and one flagged response offer take turns, and a response offer joins only while an
+  // offer register is free to take its successor. The response offer is taken in an order that
+  // rotates every cycle, among the overdue ones when there are any, since the turns themselves can
+  // keep step with the rotation. A regfile offer whose half's read port is owed to a replay sits
+  // out the cycle. All of it reads registers only.
   logic [3:0]   direct_flagged;
   logic [3:0]   direct_chosen;
-  logic [1:0]   direct_last_q;      // slice of the response offer searched last
+  logic [3:0]   direct_overdue;
+  logic [3:0]   offer_overdue_q;    // per slice: the response offer has waited too long
   logic [2:0]   contender;          // regfile offer 0, regfile offer 1, a response offer
   logic [2:0]   chosen;
   logic [1:0]   turn_q;
@@ -293,7 +296,8 @@ module ordering_table (
     for (int slice = 0; slice < 4; slice++) begin
       direct_flagged[slice] = offer_base[slice + 2] && entry_done_q[slice][0];
     end
-    direct_chosen = round_robin(direct_flagged, direct_last_q);
+    direct_overdue = direct_flagged & offer_overdue_q;
+    direct_chosen = round_robin(|direct_overdue ? direct_overdue : direct_flagged, rotation_q);
 
     for (int index = 0; index < 2; index++) begin
       contender[index] = rf_offer_valid_q[index] && !replay_urgent[rf_offer_slot_q[index][7]];
@@ -338,16 +342,10 @@ module ordering_table (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn_q <= 2'd0;
-      direct_last_q <= 2'd0;
     end else begin
       for (int candidate = 0; candidate < 3; candidate++) begin
         if (chosen[candidate]) begin
           turn_q <= (candidate == 2) ? 2'd0 : 2'(candidate + 1);
-        end
-      end
-      for (int slice = 0; slice < 4; slice++) begin
-        if (searched[slice + 2]) begin
-          direct_last_q <= 2'(slice);
         end
       end
     end
@@ -364,7 +362,6 @@ module ordering_table (
   logic [3:0] follows_offer;
   logic [3:0] chain_closed;
   logic [3:0] park_request;
-  logic       offer_overdue_q;
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
@@ -374,7 +371,7 @@ module ordering_table (
         if (offer_base[offer] && offer_ray[offer] == response_ray[slice]) begin
           follows_offer[slice] = response_second[slice];
           if (offer < 2) begin
-            chain_closed[slice] = offer_overdue_q;
+            chain_closed[slice] = |offer_overdue_q;
           end
         end
       end
@@ -452,25 +449,22 @@ module ordering_table (
   // A response offer stays at the head of its queue until it is picked. Its age counts the cycles
   // in which its lane had space. The age is taken from the registered pick, to keep the pick out
   // of the counters, so an overdue flag may last one cycle after the pick.
-  logic [3:0][4:0]  offer_age_q;
+  logic [3:0][6:0]  offer_age_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer_age_q <= '0;
-      offer_overdue_q <= 1'b0;
+      offer_overdue_q <= '0;
     end else begin
-      offer_overdue_q <= 1'b0;
       for (int slice = 0; slice < 4; slice++) begin
-        logic [4:0] age;
-        age = picked_q[slice + 2] ? 5'd0 : offer_age_q[slice];
+        logic [6:0] age;
+        age = picked_q[slice + 2] ? 7'd0 : offer_age_q[slice];
         if (!offer_base[slice + 2]) begin
-          offer_age_q[slice] <= 5'd0;
+          offer_age_q[slice] <= 7'd0;
         end else begin
-          offer_age_q[slice] <= age + 5'(offer_lane_open[slice + 2] && age != 5'(OFFER_PATIENCE));
-          if (age == 5'(OFFER_PATIENCE)) begin
-            offer_overdue_q <= 1'b1;
-          end
+          offer_age_q[slice] <= age + 7'(offer_lane_open[slice + 2] && age != 7'(OFFER_PATIENCE));
         end
+        offer_overdue_q[slice] <= offer_base[slice + 2] && age == 7'(OFFER_PATIENCE);
       end
     end
   end
