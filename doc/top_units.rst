@@ -445,13 +445,13 @@ take today:
 ===================================== ========= ========= ===================================
 unit                                  budget    now       over the budget
 ===================================== ========= ========= ===================================
-``ordering_table``                    20,500    41,123    commit counters, slot keys
+``ordering_table``                    20,500    42,775    commit counters, slot keys
 ``candidate_input``                   8,000     18,009    allocation counters
 ``distributor``                       5,500     5,574
-``replay_queue``                      5,500     5,441
-the top itself and the small units    2,500     2,456
-all cells                             42,000    72,603
-flops                                           13,779
+``replay_queue``                      5,500     5,250
+the top itself and the small units    2,500     2,439
+all cells                             42,000    74,047
+flops                                           13,788
 clock gates                                     480
 ===================================== ========= ========= ===================================
 
