@@ -170,9 +170,9 @@ when it is picked, for the reasons given under Parking and holding, so it needs 
 
 The loop, all in one cycle from registered state:
 
-#. choose the searched offer: the two regfile offers and the first flagged response offer (in an
-   order that rotates every cycle) take turns, and the response offer joins only while a regfile
-   offer register is free;
+#. choose the searched offer: the two regfile offers and one flagged response offer (in an order
+   that rotates every cycle, among the overdue ones when there are any) take turns, and the
+   response offer joins only while a regfile offer register is free;
 #. compare each offer's ray with the rays of the 16 results between pick and east handshake; a
    held offer must use that lane, any other offer uses its default lane (the slice's lane or the
    next one with space for a response, a rotating lane for a regfile offer);
@@ -194,10 +194,25 @@ the searched offer's register, or into a free one when a response offer was sear
 searched offer can be picked, so at most one parked result is committed per cycle. A ray with
 parked results commits one of them per cycle, after a direct result as well, while it is alone on
 the port. When two rays have parked results at once, the port serves them in turn, one result each
-per two cycles. A flagged response offer waits at most two cycles while a register is free. With
-both registers busy it waits until one of the two rays has no parked successor left. Its slice's
-queue waits behind it meanwhile, which in turn throttles the candidates of those rays that hash to
-that slice, so the wait ends.
+per two cycles. While a register is free, the response offers have a turn at least every second
+cycle. Their order rotates every cycle, and since the turns can keep step with the rotation, the
+order alone does not bound the wait of one slice's offer.
+
+With both registers busy a flagged response offer has no turn, and two rays that keep sending could
+extend both chains without end. Each response offer therefore has an age, the number of cycles in
+which its lane had space, and it is overdue once the age reaches 127. In the response offers' turns
+an overdue flagged offer goes before the others. While any offer is overdue, HITs of the two rays in
+the registers are not parked (see Parking and holding), so each chain ends with the results parked
+before that. The two rays have fewer than 256 done slots between them, so the shorter chain has at
+most 127 results left. It commits one of them every two cycles, and the urgent turns of the replays
+(see Regfiles) take at most one search cycle in four, which gives at most 2 x 127 x 4/3, about 340
+cycles. With ``res_ready`` high a flagged response offer is thus searched within 129 + 340 + 2,
+about 470 cycles. Each other overdue offer that is searched before it can take the free register
+once more, with its chain closed at once, which adds up to about 340 cycles each, so with all four
+slices overdue the bound is about 1,500 cycles. The same flag ends chains whose regfile offers take
+a lane in every cycle from a response offer that is not flagged, since the regfile offers are
+granted their lanes first. Such chains hold fewer than 256 results in all and commit at least one of
+them in three cycles of four, so that wait is also below about 470 cycles.
 
 A regfile offer whose slot's half owes its read port to a replay (see Regfiles) sits out the turn.
 
@@ -234,13 +249,16 @@ Parking and holding
 -------------------
 
 A MISS, and a HIT that is not its ray's next, ask for the write port of their slot half and are
-parked when they get it. Two cases stay in the response queue instead and are offered again in the
+parked when they get it. Three cases stay in the response queue instead and are offered again in the
 next cycle:
 
 - a HIT that is its ray's next and gets no lane, or is flagged and not searched;
 - a HIT whose number is one above an offer of its ray in the same cycle. It is next one cycle
   later, so a ray that is one result behind returns to direct commits. Without this rule a ray that
-  receives one candidate per cycle behind a parked result keeps parking.
+  receives one candidate per cycle behind a parked result keeps parking;
+- a HIT of a ray that holds a regfile offer register, while a response offer is overdue (see
+  Searching for a parked successor). Its slice's queue waits behind it until the chain of that
+  register has ended.
 
 A WAKE is always taken.
 
@@ -293,10 +311,14 @@ lookup after the read.
   parked, so the regfile never has to forward.
 - Read port of a half: a searched regfile offer's commit, when its slot is in the half and its
   lane has space, reads first. Otherwise a replay may use the port. A commit that then loses its
-  lane wastes the read. A replay that has found the port taken by commits for three cycles in a row
-  sets a registered flag, and in the next cycle no regfile offer of that half is searched, so the
-  replay reads. A chain of parked results that lie in one half thus leaves every fourth read to the
-  replays.
+  lane wastes the read. A pair of slices may read a half only in every second cycle (see Wake and
+  replay), and its waits are counted in these turns alone. When commits have taken the port in
+  three turns of the pair in a row, a registered flag marks its next turn, in which no regfile
+  offer of that half is searched, so the replay reads. A pair with a ready replay thus reads in its
+  fourth turn at the latest, six cycles after the first. When both slices of the pair are ready,
+  a flag kept per half chooses between them, so this bound holds for the pair and not for each
+  slice. A chain of parked results that lie in one half leaves at least every fourth turn of each
+  waiting pair to the replays.
 
 The top needs ``b1`` and ``b2`` for a replay but keeps no copy of them. It takes them from bits 63:0
 of ``rsp_data`` of the MISS, which the slice fills with ``{b2, b1}``.
@@ -412,8 +434,8 @@ Implementation rules
   always a done slot whose number equals its ray's counter, no two offers of one ray, a ray in
   flight on at most one lane, a search matches at most one slot, a result never parked twice, a
   flagged offer picked only when searched, a woken entry never without a waiting list, the
-  distance flags agree with the distance, no two replays into one slice in a cycle, and the credit
-  limit.
+  distance flags agree with the distance, no two replays into one slice in a cycle, no commit read
+  in a replay's urgent turn, and the credit limit.
 
 Size and timing
 ---------------
@@ -427,13 +449,13 @@ take today:
 ===================================== ========= ========= ===================================
 unit                                  budget    now       over the budget
 ===================================== ========= ========= ===================================
-``ordering_table``                    20,500    40,704    commit counters, slot keys
+``ordering_table``                    20,500    42,775    commit counters, slot keys
 ``candidate_input``                   8,000     18,009    allocation counters
 ``distributor``                       5,500     5,574
-``replay_queue``                      5,500     5,172
-the top itself and the small units    2,500     2,433
-all cells                             42,000    71,892
-flops                                           13,751
+``replay_queue``                      5,500     5,250
+the top itself and the small units    2,500     2,439
+all cells                             42,000    74,047
+flops                                           13,788
 clock gates                                     480
 ===================================== ========= ========= ===================================
 
