@@ -34,62 +34,71 @@ A run prints ``BENCH PASS`` or ``BENCH FAIL`` and its figures as ``FIGURE name v
 ``+seed=N`` sets the random seed, and ``+length=P`` scales the loop counts of the tests from
 reset_sweep on, in percent (default 100).
 
-================ ==================================================== =====================================
-test             stimulus                                             rules checked beyond the scoreboard
-================ ==================================================== =====================================
-hits             2,400 random hits over 128 rays, 10% idle turns      HIT_COUNT equals the lookups,
-                                                                      MISS_COUNT is zero
-misses           random traffic with 25% and 20% hits, fills after    each primitive requested once, the
-                 0 to 150 cycles, east ready 90%, then numeric        rounding, flush and cancellation
-                 corner cases in every slice                          cases of the Numerics section
-same_ray         bursts of 32 candidates of one ray, four per cycle   results of a burst leave in
-                 to four slices; two rays in alternate cycles; one    consecutive cycles
-                 ray on all lanes into one slice while it replays
-east_stall       random ready per lane, one lane held low for 300     order and hold of the east lanes
-                 cycles at a time
-full             every slot parked on held fills; east stalled;       SLOTS_USED and the idle bit, lane 0
-                 one ray's miss at its head while its half fills;     held while its half is full, 8 to
-                 30 distinct misses to one slice                      24 lines requested per slice
-install          replacement rounds in slice 0, hits around an        every eviction and L1 request that
-                 install, installs under lookups of the same sets     pseudo-LRU predicts, an install
-                                                                      delays a hit by two cycles at most
-bad_fill         fills with impossible tags, for entries never        STATUS ``fill_dropped`` set and
-                 requested or already filled, duplicates 1 and 20     cleared, dropped data never lands
-                 cycles after the real fill
-reset_core       short core reset in mid-traffic with fills           outputs low in reset, first credit
-                 outstanding, a candidate in the first cycle after,   as ``l1_credit_ready`` rises, stale
-                 stale fills, a long reset begun during a ring        fills dropped with the status bit,
-                 access                                               error responses, registers reset
-reset_ring       ring resets cutting a read and a write, a request    dropped accesses, first access after
-                 sent during the reset                                the reset, forwarding
-registers        every register, unlisted addresses, forwarded        the register map, admit_stop,
-                 packets                                              counters against the bench's counts
-latency          32 lone hits over the four slices                    hit latency at most 16 cycles per
-                                                                      slice (``FIGURE hit_latency``)
-workload         four hits per cycle over four slices and four new    at least 3.98 per cycle over 1,200
-                 rays, then misses with joins                         cycles (``FIGURE throughput``)
-reset_sweep      48 rounds: a stream of four candidates per cycle     no result or L1 request before the
-                 with misses and joins, and a core reset 1, 2 ...     first candidate after the reset, a
-                 48 cycles after its first handshake; candidates      fill during the reset sets no status
-                 presented in the first cycle after the reset, or     bit, the cache refills correctly,
-                 the core watched for 40 cycles first                 registers every eighth round
-spread           all hits, one per slice per cycle in a new order     at least 3.98 candidates and 3.98
-                 each cycle, in seven ray patterns (below)              results per cycle, every hit within
-                                                                      16 cycles
-long_stream      ray 3 misses, then sends 300 hits one per cycle      a paced result leaves in the cycle
-                 while its fill is held for 200 cycles; a parked      after its ray's previous one once it
-                 hit of ray 7, six misses in ray 3's half, hits of    is 16 cycles old
-                 other rays on lanes 1 and 3
-miss_race        52 rounds: a line missed by two rays, with misses    every result, each line requested
-                 of other lines parked in the same and another        once
-                 slice; joins of the line from 8 cycles before to
-                 17 cycles after its fill; the other fills out of
-                 order
-wake_bound       one line's fill held while all four lanes name it    SLOTS_USED equals the candidates
-                 until admission stops (254 slots on one entry), in   waiting and is at least 250, one L1
-                 each slice; a second line sharing the slots; east    request per line, every waiter's
-                 ready 40% during the wakes; joins racing the fill    result after one fill
-================ ==================================================== =====================================
+===================== ==================================================== =====================================
+test                  stimulus                                             rules checked beyond the scoreboard
+===================== ==================================================== =====================================
+hits                  2,400 random hits over 128 rays, 10% idle turns      HIT_COUNT equals the lookups,
+                                                                           MISS_COUNT is zero
+misses                random traffic with 25% and 20% hits, fills after    each primitive requested once, the
+                      0 to 150 cycles, east ready 90%, then numeric        rounding, flush and cancellation
+                      corner cases in every slice                          cases of the Numerics section
+same_ray              bursts of 32 candidates of one ray, four per cycle   results of a burst leave in
+                      to four slices; two rays in alternate cycles; one    consecutive cycles
+                      ray on all lanes into one slice while it replays
+east_stall            random ready per lane, one lane held low for 300     order and hold of the east lanes
+                      cycles at a time
+full                  every slot parked on held fills; east stalled;       SLOTS_USED and the idle bit, lane 0
+                      one ray's miss at its head while its half fills;     held while its half is full, 8 to
+                      30 distinct misses to one slice                      24 lines requested per slice
+install               replacement rounds in slice 0, hits around an        every eviction and L1 request that
+                      install, installs under lookups of the same sets     pseudo-LRU predicts, an install
+                                                                           delays a hit by two cycles at most
+bad_fill              fills with impossible tags, for entries never        STATUS ``fill_dropped`` set and
+                      requested or already filled, duplicates 1 and 20     cleared, dropped data never lands
+                      cycles after the real fill
+reset_core            short core reset in mid-traffic with fills           outputs low in reset, first credit
+                      outstanding, a candidate in the first cycle after,   as ``l1_credit_ready`` rises, stale
+                      stale fills, a long reset begun during a ring        fills dropped with the status bit,
+                      access                                               error responses, registers reset
+reset_ring            ring resets cutting a read and a write, a request    dropped accesses, first access after
+                      sent during the reset                                the reset, forwarding
+registers             every register, unlisted addresses, forwarded        the register map, admit_stop,
+                      packets                                              counters against the bench's counts
+latency               32 lone hits over the four slices                    hit latency at most 16 cycles per
+                                                                           slice (``FIGURE hit_latency``)
+workload              four hits per cycle over four slices and four new    at least 3.98 per cycle over 1,200
+                      rays, then misses with joins                         cycles (``FIGURE throughput``)
+reset_sweep           48 rounds: a stream of four candidates per cycle     no result or L1 request before the
+                      with misses and joins, and a core reset 1, 2 ...     first candidate after the reset, a
+                      48 cycles after its first handshake; candidates      fill during the reset sets no status
+                      presented in the first cycle after the reset, or     bit, the cache refills correctly,
+                      the core watched for 40 cycles first                 registers every eighth round
+spread                all hits, one per slice per cycle in a new order     at least 3.98 candidates and 3.98
+                      each cycle, in seven ray patterns (below)            results per cycle, every hit within
+                                                                           16 cycles
+long_stream           ray 3 misses, then sends 300 hits one per cycle      a paced result leaves in the cycle
+                      while its fill is held for 200 cycles; a parked      after its ray's previous one once it
+                      hit of ray 7, six misses in ray 3's half, hits of    is 16 cycles old
+                      other rays on lanes 1 and 3
+miss_race             52 rounds: a line missed by two rays, with misses    every result, each line requested
+                      of other lines parked in the same and another        once
+                      slice; joins of the line from 8 cycles before to
+                      17 cycles after its fill; the other fills out of
+                      order
+wake_bound            one line's fill held while all four lanes name it    SLOTS_USED equals the candidates
+                      until admission stops (254 slots on one entry), in   waiting and is at least 250, one L1
+                      each slice; a second line sharing the slots; east    request per line, every waiter's
+                      ready 40% during the wakes; joins racing the fill    result after one fill
+ordering_flagged_wait ray 33's miss of slice 3 with a hit parked behind    ray 33's results within the bound of
+                      it; rays 11 and 22 park chains behind held misses    Searching for a parked successor
+                      and keep sending hits of slices 0 to 2 on lanes 0    after its fill (``FIGURE
+                      and 2, then on all four lanes; ray 33's fill 300     flagged_wait_two_lanes``,
+                      cycles after theirs                                  ``flagged_wait_four_lanes``)
+replay_port_wait      rays 5 and 77 miss on lanes 0 and 2; ray 5 sends two ray 77's result within the bound of
+                      hits per cycle, and its fill, 200 cycles before ray  Regfiles after its fill (``FIGURE
+                      77's, starts a chain in half 0; ray 77's miss in     replay_port_wait``)
+                      each slice in turn
+===================== ==================================================== =====================================
 
 The tests from reset_sweep on aim at the ordering and allocation logic of the top, whatever its
 structure:
@@ -120,6 +129,18 @@ structure:
 - wake_bound. Every slot can wait on one miss buffer entry, so the entry's count of waiting misses
   must reach 256 without loss. With admission stopped the bench holds 254 candidates on one entry,
   the most that the lanes' ready rule lets in.
+- ordering_flagged_wait. Ray 33's replay comes back as a flagged HIT at distance zero while rays 11
+  and 22 keep a parked chain each, so both regfile offer registers stay busy. Their candidates never
+  hash to slice 3, so the throttle through the waiting offer's own slice queue never acts on them.
+  The interface asks for exactly one result per candidate, and Top-level units bounds the wait. The
+  wait is counted from ray 33's fill to its last result, so the bound of the test carries a margin
+  for the install, wake and replay. Rays 11 and 22 stop sending once the bound has passed, so that a
+  failing round still ends and gives its figure.
+- replay_port_wait. Ray 5's chain commits from the half-0 regfile in every cycle while ray 77's
+  replay needs the same read port, and nothing else is in flight. Top-level units bounds the wait
+  of a replay behind the commits of its half. The wait is counted from ray 77's fill to its result,
+  with the same kind of margin, and ray 77's miss is placed in each of the four slices in turn, so
+  that both slice pairs meet the chain.
 
 Sign-off runs
 -------------

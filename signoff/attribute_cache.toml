@@ -43,7 +43,9 @@ plusargs = [
   "+test=core_reset_at_capture +seed=1",
   "+test=chain_with_stalled_lane +seed=1",
   "+test=hit_latency_each_slice +seed=1",
-  "+test=wake_fairness +seed=1"
+  "+test=wake_fairness +seed=1",
+  "+test=ordering_flagged_wait +seed=1",
+  "+test=replay_port_wait +seed=1"
 ]
 
 [[timing.port]]

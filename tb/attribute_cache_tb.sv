@@ -2556,6 +2556,187 @@ module attribute_cache_tb;
     $display("FIGURE wake_wait_busy %0d", wait_busy);
   endtask
 
+  // WAITS BEHIND OTHER RAYS' CHAINS
+  // Every accepted candidate gives exactly one result, and Top-level units bounds the wait of a
+  // flagged response offer behind the search port and of a replay behind the commits of its half.
+  // Each bound is counted from the fill that makes the waiting ray's results ready, and carries a
+  // margin for the install, wake, replay and slice pipeline between the fill and the offer.
+  localparam int FLAGGED_WAIT_BOUND = 1000;
+  localparam int REPLAY_WAIT_BOUND = 64;
+  int          flagged_wait_bound = FLAGGED_WAIT_BOUND;    // +flagged_wait_bound=N
+  int          replay_wait_bound = REPLAY_WAIT_BOUND;      // +replay_wait_bound=N
+
+  // keeps every lane of the mask presenting a candidate, of the ray that ray_of_lane gives
+  function automatic void feed_lanes(input logic [3:0] lanes, input int ray_of_lane [4], input int slices);
+    for (int l = 0; l < 4; l++) begin
+      if (lanes[l] && lane_queue[l].size() == 0) push_candidate(l, ray_of_lane[l], warm_prim($urandom_range(slices - 1)));
+    end
+  endfunction
+
+  // Ray 33 has a miss of slice 3 and a hit parked behind it (so its done flag is set). Rays 11 and
+  // 22 park chains behind held misses and keep extending them with hits of slices 0 to 2 after
+  // their fills, on lanes 0 and 2 or on all four lanes. Ray 33's fill returns at cycle 740 and its
+  // replay comes back as a flagged HIT at distance zero. Cycle numbers count from the round's start.
+  task automatic flagged_wait_round(input bit four_lanes, output int wait_cycles);
+    logic [31:0] head_33;
+    logic [31:0] head_11;
+    logic [31:0] head_22;
+    logic [3:0]  lanes;
+    int          ray_of_lane [4];
+    int unsigned start;
+    int unsigned fill_cycle;
+    int unsigned stop_cycle;
+    int          chains;
+    int          others;
+    string       name;
+    name = four_lanes ? "four lanes" : "lanes 0 and 2";
+    lanes = four_lanes ? 4'b1111 : 4'b0101;
+    start = cycle + 1;
+
+    head_33 = fresh_prim(3, 4);
+    prim_held[head_33] = 1'b1;
+    wait_cycle(start);
+    push_candidate(3, 33, head_33);
+    wait_cycle(start + 5);
+    push_candidate(3, 33, warm_prim(3));
+
+    head_11 = fresh_prim(0, 4);
+    head_22 = fresh_prim(1, 4);
+    prim_held[head_11] = 1'b1;
+    prim_held[head_22] = 1'b1;
+    wait_cycle(start + 35);
+    push_candidate(0, 11, head_11);
+    push_candidate(2, 22, head_22);
+
+    // rays 11 and 22 send in every cycle until ray 33 is answered or its bound has passed
+    fill_cycle = 0;
+    stop_cycle = 0;
+    for (int t = 40; stop_cycle == 0; t++) begin
+      wait_cycle(start + t);
+      if (t == 440) begin
+        chains = expected[11].size() + expected[22].size();
+        $display("INFO %s: %0d results of rays 11 and 22 parked at their fills, ray 33 waits for %0d",
+                 name, chains, expected[33].size());
+        if (expected[11].size() < 16 || expected[22].size() < 16 || expected[33].size() != 2) begin
+          fail($sformatf("%s: stimulus did not build the chains (rays 11, 22, 33 wait for %0d, %0d, %0d results)",
+                         name, expected[11].size(), expected[22].size(), expected[33].size()));
+        end
+        prim_held.delete(head_11);
+        prim_held.delete(head_22);
+      end
+      if (t == 740) prim_held.delete(head_33);
+      if (fill_cycle == 0 && t > 740 && !prim_waiting.exists(head_33)) fill_cycle = cycle;
+      if (fill_cycle != 0 && (expected[33].size() == 0 || cycle > fill_cycle + flagged_wait_bound)) stop_cycle = cycle;
+      for (int l = 0; l < 4; l++) ray_of_lane[l] = four_lanes ? ((l + t) % 2 ? 22 : 11) : (l == 0 ? 11 : 22);
+      if (stop_cycle == 0) feed_lanes(lanes, ray_of_lane, 3);
+    end
+    others = commits_between(11, fill_cycle, stop_cycle) + commits_between(22, fill_cycle, stop_cycle);
+
+    while (expected[33].size() != 0 && cycle < stop_cycle + 20000) @(posedge clk_core);
+    if (expected[33].size() != 0) begin
+      wait_cycles = int'(cycle - fill_cycle);
+      fail($sformatf("%s: ray 33 still waits for %0d results %0d cycles after its fill", name, expected[33].size(), wait_cycles));
+    end else begin
+      wait_cycles = int'(last_east_cycle[33] - fill_cycle);
+    end
+    $display("INFO %s: ray 33's fill at cycle %0d, its last result %0d cycles later; rays 11 and 22 sent until cycle %0d and committed %0d results meanwhile",
+             name, fill_cycle - start, wait_cycles, stop_cycle - start, others);
+    if (wait_cycles > flagged_wait_bound) begin
+      fail($sformatf("%s: ray 33's results left %0d cycles after its fill, bound %0d", name, wait_cycles, flagged_wait_bound));
+    end
+    wait_idle(8000);
+  endtask
+
+  task automatic test_ordering_flagged_wait();
+    int wait_two;
+    int wait_four;
+    build_and_warm(16);
+    ready_percent = '{default: 100};
+    fill_delay_min = 1;
+    fill_delay_max = 4;
+    credit_percent = 100;
+    flagged_wait_round(1'b0, wait_two);
+    flagged_wait_round(1'b1, wait_four);
+    $display("FIGURE flagged_wait_two_lanes %0d", wait_two);
+    $display("FIGURE flagged_wait_four_lanes %0d", wait_four);
+  endtask
+
+  // Rays 5 and 77 miss on lanes 0 and 2, so both are parked in slots 0-127, and ray 5 then sends a
+  // hit on both lanes in every cycle. Ray 5's fill returns at cycle 405 and its chain commits from
+  // the half-0 regfile in every cycle. Ray 77's fill returns at cycle 605, and its replay must read
+  // the same port. Each round puts ray 77's miss in another slice, so both slice pairs and both
+  // turns of the half are met.
+  task automatic replay_wait_round(input int slice_5, input int slice_77, output int wait_cycles);
+    logic [31:0] head_5;
+    logic [31:0] head_77;
+    int          ray_of_lane [4];
+    int unsigned start;
+    int unsigned fill_cycle;
+    int unsigned stop_cycle;
+    int          chain;
+    start = cycle + 1;
+    chain = 0;
+    ray_of_lane = '{default: 5};
+
+    head_5 = fresh_prim(slice_5, 4);
+    head_77 = fresh_prim(slice_77, 4);
+    prim_held[head_5] = 1'b1;
+    prim_held[head_77] = 1'b1;
+    wait_cycle(start);
+    push_candidate(0, 5, head_5);
+    push_candidate(2, 77, head_77);
+
+    fill_cycle = 0;
+    stop_cycle = 0;
+    for (int t = 5; stop_cycle == 0; t++) begin
+      wait_cycle(start + t);
+      if (t == 405) begin
+        if (expected[5].size() < 64 || expected[77].size() != 1) begin
+          fail($sformatf("slice %0d: stimulus did not build the chain (rays 5 and 77 wait for %0d and %0d results)",
+                         slice_77, expected[5].size(), expected[77].size()));
+        end
+        prim_held.delete(head_5);
+      end
+      if (t == 605) begin
+        chain = expected[5].size();
+        prim_held.delete(head_77);
+      end
+      if (fill_cycle == 0 && t > 605 && !prim_waiting.exists(head_77)) fill_cycle = cycle;
+      if (fill_cycle != 0 && (expected[77].size() == 0 || cycle > fill_cycle + replay_wait_bound)) stop_cycle = cycle;
+      if (stop_cycle == 0) feed_lanes(4'b0101, ray_of_lane, 4);
+    end
+
+    while (expected[77].size() != 0 && cycle < stop_cycle + 20000) @(posedge clk_core);
+    if (expected[77].size() != 0) begin
+      wait_cycles = int'(cycle - fill_cycle);
+      fail($sformatf("slice %0d: ray 77 still waits %0d cycles after its fill", slice_77, wait_cycles));
+    end else begin
+      wait_cycles = int'(last_east_cycle[77] - fill_cycle);
+    end
+    $display("INFO ray 77 in slice %0d, ray 5's miss in slice %0d: %0d results of ray 5 due at ray 77's fill (cycle %0d), ray 77's result %0d cycles later, ray 5 sent until cycle %0d",
+             slice_77, slice_5, chain, fill_cycle - start, wait_cycles, stop_cycle - start);
+    if (wait_cycles > replay_wait_bound) begin
+      fail($sformatf("slice %0d: ray 77's result left %0d cycles after its fill, bound %0d", slice_77, wait_cycles, replay_wait_bound));
+    end
+    wait_idle(8000);
+  endtask
+
+  task automatic test_replay_port_wait();
+    int wait_cycles;
+    int worst;
+    build_and_warm(16);
+    ready_percent = '{default: 100};
+    fill_delay_min = 1;
+    fill_delay_max = 4;
+    credit_percent = 100;
+    worst = 0;
+    for (int round = 0; round < 4; round++) begin
+      replay_wait_round((round + 1) % 4, round, wait_cycles);
+      if (wait_cycles > worst) worst = wait_cycles;
+    end
+    $display("FIGURE replay_port_wait %0d", worst);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "hits": test_hits();
@@ -2582,6 +2763,8 @@ module attribute_cache_tb;
       "two_ray_parked_chains": test_two_ray_parked_chains();
       "hit_latency_each_slice": test_hit_latency_each_slice();
       "wake_fairness": test_wake_fairness();
+      "ordering_flagged_wait": test_ordering_flagged_wait();
+      "replay_port_wait": test_replay_port_wait();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2621,6 +2804,8 @@ module attribute_cache_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("length=%d", length_percent));
+    void'($value$plusargs("flagged_wait_bound=%d", flagged_wait_bound));
+    void'($value$plusargs("replay_wait_bound=%d", replay_wait_bound));
     ring_trace = $test$plusargs("ring_trace");
     void'($urandom(seed));
     salt = $urandom;

@@ -7,7 +7,7 @@ TB_MODELS := $(wildcard sim/*.sv)
 TB_TESTS  := hits misses same_ray east_stall full install bad_fill reset_core reset_ring registers latency workload \
              reset_sweep spread long_stream miss_race wake_bound \
              core_reset_at_capture sustained_same_ray_bursts sustained_random_rays chain_with_stalled_lane \
-             two_ray_parked_chains hit_latency_each_slice wake_fairness
+             two_ray_parked_chains hit_latency_each_slice wake_fairness ordering_flagged_wait replay_port_wait
 TEST      ?= $(TB_TESTS)
 SEED      ?= 1
 LENGTH    ?= 100
