@@ -89,15 +89,16 @@ wake_bound            one line's fill held while all four lanes name it    SLOTS
                       until admission stops (254 slots on one entry), in   waiting and is at least 250, one L1
                       each slice; a second line sharing the slots; east    request per line, every waiter's
                       ready 40% during the wakes; joins racing the fill    result after one fill
-ordering_flagged_wait ray 33's miss of slice 3 with a hit parked behind    ray 33's results within the bound of
-                      it; rays 11 and 22 park chains behind held misses    Searching for a parked successor
-                      and keep sending hits of slices 0 to 2 on lanes 0    after its fill (``FIGURE
-                      and 2, then on all four lanes; ray 33's fill 300     flagged_wait_two_lanes``,
-                      cycles after theirs                                  ``flagged_wait_four_lanes``)
-replay_port_wait      rays 5 and 77 miss on lanes 0 and 2; ray 5 sends two ray 77's result within the bound of
-                      hits per cycle, and its fill, 200 cycles before ray  Regfiles after its fill (``FIGURE
-                      77's, starts a chain in half 0; ray 77's miss in     replay_port_wait``)
-                      each slice in turn
+ordering_flagged_wait ray 33's miss of slice 3 with a hit parked behind    ray 33's results within 1,600
+                      it; rays 11 and 22 park chains behind held misses    cycles of its fill (``FIGURE
+                      and keep sending hits of slices 0 to 2 on lanes 0    flagged_wait_two_lanes``,
+                      and 2, then on all four lanes; ray 33's fill 300     ``flagged_wait_four_lanes``)
+                      cycles after theirs
+replay_port_wait      ray 77's lone replay in each slice; then rays 5 and  ray 77's result within 22 cycles
+                      77 miss on lanes 0 and 2, ray 5 sends two hits per   more than its lone replay
+                      cycle, and its fill, 200 cycles before ray 77's,     (``FIGURE replay_port_wait``,
+                      starts a chain in half 0; ray 77's miss in each      ``replay_alone_latency``)
+                      slice in turn
 ===================== ==================================================== =====================================
 
 The tests from reset_sweep on aim at the ordering and allocation logic of the top, whatever its
@@ -131,16 +132,16 @@ structure:
   the most that the lanes' ready rule lets in.
 - ordering_flagged_wait. Ray 33's replay comes back as a flagged HIT at distance zero while rays 11
   and 22 keep a parked chain each, so both regfile offer registers stay busy. Their candidates never
-  hash to slice 3, so the throttle through the waiting offer's own slice queue never acts on them.
-  The interface asks for exactly one result per candidate, and Top-level units bounds the wait. The
-  wait is counted from ray 33's fill to its last result, so the bound of the test carries a margin
-  for the install, wake and replay. Rays 11 and 22 stop sending once the bound has passed, so that a
-  failing round still ends and gives its figure.
+  hash to slice 3, so a throttle through the waiting offer's own slice queue would never act on
+  them. Top-level units bounds the wait of a flagged response offer at about 1,500 cycles over the
+  four slices. The test counts from ray 33's fill to its last result and adds 100 cycles for the
+  install, wake, replay and the exit of both results. Rays 11 and 22 stop sending once the bound has
+  passed, so that a failing round still ends and gives its figure.
 - replay_port_wait. Ray 5's chain commits from the half-0 regfile in every cycle while ray 77's
-  replay needs the same read port, and nothing else is in flight. Top-level units bounds the wait
-  of a replay behind the commits of its half. The wait is counted from ray 77's fill to its result,
-  with the same kind of margin, and ray 77's miss is placed in each of the four slices in turn, so
-  that both slice pairs meet the chain.
+  replay needs the same read port. Top-level units bounds that wait at 14 cycles. The test first
+  measures ray 77's replay alone in each slice, from the fill to the result, and then allows the
+  worst of these plus 14 cycles and 8 more for the slice input and east lanes that ray 5's traffic
+  also uses. Ray 77's miss is placed in each slice in turn, so that both slice pairs meet the chain.
 
 Sign-off runs
 -------------
@@ -197,6 +198,24 @@ then reached results whose replays were still waiting for the port, so that chan
 sustained_same_ray_bursts, sustained_random_rays and two_ray_parked_chains are findings O2, O5 and
 O7 of Design review. They run under ``make sim`` and stand in ``signoff/pending`` under their own
 keys. The runs of sign-off's second bench are the four review runs that pass.
+
+ordering_flagged_wait and replay_port_wait were run with ``make sim SEED=1`` (the bench compiled at
+-O0 to shorten its build) on the RTL before and after the changes to the replay reads and the commit
+loop that Top-level units describes under Searching for a parked successor and Regfiles. Both fail
+before the changes and pass after them:
+
+=========================== ====== ===== =========================================
+figure                      before after  bound
+=========================== ====== ===== =========================================
+``flagged_wait_two_lanes``  1,719  177   1,600
+``flagged_wait_four_lanes`` 1,368  305   1,600
+``replay_alone_latency``    35     35
+``replay_port_wait``        221    42    57 (the lone replay's 35, plus 14 and 8)
+=========================== ====== ===== =========================================
+
+Before the changes the four-lane round of ordering_flagged_wait passes its bound at seed 1, because
+ray 33's results left after 1,368 cycles while rays 11 and 22 were still sending. The test fails on
+the two-lane round, where the results left only once rays 11 and 22 had stopped at the bound.
 
 With seeds 2 to 8 each of the twelve original tests passes on the restructured top except ``install`` at seed 4, where one
 fresh primitive of the check phase is not among those looked up in the second phase, so its first

@@ -2558,13 +2558,17 @@ module attribute_cache_tb;
 
   // WAITS BEHIND OTHER RAYS' CHAINS
   // Every accepted candidate gives exactly one result, and Top-level units bounds the wait of a
-  // flagged response offer behind the search port and of a replay behind the commits of its half.
-  // Each bound is counted from the fill that makes the waiting ray's results ready, and carries a
-  // margin for the install, wake, replay and slice pipeline between the fill and the offer.
-  localparam int FLAGGED_WAIT_BOUND = 1000;
-  localparam int REPLAY_WAIT_BOUND = 64;
+  // flagged response offer for the search port (about 1,500 cycles over the four slices) and of a
+  // replay for the read port of its half (14 cycles). The tests count from the fill that makes the
+  // waiting ray's results ready. The flagged bound adds 100 cycles for the install, wake, replay and
+  // slice pipeline before the offer and for the exit of both results. The replay bound is the same
+  // replay's latency with nothing else in flight, plus the port's 14 cycles and 8 for the slice
+  // input and east lanes that the chain's own traffic also uses.
+  localparam int FLAGGED_WAIT_BOUND = 1500 + 100;
+  localparam int REPLAY_PORT_WAIT = 14;
+  localparam int REPLAY_MARGIN = 8;
   int          flagged_wait_bound = FLAGGED_WAIT_BOUND;    // +flagged_wait_bound=N
-  int          replay_wait_bound = REPLAY_WAIT_BOUND;      // +replay_wait_bound=N
+  int          replay_wait_bound = 0;                      // +replay_wait_bound=N, else measured
 
   // keeps every lane of the mask presenting a candidate, of the ray that ray_of_lane gives
   function automatic void feed_lanes(input logic [3:0] lanes, input int ray_of_lane [4], input int slices);
@@ -2722,13 +2726,35 @@ module attribute_cache_tb;
   endtask
 
   task automatic test_replay_port_wait();
-    int wait_cycles;
-    int worst;
+    logic [31:0] head;
+    int unsigned fill_cycle;
+    int          alone;
+    int          wait_cycles;
+    int          worst;
     build_and_warm(16);
     ready_percent = '{default: 100};
     fill_delay_min = 1;
     fill_delay_max = 4;
     credit_percent = 100;
+
+    // ray 77's replay with nothing else in flight, in each slice
+    alone = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      head = fresh_prim(slice, 4);
+      prim_held[head] = 1'b1;
+      push_candidate(2, 77, head);
+      wait_requested(head, 400);
+      core_cycles(20);
+      prim_held.delete(head);
+      while (prim_waiting.exists(head)) @(posedge clk_core);
+      fill_cycle = cycle;
+      wait_idle(1000);
+      if (int'(last_east_cycle[77] - fill_cycle) > alone) alone = int'(last_east_cycle[77] - fill_cycle);
+    end
+    $display("FIGURE replay_alone_latency %0d", alone);
+    if (!$value$plusargs("replay_wait_bound=%d", replay_wait_bound)) replay_wait_bound = alone + REPLAY_PORT_WAIT + REPLAY_MARGIN;
+    $display("INFO replay bound %0d cycles from the fill", replay_wait_bound);
+
     worst = 0;
     for (int round = 0; round < 4; round++) begin
       replay_wait_round((round + 1) % 4, round, wait_cycles);
@@ -2805,7 +2831,6 @@ module attribute_cache_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("length=%d", length_percent));
     void'($value$plusargs("flagged_wait_bound=%d", flagged_wait_bound));
-    void'($value$plusargs("replay_wait_bound=%d", replay_wait_bound));
     ring_trace = $test$plusargs("ring_trace");
     void'($urandom(seed));
     salt = $urandom;
