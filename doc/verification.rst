@@ -150,9 +150,9 @@ Sign-off runs the bench at most twelve times per level. A run may therefore name
 comma-separated. The first starts from power-on. Each later one starts after the earlier test's
 end checks and a core reset, with the bench's settings as at time zero. The top's runs are:
 
-===================================== ====================================================
-run                                   note
-===================================== ====================================================
+========================================= ====================================================
+run                                       note
+========================================= ====================================================
 ``+test=hits +seed=1``
 ``+test=misses,miss_race +seed=1``
 ``+test=same_ray +seed=1``
@@ -163,9 +163,9 @@ run                                   note
 ``+test=reset_core,reset_sweep +seed=1``
 ``+test=latency,reset_ring +seed=1``
 ``+test=registers +seed=1``
-``+test=workload +seed=1``            the run whose activity gives power
-``+test=spread,long_stream +seed=1``  fails on the present RTL, listed below
-===================================== ====================================================
+``+test=workload +seed=1``                the run whose activity gives power
+``+test=spread,long_stream +seed=1``      fails on the present RTL, listed below
+========================================= ====================================================
 
 The slice's list holds the first eleven. The last run aims at the top's ordering and allocation
 logic and fails there, and in the slice's list it would stop the slice's bench, coverage and mutant
