@@ -438,6 +438,17 @@ four-state reset check and the model, and it has been placed at the derived outl
 runs that it fails are listed in Agrimony-LSC testbench and in ``signoff/pending``, with their
 causes. The rule for later changes is the same as before.
 
+Changes after the second freeze:
+
+- Replay reads count their waits in their own pair's turns, and a response offer that has waited
+  127 cycles closes the chains of the two regfile offer registers. Reason: two failing tests.
+  ``ordering_flagged_wait`` kept a flagged response offer waiting behind two rays' parked chains
+  for as long as those rays kept sending (1,719 cycles when the run stopped them), and
+  ``replay_port_wait`` kept a replay read waiting behind one ray's chain in its half (221 cycles),
+  because the urgent flag acted in the other pair's turn. Both now pass (269 and 41 cycles), and
+  every figure of the other runs stayed where it was or improved (Top-level units, sections
+  Searching for a parked successor and Regfiles). The top grew from 71,860 to 74,047 cells.
+
 The die area that the utilization targets give at the frozen size is derived as the outline was,
 from the placed cell areas (slice run 8, top run 15 in ``runs/runs.csv``):
 
