@@ -9,7 +9,12 @@
 # markers in the box as run 71's (4,659 against 5,291 at the second), so it was stopped
 # (runs/tenth_pass.rst). The reserve is raised only over the 10 x 32 um where run 71's last
 # markers lay, so that fewer of the box's nets need to leave the lower layers, and less far.
-set route_patches {{40 280 64 320}}
+#
+# The padding box reaches west and south to x 30 and y 266 um: at run 75's placement, with the
+# bounded waits in the ordering table, the densest 10 x 30 um windows of the band were x 34 to 44,
+# y 272 to 302 (12.9 signal pins per um2) and x 54 to 64, y 282 to 312 (12.6), against 12.0 in the
+# strip of run 71's last markers.
+set route_patches {{30 266 64 320}}
 set route_patch_padding 2
 set route_patch_reserve_boxes {{49 284 61 316}}
 set route_patch_adjustments {M2 0.65 M3 0.5}
