@@ -445,7 +445,7 @@ Changes after the second freeze:
   ``ordering_flagged_wait`` kept a flagged response offer waiting behind two rays' parked chains
   for as long as those rays kept sending (1,719 cycles when the run stopped them), and
   ``replay_port_wait`` kept a replay read waiting behind one ray's chain in its half (221 cycles),
-  because the urgent flag acted in the other pair's turn. Both now pass (269 and 41 cycles), and
+  because the urgent flag acted in the other pair's turn. Both now pass (261 and 41 cycles), and
   every figure of the other runs stayed where it was or improved (Top-level units, sections
   Searching for a parked successor and Regfiles). The top grew from 71,860 to 74,047 cells.
 
