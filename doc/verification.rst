@@ -174,15 +174,15 @@ checks for a fault outside the slice.
 Listed misses
 -------------
 
-On the restructured top (``make sim SEED=1``, 24 tests), 20 tests pass and four fail. Each was
+On the restructured top (``make sim SEED=1``, 26 tests), 22 tests pass and four fail. Each was
 checked against the requirements and the interface document again, and each stands as written and
 is listed in ``signoff/pending``.
 
 ===================================== ========================================== ==================
 test                                  restructured top                           top before it
 ===================================== ========================================== ==================
-long_stream                           45 gaps of two cycles in one ray's parked  14 to 20 gaps of
-                                      results                                    2 to 11 cycles
+long_stream                           28 gaps of two cycles in one ray's parked  14 to 20 gaps of
+                                      results (45 before the bounded waits)      2 to 11 cycles
 sustained_same_ray_bursts             1.252 candidates per cycle                 1.516
 sustained_random_rays                 3.803 candidates per cycle                 3.444
 two_ray_parked_chains                 0.531 commits per cycle per ray            0.515
@@ -190,11 +190,13 @@ spread                                passes: 4.000 in all seven phases, worst  
                                       latency 16                                 in two phases
 ===================================== ========================================== ==================
 
-The cause of long_stream was traced in a debug build. The ray's chain of parked results and the
-replays of its own misses share the one regfile read port of their half. A replay held three
-cycles takes the port for a cycle, which gave 43 of the 45 gaps, and turns with a flagged response
-offer gave the other two. A bounded priority for the chain left 22 to 24 gaps, because the chain
-then reached results whose replays were still waiting for the port, so that change was not taken.
+The cause of long_stream was traced in a debug build, before the bounded waits. The ray's chain of
+parked results and the replays of its own misses share the one regfile read port of their half. A
+replay held three cycles took the port for a cycle, which gave 43 of the 45 gaps, and turns with a
+flagged response offer gave the other two. Since the replays count their waits in their own pair's
+turns, 28 gaps are left, whose split was not traced again. A bounded priority for the chain left 22
+to 24 gaps, because the chain then reached results whose replays were still waiting for the port,
+so that change was not taken.
 sustained_same_ray_bursts, sustained_random_rays and two_ray_parked_chains are findings O2, O5 and
 O7 of Design review. They run under ``make sim`` and stand in ``signoff/pending`` under their own
 keys. The runs of sign-off's second bench are the four review runs that pass.
@@ -202,20 +204,23 @@ keys. The runs of sign-off's second bench are the four review runs that pass.
 ordering_flagged_wait and replay_port_wait were run with ``make sim SEED=1`` (the bench compiled at
 -O0 to shorten its build) on the RTL before and after the changes to the replay reads and the commit
 loop that Top-level units describes under Searching for a parked successor and Regfiles. Both fail
-before the changes and pass after them:
+before the changes and pass after them (after: the merged RTL, every test of the list run):
 
 =========================== ====== ===== =========================================
 figure                      before after  bound
 =========================== ====== ===== =========================================
-``flagged_wait_two_lanes``  1,719  177   1,600
-``flagged_wait_four_lanes`` 1,368  305   1,600
+``flagged_wait_two_lanes``  1,719  261   1,600
+``flagged_wait_four_lanes`` 1,368  407   1,600
 ``replay_alone_latency``    35     35
-``replay_port_wait``        221    42    57 (the lone replay's 35, plus 14 and 8)
+``replay_port_wait``        221    41    57 (the lone replay's 35, plus 14 and 8)
 =========================== ====== ===== =========================================
 
 Before the changes the four-lane round of ordering_flagged_wait passes its bound at seed 1, because
 ray 33's results left after 1,368 cycles while rays 11 and 22 were still sending. The test fails on
-the two-lane round, where the results left only once rays 11 and 22 had stopped at the bound.
+the two-lane round, where the results left only once rays 11 and 22 had stopped at the bound. The
+bound of 1,600 is the one that Top-level units gives with all four slices overdue, so the four-lane
+round is a weak check: a bound of about 480 (the single-offer bound) would have caught it before
+the changes, and is not used because that bound was not shown to hold for this pattern.
 
 With seeds 2 to 8 each of the twelve original tests passes on the restructured top except ``install`` at seed 4, where one
 fresh primitive of the check phase is not among those looked up in the second phase, so its first
