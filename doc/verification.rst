@@ -218,7 +218,8 @@ figure                      before after  bound
 Before the changes the four-lane round of ordering_flagged_wait passes its bound at seed 1, because
 ray 33's results left after 1,368 cycles while rays 11 and 22 were still sending. The test fails on
 the two-lane round, where the results left only once rays 11 and 22 had stopped at the bound. The
-bound of 1,600 is the one that Top-level units gives with all four slices overdue, so the four-lane
+bound of 1,600 is the 1,500 that Top-level units gives with all four slices overdue plus 100 cycles
+for the install, wake, replay and exit of the results, so the four-lane
 round is a weak check: a bound of about 480 (the single-offer bound) would have caught it before
 the changes, and is not used because that bound was not shown to hold for this pattern.
 

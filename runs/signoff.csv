@@ -17,10 +17,10 @@ attribute_cache,setup_slack_ns,-0.079986
 attribute_cache,synth_cells,71852
 attribute_cache,timed_endpoints,61254
 attribute_cache,wire_length_um,1.16603e+06
-attribute_slice,bench_cycles,4101
+attribute_slice,bench_cycles,4084
 attribute_slice,bench_hit_latency,16
-attribute_slice,bench_park_rate,0.695
-attribute_slice,bench_regfile_commit_rate,0.405
+attribute_slice,bench_park_rate,0.703
+attribute_slice,bench_regfile_commit_rate,0.41
 attribute_slice,bench_throughput,4
 attribute_slice,cell_area_um2,6595.73
 attribute_slice,core_area_um2,16720.6
@@ -29,8 +29,8 @@ attribute_slice,excepted_endpoints,0
 attribute_slice,exceptions,2
 attribute_slice,hold_slack_ns,0.005462
 attribute_slice,period_ns,1.176
-attribute_slice,power_mw,30.6981
+attribute_slice,power_mw,30.7749
 attribute_slice,setup_slack_ns,0.008193
 attribute_slice,synth_cells,43310
-attribute_slice,timed_endpoints,25958
+attribute_slice,timed_endpoints,26004
 attribute_slice,wire_length_um,288606
