@@ -29,8 +29,11 @@ miss stands in `signoff/pending` and in the list below (`runs/fifth_pass.rst`).
 The RTL was frozen after the first full pass and again at the merge of the restructured ordering
 and allocation, whose reason came from the first assembly's reports (`doc/plan.rst`, section RTL
 freeze). From here on an RTL change needs a reason from a report, a review or a failing test,
-written in its commit. One such change followed: the per-slice reset flop is now cleared by
-`rst_core_n`, because the top's gate-level runs from random and all-ones starts failed on it.
+written in its commit. Two such changes followed: the per-slice reset flop is now cleared by
+`rst_core_n`, because the top's gate-level runs from random and all-ones starts failed on it, and
+replay reads and response offers wait for a bounded time behind other rays' parked chains, because
+the bench runs `ordering_flagged_wait` and `replay_port_wait` failed (Top-level units, sections
+Searching for a parked successor and Regfiles).
 
 ## Targets and results
 
@@ -43,7 +46,8 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 |---|---|---|---|
 | hit latency, every slice | at most 16 cycles | 16 at every slice, and in all seven spread phases | bench `test=latency`, `test=hit_latency_each_slice`, `test=spread` (`make sim SEED=1`), CI |
 | throughput, hits spread over slices | 3.98 per cycle or more | 4.000 on the workload and in all seven spread phases; 3.803 with rays drawn at random and 1.252 with four hits of one ray per cycle (listed) | bench `test=workload`, `test=spread`, `test=sustained_random_rays`, `test=sustained_same_ray_bursts` |
-| one commit per ray per cycle | every cycle | bursts of parked results commit back to back; a long run of one ray's leaves with 45 gaps of two cycles, and two rays' chains commit one after the other (0.531 per ray per cycle) (listed) | bench `test=same_ray`, `test=long_stream`, `test=two_ray_parked_chains` |
+| one commit per ray per cycle | every cycle | bursts of parked results commit back to back; a long run of one ray's leaves with 28 gaps of two cycles (45 before the bounded waits), and two rays' chains commit one after the other (0.531 per ray per cycle) (listed) | bench `test=same_ray`, `test=long_stream`, `test=two_ray_parked_chains` |
+| bounded waits behind other rays' chains | a bound that does not rest on other traffic stopping | a flagged response offer behind two rays' chains leaves 261 cycles after its fill on two lanes and 407 on four (bound 1,600); a replay behind one ray's chain reads within 41 cycles (bound 57); before the change 1,719 and 221 (Top-level units gives about 470 and 6 cycles) | bench `test=ordering_flagged_wait`, `test=replay_port_wait` (`make sim SEED=1`) |
 | slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, with version 2 of its port budgets at the derived outline 80.352 x 216.000 um (version 1: runs 59 and 64) | run 68 (9f10d38) |
 | slice timing at sign-off | met in both modes | setup +8.2 ps at SS, hold +5.5 ps; `make slice-v2-timing` passes func and shift at SS and FF | run 68 |
 | slice routing, DRC, LVS | clean | routing, drc and lvs pass | run 68 |
@@ -83,9 +87,10 @@ Closed:
   under `make model` (62 of 62 checks, each rule's seeded fault failing; outside CI).
 - The top's ordering and allocation restructured: slice outputs registered in the band before
   use, one search port and one regfile offer with per-ray done flags, waiting lists per miss buffer
-  entry; 71,860 cells against 85,240. RTL frozen again at that merge, with one later fix, the
-  per-slice reset flop cleared by `rst_core_n` (`doc/plan.rst`, RTL freeze).
-- The bench: every slice run passes; at the top 20 of 24 tests pass (`make sim SEED=1`), and
+  entry; 71,860 cells against 85,240 (74,047 with the bounded waits). RTL frozen again at that
+  merge, with two later fixes, the per-slice reset flop cleared by `rst_core_n` and the bounded
+  waits of replay reads and response offers (`doc/plan.rst`, RTL freeze).
+- The bench: every slice run passes; at the top 22 of 26 tests pass (`make sim SEED=1`), and
   sign-off's bench, coverage and mutant checks pass at the slice. The four-state reset check passes
   with bad cases for the captured valid bits and for the unreset per-slice reset flop.
 - The slice at the outline derived from routed cell areas, from RTL to GDS and its views by make,
@@ -146,7 +151,7 @@ the project needs and which is the only judge of sign-off: only its SIGNOFF PASS
 
 | command | what it does |
 |---|---|
-| `make -j3 test` | the CI test: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice through global placement with its checks, `signoff run --early` at both levels, the floorplan check with its bad cases, and the four-state reset check with its bad cases |
+| `make -j3 test` | the CI test: `signoff run --only lock,design,bench,mutants,coverage` at both levels (the slice with `signoff/attribute_slice.v2.toml`, the configuration it is built and handed over with), the slice through global placement with its checks, `signoff run --early` at both levels, the floorplan check with its bad cases, and the four-state reset check with its bad cases |
 | `make signoff` | every result from the committed files: both levels through placement, clock tree, routing, the slice's ECO stage, final views, GDS and the slice's views one corner per session, then `signoff run` at the slice and at the top and the project's own checks; fails if any of them fails |
 | `make place` | both levels from RTL to placement, one checkpoint database per stage in `build/LEVEL/` |
 | `make gds` | both levels through clock tree, routing, final views and GDS |
@@ -156,7 +161,8 @@ the project needs and which is the only judge of sign-off: only its SIGNOFF PASS
 | `make scan-sim-final` | the scan shift simulation through every chain of the final netlists |
 | `make budget-v2 budget-v2-cases` | version 2 of the slice port budgets from the flat timing's port tables, and its bad cases (Slice port budgets) |
 | `make handoff SLICE_RUN=49 TOP_RUN=51` | the hand-off to chip integration in `build/handoff/`: each level's database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs, the slice's constraints in every version, the flat timing reports and a README listing every file with its run; `FINAL=folder` takes the final views from a copy of those runs instead of the build (Chip integration notes) |
-| `make exception-review exception-review-cases` | every timing exception of each mode's constraints with what it matches in the final netlists, and its bad cases (Slice port budgets, section Exception review) |
+| `make exception-review exception-review-cases` | every timing exception of each mode's constraints with what it matches in the final netlists, each shift review's timed register data pins beside func's (it fails on a register that shift mode leaves untimed), and its bad cases (Slice port budgets, section Exception review) |
+| `make shift-case` | one clock gate driving one scan flop, timed with the shift case on the `scan_en` port (no path to D or SI) and on the flop's SE alone (both timed), the reason why the shift SDCs hold SE on the scan flops only |
 | `make handoff-cases` | the hand-off's input check stopping on its bad cases |
 | `make pictures` | pictures of the routed levels from their GDS |
 | `make sim TEST=hits` | one bench run outside sign-off |
@@ -173,7 +179,9 @@ move the cells at each marker a few sites and route their nets again). The top's
 bounded at 24 iterations and takes no repair, so what it leaves is kept for sign-off to judge
 (`reports/eco_markers_left.rpt`); before it, the cells of the listed route patches get two sites of
 padding and the global router a larger reserve on M2 and M3 over the strip where run 71's route
-left its markers (flow/route_patch.tcl, `route_patches` in the top's back-end settings).
+left its markers (flow/route_patch.tcl, settings in `flow/settings/attribute_cache_route_patch.tcl`).
+The patch is made at the global-route stage as well, so that the first router iteration's wires,
+which the ECO stage repairs on, go round the same reserve.
 `ECO_RESUME=route` restarts the stage from the database kept after its repairs, before its route,
 and `ECO_RESUME=1` from the kept bounded route. The top's route stage stops after the router's first iteration
 (`TOP_ROUTE_ITERATIONS=0`), since the ECO stage only extracts its wires and routes the top afresh;
