@@ -87,3 +87,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 74,attribute_cache,7_2_eco,-141.9,-59129.3,-4.2,0,NA,NA,NA,NA,348.192x347.760,as run 72 with the raised M2/M3 reserve over x 49-61 um; y 284-316 um only (padding over the whole box): global route without overflow (1347208 um); fresh route converged with 0 markers after 9 iterations (1 h 16 min) (tenth_pass.rst)
 74,attribute_cache,7_3_vt_swap,-80.0,-6038.5,-4.2,NA,NA,NA,NA,NA,348.192x347.760,812 threshold swaps in two sessions; every routed net and router patch kept (tenth_pass.rst)
 74,attribute_cache,final,-80.0,-6039.0,-24.1,0,13911.0,NA,NA,4.8,348.192x347.760,final views from the threshold swaps; sign-off: SIGNOFF FAIL with 19 checks passed: routing and the design's drc and lvs clean (their pending rows removed); open: size slack electrical bench coverage mutants gatesim goals; 277 slew pins at SS (tenth_pass.rst)
+75,attribute_slice,7_1_global_route,-33.3,-1920.3,4.2,0,NA,NA,NA,NA,80.352x216.000,run 68's flow again from RTL on a new machine (slice RTL unchanged): the same figures at global route (372550 um) (eleventh_pass.rst)
+75,attribute_slice,7_route,NA,NA,NA,0,NA,NA,NA,NA,80.352x216.000,detailed route 11146 / 1207 / 739 / 38 / 28 / 28 / 0 as in run 68 (eleventh_pass.rst)
+75,attribute_slice,final,8.2,0.0,5.5,0,6595.7,NA,NA,NA,80.352x216.000,ECO -7.3 to +30.4 ps and fresh route 11510 / ... / 5 / 0 as in run 68; signoff/attribute_slice.v2.toml SIGNOFF PASS with 27 checks with the shift SDC holding SE on the scan flops alone (26004 timed endpoints against 25958); make slice-v2-timing passes func and shift at SS and FF; exception review func 12979 and shift 13025 endpoints (eleventh_pass.rst)
