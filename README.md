@@ -11,8 +11,8 @@ times beneath it (tag lookup, attribute records, miss buffer, interpolator).
 
 The design is **not signed off**. The slice is: built with version 2 of its port budgets,
 `signoff run signoff/attribute_slice.v2.toml` on its final views at the outline derived from routed
-cell areas (80.352 x 216.000 um) ends **SIGNOFF PASS** with 27 checks passed (run 68,
-`runs/signoff_attribute_slice.txt`). The top is not. It was
+cell areas (80.352 x 216.000 um) ends **SIGNOFF PASS** with 27 checks passed (run 75, rebuilt from
+RTL, with shift constraints that hold SE on the scan flops alone; `runs/signoff_attribute_slice.txt`). The top is not. It was
 restructured for wire and area (71,860 cells against 85,240 before and the specification's 51,000),
 and a second attempt at its size found that the ordering state's accesses alone keep it above
 51,000 (`runs/top_structure.rst`). It does not route at the derived 61.56 um band, so it is built
@@ -48,11 +48,11 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | throughput, hits spread over slices | 3.98 per cycle or more | 4.000 on the workload and in all seven spread phases; 3.803 with rays drawn at random and 1.252 with four hits of one ray per cycle (listed) | bench `test=workload`, `test=spread`, `test=sustained_random_rays`, `test=sustained_same_ray_bursts` |
 | one commit per ray per cycle | every cycle | bursts of parked results commit back to back; a long run of one ray's leaves with 28 gaps of two cycles (45 before the bounded waits), and two rays' chains commit one after the other (0.531 per ray per cycle) (listed) | bench `test=same_ray`, `test=long_stream`, `test=two_ray_parked_chains` |
 | bounded waits behind other rays' chains | a bound that does not rest on other traffic stopping | a flagged response offer behind two rays' chains leaves 261 cycles after its fill on two lanes and 407 on four (bound 1,600); a replay behind one ray's chain reads within 41 cycles (bound 57); before the change 1,719 and 221 (Top-level units gives about 470 and 6 cycles) | bench `test=ordering_flagged_wait`, `test=replay_port_wait` (`make sim SEED=1`) |
-| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, with version 2 of its port budgets at the derived outline 80.352 x 216.000 um (version 1: runs 59 and 64) | run 68 (9f10d38) |
-| slice timing at sign-off | met in both modes | setup +8.2 ps at SS, hold +5.5 ps; `make slice-v2-timing` passes func and shift at SS and FF | run 68 |
-| slice routing, DRC, LVS | clean | routing, drc and lvs pass | run 68 |
-| slice IR drop, power | as locked | ir passes; 30.70 mW at TT on the workload test | run 68 |
-| slice clocks | as locked | clocks passes (clock-pin slew, port skew) | run 68 |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, with version 2 of its port budgets at the derived outline 80.352 x 216.000 um and shift constraints that hold SE on the scan flops alone (run 68 and, with version 1, runs 59 and 64: the same layout, shift held at the `scan_en` port) | run 75 |
+| slice timing at sign-off | met in both modes | setup +8.2 ps at SS, hold +5.5 ps; `make slice-v2-timing` passes func (SS +8.2 / +23.2 ps, FF +125.3 / +6.9 ps) and shift (SS +2274.1 / +23.2 ps, FF +2329.3 / +6.9 ps); shift mode times 13,025 endpoints against func's 12,979, every register data pin in both (5,590 with the old port case) | run 75 |
+| slice routing, DRC, LVS | clean | routing, drc and lvs pass | run 75 |
+| slice IR drop, power | as locked | ir passes; 30.78 mW at TT on the workload test | run 75 |
+| slice clocks | as locked | clocks passes (clock-pin slew, port skew) | run 75 |
 | slice cells | at most 72,000 (1.5 x 48,000) | 43,310 | `make slice-synth` |
 | slice utilization | 53% | 53.5% of 12,465 um2 of free rows in the final database (53.4% in run 59) | `scripts/check_floorplan.tcl` on run 68 (listed) |
 | top sign-off | SIGNOFF PASS | not signed off in run 74: 19 checks pass, routing, drc and lvs clean among them; open: size, slack, electrical, bench, coverage, mutants, gatesim, goals (`runs/tenth_pass.rst`) | run 74 (6db60b6) |
@@ -94,9 +94,10 @@ Closed:
   sign-off's bench, coverage and mutant checks pass at the slice. The four-state reset check passes
   with bad cases for the captured valid bits and for the unreset per-slice reset flop.
 - The slice at the outline derived from routed cell areas, from RTL to GDS and its views by make,
-  signed off with version 1 of its port budgets (run 59) and with version 2 (run 68): SIGNOFF PASS
-  with 27 checks, and `make slice-v2-timing` and the shift simulation of its ten chains pass on
-  its final views.
+  signed off with version 1 of its port budgets (run 59) and with version 2 (runs 68 and 75, the
+  latter with the shift constraints on the scan flops' SE): SIGNOFF PASS with 27 checks, and
+  `make slice-v2-timing` (run 75) and the shift simulation of its ten chains (run 68) pass on its
+  final views.
 - The top from RTL to GDS on the routed slice's views at the band that its routing needs: global
   route without overflow, a fresh detailed route with no router marker, and sign-off's structure,
   equiv, rtl, crossings, macros, grid, power, ir, corners, parasitics, placement and lvs checks
