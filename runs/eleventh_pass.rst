@@ -1,0 +1,119 @@
+Eleventh pass: bounded waits, shift constraints that time gated registers, the route patch at global route
+=========================================================================================================
+
+Run 75 in ``runs.csv``. The machine was new and its build folder empty, so both levels were built
+from the committed files: the slice with ``make slice-gds slice-views``, then the top with
+``make top-gds``. The pass brings three changes into one new run: the top's RTL with bounded waits
+for replay reads and response offers, shift constraints that hold SE on the scan flops alone, and
+the top's route patch made at the global-route stage as well as before the ECO's fresh route.
+
+Bounded waits in the top
+------------------------
+
+Two bench runs written from the interface's rule that every accepted candidate gives exactly one
+result failed on the RTL of run 74:
+
+- ``ordering_flagged_wait``: a flagged response offer of ray 33 joined the search only while a
+  regfile offer register was free, and rays 11 and 22, each with a parked chain and a hit on its
+  lane in every cycle, extended both chains faster than the shared port served them. Ray 33's
+  results left only when the run stopped the other rays, 1,719 cycles after its fill.
+- ``replay_port_wait``: the replay urgency flag was registered for the next cycle, which is always
+  the other slice pair's turn on the half, so it was wasted and the wait counter wrapped. Ray 77's
+  replay read after 221 cycles, when the run stopped ray 5.
+
+The mend (Top-level units, sections Searching for a parked successor, Parking and holding and
+Regfiles): each response offer has an age, and while one is overdue (127 cycles with lane space)
+the HITs of the two rays in the regfile offer registers are not parked, so both chains end; overdue
+flagged offers go first among the response offers. The replay waits are counted per slice pair in
+the pair's own turns, and the pair's next turn after three lost ones is urgent.
+
+``make sim SEED=1`` (the bench built at -O0, all 26 runs):
+
+================================ ================ ===============
+figure                           run 74's RTL     run 75's RTL
+================================ ================ ===============
+``flagged_wait_two_lanes``       1,719 (fail)     261
+``flagged_wait_four_lanes``      1,368            407
+``replay_port_wait``             221 (fail)       41
+``long_stream`` gaps             45 (fail)        28 (fail)
+``sustained_same_ray_bursts``    1.252 (fail)     1.252 (fail)
+``sustained_random_rays``        3.803 (fail)     3.803 (fail)
+``two_ray_parked_chains``        0.531 (fail)     0.531 (fail)
+workload, spread, hit latency    4.000, 4.000, 16 4.000, 4.000, 16
+runs passing                     20 of 26         22 of 26
+synthesized cells                71,860           74,047
+================================ ================ ===============
+
+Every arbitration of the top was read for the same kind of fault. One weakness is left: within a
+slice pair, the choice between its two slices is kept per half, and the other pair's reads set it
+too, so the six-cycle bound holds for the pair and not for each slice. The choice kept per pair
+(and, in a trial of this pass, per half and pair) cost ``sustained_same_ray_bursts`` 1.252 to
+1.219, a listed figure, so it was not taken. The four-lane round of ``ordering_flagged_wait``
+passes its bound of 1,600 on the old RTL as well.
+
+Shift constraints
+-----------------
+
+The three shift SDCs held ``scan_en`` at 1 by case analysis on the port. The case reached the SE pins
+of the kit's clock gates, whose conditional CLK to GCLK arc then replaces the unconditional one in
+OpenSTA, so every register behind a gate had no clock in shift mode and no check, with no warning.
+``make shift-case`` shows it on one ICGx1_ASAP7_75t_L and one SDFHx1_ASAP7_75t_L: no path to D or SI
+with the case on the port, both timed with the case on the flop's SE. The shift SDCs now hold SE on
+the scan flops alone and give ``scan_en`` the tester's input delay; the exception review prints the
+shift endpoint counts beside func and fails when shift mode leaves a register untimed that func
+times (its case ``scan_en_at_port.shift.sdc`` fails). On run 75's final slice:
+
+========================= ========== ==============================
+mode                      endpoints  register data pins timed
+========================= ========== ==============================
+func                      12,979     12,761
+shift, case on the port   5,590      5,378 (ci-place database)
+shift, case on the SEs    13,025     12,761
+========================= ========== ==============================
+
+Sign-off's own timing had timed the gated registers before (25,958 endpoints over both modes on
+run 68, 26,004 now); the fault hid them from the project's own runs and from the handed-over SDCs.
+
+The slice
+---------
+
+The slice's RTL and flow did not change, and run 75 gave the layout of run 68 figure for figure:
+372,550 um at global route with -33.3 ps, the detailed route's markers 11,146 / 1,207 / 739 / 38
+/ 28 / 28 / 0, the ECO from -7.3 to +30.4 ps and its fresh route to 0 markers. ``signoff run -j 4
+--record signoff/attribute_slice.v2.toml``: SIGNOFF PASS with 27 checks (setup +8.2 ps, hold +5.5
+ps, 30.78 mW; ``runs/signoff_attribute_slice.txt``). ``make slice-v2-timing`` passes func and shift
+at SS and FF (shift setup +2274.1 ps at SS, hold +23.2 ps at SS and +6.9 ps at FF).
+
+A first ``make slice-v2-timing THREADS=3`` redid the slice's stages from the floorplan to the
+global route and its final views, since the thread count is part of each stage's command. The
+detailed route then read as up to date, so the global route's database was the same to the byte,
+and a ``make slice-final slice-views`` at the default count gave views equal to the byte to those
+the top was being built on. Checks on a stamped build take the default thread count.
+
+The top: the route patch at global route
+----------------------------------------
+
+In run 74 the ECO's repairs judged the first router iteration's wires, which were routed without
+the patch, and the fresh route's detours round the raised reserve then took setup to -141.9 ps
+before swaps. The global-route stage now spreads the patch's cells and sets the reserve before its
+own route (``route_patch_at_global_route``), so the first iteration and the repairs see the same
+detours; the ECO stage makes the patch again before its fresh route. At run 75's placement the
+densest 10 x 30 um windows of the band lay at x 34 to 44, y 272 to 302 um (12.9 signal pins per
+um2) and x 54 to 64, y 282 to 312 um (12.6), partly outside run 71's box, so the padding box was
+widened to x 30 to 64, y 266 to 320 um before the global route; the reserve stays over the strip
+of run 71's last markers.
+
+============================== ================ ================ ================
+figure                         run 70/71        run 74           run 75
+============================== ================ ================ ================
+placement setup                                                  +9.7 ps
+after the tree                 -18.6 / +3.4 ps                   -19.7 / +6.4 ps
+hold buffers at the tree       4,449                             5,484
+global route, stage            1,316,807 um     (as run 71)      1,294,471 um
+global route setup / hold      -72.5 / -6.2 ps                   -102.3 / -10.0 ps
+first router iteration         55,077 markers                    48,488 markers
+ECO, extracted wires           -94.0 ps                          -126.1 ps
+ECO, after three setup rounds  +20.0 ps                          +13.8 ps
+cells moved by the ECO's patch                  (box padded)     69 of 5,263
+fresh global route             (unpatched)      1,347,208 um     1,298,694 um
+============================== ================ ================ ================
