@@ -90,3 +90,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 75,attribute_slice,7_1_global_route,-33.3,-1920.3,4.2,0,NA,NA,NA,NA,80.352x216.000,run 68's flow again from RTL on a new machine (slice RTL unchanged): the same figures at global route (372550 um) (eleventh_pass.rst)
 75,attribute_slice,7_route,NA,NA,NA,0,NA,NA,NA,NA,80.352x216.000,detailed route 11146 / 1207 / 739 / 38 / 28 / 28 / 0 as in run 68 (eleventh_pass.rst)
 75,attribute_slice,final,8.2,0.0,5.5,0,6595.7,NA,NA,NA,80.352x216.000,ECO -7.3 to +30.4 ps and fresh route 11510 / ... / 5 / 0 as in run 68; signoff/attribute_slice.v2.toml SIGNOFF PASS with 27 checks with the shift SDC holding SE on the scan flops alone (26004 timed endpoints against 25958); make slice-v2-timing passes func and shift at SS and FF; exception review func 12979 and shift 13025 endpoints (eleventh_pass.rst)
+75,attribute_cache,5_place,9.7,0.0,-14.4,0,11664.7,0.298,80147,0.6,348.192x347.760,the top with the bounded-wait RTL (74047 synthesized cells) on run 75's slice (eleventh_pass.rst)
+75,attribute_cache,6_cts,-19.7,-223.6,6.4,NA,NA,NA,NA,NA,348.192x347.760,band 478.8 ps against the slices' 471.5 ps; 5484 hold buffers (eleventh_pass.rst)
+75,attribute_cache,7_1_global_route,-102.3,-28957.9,-10.0,0,NA,NA,NA,NA,348.192x347.760,route patch made at this stage too (padding box widened to x 30-64; y 266-320 um; 1451 of 5272 cells moved; reserve over x 49-61; y 284-316 um): global route without overflow (1294471 um); first router iteration 48488 markers (eleventh_pass.rst)
+75,attribute_cache,7_2_eco,-28.6,-384.8,-2.9,0,NA,NA,NA,NA,348.192x347.760,ECO repairs on the patched first iteration's wires -126.1 to +13.8 ps in three rounds (224 hold buffers); patch again (69 cells moved); global route 1298694 um; fresh route converged with 0 markers after 8 iterations (47821 / 12976 / 11201 / 637 / 76 / 31 / 31 / 0; about 55 min) (eleventh_pass.rst)
