@@ -94,3 +94,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 75,attribute_cache,6_cts,-19.7,-223.6,6.4,NA,NA,NA,NA,NA,348.192x347.760,band 478.8 ps against the slices' 471.5 ps; 5484 hold buffers (eleventh_pass.rst)
 75,attribute_cache,7_1_global_route,-102.3,-28957.9,-10.0,0,NA,NA,NA,NA,348.192x347.760,route patch made at this stage too (padding box widened to x 30-64; y 266-320 um; 1451 of 5272 cells moved; reserve over x 49-61; y 284-316 um): global route without overflow (1294471 um); first router iteration 48488 markers (eleventh_pass.rst)
 75,attribute_cache,7_2_eco,-28.6,-384.8,-2.9,0,NA,NA,NA,NA,348.192x347.760,ECO repairs on the patched first iteration's wires -126.1 to +13.8 ps in three rounds (224 hold buffers); patch again (69 cells moved); global route 1298694 um; fresh route converged with 0 markers after 8 iterations (47821 / 12976 / 11201 / 637 / 76 / 31 / 31 / 0; about 55 min) (eleventh_pass.rst)
+75,attribute_cache,7_3_vt_swap,-12.7,-45.2,-2.9,NA,NA,NA,NA,NA,348.192x347.760,216 threshold swaps in two sessions; 89791 of 89791 routed nets keep their wires (eleventh_pass.rst)
+75,attribute_cache,final,-12.7,-45.2,8.4,0,NA,NA,NA,NA,348.192x347.760,final views from the threshold swaps (the flow's final report; sign-off's figures in eleventh_pass.rst) (eleventh_pass.rst)

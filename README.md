@@ -13,16 +13,19 @@ The design is **not signed off**. The slice is: built with version 2 of its port
 `signoff run signoff/attribute_slice.v2.toml` on its final views at the outline derived from routed
 cell areas (80.352 x 216.000 um) ends **SIGNOFF PASS** with 27 checks passed (run 75, rebuilt from
 RTL, with shift constraints that hold SE on the scan flops alone; `runs/signoff_attribute_slice.txt`). The top is not. It was
-restructured for wire and area (71,860 cells against 85,240 before and the specification's 51,000),
+restructured for wire and area (71,860 cells against 85,240 before and the specification's 51,000;
+74,047 with the bounded waits),
 and a second attempt at its size found that the ordering state's accesses alone keep it above
 51,000 (`runs/top_structure.rst`). It does not route at the derived 61.56 um band, so it is built
 at the 130.68 um that its routing needs (a tile of 348.192 x 347.760 um, not 5:4), where its global
-route ends without overflow at 33.5 um of wire per um2 of free rows (run 63). Its last build (run 74, on the slice of run 68) routes with no router marker, and sign-off's
-routing, drc and lvs pass, with route patches over a crowded strip of `u_candidate_input`; it
-misses setup by 80.0 ps and hold by 24.1 ps at SS in that strip (run 71, without the patches,
-missed setup by 40.3 ps and met hold, but its route left 64 markers), and it stays open in size,
-slack, electrical, bench, coverage, mutants, gatesim and the die-area goal (`runs/tenth_pass.rst`). Every
-miss stands in `signoff/pending` and in the list below (`runs/fifth_pass.rst`).
+route ends without overflow at 33.5 um of wire per um2 of free rows (run 63). Its last build (run
+75, from RTL on the slice of run 75) makes its route patch over the crowded part of
+`u_candidate_input` at the global-route stage as well, so that the ECO's repairs see the patch's
+wires: its fresh route ends with no router marker after eight iterations, and the flow's own final
+report reads setup -12.7 ps and hold +8.4 ps (run 74: sign-off setup -80.0 ps and hold -24.1 ps;
+`runs/eleventh_pass.rst`). Sign-off of run 74 left the top open in size, slack, electrical, bench,
+coverage, mutants, gatesim and the die-area goal (`runs/tenth_pass.rst`). Every miss stands in
+`signoff/pending` and in the list below (`runs/fifth_pass.rst`).
 
 ## RTL freeze
 
@@ -55,10 +58,10 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | slice clocks | as locked | clocks passes (clock-pin slew, port skew) | run 75 |
 | slice cells | at most 72,000 (1.5 x 48,000) | 43,310 | `make slice-synth` |
 | slice utilization | 53% | 53.5% of 12,465 um2 of free rows in the final database (53.4% in run 59) | `scripts/check_floorplan.tcl` on run 68 (listed) |
-| top sign-off | SIGNOFF PASS | not signed off in run 74: 19 checks pass, routing, drc and lvs clean among them; open: size, slack, electrical, bench, coverage, mutants, gatesim, goals (`runs/tenth_pass.rst`) | run 74 (6db60b6) |
-| top timing at sign-off | met in both modes | setup -80.0 ps at SS (314 of 30,124 endpoints), hold -24.1 ps at SS on 7 endpoints, on the route patches that let the route converge; -40.3 ps with hold met in run 71, whose route did not converge; -74.3 ps in run 63, -620.4 ps in run 51 (listed) | run 74; run 71 |
-| top detailed route | no router marker | none after nine iterations with route patches over the crowded strip of `u_candidate_input`; sign-off's routing, drc and lvs pass; 64 markers after 24 iterations without the patches (run 71) | run 74 (83beddc) |
-| top cells | at most 51,000 (1.5 x 34,000) | 71,860 (85,240 before the restructure) | `make top-synth` (listed) |
+| top sign-off | SIGNOFF PASS | run 75 not yet judged when this was written; not signed off in run 74: 19 checks pass, routing, drc and lvs clean among them; open: size, slack, electrical, bench, coverage, mutants, gatesim, goals (`runs/tenth_pass.rst`) | run 74 (6db60b6) |
+| top timing at sign-off | met in both modes | run 75, the flow's final report: setup -12.7 ps at SS, hold +8.4 ps, after 216 threshold swaps (-28.6 ps on the routed wires); run 74's sign-off: setup -80.0 ps at SS, hold -24.1 ps at SS; -40.3 ps in run 71, whose route did not converge; -74.3 ps in run 63 (listed) | run 75; run 74 |
+| top detailed route | no router marker | none after eight iterations of the ECO's fresh route, with the route patch made at global route too (run 75); none after nine in run 74, whose sign-off's routing, drc and lvs pass; 64 markers after 24 iterations without patches (run 71) | run 75; run 74 |
+| top cells | at most 51,000 (1.5 x 34,000) | 74,047 with the bounded waits (71,860 before them, 85,240 before the restructure) | `make top-synth` (listed) |
 | band utilization | 55% | 30.8% of the free rows of the 130.68 um band that the top's routing needs, at placement; 66.4% at the derived 61.56 um band, where the tree stage could not legalise | runs 63 and 57 (listed) |
 | SLVT share | at most 32% | 0.9% slice, 4.8% top in the final databases | `make check-targets` on runs 68 and 74 |
 | IR drop of both levels added per rail | at most 3% | 2.275% VDD (slice 0.526% + top 1.749%), 2.117% VSS | `make check-targets` on runs 68 and 74 |
@@ -112,22 +115,22 @@ Closed:
 
 Open (each also stands in `signoff/pending`, the project's own targets as rows of their own):
 
-- The top's size: 71,860 cells against 51,000. Two attempts missed (the restructure, and rewrites
+- The top's size: 74,047 cells against 51,000 (71,860 before the bounded waits). Two attempts missed (the restructure, and rewrites
   of the counters' updates), and the ordering state's accesses alone keep the top at about 52,400
   cells or more (`runs/top_structure.rst`). A smaller top needs an ordering design with fewer
   accesses per cycle, whose rules need the model and an independent review first.
 - The outline. The top does not route at the derived 61.56 um band (runs 57, 60, 61), so it is
   built at 130.68 um: the band at 30.8% against 55%, the tile 1.001 against 5:4, the die 121,088
   against 100,300 um2.
-- The top's timing: setup -80.0 ps and hold -24.1 ps at SS at run 74's sign-off, in the strip of
-  `u_candidate_input` whose nets go round the route patch's reserve (run 71: -40.3 ps, hold met),
-  and the flat run's hold misses in shift mode (-62.7 ps at SS); `rst_core_n` over its version 2
-  budget at two slice instances (9.6 and 1.6 ps). Port clock skew is over 30 ps on 13 of 24 groups.
+- The top's timing: setup -12.7 ps at SS in run 75's final report, with hold met (run 74's
+  sign-off: -80.0 ps and hold -24.1 ps); in run 74's flat run, hold misses in shift mode (-62.7 ps
+  at SS) and `rst_core_n` over its version 2 budget at two slice instances (9.6 and 1.6 ps). Port
+  clock skew is over 30 ps on 13 of 24 groups (runs 68 and 74).
 - Four top tests fail: `long_stream` and the review's `sustained_same_ray_bursts`,
   `sustained_random_rays` and `two_ray_parked_chains` (Agrimony-LSC testbench, Listed misses).
   While `long_stream` fails in sign-off's list, the top's bench, coverage, mutant and gate-level
   checks fail with it.
-- The slice's final utilization is 53.5% against 53% (run 68): the outline is sized from run 49's
+- The slice's final utilization is 53.5% against 53% (runs 68 and 75): the outline is sized from run 49's
   routed cells, and the trees and ECO stages put in about 3,400 hold buffers.
 - The top's setup: three attempts missed it. Run 63 (-74.3 ps), run 66 (clock gates split and
   leaves balanced after the tree, the ECO's setup repair in rounds; its route did not end,
@@ -135,11 +138,10 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
   version 2: +20.0 ps after the ECO's repairs on the first router iteration's wires, -40.3 ps after
   the fresh route (`runs/ninth_pass.rst`). Threshold swaps on the routed database reached -11.3 ps
   but lost the swapped cells' wires, and are left out.
-- The top's route converges only at a cost in setup: with two sites of padding over the crowded
-  strip of `u_candidate_input` and the slice's M2/M3 reserve there, it ends with no marker and
-  clean routing, drc and lvs (run 74), but the strip's nets go round the reserve, since the ECO's
-  repairs judge wires routed without the patch; the patch at the global-route stage is the next
-  step (`runs/tenth_pass.rst`).
+- The top's route patch (two sites of padding over the crowded part of `u_candidate_input` and
+  the slice's M2/M3 reserve over its core) let the fresh route converge in runs 74 and 75. Made at
+  the global-route stage as well, so that the ECO's repairs judge the patch's wires, it took the
+  top from -141.9 ps before swaps (run 74) to -28.6 ps (run 75, `runs/eleventh_pass.rst`).
 - The worst slew pins at the top are the ring ports' first buffers, some 207 um from their pins in
   the southwest corner up a west margin that has no rows for repeaters.
 - Release 1.0 (`doc/release.rst`) hands over the slice signed off and the top as it stands.
