@@ -114,6 +114,18 @@ global route setup / hold      -72.5 / -6.2 ps                   -102.3 / -10.0 
 first router iteration         55,077 markers                    48,488 markers
 ECO, extracted wires           -94.0 ps                          -126.1 ps
 ECO, after three setup rounds  +20.0 ps                          +13.8 ps
-cells moved by the ECO's patch                  (box padded)     69 of 5,263
-fresh global route             (unpatched)      1,347,208 um     1,298,694 um
+cells moved by the ECO's patch                                   69 of 5,263
+fresh global route                              1,347,208 um     1,298,694 um
+fresh route                    64 markers       0 after 9 iter.  0 after 8 iter.
+setup on the routed wires      -40.3 ps         -141.9 ps        -28.6 ps
+after threshold swaps          -11.3 ps         -80.0 ps         -12.7 ps (216)
+hold, final report                              -4.2 ps          +8.4 ps
 ============================== ================ ================ ================
+
+The fresh route's markers by iteration were 47,821 / 12,976 / 11,201 / 637 / 76 / 31 / 31 / 0
+(about 50 minutes on 12 threads). At its second iteration 4,035 of the 11,201 lay in the padding
+box, most at x 20 to 60, y 260 to 300 um, south-west of the raised reserve, and the router cleared
+them in the next iteration. The ECO's repairs ran on the first iteration's wires, which already went
+round the reserve, and the fresh route took setup from their +13.8 ps to -28.6 ps (run 70/71: +20.0
+to -40.3 ps; run 74: to -141.9 ps). The threshold swaps kept every one of the 89,791 routed nets'
+wires.
