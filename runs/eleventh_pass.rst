@@ -129,3 +129,30 @@ them in the next iteration. The ECO's repairs ran on the first iteration's wires
 round the reserve, and the fresh route took setup from their +13.8 ps to -28.6 ps (run 70/71: +20.0
 to -40.3 ps; run 74: to -141.9 ps). The threshold swaps kept every one of the 89,791 routed nets'
 wires.
+
+Flat timing of run 75
+---------------------
+
+``make flat-timing`` on run 75's final views of both levels (FLAT FAIL):
+
+======================== ======================================================================
+run                      result
+======================== ======================================================================
+func SS                  setup -12.7 ps (``u_candidate_input/alloc_seq_q[285]``), hold -15.6 ps
+                         (``u_ordering_table/g_response[2].capture_q[77]``); ``scan_in[7]`` over
+                         its version 2 budget at ``u_slice1`` by 4.5 ps
+func FF                  setup +158.2 ps, hold -11.3 ps (``u_ordering_table/arrived_seq[12]``);
+                         every port bit within its budget
+shift SS                 setup +513.0 ps, hold -15.6 ps; ``scan_en`` over its budget at every
+                         slice instance, by 139.4 ps at ``u_slice0`` to 1,261.4 ps at ``u_slice3``
+======================== ======================================================================
+
+``scan_en`` is a timed shift input of the slice only since the shift constraints hold SE on the scan
+flops alone. Its 4,890 ps is the functional inputs' budget reused; the top's scan-enable tree
+reaches the slices 5,338 to 6,151 ps after the edge. Deriving it as the other version 2 budgets
+were, and signing the slice off with it, is left open (``slice_port_budgets_flat`` in
+``signoff/pending``).
+
+Not run in this pass when it landed: the top's sign-off on run 75 (started with ``signoff run -j
+10 --record``, stopped at the landing), the exception review and clock report on run 75's top, the
+target checks, the scan shift simulation of the final netlists and the hand-off.

@@ -73,7 +73,7 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | band wire | about 29 um per um2 of free rows at 55% | 33.5 at 34.5% after the tree, without overflow; 84.2 at a 72.36 um band with 27,096 overflows | `scripts/band_wire.tcl` on runs 63 and 61 |
 | tile aspect | 5:4 | 348.192 x 347.760 um, 1.001 | run 63 (listed) |
 | registers on either side of a slice port | within 30 ps | 13 of 24 port groups over 30 ps at SS, from -62.4 to +30.9 ps (15 of 24 on runs 68 and 71) | `make clock-report` on runs 68 and 74 (listed) |
-| flat timing across both levels | met | func SS setup -80.0 ps, func FF hold -6.5 ps, shift hold -62.7 ps at SS and -43.5 ps at FF; `rst_core_n` over its version 2 budget at `u_slice0` (9.6 ps) and `u_slice1` (1.6 ps) in func at SS, every other slice port bit within it at every instance in both modes (on runs 68 and 71 every bit was within it) (listed) | `make flat-timing` on runs 68 and 74 (version 1 budgets derived from runs 59 and 63: `runs/flat_timing.txt`, `runs/budget_v2.txt`) |
+| flat timing across both levels | met | run 75: func SS setup -12.7 ps, func hold -15.6 ps at SS and -11.3 ps at FF, shift setup +513.0 ps at SS; `scan_in[7]` over its version 2 budget at `u_slice1` by 4.5 ps in func, and `scan_en`, a timed shift input of the slice since the shift constraints hold SE on the scan flops alone, over its budget (the functional inputs' 4,890 ps, not derived) at every slice instance by 139 to 1,261 ps (listed) | `make flat-timing` on run 75 (run 74: func SS setup -80.0 ps, shift hold -62.7 ps at SS; version 1 budgets derived from runs 59 and 63: `runs/flat_timing.txt`, `runs/budget_v2.txt`) |
 | scan chains | at most 1,000 flops | slice 10 x 619, top 48 chains (at most 818 of the top's own flops); the shift simulation passes through all 10 slice chains and all 48 top chains (3,457 shift cycles) | `make scan-sim-final` on runs 68 and 71, and 68 and 74 |
 | coverage | 90% of lines and branches | slice 100% and 100%; top not run while its spread,long_stream run fails (99.9% and 99.4% on the other runs and the second bench) | `make test` (CI), doc/verification.rst (listed) |
 | mutants | sign-off's bars | slice passes; top not run while its spread,long_stream run fails | CI (listed) |
@@ -123,9 +123,9 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
   built at 130.68 um: the band at 30.8% against 55%, the tile 1.001 against 5:4, the die 121,088
   against 100,300 um2.
 - The top's timing: setup -12.7 ps at SS in run 75's final report, with hold met (run 74's
-  sign-off: -80.0 ps and hold -24.1 ps); in run 74's flat run, hold misses in shift mode (-62.7 ps
-  at SS) and `rst_core_n` over its version 2 budget at two slice instances (9.6 and 1.6 ps). Port
-  clock skew is over 30 ps on 13 of 24 groups (runs 68 and 74).
+  sign-off: -80.0 ps and hold -24.1 ps); in run 75's flat run, hold -15.6 ps at SS and -11.3 ps
+  at FF, and `scan_en` over its underived shift budget at every slice instance (`scan_in[7]` by
+  4.5 ps at `u_slice1` in func). Port clock skew is over 30 ps on 13 of 24 groups (runs 68 and 74).
 - Four top tests fail: `long_stream` and the review's `sustained_same_ray_bursts`,
   `sustained_random_rays` and `two_ray_parked_chains` (Agrimony-LSC testbench, Listed misses).
   While `long_stream` fails in sign-off's list, the top's bench, coverage, mutant and gate-level
