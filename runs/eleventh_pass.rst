@@ -153,6 +153,11 @@ reaches the slices 5,338 to 6,151 ps after the edge. Deriving it as the other ve
 were, and signing the slice off with it, is left open (``slice_port_budgets_flat`` in
 ``signoff/pending``).
 
+``make exception-review`` on run 75's final netlists: REVIEW PASS for every constraint file. The
+top times 30,831 endpoints in func and 31,703 in shift, 29,461 register data pins in both (the old
+shift form gave 7,031 against 29,980); the slice 12,979 and 13,025, 12,761 register data pins in
+both.
+
 Not run in this pass when it landed: the top's sign-off on run 75 (started with ``signoff run -j
-10 --record``, stopped at the landing), the exception review and clock report on run 75's top, the
-target checks, the scan shift simulation of the final netlists and the hand-off.
+10 --record``, stopped at the landing), the clock report and target checks on run 75, the scan
+shift simulation of the final netlists and the hand-off.
