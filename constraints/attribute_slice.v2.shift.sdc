@@ -56,9 +56,17 @@ set_input_delay {*}$core -min 4970 [get_ports scan_in*]
 set_output_delay {*}$core -max 6980 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
+# scan_en
+# It reaches the clock gates' SE pins, which shift mode leaves free, and so is timed. Its budget
+# comes from the flat timing of run 75, the first in which shift mode timed it, by the same rule
+# as the others: the band side of 6,151.4 ps (the top's scan-enable tree to u_slice3) and the
+# slice side of 1,779.3 ps leave a margin of 2,034.3 ps, split evenly (Slice port budgets,
+# section Version 2).
+set_input_delay {*}$core -max 7160 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+
 # functional ports
-# scan_en is timed with them, since it still reaches the clock gates' SE pins.
-set functional_inputs [get_ports {rst_core_n scan_en req_valid req_slot* req_ray* req_seq* req_tag* req_prim* req_b1* req_b2*}]
+set functional_inputs [get_ports {rst_core_n req_valid req_slot* req_ray* req_seq* req_tag* req_prim* req_b1* req_b2*}]
 lappend functional_inputs {*}[get_ports {rpl_valid rpl_slot* rpl_ray* rpl_seq* rpl_tag* rpl_entry* rpl_b1* rpl_b2*}]
 lappend functional_inputs {*}[get_ports {rsp_ready fill_* miss_ready}]
 set functional_outputs [get_ports {req_ready rpl_ready rsp_valid rsp_kind* rsp_slot* rsp_ray* rsp_seq* rsp_tag* rsp_entry* rsp_data*}]

@@ -186,6 +186,29 @@ the functional outputs, which had the tester's 4,000, and 7,580 for ``scan_in`` 
 ``scan_out``. The functional band sides there equal those of func mode, and the
 ``scan_in`` band side of 5,419.1 ps is above the 5,280 ps derived from the latch's phase below.
 
+``scan_en`` was not timed in shift mode by those runs, whose shift constraints held it at its port.
+Once they held SE on the scan flops alone (section Exception review), it became a timed shift
+input that reaches the slice's clock gates, and at first took the functional inputs' 4,890 ps.
+Flat timing of run 75 (``make flat-timing``) has the top's scan-enable tree reach the slices
+5,029.3 to 6,151.4 ps after their mean clock arrival, over that figure at every instance. The same
+rule on run 75's tables (``make budget-v2 BUDGET_SDC="constraints/attribute_slice.v2.func.sdc
+constraints/attribute_slice.v2.shift.sdc"``, with ``scan_en`` in a group of its own and the
+tables timed against version 2) gives the figures below. The record ``runs/budget_v2_run75.txt``
+comes from the flat run made after the change, timed against 7,160 ps, and gives the same sides:
+
+============================ === ===== ======= ======= ======= ===== ========================
+group                        dir given band    slice   margin  v2    flat slack, slices 0 to 3
+============================ === ===== ======= ======= ======= ===== ========================
+``scan_en`` (shift)          in  4,890 6,151.4 1,779.3 2,034.3 7,160 3,164.4 3,075.0 2,830.7
+                                                                     2,040.9
+============================ === ===== ======= ======= ======= ===== ========================
+
+``scan_en``'s shift budget is 7,160 ps in ``constraints/attribute_slice.v2.shift.sdc`` and in
+``signoff/attribute_slice.v2.toml``; the slice keeps 2,805 ps for its own scan-enable tree, which
+takes 1,779.3 ps. The other groups keep the figures derived from runs 59 and 63; on run 75's
+tables the rule gives each of them a margin of at least 34.5 ps (``scan_in`` in func mode) and
+budgets within 110 ps of those in use, which were not changed.
+
 The budgets are in ``constraints/attribute_slice.v2.func.sdc`` and
 ``constraints/attribute_slice.v2.shift.sdc``, beside version 1. The slice is built and signed off
 with version 2, and CI judges it with ``signoff/attribute_slice.v2.toml`` (the bench, mutant and
@@ -299,7 +322,9 @@ it at global route (``flow/global_route.tcl``). Sign-off times the gated registe
 form: its early run on the same placement times 25,958 endpoints over both modes with the case on
 the port and 26,004 with the new one. The fault thus hid registers from the project's own sta runs
 (this review, ``make slice-v2-timing``, the flat run and the clock report) and from any user of the
-handed-over SDCs. The final netlist has not been reviewed with the new form.
+handed-over SDCs. On the final netlist of run 75 the review with the new form passes for both
+versions: 12,979 endpoints in func and 13,025 in shift, with the same 12,761 register data pins
+timed in both.
 
 Top
 ~~~
@@ -341,7 +366,8 @@ The 7,031 endpoints of shift mode came from the case on the port, which held the
 placement of the slice) the review gives 16,492 endpoints in func mode with 15,562 register data
 pins timed, 3,257 with 2,711 under the case on the port, and 16,972 with all 15,562 under the case
 on the scan flops' SE. The synthesized netlist has no scan flop, so there the case does not run and
-the review fails on that alone. The final netlist has not been reviewed with the new form.
+the review fails on that alone. On the final netlist of run 75 both modes pass: 30,831 endpoints
+in func and 31,703 in shift, with the same 29,461 register data pins timed in both.
 
 One reason did not match the netlist. The reset bound was written for inputs that "enter only
 their reset_sync", but ``rst_ring_n`` also drives ``u_ring_ready_sync`` in ``csr_block`` directly,

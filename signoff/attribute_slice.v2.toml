@@ -117,12 +117,20 @@ output_ns = [0.0, 6.980]
 load_ff = 17.0
 
 [[timing.port]]
-name = ["req_*", "rpl_*", "rsp_*", "fill_*", "miss_*", "ctl_*", "rst_core_n", "scan_en"]
+name = ["req_*", "rpl_*", "rsp_*", "fill_*", "miss_*", "ctl_*", "rst_core_n"]
 modes = ["shift"]
 input_ns = [0.0, 4.890]
 output_ns = [0.0, 5.010]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 17.0
+
+# scan_en's shift budget comes from run 75's flat timing, the first that timed it in shift mode
+# (Slice port budgets, section Version 2).
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 7.160]
+driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["clk_core"]
