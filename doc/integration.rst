@@ -10,7 +10,7 @@ the slices included, is delivered placed and routed.
 
 ``make handoff`` writes what the chip needs into ``build/handoff/`` from the final views of both
 levels, with a generated ``README.rst`` that lists every file and the run it comes from. The
-signed-off slice is run 68, built with version 2 of its port budgets. The top is run 71, not
+signed-off slice is run 75, built with version 2 of its port budgets. The top is run 75, not
 signed off (see Open items and ``signoff/pending``); sections that give figures of older runs
 name them.
 
@@ -48,7 +48,7 @@ the 1.08 um south margin. None is mirrored, so the hand-off carries one GDS, one
 of Liberty views of the slice.
 
 ========== ================================ ================================
-instance   origin, derived (not yet built)  origin, as built (run 51)
+instance   origin, as built (run 75)        origin, old tile (run 51)
 ========== ================================ ================================
 u_slice0   (4.320, 1.080)                   (4.320, 1.080)
 u_slice1   (90.720, 1.080)                  (98.928, 1.080)
@@ -94,10 +94,10 @@ The band leaves a 20 x 20 um keep-out for the chip's droop detector and process 
 placement grid and the 0.27 um row grid.
 
 ============================= =========================================== ============================
-figure                        derived (not yet built)                     as built (run 51)
+figure                        as built (run 75, band 130.68 um)           old tile (run 51)
 ============================= =========================================== ============================
-keep-out, lower left          (129.168, 237.870)                          (142.560, 238.950)
-keep-out, upper right         (149.168, 257.870)                          (162.560, 258.950)
+keep-out, lower left          (129.168, 272.430)                          (142.560, 238.950)
+keep-out, upper right         (149.168, 292.430)                          (162.560, 258.950)
 halo                          2 um all round, no cells                    2 um all round, no cells
 ============================= =========================================== ============================
 
@@ -150,9 +150,10 @@ VDD       0.379%                1.970%                2.349%
 VSS       0.387%                1.862%                2.249%
 ========= ===================== ===================== =========================================
 
-These figures come from ``make check-targets`` on runs 49 and 51, on the old tile. The slice drew
-30.55 mW at TT on the workload test in its sign-off (run 49). The top's power at sign-off and
-the drop of the rebuilt tile are awaited.
+These figures come from ``make check-targets`` on runs 49 and 51, on the old tile; on run 75
+sign-off's ir check passes at both levels, and the target check of the two drops added was not
+run. In their sign-offs of run 75 the slice drew 30.78 mW at TT on the workload test and the
+top 175.6 mW at TT.
 
 Clocks
 ------
@@ -254,28 +255,31 @@ Open items
 ----------
 
 The slice is signed off. ``signoff run signoff/attribute_slice.v2.toml`` on its final views gave
-SIGNOFF PASS (run 68). The top is not, and its items stand in ``signoff/pending`` with their
-figures:
+SIGNOFF PASS (run 75). The top is not: its sign-off on run 75 ends SIGNOFF OPEN, and its items
+stand in ``signoff/pending`` with their figures:
 
-- Size. The synthesized top has 71,860 cells against 51,000, and the ordering state's accesses
+- Size. The synthesized top has 74,047 cells against 51,000, and the ordering state's accesses
   alone keep it above 51,000 (``runs/top_structure.rst``).
 - Outline. The band is 130.68 um high, the height that the top's routing needs, so the tile is
   348.192 x 347.760 um (121,088 um2), not 5:4, and above the goal of 100,300 um2. The band's cells
   fill 30.8% of its free rows at placement against 55%.
-- Timing. The top's final views miss setup by 40.3 ps at SS (run 71; 74.3 ps in run 63), on paths between clock
-  gates whose branches arrive up to 85 ps apart (``runs/fifth_pass.rst``). The flat timing of
-  runs 59 and 63 gives the same setup, hold -7.2 ps in func mode at FF, and hold misses of 53.2 and
-  29.1 ps on scan paths in shift mode, since the top's ECO stage repairs hold in func mode only.
-  Every functional slice port bit is within its budget at every instance.
+- Timing. Sign-off of run 75 misses setup by 12.7 ps at SS on 12 endpoints of
+  ``u_candidate_input`` and hold by 5.6 ps at FF on one input, ``l1_fill_data[97]``. The flat
+  timing of run 75 gives the same setup and hold misses of 15.6 ps at SS and 11.3 ps at FF in func
+  mode on band registers fed straight from slice outputs, which the slice's views read 30 to 50 ps
+  better; shift mode passes (setup +513.0 ps at SS). ``scan_in[7]`` misses its version 2 budget by
+  4.5 ps at ``u_slice1``; every other slice port bit is within its budget at every instance.
+- Slew. 57 pins over 0.32 ns at SS in run 75's sign-off, the worst the first buffers of the ring
+  ports and ``clk_ring`` in the west margin (see ``signoff/pending``).
 - Function. Four top tests fail (Agrimony-LSC testbench, Listed misses), so sign-off's bench,
   coverage, mutants and the gate-level run of ``long_stream`` fail with them.
 
 Two items concern the hand-off itself and are not in ``signoff/pending``:
 
 - The top's LEF blocks the keep-out on every layer (see Keep-out).
-- The slice is built and signed off with version 2 of its constraints (run 68; version 1 in run
-  59), and the hand-off carries both versions. ``make flat-timing`` judges the slice ports against
+- The slice is built and signed off with version 2 of its constraints (runs 68 and 75; version 1
+  in run 59), and the hand-off carries both versions. ``make flat-timing`` judges the slice ports against
   the version that the build uses, version 2 by default.
 
-The top's views of run 63 are routed with no router marker but are not signed off, and must not be
+The top's views of run 75 are routed with no router marker but are not signed off, and must not be
 used for the chip's sign-off.

@@ -158,6 +158,61 @@ top times 30,831 endpoints in func and 31,703 in shift, 29,461 register data pin
 shift form gave 7,031 against 29,980); the slice 12,979 and 13,025, 12,761 register data pins in
 both.
 
-Not run in this pass when it landed: the top's sign-off on run 75 (started with ``signoff run -j
-10 --record``, stopped at the landing), the clock report and target checks on run 75, the scan
-shift simulation of the final netlists and the hand-off.
+Sign-off of run 75
+------------------
+
+``signoff run signoff/attribute_cache.toml -j 10 --record`` on run 75 (about 57 minutes; verdict
+lines in ``runs/signoff_attribute_cache.txt``): **SIGNOFF OPEN**, 21 checks passed, routing, drc,
+lvs, clocks, power and ir among them; open: size, slack, electrical, bench, coverage, mutants,
+gatesim and the die-area goal, each under its pending row.
+
+============================== ===================================== =========================
+item                           run 75                                run 74
+============================== ===================================== =========================
+cells, buffers and ties aside  65,616                                63,867
+setup, func SS                 -12.7 ps, 12 of 30,194 endpoints,     -80.0 ps, 314 endpoints
+                               45.2 ps in all
+                               (``u_candidate_input/fresh_second_q
+                               [0]`` to ``alloc_seq_q[285]``)
+hold                           -5.6 ps at FF, -0.4 ps at TT, one     -24.1 ps at SS
+                               endpoint (``l1_fill_data[97]`` to
+                               ``u_fill_router.capture_data_q[97]``)
+slew over 0.32 ns at SS        57 pins (worst 0.626 ns)              277 pins
+power at TT                    175.6 mW                              176.1 mW
+============================== ===================================== =========================
+
+The 57 slew pins at SS: 18 first buffers of the ring's input ports and of ``clk_ring`` (0.34 to
+0.63 ns), which stand some 205 um up the west margin from their pins near the southwest corner; 30
+loads of ``u_candidate_input/net28101`` (a BUFx12 some 50 um from 36 loads; up to 0.397 ns); three
+bits of slice 3's ``miss_prim`` at ``u_miss_arbiter`` (up to 0.359 ns) and
+``u_distributor/_6006_`` driving a slice's request payload (0.333 ns), each over 50 to 80 um of
+band wire; five loads in ``u_ordering_table`` at 0.3205 ns.
+
+scan_en's shift budget
+----------------------
+
+The flat run of run 75 put ``scan_en``, newly a timed shift input of the slice, over the
+functional inputs' 4,890 ps at every slice instance. The version 2 rule on run 75's tables, with
+``scan_en`` in a group of its own (``make budget-v2 BUDGET_SDC=...`` with the version 2 SDCs):
+band side 6,151.4 ps (``u_slice3``), slice side 1,779.3 ps, margin 2,034.3 ps, budget 7,160 ps
+(``runs/budget_v2_run75.txt``; Slice port budgets, section Version 2). The other groups keep
+the budgets derived from runs 59 and 63. With 7,160 ps in ``constraints/attribute_slice.v2.shift.sdc``
+and ``signoff/attribute_slice.v2.toml``:
+
+- ``signoff run signoff/attribute_slice.v2.toml -j 4 --record`` on run 75's slice: **SIGNOFF PASS**,
+  27 checks passed (about 24 minutes; ``runs/signoff_attribute_slice.txt``), setup +8.2 ps and hold
+  +5.5 ps, 26,004 timed endpoints.
+- ``make slice-v2-timing``: func SS +8.2 / +23.2 ps, FF +125.3 / +6.9 ps; shift SS +1,041.5 /
+  +23.2 ps, FF +1,490.9 / +6.9 ps (setup / hold; shift SS setup was +2,274.1 ps at 4,890 ps).
+- ``make flat-timing``: every port bit within its budget in shift mode at every instance, shift
+  setup +513.0 ps at SS; in func the figures above are unchanged (setup -12.7 ps, hold -15.6 ps at
+  SS and -11.3 ps at FF, ``scan_in[7]`` 4.5 ps over its budget at ``u_slice1``).
+
+The flat run now also writes every endpoint under 10 ps of hold slack (``hold_ends_MODE_CORNER.txt``):
+35 at SS and 148 at FF in func. On the band registers fed straight from slice outputs the top's
+own sessions, timed with the slice's views, read hold 28 to 53 ps better than the flat run
+(``u_ordering_table/arrived_seq[18]``: -14.6 ps flat, +36.7 ps with the views), which is why
+sign-off and the flow's final report do not see these misses.
+
+Not run on run 75: the clock report and target checks, the scan shift simulation of the final
+netlists and the hand-off.
