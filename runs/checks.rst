@@ -479,3 +479,20 @@ What is not done
 - The port figure judges means per pin. The widest pair is printed and not judged, and clock gate
   enables fed across a slice pin are not counted as registers.
 - The cases were run on the trial tree only, and no make target runs the report or its cases yet.
+
+Hold ECO list
+-------------
+
+``scripts/hold_eco_list.py`` makes the top's hold ECO list (``flow/settings/attribute_cache_hold_eco_list.tcl``)
+from the flat run's hold tables (``hold_ends_MODE_CORNER.txt``, every endpoint under 10 ps) and
+sign-off's hold reports. ``make hold-eco-list-cases`` ran its three cases on this tree; each
+stopped it:
+
+::
+
+    hold-eco-list-cases: tests/cases/hold_eco_list/missing_table/ failed: hold_eco_list: tests/cases/hold_eco_list/missing_table//hold_ends_shift_FF.txt: missing
+    hold-eco-list-cases: tests/cases/hold_eco_list/no_header/ failed: hold_eco_list: tests/cases/hold_eco_list/no_header//hold_ends_func_FF.txt: no header
+    hold-eco-list-cases: tests/cases/hold_eco_list/unparsed_line/ failed: hold_eco_list: tests/cases/hold_eco_list/unparsed_line//hold_ends_func_SS.txt: unparsed line: u_ordering_table/arrived_seq[12]$_DFF_P_/D -11.25 ps
+
+A sign-off report without a path, or with a slack line that follows no endpoint pin, also stops it;
+no case holds such a report.

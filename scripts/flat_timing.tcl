@@ -369,6 +369,16 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_
   > $reports/setup_$tag.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \
   > $reports/hold_$tag.rpt
+# Every endpoint under 10 ps of hold slack, one a line with its slack in ps (the top's
+# hold ECO list is made from these tables, scripts/hold_eco_list.py).
+set channel [open $reports/hold_ends_$tag.txt w]
+puts $channel "endpoint slack_ps"
+foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+  set slack [ps [$end slack]]
+  if {$slack >= 10.0} continue
+  puts $channel [format "%s %.2f" [get_full_name [$end pin]] $slack]
+}
+close $channel
 foreach clock [all_clocks] {
   set name [get_name $clock]
   foreach {check side} {setup max hold min} {
