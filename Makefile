@@ -192,7 +192,13 @@ TOP_ECO ?= $(if $(ECO),$(ECO),1)
 SLICE_VT_SWAP ?= 0
 TOP_VT_SWAP ?= 1
 vt_swap = $(filter 1,$(if $(filter $(TOP),$(call level,$(1))),$(TOP_VT_SWAP),$(SLICE_VT_SWAP)))
-final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1))),$(TOP_ECO),$(SLICE_ECO))),7_route,$(if $(call vt_swap,$(1)),7_3_vt_swap,7_2_eco)).odb
+# TOP_HOLD_ECO=1 gives the top a last ECO after its threshold swaps (flow/hold_eco.tcl): hold
+# buffers on the band registers that flat timing and sign-off found short, SLVT flops on the
+# failing setup paths and buffers on listed slew nets, and the top routed afresh with its patch.
+# It has not yet run to its end (runs/twelfth_pass.rst), so the default leaves it out.
+TOP_HOLD_ECO ?= 0
+hold_eco = $(and $(filter $(TOP),$(call level,$(1))),$(filter 1,$(TOP_HOLD_ECO)))
+final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1))),$(TOP_ECO),$(SLICE_ECO))),7_route,$(if $(call vt_swap,$(1)),$(if $(call hold_eco,$(1)),7_4_hold_eco,7_3_vt_swap),7_2_eco)).odb
 
 # Timing repaired on the routed database with extracted wires, and the changed nets routed again.
 %/7_2_eco.odb: %/7_route.odb FORCE
@@ -206,8 +212,14 @@ final_from = $(dir $(1))$(if $(filter 0,$(if $(filter $(TOP),$(call level,$(1)))
 	  "$< $(call sdc,$@) $(call block_views,$@) flow/vt_swap.tcl flow/vt_swap_apply.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
 	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(call eco_threads,$@) openroad -exit -no_init -threads $(call eco_threads,$@) flow/vt_swap.tcl
 
-# Each level takes its final views from the ECO stage (or its threshold swaps, if asked for), or
-# from the routed database with SLICE_ECO=0 or TOP_ECO=0.
+# The top's last ECO, on the threshold swaps' routed database (see TOP_HOLD_ECO).
+%/7_4_hold_eco.odb: %/7_3_vt_swap.odb FORCE
+	@flow/stage.sh $@ $(@D)/hold_eco.log \
+	  "$< $(call sdc,$@) $(call block_views,$@) flow/hold_eco.tcl $(wildcard flow/settings/$(call level,$@)_hold_eco*.tcl) $(wildcard flow/settings/$(call level,$@)_back_end.tcl) $(wildcard flow/settings/$(call level,$@)_route_patch.tcl) flow/route_patch.tcl $(BACK_END) flow/settings/$(call level,$@).tcl" \
+	  env $(call run,$@) $(call block_dir,$@) INPUT=$< SDC="$(call sdc,$@)" CORNERS="SS FF" THREADS=$(call eco_threads,$@) openroad -exit -no_init -threads $(call eco_threads,$@) flow/hold_eco.tcl
+
+# Each level takes its final views from the ECO stage (or its threshold swaps and the top's last
+# ECO, if asked for), or from the routed database with SLICE_ECO=0 or TOP_ECO=0.
 %/final.odb: FORCE
 	@flow/stage.sh $@ $(@D)/final.log \
 	  "$(call final_from,$@) $(call sdc,$@) $(call block_views,$@) flow/final.tcl $(LOAD) flow/settings/$(call level,$@).tcl" \
@@ -396,12 +408,30 @@ check-targets:
 	COMMIT_REPORT=$(CHECKS)/flat/commit_loop_func_SS.rpt python3 scripts/check_targets.py || status=1; \
 	exit $$status
 
-# Version 2 of the slice budgets from the flat timing's port tables (doc/budgets.rst). Each case in
-# tests/cases/budget_v2 is a folder of tables that must fail the derivation.
+# Version 2 of the slice budgets from the flat timing's port tables (doc/budgets.rst). BUDGET_SDC
+# names the slice constraints that the flat run timed against: version 1 for the derivation of
+# runs 59 and 63, version 2 (BUDGET_SDC="$(SLICE_SDC_V2)") for a flat run on a later layout. Each
+# case in tests/cases/budget_v2 is a folder of tables that must fail the derivation.
 .PHONY: budget-v2 budget-v2-cases slice-v2-timing
+BUDGET_SDC ?= $(SLICE_SDC_V1)
 budget-v2:
-	python3 scripts/budget_v2.py $(CHECKS)/flat $(SLICE_SDC_V1) > $(CHECKS)/budget_v2.txt; \
+	python3 scripts/budget_v2.py $(CHECKS)/flat $(BUDGET_SDC) > $(CHECKS)/budget_v2.txt; \
 	  status=$$?; cat $(CHECKS)/budget_v2.txt; exit $$status
+
+# The top's hold ECO list (flow/settings/attribute_cache_hold_eco_list.tcl, committed) from the
+# flat timing's hold tables and sign-off's hold reports of the top's final views. Each case in
+# tests/cases/hold_eco_list is a folder of tables that must fail it.
+.PHONY: hold-eco-list hold-eco-list-cases
+HOLD_ECO_SIGNOFF ?= $(B)/signoff/$(TOP)/timing
+hold-eco-list:
+	python3 scripts/hold_eco_list.py $(CHECKS)/flat $(HOLD_ECO_SIGNOFF) > $(B)/hold_eco_list.tcl && \
+	  mv $(B)/hold_eco_list.tcl flow/settings/$(TOP)_hold_eco_list.tcl
+hold-eco-list-cases:
+	@status=0; for case in tests/cases/hold_eco_list/*/; do \
+	  if python3 scripts/hold_eco_list.py $$case > /dev/null 2> $(B)/hold_eco_list_case.txt; then \
+	    echo "hold-eco-list-cases: $$case passed"; status=1; \
+	  else echo "hold-eco-list-cases: $$case failed: $$(cat $(B)/hold_eco_list_case.txt)"; fi; \
+	done; exit $$status
 
 # The slice's final views timed with the constraints of version 2, each mode and corner in a
 # session of its own; fails on any negative slack.

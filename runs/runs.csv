@@ -96,3 +96,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 75,attribute_cache,7_2_eco,-28.6,-384.8,-2.9,0,NA,NA,NA,NA,348.192x347.760,ECO repairs on the patched first iteration's wires -126.1 to +13.8 ps in three rounds (224 hold buffers); patch again (69 cells moved); global route 1298694 um; fresh route converged with 0 markers after 8 iterations (47821 / 12976 / 11201 / 637 / 76 / 31 / 31 / 0; about 55 min) (eleventh_pass.rst)
 75,attribute_cache,7_3_vt_swap,-12.7,-45.2,-2.9,NA,NA,NA,NA,NA,348.192x347.760,216 threshold swaps in two sessions; 89791 of 89791 routed nets keep their wires (eleventh_pass.rst)
 75,attribute_cache,final,-12.7,-45.2,8.4,0,NA,NA,NA,NA,348.192x347.760,final views from the threshold swaps (the flow's final report; sign-off's figures in eleventh_pass.rst) (eleventh_pass.rst)
+76,attribute_cache,7_4_hold_eco,-0.2,NA,6.1,0,NA,NA,NA,NA,348.192x347.760,trial last ECO on run 75's threshold swaps: 69 hold buffers; 5 slew buffers; 31 SLVT flops; stage's own timing before routing; global route 1297585 um; router iteration 0 48271 violations; stopped when the machine was shut down; no database (twelfth_pass.rst)

@@ -12,7 +12,8 @@ times beneath it (tag lookup, attribute records, miss buffer, interpolator).
 The design is **not signed off**. The slice is: built with version 2 of its port budgets,
 `signoff run signoff/attribute_slice.v2.toml` on its final views at the outline derived from routed
 cell areas (80.352 x 216.000 um) ends **SIGNOFF PASS** with 27 checks passed (run 75, rebuilt from
-RTL, with shift constraints that hold SE on the scan flops alone; `runs/signoff_attribute_slice.txt`). The top is not. It was
+RTL, with shift constraints that hold SE on the scan flops alone and `scan_en`'s shift budget derived
+from run 75's flat timing; `runs/signoff_attribute_slice.txt`). The top is not. It was
 restructured for wire and area (71,860 cells against 85,240 before and the specification's 51,000;
 74,047 with the bounded waits),
 and a second attempt at its size found that the ordering state's accesses alone keep it above
@@ -21,11 +22,13 @@ at the 130.68 um that its routing needs (a tile of 348.192 x 347.760 um, not 5:4
 route ends without overflow at 33.5 um of wire per um2 of free rows (run 63). Its last build (run
 75, from RTL on the slice of run 75) makes its route patch over the crowded part of
 `u_candidate_input` at the global-route stage as well, so that the ECO's repairs see the patch's
-wires: its fresh route ends with no router marker after eight iterations, and the flow's own final
-report reads setup -12.7 ps and hold +8.4 ps (run 74: sign-off setup -80.0 ps and hold -24.1 ps;
-`runs/eleventh_pass.rst`). Sign-off of run 74 left the top open in size, slack, electrical, bench,
-coverage, mutants, gatesim and the die-area goal (`runs/tenth_pass.rst`). Every miss stands in
-`signoff/pending` and in the list below (`runs/fifth_pass.rst`).
+wires: its fresh route ends with no router marker after eight iterations. `signoff run
+signoff/attribute_cache.toml` on run 75 ends **SIGNOFF OPEN** with 21 checks passed, routing, drc
+and lvs among them, and is open in size, slack (setup -12.7 ps at SS on 12 endpoints, hold -5.6 ps
+at FF on one input), electrical (57 pins over the slew limit), bench, coverage, mutants, gatesim and
+the die-area goal (`runs/signoff_attribute_cache.txt`, `runs/eleventh_pass.rst`; run 74: setup
+-80.0 ps, hold -24.1 ps, 277 slew pins). Every miss stands in `signoff/pending` and in the list
+below.
 
 ## RTL freeze
 
@@ -51,15 +54,16 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | throughput, hits spread over slices | 3.98 per cycle or more | 4.000 on the workload and in all seven spread phases; 3.803 with rays drawn at random and 1.252 with four hits of one ray per cycle (listed) | bench `test=workload`, `test=spread`, `test=sustained_random_rays`, `test=sustained_same_ray_bursts` |
 | one commit per ray per cycle | every cycle | bursts of parked results commit back to back; a long run of one ray's leaves with 28 gaps of two cycles (45 before the bounded waits), and two rays' chains commit one after the other (0.531 per ray per cycle) (listed) | bench `test=same_ray`, `test=long_stream`, `test=two_ray_parked_chains` |
 | bounded waits behind other rays' chains | a bound that does not rest on other traffic stopping | a flagged response offer behind two rays' chains leaves 261 cycles after its fill on two lanes and 407 on four (bound 1,600); a replay behind one ray's chain reads within 41 cycles (bound 57); before the change 1,719 and 221 (Top-level units gives about 470 and 6 cycles) | bench `test=ordering_flagged_wait`, `test=replay_port_wait` (`make sim SEED=1`) |
-| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, with version 2 of its port budgets at the derived outline 80.352 x 216.000 um and shift constraints that hold SE on the scan flops alone (run 68 and, with version 1, runs 59 and 64: the same layout, shift held at the `scan_en` port) | run 75 |
-| slice timing at sign-off | met in both modes | setup +8.2 ps at SS, hold +5.5 ps; `make slice-v2-timing` passes func (SS +8.2 / +23.2 ps, FF +125.3 / +6.9 ps) and shift (SS +2274.1 / +23.2 ps, FF +2329.3 / +6.9 ps); shift mode times 13,025 endpoints against func's 12,979, every register data pin in both (5,590 with the old port case) | run 75 |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, with version 2 of its port budgets at the derived outline 80.352 x 216.000 um, shift constraints that hold SE on the scan flops alone and `scan_en`'s shift budget of 7,160 ps derived from run 75's flat timing (run 68 and, with version 1, runs 59 and 64: the same layout, shift held at the `scan_en` port) | run 75 |
+| slice timing at sign-off | met in both modes | setup +8.2 ps at SS, hold +5.5 ps; `make slice-v2-timing` passes func (SS +8.2 / +23.2 ps, FF +125.3 / +6.9 ps) and shift (SS +1041.5 / +23.2 ps, FF +1490.9 / +6.9 ps); shift mode times 13,025 endpoints against func's 12,979, every register data pin in both (5,590 with the old port case) | run 75 |
 | slice routing, DRC, LVS | clean | routing, drc and lvs pass | run 75 |
 | slice IR drop, power | as locked | ir passes; 30.78 mW at TT on the workload test | run 75 |
 | slice clocks | as locked | clocks passes (clock-pin slew, port skew) | run 75 |
 | slice cells | at most 72,000 (1.5 x 48,000) | 43,310 | `make slice-synth` |
 | slice utilization | 53% | 53.5% of 12,465 um2 of free rows in the final database (53.4% in run 59) | `scripts/check_floorplan.tcl` on run 68 (listed) |
-| top sign-off | SIGNOFF PASS | run 75 not yet judged when this was written; not signed off in run 74: 19 checks pass, routing, drc and lvs clean among them; open: size, slack, electrical, bench, coverage, mutants, gatesim, goals (`runs/tenth_pass.rst`) | run 74 (6db60b6) |
-| top timing at sign-off | met in both modes | run 75, the flow's final report: setup -12.7 ps at SS, hold +8.4 ps, after 216 threshold swaps (-28.6 ps on the routed wires); run 74's sign-off: setup -80.0 ps at SS, hold -24.1 ps at SS; -40.3 ps in run 71, whose route did not converge; -74.3 ps in run 63 (listed) | run 75; run 74 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 21 checks pass, routing, drc and lvs among them; open: size, slack, electrical, bench, coverage, mutants, gatesim, goals (`runs/signoff_attribute_cache.txt`) | run 75 |
+| top timing at sign-off | met in both modes | setup -12.7 ps at SS (12 of 30,194 endpoints, 45.2 ps in all), hold -5.6 ps at FF and -0.4 ps at TT (`l1_fill_data[97]`, one endpoint), after 216 threshold swaps (-28.6 ps on the routed wires); run 74: setup -80.0 ps, hold -24.1 ps; -40.3 ps in run 71, whose route did not converge; -74.3 ps in run 63 (listed) | run 75 |
+| top slew at sign-off | at most 0.32 ns | 57 pins over at SS (worst 0.626 ns, the first buffer of `clk_ring` beside its southwest pin), 58 at TT, 66 at FF; 277 at SS in run 74 (listed) | run 75 |
 | top detailed route | no router marker | none after eight iterations of the ECO's fresh route, with the route patch made at global route too (run 75); none after nine in run 74, whose sign-off's routing, drc and lvs pass; 64 markers after 24 iterations without patches (run 71) | run 75; run 74 |
 | top cells | at most 51,000 (1.5 x 34,000) | 74,047 with the bounded waits (71,860 before them, 85,240 before the restructure) | `make top-synth` (listed) |
 | band utilization | 55% | 30.8% of the free rows of the 130.68 um band that the top's routing needs, at placement; 66.4% at the derived 61.56 um band, where the tree stage could not legalise | runs 63 and 57 (listed) |
@@ -73,7 +77,7 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | band wire | about 29 um per um2 of free rows at 55% | 33.5 at 34.5% after the tree, without overflow; 84.2 at a 72.36 um band with 27,096 overflows | `scripts/band_wire.tcl` on runs 63 and 61 |
 | tile aspect | 5:4 | 348.192 x 347.760 um, 1.001 | run 63 (listed) |
 | registers on either side of a slice port | within 30 ps | 13 of 24 port groups over 30 ps at SS, from -62.4 to +30.9 ps (15 of 24 on runs 68 and 71) | `make clock-report` on runs 68 and 74 (listed) |
-| flat timing across both levels | met | run 75: func SS setup -12.7 ps, func hold -15.6 ps at SS and -11.3 ps at FF, shift setup +513.0 ps at SS; `scan_in[7]` over its version 2 budget at `u_slice1` by 4.5 ps in func, and `scan_en`, a timed shift input of the slice since the shift constraints hold SE on the scan flops alone, over its budget (the functional inputs' 4,890 ps, not derived) at every slice instance by 139 to 1,261 ps (listed) | `make flat-timing` on run 75 (run 74: func SS setup -80.0 ps, shift hold -62.7 ps at SS; version 1 budgets derived from runs 59 and 63: `runs/flat_timing.txt`, `runs/budget_v2.txt`) |
+| flat timing across both levels | met | run 75: func SS setup -12.7 ps, func hold -15.6 ps at SS and -11.3 ps at FF, shift setup +513.0 ps at SS; `scan_in[7]` over its version 2 budget at `u_slice1` by 4.5 ps in func; `scan_en`, a timed shift input of the slice since the shift constraints hold SE on the scan flops alone, within the shift budget of 7,160 ps derived from the same run at every instance (listed) | `make flat-timing` on run 75 (run 74: func SS setup -80.0 ps, shift hold -62.7 ps at SS; version 1 budgets derived from runs 59 and 63: `runs/flat_timing.txt`, `runs/budget_v2.txt`; `scan_en`: `runs/budget_v2_run75.txt`) |
 | scan chains | at most 1,000 flops | slice 10 x 619, top 48 chains (at most 818 of the top's own flops); the shift simulation passes through all 10 slice chains and all 48 top chains (3,457 shift cycles) | `make scan-sim-final` on runs 68 and 71, and 68 and 74 |
 | coverage | 90% of lines and branches | slice 100% and 100%; top not run while its spread,long_stream run fails (99.9% and 99.4% on the other runs and the second bench) | `make test` (CI), doc/verification.rst (listed) |
 | mutants | sign-off's bars | slice passes; top not run while its spread,long_stream run fails | CI (listed) |
@@ -122,10 +126,11 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
 - The outline. The top does not route at the derived 61.56 um band (runs 57, 60, 61), so it is
   built at 130.68 um: the band at 30.8% against 55%, the tile 1.001 against 5:4, the die 121,088
   against 100,300 um2.
-- The top's timing: setup -12.7 ps at SS in run 75's final report, with hold met (run 74's
-  sign-off: -80.0 ps and hold -24.1 ps); in run 75's flat run, hold -15.6 ps at SS and -11.3 ps
-  at FF, and `scan_en` over its underived shift budget at every slice instance (`scan_in[7]` by
-  4.5 ps at `u_slice1` in func). Port clock skew is over 30 ps on 13 of 24 groups (runs 68 and 74).
+- The top's timing: run 75's sign-off misses setup by 12.7 ps at SS and hold by 5.6 ps at FF
+  (run 74: -80.0 ps and -24.1 ps); its flat run misses hold by 15.6 ps at SS and 11.3 ps at FF on
+  band registers fed straight from slice outputs, which the slice's views read 30 to 50 ps better,
+  and `scan_in[7]` by 4.5 ps at `u_slice1` in func. Port clock skew is over 30 ps on 13 of 24
+  groups (runs 68 and 74).
 - Four top tests fail: `long_stream` and the review's `sustained_same_ray_bursts`,
   `sustained_random_rays` and `two_ray_parked_chains` (Agrimony-LSC testbench, Listed misses).
   While `long_stream` fails in sign-off's list, the top's bench, coverage, mutant and gate-level
@@ -142,8 +147,10 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
   the slice's M2/M3 reserve over its core) let the fresh route converge in runs 74 and 75. Made at
   the global-route stage as well, so that the ECO's repairs judge the patch's wires, it took the
   top from -141.9 ps before swaps (run 74) to -28.6 ps (run 75, `runs/eleventh_pass.rst`).
-- The worst slew pins at the top are the ring ports' first buffers, some 207 um from their pins in
-  the southwest corner up a west margin that has no rows for repeaters.
+- 57 pins over the slew limit at the top (run 75). The worst 18 are the first buffers of the ring
+  ports and `clk_ring`, some 205 um from their pins in the southwest corner up a west margin that
+  has no rows for repeaters; the rest are loads of one long net in `u_candidate_input`, four slice
+  pins' nets in the band and five loads at 0.3205 ns.
 - Release 1.0 (`doc/release.rst`) hands over the slice signed off and the top as it stands.
 
 ## Using it
@@ -162,7 +169,8 @@ the project needs and which is the only judge of sign-off: only its SIGNOFF PASS
 | `make SLICE_SDC_VERSION=1 slice-gds` | the slice with the port budgets of version 1 (version 2 is the default, judged by `signoff run signoff/attribute_slice.v2.toml`) |
 | `make flat-timing clock-report check-targets check-cases clock-report-cases` | flat timing and the clock report over both levels, the target checks and their bad cases, on the final databases |
 | `make scan-sim-final` | the scan shift simulation through every chain of the final netlists |
-| `make budget-v2 budget-v2-cases` | version 2 of the slice port budgets from the flat timing's port tables, and its bad cases (Slice port budgets) |
+| `make budget-v2 budget-v2-cases` | version 2 of the slice port budgets from the flat timing's port tables, and its bad cases (Slice port budgets); `BUDGET_SDC="constraints/attribute_slice.v2.func.sdc constraints/attribute_slice.v2.shift.sdc"` for tables timed against version 2 |
+| `make hold-eco-list hold-eco-list-cases` | the top's hold ECO list (`flow/settings/attribute_cache_hold_eco_list.tcl`) from the flat timing's hold tables and sign-off's hold reports, and its bad cases |
 | `make handoff SLICE_RUN=49 TOP_RUN=51` | the hand-off to chip integration in `build/handoff/`: each level's database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs, the slice's constraints in every version, the flat timing reports and a README listing every file with its run; `FINAL=folder` takes the final views from a copy of those runs instead of the build (Chip integration notes) |
 | `make exception-review exception-review-cases` | every timing exception of each mode's constraints with what it matches in the final netlists, each shift review's timed register data pins beside func's (it fails on a register that shift mode leaves untimed), and its bad cases (Slice port budgets, section Exception review) |
 | `make shift-case` | one clock gate driving one scan flop, timed with the shift case on the `scan_en` port (no path to D or SI) and on the flop's SE alone (both timed), the reason why the shift SDCs hold SE on the scan flops only |
@@ -173,10 +181,16 @@ the project needs and which is the only judge of sign-off: only its SIGNOFF PASS
 | `make scan-sim` | the scan shift simulation through every chain of the placed netlists |
 | `make ci-faults` | shows each CI placement check failing on its bad input |
 
-The slice takes its final views from its ECO stage (`SLICE_ECO=1`), the top from a last stage
-of threshold swaps on its ECO stage's route (`TOP_VT_SWAP=1`, flow/vt_swap.tcl): the swaps are
-found in one session and made on the routed database by odb in a second, and the stage stops if a
-routed net loses its wires (run 71's one-session stage lost 351; `runs/tenth_pass.rst`). The
+The slice takes its final views from its ECO stage (`SLICE_ECO=1`), the top from a stage of
+threshold swaps on its ECO stage's route (`TOP_VT_SWAP=1`, flow/vt_swap.tcl). The swaps are found
+in one session and made on the routed database by odb in a second, and the stage stops if a routed
+net loses its wires (run 71's one-session stage lost 351; `runs/tenth_pass.rst`). `TOP_HOLD_ECO=1`
+adds a last ECO on that routed database (flow/hold_eco.tcl), which has not yet run to its end, so
+the default leaves it out and run 75's results come without it (`runs/twelfth_pass.rst`): it puts
+delay buffers ahead of the band registers that flat timing and sign-off found short of hold (the
+list is made by `make hold-eco-list` and committed), gives the SLVT flop to both ends of the paths
+under 5 ps of setup slack where hold allows, splits the listed long nets over the slew limit, and
+routes the top afresh with its route patch, as the ECO stage does. The
 slice's detailed route runs to convergence (bounded at 40 iterations, then up to three repairs that
 move the cells at each marker a few sites and route their nets again). The top's fresh route is
 bounded at 24 iterations and takes no repair, so what it leaves is kept for sign-off to judge
