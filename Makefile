@@ -433,6 +433,19 @@ hold-eco-list-cases:
 	  else echo "hold-eco-list-cases: $$case failed: $$(cat $(B)/hold_eco_list_case.txt)"; fi; \
 	done; exit $$status
 
+# The slice's views against the slice itself (scripts/view_probe.tcl), each corner in a session of
+# its own: the ratio of each output's early min arrival to its max arrival without derates, from
+# which the top's early derate on the views comes. A probe that prints figures, not a check.
+.PHONY: view-probe
+view-probe: $(call from_build,$(B)/$(SLICE)/final.odb)
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in SS TT FF; do \
+	  env LEVEL=$(SLICE) OUT=$(CHECKS)/ BLOCK_DIR=$(B) INPUT=$(FINAL)/$(SLICE)/final.odb SPEF=$(FINAL)/$(SLICE)/final.spef \
+	    SDC=constraints/$(SLICE).v2.func.sdc CORNER=$$corner $(OPENROAD) scripts/view_probe.tcl \
+	    > $(CHECKS)/view_probe_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(corner|worst)' $(CHECKS)/view_probe_$$corner.log || status=1; \
+	done; exit $$status
+
 # The slice's final views timed with the constraints of version 2, each mode and corner in a
 # session of its own; fails on any negative slack.
 slice-v2-timing: $(call from_build,$(B)/$(SLICE)/final.odb)

@@ -17,6 +17,18 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
+# The slice's timing view has one clock-to-output arc per output, which write_timing_model takes
+# from the slice's max path without derates; the early derate below keeps that arc, read for hold,
+# no later than the slice's own early min path at every output. The slice's ratio of the early min
+# arrival to the max arrival without derates is 0.886 at SS, 0.890 at TT and 0.893 at FF at its
+# worst output with 5 fF on each (0.885 with none and 0.888 with 20 fF at SS; make view-probe on
+# run 77's slice), so 0.88 covers all three corners. The late derate of the cells applies as it
+# is, since the arc is the max path.
+set slice_views [get_lib_cells -quiet */attribute_slice]
+if {[llength $slice_views]} {
+  set_timing_derate -early -cell_delay 0.88 $slice_views
+}
+
 # MODE
 # Shift mode holds SE high on the scan flops alone, so every scan flop takes SI. The clock gates'
 # SE pins stay free, because a case there makes the kit gate's conditional CLK to GCLK arc true,

@@ -181,6 +181,21 @@ from -124.0 ps to +125.8 ps apart at SS, and 21 of 24 port groups are over 30 ps
 49 and 51). The top's insertion delay therefore awaits the top rebuilt from the routed slice's
 views.
 
+Timing views
+------------
+
+Each level's Liberty view holds one clock-to-output arc per output, which OpenROAD's
+``write_timing_model`` takes from the level's max path without derates, with the level's clock
+tree inside it. Read for hold, such an arc is later than the level's early min path: at the
+slice's outputs the early min arrival is 0.885 to 0.893 of the arc's delay at its worst output
+(``make view-probe`` on run 77's slice, SS, TT and FF; ``runs/view_probe_run77.txt``). The top's
+constraints therefore derate the slice's views early by 0.88, and a level above that times the
+slice or the top by its views needs the same kind of derate on them; the figure for the top's
+own views was not measured, and flat timing from the netlists and SPEF is the reference for hold
+across either level's edge. Views are written without the constraints' output load (the views of
+run 75 and earlier carried 17 fF on the slice's outputs and 5 fF on the top's, on top of the load
+that the level above gives).
+
 Resets
 ------
 

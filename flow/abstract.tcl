@@ -5,6 +5,9 @@ set ::timing_view_without_drivers 1
 load_parasitics
 set ::clock_tree_built 1
 load_constraints
+# The level above gives each output its own load, by which the view's tables are indexed: the
+# constraints' output load stays out of the session, or the view would carry it twice.
+set_load 0 [all_outputs]
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
