@@ -61,7 +61,7 @@ propagated clocks, SS for setup and FF for hold; sign-off's figures are its own.
 | throughput, hits spread over slices | 3.98 per cycle or more | 4.000 on the workload and in all seven spread phases; 3.803 with rays drawn at random and 1.252 with four hits of one ray per cycle (listed) | bench `test=workload`, `test=spread`, `test=sustained_random_rays`, `test=sustained_same_ray_bursts` |
 | one commit per ray per cycle | every cycle | bursts of parked results commit back to back; a long run of one ray's leaves with 28 gaps of two cycles (45 before the bounded waits), and two rays' chains commit one after the other (0.531 per ray per cycle) (listed) | bench `test=same_ray`, `test=long_stream`, `test=two_ray_parked_chains` |
 | bounded waits behind other rays' chains | a bound that does not rest on other traffic stopping | a flagged response offer behind two rays' chains leaves 261 cycles after its fill on two lanes and 407 on four (bound 1,600); a replay behind one ray's chain reads within 41 cycles (bound 57); before the change 1,719 and 221 (Top-level units gives about 470 and 6 cycles) | bench `test=ordering_flagged_wait`, `test=replay_port_wait` (`make sim SEED=1`) |
-| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, with version 2 of its port budgets at the derived outline 80.352 x 216.000 um, shift constraints that hold SE on the scan flops alone and `scan_en`'s shift budget of 7,160 ps derived from run 75's flat timing (run 68 and, with version 1, runs 59 and 64: the same layout, shift held at the `scan_en` port) | run 75 |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed (run 77, rebuilt from the same files on a new machine: SIGNOFF PASS with the same figures, `runs/signoff_attribute_slice_run77.txt`), with version 2 of its port budgets at the derived outline 80.352 x 216.000 um, shift constraints that hold SE on the scan flops alone and `scan_en`'s shift budget of 7,160 ps derived from run 75's flat timing (run 68 and, with version 1, runs 59 and 64: the same layout, shift held at the `scan_en` port) | run 75 |
 | slice timing at sign-off | met in both modes | setup +8.2 ps at SS, hold +5.5 ps; `make slice-v2-timing` passes func (SS +8.2 / +23.2 ps, FF +125.3 / +6.9 ps) and shift (SS +1041.5 / +23.2 ps, FF +1490.9 / +6.9 ps); shift mode times 13,025 endpoints against func's 12,979, every register data pin in both (5,590 with the old port case) | run 75 |
 | slice routing, DRC, LVS | clean | routing, drc and lvs pass | run 75 |
 | slice IR drop, power | as locked | ir passes; 30.78 mW at TT on the workload test | run 75 |
