@@ -433,17 +433,38 @@ hold-eco-list-cases:
 	  else echo "hold-eco-list-cases: $$case failed: $$(cat $(B)/hold_eco_list_case.txt)"; fi; \
 	done; exit $$status
 
-# The slice's views against the slice itself (scripts/view_probe.tcl), each corner in a session of
-# its own: the ratio of each output's early min arrival to its max arrival without derates, from
-# which the top's early derate on the views comes. A probe that prints figures, not a check.
+# The slice's views against the slice itself, each corner in sessions of its own: the slice's own
+# clock-to-output arrivals and input slacks (scripts/view_probe.tcl) beside the same through its
+# view with the top's derates (scripts/view_probe_view.tcl, in a wrapper from
+# scripts/view_wrapper.py), and their differences (scripts/view_probe_compare.py), from which the
+# top's derates on the views and the uncertainty at the slices' clock pins come; VIEW_EARLY and
+# VIEW_LATE are the derates on the view (the top's by default; 0.95 and 1.05 read the view as it
+# is). A probe that prints figures, not a check; it fails only where a step cannot run.
 .PHONY: view-probe
-view-probe: $(call from_build,$(B)/$(SLICE)/final.odb)
-	@mkdir -p $(CHECKS)
+VIEW_EARLY ?= 0.88
+VIEW_LATE ?= 1.08
+view-probe: $(call from_build,$(B)/$(SLICE)/final.odb $(B)/$(SLICE)/$(SLICE)_SS.lib)
+	@mkdir -p $(CHECKS)/view_probe
+	@python3 scripts/view_wrapper.py $(FINAL)/$(SLICE)/final.v > $(CHECKS)/view_probe/wrapper.v
 	@status=0; for corner in SS TT FF; do \
-	  env LEVEL=$(SLICE) OUT=$(CHECKS)/ BLOCK_DIR=$(B) INPUT=$(FINAL)/$(SLICE)/final.odb SPEF=$(FINAL)/$(SLICE)/final.spef \
+	  env LEVEL=$(SLICE) OUT=$(CHECKS)/view_probe/ BLOCK_DIR=$(B) INPUT=$(FINAL)/$(SLICE)/final.odb SPEF=$(FINAL)/$(SLICE)/final.spef \
 	    SDC=constraints/$(SLICE).v2.func.sdc CORNER=$$corner $(OPENROAD) scripts/view_probe.tcl \
-	    > $(CHECKS)/view_probe_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(corner|worst)' $(CHECKS)/view_probe_$$corner.log || status=1; \
+	    > $(CHECKS)/view_probe/slice_$$corner.log 2>&1 || status=1; \
+	  env VIEW_EARLY=$(VIEW_EARLY) VIEW_LATE=$(VIEW_LATE) VIEW=$(FINAL)/$(SLICE)/$(SLICE)_$$corner.lib VIEW_LEF=$(FINAL)/$(SLICE)/$(SLICE).lef \
+	    TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef WRAPPER=$(CHECKS)/view_probe/wrapper.v \
+	    CORNER=$$corner $(OPENROAD) scripts/view_probe_view.tcl > $(CHECKS)/view_probe/view_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(corner|worst)' $(CHECKS)/view_probe/slice_$$corner.log || status=1; \
+	  python3 scripts/view_probe_compare.py $(CHECKS)/view_probe/slice_$$corner.log $(CHECKS)/view_probe/view_$$corner.log || status=1; \
+	done; exit $$status
+
+# The comparison of the view probe stopping on each bad log in tests/cases/view_probe.
+.PHONY: view-probe-cases
+view-probe-cases:
+	@mkdir -p $(B)
+	@status=0; for case in no_input_section unparsed_line other_ports; do \
+	  if python3 scripts/view_probe_compare.py tests/cases/view_probe/slice.log tests/cases/view_probe/$$case.log \
+	    > /dev/null 2> $(B)/view_probe_case.txt; then echo "view-probe-cases: $$case passed"; status=1; \
+	  else echo "view-probe-cases: $$case failed: $$(cat $(B)/view_probe_case.txt)"; fi; \
 	done; exit $$status
 
 # The slice's final views timed with the constraints of version 2, each mode and corner in a

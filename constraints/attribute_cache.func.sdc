@@ -21,11 +21,24 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # no later than the slice's own early min path at every output. The slice's ratio of the early min
 # arrival to the max arrival without derates is 0.886 at SS, 0.890 at TT and 0.893 at FF at its
 # worst output with 5 fF on each (0.885 with none and 0.888 with 20 fF at SS; make view-probe on
-# run 77's slice), so 0.88 covers all three corners. The late derate of the cells applies as it
-# is, since the arc is the max path.
+# run 77's slice), so 0.88 covers all three corners. Read for setup with the cells' late derate
+# of 1.05, the arc is up to 9.3 ps earlier at SS and 11.6 ps at FF than the slice's own late max at
+# a functional output (rsp_data[51]; 16.0 ps at scan_out[2], which only shift mode times), so the
+# view's late derate is 1.08.
 set slice_views [get_lib_cells -quiet */attribute_slice]
 if {[llength $slice_views]} {
   set_timing_derate -early -cell_delay 0.88 $slice_views
+  set_timing_derate -late -cell_delay 1.08 $slice_views
+}
+# The view's setup and hold checks at the slice's inputs are the slice's own without derates, and no
+# derate at this level reaches the clock and data paths inside them: through the view, each input's
+# hold slack reads 14.3 to 22.1 ps and its setup slack 13.3 to 35.0 ps better than in the slice's
+# own session at SS, and less at TT and FF (make view-probe on run 77's slice). The slices' clock
+# pins carry that much more uncertainty, which applies to those checks alone.
+set slice_clock_pins [get_pins -quiet u_slice*/clk_core]
+if {[llength $slice_views] && [llength $slice_clock_pins]} {
+  set_clock_uncertainty -setup [expr {35 + 35}] $slice_clock_pins
+  set_clock_uncertainty -hold [expr {8 + 23}] $slice_clock_pins
 }
 
 # MODE

@@ -188,10 +188,13 @@ Each level's Liberty view holds one clock-to-output arc per output, which OpenRO
 ``write_timing_model`` takes from the level's max path without derates, with the level's clock
 tree inside it. Read for hold, such an arc is later than the level's early min path: at the
 slice's outputs the early min arrival is 0.885 to 0.893 of the arc's delay at its worst output
-(``make view-probe`` on run 77's slice, SS, TT and FF; ``runs/view_probe_run77.txt``). The top's
-constraints therefore derate the slice's views early by 0.88, and a level above that times the
-slice or the top by its views needs the same kind of derate on them; the figure for the top's
-own views was not measured, and flat timing from the netlists and SPEF is the reference for hold
+(``make view-probe`` on run 77's slice, SS, TT and FF; ``runs/view_probe_run77.txt``). Read for
+setup with a late derate of 1.05 the arc is up to 11.6 ps early at a functional output, and the
+view's setup and hold checks at the inputs are the slice's own without derates, up to 35.0 ps
+(setup) and 22.1 ps (hold) better than the slice is. The top's constraints therefore derate the
+slice's views by 0.88 early and 1.08 late and give the slices' clock pins 35 ps more setup and
+23 ps more hold uncertainty, and a level above that times the slice or the top by its views needs
+the same kind of margins on them; the figures for the top's own views were not measured, and flat timing from the netlists and SPEF is the reference for hold
 across either level's edge. Views are written without the constraints' output load (the views of
 run 75 and earlier carried 17 fF on the slice's outputs and 5 fF on the top's, on top of the load
 that the level above gives).

@@ -496,3 +496,16 @@ stopped it:
 
 A sign-off report without a path, or with a slack line that follows no endpoint pin, also stops it;
 no case holds such a report.
+
+View probe comparison
+---------------------
+
+``make view-probe`` prints figures and judges nothing; its comparison step
+(``scripts/view_probe_compare.py``) stops where the two logs cannot be read as a pair.
+``make view-probe-cases`` ran its three cases on this tree; each stopped it:
+
+::
+
+    view-probe-cases: no_input_section failed: view_probe_compare: tests/cases/view_probe/no_input_section.log: no output or no input section
+    view-probe-cases: unparsed_line failed: view_probe_compare: tests/cases/view_probe/unparsed_line.log: unparsed line: req_valid  -98.0 ps  1230.0
+    view-probe-cases: other_ports failed: view_probe_compare: the two logs list different ports

@@ -66,3 +66,34 @@ foreach port $outputs {
 }
 puts "corner $corner, load $load fF: $counted output edges clocked by a register; [llength $unclocked] without a clocked path ([lrange $unclocked 0 5])"
 puts [format "worst ratio %.3f at %s" $worst $worst_port]
+
+# INPUTS
+# Every data input with an input delay of 0 from the clock's edge at clk_core, min and max, in
+# place of the constraints' budgets: the worst hold and setup slack behind each input, with the
+# constraints' derates. scripts/view_probe_view.tcl gives the same figures through the view.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set inputs {}
+foreach port [get_ports *] {
+  if {[get_property $port direction] eq "input" && [get_full_name $port] ni {clk_core scan_en}} {
+    lappend inputs [get_full_name $port]
+  }
+}
+set_input_delay 0 -clock clk_core [get_ports $inputs]
+proc port_slack {port side} {
+  set path [find_timing_paths -path_delay $side -from [get_ports $port]]
+  if {$path eq ""} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path slack]]
+}
+puts [format "%-22s %10s %10s" input hold_slack setup_slack]
+foreach port $inputs {
+  set hold [port_slack $port min]
+  set setup [port_slack $port max]
+  if {$hold eq "" || $setup eq ""} {
+    puts [format "%-22s %10s %10s" $port none none]
+  } else {
+    puts [format "%-22s %10.1f %10.1f" $port $hold $setup]
+  }
+}

@@ -31,10 +31,12 @@ the die-area goal (`runs/signoff_attribute_cache.txt`, `runs/eleventh_pass.rst`;
 below.
 
 Since run 75 the slice's timing views are written without the constraints' output load, and the
-top's constraints derate them early by 0.88: the views as run 75 used them read the slice's
-outputs 86 ps late for hold and 96 ps late for setup (`miss_prim[31]` at SS), which is why flat
-timing found hold misses on band registers that the top's own sessions and sign-off passed
-(`runs/twelfth_pass.rst`). Run 75's figures come from the flow at d6f6d20; the top on the new
+top's constraints derate them (0.88 early, 1.08 late) and give the slices' clock pins 23 ps more
+hold and 35 ps more setup uncertainty: the views as run 75 used them read the slice's outputs 86 ps
+late for hold and 96 ps late for setup (`miss_prim[31]` at SS), which is why flat timing found hold
+misses on band registers that the top's own sessions and sign-off passed, and their input checks
+read up to 22 ps better for hold and 35 ps for setup than the slice is (`make view-probe`,
+`runs/twelfth_pass.rst`). Run 75's figures come from the flow at d6f6d20; the top on the new
 views (run 78) has not yet reached its final views.
 
 ## RTL freeze
@@ -158,9 +160,9 @@ Open (each also stands in `signoff/pending`, the project's own targets as rows o
   ports and `clk_ring`, some 205 um from their pins in the southwest corner up a west margin that
   has no rows for repeaters; the rest are loads of one long net in `u_candidate_input`, four slice
   pins' nets in the band and five loads at 0.3205 ns.
-- The top on the slice's new views and the early derate (run 78) is not yet built to its final
-  views; the views' setup and hold checks at the slice's inputs, and the top's own views, were
-  not probed for the same fault (`runs/twelfth_pass.rst`).
+- The top on the slice's new views, their derates and the clock-pin uncertainty (run 78) is not
+  yet built to its final views; the top's own views were not probed for the same fault
+  (`runs/twelfth_pass.rst`).
 - Release 1.0 (`doc/release.rst`) hands over the slice signed off and the top as it stands.
 
 ## Using it
@@ -182,7 +184,7 @@ the project needs and which is the only judge of sign-off: only its SIGNOFF PASS
 | `make budget-v2 budget-v2-cases` | version 2 of the slice port budgets from the flat timing's port tables, and its bad cases (Slice port budgets); `BUDGET_SDC="constraints/attribute_slice.v2.func.sdc constraints/attribute_slice.v2.shift.sdc"` for tables timed against version 2 |
 | `make hold-eco-list hold-eco-list-cases` | the top's hold ECO list (`flow/settings/attribute_cache_hold_eco_list.tcl`) from the flat timing's hold tables and sign-off's hold reports, and its bad cases |
 | `make handoff SLICE_RUN=49 TOP_RUN=51` | the hand-off to chip integration in `build/handoff/`: each level's database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs, the slice's constraints in every version, the flat timing reports and a README listing every file with its run; `FINAL=folder` takes the final views from a copy of those runs instead of the build (Chip integration notes) |
-| `make view-probe` | the slice's early min and max clock-to-output arrivals at every output, each corner in a session of its own, against which the top's early derate on the slice's views is set (a probe that prints figures, not a check) |
+| `make view-probe view-probe-cases` | every slice output's clock-to-output arrivals and every input's slacks in the slice's own session and through its view with the top's derates, each corner in sessions of its own, from which the top's derates on the views and the uncertainty at the slices' clock pins are set (a probe that prints figures, not a check), and the bad cases of its comparison |
 | `make exception-review exception-review-cases` | every timing exception of each mode's constraints with what it matches in the final netlists, each shift review's timed register data pins beside func's (it fails on a register that shift mode leaves untimed), and its bad cases (Slice port budgets, section Exception review) |
 | `make shift-case` | one clock gate driving one scan flop, timed with the shift case on the `scan_en` port (no path to D or SI) and on the flop's SE alone (both timed), the reason why the shift SDCs hold SE on the scan flops only |
 | `make handoff-cases` | the hand-off's input check stopping on its bad cases |
