@@ -97,3 +97,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 75,attribute_cache,7_3_vt_swap,-12.7,-45.2,-2.9,NA,NA,NA,NA,NA,348.192x347.760,216 threshold swaps in two sessions; 89791 of 89791 routed nets keep their wires (eleventh_pass.rst)
 75,attribute_cache,final,-12.7,-45.2,8.4,0,NA,NA,NA,NA,348.192x347.760,final views from the threshold swaps (the flow's final report; sign-off's figures in eleventh_pass.rst) (eleventh_pass.rst)
 76,attribute_cache,7_4_hold_eco,-0.2,NA,6.1,0,NA,NA,NA,NA,348.192x347.760,trial last ECO on run 75's threshold swaps: 69 hold buffers; 5 slew buffers; 31 SLVT flops; stage's own timing before routing; global route 1297585 um; router iteration 0 48271 violations; stopped when the machine was shut down; no database (twelfth_pass.rst)
+77,attribute_slice,final,8.2,0.0,23.2,0,NA,NA,NA,NA,80.352x216.000,run 75's flow rebuilt from the committed files (d6f6d20) on a new machine: ECO -7.3 to +30.4 ps; final report +8.19 / +23.22 ps; signoff/attribute_slice.v2.toml SIGNOFF PASS with run 75's figures (twelfth_pass.rst)
+77,attribute_cache,5_place,9.7,0.0,NA,0,NA,NA,NA,NA,348.192x347.760,run 75's flow rebuilt (d6f6d20); stopped in its clock tree for run 78 (twelfth_pass.rst)
+78,attribute_cache,5_place,9.8,0.0,NA,0,NA,NA,NA,NA,348.192x347.760,the top on run 77's slice with views written without the SDC's output load; slice views derated 0.88 / 1.08 and 23 / 35 ps more hold / setup uncertainty at the slices' clock pins (twelfth_pass.rst)
+78,attribute_cache,6_cts,-14.0,-129.3,2.1,NA,NA,NA,NA,NA,348.192x347.760,after the tree and its repairs (run 75: -19.7 / -223.6 / +6.4); before repairs -296.5 / -82.1 (twelfth_pass.rst)
+78,attribute_cache,7_1_global_route,-81.2,-26630.5,-11.4,0,NA,NA,NA,NA,348.192x347.760,route patch at this stage (1471 of 5248 cells moved): global route without overflow (1294078 um; run 75: -102.3 / -28957.9 / -10.0 at 1294471 um) (twelfth_pass.rst)
