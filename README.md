@@ -13,7 +13,8 @@ The design is **not signed off**. The slice is: built with version 2 of its port
 `signoff run signoff/attribute_slice.v2.toml` on its final views at the outline derived from routed
 cell areas (80.352 x 216.000 um) ends **SIGNOFF PASS** with 27 checks passed (run 75, rebuilt from
 RTL, with shift constraints that hold SE on the scan flops alone and `scan_en`'s shift budget derived
-from run 75's flat timing; `runs/signoff_attribute_slice.txt`). The top is not. It was
+from run 75's flat timing; `runs/signoff_attribute_slice.txt`; run 77, the slice rebuilt from these
+files on a new machine, signs off with the same figures). The top is not. It was
 restructured for wire and area (71,860 cells against 85,240 before and the specification's 51,000;
 74,047 with the bounded waits),
 and a second attempt at its size found that the ordering state's accesses alone keep it above
@@ -37,7 +38,8 @@ late for hold and 96 ps late for setup (`miss_prim[31]` at SS), which is why fla
 misses on band registers that the top's own sessions and sign-off passed, and their input checks
 read up to 22 ps better for hold and 35 ps for setup than the slice is (`make view-probe`,
 `runs/twelfth_pass.rst`). Run 75's figures come from the flow at d6f6d20; the top on the new
-views (run 78) has not yet reached its final views.
+views (run 78) reached global route at -81.2 ps setup without overflow (run 75: -102.3 ps) and was
+stopped in its ECO stage, so it has no final views or sign-off yet.
 
 ## RTL freeze
 
