@@ -102,4 +102,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization,cells,s
 78,attribute_cache,5_place,9.8,0.0,NA,0,NA,NA,NA,NA,348.192x347.760,the top on run 77's slice with views written without the SDC's output load; slice views derated 0.88 / 1.08 and 23 / 35 ps more hold / setup uncertainty at the slices' clock pins (twelfth_pass.rst)
 78,attribute_cache,6_cts,-14.0,-129.3,2.1,NA,NA,NA,NA,NA,348.192x347.760,after the tree and its repairs (run 75: -19.7 / -223.6 / +6.4); before repairs -296.5 / -82.1 (twelfth_pass.rst)
 78,attribute_cache,7_1_global_route,-81.2,-26630.5,-11.4,0,NA,NA,NA,NA,348.192x347.760,route patch at this stage (1471 of 5248 cells moved): global route without overflow (1294078 um; run 75: -102.3 / -28957.9 / -10.0 at 1294471 um) (twelfth_pass.rst)
-78,attribute_cache,7_2_eco,NA,NA,NA,0,NA,NA,NA,NA,348.192x347.760,on the first router iteration's wires (48031 markers) -123.9 / -22.3 ps before repairs (run 75: -126.1); 218 hold buffers; setup rounds to -35.9 and +2.8 ps; stopped in its third round at the landing; no database (twelfth_pass.rst)
+78,attribute_cache,7_2_eco,NA,NA,NA,0,NA,NA,NA,NA,348.192x347.760,on the first router iteration's wires (48031 markers) -123.9 / -22.3 ps before repairs (run 75: -126.1); 218 hold buffers; setup rounds to -35.9 / +2.8 / +20.0 ps (run 75: +13.8); stopped in its fresh route at the landing; no database (twelfth_pass.rst)
